@@ -1,0 +1,660 @@
+kotka-spi4 interface
+====================
+
+This document specifies what you see at the ports and in the registers of
+kotka_spi4. It is written so that a testbench can be built from it without
+the RTL. The sizes depend on the parameter ``CHANNELS`` (64 in this release,
+accepted range 32 to 96). Where two requests can meet on one address or
+resource, the outcome is given, or the order is stated to be free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_lane
+     - in
+     - 1
+     -
+     - lane clock, 97.2 MHz (10.288 ns)
+   * - rst_n
+     - in
+     - 1
+     - async
+     - resets the lane, half and qtr domains, active low
+   * - serdes_rx_symbols
+     - in
+     - 40
+     - clk_lane
+     - four received 10-bit symbols, lane n in bits 10n+9 to 10n
+   * - serdes_tx_symbols
+     - out
+     - 40
+     - clk_lane
+     - four transmitted 10-bit symbols, same layout
+   * - client_half_phase
+     - out
+     - 1
+     - clk_lane
+     - high in the lane cycle that ends with a rising edge of clk_half
+   * - client_rx_data
+     - out
+     - 64
+     - clk_half
+     - received payload, first byte in bits 63:56
+   * - client_rx_header
+     - out
+     - 14
+     - clk_half
+     - header of client_rx_data
+   * - client_rx_valid
+     - out
+     - 1
+     - clk_half
+     - a word is offered
+   * - client_rx_ready
+     - in
+     - 1
+     - clk_half
+     - the framer takes the word
+   * - client_tx_data
+     - in
+     - 64
+     - clk_half
+     - payload to send, first byte in bits 63:56
+   * - client_tx_header
+     - in
+     - 14
+     - clk_half
+     - header of client_tx_data
+   * - client_tx_valid
+     - in
+     - 1
+     - clk_half
+     - a word is offered
+   * - client_tx_ready
+     - out
+     - 1
+     - clk_half
+     - the block takes the word
+   * - clk_ring
+     - in
+     - 1
+     -
+     - register ring clock, 20 MHz, asynchronous to clk_lane
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - resets the ring node alone, active low
+   * - ring_in_valid, ring_in_start, ring_in_data[7:0]
+     - in
+     - 10
+     - clk_ring
+     - ring bytes into the node
+   * - ring_out_valid, ring_out_start, ring_out_data[7:0]
+     - out
+     - 10
+     - clk_ring
+     - ring bytes out of the node
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - test_mode, scan_en
+     - in
+     - 2
+     -
+     - 0 in functional mode, 1 in scan shift
+   * - scan_in[7:0], scan_out[7:0]
+     - in, out
+     - 16
+     - scan_clk
+     - eight scan chains. scan_out is 0 in the RTL
+
+clk_half and clk_qtr are made inside the block. clk_half rises on every
+second rising edge of clk_lane and clk_qtr on every fourth, and both stay high
+for one half-period of clk_lane. A port on clk_half is sampled and driven on
+clk_half edges. client_half_phase tells the framer which clk_lane edges these
+are.
+
+Client header
+-------------
+
+Both client ports use the header of the SPI-4.2 interface core design paper
+(section II, input data format).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:6
+     - channel
+     - channel number, 0 to CHANNELS-1
+   * - 5
+     - sop
+     - first word of a packet
+   * - 4
+     - eop
+     - last word of a packet
+   * - 3:1
+     - vbytes
+     - valid bytes of an eop word, counted from bit 63 down. 0 means 8. Set to 0 on other words
+   * - 0
+     - err
+     - the packet is bad. Only meaningful on an eop word, 0 on other words
+
+A word is taken on a rising edge of clk_half at which valid and ready are both
+high. Valid may not depend on ready. Once the block raises client_rx_valid it
+holds the word until it is taken.
+
+Line format
+-----------
+
+Symbols and lanes
+~~~~~~~~~~~~~~~~~
+
+Each lane carries one 8b/10b symbol per clk_lane cycle, coded with the usual
+8b/10b tables and running disparity. Bit 10n of a lane field is bit a, the
+first bit on the line, and bit 10n+9 is bit j. The bits of one lane form one
+continuous stream, cycle after cycle, so the receiver finds the symbol
+boundary itself (comma alignment). The transmitter starts with negative
+running disparity after reset.
+
+The four bytes of a cycle form two 16-bit words. Lane 0 is the high byte of
+word 0 and lane 1 its low byte, lane 2 and lane 3 carry word 1. Word 0 goes
+before word 1, and the words of all cycles form one stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - High byte
+     - Low byte
+     - Meaning
+   * - payload
+     - D
+     - D
+     - two bytes of a burst, high byte first
+   * - status marker
+     - K28.2 (0x5C)
+     - D
+     - starts a control pair and carries one status byte in the low byte
+   * - plain marker
+     - K28.4 (0x9C)
+     - D (0x00)
+     - starts a control pair, no status. The receiver ignores the low byte
+   * - control
+     - D
+     - D
+     - control word, always the word right after a marker
+   * - pad
+     - K28.0 (0x1C)
+     - K28.0 (0x1C)
+     - fills the gap that spacing rule A needs
+
+An alignment cycle carries K28.5 (0xBC) on all four lanes. The transmitter
+sends one in every lane cycle whose cycle count since its reset is a multiple
+of 1,024, starting with the first cycle. It may fall anywhere, inside a burst
+or between the two words of a pair. The receiver uses it for comma alignment
+and deskew and deletes it, so it is not part of the word stream.
+
+Control word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - type
+     - 1 payload control (a burst follows), 0 idle control
+   * - 14:13
+     - eops
+     - end of the previous burst: 00 not an end, 01 end with abort, 10 end with 2 bytes valid in its last word, 11 end with 1 byte valid
+   * - 12
+     - sop
+     - the burst that follows starts a packet
+   * - 11:4
+     - channel
+     - channel of the burst that follows
+   * - 3:0
+     - dip4
+     - DIP-4
+
+An idle control word has type, sop and channel at 0. Its eops field closes
+the previous burst like a payload control word does.
+
+A control pair is a marker word and the control word after it. It may start on
+word 0 or word 1 of a cycle. A burst is a payload control pair and the payload
+words up to the next pair or pad word. With no data to send, the transmitter
+sends idle control pairs back to back.
+
+A burst that does not end a packet carries whole 16-byte blocks (8 payload
+words). A burst carries at most 4 blocks (32 payload words). The last word of
+a burst that ends a packet holds 1 or 2 valid bytes, as eops of the next
+control word says. A 1-byte word has 0x00 in its low byte.
+
+DIP-4
+~~~~~
+
+DIP-4 covers the payload words after the previous control word and the
+control word that carries it. Marker words, pad words and alignment cycles are
+not covered. The 16-bit accumulator starts at zero after every control word.
+For each covered word w in stream order, with the control word's dip4 field
+taken as 1111:
+
+::
+
+   acc = rotate_left_1(acc) xor w
+   dip4[3] = acc[15] xor acc[11] xor acc[7] xor acc[3]
+   dip4[2] = acc[14] xor acc[10] xor acc[6] xor acc[2]
+   dip4[1] = acc[13] xor acc[9]  xor acc[5] xor acc[1]
+   dip4[0] = acc[12] xor acc[8]  xor acc[4] xor acc[0]
+
+Spacing rules
+~~~~~~~~~~~~~
+
+The transmitter keeps two rules, and the receiver counts each break as a
+spacing error (register SPACING_ERRORS).
+
+Rule A. A burst of n payload words takes at least 4 x ceil(n/4) words from the
+first word of its pair to the first word of the next pair. Pad words fill any
+gap. So a burst of 1 to 4 words takes at least 4 words and one of 5 to 8 words
+takes at least 8.
+
+Rule B. A status marker comes at least 4 lane cycles after the previous status
+marker. Alignment cycles count as lane cycles here. Other markers are plain.
+
+Status channel
+--------------
+
+Each block sends the status of its receive regions to the far end, one status
+byte in each status marker. The status byte stream is cut into frames of 33
+bytes. A frame holds 132 two-bit values, most significant first in each byte:
+three framing values (11), the 128 calendar slots in order, and DIP-2. So the
+first byte of a frame is 0xFC or'ed with slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Status
+     - Credit at the far end
+   * - 00
+     - STARVING
+     - MaxBurst1 blocks
+   * - 01
+     - HUNGRY
+     - MaxBurst2 blocks
+   * - 10
+     - SATISFIED
+     - none
+   * - 11
+     - framing
+     - never a slot value
+
+DIP-2 covers the 128 slot values. The 2-bit accumulator starts at zero at
+each frame, and for each slot value s in order ``acc = {acc[0], acc[1]} xor s``.
+DIP-2 is the final acc.
+
+A byte of 0xFF is framing only. A block sends framing only while its own
+receiver has no deskew lock or its DIP-4 error run is at or over DIP4_LIMIT
+(see the SYNC register), and while its lane domain leaves reset. It sends
+whole frames otherwise, starting a new frame after the last byte of the
+previous one. The frames that a block sends do not depend on its own status
+sync.
+
+Calendars. Each direction has a calendar of 128 slots. Slot i of the RX
+calendar names the channel whose receive region is reported in slot i of the
+frames this block sends. Slot i of the TX calendar names the channel whose
+transmit credit is refreshed by slot i of the frames this block receives.
+Both reset to channel i mod CHANNELS. A channel may appear in several slots.
+
+Receive status rule
+~~~~~~~~~~~~~~~~~~~
+
+The status of a slot is decided when its byte is formed, slots in order. Each
+channel keeps an outstanding grant count and the time of its last grant. The
+window is LOOPMAX + 96 lane cycles, where 96 cycles cover the wait from
+forming a byte to sending it and the pipeline from the pins to the fill count.
+
+1. If the window has passed since the channel's last grant, its outstanding
+   count is cleared.
+2. If free >= outstanding + MaxBurst1, the slot is STARVING and outstanding
+   grows by MaxBurst1.
+3. Otherwise, if free >= outstanding + MaxBurst2, the slot is HUNGRY and
+   outstanding grows by MaxBurst2.
+4. Otherwise the slot is SATISFIED.
+
+free is the channel's number of free receive blocks. A grant restarts the
+window of all the channel's outstanding blocks. A later slot of the same byte
+sees the grants of the earlier slots. A block is free again once its last word
+has left on the client RX port.
+
+LOOPMAX must be at least the loop delay, from a status byte leaving
+serdes_tx_symbols to the last block that it grants reaching
+serdes_rx_symbols, the far end's turnaround included. With a longer loop the
+region can overflow, and the excess bursts are dropped and counted. One
+channel can therefore receive at most one region, floor(512 / CHANNELS)
+blocks, per window. At 64 channels and LOOPMAX = 1024 that is 128 bytes in
+1,120 lane cycles, or 88.9 Mb/s per channel, so the 2.9 Gb/s of the link
+needs traffic on 33 or more channels.
+
+Transmit credits
+~~~~~~~~~~~~~~~~
+
+The receiver of the status channel finds a frame by its first byte, whose six
+high bits are 1 and whose two low bits are not 11. A frame is good when all
+its 33 bytes arrive, no slot value is 11 and its DIP-2 matches. The statuses
+of a good frame are applied after its last byte, in slot order: each
+replaces the credit of the TX calendar's channel for that slot. The last slot
+of a channel in a frame decides its credit.
+
+All credits are held at zero, and the frame being received is dropped:
+
+- after a bad frame, until the next good frame;
+- after a byte of framing only, until the next good frame;
+- while the block's own receiver has no deskew lock, and until the next good
+  frame after it is locked again;
+- while status sync is lost.
+
+Status sync is lost after DIP2_LOSE consecutive bad frames and regained after
+DIP2_REGAIN consecutive good frames. The frame that completes the regain is
+applied. A bad frame or framing only counts as a DIP-2 error (register
+DIP2_ERRORS), framing only excepted. After reset, status sync is lost.
+
+Sending data
+------------
+
+The transmit buffer stores words per channel in regions of floor(512 /
+CHANNELS) blocks of two 64-bit words. A packet starts in a new block. A block
+is complete when its second word is written or when it holds the end of its
+packet.
+
+Each clk_half cycle the scheduler chooses, in round-robin order after the
+last channel chosen, one channel that has a credit of at least one block and
+at least one complete block. The burst is the channel's complete blocks, up
+to 4 blocks and up to its credit, and it ends after the first block that holds
+an end of packet. The credit is debited by the burst's blocks in the same
+cycle. If a credit refresh and a debit of one channel fall in the same cycle,
+the refresh wins and the debit is lost.
+
+The transmitter sends the burst's payload control pair, its payload words and
+any pads that rule A needs. A packet that the framer marked with err ends with
+eops 01 (abort). The words of a channel go out in the order the framer gave
+them. Bursts of different channels go out in the scheduler's order.
+
+Client TX port
+~~~~~~~~~~~~~~
+
+client_tx_ready is high when the block can take a word. A word is written to
+its channel's region, one word per cycle. A word for a channel whose region
+is full is held at the port, and client_tx_ready stays low until it fits.
+Note that this holds every other channel too, so the framer should offer a
+channel only as much as it expects to fit. A word with a channel of CHANNELS
+or more is taken and dropped, and counted in TX_BAD_CHANNEL.
+
+The framer must send each packet's words in order, sop on the first and eop on
+the last. Words of different channels may interleave in any order. A word
+without sop on a channel with no open packet is taken and dropped, and
+counted in TX_BAD_CHANNEL too.
+
+Receiving data
+--------------
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+The receive buffer stores each burst in its channel's region, starting a new
+block for every burst. It packs payload words into 64-bit words, first byte in
+bits 63:56. A word leaves on the client RX port once it is stored and either a
+later word of its burst is stored or its burst has been closed by the next
+control word. The last word of a packet carries eop, vbytes and err.
+
+Within one channel, words leave in the order they arrived. Among channels the
+order is free: any channel with a word to send may go next, and each channel
+gets a turn within CHANNELS words when the framer keeps client_rx_ready high.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+     - Counter
+   * - code or disparity error
+     - the next control word is taken as failing DIP-4
+     - CODE_ERRORS, DISP_ERRORS
+   * - control word fails DIP-4
+     - the packet of the previous burst, if still open, ends with err on its last stored word. The burst after the control word is dropped. Every other open packet gets err at its end
+     - DIP4_ERRORS
+   * - channel of CHANNELS or more
+     - the burst is dropped
+     - RX_BAD_CHANNEL
+   * - burst into a full region
+     - the rest of the burst is dropped, and its packet gets err at its end
+     - RX_REGION_FULL
+   * - burst without sop on a channel with no open packet
+     - the burst is dropped
+     - RX_MISSING_SOP
+   * - burst with sop on a channel with an open packet
+     - the open packet ends with err, and the new one starts
+     - RX_MISSING_EOP
+   * - burst over 32 words, or a non-end burst of part of a block
+     - the packet gets err at its end. Words over 32 are dropped
+     - SPACING_ERRORS
+   * - status byte comes while the status FIFO is full
+     - the byte is dropped, which breaks the frame
+     - SPACING_ERRORS
+
+A packet that has to end with err but has no stored word left ends with an
+error word: data 0, vbytes 0, eop 1, err 1, sop as it would have been.
+
+Register ring
+-------------
+
+The ring carries frames of 7 bytes, one byte per clk_ring cycle in which
+ring_in_valid is high. ring_in_start is high with the first byte. Gaps are
+allowed between bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - bit 7 write, bit 6 response, bits 5:4 status, bits 3:0 node
+   * - 1, 2
+     - register address, high byte first
+   * - 3 to 6
+     - data, most significant byte first
+
+The node of this block is node 0. A frame whose node is not 0, or whose
+response bit is set, is passed to ring_out one cycle later, unchanged. A
+request for node 0 is taken off the ring and answered with a response frame
+of the same layout, with the response bit set, the status, and the read data
+(the write data for a write). The ring master must wait for the response
+before it sends the next request for node 0. A frame for another node that
+arrives while the node is answering is still passed on. The response bytes
+leave on consecutive clk_ring cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 00
+     - done
+   * - 01
+     - the lane, half and qtr domains are in reset, or entered reset before the access finished. Nothing was written
+   * - 10
+     - no register at this address. Nothing was written
+
+While ring_rst_n is low the node takes nothing and ring_out_valid is low. A
+request in progress is lost without a response.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits. Unused bits read 0. Counters are 16-bit,
+saturating, and a write of any value clears them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - R
+     - 0x4B530040 + CHANNELS - 64
+     - 0x4B53 in bits 31:16, CHANNELS in bits 7:0
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0x00000001
+     - bit 0 tx_enable. While it is 0 the transmitter sends only idle pairs
+   * - 0x0002
+     - MAXBURST
+     - RW
+     - 0x00000024
+     - bits 3:0 MaxBurst1, bits 7:4 MaxBurst2, in blocks
+   * - 0x0003
+     - LOOPMAX
+     - RW
+     - 0x00000400
+     - bits 11:0, in lane cycles
+   * - 0x0004
+     - SYNC
+     - RW
+     - 0x00000424
+     - bits 3:0 DIP2_LOSE, bits 7:4 DIP2_REGAIN, bits 11:8 DIP4_LIMIT
+   * - 0x0005
+     - STATE
+     - R
+     - 0
+     - bit 0 deskew lock, bit 1 status sync, bit 2 sending framing only, bit 3 DIP-4 run at or over DIP4_LIMIT
+   * - 0x0010
+     - CODE_ERRORS
+     - R, W clears
+     - 0
+     - symbols with a code error, all lanes
+   * - 0x0011
+     - DISP_ERRORS
+     - R, W clears
+     - 0
+     - symbols with a disparity error
+   * - 0x0012
+     - DIP4_ERRORS
+     - R, W clears
+     - 0
+     - control words that failed DIP-4
+   * - 0x0013
+     - SPACING_ERRORS
+     - R, W clears
+     - 0
+     - breaks of rule A or B, long bursts, status FIFO overflow
+   * - 0x0014
+     - RX_BAD_CHANNEL
+     - R, W clears
+     - 0
+     - bursts for a channel of CHANNELS or more
+   * - 0x0015
+     - RX_REGION_FULL
+     - R, W clears
+     - 0
+     - bursts cut because the region was full
+   * - 0x0016
+     - RX_MISSING_SOP
+     - R, W clears
+     - 0
+     - bursts dropped for lack of sop
+   * - 0x0017
+     - RX_MISSING_EOP
+     - R, W clears
+     - 0
+     - packets ended by a new sop
+   * - 0x0018
+     - DIP2_ERRORS
+     - R, W clears
+     - 0
+     - bad status frames
+   * - 0x0019
+     - SYNC_LOSSES
+     - R, W clears
+     - 0
+     - losses of status sync
+   * - 0x001A
+     - LOCK_LOSSES
+     - R, W clears
+     - 0
+     - losses of deskew lock
+   * - 0x001B
+     - TX_BAD_CHANNEL
+     - R, W clears
+     - 0
+     - client TX words dropped
+   * - 0x0100 + i
+     - RX_CALENDAR[i]
+     - RW
+     - i mod CHANNELS
+     - bits 7:0 channel of slot i, i = 0 to 127
+   * - 0x0180 + i
+     - TX_CALENDAR[i]
+     - RW
+     - i mod CHANNELS
+     - bits 7:0 channel of slot i
+
+A calendar entry of CHANNELS or more is reported SATISFIED and refreshes no
+credit. Counters count events in the cycle they happen. A counter write and an
+event in the same cycle leave the counter at 0.
+
+Receiver lock
+-------------
+
+Each lane aligns its symbol boundary on every K28.5 it finds. The deskew gains
+lock on the first alignment cycle whose four K28.5 symbols arrive within 4
+lane cycles of each other, and from then on it delivers the lanes aligned. It
+loses lock when the next alignment cycle is not found 1,024 cycles after the
+last one, with all four lanes aligned, and counts LOCK_LOSSES. Without lock
+the receiver stores nothing and the block sends framing only. A burst in
+progress when lock is lost ends as if a DIP-4 error had happened.
+
+The DIP-4 error run counts consecutive control words that failed DIP-4 and
+clears on a good one.
+
+Resets
+------
+
+rst_n resets the lane, half and qtr domains together. Its release is
+synchronized to clk_lane. The phase of clk_half and clk_qtr starts first, and
+the half and qtr domains leave reset two of their own cycles later. After
+reset every buffer is empty, every credit is zero, status sync is lost, the
+receiver has no lock, the calendars and registers hold their reset values,
+and the transmitter starts with an alignment cycle followed by idle pairs.
+While these domains are in reset, client_tx_ready and client_rx_valid are low,
+serdes_tx_symbols is 0, and the ring node answers with status 01. A word
+offered at the first clk_half edge after client_tx_ready rises is taken.
+
+ring_rst_n resets the ring node alone. Its release is synchronized to
+clk_ring. The data path, credits, buffers and registers carry on. An access
+that the node had already handed to the register side may still complete
+there, but no response is sent. The first request after the release is
+answered normally.

@@ -1,0 +1,215 @@
+kotka-spi4 microarchitecture
+============================
+
+This document gives the units of kotka_spi4 and the signals between them. It
+is the contract between the RTL files. What is seen at the ports is in the
+interface document, which wins where the two differ.
+
+Clocks, resets and phase
+------------------------
+
+clock_reset (instance u_clock_reset) makes every clock and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - clk_lane_gated
+     - clk_lane (scan_clk in shift) through u_lane_mux and u_lane_gate, held on
+   * - clk_half
+     - output of u_half_gate, open on every second lane edge
+   * - clk_qtr
+     - output of u_qtr_gate, open on every fourth lane edge
+   * - clk_ring_muxed
+     - clk_ring (scan_clk in shift) through u_ring_mux
+   * - rst_lane_n, rst_half_n, rst_qtr_n, rst_ring_n
+     - reset of each domain, asserted asynchronously, released on its own clock
+   * - lane_phase[1:0]
+     - lane-domain count, 0 and 2 in the lane cycles that start with a clk_half edge, 0 in those that start with a clk_qtr edge
+
+u_half_gate has GATE = lane_phase[0], so the next lane edge passes when
+lane_phase is odd. u_qtr_gate has GATE = (lane_phase == 3). SCE of all three
+gates is test_mode. lane_phase is held at 0 while rst_lane_n is low, so the
+divided clocks stop in reset and start with the first lane cycle after it.
+rst_half_n and rst_qtr_n are released two of their own edges after
+rst_lane_n. client_half_phase is a flop that equals lane_phase[0].
+
+Paths among the lane, half and qtr domains are ordinary synchronous paths.
+A lane-domain register that a half-domain register samples must hold its
+value over the half edge, and a half-domain signal is seen by lane logic in
+both lane cycles of its half cycle. A qtr-domain signal is seen by half logic
+in two half cycles. Units that must act once per change use a toggle: the
+sender flips a bit when it presents new data, and the receiver acts when the
+bit differs from the copy it keeps.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+     - Cell
+   * - clock_gate
+     - clk, enable, test_enable, gated_clk
+     - sky130_fd_sc_hd__sdlclkp_4, instance u_cell
+   * - clock_mux
+     - clk0, clk1, select, clk_out
+     - sky130_fd_sc_hd__mux2_2, instance u_cell
+   * - sync_2ff
+     - clk, rst_n, d, q
+     - two flops, stage1 and stage2, reset to 0
+   * - sram_512x32
+     - clk, write_enable, write_address[8:0], write_data[31:0], read_enable, read_address[8:0], read_data[31:0]
+     - sky130_sram_2kbyte_1rw1r_32x512_8, instance u_macro
+
+sram_512x32 writes through port 0 and reads through port 1, both on clk.
+read_data is valid from about 3 ns after the falling edge that follows the
+read until 1 ns after the next rising edge, so it is captured at that next
+rising edge and never used later.
+
+Receive path
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Inputs
+     - Outputs
+   * - rx_lane (u_rx_lane0 to 3)
+     - lane
+     - symbol_in[9:0]
+     - out_byte[7:0], out_k, out_code_error, out_disparity_error, out_comma (K28.5), two cycles after the pin
+   * - rx_deskew
+     - lane
+     - in_byte[31:0] (lane 0 in 31:24), in_k[3:0], in_error[3:0], in_comma[3:0]
+     - out_valid, out_byte[31:0], out_k[3:0], out_error[3:0], lock, lock_lost (pulse)
+   * - rx_word
+     - lane
+     - the deskew outputs, cfg_dip4_limit[3:0]
+     - write FIFO entry, status byte, events, dip4_over
+   * - rx_buffer
+     - lane and half
+     - write FIFO entry, client_rx_ready
+     - client RX port, rx_free_blocks, events
+
+out_valid of rx_deskew is low in the deleted alignment cycles and while there
+is no lock.
+
+Write FIFO entry
+~~~~~~~~~~~~~~~~
+
+rx_word writes at most one entry per lane cycle into the four-entry write
+FIFO inside rx_buffer, with no backpressure. A full FIFO drops the entry and
+raises event_fifo_overflow (counted as a spacing error). The parts of an
+entry apply in this order: data, close, open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - entry_valid
+     - an entry is written in this lane cycle
+   * - entry_data_valid, entry_data[63:0]
+     - a packed word of the open burst, first byte in 63:56. A partial last word is padded with zeros
+   * - entry_close
+     - the open burst ends here
+   * - entry_close_eop, entry_close_vbytes[2:0]
+     - the burst ends its packet, with vbytes in its last stored word (0 means 8)
+   * - entry_close_error
+     - the packet of this burst must end with err now (abort, DIP-4 failure, code error, lock loss)
+   * - entry_dip4_fail
+     - the control word failed DIP-4: every other open packet gets err at its end
+   * - entry_burst_error
+     - the burst broke a format rule: its packet gets err at its end
+   * - entry_open, entry_channel[7:0], entry_sop
+     - a burst starts for this channel. A burst after a failed control word is never opened
+
+The RX status byte goes to status_engine as status_byte_valid and
+status_byte[7:0] in the lane domain. rx_word raises event_dip4_error and
+event_spacing_error for one lane cycle per event, and holds dip4_over while
+the DIP-4 error run is at or over cfg_dip4_limit.
+
+rx_free_blocks is a half-domain bus of CHANNELS fields of FREE_WIDTH =
+$clog2(BLOCKS + 1) bits, channel 0 in the low bits, where BLOCKS = 512 /
+CHANNELS. rx_buffer raises the half-domain events event_bad_channel,
+event_region_full, event_missing_sop and event_missing_eop for one half cycle
+each.
+
+Transmit path
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Inputs
+     - Outputs
+   * - tx_buffer
+     - half
+     - client TX port, burst command
+     - sendable blocks per channel, burst words, event_tx_bad_channel
+   * - tx_sched
+     - half
+     - sendable blocks, credit updates, cfg_tx_enable, cfg_maxburst1, cfg_maxburst2
+     - burst command
+   * - tx_word
+     - half and lane
+     - burst words, status byte
+     - lane bytes
+   * - tx_lane (u_tx_lane0 to 3)
+     - lane
+     - in_byte[7:0], in_k
+     - symbol_out[9:0], registered, 0 in reset
+
+Burst words go from tx_buffer to a FIFO inside tx_word, written on clk_half:
+burst_word_valid, burst_word_data[63:0], burst_word_first, burst_word_channel[7:0],
+burst_word_sop (with first), burst_word_last, burst_word_eop, burst_word_vbytes[2:0],
+burst_word_error (with last). tx_word returns burst_word_space, high while its
+FIFO can take at least 4 more words.
+
+Credit updates come from status_engine in the qtr domain as a set of four:
+credit_toggle, credit_valid[3:0], credit_channel[31:0] (8 bits each, slot
+order from bit 0), credit_status[7:0] (2 bits each). tx_sched applies a set
+once, at the first half edge at which credit_toggle differs from its copy, in
+slot order, converting STARVING and HUNGRY by cfg_maxburst1 and cfg_maxburst2.
+credit_zero holds every credit at zero while it is high.
+
+The TX status byte goes from status_engine to tx_word by toggles:
+status_out_byte[7:0] and status_out_toggle (qtr domain, flipped when a new
+byte is presented), status_taken_toggle (lane domain, flipped by tx_word when
+it takes the byte). status_engine presents the next byte only once the two
+toggles are equal again.
+
+Status engine
+-------------
+
+status_engine runs on clk_qtr. Its RX status FIFO of four bytes is written on
+clk_lane and read once per qtr cycle. Its calendars are written on clk_half
+through the register port and read on clk_qtr. Its inputs are the RX status
+byte, lock and dip4_over (lane domain), rx_free_blocks and the configuration
+(half domain). Its outputs are the credit updates, credit_zero, the TX status
+byte, status_sync and framing_only, and the events event_status_overflow (lane
+domain pulse), event_dip2_error_toggle and event_sync_loss_toggle (qtr domain
+toggles).
+
+Register ring
+-------------
+
+reg_ring holds the ring node on clk_ring_muxed, the handshake through
+sync_2ff into clk_half, the configuration registers and the counters. Counters
+of lane-domain events are clocked on clk_lane_gated and cleared by a write
+strobe held for one half cycle. Counters of half-domain events and of the
+status engine's toggles are clocked on clk_half. Its register port to the
+calendars is calendar_write, calendar_select_tx, calendar_slot[6:0],
+calendar_data[7:0] and calendar_read_data[7:0] for the addressed slot.
+
+Configuration outputs, all in the half domain: cfg_tx_enable,
+cfg_maxburst1[3:0], cfg_maxburst2[3:0], cfg_loopmax[11:0],
+cfg_dip2_lose[3:0], cfg_dip2_regain[3:0], cfg_dip4_limit[3:0].
