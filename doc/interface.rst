@@ -348,9 +348,11 @@ serdes_tx_symbols to the last block that it grants reaching
 serdes_rx_symbols, the far end's turnaround included. With a longer loop the
 region can overflow, and the excess bursts are dropped and counted. One
 channel can therefore receive at most one region, floor(512 / CHANNELS)
-blocks, per window. At 64 channels and LOOPMAX = 1024 that is 128 bytes in
-1,120 lane cycles, or 88.9 Mb/s per channel, so the 2.9 Gb/s of the link
-needs traffic on 33 or more channels.
+blocks, per window. At 64 channels and the reset value LOOPMAX = 1536 that is
+128 bytes in 1,632 lane cycles, or 61.0 Mb/s per channel, so the 2.9 Gb/s of
+the link needs traffic on 48 or more channels. The reset value covers a far
+end that keeps a credit until its next frame, two frames of 561 lane cycles
+when every burst is 64 bytes long.
 
 Transmit credits
 ~~~~~~~~~~~~~~~~
@@ -372,8 +374,9 @@ All credits are held at zero, and the frame being received is dropped:
 
 Status sync is lost after DIP2_LOSE consecutive bad frames and regained after
 DIP2_REGAIN consecutive good frames. The frame that completes the regain is
-applied. A bad frame or framing only counts as a DIP-2 error (register
-DIP2_ERRORS), framing only excepted. After reset, status sync is lost.
+applied. A bad frame counts as a DIP-2 error (register DIP2_ERRORS). Framing
+only is not counted and leaves the sync state as it is. After reset, status
+sync is lost.
 
 Sending data
 ------------
@@ -539,7 +542,7 @@ saturating, and a write of any value clears them.
    * - 0x0003
      - LOOPMAX
      - RW
-     - 0x00000400
+     - 0x00000600
      - bits 11:0, in lane cycles
    * - 0x0004
      - SYNC

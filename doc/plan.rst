@@ -1,0 +1,510 @@
+kotka-spi4 plan
+===============
+
+kotka-spi4 is the SPI-4.2-over-serial system interface of the OC-48 framer.
+It is one flat block in sky130hd of about 38,000 cells and eight 512x32 SRAMs.
+On the west edge it connects to four SERDES lanes that carry 10-bit 8b/10b
+symbols on clk_lane (97.2 MHz). On the east edge it connects to the framer's
+channel datapath, which moves 64-bit words with a 14-bit header on clk_half
+(48.6 MHz). A register ring on the north edge configures the block and reads
+its error counters.
+
+What you see at the ports and in the registers is specified in the kotka-spi4
+interface document, which is authoritative for behaviour. The units and the
+signals between them are in the kotka-spi4 microarchitecture document. This
+plan gives the sizes, clocks, floorplan and budgets, with the arithmetic
+behind them.
+
+Data flow
+---------
+
+Receive data enters on serdes_rx_symbols. Each lane is aligned on commas,
+decoded and deskewed on the alignment cycles (rx_lane, rx_deskew, clk_lane).
+rx_word destripes two 16-bit words per lane cycle, decodes control pairs,
+checks DIP-4, realigns the payload and packs 64-bit words. The words cross
+to clk_half through a write FIFO and are stored per channel in four SRAMs
+(rx_buffer). They leave on the client RX port as soon as their end flag is
+known.
+
+Transmit data enters on the client TX port and is stored per channel in four
+more SRAMs (tx_buffer). tx_sched picks a channel with credit and complete
+blocks every clk_half cycle. tx_word builds control pairs, computes DIP-4,
+inserts status bytes and alignment cycles and stripes the words onto four
+lanes, and tx_lane encodes them.
+
+status_engine (clk_qtr) forms the status frames that report the receive
+regions to the far end, and turns the frames that the far end sends into
+transmit credits. reg_ring holds the ring node, the configuration registers
+and the counters.
+
+Line format
+-----------
+
+The line format is specified in the section Line format of the kotka-spi4
+interface document. In short, a lane cycle carries four bytes, or two 16-bit
+words. A burst is a control pair (a marker word and a control word) followed
+by at most 32 payload words. A status marker (K28.2) carries one status byte,
+a plain marker (K28.4) carries none. An alignment cycle (K28.5 on all lanes)
+comes every 1,024 lane cycles and is deleted by the receiver.
+
+The two spacing rules of that section bound what the receiver must absorb.
+
+Rule A (from R1). A burst of n payload words takes at least 4 x ceil(n/4)
+words from the start of its pair to the start of the next pair. Without it,
+back-to-back 9-byte bursts need two SRAM writes in 1.75 clk_half cycles each,
+and the write port falls behind. With it, a burst of k 64-bit words takes at
+least 4k line words, which is k clk_half cycles, and the write port (one word
+per clk_half cycle) keeps up. The rule costs at most one pad word, and only
+for a burst with n mod 4 = 1.
+
+Rule B (from R2). Status markers are at least 4 lane cycles apart. Without
+it, two status bytes can reach the receiver within one clk_qtr cycle, and
+the status engine, which takes one byte per clk_qtr cycle, loses one. The
+frame then fails DIP-2 and credits go to zero. With it, at most one status
+byte arrives per clk_qtr cycle, and a four-entry FIFO on clk_lane absorbs the
+phase.
+
+Buffers
+-------
+
+Each direction uses four sky130_sram_2kbyte_1rw1r_32x512_8 macros as 1,024
+words of 64 bits. Bank 0 holds words 0 to 511 and bank 1 words 512 to 1023,
+and each bank is a low and a high macro side by side. Port 0 only writes and
+port 1 only reads, so one write and one read are issued every clk_half cycle.
+A word becomes readable in the cycle after its write, so a read never meets
+a write of the same word.
+
+The buffer is split into equal regions of whole 16-byte blocks (two words),
+one region per channel.
+
+======================  =====================  ===========================
+CHANNELS                blocks per region      bytes per region
+======================  =====================  ===========================
+32                      16                     256
+48                      10 (32 blocks unused)  160
+64                      8                      128
+96                      5 (32 blocks unused)   80
+======================  =====================  ===========================
+
+A region is a circular queue of blocks, with its read pointer, write pointer
+and fill count in flops. The SRAM word carries data only, so every block has
+a 7-bit descriptor in flops:
+
+==========  ==============================================
+Bits        Meaning
+==========  ==============================================
+1           start of packet at the block's first word
+1           end of packet in the block
+1           which of the two words holds the end
+3           valid bytes of the end word (0 means 8)
+1           error
+==========  ==============================================
+
+The 512 blocks of a direction hold 512 x 7 = 3,584 descriptor flops, which is
+most of the 5,000 flops of each buffer unit. Descriptors are written rarely,
+so they are clocked through clock gates and need no recirculating
+multiplexer.
+
+Write FIFO depth
+~~~~~~~~~~~~~~~~
+
+rx_word writes at most one entry per lane cycle into a FIFO that the receive
+write side empties on clk_half, one entry per clk_half cycle. An entry
+carries a close, an open and a packed word, applied in that order.
+
+Rule A sets the rate. A burst of n payload words makes ceil(n/4) packed words,
+and rule A gives it at least 4 x ceil(n/4) line words, which is ceil(n/4)
+clk_half cycles. rx_word keeps the entry count at the data rate by holding a
+burst's close and the next burst's open until the next burst's first packed
+word, and writing them with it. Without that, a burst of four words (six line
+words) would make two entries in three lane cycles, and legal traffic would
+fill the FIFO. A close goes alone only after a second idle control word, by
+which time the line has carried at least two idle pairs, or after a failed
+control word.
+
+The depth is four entries. One clk_half cycle can see two entries arrive,
+because the first word of a burst can finish in either lane cycle of a
+clk_half cycle, and the read pointer moves only on clk_half edges. A deleted
+alignment cycle only widens a gap. A full FIFO drops the entry and counts a
+spacing error.
+
+Flow control
+------------
+
+Credits follow the sections Receive status rule and Transmit credits of the
+kotka-spi4 interface document. A received status replaces the channel's
+transmit credit: STARVING gives MaxBurst1 blocks, HUNGRY gives MaxBurst2 and
+SATISFIED gives none. A grant that the far end never uses cannot be seen, so
+the loop needs a bound. LOOPMAX, a register in lane cycles, bounds the delay
+from a status byte leaving the block to the last block that it grants
+arriving, the far end's turnaround included.
+
+A grant counts as outstanding for a window of LOOPMAX + 96 lane cycles from
+the evaluation of its status. The receive side reports STARVING or HUNGRY only
+when the region's free blocks cover that grant and every outstanding one.
+The 96 cycles cover what lies on this side of the loop:
+
+=============================================  ==========================
+Part                                           lane cycles, estimate
+=============================================  ==========================
+byte formed to status marker sent              up to 18 (a 64-byte burst
+                                               and an alignment cycle)
+handover from clk_qtr to tx_word               up to 4
+pins to fill count (see Receive latency)       18
+total                                          about 40, of 96
+=============================================  ==========================
+
+The message model checks that no region overflows while the loop stays within
+LOOPMAX, and shows the overflow beyond it. The pipeline model checks the
+window against the fill count pipeline.
+
+Note that the far end applies a frame's statuses only after the frame's last
+byte, and keeps a credit until the next good frame replaces it. A grant in
+the first byte of a frame can therefore be used up to 65 status byte times
+after it leaves. Status bytes ride in status markers, one per burst, so at
+full load with 64-byte bursts a byte takes 17 lane cycles and the 65 byte
+times alone are 1,105 lane cycles. The reset value of LOOPMAX is therefore
+1,536. Set LOOPMAX from the loop that is actually measured, as the section
+LOOPMAX of the kotka-spi4 integration notes describes.
+
+One channel
+~~~~~~~~~~~
+
+One channel can receive at most one region per window, which is
+floor(512 / CHANNELS) blocks. At 64 channels and the reset value LOOPMAX =
+1,536:
+
+- 8 blocks of 16 bytes = 128 bytes = 1,024 bits per window,
+- window = 1,536 + 96 = 1,632 lane cycles = 16.79 us,
+- ceiling = 1,024 bits / 16.79 us = 61.0 Mb/s per channel.
+
+The 2,900 Mb/s goal therefore needs traffic on at least 2,900 / 61.0 = 47.5,
+or 48, channels. This follows from the equal regions of the requirements.
+
+=========  ==============  ========================  ========================
+LOOPMAX    window          ceiling of one channel    channels for 2,900 Mb/s
+=========  ==============  ========================  ========================
+512        608             163.7 Mb/s                18
+1,024      1,120           88.9 Mb/s                 33
+1,536      1,632           61.0 Mb/s                 48
+2,048      2,144           46.4 Mb/s                 63
+=========  ==============  ========================  ========================
+
+Scheduler
+~~~~~~~~~
+
+Every clk_half cycle tx_sched forms the eligible set (a credit of at least
+one block and at least one complete block), picks the next channel after the
+last one in round-robin order and debits the burst's blocks in the same
+cycle. A burst ends after the first block that holds an end of packet (R3).
+A refresh and a debit of one channel in the same cycle are resolved in favour
+of the refresh, as the interface document states, and the pipeline model
+checks it.
+
+Status framing
+--------------
+
+A status frame is three framing values (11), the 128 slots of the calendar
+and DIP-2 over the 128 slots. That is 132 two-bit values, or exactly 33
+bytes, so every frame starts on a byte boundary (C5). One framing value
+would give 130 values, 32.5 bytes, and the frame alignment would drift by a
+half byte each frame. The frame format is in the section Status channel of
+the kotka-spi4 interface document.
+
+The status engine produces at most one byte per clk_qtr cycle and hands each
+byte to tx_word once. A frame on an idle link takes 33 x 4 = 132 lane cycles,
+and at full load with 64-byte bursts 33 x 17 = 561 lane cycles.
+
+A frame's statuses are applied only after its DIP-2 passes (C3). After a bad
+frame, a byte of framing only, or a loss of deskew lock, every credit is held
+at zero until the next good frame. Status sync is lost after DIP2_LOSE
+consecutive bad frames and regained after DIP2_REGAIN good ones, and every
+credit is zero meanwhile.
+
+The block sends framing only (bytes of 0xFF) while its own receiver has no
+deskew lock or its DIP-4 error run is at or over DIP4_LIMIT, as SPI-4.2 does.
+The frames it sends never depend on its own status sync, and a received
+framing-only stream zeroes credits but is not echoed (R7). If a block sent
+framing only on losing status sync, the far end would lose sync in turn, and
+both ends would send framing only forever.
+
+Errors
+~~~~~~
+
+The receive error cases are listed in the section Errors of the kotka-spi4
+interface document. Two of them came out of the review of this plan. A packet
+whose end is lost to a DIP-4 error or a dropped burst ends with err on its
+last stored word, and a packet that must end with no stored word left ends
+with an error word that needs no SRAM block (C1). A new sop on an open
+channel ends the open packet with err.
+
+Resets
+------
+
+Each reset acts on its own domains, as the section Resets of the kotka-spi4
+interface document specifies.
+
+=============  ===========================  ====================================
+Reset          Domains                      Ports meanwhile
+=============  ===========================  ====================================
+rst_n          clk_lane, clk_half, clk_qtr  client_tx_ready and client_rx_valid
+                                            low, serdes_tx_symbols 0, ring
+                                            answers with status 01
+ring_rst_n     clk_ring                     ring_out_valid low, nothing taken,
+                                            data path carries on
+=============  ===========================  ====================================
+
+The release of rst_n is synchronized on clk_lane. The phase counter starts
+first, so clk_half and clk_qtr start with the first lane cycle after reset,
+and the half and qtr domains leave reset two of their own cycles later. The
+release of ring_rst_n is synchronized on clk_ring. The testbench must reset each
+domain alone in mid-traffic and make an access in the first cycle after
+each reset ends.
+
+Clocks
+------
+
+=========  ======================================  ==========  ============
+Clock      Source                                  Period      Insertion
+                                                               target
+=========  ======================================  ==========  ============
+clk_lane   pin, clock_mux, clock gate held on      10.288 ns   3.5 ns
+clk_half   pin, clock_mux, gate open every 2nd     20.576 ns   4.0 ns from
+           lane edge                                           clk_lane pin
+clk_qtr    pin, clock_mux, gate open every 4th     41.152 ns   4.0 ns from
+           lane edge                                           clk_lane pin
+clk_ring   pin, clock_mux                          50 ns       none
+scan_clk   pin, into every clock_mux               40 ns       none
+=========  ======================================  ==========  ============
+
+The divided clocks are clock gates (sky130_fd_sc_hd__sdlclkp through
+clock_gate) on the muxed clk_lane, enabled by a two-bit phase counter on
+clk_lane. clk_half is high for one lane half-period in every two lane cycles
+and clk_qtr in every four, so they are declared as generated clocks with
+-edges {1 2 5} and {1 2 9} on the gate outputs. The lane tree passes a gate
+of the same cell held on, so the three trees start from the same delay. In
+shift mode every clock_mux selects scan_clk and the gates' test enable holds
+them open.
+
+A divider flop was rejected (R9). Its clock-to-output, buffer and a second
+multiplexer put 2.21 ns ahead of the clk_half tree at ss, and the tree
+reached about 4.05 ns against 4.0 ns.
+
+==========================================  ==============  ==============
+Stage at ss                                 clk_lane        clk_half
+==========================================  ==============  ==============
+clock_mux and gate                          1.1 ns          1.1 ns
+trunk from the pin to the middle band        0.6 ns          0.6 ns
+distribution and leaves                     1.2 ns          1.8 ns
+                                            (band ends)     (whole core)
+total                                       2.9 ns          3.5 ns
+target                                      3.5 ns          4.0 ns
+==========================================  ==============  ==============
+
+The registers that exchange data between clk_lane and the divided clocks sit
+together at the west end of the middle band, where both trees must meet
+within 0.6 ns. clk_qtr has the same stages as clk_half with fewer sinks. A
+trial clock tree confirms this budget before the outline is frozen.
+
+Crossings
+~~~~~~~~~
+
+Paths among clk_lane, clk_half and clk_qtr are synchronous single-cycle paths
+at the faster clock, at both corners, with no false path, clock group or
+multicycle path. A lane register that a half register samples holds its value
+over the half edge, and a unit that must act once per change uses a toggle,
+as the kotka-spi4 microarchitecture document describes.
+
+The ring is the only asynchronous crossing. clk_ring is asynchronous to every
+other clock, and the ring node crosses into clk_half by a request and
+acknowledge handshake through sync_2ff. These are the only paths declared
+asynchronous.
+
+Rates and budgets
+-----------------
+
+Link rate
+~~~~~~~~~
+
+A 64-byte burst is 32 payload words and a 2-word pair, or 34 words, which is
+17 lane cycles.
+
+- 512 bits / (17 x 10.288 ns) = 512 bits / 174.9 ns = 2,927 Mb/s,
+- less one alignment cycle in 1,024 (0.1%) = 2,924 Mb/s.
+
+That is 0.8% over the 2,900 Mb/s goal of the workload and 17.5% over the
+2,488 Mb/s of the OC-48 client. Shorter bursts lower the rate, because every
+burst pays for its pair and rule A may add a pad.
+
+Client ports
+~~~~~~~~~~~~
+
+A client port moves one 64-bit word per clk_half cycle, 64 bits x 48.6 MHz =
+3,110 Mb/s, which is 6% over the link rate in each direction.
+
+SRAM read
+~~~~~~~~~
+
+The read address is launched at a rising edge of clk_half, the macro reads on
+the falling edge, and the data is captured straight into the client RX output
+register (R4).
+
+- clk_half falls 10.288 / 2 = 5.14 ns after it rises,
+- so 20.576 - 5.14 = 15.43 ns remain to the next rising edge,
+- and 14.8 ns after the 0.62 ns uncertainty.
+
+That leaves about 14 ns for the macro's output, the bank multiplexer and the
+output register. The macro's output is valid about 3 ns after the falling
+edge, which leaves about 11.8 ns for the multiplexer. At clk_lane only
+4.83 ns (5.14 ns less 0.31 ns) would remain after the falling edge for the
+macro, the multiplexer and the skew to the macros, and that is why the
+buffers run on clk_half. The macro's timing is from its typical-only model, derated 10%, so
+these figures are estimates.
+
+Ports
+~~~~~
+
+The budget inside the block is the period less the uncertainty and the
+external delay. Outputs also lose the tree insertion ahead of the launching
+register.
+
+==================  =========  ===========  ========  ===========  ============
+Interface           Period     External     Inside    Insertion    Left for
+                                                      at launch    outputs
+==================  =========  ===========  ========  ===========  ============
+SERDES (west)       10.288 ns  3.6 ns       6.38 ns   2.9 ns       3.48 ns
+client (east)       20.576 ns  10.3 ns      9.66 ns   3.5 ns       6.16 ns
+client_half_phase   10.288 ns  5.15 ns      4.83 ns   2.9 ns       1.93 ns
+ring (north)        50 ns      22.5 ns      26.0 ns   small        about 26 ns
+scan shift          40 ns      12 ns        26.8 ns   small        about 26 ns
+==================  =========  ===========  ========  ===========  ============
+
+client_half_phase has the smallest margin. Its flop is placed at the east end
+of the middle band, on a lane branch of the same length as the west branch,
+and drives the pin directly. Every input port has a minimum external delay of
+0, so each input needs hold delay of about its tree's insertion at ff. That is
+about 120 inputs of a few delay cells each, well inside the hold-buffer limit
+of 8% of cell area.
+
+Receive latency
+---------------
+
+The first 64-bit word of a burst leaves the east port at most 12 clk_half
+cycles after the first symbol of its control pair reaches the earliest lane.
+The worst case has the pair on word 1, an alignment cycle between the pair
+and the payload, 4 symbols of skew and the late clk_half phase.
+
+===================================================  =============
+Stage                                                clk_lane
+                                                     cycles
+===================================================  =============
+input register with comma alignment                  1
+decode                                               1
+deskew with 4 symbols of skew                        6
+destripe and pair decode                             1
+pack, pair on word 1 and one alignment cycle         4
+wait for a clk_half edge                             1
+write FIFO and write register                        2
+SRAM write                                           2
+read and data into the output register               4
+total                                                22
+===================================================  =============
+
+22 lane cycles are 11 clk_half cycles, one inside the limit of 12. The first
+draft reached 25 lane cycles (12.5 clk_half cycles), and comma alignment in
+the input register's cycle and the direct capture of read data removed three
+(R4). The workload run prints FIGURE rx_latency_half_cycles, which sign-off
+holds to 12.
+
+Area and outline
+----------------
+
+The standard-cell area comes from the flop and cell mix of the units, before
+the clock tree and repair:
+
+=========================================  ========  ============
+Cells                                      Count     Area
+=========================================  ========  ============
+scan flops (sdfxtp)                        9,200     0.24 mm2
+scan flops with reset (sdfrtp)             5,600     0.18 mm2
+clock gates                                1,700     0.03 mm2
+other cells                                23,000    0.17 mm2
+total                                      39,500    0.62 mm2
+=========================================  ========  ============
+
+The first estimate of 0.45 mm2 was too small, because the 14,800 scan flops
+alone are 0.42 mm2 (R10). CHANNELS is set after the first synthesis to bring
+the cell count nearest 38,000, at about 90 cells per channel.
+
+Utilization counts standard cells and macros over the core, as the floorplan
+and the sign-off report count it.
+
+- macros: 8 x 683.1 um x 416.54 um = 2.28 mm2,
+- cells and macros: 2.28 + 0.62 = 2.90 mm2,
+- core at 48%: 2.90 / 0.48 = 6.04 mm2,
+- at 1.6:1: width = sqrt(6.04 x 1.6) = 3.11 mm, height = 1.94 mm.
+
+The outline is fixed at RTL freeze from the measured cell area. Counting
+cells alone over the core less the macros (R11) would give 2.28 + 0.62 / 0.48
+= 3.57 mm2. That core is 2.39 mm wide at 1.6:1 and cannot hold a row of four
+unrotated macros (2.73 mm), and rotated rows leave an 80 um channel for about
+300 bus signals, so it is not used. The chosen reading puts the cells at
+0.62 / (6.04 - 2.28) = 16.5% of the free area, which is low on average but
+dense in the channels next to the macro ports.
+
+Floorplan
+---------
+
+The macros stand unrotated in two rows of four. Four macros and five gaps of
+75 um give 4 x 683.1 + 5 x 75 = 3,107 um, the core width.
+
+==============  ========  ===================================================
+Region          Height    Contents
+==============  ========  ===================================================
+north channel   220 um    rx_buffer read side, RX descriptors, client RX port
+                          at the east end, ring node under the ring pins
+north row       417 um    RX macros, port 1 (read) facing north, port 0
+                          (write) facing south
+middle band     660 um    rx_lane, rx_deskew, rx_word, tx_word and tx_lane
+                          at the west end, then the crossing registers,
+                          rx_buffer write side,
+                          tx_buffer read side, tx_sched, status_engine,
+                          registers
+south row       417 um    TX macros, port 0 (write) facing south, port 1
+                          (read) facing north
+south channel   220 um    client TX port at the east end, tx_buffer write
+                          side, TX descriptors
+==============  ========  ===================================================
+
+The regions add up to 1,934 um of the 1,942 um core height, and the rest
+goes to the channels. Receive data flows from the west pins along the middle
+band, up into the north row and out along the north channel to the east.
+Transmit data flows from the east pins along the south channel, up through
+the south row and west along the middle band to the lanes. The macro gaps
+carry descriptor and pointer traffic between the channels and the band.
+
+The pin order is given per edge in the kotka-spi4 integration notes.
+
+Power grid
+----------
+
+Signals route on met1 to met4. The grid uses met4 straps outside the macros
+and met5 straps over the whole core, joined to the macros' met4 supply pins.
+The block is fed at both ends of each met5 strap, on the west and east edges,
+where the chip's met5 rails continue.
+
+The static drop limit is 2% per rail at the typical corner, 36 mV at 1.80 V.
+Each SRAM is taken as 4 mW at 48.6 MHz, 32 mW for the eight, and the cells'
+power comes from the activity of the workload run. The SRAM power is an
+assumption of the requirements, not a figure of the macro's model. In a
+hierarchy the limit is shared among the levels, because their drops add, so
+the 2% of this block is its own share from the met5 feed points, and the
+chip's grid up to those points needs a share of its own.
+
+Estimates
+---------
+
+These figures rest on the SRAM's typical-only model or on assumptions, and
+are estimates until the flow measures them: the SRAM read budget, the SRAM
+power and the static drop, the standard-cell area and the outline, and the
+clock insertion budget until the trial clock tree.
