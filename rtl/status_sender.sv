@@ -1,0 +1,267 @@
+// Status frame sender
+
+module status_sender #(
+  parameter  int CHANNELS   = 64,
+  localparam int FREE_WIDTH = $clog2(512 / CHANNELS + 1)
+) (
+  input  logic                             clk_qtr,
+  input  logic                             rst_qtr_n,
+  input  logic                             test_mode,
+  input  logic                             send_frames,
+  input  logic                             status_taken_toggle,
+  output logic [7:0]                       status_out_byte,
+  output logic                             status_out_toggle,
+  output logic                             framing_only,
+  output logic [19:0]                      calendar_group,
+  input  logic [31:0]                      calendar_channels,
+  input  logic [CHANNELS*FREE_WIDTH-1:0]   rx_free_blocks,
+  input  logic [3:0]                       cfg_maxburst1,
+  input  logic [3:0]                       cfg_maxburst2,
+  input  logic [11:0]                      cfg_loopmax
+);
+
+  localparam int CHANNEL_WIDTH = $clog2(CHANNELS);
+  localparam int ROOM_WIDTH    = FREE_WIDTH + 3;
+  localparam int STAMP_WIDTH   = 11;
+  localparam int LAST_BYTE     = 32;
+
+  logic [5:0]               byte_index;
+  logic [5:0]               byte_index_next;
+  logic                     ready;
+  logic                     commit;
+  logic [STAMP_WIDTH-1:0]   now;
+  logic [STAMP_WIDTH-1:0]   window;
+  logic [STAMP_WIDTH-1:0]   deadline_next;
+  logic [1:0]               dip;
+  logic [1:0]               dip_next;
+  logic [7:0]               frame_byte;
+
+  logic [7:0]               slot_channel [4];
+  logic [3:0]               slot_active;
+  logic [3:0]               slot_in_range;
+  logic [3:0]               next_in_range;
+  logic [CHANNEL_WIDTH-1:0] slot_row [4];
+
+  logic [FREE_WIDTH-1:0]    outstanding [CHANNELS];
+  logic [CHANNELS-1:0]      expired;
+
+  logic [FREE_WIDTH-1:0]    slot_free [4];
+  logic [FREE_WIDTH-1:0]    slot_outstanding [4];
+  logic [3:0]               slot_expired;
+  logic [ROOM_WIDTH-1:0]    room_fresh [4];
+  logic [ROOM_WIDTH-1:0]    room_in [4];
+  logic [ROOM_WIDTH-1:0]    room_after [4];
+  logic [ROOM_WIDTH-1:0]    room_starving [4];
+  logic [ROOM_WIDTH-1:0]    room_hungry [4];
+  logic [FREE_WIDTH-1:0]    outstanding_after [4];
+  logic [3:0]               slot_granted;
+  logic [1:0]               slot_status [4];
+  logic [1:0]               value [4];
+
+
+  // Hand over a byte once the previous one is taken
+  assign ready  = (status_out_toggle == status_taken_toggle);
+  assign commit = ready && send_frames;
+
+  always_comb begin
+    byte_index_next = byte_index;
+    if (ready) begin
+      if (!send_frames || byte_index == 6'(LAST_BYTE)) begin
+        byte_index_next = 6'd0;
+      end else begin
+        byte_index_next = byte_index + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      byte_index <= 6'd0;
+      status_out_toggle <= 1'b0;
+      framing_only <= 1'b0;
+    end else begin
+      byte_index <= byte_index_next;
+      if (ready) begin
+        status_out_toggle <= ~status_out_toggle;
+        framing_only <= ~send_frames;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    if (ready) begin
+      status_out_byte <= send_frames ? frame_byte : 8'hFF;
+    end
+    if (commit) begin
+      dip <= dip_next;
+    end
+  end
+
+  // Count time and derive the window in qtr cycles
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      now <= '0;
+      window <= '0;
+    end else begin
+      now <= now + 1'b1;
+      window <= STAMP_WIDTH'((13'(cfg_loopmax) + 13'd99) >> 2);
+    end
+  end
+
+  // Fetch the calendar slots of the next byte
+  // Position 3 holds slot 4b and positions 0 to 2 hold slots 4b-3 to 4b-1.
+  assign calendar_group[4:0]   = byte_index_next[4:0];
+  assign calendar_group[9:5]   = byte_index_next[4:0] - 5'd1;
+  assign calendar_group[14:10] = byte_index_next[4:0] - 5'd1;
+  assign calendar_group[19:15] = byte_index_next[4:0] - 5'd1;
+
+  assign next_in_range[0] = (byte_index_next != 6'd0);
+  assign next_in_range[1] = (byte_index_next != 6'd0);
+  assign next_in_range[2] = (byte_index_next != 6'd0);
+  assign next_in_range[3] = (byte_index_next != 6'(LAST_BYTE));
+
+  always_ff @(posedge clk_qtr) begin
+    for (int p = 0; p < 4; p++) begin
+      slot_channel[p] <= calendar_channels[8*((p+1)%4) +: 8];
+    end
+  end
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      slot_active <= '0;
+      slot_in_range <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        slot_in_range[p] <= next_in_range[p];
+        slot_active[p] <= next_in_range[p] && (calendar_channels[8*((p+1)%4) +: 8] < 8'(CHANNELS));
+      end
+    end
+  end
+
+  // Read the channel state of each slot
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_row[p] = slot_channel[p][CHANNEL_WIDTH-1:0];
+      slot_free[p] = rx_free_blocks[FREE_WIDTH*slot_row[p] +: FREE_WIDTH];
+      slot_outstanding[p] = outstanding[slot_row[p]];
+      slot_expired[p] = expired[slot_row[p]];
+      if (slot_expired[p]) begin
+        room_fresh[p] = ROOM_WIDTH'(slot_free[p]);
+      end else begin
+        room_fresh[p] = ROOM_WIDTH'(slot_free[p]) - ROOM_WIDTH'(slot_outstanding[p]);
+      end
+    end
+  end
+
+  // Decide the slots in order
+  // A later slot of the same channel continues from the room that the
+  // earlier slot left, so it sees that slot's grant.
+  always_comb begin : decide
+    logic [ROOM_WIDTH-1:0] chain [4];
+
+    chain = room_fresh;
+    for (int p = 0; p < 4; p++) begin
+      room_in[p] = room_fresh[p];
+      for (int q = 0; q < p; q++) begin
+        if (slot_active[q] && slot_channel[q] == slot_channel[p]) begin
+          room_in[p] = chain[q];
+        end
+      end
+      room_starving[p] = room_in[p] - ROOM_WIDTH'(cfg_maxburst1);
+      room_hungry[p] = room_in[p] - ROOM_WIDTH'(cfg_maxburst2);
+      if (!slot_active[p]) begin
+        slot_status[p] = 2'b10;
+        slot_granted[p] = 1'b0;
+        chain[p] = room_in[p];
+      end else if (!room_starving[p][ROOM_WIDTH-1]) begin
+        slot_status[p] = 2'b00;
+        slot_granted[p] = 1'b1;
+        chain[p] = room_starving[p];
+      end else if (!room_hungry[p][ROOM_WIDTH-1]) begin
+        slot_status[p] = 2'b01;
+        slot_granted[p] = 1'b1;
+        chain[p] = room_hungry[p];
+      end else begin
+        slot_status[p] = 2'b10;
+        slot_granted[p] = 1'b0;
+        chain[p] = room_in[p];
+      end
+      room_after[p] = chain[p];
+      outstanding_after[p] = slot_free[p] - room_after[p][FREE_WIDTH-1:0];
+    end
+  end
+
+  // Assemble the byte with framing and DIP-2
+  always_comb begin
+    dip_next = (byte_index == 6'd0) ? 2'b00 : dip;
+    for (int p = 0; p < 4; p++) begin
+      value[p] = slot_status[p];
+      if (slot_in_range[p]) begin
+        dip_next = {dip_next[0], dip_next[1]} ^ slot_status[p];
+      end
+    end
+    if (byte_index == 6'd0) begin
+      value[0] = 2'b11;
+      value[1] = 2'b11;
+      value[2] = 2'b11;
+    end
+    if (byte_index == 6'(LAST_BYTE)) begin
+      value[3] = dip_next;
+    end
+    frame_byte = {value[0], value[1], value[2], value[3]};
+  end
+
+  // Mark the end of the window of a new grant
+  // A channel's count is cleared in the cycle in which the time reaches its
+  // deadline, the first cycle in which its age exceeds the window. The 11-bit
+  // time wraps only after the longest window, so the deadline is met once.
+  assign deadline_next = now + window + 1'b1;
+
+  // Store the channel state, one gated row per channel
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic                  row_hit;
+    logic                  row_enable;
+    logic                  row_clk;
+    logic [FREE_WIDTH-1:0] row_outstanding;
+    logic [FREE_WIDTH-1:0] row_value;
+    logic [STAMP_WIDTH-1:0] row_deadline;
+
+    always_comb begin
+      row_hit = 1'b0;
+      row_value = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (slot_active[p] && slot_row[p] == CHANNEL_WIDTH'(c)) begin
+          row_value = outstanding_after[p];
+          if (slot_granted[p] || slot_expired[p]) begin
+            row_hit = 1'b1;
+          end
+        end
+      end
+    end
+
+    assign expired[c] = (row_outstanding != '0) && (row_deadline == now);
+    assign row_enable = (commit && row_hit) || expired[c];
+
+    clock_gate u_gate (
+      .clk        (clk_qtr),
+      .enable     (row_enable),
+      .test_enable(test_mode),
+      .gated_clk  (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_qtr_n) begin
+      if (!rst_qtr_n) begin
+        row_outstanding <= '0;
+      end else begin
+        row_outstanding <= (commit && row_hit) ? row_value : '0;
+      end
+    end
+
+    always_ff @(posedge row_clk) begin
+      row_deadline <= deadline_next;
+    end
+
+    assign outstanding[c] = row_outstanding;
+  end
+
+endmodule

@@ -1,0 +1,477 @@
+// Status engine unit test
+
+`timescale 1ns / 1ps
+
+module status_engine_tb;
+
+  localparam int CHANNELS   = 64;
+  localparam int FREE_WIDTH = $clog2(512 / CHANNELS + 1);
+
+  logic clk_lane = 1'b0;
+  logic rst_n = 1'b0;
+  logic clk_lane_gated;
+  logic clk_half;
+  logic clk_qtr;
+  logic clk_ring_muxed;
+  logic rst_lane_n;
+  logic rst_half_n;
+  logic rst_qtr_n;
+  logic rst_ring_n;
+  logic [1:0] lane_phase;
+  logic client_half_phase;
+
+  logic                           status_byte_valid = 1'b0;
+  logic [7:0]                     status_byte = 8'd0;
+  logic                           lock = 1'b0;
+  logic                           dip4_over = 1'b0;
+  logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks = '0;
+  logic [3:0]                     cfg_maxburst1 = 4'd4;
+  logic [3:0]                     cfg_maxburst2 = 4'd2;
+  logic [11:0]                    cfg_loopmax = 12'd0;
+  logic [3:0]                     cfg_dip2_lose = 4'd2;
+  logic [3:0]                     cfg_dip2_regain = 4'd2;
+  logic                           calendar_write = 1'b0;
+  logic                           calendar_select_tx = 1'b0;
+  logic [6:0]                     calendar_slot = 7'd0;
+  logic [7:0]                     calendar_data = 8'd0;
+  logic [7:0]                     calendar_read_data;
+  logic [7:0]                     status_out_byte;
+  logic                           status_out_toggle;
+  logic                           status_taken_toggle = 1'b0;
+  logic                           credit_toggle;
+  logic [3:0]                     credit_valid;
+  logic [31:0]                    credit_channel;
+  logic [7:0]                     credit_status;
+  logic                           credit_zero;
+  logic                           status_sync;
+  logic                           framing_only;
+  logic                           event_status_overflow;
+  logic                           event_dip2_error_toggle;
+  logic                           event_sync_loss_toggle;
+
+  int errors = 0;
+
+  clock_reset u_clock_reset (
+    .clk_lane         (clk_lane),
+    .rst_n            (rst_n),
+    .clk_ring         (1'b0),
+    .ring_rst_n       (1'b0),
+    .scan_clk         (1'b0),
+    .test_mode        (1'b0),
+    .clk_lane_gated   (clk_lane_gated),
+    .clk_half         (clk_half),
+    .clk_qtr          (clk_qtr),
+    .clk_ring_muxed   (clk_ring_muxed),
+    .rst_lane_n       (rst_lane_n),
+    .rst_half_n       (rst_half_n),
+    .rst_qtr_n        (rst_qtr_n),
+    .rst_ring_n       (rst_ring_n),
+    .lane_phase       (lane_phase),
+    .client_half_phase(client_half_phase)
+  );
+
+  status_engine #(
+    .CHANNELS(CHANNELS)
+  ) dut (
+    .test_mode(1'b0),
+    .*
+  );
+
+  always #5.144 clk_lane = ~clk_lane;
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      errors++;
+      if (errors < 20) begin
+        $display("FAIL %0t: %s", $time, message);
+      end
+    end
+  endtask
+
+  // Model of the calendars
+  logic [7:0] rx_calendar [128];
+  logic [7:0] tx_calendar [128];
+
+  // Take status bytes like the transmitter, after a few lane cycles
+  logic [7:0] sent [$];
+  logic       taking = 1'b1;
+
+  always @(posedge clk_lane_gated) begin
+    if (taking && rst_lane_n && status_out_toggle != status_taken_toggle) begin
+      repeat ($urandom_range(0, 2)) @(posedge clk_lane_gated);
+      sent.push_back(status_out_byte);
+      status_taken_toggle <= status_out_toggle;
+    end
+  end
+
+  // Model of the receive status rule, run at every byte the engine forms
+  // A grant keeps the window in force when it was made, as the engine does.
+  int         qtr_time = 0;
+  int         outstanding [CHANNELS];
+  int         deadline [CHANNELS];
+  int         model_index = 0;
+  int         model_dip = 0;
+  logic [7:0] expected [$];
+  logic       toggle_seen = 1'b0;
+  logic       model_on = 1'b1;
+  int         grants = 0;
+  int         expiries = 0;
+
+  function automatic int free_of(input int channel);
+    return int'(rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH]);
+  endfunction
+
+  function automatic int decide(input int channel);
+    int window;
+    int free;
+    window = (int'(cfg_loopmax) + 96 + 3) / 4;
+    if (channel >= CHANNELS) begin
+      return 2;
+    end
+    if (outstanding[channel] > 0 && qtr_time > deadline[channel]) begin
+      outstanding[channel] = 0;
+      expiries++;
+    end
+    free = free_of(channel);
+    if (free >= outstanding[channel] + int'(cfg_maxburst1)) begin
+      outstanding[channel] += int'(cfg_maxburst1);
+      deadline[channel] = qtr_time + window;
+      grants++;
+      return 0;
+    end
+    if (free >= outstanding[channel] + int'(cfg_maxburst2)) begin
+      outstanding[channel] += int'(cfg_maxburst2);
+      deadline[channel] = qtr_time + window;
+      grants++;
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  always @(posedge clk_qtr) begin
+    logic framing;
+    logic [7:0] value;
+    int   slot;
+    int   status;
+
+    framing = !(lock && !dip4_over);
+    qtr_time++;
+    #1;
+    if (rst_qtr_n && status_out_toggle != toggle_seen) begin
+      toggle_seen = status_out_toggle;
+      if (framing_only) begin
+        value = 8'hFF;
+        model_index = 0;
+      end else begin
+        value = 8'h00;
+        for (int p = 0; p < 4; p++) begin
+          slot = 4 * model_index + p - 3;
+          if (slot < 0) begin
+            status = 3;
+          end else if (slot > 127) begin
+            status = model_dip;
+          end else begin
+            status = decide(int'(rx_calendar[slot]));
+            model_dip = {model_dip[0], model_dip[1]} ^ status;
+            if (slot == 0) begin
+              model_dip = status;
+            end
+          end
+          value = {value[5:0], 2'(status)};
+        end
+        model_index = (model_index == 32) ? 0 : model_index + 1;
+      end
+      if (model_on) begin
+        expected.push_back(value);
+      end
+    end
+  end
+
+  // Send status bytes into the receiver, one per qtr cycle at most
+  task automatic push_byte(input logic [7:0] value);
+    @(posedge clk_lane_gated);
+    status_byte <= value;
+    status_byte_valid <= 1'b1;
+    @(posedge clk_lane_gated);
+    status_byte_valid <= 1'b0;
+    repeat (2) @(posedge clk_lane_gated);
+  endtask
+
+  task automatic push_frame(input logic [1:0] statuses [128], input logic corrupt);
+    logic [1:0] values [132];
+    logic [1:0] dip;
+    dip = 2'b00;
+    values[0] = 2'b11;
+    values[1] = 2'b11;
+    values[2] = 2'b11;
+    for (int s = 0; s < 128; s++) begin
+      values[s+3] = statuses[s];
+      dip = {dip[0], dip[1]} ^ statuses[s];
+    end
+    values[131] = corrupt ? ~dip : dip;
+    for (int b = 0; b < 33; b++) begin
+      push_byte({values[4*b], values[4*b+1], values[4*b+2], values[4*b+3]});
+    end
+  endtask
+
+  // Collect the credit sets
+  logic [1:0] applied [128];
+  logic [7:0] applied_channel [128];
+  logic       applied_valid [128];
+  int         sets = 0;
+  logic       credit_seen = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (rst_half_n && credit_toggle != credit_seen) begin
+      credit_seen = credit_toggle;
+      for (int j = 0; j < 4; j++) begin
+        applied[4*(sets%32)+j] = credit_status[2*j +: 2];
+        applied_channel[4*(sets%32)+j] = credit_channel[8*j +: 8];
+        applied_valid[4*(sets%32)+j] = credit_valid[j];
+      end
+      sets++;
+    end
+  end
+
+  task automatic write_calendar(input logic tx, input int slot, input int channel);
+    @(posedge clk_half);
+    calendar_write <= 1'b1;
+    calendar_select_tx <= tx;
+    calendar_slot <= 7'(slot);
+    calendar_data <= 8'(channel);
+    @(posedge clk_half);
+    calendar_write <= 1'b0;
+    #1;
+    check(calendar_read_data == 8'(channel), "calendar reads back the written channel");
+    if (tx) begin
+      tx_calendar[slot] = 8'(channel);
+    end else begin
+      rx_calendar[slot] = 8'(channel);
+    end
+  endtask
+
+  task automatic set_free(input int channel, input int value);
+    rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH] = FREE_WIDTH'(value);
+  endtask
+
+  task automatic compare_sent(input string label);
+    int count;
+    count = 0;
+    while (expected.size() > 0 && sent.size() > 0) begin
+      logic [7:0] a;
+      logic [7:0] b;
+      a = expected.pop_front();
+      b = sent.pop_front();
+      check(a == b, $sformatf("%s: byte %0d sent %02x, expected %02x", label, count, b, a));
+      count++;
+    end
+    $display("status_engine_tb: %s, %0d bytes compared", label, count);
+  endtask
+
+  logic [1:0] frame [128];
+  logic       dip2_toggle_before;
+  logic       loss_toggle_before;
+
+  initial begin
+    for (int s = 0; s < 128; s++) begin
+      rx_calendar[s] = 8'(s % CHANNELS);
+      tx_calendar[s] = 8'(s % CHANNELS);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      outstanding[c] = 0;
+      deadline[c] = 0;
+      set_free(c, 8);
+    end
+    // Reset twice, since the simulator starts every flop at 0
+    repeat (3) @(posedge clk_lane);
+    rst_n = 1'b1;
+    @(posedge rst_qtr_n);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk_lane);
+    rst_n = 1'b1;
+    @(posedge rst_qtr_n);
+
+    // Send framing only without lock
+    $display("status_engine_tb: framing only after reset");
+    check(credit_zero && !status_sync, "credits zero and sync lost after reset");
+    repeat (10) @(posedge clk_qtr);
+    check(framing_only, "framing only without lock");
+    compare_sent("no lock");
+    check(calendar_read_data == 8'd0, "calendar slot 0 resets to 0");
+
+    // Calendar with repeats in one byte and an unused channel
+    $display("status_engine_tb: calendar writes");
+    write_calendar(1'b0, 5, 9);
+    write_calendar(1'b0, 6, 9);
+    write_calendar(1'b0, 7, 9);
+    write_calendar(1'b0, 8, 9);
+    write_calendar(1'b0, 12, 200);
+    write_calendar(1'b0, 13, CHANNELS);
+    write_calendar(1'b1, 3, 17);
+    write_calendar(1'b1, 127, 70);
+    calendar_slot = 7'd100;
+    calendar_select_tx = 1'b1;
+    #1;
+    check(calendar_read_data == 8'(100 % CHANNELS), $sformatf("TX calendar slot 100 reset value, read %0d", calendar_read_data));
+
+    // Send frames with free blocks that change
+    $display("status_engine_tb: frames with lock");
+    set_free(9, 14);
+    set_free(3, 3);
+    set_free(4, 1);
+    set_free(5, 0);
+    @(negedge clk_qtr);
+    lock = 1'b1;
+    repeat (33 * 6) begin
+      @(negedge clk_qtr);
+      if ($urandom_range(0, 7) == 0) begin
+        set_free($urandom_range(0, CHANNELS - 1), $urandom_range(0, 512 / CHANNELS));
+      end
+    end
+    compare_sent("frames");
+    check(grants > 100 && expiries > 10, $sformatf("model saw %0d grants and %0d expiries", grants, expiries));
+    $display("status_engine_tb: %0d grants, %0d expiries", grants, expiries);
+
+    // Hold the far end back so that bytes wait
+    $display("status_engine_tb: slow taker and long window");
+    cfg_loopmax = 12'd2000;
+    repeat (2) @(posedge clk_qtr);
+    repeat (20) begin
+      @(negedge clk_qtr);
+      taking = 1'b0;
+      repeat ($urandom_range(1, 3)) @(negedge clk_qtr);
+      taking = 1'b1;
+    end
+    repeat (33 * 2) @(negedge clk_qtr);
+    compare_sent("slow taker");
+
+    // Lose lock in mid-frame, then DIP-4 over the limit
+    $display("status_engine_tb: lock loss and DIP-4 limit");
+    repeat (7) @(negedge clk_qtr);
+    lock = 1'b0;
+    repeat (5) @(negedge clk_qtr);
+    lock = 1'b1;
+    repeat (20) @(negedge clk_qtr);
+    dip4_over = 1'b1;
+    repeat (5) @(negedge clk_qtr);
+    check(framing_only, "framing only over the DIP-4 limit");
+    dip4_over = 1'b0;
+    repeat (40) @(negedge clk_qtr);
+    compare_sent("lock loss");
+
+    // Receive good frames until sync
+    $display("status_engine_tb: receive and regain sync");
+    for (int s = 0; s < 128; s++) begin
+      frame[s] = 2'($urandom_range(0, 2));
+    end
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(!status_sync && credit_zero && sets == 0, "one good frame does not regain");
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(status_sync && !credit_zero, "second good frame regains sync");
+    check(sets == 32, $sformatf("32 credit sets applied, saw %0d", sets));
+    for (int s = 0; s < 128; s++) begin
+      check(applied[s] == frame[s], $sformatf("slot %0d status", s));
+      check(applied_channel[s] == tx_calendar[s], $sformatf("slot %0d channel", s));
+      check(applied_valid[s] == (tx_calendar[s] < CHANNELS), $sformatf("slot %0d valid", s));
+    end
+
+    // Back-to-back frames apply while the next one arrives
+    $display("status_engine_tb: back-to-back frames");
+    for (int s = 0; s < 128; s++) begin
+      frame[s] = 2'($urandom_range(0, 2));
+    end
+    push_frame(frame, 1'b0);
+    for (int s = 0; s < 128; s++) begin
+      frame[s] = 2'($urandom_range(0, 2));
+    end
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(sets == 96, $sformatf("96 credit sets applied, saw %0d", sets));
+    for (int s = 0; s < 128; s++) begin
+      check(applied[s] == frame[s], $sformatf("back-to-back slot %0d status", s));
+    end
+
+    // A bad frame zeroes credits, and two lose sync
+    $display("status_engine_tb: DIP-2 errors and sync loss");
+    dip2_toggle_before = event_dip2_error_toggle;
+    loss_toggle_before = event_sync_loss_toggle;
+    push_frame(frame, 1'b1);
+    repeat (4) @(posedge clk_qtr);
+    check(credit_zero && status_sync, "bad frame zeroes credits, sync kept");
+    check(event_dip2_error_toggle != dip2_toggle_before, "DIP-2 error event");
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(!credit_zero && sets == 128, "good frame after a bad one applies");
+    frame[40] = 2'b11;
+    push_frame(frame, 1'b0);
+    frame[40] = 2'b00;
+    push_frame(frame, 1'b1);
+    repeat (4) @(posedge clk_qtr);
+    check(!status_sync && credit_zero, "two bad frames lose sync");
+    check(event_sync_loss_toggle != loss_toggle_before, "sync loss event");
+    check(sets == 128, "bad frames apply nothing");
+
+    // Framing only and lock loss hold credits at zero
+    $display("status_engine_tb: framing only received");
+    push_frame(frame, 1'b0);
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(status_sync && !credit_zero && sets == 160, "sync regained");
+    push_byte(8'hFF);
+    repeat (4) @(posedge clk_qtr);
+    check(credit_zero && status_sync, "framing only zeroes credits");
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(!credit_zero && sets == 192, "good frame after framing only applies");
+    lock = 1'b0;
+    repeat (3) @(posedge clk_qtr);
+    check(credit_zero, "credits zero without lock");
+    lock = 1'b1;
+    repeat (3) @(posedge clk_qtr);
+    check(credit_zero, "credits stay zero after lock returns");
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(!credit_zero && sets == 224, "good frame after lock returns applies");
+
+    // Overflow the status FIFO
+    $display("status_engine_tb: status FIFO overflow");
+    fork
+      begin
+        @(posedge clk_lane_gated);
+        status_byte <= 8'h00;
+        status_byte_valid <= 1'b1;
+        repeat (6) @(posedge clk_lane_gated);
+        status_byte_valid <= 1'b0;
+      end
+      begin
+        int overflows;
+        overflows = 0;
+        repeat (10) begin
+          @(posedge clk_lane_gated);
+          #1;
+          if (event_status_overflow) begin
+            overflows++;
+          end
+        end
+        // Six bytes meet four entries and one or two reads
+        check(overflows >= 1 && overflows <= 2, $sformatf("one or two bytes dropped, saw %0d", overflows));
+      end
+    join
+
+    if (errors == 0) begin
+      $display("status_engine_tb: PASS");
+    end else begin
+      $display("status_engine_tb: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("status_engine_tb: FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
