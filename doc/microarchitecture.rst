@@ -106,17 +106,20 @@ Write FIFO entry
 rx_word writes at most one entry per lane cycle into the four-entry write
 FIFO inside rx_buffer, with no backpressure. A full FIFO drops the entry and
 raises event_fifo_overflow (counted as a spacing error). The parts of an
-entry apply in this order: close, open, data.
+entry apply in this order: data, close, open.
 
 The write side retires one entry per clk_half cycle, so rx_word must not make
-more entries than spacing rule A allows for data. It holds the close of a
-burst and the open of the next one and writes them with the next burst's first
-data word. A burst of n payload words then makes exactly ceil(n/4) entries,
-and rule A gives it at least ceil(n/4) clk_half cycles. A close is written
-alone only when the second control word after the burst is idle too, or when
-a control word failed, and a failed control word opens nothing. The partial
-last word of a burst is written when the burst's control word closes it,
-before the close.
+more entries than spacing rule A allows for data. It holds each finished
+packed word until the next word of the stream shows whether the burst goes
+on. A payload word after it releases it alone. A marker keeps it until the
+control word, and the word then goes with that control word's close and open
+in one entry. Pads keep it too. A burst of n payload words therefore makes
+exactly ceil(n/4) entries, and rule A gives it at least ceil(n/4) clk_half
+cycles. An entry without data is written only for a control word that closes
+nothing stored (a burst that lost its words, or an idle control word after
+another) and has something to say: a failed DIP-4, or the close of a burst
+whose every word was dropped. The hold costs at most one lane cycle of
+latency on the first word of a burst.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +129,7 @@ before the close.
    * - entry_valid
      - an entry is written in this lane cycle
    * - entry_data_valid, entry_data[63:0]
-     - a packed word of the open burst (after this entry's open, if any), first byte in 63:56. A partial last word is padded with zeros
+     - a packed word of the open burst, first byte in 63:56. A partial last word is padded with zeros
    * - entry_close
      - the open burst ends here
    * - entry_close_eop, entry_close_vbytes[2:0]

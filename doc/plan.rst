@@ -110,17 +110,16 @@ Write FIFO depth
 
 rx_word writes at most one entry per lane cycle into a FIFO that the receive
 write side empties on clk_half, one entry per clk_half cycle. An entry
-carries a close, an open and a packed word, applied in that order.
+carries a packed word, a close and an open, applied in that order.
 
 Rule A sets the rate. A burst of n payload words makes ceil(n/4) packed words,
 and rule A gives it at least 4 x ceil(n/4) line words, which is ceil(n/4)
-clk_half cycles. rx_word keeps the entry count at the data rate by holding a
-burst's close and the next burst's open until the next burst's first packed
-word, and writing them with it. Without that, a burst of four words (six line
-words) would make two entries in three lane cycles, and legal traffic would
-fill the FIFO. A close goes alone only after a second idle control word, by
-which time the line has carried at least two idle pairs, or after a failed
-control word.
+clk_half cycles. rx_word keeps the entry count at the data rate by holding
+each finished word until the next word of the stream shows whether the burst
+goes on, so that a burst's last word, its close and the next burst's open
+travel in one entry. Without that, a 64-byte burst would make nine entries in
+8.5 clk_half cycles, and back-to-back bursts would fill the FIFO. The hold
+costs at most one lane cycle on the first word of a burst.
 
 The depth is four entries. One clk_half cycle can see two entries arrive,
 because the first word of a burst can finish in either lane cycle of a
