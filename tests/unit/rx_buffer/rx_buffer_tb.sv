@@ -1,0 +1,822 @@
+// Receive buffer unit testbench
+
+`timescale 1ns / 1ps
+
+module rx_buffer_tb;
+
+  parameter int CHANNELS = 64;
+  localparam int BLOCKS = 512 / CHANNELS;
+  localparam int FREE_WIDTH = $clog2(BLOCKS + 1);
+  localparam realtime LANE_HALF_PERIOD = 5.144ns;
+
+  typedef struct {
+    bit          data_valid;
+    bit [63:0]   data;
+    bit          close;
+    bit          close_eop;
+    bit [2:0]    close_vbytes;
+    bit          close_error;
+    bit          dip4_fail;
+    bit          burst_error;
+    bit          open;
+    bit [7:0]    channel;
+    bit          sop;
+  } entry_t;
+
+  typedef struct {
+    bit [63:0] data;
+    bit [13:0] header;
+    bit        block_end;
+  } word_t;
+
+  // Clocks as clock_reset makes them: clk_half is high for one lane
+  // half-period on every second lane edge
+  logic clk_lane = 1'b0;
+  logic clk_half = 1'b0;
+  bit   half_edge_next = 1'b1;
+
+  initial begin
+    forever begin
+      #(LANE_HALF_PERIOD);
+      clk_lane = 1'b1;
+      if (half_edge_next)
+        clk_half = 1'b1;
+      half_edge_next = !half_edge_next;
+      #(LANE_HALF_PERIOD);
+      clk_lane = 1'b0;
+      clk_half = 1'b0;
+    end
+  end
+
+  logic                           rst_lane_n = 1'b1;
+  logic                           rst_half_n = 1'b1;
+  logic                           entry_valid = 1'b0;
+  logic                           entry_data_valid = 1'b0;
+  logic [63:0]                    entry_data = '0;
+  logic                           entry_close = 1'b0;
+  logic                           entry_close_eop = 1'b0;
+  logic [2:0]                     entry_close_vbytes = '0;
+  logic                           entry_close_error = 1'b0;
+  logic                           entry_dip4_fail = 1'b0;
+  logic                           entry_burst_error = 1'b0;
+  logic                           entry_open = 1'b0;
+  logic [7:0]                     entry_channel = '0;
+  logic                           entry_sop = 1'b0;
+  logic                           client_rx_ready = 1'b0;
+  logic [63:0]                    client_rx_data;
+  logic [13:0]                    client_rx_header;
+  logic                           client_rx_valid;
+  logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks;
+  logic                           event_fifo_overflow;
+  logic                           event_bad_channel;
+  logic                           event_region_full;
+  logic                           event_missing_sop;
+  logic                           event_missing_eop;
+
+  rx_buffer #(
+    .CHANNELS(CHANNELS)
+  ) u_rx_buffer (
+    .clk_lane           (clk_lane),
+    .clk_half           (clk_half),
+    .rst_lane_n         (rst_lane_n),
+    .rst_half_n         (rst_half_n),
+    .test_mode          (1'b0),
+    .entry_valid        (entry_valid),
+    .entry_data_valid   (entry_data_valid),
+    .entry_data         (entry_data),
+    .entry_close        (entry_close),
+    .entry_close_eop    (entry_close_eop),
+    .entry_close_vbytes (entry_close_vbytes),
+    .entry_close_error  (entry_close_error),
+    .entry_dip4_fail    (entry_dip4_fail),
+    .entry_burst_error  (entry_burst_error),
+    .entry_open         (entry_open),
+    .entry_channel      (entry_channel),
+    .entry_sop          (entry_sop),
+    .client_rx_ready    (client_rx_ready),
+    .client_rx_data     (client_rx_data),
+    .client_rx_header   (client_rx_header),
+    .client_rx_valid    (client_rx_valid),
+    .rx_free_blocks     (rx_free_blocks),
+    .event_fifo_overflow(event_fifo_overflow),
+    .event_bad_channel  (event_bad_channel),
+    .event_region_full  (event_region_full),
+    .event_missing_sop  (event_missing_sop),
+    .event_missing_eop  (event_missing_eop)
+  );
+
+  // Test state
+  int errors = 0;
+  int words_taken = 0;
+  int ready_percent = 100;
+  int gap_min = 1;
+  int gap_max = 1;
+  entry_t to_send [$];
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  // Reference model of the buffer at entry level. The expected words of
+  // every channel share one queue, in the order of each channel.
+  word_t   expected [$];
+  int      expected_count [CHANNELS];
+  bit      model_open [CHANNELS];
+  bit      model_error [CHANNELS];
+  bit      model_stored [CHANNELS];
+  int      model_free [CHANNELS];
+  bit      burst_active;
+  bit [7:0] burst_channel;
+  bit      burst_discard;
+  bit      burst_cut;
+  bit      burst_half_block;
+  bit      pending_valid;
+  word_t   pending;
+  int      expect_bad_channel;
+  int      expect_region_full;
+  int      expect_missing_sop;
+  int      expect_missing_eop;
+  int      expect_overflow;
+  int      seen_bad_channel;
+  int      seen_region_full;
+  int      seen_missing_sop;
+  int      seen_missing_eop;
+  int      seen_overflow;
+
+  function automatic bit [13:0] header_of(input int channel, input bit sop, input bit eop,
+                                          input bit [2:0] vbytes, input bit err);
+    return {8'(channel), sop, eop, vbytes, err};
+  endfunction
+
+  task automatic model_reset();
+    expected.delete();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expected_count[channel] = 0;
+      model_open[channel] = 0;
+      model_error[channel] = 0;
+      model_stored[channel] = 0;
+      model_free[channel] = BLOCKS;
+    end
+    burst_active = 0;
+    pending_valid = 0;
+    expect_bad_channel = 0;
+    expect_region_full = 0;
+    expect_missing_sop = 0;
+    expect_missing_eop = 0;
+    expect_overflow = 0;
+    seen_bad_channel = 0;
+    seen_region_full = 0;
+    seen_missing_sop = 0;
+    seen_missing_eop = 0;
+    seen_overflow = 0;
+  endtask
+
+  task automatic model_push(input int channel, input word_t word);
+    expected.push_back(word);
+    expected_count[channel]++;
+  endtask
+
+  task automatic model_error_word(input int channel);
+    word_t word;
+    word.data = '0;
+    word.header = header_of(channel, !model_stored[channel], 1, 0, 1);
+    word.block_end = 0;
+    model_push(channel, word);
+  endtask
+
+  task automatic model_entry(input entry_t entry);
+    int channel;
+    channel = burst_channel;
+
+    // Data
+    if (entry.data_valid && burst_active && !burst_discard && !burst_cut) begin
+      if (!burst_half_block && model_free[channel] == 0) begin
+        burst_cut = 1;
+        model_error[channel] = 1;
+        expect_region_full++;
+      end else begin
+        if (pending_valid)
+          model_push(channel, pending);
+        pending.data = entry.data;
+        pending.header = header_of(channel, !model_stored[channel], 0, 0, 0);
+        pending.block_end = burst_half_block;
+        pending_valid = 1;
+        if (!burst_half_block)
+          model_free[channel]--;
+        burst_half_block = !burst_half_block;
+        model_stored[channel] = 1;
+      end
+    end
+    if (entry.burst_error && burst_active && !burst_discard)
+      model_error[channel] = 1;
+
+    // Close
+    if ((entry.close || entry.open) && burst_active) begin
+      if (!burst_discard) begin
+        bit ends;
+        ends = entry.close && (entry.close_eop || entry.close_error);
+        if (pending_valid) begin
+          pending.block_end = 1;
+          if (ends) begin
+            pending.header[4] = 1;
+            pending.header[3:1] = entry.close_eop ? entry.close_vbytes : 3'd0;
+            pending.header[0] = entry.close_error || model_error[channel];
+          end
+          model_push(channel, pending);
+        end else if (ends) begin
+          model_error_word(channel);
+        end
+        if (ends) begin
+          model_open[channel] = 0;
+          model_error[channel] = 0;
+          model_stored[channel] = 0;
+        end
+      end
+      burst_active = 0;
+      pending_valid = 0;
+    end
+
+    // DIP-4 failure
+    if (entry.dip4_fail) begin
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (model_open[other])
+          model_error[other] = 1;
+      end
+    end
+
+    // Open
+    if (entry.open) begin
+      burst_active = 1;
+      burst_channel = entry.channel;
+      burst_discard = 0;
+      burst_cut = 0;
+      burst_half_block = 0;
+      if (entry.channel >= CHANNELS) begin
+        burst_discard = 1;
+        expect_bad_channel++;
+      end else if (!entry.sop && !model_open[entry.channel]) begin
+        burst_discard = 1;
+        expect_missing_sop++;
+      end else if (entry.sop) begin
+        if (model_open[entry.channel]) begin
+          expect_missing_eop++;
+          model_error_word(entry.channel);
+        end
+        model_open[entry.channel] = 1;
+        model_error[entry.channel] = 0;
+        model_stored[entry.channel] = 0;
+      end
+    end
+  endtask
+
+  // Mirror of the write FIFO pointers, to know which entries are taken
+  int fifo_write_count = 0;
+  int fifo_read_count = 0;
+  int lane_cycle = 0;
+  bit half_edge_now;
+  realtime entry_time [$];
+
+  always @(posedge clk_lane) begin
+    bit full;
+    lane_cycle++;
+    half_edge_now = clk_half;
+    if (!rst_lane_n) begin
+      fifo_write_count = 0;
+      fifo_read_count = 0;
+    end else begin
+      full = fifo_write_count - fifo_read_count == 4;
+      if (half_edge_now && rst_half_n && fifo_write_count != fifo_read_count)
+        fifo_read_count++;
+      if (entry_valid) begin
+        if (full) begin
+          expect_overflow++;
+        end else begin
+          entry_t entry;
+          fifo_write_count++;
+          entry.data_valid = entry_data_valid;
+          entry.data = entry_data;
+          entry.close = entry_close;
+          entry.close_eop = entry_close_eop;
+          entry.close_vbytes = entry_close_vbytes;
+          entry.close_error = entry_close_error;
+          entry.dip4_fail = entry_dip4_fail;
+          entry.burst_error = entry_burst_error;
+          entry.open = entry_open;
+          entry.channel = entry_channel;
+          entry.sop = entry_sop;
+          model_entry(entry);
+        end
+      end
+    end
+    if (event_fifo_overflow)
+      seen_overflow++;
+  end
+
+  // Drive entries on the falling lane edge with the chosen gaps
+  int gap_left = 0;
+
+  always @(negedge clk_lane) begin
+    entry_valid <= 1'b0;
+    if (gap_left > 0) begin
+      gap_left--;
+    end else if (to_send.size() > 0) begin
+      entry_t entry;
+      entry = to_send.pop_front();
+      entry_valid <= 1'b1;
+      entry_data_valid <= entry.data_valid;
+      entry_data <= entry.data;
+      entry_close <= entry.close;
+      entry_close_eop <= entry.close_eop;
+      entry_close_vbytes <= entry.close_vbytes;
+      entry_close_error <= entry.close_error;
+      entry_dip4_fail <= entry.dip4_fail;
+      entry_burst_error <= entry.burst_error;
+      entry_open <= entry.open;
+      entry_channel <= entry.channel;
+      entry_sop <= entry.sop;
+      gap_left = $urandom_range(gap_max, gap_min);
+    end
+  end
+
+  // Client side: random ready, and the port rules
+  bit        last_valid = 0;
+  bit        last_ready = 0;
+  bit [63:0] last_data;
+  bit [13:0] last_header;
+  int        since_turn [CHANNELS];
+  bit        check_fairness = 0;
+
+  always @(negedge clk_half) begin
+    client_rx_ready <= $urandom_range(99) < ready_percent;
+  end
+
+  always @(posedge clk_half) begin
+    if (rst_half_n) begin
+      if (last_valid && !last_ready) begin
+        if (!client_rx_valid)
+          fail("client_rx_valid fell before the word was taken");
+        else if (client_rx_data != last_data || client_rx_header != last_header)
+          fail("word changed before it was taken");
+      end
+      if (client_rx_valid && client_rx_ready) begin
+        int channel;
+        word_t word;
+        channel = client_rx_header[13:6];
+        words_taken++;
+        if (channel >= CHANNELS || expected_count[channel] == 0) begin
+          fail($sformatf("unexpected word channel %0d header %h data %h", channel, client_rx_header,
+                         client_rx_data));
+        end else begin
+          for (int index = 0; index < expected.size(); index++) begin
+            if (expected[index].header[13:6] == 8'(channel)) begin
+              word = expected[index];
+              expected.delete(index);
+              break;
+            end
+          end
+          expected_count[channel]--;
+          if (word.data != client_rx_data || word.header != client_rx_header)
+            fail($sformatf("channel %0d got header %h data %h, expected header %h data %h", channel,
+                           client_rx_header, client_rx_data, word.header, word.data));
+          if (word.block_end)
+            model_free[channel]++;
+          if (check_fairness) begin
+            for (int other = 0; other < CHANNELS; other++) begin
+              if (other == channel || expected_count[other] == 0)
+                since_turn[other] = 0;
+              else
+                since_turn[other]++;
+              if (since_turn[other] > CHANNELS)
+                fail($sformatf("channel %0d waited more than %0d words", other, CHANNELS));
+            end
+          end
+        end
+      end
+      if (event_bad_channel)
+        seen_bad_channel++;
+      if (event_region_full)
+        seen_region_full++;
+      if (event_missing_sop)
+        seen_missing_sop++;
+      if (event_missing_eop)
+        seen_missing_eop++;
+    end
+    last_valid = client_rx_valid;
+    last_ready = client_rx_ready;
+    last_data = client_rx_data;
+    last_header = client_rx_header;
+  end
+
+  // Reset holds the port idle
+  always @(posedge clk_half) begin
+    if (!rst_half_n && client_rx_valid)
+      fail("client_rx_valid high in reset");
+  end
+
+  // Never read a word in the cycle in which it is written
+  int collisions = 0;
+
+  always @(posedge clk_half) begin
+    if (u_rx_buffer.u_bank0_lo.write_enable && u_rx_buffer.u_bank0_lo.read_enable
+        && u_rx_buffer.u_bank0_lo.write_address == u_rx_buffer.u_bank0_lo.read_address)
+      collisions++;
+    if (u_rx_buffer.u_bank1_lo.write_enable && u_rx_buffer.u_bank1_lo.read_enable
+        && u_rx_buffer.u_bank1_lo.write_address == u_rx_buffer.u_bank1_lo.read_address)
+      collisions++;
+  end
+
+  // Entry builders
+  function automatic entry_t blank();
+    entry_t entry;
+    entry = '{default: '0};
+    return entry;
+  endfunction
+
+  function automatic bit [63:0] random_data();
+    return {$urandom, $urandom};
+  endfunction
+
+  task automatic send_open(input int channel, input bit sop);
+    entry_t entry;
+    entry = blank();
+    entry.open = 1;
+    entry.channel = 8'(channel);
+    entry.sop = sop;
+    to_send.push_back(entry);
+  endtask
+
+  task automatic send_data(input int count);
+    for (int index = 0; index < count; index++) begin
+      entry_t entry;
+      entry = blank();
+      entry.data_valid = 1;
+      entry.data = random_data();
+      to_send.push_back(entry);
+    end
+  endtask
+
+  task automatic send_close(input bit eop, input bit [2:0] vbytes, input bit close_error);
+    entry_t entry;
+    entry = blank();
+    entry.close = 1;
+    entry.close_eop = eop;
+    entry.close_vbytes = vbytes;
+    entry.close_error = close_error;
+    to_send.push_back(entry);
+  endtask
+
+  task automatic send_burst(input int channel, input bit sop, input int words, input bit eop);
+    send_open(channel, sop);
+    send_data(words);
+    send_close(eop, 3'($urandom_range(7)), 0);
+  endtask
+
+  // Sequencing
+  task automatic wait_half(input int cycles);
+    repeat (cycles) @(posedge clk_half);
+  endtask
+
+  task automatic wait_sent();
+    while (to_send.size() > 0 || entry_valid)
+      @(posedge clk_lane);
+    wait_half(4);
+  endtask
+
+  function automatic int expected_words();
+    return expected.size();
+  endfunction
+
+  task automatic drain(input string name);
+    int timeout;
+    wait_sent();
+    ready_percent = 100;
+    timeout = 0;
+    while ((expected_words() > 0 || client_rx_valid) && timeout < 5000) begin
+      @(posedge clk_half);
+      timeout++;
+    end
+    wait_half(8);
+    if (expected_words() != 0)
+      fail($sformatf("%s: %0d words never left", name, expected_words()));
+    if (pending_valid)
+      fail($sformatf("%s: the test left a burst open", name));
+    if (client_rx_valid)
+      fail($sformatf("%s: extra word on the port", name));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH] != FREE_WIDTH'(BLOCKS))
+        fail($sformatf("%s: channel %0d has %0d free blocks after draining", name, channel,
+                       rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH]));
+    end
+    if (seen_bad_channel != expect_bad_channel || seen_region_full != expect_region_full
+        || seen_missing_sop != expect_missing_sop || seen_missing_eop != expect_missing_eop
+        || seen_overflow != expect_overflow)
+      fail($sformatf("%s: events bad %0d/%0d full %0d/%0d sop %0d/%0d eop %0d/%0d overflow %0d/%0d",
+                     name, seen_bad_channel, expect_bad_channel, seen_region_full,
+                     expect_region_full, seen_missing_sop, expect_missing_sop, seen_missing_eop,
+                     expect_missing_eop, seen_overflow, expect_overflow));
+    if (collisions != 0)
+      fail($sformatf("%s: %0d reads in the cycle of their write", name, collisions));
+    $display("%t %s done, %0d words taken, %0d errors so far", $realtime, name, words_taken, errors);
+  endtask
+
+  task automatic apply_reset(input bit send_at_release);
+    @(negedge clk_lane);
+    rst_lane_n = 1'b0;
+    rst_half_n = 1'b0;
+    to_send.delete();
+    model_reset();
+    repeat (3) @(posedge clk_lane);
+    @(negedge clk_lane);
+    if (send_at_release)
+      send_burst(4, 1, 3, 1);
+    #1ps;
+    rst_lane_n = 1'b1;
+    wait_half(2);
+    @(negedge clk_half);
+    rst_half_n = 1'b1;
+  endtask
+
+  // Tests
+  task automatic test_basic();
+    gap_min = 1;
+    gap_max = 1;
+    ready_percent = 100;
+    send_burst(1, 1, 8, 0);
+    send_burst(1, 0, 8, 0);
+    send_burst(1, 0, 3, 1);
+    send_burst(CHANNELS - 1, 1, 1, 1);
+    send_burst(2, 1, 5, 1);
+    drain("basic");
+  endtask
+
+  task automatic test_latency();
+    realtime start;
+    realtime finish;
+    real lane_cycles;
+    for (int phase = 0; phase < 2; phase++) begin
+      gap_min = 1;
+      gap_max = 1;
+      @(negedge clk_lane);
+      if (phase == 1)
+        @(negedge clk_lane);
+      send_open(3, 1);
+      send_data(3);
+      send_close(1, 0, 0);
+      // wait for the first data entry to be captured
+      @(posedge clk_lane);
+      while (!(entry_valid && entry_data_valid))
+        @(posedge clk_lane);
+      start = $realtime;
+      $display("%t latency phase %0d: first data entry captured on a %s edge", $realtime, phase,
+               clk_half ? "half" : "lane-only");
+      @(posedge client_rx_valid);
+      finish = $realtime;
+      lane_cycles = (finish - start) / (2 * LANE_HALF_PERIOD);
+      $display("%t latency phase %0d: %0.1f lane cycles from entry capture to output", $realtime,
+               phase, lane_cycles);
+      if (lane_cycles > 8.01)
+        fail($sformatf("latency %0.1f lane cycles, over 8", lane_cycles));
+      drain("latency");
+    end
+  endtask
+
+  task automatic test_throughput();
+    int active_channels;
+    int total;
+    int streak;
+    active_channels = CHANNELS < 16 ? CHANNELS : 16;
+    ready_percent = 0;
+    gap_min = 1;
+    gap_max = 1;
+    for (int channel = 0; channel < active_channels; channel++)
+      send_burst(channel * 3 % CHANNELS, 1, 2 * BLOCKS - 1 - channel % 3, 1);
+    wait_sent();
+    wait_half(4);
+    total = expected_words();
+    check_fairness = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      since_turn[channel] = 0;
+    @(negedge clk_half);
+    ready_percent = 100;
+    client_rx_ready <= 1'b1;
+    streak = 0;
+    @(posedge clk_half);
+    while (client_rx_valid) begin
+      streak++;
+      @(posedge clk_half);
+    end
+    $display("%t throughput: %0d words back to back of %0d waiting", $realtime, streak, total);
+    if (streak != total)
+      fail($sformatf("gap in the output: %0d words back to back of %0d", streak, total));
+    check_fairness = 0;
+    drain("throughput");
+  endtask
+
+  task automatic test_errors();
+    entry_t entry;
+    gap_min = 1;
+    gap_max = 3;
+    ready_percent = 70;
+
+    // Bad channel and missing sop
+    send_burst(CHANNELS, 1, 4, 1);
+    send_burst(200, 1, 2, 1);
+    send_burst(5, 0, 3, 1);
+
+    // Missing eop ends the open packet with an error word
+    send_burst(6, 1, 4, 0);
+    send_burst(6, 1, 2, 1);
+
+    // Close errors with and without a stored word
+    send_open(7, 1);
+    send_data(3);
+    send_close(0, 0, 1);
+    send_open(8, 1);
+    send_data(2);
+    send_close(0, 0, 0);
+    send_open(8, 0);
+    send_close(1, 3, 1);
+
+    // DIP-4 failure marks every open packet
+    send_burst(9, 1, 2, 0);
+    send_burst(10, 1, 4, 0);
+    send_open(11, 1);
+    send_data(2);
+    entry = blank();
+    entry.close = 1;
+    entry.close_error = 1;
+    entry.dip4_fail = 1;
+    to_send.push_back(entry);
+    send_burst(9, 0, 2, 1);
+    send_burst(10, 0, 1, 1);
+
+    // Format error of a burst
+    send_open(12, 1);
+    send_data(2);
+    entry = blank();
+    entry.data_valid = 1;
+    entry.data = random_data();
+    entry.burst_error = 1;
+    to_send.push_back(entry);
+    send_close(0, 0, 0);
+    send_burst(12, 0, 2, 1);
+
+    // Data, close and open in one entry, on one channel and then another
+    send_open(13, 1);
+    send_data(1);
+    entry = blank();
+    entry.data_valid = 1;
+    entry.data = random_data();
+    entry.close = 1;
+    entry.open = 1;
+    entry.channel = 13;
+    to_send.push_back(entry);
+    send_data(1);
+    entry = blank();
+    entry.data_valid = 1;
+    entry.data = random_data();
+    entry.close = 1;
+    entry.close_eop = 1;
+    entry.close_vbytes = 2;
+    entry.open = 1;
+    entry.channel = 14;
+    entry.sop = 1;
+    to_send.push_back(entry);
+    entry = blank();
+    entry.data_valid = 1;
+    entry.data = random_data();
+    entry.close = 1;
+    entry.close_eop = 1;
+    entry.close_vbytes = 1;
+    to_send.push_back(entry);
+    drain("errors");
+  endtask
+
+  task automatic test_region_full();
+    int channel;
+    gap_min = 1;
+    gap_max = 1;
+    ready_percent = 0;
+    channel = CHANNELS / 2;
+
+    // Fill the three output registers from another channel first, so that
+    // nothing of the tested channel is read while it fills
+    send_burst(0, 1, 3, 1);
+    wait_sent();
+    send_open(channel, 1);
+    send_data(2 * BLOCKS + 3);
+    send_close(0, 0, 0);
+    send_burst(channel, 0, 2, 1);
+    wait_sent();
+    if (rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH] != 0)
+      fail("full region reports free blocks");
+    drain("region full");
+  endtask
+
+  task automatic test_overflow();
+    gap_min = 0;
+    gap_max = 0;
+    ready_percent = 100;
+    send_open(20, 1);
+    send_data(10);
+    send_close(1, 0, 0);
+    wait_sent();
+    gap_min = 1;
+    gap_max = 1;
+    send_close(1, 0, 0);
+    drain("overflow");
+    if (expect_overflow == 0)
+      fail("overflow test made no overflow");
+  endtask
+
+  task automatic test_random(input int bursts);
+    int queued_blocks [CHANNELS];
+    bit open [CHANNELS];
+    int channel_count;
+    channel_count = CHANNELS < 8 ? CHANNELS : 8;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      open[channel] = 0;
+      queued_blocks[channel] = 0;
+    end
+    gap_min = 0;
+    gap_max = 3;
+    ready_percent = 60;
+    for (int burst = 0; burst < bursts; burst++) begin
+      int channel;
+      int words;
+      bit eop;
+      entry_t entry;
+      channel = $urandom_range(channel_count - 1) * (CHANNELS / channel_count);
+      words = $urandom_range(8, 1);
+      eop = $urandom_range(1);
+      // Keep each region from filling while its words wait
+      if (queued_blocks[channel] + BLOCKS - model_free[channel] + (words + 1) / 2 > BLOCKS) begin
+        wait_sent();
+        for (int other = 0; other < CHANNELS; other++)
+          queued_blocks[other] = 0;
+        while (BLOCKS - model_free[channel] + (words + 1) / 2 > BLOCKS)
+          @(posedge clk_half);
+      end
+      queued_blocks[channel] += (words + 1) / 2;
+      send_open(channel, !open[channel]);
+      send_data(words);
+      entry = blank();
+      entry.close = 1;
+      entry.close_eop = eop;
+      entry.close_vbytes = 3'($urandom_range(7));
+      entry.close_error = $urandom_range(15) == 0;
+      to_send.push_back(entry);
+      open[channel] = !(eop || entry.close_error);
+    end
+    drain("random");
+  endtask
+
+  task automatic test_reset_in_traffic();
+    gap_min = 1;
+    gap_max = 1;
+    ready_percent = 50;
+    send_burst(4, 1, 8, 0);
+    send_burst(5, 1, 8, 1);
+    wait_half(12);
+    gap_min = 1;
+    gap_max = 1;
+    ready_percent = 100;
+    apply_reset(1);
+    drain("reset in traffic");
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("rx_buffer unit test, CHANNELS %0d, BLOCKS %0d, seed %0d", CHANNELS, BLOCKS, seed);
+    model_reset();
+    #1ps;
+    rst_lane_n = 1'b0;
+    rst_half_n = 1'b0;
+    apply_reset(0);
+    test_basic();
+    test_latency();
+    test_throughput();
+    test_errors();
+    test_region_full();
+    test_overflow();
+    test_random(300);
+    test_reset_in_traffic();
+    if (errors == 0)
+      $display("PASS rx_buffer, %0d words checked", words_taken);
+    else
+      $display("FAIL rx_buffer, %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    $display("FAIL rx_buffer, watchdog");
+    $finish;
+  end
+
+endmodule
