@@ -3,7 +3,7 @@ kotka-spi4 interface
 
 This document specifies what you see at the ports and in the registers of
 kotka_spi4. It is written so that a testbench can be built from it without
-the RTL. The sizes depend on the parameter ``CHANNELS`` (64 in this release,
+the RTL. The sizes depend on the parameter ``CHANNELS`` (32 in this release,
 accepted range 32 to 96). Where two requests can meet on one address or
 resource, the outcome is given, or the order is stated to be free.
 
@@ -348,9 +348,9 @@ serdes_tx_symbols to the last block that it grants reaching
 serdes_rx_symbols, the far end's turnaround included. With a longer loop the
 region can overflow, and the excess bursts are dropped and counted. One
 channel can therefore receive at most one region, floor(512 / CHANNELS)
-blocks, per window. At 64 channels and the reset value LOOPMAX = 1536 that is
-128 bytes in 1,632 lane cycles, or 61.0 Mb/s per channel, so the 2.9 Gb/s of
-the link needs traffic on 48 or more channels. The reset value covers a far
+blocks, per window. At 32 channels and the reset value LOOPMAX = 1536 that is
+256 bytes in 1,632 lane cycles, or 122 Mb/s per channel, so the 2.9 Gb/s of
+the link needs traffic on 24 or more channels. The reset value covers a far
 end that keeps a credit until its next frame, two frames of 561 lane cycles
 when every burst is 64 bytes long.
 
@@ -527,7 +527,7 @@ saturating, and a write of any value clears them.
    * - 0x0000
      - ID
      - R
-     - 0x4B530040 + CHANNELS - 64
+     - 0x4B530020
      - 0x4B53 in bits 31:16, CHANNELS in bits 7:0
    * - 0x0001
      - CONTROL

@@ -1,0 +1,25 @@
+# kotka-spi4
+
+DESIGN := kotka_spi4
+BUILD := build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: all ci signoff signoff-early check-floorplan clean
+
+all: place
+
+include tools/tools.mk
+include mk/flow.mk
+include mk/bench.mk
+-include mk/model.mk
+
+# Run what CI runs
+ci:
+	bash .ci/run
+
+# Judge the placed design's constraints and taps
+signoff-early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+clean:
+	rm -rf $(BUILD) build/bench build/model build/signoff
