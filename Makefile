@@ -19,7 +19,15 @@ ci:
 
 # Judge the placed design's constraints and taps
 signoff-early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
 
 clean:
 	rm -rf $(BUILD) build/bench build/model build/signoff
+
+# Sign-off checks that CI runs on every landing
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci

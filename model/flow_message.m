@@ -1,0 +1,386 @@
+-- kotka-spi4 flow control, message-level model (Murphi, checked with rumur).
+--
+-- Data flows from B's transmitter into A's receive buffer; A grants credit
+-- to B with status frames carried in-band on the A->B link.  Time is
+-- abstract: every event happens at the current tick `now` (never stored;
+-- only ages relative to it are), and the rule "tick" advances time by one.
+-- See model/README.rst for what is covered, what is left out, and findings.
+--
+-- Switches (the make target generates variants by rewriting these lines):
+--   BEYOND  0: every loop within LOOPMAX.  1: data may arrive up to one
+--              frame period later than LOOPMAX (must show region overflow).
+--   CALDUP  0: calendar slot s names channel s.  1: both slots name channel 0.
+
+const
+  BEYOND      : 0;
+  CALDUP      : 0;
+
+  NCH         : 2;      -- channels
+  NSLOT       : 2;      -- calendar slots per status frame
+  REGION      : 4;      -- blocks per channel region of A's receive buffer
+  MB1         : 2;      -- MaxBurst1 (STARVING grant), blocks
+  MB2         : 1;      -- MaxBurst2 (HUNGRY grant), blocks
+  MAXBURST    : 4;      -- blocks per burst on the link
+
+  FP          : 2;      -- status frame period, ticks
+  SDMAX       : 1;      -- A->B status latency, 0..SDMAX ticks
+  LOOPMAX     : 3;      -- configured loop bound, ticks (slot leaves A .. last block at A's pins)
+  PWAIT       : 0;      -- evaluation .. slot leaving A, ticks (frame formed and sent at once)
+  PPIPE       : 0;      -- A's pins .. fill count: not modelled here (flow_pipeline.m), stored at arrival
+  WINDOW      : LOOPMAX + PWAIT + PPIPE;   -- Window = LoopMax + P
+  LOOPLIM     : LOOPMAX + BEYOND * FP;     -- the loop actually allowed to the environment
+
+  LOSECOUNT   : 2;      -- consecutive bad frames to lose status sync
+  REGAINCOUNT : 2;      -- consecutive good frames to regain it
+  ERRBUDGET   : 2;      -- status frames that may be corrupted or lost, in total
+  LOCKBUDGET  : 1;      -- times A's receiver may lose deskew lock
+
+  MAXLINK     : 8;      -- capacity of the B->A data link model (asserted, never reached)
+  MAXSEQ      : 8;      -- live blocks per channel (relative sequence numbers)
+
+  -- bounded response: ticks a drained, error-free channel may wait for a STARVING grant
+  -- (literal so that the make target can rewrite it)
+  IDLEBOUND   : 9;      -- tight: the variant with 8 fails (README finding 5)
+
+type
+  ch_t     : 0..NCH-1;
+  slot_t   : 0..NSLOT-1;
+  st_t     : enum { STARVING, HUNGRY, SATISFIED };
+  fkind_t  : enum { GOOD, BAD, FRAMING };
+  seq_t    : 0..MAXSEQ-1;
+  frame_t  : record
+               kind : fkind_t;
+               st   : array [slot_t] of st_t;   -- undefined unless GOOD
+               age  : 0..SDMAX;                  -- ticks since the frame left A
+             end;
+  blk_t    : record
+               ch   : ch_t;
+               seq  : seq_t;                     -- relative: 0 is the oldest live block of ch
+               age  : 0..LOOPLIM;                -- ticks since the granting slot left A
+             end;
+
+var
+  -- A: receiver side
+  fill     : array [ch_t] of 0..REGION;         -- blocks stored in the region
+  outst    : array [ch_t] of 0..REGION;         -- outstanding granted blocks
+  sage     : array [ch_t] of 0..WINDOW+1;       -- ticks since stamp (saturating); undefined if outst = 0
+  alock    : boolean;                           -- A's receiver has deskew lock
+  fdue     : boolean;                           -- a status frame is due now
+  ftimer   : 0..FP-1;
+
+  -- links
+  sfr      : frame_t;                           -- A->B status frame in flight (undefined if none)
+  link     : array [0..MAXLINK-1] of blk_t;     -- B->A data blocks in flight, FIFO
+  nlink    : 0..MAXLINK;
+
+  -- B: transmitter side
+  credit   : array [ch_t] of 0..MB1;
+  cage     : array [ch_t] of 0..LOOPLIM;        -- age of the grant behind credit; undefined if credit = 0
+  synced   : boolean;
+  badrun   : 0..LOSECOUNT;
+  goodrun  : 0..REGAINCOUNT;
+  btrain   : boolean;                           -- B saw framing only, sends training
+
+  -- environment budgets and monitors
+  errs     : 0..ERRBUDGET;
+  locks    : 0..LOCKBUDGET;
+  quiet    : array [ch_t] of 0..IDLEBOUND+1;    -- ticks drained without error and without a STARVING grant
+
+-------------------------------------------------------------------------------
+
+function cal(s: slot_t): ch_t;
+begin
+  if CALDUP = 1 then return 0; else return s; endif;
+end;
+
+function incal(c: ch_t): boolean;
+begin
+  return exists s: slot_t do cal(s) = c endexists;
+end;
+
+function grant(st: st_t): 0..MB1;
+begin
+  switch st
+    case STARVING: return MB1;
+    case HUNGRY:   return MB2;
+    else           return 0;
+  endswitch;
+end;
+
+function inflight(c: ch_t): 0..MAXLINK;
+var n: 0..MAXLINK;
+begin
+  n := 0;
+  for i: 0..MAXLINK-1 do
+    if i < nlink then if link[i].ch = c then n := n + 1; endif; endif;
+  endfor;
+  return n;
+end;
+
+function drained(c: ch_t): boolean;
+begin
+  return fill[c] = 0 & inflight(c) = 0;
+end;
+
+procedure zero_credits();
+begin
+  for c: ch_t do credit[c] := 0; undefine cage[c]; endfor;
+end;
+
+-- A's status rule for one slot, evaluated when the status is formed.
+function evaluate(c: ch_t): st_t;
+var free: 0..REGION;
+begin
+  if outst[c] > 0 then
+    if sage[c] > WINDOW then          -- "Window has passed": strictly more than WINDOW ticks
+      outst[c] := 0; undefine sage[c];
+    endif;
+  endif;
+  free := REGION - fill[c];
+  if free >= outst[c] + MB1 then
+    outst[c] := outst[c] + MB1; sage[c] := 0; return STARVING;
+  elsif free >= outst[c] + MB2 then
+    outst[c] := outst[c] + MB2; sage[c] := 0; return HUNGRY;
+  else
+    return SATISFIED;
+  endif;
+end;
+
+procedure apply_frame(f: frame_t);
+begin
+  for s: slot_t do
+    credit[cal(s)] := grant(f.st[s]);
+    if credit[cal(s)] > 0 then cage[cal(s)] := f.age; else undefine cage[cal(s)]; endif;
+    if f.st[s] = STARVING then quiet[cal(s)] := 0; endif;
+  endfor;
+end;
+
+procedure error_event();
+begin
+  for c: ch_t do quiet[c] := 0; endfor;
+end;
+
+-------------------------------------------------------------------------------
+
+startstate "reset"
+begin
+  for c: ch_t do
+    fill[c] := 0; outst[c] := 0; undefine sage[c];
+    credit[c] := 0; undefine cage[c]; quiet[c] := 0;
+  endfor;
+  alock := true; fdue := true; ftimer := 0;
+  undefine sfr;
+  undefine link; nlink := 0;
+  synced := false; badrun := 0; goodrun := 0; btrain := false;
+  errs := ERRBUDGET; locks := LOCKBUDGET;
+end;
+
+-- A forms and sends a status frame (PWAIT = 0: evaluation and leaving coincide).
+rule "A sends status frame"
+  fdue
+==>
+var f: frame_t;
+begin
+  assert isundefined(sfr.kind) "status link overrun: frame sent while the previous one is in flight";
+  undefine f;
+  if alock then
+    f.kind := GOOD;
+    for s: slot_t do f.st[s] := evaluate(cal(s)); endfor;
+  else
+    f.kind := FRAMING;                -- no deskew lock: framing only, no evaluation
+  endif;
+  f.age := 0;
+  sfr := f;
+  fdue := false;
+end;
+
+-- A status frame is corrupted or loses a byte: B sees a DIP-2 error / malformed frame.
+rule "status frame corrupted"
+  !isundefined(sfr.kind) & errs > 0 & sfr.kind != BAD
+==>
+begin
+  sfr.kind := BAD; undefine sfr.st;
+  errs := errs - 1;
+  error_event();
+end;
+
+-- B receives the status frame.
+rule "B receives status frame"
+  !isundefined(sfr.kind)
+==>
+var f: frame_t;
+begin
+  f := sfr; undefine sfr;
+  switch f.kind
+    case FRAMING:
+      zero_credits(); goodrun := 0; btrain := true;     -- not echoed; B sends training
+    case BAD:
+      zero_credits(); goodrun := 0;
+      if synced then
+        badrun := badrun + 1;
+        if badrun = LOSECOUNT then synced := false; badrun := 0; endif;
+      endif;
+    case GOOD:
+      btrain := false; badrun := 0;
+      if synced then
+        apply_frame(f);
+      else
+        goodrun := goodrun + 1;
+        if goodrun = REGAINCOUNT then
+          synced := true; goodrun := 0;
+          apply_frame(f);                               -- the frame completing regain is applied
+        else
+          zero_credits();
+        endif;
+      endif;
+  else
+    error "unexpected status message";
+  endswitch;
+end;
+
+-- B's scheduler: a burst of n blocks of channel c, debited at once.
+ruleset c: ch_t; n: 1..MAXBURST do
+  rule "B sends burst"
+    credit[c] >= n
+  ==>
+  var m: 0..MAXSEQ;
+  begin
+    m := fill[c] + inflight(c);
+    for k: 1..MAXBURST do
+      if k <= n then
+        assert nlink < MAXLINK "data link model full";
+        assert m < MAXSEQ "sequence space exhausted";
+        link[nlink].ch := c; link[nlink].seq := m; link[nlink].age := cage[c];
+        nlink := nlink + 1; m := m + 1;
+      endif;
+    endfor;
+    credit[c] := credit[c] - n;
+    if credit[c] = 0 then undefine cage[c]; endif;
+  endrule;
+endruleset;
+
+-- The head block of the link reaches A's pins and is written to the region.
+rule "block arrives at A"
+  nlink > 0
+==>
+var b: blk_t;
+begin
+  b := link[0];
+  for i: 0..MAXLINK-2 do link[i] := link[i+1]; endfor;
+  undefine link[MAXLINK-1];
+  nlink := nlink - 1;
+  assert fill[b.ch] < REGION "region overflow: block arrives to a full region";
+  assert b.seq = fill[b.ch] "data order: block arrives out of send order";
+  fill[b.ch] := fill[b.ch] + 1;
+end;
+
+-- A's client reads the oldest block of channel c (may stall arbitrarily).
+ruleset c: ch_t do
+  rule "client reads block"
+    fill[c] > 0
+  ==>
+  begin
+    fill[c] := fill[c] - 1;
+    for i: 0..MAXLINK-1 do
+      if i < nlink then if link[i].ch = c then link[i].seq := link[i].seq - 1; endif; endif;
+    endfor;
+  endrule;
+endruleset;
+
+-- A's receiver loses deskew lock (bounded); regains it once B sends training.
+rule "A loses deskew lock"
+  alock & locks > 0
+==>
+begin
+  alock := false; locks := locks - 1;
+  error_event();
+end;
+
+rule "A regains deskew lock"
+  !alock & btrain
+==>
+begin
+  alock := true;
+end;
+
+-- Time passes.  Disabled while something must happen at the current tick:
+-- a due frame, a frame at its latest delivery, a block at the loop bound.
+rule "tick"
+  !fdue
+  & (isundefined(sfr.kind) | sfr.age < SDMAX)
+  & (forall i: 0..MAXLINK-1 do i >= nlink | link[i].age < LOOPLIM endforall)
+==>
+begin
+  if !isundefined(sfr.kind) then sfr.age := sfr.age + 1; endif;
+  for i: 0..MAXLINK-1 do if i < nlink then link[i].age := link[i].age + 1; endif; endfor;
+  for c: ch_t do
+    if credit[c] > 0 then
+      assert cage[c] < LOOPLIM "credit at B outlives the loop bound";
+      cage[c] := cage[c] + 1;
+    endif;
+    if outst[c] > 0 then
+      if sage[c] <= WINDOW then sage[c] := sage[c] + 1; endif;
+    endif;
+    -- bounded-response monitor
+    if incal(c) & alock & drained(c) then
+      if quiet[c] <= IDLEBOUND then quiet[c] := quiet[c] + 1; endif;
+    else
+      quiet[c] := 0;
+    endif;
+  endfor;
+  if ftimer = FP - 1 then ftimer := 0; fdue := true; else ftimer := ftimer + 1; endif;
+end;
+
+-------------------------------------------------------------------------------
+
+-- Ownership: every live block of a channel has exactly one owner.  Stored
+-- blocks are 0..fill-1 (relative numbering, 0 = oldest); each block on the
+-- link has a number >= fill (not also stored) and no number is held twice.
+-- Data order: the link holds the blocks of a channel in send order with no
+-- gap.  (Written as loops: rumur evaluates nested quantifiers slowly.)
+function ownership_ok(): boolean;
+var cnt: array [ch_t] of array [seq_t] of 0..MAXLINK;
+begin
+  for c: ch_t do for s: seq_t do cnt[c][s] := 0; endfor; endfor;
+  for i: 0..MAXLINK-1 do
+    if i < nlink then
+      if link[i].seq < fill[link[i].ch] then return false; endif;       -- stored and in flight
+      if cnt[link[i].ch][link[i].seq] > 0 then return false; endif;     -- in flight twice
+      cnt[link[i].ch][link[i].seq] := 1;
+    endif;
+  endfor;
+  return true;
+end;
+
+function order_ok(): boolean;
+var nxt: array [ch_t] of 0..MAXSEQ;
+begin
+  for c: ch_t do nxt[c] := fill[c]; endfor;
+  for i: 0..MAXLINK-1 do
+    if i < nlink then
+      if link[i].seq != nxt[link[i].ch] then return false; endif;
+      nxt[link[i].ch] := nxt[link[i].ch] + 1;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "ownership: each block free, in flight or stored, never two owners"
+  ownership_ok();
+
+invariant "data order: blocks of a channel in flight are in send order"
+  order_ok();
+
+-- Stronger than "no overflow", and the reason it holds: A never commits more
+-- blocks than the region holds.  Only claimed when every loop is in bound.
+invariant "committed blocks (stored + in flight) never exceed the region"
+  BEYOND = 1 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+
+invariant "idle channel: a drained, error-free channel gets STARVING within IDLEBOUND ticks"
+  forall c: ch_t do quiet[c] <= IDLEBOUND endforall;
+
+liveness "channel 0 can always be granted STARVING again"
+  credit[0] = MB1;
+
+liveness "channel 1 can always be granted STARVING again"
+  CALDUP = 1 | credit[1] = MB1;
