@@ -330,8 +330,9 @@ channel keeps an outstanding grant count and the time of its last grant. The
 window is LOOPMAX + 96 lane cycles, where 96 cycles cover the wait from
 forming a byte to sending it and the pipeline from the pins to the fill count.
 
-1. If the window has passed since the channel's last grant, its outstanding
-   count is cleared.
+1. If more than the window has passed since the channel's last grant, its
+   outstanding count is cleared. Clearing it one cycle earlier, at exactly
+   the window, lets a region overflow.
 2. If free >= outstanding + MaxBurst1, the slot is STARVING and outstanding
    grows by MaxBurst1.
 3. Otherwise, if free >= outstanding + MaxBurst2, the slot is HUNGRY and
@@ -341,7 +342,12 @@ forming a byte to sending it and the pipeline from the pins to the fill count.
 free is the channel's number of free receive blocks. A grant restarts the
 window of all the channel's outstanding blocks. A later slot of the same byte
 sees the grants of the earlier slots. A block is free again once its last word
-has left on the client RX port.
+has been read from the buffer for the client RX port.
+
+Note that HUNGRY grants keep restarting the window of a channel whose region
+is not empty enough for STARVING, so a drained channel can wait up to one
+window and one frame for its next STARVING. Two slots of one channel in a
+frame reserve two grants, although the far end keeps only the second.
 
 LOOPMAX must be at least the loop delay, from a status byte leaving
 serdes_tx_symbols to the last block that it grants reaching
@@ -375,8 +381,14 @@ All credits are held at zero, and the frame being received is dropped:
 Status sync is lost after DIP2_LOSE consecutive bad frames and regained after
 DIP2_REGAIN consecutive good frames. The frame that completes the regain is
 applied. A bad frame counts as a DIP-2 error (register DIP2_ERRORS). Framing
-only is not counted and leaves the sync state as it is. After reset, status
-sync is lost.
+only is not counted as a bad frame, but it clears the run of good frames.
+After reset, status sync is lost.
+
+A refresh of a credit wins over a debit of that credit in the same cycle, and
+the zeroing of all credits wins over both. DIP-2 finds every single corrupted
+status byte in a frame, but two corrupted slots can cancel. Such a frame is
+applied as good, and if it turns a SATISFIED into a grant, the region at the
+far end can overflow. This is a limit of the status format.
 
 Sending data
 ------------
