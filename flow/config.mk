@@ -1,0 +1,92 @@
+# kotka_spi4 layout settings
+
+export DESIGN_NAME = kotka_spi4
+export DESIGN_NICKNAME = kotka_spi4
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export BUILD_DIR ?= $(PROJECT_DIR)/build/kotka_spi4
+
+# Netlist and constraints
+# The flow reads the functional constraints with scan_en left free, so that
+# the shift paths keep their timing and get hold repair.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export FLOW_SDC_FILE = $(BUILD_DIR)/flow.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
+
+# Libraries
+# The SRAM views are run-time copies. The LEF gains antenna gate areas and the
+# Liberty loses the 0.04 ns slew limit of the address and mask pins.
+export SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_VIEW_DIR = $(BUILD_DIR)/views
+export ADDITIONAL_LEFS = $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Cells for synthesis
+# Flops are limited to those with a scan twin, and the scan, enable and delay
+# cells are left to the flow.
+export SYNTH_DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
+  sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfbb* \
+  sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dly*
+
+# Keep enable flops out of layout repair too
+export DONT_USE_CELLS = sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+
+# Clock roots
+export CLOCK_ROOT_CELLS = *u_lane_mux.u_cell *u_ring_mux.u_cell *u_lane_gate.u_cell *u_half_gate.u_cell \
+  *u_qtr_gate.u_cell
+export POST_SYNTH_TCL = $(FLOW_DIR)/clock_roots.tcl
+
+# Floorplan
+# The core is sized from the netlist's cell area, with flops counted as their
+# scan twins. Utilization counts cells and macros over the core, and the
+# aspect ratio is height over width (1.6:1 wider than tall).
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Scan
+# Flops become their scan twins after the floorplan and are stitched by
+# location after the first global placement, one clock tree to a chain.
+export SCAN_CHAINS = 8
+export SCAN_TWINS = sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp \
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+export SCAN_CLOCK_ROOTS = lane *u_lane_gate.u_cell half *u_half_gate.u_cell qtr *u_qtr_gate.u_cell \
+  ring *u_ring_mux.u_cell lane *u_lane_mux.u_cell
+export SCAN_SYNC_FIRST_STAGE = *.stage1*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Clock tree
+# The port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired there.
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -1,0 +1,12 @@
+# After the clock tree
+
+# Time the ports against the built tree
+# The port budgets count from the mean register arrival, which exists only
+# once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair timing and legalize
+repair_timing_helper
+detailed_placement
