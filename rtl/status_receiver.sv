@@ -36,6 +36,8 @@ module status_receiver #(
   logic [7:0] rx_byte;
   logic       rx_byte_valid;
   logic       in_frame;
+  logic       expect_start;
+  logic       missed_start;
   logic [5:0] frame_index;
   logic [1:0] frame_dip;
   logic       frame_bad;
@@ -120,11 +122,26 @@ module status_receiver #(
   end
 
   assign frame_good   = frame_end && !bad_next && (dip_next == rx_byte[1:0]);
-  assign frame_failed = frame_end && !frame_good;
+  // A frame must follow the previous one at once, so a first byte that is not
+  // a frame start fails that frame instead of leaving the old credits alive.
+  assign missed_start = locked && rx_byte_valid && expect_start && !in_frame && !start_byte && !framing_byte;
+  assign frame_failed = (frame_end && !frame_good) || missed_start;
   assign regain       = (5'(good_run) + 5'd1 >= 5'(cfg_dip2_regain));
   assign apply_start  = frame_good && (status_sync || regain);
 
   // Track the frame
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      expect_start <= 1'b0;
+    end else if (!locked || framing_byte) begin
+      expect_start <= 1'b0;
+    end else if (frame_end) begin
+      expect_start <= 1'b1;
+    end else if (rx_byte_valid) begin
+      expect_start <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       in_frame <= 1'b0;
