@@ -57,6 +57,7 @@ module rx_word (
   logic [6:0]  payload_count;
   logic [63:0] pack_data;
   logic [1:0]  pack_count;
+  logic        pack_held;
   logic [15:0] dip4_accumulator;
   logic        error_pending;
   logic        pair_seen;
@@ -73,6 +74,7 @@ module rx_word (
   logic [6:0]  payload_count_next;
   logic [63:0] pack_data_next;
   logic [1:0]  pack_count_next;
+  logic        pack_held_next;
   logic [15:0] dip4_accumulator_next;
   logic        error_pending_next;
   logic        pair_seen_next;
@@ -121,6 +123,7 @@ module rx_word (
     payload_count_next = payload_count;
     pack_data_next = pack_data;
     pack_count_next = pack_count;
+    pack_held_next = pack_held;
     dip4_accumulator_next = dip4_accumulator;
     error_pending_next = error_pending;
     pair_seen_next = pair_seen;
@@ -163,7 +166,7 @@ module rx_word (
     if (lock_lost) begin
       dip4_fail_now = 1'b1;
       if (burst_open) begin
-        data_valid_now = pack_count != 2'd0;
+        data_valid_now = pack_held | (pack_count != 2'd0);
         close_now = 1'b1;
         close_eop_now = 1'b1;
         close_error_now = 1'b1;
@@ -172,6 +175,10 @@ module rx_word (
     end
 
     // Process word 0 and then word 1
+    // Words are packed whether or not a burst is open, and entries are gated by
+    // burst_open from the start of the cycle, to keep the DIP-4 check off the
+    // packing path. A control word always follows its marker and empties the
+    // pack, so no entry depends on a control word earlier in the same cycle.
     if (lock & in_valid) begin
       for (int p = 0; p < 2; p++) begin
         word = in_byte[31 - 16 * p -: 16];
@@ -225,9 +232,9 @@ module rx_word (
             spacing_now = 1'b1;
           end
 
-          // Flush and close the previous burst
-          if (burst_open_next) begin
-            data_valid_now = pack_count_next != 2'd0;
+          // Close the previous burst with its last packed word
+          if (burst_open) begin
+            data_valid_now = pack_held_next | (pack_count_next != 2'd0);
             data_now = pack_data_next;
             close_now = 1'b1;
             burst_error_now = format_break;
@@ -266,6 +273,7 @@ module rx_word (
           payload_ended_next = 1'b0;
           payload_count_next = 7'd0;
           pack_count_next = 2'd0;
+          pack_held_next = 1'b0;
           dip4_accumulator_next = 16'd0;
           error_pending_next = 1'b0;
         end
@@ -274,16 +282,18 @@ module rx_word (
         if (is_data) begin
           dip4_accumulator_next = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ word;
           if (~payload_ended_next) begin
-            if (burst_open_next & (payload_count_next < MAX_PAYLOAD)) begin
+            if (payload_count_next < MAX_PAYLOAD) begin
+              // Release the held word, since the burst goes on
+              if (burst_open & pack_held_next) begin
+                data_valid_now = 1'b1;
+                data_now = pack_data_next;
+              end
               if (pack_count_next == 2'd0) begin
                 pack_data_next = {word, 48'd0};
               end else begin
                 pack_data_next[63 - 16 * pack_count_next -: 16] = word;
               end
-              if (pack_count_next == 2'd3) begin
-                data_valid_now = 1'b1;
-                data_now = pack_data_next;
-              end
+              pack_held_next = pack_count_next == 2'd3;
               pack_count_next = pack_count_next + 2'd1;
             end
             payload_count_next = saturate_increment(payload_count_next);
@@ -307,6 +317,7 @@ module rx_word (
       payload_ended_next = 1'b0;
       payload_count_next = 7'd0;
       pack_count_next = 2'd0;
+      pack_held_next = 1'b0;
       dip4_accumulator_next = 16'd0;
       error_pending_next = 1'b0;
       pair_seen_next = 1'b0;
@@ -335,6 +346,7 @@ module rx_word (
       payload_ended <= 1'b0;
       payload_count <= 7'd0;
       pack_count <= 2'd0;
+      pack_held <= 1'b0;
       dip4_accumulator <= 16'd0;
       error_pending <= 1'b0;
       pair_seen <= 1'b0;
@@ -350,6 +362,7 @@ module rx_word (
       payload_ended <= payload_ended_next;
       payload_count <= payload_count_next;
       pack_count <= pack_count_next;
+      pack_held <= pack_held_next;
       dip4_accumulator <= dip4_accumulator_next;
       error_pending <= error_pending_next;
       pair_seen <= pair_seen_next;

@@ -364,6 +364,11 @@ module rx_front_tb;
             $display("FAIL close without an open burst");
             failures++;
           end
+          // Check that the last word rides with the close
+          if (!entry_data_valid && building.words.size() != 0) begin
+            $display("FAIL close of channel %0d without its last word", building.channel);
+            failures++;
+          end
           building.eop = entry_close_eop;
           building.vbytes = entry_close_vbytes;
           building.error = entry_close_error;
@@ -463,6 +468,28 @@ module rx_front_tb;
       latency_armed = 0;
     end
   end
+
+  // Measure from the marker's cycle at the pins to the first data entry
+  // A burst of four words keeps its only packed word until the next control
+  // word, one lane cycle more than a longer burst.
+  task automatic measure_latency(input int words, input int budget);
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 20) run_cycles(1);
+    if (line_queue.size() % 2 == 1) push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
+    while (line_queue.size() > 0) run_cycles(1);
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 2) run_cycles(1);
+    push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
+    send_burst(8'd20, 1, words, 2'b10, 1);
+    send_idle();
+    latency_start = cycle;
+    latency = 0;
+    latency_armed = 1;
+    run_cycles(40);
+    $display("pin to first data entry, burst of %0d words: %0d lane cycles", words, latency);
+    if (latency > budget) begin
+      $display("FAIL latency over the budget of %0d lane cycles", budget);
+      failures++;
+    end
+  endtask
 
   initial begin
     int seed;
@@ -576,22 +603,8 @@ module rx_front_tb;
     check_count("dip4_over after a good control word", int'(dip4_over), 0);
 
     // Measure the worst-case latency from the pin to the first entry
-    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 20) run_cycles(1);
-    if (line_queue.size() % 2 == 1) push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
-    while (line_queue.size() > 0) run_cycles(1);
-    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 2) run_cycles(1);
-    push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
-    send_burst(8'd20, 1, 8, 2'b10, 1);
-    send_idle();
-    latency_start = cycle;
-    latency = 0;
-    latency_armed = 1;
-    run_cycles(40);
-    $display("pin to first data entry: %0d lane cycles", latency);
-    if (latency > 13) begin
-      $display("FAIL latency over the budget of 13 lane cycles");
-      failures++;
-    end
+    measure_latency(8, 13);
+    measure_latency(4, 14);
     compare_bursts("latency");
 
     // Lock loss in mid-burst

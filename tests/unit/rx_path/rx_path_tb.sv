@@ -1,0 +1,1005 @@
+// Receive path testbench
+
+`timescale 1ns / 1ps
+
+module rx_path_tb;
+
+  `include "encode_8b10b.svh"
+
+  parameter int CHANNELS = 32;
+  localparam int BLOCKS = 512 / CHANNELS;
+  localparam int FREE_WIDTH = $clog2(BLOCKS + 1);
+  localparam int ALIGN_PERIOD = 1024;
+  localparam realtime LANE_PERIOD = 10.288ns;
+  localparam realtime HALF_PERIOD = 2 * LANE_PERIOD;
+  localparam real LATENCY_LIMIT = 12.0;
+  localparam real LATENCY_BUDGET = 11.0;
+  localparam int LATENCY_CHANNEL = CHANNELS - 1;
+  localparam int BUSY_CHANNELS = CHANNELS < 48 ? CHANNELS : 48;
+
+  typedef struct packed {
+    logic [15:0] word;
+    logic        high_k;
+    logic        low_k;
+    logic        marker;
+  } line_word_t;
+
+  typedef struct {
+    bit [63:0] data;
+    bit [13:0] header;
+  } client_word_t;
+
+  // Clocks and resets as the block makes them
+  logic clk_lane = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #(LANE_PERIOD / 2) clk_lane = ~clk_lane;
+
+  logic       clk_lane_gated;
+  logic       clk_half;
+  logic       clk_qtr;
+  logic       clk_ring_muxed;
+  logic       rst_lane_n;
+  logic       rst_half_n;
+  logic       rst_qtr_n;
+  logic       rst_ring_n;
+  logic [1:0] lane_phase;
+  logic       client_half_phase;
+
+  clock_reset u_clock_reset (
+    .clk_lane         (clk_lane),
+    .rst_n            (rst_n),
+    .clk_ring         (1'b0),
+    .ring_rst_n       (1'b0),
+    .scan_clk         (1'b0),
+    .test_mode        (1'b0),
+    .clk_lane_gated   (clk_lane_gated),
+    .clk_half         (clk_half),
+    .clk_qtr          (clk_qtr),
+    .clk_ring_muxed   (clk_ring_muxed),
+    .rst_lane_n       (rst_lane_n),
+    .rst_half_n       (rst_half_n),
+    .rst_qtr_n        (rst_qtr_n),
+    .rst_ring_n       (rst_ring_n),
+    .lane_phase       (lane_phase),
+    .client_half_phase(client_half_phase)
+  );
+
+  // Lanes
+  logic [39:0] serdes_rx_symbols = '0;
+  logic [7:0]  lane_byte [4];
+  logic        lane_k [4];
+  logic        lane_code_error [4];
+  logic        lane_disparity_error [4];
+  logic        lane_comma [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    rx_lane u_rx_lane (
+      .clk                (clk_lane_gated),
+      .rst_n              (rst_lane_n),
+      .symbol_in          (serdes_rx_symbols[10 * n + 9 -: 10]),
+      .out_byte           (lane_byte[n]),
+      .out_k              (lane_k[n]),
+      .out_code_error     (lane_code_error[n]),
+      .out_disparity_error(lane_disparity_error[n]),
+      .out_comma          (lane_comma[n])
+    );
+  end
+
+  // Deskew
+  logic [31:0] deskew_in_byte;
+  logic [3:0]  deskew_in_k;
+  logic [3:0]  deskew_in_error;
+  logic [3:0]  deskew_in_comma;
+  logic        deskew_valid;
+  logic [31:0] deskew_byte;
+  logic [3:0]  deskew_k;
+  logic [3:0]  deskew_error;
+  logic        lock;
+  logic        lock_lost;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      deskew_in_byte[31 - 8 * n -: 8] = lane_byte[n];
+      deskew_in_k[3 - n] = lane_k[n];
+      deskew_in_error[3 - n] = lane_code_error[n] | lane_disparity_error[n];
+      deskew_in_comma[3 - n] = lane_comma[n];
+    end
+  end
+
+  rx_deskew u_rx_deskew (
+    .clk      (clk_lane_gated),
+    .rst_n    (rst_lane_n),
+    .in_byte  (deskew_in_byte),
+    .in_k     (deskew_in_k),
+    .in_error (deskew_in_error),
+    .in_comma (deskew_in_comma),
+    .out_valid(deskew_valid),
+    .out_byte (deskew_byte),
+    .out_k    (deskew_k),
+    .out_error(deskew_error),
+    .lock     (lock),
+    .lock_lost(lock_lost)
+  );
+
+  // Word layer
+  logic        entry_valid;
+  logic        entry_data_valid;
+  logic [63:0] entry_data;
+  logic        entry_close;
+  logic        entry_close_eop;
+  logic [2:0]  entry_close_vbytes;
+  logic        entry_close_error;
+  logic        entry_dip4_fail;
+  logic        entry_burst_error;
+  logic        entry_open;
+  logic [7:0]  entry_channel;
+  logic        entry_sop;
+  logic        status_byte_valid;
+  logic [7:0]  status_byte;
+  logic        event_dip4_error;
+  logic        event_spacing_error;
+  logic        dip4_over;
+
+  rx_word u_rx_word (
+    .clk                (clk_lane_gated),
+    .rst_n              (rst_lane_n),
+    .in_valid           (deskew_valid),
+    .in_byte            (deskew_byte),
+    .in_k               (deskew_k),
+    .in_error           (deskew_error),
+    .lock               (lock),
+    .lock_lost          (lock_lost),
+    .cfg_dip4_limit     (4'd4),
+    .entry_valid        (entry_valid),
+    .entry_data_valid   (entry_data_valid),
+    .entry_data         (entry_data),
+    .entry_close        (entry_close),
+    .entry_close_eop    (entry_close_eop),
+    .entry_close_vbytes (entry_close_vbytes),
+    .entry_close_error  (entry_close_error),
+    .entry_dip4_fail    (entry_dip4_fail),
+    .entry_burst_error  (entry_burst_error),
+    .entry_open         (entry_open),
+    .entry_channel      (entry_channel),
+    .entry_sop          (entry_sop),
+    .status_byte_valid  (status_byte_valid),
+    .status_byte        (status_byte),
+    .event_dip4_error   (event_dip4_error),
+    .event_spacing_error(event_spacing_error),
+    .dip4_over          (dip4_over)
+  );
+
+  // Receive buffer
+  logic                           client_rx_ready = 1'b1;
+  logic [63:0]                    client_rx_data;
+  logic [13:0]                    client_rx_header;
+  logic                           client_rx_valid;
+  logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks;
+  logic                           event_fifo_overflow;
+  logic                           event_bad_channel;
+  logic                           event_region_full;
+  logic                           event_missing_sop;
+  logic                           event_missing_eop;
+
+  rx_buffer #(
+    .CHANNELS(CHANNELS)
+  ) u_rx_buffer (
+    .clk_lane           (clk_lane_gated),
+    .clk_half           (clk_half),
+    .rst_lane_n         (rst_lane_n),
+    .rst_half_n         (rst_half_n),
+    .test_mode          (1'b0),
+    .entry_valid        (entry_valid),
+    .entry_data_valid   (entry_data_valid),
+    .entry_data         (entry_data),
+    .entry_close        (entry_close),
+    .entry_close_eop    (entry_close_eop),
+    .entry_close_vbytes (entry_close_vbytes),
+    .entry_close_error  (entry_close_error),
+    .entry_dip4_fail    (entry_dip4_fail),
+    .entry_burst_error  (entry_burst_error),
+    .entry_open         (entry_open),
+    .entry_channel      (entry_channel),
+    .entry_sop          (entry_sop),
+    .client_rx_ready    (client_rx_ready),
+    .client_rx_data     (client_rx_data),
+    .client_rx_header   (client_rx_header),
+    .client_rx_valid    (client_rx_valid),
+    .rx_free_blocks     (rx_free_blocks),
+    .event_fifo_overflow(event_fifo_overflow),
+    .event_bad_channel  (event_bad_channel),
+    .event_region_full  (event_region_full),
+    .event_missing_sop  (event_missing_sop),
+    .event_missing_eop  (event_missing_eop)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) $display("%t FAIL %s", $realtime, message);
+  endtask
+
+  function automatic logic [3:0] fold_dip4(input logic [15:0] value);
+    return value[15:12] ^ value[11:8] ^ value[7:4] ^ value[3:0];
+  endfunction
+
+  function automatic logic [15:0] rotate(input logic [15:0] value);
+    return {value[14:0], value[15]};
+  endfunction
+
+  function automatic bit [13:0] header_of(input int channel, input bit sop, input bit eop,
+                                          input bit [2:0] vbytes, input bit error);
+    return {8'(channel), sop, eop, vbytes, error};
+  endfunction
+
+  // Reference receiver, fed with the words that reach the word layer
+  client_word_t expected [CHANNELS][$];
+  int           expected_total;
+
+  bit          reference_locked;
+  bit          reference_control_pending;
+  bit          reference_burst_open;
+  bit          reference_payload_burst;
+  bit          reference_payload_ended;
+  int          reference_payload_count;
+  logic [15:0] reference_accumulator;
+  logic [15:0] reference_pack [$];
+
+  // Packet state per channel and the burst being stored
+  bit           channel_open [CHANNELS];
+  bit           channel_error [CHANNELS];
+  bit           channel_stored [CHANNELS];
+  bit           buffer_keep;
+  int           buffer_channel;
+  bit           buffer_pending_valid;
+  client_word_t buffer_pending;
+
+  // Events and the closes that case 4 must reach
+  int reference_dip4_errors;
+  int reference_lock_losses;
+  int reference_missing_sop;
+  int reference_missing_eop;
+  int failed_close_held;
+  int failed_close_partial;
+  int lost_close_held;
+  int lost_close_partial;
+
+  task automatic expect_word(input int channel, input client_word_t word);
+    expected[channel].push_back(word);
+    expected_total++;
+  endtask
+
+  task automatic expect_error_word(input int channel);
+    client_word_t word;
+    word.data = '0;
+    word.header = header_of(channel, !channel_stored[channel], 1, 0, 1);
+    expect_word(channel, word);
+  endtask
+
+  task automatic buffer_open(input int channel, input bit sop);
+    buffer_keep = 0;
+    if (!sop && !channel_open[channel]) begin
+      reference_missing_sop++;
+      return;
+    end
+    if (sop) begin
+      if (channel_open[channel]) begin
+        reference_missing_eop++;
+        expect_error_word(channel);
+      end
+      channel_open[channel] = 1;
+      channel_error[channel] = 0;
+      channel_stored[channel] = 0;
+    end
+    buffer_keep = 1;
+    buffer_channel = channel;
+    buffer_pending_valid = 0;
+  endtask
+
+  task automatic buffer_store(input logic [15:0] pack [$]);
+    client_word_t word;
+    if (!buffer_keep) return;
+    word.data = '0;
+    for (int i = 0; i < pack.size(); i++) word.data[63 - 16 * i -: 16] = pack[i];
+    word.header = header_of(buffer_channel, !channel_stored[buffer_channel], 0, 0, 0);
+    if (buffer_pending_valid) expect_word(buffer_channel, buffer_pending);
+    buffer_pending = word;
+    buffer_pending_valid = 1;
+    channel_stored[buffer_channel] = 1;
+  endtask
+
+  task automatic buffer_close(input bit eop, input bit [2:0] vbytes, input bit error, input bit burst_error);
+    bit ends;
+    if (!buffer_keep) return;
+    if (burst_error) channel_error[buffer_channel] = 1;
+    ends = eop || error;
+    if (buffer_pending_valid) begin
+      if (ends) buffer_pending.header = header_of(buffer_channel, buffer_pending.header[5], 1,
+                                                  eop ? vbytes : 3'd0,
+                                                  error || channel_error[buffer_channel]);
+      expect_word(buffer_channel, buffer_pending);
+    end else if (ends) begin
+      expect_error_word(buffer_channel);
+    end
+    if (ends) begin
+      channel_open[buffer_channel] = 0;
+      channel_error[buffer_channel] = 0;
+      channel_stored[buffer_channel] = 0;
+    end
+    buffer_keep = 0;
+    buffer_pending_valid = 0;
+  endtask
+
+  task automatic buffer_dip4_fail();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel_open[channel]) channel_error[channel] = 1;
+    end
+  endtask
+
+  // Store what is packed, and give the valid bytes of the last word
+  task automatic reference_flush(output bit [2:0] vbytes);
+    vbytes = 3'(2 * reference_pack.size());
+    if (reference_pack.size() != 0) buffer_store(reference_pack);
+    reference_pack = {};
+  endtask
+
+  task automatic reference_forget();
+    reference_control_pending = 0;
+    reference_burst_open = 0;
+    reference_payload_burst = 0;
+    reference_payload_ended = 0;
+    reference_payload_count = 0;
+    reference_accumulator = '0;
+    reference_pack = {};
+  endtask
+
+  task automatic reference_reset();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expected[channel] = {};
+      channel_open[channel] = 0;
+      channel_error[channel] = 0;
+      channel_stored[channel] = 0;
+    end
+    expected_total = 0;
+    buffer_keep = 0;
+    buffer_pending_valid = 0;
+    reference_locked = 0;
+    reference_forget();
+  endtask
+
+  task automatic reference_lock_loss();
+    reference_lock_losses++;
+    if (reference_burst_open) begin
+      bit [2:0] vbytes;
+      if (reference_payload_count > 0 && reference_pack.size() == 0) lost_close_held++;
+      if (reference_pack.size() != 0) lost_close_partial++;
+      reference_flush(vbytes);
+      buffer_close(1, vbytes, 1, 0);
+    end
+    buffer_dip4_fail();
+    reference_forget();
+  endtask
+
+  task automatic reference_control(input logic [15:0] word);
+    logic [15:0] check;
+    bit          failed;
+    logic [1:0]  eops;
+    int          stored;
+    check = rotate(reference_accumulator) ^ {word[15:4], 4'hF};
+    failed = fold_dip4(check) != word[3:0];
+    eops = word[14:13];
+    stored = reference_payload_count > 32 ? 32 : reference_payload_count;
+
+    // Close the previous burst
+    if (reference_burst_open) begin
+      bit [2:0] vbytes;
+      bit       format_break;
+      format_break = reference_payload_burst
+                     && (reference_payload_count == 0 || reference_payload_count > 32
+                         || (!failed && eops == 2'b00 && reference_payload_count % 8 != 0));
+      if (failed && stored > 0 && reference_pack.size() == 0) failed_close_held++;
+      if (failed && reference_pack.size() != 0) failed_close_partial++;
+      reference_flush(vbytes);
+      if (failed) buffer_close(1, vbytes, 1, format_break);
+      else if (eops == 2'b00) buffer_close(0, 3'd0, 0, format_break);
+      else if (eops == 2'b11) buffer_close(1, vbytes - 3'd1, 0, format_break);
+      else buffer_close(1, vbytes, eops == 2'b01, format_break);
+    end
+
+    // Open the next burst unless the control word failed
+    if (failed) begin
+      reference_dip4_errors++;
+      buffer_dip4_fail();
+    end else if (word[15]) begin
+      buffer_open(int'(word[11:4]), word[12]);
+    end
+    reference_burst_open = !failed && word[15];
+    reference_payload_burst = reference_burst_open;
+    reference_control_pending = 0;
+    reference_payload_ended = 0;
+    reference_payload_count = 0;
+    reference_accumulator = '0;
+    reference_pack = {};
+  endtask
+
+  task automatic reference_word(input line_word_t item);
+    logic [15:0] word;
+    word = item.word;
+    if (reference_control_pending) begin
+      reference_control(word);
+    end else if (item.high_k && (word[15:8] == 8'h5C || word[15:8] == 8'h9C)) begin
+      reference_control_pending = 1;
+      reference_payload_ended = 1;
+    end else if (item.high_k && item.low_k && word == 16'h1C1C) begin
+      reference_payload_ended = 1;
+    end else if (!item.high_k && !item.low_k) begin
+      reference_accumulator = rotate(reference_accumulator) ^ word;
+      if (!reference_payload_ended) begin
+        if (reference_burst_open && reference_payload_count < 32) begin
+          reference_pack.push_back(word);
+          if (reference_pack.size() == 4) begin
+            buffer_store(reference_pack);
+            reference_pack = {};
+          end
+        end
+        reference_payload_count++;
+      end
+    end else begin
+      fail($sformatf("reference met an unexpected line word %04h", word));
+    end
+  endtask
+
+  // Line sender
+  line_word_t  line_queue [$];
+  bit          lane_bits [4][$];
+  logic        lane_disparity [4];
+  int          lane_delay [4] = '{0, 23, 40, 35};
+  int          cycle = 0;
+  bit          sending = 0;
+  bit          skip_alignment = 0;
+  int          last_status_cycle = -100;
+  logic [7:0]  status_next = 8'hFC;
+  logic [15:0] dip4_accumulator = '0;
+  logic [1:0]  previous_eops = 2'b00;
+  bit          corrupt_next = 0;
+  int          pairs_on_word [2];
+  int          fill_pairs = 0;
+  int          words_sent = 0;
+  int          bursts_sent = 0;
+
+  // Latency probe
+  bit      latency_marker_next = 0;
+  bit      latency_armed = 0;
+  realtime latency_start;
+  bit      latency_start_on_half;
+  real     latency_measured;
+
+  task automatic push_word(input logic [15:0] word, input logic high_k, input logic low_k, input bit marker);
+    line_word_t item;
+    item.word = word;
+    item.high_k = high_k;
+    item.low_k = low_k;
+    item.marker = marker;
+    line_queue.push_back(item);
+  endtask
+
+  // Send a control pair, closing the previous burst
+  task automatic send_pair(input bit payload, input bit sop, input logic [7:0] channel);
+    logic [15:0] control;
+    control = {payload, previous_eops, sop, channel, 4'hF};
+    control[3:0] = fold_dip4(rotate(dip4_accumulator) ^ control);
+    if (corrupt_next) begin
+      control[0] = ~control[0];
+      corrupt_next = 0;
+    end
+    dip4_accumulator = '0;
+    push_word({8'h9C, 8'h00}, 1'b1, 1'b0, 1);
+    push_word(control, 1'b0, 1'b0, 0);
+  endtask
+
+  // Send a burst and the pads that rule A asks for, no more
+  task automatic send_burst(input int channel, input bit sop, input int words, input logic [1:0] eops);
+    send_pair(1, sop, 8'(channel));
+    for (int i = 0; i < words; i++) begin
+      logic [15:0] payload;
+      payload = 16'($urandom);
+      if (i == words - 1 && eops == 2'b11) payload[7:0] = 8'h00;
+      dip4_accumulator = rotate(dip4_accumulator) ^ payload;
+      push_word(payload, 1'b0, 1'b0, 0);
+    end
+    for (int used = words + 2; used < 4 * ((words + 3) / 4); used++) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    previous_eops = eops;
+    words_sent += (words + 3) / 4;
+    bursts_sent++;
+  endtask
+
+  task automatic send_idle();
+    send_pair(0, 0, 8'd0);
+    previous_eops = 2'b00;
+  endtask
+
+  // Drive one lane cycle onto the pins
+  task automatic drive_cycle();
+    logic [7:0] lane_value [4];
+    logic       lane_control [4];
+    line_word_t item [2];
+    bit         alignment;
+    bit         skipped;
+    alignment = cycle % ALIGN_PERIOD == 0;
+    skipped = alignment && skip_alignment;
+    if (skipped) begin
+      alignment = 0;
+      skip_alignment = 0;
+    end
+    if (alignment) begin
+      for (int n = 0; n < 4; n++) begin
+        lane_value[n] = 8'hBC;
+        lane_control[n] = 1'b1;
+      end
+    end else begin
+      if (line_queue.size() < 2) fill_pairs++;
+      while (line_queue.size() < 2) send_idle();
+      for (int p = 0; p < 2; p++) begin
+        item[p] = line_queue.pop_front();
+        if (item[p].marker) begin
+          pairs_on_word[p]++;
+          if (cycle - last_status_cycle >= 4) begin
+            last_status_cycle = cycle;
+            item[p].word = {8'h5C, status_next};
+            status_next = status_next + 8'd7;
+          end
+          if (latency_marker_next) begin
+            latency_marker_next = 0;
+            latency_armed = 1;
+            latency_start = $realtime + LANE_PERIOD / 2;
+            latency_start_on_half = lane_phase[0];
+          end
+        end
+        lane_value[2 * p] = item[p].word[15:8];
+        lane_control[2 * p] = item[p].high_k;
+        lane_value[2 * p + 1] = item[p].word[7:0];
+        lane_control[2 * p + 1] = item[p].low_k;
+      end
+    end
+
+    // Follow the receiver: lost at a missing alignment cycle, locked again at the next one
+    if (skipped && reference_locked) begin
+      reference_locked = 0;
+      reference_lock_loss();
+    end else if (alignment) begin
+      reference_locked = 1;
+    end else if (reference_locked) begin
+      reference_word(item[0]);
+      reference_word(item[1]);
+    end
+
+    // Encode and serialize each lane
+    for (int n = 0; n < 4; n++) begin
+      logic [9:0] code;
+      logic       next;
+      code = encode(lane_value[n], lane_control[n], lane_disparity[n], next);
+      lane_disparity[n] = next;
+      for (int b = 0; b < 10; b++) lane_bits[n].push_back(code[b]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int b = 0; b < 10; b++) serdes_rx_symbols[10 * n + b] = lane_bits[n].pop_front();
+    end
+    cycle++;
+  endtask
+
+  task automatic run_cycles(input int count);
+    repeat (count) begin
+      @(negedge clk_lane);
+      if (sending) drive_cycle();
+    end
+  endtask
+
+  // Send what is queued, evened up with a pad so that the queue can run dry
+  task automatic send_queued();
+    if (line_queue.size() % 2 == 1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    while (line_queue.size() > 0) run_cycles(1);
+  endtask
+
+  // Client port and event monitors
+  int      words_taken = 0;
+  int      dip4_events = 0;
+  int      spacing_events = 0;
+  int      overflow_events = 0;
+  int      lock_losses = 0;
+  int      region_full_events = 0;
+  int      bad_channel_events = 0;
+  int      missing_sop_events = 0;
+  int      missing_eop_events = 0;
+  int      fifo_peak = 0;
+  realtime latency_launch;
+
+  always @(posedge clk_lane_gated) begin
+    if (rst_lane_n) begin
+      int occupancy;
+      occupancy = int'(3'(u_rx_buffer.u_fifo.write_pointer - u_rx_buffer.u_fifo.read_pointer));
+      if (occupancy > fifo_peak) fifo_peak = occupancy;
+      if (event_fifo_overflow) overflow_events++;
+      if (event_dip4_error) dip4_events++;
+      if (event_spacing_error) spacing_events++;
+      if (lock_lost) lock_losses++;
+    end
+  end
+
+  always @(posedge clk_half) begin
+    if (rst_half_n) begin
+      if (event_region_full) region_full_events++;
+      if (event_bad_channel) bad_channel_events++;
+      if (event_missing_sop) missing_sop_events++;
+      if (event_missing_eop) missing_eop_events++;
+      if (client_rx_valid && client_rx_ready) begin
+        int           channel;
+        client_word_t want;
+        channel = int'(client_rx_header[13:6]);
+        words_taken++;
+        if (channel >= CHANNELS || expected[channel].size() == 0) begin
+          fail($sformatf("unexpected word, header %h data %h", client_rx_header, client_rx_data));
+        end else begin
+          want = expected[channel].pop_front();
+          expected_total--;
+          if (client_rx_data !== want.data || client_rx_header !== want.header)
+            fail($sformatf("channel %0d got header %h data %h, expected header %h data %h", channel,
+                           client_rx_header, client_rx_data, want.header, want.data));
+        end
+        // The word was launched one clk_half cycle before this sampling edge
+        if (latency_armed && channel == LATENCY_CHANNEL) begin
+          latency_armed = 0;
+          latency_launch = $realtime - HALF_PERIOD;
+          latency_measured = (latency_launch - latency_start) / HALF_PERIOD;
+        end
+      end
+    end
+  end
+
+  // Sequencing
+  string case_names [$];
+  bit    case_passed [$];
+  int    case_errors_before;
+
+  task automatic begin_case(input string name);
+    case_names.push_back(name);
+    case_errors_before = errors;
+  endtask
+
+  task automatic end_case();
+    case_passed.push_back(errors == case_errors_before);
+    $display("  %s: %s", case_names[$], errors == case_errors_before ? "passed" : "FAILED");
+  endtask
+
+  task automatic reset_counters();
+    words_taken = 0;
+    dip4_events = 0;
+    spacing_events = 0;
+    overflow_events = 0;
+    lock_losses = 0;
+    region_full_events = 0;
+    bad_channel_events = 0;
+    missing_sop_events = 0;
+    missing_eop_events = 0;
+    fifo_peak = 0;
+    fill_pairs = 0;
+    words_sent = 0;
+    bursts_sent = 0;
+    pairs_on_word = '{0, 0};
+    reference_dip4_errors = 0;
+    reference_lock_losses = 0;
+    reference_missing_sop = 0;
+    reference_missing_eop = 0;
+    failed_close_held = 0;
+    failed_close_partial = 0;
+    lost_close_held = 0;
+    lost_close_partial = 0;
+  endtask
+
+  task automatic check_count(input string name, input int got, input int want);
+    if (got != want) fail($sformatf("%s is %0d, expected %0d", name, got, want));
+  endtask
+
+  // Run until the client port has taken every expected word
+  task automatic wait_empty(input int limit);
+    int timeout;
+    timeout = 0;
+    while ((expected_total > 0 || client_rx_valid) && timeout < limit) begin
+      run_cycles(1);
+      timeout++;
+    end
+  endtask
+
+  // Close the last burst and wait until every expected word has left
+  task automatic drain(input string name);
+    send_idle();
+    send_idle();
+    send_queued();
+    wait_empty(2000);
+    run_cycles(40);
+    if (expected_total != 0) fail($sformatf("%s: %0d words never left", name, expected_total));
+    check_count({name, ": FIFO overflow events"}, overflow_events, 0);
+    check_count({name, ": region full events"}, region_full_events, 0);
+    check_count({name, ": bad channel events"}, bad_channel_events, 0);
+    check_count({name, ": spacing events"}, spacing_events, 0);
+    check_count({name, ": DIP-4 events"}, dip4_events, reference_dip4_errors);
+    check_count({name, ": lock losses"}, lock_losses, reference_lock_losses);
+    check_count({name, ": missing sop events"}, missing_sop_events, reference_missing_sop);
+    check_count({name, ": missing eop events"}, missing_eop_events, reference_missing_eop);
+  endtask
+
+  // Start the sender with the block just out of reset and lock on its first alignment cycle
+  task automatic start_line();
+    reference_reset();
+    for (int n = 0; n < 4; n++) begin
+      lane_disparity[n] = 1'b0;
+      lane_bits[n] = {};
+      for (int b = 0; b < lane_delay[n]; b++) lane_bits[n].push_back(1'b0);
+    end
+    line_queue = {};
+    cycle = 0;
+    sending = 1;
+    run_cycles(30);
+    if (!lock) fail("no deskew lock on the first alignment cycle");
+  endtask
+
+  // Reset the block while the line runs on, and relock on the next alignment cycle
+  // The release is moved by one lane cycle until clk_half has the other phase
+  // against the line.
+  task automatic reset_in_traffic();
+    bit phase_before;
+    phase_before = lane_phase[0] ^ cycle[0];
+    for (int parity = 0; parity < 2; parity++) begin
+      while (cycle % ALIGN_PERIOD != ALIGN_PERIOD / 2) run_cycles(1);
+      rst_n = 1'b0;
+      reference_reset();
+      run_cycles(4);
+      while (cycle % 2 != parity) run_cycles(1);
+      rst_n = 1'b1;
+      while (cycle % ALIGN_PERIOD != 20) run_cycles(1);
+      if (!lock) fail("no deskew lock after the reset");
+      if ((lane_phase[0] ^ cycle[0]) != phase_before) break;
+    end
+    if ((lane_phase[0] ^ cycle[0]) == phase_before) fail("the reset did not turn the clk_half phase over");
+  endtask
+
+  // Case 1: back-to-back 64-byte bursts with the client always ready
+  task automatic case_back_to_back(input int bursts);
+    int remaining [CHANNELS];
+    int start_cycle;
+    $display("case 1: %0d back-to-back 64-byte bursts on %0d channels", bursts, BUSY_CHANNELS);
+    begin_case("case 1, back-to-back 64-byte bursts");
+    reset_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) remaining[channel] = 0;
+    start_cycle = cycle;
+    for (int burst = 0; burst < bursts; burst++) begin
+      int channel;
+      bit sop;
+      channel = $urandom_range(BUSY_CHANNELS - 1);
+      sop = remaining[channel] == 0;
+      if (sop) remaining[channel] = $urandom_range(4, 1);
+      remaining[channel]--;
+      send_burst(channel, sop, 32, remaining[channel] == 0 ? 2'b10 : 2'b00);
+      if (burst == 0) fill_pairs = 0;
+      while (line_queue.size() > 40) run_cycles(1);
+      if (burst % 500 == 499)
+        $display("  %0d bursts sent, %0d words taken, FIFO peak %0d", burst + 1, words_taken, fifo_peak);
+    end
+
+    // Finish the open packets
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (remaining[channel] > 0) send_burst(channel, 0, 32, 2'b10);
+      while (line_queue.size() > 40) run_cycles(1);
+    end
+    while (line_queue.size() > 2) run_cycles(1);
+    $display("  %0d bursts in %0d lane cycles, %0d idle pairs between them", bursts_sent, cycle - start_cycle,
+             fill_pairs);
+    check_count("case 1: idle pairs between bursts", fill_pairs, 0);
+    drain("case 1");
+    check_count("case 1: words taken", words_taken, words_sent);
+    $display("  %0d words taken of %0d sent, FIFO peak %0d of 4, %0d overflow events", words_taken, words_sent,
+             fifo_peak, overflow_events);
+    end_case();
+  endtask
+
+  // Case 2: bursts at the exact rule A spacing, pairs on both words
+  task automatic case_rule_a(input int bursts);
+    int lengths [8] = '{1, 4, 5, 8, 9, 21, 3, 7};
+    int length_count [8];
+    bit open [CHANNELS];
+    $display("case 2: %0d bursts of 1, 4, 5, 8, 9, 21, 3 and 7 words at the rule A limit", bursts);
+    begin_case("case 2, bursts at the rule A limit");
+    reset_counters();
+    length_count = '{default: 0};
+    for (int channel = 0; channel < CHANNELS; channel++) open[channel] = 0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      int         pick;
+      int         channel;
+      int         words;
+      logic [1:0] eops;
+      pick = $urandom_range(7);
+      words = lengths[pick];
+      length_count[pick]++;
+      channel = $urandom_range(CHANNELS / 2 - 1);
+      if (words == 8 && $urandom_range(1) == 1) eops = 2'b00;
+      else if (words == 5 || words == 21) eops = 2'b11;
+      else eops = $urandom_range(1) == 1 ? 2'b11 : 2'b10;
+      send_burst(channel, !open[channel], words, eops);
+      if (burst == 0) fill_pairs = 0;
+      open[channel] = eops == 2'b00;
+      while (line_queue.size() > 40) run_cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (open[channel]) send_burst(channel, 0, 8, 2'b10);
+    end
+    while (line_queue.size() > 2) run_cycles(1);
+    check_count("case 2: idle pairs between bursts", fill_pairs, 0);
+    drain("case 2");
+    check_count("case 2: words taken", words_taken, words_sent);
+    if (pairs_on_word[0] == 0 || pairs_on_word[1] == 0) fail("case 2 did not put pairs on both words");
+    $display("  bursts by length 1:%0d 4:%0d 5:%0d 8:%0d 9:%0d 21:%0d 3:%0d 7:%0d", length_count[0],
+             length_count[1], length_count[2], length_count[3], length_count[4], length_count[5],
+             length_count[6], length_count[7]);
+    $display("  %0d words taken, pairs on word 0: %0d, on word 1: %0d, FIFO peak %0d of 4", words_taken,
+             pairs_on_word[0], pairs_on_word[1], fifo_peak);
+    end_case();
+  endtask
+
+  // Case 3: latency from the first symbol of the pair at the earliest lane to client_rx_valid
+  real latency_worst [2];
+
+  task automatic measure_latency(input bit pair_on_word1, input int words);
+    int timeout;
+    string where;
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
+    send_queued();
+    wait_empty(40);
+
+    // Put the alignment cycle between the pair and the payload
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 1) run_cycles(1);
+    if (pair_on_word1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    latency_marker_next = 1;
+    send_burst(LATENCY_CHANNEL, 1, words, 2'b10);
+    send_idle();
+    timeout = 0;
+    while ((latency_marker_next || latency_armed) && timeout < 200) begin
+      run_cycles(1);
+      timeout++;
+    end
+    if (latency_armed || latency_marker_next) begin
+      fail("latency burst never reached the client port");
+      latency_armed = 0;
+      latency_marker_next = 0;
+      return;
+    end
+    where = latency_start_on_half ? "on a clk_half edge" : "between clk_half edges";
+    $display("  pair on word %0d, %0d-word burst, start %s: %4.1f clk_half cycles (%0d lane cycles)",
+             pair_on_word1, words, where, latency_measured, int'(2 * latency_measured));
+    if (pair_on_word1 && latency_measured > latency_worst[latency_start_on_half])
+      latency_worst[latency_start_on_half] = latency_measured;
+    if (latency_measured > LATENCY_LIMIT)
+      fail($sformatf("latency %0.1f clk_half cycles is over the limit of %0.1f", latency_measured, LATENCY_LIMIT));
+  endtask
+
+  task automatic case_latency();
+    $display("case 3: receive latency, lane delays %0d %0d %0d %0d bits, alignment cycle between pair and payload",
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3]);
+    begin_case("case 3, receive latency");
+    reset_counters();
+    measure_latency(1, 1);
+    measure_latency(1, 4);
+    measure_latency(1, 8);
+    measure_latency(1, 9);
+    measure_latency(1, 32);
+    measure_latency(0, 4);
+    measure_latency(0, 8);
+    drain("case 3");
+    end_case();
+  endtask
+
+  // Case 4: a DIP-4 failure and a lock loss end the packet with err
+  task automatic lose_lock_after(input int payload_words, input int channel);
+    // Line the burst up so that the given number of its words precede the missing alignment cycle
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
+    send_queued();
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 1 - payload_words / 2) run_cycles(1);
+    skip_alignment = 1;
+    send_burst(channel, 1, 32, 2'b00);
+    run_cycles(40);
+    if (lock) fail("deskew kept its lock without the alignment cycle");
+    run_cycles(ALIGN_PERIOD);
+    if (!lock) fail("no deskew lock on the next alignment cycle");
+  endtask
+
+  task automatic case_errors();
+    $display("case 4: DIP-4 failures and lock losses in mid-burst");
+    begin_case("case 4, DIP-4 failure and lock loss");
+    reset_counters();
+
+    // Fail the control word that closes a burst of whole words, with another packet open
+    send_burst(10, 1, 32, 2'b00);
+    send_burst(11, 1, 16, 2'b00);
+    corrupt_next = 1;
+    send_burst(10, 0, 32, 2'b00);
+    send_burst(10, 0, 8, 2'b10);
+    send_burst(11, 0, 8, 2'b10);
+
+    // Fail it after a partial word, then after an idle pair
+    send_burst(12, 1, 13, 2'b10);
+    corrupt_next = 1;
+    send_idle();
+    corrupt_next = 1;
+    send_idle();
+    send_burst(10, 1, 5, 2'b11);
+    drain("case 4 DIP-4");
+    $display("  %0d DIP-4 failures, %0d with a held word, %0d with a partial word", dip4_events, failed_close_held,
+             failed_close_partial);
+    if (failed_close_held == 0 || failed_close_partial == 0)
+      fail("DIP-4 failures did not meet both a held and a partial word");
+
+    // Lose the lock with a held word and with a partial word, and another packet open
+    reset_counters();
+    send_burst(13, 1, 8, 2'b00);
+    lose_lock_after(8, 14);
+    send_burst(13, 0, 8, 2'b10);
+    send_burst(14, 1, 4, 2'b10);
+    send_burst(15, 1, 16, 2'b00);
+    lose_lock_after(10, 16);
+    send_burst(15, 0, 8, 2'b10);
+    send_burst(16, 1, 9, 2'b11);
+    drain("case 4 lock loss");
+    $display("  %0d lock losses, %0d with a held word, %0d with a partial word", lock_losses, lost_close_held,
+             lost_close_partial);
+    if (lost_close_held == 0 || lost_close_partial == 0)
+      fail("lock losses did not meet both a held and a partial word");
+    end_case();
+  endtask
+
+  initial begin
+    int seed;
+    int passed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("rx_path test, CHANNELS %0d, seed %0d", CHANNELS, seed);
+    latency_worst = '{0.0, 0.0};
+
+    // Release the reset with the line quiet, then start the sender
+    repeat (4) @(negedge clk_lane);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk_lane);
+    start_line();
+    $display("deskew locked, lane delays %0d %0d %0d %0d bits", lane_delay[0], lane_delay[1], lane_delay[2],
+             lane_delay[3]);
+
+    case_back_to_back(2000);
+    case_rule_a(600);
+    case_latency();
+    case_errors();
+
+    // Again with the other clk_half phase
+    reset_in_traffic();
+    $display("block reset in traffic, clk_half phase turned over");
+    case_latency();
+    case_rule_a(200);
+
+    $display("worst latency, pair on word 1: %0.1f clk_half cycles starting on a clk_half edge, %0.1f between edges",
+             latency_worst[1], latency_worst[0]);
+    $display("limit %0.1f, budget %0.1f", LATENCY_LIMIT, LATENCY_BUDGET);
+    if (latency_worst[0] == 0.0 || latency_worst[1] == 0.0) fail("latency was not measured on both clk_half phases");
+    passed = 0;
+    foreach (case_passed[i]) passed += int'(case_passed[i]);
+    $display("%0d passed, %0d failed", passed, case_passed.size() - passed);
+    if (errors == 0) $display("PASS rx_path, %0d lane cycles", cycle);
+    else $display("FAIL rx_path with %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #5ms;
+    $display("FAIL rx_path, watchdog");
+    $finish;
+  end
+
+endmodule
