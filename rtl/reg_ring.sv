@@ -398,8 +398,10 @@ module reg_ring #(
       16'h0004: read_value = {20'd0, cfg_dip4_limit, cfg_dip2_regain, cfg_dip2_lose};
       16'h0005: read_value = {28'd0, dip4_over, framing_only, status_sync, lock};
       default: begin
-        if (request_address[15:4] == 12'h001 && request_address[3:0] <= 4'hB) begin
-          read_value = {16'd0, counter[request_address[3:0]]};
+        for (int index = 0; index < 12; index++) begin
+          if (request_address == 16'h0010 + 16'(index)) begin
+            read_value = {16'd0, counter[index]};
+          end
         end
         if (request_address[15:8] == 8'h01) begin
           read_value = {24'd0, calendar_read_data};

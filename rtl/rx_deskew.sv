@@ -36,6 +36,9 @@ module rx_deskew (
   logic             gain;
 
   logic [2:0]             delay [LANES];
+  logic [7:0]             read_byte [LANES];
+  logic                   read_k [LANES];
+  logic                   read_error [LANES];
   logic [PERIOD_BITS-1:0] period_count;
   logic [LANES-1:0]       read_comma;
   logic                   aligned;
@@ -104,9 +107,21 @@ module rx_deskew (
   assign gain = ~lock & (&seen);
 
   // Check the alignment cycle at the read point
+  // Decode the delays over the stages, so that no code reads past the line
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      read_comma[n] = line_comma[n][delay[n]];
+      read_comma[n] = 1'b0;
+      read_byte[n] = '0;
+      read_k[n] = 1'b0;
+      read_error[n] = 1'b0;
+      for (int d = 0; d < DEPTH; d++) begin
+        if (delay[n] == 3'(d)) begin
+          read_comma[n] = line_comma[n][d];
+          read_byte[n] = line_byte[n][d];
+          read_k[n] = line_k[n][d];
+          read_error[n] = line_error[n][d];
+        end
+      end
     end
   end
 
@@ -153,9 +168,9 @@ module rx_deskew (
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      out_byte[31 - 8 * n -: 8] <= line_byte[n][delay[n]];
-      out_k[3 - n] <= line_k[n][delay[n]];
-      out_error[3 - n] <= line_error[n][delay[n]];
+      out_byte[31 - 8 * n -: 8] <= read_byte[n];
+      out_k[3 - n] <= read_k[n];
+      out_error[3 - n] <= read_error[n];
     end
   end
 

@@ -71,8 +71,21 @@ module rx_lane (
   end
 
   // Register the aligned symbol
+  // The select is decoded over the ten shifts so that no code reads past the
+  // candidate array.
+  logic [9:0] selected_symbol;
+
+  always_comb begin
+    selected_symbol = '0;
+    for (int s = 0; s < 10; s++) begin
+      if (shift_next == 4'(s)) begin
+        selected_symbol = candidate[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    aligned_symbol <= candidate[shift_next];
+    aligned_symbol <= selected_symbol;
   end
 
   // Decode with running disparity
