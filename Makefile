@@ -10,6 +10,8 @@ all: place
 
 include tools/tools.mk
 include mk/flow.mk
+-include mk/cts.mk
+include mk/equivalence.mk
 include mk/bench.mk
 -include mk/model.mk
 
