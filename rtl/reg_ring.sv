@@ -417,10 +417,13 @@ module reg_ring #(
   assign calendar_data      = request_data[7:0];
 
   // Write the configuration, one gated register each
-  assign control_enable  = write_access && (request_address == 16'h0001);
-  assign maxburst_enable = write_access && (request_address == 16'h0002);
-  assign loopmax_enable  = write_access && (request_address == 16'h0003);
-  assign sync_enable     = write_access && (request_address == 16'h0004);
+  // The gates stay open while the half domain is in reset, so that its clock
+  // edges load the reset values even where rst_half_n is low from power-up
+  // and never falls. The other gated registers with a reset do the same.
+  assign control_enable  = (write_access && (request_address == 16'h0001)) || !rst_half_n;
+  assign maxburst_enable = (write_access && (request_address == 16'h0002)) || !rst_half_n;
+  assign loopmax_enable  = (write_access && (request_address == 16'h0003)) || !rst_half_n;
+  assign sync_enable     = (write_access && (request_address == 16'h0004)) || !rst_half_n;
 
   clock_gate u_control_gate (
     .clk        (clk_half),
@@ -470,7 +473,7 @@ module reg_ring #(
 
   always_ff @(posedge loopmax_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      cfg_loopmax <= 12'h400;
+      cfg_loopmax <= 12'h600;
     end else begin
       cfg_loopmax <= request_data[11:0];
     end

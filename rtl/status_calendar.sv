@@ -24,7 +24,7 @@ module status_calendar #(
     logic       row_clk;
     logic [7:0] value;
 
-    assign row_enable = write && (slot == 7'(i));
+    assign row_enable = (write && (slot == 7'(i))) || !rst_half_n;
 
     clock_gate u_gate (
       .clk        (clk_half),

@@ -240,7 +240,7 @@ module status_sender #(
     end
 
     assign expired[c] = (row_outstanding != '0) && (row_deadline == now);
-    assign row_enable = (commit && row_hit) || expired[c];
+    assign row_enable = (commit && row_hit) || expired[c] || !rst_qtr_n;
 
     clock_gate u_gate (
       .clk        (clk_qtr),

@@ -287,7 +287,7 @@ module tx_buffer #(
     assign write_here = write_event && (hold_index == CHANNEL_WIDTH'(c));
     assign schedule_here = command_accept && (command_index == CHANNEL_WIDTH'(c));
     assign free_here = read_issue && read_block_last && (current_channel == CHANNEL_WIDTH'(c));
-    assign channel_enable[c] = write_here || schedule_here || free_here;
+    assign channel_enable[c] = write_here || schedule_here || free_here || !rst_half_n;
 
     clock_gate u_channel_gate (
       .clk        (clk_half),

@@ -187,7 +187,7 @@ module tx_sched #(
 
   // Update credits, a refresh wins over a debit
   for (genvar c = 0; c < CHANNELS; c++) begin : g_credit
-    assign credit_enable[c] = credit_zero || refresh[c] || grant[c];
+    assign credit_enable[c] = credit_zero || refresh[c] || grant[c] || !rst_half_n;
 
     clock_gate u_credit_gate (
       .clk        (clk_half),
