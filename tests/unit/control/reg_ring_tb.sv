@@ -227,10 +227,10 @@ module reg_ring_tb;
     read_expect(16'h0000, 32'h4B530040 + CHANNELS - 64);
     read_expect(16'h0001, 32'h00000001);
     read_expect(16'h0002, 32'h00000024);
-    read_expect(16'h0003, 32'h00000400);
+    read_expect(16'h0003, 32'h00000600);
     read_expect(16'h0004, 32'h00000424);
     read_expect(16'h0005, 32'h00000005);
-    check(cfg_tx_enable && cfg_maxburst1 == 4 && cfg_maxburst2 == 2 && cfg_loopmax == 12'h400, "configuration outputs at reset");
+    check(cfg_tx_enable && cfg_maxburst1 == 4 && cfg_maxburst2 == 2 && cfg_loopmax == 12'h600, "configuration outputs at reset");
     check(cfg_dip2_lose == 4 && cfg_dip2_regain == 2 && cfg_dip4_limit == 4, "sync outputs at reset");
 
     $display("reg_ring_tb: configuration writes");
@@ -349,7 +349,7 @@ module reg_ring_tb;
     access(1'b0, 16'h0000, 32'h0, 2'b01, result);
     rst_n = 1'b1;
     repeat (20) @(posedge clk_ring_muxed);
-    read_expect(16'h0003, 32'h00000400);
+    read_expect(16'h0003, 32'h00000600);
 
     // Reset the lane domains while a request waits
     send(8'h80, 16'h0003, 32'h99, 0);
@@ -361,7 +361,7 @@ module reg_ring_tb;
     check(header == 8'hD0 || header == 8'hC0, "write across a reset answers");
     if (header == 8'hD0) begin
       repeat (10) @(posedge clk_ring_muxed);
-      read_expect(16'h0003, 32'h00000400);
+      read_expect(16'h0003, 32'h00000600);
     end
 
     $display("reg_ring_tb: ring reset");
