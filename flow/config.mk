@@ -77,9 +77,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Clock tree
-# The port budgets follow the built tree, so the constraints are read again
-# after it and timing is repaired there.
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+# The lane, half and qtr trees are built as one, so that the lane registers
+# meet the divided ones. Timing-driven clustering groups registers by their
+# data paths across the die and made the half tree 0.6 ns later, and the skew
+# bound keeps the builder from spending skew on setup. The port budgets follow
+# the built tree, so the constraints are read again after it and timing is
+# repaired there.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_PORT = clk_lane
+export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair timing and legalize
+# Repair setup and hold at both corners and legalize
 repair_timing_helper
 detailed_placement
+
+# Report the slack after repair
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

@@ -1,0 +1,45 @@
+# Clock tree and clock report
+
+CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl cts.tcl padding.tcl)
+CLOCK_REPORT_CORNERS = slow fast typical
+export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
+CLOCK_REPORT_DIR = $(BUILD_DIR)/clock_report
+OPENROAD ?= openroad
+
+.PHONY: cts clock-report
+
+cts: $(BUILD_DIR)/cts.odb
+
+# Clock trees, timing repair after them and legalization
+$(BUILD_DIR)/cts.sum: input_sums $(BUILD_DIR)/placed.odb
+	$(call input_sum,$(BUILD_DIR)/placed.odb $(CTS_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD_DIR)/placed.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BUILD_DIR)/placed.sdc $(ORFS_RESULTS)/3_place.sdc
+	/usr/bin/time -f 'Clock tree took %e s, %M kB' $(orfs) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc
+	ODB_FILE=$@ DEF_FILE=$(BUILD_DIR)/cts.def $(pnr_command) flow/write_def.tcl > /dev/null
+
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.odb
+
+# Measure the trees against their targets, one corner to a session
+# Every corner is reported before the verdict, so that a miss at one corner
+# still shows the figures of the other.
+clock-report: $(BUILD_DIR)/cts.def
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@failed=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	  echo "Clock report at the $$corner corner"; \
+	  CLOCK_REPORT_CORNER=$$corner DEF_FILE=$(BUILD_DIR)/cts.def \
+	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  sed -n '/^Clock report/,$$p' $(CLOCK_REPORT_DIR)/$$corner.log; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "Clock report at the $$corner corner: exit $$status (log in $(CLOCK_REPORT_DIR)/$$corner.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "Clocks: FAIL"; exit 1; fi; \
+	echo "Clocks: PASS"
