@@ -14,6 +14,8 @@ include mk/flow.mk
 include mk/equivalence.mk
 include mk/bench.mk
 -include mk/model.mk
+include mk/scan.mk
+include mk/four_state.mk
 
 # Run what CI runs
 ci:

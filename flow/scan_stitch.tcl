@@ -165,6 +165,10 @@ dict for {tree flops} $trees {
 }
 
 # Connect the chains, numbered west to east
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "scan_en has no net to gate the scan outputs with"
+}
 set index 0
 foreach item [lsort -real -index 0 $chains] {
   lassign $item mean_x tree chain
@@ -212,9 +216,25 @@ foreach item [lsort -real -index 0 $chains] {
     odb::dbInst_destroy $cell
     set net $input_net
   }
-  $out_port connect $previous
+  # Gate the scan output with scan_en
+  # The last flop of a chain has no reset, so its Q would leave scan_out
+  # unknown after a functional reset. The gate holds scan_out at 0 outside
+  # shift, as the RTL does.
+  set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set last_box [[lindex $chain end] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated\[$index\]"]
+  [$gate findITerm X] connect $gated_net
+  $out_port connect $gated_net
 
   puts [format "Scan: chain %d on the %s tree, %d flops, ends at %s" $index $tree [llength $chain] \
     [[lindex $chain end] getName]]
   incr index
 }
+
+# Join the new gates to the supplies
+global_connect
