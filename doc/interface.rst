@@ -325,40 +325,52 @@ Both reset to channel i mod CHANNELS. A channel may appear in several slots.
 Receive status rule
 ~~~~~~~~~~~~~~~~~~~
 
-The status of a slot is decided when its byte is formed, slots in order. Each
-channel keeps an outstanding grant count and the time of its last grant. The
-window is LOOPMAX + 96 lane cycles, where 96 cycles cover the wait from
-forming a byte to sending it and the pipeline from the pins to the fill count.
+The status of a channel is decided once per frame, at its first slot, when
+that slot's byte is formed. Its later slots in the same frame repeat that
+status and grant nothing more, because the far end keeps only the last slot
+of a channel in a frame. Each channel keeps an outstanding grant count, the
+time of its last grant, and the count of its blocks that have arrived in the
+receive buffer since its outstanding count was last updated. The window is
+LOOPMAX + 96 lane cycles, where 96 cycles cover the wait from forming a byte
+to sending it and the pipeline from the pins to the buffer.
 
 1. If more than the window has passed since the channel's last grant, its
    outstanding count is cleared. Clearing it one cycle earlier, at exactly
    the window, lets a region overflow.
-2. If free >= outstanding + MaxBurst1, the slot is STARVING and outstanding
+2. Otherwise the blocks that have arrived since the last update are taken off
+   the outstanding count, which stops at 0.
+3. If free >= outstanding + MaxBurst1, the status is STARVING and outstanding
    grows by MaxBurst1.
-3. Otherwise, if free >= outstanding + MaxBurst2, the slot is HUNGRY and
+4. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
    outstanding grows by MaxBurst2.
-4. Otherwise the slot is SATISFIED.
+5. Otherwise the status is SATISFIED.
 
-free is the channel's number of free receive blocks. A grant restarts the
-window of all the channel's outstanding blocks. A later slot of the same byte
-sees the grants of the earlier slots. A block is free again once its last word
-has been read from the buffer for the client RX port.
+free is the channel's number of free receive blocks. A block arrives when its
+first word is written to the buffer, and it is free again once its last word
+has been read for the client RX port. A grant restarts the window of all the
+channel's outstanding blocks.
+
+The rule is safe because each grant replaces the far end's credit: the far
+end can send at most the sum of the grants in the window, so what it can
+still send, and what is still on the way, is at most that sum less what has
+arrived. Blocks of a grant older than the window have all arrived by the
+definition of LOOPMAX, so none of them is taken off a newer count.
 
 Note that HUNGRY grants keep restarting the window of a channel whose region
-is not empty enough for STARVING, so a drained channel can wait up to one
-window and one frame for its next STARVING. Two slots of one channel in a
-frame reserve two grants, although the far end keeps only the second.
+is not empty enough for STARVING, so a drained channel that has lost a grant
+can wait up to one window and one frame for its next STARVING.
 
 LOOPMAX must be at least the loop delay, from a status byte leaving
 serdes_tx_symbols to the last block that it grants reaching
 serdes_rx_symbols, the far end's turnaround included. With a longer loop the
-region can overflow, and the excess bursts are dropped and counted. One
-channel can therefore receive at most one region, floor(512 / CHANNELS)
-blocks, per window. At 32 channels and the reset value LOOPMAX = 1536 that is
-256 bytes in 1,632 lane cycles, or 122 Mb/s per channel, so the 2.9 Gb/s of
-the link needs traffic on 24 or more channels. The reset value covers a far
-end that keeps a credit until its next frame, two frames of 561 lane cycles
-when every burst is 64 bytes long.
+region can overflow, and the excess bursts are dropped and counted. The reset
+value covers a far end that keeps a credit until its next frame, two frames
+of 561 lane cycles when every burst is 64 bytes long.
+
+One channel receives at most one grant per frame, and at most one region,
+floor(512 / CHANNELS) blocks, in flight. With MaxBurst1 = 8 and frames of 561
+lane cycles at full load, a drained channel can take 128 bytes a frame, or
+177 Mb/s, so the 2.9 Gb/s of the link needs traffic on 17 or more channels.
 
 Transmit credits
 ~~~~~~~~~~~~~~~~
@@ -549,7 +561,7 @@ saturating, and a write of any value clears them.
    * - 0x0002
      - MAXBURST
      - RW
-     - 0x00000024
+     - 0x00000048
      - bits 3:0 MaxBurst1, bits 7:4 MaxBurst2, in blocks
    * - 0x0003
      - LOOPMAX
