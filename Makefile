@@ -1,37 +1,35 @@
 # kotka-spi4
 
 DESIGN := kotka_spi4
-BUILD := build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff signoff-early check-floorplan clean
+.PHONY: all ci signoff-ci signoff-early clean
 
 all: place
 
 include tools/tools.mk
 include mk/flow.mk
--include mk/cts.mk
+include mk/cts.mk
 include mk/equivalence.mk
-include mk/bench.mk
--include mk/model.mk
 include mk/scan.mk
 include mk/four_state.mk
+include mk/bench.mk
+include mk/model.mk
 
 # Run what CI runs
 ci:
 	bash .ci/run
 
-# Judge the placed design's constraints and taps
-signoff-early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
-
-clean:
-	rm -rf $(BUILD) build/bench build/model build/signoff
-
-# Sign-off checks that CI runs on every landing
+# Check the function and the lock
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
-SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-ci
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+# Judge the placed design's constraints and taps
+signoff-early: $(BUILD_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/placed.def --out build/signoff/early
+
+clean:
+	rm -rf $(BUILD_DIR) build/bench build/model build/signoff
