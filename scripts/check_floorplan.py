@@ -325,6 +325,24 @@ def main():
                 loads[net_name].append((inst, pin))
     port_nets = {name: pin["net"] for name, pin in signal_pins.items()}
 
+    def is_scan_out_gate(inst):
+        """The AND gate that passes a chain's end to its scan_out in shift only."""
+        if not re.search(r"__and2_\d+$", components[inst]["master"]) or not pin_net.get((inst, "X")):
+            return False
+        net_name = pin_net.get((inst, "B"))
+        inverted = False
+        while net_name is not None and net_name != port_nets.get("scan_en"):
+            driver = drivers.get(net_name)
+            if driver is None:
+                return False
+            master = components[driver[0]]["master"]
+            if INVERTER_MASTERS.search(master):
+                inverted = not inverted
+            elif not BUFFER_MASTERS.search(master):
+                return False
+            net_name = pin_net.get((driver[0], "A"))
+        return net_name is not None and not inverted
+
     def reach(net_name):
         """Loads of a net through buffers and inverters, each with its inversion."""
         found = []
@@ -340,6 +358,8 @@ def main():
                 if INVERTER_MASTERS.search(master) and pin_net.get((inst, "Y")):
                     todo.append((pin_net[(inst, "Y")], not inverted))
                 elif BUFFER_MASTERS.search(master) and pin_net.get((inst, "X")):
+                    todo.append((pin_net[(inst, "X")], inverted))
+                elif pin == "A" and is_scan_out_gate(inst):
                     todo.append((pin_net[(inst, "X")], inverted))
                 else:
                     found.append((inst, pin, inverted))

@@ -1,0 +1,50 @@
+kotka-spi4 runs
+===============
+
+Each run below was made from the commit that it names, with the thread count
+pinned. WNS and TNS are setup at ss_100C_1v60, hold at ff_n40C_1v95. A dash
+means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 873f38e
+     - synthesis
+     - -3.45 (ideal, no repair)
+     - -509
+     - -
+     - -
+     - -
+     - 579,636
+     - 01-trial-synthesis.rst
+   * - 02
+     - 5b0cf4d
+     - detailed placement
+     - +0.62
+     - 0
+     - +0.10
+     - -
+     - -
+     - 768,666
+     - 02-placement.rst
+   * - 03
+     - 53f5254
+     - detailed placement, scan flush, four-state
+     - +0.87
+     - 0
+     - +0.07
+     - -
+     - -
+     - 836,755
+     - 03-scan-out-gate.rst
