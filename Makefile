@@ -14,7 +14,7 @@ include mk/cts.mk
 include mk/equivalence.mk
 include mk/scan.mk
 include mk/four_state.mk
-include mk/bench.mk
+-include mk/bench.mk
 include mk/model.mk
 
 # Run what CI runs
