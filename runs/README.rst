@@ -48,3 +48,13 @@ means the stage did not produce the figure.
      - -
      - 836,755
      - 03-scan-out-gate.rst
+   * - 04
+     - 05b3bf3
+     - clock tree, timing repair
+     - +0.201
+     - 0
+     - +0.150
+     - -
+     - -
+     - -
+     - 04-trial-clock-tree.rst
