@@ -71,7 +71,7 @@ stop transmission on every channel.
 
 The block gives no per-channel space information at the port. The framer
 must therefore not offer a channel more than its region's free space:
-floor(512 / CHANNELS) blocks of 16 bytes (128 bytes at 64 channels), less
+floor(512 / CHANNELS) blocks of 16 bytes (256 bytes at 32 channels), less
 what it has offered and what the block has not yet sent. A packet starts in
 a new block, so count a short packet as whole blocks. This limit is open and
 is listed as C2 in the kotka-spi4 design review.
@@ -136,23 +136,14 @@ Measure the loop in the loopback testbench before you lower it.
 If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
 
-If LOOPMAX is larger than it needs to be, one channel gets less. A grant is
-outstanding for a window of LOOPMAX + 96 lane cycles, and one channel can
-receive at most one region per window:
-
-=========  ========  =================================  ===================
-LOOPMAX    window    ceiling of one channel at 64       channels needed for
-                     channels (128 bytes per window)    2,900 Mb/s
-=========  ========  =================================  ===================
-512        608       163.7 Mb/s                         18
-1,024      1,120     88.9 Mb/s                          33
-1,536      1,632     61.0 Mb/s                          48
-2,048      2,144     46.4 Mb/s                          63
-=========  ========  =================================  ===================
-
-So the full link rate is reached over many channels, never over one. The
-ceiling is floor(512 / CHANNELS) x 16 bytes per window at other channel
-counts.
+If LOOPMAX is larger than it needs to be, a grant that the far end never
+spends stays outstanding longer. Grants that are spent are retired as their
+blocks arrive, so LOOPMAX sets only the floor of one channel's rate: one
+region per window of LOOPMAX + 96 lane cycles, 256 bytes per 1,632 lane
+cycles or 122 Mb/s at 32 channels and the reset value. A drained channel is
+granted MaxBurst1 blocks once a frame, 177 Mb/s with the reset value of 8 and
+frames of 561 lane cycles at full load, so the full link rate is reached over
+17 or more channels, never over one.
 
 Calendars
 ---------
@@ -160,9 +151,10 @@ Calendars
 Each direction has a calendar of 128 slots (RX_CALENDAR at 0x0100 and
 TX_CALENDAR at 0x0180). The RX calendar of this block must match the TX
 calendar of the far end, and the TX calendar of this block the RX calendar
-of the far end. Both reset to slot i naming channel i mod CHANNELS, so at 64
-channels every channel has two slots in each frame. A channel can have
-several slots, and a slot set to CHANNELS or more is reported SATISFIED and
+of the far end. Both reset to slot i naming channel i mod CHANNELS, so at 32
+channels every channel has four slots in each frame. A channel's status is
+decided at its first slot in a frame and repeated in its later ones, so extra
+slots add no credit. A slot set to CHANNELS or more is reported SATISFIED and
 refreshes no credit.
 
 Write the calendars while CONTROL.tx_enable is 0, so that the block sends

@@ -138,9 +138,17 @@ the loop needs a bound. LOOPMAX, a register in lane cycles, bounds the delay
 from a status byte leaving the block to the last block that it grants
 arriving, the far end's turnaround included.
 
-A grant counts as outstanding for a window of LOOPMAX + 96 lane cycles from
-the evaluation of its status. The receive side reports STARVING or HUNGRY only
-when the region's free blocks cover that grant and every outstanding one.
+A channel's status is decided once per frame, at its first slot, and its
+later slots in the frame repeat it, because the far end keeps only the last
+slot of a channel. A grant counts as outstanding until the blocks that it
+allows have arrived in the buffer, and at most for a window of LOOPMAX + 96
+lane cycles from the decision. The receive side reports STARVING or HUNGRY
+only when the region's free blocks cover that grant and every outstanding
+one. Because every grant replaces the far end's credit, the far end can send
+at most the sum of the grants in the window, so what can still arrive is at
+most that sum less what has arrived. Taking arrived blocks off the count is
+what lets a drained channel be granted again in the next frame rather than a
+window later.
 The 96 cycles cover what lies on this side of the loop:
 
 =============================================  ==========================
@@ -169,25 +177,20 @@ LOOPMAX of the kotka-spi4 integration notes describes.
 One channel
 ~~~~~~~~~~~
 
-One channel can receive at most one region per window, which is
-floor(512 / CHANNELS) blocks. At 64 channels and the reset value LOOPMAX =
-1,536:
+One channel is granted at most once per frame and holds at most one region,
+floor(512 / CHANNELS) blocks, in flight. At full load a frame takes 33 bursts
+of 17 lane cycles, 561 lane cycles or 5.77 us. With MaxBurst1 = 8 blocks, the
+reset value, a drained channel can take 8 x 16 = 128 bytes a frame, 177 Mb/s,
+so the 2,900 Mb/s goal needs traffic on at least 17 channels. With
+MaxBurst1 = 4 it needs 33. At 32 channels the grants of one frame can cover
+64 bursts, twice what the line carries in that frame, so the link stays busy
+when the traffic is spread.
 
-- 8 blocks of 16 bytes = 128 bytes = 1,024 bits per window,
-- window = 1,536 + 96 = 1,632 lane cycles = 16.79 us,
-- ceiling = 1,024 bits / 16.79 us = 61.0 Mb/s per channel.
-
-The 2,900 Mb/s goal therefore needs traffic on at least 2,900 / 61.0 = 47.5,
-or 48, channels. This follows from the equal regions of the requirements.
-
-=========  ==============  ========================  ========================
-LOOPMAX    window          ceiling of one channel    channels for 2,900 Mb/s
-=========  ==============  ========================  ========================
-512        608             163.7 Mb/s                18
-1,024      1,120           88.9 Mb/s                 33
-1,536      1,632           61.0 Mb/s                 48
-2,048      2,144           46.4 Mb/s                 63
-=========  ==============  ========================  ========================
+A grant that the far end never uses is retired only by the window, so a
+channel whose grant was lost (a bad frame, or a credit replaced before it was
+spent) waits up to one window for its next STARVING. At 32 channels and
+LOOPMAX = 1,536 one region per window is 256 bytes per 1,632 lane cycles, or
+122 Mb/s, which is the floor of one channel's rate.
 
 Scheduler
 ~~~~~~~~~
