@@ -1,0 +1,1055 @@
+#!/usr/bin/env python3
+# kotka-spi4 reference model
+
+import argparse
+import random
+import sys
+
+CHANNELS = 64
+BLOCKS = 512 // CHANNELS
+BLOCK_WORDS = 8
+MAX_BURST_WORDS = 32
+ALIGN_PERIOD = 1024
+SLOTS = 128
+FRAME_BYTES = 33
+
+K28_0 = 0x1C
+K28_2 = 0x5C
+K28_4 = 0x9C
+K28_5 = 0xBC
+
+STARVING = 0
+HUNGRY = 1
+SATISFIED = 2
+FRAMING = 3
+
+IDLE_CONTROL = 0x000F
+
+
+# 8b/10b tables, each entry is (RD- form, RD+ form) written abcdei and fghj
+def _complement(bits):
+    return "".join("1" if bit == "0" else "0" for bit in bits)
+
+
+_CODE_6B_MINUS = [
+    "100111", "011101", "101101", "110001", "110101", "101001", "011001", "111000",
+    "111001", "100101", "010101", "110100", "001101", "101100", "011100", "010111",
+    "011011", "100011", "010011", "110010", "001011", "101010", "011010", "111010",
+    "110011", "100110", "010110", "110110", "001110", "101110", "011110", "101011",
+]
+
+CODE_6B = []
+for _six in _CODE_6B_MINUS:
+    if _six.count("1") != 3 or _six == "111000":
+        CODE_6B.append((_six, _complement(_six)))
+    else:
+        CODE_6B.append((_six, _six))
+K28_6B = ("001111", "110000")
+
+CODE_4B = [
+    ("1011", "0100"), ("1001", "1001"), ("0101", "0101"), ("1100", "0011"),
+    ("1101", "0010"), ("1010", "1010"), ("0110", "0110"), ("1110", "0001"),
+]
+ALTERNATE_4B = ("0111", "1000")
+K_4B = [
+    ("1011", "0100"), ("0110", "1001"), ("1010", "0101"), ("1100", "0011"),
+    ("1101", "0010"), ("0101", "1010"), ("1001", "0110"), ("0111", "1000"),
+]
+
+VALID_K = {0x1C, 0x3C, 0x5C, 0x7C, 0x9C, 0xBC, 0xDC, 0xFC, 0xF7, 0xFB, 0xFD, 0xFE}
+
+
+def bits_to_code(bits):
+    """Symbol as an integer with bit a in bit 0, as on a lane field."""
+    return sum(1 << index for index, bit in enumerate(bits) if bit == "1")
+
+
+def code_to_bits(code):
+    return "".join("1" if (code >> index) & 1 else "0" for index in range(10))
+
+
+def encode_symbol(byte, k, rd):
+    """Return (code, rd_out) for a byte at running disparity rd (-1 or +1)."""
+    x = byte & 31
+    y = byte >> 5
+    if k and byte not in VALID_K:
+        raise ValueError("no K code for 0x%02X" % byte)
+    column = 0 if rd < 0 else 1
+    if k and x == 28:
+        six = K28_6B[column]
+    else:
+        six = CODE_6B[x][column]
+    if six.count("1") != 3:
+        rd = -rd
+    column = 0 if rd < 0 else 1
+    if k:
+        four = K_4B[y][column]
+    elif y == 7 and ((rd < 0 and x in (17, 18, 20)) or (rd > 0 and x in (11, 13, 14))):
+        four = ALTERNATE_4B[column]
+    else:
+        four = CODE_4B[y][column]
+    if four.count("1") != 2:
+        rd = -rd
+    return bits_to_code(six + four), rd
+
+
+def _build_decode_table():
+    table = {}
+    for k in (False, True):
+        for byte in range(256):
+            if k and byte not in VALID_K:
+                continue
+            for rd in (-1, 1):
+                code, rd_out = encode_symbol(byte, k, rd)
+                table.setdefault(code, {})[rd] = (byte, k, rd_out)
+    return table
+
+
+DECODE = _build_decode_table()
+
+
+def decode_symbol(code, rd):
+    """Return (byte, k, code_error, disparity_error, rd_out)."""
+    entry = DECODE.get(code)
+    if entry is None:
+        ones = bin(code).count("1")
+        if ones > 5:
+            rd = 1
+        elif ones < 5:
+            rd = -1
+        return 0, False, True, False, rd
+    if rd in entry:
+        byte, k, rd_out = entry[rd]
+        return byte, k, False, False, rd_out
+    byte, k, rd_out = entry[-rd]
+    return byte, k, False, True, rd_out
+
+
+# Parity
+def rotate_left(value):
+    return ((value << 1) | (value >> 15)) & 0xFFFF
+
+
+def dip4_from_acc(acc):
+    result = 0
+    for bit in range(4):
+        parity = (acc >> bit) ^ (acc >> (bit + 4)) ^ (acc >> (bit + 8)) ^ (acc >> (bit + 12))
+        result |= (parity & 1) << bit
+    return result
+
+
+def dip4(words):
+    """DIP-4 over covered words, the last being the control word with dip4 = 1111."""
+    acc = 0
+    for word in words:
+        acc = rotate_left(acc) ^ word
+    return dip4_from_acc(acc)
+
+
+def dip4_accumulated(acc, control):
+    """DIP-4 of a control word, given the accumulator over the payload before it."""
+    return dip4_from_acc(rotate_left(acc) ^ (control | 0xF))
+
+
+def control_word(payload_control, eops, sop, channel, payload):
+    word = (payload_control << 15) | (eops << 13) | (sop << 12) | ((channel & 0xFF) << 4) | 0xF
+    return (word & 0xFFF0) | dip4(list(payload) + [word])
+
+
+def dip2(slots):
+    acc = 0
+    for value in slots:
+        acc = (((acc & 1) << 1) | (acc >> 1)) ^ value
+    return acc
+
+
+def status_frame(slots):
+    assert len(slots) == SLOTS and all(0 <= value <= 2 for value in slots)
+    values = [FRAMING] * 3 + list(slots) + [dip2(slots)]
+    return [(values[4 * index] << 6) | (values[4 * index + 1] << 4)
+            | (values[4 * index + 2] << 2) | values[4 * index + 3]
+            for index in range(FRAME_BYTES)]
+
+
+def frame_start(byte):
+    return (byte >> 2) == 0x3F and (byte & 3) != 3
+
+
+# Register map
+REGISTERS = {
+    "ID": (0x0000, "R", 0x4B530040 + CHANNELS - 64),
+    "CONTROL": (0x0001, "RW", 0x00000001),
+    "MAXBURST": (0x0002, "RW", 0x00000024),
+    "LOOPMAX": (0x0003, "RW", 0x00000400),
+    "SYNC": (0x0004, "RW", 0x00000424),
+    "STATE": (0x0005, "R", 0),
+    "CODE_ERRORS": (0x0010, "RC", 0),
+    "DISP_ERRORS": (0x0011, "RC", 0),
+    "DIP4_ERRORS": (0x0012, "RC", 0),
+    "SPACING_ERRORS": (0x0013, "RC", 0),
+    "RX_BAD_CHANNEL": (0x0014, "RC", 0),
+    "RX_REGION_FULL": (0x0015, "RC", 0),
+    "RX_MISSING_SOP": (0x0016, "RC", 0),
+    "RX_MISSING_EOP": (0x0017, "RC", 0),
+    "DIP2_ERRORS": (0x0018, "RC", 0),
+    "SYNC_LOSSES": (0x0019, "RC", 0),
+    "LOCK_LOSSES": (0x001A, "RC", 0),
+    "TX_BAD_CHANNEL": (0x001B, "RC", 0),
+}
+COUNTERS = [name for name, (_, access, _) in REGISTERS.items() if access == "RC"]
+RX_CALENDAR = 0x0100
+TX_CALENDAR = 0x0180
+
+RING_DONE = 0
+RING_IN_RESET = 1
+RING_NO_REGISTER = 2
+
+
+def ring_request(write, address, data=0, node=0):
+    return [(0x80 if write else 0) | node, address >> 8, address & 0xFF,
+            (data >> 24) & 0xFF, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+
+
+def ring_response(request, status, data):
+    return [request[0] | 0x40 | (status << 4)] + request[1:3] + [
+        (data >> 24) & 0xFF, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+
+
+class RegisterFile:
+    """Register side of the ring node, with the data domains either running or in reset."""
+
+    def __init__(self, channels=CHANNELS):
+        self.channels = channels
+        self.values = {address: reset for address, _, reset in REGISTERS.values()}
+        self.values[0x0000] = 0x4B530040 + channels - 64
+        for slot in range(SLOTS):
+            self.values[RX_CALENDAR + slot] = slot % channels
+            self.values[TX_CALENDAR + slot] = slot % channels
+        self.masks = {0x0001: 0x1, 0x0002: 0xFF, 0x0003: 0xFFF, 0x0004: 0xFFF}
+        self.counters = {REGISTERS[name][0] for name in COUNTERS}
+
+    def access(self, request, in_reset=False):
+        write = request[0] >> 7
+        address = (request[1] << 8) | request[2]
+        data = int.from_bytes(bytes(request[3:7]), "big")
+        if in_reset:
+            return ring_response(request, RING_IN_RESET, data if write else 0)
+        if address not in self.values:
+            return ring_response(request, RING_NO_REGISTER, data if write else 0)
+        if write:
+            if address in self.counters:
+                self.values[address] = 0
+            elif address in self.masks:
+                self.values[address] = data & self.masks[address]
+            elif address >= RX_CALENDAR:
+                self.values[address] = data & 0xFF
+            return ring_response(request, RING_DONE, data)
+        return ring_response(request, RING_DONE, self.values[address])
+
+    def count(self, name, events=1):
+        address = REGISTERS[name][0]
+        self.values[address] = min(0xFFFF, self.values[address] + events)
+
+
+# Receive status rule
+class StatusRule:
+    """Decides the slots of the frames that a block sends, from its receive regions."""
+
+    def __init__(self, maxburst1=4, maxburst2=2, loopmax=1024, channels=CHANNELS):
+        self.maxburst1 = maxburst1
+        self.maxburst2 = maxburst2
+        self.window = loopmax + 96
+        self.channels = channels
+        self.outstanding = [0] * channels
+        self.last_grant = [None] * channels
+
+    def decide(self, channel, free, now):
+        if channel >= self.channels:
+            return SATISFIED
+        last = self.last_grant[channel]
+        if last is not None and now - last >= self.window:
+            self.outstanding[channel] = 0
+        if free >= self.outstanding[channel] + self.maxburst1:
+            grant, status = self.maxburst1, STARVING
+        elif free >= self.outstanding[channel] + self.maxburst2:
+            grant, status = self.maxburst2, HUNGRY
+        else:
+            return SATISFIED
+        self.outstanding[channel] += grant
+        self.last_grant[channel] = now
+        return status
+
+
+# Transmit credits
+class StatusReceiver:
+    """Frames the received status bytes and keeps the transmit credits."""
+
+    def __init__(self, maxburst1=4, maxburst2=2, lose=4, regain=2, channels=CHANNELS):
+        self.maxburst = {STARVING: maxburst1, HUNGRY: maxburst2, SATISFIED: 0}
+        self.lose = lose
+        self.regain = regain
+        self.channels = channels
+        self.calendar = [slot % channels for slot in range(SLOTS)]
+        self.credit = [0] * channels
+        self.sync = False
+        self.hold = True
+        self.bad_run = 0
+        self.good_run = 0
+        self.frame = None
+        self.dip2_errors = 0
+        self.sync_losses = 0
+        self.frames_applied = 0
+
+    def _zero(self):
+        self.credit = [0] * self.channels
+        self.hold = True
+
+    def _bad(self, framing_only):
+        self._zero()
+        self.good_run = 0
+        if framing_only:
+            return
+        self.bad_run += 1
+        self.dip2_errors += 1
+        if self.sync and self.bad_run >= self.lose:
+            self.sync = False
+            self.sync_losses += 1
+
+    def _good(self, values):
+        self.bad_run = 0
+        self.good_run += 1
+        if not self.sync and self.good_run >= self.regain:
+            self.sync = True
+        if self.sync:
+            self.hold = False
+            for slot, value in enumerate(values[3:3 + SLOTS]):
+                channel = self.calendar[slot]
+                if channel < self.channels:
+                    self.credit[channel] = self.maxburst[value]
+            self.frames_applied += 1
+
+    def lock_lost(self):
+        self._zero()
+        self.frame = None
+
+    def byte(self, value):
+        if value == 0xFF:
+            if self.frame is not None:
+                self.frame = None
+            self._bad(framing_only=True)
+            return
+        if self.frame is None:
+            if frame_start(value):
+                self.frame = [value]
+            return
+        if frame_start(value):
+            self._bad(framing_only=False)
+            self.frame = [value]
+            return
+        self.frame.append(value)
+        if len(self.frame) == FRAME_BYTES:
+            values = []
+            for item in self.frame:
+                values += [(item >> shift) & 3 for shift in (6, 4, 2, 0)]
+            slots = values[3:3 + SLOTS]
+            if FRAMING not in slots and dip2(slots) == values[-1]:
+                self._good(values)
+            else:
+                self._bad(framing_only=False)
+            self.frame = None
+
+    def debit(self, channel, blocks):
+        assert blocks <= self.credit[channel]
+        self.credit[channel] -= blocks
+
+
+# Line sender
+class Word:
+    __slots__ = ("high", "high_k", "low", "low_k", "kind", "inject")
+
+    def __init__(self, high, high_k, low, low_k, kind, inject=None):
+        self.high = high
+        self.high_k = high_k
+        self.low = low
+        self.low_k = low_k
+        self.kind = kind
+        self.inject = inject or {}
+
+    def value(self):
+        return (self.high << 8) | self.low
+
+
+class LineWriter:
+    """Builds a legal lane-cycle stream; every freedom of the line format is a parameter."""
+
+    def __init__(self, seed=1, align_phase=0):
+        self.random = random.Random(seed)
+        self.cycles = []
+        self.partial = []
+        self.align_phase = align_phase
+        self.ready = 1
+        self.flags = 0
+        self.status_queue = []
+        self.last_status_cycle = -1000
+        self.covered = []
+        self.pending_eops = 0
+        self.pad_due = 0
+        self.words = 0
+        self.pair_positions = []
+
+    # cycle bookkeeping
+    def next_cycle(self):
+        """Index of the cycle that the next word lands in."""
+        index = len(self.cycles)
+        if not self.partial and (index - self.align_phase) % ALIGN_PERIOD == 0:
+            index += 1
+        return index
+
+    def word_position(self):
+        return len(self.partial)
+
+    def _close_cycle(self):
+        self.cycles.append(("data", self.partial, self.ready, self.flags))
+        self.flags = 0
+        self.partial = []
+
+    def _emit(self, word):
+        if not self.partial and (len(self.cycles) - self.align_phase) % ALIGN_PERIOD == 0:
+            self.cycles.append(("align", None, self.ready, self.flags))
+            self.flags = 0
+        self.partial.append(word)
+        self.words += 1
+        if len(self.partial) == 2:
+            self._close_cycle()
+
+    def mark(self, flag):
+        self.flags |= flag
+
+    # words
+    def pad(self, count=1):
+        for _ in range(count):
+            self._emit(Word(K28_0, True, K28_0, True, "pad"))
+
+    def _flush_pads(self, extra=0):
+        self.pad(self.pad_due + extra)
+        self.pad_due = 0
+
+    def pair(self, payload_control, sop=0, channel=0, status=True, extra_pads=0,
+             corrupt=None, force_status=False):
+        self._flush_pads(extra_pads)
+        cycle = self.next_cycle()
+        self.pair_positions.append((cycle, self.word_position()))
+        use_status = status and self.status_queue and (
+            force_status or cycle - self.last_status_cycle >= 4)
+        if use_status:
+            byte = self.status_queue.pop(0)
+            self.last_status_cycle = cycle
+            self._emit(Word(K28_2, True, byte, False, "marker"))
+        else:
+            self._emit(Word(K28_4, True, 0x00, False, "marker"))
+        word = control_word(payload_control, self.pending_eops, sop, channel, self.covered)
+        if corrupt is not None:
+            word = corrupt(word)
+        self._emit(Word(word >> 8, False, word & 0xFF, False, "control"))
+        self.covered = []
+        self.pending_eops = 0
+
+    def payload(self, data, inject=None):
+        """Payload words of a burst, data as bytes, two per word."""
+        assert len(data) % 2 == 0
+        inject = inject or {}
+        for index in range(len(data) // 2):
+            word = Word(data[2 * index], False, data[2 * index + 1], False, "payload",
+                        inject.get(index))
+            self.covered.append(word.value())
+            self._emit(word)
+
+    def burst(self, channel, sop, data, end=False, abort=False, status=True, extra_pads=0,
+              corrupt=None, inject=None, rule_a=True, force_status=False):
+        """One burst: payload control pair, payload and the pads that rule A asks for."""
+        count = (len(data) + 1) // 2
+        body = bytes(data) + (b"\x00" if len(data) % 2 else b"")
+        self.pair(1, sop, channel, status, extra_pads, corrupt, force_status)
+        self.payload(body, inject)
+        if rule_a:
+            self.pad_due = 4 * ((count + 3) // 4) - 2 - count
+            if self.pad_due < 0:
+                self.pad_due = 0
+        if abort:
+            self.pending_eops = 1
+        elif end:
+            self.pending_eops = 2 if len(data) % 2 == 0 else 3
+        else:
+            self.pending_eops = 0
+
+    def idle(self, count=1, status=True):
+        for _ in range(count):
+            self.pair(0, 0, 0, status)
+
+    def idle_until(self, cycle, status=True):
+        while self.next_cycle() < cycle:
+            self.idle(1, status)
+
+    def finish(self, tail=64):
+        """Close the stream on a cycle boundary after idle pairs."""
+        self._flush_pads(1 if (self.words + self.pad_due) % 2 else 0)
+        self.idle(tail)
+        assert not self.partial
+
+    # symbols
+    def symbols(self):
+        """Encode every cycle: returns a list of (four codes, ready, flags)."""
+        rd = [-1, -1, -1, -1]
+        result = []
+        for kind, words, ready, flags in self.cycles:
+            codes = []
+            if kind == "align":
+                for lane in range(4):
+                    code, rd[lane] = encode_symbol(K28_5, True, rd[lane])
+                    codes.append(code)
+            else:
+                for index, word in enumerate(words):
+                    for half in range(2):
+                        lane = 2 * index + half
+                        byte = word.high if half == 0 else word.low
+                        k = word.high_k if half == 0 else word.low_k
+                        injection = word.inject.get(half) if word.inject else None
+                        if injection == "code":
+                            # A D.21 sub-block with a 4b part that no table has, so that no
+                            # decoder can take it for a K symbol
+                            code = bits_to_code("1010101111" if rd[lane] < 0 else "1010100000")
+                            rd[lane] = -rd[lane]
+                        elif injection == "disparity":
+                            code, _ = encode_symbol(0x20, False, -rd[lane])
+                        else:
+                            code, rd[lane] = encode_symbol(byte, k, rd[lane])
+                        codes.append(code)
+            result.append((codes, ready, flags))
+        return result
+
+
+def check_commas(symbol_cycles):
+    """Commas may appear only on symbol boundaries, or comma alignment would slip."""
+    commas = ("0011111", "1100000")
+    for lane in range(4):
+        stream = "".join(code_to_bits(codes[lane]) for codes, _, _ in symbol_cycles)
+        for pattern in commas:
+            start = stream.find(pattern)
+            while start >= 0:
+                if start % 10 != 0:
+                    raise AssertionError("comma off the boundary on lane %d at bit %d"
+                                         % (lane, start))
+                start = stream.find(pattern, start + 1)
+
+
+# Line receiver
+def parse_symbols(symbol_cycles):
+    """Decode an aligned, deskewed stream into words, deleting alignment cycles."""
+    rd = [-1, -1, -1, -1]
+    words = []
+    for cycle, (codes, _, _) in enumerate(symbol_cycles):
+        decoded = []
+        for lane in range(4):
+            byte, k, code_error, disparity_error, rd[lane] = decode_symbol(codes[lane], rd[lane])
+            decoded.append((byte, k, code_error, disparity_error))
+        if all(k and byte == K28_5 for byte, k, _, _ in decoded):
+            continue
+        for index in range(2):
+            high, low = decoded[2 * index], decoded[2 * index + 1]
+            words.append({
+                "cycle": cycle,
+                "high": high[0], "high_k": high[1], "low": low[0], "low_k": low[1],
+                "code_errors": int(high[2]) + int(low[2]),
+                "disparity_errors": int(high[3]) + int(low[3]),
+            })
+    return words
+
+
+class RxWord:
+    __slots__ = ("channel", "sop", "eop", "vbytes", "err", "data", "check_data",
+                 "check_vbytes", "error_word", "merge")
+
+    def __init__(self, channel, sop, data):
+        self.channel = channel
+        self.sop = sop
+        self.eop = 0
+        self.vbytes = 0
+        self.err = 0
+        self.data = data
+        self.check_data = True
+        self.check_vbytes = False
+        self.error_word = False
+        self.merge = False
+
+    def header(self):
+        return (self.channel << 6) | (self.sop << 5) | (self.eop << 4) | (self.vbytes << 1) | self.err
+
+
+class Receiver:
+    """Receive word layer and buffer, per the line format and the Errors table.
+
+    With drain set, the client takes words as fast as they are released, so
+    a region never fills. Without it nothing leaves and a region holds
+    BLOCKS blocks."""
+
+    def __init__(self, channels=CHANNELS, dip4_limit=4):
+        self.channels = channels
+        self.dip4_limit = dip4_limit
+        self.counters = {name: 0 for name in COUNTERS}
+        self.output = []
+        self.status_bytes = []
+        self.open = [False] * 256
+        self.sticky = [False] * 256
+        self.packet_words = [0] * 256
+        self.last_word = [None] * 256
+        self.used_blocks = [0] * 256
+        self.drain = True
+        self.burst = None
+        self.acc = 0
+        self.tainted = False
+        self.expect_control = False
+        self.index = 0
+        self.previous_pair = None
+        self.last_status_cycle = None
+        self.dip4_run = 0
+
+    def set_drain(self, drain):
+        if drain and not self.drain:
+            self.used_blocks = [0] * 256
+        self.drain = drain
+
+    # buffer side
+    def _deliver(self, word):
+        self.output.append(word)
+        self.packet_words[word.channel] += 1
+        self.last_word[word.channel] = word
+
+    def _finish_packet(self, channel):
+        self.open[channel] = False
+        self.sticky[channel] = False
+        self.packet_words[channel] = 0
+        self.last_word[channel] = None
+
+    def _error_end(self, channel, burst):
+        """End the open packet of a channel with err, by an error word if nothing is held."""
+        if burst is not None and burst["channel"] == channel and burst["held"] is not None:
+            word = burst["held"]
+            burst["held"] = None
+            word.eop = 1
+            word.err = 1
+            word.check_vbytes = False
+            word.merge = True
+            self._deliver(word)
+        else:
+            word = RxWord(channel, 1 if self.packet_words[channel] == 0 else 0, 0)
+            word.eop = 1
+            word.err = 1
+            word.error_word = True
+            word.check_vbytes = True
+            if self.last_word[channel] is not None:
+                self.last_word[channel].merge = True
+            self._deliver(word)
+        self._finish_packet(channel)
+
+    def _store(self, burst, data, byte_count, known):
+        if burst["cut"]:
+            return
+        channel = burst["channel"]
+        if burst["stored"] % 2 == 0 and not self.drain:
+            if self.used_blocks[channel] >= BLOCKS:
+                burst["cut"] = True
+                self.sticky[channel] = True
+                self.counters["RX_REGION_FULL"] += 1
+                return
+            self.used_blocks[channel] += 1
+        word = RxWord(channel, 1 if burst["sop"] and burst["stored"] == 0 else 0, data)
+        word.vbytes = byte_count & 7
+        word.check_data = known and byte_count == 8
+        if burst["held"] is not None:
+            self._deliver(burst["held"])
+        burst["held"] = word
+        burst["stored"] += 1
+
+    def _flush_bytes(self, burst):
+        if burst["bytes"]:
+            count = len(burst["bytes"])
+            data = int.from_bytes(bytes(burst["bytes"] + [0] * (8 - count)), "big")
+            self._store(burst, data, count, not burst["unknown"])
+            burst["bytes"] = []
+            burst["unknown"] = False
+
+    def _pack(self, burst, value, unknown):
+        burst["payload"] += 1
+        if burst["payload"] > MAX_BURST_WORDS:
+            if not burst["long"]:
+                burst["long"] = True
+                self.counters["SPACING_ERRORS"] += 1
+                self.sticky[burst["channel"]] = True
+            return
+        burst["bytes"] += [value >> 8, value & 0xFF]
+        burst["unknown"] = burst["unknown"] or unknown
+        if len(burst["bytes"]) == 8:
+            self._flush_bytes(burst)
+
+    def _close(self, eops, failed):
+        burst = self.burst
+        self.burst = None
+        if burst is None or burst["dropped"]:
+            return
+        channel = burst["channel"]
+        self._flush_bytes(burst)
+        if failed or eops == 1:
+            self._error_end(channel, burst)
+        elif eops in (2, 3):
+            word = burst["held"]
+            if word is None:
+                self._error_end(channel, burst)
+                return
+            burst["held"] = None
+            if burst["cut"]:
+                self.sticky[channel] = True
+            word.eop = 1
+            word.err = 1 if self.sticky[channel] else 0
+            if word.err:
+                word.check_vbytes = False
+                word.merge = True
+            else:
+                if eops == 3:
+                    word.vbytes = (word.vbytes - 1) & 7
+                word.check_vbytes = True
+                word.check_data = not burst["unknown_any"]
+            self._deliver(word)
+            self._finish_packet(channel)
+        else:
+            if burst["payload"] % BLOCK_WORDS and not burst["long"]:
+                self.counters["SPACING_ERRORS"] += 1
+                self.sticky[channel] = True
+            if burst["held"] is not None:
+                self._deliver(burst["held"])
+
+    def _open(self, channel, sop):
+        burst = {"channel": channel, "sop": sop, "dropped": False, "cut": False, "long": False,
+                 "bytes": [], "unknown": False, "unknown_any": False, "payload": 0,
+                 "stored": 0, "held": None, "ended": False}
+        if channel >= self.channels:
+            self.counters["RX_BAD_CHANNEL"] += 1
+            burst["dropped"] = True
+        elif sop and self.open[channel]:
+            self.counters["RX_MISSING_EOP"] += 1
+            self._error_end(channel, None)
+            self.open[channel] = True
+        elif not sop and not self.open[channel]:
+            self.counters["RX_MISSING_SOP"] += 1
+            burst["dropped"] = True
+        else:
+            self.open[channel] = True
+        self.burst = burst
+
+    # word layer
+    def word(self, word):
+        code_errors = word.get("code_errors", 0)
+        disparity_errors = word.get("disparity_errors", 0)
+        self.counters["CODE_ERRORS"] += code_errors
+        self.counters["DISP_ERRORS"] += disparity_errors
+        unknown = bool(code_errors or disparity_errors)
+        if unknown:
+            self.tainted = True
+        value = (word["high"] << 8) | word["low"]
+        index = self.index
+        self.index += 1
+        if self.expect_control:
+            self.expect_control = False
+            self._control(value)
+            return
+        if word["high_k"] and word["high"] in (K28_2, K28_4):
+            self._marker(word, index)
+            return
+        if word["high_k"] and word["high"] == K28_0:
+            if self.burst is not None:
+                self.burst["ended"] = True
+            return
+        self.acc = rotate_left(self.acc) ^ value
+        burst = self.burst
+        if burst is not None and not burst["dropped"] and not burst["ended"]:
+            burst["unknown_any"] = burst["unknown_any"] or unknown
+            self._pack(burst, value, unknown)
+
+    def _marker(self, word, index):
+        if self.previous_pair is not None:
+            start, burst = self.previous_pair
+            if burst is not None:
+                need = 4 * ((burst["payload"] + 3) // 4)
+                if index - start < need:
+                    self.counters["SPACING_ERRORS"] += 1
+        self.previous_pair = (index, None)
+        if word["high"] == K28_2:
+            cycle = word["cycle"]
+            if self.last_status_cycle is not None and cycle - self.last_status_cycle < 4:
+                self.counters["SPACING_ERRORS"] += 1
+            self.last_status_cycle = cycle
+            self.status_bytes.append((cycle, word["low"]))
+        self.expect_control = True
+
+    def _control(self, value):
+        expected = dip4_accumulated(self.acc, value)
+        failed = self.tainted or expected != (value & 0xF)
+        self.acc = 0
+        self.tainted = False
+        eops = (value >> 13) & 3
+        if failed:
+            self.counters["DIP4_ERRORS"] += 1
+            self.dip4_run += 1
+            burst = self.burst
+            if burst is not None and not burst["dropped"] and self.open[burst["channel"]]:
+                self._close(0, True)
+            self.burst = None
+            for channel in range(self.channels):
+                if self.open[channel]:
+                    self.sticky[channel] = True
+            if value >> 15:
+                self.burst = {"channel": None, "dropped": True, "payload": 0, "ended": False}
+        else:
+            self.dip4_run = 0
+            self._close(eops, False)
+            if value >> 15:
+                self._open((value >> 4) & 0xFF, (value >> 12) & 1)
+        if self.previous_pair is not None:
+            self.previous_pair = (self.previous_pair[0], self.burst)
+
+    def run(self, words):
+        for word in words:
+            self.word(word)
+        return self
+
+
+# Random stream for the self-test
+def random_packets(generator, count, channels=CHANNELS):
+    packets = []
+    for _ in range(count):
+        length = generator.choice([1, 2, 3, 9, 16, 17, 41, 63, 64, 65, 128, 200])
+        packets.append((generator.randrange(channels),
+                        bytes(generator.randrange(256) for _ in range(length))))
+    return packets
+
+
+def write_packets(writer, packets, generator):
+    """Send packets as legal bursts, using every freedom that the rules give."""
+    for channel, data in packets:
+        offset = 0
+        while True:
+            remaining = len(data) - offset
+            if remaining > 64:
+                size = generator.choice([16, 32, 48, 64])
+            else:
+                size = remaining
+            end = offset + size >= len(data)
+            writer.burst(channel, 1 if offset == 0 else 0, data[offset:offset + size], end=end,
+                         extra_pads=generator.choice([0, 0, 0, 1, 2, 3]))
+            offset += size
+            if generator.random() < 0.2:
+                writer.idle(generator.randrange(1, 4))
+            if end:
+                break
+
+
+def expected_words(channel, data):
+    words = []
+    for start in range(0, len(data), 8):
+        chunk = data[start:start + 8]
+        word = RxWord(channel, 1 if start == 0 else 0,
+                      int.from_bytes(chunk + bytes(8 - len(chunk)), "big"))
+        if start + 8 >= len(data):
+            word.eop = 1
+            word.vbytes = len(chunk) & 7
+        words.append(word)
+    return words
+
+
+def same_word(got, want):
+    if (got.channel, got.sop, got.eop, got.err) != (want.channel, want.sop, want.eop, want.err):
+        return False
+    if got.eop and not got.err:
+        count = got.vbytes or 8
+        mask = ((1 << (8 * count)) - 1) << (8 * (8 - count))
+        return got.vbytes == want.vbytes and (got.data & mask) == (want.data & mask)
+    return got.data == want.data
+
+
+# Self-tests
+def self_test():
+    print("self-test: 8b/10b codes")
+    known = [
+        (0xBC, True, -1, "0011111010"), (0xBC, True, 1, "1100000101"),
+        (0x1C, True, -1, "0011110100"), (0x5C, True, -1, "0011110101"),
+        (0x9C, True, -1, "0011110010"), (0xFC, True, -1, "0011111000"),
+        (0x00, False, -1, "1001110100"), (0x00, False, 1, "0110001011"),
+        (0xB5, False, -1, "1010101010"), (0x4A, False, -1, "0101010101"),
+        (0xF1, False, -1, "1000110111"), (0xF1, False, 1, "1000110001"),
+        (0xEB, False, 1, "1101001000"), (0x07, False, -1, "1110001011"),
+        (0xF7, True, -1, "1110101000"), (0x3C, True, -1, "0011111001"),
+    ]
+    for byte, k, rd, bits in known:
+        code, _ = encode_symbol(byte, k, rd)
+        assert code_to_bits(code) == bits, (hex(byte), k, rd, code_to_bits(code), bits)
+    count = 0
+    for code, entry in DECODE.items():
+        bits = code_to_bits(code)
+        ones = bits.count("1")
+        assert ones in (4, 5, 6), bits
+        assert "000000" not in bits and "111111" not in bits, bits
+        for rd, (byte, k, rd_out) in entry.items():
+            assert decode_symbol(code, rd)[:4] == (byte, k, False, False)
+            assert rd_out == (rd if ones == 5 else -rd)
+            count += 1
+    assert count == 2 * (256 + len(VALID_K)), count
+    code, rd = encode_symbol(0x20, False, 1)
+    assert decode_symbol(code, -1)[3] and rd == -1
+    assert decode_symbol(bits_to_code("1010101111"), -1)[2]
+    assert decode_symbol(bits_to_code("1010100000"), 1)[2]
+
+    # 0x905F: nibbles 9 ^ 0 ^ 5 ^ F = 3, so the SOP control word for channel 5 is 0x9053.
+    # 0x1234, 0xABCD, then 0x400F: acc = 0x1234, 0x2468 ^ 0xABCD = 0x8FA5,
+    # 0x1F4B ^ 0x400F = 0x5F44, and 5 ^ F ^ 4 ^ 4 = A, so the closing word is 0x400A.
+    print("self-test: DIP-4")
+    assert control_word(0, 0, 0, 0, []) == 0x000F
+    assert control_word(1, 0, 1, 5, []) == 0x9053
+    assert control_word(0, 2, 0, 0, [0x1234, 0xABCD]) == 0x400A
+    assert dip4([0x1234, 0xABCD, 0x400F]) == 0xA
+
+    # All STARVING gives 0. Slot 0 at 01 alone is swapped 127 times, so 10.
+    # All SATISFIED runs 10, 11, 01, 00 and repeats every four slots, so 00.
+    # Slot 127 at 10 alone is applied last, so 10.
+    print("self-test: DIP-2 and status frames")
+    assert dip2([0] * SLOTS) == 0
+    assert dip2([1] + [0] * 127) == 2
+    assert dip2([2] * SLOTS) == 0
+    assert dip2([1] * SLOTS) == 0
+    assert dip2([0] * 127 + [2]) == 2
+    frame = status_frame([0] * SLOTS)
+    assert frame[0] == 0xFC and frame[-1] == 0x00 and len(frame) == FRAME_BYTES
+    frame = status_frame([1] + [0] * 127)
+    assert frame[0] == 0xFD and frame[-1] == 0x02
+    assert frame_start(0xFC) and frame_start(0xFE) and not frame_start(0xFF)
+
+    print("self-test: receive status rule")
+    rule = StatusRule()
+    assert rule.decide(3, BLOCKS, 0) == STARVING
+    assert rule.decide(3, BLOCKS, 64) == STARVING
+    assert rule.decide(3, BLOCKS, 200) == SATISFIED
+    assert rule.decide(3, BLOCKS, 64 + 1119) == SATISFIED
+    assert rule.decide(3, BLOCKS, 64 + 1120) == STARVING
+    assert rule.decide(3, 5, 64 + 1121) == SATISFIED
+    assert rule.decide(3, 6, 64 + 1122) == HUNGRY
+    assert rule.decide(200, BLOCKS, 0) == SATISFIED
+
+    print("self-test: transmit credits")
+    receiver = StatusReceiver()
+    # The last slot of a channel decides, so slots 64 to 127 give the credits.
+    slots = [SATISFIED] * 64 + [(STARVING, HUNGRY, SATISFIED)[slot % 3] for slot in range(64)]
+    good = status_frame(slots)
+    bad = list(good)
+    bad[-1] ^= 1
+    for value in good:
+        receiver.byte(value)
+    assert receiver.credit[0] == 0 and not receiver.sync
+    for value in good:
+        receiver.byte(value)
+    assert receiver.sync and receiver.credit[:4] == [4, 2, 0, 4] and receiver.credit[63] == 4
+    for _ in range(3):
+        for value in bad:
+            receiver.byte(value)
+    assert receiver.sync and receiver.credit[0] == 0 and receiver.dip2_errors == 3
+    for value in good:
+        receiver.byte(value)
+    assert receiver.credit[0] == 4
+    receiver.byte(0xFF)
+    assert receiver.credit[0] == 0 and receiver.dip2_errors == 3
+    for _ in range(4):
+        for value in bad:
+            receiver.byte(value)
+    assert not receiver.sync and receiver.sync_losses == 1
+    for value in good:
+        receiver.byte(value)
+    assert receiver.credit[0] == 0
+    for value in good:
+        receiver.byte(value)
+    assert receiver.sync and receiver.credit[0] == 4
+
+    print("self-test: register ring")
+    registers = RegisterFile()
+    response = registers.access(ring_request(False, 0x0000))
+    assert response == [0x40, 0, 0, 0x4B, 0x53, 0x00, 0x40]
+    assert registers.access(ring_request(True, 0x0002, 0x1234))[3:] == [0, 0, 0x12, 0x34]
+    assert registers.access(ring_request(False, 0x0002))[3:] == [0, 0, 0, 0x34]
+    assert registers.access(ring_request(False, 0x0006))[0] == 0x60
+    assert registers.access(ring_request(False, 0x0001), in_reset=True)[0] == 0x50
+    assert registers.access(ring_request(False, 0x0185))[6] == 5
+
+    print("self-test: random legal streams through encode, decode and receive")
+    generator = random.Random(7)
+    for seed in range(6):
+        writer = LineWriter(seed=seed, align_phase=generator.randrange(ALIGN_PERIOD))
+        for frame_index in range(8):
+            writer.status_queue += status_frame([generator.randrange(3) for _ in range(SLOTS)])
+        writer.idle(8)
+        packets = random_packets(generator, 60)
+        write_packets(writer, packets, generator)
+        writer.finish()
+        symbols = writer.symbols()
+        check_commas(symbols)
+        receiver = Receiver().run(parse_symbols(symbols))
+        assert all(value == 0 for value in receiver.counters.values()), receiver.counters
+        want = {}
+        for channel, data in packets:
+            want.setdefault(channel, []).extend(expected_words(channel, data))
+        got = {}
+        for word in receiver.output:
+            got.setdefault(word.channel, []).append(word)
+        for channel in want:
+            assert len(got.get(channel, [])) == len(want[channel]), channel
+            for got_word, want_word in zip(got[channel], want[channel]):
+                assert same_word(got_word, want_word), (channel, hex(got_word.data))
+        status = StatusReceiver()
+        for _, value in receiver.status_bytes:
+            status.byte(value)
+        frames = len(receiver.status_bytes) // FRAME_BYTES
+        assert status.dip2_errors == 0 and status.frames_applied == frames - 1 >= 1
+
+    print("self-test: errors table")
+    writer = LineWriter(seed=3)
+    writer.idle(4)
+    writer.burst(5, 1, bytes(range(64)))
+    writer.burst(9, 1, bytes(range(64)))
+    writer.burst(5, 0, bytes(range(64)), corrupt=lambda word: word ^ 0x0020)
+    writer.burst(9, 0, bytes(range(10)), end=True)
+    writer.burst(5, 0, bytes(range(20)), end=True)
+    writer.burst(70, 1, bytes(range(8)), end=True)
+    writer.burst(12, 1, bytes(range(16)))
+    writer.burst(12, 1, bytes(range(8)), end=True)
+    writer.finish()
+    receiver = Receiver().run(parse_symbols(writer.symbols()))
+    counters = receiver.counters
+    assert counters["DIP4_ERRORS"] == 1 and counters["RX_MISSING_SOP"] == 1, counters
+    assert counters["RX_BAD_CHANNEL"] == 1 and counters["RX_MISSING_EOP"] == 1, counters
+    channel9 = [word for word in receiver.output if word.channel == 9]
+    assert len(channel9) == 8 and channel9[-1].eop and channel9[-1].err
+    channel5 = [word for word in receiver.output if word.channel == 5]
+    assert len(channel5) == 11 and channel5[-1].err and channel5[-1].vbytes == 4
+    channel12 = [word for word in receiver.output if word.channel == 12]
+    assert [word.error_word for word in channel12] == [False, False, True, False]
+    print("self-test: passed")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="kotka-spi4 reference model")
+    parser.add_argument("--self-test", action="store_true", help="run the model's own checks")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        return self_test()
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

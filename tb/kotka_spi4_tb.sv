@@ -1,0 +1,1339 @@
+// kotka_spi4 top-level testbench
+
+`timescale 1ns / 1ps
+
+module kotka_spi4_tb;
+
+  import kotka_codec_pkg::*;
+  import kotka_line_pkg::*;
+  import kotka_check_pkg::*;
+
+  // Ports
+  logic clk_lane = 0;
+  logic rst_n = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+  logic [39:0] serdes_rx_symbols = 0;
+  wire [39:0] serdes_tx_symbols;
+  wire [63:0] client_rx_data;
+  wire [13:0] client_rx_header;
+  wire client_rx_valid;
+  logic client_rx_ready = 0;
+  logic [63:0] client_tx_data = 0;
+  logic [13:0] client_tx_header = 0;
+  logic client_tx_valid = 0;
+  wire client_tx_ready;
+  wire client_half_phase;
+  logic clk_ring = 0;
+  logic ring_rst_n = 0;
+  logic ring_in_valid = 0;
+  logic ring_in_start = 0;
+  logic [7:0] ring_in_data = 0;
+  wire ring_out_valid;
+  wire ring_out_start;
+  wire [7:0] ring_out_data;
+
+  kotka_spi4 dut (.*);
+
+  // Clocks
+  real lane_period = 10.288;
+  string test_name = "workload";
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", lane_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    forever #(lane_period / 2.0) clk_lane = !clk_lane;
+  end
+
+  // clk_ring at 50 ns starts off any lane edge and drifts against it
+  initial begin
+    #3.7;
+    forever #25.0 clk_ring = !clk_ring;
+  end
+
+  // scan_clk runs only in the resets run, because each of its edges costs a full evaluation
+  bit scan_clock_on = 0;
+
+  initial forever begin
+    #20.0;
+    if (scan_clock_on) scan_clk = !scan_clk;
+  end
+
+  // Bench state shared by the processes below
+  bit ring_trace = 0;
+  bit client_trace = 0;
+  int line_trace = 0;
+  longint lane_cycle = 0;
+  bit half_edge;
+  bit loopback = 1;
+  bit sender_on = 0;
+  bit sender_filler = 0;
+  int stream_index = 0;
+  int lane_skew[4] = '{0, 0, 0, 0};
+  int lane_slip[4] = '{0, 0, 0, 0};
+  bit [9:0] delay_line[4][8];
+  bit [9:0] previous_symbol[4];
+  bit [39:0] next_rx_symbols;
+  bit stream_ready = 1;
+  bit follow_stream_ready = 0;
+  bit rx_ready_setting = 1;
+  longint reset_release_cycle = 0;
+  longint reset_asserted_cycle = 0;
+  bit tx_reset_check = 0;
+  bit tx_first_cycle_seen = 0;
+  int inject_frames = 0;
+  int injected_frames = 0;
+  bit expect_no_framing = 0;
+
+  line_parser tx_line = new("transmit line", 1);
+  line_parser rx_line = new("receive line", 0);
+  rx_scoreboard rx_board = new();
+  tx_line_scoreboard tx_board = new();
+  credit_checker credits = new();
+  status_rule_checker status_rule = new();
+
+  // Directed streams and their expectations
+  bit [47:0] stream_memory[16384];
+  bit [95:0] expect_memory[4096];
+  bit [63:0] setup_memory[64];
+  int stream_length = 0;
+  longint content_cycle = -1;
+  longint latency_start[$];
+
+  event clear_mark;
+  event content_mark;
+  event stream_done;
+
+  // Client TX driver state
+  bit tx_loopback_expect = 1;
+  bit tx_spread = 1;
+  tx_packet tx_pending[CHANNELS][$];
+  int tx_word_index[CHANNELS];
+  int tx_blocks_used[CHANNELS];
+  int tx_rr = 0;
+  bit tx_raw_valid = 0;
+  bit [63:0] tx_raw_data;
+  bit [13:0] tx_raw_header;
+  bit [63:0] tx_next_data;
+  bit [13:0] tx_next_header;
+  bit tx_next_valid = 0;
+  longint tx_bytes = 0;
+  longint tx_words_taken = 0;
+
+  // Client RX monitor state
+  int rx_packet_words[256];
+  bit rx_hold_pending = 0;
+  bit [63:0] rx_hold_data;
+  bit [13:0] rx_hold_header;
+  longint rx_bytes = 0;
+  longint rx_words_taken = 0;
+
+  // Measurement window
+  bit window_open = 0;
+  longint window_tx_bytes = 0;
+  longint window_rx_bytes = 0;
+  longint window_start_cycle = 0;
+  longint window_end_cycle = 0;
+
+  // Burst and frame dispatch from the line parsers
+  function automatic void dispatch_tx_line();
+    while (tx_line.done.size() > 0) begin
+      burst_record burst = tx_line.done.pop_front();
+      if (!burst.failed && burst.channel >= 0 && burst.channel < CHANNELS) begin
+        tx_blocks_used[burst.channel] -= (burst.data.size() + 15) / 16;
+        if (tx_blocks_used[burst.channel] < 0) tx_blocks_used[burst.channel] = 0;
+      end
+      tx_board.burst(burst);
+      credits.burst(burst);
+    end
+    while (tx_line.framer.frames.size() > 0) begin
+      frame_record frame = tx_line.framer.frames.pop_front();
+      if (frame.framing_only && expect_no_framing)
+        bench_error($sformatf("framing only sent at cycle %0d while the receiver is locked", frame.end_cycle));
+    end
+    while (tx_line.framer.decided.size() > 0) status_rule.decided(tx_line.framer.decided.pop_front());
+  endfunction
+
+  function automatic void dispatch_rx_line();
+    while (rx_line.done.size() > 0) begin
+      burst_record burst = rx_line.done.pop_front();
+      status_rule.arrived(burst);
+    end
+    while (rx_line.framer.frames.size() > 0) credits.frame(rx_line.framer.frames.pop_front());
+    rx_line.framer.decided.delete();
+  endfunction
+
+  // Status byte of a frame's last byte, changed so that DIP-2 fails with the same disparity
+  function automatic bit [9:0] corrupt_symbol(bit [9:0] code, bit rd_before);
+    bit rd = rd_before;
+    bit rd_original;
+    bit rd_candidate;
+    symbol_t symbol = decode_symbol(code, rd, rd);
+    bit [9:0] original = encode_symbol(symbol.value, 1'b0, rd_before, rd_original);
+    for (int change = 1; change < 16; change++) begin
+      byte unsigned candidate = symbol.value ^ change[7:0];
+      bit [9:0] replacement;
+      if (candidate[3:2] == 2'b11) continue;
+      replacement = encode_symbol(candidate, 1'b0, rd_before, rd_candidate);
+      if (rd_candidate == rd_original) return replacement;
+    end
+    return code;
+  endfunction
+
+  // Lane cycle: monitors, loopback or sender, and the next receive symbols
+  always @(posedge clk_lane) begin
+    bit [39:0] sampled_tx;
+    bit [39:0] pre_skew;
+    bit [3:0] inject_lane;
+    sampled_tx = serdes_tx_symbols;
+    lane_cycle++;
+    half_edge = client_half_phase;
+
+    // ports in reset, after a grace of 8 lane cycles for a synchronous reset to act
+    if (!rst_n && lane_cycle > reset_asserted_cycle + 8) begin
+      if (sampled_tx !== 40'h0)
+        bench_error($sformatf("serdes_tx_symbols is %010h in reset", sampled_tx));
+      if (client_tx_ready !== 1'b0 || client_rx_valid !== 1'b0)
+        bench_error($sformatf("client_tx_ready %b and client_rx_valid %b in reset", client_tx_ready, client_rx_valid));
+    end else if (tx_reset_check && !tx_first_cycle_seen && sampled_tx !== 40'h0) begin
+      tx_first_cycle_seen = 1;
+      if (sampled_tx != {4{10'h17C}})
+        bench_error($sformatf("first transmit cycle after reset is %010h, not K28.5 at RD- on every lane", sampled_tx));
+    end
+
+    // transmit line
+    if (rst_n) begin
+      bit rd_before[4];
+      for (int lane = 0; lane < 4; lane++) rd_before[lane] = tx_line.lane_rd[lane];
+      tx_line.push(sampled_tx);
+      inject_lane = 0;
+      if (inject_frames > 0 && tx_line.framer.decided.size() > 0) begin
+        status_byte_record last;
+        last = tx_line.framer.decided[tx_line.framer.decided.size() - 1];
+        if (last.cycle == tx_line.cycle - 1 && last.last_of_frame) inject_lane[2 * tx_line.last_status_half + 1] = 1;
+      end
+      pre_skew = sampled_tx;
+      for (int lane = 0; lane < 4; lane++)
+        if (inject_lane[lane]) begin
+          pre_skew[10 * lane +: 10] = corrupt_symbol(sampled_tx[10 * lane +: 10], rd_before[lane]);
+          injected_frames++;
+          inject_frames--;
+        end
+      dispatch_tx_line();
+    end else begin
+      pre_skew = sampled_tx;
+    end
+
+    // receive line source
+    if (!loopback) begin
+      pre_skew = 40'h0;
+      if (sender_on) pre_skew = sender_cycle();
+    end
+    if (rst_n) begin
+      rx_line.push(pre_skew);
+      dispatch_rx_line();
+    end
+    status_rule.tick(tx_line.cycle);
+
+    // skew and bit slip per lane
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [9:0] delayed;
+      for (int stage = 7; stage > 0; stage--) delay_line[lane][stage] = delay_line[lane][stage - 1];
+      delay_line[lane][0] = pre_skew[10 * lane +: 10];
+      delayed = delay_line[lane][lane_skew[lane]];
+      if (lane_slip[lane] == 0)
+        next_rx_symbols[10 * lane +: 10] = delayed;
+      else
+        next_rx_symbols[10 * lane +: 10] = 10'((delayed << lane_slip[lane]) | (previous_symbol[lane] >> (10 - lane_slip[lane])));
+      previous_symbol[lane] = delayed;
+    end
+
+    if (half_edge) client_half_edge();
+    if (line_trace > 0 && rst_n) begin
+      line_trace--;
+      $display("%t cycle %0d tx %010h rx %010h next %010h half %0d", $realtime, lane_cycle, sampled_tx,
+               serdes_rx_symbols, next_rx_symbols, half_edge);
+    end
+  end
+
+  // Drive every input half a period after the edge that it follows
+  bit was_half;
+
+  always @(posedge clk_lane) was_half = client_half_phase;
+
+  always @(negedge clk_lane) begin
+    serdes_rx_symbols = next_rx_symbols;
+    if (was_half) begin
+      client_tx_valid = tx_next_valid;
+      client_tx_data = tx_next_data;
+      client_tx_header = tx_next_header;
+      if (follow_stream_ready) client_rx_ready = stream_ready;
+      else client_rx_ready = rx_ready_setting;
+    end
+  end
+
+  // Directed sender: stream cycles, then idle pairs once the stream has ended
+  function automatic bit [39:0] sender_cycle();
+    bit [47:0] entry;
+    bit [39:0] symbols;
+    if (!sender_filler) begin
+      entry = stream_memory[stream_index];
+      if (entry[44] || stream_index >= stream_length) begin
+        sender_filler = 1;
+        -> stream_done;
+      end else begin
+        stream_ready = entry[40];
+        if (entry[41]) begin
+          latency_start.push_back(lane_cycle);
+        end
+        if (entry[42]) begin
+          -> clear_mark;
+        end
+        if (entry[43]) begin
+          content_cycle = lane_cycle;
+          -> content_mark;
+        end
+        stream_index++;
+        return entry[39:0];
+      end
+    end
+    stream_ready = 1;
+    if (stream_index % ALIGN_PERIOD == 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit rd = rx_line.lane_rd[lane];
+        symbols[10 * lane +: 10] = encode_symbol(K28_5, 1'b1, rd, rd);
+      end
+    end else begin
+      byte unsigned bytes[4] = '{K28_4, 8'h00, 8'h00, 8'h0F};
+      bit k[4] = '{1'b1, 1'b0, 1'b0, 1'b0};
+      for (int lane = 0; lane < 4; lane++) begin
+        bit rd = rx_line.lane_rd[lane];
+        symbols[10 * lane +: 10] = encode_symbol(bytes[lane], k[lane], rd, rd);
+      end
+    end
+    stream_index++;
+    return symbols;
+  endfunction
+
+  // Client ports at a clk_half edge
+  function automatic void client_half_edge();
+    bit tx_taken;
+    bit rx_taken;
+    tx_taken = client_tx_valid === 1'b1 && client_tx_ready === 1'b1 && rst_n;
+    rx_taken = client_rx_valid === 1'b1 && client_rx_ready === 1'b1 && rst_n;
+    if (client_trace && tx_taken) $display("%t client TX %s %016h", $realtime, header_text(client_tx_header), client_tx_data);
+    if (client_trace && rx_taken) $display("%t client RX %s %016h", $realtime, header_text(client_rx_header), client_rx_data);
+
+    // receive side
+    if (rx_hold_pending && rst_n) begin
+      if (client_rx_valid !== 1'b1 || client_rx_data !== rx_hold_data || client_rx_header !== rx_hold_header)
+        bench_error("client RX word changed or dropped before it was taken");
+    end
+    rx_hold_pending = client_rx_valid === 1'b1 && client_rx_ready !== 1'b1 && rst_n;
+    rx_hold_data = client_rx_data;
+    rx_hold_header = client_rx_header;
+    if (rx_taken) client_rx_word(client_rx_data, client_rx_header);
+
+    // transmit side
+    if (tx_taken) begin
+      client_tx_taken(client_tx_data, client_tx_header);
+      tx_raw_valid = 0;
+    end
+    if (!tx_raw_valid) tx_choose_word();
+    tx_next_valid = tx_raw_valid;
+    tx_next_data = tx_raw_data;
+    tx_next_header = tx_raw_header;
+  endfunction
+
+  function automatic void client_rx_word(bit [63:0] data, bit [13:0] header);
+    int channel = header[13:6];
+    int count = header[4] ? (header[3:1] == 0 ? 8 : header[3:1]) : 8;
+    rx_words_taken++;
+    rx_bytes += count;
+    if (window_open) window_rx_bytes += count;
+    if (header[5]) rx_packet_words[channel] = 0;
+    if (rx_packet_words[channel] % 2 == 1 || header[4]) status_rule.freed(channel, tx_line.cycle);
+    rx_packet_words[channel]++;
+    rx_board.receive(data, header);
+  endfunction
+
+  // Client TX driver
+
+  function automatic void client_tx_taken(bit [63:0] data, bit [13:0] header);
+    int channel = header[13:6];
+    int count = header[4] ? (header[3:1] == 0 ? 8 : header[3:1]) : 8;
+    tx_words_taken++;
+    if (channel >= CHANNELS) return;
+    tx_bytes += count;
+    if (window_open) window_tx_bytes += count;
+    tx_board.client_word(data, header);
+    if (tx_loopback_expect) begin
+      bit last_err = header[4] && header[0];
+      rx_board.add(data, header, !last_err, header[4] && !last_err, 1'b0, last_err);
+    end
+  endfunction
+
+  function automatic bit tx_word_fits(int channel);
+    tx_packet packet = tx_pending[channel][0];
+    int index = tx_word_index[channel];
+    if (index % 2 == 1) return 1;
+    return tx_blocks_used[channel] < BLOCKS;
+  endfunction
+
+  function automatic void tx_choose_word();
+    for (int step = 0; step < CHANNELS; step++) begin
+      int channel = (tx_rr + step) % CHANNELS;
+      if (tx_pending[channel].size() == 0) continue;
+      if (tx_word_fits(channel)) begin
+        tx_packet packet = tx_pending[channel][0];
+        int index = tx_word_index[channel];
+        int total = (packet.data.size() + 7) / 8;
+        bit [63:0] data = 0;
+        int count = packet.data.size() - 8 * index;
+        if (count > 8) count = 8;
+        for (int part = 0; part < count; part++) data[63 - 8 * part -: 8] = packet.data[8 * index + part];
+        tx_raw_data = data;
+        tx_raw_header = {channel[7:0], index == 0, index == total - 1,
+                         index == total - 1 ? 3'(count & 7) : 3'b000,
+                         index == total - 1 && packet.err};
+        tx_raw_valid = 1;
+        if (index % 2 == 0) tx_blocks_used[channel]++;
+        tx_word_index[channel]++;
+        if (tx_word_index[channel] == total) begin
+          void'(tx_pending[channel].pop_front());
+          tx_word_index[channel] = 0;
+        end
+        tx_rr = tx_spread ? channel + 1 : channel;
+        if (tx_rr >= CHANNELS) tx_rr = 0;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void tx_queue_packet(int channel, int length, bit err = 0);
+    tx_packet packet = new();
+    for (int index = 0; index < length; index++) packet.data.push_back($urandom % 256);
+    packet.err = err;
+    tx_pending[channel].push_back(packet);
+  endfunction
+
+  function automatic int tx_queued(int channel);
+    return tx_pending[channel].size();
+  endfunction
+
+  function automatic int tx_backlog();
+    int count = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) count += tx_pending[channel].size();
+    return count;
+  endfunction
+
+  // Drop the packets that the port has not started, so that only open packets finish
+  function automatic void tx_drop_unstarted();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int keep = tx_word_index[channel] > 0 ? 1 : 0;
+      while (tx_pending[channel].size() > keep) void'(tx_pending[channel].pop_back());
+    end
+  endfunction
+
+  function automatic void tx_flush();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      tx_pending[channel].delete();
+      tx_word_index[channel] = 0;
+      tx_blocks_used[channel] = 0;
+    end
+    tx_raw_valid = 0;
+    tx_next_valid = 0;
+  endfunction
+
+  // Register ring master
+  bit [55:0] ring_frames[$];
+  int ring_byte_count = 0;
+  bit [55:0] ring_building;
+  bit ring_collecting = 0;
+  longint ring_last_byte = 0;
+  longint ring_cycle = 0;
+
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (ring_trace && (ring_in_valid || ring_out_valid))
+      $display("%t ring in %0d %0d %02h, out %0d %0d %02h", $realtime, ring_in_valid, ring_in_start, ring_in_data,
+               ring_out_valid, ring_out_start, ring_out_data);
+    if (!ring_rst_n) begin
+      if (ring_out_valid !== 1'b0 && ring_cycle > 2) bench_error("ring_out_valid high in ring reset");
+      ring_collecting = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_out_start === 1'b1) begin
+        if (ring_collecting) bench_error("ring response cut by a new start");
+        ring_collecting = 1;
+        ring_byte_count = 0;
+      end else if (ring_collecting && ring_cycle != ring_last_byte + 1) begin
+        bench_error("gap between ring response bytes");
+      end
+      if (ring_collecting) begin
+        ring_building = {ring_building[47:0], ring_out_data};
+        ring_byte_count++;
+        ring_last_byte = ring_cycle;
+        if (ring_byte_count == 7) begin
+          ring_frames.push_back(ring_building);
+          ring_collecting = 0;
+        end
+      end
+    end
+  end
+
+  bit ring_gaps = 0;
+
+  // Send request bytes, with idle clk_ring cycles between them when ring_gaps is set
+  task automatic ring_send(bit [7:0] request[7], int stop_after = 7);
+    for (int index = 0; index < stop_after; index++) begin
+      if (ring_gaps && index > 0) begin
+        int idle = $urandom % 3;
+        repeat (idle) begin
+          @(posedge clk_ring);
+          #5.0;
+          ring_in_valid = 0;
+          ring_in_start = 0;
+        end
+      end
+      @(posedge clk_ring);
+      #5.0;
+      ring_in_valid = 1;
+      ring_in_start = index == 0;
+      ring_in_data = request[index];
+    end
+    @(posedge clk_ring);
+    #5.0;
+    ring_in_valid = 0;
+    ring_in_start = 0;
+    ring_in_data = 0;
+  endtask
+
+  task automatic ring_access(bit write, bit [15:0] address, bit [31:0] data_in, output bit [31:0] data_out,
+                             output bit [1:0] status, input bit [3:0] node = 0);
+    bit [7:0] request[7];
+    bit [55:0] packed_request;
+    bit [55:0] response;
+    int waited = 0;
+    packed_request = {write, 3'b000, node, address, data_in};
+    for (int index = 0; index < 7; index++) request[index] = packed_request[55 - 8 * index -: 8];
+    ring_frames.delete();
+    ring_send(request);
+    while (ring_frames.size() == 0 && waited < 400) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (ring_frames.size() == 0) begin
+      bench_error($sformatf("no ring response to %s of %s", write ? "write" : "read", register_name(address)));
+      status = 2'b11;
+      data_out = 0;
+      return;
+    end
+    response = ring_frames.pop_front();
+    status = response[53:52];
+    data_out = response[31:0];
+    if (node == 0) begin
+      if (response[55] != write || response[54] != 1'b1 || response[51:48] != 0 || response[47:32] != address)
+        bench_error($sformatf("ring response %014h does not answer %014h", response, packed_request));
+      if (write && status == 2'b00 && data_out != data_in)
+        bench_error($sformatf("ring write response data %08h for %08h", data_out, data_in));
+    end else if (response != packed_request) begin
+      bench_error($sformatf("frame for node %0d came back as %014h", node, response));
+    end
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data, input bit [1:0] want_status = 2'b00);
+    bit [1:0] status;
+    ring_access(0, address, 0, data, status);
+    if (status != want_status)
+      bench_error($sformatf("ring read of %s answered status %02b, expected %02b", register_name(address),
+                            status, want_status));
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data, bit [1:0] want_status = 2'b00);
+    bit [31:0] echo;
+    bit [1:0] status;
+    ring_access(1, address, data, echo, status);
+    if (status != want_status)
+      bench_error($sformatf("ring write of %s answered status %02b, expected %02b", register_name(address),
+                            status, want_status));
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] want, bit [31:0] mask = 32'hFFFFFFFF);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (want & mask))
+      bench_error($sformatf("%s reads %08h, expected %08h", register_name(address), data, want));
+    else
+      $display("%t %s %08h", $realtime, register_name(address), data);
+  endtask
+
+  task automatic clear_counters();
+    for (int address = REG_CODE_ERRORS; address <= REG_TX_BAD_CHANNEL; address++) reg_write(address[15:0], 0);
+  endtask
+
+  task automatic expect_clean_counters(bit [15:0] skip = 16'h0, bit [15:0] skip_too = 16'h0);
+    for (int address = REG_CODE_ERRORS; address <= REG_TX_BAD_CHANNEL; address++)
+      if (address[15:0] != skip && address[15:0] != skip_too) reg_expect(address[15:0], 0);
+  endtask
+
+  // Reset and link bring-up
+  task automatic lane_cycles(int count);
+    repeat (count) @(posedge clk_lane);
+  endtask
+
+  bit id_checked = 0;
+
+  task automatic apply_reset(int cycles = 16);
+    #2.0;
+    rst_n = 0;
+    reset_asserted_cycle = lane_cycle;
+    tx_reset_check = 1;
+    rx_board.clear();
+    tx_board.clear();
+    tx_flush();
+    for (int channel = 0; channel < 256; channel++) rx_packet_words[channel] = 0;
+    lane_cycles(cycles);
+    tx_line.reset();
+    rx_line.reset();
+    credits.reset(0);
+    status_rule.reset();
+    tx_first_cycle_seen = 0;
+    @(posedge clk_lane);
+    #3.0;
+    rst_n = 1;
+    reset_release_cycle = lane_cycle;
+    if (!id_checked) begin
+      id_checked = 1;
+      lane_cycles(8);
+      reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
+    end
+  endtask
+
+  task automatic wait_link(int limit_cycles = 12000);
+    bit [31:0] state;
+    longint start = lane_cycle;
+    do begin
+      reg_read(REG_STATE, state);
+      if (lane_cycle - start > limit_cycles) begin
+        bench_error($sformatf("no deskew lock and status sync after %0d lane cycles (STATE %08h)",
+                              lane_cycle - start, state));
+        finish_run();
+      end
+    end while (state[1:0] != 2'b11);
+    $display("%t link up after %0d lane cycles", $realtime, lane_cycle - start);
+  endtask
+
+  // Lane settings of a run, which +skew=ABCD and +slip=ABCD (one digit a lane) override
+  task automatic set_lanes(int skew0, int skew1, int skew2, int skew3, int slip0, int slip1, int slip2, int slip3);
+    lane_skew = '{skew0, skew1, skew2, skew3};
+    lane_slip = '{slip0, slip1, slip2, slip3};
+    override_lanes();
+    $display("lane skew %0d %0d %0d %0d symbols, bit slip %0d %0d %0d %0d", lane_skew[0], lane_skew[1],
+             lane_skew[2], lane_skew[3], lane_slip[0], lane_slip[1], lane_slip[2], lane_slip[3]);
+    check_lanes();
+  endtask
+
+  function automatic void override_lanes();
+    string digits;
+    if ($value$plusargs("skew=%s", digits) && digits.len() == 4)
+      for (int lane = 0; lane < 4; lane++) lane_skew[lane] = digits[lane] - "0";
+    if ($value$plusargs("slip=%s", digits) && digits.len() == 4)
+      for (int lane = 0; lane < 4; lane++) lane_slip[lane] = digits[lane] - "0";
+  endfunction
+
+  // A slipped lane completes each symbol one cycle later, so it counts as one more symbol of skew
+  function automatic void check_lanes();
+    int least = 99;
+    int most = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int delay = lane_skew[lane] + (lane_slip[lane] > 0 ? 1 : 0);
+      if (delay < least) least = delay;
+      if (delay > most) most = delay;
+      if (lane_skew[lane] > 7 || lane_slip[lane] > 9) bench_error("lane setting out of range");
+    end
+    if (most - least > 4) bench_error($sformatf("lanes are %0d symbols apart, more than the four allowed", most - least));
+  endfunction
+
+  // Change flow-control registers while the status checker waits for the changes to settle
+  task automatic configure(bit [15:0] address, bit [31:0] data, bit last = 1);
+    status_rule.enabled = 0;
+    reg_write(address, data);
+    case (address)
+      REG_MAXBURST: begin
+        status_rule.maxburst1 = data[3:0];
+        status_rule.maxburst2 = data[7:4];
+        credits.maxburst1 = data[3:0];
+        credits.maxburst2 = data[7:4];
+      end
+      REG_LOOPMAX: status_rule.window = data[11:0] + 96;
+      default: begin
+        if (address >= REG_RX_CALENDAR && address < REG_RX_CALENDAR + SLOTS)
+          status_rule.rx_calendar[address - REG_RX_CALENDAR] = data[7:0];
+        if (address >= REG_TX_CALENDAR && address < REG_TX_CALENDAR + SLOTS)
+          credits.tx_calendar[address - REG_TX_CALENDAR] = data[7:0];
+      end
+    endcase
+    if (last) begin
+      lane_cycles(400);
+      status_rule.unsettle(tx_line.cycle);
+      status_rule.enabled = 1;
+    end
+  endtask
+
+  task automatic drain(int limit_cycles);
+    longint start = lane_cycle;
+    while ((rx_board.pending() > 0 || tx_raw_valid || tx_backlog() > 0) && lane_cycle - start < limit_cycles)
+      lane_cycles(16);
+    lane_cycles(64);
+  endtask
+
+  task automatic expect_drained(string what);
+    if (tx_backlog() > 0) bench_error($sformatf("%0d packets of %s never taken by the client TX port", tx_backlog(), what));
+    if (rx_board.pending() > 0) begin
+      bench_error($sformatf("%0d words of %s never reached client RX", rx_board.pending(), what));
+      for (int channel = 0; channel < 256; channel++)
+        if (rx_board.queues[channel].size() > 0)
+          $display("  channel %0d: %0d words left, next %s, credit %0d, client TX blocks not yet on the line %0d",
+                   channel, rx_board.queues[channel].size(), header_text(rx_board.queues[channel][0].header),
+                   channel < CHANNELS ? credits.credit[channel % CHANNELS] : 0,
+                   channel < CHANNELS ? tx_blocks_used[channel % CHANNELS] : 0);
+    end
+  endtask
+
+  function automatic real mbps(longint bytes, longint cycles);
+    return cycles == 0 ? 0.0 : real'(bytes) * 8.0 * 97.2 / real'(cycles);
+  endfunction
+
+  // Codec against the model's vectors
+  task automatic check_codec();
+    bit [31:0] vectors[640];
+    int count = 0;
+    $readmemh("tests/cases/codec_vectors.hex", vectors);
+    for (int index = 0; index < 640; index++) begin
+      bit [31:0] vector = vectors[index];
+      bit rd_out;
+      bit rd;
+      bit [9:0] code;
+      symbol_t symbol;
+      if (!vector[31]) break;
+      code = encode_symbol(vector[7:0], vector[30], vector[29], rd_out);
+      if (code != vector[25:16] || rd_out != vector[28])
+        bench_error($sformatf("encoder gives %03h for vector %08h", code, vector));
+      rd = vector[29];
+      symbol = decode_symbol(vector[25:16], rd, rd);
+      if (symbol.value != vector[7:0] || symbol.k != vector[30] || symbol.code_error
+          || symbol.disparity_error || rd != vector[28])
+        bench_error($sformatf("decoder fails vector %08h", vector));
+      count++;
+    end
+    if (count != 536) bench_error($sformatf("%0d codec vectors read, 536 expected", count));
+  endtask
+
+  // Directed streams
+  task automatic load_case(string name);
+    string directory = "tests/cases";
+    string path;
+    void'($value$plusargs("case_dir=%s", directory));
+    path = {directory, "/", name};
+    for (int index = 0; index < 16384; index++) stream_memory[index] = 0;
+    for (int index = 0; index < 4096; index++) expect_memory[index] = 0;
+    for (int index = 0; index < 64; index++) setup_memory[index] = 0;
+    $readmemh({path, "_stream.hex"}, stream_memory);
+    $readmemh({path, "_expect.hex"}, expect_memory);
+    $readmemh({path, "_setup.hex"}, setup_memory);
+    stream_length = 0;
+    while (stream_length < 16384 && !stream_memory[stream_length][44]) stream_length++;
+    if (stream_length < 100) bench_error({"no stream in ", path});
+    for (int index = 0; index < 64 && setup_memory[index][63:56] != 0; index++)
+      if (setup_memory[index][63:56] == 8'd5) begin
+        lane_skew[setup_memory[index][55:40]] = setup_memory[index][7:0];
+        lane_slip[setup_memory[index][55:40]] = setup_memory[index][15:8];
+      end
+    override_lanes();
+    $display("case %s: %0d cycles, lane skew %0d %0d %0d %0d, bit slip %0d %0d %0d %0d", name, stream_length,
+             lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
+             lane_slip[0], lane_slip[1], lane_slip[2], lane_slip[3]);
+    check_lanes();
+  endtask
+
+  task automatic load_expectations();
+    int count = 0;
+    for (int index = 0; index < 4096 && expect_memory[index][95]; index++) begin
+      bit [95:0] entry = expect_memory[index];
+      rx_board.add(entry[63:0], entry[77:64], entry[88], entry[89], entry[90], entry[91]);
+      count++;
+    end
+    $display("%0d client RX words expected", count);
+  endtask
+
+  task automatic start_sender();
+    stream_index = 0;
+    sender_filler = 0;
+    content_cycle = -1;
+    latency_start.delete();
+    sender_on = 1;
+  endtask
+
+  function automatic int setup_value(int kind, bit [15:0] address, int missing);
+    for (int index = 0; index < 64 && setup_memory[index][63:56] != 0; index++)
+      if (setup_memory[index][63:56] == kind && setup_memory[index][55:40] == address)
+        return setup_memory[index][31:0];
+    return missing;
+  endfunction
+
+  task automatic check_setup_counters();
+    for (int index = 0; index < 64 && setup_memory[index][63:56] != 0; index++) begin
+      bit [63:0] entry = setup_memory[index];
+      bit [31:0] data;
+      if (entry[63:56] < 2 || entry[63:56] > 4) continue;
+      reg_read(entry[55:40], data);
+      case (entry[63:56])
+        2: if (data != entry[31:0])
+             bench_error($sformatf("%s is %0d, the model gives %0d", register_name(entry[55:40]), data, entry[31:0]));
+        3: if (data < entry[31:0])
+             bench_error($sformatf("%s is %0d, the model gives at least %0d", register_name(entry[55:40]), data, entry[31:0]));
+        4: if (data > entry[31:0])
+             bench_error($sformatf("%s is %0d, the model gives at most %0d", register_name(entry[55:40]), data, entry[31:0]));
+        default: ;
+      endcase
+      if (entry[63:56] != 4) $display("%t %s %0d", $realtime, register_name(entry[55:40]), data);
+    end
+  endtask
+
+  // The bench's own line parser against the model's counts for the same stream
+  int base_code;
+  int base_disparity;
+  int base_dip4;
+  int base_spacing;
+
+  function automatic int parser_spacing();
+    return rx_line.rule_a_breaks + rx_line.rule_b_breaks + rx_line.long_bursts + rx_line.partial_bursts;
+  endfunction
+
+  task automatic cross_check_parser();
+    int code = rx_line.code_errors - base_code;
+    int disparity = rx_line.disparity_errors - base_disparity;
+    int dip4 = rx_line.dip4_errors - base_dip4;
+    int spacing = parser_spacing() - base_spacing;
+    if (code != setup_value(2, REG_CODE_ERRORS, -1) || dip4 != setup_value(2, REG_DIP4_ERRORS, -1)
+        || spacing != setup_value(2, REG_SPACING_ERRORS, -1)
+        || disparity != setup_value(3, REG_DISP_ERRORS, setup_value(2, REG_DISP_ERRORS, -1)))
+      bench_error($sformatf("bench parser and model disagree: code %0d, disparity %0d, DIP-4 %0d, spacing %0d",
+                            code, disparity, dip4, spacing));
+  endtask
+
+  task automatic directed_setup(string name);
+    @(clear_mark);
+    for (int index = 0; index < 64 && setup_memory[index][63:56] != 0; index++)
+      if (setup_memory[index][63:56] == 1) reg_write(setup_memory[index][55:40], setup_memory[index][31:0]);
+    clear_counters();
+    base_code = rx_line.code_errors;
+    base_disparity = rx_line.disparity_errors;
+    base_dip4 = rx_line.dip4_errors;
+    base_spacing = parser_spacing();
+    if (content_cycle >= 0) bench_error("ring set-up ran into the test content");
+    $display("%t counters cleared, test content follows", $realtime);
+  endtask
+
+  task automatic run_directed(string name);
+    load_case(name);
+    loopback = 0;
+    tx_loopback_expect = 0;
+    follow_stream_ready = 1;
+    status_rule.enabled = name == "spacing";
+    apply_reset();
+    load_expectations();
+    lane_cycles(8);
+    start_sender();
+    fork
+      directed_setup(name);
+      begin
+        @(clear_mark);
+        if (name == "spacing")
+          for (int packet = 0; packet < 6; packet++)
+            for (int channel = 0; channel < 4; channel++) tx_queue_packet(channel, 8 + $urandom % 120);
+      end
+    join
+    if (name == "errors") begin
+      tx_offer_raw({8'd100, 6'b110000}, 64'h0123456789ABCDEF);
+      tx_offer_raw({8'd2, 6'b000000}, 64'hFEDCBA9876543210);
+    end
+    @(stream_done);
+    $display("%t stream done", $realtime);
+    drain(4000);
+    check_setup_counters();
+    cross_check_parser();
+    expect_drained(name);
+    if (name == "spacing") begin
+      if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+      if (credits.bursts_checked == 0) bench_error("no transmit burst against received credits");
+      reg_expect(REG_STATE, 32'h3, 32'h3);
+      $display("status slots checked %0d, transmit bursts checked %0d", status_rule.slots_checked, credits.bursts_checked);
+    end
+  endtask
+
+  // Raw client TX word, for words that the block must drop
+  task automatic tx_offer_raw(bit [13:0] header, bit [63:0] data);
+    while (tx_raw_valid) lane_cycles(1);
+    tx_raw_data = data;
+    tx_raw_header = header;
+    tx_raw_valid = 1;
+    while (tx_raw_valid) lane_cycles(1);
+  endtask
+
+  // Latency, review finding R4
+  longint rx_first_sop[256];
+
+  task automatic run_latency();
+    int worst = 0;
+    int lane_min = 8;
+    bit phase_seen[2] = '{0, 0};
+    load_case("latency");
+    loopback = 0;
+    tx_loopback_expect = 0;
+    follow_stream_ready = 1;
+    status_rule.enabled = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int delay = lane_skew[lane] + (lane_slip[lane] > 0 ? 1 : 0);
+      if (delay < lane_min) lane_min = delay;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int half_parity = -1;
+      apply_reset();
+      load_expectations();
+      for (int channel = 0; channel < 256; channel++) rx_first_sop[channel] = -1;
+      lane_cycles(8 + pass);
+      start_sender();
+      fork
+        directed_setup("latency");
+        forever begin
+          @(posedge clk_lane);
+          if (half_edge && half_parity < 0) half_parity = int'(lane_cycle % 2);
+          if (client_rx_valid === 1'b1 && client_rx_ready === 1'b1 && half_edge && client_rx_header[5]
+              && rx_first_sop[client_rx_header[13:6]] < 0)
+            rx_first_sop[client_rx_header[13:6]] = lane_cycle;
+          if (sender_filler) break;
+        end
+      join
+      drain(2000);
+      for (int variant = 0; variant < latency_start.size(); variant++) begin
+        longint start = latency_start[variant] + 1 + lane_min;
+        longint valid_edge = rx_first_sop[40 + variant] - 2;
+        int half_cycles = int'((valid_edge - start + 1) / 2);
+        bit on_half = int'(start % 2) == half_parity;
+        if (rx_first_sop[40 + variant] < 0) begin
+          bench_error($sformatf("timed burst %0d never reached client RX", variant));
+          continue;
+        end
+        phase_seen[on_half] = 1;
+        $display("pass %0d burst %0d: pair at lane cycle %0d (%s), first word valid after lane cycle %0d, %0d clk_half cycles",
+                 pass, variant, start, on_half ? "a clk_half edge" : "between clk_half edges", valid_edge, half_cycles);
+        if (half_cycles > worst) worst = half_cycles;
+      end
+      check_setup_counters();
+      expect_drained("latency");
+    end
+    if (!phase_seen[0] || !phase_seen[1]) bench_error("latency bursts did not meet both clk_half phases");
+    $display("FIGURE rx_latency_half_cycles %0d", worst);
+    if (worst > 12) bench_error($sformatf("receive latency %0d clk_half cycles, the limit is 12", worst));
+  endtask
+
+  // Loopback runs
+  task automatic start_loopback();
+    loopback = 1;
+    sender_on = 0;
+    tx_loopback_expect = 1;
+    follow_stream_ready = 0;
+    rx_ready_setting = 1;
+    expect_no_framing = 0;
+    apply_reset();
+    wait_link();
+    expect_flow_defaults();
+    clear_counters();
+    expect_no_framing = 1;
+  endtask
+
+  // The flow-control checkers start from the reset values of the registers
+  task automatic expect_flow_defaults();
+    reg_expect(REG_MAXBURST, 32'h24);
+    reg_expect(REG_LOOPMAX, 32'h400);
+    reg_expect(REG_SYNC, 32'h424);
+  endtask
+
+  int feed_channels_first = 0;
+  int feed_channels_count = 0;
+  int feed_min = 512;
+  int feed_max = 2048;
+  int feed_short_percent = 10;
+  int feed_depth = 2;
+  bit feeding = 0;
+
+  always @(posedge clk_lane) begin
+    if (feeding && lane_cycle % 32 == 0 && rst_n)
+      for (int channel = feed_channels_first; channel < feed_channels_first + feed_channels_count; channel++)
+        while (tx_queued(channel) < feed_depth)
+          tx_queue_packet(channel, ($urandom % 100) < feed_short_percent ? 40 + $urandom % 160
+                                                                            : feed_min + $urandom % (feed_max - feed_min + 1));
+  end
+
+  task automatic measure(int warm_cycles, int window_cycles);
+    lane_cycles(warm_cycles);
+    window_tx_bytes = 0;
+    window_rx_bytes = 0;
+    window_start_cycle = lane_cycle;
+    window_open = 1;
+    lane_cycles(window_cycles);
+    window_open = 0;
+    window_end_cycle = lane_cycle;
+  endtask
+
+  task automatic run_workload();
+    longint cycles;
+    set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
+    start_loopback();
+    feed_channels_first = 0;
+    feed_channels_count = CHANNELS;
+    feed_min = 128;
+    feed_max = 256;
+    feed_short_percent = 5;
+    feed_depth = 1;
+    feeding = 1;
+    measure(1500, 5832);
+    feeding = 0;
+    tx_drop_unstarted();
+    cycles = window_end_cycle - window_start_cycle;
+    $display("window of %0d lane cycles: client TX %0d bytes, client RX %0d bytes", cycles, window_tx_bytes, window_rx_bytes);
+    $display("FIGURE tx_payload_mbps %0d", int'(mbps(window_tx_bytes, cycles)));
+    $display("FIGURE rx_payload_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
+    $display("transmit bursts %0d, of them 64-byte %0d", tx_board.bursts, tx_board.bursts_of_64);
+    drain(10000);
+    expect_drained("workload");
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    expect_clean_counters();
+    $display("status slots checked %0d, transmit bursts checked %0d", status_rule.slots_checked, credits.bursts_checked);
+  endtask
+
+  // Review finding R2: bursts ending in every lane phase, then idle pairs
+  task automatic run_status_phase();
+    set_lanes(0, 3, 2, 1, 0, 5, 1, 0);
+    start_loopback();
+    for (int packet = 0; packet < 200; packet++) begin
+      tx_queue_packet((7 * packet) % CHANNELS, 1 + $urandom % 100);
+      lane_cycles(5 + $urandom % 40);
+    end
+    drain(6000);
+    expect_drained("status_phase");
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("bursts ending in lane phase %0d: %0d followed by a status marker, %0d by an idle pair", phase,
+               tx_line.phase_followed_by_status[phase], tx_line.phase_followed_by_idle[phase]);
+      if (tx_line.phase_followed_by_status[phase] < 4)
+        bench_error($sformatf("too few bursts end in lane phase %0d before a status marker", phase));
+    end
+    if (status_rule.slots_checked < 1000) bench_error("status stream barely checked");
+    expect_clean_counters();
+    reg_expect(REG_STATE, 32'h3, 32'hF);
+    $display("status slots checked %0d, transmit bursts checked %0d", status_rule.slots_checked, credits.bursts_checked);
+  endtask
+
+  // Review finding R3: short packets back to back on one channel with a large credit
+  task automatic run_packets();
+    int lengths[12] = '{16, 8, 24, 1, 2, 15, 17, 32, 16, 16, 9, 40};
+    set_lanes(1, 2, 0, 3, 4, 0, 6, 0);
+    start_loopback();
+    configure(REG_LOOPMAX, 256, 0);
+    configure(REG_RX_CALENDAR + 67, 255, 0);
+    configure(REG_TX_CALENDAR + 67, 255, 0);
+    configure(REG_MAXBURST, 32'h28);
+    tx_spread = 0;
+    for (int packet = 0; packet < 48; packet++) tx_queue_packet(3, lengths[packet % 12]);
+    lane_cycles(1500);
+    check_tx_disable();
+    drain(12000);
+    expect_drained("packets");
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    $display("largest credit seen on channel 3: %0d blocks", credits.max_credit_seen[3]);
+    if (credits.max_credit_seen[3] < 5) bench_error("channel 3 never had a large credit");
+    expect_clean_counters();
+  endtask
+
+  // CONTROL tx_enable at 0 leaves only idle pairs on the line
+  task automatic check_tx_disable();
+    int bursts;
+    reg_write(REG_CONTROL, 0);
+    lane_cycles(100);
+    bursts = tx_line.bursts_closed;
+    lane_cycles(1200);
+    if (tx_line.bursts_closed != bursts)
+      bench_error($sformatf("%0d bursts sent while tx_enable was 0", tx_line.bursts_closed - bursts));
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 1);
+  endtask
+
+  // Review finding R5: an idle channel takes a full credit, and a region overflows beyond LOOPMAX
+  task automatic run_credit();
+    longint offered;
+    longint full_credit = -1;
+    bit [31:0] data;
+    set_lanes(2, 2, 0, 4, 0, 3, 0, 0);
+    start_loopback();
+    configure(REG_LOOPMAX, 512);
+    feed_channels_first = 0;
+    feed_channels_count = 8;
+    feed_min = 64;
+    feed_max = 200;
+    feeding = 1;
+    lane_cycles(1200);
+    feeding = 0;
+    drain(4000);
+
+    // channel 17 has been idle since reset, many windows ago
+    offered = lane_cycle;
+    tx_queue_packet(17, 128);
+    while (full_credit < 0 && lane_cycle - offered < 3000) begin
+      @(posedge clk_lane);
+      if (tx_board.channel_bytes[17] >= 16 * 4) full_credit = lane_cycle;
+    end
+    $display("idle channel 17: MaxBurst1 blocks sent %0d lane cycles after the offer", full_credit - offered);
+    if (full_credit < 0 || full_credit - offered > 512 + 96 + 600)
+      bench_error("idle channel 17 did not get a full MaxBurst1 credit within a window and two frames");
+    drain(4000);
+    expect_drained("idle channel");
+
+    // one slot for channel 21, the client holding off: no overflow within LOOPMAX
+    configure(REG_RX_CALENDAR + 85, 255, 0);
+    configure(REG_TX_CALENDAR + 85, 255);
+    rx_ready_setting = 0;
+    for (int packet = 0; packet < 2; packet++) tx_queue_packet(21, 160);
+    lane_cycles(2000);
+    reg_expect(REG_RX_REGION_FULL, 0);
+    rx_ready_setting = 1;
+    drain(5000);
+    expect_drained("channel 21 within LOOPMAX");
+
+    // a loop longer than LOOPMAX overflows the region
+    configure(REG_LOOPMAX, 0);
+    rx_board.lossy[21] = 1;
+    rx_ready_setting = 0;
+    for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
+    lane_cycles(2000);
+    rx_ready_setting = 1;
+    drain(5000);
+    reg_read(REG_RX_REGION_FULL, data);
+    $display("beyond LOOPMAX: RX_REGION_FULL %0d, packets that lost words %0d", data, rx_board.lost_packets);
+    if (data == 0) bench_error("no region overflow with a loop longer than LOOPMAX");
+    if (rx_board.lost_packets == 0) bench_error("overflow beyond LOOPMAX lost no packet");
+    expect_drained("channel 21 beyond LOOPMAX");
+    expect_clean_counters(REG_RX_REGION_FULL);
+  endtask
+
+  // Review finding R6: one channel against the ceiling that the specification gives
+  task automatic run_one_channel();
+    longint cycles;
+    real measured;
+    real ceiling;
+    set_lanes(0, 1, 2, 3, 0, 0, 0, 0);
+    start_loopback();
+    feed_channels_first = 9;
+    feed_channels_count = 1;
+    feed_min = 64;
+    feed_max = 128;
+    feed_short_percent = 0;
+    feed_depth = 2;
+    feeding = 1;
+    measure(1500, 4480);
+    feeding = 0;
+    tx_drop_unstarted();
+    cycles = window_end_cycle - window_start_cycle;
+    measured = mbps(window_rx_bytes, cycles);
+    ceiling = mbps(128 * (cycles / 1120 + 1), cycles);
+    $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s; the specification gives at most 88.9 Mb/s (%.1f over this window)",
+             window_rx_bytes, cycles, measured, ceiling);
+    $display("FIGURE one_channel_mbps %0d", int'(measured));
+    if (measured > ceiling) bench_error("one channel received more than one region per LOOPMAX window");
+    if (window_rx_bytes == 0) bench_error("one channel received nothing");
+    drain(20000);
+    expect_drained("one channel");
+    expect_clean_counters();
+  endtask
+
+  // Review finding R7: DIP-2 errors until status sync is lost, then recovery
+  task automatic run_dip2();
+    bit [31:0] state;
+    int frames_at_stop;
+    int frames_to_regain;
+    longint stop_cycle;
+    set_lanes(3, 3, 2, 0, 1, 0, 0, 8);
+    start_loopback();
+    feed_channels_first = 0;
+    feed_channels_count = 16;
+    feed_min = 64;
+    feed_max = 128;
+    feeding = 1;
+    lane_cycles(1000);
+    inject_frames = 1000;
+    do reg_read(REG_STATE, state); while (state[1] && injected_frames < 40);
+    inject_frames = 0;
+    stop_cycle = lane_cycle;
+    frames_at_stop = rx_line.framer.good_frames;
+    $display("%t status sync lost after %0d corrupted frames", $realtime, injected_frames);
+    if (injected_frames < 4) bench_error("status sync lost before DIP2_LOSE bad frames");
+    if (injected_frames > 6) bench_error("status sync not lost after DIP2_LOSE bad frames");
+    do reg_read(REG_STATE, state); while (!state[1] && lane_cycle - stop_cycle < 8000);
+    frames_to_regain = rx_line.framer.good_frames - frames_at_stop;
+    $display("%t status sync regained after %0d good frames", $realtime, frames_to_regain);
+    if (!state[1]) bench_error("status sync never regained");
+    else if (frames_to_regain > 3) bench_error("status sync took more than DIP2_REGAIN good frames and one to be seen");
+    lane_cycles(1500);
+    feeding = 0;
+    tx_drop_unstarted();
+    drain(10000);
+    expect_drained("dip2");
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left after recovery", tx_board.pending()));
+    reg_expect(REG_DIP2_ERRORS, injected_frames);
+    reg_expect(REG_SYNC_LOSSES, 1);
+    expect_clean_counters(REG_DIP2_ERRORS, REG_SYNC_LOSSES);
+  endtask
+
+  // Resets of each domain alone, in mid-traffic
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [1:0] status;
+    bit [7:0] request[7];
+    set_lanes(1, 0, 3, 2, 0, 4, 0, 0);
+    scan_clock_on = 1;
+    ring_gaps = 1;
+    start_loopback();
+    feed_channels_first = 0;
+    feed_channels_count = 16;
+    feed_min = 64;
+    feed_max = 128;
+    feeding = 1;
+    lane_cycles(1500);
+    reg_write(REG_LOOPMAX, 32'h500);
+    status_rule.window = 32'h500 + 96;
+    reg_write(REG_TX_CALENDAR + 5, 9);
+    credits.tx_calendar[5] = 9;
+    lane_cycles(800);
+
+    // lane, half and qtr domains alone
+    $display("%t rst_n asserted in mid-traffic", $realtime);
+    expect_no_framing = 0;
+    fork
+      apply_reset(300);
+      begin
+        lane_cycles(20);
+        reg_read(REG_ID, data, 2'b01);
+        reg_write(REG_LOOPMAX, 32'h123, 2'b01);
+      end
+    join
+    status_rule.window = 1120;
+    credits.tx_calendar[5] = 5;
+    wait_link();
+    expect_no_framing = 1;
+    reg_expect(REG_ID, 32'h4B530040);
+    reg_expect(REG_LOOPMAX, 32'h400);
+    reg_expect(REG_MAXBURST, 32'h24);
+    reg_expect(REG_SYNC, 32'h424);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_TX_CALENDAR + 5, 5);
+    if (!tx_first_cycle_seen) bench_error("no transmit cycle after reset");
+    clear_counters();
+    lane_cycles(1500);
+
+    // ring node alone, with a request cut in half
+    reg_write(REG_LOOPMAX, 32'h3F0);
+    status_rule.window = 32'h3F0 + 96;
+    $display("%t ring_rst_n asserted in mid-request", $realtime);
+    request = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_frames.delete();
+    ring_send(request, 3);
+    @(posedge clk_ring);
+    #5.0;
+    ring_rst_n = 0;
+    repeat (10) @(posedge clk_ring);
+    #5.0;
+    ring_rst_n = 1;
+    reg_expect(REG_ID, 32'h4B530040);
+    if (ring_frames.size() > 0) bench_error("response to a request cut by ring reset");
+    reg_expect(REG_LOOPMAX, 32'h3F0);
+    ring_access(0, REG_ID, 0, data, status, 4'd3);
+    reg_read(16'h0006, data, 2'b10);
+    reg_write(16'h0007, 32'h55, 2'b10);
+    lane_cycles(1000);
+    feeding = 0;
+    tx_drop_unstarted();
+    drain(10000);
+    expect_drained("resets");
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    expect_clean_counters();
+  endtask
+
+  // Watchdog and verdict
+  int timeout_us = 400;
+
+  task automatic finish_run();
+    $display("transmit line: %0d alignment cycles, %0d bursts, %0d good and %0d bad status frames, %0d framing-only bytes",
+             tx_line.align_cycles, tx_line.bursts_closed, tx_line.framer.good_frames, tx_line.framer.bad_frames,
+             tx_line.framer.framing_bytes);
+    $display("receive line: %0d alignment cycles, %0d bursts, %0d good and %0d bad status frames",
+             rx_line.align_cycles, rx_line.bursts_closed, rx_line.framer.good_frames, rx_line.framer.bad_frames);
+    status_rule.errors.summary();
+    status_rule.summary();
+    credits.errors.summary();
+    tx_line.errors.summary();
+    tx_line.framer.errors.summary();
+    $display("errors %0d, client TX words %0d, client RX words %0d, transmit bursts %0d",
+             bench_errors, tx_words_taken, rx_words_taken, tx_board.bursts);
+    if (bench_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  initial begin
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    timeout_us = name == "workload" ? 500 : name == "latency" ? 400 : 300;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    #(real'(timeout_us) * 1000.0);
+    bench_error($sformatf("watchdog: run %s did not finish in %0d us", test_name, timeout_us));
+    finish_run();
+  end
+
+  initial begin
+    #40.0;
+    ring_rst_n = 1;
+  end
+
+  initial begin
+    ring_trace = $test$plusargs("ring_trace");
+    client_trace = $test$plusargs("client_trace");
+    void'($value$plusargs("line_trace=%d", line_trace));
+    build_decode_table();
+    $display("run %s, seed %0d, clk_lane %.3f ns", test_name, seed, lane_period);
+    void'($urandom(seed));
+    check_codec();
+    case (test_name)
+      "workload": run_workload();
+      "spacing": run_directed("spacing");
+      "latency": run_latency();
+      "dip4": run_directed("dip4");
+      "errors": run_directed("errors");
+      "status_phase": run_status_phase();
+      "packets": run_packets();
+      "credit": run_credit();
+      "one_channel": run_one_channel();
+      "dip2": run_dip2();
+      "resets": run_resets();
+      default: bench_error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
