@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -75,7 +75,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spacing",
+      "+test=latency",
+      "+test=dip4",
+      "+test=errors",
+      "+test=status_phase",
+      "+test=packets",
+      "+test=credit",
+      "+test=one_channel",
+      "+test=dip2",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
