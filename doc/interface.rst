@@ -378,9 +378,12 @@ Transmit credits
 The receiver of the status channel finds a frame by its first byte, whose six
 high bits are 1 and whose two low bits are not 11. A frame is good when all
 its 33 bytes arrive, no slot value is 11 and its DIP-2 matches. The statuses
-of a good frame are applied after its last byte, in slot order: each
-replaces the credit of the TX calendar's channel for that slot. The last slot
-of a channel in a frame decides its credit.
+of a good frame are applied after its last byte, in slot order, four slots
+per clk_qtr cycle: each replaces the credit of the TX calendar's channel for
+that slot. A channel's credit is refreshed once per frame, by its first slot,
+and its later slots in the frame are ignored. The sender repeats a channel's
+status in all its slots of a frame, and a second refresh later in the same
+application would restore a credit that had already been spent.
 
 All credits are held at zero, and the frame being received is dropped:
 

@@ -244,19 +244,52 @@ module status_receiver #(
   assign set_status = {frame_row[6'(set_index)][1:0], frame_row[6'(set_index) + 6'd1][7:2]};
   assign calendar_group = {4{set_index}};
 
+  // Refresh each channel once per frame, at its first slot
+  // The frame is applied over 32 qtr cycles, so a later slot of a channel
+  // would refresh a credit that had already been spent on the first one.
+  logic [CHANNELS-1:0] applied;
+  logic [CHANNELS-1:0] applied_next;
+  logic [3:0]          first_slot;
+
+  always_comb begin
+    applied_next = apply_start ? '0 : applied;
+    for (int j = 0; j < 4; j++) begin
+      logic [7:0] channel;
+      channel = calendar_channels[8*j +: 8];
+      first_slot[j] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channel == 8'(c) && !applied_next[c]) begin
+          first_slot[j] = 1'b1;
+        end
+      end
+      for (int k = 0; k < j; k++) begin
+        if (calendar_channels[8*k +: 8] == channel) begin
+          first_slot[j] = 1'b0;
+        end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (calendar_channels[8*j +: 8] == 8'(c)) begin
+          applied_next[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       apply_active <= 1'b0;
       apply_set <= 5'd0;
       credit_toggle <= 1'b0;
       credit_valid <= 4'd0;
+      applied <= '0;
     end else if (apply_start || apply_active) begin
       apply_active <= (set_index != 5'd31);
       apply_set <= set_index + 5'd1;
       credit_toggle <= ~credit_toggle;
-      for (int j = 0; j < 4; j++) begin
-        credit_valid[j] <= (calendar_channels[8*j +: 8] < 8'(CHANNELS));
-      end
+      credit_valid <= first_slot;
+      applied <= applied_next;
     end
   end
 
