@@ -367,10 +367,17 @@ region can overflow, and the excess bursts are dropped and counted. The reset
 value covers a far end that keeps a credit until its next frame, two frames
 of 561 lane cycles when every burst is 64 bytes long.
 
+Both ends must hold the same MAXBURST, because the grants that the receiver
+counts are its own MaxBurst1 and MaxBurst2 while the far end's credit comes
+from the far end's register.
+
 One channel receives at most one grant per frame, and at most one region,
 floor(512 / CHANNELS) blocks, in flight. With MaxBurst1 = 8 and frames of 561
 lane cycles at full load, a drained channel can take 128 bytes a frame, or
 177 Mb/s, so the 2.9 Gb/s of the link needs traffic on 17 or more channels.
+These figures need a region of at least twice MaxBurst1, which holds at 32
+channels. At 64 channels (8-block regions) a drained channel is granted only
+every second frame, and the link needs 33 or more channels.
 
 Transmit credits
 ~~~~~~~~~~~~~~~~
@@ -397,6 +404,9 @@ Status sync is lost after DIP2_LOSE consecutive bad frames and regained after
 DIP2_REGAIN consecutive good frames. The frame that completes the regain is
 applied. A bad frame counts as a DIP-2 error (register DIP2_ERRORS). Framing
 only is not counted as a bad frame, but it clears the run of good frames.
+A byte right after a frame that is neither a frame start nor framing only
+fails one frame, and the receiver then hunts for the next frame start
+without counting more.
 After reset, status sync is lost.
 
 A refresh of a credit wins over a debit of that credit in the same cycle, and
