@@ -4,16 +4,25 @@
 -- to B with status frames carried in-band on the A->B link.  Time is
 -- abstract: every event happens at the current tick `now` (never stored;
 -- only ages relative to it are), and the rule "tick" advances time by one.
--- See model/README.rst for what is covered, what is left out, and findings.
+-- The guide Flow-control models covers what is modelled, what is left out, and findings.
 --
 -- Switches (the make target generates variants by rewriting these lines):
 --   BEYOND  0: every loop within LOOPMAX.  1: data may arrive up to one
 --              frame period later than LOOPMAX (must show region overflow).
 --   CALDUP  0: calendar slot s names channel s.  1: both slots name channel 0.
+--   PERSLOT 0: a channel's status is decided at its first slot in a frame and
+--              repeated at its later slots.  1: every slot is evaluated.
+--   NOREFRESH 1: expiry clears outstanding but keeps the arrived count, so
+--              blocks of an expired grant are taken off the next one.
+--   IDLEBUSY  1: a block arriving does not end an idle period, so a channel
+--              kept busy between ticks counts as idle.
 
 const
   BEYOND      : 0;
   CALDUP      : 0;
+  PERSLOT     : 0;
+  NOREFRESH   : 0;
+  IDLEBUSY    : 0;
 
   NCH         : 2;      -- channels
   NSLOT       : 2;      -- calendar slots per status frame
@@ -38,9 +47,9 @@ const
   MAXLINK     : 8;      -- capacity of the B->A data link model (asserted, never reached)
   MAXSEQ      : 8;      -- live blocks per channel (relative sequence numbers)
 
-  -- bounded response: ticks a drained, error-free channel may wait for a STARVING grant
+  -- bounded response: ticks an idle, error-free channel may wait for a STARVING grant
   -- (literal so that the make target can rewrite it)
-  IDLEBOUND   : 9;      -- tight: the variant with 8 fails (README finding 5)
+  IDLEBOUND   : 9;      -- tight: the variant with 8 fails (Flow-control models, finding 21)
 
 type
   ch_t     : 0..NCH-1;
@@ -64,6 +73,7 @@ var
   fill     : array [ch_t] of 0..REGION;         -- blocks stored in the region
   outst    : array [ch_t] of 0..REGION;         -- outstanding granted blocks
   sage     : array [ch_t] of 0..WINDOW+1;       -- ticks since stamp (saturating); undefined if outst = 0
+  arr      : array [ch_t] of 0..MAXSEQ;         -- blocks arrived since outst was last updated
   alock    : boolean;                           -- A's receiver has deskew lock
   fdue     : boolean;                           -- a status frame is due now
   ftimer   : 0..FP-1;
@@ -84,13 +94,18 @@ var
   -- environment budgets and monitors
   errs     : 0..ERRBUDGET;
   locks    : 0..LOCKBUDGET;
-  quiet    : array [ch_t] of 0..IDLEBOUND+1;    -- ticks drained without error and without a STARVING grant
+  quiet    : array [ch_t] of 0..IDLEBOUND+1;    -- ticks idle without error and without a STARVING grant
 
 -------------------------------------------------------------------------------
 
 function cal(s: slot_t): ch_t;
 begin
   if CALDUP = 1 then return 0; else return s; endif;
+end;
+
+function first(s: slot_t): boolean;
+begin
+  return !exists t: slot_t do t < s & cal(t) = cal(s) endexists;
 end;
 
 function incal(c: ch_t): boolean;
@@ -122,19 +137,42 @@ begin
   return fill[c] = 0 & inflight(c) = 0;
 end;
 
+-- grant that the frame in flight will give channel c (its last slot)
+function pending(c: ch_t): 0..MB1;
+var g: 0..MB1;
+begin
+  g := 0;
+  if !isundefined(sfr.kind) then
+    if sfr.kind = GOOD then
+      for s: slot_t do if cal(s) = c then g := grant(sfr.st[s]); endif; endfor;
+    endif;
+  endif;
+  return g;
+end;
+
 procedure zero_credits();
 begin
   for c: ch_t do credit[c] := 0; undefine cage[c]; endfor;
 end;
 
--- A's status rule for one slot, evaluated when the status is formed.
+-- A's status rule for one channel, evaluated when its first slot is formed.
 function evaluate(c: ch_t): st_t;
-var free: 0..REGION;
+var free: 0..REGION; expired: boolean;
 begin
+  expired := false;
   if outst[c] > 0 then
-    if sage[c] > WINDOW then          -- "Window has passed": strictly more than WINDOW ticks
+    expired := sage[c] > WINDOW;      -- "Window has passed": strictly more than WINDOW ticks
+  endif;
+  if expired then
+    outst[c] := 0; undefine sage[c];
+    if NOREFRESH = 0 then arr[c] := 0; endif;
+  else
+    if arr[c] >= outst[c] then
       outst[c] := 0; undefine sage[c];
+    else
+      outst[c] := outst[c] - arr[c];
     endif;
+    arr[c] := 0;
   endif;
   free := REGION - fill[c];
   if free >= outst[c] + MB1 then
@@ -165,7 +203,7 @@ end;
 startstate "reset"
 begin
   for c: ch_t do
-    fill[c] := 0; outst[c] := 0; undefine sage[c];
+    fill[c] := 0; outst[c] := 0; undefine sage[c]; arr[c] := 0;
     credit[c] := 0; undefine cage[c]; quiet[c] := 0;
   endfor;
   alock := true; fdue := true; ftimer := 0;
@@ -185,7 +223,15 @@ begin
   undefine f;
   if alock then
     f.kind := GOOD;
-    for s: slot_t do f.st[s] := evaluate(cal(s)); endfor;
+    for s: slot_t do
+      if PERSLOT = 1 | first(s) then
+        f.st[s] := evaluate(cal(s));
+      else
+        for t: slot_t do
+          if t < s then if cal(t) = cal(s) then f.st[s] := f.st[t]; endif; endif;
+        endfor;
+      endif;
+    endfor;
   else
     f.kind := FRAMING;                -- no deskew lock: framing only, no evaluation
   endif;
@@ -272,6 +318,8 @@ begin
   assert fill[b.ch] < REGION "region overflow: block arrives to a full region";
   assert b.seq = fill[b.ch] "data order: block arrives out of send order";
   fill[b.ch] := fill[b.ch] + 1;
+  arr[b.ch] := arr[b.ch] + 1;
+  if IDLEBUSY = 0 then quiet[b.ch] := 0; endif;
 end;
 
 -- A's client reads the oldest block of channel c (may stall arbitrarily).
@@ -372,11 +420,23 @@ invariant "data order: blocks of a channel in flight are in send order"
   order_ok();
 
 -- Stronger than "no overflow", and the reason it holds: A never commits more
--- blocks than the region holds.  Only claimed when every loop is in bound.
+-- blocks than the region holds.  Only claimed when every loop is in bound
+-- and the arrived count is kept by the rule.
 invariant "committed blocks (stored + in flight) never exceed the region"
-  BEYOND = 1 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+  BEYOND + NOREFRESH > 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
 
-invariant "idle channel: a drained, error-free channel gets STARVING within IDLEBOUND ticks"
+-- Why it holds: A's outstanding count covers what B can still send (its
+-- credit, then the frame in flight), what is on the link and the arrivals
+-- not yet taken off, and the region holds the stored blocks and the rest.
+invariant "accounting: outstanding covers arrived, in-flight and grantable blocks"
+  BEYOND + NOREFRESH > 0
+  | forall c: ch_t do inflight(c) + credit[c] + pending(c) + arr[c] <= outst[c] endforall;
+
+invariant "reservation: stored + outstanding - arrived never exceeds the region"
+  BEYOND + NOREFRESH > 0
+  | forall c: ch_t do fill[c] + outst[c] <= REGION + arr[c] endforall;
+
+invariant "idle channel: an idle, error-free channel gets STARVING within IDLEBOUND ticks"
   forall c: ch_t do quiet[c] <= IDLEBOUND endforall;
 
 liveness "channel 0 can always be granted STARVING again"

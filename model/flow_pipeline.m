@@ -3,22 +3,25 @@
 -- One rule, "clock", is one clock cycle of both blocks; its ruleset
 -- parameters are the inputs of that cycle (client reads, the link delivering
 -- a block, B's scheduler choice, a corrupted frame).  All state is held in
--- the tables of the design: B's credit table, A's outstanding/stamp table,
--- A's fill table, the status byte register, B's status slot buffer, the
+-- the tables of the design: B's credit table, A's outstanding, stamp and
+-- arrived tables, A's decisions of the frame, A's fill table, the status
+-- byte register, B's status slot buffer, the
 -- B->A data path (B's transmit queue and the link, one block per cycle) and
--- A's pin->buffer pipeline registers.  See model/README.rst.
+-- A's pin->buffer pipeline registers.  See the guide Flow-control models.
 --
 -- Cycle x, in this order, all reading the registers as of the start of x:
 --   B's status receiver takes the byte A formed in cycle x-1; on the DIP byte
 --     it refreshes the credit of every slot in slot order (good frame) or
 --     zeroes all credits (bad frame);
---   A forms the status byte of cycle x; for a slot byte it evaluates the
---     slot with the fill count as of the start of x (blocks in the pipeline
---     are not counted);
+--   A forms the status byte of cycle x; at a channel's first slot in the
+--     frame it evaluates the channel with the fill and arrived counts as of
+--     the start of x (blocks in the pipeline are not counted), and a later
+--     slot of the channel repeats that status;
 --   B's scheduler reads the credit as of the start of x, sends a burst of n
 --     blocks and debits n; a refresh of the same channel in x wins;
 --   the link delivers at most one block to A's pins; A's pipeline shifts;
---     the block leaving its last stage is written to the region (fill + 1);
+--     the block leaving its last stage is written to the region (fill + 1,
+--     arrived + 1);
 --   the client may read one block per channel (fill - 1, seen from x+1).
 --
 -- Ages are "cycles since": at cycle x a stored age is x - event cycle.
@@ -27,11 +30,23 @@
 --   PZERO      1: Window = LoopMax (P taken as 0).                must fail
 --   EXPIRE_GE  1: a grant expires when age >= Window (not >).      must fail
 --   DEBIT_WINS 1: a same-cycle debit overwrites the refresh.       must fail
+--   CALDUP     1: both slots name channel 0.
+--   PERSLOT    1: every slot is evaluated (no per-frame decision).
+--   LASTSLOT   1: the loop bound is measured from the channel's last slot
+--                 in the frame, not from the slot that decided it.
+--   SINCEGRANT 1: the arrived count is cleared only by a grant.
+--   ARR_BYPASS 1: the evaluation also takes off a block written in the same
+--                 cycle, while free is as of the start of the cycle.
 
 const
   PZERO       : 0;
   EXPIRE_GE   : 0;
   DEBIT_WINS  : 0;
+  CALDUP      : 0;
+  PERSLOT     : 0;
+  LASTSLOT    : 0;
+  SINCEGRANT  : 0;
+  ARR_BYPASS  : 0;
 
   NCH         : 2;
   NSLOT       : 2;
@@ -74,6 +89,8 @@ var
   fill     : array [ch_t] of 0..REGION;
   outst    : array [ch_t] of 0..REGION;
   sage     : array [ch_t] of 0..WINDOW+1;    -- cycles since stamp, saturating; undefined if outst = 0
+  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written since outst was last updated
+  dec      : array [ch_t] of st_t;           -- status decided in this frame, kept until the channel's last slot
   fpos     : pos_t;                          -- byte of the status frame A forms this cycle
   sreg     : st_t;                           -- status byte register (slot bytes; else undefined)
   pst      : array [0..PPIPE-1] of pblk_t;   -- pin->buffer pipeline registers (undefined = empty)
@@ -91,7 +108,17 @@ var
 
 function cal(s: slot_t): ch_t;
 begin
-  return s;
+  if CALDUP = 1 then return 0; else return s; endif;
+end;
+
+function first(s: slot_t): boolean;
+begin
+  return !exists t: slot_t do t < s & cal(t) = cal(s) endexists;
+end;
+
+function last(s: slot_t): boolean;
+begin
+  return !exists t: slot_t do t > s & cal(t) = cal(s) endexists;
 end;
 
 function grant(st: st_t): 0..MB1;
@@ -121,18 +148,32 @@ begin
   if EXPIRE_GE = 1 then return sage[c] >= WINDOW; else return sage[c] > WINDOW; endif;
 end;
 
--- A's status rule (one slot); sees the fill table as of the start of the cycle.
-function evaluate(c: ch_t): st_t;
-var free: 0..REGION;
+-- A's status rule (one channel); sees the fill and arrived counts as of the
+-- start of the cycle.  bypass is the block written in this cycle (ARR_BYPASS).
+function evaluate(c: ch_t; bypass: 0..1): st_t;
+var free: 0..REGION; gone: boolean;
 begin
-  if outst[c] > 0 then
-    if expired(c) then outst[c] := 0; undefine sage[c]; endif;
+  gone := false;
+  if outst[c] > 0 then gone := expired(c); endif;
+  if gone then
+    outst[c] := 0; undefine sage[c]; arr[c] := 0;
+  else
+    if arr[c] + bypass >= outst[c] then
+      outst[c] := 0; undefine sage[c];
+    else
+      outst[c] := outst[c] - arr[c] - bypass;
+    endif;
+    if SINCEGRANT = 0 then arr[c] := 0; endif;
   endif;
   free := REGION - fill[c];
   if free >= outst[c] + MB1 then
-    outst[c] := outst[c] + MB1; sage[c] := 0; return STARVING;
+    outst[c] := outst[c] + MB1; sage[c] := 0;
+    if SINCEGRANT = 1 then arr[c] := 0; endif;
+    return STARVING;
   elsif free >= outst[c] + MB2 then
-    outst[c] := outst[c] + MB2; sage[c] := 0; return HUNGRY;
+    outst[c] := outst[c] + MB2; sage[c] := 0;
+    if SINCEGRANT = 1 then arr[c] := 0; endif;
+    return HUNGRY;
   else
     return SATISFIED;
   endif;
@@ -168,9 +209,10 @@ end;
 startstate "reset"
 begin
   for c: ch_t do
-    fill[c] := 0; outst[c] := 0; undefine sage[c];
+    fill[c] := 0; outst[c] := 0; undefine sage[c]; arr[c] := 0;
     credit[c] := 0; undefine cage[c];
   endfor;
+  undefine dec;
   fpos := 1;                    -- so that B takes a framing byte first
   undefine sreg; undefine pst; undefine sbuf;
   undefine link; nlink := 0;
@@ -196,10 +238,14 @@ var
   wr       : boolean;
   m        : 0..MAXSEQ;
   rd       : array [ch_t] of boolean;
+  slot     : slot_t;
+  channel  : ch_t;
+  bypass   : 0..1;
 begin
   undefine rage;
   for c: ch_t do refr[c] := false; rcred[c] := 0; endfor;
   zero := false;
+  bypass := 0;
   rd[0] := rd0; rd[1] := rd1;
 
   -- B's status receiver: the byte A formed in the previous cycle
@@ -213,7 +259,9 @@ begin
       for s: slot_t do                          -- slot order; a later slot replaces
         refr[cal(s)] := true;
         rcred[cal(s)] := grant(sbuf[s]);
-        rage[cal(s)] := NSLOT - s;              -- the slot left A NSLOT - s cycles ago
+        if PERSLOT = 1 | LASTSLOT = 1 | first(s) then
+          rage[cal(s)] := NSLOT - s;            -- the deciding slot left A NSLOT - s cycles ago
+        endif;
       endfor;
     endif;
     undefine sbuf;
@@ -221,7 +269,16 @@ begin
 
   -- A forms the status byte of this cycle
   if fpos >= 1 & fpos <= NSLOT then
-    sreg := evaluate(cal(fpos - 1));
+    slot := fpos - 1; channel := cal(slot);
+    if PERSLOT = 1 | first(slot) then
+      if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
+        if pst[PPIPE-1].ch = channel then bypass := 1; endif;
+      endif;
+      sreg := evaluate(channel, bypass);
+    else
+      sreg := dec[channel];
+    endif;
+    if last(slot) then undefine dec[channel]; else dec[channel] := sreg; endif;
   else
     undefine sreg;
   endif;
@@ -269,7 +326,10 @@ begin
     undefine link[MAXLINK-1];
     nlink := nlink - 1;
   endif;
-  if wr then fill[b.ch] := fill[b.ch] + 1; endif;
+  if wr then
+    fill[b.ch] := fill[b.ch] + 1;
+    if bypass = 0 then arr[b.ch] := arr[b.ch] + 1; endif;    -- a bypassed block is already taken off
+  endif;
 
   -- client reads; renumber the live blocks of that channel
   for c: ch_t do
@@ -354,4 +414,4 @@ liveness "channel 0 can always be granted STARVING again"
   credit[0] = MB1;
 
 liveness "channel 1 can always be granted STARVING again"
-  credit[1] = MB1;
+  CALDUP = 1 | credit[1] = MB1;
