@@ -360,9 +360,13 @@ Note that HUNGRY grants keep restarting the window of a channel whose region
 is not empty enough for STARVING, so a drained channel that has lost a grant
 can wait up to one window and one frame for its next STARVING.
 
-LOOPMAX must be at least the loop delay, from a status byte leaving
-serdes_tx_symbols to the last block that it grants reaching
-serdes_rx_symbols, the far end's turnaround included. With a longer loop the
+LOOPMAX must be at least the loop delay, from the status byte that holds a
+channel's first slot in a frame leaving serdes_tx_symbols to the last block
+that it grants reaching serdes_rx_symbols, the far end's turnaround included.
+Counting from the channel's last slot in the frame, the one that the far end
+keeps, would fall short by up to a frame. The free blocks and the arrived
+count of a channel change at the same clock edge, so that a decision never
+sees an arrival without its block. With a longer loop the
 region can overflow, and the excess bursts are dropped and counted. The reset
 value covers a far end that keeps a credit until its next frame, two frames
 of 561 lane cycles when every burst is 64 bytes long.
