@@ -363,8 +363,8 @@ can wait up to one window and one frame for its next STARVING.
 LOOPMAX must be at least the loop delay, from the status byte that holds a
 channel's first slot in a frame leaving serdes_tx_symbols to the last block
 that it grants reaching serdes_rx_symbols, the far end's turnaround included.
-Counting from the channel's last slot in the frame, the one that the far end
-keeps, would fall short by up to a frame. The free blocks and the arrived
+Counting from a later slot of the channel in the frame would fall short by
+up to a frame. The free blocks and the arrived
 count of a channel change at the same clock edge, so that a decision never
 sees an arrival without its block. With a longer loop the
 region can overflow, and the excess bursts are dropped and counted. The reset
