@@ -95,8 +95,11 @@ set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_ring]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Bound the scan outputs
-# scan_out has no receiver in this mode. It follows the last flop of a chain
-# on any of the four trees, so it gets a latency-free bound instead of a
-# budget on one clock.
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+# Bound the scan outputs while scan_en is open
+# scan_out is scan_en and the last flop of a chain, so it is constant 0 once
+# scan_en is held at 0. Only the layout flow, which leaves scan_en open,
+# times it, with a latency-free bound because the chains end on all four
+# trees and scan_out has no receiver in this mode.
+if {[info exists ::scan_enable_free]} {
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+}
