@@ -38,6 +38,7 @@ module kotka_spi4 #(
 
   localparam int BLOCKS = 512 / CHANNELS;
   localparam int FREE_WIDTH = $clog2(BLOCKS + 1);
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1;
 
   // clocks and resets
   logic       clk_lane_gated;
@@ -200,6 +201,7 @@ module kotka_spi4 #(
 
   // receive buffer
   logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks;
+  logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks;
   logic event_fifo_overflow;
   logic event_bad_channel;
   logic event_region_full;
@@ -231,6 +233,7 @@ module kotka_spi4 #(
     .client_rx_header    (client_rx_header),
     .client_rx_valid     (client_rx_valid),
     .rx_free_blocks      (rx_free_blocks),
+    .rx_arrived_blocks   (rx_arrived_blocks),
     .event_fifo_overflow (event_fifo_overflow),
     .event_bad_channel   (event_bad_channel),
     .event_region_full   (event_region_full),
@@ -406,6 +409,7 @@ module kotka_spi4 #(
     .lock                    (lock),
     .dip4_over               (dip4_over),
     .rx_free_blocks          (rx_free_blocks),
+    .rx_arrived_blocks       (rx_arrived_blocks),
     .cfg_maxburst1           (cfg_maxburst1),
     .cfg_maxburst2           (cfg_maxburst2),
     .cfg_loopmax             (cfg_loopmax),

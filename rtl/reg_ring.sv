@@ -463,8 +463,8 @@ module reg_ring #(
 
   always_ff @(posedge maxburst_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      cfg_maxburst1 <= 4'd4;
-      cfg_maxburst2 <= 4'd2;
+      cfg_maxburst1 <= 4'd8;
+      cfg_maxburst2 <= 4'd4;
     end else begin
       cfg_maxburst1 <= request_data[3:0];
       cfg_maxburst2 <= request_data[7:4];

@@ -3,7 +3,8 @@
 module rx_buffer #(
   parameter  int CHANNELS = 64,
   localparam int BLOCKS = 512 / CHANNELS,
-  localparam int FREE_WIDTH = $clog2(BLOCKS + 1)
+  localparam int FREE_WIDTH = $clog2(BLOCKS + 1),
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1
 ) (
   input  logic                           clk_lane,
   input  logic                           clk_half,
@@ -27,6 +28,7 @@ module rx_buffer #(
   output logic [13:0]                    client_rx_header,
   output logic                           client_rx_valid,
   output logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks,
+  output logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks,
   output logic                           event_fifo_overflow,
   output logic                           event_bad_channel,
   output logic                           event_region_full,
@@ -111,6 +113,7 @@ module rx_buffer #(
   logic [POINTER_WIDTH-1:0] read_block [CHANNELS];
   logic [CHANNELS-1:0]      read_word;
   logic [FREE_WIDTH-1:0]    free_blocks [CHANNELS];
+  logic [ARRIVED_WIDTH-1:0] arrived_blocks [CHANNELS];
   logic [CHANNELS-1:0]      error_pending;
   logic [CHANNELS-1:0]      error_sop;
   logic [FREE_WIDTH-1:0]    error_ahead [CHANNELS];
@@ -391,6 +394,7 @@ module rx_buffer #(
         write_block[channel] <= '0;
         read_block[channel] <= '0;
         free_blocks[channel] <= FREE_WIDTH'(BLOCKS);
+        arrived_blocks[channel] <= '0;
         error_ahead[channel] <= '0;
       end
     end else begin
@@ -412,8 +416,10 @@ module rx_buffer #(
           packet_error[channel] <= packet_error[channel] || (dip4_fail && open_next);
 
         // Allocate and free blocks
-        if (selected && allocate)
+        if (selected && allocate) begin
           write_block[channel] <= next_block(write_block[channel]);
+          arrived_blocks[channel] <= arrived_blocks[channel] + 1'b1;
+        end
         free_blocks[channel] <= free_blocks[channel] - FREE_WIDTH'(selected && allocate)
                                 + FREE_WIDTH'(freeing[channel]);
 
@@ -443,8 +449,12 @@ module rx_buffer #(
     end
   end
 
+  // Publish the counts of every channel
+  // The arrived count wraps, and it changes at the same edge as the free
+  // count, so that a reader sampling both sees every block in both or in neither.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_free
     assign rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH] = free_blocks[channel];
+    assign rx_arrived_blocks[channel*ARRIVED_WIDTH +: ARRIVED_WIDTH] = arrived_blocks[channel];
   end
 
   // Read stage, with the SRAM's own input registers

@@ -1,8 +1,9 @@
 // Calendar and status engine
 
 module status_engine #(
-  parameter  int CHANNELS   = 64,
-  localparam int FREE_WIDTH = $clog2(512 / CHANNELS + 1)
+  parameter  int CHANNELS      = 64,
+  localparam int FREE_WIDTH    = $clog2(512 / CHANNELS + 1),
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1
 ) (
   input  logic                           clk_lane_gated,
   input  logic                           clk_half,
@@ -17,6 +18,7 @@ module status_engine #(
   input  logic                           lock,
   input  logic                           dip4_over,
   input  logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks,
+  input  logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks,
 
   input  logic [3:0]                     cfg_maxburst1,
   input  logic [3:0]                     cfg_maxburst2,
@@ -118,6 +120,7 @@ module status_engine #(
     .calendar_group     (rx_calendar_group),
     .calendar_channels  (rx_calendar_channels),
     .rx_free_blocks     (rx_free_blocks),
+    .rx_arrived_blocks  (rx_arrived_blocks),
     .cfg_maxburst1      (cfg_maxburst1),
     .cfg_maxburst2      (cfg_maxburst2),
     .cfg_loopmax        (cfg_loopmax)

@@ -1,23 +1,25 @@
 // Status frame sender
 
 module status_sender #(
-  parameter  int CHANNELS   = 64,
-  localparam int FREE_WIDTH = $clog2(512 / CHANNELS + 1)
+  parameter  int CHANNELS      = 64,
+  localparam int FREE_WIDTH    = $clog2(512 / CHANNELS + 1),
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1
 ) (
-  input  logic                             clk_qtr,
-  input  logic                             rst_qtr_n,
-  input  logic                             test_mode,
-  input  logic                             send_frames,
-  input  logic                             status_taken_toggle,
-  output logic [7:0]                       status_out_byte,
-  output logic                             status_out_toggle,
-  output logic                             framing_only,
-  output logic [19:0]                      calendar_group,
-  input  logic [31:0]                      calendar_channels,
-  input  logic [CHANNELS*FREE_WIDTH-1:0]   rx_free_blocks,
-  input  logic [3:0]                       cfg_maxburst1,
-  input  logic [3:0]                       cfg_maxburst2,
-  input  logic [11:0]                      cfg_loopmax
+  input  logic                              clk_qtr,
+  input  logic                              rst_qtr_n,
+  input  logic                              test_mode,
+  input  logic                              send_frames,
+  input  logic                              status_taken_toggle,
+  output logic [7:0]                        status_out_byte,
+  output logic                              status_out_toggle,
+  output logic                              framing_only,
+  output logic [19:0]                       calendar_group,
+  input  logic [31:0]                       calendar_channels,
+  input  logic [CHANNELS*FREE_WIDTH-1:0]    rx_free_blocks,
+  input  logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks,
+  input  logic [3:0]                        cfg_maxburst1,
+  input  logic [3:0]                        cfg_maxburst2,
+  input  logic [11:0]                       cfg_loopmax
 );
 
   localparam int CHANNEL_WIDTH = $clog2(CHANNELS);
@@ -29,6 +31,7 @@ module status_sender #(
   logic [5:0]               byte_index_next;
   logic                     ready;
   logic                     commit;
+  logic                     frame_start;
   logic [STAMP_WIDTH-1:0]   now;
   logic [STAMP_WIDTH-1:0]   window;
   logic [STAMP_WIDTH-1:0]   deadline_next;
@@ -43,21 +46,27 @@ module status_sender #(
   logic [CHANNEL_WIDTH-1:0] slot_row [4];
 
   logic [FREE_WIDTH-1:0]    outstanding [CHANNELS];
+  logic [ARRIVED_WIDTH-1:0] seen [CHANNELS];
+  logic [CHANNELS-1:0]      decided;
+  logic [1:0]               decision [CHANNELS];
   logic [CHANNELS-1:0]      expired;
 
   logic [FREE_WIDTH-1:0]    slot_free [4];
+  logic [ARRIVED_WIDTH-1:0] slot_arrived [4];
   logic [FREE_WIDTH-1:0]    slot_outstanding [4];
-  logic [3:0]               slot_expired;
-  logic [ROOM_WIDTH-1:0]    room_fresh [4];
-  logic [ROOM_WIDTH-1:0]    room_in [4];
-  logic [ROOM_WIDTH-1:0]    room_after [4];
+  logic [ARRIVED_WIDTH-1:0] slot_new_arrivals [4];
+  logic [FREE_WIDTH-1:0]    slot_kept [4];
+  logic [3:0]               slot_decided;
+  logic [1:0]               slot_decision [4];
+  logic [ROOM_WIDTH-1:0]    room [4];
   logic [ROOM_WIDTH-1:0]    room_starving [4];
   logic [ROOM_WIDTH-1:0]    room_hungry [4];
-  logic [FREE_WIDTH-1:0]    outstanding_after [4];
+  logic [3:0]               slot_first;
   logic [3:0]               slot_granted;
+  logic [1:0]               slot_evaluated [4];
+  logic [FREE_WIDTH-1:0]    outstanding_after [4];
   logic [1:0]               slot_status [4];
   logic [1:0]               value [4];
-
 
   // Hand over a byte once the previous one is taken
   assign ready  = (status_out_toggle == status_taken_toggle);
@@ -139,55 +148,65 @@ module status_sender #(
   end
 
   // Read the channel state of each slot
+  // An expiring count reads as 0, as if it were already cleared.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       slot_row[p] = slot_channel[p][CHANNEL_WIDTH-1:0];
       slot_free[p] = rx_free_blocks[FREE_WIDTH*slot_row[p] +: FREE_WIDTH];
-      slot_outstanding[p] = outstanding[slot_row[p]];
-      slot_expired[p] = expired[slot_row[p]];
-      if (slot_expired[p]) begin
-        room_fresh[p] = ROOM_WIDTH'(slot_free[p]);
+      slot_arrived[p] = rx_arrived_blocks[ARRIVED_WIDTH*slot_row[p] +: ARRIVED_WIDTH];
+      slot_outstanding[p] = expired[slot_row[p]] ? '0 : outstanding[slot_row[p]];
+      slot_decided[p] = decided[slot_row[p]] && !frame_start;
+      slot_decision[p] = decision[slot_row[p]];
+    end
+  end
+
+  // Retire the blocks that arrived since the last update
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_new_arrivals[p] = slot_arrived[p] - seen[slot_row[p]];
+      if (slot_new_arrivals[p] >= ARRIVED_WIDTH'(slot_outstanding[p])) begin
+        slot_kept[p] = '0;
       end else begin
-        room_fresh[p] = ROOM_WIDTH'(slot_free[p]) - ROOM_WIDTH'(slot_outstanding[p]);
+        slot_kept[p] = slot_outstanding[p] - slot_new_arrivals[p][FREE_WIDTH-1:0];
       end
     end
   end
 
-  // Decide the slots in order
-  // A later slot of the same channel continues from the room that the
-  // earlier slot left, so it sees that slot's grant.
-  always_comb begin : decide
-    logic [ROOM_WIDTH-1:0] chain [4];
-
-    chain = room_fresh;
+  // Evaluate each slot as if it were its channel's first in the frame
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      room_in[p] = room_fresh[p];
-      for (int q = 0; q < p; q++) begin
-        if (slot_active[q] && slot_channel[q] == slot_channel[p]) begin
-          room_in[p] = chain[q];
-        end
+      room[p] = ROOM_WIDTH'(slot_free[p]) - ROOM_WIDTH'(slot_kept[p]);
+      room_starving[p] = room[p] - ROOM_WIDTH'(cfg_maxburst1);
+      room_hungry[p] = room[p] - ROOM_WIDTH'(cfg_maxburst2);
+      if (!room_starving[p][ROOM_WIDTH-1]) begin
+        slot_evaluated[p] = 2'b00;
+        slot_granted[p] = 1'b1;
+        outstanding_after[p] = slot_kept[p] + FREE_WIDTH'(cfg_maxburst1);
+      end else if (!room_hungry[p][ROOM_WIDTH-1]) begin
+        slot_evaluated[p] = 2'b01;
+        slot_granted[p] = 1'b1;
+        outstanding_after[p] = slot_kept[p] + FREE_WIDTH'(cfg_maxburst2);
+      end else begin
+        slot_evaluated[p] = 2'b10;
+        slot_granted[p] = 1'b0;
+        outstanding_after[p] = slot_kept[p];
       end
-      room_starving[p] = room_in[p] - ROOM_WIDTH'(cfg_maxburst1);
-      room_hungry[p] = room_in[p] - ROOM_WIDTH'(cfg_maxburst2);
+    end
+  end
+
+  // Decide at the first slot of a channel and repeat at the later ones
+  // Slots of one channel in the same byte read the same row, so they reach
+  // the same decision and write the same values.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_first[p] = slot_active[p] && !slot_decided[p];
       if (!slot_active[p]) begin
         slot_status[p] = 2'b10;
-        slot_granted[p] = 1'b0;
-        chain[p] = room_in[p];
-      end else if (!room_starving[p][ROOM_WIDTH-1]) begin
-        slot_status[p] = 2'b00;
-        slot_granted[p] = 1'b1;
-        chain[p] = room_starving[p];
-      end else if (!room_hungry[p][ROOM_WIDTH-1]) begin
-        slot_status[p] = 2'b01;
-        slot_granted[p] = 1'b1;
-        chain[p] = room_hungry[p];
+      end else if (slot_decided[p]) begin
+        slot_status[p] = slot_decision[p];
       end else begin
-        slot_status[p] = 2'b10;
-        slot_granted[p] = 1'b0;
-        chain[p] = room_in[p];
+        slot_status[p] = slot_evaluated[p];
       end
-      room_after[p] = chain[p];
-      outstanding_after[p] = slot_free[p] - room_after[p][FREE_WIDTH-1:0];
     end
   end
 
@@ -217,51 +236,92 @@ module status_sender #(
   // time wraps only after the longest window, so the deadline is met once.
   assign deadline_next = now + window + 1'b1;
 
-  // Store the channel state, one gated row per channel
+  assign frame_start = (byte_index == 6'd0);
+
+  // Store the channel state, in gated rows per channel
+  // Every write of the count also stores the channel's arrived count as seen,
+  // so that blocks that arrived before a clear are never taken off a later
+  // grant. The decision rows are written at every frame start to clear them.
+  // The gate enables use qtr-domain state only, so the half-domain free and
+  // arrived reads reach data inputs alone.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic                  row_hit;
-    logic                  row_enable;
-    logic                  row_clk;
-    logic [FREE_WIDTH-1:0] row_outstanding;
-    logic [FREE_WIDTH-1:0] row_value;
-    logic [STAMP_WIDTH-1:0] row_deadline;
+    logic                     row_evaluate;
+    logic                     row_granted;
+    logic [FREE_WIDTH-1:0]    row_value;
+    logic [1:0]               row_status;
+    logic                     count_enable;
+    logic                     count_clk;
+    logic                     decision_enable;
+    logic                     decision_clk;
+    logic [FREE_WIDTH-1:0]    row_outstanding;
+    logic [ARRIVED_WIDTH-1:0] row_seen;
+    logic [STAMP_WIDTH-1:0]   row_deadline;
+    logic                     row_decided;
+    logic [1:0]               row_decision;
 
     always_comb begin
-      row_hit = 1'b0;
+      row_evaluate = 1'b0;
+      row_granted = 1'b0;
       row_value = '0;
+      row_status = 2'b10;
       for (int p = 0; p < 4; p++) begin
-        if (slot_active[p] && slot_row[p] == CHANNEL_WIDTH'(c)) begin
+        if (slot_first[p] && slot_row[p] == CHANNEL_WIDTH'(c)) begin
+          row_evaluate = 1'b1;
+          row_granted = slot_granted[p];
           row_value = outstanding_after[p];
-          if (slot_granted[p] || slot_expired[p]) begin
-            row_hit = 1'b1;
-          end
+          row_status = slot_evaluated[p];
         end
       end
     end
 
     assign expired[c] = (row_outstanding != '0) && (row_deadline == now);
-    assign row_enable = (commit && row_hit) || expired[c] || !rst_qtr_n;
+    assign count_enable = (commit && row_evaluate) || expired[c] || !rst_qtr_n;
+    assign decision_enable = (commit && (row_evaluate || frame_start)) || !rst_qtr_n;
 
-    clock_gate u_gate (
+    clock_gate u_count_gate (
       .clk        (clk_qtr),
-      .enable     (row_enable),
+      .enable     (count_enable),
       .test_enable(test_mode),
-      .gated_clk  (row_clk)
+      .gated_clk  (count_clk)
     );
 
-    always_ff @(posedge row_clk or negedge rst_qtr_n) begin
+    clock_gate u_decision_gate (
+      .clk        (clk_qtr),
+      .enable     (decision_enable),
+      .test_enable(test_mode),
+      .gated_clk  (decision_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_qtr_n) begin
       if (!rst_qtr_n) begin
         row_outstanding <= '0;
+        row_seen <= '0;
       end else begin
-        row_outstanding <= (commit && row_hit) ? row_value : '0;
+        row_outstanding <= (commit && row_evaluate) ? row_value : '0;
+        row_seen <= rx_arrived_blocks[ARRIVED_WIDTH*c +: ARRIVED_WIDTH];
       end
     end
 
-    always_ff @(posedge row_clk) begin
-      row_deadline <= deadline_next;
+    always_ff @(posedge count_clk) begin
+      if (commit && row_granted) begin
+        row_deadline <= deadline_next;
+      end
+    end
+
+    always_ff @(posedge decision_clk or negedge rst_qtr_n) begin
+      if (!rst_qtr_n) begin
+        row_decided <= 1'b0;
+        row_decision <= 2'b10;
+      end else begin
+        row_decided <= commit && row_evaluate;
+        row_decision <= row_status;
+      end
     end
 
     assign outstanding[c] = row_outstanding;
+    assign seen[c] = row_seen;
+    assign decided[c] = row_decided;
+    assign decision[c] = row_decision;
   end
 
 endmodule

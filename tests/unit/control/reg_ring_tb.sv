@@ -226,11 +226,11 @@ module reg_ring_tb;
     $display("reg_ring_tb: reset values");
     read_expect(16'h0000, 32'h4B530040 + CHANNELS - 64);
     read_expect(16'h0001, 32'h00000001);
-    read_expect(16'h0002, 32'h00000024);
+    read_expect(16'h0002, 32'h00000048);
     read_expect(16'h0003, 32'h00000600);
     read_expect(16'h0004, 32'h00000424);
     read_expect(16'h0005, 32'h00000005);
-    check(cfg_tx_enable && cfg_maxburst1 == 4 && cfg_maxburst2 == 2 && cfg_loopmax == 12'h600, "configuration outputs at reset");
+    check(cfg_tx_enable && cfg_maxburst1 == 8 && cfg_maxburst2 == 4 && cfg_loopmax == 12'h600, "configuration outputs at reset");
     check(cfg_dip2_lose == 4 && cfg_dip2_regain == 2 && cfg_dip4_limit == 4, "sync outputs at reset");
 
     $display("reg_ring_tb: configuration writes");
@@ -377,7 +377,7 @@ module reg_ring_tb;
       frame = frames.pop_front();
       $display("reg_ring_tb: unexpected frame %02x %02x%02x at %0d", frame.bytes[0], frame.bytes[1], frame.bytes[2], frame.first_cycle);
     end
-    read_expect(16'h0002, 32'h00000024);
+    read_expect(16'h0002, 32'h00000048);
 
     if (errors == 0) begin
       $display("reg_ring_tb: PASS");

@@ -4,8 +4,11 @@
 
 module status_engine_tb;
 
-  localparam int CHANNELS   = 64;
-  localparam int FREE_WIDTH = $clog2(512 / CHANNELS + 1);
+  parameter  int CHANNELS      = 32;
+  localparam int BLOCKS        = 512 / CHANNELS;
+  localparam int FREE_WIDTH    = $clog2(BLOCKS + 1);
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1;
+  localparam int ARRIVED_WRAP  = 1 << ARRIVED_WIDTH;
 
   logic clk_lane = 1'b0;
   logic rst_n = 1'b0;
@@ -25,6 +28,7 @@ module status_engine_tb;
   logic                           lock = 1'b0;
   logic                           dip4_over = 1'b0;
   logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks = '0;
+  logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks = '0;
   logic [3:0]                     cfg_maxburst1 = 4'd4;
   logic [3:0]                     cfg_maxburst2 = 4'd2;
   logic [11:0]                    cfg_loopmax = 12'd0;
@@ -105,84 +109,197 @@ module status_engine_tb;
   end
 
   // Model of the receive status rule, run at every byte the engine forms
-  // A grant keeps the window in force when it was made, as the engine does.
+  // The window register follows cfg_loopmax one qtr cycle late, and a grant
+  // keeps the window in force when it was made, as in the engine.
   int         qtr_time = 0;
+  int         window = 0;
   int         outstanding [CHANNELS];
   int         deadline [CHANNELS];
+  int         seen [CHANNELS];
+  bit         cleared [CHANNELS];
+  bit         decided [CHANNELS];
+  int         decision [CHANNELS];
   int         model_index = 0;
   int         model_dip = 0;
   logic [7:0] expected [$];
   logic       toggle_seen = 1'b0;
-  logic       model_on = 1'b1;
   int         grants = 0;
   int         expiries = 0;
+  int         repeats = 0;
+  int         retirements = 0;
+  int         clamps = 0;
+  int         wraps = 0;
+  int         late_arrivals = 0;
+  int         expired_at [CHANNELS];
+  int         timely_expiries = 0;
+  int         restarts = 0;
 
   function automatic int free_of(input int channel);
     return int'(rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH]);
   endfunction
 
+  function automatic int arrived_of(input int channel);
+    return int'(rx_arrived_blocks[ARRIVED_WIDTH*channel +: ARRIVED_WIDTH]);
+  endfunction
+
+  function automatic void model_reset();
+    window = 0;
+    model_index = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      outstanding[c] = 0;
+      deadline[c] = 0;
+      seen[c] = 0;
+      cleared[c] = 0;
+      expired_at[c] = -1;
+      decided[c] = 0;
+      decision[c] = 2;
+    end
+  endfunction
+
+  // Clear the counts whose window has passed
+  function automatic void expire();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (outstanding[c] > 0 && qtr_time > deadline[c]) begin
+        outstanding[c] = 0;
+        seen[c] = arrived_of(c);
+        cleared[c] = 1;
+        expired_at[c] = qtr_time;
+        expiries++;
+      end
+    end
+  endfunction
+
   function automatic int decide(input int channel);
-    int window;
+    int arrivals;
+    int kept;
     int free;
-    window = (int'(cfg_loopmax) + 96 + 3) / 4;
+    int status;
     if (channel >= CHANNELS) begin
       return 2;
     end
-    if (outstanding[channel] > 0 && qtr_time > deadline[channel]) begin
-      outstanding[channel] = 0;
-      expiries++;
+    if (decided[channel]) begin
+      repeats++;
+      return decision[channel];
     end
+
+    // Take the arrivals off the outstanding count
+    arrivals = (arrived_of(channel) - seen[channel] + ARRIVED_WRAP) % ARRIVED_WRAP;
+    if (arrivals > 0 && cleared[channel]) begin
+      late_arrivals++;
+    end
+    if (expired_at[channel] == qtr_time) begin
+      timely_expiries++;
+    end
+    if (arrivals > 0 && outstanding[channel] > 0) begin
+      retirements++;
+      if (arrived_of(channel) < seen[channel]) begin
+        wraps++;
+      end
+      if (arrivals > outstanding[channel]) begin
+        clamps++;
+      end
+    end
+    kept = (arrivals >= outstanding[channel]) ? 0 : outstanding[channel] - arrivals;
+    seen[channel] = arrived_of(channel);
+    cleared[channel] = 0;
+
+    // Grant by the free blocks that are not yet promised
     free = free_of(channel);
-    if (free >= outstanding[channel] + int'(cfg_maxburst1)) begin
-      outstanding[channel] += int'(cfg_maxburst1);
+    if (free >= kept + int'(cfg_maxburst1)) begin
+      status = 0;
+      kept += int'(cfg_maxburst1);
+    end else if (free >= kept + int'(cfg_maxburst2)) begin
+      status = 1;
+      kept += int'(cfg_maxburst2);
+    end else begin
+      status = 2;
+    end
+    if (status != 2) begin
       deadline[channel] = qtr_time + window;
       grants++;
-      return 0;
     end
-    if (free >= outstanding[channel] + int'(cfg_maxburst2)) begin
-      outstanding[channel] += int'(cfg_maxburst2);
-      deadline[channel] = qtr_time + window;
-      grants++;
-      return 1;
-    end
-    return 2;
+    outstanding[channel] = kept;
+    decided[channel] = 1;
+    decision[channel] = status;
+    return status;
   endfunction
 
   always @(posedge clk_qtr) begin
-    logic framing;
     logic [7:0] value;
     int   slot;
     int   status;
 
-    framing = !(lock && !dip4_over);
     qtr_time++;
     #1;
-    if (rst_qtr_n && status_out_toggle != toggle_seen) begin
-      toggle_seen = status_out_toggle;
-      if (framing_only) begin
-        value = 8'hFF;
-        model_index = 0;
-      end else begin
-        value = 8'h00;
-        for (int p = 0; p < 4; p++) begin
-          slot = 4 * model_index + p - 3;
-          if (slot < 0) begin
-            status = 3;
-          end else if (slot > 127) begin
-            status = model_dip;
-          end else begin
-            status = decide(int'(rx_calendar[slot]));
-            model_dip = {model_dip[0], model_dip[1]} ^ status;
-            if (slot == 0) begin
-              model_dip = status;
+    if (!rst_qtr_n) begin
+      model_reset();
+    end else begin
+      expire();
+      if (status_out_toggle != toggle_seen) begin
+        toggle_seen = status_out_toggle;
+        if (framing_only) begin
+          value = 8'hFF;
+          if (model_index != 0) begin
+            restarts++;
+          end
+          model_index = 0;
+        end else begin
+          value = 8'h00;
+          if (model_index == 0) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+              decided[c] = 0;
             end
           end
-          value = {value[5:0], 2'(status)};
+          for (int p = 0; p < 4; p++) begin
+            slot = 4 * model_index + p - 3;
+            if (slot < 0) begin
+              status = 3;
+            end else if (slot > 127) begin
+              status = model_dip;
+            end else begin
+              status = decide(int'(rx_calendar[slot]));
+              model_dip = {model_dip[0], model_dip[1]} ^ status;
+              if (slot == 0) begin
+                model_dip = status;
+              end
+            end
+            value = {value[5:0], 2'(status)};
+          end
+          model_index = (model_index == 32) ? 0 : model_index + 1;
         end
-        model_index = (model_index == 32) ? 0 : model_index + 1;
-      end
-      if (model_on) begin
         expected.push_back(value);
+      end
+      window = (int'(cfg_loopmax) + 96 + 3) / 4;
+    end
+  end
+
+  // Play the far end and the client: blocks arrive into free space and
+  // leave again, a few channels per qtr cycle
+  bit arriving = 1'b0;
+  int arrival_events = 0;
+
+  task automatic set_free(input int channel, input int value);
+    rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH] = FREE_WIDTH'(value);
+  endtask
+
+  task automatic arrive(input int channel, input int blocks);
+    set_free(channel, free_of(channel) - blocks);
+    rx_arrived_blocks[ARRIVED_WIDTH*channel +: ARRIVED_WIDTH] = ARRIVED_WIDTH'(arrived_of(channel) + blocks);
+    arrival_events++;
+  endtask
+
+  always @(negedge clk_qtr) begin
+    if (arriving) begin
+      repeat (2) begin
+        int channel;
+        channel = $urandom_range(0, CHANNELS - 1);
+        if (free_of(channel) > 0 && $urandom_range(0, 1) == 0) begin
+          arrive(channel, $urandom_range(1, free_of(channel) < 4 ? free_of(channel) : 4));
+        end
+        channel = $urandom_range(0, CHANNELS - 1);
+        if (free_of(channel) < BLOCKS) begin
+          set_free(channel, free_of(channel) + $urandom_range(1, BLOCKS - free_of(channel) < 4 ? BLOCKS - free_of(channel) : 4));
+        end
       end
     end
   end
@@ -233,6 +350,19 @@ module status_engine_tb;
     end
   end
 
+  // Only the first slot of a channel in a frame refreshes its credit
+  function automatic logic first_tx_slot(input int slot);
+    if (tx_calendar[slot] >= CHANNELS) begin
+      return 1'b0;
+    end
+    for (int earlier = 0; earlier < slot; earlier++) begin
+      if (tx_calendar[earlier] == tx_calendar[slot]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic write_calendar(input logic tx, input int slot, input int channel);
     @(posedge clk_half);
     calendar_write <= 1'b1;
@@ -250,9 +380,7 @@ module status_engine_tb;
     end
   endtask
 
-  task automatic set_free(input int channel, input int value);
-    rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH] = FREE_WIDTH'(value);
-  endtask
+  int compared = 0;
 
   task automatic compare_sent(input string label);
     int count;
@@ -265,6 +393,9 @@ module status_engine_tb;
       check(a == b, $sformatf("%s: byte %0d sent %02x, expected %02x", label, count, b, a));
       count++;
     end
+    check(sent.size() == 0 && expected.size() <= 1,
+          $sformatf("%s: %0d bytes sent and %0d expected left over", label, sent.size(), expected.size()));
+    compared += count;
     $display("status_engine_tb: %s, %0d bytes compared", label, count);
   endtask
 
@@ -277,10 +408,9 @@ module status_engine_tb;
       rx_calendar[s] = 8'(s % CHANNELS);
       tx_calendar[s] = 8'(s % CHANNELS);
     end
+    model_reset();
     for (int c = 0; c < CHANNELS; c++) begin
-      outstanding[c] = 0;
-      deadline[c] = 0;
-      set_free(c, 8);
+      set_free(c, BLOCKS);
     end
     // Reset twice, since the simulator starts every flop at 0
     repeat (3) @(posedge clk_lane);
@@ -314,23 +444,53 @@ module status_engine_tb;
     #1;
     check(calendar_read_data == 8'(100 % CHANNELS), $sformatf("TX calendar slot 100 reset value, read %0d", calendar_read_data));
 
-    // Send frames with free blocks that change
-    $display("status_engine_tb: frames with lock");
-    set_free(9, 14);
-    set_free(3, 3);
-    set_free(4, 1);
+    // Grant once per frame from full regions
+    $display("status_engine_tb: one grant per frame");
+    cfg_maxburst1 = 4'd8;
+    cfg_maxburst2 = 4'd4;
+    cfg_loopmax = 12'd2000;
     set_free(5, 0);
+    set_free(6, BLOCKS < 6 ? BLOCKS : 6);
     @(negedge clk_qtr);
     lock = 1'b1;
-    repeat (33 * 6) begin
-      @(negedge clk_qtr);
-      if ($urandom_range(0, 7) == 0) begin
-        set_free($urandom_range(0, CHANNELS - 1), $urandom_range(0, 512 / CHANNELS));
-      end
+    repeat (33 * 4) @(negedge clk_qtr);
+    compare_sent("one grant per frame");
+    check(repeats >= 3 * (128 - CHANNELS) && grants >= CHANNELS - 1, $sformatf("model saw %0d repeats and %0d grants", repeats, grants));
+
+    // Let blocks arrive and retire the grants
+    $display("status_engine_tb: arrivals with a long window");
+    arriving = 1'b1;
+    repeat (33 * 30) @(negedge clk_qtr);
+    compare_sent("arrivals");
+    check(retirements > 50 && clamps > 0 && wraps > 0,
+          $sformatf("model saw %0d retirements, %0d clamped, %0d wrapped", retirements, clamps, wraps));
+
+    // Expire grants before the next frame, with arrivals after the clear
+    $display("status_engine_tb: arrivals with short windows");
+    cfg_loopmax = 12'd0;
+    repeat (33 * 8) @(negedge clk_qtr);
+    cfg_loopmax = 12'd200;
+    cfg_maxburst1 = 4'd4;
+    cfg_maxburst2 = 4'd2;
+    repeat (33 * 8) @(negedge clk_qtr);
+    compare_sent("short windows");
+    check(expiries > 50 && late_arrivals > 20, $sformatf("model saw %0d expiries, %0d arrivals after a clear", expiries, late_arrivals));
+
+    // Expire grants in the cycle of their channel's next decision
+    // With one byte per qtr cycle a frame takes 33 cycles, and a LOOPMAX of 30
+    // makes a window of 32 cycles, so the deadline falls on the next frame.
+    $display("status_engine_tb: expiry at the next decision");
+    arriving = 1'b0;
+    cfg_maxburst1 = 4'd8;
+    cfg_maxburst2 = 4'd4;
+    cfg_loopmax = 12'd30;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_free(c, BLOCKS);
     end
-    compare_sent("frames");
-    check(grants > 100 && expiries > 10, $sformatf("model saw %0d grants and %0d expiries", grants, expiries));
-    $display("status_engine_tb: %0d grants, %0d expiries", grants, expiries);
+    repeat (33 * 4) @(negedge clk_qtr);
+    compare_sent("expiry at the next decision");
+    check(timely_expiries > CHANNELS, $sformatf("model saw %0d expiries at a decision", timely_expiries));
+    arriving = 1'b1;
 
     // Hold the far end back so that bytes wait
     $display("status_engine_tb: slow taker and long window");
@@ -345,19 +505,24 @@ module status_engine_tb;
     repeat (33 * 2) @(negedge clk_qtr);
     compare_sent("slow taker");
 
-    // Lose lock in mid-frame, then DIP-4 over the limit
+    // Send a frame of framing only in mid-frame, then DIP-4 over the limit
     $display("status_engine_tb: lock loss and DIP-4 limit");
     repeat (7) @(negedge clk_qtr);
     lock = 1'b0;
-    repeat (5) @(negedge clk_qtr);
+    repeat (45) @(negedge clk_qtr);
     lock = 1'b1;
     repeat (20) @(negedge clk_qtr);
     dip4_over = 1'b1;
     repeat (5) @(negedge clk_qtr);
     check(framing_only, "framing only over the DIP-4 limit");
     dip4_over = 1'b0;
-    repeat (40) @(negedge clk_qtr);
+    repeat (33 * 3) @(negedge clk_qtr);
+    arriving = 1'b0;
+    repeat (10) @(negedge clk_qtr);
     compare_sent("lock loss");
+    check(restarts >= 2, $sformatf("model saw %0d frames cut by framing only", restarts));
+    $display("status_engine_tb: %0d grants, %0d repeats, %0d expiries, %0d retirements, %0d clamped, %0d wrapped, %0d arrivals after a clear, %0d expiries at a decision, %0d arrival events",
+             grants, repeats, expiries, retirements, clamps, wraps, late_arrivals, timely_expiries, arrival_events);
 
     // Receive good frames until sync
     $display("status_engine_tb: receive and regain sync");
@@ -374,7 +539,7 @@ module status_engine_tb;
     for (int s = 0; s < 128; s++) begin
       check(applied[s] == frame[s], $sformatf("slot %0d status", s));
       check(applied_channel[s] == tx_calendar[s], $sformatf("slot %0d channel", s));
-      check(applied_valid[s] == (tx_calendar[s] < CHANNELS), $sformatf("slot %0d valid", s));
+      check(applied_valid[s] == first_tx_slot(s), $sformatf("slot %0d valid", s));
     end
 
     // Back-to-back frames apply while the next one arrives
@@ -461,6 +626,7 @@ module status_engine_tb;
     join
 
     if (errors == 0) begin
+      $display("status_engine_tb: %0d status bytes checked", compared);
       $display("status_engine_tb: PASS");
     end else begin
       $display("status_engine_tb: FAIL (%0d errors)", errors);

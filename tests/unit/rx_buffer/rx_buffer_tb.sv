@@ -7,6 +7,7 @@ module rx_buffer_tb;
   parameter int CHANNELS = 64;
   localparam int BLOCKS = 512 / CHANNELS;
   localparam int FREE_WIDTH = $clog2(BLOCKS + 1);
+  localparam int ARRIVED_WIDTH = FREE_WIDTH + 1;
   localparam realtime LANE_HALF_PERIOD = 5.144ns;
 
   typedef struct {
@@ -67,6 +68,7 @@ module rx_buffer_tb;
   logic [13:0]                    client_rx_header;
   logic                           client_rx_valid;
   logic [CHANNELS*FREE_WIDTH-1:0] rx_free_blocks;
+  logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks;
   logic                           event_fifo_overflow;
   logic                           event_bad_channel;
   logic                           event_region_full;
@@ -98,6 +100,7 @@ module rx_buffer_tb;
     .client_rx_header   (client_rx_header),
     .client_rx_valid    (client_rx_valid),
     .rx_free_blocks     (rx_free_blocks),
+    .rx_arrived_blocks  (rx_arrived_blocks),
     .event_fifo_overflow(event_fifo_overflow),
     .event_bad_channel  (event_bad_channel),
     .event_region_full  (event_region_full),
@@ -126,6 +129,7 @@ module rx_buffer_tb;
   bit      model_error [CHANNELS];
   bit      model_stored [CHANNELS];
   int      model_free [CHANNELS];
+  int      model_arrived [CHANNELS];
   bit      burst_active;
   bit [7:0] burst_channel;
   bit      burst_discard;
@@ -157,6 +161,7 @@ module rx_buffer_tb;
       model_error[channel] = 0;
       model_stored[channel] = 0;
       model_free[channel] = BLOCKS;
+      model_arrived[channel] = 0;
     end
     burst_active = 0;
     pending_valid = 0;
@@ -202,8 +207,10 @@ module rx_buffer_tb;
         pending.header = header_of(channel, !model_stored[channel], 0, 0, 0);
         pending.block_end = burst_half_block;
         pending_valid = 1;
-        if (!burst_half_block)
+        if (!burst_half_block) begin
           model_free[channel]--;
+          model_arrived[channel]++;
+        end
         burst_half_block = !burst_half_block;
         model_stored[channel] = 1;
       end
@@ -489,6 +496,7 @@ module rx_buffer_tb;
 
   task automatic drain(input string name);
     int timeout;
+    int arrived_total;
     wait_sent();
     ready_percent = 100;
     timeout = 0;
@@ -507,6 +515,10 @@ module rx_buffer_tb;
       if (rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH] != FREE_WIDTH'(BLOCKS))
         fail($sformatf("%s: channel %0d has %0d free blocks after draining", name, channel,
                        rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH]));
+      if (rx_arrived_blocks[channel*ARRIVED_WIDTH +: ARRIVED_WIDTH] != ARRIVED_WIDTH'(model_arrived[channel]))
+        fail($sformatf("%s: channel %0d counts %0d arrived blocks, expected %0d modulo %0d", name, channel,
+                       rx_arrived_blocks[channel*ARRIVED_WIDTH +: ARRIVED_WIDTH], model_arrived[channel],
+                       1 << ARRIVED_WIDTH));
     end
     if (seen_bad_channel != expect_bad_channel || seen_region_full != expect_region_full
         || seen_missing_sop != expect_missing_sop || seen_missing_eop != expect_missing_eop
@@ -517,7 +529,11 @@ module rx_buffer_tb;
                      expect_missing_eop, seen_overflow, expect_overflow));
     if (collisions != 0)
       fail($sformatf("%s: %0d reads in the cycle of their write", name, collisions));
-    $display("%t %s done, %0d words taken, %0d errors so far", $realtime, name, words_taken, errors);
+    arrived_total = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      arrived_total += model_arrived[channel];
+    $display("%t %s done, %0d words taken, %0d blocks arrived, %0d errors so far", $realtime, name, words_taken,
+             arrived_total, errors);
   endtask
 
   task automatic apply_reset(input bit send_at_release);
