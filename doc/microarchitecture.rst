@@ -148,6 +148,11 @@ status_byte[7:0] in the lane domain. rx_word raises event_dip4_error and
 event_spacing_error for one lane cycle per event, and holds dip4_over while
 the DIP-4 error run is at or over cfg_dip4_limit.
 
+rx_arrived_blocks is a half-domain bus of CHANNELS fields of FREE_WIDTH + 1
+bits, each a wrapping count of the blocks allocated to that channel's region.
+It changes on the same edge as rx_free_blocks, so that the status engine never
+sees an arrival without its block.
+
 rx_free_blocks is a half-domain bus of CHANNELS fields of FREE_WIDTH =
 $clog2(BLOCKS + 1) bits, channel 0 in the low bits, where BLOCKS = 512 /
 CHANNELS. rx_buffer raises the half-domain events event_bad_channel,
