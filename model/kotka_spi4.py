@@ -5,7 +5,7 @@ import argparse
 import random
 import sys
 
-CHANNELS = 64
+CHANNELS = 32
 BLOCKS = 512 // CHANNELS
 BLOCK_WORDS = 8
 MAX_BURST_WORDS = 32
@@ -177,10 +177,10 @@ def frame_start(byte):
 
 # Register map
 REGISTERS = {
-    "ID": (0x0000, "R", 0x4B530040 + CHANNELS - 64),
+    "ID": (0x0000, "R", 0x4B530000 + CHANNELS),
     "CONTROL": (0x0001, "RW", 0x00000001),
-    "MAXBURST": (0x0002, "RW", 0x00000024),
-    "LOOPMAX": (0x0003, "RW", 0x00000400),
+    "MAXBURST": (0x0002, "RW", 0x00000048),
+    "LOOPMAX": (0x0003, "RW", 0x00000600),
     "SYNC": (0x0004, "RW", 0x00000424),
     "STATE": (0x0005, "R", 0),
     "CODE_ERRORS": (0x0010, "RC", 0),
@@ -221,7 +221,7 @@ class RegisterFile:
     def __init__(self, channels=CHANNELS):
         self.channels = channels
         self.values = {address: reset for address, _, reset in REGISTERS.values()}
-        self.values[0x0000] = 0x4B530040 + channels - 64
+        self.values[0x0000] = 0x4B530000 + channels
         for slot in range(SLOTS):
             self.values[RX_CALENDAR + slot] = slot % channels
             self.values[TX_CALENDAR + slot] = slot % channels
@@ -253,22 +253,34 @@ class RegisterFile:
 
 # Receive status rule
 class StatusRule:
-    """Decides the slots of the frames that a block sends, from its receive regions."""
+    """Decides the slots of the frames that a block sends, from its receive regions.
 
-    def __init__(self, maxburst1=4, maxburst2=2, loopmax=1024, channels=CHANNELS):
+    A channel is decided once per frame, at its first slot, and its later
+    slots repeat that status. Blocks that arrive in the buffer are counted by
+    arrive() and taken off the outstanding count at the next decision."""
+
+    def __init__(self, maxburst1=8, maxburst2=4, loopmax=1536, channels=CHANNELS):
         self.maxburst1 = maxburst1
         self.maxburst2 = maxburst2
         self.window = loopmax + 96
         self.channels = channels
         self.outstanding = [0] * channels
+        self.arrived = [0] * channels
         self.last_grant = [None] * channels
+
+    def arrive(self, channel, blocks=1):
+        if channel < self.channels:
+            self.arrived[channel] += blocks
 
     def decide(self, channel, free, now):
         if channel >= self.channels:
             return SATISFIED
         last = self.last_grant[channel]
-        if last is not None and now - last >= self.window:
+        if last is not None and now - last > self.window:
             self.outstanding[channel] = 0
+        else:
+            self.outstanding[channel] = max(0, self.outstanding[channel] - self.arrived[channel])
+        self.arrived[channel] = 0
         if free >= self.outstanding[channel] + self.maxburst1:
             grant, status = self.maxburst1, STARVING
         elif free >= self.outstanding[channel] + self.maxburst2:
@@ -279,12 +291,25 @@ class StatusRule:
         self.last_grant[channel] = now
         return status
 
+    def frame(self, calendar, free, times):
+        """Slots of one frame; free by channel, times by byte of the frame."""
+        decided = {}
+        slots = []
+        for slot, channel in enumerate(calendar):
+            if channel >= self.channels:
+                slots.append(SATISFIED)
+                continue
+            if channel not in decided:
+                decided[channel] = self.decide(channel, free[channel], times[(slot + 3) // 4])
+            slots.append(decided[channel])
+        return slots
+
 
 # Transmit credits
 class StatusReceiver:
     """Frames the received status bytes and keeps the transmit credits."""
 
-    def __init__(self, maxburst1=4, maxburst2=2, lose=4, regain=2, channels=CHANNELS):
+    def __init__(self, maxburst1=8, maxburst2=4, lose=4, regain=2, channels=CHANNELS):
         self.maxburst = {STARVING: maxburst1, HUNGRY: maxburst2, SATISFIED: 0}
         self.lose = lose
         self.regain = regain
@@ -296,6 +321,7 @@ class StatusReceiver:
         self.bad_run = 0
         self.good_run = 0
         self.frame = None
+        self.expect_start = False
         self.dip2_errors = 0
         self.sync_losses = 0
         self.frames_applied = 0
@@ -322,25 +348,33 @@ class StatusReceiver:
             self.sync = True
         if self.sync:
             self.hold = False
+            refreshed = set()
             for slot, value in enumerate(values[3:3 + SLOTS]):
                 channel = self.calendar[slot]
-                if channel < self.channels:
+                if channel < self.channels and channel not in refreshed:
+                    refreshed.add(channel)
                     self.credit[channel] = self.maxburst[value]
             self.frames_applied += 1
 
     def lock_lost(self):
         self._zero()
         self.frame = None
+        self.expect_start = False
 
     def byte(self, value):
         if value == 0xFF:
-            if self.frame is not None:
-                self.frame = None
+            self.frame = None
+            self.expect_start = False
             self._bad(framing_only=True)
             return
+
+        # A lost frame start fails one frame, then the receiver hunts without counting
         if self.frame is None:
             if frame_start(value):
                 self.frame = [value]
+            elif self.expect_start:
+                self._bad(framing_only=False)
+            self.expect_start = False
             return
         if frame_start(value):
             self._bad(framing_only=False)
@@ -357,6 +391,7 @@ class StatusReceiver:
             else:
                 self._bad(framing_only=False)
             self.frame = None
+            self.expect_start = True
 
     def debit(self, channel, blocks):
         assert blocks <= self.credit[channel]
@@ -567,7 +602,7 @@ def parse_symbols(symbol_cycles):
 
 class RxWord:
     __slots__ = ("channel", "sop", "eop", "vbytes", "err", "data", "check_data",
-                 "check_vbytes", "error_word", "merge")
+                 "check_vbytes", "error_word", "merge", "optional")
 
     def __init__(self, channel, sop, data):
         self.channel = channel
@@ -580,6 +615,7 @@ class RxWord:
         self.check_vbytes = False
         self.error_word = False
         self.merge = False
+        self.optional = False
 
     def header(self):
         return (self.channel << 6) | (self.sop << 5) | (self.eop << 4) | (self.vbytes << 1) | self.err
@@ -589,10 +625,12 @@ class Receiver:
     """Receive word layer and buffer, per the line format and the Errors table.
 
     With drain set, the client takes words as fast as they are released, so
-    a region never fills. Without it nothing leaves and a region holds
-    BLOCKS blocks."""
+    a region never fills. Without it nothing leaves, but the client RX port
+    may already have read up to read_ahead blocks, which are free again. The
+    words of the blocks stored beyond BLOCKS are therefore optional."""
 
-    def __init__(self, channels=CHANNELS, dip4_limit=4):
+    def __init__(self, channels=CHANNELS, dip4_limit=4, read_ahead=2):
+        self.read_ahead = read_ahead
         self.channels = channels
         self.dip4_limit = dip4_limit
         self.counters = {name: 0 for name in COUNTERS}
@@ -656,13 +694,14 @@ class Receiver:
             return
         channel = burst["channel"]
         if burst["stored"] % 2 == 0 and not self.drain:
-            if self.used_blocks[channel] >= BLOCKS:
+            if self.used_blocks[channel] >= BLOCKS + self.read_ahead:
                 burst["cut"] = True
                 self.sticky[channel] = True
                 self.counters["RX_REGION_FULL"] += 1
                 return
             self.used_blocks[channel] += 1
         word = RxWord(channel, 1 if burst["sop"] and burst["stored"] == 0 else 0, data)
+        word.optional = not self.drain and self.used_blocks[channel] > BLOCKS
         word.vbytes = byte_count & 7
         word.check_data = known and byte_count == 8
         if burst["held"] is not None:
@@ -932,20 +971,45 @@ def self_test():
     assert frame_start(0xFC) and frame_start(0xFE) and not frame_start(0xFF)
 
     print("self-test: receive status rule")
+    window = 1536 + 96
     rule = StatusRule()
     assert rule.decide(3, BLOCKS, 0) == STARVING
-    assert rule.decide(3, BLOCKS, 64) == STARVING
-    assert rule.decide(3, BLOCKS, 200) == SATISFIED
-    assert rule.decide(3, BLOCKS, 64 + 1119) == SATISFIED
-    assert rule.decide(3, BLOCKS, 64 + 1120) == STARVING
-    assert rule.decide(3, 5, 64 + 1121) == SATISFIED
-    assert rule.decide(3, 6, 64 + 1122) == HUNGRY
+    assert rule.decide(3, BLOCKS, 132) == STARVING
+    assert rule.decide(3, BLOCKS, 264) == SATISFIED
+    rule.arrive(3, 8)
+    assert rule.decide(3, BLOCKS - 8, 396) == SATISFIED
+    rule.arrive(3, 8)
+    assert rule.decide(3, BLOCKS, 528) == STARVING
+    assert rule.decide(3, BLOCKS, 528 + window) == STARVING
+    assert rule.decide(3, BLOCKS, 528 + 2 * window) == SATISFIED
+    assert rule.decide(3, BLOCKS, 528 + 2 * window + 1) == STARVING
+    assert rule.decide(3, 12, 528 + 2 * window + 100) == HUNGRY
+    rule.arrive(3, 20)
+    assert rule.decide(3, BLOCKS, 528 + 2 * window + 200) == STARVING
+    assert rule.outstanding[3] == 8
     assert rule.decide(200, BLOCKS, 0) == SATISFIED
+
+    # Four slots of a channel in a frame grant once, so the second frame is HUNGRY then SATISFIED
+    rule = StatusRule()
+    calendar = [slot % CHANNELS for slot in range(SLOTS)]
+    times = [4 * index for index in range(FRAME_BYTES)]
+    free = [BLOCKS] * CHANNELS
+    free[5] = 6
+    slots = rule.frame(calendar, free, times)
+    assert slots[0] == STARVING and slots[5] == HUNGRY
+    assert all(slots[slot] == slots[slot % CHANNELS] for slot in range(SLOTS))
+    assert rule.outstanding[0] == 8 and rule.outstanding[5] == 4
+    slots = rule.frame(calendar, free, [132 + time for time in times])
+    assert slots[0] == STARVING and slots[5] == SATISFIED and rule.outstanding[0] == 16
+    calendar[7] = 200
+    slots = rule.frame(calendar, free, [264 + time for time in times])
+    assert slots[7] == SATISFIED and slots[39] == SATISFIED and slots[0] == SATISFIED
 
     print("self-test: transmit credits")
     receiver = StatusReceiver()
-    # The last slot of a channel decides, so slots 64 to 127 give the credits.
-    slots = [SATISFIED] * 64 + [(STARVING, HUNGRY, SATISFIED)[slot % 3] for slot in range(64)]
+    # The first slot of a channel decides, so slots 0 to 31 give the credits and the rest are ignored.
+    slots = [(STARVING, HUNGRY, SATISFIED)[slot % 3] for slot in range(CHANNELS)]
+    slots += [SATISFIED] * (SLOTS - CHANNELS)
     good = status_frame(slots)
     bad = list(good)
     bad[-1] ^= 1
@@ -954,16 +1018,27 @@ def self_test():
     assert receiver.credit[0] == 0 and not receiver.sync
     for value in good:
         receiver.byte(value)
-    assert receiver.sync and receiver.credit[:4] == [4, 2, 0, 4] and receiver.credit[63] == 4
+    assert receiver.sync and receiver.credit[:4] == [8, 4, 0, 8] and receiver.credit[31] == 4
     for _ in range(3):
         for value in bad:
             receiver.byte(value)
     assert receiver.sync and receiver.credit[0] == 0 and receiver.dip2_errors == 3
     for value in good:
         receiver.byte(value)
-    assert receiver.credit[0] == 4
+    assert receiver.credit[0] == 8
     receiver.byte(0xFF)
-    assert receiver.credit[0] == 0 and receiver.dip2_errors == 3
+    assert receiver.credit[0] == 0 and receiver.dip2_errors == 3 and receiver.good_run == 0
+    for value in good:
+        receiver.byte(value)
+    assert receiver.credit[0] == 8
+
+    # A lost frame start after a frame is one bad frame, and the hunt after it counts nothing
+    for value in [0x00, 0x12, 0x00]:
+        receiver.byte(value)
+    assert receiver.credit[0] == 0 and receiver.dip2_errors == 4 and receiver.sync
+    for value in good:
+        receiver.byte(value)
+    assert receiver.credit[0] == 8 and receiver.dip2_errors == 4
     for _ in range(4):
         for value in bad:
             receiver.byte(value)
@@ -973,12 +1048,12 @@ def self_test():
     assert receiver.credit[0] == 0
     for value in good:
         receiver.byte(value)
-    assert receiver.sync and receiver.credit[0] == 4
+    assert receiver.sync and receiver.credit[0] == 8
 
     print("self-test: register ring")
     registers = RegisterFile()
     response = registers.access(ring_request(False, 0x0000))
-    assert response == [0x40, 0, 0, 0x4B, 0x53, 0x00, 0x40]
+    assert response == [0x40, 0, 0, 0x4B, 0x53, 0x00, 0x20]
     assert registers.access(ring_request(True, 0x0002, 0x1234))[3:] == [0, 0, 0x12, 0x34]
     assert registers.access(ring_request(False, 0x0002))[3:] == [0, 0, 0, 0x34]
     assert registers.access(ring_request(False, 0x0006))[0] == 0x60

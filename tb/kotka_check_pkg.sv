@@ -12,6 +12,7 @@ package kotka_check_pkg;
     bit check_vbytes;
     bit error_word;
     bit merge;
+    bit optional;
 
     function bit sop();
       return header[5];
@@ -54,8 +55,9 @@ package kotka_check_pkg;
     endfunction
 
     function void add(bit [63:0] data, bit [13:0] header, bit check_data, bit check_vbytes,
-                      bit error_word, bit merge);
+                      bit error_word, bit merge, bit optional = 0);
       expected_word word = new();
+      word.optional = optional;
       word.data = data;
       word.header = header;
       word.check_data = check_data;
@@ -67,7 +69,8 @@ package kotka_check_pkg;
 
     function int pending();
       int count = 0;
-      for (int channel = 0; channel < 256; channel++) count += queues[channel].size();
+      for (int channel = 0; channel < 256; channel++)
+        foreach (queues[channel][index]) if (!queues[channel][index].optional) count++;
       return count;
     endfunction
 
@@ -113,6 +116,10 @@ package kotka_check_pkg;
         bench_error($sformatf("client RX word that was never sent: %s data %016h", header_text(header), data));
         return;
       end
+      // Words that the block may or may not have kept are passed over when they do not come
+      while (queues[channel].size() > 1 && queues[channel][0].optional
+             && !word_matches(queues[channel][0], data, header))
+        void'(queues[channel].pop_front());
       want = queues[channel][0];
       if (word_matches(want, data, header)) begin
         void'(queues[channel].pop_front());
@@ -299,8 +306,8 @@ package kotka_check_pkg;
 
   // Transmit credits from the frames this block receives, per the Transmit credits rules
   class credit_checker;
-    int maxburst1 = 4;
-    int maxburst2 = 2;
+    int maxburst1 = 8;
+    int maxburst2 = 4;
     int lose = 4;
     int regain = 2;
     int tx_calendar[SLOTS];
@@ -353,6 +360,7 @@ package kotka_check_pkg;
     endfunction
 
     function void frame(frame_record received);
+      bit refreshed[CHANNELS];
       if (received.framing_only) begin
         good_run = 0;
         zero(received.end_cycle);
@@ -372,11 +380,15 @@ package kotka_check_pkg;
         zero(received.end_cycle);
         return;
       end
+      // Refresh each channel once, by its first slot in the frame
+      for (int channel = 0; channel < CHANNELS; channel++) refreshed[channel] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         int channel = tx_calendar[slot];
-        if (channel < CHANNELS)
+        if (channel < CHANNELS && !refreshed[channel]) begin
+          refreshed[channel] = 1;
           credit[channel] = received.slots[slot] == STARVING ? maxburst1 :
                             received.slots[slot] == HUNGRY ? maxburst2 : 0;
+        end
       end
       for (int channel = 0; channel < CHANNELS; channel++)
         if (credit[channel] > max_credit_seen[channel]) max_credit_seen[channel] = credit[channel];
@@ -409,25 +421,51 @@ package kotka_check_pkg;
     endfunction
   endclass
 
+  // One decision of the receive status rule, as far as the bench can place it
+  class rule_decision;
+    longint cycle;
+    int grant_low;
+    int grant_high;
+    int arrived_low;
+    int arrived_high;
+    bit may_clear;
+  endclass
+
   // The slots this block sends, against the receive status rule with bounded timing
   class status_rule_checker;
-    int maxburst1 = 4;
-    int maxburst2 = 2;
-    int window = 1024 + 96;
+    int maxburst1 = 8;
+    int maxburst2 = 4;
+    int window = 1536 + 96;
     int rx_calendar[SLOTS];
+
+    // A byte is formed up to decide_delay cycles before it is sent, and the formation and the
+    // pipeline from the pins to the buffer take decide_delay together. The bench's receive line
+    // is ahead of the pins by at most line_skew cycles. A block may be read for the client RX
+    // port up to read_ahead cycles before the client takes its last word, and while the client
+    // holds off, up to held_blocks blocks may sit read but not taken.
     int decide_delay = 96;
-    int fill_delay = 48;
-    int free_delay = 40;
+    int line_skew = 8;
+    int read_ahead = 40;
+    int held_blocks = 2;
+    int judge_delay = 120;
+
     bit enabled = 1;
-    int low[CHANNELS];
-    int high[CHANNELS];
-    longint last_grant[CHANNELS];
+    bit resume_at_frame = 0;
+    rule_decision history[CHANNELS][$];
     bit granted[CHANNELS];
-    longint occupancy_cycle[CHANNELS][$];
-    int occupancy_value[CHANNELS][$];
-    int occupancy[CHANNELS];
+    bit grant_unknown[CHANNELS];
+    longint last_grant[CHANNELS];
+    longint unsettled_cycle;
+    longint arrival_cycles[CHANNELS][$];
+    int arrival_base[CHANNELS];
+    longint freed_cycles[CHANNELS][$];
+    int freed_base[CHANNELS];
+    longint last_hold_cycle = -100000;
+    int decided_frame[CHANNELS];
+    bit [1:0] decided_status[CHANNELS];
     status_byte_record waiting[$];
     longint slots_checked;
+    longint decisions_checked;
     longint starving_seen;
     error_group errors = new("status rule");
     int refused[4];
@@ -439,131 +477,171 @@ package kotka_check_pkg;
 
     function void reset();
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        low[channel] = 0;
-        high[channel] = 0;
+        history[channel].delete();
         granted[channel] = 0;
-        occupancy[channel] = 0;
-        occupancy_cycle[channel].delete();
-        occupancy_value[channel].delete();
+        grant_unknown[channel] = 0;
+        arrival_cycles[channel].delete();
+        arrival_base[channel] = 0;
+        freed_cycles[channel].delete();
+        freed_base[channel] = 0;
+        decided_frame[channel] = -1;
       end
+      last_hold_cycle = -100000;
+      resume_at_frame = 0;
       waiting.delete();
     endfunction
 
-    function void change(int channel, int delta, longint cycle);
-      if (channel < 0 || channel >= CHANNELS) return;
-      occupancy[channel] += delta;
-      occupancy_cycle[channel].push_back(cycle);
-      occupancy_value[channel].push_back(occupancy[channel]);
-      while (occupancy_cycle[channel].size() > 1 && occupancy_cycle[channel][1] < cycle - 1000) begin
-        void'(occupancy_cycle[channel].pop_front());
-        void'(occupancy_value[channel].pop_front());
-      end
-    endfunction
-
+    // Events with their cycles, old ones folded into a base count
     function void arrived(burst_record burst);
-      if (burst.failed) return;
-      change(burst.channel, (burst.words + 7) / 8, burst.end_cycle);
+      int channel = burst.channel;
+      if (burst.failed || channel < 0 || channel >= CHANNELS) return;
+      foreach (burst.block_cycles[index]) arrival_cycles[channel].push_back(burst.block_cycles[index]);
+      while (arrival_cycles[channel].size() > 0 && arrival_cycles[channel][0] < burst.end_cycle - 4000) begin
+        void'(arrival_cycles[channel].pop_front());
+        arrival_base[channel]++;
+      end
     endfunction
 
     function void freed(int channel, longint cycle);
-      change(channel, -1, cycle);
-    endfunction
-
-    // Range of blocks held between two cycles, from the history
-    function void held(int channel, longint first, longint last, output int least, output int most);
-      int value = 0;
-      least = 1 << 30;
-      most = -1;
-      for (int index = 0; index < occupancy_cycle[channel].size(); index++) begin
-        if (occupancy_cycle[channel][index] <= first) value = occupancy_value[channel][index];
-        else break;
-      end
-      least = value;
-      most = value;
-      for (int index = 0; index < occupancy_cycle[channel].size(); index++) begin
-        if (occupancy_cycle[channel][index] > first && occupancy_cycle[channel][index] <= last) begin
-          if (occupancy_value[channel][index] < least) least = occupancy_value[channel][index];
-          if (occupancy_value[channel][index] > most) most = occupancy_value[channel][index];
-        end
+      if (channel < 0 || channel >= CHANNELS) return;
+      freed_cycles[channel].push_back(cycle);
+      while (freed_cycles[channel].size() > 0 && freed_cycles[channel][0] < cycle - 4000) begin
+        void'(freed_cycles[channel].pop_front());
+        freed_base[channel]++;
       end
     endfunction
 
-    function void slot(int index, bit [1:0] status, longint cycle);
-      int channel = rx_calendar[index];
-      int free_low, free_high, held_low, held_high;
-      int out_low, out_high;
+    function void holding(longint cycle);
+      last_hold_cycle = cycle;
+    endfunction
+
+    function int arrivals_until(int channel, longint cycle);
+      int index = arrival_cycles[channel].size();
+      while (index > 0 && arrival_cycles[channel][index - 1] > cycle) index--;
+      return arrival_base[channel] + index;
+    endfunction
+
+    function int freed_until(int channel, longint cycle);
+      int index = freed_cycles[channel].size();
+      while (index > 0 && freed_cycles[channel][index - 1] > cycle) index--;
+      return freed_base[channel] + index;
+    endfunction
+
+    // Judge the decision at a channel's first slot in a frame, then record it
+    function void decide(int index, int channel, bit [1:0] status, longint cycle);
+      rule_decision decision = new();
+      int arrived_low = arrivals_until(channel, cycle - decide_delay - line_skew);
+      int arrived_high = arrivals_until(channel, cycle);
+      int freed_low = freed_until(channel, cycle - decide_delay);
+      int freed_high = freed_until(channel, cycle + read_ahead);
+      int margin_low, margin_high;
+      int grants_low = 0;
+      int grants_high = 0;
+      int newest_clear = 0;
       bit clear_sure, clear_maybe;
       bit can_starve, can_hunger, can_satisfy;
+      if (last_hold_cycle >= cycle - 2 * decide_delay) freed_high += held_blocks;
+
+      // step 1, with the decision times known to decide_delay
+      if (grant_unknown[channel]) begin
+        clear_sure = cycle - unsettled_cycle - decide_delay > window + 400;
+        clear_maybe = 1;
+      end else if (!granted[channel]) begin
+        clear_sure = 1;
+        clear_maybe = 1;
+      end else begin
+        clear_sure = cycle - last_grant[channel] - decide_delay > window;
+        clear_maybe = cycle - last_grant[channel] + decide_delay > window;
+      end
+      if (clear_sure) history[channel].delete();
+
+      // free less outstanding, from every decision since the count was last cleared
+      margin_low = BLOCKS - arrived_high + freed_low;
+      margin_high = BLOCKS - arrived_low + freed_high;
+      foreach (history[channel][position]) if (history[channel][position].may_clear) newest_clear = position;
+      for (int position = history[channel].size() - 1; position >= 0; position--) begin
+        rule_decision earlier = history[channel][position];
+        int term_low, term_high;
+        grants_low += earlier.grant_low;
+        grants_high += earlier.grant_high;
+        term_low = BLOCKS + freed_low - grants_high - earlier.arrived_high;
+        term_high = BLOCKS + freed_high - grants_low - earlier.arrived_low;
+        if (term_low < margin_low) margin_low = term_low;
+        if (!clear_maybe && position >= newest_clear && term_high < margin_high) margin_high = term_high;
+      end
+
+      // steps 3 to 5
+      decisions_checked++;
+      can_starve = margin_high >= maxburst1;
+      can_hunger = margin_high >= maxburst2 && margin_low < maxburst1;
+      can_satisfy = margin_low < maxburst2;
+      if (status == STARVING) starving_seen++;
+      if (status != FRAMING && !(status == STARVING ? can_starve : status == HUNGRY ? can_hunger : can_satisfy)) begin
+        refused[status]++;
+        errors.report($sformatf(
+            "slot %0d for channel %0d at cycle %0d %s with free less outstanding %0d to %0d, %0d to %0d blocks held",
+            index, channel, cycle, status == STARVING ? "STARVING" : status == HUNGRY ? "HUNGRY" : "SATISFIED",
+            margin_low, margin_high, arrived_low - freed_high, arrived_high - freed_low));
+      end
+
+      decision.cycle = cycle;
+      decision.grant_low = status == STARVING ? maxburst1 : status == HUNGRY ? maxburst2 : 0;
+      decision.grant_high = decision.grant_low;
+      decision.arrived_low = arrived_low;
+      decision.arrived_high = arrived_high;
+      decision.may_clear = clear_maybe;
+      history[channel].push_back(decision);
+      if (decision.grant_low > 0) begin
+        granted[channel] = 1;
+        grant_unknown[channel] = 0;
+        last_grant[channel] = cycle;
+      end
+    endfunction
+
+    function void slot(int index, bit [1:0] status, int frame_number, longint cycle);
+      int channel = rx_calendar[index];
       slots_checked++;
+      if (status == FRAMING) begin
+        errors.report($sformatf("slot %0d carries 11", index));
+        return;
+      end
       if (channel >= CHANNELS) begin
         if (status != SATISFIED)
           errors.report($sformatf("slot %0d of an unused calendar entry reported %02b", index, status));
         return;
       end
-      held(channel, cycle - decide_delay - fill_delay, cycle + free_delay, held_low, held_high);
-      free_low = BLOCKS - held_high;
-      free_high = BLOCKS - held_low;
-      out_low = low[channel];
-      out_high = high[channel];
-      clear_sure = !granted[channel] || cycle - last_grant[channel] - decide_delay >= window;
-      clear_maybe = !granted[channel] || cycle - last_grant[channel] + decide_delay >= window;
-      if (clear_sure) begin
-        out_low = 0;
-        out_high = 0;
-      end else if (clear_maybe) begin
-        out_low = 0;
+      if (decided_frame[channel] != frame_number) begin
+        decided_frame[channel] = frame_number;
+        decided_status[channel] = status;
+        decide(index, channel, status, cycle);
+      end else if (status != decided_status[channel]) begin
+        errors.report($sformatf("slot %0d for channel %0d at cycle %0d gives %02b, its first slot in the frame %02b",
+                                index, channel, cycle, status, decided_status[channel]));
       end
-      can_starve = free_high >= out_low + maxburst1;
-      can_hunger = free_high >= out_low + maxburst2 && free_low < out_high + maxburst1;
-      can_satisfy = free_low < out_high + maxburst2;
-      case (status)
-        STARVING: begin
-          starving_seen++;
-          if (!can_starve) refused[STARVING]++;
-          if (!can_starve) errors.report($sformatf(
-              "slot %0d for channel %0d at cycle %0d STARVING with %0d to %0d free and %0d to %0d outstanding",
-              index, channel, cycle, free_low, free_high, out_low, out_high));
-          low[channel] = out_low + maxburst1;
-          high[channel] = (out_high < free_high - maxburst1 ? out_high : free_high - maxburst1) + maxburst1;
-          if (high[channel] < low[channel]) high[channel] = low[channel];
-          last_grant[channel] = cycle;
-          granted[channel] = 1;
-        end
-        HUNGRY: begin
-          if (!can_hunger) refused[HUNGRY]++;
-          if (!can_hunger) errors.report($sformatf(
-              "slot %0d for channel %0d at cycle %0d HUNGRY with %0d to %0d free and %0d to %0d outstanding",
-              index, channel, cycle, free_low, free_high, out_low, out_high));
-          low[channel] = out_low + maxburst2;
-          high[channel] = out_high + maxburst2;
-          last_grant[channel] = cycle;
-          granted[channel] = 1;
-        end
-        SATISFIED: begin
-          if (!can_satisfy) refused[SATISFIED]++;
-          if (!can_satisfy) errors.report($sformatf(
-              "slot %0d for channel %0d at cycle %0d SATISFIED with %0d to %0d free and %0d to %0d outstanding",
-              index, channel, cycle, free_low, free_high, out_low, out_high));
-          low[channel] = out_low;
-          high[channel] = out_high;
-        end
-        default: errors.report($sformatf("slot %0d carries 11", index));
-      endcase
     endfunction
 
-    // After a change of configuration the block's state is known only within wide bounds
+    // After a change of configuration the outstanding counts are known only to lie within a region
     function void unsettle(longint now);
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        low[channel] = 0;
-        high[channel] = 2 * BLOCKS;
-        granted[channel] = 1;
-        last_grant[channel] = now;
+        rule_decision base = new();
+        base.cycle = now;
+        base.grant_low = 0;
+        base.grant_high = BLOCKS;
+        base.arrived_low = arrivals_until(channel, now - decide_delay - line_skew);
+        base.arrived_high = arrivals_until(channel, now);
+        base.may_clear = 1;
+        history[channel].delete();
+        history[channel].push_back(base);
+        granted[channel] = 0;
+        grant_unknown[channel] = 1;
       end
+      unsettled_cycle = now;
+      resume_at_frame = 1;
     endfunction
 
     function void summary();
       if (errors.count > 0)
-        $display("status rule: slots that the rule does not allow: %0d STARVING, %0d HUNGRY, %0d SATISFIED",
+        $display("status rule: decisions that the rule does not allow: %0d STARVING, %0d HUNGRY, %0d SATISFIED",
                  refused[STARVING], refused[HUNGRY], refused[SATISFIED]);
     endfunction
 
@@ -571,18 +649,21 @@ package kotka_check_pkg;
       waiting.push_back(record);
     endfunction
 
-    // Judge bytes once the occupancy after them is known
+    // Judge bytes once the arrivals and frees around them are known
     function void tick(longint now);
       while (waiting.size() > 0) begin
         status_byte_record record = waiting[0];
-        if (record.cycle + free_delay + 4 >= now) break;
+        if (record.cycle + judge_delay >= now) break;
         void'(waiting.pop_front());
-        if (enabled && record.frame_index >= 0) begin
-          for (int part = 0; part < 4; part++) begin
-            int value_index = 4 * record.frame_index + part;
-            if (value_index >= 3 && value_index < 3 + SLOTS)
-              slot(value_index - 3, record.value[7 - 2 * part -: 2], record.cycle);
-          end
+        if (!enabled || record.frame_index < 0) continue;
+        if (resume_at_frame) begin
+          if (record.frame_index != 0) continue;
+          resume_at_frame = 0;
+        end
+        for (int part = 0; part < 4; part++) begin
+          int value_index = 4 * record.frame_index + part;
+          if (value_index >= 3 && value_index < 3 + SLOTS)
+            slot(value_index - 3, record.value[7 - 2 * part -: 2], record.frame_number, record.cycle);
         end
       end
     endfunction

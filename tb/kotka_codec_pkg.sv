@@ -2,7 +2,7 @@
 
 package kotka_codec_pkg;
 
-  localparam int CHANNELS = 64;
+  localparam int CHANNELS = 32;
   localparam int BLOCKS = 512 / CHANNELS;
   localparam int ALIGN_PERIOD = 1024;
   localparam int SLOTS = 128;

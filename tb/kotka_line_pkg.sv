@@ -46,6 +46,7 @@ package kotka_line_pkg;
     longint start_cycle;
     longint end_cycle;
     longint last_word_cycle;
+    longint block_cycles[$];
     byte unsigned data[$];
   endclass
 
@@ -60,6 +61,7 @@ package kotka_line_pkg;
     byte unsigned value;
     longint cycle;
     int frame_index;
+    int frame_number;
     bit last_of_frame;
   endclass
 
@@ -69,6 +71,8 @@ package kotka_line_pkg;
     bit strict;
     byte unsigned bytes[$];
     bit in_frame;
+    bit expect_start;
+    int frame_number;
     frame_record frames[$];
     status_byte_record decided[$];
     int good_frames;
@@ -86,6 +90,8 @@ package kotka_line_pkg;
     function void reset();
       bytes.delete();
       in_frame = 0;
+      expect_start = 0;
+      frame_number = 0;
       good_frames = 0;
       bad_frames = 0;
       framing_bytes = 0;
@@ -127,16 +133,14 @@ package kotka_line_pkg;
       record.value = value;
       record.cycle = cycle;
       record.frame_index = -1;
+      record.frame_number = frame_number;
       record.last_of_frame = 0;
       if (value == 8'hFF) begin
         framing_bytes++;
-        if (in_frame) begin
-          in_frame = 0;
-          bytes.delete();
-          finish_frame(cycle, 1);
-        end else begin
-          finish_frame(cycle, 1);
-        end
+        in_frame = 0;
+        expect_start = 0;
+        bytes.delete();
+        finish_frame(cycle, 1);
         return;
       end
       if (frame_start(value)) begin
@@ -152,9 +156,23 @@ package kotka_line_pkg;
           end
         end
         in_frame = 1;
+        expect_start = 0;
+        frame_number++;
+        record.frame_number = frame_number;
         bytes.delete();
       end else if (!in_frame) begin
         complain($sformatf("status byte 0x%02h outside a frame", value));
+
+        // Count a lost frame start once, then hunt for the next start
+        if (expect_start) begin
+          frame_record frame = new();
+          frame.good = 0;
+          frame.framing_only = 0;
+          frame.end_cycle = cycle;
+          bad_frames++;
+          frames.push_back(frame);
+        end
+        expect_start = 0;
         return;
       end
       bytes.push_back(value);
@@ -163,6 +181,7 @@ package kotka_line_pkg;
         record.last_of_frame = 1;
         finish_frame(cycle, 0);
         in_frame = 0;
+        expect_start = 1;
         bytes.delete();
       end
       decided.push_back(record);
@@ -358,6 +377,7 @@ package kotka_line_pkg;
         end else if (payload_closed) begin
           complain($sformatf("payload word 0x%04h after a pad", value));
         end else begin
+          if (burst.words % 8 == 0 && burst.words < 32) burst.block_cycles.push_back(cycle);
           burst.words++;
           pair_payload++;
           burst.last_word_cycle = cycle;

@@ -74,6 +74,8 @@ module kotka_spi4_tb;
   bit sender_on = 0;
   bit sender_filler = 0;
   int stream_index = 0;
+  int line_delay = 0;
+  bit [39:0] line_cycles[$];
   int lane_skew[4] = '{0, 0, 0, 0};
   int lane_slip[4] = '{0, 0, 0, 0};
   bit [9:0] delay_line[4][8];
@@ -133,10 +135,16 @@ module kotka_spi4_tb;
   longint rx_bytes = 0;
   longint rx_words_taken = 0;
 
+  // Blocks that left on the transmit line and have not yet been taken at client RX
+  longint blocks_sent[CHANNELS];
+  longint blocks_freed[CHANNELS];
+  longint most_in_flight[CHANNELS];
+
   // Measurement window
   bit window_open = 0;
   longint window_tx_bytes = 0;
   longint window_rx_bytes = 0;
+  longint window_line_bytes = 0;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
 
@@ -147,6 +155,9 @@ module kotka_spi4_tb;
       if (!burst.failed && burst.channel >= 0 && burst.channel < CHANNELS) begin
         tx_blocks_used[burst.channel] -= (burst.data.size() + 15) / 16;
         if (tx_blocks_used[burst.channel] < 0) tx_blocks_used[burst.channel] = 0;
+        blocks_sent[burst.channel] += (burst.data.size() + 15) / 16;
+        if (blocks_sent[burst.channel] - blocks_freed[burst.channel] > most_in_flight[burst.channel])
+          most_in_flight[burst.channel] = blocks_sent[burst.channel] - blocks_freed[burst.channel];
       end
       tx_board.burst(burst);
       credits.burst(burst);
@@ -179,6 +190,9 @@ module kotka_spi4_tb;
       byte unsigned candidate = symbol.value ^ change[7:0];
       bit [9:0] replacement;
       if (candidate[3:2] == 2'b11) continue;
+
+      // Skip changes of slot 127 and DIP-2 by the same value, because they leave the frame good
+      if (change[3:2] == change[1:0]) continue;
       replacement = encode_symbol(candidate, 1'b0, rd_before, rd_candidate);
       if (rd_candidate == rd_original) return replacement;
     end
@@ -229,10 +243,14 @@ module kotka_spi4_tb;
       pre_skew = sampled_tx;
     end
 
-    // receive line source
+    // receive line source, through the line delay of the run
     if (!loopback) begin
       pre_skew = 40'h0;
       if (sender_on) pre_skew = sender_cycle();
+    end
+    if (line_delay > 0) begin
+      line_cycles.push_back(pre_skew);
+      pre_skew = line_cycles.size() > line_delay ? line_cycles.pop_front() : 40'h0;
     end
     if (rst_n) begin
       rx_line.push(pre_skew);
@@ -335,6 +353,7 @@ module kotka_spi4_tb;
         bench_error("client RX word changed or dropped before it was taken");
     end
     rx_hold_pending = client_rx_valid === 1'b1 && client_rx_ready !== 1'b1 && rst_n;
+    if (rx_hold_pending) status_rule.holding(tx_line.cycle);
     rx_hold_data = client_rx_data;
     rx_hold_header = client_rx_header;
     if (rx_taken) client_rx_word(client_rx_data, client_rx_header);
@@ -357,7 +376,10 @@ module kotka_spi4_tb;
     rx_bytes += count;
     if (window_open) window_rx_bytes += count;
     if (header[5]) rx_packet_words[channel] = 0;
-    if (rx_packet_words[channel] % 2 == 1 || header[4]) status_rule.freed(channel, tx_line.cycle);
+    if ((rx_packet_words[channel] % 2 == 1 || header[4]) && channel < CHANNELS) begin
+      status_rule.freed(channel, tx_line.cycle);
+      blocks_freed[channel]++;
+    end
     rx_packet_words[channel]++;
     rx_board.receive(data, header);
   endfunction
@@ -455,6 +477,7 @@ module kotka_spi4_tb;
   int ring_byte_count = 0;
   bit [55:0] ring_building;
   bit ring_collecting = 0;
+  bit ring_answer = 0;
   longint ring_last_byte = 0;
   longint ring_cycle = 0;
 
@@ -471,8 +494,9 @@ module kotka_spi4_tb;
       if (ring_out_start === 1'b1) begin
         if (ring_collecting) bench_error("ring response cut by a new start");
         ring_collecting = 1;
+        ring_answer = ring_out_data[6] && ring_out_data[3:0] == 0;
         ring_byte_count = 0;
-      end else if (ring_collecting && ring_cycle != ring_last_byte + 1) begin
+      end else if (ring_collecting && ring_answer && ring_cycle != ring_last_byte + 1) begin
         bench_error("gap between ring response bytes");
       end
       if (ring_collecting) begin
@@ -598,6 +622,11 @@ module kotka_spi4_tb;
     tx_board.clear();
     tx_flush();
     for (int channel = 0; channel < 256; channel++) rx_packet_words[channel] = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      blocks_sent[channel] = 0;
+      blocks_freed[channel] = 0;
+      most_in_flight[channel] = 0;
+    end
     lane_cycles(cycles);
     tx_line.reset();
     rx_line.reset();
@@ -766,7 +795,7 @@ module kotka_spi4_tb;
     int count = 0;
     for (int index = 0; index < 4096 && expect_memory[index][95]; index++) begin
       bit [95:0] entry = expect_memory[index];
-      rx_board.add(entry[63:0], entry[77:64], entry[88], entry[89], entry[90], entry[91]);
+      rx_board.add(entry[63:0], entry[77:64], entry[88], entry[89], entry[90], entry[91], entry[92]);
       count++;
     end
     $display("%0d client RX words expected", count);
@@ -888,6 +917,7 @@ module kotka_spi4_tb;
   endtask
 
   // Latency, review finding R4
+  localparam int LATENCY_CHANNEL = 20;
   longint rx_first_sop[256];
 
   task automatic run_latency();
@@ -924,10 +954,10 @@ module kotka_spi4_tb;
       drain(2000);
       for (int variant = 0; variant < latency_start.size(); variant++) begin
         longint start = latency_start[variant] + 1 + lane_min;
-        longint valid_edge = rx_first_sop[40 + variant] - 2;
+        longint valid_edge = rx_first_sop[LATENCY_CHANNEL + variant] - 2;
         int half_cycles = int'((valid_edge - start + 1) / 2);
         bit on_half = int'(start % 2) == half_parity;
-        if (rx_first_sop[40 + variant] < 0) begin
+        if (rx_first_sop[LATENCY_CHANNEL + variant] < 0) begin
           bench_error($sformatf("timed burst %0d never reached client RX", variant));
           continue;
         end
@@ -961,8 +991,8 @@ module kotka_spi4_tb;
 
   // The flow-control checkers start from the reset values of the registers
   task automatic expect_flow_defaults();
-    reg_expect(REG_MAXBURST, 32'h24);
-    reg_expect(REG_LOOPMAX, 32'h400);
+    reg_expect(REG_MAXBURST, 32'h48);
+    reg_expect(REG_LOOPMAX, 32'h600);
     reg_expect(REG_SYNC, 32'h424);
   endtask
 
@@ -982,41 +1012,75 @@ module kotka_spi4_tb;
                                                                             : feed_min + $urandom % (feed_max - feed_min + 1));
   end
 
-  task automatic measure(int warm_cycles, int window_cycles);
+  task automatic measure(int warm_cycles, int window_cycles, int parts = 1);
     lane_cycles(warm_cycles);
     window_tx_bytes = 0;
     window_rx_bytes = 0;
+    window_line_bytes = tx_board.payload_bytes;
     window_start_cycle = lane_cycle;
     window_open = 1;
-    lane_cycles(window_cycles);
+
+    // Report each part of the window, to show whether the rates hold
+    for (int part = 0; part < parts; part++) begin
+      longint tx_start = window_tx_bytes;
+      longint rx_start = window_rx_bytes;
+      longint line_start = tx_board.payload_bytes;
+      int cycles = window_cycles / parts;
+      lane_cycles(cycles);
+      if (parts > 1)
+        $display("window part %0d: client TX %0d, transmit line %0d, client RX %0d Mb/s", part,
+                 int'(mbps(window_tx_bytes - tx_start, cycles)), int'(mbps(tx_board.payload_bytes - line_start, cycles)),
+                 int'(mbps(window_rx_bytes - rx_start, cycles)));
+    end
     window_open = 0;
     window_end_cycle = lane_cycle;
+    window_line_bytes = tx_board.payload_bytes - window_line_bytes;
   endtask
+
+  function automatic bit tx_regions_full();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (tx_blocks_used[channel] < BLOCKS) return 0;
+    return 1;
+  endfunction
 
   task automatic run_workload();
     longint cycles;
+    longint start;
     set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
     start_loopback();
     feed_channels_first = 0;
     feed_channels_count = CHANNELS;
-    feed_min = 128;
-    feed_max = 256;
-    feed_short_percent = 5;
-    feed_depth = 1;
+    feed_min = 512;
+    feed_max = 1024;
+    feed_short_percent = 0;
+    feed_depth = 2;
+
+    // Fill every transmit region before sending, so that client TX takes only what leaves on the line
+    reg_write(REG_CONTROL, 0);
     feeding = 1;
-    measure(1500, 5832);
+    start = lane_cycle;
+    while (!tx_regions_full() && lane_cycle - start < 4000) lane_cycles(16);
+    $display("%t transmit regions filled in %0d lane cycles", $realtime, lane_cycle - start);
+    if (!tx_regions_full()) bench_error("transmit regions not filled with tx_enable at 0");
+    reg_write(REG_CONTROL, 1);
+
+    measure(2000, 9720, 5);
     feeding = 0;
     tx_drop_unstarted();
     cycles = window_end_cycle - window_start_cycle;
-    $display("window of %0d lane cycles: client TX %0d bytes, client RX %0d bytes", cycles, window_tx_bytes, window_rx_bytes);
+    $display("window of %0d lane cycles: client TX %0d bytes, transmit line %0d bytes, client RX %0d bytes",
+             cycles, window_tx_bytes, window_line_bytes, window_rx_bytes);
+    $display("transmit line payload %0d Mb/s, link ceiling with 64-byte bursts %0d Mb/s",
+             int'(mbps(window_line_bytes, cycles)), int'(64.0 * 8.0 * 97.2 / 17.0 * 1023.0 / 1024.0));
     $display("FIGURE tx_payload_mbps %0d", int'(mbps(window_tx_bytes, cycles)));
     $display("FIGURE rx_payload_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
     $display("transmit bursts %0d, of them 64-byte %0d", tx_board.bursts, tx_board.bursts_of_64);
-    drain(10000);
+    drain(16000);
     expect_drained("workload");
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
-    $display("status slots checked %0d, transmit bursts checked %0d", status_rule.slots_checked, credits.bursts_checked);
+    $display("status decisions checked %0d in %0d slots, transmit bursts checked %0d", status_rule.decisions_checked,
+             status_rule.slots_checked, credits.bursts_checked);
   endtask
 
   // Review finding R2: bursts ending in every lane phase, then idle pairs
@@ -1047,8 +1111,10 @@ module kotka_spi4_tb;
     set_lanes(1, 2, 0, 3, 4, 0, 6, 0);
     start_loopback();
     configure(REG_LOOPMAX, 256, 0);
-    configure(REG_RX_CALENDAR + 67, 255, 0);
-    configure(REG_TX_CALENDAR + 67, 255, 0);
+    for (int slot = 3 + CHANNELS; slot < SLOTS; slot += CHANNELS) begin
+      configure(REG_RX_CALENDAR + slot, 255, 0);
+      configure(REG_TX_CALENDAR + slot, 255, 0);
+    end
     configure(REG_MAXBURST, 32'h28);
     tx_spread = 0;
     for (int packet = 0; packet < 48; packet++) tx_queue_packet(3, lengths[packet % 12]);
@@ -1081,8 +1147,10 @@ module kotka_spi4_tb;
     longint full_credit = -1;
     bit [31:0] data;
     set_lanes(2, 2, 0, 4, 0, 3, 0, 0);
+
+    // A long line makes the loop several frames long, so that grants pile up once LOOPMAX is too short
+    line_delay = 150;
     start_loopback();
-    configure(REG_LOOPMAX, 512);
     feed_channels_first = 0;
     feed_channels_count = 8;
     feed_min = 64;
@@ -1097,17 +1165,19 @@ module kotka_spi4_tb;
     tx_queue_packet(17, 128);
     while (full_credit < 0 && lane_cycle - offered < 3000) begin
       @(posedge clk_lane);
-      if (tx_board.channel_bytes[17] >= 16 * 4) full_credit = lane_cycle;
+      if (tx_board.channel_bytes[17] >= 16 * credits.maxburst1) full_credit = lane_cycle;
     end
     $display("idle channel 17: MaxBurst1 blocks sent %0d lane cycles after the offer", full_credit - offered);
-    if (full_credit < 0 || full_credit - offered > 512 + 96 + 600)
-      bench_error("idle channel 17 did not get a full MaxBurst1 credit within a window and two frames");
+    if (full_credit < 0 || full_credit - offered > status_rule.window + 600 + 2 * line_delay)
+      bench_error("idle channel 17 did not get a full MaxBurst1 credit within a window, two frames and the line");
     drain(4000);
     expect_drained("idle channel");
 
     // one slot for channel 21, the client holding off: no overflow within LOOPMAX
-    configure(REG_RX_CALENDAR + 85, 255, 0);
-    configure(REG_TX_CALENDAR + 85, 255);
+    for (int slot = 21 + CHANNELS; slot < SLOTS; slot += CHANNELS) begin
+      configure(REG_RX_CALENDAR + slot, 255, 0);
+      configure(REG_TX_CALENDAR + slot, 255, slot + CHANNELS >= SLOTS);
+    end
     rx_ready_setting = 0;
     for (int packet = 0; packet < 2; packet++) tx_queue_packet(21, 160);
     lane_cycles(2000);
@@ -1117,7 +1187,10 @@ module kotka_spi4_tb;
     expect_drained("channel 21 within LOOPMAX");
 
     // a loop longer than LOOPMAX overflows the region
-    configure(REG_LOOPMAX, 0);
+    // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
+    // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
+    configure(REG_LOOPMAX, 0, 0);
+    lane_cycles(1536 + 96 + 600);
     rx_board.lossy[21] = 1;
     rx_ready_setting = 0;
     for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
@@ -1132,11 +1205,15 @@ module kotka_spi4_tb;
     expect_clean_counters(REG_RX_REGION_FULL);
   endtask
 
-  // Review finding R6: one channel against the ceiling that the specification gives
+  // Review finding R6: one channel against one grant a frame, one region in flight and one region a window
   task automatic run_one_channel();
+    int lead = 600;
+    int frames_before;
+    int frames;
     longint cycles;
+    longint ceiling_bytes;
+    longint floor_bytes;
     real measured;
-    real ceiling;
     set_lanes(0, 1, 2, 3, 0, 0, 0, 0);
     start_loopback();
     feed_channels_first = 9;
@@ -1146,18 +1223,29 @@ module kotka_spi4_tb;
     feed_short_percent = 0;
     feed_depth = 2;
     feeding = 1;
-    measure(1500, 4480);
+    lane_cycles(1500 - lead);
+
+    // Count the frames from lead cycles before the window, because their grants can still arrive in it
+    frames_before = rx_line.framer.good_frames;
+    measure(lead, 4480);
+    frames = rx_line.framer.good_frames - frames_before;
     feeding = 0;
     tx_drop_unstarted();
     cycles = window_end_cycle - window_start_cycle;
     measured = mbps(window_rx_bytes, cycles);
-    ceiling = mbps(128 * (cycles / 1120 + 1), cycles);
-    $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s; the specification gives at most 88.9 Mb/s (%.1f over this window)",
-             window_rx_bytes, cycles, measured, ceiling);
+    ceiling_bytes = 16 * credits.maxburst1 * frames;
+    floor_bytes = 16 * BLOCKS * (cycles / status_rule.window);
+    $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s, %0d frames of %0d lane cycles on average",
+             window_rx_bytes, cycles, measured, frames, (cycles + lead) / (frames > 0 ? frames : 1));
+    $display("one MaxBurst1 grant a frame allows %0d bytes, one region a window guarantees %0d bytes",
+             ceiling_bytes, floor_bytes);
     $display("FIGURE one_channel_mbps %0d", int'(measured));
-    if (measured > ceiling) bench_error("one channel received more than one region per LOOPMAX window");
-    if (window_rx_bytes == 0) bench_error("one channel received nothing");
+    if (window_rx_bytes > ceiling_bytes) bench_error("one channel received more than one MaxBurst1 grant a frame");
+    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one region a window");
     drain(20000);
+    $display("most blocks of channel 9 in flight or held: %0d, the region holds %0d", most_in_flight[9], BLOCKS);
+    if (most_in_flight[9] > BLOCKS + status_rule.held_blocks)
+      bench_error($sformatf("channel 9 had %0d blocks in flight, more than one region", most_in_flight[9]));
     expect_drained("one channel");
     expect_clean_counters();
   endtask
@@ -1215,11 +1303,9 @@ module kotka_spi4_tb;
     feed_max = 128;
     feeding = 1;
     lane_cycles(1500);
-    reg_write(REG_LOOPMAX, 32'h500);
-    status_rule.window = 32'h500 + 96;
-    reg_write(REG_TX_CALENDAR + 5, 9);
-    credits.tx_calendar[5] = 9;
-    lane_cycles(800);
+    configure(REG_LOOPMAX, 32'h500, 0);
+    configure(REG_TX_CALENDAR + CHANNELS + 5, 9);
+    lane_cycles(400);
 
     // lane, half and qtr domains alone
     $display("%t rst_n asserted in mid-traffic", $realtime);
@@ -1232,23 +1318,22 @@ module kotka_spi4_tb;
         reg_write(REG_LOOPMAX, 32'h123, 2'b01);
       end
     join
-    status_rule.window = 1120;
-    credits.tx_calendar[5] = 5;
+    status_rule.window = 1536 + 96;
+    credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
     expect_no_framing = 1;
-    reg_expect(REG_ID, 32'h4B530040);
-    reg_expect(REG_LOOPMAX, 32'h400);
-    reg_expect(REG_MAXBURST, 32'h24);
+    reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
+    reg_expect(REG_LOOPMAX, 32'h600);
+    reg_expect(REG_MAXBURST, 32'h48);
     reg_expect(REG_SYNC, 32'h424);
     reg_expect(REG_CONTROL, 32'h1);
-    reg_expect(REG_TX_CALENDAR + 5, 5);
+    reg_expect(REG_TX_CALENDAR + CHANNELS + 5, 5);
     if (!tx_first_cycle_seen) bench_error("no transmit cycle after reset");
     clear_counters();
     lane_cycles(1500);
 
     // ring node alone, with a request cut in half
-    reg_write(REG_LOOPMAX, 32'h3F0);
-    status_rule.window = 32'h3F0 + 96;
+    configure(REG_LOOPMAX, 32'h3F0);
     $display("%t ring_rst_n asserted in mid-request", $realtime);
     request = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
     ring_frames.delete();
@@ -1259,7 +1344,10 @@ module kotka_spi4_tb;
     repeat (10) @(posedge clk_ring);
     #5.0;
     ring_rst_n = 1;
-    reg_expect(REG_ID, 32'h4B530040);
+
+    // Start the next request so that its first byte is sampled at the third clk_ring edge after the release
+    @(posedge clk_ring);
+    reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
     if (ring_frames.size() > 0) bench_error("response to a request cut by ring reset");
     reg_expect(REG_LOOPMAX, 32'h3F0);
     ring_access(0, REG_ID, 0, data, status, 4'd3);

@@ -23,6 +23,7 @@ SETUP_AT_MOST = 4
 SETUP_LANE = 5
 
 CLEAR_CYCLE = 1100
+LATENCY_CHANNEL = 20
 CONTENT_CYCLE = 2700
 
 
@@ -57,7 +58,7 @@ def preamble(writer, patterns):
     writer.mark(FLAG_CONTENT)
 
 
-def set_parity(writer, generator, word_position, channel=63):
+def set_parity(writer, generator, word_position, channel=31):
     """Steer the next pair onto a word position with a three-word burst."""
     if writer.word_position() != word_position:
         writer.burst(channel, 1, packet_bytes(generator, 6), end=True)
@@ -120,7 +121,7 @@ class Case:
             handle.write(HEADER + "\n")
             for word in self.receiver.output:
                 flags = 0x80 | int(word.check_data) | (int(word.check_vbytes) << 1)
-                flags |= (int(word.error_word) << 2) | (int(word.merge) << 3)
+                flags |= (int(word.error_word) << 2) | (int(word.merge) << 3) | (int(word.optional) << 4)
                 data = 0 if word.error_word else word.data
                 handle.write("%02X%02X%04X%016X\n" % (flags, 0, word.header(), data))
             handle.write("%024X\n" % 0)
@@ -160,11 +161,11 @@ def case_spacing():
     for position in (0, 1):
         set_parity(writer, generator, position)
         for index in range(6):
-            channel = 32 + index
+            channel = 10 + index
             data = packet_bytes(generator, 73 + 2 * index)
             writer.burst(channel, 1, data[:64])
             writer.burst(channel, 0, data[64:], end=True)
-            writer.burst(40 + index, 1, packet_bytes(generator, 1 + index % 2), end=True)
+            writer.burst(20 + index, 1, packet_bytes(generator, 1 + index % 2), end=True)
     writer.idle(4)
 
     # bursts ending in each lane phase of clk_qtr, then idle pairs with status at once
@@ -175,7 +176,7 @@ def case_spacing():
             if (start + 2 + words - 1) // 2 % 4 == phase:
                 break
             writer.idle(1)
-        writer.burst(48 + phase, 1, packet_bytes(generator, 2 * words), end=True)
+        writer.burst(26 + phase, 1, packet_bytes(generator, 2 * words), end=True)
         writer.idle(12)
 
     writer.finish(tail=400)
@@ -198,11 +199,11 @@ def case_latency(variants=(0, 1, 3)):
         before = {0: 1, 1: 3, 2: 5, 3: 2}[variant]
         target_word = 2 * boundary - before
         writer.idle_until(boundary - 40)
-        set_parity(writer, generator, target_word % 2, channel=39)
+        set_parity(writer, generator, target_word % 2, channel=19)
         while 2 * writer.next_cycle() + writer.word_position() + 2 <= target_word:
             writer.idle(1)
         assert 2 * writer.next_cycle() + writer.word_position() == target_word, variant
-        writer.burst(40 + index, 1, packet_bytes(generator, 64), end=True, status=False)
+        writer.burst(LATENCY_CHANNEL + index, 1, packet_bytes(generator, 64), end=True, status=False)
         writer.latency_cycles = getattr(writer, "latency_cycles", [])
         writer.latency_cycles.append(writer.pair_positions[-1][0])
         writer.idle(8)
@@ -276,12 +277,12 @@ def case_errors():
     writer.idle(8)
 
     # channel addresses out of range
-    for channel in (64, 70, 200):
+    for channel in (model.CHANNELS, 70, 200):
         writer.burst(channel, 1, packet_bytes(generator, 20), end=True)
     writer.idle(8)
 
     # burst without sop on a closed channel
-    writer.burst(40, 0, packet_bytes(generator, 16), end=True)
+    writer.burst(24, 0, packet_bytes(generator, 16), end=True)
     writer.idle(8)
 
     # lost end of packet, closed by the next sop
@@ -291,13 +292,13 @@ def case_errors():
     writer.idle(8)
 
     # aborted packet
-    writer.burst(35, 1, packet_bytes(generator, 32))
-    writer.burst(35, 0, packet_bytes(generator, 16), abort=True)
+    writer.burst(25, 1, packet_bytes(generator, 32))
+    writer.burst(25, 0, packet_bytes(generator, 16), abort=True)
     writer.idle(8)
 
     # rule A broken once, rule B broken once
-    writer.burst(36, 1, packet_bytes(generator, 9), end=True, rule_a=False)
-    writer.burst(37, 1, packet_bytes(generator, 9), end=True)
+    writer.burst(26, 1, packet_bytes(generator, 9), end=True, rule_a=False)
+    writer.burst(27, 1, packet_bytes(generator, 9), end=True)
     writer.idle(8)
     writer.idle(3, status=False)
     writer.idle(1)
@@ -306,23 +307,24 @@ def case_errors():
     writer.idle(8)
 
     # burst over 32 words, and a non-end burst of part of a block
-    writer.burst(33, 1, packet_bytes(generator, 68), end=True)
+    writer.burst(28, 1, packet_bytes(generator, 68), end=True)
     writer.idle(8)
-    writer.burst(34, 1, packet_bytes(generator, 10))
-    writer.burst(34, 0, packet_bytes(generator, 16), end=True)
+    writer.burst(29, 1, packet_bytes(generator, 10))
+    writer.burst(29, 0, packet_bytes(generator, 16), end=True)
     writer.idle(200)
 
-    # a full region while the client holds off
+    # a full region while the client holds off, cut in the burst after the region's last block
     writer.ready = 0
     writer.idle(40)
-    data = packet_bytes(generator, 200)
+    bursts = model.BLOCKS // 4 + 1
+    data = packet_bytes(generator, 64 * bursts + 20)
     writer.burst(20, 1, data[:64])
-    writer.burst(20, 0, data[64:128])
-    writer.burst(20, 0, data[128:192])
+    for index in range(1, bursts):
+        writer.burst(20, 0, data[64 * index:64 * index + 64])
     writer.idle(200)
     writer.ready = 1
     writer.idle(400)
-    writer.burst(20, 0, data[192:], end=True)
+    writer.burst(20, 0, data[64 * bursts:], end=True)
     writer.idle(8)
     writer.burst(20, 1, packet_bytes(generator, 30), end=True)
     writer.finish(tail=400)
