@@ -58,6 +58,13 @@ module rx_word (
   logic [63:0] pack_data;
   logic [1:0]  pack_count;
   logic        pack_held;
+  logic        pack_frozen;
+  logic        close_held;
+  logic        held_data_valid;
+  logic        held_eop;
+  logic [2:0]  held_vbytes;
+  logic        held_error;
+  logic        held_burst_error;
   logic [15:0] dip4_accumulator;
   logic        error_pending;
   logic        pair_seen;
@@ -75,6 +82,13 @@ module rx_word (
   logic [63:0] pack_data_next;
   logic [1:0]  pack_count_next;
   logic        pack_held_next;
+  logic        pack_frozen_next;
+  logic        close_held_next;
+  logic        held_data_valid_next;
+  logic        held_eop_next;
+  logic [2:0]  held_vbytes_next;
+  logic        held_error_next;
+  logic        held_burst_error_next;
   logic [15:0] dip4_accumulator_next;
   logic        error_pending_next;
   logic        pair_seen_next;
@@ -111,6 +125,8 @@ module rx_word (
   logic        is_data;
   logic        control_bad;
   logic        control_fail;
+  logic        size_break;
+  logic        block_break;
   logic        format_break;
   logic [1:0]  eops;
   logic [15:0] dip4_check;
@@ -124,6 +140,13 @@ module rx_word (
     pack_data_next = pack_data;
     pack_count_next = pack_count;
     pack_held_next = pack_held;
+    pack_frozen_next = pack_frozen;
+    close_held_next = close_held;
+    held_data_valid_next = held_data_valid;
+    held_eop_next = held_eop;
+    held_vbytes_next = held_vbytes;
+    held_error_next = held_error;
+    held_burst_error_next = held_burst_error;
     dip4_accumulator_next = dip4_accumulator;
     error_pending_next = error_pending;
     pair_seen_next = pair_seen;
@@ -157,6 +180,8 @@ module rx_word (
     is_data = 1'b0;
     control_bad = 1'b0;
     control_fail = 1'b0;
+    size_break = 1'b0;
+    block_break = 1'b0;
     format_break = 1'b0;
     eops = 2'b00;
     dip4_check = 16'd0;
@@ -172,6 +197,16 @@ module rx_word (
         close_error_now = 1'b1;
         close_vbytes_now = {pack_count, 1'b0};
       end
+
+      // Write a held close as its idle control word stated it
+      if (close_held) begin
+        data_valid_now = held_data_valid;
+        close_now = 1'b1;
+        close_eop_now = held_eop;
+        close_vbytes_now = held_vbytes;
+        close_error_now = held_error;
+        burst_error_now = held_burst_error;
+      end
     end
 
     // Process word 0 and then word 1
@@ -179,6 +214,7 @@ module rx_word (
     // burst_open from the start of the cycle, to keep the DIP-4 check off the
     // packing path. A control word always follows its marker and empties the
     // pack, so no entry depends on a control word earlier in the same cycle.
+    // For the same reason a held close is always from an earlier cycle.
     if (lock & in_valid) begin
       for (int p = 0; p < 2; p++) begin
         word = in_byte[31 - 16 * p -: 16];
@@ -224,17 +260,42 @@ module rx_word (
           eops = word[14:13];
           dip4_check = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ {word[15:4], 4'hF};
           control_fail = (fold_dip4(dip4_check) != word[3:0]) | error_pending_next | control_bad;
-          format_break = payload_burst_next
-                       & ((payload_count_next == 7'd0)
-                          | (payload_count_next > MAX_PAYLOAD)
-                          | (~control_fail & (eops == 2'b00) & (payload_count_next[2:0] != 3'd0)));
+          size_break = payload_burst_next & ((payload_count_next == 7'd0) | (payload_count_next > MAX_PAYLOAD));
+          block_break = payload_burst_next & (eops == 2'b00) & (payload_count_next[2:0] != 3'd0);
+          format_break = size_break | (~control_fail & block_break);
           if (format_break) begin
             spacing_now = 1'b1;
           end
 
+          // Write the close that the previous idle control word held
+          if (close_held) begin
+            data_valid_now = held_data_valid;
+            data_now = pack_data_next;
+            close_now = 1'b1;
+            close_eop_now = held_eop;
+            close_vbytes_now = held_vbytes;
+            close_error_now = held_error;
+            burst_error_now = held_burst_error;
+          end
+
           // Close the previous burst with its last packed word
+          // The held copy takes the close that the control word states. It is
+          // loaded whatever DIP-4 says, to keep the check off its inputs, and
+          // used only after a good idle control word.
           if (burst_open) begin
-            data_valid_now = pack_held_next | (pack_count_next != 2'd0);
+            held_data_valid_next = pack_held_next | (pack_count_next != 2'd0);
+            held_eop_next = eops != 2'b00;
+            held_error_next = eops == 2'b01;
+            if (eops == 2'b00) begin
+              held_vbytes_next = 3'd0;
+            end else if (eops == 2'b11) begin
+              held_vbytes_next = {pack_count_next, 1'b0} - 3'd1;
+            end else begin
+              held_vbytes_next = {pack_count_next, 1'b0};
+            end
+            held_burst_error_next = size_break | block_break;
+
+            data_valid_now = held_data_valid_next;
             data_now = pack_data_next;
             close_now = 1'b1;
             burst_error_now = format_break;
@@ -243,16 +304,21 @@ module rx_word (
               close_error_now = 1'b1;
               close_vbytes_now = {pack_count_next, 1'b0};
             end else begin
-              close_eop_now = eops != 2'b00;
-              close_error_now = eops == 2'b01;
-              if (eops == 2'b00) begin
-                close_vbytes_now = 3'd0;
-              end else if (eops == 2'b11) begin
-                close_vbytes_now = {pack_count_next, 1'b0} - 3'd1;
-              end else begin
-                close_vbytes_now = {pack_count_next, 1'b0};
-              end
+              close_eop_now = held_eop_next;
+              close_error_now = held_error_next;
+              close_vbytes_now = held_vbytes_next;
             end
+          end
+
+          // Hold the close at a good idle control word
+          // The next control word writes it, so that the open after an idle pair
+          // shares its entry instead of taking one of its own.
+          if (burst_open & ~control_fail & ~word[15]) begin
+            close_held_next = 1'b1;
+            data_valid_now = 1'b0;
+            close_now = 1'b0;
+          end else begin
+            close_held_next = 1'b0;
           end
 
           // Open the next burst unless the control word failed
@@ -274,6 +340,7 @@ module rx_word (
           payload_count_next = 7'd0;
           pack_count_next = 2'd0;
           pack_held_next = 1'b0;
+          pack_frozen_next = ~word[15];
           dip4_accumulator_next = 16'd0;
           error_pending_next = 1'b0;
         end
@@ -282,7 +349,8 @@ module rx_word (
         if (is_data) begin
           dip4_accumulator_next = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ word;
           if (~payload_ended_next) begin
-            if (payload_count_next < MAX_PAYLOAD) begin
+            // Leave the pack alone after an idle control word, which may hold its last word
+            if ((payload_count_next < MAX_PAYLOAD) & ~pack_frozen_next) begin
               // Release the held word, since the burst goes on
               if (burst_open & pack_held_next) begin
                 data_valid_now = 1'b1;
@@ -318,6 +386,8 @@ module rx_word (
       payload_count_next = 7'd0;
       pack_count_next = 2'd0;
       pack_held_next = 1'b0;
+      pack_frozen_next = 1'b0;
+      close_held_next = 1'b0;
       dip4_accumulator_next = 16'd0;
       error_pending_next = 1'b0;
       pair_seen_next = 1'b0;
@@ -347,6 +417,8 @@ module rx_word (
       payload_count <= 7'd0;
       pack_count <= 2'd0;
       pack_held <= 1'b0;
+      pack_frozen <= 1'b0;
+      close_held <= 1'b0;
       dip4_accumulator <= 16'd0;
       error_pending <= 1'b0;
       pair_seen <= 1'b0;
@@ -363,6 +435,8 @@ module rx_word (
       payload_count <= payload_count_next;
       pack_count <= pack_count_next;
       pack_held <= pack_held_next;
+      pack_frozen <= pack_frozen_next;
+      close_held <= close_held_next;
       dip4_accumulator <= dip4_accumulator_next;
       error_pending <= error_pending_next;
       pair_seen <= pair_seen_next;
@@ -384,6 +458,11 @@ module rx_word (
 
   always_ff @(posedge clk) begin
     pack_data <= pack_data_next;
+    held_data_valid <= held_data_valid_next;
+    held_eop <= held_eop_next;
+    held_vbytes <= held_vbytes_next;
+    held_error <= held_error_next;
+    held_burst_error <= held_burst_error_next;
   end
 
   // Register the entry, the status byte and the events

@@ -471,20 +471,23 @@ module rx_front_tb;
 
   // Measure from the marker's cycle at the pins to the first data entry
   // A burst of four words keeps its only packed word until the next control
-  // word, one lane cycle more than a longer burst.
-  task automatic measure_latency(input int words, input int budget);
+  // word, one lane cycle more than a longer burst. When an idle pair follows,
+  // the word waits for the control word after that pair, one lane cycle more.
+  task automatic measure_latency(input int words, input int budget, input bit idle_after);
     while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 20) run_cycles(1);
     if (line_queue.size() % 2 == 1) push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
     while (line_queue.size() > 0) run_cycles(1);
     while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 2) run_cycles(1);
     push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
     send_burst(8'd20, 1, words, 2'b10, 1);
+    if (!idle_after) send_burst(8'd21, 1, 8, 2'b10, 1);
     send_idle();
     latency_start = cycle;
     latency = 0;
     latency_armed = 1;
     run_cycles(40);
-    $display("pin to first data entry, burst of %0d words: %0d lane cycles", words, latency);
+    if (idle_after) $display("pin to first data entry, burst of %0d words, then an idle pair: %0d lane cycles", words, latency);
+    else $display("pin to first data entry, burst of %0d words, then a burst: %0d lane cycles", words, latency);
     if (latency > budget) begin
       $display("FAIL latency over the budget of %0d lane cycles", budget);
       failures++;
@@ -603,8 +606,9 @@ module rx_front_tb;
     check_count("dip4_over after a good control word", int'(dip4_over), 0);
 
     // Measure the worst-case latency from the pin to the first entry
-    measure_latency(8, 13);
-    measure_latency(4, 14);
+    measure_latency(8, 13, 1);
+    measure_latency(4, 14, 0);
+    measure_latency(4, 15, 1);
     compare_bursts("latency");
 
     // Lock loss in mid-burst

@@ -243,6 +243,7 @@ module rx_path_tb;
   bit          reference_burst_open;
   bit          reference_payload_burst;
   bit          reference_payload_ended;
+  bit          reference_idle_closed;
   int          reference_payload_count;
   logic [15:0] reference_accumulator;
   logic [15:0] reference_pack [$];
@@ -265,6 +266,8 @@ module rx_path_tb;
   int failed_close_partial;
   int lost_close_held;
   int lost_close_partial;
+  int failed_after_idle_close;
+  int lost_after_idle_close;
 
   task automatic expect_word(input int channel, input client_word_t word);
     expected[channel].push_back(word);
@@ -350,6 +353,7 @@ module rx_path_tb;
     reference_burst_open = 0;
     reference_payload_burst = 0;
     reference_payload_ended = 0;
+    reference_idle_closed = 0;
     reference_payload_count = 0;
     reference_accumulator = '0;
     reference_pack = {};
@@ -371,6 +375,7 @@ module rx_path_tb;
 
   task automatic reference_lock_loss();
     reference_lock_losses++;
+    if (reference_idle_closed) lost_after_idle_close++;
     if (reference_burst_open) begin
       bit [2:0] vbytes;
       if (reference_payload_count > 0 && reference_pack.size() == 0) lost_close_held++;
@@ -391,6 +396,7 @@ module rx_path_tb;
     failed = fold_dip4(check) != word[3:0];
     eops = word[14:13];
     stored = reference_payload_count > 32 ? 32 : reference_payload_count;
+    if (failed && reference_idle_closed) failed_after_idle_close++;
 
     // Close the previous burst
     if (reference_burst_open) begin
@@ -415,6 +421,7 @@ module rx_path_tb;
     end else if (word[15]) begin
       buffer_open(int'(word[11:4]), word[12]);
     end
+    reference_idle_closed = reference_burst_open && !failed && !word[15];
     reference_burst_open = !failed && word[15];
     reference_payload_burst = reference_burst_open;
     reference_control_pending = 0;
@@ -520,6 +527,16 @@ module rx_path_tb;
     previous_eops = 2'b00;
   endtask
 
+  // Send payload words outside any burst, covered by the next DIP-4
+  task automatic send_stray(input int words);
+    for (int i = 0; i < words; i++) begin
+      logic [15:0] payload;
+      payload = 16'($urandom);
+      dip4_accumulator = rotate(dip4_accumulator) ^ payload;
+      push_word(payload, 1'b0, 1'b0, 0);
+    end
+  endtask
+
   // Drive one lane cycle onto the pins
   task automatic drive_cycle();
     logic [7:0] lane_value [4];
@@ -604,6 +621,7 @@ module rx_path_tb;
 
   // Client port and event monitors
   int      words_taken = 0;
+  int      eop_words_taken = 0;
   int      dip4_events = 0;
   int      spacing_events = 0;
   int      overflow_events = 0;
@@ -638,6 +656,7 @@ module rx_path_tb;
         client_word_t want;
         channel = int'(client_rx_header[13:6]);
         words_taken++;
+        if (client_rx_header[4]) eop_words_taken++;
         if (channel >= CHANNELS || expected[channel].size() == 0) begin
           fail($sformatf("unexpected word, header %h data %h", client_rx_header, client_rx_data));
         end else begin
@@ -674,6 +693,7 @@ module rx_path_tb;
 
   task automatic reset_counters();
     words_taken = 0;
+    eop_words_taken = 0;
     dip4_events = 0;
     spacing_events = 0;
     overflow_events = 0;
@@ -695,6 +715,8 @@ module rx_path_tb;
     failed_close_partial = 0;
     lost_close_held = 0;
     lost_close_partial = 0;
+    failed_after_idle_close = 0;
+    lost_after_idle_close = 0;
   endtask
 
   task automatic check_count(input string name, input int got, input int want);
@@ -912,6 +934,22 @@ module rx_path_tb;
     if (!lock) fail("no deskew lock on the next alignment cycle");
   endtask
 
+  // Send a burst and one idle pair so that the missing alignment cycle comes right after the pair
+  task automatic lose_lock_after_idle(input int channel, input int words, input logic [1:0] eops);
+    int cycles;
+    cycles = (4 * ((words + 3) / 4) > words + 2 ? 4 * ((words + 3) / 4) : words + 2) / 2 + 1;
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
+    send_queued();
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - cycles) run_cycles(1);
+    skip_alignment = 1;
+    send_burst(channel, 1, words, eops);
+    send_idle();
+    run_cycles(40);
+    if (lock) fail("deskew kept its lock without the alignment cycle");
+    run_cycles(ALIGN_PERIOD);
+    if (!lock) fail("no deskew lock on the next alignment cycle");
+  endtask
+
   task automatic case_errors();
     $display("case 4: DIP-4 failures and lock losses in mid-burst");
     begin_case("case 4, DIP-4 failure and lock loss");
@@ -932,11 +970,29 @@ module rx_path_tb;
     corrupt_next = 1;
     send_idle();
     send_burst(10, 1, 5, 2'b11);
+
+    // Fail the control word after an idle pair that closed a burst
+    send_burst(17, 1, 8, 2'b00);
+    send_idle();
+    corrupt_next = 1;
+    send_burst(18, 1, 4, 2'b10);
+    send_burst(17, 0, 8, 2'b10);
+    send_burst(19, 1, 5, 2'b11);
+    send_idle();
+    corrupt_next = 1;
+    send_idle();
+
+    // Put stray payload words between an idle pair that closed a burst and the next pair
+    send_burst(22, 1, 6, 2'b10);
+    send_idle();
+    send_stray(2);
+    send_burst(23, 1, 4, 2'b10);
     drain("case 4 DIP-4");
-    $display("  %0d DIP-4 failures, %0d with a held word, %0d with a partial word", dip4_events, failed_close_held,
-             failed_close_partial);
+    $display("  %0d DIP-4 failures, %0d with a held word, %0d with a partial word, %0d after an idle close",
+             dip4_events, failed_close_held, failed_close_partial, failed_after_idle_close);
     if (failed_close_held == 0 || failed_close_partial == 0)
       fail("DIP-4 failures did not meet both a held and a partial word");
+    check_count("case 4: DIP-4 failures after an idle close", failed_after_idle_close, 2);
 
     // Lose the lock with a held word and with a partial word, and another packet open
     reset_counters();
@@ -948,11 +1004,55 @@ module rx_path_tb;
     lose_lock_after(10, 16);
     send_burst(15, 0, 8, 2'b10);
     send_burst(16, 1, 9, 2'b11);
+
+    // Lose the lock right after an idle pair that closed a burst
+    lose_lock_after_idle(20, 8, 2'b00);
+    send_burst(20, 0, 8, 2'b10);
+    lose_lock_after_idle(21, 5, 2'b11);
     drain("case 4 lock loss");
-    $display("  %0d lock losses, %0d with a held word, %0d with a partial word", lock_losses, lost_close_held,
-             lost_close_partial);
+    $display("  %0d lock losses, %0d with a held word, %0d with a partial word, %0d after an idle close",
+             lock_losses, lost_close_held, lost_close_partial, lost_after_idle_close);
     if (lost_close_held == 0 || lost_close_partial == 0)
       fail("lock losses did not meet both a held and a partial word");
+    check_count("case 4: lock losses after an idle close", lost_after_idle_close, 2);
+    end_case();
+  endtask
+
+  // Case 5: packets of one burst each, with exactly one idle pair between bursts
+  task automatic case_idle_pair(input int bursts, input int words);
+    string name;
+    name = $sformatf("case 5, %0d-byte packets with one idle pair", 2 * words);
+    $display("case 5: %0d-byte packets with one idle pair between bursts, %0d bursts with pairs on each word",
+             2 * words, bursts);
+    begin_case(name);
+    for (int pair_word = 0; pair_word < 2; pair_word++) begin
+      int on_word [2];
+      string part;
+      part = $sformatf("%s, pairs on word %0d", name, pair_word);
+      send_queued();
+      reset_counters();
+
+      // Shift the stream by one word to put the pairs on word 1
+      if (pair_word == 1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+      for (int burst = 0; burst < bursts; burst++) begin
+        send_burst($urandom_range(BUSY_CHANNELS - 1), 1, words, 2'b10);
+        send_idle();
+        while (line_queue.size() > 40) run_cycles(1);
+        if (burst % 250 == 249)
+          $display("  pairs on word %0d: %0d bursts sent, %0d words taken, FIFO peak %0d, %0d overflow events",
+                   pair_word, burst + 1, words_taken, fifo_peak, overflow_events);
+      end
+      while (line_queue.size() > 2) run_cycles(1);
+      on_word = pairs_on_word;
+      check_count({part, ": idle pairs added by the sender"}, fill_pairs, 0);
+      check_count({part, ": pairs on the other word"}, on_word[1 - pair_word], 0);
+      drain(part);
+      check_count({part, ": words taken"}, words_taken, words_sent);
+      check_count({part, ": packet ends taken"}, eop_words_taken, bursts_sent);
+      $display("  pairs on word %0d: %0d bursts, %0d words taken of %0d sent, %0d packet ends", pair_word,
+               bursts_sent, words_taken, words_sent, eop_words_taken);
+      $display("  pairs on word %0d: FIFO peak %0d of 4, %0d overflow events", pair_word, fifo_peak, overflow_events);
+    end
     end_case();
   endtask
 
@@ -976,6 +1076,8 @@ module rx_path_tb;
     case_rule_a(600);
     case_latency();
     case_errors();
+    case_idle_pair(1000, 30);
+    case_idle_pair(1000, 2);
 
     // Again with the other clk_half phase
     reset_in_traffic();
