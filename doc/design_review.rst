@@ -216,9 +216,11 @@ the scan outputs gated with scan_en. The scan output gate held.
        its own. 60-byte packets with one idle pair between them make 9
        entries in 8.5 clk_half cycles and overflow the write FIFO.
      - serious
-     - Open. Proposed: order an entry as open, word, close, so that a burst
-       makes exactly ceil(n/4) entries whatever lies between bursts.
-     - none yet
+     - Fixed. An idle control word that closes a burst keeps the last word
+       and its close until the next control word, which takes them with its
+       open. The worst receive latency becomes 11.5 clk_half cycles.
+     - receive-path unit test, case 5 (1,000 bursts each of 60-byte and
+       4-byte packets with one idle pair between them)
    * - D5
      - The receiver counts its own MaxBurst1 while the far end takes its
        credit from its own register. Different settings overflow a region.

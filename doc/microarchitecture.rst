@@ -115,7 +115,11 @@ on. A payload word after it releases it alone. A marker keeps it until the
 control word, and the word then goes with that control word's close and open
 in one entry. Pads keep it too. A burst of n payload words therefore makes
 exactly ceil(n/4) entries, and rule A gives it at least ceil(n/4) clk_half
-cycles. An entry without data is written only for a control word that closes
+cycles. An idle control word that closes a burst keeps the last word and its
+close until the next control word: a payload control word then takes them
+into its entry with its open, another idle control word writes them alone,
+and a failed one writes them with entry_dip4_fail and opens nothing. This
+keeps a lone open from taking an entry after a single idle pair. An entry without data is written only for a control word that closes
 nothing stored (a burst that lost its words, or an idle control word after
 another) and has something to say: a failed DIP-4, or the close of a burst
 whose every word was dropped. The hold costs at most one lane cycle of
