@@ -58,3 +58,13 @@ means the stage did not produce the figure.
      - -
      - -
      - 04-trial-clock-tree.rst
+   * - 05
+     - 5741489
+     - testbench sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 05-testbench.rst
