@@ -40,6 +40,7 @@ module rx_buffer #(
   localparam int INDEX_WIDTH = $clog2(CHANNELS);
   localparam int ROWS = CHANNELS * BLOCKS;
   localparam int ENTRY_WIDTH = 83;
+  localparam int COUNT_WIDTH = 3;
 
   // Descriptor fields
   localparam int SOP = 6;
@@ -51,6 +52,15 @@ module rx_buffer #(
     if (block == POINTER_WIDTH'(BLOCKS - 1))
       return '0;
     return block + 1'b1;
+  endfunction
+
+  function automatic logic [COUNT_WIDTH-1:0] add_words(input logic [COUNT_WIDTH-1:0] count,
+                                                      input logic [1:0] words);
+    logic [COUNT_WIDTH:0] sum;
+    sum = (COUNT_WIDTH + 1)'(count) + (COUNT_WIDTH + 1)'(words);
+    if (sum[COUNT_WIDTH])
+      return '1;
+    return sum[COUNT_WIDTH-1:0];
   endfunction
 
   function automatic logic [8:0] row_of(input logic [INDEX_WIDTH-1:0] channel,
@@ -114,9 +124,12 @@ module rx_buffer #(
   logic [CHANNELS-1:0]      read_word;
   logic [FREE_WIDTH-1:0]    free_blocks [CHANNELS];
   logic [ARRIVED_WIDTH-1:0] arrived_blocks [CHANNELS];
-  logic [CHANNELS-1:0]      error_pending;
+  logic [COUNT_WIDTH-1:0]   error_count [CHANNELS];
   logic [CHANNELS-1:0]      error_sop;
   logic [FREE_WIDTH-1:0]    error_ahead [CHANNELS];
+  logic [COUNT_WIDTH-1:0]   later_count [CHANNELS];
+  logic [CHANNELS-1:0]      later_sop;
+  logic [FREE_WIDTH-1:0]    later_ahead [CHANNELS];
 
   // Look up the burst channel. A channel of CHANNELS or more reads some
   // other entry, which is never used because the open check discards that
@@ -127,7 +140,9 @@ module rx_buffer #(
   logic                     open_now;
   logic                     error_now;
   logic                     stored_now;
-  logic                     error_pending_now;
+  logic                     errors_waiting_now;
+  logic                     later_ahead_now;
+  logic                     later_waiting_now;
   logic [POINTER_WIDTH-1:0] write_block_now;
   logic [FREE_WIDTH-1:0]    free_now;
 
@@ -141,7 +156,9 @@ module rx_buffer #(
   assign open_now = packet_open[write_index];
   assign error_now = packet_error[write_index];
   assign stored_now = packet_stored[write_index];
-  assign error_pending_now = error_pending[write_index];
+  assign errors_waiting_now = error_count[write_index] != '0;
+  assign later_ahead_now = later_ahead[write_index] != '0;
+  assign later_waiting_now = later_count[write_index] != '0;
   assign write_block_now = write_block[write_index];
   assign free_now = free_blocks[write_index];
 
@@ -164,7 +181,11 @@ module rx_buffer #(
   assign error_checked = error_now && !check_start;
   assign stored_checked = stored_now && !check_start;
 
-  // Store the data word, starting a block where needed
+  // Store the data word, starting a block where needed. A channel with two
+  // groups of error words waiting takes no new block, because a block after
+  // the second group would need a third. Its bursts are cut as if its region
+  // were full.
+  logic                     groups_full;
   logic                     store_try;
   logic                     region_full;
   logic                     store;
@@ -178,7 +199,8 @@ module rx_buffer #(
   logic [POINTER_WIDTH-1:0] block_after;
 
   assign store_try = head_valid && head_data_valid && keep && !cut;
-  assign region_full = store_try && !half_block && free_now == '0;
+  assign groups_full = later_waiting_now || (check_missing_eop && errors_waiting_now && later_ahead_now);
+  assign region_full = store_try && !half_block && (free_now == '0 || groups_full);
   assign store = store_try && !region_full;
   assign allocate = store && !half_block;
   assign store_block = half_block ? current_block : write_block_now;
@@ -195,7 +217,10 @@ module rx_buffer #(
   logic ends;
   logic end_on_word;
   logic end_error;
+  logic make_missing;
+  logic make_empty;
   logic make_error;
+  logic [1:0] make_words;
   logic make_error_sop;
   logic dip4_fail;
 
@@ -205,10 +230,13 @@ module rx_buffer #(
   assign end_error = head_close_error || error_data;
   assign dip4_fail = head_valid && head_dip4_fail;
 
-  // Only one error word waits per channel, so a second one for the same
-  // channel is not made until the first has left.
-  assign make_error = (check_missing_eop || (ends && !pending_after)) && !error_pending_now;
-  assign make_error_sop = check_missing_eop ? !stored_now : !stored_data;
+  // Make up to two error words, the packet that a missing eop ends first.
+  // Only the first can lack sop.
+  assign make_missing = check_missing_eop;
+  assign make_empty = ends && !pending_after;
+  assign make_error = make_missing || make_empty;
+  assign make_words = 2'(make_missing) + 2'(make_empty);
+  assign make_error_sop = make_missing ? !stored_now : !stored_data;
 
   // Descriptor write
   logic       descriptor_write;
@@ -306,10 +334,10 @@ module rx_buffer #(
     .last_word   (last_word)
   );
 
-  // Requests of the read side. A channel may send its error word once the
-  // blocks ahead of it have gone, or a stored word other than the pending
-  // last word of the open burst. That word is next to read only when its
-  // block is the one block in use.
+  // Requests of the read side. A channel may send a word of its first error
+  // group once the blocks ahead of it have gone, or a stored word other than
+  // the pending last word of the open burst. That word is next to read only
+  // when its block is the one block in use.
   logic [CHANNELS-1:0] due;
   logic [CHANNELS-1:0] request;
   logic [CHANNELS-1:0] end_of_block;
@@ -327,7 +355,7 @@ module rx_buffer #(
       used = free_blocks[channel] != FREE_WIDTH'(BLOCKS);
       pending_hit = pending_valid && write_select[channel] && free_blocks[channel] == FREE_WIDTH'(BLOCKS - 1)
                     && read_word[channel] == pending_word;
-      due[channel] = error_pending[channel] && error_ahead[channel] == '0;
+      due[channel] = error_count[channel] != '0 && error_ahead[channel] == '0;
       request[channel] = due[channel] || (used && !pending_hit);
       end_of_block[channel] = read_word[channel] || !channel_last[read_block[channel]];
     end
@@ -388,19 +416,28 @@ module rx_buffer #(
       packet_error <= '0;
       packet_stored <= '0;
       read_word <= '0;
-      error_pending <= '0;
       error_sop <= '0;
+      later_sop <= '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         write_block[channel] <= '0;
         read_block[channel] <= '0;
         free_blocks[channel] <= FREE_WIDTH'(BLOCKS);
         arrived_blocks[channel] <= '0;
+        error_count[channel] <= '0;
         error_ahead[channel] <= '0;
+        later_count[channel] <= '0;
+        later_ahead[channel] <= '0;
       end
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic open_next;
-        logic selected;
+        logic                   open_next;
+        logic                   selected;
+        logic [COUNT_WIDTH-1:0] count;
+        logic                   sop;
+        logic [FREE_WIDTH-1:0]  ahead;
+        logic [COUNT_WIDTH-1:0] later;
+        logic                   later_first_sop;
+        logic [FREE_WIDTH-1:0]  between;
         selected = write_select[channel];
 
         // Packet state of the burst channel, then DIP-4 errors on every open packet
@@ -433,18 +470,63 @@ module rx_buffer #(
           end
         end
 
-        // Queue an error word behind the blocks in use, counting them down
-        // as they are freed
-        if (selected && make_error) begin
-          error_pending[channel] <= 1'b1;
-          error_sop[channel] <= make_error_sop;
-          error_ahead[channel] <= FREE_WIDTH'(BLOCKS) - free_now - FREE_WIDTH'(freeing[channel]);
-        end else begin
-          if (issue && grant[channel] && due[channel])
-            error_pending[channel] <= 1'b0;
-          if (freeing[channel] && error_ahead[channel] != '0)
-            error_ahead[channel] <= error_ahead[channel] - 1'b1;
+        // Queue error words in at most two groups. Each group holds
+        // consecutive error words, leaves once the blocks ahead of it are
+        // freed, and has sop on its first word only. Until the later group
+        // gets a word, its block count grows with every block stored after
+        // the first group.
+        count = error_count[channel];
+        sop = error_sop[channel];
+        ahead = error_ahead[channel];
+        later = later_count[channel];
+        later_first_sop = later_sop[channel];
+        between = later_ahead[channel];
+
+        // Send one word of the first group, or count down a freed block
+        if (issue && grant[channel] && due[channel]) begin
+          count = count - 1'b1;
+          sop = 1'b1;
         end
+        if (freeing[channel] && ahead != '0)
+          ahead = ahead - 1'b1;
+
+        // Move the later group up when the first has gone
+        if (count == '0 && later != '0) begin
+          count = later;
+          sop = later_first_sop;
+          ahead = between;
+          later = '0;
+          between = '0;
+        end
+
+        // Queue new words behind every stored block, joining the last group when
+        // no block came after it. A full count drops the word.
+        if (selected && make_error) begin
+          if (count == '0) begin
+            count = COUNT_WIDTH'(make_words);
+            sop = make_error_sop;
+            ahead = FREE_WIDTH'(BLOCKS) - free_now - FREE_WIDTH'(freeing[channel]);
+            between = '0;
+          end else if (later != '0) begin
+            later = add_words(later, make_words);
+          end else if (between == '0) begin
+            count = add_words(count, make_words);
+          end else begin
+            later = COUNT_WIDTH'(make_words);
+            later_first_sop = make_error_sop;
+          end
+        end
+
+        // Count blocks stored after the first group
+        if (selected && allocate && count != '0 && later == '0)
+          between = between + 1'b1;
+
+        error_count[channel] <= count;
+        error_sop[channel] <= sop;
+        error_ahead[channel] <= ahead;
+        later_count[channel] <= later;
+        later_sop[channel] <= later_first_sop;
+        later_ahead[channel] <= between;
       end
     end
   end

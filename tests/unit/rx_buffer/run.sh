@@ -7,6 +7,7 @@ seed=${2:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 clock_gate=${CLOCK_GATE:-$root/rtl/clock_gate.sv}
+rx_buffer=${RX_BUFFER:-$root/rtl/rx_buffer.sv}
 build=$root/build/unit/rx_buffer_$channels
 
 echo "building rx_buffer unit test, CHANNELS $channels"
@@ -16,7 +17,7 @@ verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   -DFUNCTIONAL -DUNIT_DELAY= -GCHANNELS="$channels" \
   --top-module rx_buffer_tb --Mdir "$build" -o rx_buffer_tb \
   "$root/tests/unit/rx_buffer/rx_buffer_tb.sv" \
-  "$root/rtl/rx_buffer.sv" \
+  "$rx_buffer" \
   "$root/rtl/rx_buffer_fifo.sv" \
   "$root/rtl/rx_buffer_arbiter.sv" \
   "$root/rtl/rx_buffer_output.sv" \

@@ -9,6 +9,7 @@ module rx_buffer_tb;
   localparam int FREE_WIDTH = $clog2(BLOCKS + 1);
   localparam int ARRIVED_WIDTH = FREE_WIDTH + 1;
   localparam realtime LANE_HALF_PERIOD = 5.144ns;
+  localparam int ERROR_WORDS_MAX = 7;
 
   typedef struct {
     bit          data_valid;
@@ -28,6 +29,7 @@ module rx_buffer_tb;
     bit [63:0] data;
     bit [13:0] header;
     bit        block_end;
+    bit        error_word;
   } word_t;
 
   // Clocks as clock_reset makes them: clk_half is high for one lane
@@ -111,6 +113,7 @@ module rx_buffer_tb;
   // Test state
   int errors = 0;
   int words_taken = 0;
+  int error_words_taken = 0;
   int ready_percent = 100;
   int gap_min = 1;
   int gap_max = 1;
@@ -130,6 +133,8 @@ module rx_buffer_tb;
   bit      model_stored [CHANNELS];
   int      model_free [CHANNELS];
   int      model_arrived [CHANNELS];
+  int      landed_ahead [CHANNELS];
+  int      dropped_error_words;
   bit      burst_active;
   bit [7:0] burst_channel;
   bit      burst_discard;
@@ -162,7 +167,9 @@ module rx_buffer_tb;
       model_stored[channel] = 0;
       model_free[channel] = BLOCKS;
       model_arrived[channel] = 0;
+      landed_ahead[channel] = 0;
     end
+    dropped_error_words = 0;
     burst_active = 0;
     pending_valid = 0;
     expect_bad_channel = 0;
@@ -182,13 +189,61 @@ module rx_buffer_tb;
     expected_count[channel]++;
   endtask
 
+  // Words of a channel that are still to be read from the buffer, in order
+  function automatic void unread_words(input int channel, output word_t words [$]);
+    int skip;
+    words.delete();
+    skip = landed_ahead[channel];
+    foreach (expected[index]) begin
+      if (expected[index].header[13:6] == 8'(channel)) begin
+        if (skip > 0)
+          skip--;
+        else
+          words.push_back(expected[index]);
+      end
+    end
+  endfunction
+
+  // Error words wait in at most two groups of consecutive words, each of at
+  // most ERROR_WORDS_MAX words
+  function automatic int error_groups(input word_t words [$]);
+    int groups;
+    groups = 0;
+    foreach (words[index]) begin
+      if (words[index].error_word && (index == 0 || !words[index-1].error_word))
+        groups++;
+    end
+    return groups;
+  endfunction
+
+  function automatic int last_group_size(input word_t words [$]);
+    int size;
+    size = 0;
+    for (int index = words.size() - 1; index >= 0 && words[index].error_word; index--)
+      size++;
+    return size;
+  endfunction
+
   task automatic model_error_word(input int channel);
     word_t word;
+    word_t words [$];
+    unread_words(channel, words);
+    if (last_group_size(words) >= ERROR_WORDS_MAX) begin
+      dropped_error_words++;
+      return;
+    end
     word.data = '0;
     word.header = header_of(channel, !model_stored[channel], 1, 0, 1);
     word.block_end = 0;
+    word.error_word = 1;
     model_push(channel, word);
   endtask
+
+  function automatic bit groups_full(input int channel);
+    word_t words [$];
+    unread_words(channel, words);
+    return error_groups(words) >= 2;
+  endfunction
 
   task automatic model_entry(input entry_t entry);
     int channel;
@@ -196,7 +251,7 @@ module rx_buffer_tb;
 
     // Data
     if (entry.data_valid && burst_active && !burst_discard && !burst_cut) begin
-      if (!burst_half_block && model_free[channel] == 0) begin
+      if (!burst_half_block && (model_free[channel] == 0 || groups_full(channel))) begin
         burst_cut = 1;
         model_error[channel] = 1;
         expect_region_full++;
@@ -206,6 +261,7 @@ module rx_buffer_tb;
         pending.data = entry.data;
         pending.header = header_of(channel, !model_stored[channel], 0, 0, 0);
         pending.block_end = burst_half_block;
+        pending.error_word = 0;
         pending_valid = 1;
         if (!burst_half_block) begin
           model_free[channel]--;
@@ -383,11 +439,12 @@ module rx_buffer_tb;
             end
           end
           expected_count[channel]--;
+          landed_ahead[channel]--;
+          if (word.error_word)
+            error_words_taken++;
           if (word.data != client_rx_data || word.header != client_rx_header)
             fail($sformatf("channel %0d got header %h data %h, expected header %h data %h", channel,
                            client_rx_header, client_rx_data, word.header, word.data));
-          if (word.block_end)
-            model_free[channel]++;
           if (check_fairness) begin
             for (int other = 0; other < CHANNELS; other++) begin
               if (other == channel || expected_count[other] == 0)
@@ -397,6 +454,22 @@ module rx_buffer_tb;
               if (since_turn[other] > CHANNELS)
                 fail($sformatf("channel %0d waited more than %0d words", other, CHANNELS));
             end
+          end
+        end
+      end
+      // Free a block once its last word lands in the output registers
+      if (u_rx_buffer.u_output.land_valid) begin
+        int channel;
+        word_t words [$];
+        channel = u_rx_buffer.u_output.land_header[13:6];
+        if (channel < CHANNELS) begin
+          unread_words(channel, words);
+          if (words.size() == 0) begin
+            fail($sformatf("word of channel %0d read with nothing expected", channel));
+          end else begin
+            if (words[0].block_end)
+              model_free[channel]++;
+            landed_ahead[channel]++;
           end
         end
       end
@@ -730,6 +803,115 @@ module rx_buffer_tb;
     drain("region full");
   endtask
 
+  // Let the client take exactly this many words, then hold it off again
+  task automatic take_words(input int count);
+    int target;
+    target = words_taken + count;
+    @(posedge clk_half);
+    ready_percent = 100;
+    while (words_taken < target) begin
+      @(posedge clk_half);
+      #1ps;
+    end
+    ready_percent = 0;
+    wait_half(6);
+  endtask
+
+  // Fill the three output registers from another channel, so that the
+  // tested channel is read only when the client takes words
+  task automatic hold_output(input int channel);
+    int other;
+    other = channel == 0 ? 1 : 0;
+    ready_percent = 0;
+    gap_min = 1;
+    gap_max = 1;
+    wait_half(2);
+    send_burst(other, 1, 3, 1);
+    wait_sent();
+    wait_half(4);
+  endtask
+
+  function automatic int channel_free(input int channel);
+    return int'(rx_free_blocks[channel*FREE_WIDTH +: FREE_WIDTH]);
+  endfunction
+
+  task automatic test_cut_packets();
+    int channel;
+    int dropped;
+    int taken;
+    channel = 21 % CHANNELS;
+    taken = error_words_taken;
+
+    // Fill the region and end its packet with an error word
+    hold_output(channel);
+    send_open(channel, 1);
+    send_data(2 * BLOCKS + 3);
+    send_close(0, 0, 0);
+    send_burst(channel, 0, 2, 1);
+
+    // Cut whole packets behind it, one of them ended by a missing eop and
+    // followed by a packet with no words, until the count is full
+    for (int packet = 0; packet < 3; packet++)
+      send_burst(channel, 1, 2, 1);
+    send_burst(channel, 1, 2, 0);
+    send_open(channel, 1);
+    send_close(1, 0, 0);
+    send_burst(channel, 1, 3, 1);
+    wait_sent();
+    $display("%t cut packets: %0d words of channel %0d wait, %0d error words dropped", $realtime,
+             expected_count[channel], channel, dropped_error_words);
+    if (dropped_error_words != 0)
+      fail("cut packets: an error word was dropped below the count limit");
+
+    // Two more cut packets go over the count
+    send_burst(channel, 1, 2, 1);
+    send_burst(channel, 1, 1, 1);
+    wait_sent();
+    if (dropped_error_words != 2)
+      fail($sformatf("cut packets: %0d error words dropped over the count, expected 2", dropped_error_words));
+    drain("cut packets");
+    $display("%t cut packets: %0d error words taken", $realtime, error_words_taken - taken);
+    if (error_words_taken - taken != ERROR_WORDS_MAX)
+      fail($sformatf("cut packets: %0d error words taken, expected %0d", error_words_taken - taken,
+                     ERROR_WORDS_MAX));
+    taken = error_words_taken;
+
+    // Store a full packet, then cut one behind it
+    hold_output(channel);
+    send_burst(channel, 1, 2 * BLOCKS, 1);
+    send_burst(channel, 1, 2, 1);
+    wait_sent();
+    if (channel_free(channel) != 0)
+      fail("cut packets: region not full");
+
+    // Free one block, store a packet in it, and cut two more
+    take_words(2);
+    if (channel_free(channel) != 1)
+      fail($sformatf("cut packets: %0d blocks free after one was read", channel_free(channel)));
+    send_burst(channel, 1, 1, 1);
+    send_burst(channel, 1, 2, 1);
+    send_burst(channel, 1, 3, 1);
+    wait_sent();
+
+    // With two groups waiting a free block takes no packet
+    take_words(2);
+    if (channel_free(channel) != 1)
+      fail($sformatf("cut packets: %0d blocks free after a second was read", channel_free(channel)));
+    dropped = dropped_error_words;
+    send_burst(channel, 1, 1, 1);
+    for (int packet = 0; packet < 6; packet++)
+      send_burst(channel, 1, 2, 1);
+    wait_sent();
+    if (dropped_error_words - dropped != 2)
+      fail($sformatf("cut packets: %0d error words of the second group dropped, expected 2",
+                     dropped_error_words - dropped));
+    drain("cut mixture");
+    $display("%t cut mixture: %0d error words taken", $realtime, error_words_taken - taken);
+    if (error_words_taken - taken != ERROR_WORDS_MAX + 1)
+      fail($sformatf("cut mixture: %0d error words taken, expected %0d", error_words_taken - taken,
+                     ERROR_WORDS_MAX + 1));
+  endtask
+
   task automatic test_overflow();
     gap_min = 0;
     gap_max = 0;
@@ -818,6 +1000,7 @@ module rx_buffer_tb;
     test_throughput();
     test_errors();
     test_region_full();
+    test_cut_packets();
     test_overflow();
     test_random(300);
     test_reset_in_traffic();
