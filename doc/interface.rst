@@ -506,7 +506,14 @@ Errors
      - SPACING_ERRORS
 
 A packet that has to end with err but has no stored word left ends with an
-error word: data 0, vbytes 0, eop 1, err 1, sop as it would have been.
+error word: data 0, vbytes 0, eop 1, err 1, sop as it would have been. It
+leaves after every word and error word that arrived before it on its channel.
+A channel keeps its waiting error words in at most two groups, a group being
+a run of error words with no stored block between them, of at most seven
+words each. A packet that stored no word and would join a full group shows
+nothing at the port, and its cut bursts are counted in RX_REGION_FULL. While
+a second group waits, the channel takes no new block, and a burst that would
+start one is cut as into a full region.
 
 Register ring
 -------------

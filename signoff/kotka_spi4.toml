@@ -17,3 +17,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The SRAM model gives its read data 3 ns after the falling edge and unknown
+# data 1 ns after the rising edge, as the macro does, and those delays are its
+# function.
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "its read and hold delays are the macro's timing, which the buffers rely on"
