@@ -415,8 +415,13 @@ total                                                22
 22 lane cycles are 11 clk_half cycles, one inside the limit of 12. The first
 draft reached 25 lane cycles (12.5 clk_half cycles), and comma alignment in
 the input register's cycle and the direct capture of read data removed three
-(R4). The workload run prints FIGURE rx_latency_half_cycles, which sign-off
-holds to 12.
+(R4). Two later costs are not in the table. A finished word waits until the
+stream shows whether its burst goes on, and a burst's close waits across one
+idle pair, so that the write FIFO keeps to the data rate. The receive-path
+unit test measures 11.0 clk_half cycles on a clk_half edge and 11.5 between
+edges in the worst case, for a burst of 8 payload words followed by an idle
+pair. The latency run of the testbench prints FIGURE rx_latency_half_cycles,
+which sign-off holds to 12.
 
 Area and outline
 ----------------
@@ -436,7 +441,11 @@ total                                      39,500    0.62 mm2
 
 The first estimate of 0.45 mm2 was too small, because the 14,800 scan flops
 alone are 0.42 mm2 (R10). CHANNELS is set after the first synthesis to bring
-the cell count nearest 38,000, at about 90 cells per channel.
+the cell count nearest 38,000. The first synthesis gave 66,338 cells at 64
+channels and 50,547 at 32, about 500 cells a channel, so CHANNELS is 32. The
+synthesized standard-cell area at 32 channels is 0.58 mm2, or 0.68 mm2 with
+every flop counted as its scan flop, and the floorplan sizes the core from
+that figure (runs 01 and 02).
 
 Utilization counts standard cells and macros over the core, as the floorplan
 and the sign-off report count it.
