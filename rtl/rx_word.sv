@@ -356,11 +356,12 @@ module rx_word (
                 data_valid_now = 1'b1;
                 data_now = pack_data_next;
               end
-              if (pack_count_next == 2'd0) begin
-                pack_data_next = {word, 48'd0};
-              end else begin
-                pack_data_next[63 - 16 * pack_count_next -: 16] = word;
-              end
+              case (pack_count_next)
+                2'd0: pack_data_next = {word, 48'd0};
+                2'd1: pack_data_next[47:32] = word;
+                2'd2: pack_data_next[31:16] = word;
+                default: pack_data_next[15:0] = word;
+              endcase
               pack_held_next = pack_count_next == 2'd3;
               pack_count_next = pack_count_next + 2'd1;
             end

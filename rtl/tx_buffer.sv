@@ -374,7 +374,7 @@ module tx_buffer #(
   end
 
   // Read the current burst one word per cycle
-  assign current_descriptor = descriptor[7*current_global +: 7];
+  assign current_descriptor = descriptor[7 * int'(current_global) +: 7];
   assign read_issue = current_valid && burst_word_space;
   assign read_block_last = current_word || (current_descriptor[DESC_EOP] && !current_descriptor[DESC_END_WORD]);
   assign read_burst_last = read_block_last && (current_left == 3'd1);
