@@ -68,3 +68,23 @@ means the stage did not produce the figure.
      - -
      - -
      - 05-testbench.rst
+   * - 06
+     - 87aa07e
+     - detailed placement, equivalence, four-state
+     - -1.12 (reset bound)
+     - -1.12
+     - +0.08
+     - -
+     - -
+     - 844,599
+     - 06-reset-bound.rst
+   * - 07
+     - 7692030
+     - clock tree, timing repair, functional sign-off
+     - +0.050
+     - 0
+     - +0.150
+     - -
+     - -
+     - 862,246
+     - 07-landing.rst
