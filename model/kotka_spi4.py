@@ -9,6 +9,7 @@ CHANNELS = 32
 BLOCKS = 512 // CHANNELS
 BLOCK_WORDS = 8
 MAX_BURST_WORDS = 32
+ERROR_GROUP_WORDS = 7
 ALIGN_PERIOD = 1024
 SLOTS = 128
 FRAME_BYTES = 33
@@ -431,6 +432,7 @@ class LineWriter:
         self.pad_due = 0
         self.words = 0
         self.pair_positions = []
+        self.start_rd = [-1, -1, -1, -1]
 
     # cycle bookkeeping
     def next_cycle(self):
@@ -534,7 +536,7 @@ class LineWriter:
     # symbols
     def symbols(self):
         """Encode every cycle: returns a list of (four codes, ready, flags)."""
-        rd = [-1, -1, -1, -1]
+        rd = list(self.start_rd)
         result = []
         for kind, words, ready, flags in self.cycles:
             codes = []
@@ -578,9 +580,9 @@ def check_commas(symbol_cycles):
 
 
 # Line receiver
-def parse_symbols(symbol_cycles):
+def parse_symbols(symbol_cycles, start_rd=(-1, -1, -1, -1)):
     """Decode an aligned, deskewed stream into words, deleting alignment cycles."""
-    rd = [-1, -1, -1, -1]
+    rd = list(start_rd)
     words = []
     for cycle, (codes, _, _) in enumerate(symbol_cycles):
         decoded = []
@@ -641,6 +643,9 @@ class Receiver:
         self.packet_words = [0] * 256
         self.last_word = [None] * 256
         self.used_blocks = [0] * 256
+        self.error_groups = [0] * 256
+        self.group_words = [0] * 256
+        self.block_after_group = [False] * 256
         self.drain = True
         self.burst = None
         self.acc = 0
@@ -654,6 +659,8 @@ class Receiver:
     def set_drain(self, drain):
         if drain and not self.drain:
             self.used_blocks = [0] * 256
+            self.error_groups = [0] * 256
+            self.group_words = [0] * 256
         self.drain = drain
 
     # buffer side
@@ -679,6 +686,9 @@ class Receiver:
             word.merge = True
             self._deliver(word)
         else:
+            if not self._join_group(channel):
+                self._finish_packet(channel)
+                return
             word = RxWord(channel, 1 if self.packet_words[channel] == 0 else 0, 0)
             word.eop = 1
             word.err = 1
@@ -689,17 +699,32 @@ class Receiver:
             self._deliver(word)
         self._finish_packet(channel)
 
+    def _join_group(self, channel):
+        """Place a waiting error word in its channel's groups; False if it shows nothing."""
+        if self.drain:
+            return True
+        if self.error_groups[channel] == 0 or self.block_after_group[channel]:
+            self.error_groups[channel] += 1
+            self.group_words[channel] = 1
+            self.block_after_group[channel] = False
+            return True
+        if self.group_words[channel] >= ERROR_GROUP_WORDS and self.packet_words[channel] == 0:
+            return False
+        self.group_words[channel] += 1
+        return True
+
     def _store(self, burst, data, byte_count, known):
         if burst["cut"]:
             return
         channel = burst["channel"]
         if burst["stored"] % 2 == 0 and not self.drain:
-            if self.used_blocks[channel] >= BLOCKS + self.read_ahead:
+            if self.used_blocks[channel] >= BLOCKS + self.read_ahead or self.error_groups[channel] >= 2:
                 burst["cut"] = True
                 self.sticky[channel] = True
                 self.counters["RX_REGION_FULL"] += 1
                 return
             self.used_blocks[channel] += 1
+            self.block_after_group[channel] = True
         word = RxWord(channel, 1 if burst["sop"] and burst["stored"] == 0 else 0, data)
         word.optional = not self.drain and self.used_blocks[channel] > BLOCKS
         word.vbytes = byte_count & 7

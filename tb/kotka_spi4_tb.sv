@@ -47,6 +47,7 @@ module kotka_spi4_tb;
     void'($value$plusargs("period_ns=%f", lane_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("turn_words=%d", turn_limit));
     forever #(lane_period / 2.0) clk_lane = !clk_lane;
   end
 
@@ -78,6 +79,7 @@ module kotka_spi4_tb;
   bit [39:0] line_cycles[$];
   int lane_skew[4] = '{0, 0, 0, 0};
   int lane_slip[4] = '{0, 0, 0, 0};
+  bit lane_start_rd[4] = '{0, 0, 0, 0};
   bit [9:0] delay_line[4][8];
   bit [9:0] previous_symbol[4];
   bit [39:0] next_rx_symbols;
@@ -135,6 +137,18 @@ module kotka_spi4_tb;
   longint rx_bytes = 0;
   longint rx_words_taken = 0;
 
+  // Client RX turns: words of bursts closed on the receive line at least RELEASE_CYCLES ago are surely releasable
+  localparam int RELEASE_CYCLES = 40;
+  bit turns_on = 0;
+  int turn_limit = 2 * CHANNELS;
+  int worst_turn_wait = 0;
+  longint closed_cycle[$];
+  int closed_channel[$];
+  int closed_words[$];
+  longint releasable_words[CHANNELS];
+  longint taken_words[CHANNELS];
+  int turn_wait[CHANNELS];
+
   // Blocks that left on the transmit line and have not yet been taken at client RX
   longint blocks_sent[CHANNELS];
   longint blocks_freed[CHANNELS];
@@ -174,6 +188,11 @@ module kotka_spi4_tb;
     while (rx_line.done.size() > 0) begin
       burst_record burst = rx_line.done.pop_front();
       status_rule.arrived(burst);
+      if (!burst.failed && burst.channel >= 0 && burst.channel < CHANNELS) begin
+        closed_cycle.push_back(lane_cycle);
+        closed_channel.push_back(burst.channel);
+        closed_words.push_back((burst.data.size() + 7) / 8);
+      end
     end
     while (rx_line.framer.frames.size() > 0) credits.frame(rx_line.framer.frames.pop_front());
     rx_line.framer.decided.delete();
@@ -357,6 +376,7 @@ module kotka_spi4_tb;
     rx_hold_data = client_rx_data;
     rx_hold_header = client_rx_header;
     if (rx_taken) client_rx_word(client_rx_data, client_rx_header);
+    check_turns(rx_taken, client_rx_header[13:6]);
 
     // transmit side
     if (tx_taken) begin
@@ -367,6 +387,41 @@ module kotka_spi4_tb;
     tx_next_valid = tx_raw_valid;
     tx_next_data = tx_raw_data;
     tx_next_header = tx_raw_header;
+  endfunction
+
+  // Count the words that other channels take while a channel surely has a word to release
+  function automatic void check_turns(bit taken, int channel);
+    while (closed_cycle.size() > 0 && closed_cycle[0] + RELEASE_CYCLES <= lane_cycle) begin
+      releasable_words[closed_channel[0]] += closed_words[0];
+      void'(closed_cycle.pop_front());
+      void'(closed_channel.pop_front());
+      void'(closed_words.pop_front());
+    end
+    if (taken && channel < CHANNELS) taken_words[channel]++;
+    for (int other = 0; other < CHANNELS; other++) begin
+      if (!turns_on || client_rx_ready !== 1'b1 || !rst_n || releasable_words[other] <= taken_words[other]
+          || (taken && other == channel)) begin
+        turn_wait[other] = 0;
+        continue;
+      end
+      if (!taken) continue;
+      turn_wait[other]++;
+      if (turn_wait[other] > worst_turn_wait) worst_turn_wait = turn_wait[other];
+      if (turn_wait[other] == turn_limit + 1)
+        bench_error($sformatf("channel %0d waits %0d client RX words of other channels with a word to release",
+                              other, turn_wait[other]));
+    end
+  endfunction
+
+  function automatic void clear_turns();
+    closed_cycle.delete();
+    closed_channel.delete();
+    closed_words.delete();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      releasable_words[channel] = 0;
+      taken_words[channel] = 0;
+      turn_wait[channel] = 0;
+    end
   endfunction
 
   function automatic void client_rx_word(bit [63:0] data, bit [13:0] header);
@@ -622,6 +677,7 @@ module kotka_spi4_tb;
     tx_board.clear();
     tx_flush();
     for (int channel = 0; channel < 256; channel++) rx_packet_words[channel] = 0;
+    clear_turns();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       blocks_sent[channel] = 0;
       blocks_freed[channel] = 0;
@@ -773,6 +829,7 @@ module kotka_spi4_tb;
     for (int index = 0; index < 16384; index++) stream_memory[index] = 0;
     for (int index = 0; index < 4096; index++) expect_memory[index] = 0;
     for (int index = 0; index < 64; index++) setup_memory[index] = 0;
+    lane_start_rd = '{0, 0, 0, 0};
     $readmemh({path, "_stream.hex"}, stream_memory);
     $readmemh({path, "_expect.hex"}, expect_memory);
     $readmemh({path, "_setup.hex"}, setup_memory);
@@ -783,11 +840,14 @@ module kotka_spi4_tb;
       if (setup_memory[index][63:56] == 8'd5) begin
         lane_skew[setup_memory[index][55:40]] = setup_memory[index][7:0];
         lane_slip[setup_memory[index][55:40]] = setup_memory[index][15:8];
+      end else if (setup_memory[index][63:56] == 8'd6) begin
+        lane_start_rd[setup_memory[index][55:40]] = setup_memory[index][0];
       end
     override_lanes();
-    $display("case %s: %0d cycles, lane skew %0d %0d %0d %0d, bit slip %0d %0d %0d %0d", name, stream_length,
-             lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
-             lane_slip[0], lane_slip[1], lane_slip[2], lane_slip[3]);
+    $display("case %s: %0d cycles, lane skew %0d %0d %0d %0d, bit slip %0d %0d %0d %0d, start RD+ %b%b%b%b", name,
+             stream_length, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
+             lane_slip[0], lane_slip[1], lane_slip[2], lane_slip[3],
+             lane_start_rd[0], lane_start_rd[1], lane_start_rd[2], lane_start_rd[3]);
     check_lanes();
   endtask
 
@@ -802,6 +862,7 @@ module kotka_spi4_tb;
   endtask
 
   task automatic start_sender();
+    for (int lane = 0; lane < 4; lane++) rx_line.lane_rd[lane] = lane_start_rd[lane];
     stream_index = 0;
     sender_filler = 0;
     content_cycle = -1;
@@ -870,6 +931,20 @@ module kotka_spi4_tb;
     $display("%t counters cleared, test content follows", $realtime);
   endtask
 
+  // Expect deskew lock from the stream's first alignment cycle, before the second one can give it
+  task automatic expect_first_lock();
+    bit [31:0] state;
+    wait (stream_index >= 200);
+    reg_read(REG_STATE, state);
+    if (stream_index >= ALIGN_PERIOD)
+      bench_error("ring read of STATE ran past the second alignment cycle");
+    else if (!state[0])
+      bench_error($sformatf("no deskew lock at stream cycle %0d after the first alignment cycle (STATE %08h)",
+                            stream_index, state));
+    else
+      $display("%t deskew lock from the first alignment cycle", $realtime);
+  endtask
+
   task automatic run_directed(string name);
     load_case(name);
     loopback = 0;
@@ -882,11 +957,13 @@ module kotka_spi4_tb;
     start_sender();
     fork
       directed_setup(name);
+      expect_first_lock();
       begin
+        int fed[7] = '{0, 1, 2, 3, 4, 8, 16};
         @(clear_mark);
         if (name == "spacing")
           for (int packet = 0; packet < 6; packet++)
-            for (int channel = 0; channel < 4; channel++) tx_queue_packet(channel, 8 + $urandom % 120);
+            foreach (fed[index]) tx_queue_packet(fed[index], 8 + $urandom % 120);
       end
     join
     if (name == "errors") begin
@@ -982,6 +1059,7 @@ module kotka_spi4_tb;
     follow_stream_ready = 0;
     rx_ready_setting = 1;
     expect_no_framing = 0;
+    turns_on = 1;
     apply_reset();
     wait_link();
     expect_flow_defaults();
@@ -1088,6 +1166,10 @@ module kotka_spi4_tb;
     set_lanes(0, 3, 2, 1, 0, 5, 1, 0);
     start_loopback();
     for (int packet = 0; packet < 200; packet++) begin
+
+      // hold client RX off for a while, so that many channels have words waiting when it resumes
+      if (packet == 60) rx_ready_setting = 0;
+      if (packet == 110) rx_ready_setting = 1;
       tx_queue_packet((7 * packet) % CHANNELS, 1 + $urandom % 100);
       lane_cycles(5 + $urandom % 40);
     end
@@ -1187,6 +1269,7 @@ module kotka_spi4_tb;
     expect_drained("channel 21 within LOOPMAX");
 
     // a loop longer than LOOPMAX overflows the region
+    turns_on = 0;
     // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
     // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
     configure(REG_LOOPMAX, 0, 0);
@@ -1366,6 +1449,9 @@ module kotka_spi4_tb;
   int timeout_us = 400;
 
   task automatic finish_run();
+    if (turns_on || worst_turn_wait > 0)
+      $display("client RX turns: at most %0d words of other channels while a channel had a word to release, limit %0d",
+               worst_turn_wait, turn_limit);
     $display("transmit line: %0d alignment cycles, %0d bursts, %0d good and %0d bad status frames, %0d framing-only bytes",
              tx_line.align_cycles, tx_line.bursts_closed, tx_line.framer.good_frames, tx_line.framer.bad_frames,
              tx_line.framer.framing_bytes);

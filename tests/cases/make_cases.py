@@ -21,6 +21,7 @@ SETUP_EQUAL = 2
 SETUP_AT_LEAST = 3
 SETUP_AT_MOST = 4
 SETUP_LANE = 5
+SETUP_DISPARITY = 6
 
 CLEAR_CYCLE = 1100
 LATENCY_CHANNEL = 20
@@ -90,12 +91,15 @@ class Case:
         assert max(delays) - min(delays) <= 4, delays
         for lane, (skew, slip) in enumerate(zip(skews, slips)):
             self.setup.append((SETUP_LANE, lane, (slip << 8) | skew))
+        for lane, disparity in enumerate(self.writer.start_rd):
+            if disparity > 0:
+                self.setup.append((SETUP_DISPARITY, lane, 1))
 
     def run_model(self):
         """Run the receive model over the encoded stream, following the ready bit."""
         symbols = self.writer.symbols()
         model.check_commas(symbols)
-        words = model.parse_symbols(symbols)
+        words = model.parse_symbols(symbols, self.writer.start_rd)
         receiver = model.Receiver()
         for word in words:
             ready = symbols[word["cycle"]][1]
@@ -139,8 +143,11 @@ def case_spacing():
     """Bursts at the spacing limit on both word positions, status at the full rate."""
     generator = random.Random(11)
     writer = model.LineWriter(seed=11)
-    patterns = [credit_pattern(starving=(0, 1, 2, 3)), credit_pattern(hungry=(0, 1, 2, 3)),
-                credit_pattern(starving=(1, 3))]
+    # channels one bit apart, one starving and the other satisfied with data waiting on both
+    fed = (0, 1, 2, 3, 4, 8, 16)
+    patterns = [credit_pattern(starving=(0, 3)), credit_pattern(starving=(1, 2, 4, 8, 16)),
+                credit_pattern(starving=fed), credit_pattern(starving=(0, 3)),
+                credit_pattern(starving=(1, 2, 4, 8, 16)), credit_pattern(hungry=fed)]
     preamble(writer, patterns)
 
     # 9-byte packets back to back, pairs on word 0 and then word 1
@@ -228,6 +235,7 @@ def case_dip4():
     """A control word with a flipped address in mid-packet, as in review finding R8."""
     generator = random.Random(13)
     writer = model.LineWriter(seed=13)
+    writer.start_rd = [1, -1, 1, -1]
     preamble(writer, [credit_pattern()])
 
     # channel 5's middle burst announced to channel 7, after another channel's burst
@@ -327,6 +335,20 @@ def case_errors():
     writer.burst(20, 0, data[64 * bursts:], end=True)
     writer.idle(8)
     writer.burst(20, 1, packet_bytes(generator, 30), end=True)
+    writer.idle(40)
+
+    # two groups of error words on one channel while the client holds off
+    writer.ready = 0
+    writer.idle(40)
+    writer.burst(21, 1, packet_bytes(generator, 64))
+    writer.burst(21, 1, packet_bytes(generator, 64))
+    writer.burst(21, 1, packet_bytes(generator, 16), end=True)
+    writer.burst(21, 1, packet_bytes(generator, 24), end=True)
+    writer.burst(21, 1, packet_bytes(generator, 9), end=True)
+    writer.idle(200)
+    writer.ready = 1
+    writer.idle(100)
+    writer.burst(21, 1, packet_bytes(generator, 40), end=True)
     writer.finish(tail=400)
     case = Case("errors", writer)
     case.lanes((1, 4, 0, 2), (6, 0, 1, 3))
