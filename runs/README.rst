@@ -88,3 +88,13 @@ means the stage did not produce the figure.
      - -
      - 862,246
      - 07-landing.rst
+   * - 08
+     - 8fff4bc
+     - functional sign-off (testbench and mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 08-mutants.rst
