@@ -322,6 +322,7 @@ package kotka_check_pkg;
     int spent[CHANNELS];
     int max_credit_seen[CHANNELS];
     longint bursts_checked;
+    longint channel_bursts[CHANNELS];
     longint frames_applied;
     error_group errors = new("transmit credit");
 
@@ -403,6 +404,7 @@ package kotka_check_pkg;
       longint cycle = sent.start_cycle;
       if (sent.failed || channel < 0 || channel >= CHANNELS) return;
       bursts_checked++;
+      channel_bursts[channel]++;
       for (int index = history_cycle.size() - 1; index >= 0; index--) begin
         if (history_credit[CHANNELS * index + channel] > best) best = history_credit[CHANNELS * index + channel];
         if (history_cycle[index] <= cycle - latency) break;

@@ -945,6 +945,25 @@ module kotka_spi4_tb;
       $display("%t deskew lock from the first alignment cycle", $realtime);
   endtask
 
+  // Channels that the spacing stream never grants, with their data left in the block
+  int withheld[4] = '{2, 6, 10, 18};
+
+  // Expect no burst and no credit on a withheld channel, then drop its packets
+  task automatic check_withheld();
+    foreach (withheld[index]) begin
+      int channel = withheld[index];
+      if (credits.max_credit_seen[channel] > 0)
+        bench_error($sformatf("withheld channel %0d was granted %0d blocks", channel, credits.max_credit_seen[channel]));
+      if (credits.channel_bursts[channel] > 0)
+        bench_error($sformatf("withheld channel %0d sent %0d bursts", channel, credits.channel_bursts[channel]));
+      if (tx_board.queues[channel].size() != 2)
+        bench_error($sformatf("channel %0d holds %0d client TX packets, 2 were offered", channel,
+                              tx_board.queues[channel].size()));
+      tx_board.queues[channel].delete();
+    end
+    $display("withheld channels 2, 6, 10 and 18 checked");
+  endtask
+
   task automatic run_directed(string name);
     load_case(name);
     loopback = 0;
@@ -959,11 +978,14 @@ module kotka_spi4_tb;
       directed_setup(name);
       expect_first_lock();
       begin
-        int fed[7] = '{0, 1, 2, 3, 4, 8, 16};
+        int fed[6] = '{0, 1, 3, 4, 8, 16};
         @(clear_mark);
-        if (name == "spacing")
+        if (name == "spacing") begin
           for (int packet = 0; packet < 6; packet++)
             foreach (fed[index]) tx_queue_packet(fed[index], 8 + $urandom % 120);
+          for (int packet = 0; packet < 2; packet++)
+            foreach (withheld[index]) tx_queue_packet(withheld[index], 8 + $urandom % 57);
+        end
       end
     join
     if (name == "errors") begin
@@ -977,6 +999,7 @@ module kotka_spi4_tb;
     cross_check_parser();
     expect_drained(name);
     if (name == "spacing") begin
+      check_withheld();
       if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
       if (credits.bursts_checked == 0) bench_error("no transmit burst against received credits");
       reg_expect(REG_STATE, 32'h3, 32'h3);

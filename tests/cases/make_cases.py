@@ -95,6 +95,16 @@ class Case:
             if disparity > 0:
                 self.setup.append((SETUP_DISPARITY, lane, 1))
 
+    def expect_first_comma_positive(self, lane, slips):
+        """The lane's first comma must be K28.5 at RD+, and no K28.5 at RD- may follow before the lock read."""
+        symbols = self.writer.symbols()
+        positive = model.encode_symbol(0xBC, True, 1)[0]
+        negative = model.encode_symbol(0xBC, True, -1)[0]
+        assert slips[lane] > 0, lane
+        assert symbols[0][0][lane] == positive, lane
+        for codes, _, _ in symbols[1:model.ALIGN_PERIOD]:
+            assert codes[lane] not in (positive, negative), lane
+
     def run_model(self):
         """Run the receive model over the encoded stream, following the ready bit."""
         symbols = self.writer.symbols()
@@ -143,11 +153,16 @@ def case_spacing():
     """Bursts at the spacing limit on both word positions, status at the full rate."""
     generator = random.Random(11)
     writer = model.LineWriter(seed=11)
-    # channels one bit apart, one starving and the other satisfied with data waiting on both
-    fed = (0, 1, 2, 3, 4, 8, 16)
-    patterns = [credit_pattern(starving=(0, 3)), credit_pattern(starving=(1, 2, 4, 8, 16)),
+    # rotate grants among channels one bit apart, each with data waiting
+    fed = (0, 1, 3, 4, 8, 16)
+    patterns = [credit_pattern(starving=(0, 3)), credit_pattern(starving=(1, 4, 8, 16)),
                 credit_pattern(starving=fed), credit_pattern(starving=(0, 3)),
-                credit_pattern(starving=(1, 2, 4, 8, 16)), credit_pattern(hungry=fed)]
+                credit_pattern(starving=(1, 4, 8, 16)), credit_pattern(hungry=fed)]
+
+    # keep 2, 6, 10 and 18 SATISFIED in every frame while their data waits
+    withheld = (2, 6, 10, 18)
+    assert all(channel ^ 2 in fed for channel in withheld)
+    assert all(pattern[channel] == model.SATISFIED for pattern in patterns for channel in withheld)
     preamble(writer, patterns)
 
     # 9-byte packets back to back, pairs on word 0 and then word 1
@@ -265,6 +280,8 @@ def case_dip4():
     writer.finish(tail=400)
     case = Case("dip4", writer)
     case.lanes((2, 0, 3, 1), (3, 0, 9, 1))
+    for lane in (0, 2):
+        case.expect_first_comma_positive(lane, (3, 0, 9, 1))
     receiver = case.run_model()
     case.expect_counters(receiver)
     return case
@@ -274,6 +291,8 @@ def case_errors():
     """Every row of the Errors table, counters read over the ring afterwards."""
     generator = random.Random(14)
     writer = model.LineWriter(seed=14)
+    # start lanes 0 and 3 at RD+, with other slips than in the dip4 case
+    writer.start_rd = [1, -1, -1, 1]
     preamble(writer, [credit_pattern()])
 
     # code error, then a disparity error, inside payload
@@ -352,6 +371,8 @@ def case_errors():
     writer.finish(tail=400)
     case = Case("errors", writer)
     case.lanes((1, 4, 0, 2), (6, 0, 1, 3))
+    for lane in (0, 3):
+        case.expect_first_comma_positive(lane, (6, 0, 1, 3))
     receiver = case.run_model()
     case.expect_counters(receiver, disparity_slack=receiver.counters["CODE_ERRORS"],
                          extra={"TX_BAD_CHANNEL": 2})
