@@ -89,7 +89,7 @@ means the stage did not produce the figure.
      - 862,246
      - 07-landing.rst
    * - 08
-     - 8fff4bc
+     - 8fff4bc, 4792743
      - functional sign-off (testbench and mutants)
      - -
      - -
