@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include mk/flow.mk
 include mk/cts.mk
+include mk/route.mk
 include mk/equivalence.mk
 include mk/scan.mk
 include mk/four_state.mk
