@@ -7,6 +7,7 @@
     "rtl/decode_8b10b.sv",
     "rtl/encode_8b10b.sv",
     "rtl/reg_ring.sv",
+    "rtl/reset_mux.sv",
     "rtl/ring_counter.sv",
     "rtl/rx_buffer.sv",
     "rtl/rx_buffer_arbiter.sv",

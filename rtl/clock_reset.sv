@@ -108,10 +108,35 @@ module clock_reset (
 
   // Bypass the synchronizers in shift
   // The reset pins drive the domains directly while test_mode is high, so the
-  // synchronizer flops can shift without pulsing a reset.
-  assign rst_lane_n = test_mode ? rst_n : lane_sync_q;
-  assign rst_half_n = test_mode ? rst_n : half_sync_q;
-  assign rst_qtr_n  = test_mode ? rst_n : qtr_sync_q;
-  assign rst_ring_n = test_mode ? ring_rst_n : ring_sync_q;
+  // synchronizer flops can shift without pulsing a reset. The selects are kit
+  // muxes because synthesis merged them into gates whose consensus term let
+  // the raw reset reach every register in functional mode.
+  reset_mux u_lane_reset (
+    .rst0_n   (lane_sync_q),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(rst_lane_n)
+  );
+
+  reset_mux u_half_reset (
+    .rst0_n   (half_sync_q),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(rst_half_n)
+  );
+
+  reset_mux u_qtr_reset (
+    .rst0_n   (qtr_sync_q),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(rst_qtr_n)
+  );
+
+  reset_mux u_ring_reset (
+    .rst0_n   (ring_sync_q),
+    .rst1_n   (ring_rst_n),
+    .select   (test_mode),
+    .rst_out_n(rst_ring_n)
+  );
 
 endmodule

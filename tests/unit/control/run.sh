@@ -10,7 +10,7 @@ mkdir -p $build
 for top in clock_reset reg_ring status_engine; do
   echo "lint $top"
   verilator --lint-only -Wall --timescale 1ns/1ps tests/unit/control/lint.vlt \
-    rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv rtl/ring_*.sv rtl/status_*.sv \
+    rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_mux.sv rtl/sync_2ff.sv rtl/ring_*.sv rtl/status_*.sv \
     rtl/reg_ring.sv rtl/clock_reset.sv $cells/sky130_fd_sc_hd__blackbox.v --top-module $top
 done
 
@@ -20,7 +20,7 @@ for bench in ${*:-clock_reset_tb reg_ring_tb status_engine_tb}; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
     --timescale 1ns/1ps -Mdir $build/$bench --top-module $bench -o $bench \
     $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-    rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv rtl/ring_*.sv rtl/status_*.sv \
+    rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_mux.sv rtl/sync_2ff.sv rtl/ring_*.sv rtl/status_*.sv \
     rtl/reg_ring.sv rtl/clock_reset.sv tests/unit/control/$bench.sv > $build/$bench.build.log 2>&1 \
     || { tail -20 $build/$bench.build.log; exit 1; }
   $build/$bench/$bench | tee $build/$bench.log

@@ -16,7 +16,7 @@ verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   -DFUNCTIONAL -DUNIT_DELAY= -GCHANNELS="$channels" -I"$root/tests/unit/rx_front" \
   --top-module rx_path_tb --Mdir "$build" -o rx_path_tb \
   "$root/tests/unit/rx_path/rx_path_tb.sv" \
-  "$rtl/clock_reset.sv" "$rtl/clock_mux.sv" "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" \
+  "$rtl/clock_reset.sv" "$rtl/clock_mux.sv" "$rtl/reset_mux.sv" "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" \
   "$rtl/decode_8b10b.sv" "$rtl/rx_lane.sv" "$rtl/rx_deskew.sv" "$rtl/rx_word.sv" \
   "$rtl/rx_buffer.sv" "$rtl/rx_buffer_fifo.sv" "$rtl/rx_buffer_arbiter.sv" \
   "$rtl/rx_buffer_output.sv" "$rtl/rx_buffer_descriptors.sv" "$rtl/sram_512x32.sv" \

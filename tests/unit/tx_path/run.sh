@@ -21,7 +21,7 @@ echo "tx_path: building tx_path_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module tx_path_tb -Mdir $out/path -j 4 \
   $cells/primitives.v $cells/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-  rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv rtl/clock_reset.sv rtl/sram_512x32.sv \
+  rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_mux.sv rtl/sync_2ff.sv rtl/clock_reset.sv rtl/sram_512x32.sv \
   rtl/tx_pick_first.sv rtl/tx_buffer.sv rtl/tx_sched.sv rtl/tx_word.sv rtl/tx_lane.sv \
   rtl/encode_8b10b.sv rtl/decode_8b10b.sv tests/unit/tx_path/tx_path_tb.sv > $out/path.build.log
 echo "tx_path: running tx_path_tb"
