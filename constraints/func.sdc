@@ -28,8 +28,12 @@ set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
 
 # Select the functional clocks at the clock muxes
-# test_mode is 0 in this mode, which also closes the gates' test enables.
-set_case_analysis 0 [get_ports test_mode]
+# test_mode is 0 in this mode, which also closes the gates' test enables. The
+# layout flow leaves it open, so that its net to every clock gate and reset
+# mux gets a buffer tree; it has no input delay and times nothing there.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Hold the scan flops on their functional data
 # The layout flow sets ::scan_enable_free to leave scan_en open, so that the

@@ -62,4 +62,31 @@ foreach gate $::clock_gates {
   puts [format "Clock tree: %s moved to %.0f %.0f for %d sinks" [$gate getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $xs]]
 }
+
+# Delay the ring tree's scan clock
+# In shift mode scan_clk reaches the ring registers through the ring mux and a
+# tree that is about 3.5 ns shorter at ss than the lane tree, and the
+# functional paths between the two domains then miss hold at their D pins.
+# Delay cells on the mux's scan input match the two trees in shift mode and
+# leave clk_ring as it is.
+set ring_mux [$block findInst $::env(RING_MUX_INSTANCE)]
+set scan_input [$ring_mux findITerm A1]
+set delay_master [[ord::get_db] findMaster $::env(RING_SCAN_DELAY_CELL)]
+set mux_box [$ring_mux getBBox]
+set driver_net [$scan_input getNet]
+$scan_input disconnect
+set delay_cells {}
+for {set index 0} {$index < $::env(RING_SCAN_DELAY_CELLS)} {incr index} {
+  set cell [odb::dbInst_create $block $delay_master ring_scan_delay_$index]
+  [$cell findITerm A] connect $driver_net
+  set driver_net [odb::dbNet_create $block ring_scan_delay_net_$index]
+  [$cell findITerm X] connect $driver_net
+  $cell setLocation [$mux_box xMin] [$mux_box yMin]
+  $cell setPlacementStatus PLACED
+  lappend delay_cells ring_scan_delay_$index
+}
+$scan_input connect $driver_net
+set_dont_touch [get_cells $delay_cells]
+global_connect
+puts "Clock tree: [llength $delay_cells] $::env(RING_SCAN_DELAY_CELL) on the scan input of [$ring_mux getName]"
 detailed_placement

@@ -85,6 +85,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # the built tree, so the constraints are read again after it and timing is
 # repaired there.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Four delay cells of 0.82 ns at ss and 0.32 ns at ff on the ring mux's scan
+# input make up the 3.5 and 1.4 ns by which the ring tree is shorter in shift.
+export RING_MUX_INSTANCE = u_clock_reset.u_ring_mux.u_cell
+export RING_SCAN_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+export RING_SCAN_DELAY_CELLS = 4
 export CLOCK_PORT = clk_lane
 export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
