@@ -74,6 +74,8 @@ set scan_input [$ring_mux findITerm A1]
 set delay_master [[ord::get_db] findMaster $::env(RING_SCAN_DELAY_CELL)]
 set mux_box [$ring_mux getBBox]
 set driver_net [$scan_input getNet]
+set mux_kept [$ring_mux isDoNotTouch]
+$ring_mux setDoNotTouch 0
 $scan_input disconnect
 set delay_cells {}
 for {set index 0} {$index < $::env(RING_SCAN_DELAY_CELLS)} {incr index} {
@@ -86,6 +88,7 @@ for {set index 0} {$index < $::env(RING_SCAN_DELAY_CELLS)} {incr index} {
   lappend delay_cells ring_scan_delay_$index
 }
 $scan_input connect $driver_net
+$ring_mux setDoNotTouch $mux_kept
 set_dont_touch [get_cells $delay_cells]
 global_connect
 puts "Clock tree: [llength $delay_cells] $::env(RING_SCAN_DELAY_CELL) on the scan input of [$ring_mux getName]"
