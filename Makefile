@@ -12,6 +12,7 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/cts.mk
 include mk/route.mk
+include mk/signoff.mk
 include mk/equivalence.mk
 include mk/scan.mk
 include mk/four_state.mk

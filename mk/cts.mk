@@ -28,11 +28,23 @@ $(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.odb
 # Measure the trees against their targets, one corner to a session
 # Every corner is reported before the verdict, so that a miss at one corner
 # still shows the figures of the other.
-clock-report: $(BUILD_DIR)/cts.def
+# With CLOCK_REPORT_SPEF_DIR, each corner reads the extracted parasitics of
+# its own name there, and estimates them from the placement otherwise.
+CLOCK_REPORT_DEF ?= $(BUILD_DIR)/cts.def
+CLOCK_REPORT_SPEF_DIR ?=
+spef_slow = ss_100C_1v60.spef
+spef_fast = ff_n40C_1v95.spef
+spef_typical = tt_025C_1v80.spef
+
+clock-report: $(CLOCK_REPORT_DEF)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@failed=0; for corner in $(CLOCK_REPORT_CORNERS); do \
 	  echo "Clock report at the $$corner corner"; \
-	  CLOCK_REPORT_CORNER=$$corner DEF_FILE=$(BUILD_DIR)/cts.def \
+	  spef=""; \
+	  case $$corner in slow) name=$(spef_slow);; fast) name=$(spef_fast);; *) name=$(spef_typical);; esac; \
+	  if [ -n "$(CLOCK_REPORT_SPEF_DIR)" ] && [ -f "$(CLOCK_REPORT_SPEF_DIR)/$$name" ]; then \
+	    spef=$(CLOCK_REPORT_SPEF_DIR)/$$name; fi; \
+	  CLOCK_REPORT_CORNER=$$corner DEF_FILE=$(CLOCK_REPORT_DEF) CLOCK_REPORT_SPEF=$$spef \
 	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1; \
 	  status=$$?; \
 	  sed -n '/^Clock report/,$$p' $(CLOCK_REPORT_DIR)/$$corner.log; \

@@ -301,8 +301,11 @@ def main():
     report.check(clock_layer in allowed, "clock layers", "clocks from %s up to met4" % clock_layer)
     pin_layers = sorted(set(pin["layer"] for pin in signal_pins.values()))
     report.check(set(pin_layers) <= allowed, "pin layers", "signal pins on %s" % " ".join(pin_layers))
-    high_wires = [name for name, net in design["nets"].items() if net["layers"] - allowed]
-    report.check(not high_wires, "wire layers", "%d signal nets routed outside met1 to met4" % len(high_wires))
+    # The router reaches cell pins on li1, so only layers above met4 are faults
+    above = set(layers[layers.index("met4") + 1:])
+    high_wires = [name for name, net in design["nets"].items() if net["layers"] & above]
+    report.check(not high_wires, "wire layers", "%d signal nets routed above met4%s"
+                 % (len(high_wires), (", such as " + high_wires[0]) if high_wires else ""))
 
     # Scan chains
     print("Tracing scan chains")

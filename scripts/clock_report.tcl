@@ -45,7 +45,12 @@ read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+  puts "Reading $::env(CLOCK_REPORT_SPEF)"
+  read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set results {}
 set failures 0
