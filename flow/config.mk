@@ -71,6 +71,12 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export SCAN_OUT_GATE = sky130_fd_sc_hd__and2_1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Electrical repair
+# Sign-off's extracted slews ran up to 6% over the placement estimates, so
+# repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.50
@@ -95,6 +101,7 @@ export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+export SHIFT_HOLD_MARGIN = 0.10
 
 # Routing
 export MIN_ROUTING_LAYER = met1

@@ -1,6 +1,6 @@
 # Clock tree and clock report
 
-CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl cts.tcl padding.tcl)
+CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl cts.tcl padding.tcl shift_hold.tcl)
 CLOCK_REPORT_CORNERS = slow fast typical
 export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 CLOCK_REPORT_DIR = $(BUILD_DIR)/clock_report
@@ -19,7 +19,9 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
 	cp $(BUILD_DIR)/placed.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(BUILD_DIR)/placed.sdc $(ORFS_RESULTS)/3_place.sdc
 	/usr/bin/time -f 'Clock tree took %e s, %M kB' $(orfs) do-cts
-	cp $(ORFS_RESULTS)/4_cts.odb $@
+	ODB_FILE=$(ORFS_RESULTS)/4_cts.odb OUTPUT_ODB=$@ $(pnr_command) flow/shift_hold.tcl \
+	  > $(BUILD_DIR)/shift_hold.log 2>&1 || { tail -20 $(BUILD_DIR)/shift_hold.log; exit 1; }
+	@grep -A2 -E '^Shift hold' $(BUILD_DIR)/shift_hold.log
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc
 	ODB_FILE=$@ DEF_FILE=$(BUILD_DIR)/cts.def $(pnr_command) flow/write_def.tcl > /dev/null
 
