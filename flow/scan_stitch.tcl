@@ -219,7 +219,8 @@ foreach item [lsort -real -index 0 $chains] {
   # Gate the scan output with scan_en
   # The last flop of a chain has no reset, so its Q would leave scan_out
   # unknown after a functional reset. The gate holds scan_out at 0 outside
-  # shift, as the RTL does.
+  # shift, as the RTL does, and is kept from timing repair, which otherwise
+  # rewrites it as a NAND and an inverter.
   set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   set last_box [[lindex $chain end] getBBox]
@@ -230,6 +231,7 @@ foreach item [lsort -real -index 0 $chains] {
   set gated_net [odb::dbNet_create $block "scan_out_gated\[$index\]"]
   [$gate findITerm X] connect $gated_net
   $out_port connect $gated_net
+  $gate setDoNotTouch 1
 
   puts [format "Scan: chain %d on the %s tree, %d flops, ends at %s" $index $tree [llength $chain] \
     [[lindex $chain end] getName]]

@@ -123,9 +123,12 @@ def next_stops(netlist, net, inverted):
             if is_scan_flop(master) and pin == "SCD":
                 stops.append(("flop", inst, inverted))
             elif is_buffer(master) and pin == "A":
-                pending.append((netlist.pins[inst]["X"], inverted))
+                # Antenna repair leaves some buffers with an open output
+                if "X" in netlist.pins[inst]:
+                    pending.append((netlist.pins[inst]["X"], inverted))
             elif is_inverter(master) and pin == "A":
-                pending.append((netlist.pins[inst]["Y"], not inverted))
+                if "Y" in netlist.pins[inst]:
+                    pending.append((netlist.pins[inst]["Y"], not inverted))
             elif is_scan_out_gate(netlist, inst, master, pin):
                 pending.append((netlist.pins[inst]["X"], inverted))
     return stops
