@@ -52,6 +52,13 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/clock_roots.tcl
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 5
+
+# Outline frozen at RTL freeze
+# Measured on the scan netlist of the frozen RTL: 739,922 um2 of cells with
+# flops as scan twins and 2,276,308 um2 of macros give a core of
+# 3,170.78 x 1,982.88 um at 48.0% and 1.6:1, in a die of 3,180.90 x 1,993.76 um.
+export FROZEN_CORE_AREA = 5.060 5.440 3175.840 1988.320
+export FROZEN_DIE_AREA = 0 0 3180.900 1993.760
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
