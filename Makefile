@@ -23,8 +23,8 @@ include mk/model.mk
 ci:
 	bash .ci/run
 
-# Check the function and the lock
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Check the function, coverage and the lock
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
