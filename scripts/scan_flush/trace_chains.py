@@ -9,7 +9,7 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 AND_MASTERS = re.compile(r"__and2_\d+$")
-BUFFER_MASTERS = re.compile(r"__(buf|clkbuf)_\d+$|__(dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+BUFFER_MASTERS = re.compile(r"__(buf|bufbuf|clkbuf)_\d+$|__(dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER_MASTERS = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 SCAN_FLOP_MASTERS = re.compile(r"__s(e)?df\w*_\d+$")
 CLOCK_GATE_MASTERS = re.compile(r"__s?dlclkp\w*_\d+$")
@@ -28,6 +28,7 @@ class Netlist:
         self.pins = defaultdict(dict)
         self.loads = defaultdict(list)
         self.drivers = {}
+        self.aliases = defaultdict(list)
         self.inputs = set()
         self.outputs = set()
         self.read(path)
@@ -39,14 +40,23 @@ class Netlist:
             if not words:
                 continue
             keyword = words[0]
-            if keyword in ("module", "endmodule", "wire", "assign", "supply0", "supply1"):
-                if keyword == "assign":
-                    raise NetlistError(f"assign statements are not traced: {statement.strip()[:80]}")
+            if keyword == "assign":
+                self.add_alias(statement)
+                continue
+            if keyword in ("module", "endmodule", "wire", "supply0", "supply1"):
                 continue
             if keyword in ("input", "output", "inout"):
                 self.declare_ports(keyword, words[1])
                 continue
             self.add_instance(statement)
+
+    def add_alias(self, statement):
+        """A port that the netlist writer joins to a net by name alone."""
+        match = re.match(r"\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", statement, re.S)
+        if not match:
+            raise NetlistError(f"assign statements other than a plain alias are not traced: {statement.strip()[:80]}")
+        target, source = (name.strip() for name in match.groups())
+        self.aliases[source].append(target)
 
     def declare_ports(self, direction, rest):
         match = re.match(r"\s*\[(\d+):(\d+)\]\s*(.*)$", rest, re.S)
@@ -118,6 +128,8 @@ def next_stops(netlist, net, inverted):
         seen.add(net)
         if net in netlist.outputs and net.startswith("scan_out["):
             stops.append(("port", net, inverted))
+        for alias in netlist.aliases.get(net, []):
+            pending.append((alias, inverted))
         for inst, pin in netlist.loads.get(net, []):
             master = netlist.masters[inst]
             if is_scan_flop(master) and pin == "SCD":
