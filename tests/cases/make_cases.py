@@ -27,6 +27,12 @@ CLEAR_CYCLE = 1100
 LATENCY_CHANNEL = 20
 CONTENT_CYCLE = 2700
 
+# Channels of the errors case with the packets that each cuts after its groups form. A second
+# group takes the open packet's error word and one for every cut packet, a first group behind a
+# full region one for the packet that filled it and one for every cut packet.
+SECOND_GROUPS = ((22, 2), (23, 4), (17, 8))
+FIRST_GROUPS = ((13, 2), (14, 4), (15, 7))
+
 
 def packet_bytes(generator, length):
     return bytes(generator.randrange(256) for _ in range(length))
@@ -368,6 +374,30 @@ def case_errors():
     writer.ready = 1
     writer.idle(100)
     writer.burst(21, 1, packet_bytes(generator, 40), end=True)
+    writer.idle(40)
+
+    # second groups of 3, 5 and 7 error words, the last with two packets that show nothing
+    writer.ready = 0
+    writer.idle(40)
+    for channel, cut in SECOND_GROUPS:
+        writer.burst(channel, 1, packet_bytes(generator, 64))
+        writer.burst(channel, 1, packet_bytes(generator, 64))
+        for index in range(cut):
+            writer.burst(channel, 1, packet_bytes(generator, 8 + index), end=True)
+
+    # first groups of 3, 5 and 7 error words behind a full region, the last with one packet more
+    for channel, cut in FIRST_GROUPS:
+        data = packet_bytes(generator, 64 * bursts)
+        for index in range(bursts):
+            writer.burst(channel, 1 if index == 0 else 0, data[64 * index:64 * index + 64])
+        writer.burst(channel, 0, packet_bytes(generator, 16), end=True)
+        for index in range(cut):
+            writer.burst(channel, 1, packet_bytes(generator, 10 + index), end=True)
+    writer.idle(200)
+    writer.ready = 1
+    writer.idle(100)
+    for channel, _ in SECOND_GROUPS + FIRST_GROUPS:
+        writer.burst(channel, 1, packet_bytes(generator, 40), end=True)
     writer.finish(tail=400)
     case = Case("errors", writer)
     case.lanes((1, 4, 0, 2), (6, 0, 1, 3))
