@@ -78,6 +78,8 @@ package kotka_line_pkg;
     int good_frames;
     int bad_frames;
     int framing_bytes;
+    int status_bytes;
+    byte unsigned last_value;
     error_group errors;
 
     function new(string name, bit strict);
@@ -95,6 +97,7 @@ package kotka_line_pkg;
       good_frames = 0;
       bad_frames = 0;
       framing_bytes = 0;
+      status_bytes = 0;
     endfunction
 
     function void complain(string message);
@@ -135,6 +138,8 @@ package kotka_line_pkg;
       record.frame_index = -1;
       record.frame_number = frame_number;
       record.last_of_frame = 0;
+      status_bytes++;
+      last_value = value;
       if (value == 8'hFF) begin
         framing_bytes++;
         in_frame = 0;

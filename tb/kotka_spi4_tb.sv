@@ -93,6 +93,8 @@ module kotka_spi4_tb;
   int inject_frames = 0;
   int injected_frames = 0;
   bit expect_no_framing = 0;
+  int rx_mute_cycles = 0;
+  bit framing_watch = 0;
 
   line_parser tx_line = new("transmit line", 1);
   line_parser rx_line = new("receive line", 0);
@@ -271,9 +273,11 @@ module kotka_spi4_tb;
       line_cycles.push_back(pre_skew);
       pre_skew = line_cycles.size() > line_delay ? line_cycles.pop_front() : 40'h0;
     end
+    if (rx_mute_cycles > 0 && lane_cycle <= reset_release_cycle + rx_mute_cycles) pre_skew = 40'h0;
     if (rst_n) begin
       rx_line.push(pre_skew);
       dispatch_rx_line();
+      watch_framing();
     end
     status_rule.tick(tx_line.cycle);
 
@@ -297,6 +301,21 @@ module kotka_spi4_tb;
                serdes_rx_symbols, next_rx_symbols, half_edge);
     end
   end
+
+  // Expect framing only from a reset release until an alignment cycle can have reached the receive lanes
+  function automatic void watch_framing();
+    if (!framing_watch) return;
+    if (tx_line.framer.status_bytes > tx_line.framer.framing_bytes) begin
+      bench_error($sformatf("status byte %02h sent at cycle %0d after reset, before the receiver could lock",
+                            tx_line.framer.last_value, tx_line.cycle));
+      framing_watch = 0;
+    end else if (rx_line.align_cycles > 0) begin
+      $display("%t %0d framing-only bytes sent after reset before the first alignment cycle came back",
+               $realtime, tx_line.framer.framing_bytes);
+      if (tx_line.framer.framing_bytes < 100) bench_error("too few status bytes sent after reset to check framing only");
+      framing_watch = 0;
+    end
+  endfunction
 
   // Drive every input half a period after the edge that it follows
   bit was_half;
@@ -1413,11 +1432,15 @@ module kotka_spi4_tb;
     configure(REG_TX_CALENDAR + CHANNELS + 5, 9);
     lane_cycles(400);
 
-    // lane, half and qtr domains alone
+    // lane, half and qtr domains alone, the receive lanes muted until the first alignment cycle has passed
     $display("%t rst_n asserted in mid-traffic", $realtime);
     expect_no_framing = 0;
+    rx_mute_cycles = 64;
     fork
-      apply_reset(300);
+      begin
+        apply_reset(300);
+        framing_watch = 1;
+      end
       begin
         lane_cycles(20);
         reg_read(REG_ID, data, 2'b01);
@@ -1427,6 +1450,9 @@ module kotka_spi4_tb;
     status_rule.window = 1536 + 96;
     credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
+    rx_mute_cycles = 0;
+    if (framing_watch) bench_error("no alignment cycle came back after reset");
+    framing_watch = 0;
     expect_no_framing = 1;
     reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
     reg_expect(REG_LOOPMAX, 32'h600);
