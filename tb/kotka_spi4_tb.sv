@@ -65,6 +65,9 @@ module kotka_spi4_tb;
     if (scan_clock_on) scan_clk = !scan_clk;
   end
 
+  // The ring node runs on scan_clk in test mode, so the ring master follows it
+  wire ring_clock = test_mode ? scan_clk : clk_ring;
+
   // Bench state shared by the processes below
   bit ring_trace = 0;
   bit client_trace = 0;
@@ -93,6 +96,7 @@ module kotka_spi4_tb;
   int inject_frames = 0;
   int injected_frames = 0;
   bit expect_no_framing = 0;
+  bit lane_monitors = 1;
   int rx_mute_cycles = 0;
   bit framing_watch = 0;
 
@@ -235,14 +239,14 @@ module kotka_spi4_tb;
         bench_error($sformatf("serdes_tx_symbols is %010h in reset", sampled_tx));
       if (client_tx_ready !== 1'b0 || client_rx_valid !== 1'b0)
         bench_error($sformatf("client_tx_ready %b and client_rx_valid %b in reset", client_tx_ready, client_rx_valid));
-    end else if (tx_reset_check && !tx_first_cycle_seen && sampled_tx !== 40'h0) begin
+    end else if (tx_reset_check && lane_monitors && !tx_first_cycle_seen && sampled_tx !== 40'h0) begin
       tx_first_cycle_seen = 1;
       if (sampled_tx != {4{10'h17C}})
         bench_error($sformatf("first transmit cycle after reset is %010h, not K28.5 at RD- on every lane", sampled_tx));
     end
 
     // transmit line
-    if (rst_n) begin
+    if (rst_n && lane_monitors) begin
       bit rd_before[4];
       for (int lane = 0; lane < 4; lane++) rd_before[lane] = tx_line.lane_rd[lane];
       tx_line.push(sampled_tx);
@@ -274,7 +278,7 @@ module kotka_spi4_tb;
       pre_skew = line_cycles.size() > line_delay ? line_cycles.pop_front() : 40'h0;
     end
     if (rx_mute_cycles > 0 && lane_cycle <= reset_release_cycle + rx_mute_cycles) pre_skew = 40'h0;
-    if (rst_n) begin
+    if (rst_n && lane_monitors) begin
       rx_line.push(pre_skew);
       dispatch_rx_line();
       watch_framing();
@@ -294,7 +298,7 @@ module kotka_spi4_tb;
       previous_symbol[lane] = delayed;
     end
 
-    if (half_edge) client_half_edge();
+    if (half_edge && lane_monitors) client_half_edge();
     if (line_trace > 0 && rst_n) begin
       line_trace--;
       $display("%t cycle %0d tx %010h rx %010h next %010h half %0d", $realtime, lane_cycle, sampled_tx,
@@ -556,7 +560,7 @@ module kotka_spi4_tb;
   longint ring_cycle = 0;
 
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     ring_cycle++;
     if (ring_trace && (ring_in_valid || ring_out_valid))
       $display("%t ring in %0d %0d %02h, out %0d %0d %02h", $realtime, ring_in_valid, ring_in_start, ring_in_data,
@@ -593,19 +597,19 @@ module kotka_spi4_tb;
       if (ring_gaps && index > 0) begin
         int idle = $urandom % 3;
         repeat (idle) begin
-          @(posedge clk_ring);
+          @(posedge ring_clock);
           #5.0;
           ring_in_valid = 0;
           ring_in_start = 0;
         end
       end
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #5.0;
       ring_in_valid = 1;
       ring_in_start = index == 0;
       ring_in_data = request[index];
     end
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #5.0;
     ring_in_valid = 0;
     ring_in_start = 0;
@@ -623,7 +627,7 @@ module kotka_spi4_tb;
     ring_frames.delete();
     ring_send(request);
     while (ring_frames.size() == 0 && waited < 400) begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       waited++;
     end
     if (ring_frames.size() == 0) begin
@@ -1492,6 +1496,82 @@ module kotka_spi4_tb;
     expect_drained("resets");
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
+    run_test_mode();
+  endtask
+
+  // Ring output changes only after a rising edge of scan_clk while the node runs on it
+  bit scan_edge_check = 0;
+  int scan_edge_errors = 0;
+
+  always @(ring_out_valid or ring_out_start or ring_out_data)
+    if (scan_edge_check && ring_rst_n && scan_clk !== 1'b1) begin
+      scan_edge_errors++;
+      if (scan_edge_errors <= 4)
+        bench_error($sformatf("ring output changed to %0d %0d %02h while scan_clk is low", ring_out_valid,
+                              ring_out_start, ring_out_data));
+    end
+
+  // Frame for another node, each byte expected on ring_out exactly one ring clock cycle after the node samples it
+  task automatic check_pass_through(bit [55:0] frame);
+    bit [7:0] sent[$];
+    int mismatches = 0;
+    for (int index = 0; index < 7; index++) sent.push_back(frame[55 - 8 * index -: 8]);
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      @(posedge ring_clock);
+      if (cycle >= 2) begin
+        bit want_valid = cycle - 2 < 7;
+        bit [7:0] want_data = want_valid ? sent[cycle - 2] : 8'h00;
+        if (ring_out_valid !== want_valid || (want_valid && (ring_out_start !== (cycle == 2) || ring_out_data !== want_data))) begin
+          if (mismatches++ < 3)
+            bench_error($sformatf("pass-through cycle %0d: ring out %0d %0d %02h, expected %0d %0d %02h", cycle - 2,
+                                  ring_out_valid, ring_out_start, ring_out_data, want_valid, cycle == 2, want_data));
+        end
+      end
+      #5.0;
+      ring_in_valid = cycle < 7;
+      ring_in_start = cycle == 0;
+      ring_in_data = cycle < 7 ? sent[cycle] : 8'h00;
+    end
+    if (mismatches == 0) $display("%t frame for node %0d passed on one scan_clk cycle later", $realtime, frame[51:48]);
+  endtask
+
+  // Test mode without shift: the ring node and its registers on scan_clk
+  task automatic run_test_mode();
+    bit [31:0] data;
+    $display("%t test mode with scan_en at 0, clk_ring and clk_lane still running", $realtime);
+    expect_no_framing = 0;
+    lane_monitors = 0;
+    loopback = 0;
+    sender_on = 0;
+    turns_on = 0;
+    ring_gaps = 0;
+    #2.0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    reset_asserted_cycle = lane_cycle;
+    repeat (4) @(posedge scan_clk);
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    #5.0;
+    ring_rst_n = 1;
+    repeat (4) @(posedge scan_clk);
+    scan_edge_check = 1;
+
+    // ring node alone, the other domains held in reset
+    check_pass_through({8'h05, 16'h0001, 32'hC0FFEE42});
+    reg_read(REG_ID, data, 2'b01);
+
+    // ring accesses on scan_clk once the other domains leave reset
+    #2.0;
+    rst_n = 1;
+    repeat (40) @(posedge scan_clk);
+    reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
+    reg_write(REG_LOOPMAX, 32'h2AB);
+    reg_read(REG_STATE, data);
+    reg_read(16'h0006, data, 2'b10);
+    check_pass_through({8'h0C, 16'h0180, 32'h12345678});
+    scan_edge_check = 0;
+    $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
   endtask
 
   // Watchdog and verdict
