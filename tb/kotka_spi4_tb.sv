@@ -987,12 +987,29 @@ module kotka_spi4_tb;
     $display("withheld channels 2, 6, 10 and 18 checked");
   endtask
 
+  // Lane 0 alone at positive disparity behind every bit slip, where only a K28.5 at RD+ can align it
+  task automatic sweep_lane0_slips();
+    int case_slip = lane_slip[0];
+    if (!lane_start_rd[0]) bench_error("lane 0 of the case does not start at positive disparity");
+    for (int slip = 1; slip < 10; slip++) begin
+      lane_slip[0] = slip;
+      $display("lane 0 slipped by %0d bits", slip);
+      apply_reset();
+      lane_cycles(8);
+      start_sender();
+      expect_first_lock();
+      sender_on = 0;
+    end
+    lane_slip[0] = case_slip;
+  endtask
+
   task automatic run_directed(string name);
     load_case(name);
     loopback = 0;
     tx_loopback_expect = 0;
     follow_stream_ready = 1;
     status_rule.enabled = name == "spacing";
+    if (name == "dip4") sweep_lane0_slips();
     apply_reset();
     load_expectations();
     lane_cycles(8);
