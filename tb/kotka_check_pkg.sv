@@ -208,6 +208,7 @@ package kotka_check_pkg;
     bit err;
     bit complete;
     int sent;
+    int taken_frame;
   endclass
 
   // Bursts on the transmit line against the packets that the client TX port took
@@ -219,10 +220,18 @@ package kotka_check_pkg;
     longint payload_bytes;
     longint channel_bytes[CHANNELS];
 
+    // Good status frames received, and the most that may pass between a packet's first client word and its end on the line
+    int frame_now;
+    int frame_limit;
+    int worst_frames[CHANNELS];
+    int packets_sent[CHANNELS];
+
     function void clear();
       for (int channel = 0; channel < CHANNELS; channel++) begin
         queues[channel].delete();
         building[channel] = null;
+        worst_frames[channel] = 0;
+        packets_sent[channel] = 0;
       end
     endfunction
 
@@ -232,6 +241,7 @@ package kotka_check_pkg;
       if (channel >= CHANNELS) return;
       if (header[5]) begin
         building[channel] = new();
+        building[channel].taken_frame = frame_now;
         queues[channel].push_back(building[channel]);
       end
       if (building[channel] == null) return;
@@ -296,6 +306,12 @@ package kotka_check_pkg;
         else if (!packet.err && record.eops != (packet.data.size() % 2 ? 2'b11 : 2'b10))
           bench_error($sformatf("channel %0d packet of %0d bytes closed with eops %02b", record.channel,
                                 packet.data.size(), record.eops));
+        packets_sent[record.channel]++;
+        if (frame_now - packet.taken_frame > worst_frames[record.channel])
+          worst_frames[record.channel] = frame_now - packet.taken_frame;
+        if (frame_limit > 0 && frame_now - packet.taken_frame > frame_limit)
+          bench_error($sformatf("channel %0d packet of %0d bytes left the line %0d good status frames after its first client word, the limit is %0d",
+                                record.channel, packet.data.size(), frame_now - packet.taken_frame, frame_limit));
         void'(queues[record.channel].pop_front());
       end else if (ends) begin
         bench_error($sformatf("channel %0d burst closed as an end %0d bytes before its packet ends",

@@ -202,6 +202,7 @@ module kotka_spi4_tb;
     end
     while (rx_line.framer.frames.size() > 0) credits.frame(rx_line.framer.frames.pop_front());
     rx_line.framer.decided.delete();
+    tx_board.frame_now = rx_line.framer.good_frames;
   endfunction
 
   // Status byte of a frame's last byte, changed so that DIP-2 fails with the same disparity
@@ -987,6 +988,22 @@ module kotka_spi4_tb;
     $display("withheld channels 2, 6, 10 and 18 checked");
   endtask
 
+  // Each fed channel of the spacing stream is granted at least 8 blocks in any 3 frames. A packet waits
+  // behind at most a region of 16 blocks and has 8 of its own, so it leaves within 9 frames, and one
+  // more covers the frame in progress when its first word was taken.
+  localparam int SPACING_FRAME_LIMIT = 10;
+
+  task automatic check_fed_channels();
+    int fed[6] = '{0, 1, 3, 4, 8, 16};
+    foreach (fed[index]) begin
+      int channel = fed[index];
+      $display("channel %0d: %0d packets on the line, at most %0d good frames from first client word to end",
+               channel, tx_board.packets_sent[channel], tx_board.worst_frames[channel]);
+      if (tx_board.packets_sent[channel] != 6)
+        bench_error($sformatf("channel %0d sent %0d of its 6 packets", channel, tx_board.packets_sent[channel]));
+    end
+  endtask
+
   // Lane 0 alone at positive disparity behind every bit slip, where only a K28.5 at RD+ can align it
   task automatic sweep_lane0_slips();
     int case_slip = lane_slip[0];
@@ -1021,6 +1038,7 @@ module kotka_spi4_tb;
         int fed[6] = '{0, 1, 3, 4, 8, 16};
         @(clear_mark);
         if (name == "spacing") begin
+          tx_board.frame_limit = SPACING_FRAME_LIMIT;
           for (int packet = 0; packet < 6; packet++)
             foreach (fed[index]) tx_queue_packet(fed[index], 8 + $urandom % 120);
           for (int packet = 0; packet < 2; packet++)
@@ -1040,6 +1058,7 @@ module kotka_spi4_tb;
     expect_drained(name);
     if (name == "spacing") begin
       check_withheld();
+      check_fed_channels();
       if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
       if (credits.bursts_checked == 0) bench_error("no transmit burst against received credits");
       reg_expect(REG_STATE, 32'h3, 32'h3);
@@ -1270,6 +1289,76 @@ module kotka_spi4_tb;
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     $display("largest credit seen on channel 3: %0d blocks", credits.max_credit_seen[3]);
     if (credits.max_credit_seen[3] < 5) bench_error("channel 3 never had a large credit");
+    expect_clean_counters();
+    run_calendar_routing();
+  endtask
+
+  // Flow-control models back at the reset values of the registers and calendars
+  function automatic void restore_flow_models();
+    status_rule.maxburst1 = 8;
+    status_rule.maxburst2 = 4;
+    status_rule.window = 1536 + 96;
+    credits.maxburst1 = 8;
+    credits.maxburst2 = 4;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      status_rule.rx_calendar[slot] = slot % CHANNELS;
+      credits.tx_calendar[slot] = slot % CHANNELS;
+    end
+  endfunction
+
+  // Channels 1, 5, 9 and 13 take the first slot of a set of four, ahead of their own, and channels 3, 7,
+  // 11, 14 and 15, one bit 1 away from a channel in such a slot, have no TX slot and hold client TX
+  // data. A refresh that misses its channel starves it, and one that also lands on the partner lets
+  // the partner send without credit.
+  int routed[8] = '{0, 1, 4, 5, 8, 9, 12, 13};
+  int unrouted[5] = '{3, 7, 11, 14, 15};
+
+  task automatic run_calendar_routing();
+    int slots[$];
+    longint bursts_before[5];
+    $display("%t TX calendar with channels 1, 5, 9 and 13 first in a set and five channels without a slot", $realtime);
+    tx_spread = 1;
+    restore_flow_models();
+    start_loopback();
+    for (int channel = 1; channel < 16; channel += 4) configure(REG_TX_CALENDAR + channel - 1, channel, 0);
+    foreach (unrouted[index])
+      for (int slot = unrouted[index]; slot < SLOTS; slot += CHANNELS) slots.push_back(slot);
+    foreach (slots[index]) configure(REG_TX_CALENDAR + slots[index], 255, index == slots.size() - 1);
+
+    // A waiting channel may need three grants for its packet, each up to a window and two frames away
+    tx_board.frame_limit = 3 * (status_rule.window / (4 * FRAME_BYTES) + 2);
+    foreach (unrouted[index]) begin
+      bursts_before[index] = credits.channel_bursts[unrouted[index]];
+      tx_queue_packet(unrouted[index], 24 + 8 * index);
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (routed[index]) tx_queue_packet(routed[index], 16 + $urandom % 113);
+      lane_cycles(250);
+    end
+
+    // Drop the client RX words of the channels without a slot, so that the drain waits for the others alone
+    foreach (unrouted[index]) rx_board.queues[unrouted[index]].delete();
+    drain(6000);
+    foreach (unrouted[index]) begin
+      int channel = unrouted[index];
+      if (credits.channel_bursts[channel] != bursts_before[index])
+        bench_error($sformatf("channel %0d without a TX slot sent %0d bursts", channel,
+                              credits.channel_bursts[channel] - bursts_before[index]));
+      if (tx_board.queues[channel].size() != 1)
+        bench_error($sformatf("channel %0d without a TX slot holds %0d client TX packets, 1 was offered", channel,
+                              tx_board.queues[channel].size()));
+      tx_board.queues[channel].delete();
+    end
+    foreach (routed[index]) begin
+      int channel = routed[index];
+      $display("channel %0d: %0d packets on the line, at most %0d good frames from first client word to end, limit %0d",
+               channel, tx_board.packets_sent[channel], tx_board.worst_frames[channel], tx_board.frame_limit);
+      if (tx_board.packets_sent[channel] != 4)
+        bench_error($sformatf("channel %0d sent %0d of its 4 packets", channel, tx_board.packets_sent[channel]));
+    end
+    tx_board.frame_limit = 0;
+    expect_drained("calendar routing");
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
   endtask
 
