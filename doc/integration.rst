@@ -32,6 +32,14 @@ In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
 to 1, every flop shifts on scan_clk through eight chains (scan_in[7:0] to
 scan_out[7:0]), and the port budget is 12 ns against the 40 ns period.
 
+With test_mode at 1 and scan_en at 0 (scan capture), every register runs on
+scan_clk, the resets bypass their synchronizers, and every clock gate is
+held open. Registers that the design loads through a clock gate (the ring
+registers, the calendars and the per-channel rows) then load their data
+inputs at every scan_clk edge, so the block does not work as in functional
+mode, and register reads return what the last edge loaded. The register
+ring's node still passes frames for other nodes one scan_clk cycle later.
+
 Client ports and client_half_phase
 ----------------------------------
 
