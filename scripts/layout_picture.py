@@ -2,7 +2,9 @@
 """Picture of a routed layout, from its GDS."""
 
 import argparse
+import struct
 import sys
+import zlib
 
 import klayout.lay as lay
 
@@ -16,11 +18,21 @@ METALS = [
 ]
 
 
+def add_comment(path, comment):
+    """Insert a tEXt comment after the PNG header chunk."""
+    data = open(path, "rb").read()
+    body = b"Comment\x00" + comment.encode("latin-1")
+    chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+    header_end = 8 + 8 + 13 + 4
+    open(path, "wb").write(data[:header_end] + chunk + data[header_end:])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--comment", default="", help="text stored in the PNG")
     args = parser.parse_args()
 
     # Load the layout and show its metals alone
@@ -49,6 +61,8 @@ def main():
     height = int(args.width * box.height() / box.width())
     view.zoom_box(box)
     view.save_image(args.png_file, args.width, height)
+    if args.comment:
+        add_comment(args.png_file, args.comment)
     print("Wrote %s, %d x %d pixels of %s (%.0f x %.0f um)"
           % (args.png_file, args.width, height, top.name, box.width(), box.height()))
 

@@ -66,3 +66,11 @@ reason = "held by the ring domain from raising the request until the acknowledge
 scheme = "qualified"
 from = ["u_reg_ring.read_data_half"]
 reason = "written before the acknowledge rises and held until the request falls, and taken only on the synchronized acknowledge"
+
+# Synthesis names each bit of the transmit buffer's per-channel count arrays
+# with two indices where the RTL reader gives one, so those registers find no
+# partner and everything they feed reads as different. The equivalence checker
+# proves the placed netlist equal to the RTL (make equivalence).
+[[retimed]]
+registers = ["u_tx_buffer.*"]
+reason = "bits of the unpacked per-channel count arrays are named apart by synthesis and the RTL reader; proved equal by the equivalence checker"
