@@ -1,12 +1,14 @@
 # Routing, filler, GDS
 
 ROUTE_SCRIPTS = flow/config.mk $(addprefix flow/,fastroute.tcl global_route.tcl antenna.tcl padding.tcl)
+ECO_SCRIPTS = flow/config.mk $(addprefix flow/,eco.tcl fastroute.tcl global_route.tcl padding.tcl)
 FINAL_SCRIPTS = flow/config.mk scripts/gds_pins.py
 
-.PHONY: groute route final
+.PHONY: groute route eco final
 
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.gds
 
 # Global route, repair on its parasitics and antenna repair
@@ -35,12 +37,22 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.sum
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_DIR)/routed.sdc
 
+# Scripted ECO on the routed database
+$(BUILD_DIR)/eco.sum: input_sums $(BUILD_DIR)/routed.odb
+	$(call input_sum,$(BUILD_DIR)/routed.odb $(ECO_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	ODB_FILE=$(BUILD_DIR)/routed.odb OUTPUT_ODB=$@ ECO_DRC_REPORT=$(BUILD_DIR)/eco_drc.rpt \
+	  /usr/bin/time -f 'ECO took %e s, %M kB' $(pnr_command) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	@grep -E '^ECO:|Number of violations|took' $(BUILD_DIR)/eco.log | tail -3
+
 # Final database, netlist and GDS with pins on the drawing layers
-$(BUILD_DIR)/final.sum: input_sums $(BUILD_DIR)/routed.odb
-	$(call input_sum,$(BUILD_DIR)/routed.odb $(FINAL_SCRIPTS) $(ADDITIONAL_GDS),$(PNR_VERSION))
+$(BUILD_DIR)/final.sum: input_sums $(BUILD_DIR)/eco.odb
+	$(call input_sum,$(BUILD_DIR)/eco.odb $(FINAL_SCRIPTS) $(ADDITIONAL_GDS),$(PNR_VERSION))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.sum
-	cp $(BUILD_DIR)/routed.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD_DIR)/eco.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(BUILD_DIR)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
 	/usr/bin/time -f 'Finishing took %e s, %M kB' $(orfs) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb

@@ -1,0 +1,59 @@
+# ECO on the routed design
+
+# Load the routed design at both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/global_route.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Open the rows and the routes for edits
+remove_fillers
+global_route -start_incremental
+
+# Delay the SRAM clock pins
+# The tree hangs the SRAM clock pins on the clk_half register tree, where
+# they land up to 0.14 ns ahead of the earliest half register and 0.63 ns
+# ahead of the latest at ss (run 13). One buffer before each pin moves all
+# sixteen into the spread of the half registers.
+set block [ord::get_db_block]
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+  foreach pin_name $::env(ECO_SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin_name]
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $::env(ECO_SRAM_CLOCK_BUFFER) \
+      -load_pins [get_pins [$inst getName]/$pin_name] \
+      -buffer_name eco_sram_clock -net_name eco_sram_clock
+    incr added
+  }
+}
+puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before the SRAM clock pins"
+
+# Legalize and reroute what changed
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement
+foreach net_name [lsort -unique $touched] {
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+
+# Fill the rows again and join the supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(OUTPUT_ODB)
