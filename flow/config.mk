@@ -76,6 +76,7 @@ export SCAN_CLOCK_ROOTS = lane *u_lane_gate.u_cell half *u_half_gate.u_cell qtr 
   ring *u_ring_mux.u_cell lane *u_lane_mux.u_cell
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export SCAN_OUT_GATE = sky130_fd_sc_hd__and2_1
+export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Electrical repair

@@ -222,6 +222,7 @@ foreach item [lsort -real -index 0 $chains] {
   # shift, as the RTL does, and is kept from timing repair, which otherwise
   # rewrites it as a NAND and an inverter.
   set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+  set port_buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   set last_box [[lindex $chain end] getBBox]
   $gate setLocation [$last_box xMin] [$last_box yMin]
@@ -230,8 +231,18 @@ foreach item [lsort -real -index 0 $chains] {
   [$gate findITerm B] connect $scan_enable_net
   set gated_net [odb::dbNet_create $block "scan_out_gated\[$index\]"]
   [$gate findITerm X] connect $gated_net
-  $out_port connect $gated_net
   $gate setDoNotTouch 1
+
+  # Drive the port through a buffer that repair may size and extend
+  # The kept gate's own net is left alone by repair, so the long way to the
+  # port starts at a free buffer beside the gate.
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  $port_buffer setLocation [$last_box xMin] [$last_box yMin]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $gated_net
+  set port_net [odb::dbNet_create $block "scan_out_port\[$index\]"]
+  [$port_buffer findITerm X] connect $port_net
+  $out_port connect $port_net
 
   puts [format "Scan: chain %d on the %s tree, %d flops, ends at %s" $index $tree [llength $chain] \
     [[lindex $chain end] getName]]
