@@ -2,8 +2,14 @@ kotka-spi4 runs
 ===============
 
 Each run below was made from the commit that it names, with the thread count
-pinned. WNS and TNS are setup at ss_100C_1v60, hold at ff_n40C_1v95. A dash
-means the stage did not produce the figure.
+pinned. WNS and TNS are setup at ss_100C_1v60, hold at ff_n40C_1v95, in
+functional mode unless the cell says otherwise; from run 09 on they are
+sign-off's figures on extracted parasitics. Overflow is global route's, in
+tracks over the capacity that the layer adjustments leave. DRC is the
+router's count, and the deck's where it ran. A dash means the stage did not
+produce the figure. ``runs/signoff.csv`` holds the main figures of run 16, as
+``signoff run signoff/kotka_spi4.toml --record`` wrote them, and the
+sign-off's record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +104,83 @@ means the stage did not produce the figure.
      - -
      - -
      - 08-mutants.rst
+   * - 09
+     - 582e89a
+     - GDS, sign-off of the layout checks
+     - +0.057
+     - 0
+     - +0.132 (shift -1.020)
+     - 1,261 tracks
+     - 0
+     - 867,267
+     - 09-first-route.rst
+   * - 10
+     - 075a8bf
+     - GDS, sign-off of the layout checks
+     - +0.266
+     - 0
+     - +0.122 (shift -0.239)
+     - 458 tracks
+     - 0
+     - 865,305
+     - 10-reset-muxes.rst
+   * - 11
+     - 075a8bf and a trial status sender
+     - testbench (trial, not committed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11-grant-expiry-trial.rst
+   * - 12
+     - 4f30a2b
+     - whole sign-off
+     - +0.246
+     - 0
+     - +0.133 (shift +0.022)
+     - 390 tracks
+     - 0, deck clean
+     - 865,160
+     - 12-first-whole-signoff.rst
+   * - 13
+     - e1d5fb8
+     - whole sign-off, after freeze
+     - +0.470
+     - 0
+     - +0.117 (shift +0.029)
+     - 96 tracks
+     - 0, deck clean
+     - 874,573
+     - 13-frozen-outline.rst
+   * - 14
+     - 582e89a, 075a8bf
+     - clock tree trials
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14-clock-tree-trials.rst
+   * - 15
+     - 075a8bf to ae291e6
+     - placement and global route trials
+     - -
+     - -
+     - -
+     - 52 to 15,869 tracks
+     - -
+     - -
+     - 15-placement-trials.rst
+   * - 16
+     - 8a05e0c
+     - whole sign-off, SIGNOFF OPEN (goals)
+     - +0.115
+     - 0
+     - +0.126 (shift +0.107)
+     - 89 tracks
+     - 0, deck clean
+     - 869,987
+     - 16-landing.rst
