@@ -26,7 +26,9 @@ You do not supply clk_half or clk_qtr. The block divides clk_lane by 2 and
 by 4 with clock gates, and the divided clocks start with the first lane
 cycle after rst_n is released. Insertion delay from the clk_lane pin is at
 most 3.5 ns to the lane registers and 4.0 ns to the divided registers. The
-Liberty models include it.
+Liberty models include it. The current layout meets this at the typical and
+fast corners but not at ss, where the trees reach 5.8 ns (lane) and 6.1 ns
+(half), so budget your side of the ports with the models' figures.
 
 In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
 to 1, every flop shifts on scan_clk through eight chains (scan_in[7:0] to
