@@ -192,7 +192,9 @@ the scan outputs gated with scan_en. The scan output gate held.
      - serious
      - Open. Proposed: expire grants by their own age, with a count for the
        current period of LOOPMAX + 96 cycles and one for the previous, and
-       arrivals taken off the older count first.
+       arrivals taken off the older count first. A trial of that rule
+       lowered the workload's rate from 2,849 to 2,771 Mb/s (run 11), so it
+       was not adopted.
      - none yet
    * - D2
      - A channel with two calendar slots is granted once, but the far end
