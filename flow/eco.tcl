@@ -1,13 +1,7 @@
 # ECO on the routed design
 
 # Load the routed design at both corners
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ODB_FILE)
+source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

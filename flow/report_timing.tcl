@@ -1,13 +1,7 @@
 # Timing after placement
 
 # Load the placed design at both corners
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ODB_FILE)
+source $::env(FLOW_DIR)/load_corners.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -1,13 +1,7 @@
 # Hold repair in shift mode
 
 # Load the clock tree at both corners
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ODB_FILE)
+source $::env(FLOW_DIR)/load_corners.tcl
 
 # Time shift mode with the tree built
 set ::clock_tree_built 1

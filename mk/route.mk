@@ -1,7 +1,7 @@
 # Routing, filler, GDS
 
 ROUTE_SCRIPTS = flow/config.mk $(addprefix flow/,fastroute.tcl global_route.tcl antenna.tcl padding.tcl)
-ECO_SCRIPTS = flow/config.mk $(addprefix flow/,eco.tcl fastroute.tcl global_route.tcl padding.tcl)
+ECO_SCRIPTS = flow/config.mk $(addprefix flow/,eco.tcl load_corners.tcl fastroute.tcl global_route.tcl padding.tcl)
 FINAL_SCRIPTS = flow/config.mk scripts/gds_pins.py
 
 .PHONY: groute route eco final
