@@ -2,7 +2,7 @@ kotka-spi4 plan
 ===============
 
 kotka-spi4 is the SPI-4.2-over-serial system interface of the OC-48 framer.
-It is one flat block in sky130hd of about 38,000 cells and eight 512x32 SRAMs.
+It is one flat block in sky130hd of about 57,600 cells and eight 512x32 SRAMs.
 On the west edge it connects to four SERDES lanes that carry 10-bit 8b/10b
 symbols on clk_lane (97.2 MHz). On the east edge it connects to the framer's
 channel datapath, which moves 64-bit words with a 14-bit header on clk_half
@@ -446,6 +446,11 @@ channels and 50,547 at 32, about 500 cells a channel, so CHANNELS is 32. The
 synthesized standard-cell area at 32 channels is 0.58 mm2, or 0.68 mm2 with
 every flop counted as its scan flop, and the floorplan sizes the core from
 that figure (runs 01 and 02).
+
+The block was first planned at about 38,000 cells. At CHANNELS = 32, the
+floor of the accepted range, synthesis gives 57,601 cells (run 16), so the
+planned size is corrected to that measured figure, about 57,600 cells. No
+logic was added or removed to move the count toward either figure.
 
 Utilization counts standard cells and macros over the core, as the floorplan
 and the sign-off report count it.
