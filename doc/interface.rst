@@ -242,7 +242,9 @@ words up to the next pair or pad word. With no data to send, the transmitter
 sends idle control pairs back to back.
 
 A burst that does not end a packet carries whole 16-byte blocks (8 payload
-words). A burst carries at most 4 blocks (32 payload words). The last word of
+words). A burst carries at least one payload word and at most 4 blocks (32
+payload words). A payload control pair followed at once by the next pair or a
+pad is a zero-word burst, which the receiver treats as a format break. The last word of
 a burst that ends a packet holds 1 or 2 valid bytes, as eops of the next
 control word says. A 1-byte word has 0x00 in its low byte.
 
@@ -498,7 +500,7 @@ Errors
    * - burst with sop on a channel with an open packet
      - the open packet ends with err, and the new one starts
      - RX_MISSING_EOP
-   * - burst over 32 words, or a non-end burst of part of a block
+   * - burst of no words or over 32 words, or a non-end burst of part of a block
      - the packet gets err at its end. Words over 32 are dropped
      - SPACING_ERRORS
    * - status byte comes while the status FIFO is full
@@ -621,7 +623,7 @@ saturating, and a write of any value clears them.
      - SPACING_ERRORS
      - R, W clears
      - 0
-     - breaks of rule A or B, long bursts, status FIFO overflow
+     - breaks of rule A or B, zero-word and long bursts, status FIFO overflow
    * - 0x0014
      - RX_BAD_CHANNEL
      - R, W clears
