@@ -69,7 +69,8 @@ set_output_delay {*}$lane_reference -min 0.0 [get_ports client_half_phase]
 # Client RX and TX, east edge
 set half_reference [at_mean_arrival clk_half]
 set client_inputs [get_ports {client_rx_ready client_tx_data* client_tx_header* client_tx_valid}]
-set client_outputs [get_ports {client_rx_data* client_rx_header* client_rx_valid client_tx_ready}]
+set client_outputs [get_ports {client_rx_data* client_rx_header* client_rx_valid client_tx_ready
+                                client_tx_space_channel* client_tx_space_blocks*}]
 set_input_delay {*}$half_reference -max 10.3 $client_inputs
 set_input_delay {*}$half_reference -min 0.0 $client_inputs
 set_output_delay {*}$half_reference -max 10.3 $client_outputs

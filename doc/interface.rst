@@ -83,6 +83,16 @@ Ports
      - 1
      - clk_half
      - the block takes the word
+   * - client_tx_space_channel
+     - out
+     - 8
+     - clk_half
+     - channel of the transmit space report, 0 to CHANNELS - 1 in turn
+   * - client_tx_space_blocks
+     - out
+     - 5
+     - clk_half
+     - free 16-byte blocks of that channel's transmit region
    * - clk_ring
      - in
      - 1
@@ -330,37 +340,51 @@ Receive status rule
 The status of a channel is decided once per frame, at its first slot, when
 that slot's byte is formed. Its later slots in the same frame repeat that
 status and grant nothing more, because the far end keeps only the last slot
-of a channel in a frame. Each channel keeps an outstanding grant count, the
-time of its last grant, and the count of its blocks that have arrived in the
-receive buffer since its outstanding count was last updated. The window is
-LOOPMAX + 96 lane cycles, where 96 cycles cover the wait from forming a byte
-to sending it and the pipeline from the pins to the buffer.
+of a channel in a frame. The window is LOOPMAX + 96 lane cycles, where 96
+cycles cover the wait from forming a byte to sending it and the pipeline from
+the pins to the buffer. Time is cut into periods of a quarter window,
+ceil((LOOPMAX + 96) / 16) clk_qtr cycles, counted from reset. Each channel
+keeps five counts of the blocks that it was granted, one for each of the last
+five periods, and the count of its blocks that have arrived in the receive
+buffer since its counts were last updated.
 
-1. If more than the window has passed since the channel's last grant, its
-   outstanding count is cleared. Clearing it one cycle earlier, at exactly
-   the window, lets a region overflow.
-2. Otherwise the blocks that have arrived since the last update are taken off
-   the outstanding count, which stops at 0.
-3. If free >= outstanding + MaxBurst1, the status is STARVING and outstanding
-   grows by MaxBurst1.
+1. At the end of every period, the blocks that have arrived since the last
+   update are taken off the counts, oldest period first, each count stopping
+   at 0. The oldest count is then dropped and a new count of 0 starts. A
+   grant is so dropped between four and five periods after it was made,
+   always more than one window later.
+2. At the channel's first slot, the blocks that have arrived since the last
+   update are taken off the counts in the same way. The outstanding count is
+   the sum of the five counts.
+3. If free >= outstanding + MaxBurst1, the status is STARVING and the newest
+   count grows by MaxBurst1.
 4. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
-   outstanding grows by MaxBurst2.
+   the newest count grows by MaxBurst2.
 5. Otherwise the status is SATISFIED.
+
+After reset the newest count of every channel holds a whole region,
+floor(512 / CHANNELS) blocks, and the others hold 0, so that blocks that the
+far end sends on a grant from before the reset are counted. Every channel is
+therefore SATISFIED until that count is dropped at the end of the fifth
+period after reset (2,040 lane cycles at the reset LOOPMAX), or until enough
+of those blocks arrive.
 
 free is the channel's number of free receive blocks. A block arrives when its
 first word is written to the buffer, and it is free again once its last word
-has been read for the client RX port. A grant restarts the window of all the
-channel's outstanding blocks.
+has been read for the client RX port.
 
 The rule is safe because each grant replaces the far end's credit: the far
-end can send at most the sum of the grants in the window, so what it can
+end can send at most the sum of the grants of the last window, so what it can
 still send, and what is still on the way, is at most that sum less what has
 arrived. Blocks of a grant older than the window have all arrived by the
-definition of LOOPMAX, so none of them is taken off a newer count.
+definition of LOOPMAX, so dropping its count loses nothing. Taking arrivals
+off the oldest count first never takes a block off a count newer than the
+grant that sent it, because a count can reach 0 before its own blocks arrive
+only when older counts still hold more than the blocks on the way.
 
-Note that HUNGRY grants keep restarting the window of a channel whose region
-is not empty enough for STARVING, so a drained channel that has lost a grant
-can wait up to one window and one frame for its next STARVING.
+A grant that the far end does not spend in full, because a newer status
+replaced it or a frame was bad, is counted for at most five periods and then
+dropped, whether or not the channel is granted again.
 
 LOOPMAX must be at least the loop delay, from the status byte that holds a
 channel's first slot in a frame leaving serdes_tx_symbols to the last block
@@ -390,7 +414,10 @@ Transmit credits
 
 The receiver of the status channel finds a frame by its first byte, whose six
 high bits are 1 and whose two low bits are not 11. A frame is good when all
-its 33 bytes arrive, no slot value is 11 and its DIP-2 matches. The statuses
+its 33 bytes arrive, no slot value is 11 and its DIP-2 matches. A byte
+inside a frame that has the pattern of a frame start ends that frame as bad
+and is taken as the first byte of the next frame, so that one lost status
+byte fails one frame and not two. The statuses
 of a good frame are applied after its last byte, in slot order, four slots
 per clk_qtr cycle: each replaces the credit of the TX calendar's channel for
 that slot. A channel's credit is refreshed once per frame, by its first slot,
@@ -448,9 +475,25 @@ Client TX port
 client_tx_ready is high when the block can take a word. A word is written to
 its channel's region, one word per cycle. A word for a channel whose region
 is full is held at the port, and client_tx_ready stays low until it fits.
-Note that this holds every other channel too, so the framer should offer a
-channel only as much as it expects to fit. A word with a channel of CHANNELS
-or more is taken and dropped, and counted in TX_BAD_CHANNEL.
+This holds every other channel too, so the block reports the space of each
+region and the framer offers a channel only what fits.
+
+The transmit space report names one channel at every clk_half edge, in turn
+from 0 to CHANNELS - 1, on client_tx_space_channel, with the free blocks of
+its region on client_tx_space_blocks. A block is taken by the first word of
+a packet and by every second word after it, and becomes free once its last
+word has been read for the line. The report counts every word taken at
+least two clk_half edges before the edge that presents it, and three after
+a word with sop on a channel whose packet was still open. A framer that
+starts no more blocks on a channel than its last report showed, less the
+blocks that it started on that channel at the last three edges up to that
+report and at every edge since, never offers a word that does not fit, so a
+channel whose region is full waits alone and the others keep their rate.
+Reports of other channels can be used as they come, without waiting for the
+whole turn.
+
+A word with a channel of CHANNELS or more is taken and dropped, and counted
+in TX_BAD_CHANNEL.
 
 The framer must send each packet's words in order, sop on the first and eop on
 the last. Words of different channels may interleave in any order. A word

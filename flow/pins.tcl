@@ -39,7 +39,8 @@ set_io_pin_constraint -pin_names [ports {client_rx_data* client_rx_header* clien
   -region right:$half_height-$die_height
 
 # Client TX on the east edge, south half
-set_io_pin_constraint -pin_names [ports {client_tx_data* client_tx_header* client_tx_valid client_tx_ready}] \
+set_io_pin_constraint -pin_names [ports {client_tx_data* client_tx_header* client_tx_valid client_tx_ready
+                                          client_tx_space_channel* client_tx_space_blocks*}] \
   -region right:0-$half_height
 
 # Half phase on the east edge, beside the middle band
@@ -55,6 +56,7 @@ set_io_pin_constraint -pin_names [ports {clk_lane rst_n scan_clk test_mode scan_
 
 # Keep each bus in bit order
 foreach bus {serdes_rx_symbols serdes_tx_symbols client_rx_data client_rx_header client_tx_data
-             client_tx_header ring_in_data ring_out_data scan_in scan_out} {
+             client_tx_header client_tx_space_channel client_tx_space_blocks ring_in_data ring_out_data
+             scan_in scan_out} {
   set_io_pin_constraint -group -order -pin_names [ports "$bus\[*\]"]
 }

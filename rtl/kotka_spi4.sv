@@ -23,6 +23,8 @@ module kotka_spi4 #(
   input  logic [13:0] client_tx_header,
   input  logic        client_tx_valid,
   output logic        client_tx_ready,
+  output logic [7:0]  client_tx_space_channel,
+  output logic [4:0]  client_tx_space_blocks,
 
   output logic        client_half_phase,
 
@@ -269,6 +271,8 @@ module kotka_spi4 #(
     .client_tx_header      (client_tx_header),
     .client_tx_valid       (client_tx_valid),
     .client_tx_ready       (client_tx_ready),
+    .client_tx_space_channel(client_tx_space_channel),
+    .client_tx_space_blocks(client_tx_space_blocks),
     .sendable_blocks       (sendable_blocks),
     .burst_command_valid   (burst_command_valid),
     .burst_command_channel (burst_command_channel),

@@ -47,6 +47,7 @@ module status_receiver #(
   logic       framing_byte;
   logic       start_byte;
   logic       data_byte;
+  logic       restart;
   logic [1:0] dip_next;
   logic       bad_next;
   logic       frame_end;
@@ -102,9 +103,12 @@ module status_receiver #(
   end
 
   // Classify the byte
+  // A start pattern inside a frame can only come from a lost byte, since no
+  // slot holds 11. It fails the open frame and starts the next one.
   assign framing_byte = rx_byte_valid && (rx_byte == 8'hFF);
-  assign start_byte   = rx_byte_valid && !in_frame && (rx_byte[7:2] == 6'h3F) && (rx_byte[1:0] != 2'b11);
-  assign data_byte    = rx_byte_valid && in_frame && !framing_byte;
+  assign start_byte   = rx_byte_valid && (rx_byte[7:2] == 6'h3F) && (rx_byte[1:0] != 2'b11);
+  assign restart      = locked && start_byte && in_frame;
+  assign data_byte    = rx_byte_valid && in_frame && !framing_byte && !start_byte;
   assign frame_end    = locked && data_byte && (frame_index == 6'(LAST_BYTE));
 
   // Check slot values and DIP-2
@@ -125,7 +129,7 @@ module status_receiver #(
   // A frame must follow the previous one at once, so a first byte that is not
   // a frame start fails that frame instead of leaving the old credits alive.
   assign missed_start = locked && rx_byte_valid && expect_start && !in_frame && !start_byte && !framing_byte;
-  assign frame_failed = (frame_end && !frame_good) || missed_start;
+  assign frame_failed = (frame_end && !frame_good) || missed_start || restart;
   assign regain       = (5'(good_run) + 5'd1 >= 5'(cfg_dip2_regain));
   assign apply_start  = frame_good && (status_sync || regain);
 

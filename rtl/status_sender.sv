@@ -24,17 +24,20 @@ module status_sender #(
 
   localparam int CHANNEL_WIDTH = $clog2(CHANNELS);
   localparam int ROOM_WIDTH    = FREE_WIDTH + 3;
-  localparam int STAMP_WIDTH   = 11;
+  localparam int PERIOD_WIDTH  = 9;
+  localparam int PERIODS       = 5;
   localparam int LAST_BYTE     = 32;
+  localparam int REGION        = 512 / CHANNELS;
+  localparam logic [PERIOD_WIDTH-1:0] RESET_QUARTER = PERIOD_WIDTH'((12'h600 + 111) >> 4);
 
   logic [5:0]               byte_index;
   logic [5:0]               byte_index_next;
   logic                     ready;
   logic                     commit;
   logic                     frame_start;
-  logic [STAMP_WIDTH-1:0]   now;
-  logic [STAMP_WIDTH-1:0]   window;
-  logic [STAMP_WIDTH-1:0]   deadline_next;
+  logic [PERIOD_WIDTH-1:0]  quarter;
+  logic [PERIOD_WIDTH-1:0]  period_left;
+  logic                     period_end;
   logic [1:0]               dip;
   logic [1:0]               dip_next;
   logic [7:0]               frame_byte;
@@ -45,16 +48,11 @@ module status_sender #(
   logic [3:0]               next_in_range;
   logic [CHANNEL_WIDTH-1:0] slot_row [4];
 
-  logic [FREE_WIDTH-1:0]    outstanding [CHANNELS];
-  logic [ARRIVED_WIDTH-1:0] seen [CHANNELS];
+  logic [FREE_WIDTH-1:0]    kept [CHANNELS];
   logic [CHANNELS-1:0]      decided;
   logic [1:0]               decision [CHANNELS];
-  logic [CHANNELS-1:0]      expired;
 
   logic [FREE_WIDTH-1:0]    slot_free [4];
-  logic [ARRIVED_WIDTH-1:0] slot_arrived [4];
-  logic [FREE_WIDTH-1:0]    slot_outstanding [4];
-  logic [ARRIVED_WIDTH-1:0] slot_new_arrivals [4];
   logic [FREE_WIDTH-1:0]    slot_kept [4];
   logic [3:0]               slot_decided;
   logic [1:0]               slot_decision [4];
@@ -64,7 +62,7 @@ module status_sender #(
   logic [3:0]               slot_first;
   logic [3:0]               slot_granted;
   logic [1:0]               slot_evaluated [4];
-  logic [FREE_WIDTH-1:0]    outstanding_after [4];
+  logic [FREE_WIDTH-1:0]    slot_grant [4];
   logic [1:0]               slot_status [4];
   logic [1:0]               value [4];
 
@@ -106,16 +104,20 @@ module status_sender #(
     end
   end
 
-  // Count time and derive the window in qtr cycles
+  // Cut time into periods of a quarter window
+  // A quarter is ceil((LOOPMAX + 96) / 16) qtr cycles, so four whole periods
+  // cover the window. The counting restarts at reset with the reset LOOPMAX.
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
-      now <= '0;
-      window <= '0;
+      quarter <= RESET_QUARTER;
+      period_left <= RESET_QUARTER - 1'b1;
     end else begin
-      now <= now + 1'b1;
-      window <= STAMP_WIDTH'((13'(cfg_loopmax) + 13'd99) >> 2);
+      quarter <= PERIOD_WIDTH'((13'(cfg_loopmax) + 13'd111) >> 4);
+      period_left <= period_end ? quarter - 1'b1 : period_left - 1'b1;
     end
   end
+
+  assign period_end = (period_left == '0);
 
   // Fetch the calendar slots of the next byte
   // Position 3 holds slot 4b and positions 0 to 2 hold slots 4b-3 to 4b-1.
@@ -148,27 +150,13 @@ module status_sender #(
   end
 
   // Read the channel state of each slot
-  // An expiring count reads as 0, as if it were already cleared.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       slot_row[p] = slot_channel[p][CHANNEL_WIDTH-1:0];
       slot_free[p] = rx_free_blocks[FREE_WIDTH*slot_row[p] +: FREE_WIDTH];
-      slot_arrived[p] = rx_arrived_blocks[ARRIVED_WIDTH*slot_row[p] +: ARRIVED_WIDTH];
-      slot_outstanding[p] = expired[slot_row[p]] ? '0 : outstanding[slot_row[p]];
+      slot_kept[p] = kept[slot_row[p]];
       slot_decided[p] = decided[slot_row[p]] && !frame_start;
       slot_decision[p] = decision[slot_row[p]];
-    end
-  end
-
-  // Retire the blocks that arrived since the last update
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      slot_new_arrivals[p] = slot_arrived[p] - seen[slot_row[p]];
-      if (slot_new_arrivals[p] >= ARRIVED_WIDTH'(slot_outstanding[p])) begin
-        slot_kept[p] = '0;
-      end else begin
-        slot_kept[p] = slot_outstanding[p] - slot_new_arrivals[p][FREE_WIDTH-1:0];
-      end
     end
   end
 
@@ -181,15 +169,15 @@ module status_sender #(
       if (!room_starving[p][ROOM_WIDTH-1]) begin
         slot_evaluated[p] = 2'b00;
         slot_granted[p] = 1'b1;
-        outstanding_after[p] = slot_kept[p] + FREE_WIDTH'(cfg_maxburst1);
+        slot_grant[p] = FREE_WIDTH'(cfg_maxburst1);
       end else if (!room_hungry[p][ROOM_WIDTH-1]) begin
         slot_evaluated[p] = 2'b01;
         slot_granted[p] = 1'b1;
-        outstanding_after[p] = slot_kept[p] + FREE_WIDTH'(cfg_maxburst2);
+        slot_grant[p] = FREE_WIDTH'(cfg_maxburst2);
       end else begin
         slot_evaluated[p] = 2'b10;
         slot_granted[p] = 1'b0;
-        outstanding_after[p] = slot_kept[p];
+        slot_grant[p] = '0;
       end
     end
   end
@@ -230,52 +218,81 @@ module status_sender #(
     frame_byte = {value[0], value[1], value[2], value[3]};
   end
 
-  // Mark the end of the window of a new grant
-  // A channel's count is cleared in the cycle in which the time reaches its
-  // deadline, the first cycle in which its age exceeds the window. The 11-bit
-  // time wraps only after the longest window, so the deadline is met once.
-  assign deadline_next = now + window + 1'b1;
-
   assign frame_start = (byte_index == 6'd0);
 
   // Store the channel state, in gated rows per channel
-  // Every write of the count also stores the channel's arrived count as seen,
-  // so that blocks that arrived before a clear are never taken off a later
-  // grant. The decision rows are written at every frame start to clear them.
+  // Each row counts its grants by the period in which they were made. At the
+  // end of a period, the blocks that arrived since the last update come off
+  // the counts, oldest period first, and the oldest count is dropped, since
+  // all its grants are more than a window old. A decision takes the arrivals
+  // off the same way and adds its grant to the newest count. After reset the
+  // newest count holds a whole region, for blocks granted before the reset.
   // The gate enables use qtr-domain state only, so the half-domain free and
   // arrived reads reach data inputs alone.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic                     row_evaluate;
-    logic                     row_granted;
-    logic [FREE_WIDTH-1:0]    row_value;
+    logic [FREE_WIDTH-1:0]    row_grant;
     logic [1:0]               row_status;
     logic                     count_enable;
     logic                     count_clk;
     logic                     decision_enable;
     logic                     decision_clk;
-    logic [FREE_WIDTH-1:0]    row_outstanding;
+    logic [FREE_WIDTH-1:0]    row_count [PERIODS];
+    logic [FREE_WIDTH-1:0]    row_kept [PERIODS];
+    logic [FREE_WIDTH-1:0]    row_next [PERIODS];
     logic [ARRIVED_WIDTH-1:0] row_seen;
-    logic [STAMP_WIDTH-1:0]   row_deadline;
+    logic [ARRIVED_WIDTH-1:0] row_arrived;
+    logic [ARRIVED_WIDTH-1:0] row_left [PERIODS+1];
+    logic [FREE_WIDTH-1:0]    row_sum;
     logic                     row_decided;
     logic [1:0]               row_decision;
 
     always_comb begin
       row_evaluate = 1'b0;
-      row_granted = 1'b0;
-      row_value = '0;
+      row_grant = '0;
       row_status = 2'b10;
       for (int p = 0; p < 4; p++) begin
         if (slot_first[p] && slot_row[p] == CHANNEL_WIDTH'(c)) begin
           row_evaluate = 1'b1;
-          row_granted = slot_granted[p];
-          row_value = outstanding_after[p];
+          row_grant = slot_grant[p];
           row_status = slot_evaluated[p];
         end
       end
     end
 
-    assign expired[c] = (row_outstanding != '0) && (row_deadline == now);
-    assign count_enable = (commit && row_evaluate) || expired[c] || !rst_qtr_n;
+    // Take the new arrivals off, oldest period first
+    assign row_arrived = rx_arrived_blocks[ARRIVED_WIDTH*c +: ARRIVED_WIDTH];
+
+    always_comb begin
+      row_left[0] = row_arrived - row_seen;
+      row_sum = '0;
+      for (int i = 0; i < PERIODS; i++) begin
+        if (row_left[i] >= ARRIVED_WIDTH'(row_count[i])) begin
+          row_kept[i] = '0;
+          row_left[i+1] = row_left[i] - ARRIVED_WIDTH'(row_count[i]);
+        end else begin
+          row_kept[i] = row_count[i] - row_left[i][FREE_WIDTH-1:0];
+          row_left[i+1] = '0;
+        end
+        row_sum = row_sum + row_kept[i];
+      end
+    end
+
+    // Shift at a period end, and add the grant to the newest count
+    always_comb begin
+      for (int i = 0; i < PERIODS; i++) begin
+        if (period_end) begin
+          row_next[i] = (i == PERIODS - 1) ? '0 : row_kept[i+1];
+        end else begin
+          row_next[i] = row_kept[i];
+        end
+      end
+      if (commit && row_evaluate) begin
+        row_next[PERIODS-1] = row_next[PERIODS-1] + row_grant;
+      end
+    end
+
+    assign count_enable = (commit && row_evaluate) || period_end || !rst_qtr_n;
     assign decision_enable = (commit && (row_evaluate || frame_start)) || !rst_qtr_n;
 
     clock_gate u_count_gate (
@@ -294,17 +311,13 @@ module status_sender #(
 
     always_ff @(posedge count_clk or negedge rst_qtr_n) begin
       if (!rst_qtr_n) begin
-        row_outstanding <= '0;
+        for (int i = 0; i < PERIODS; i++) begin
+          row_count[i] <= (i == PERIODS - 1) ? FREE_WIDTH'(REGION) : '0;
+        end
         row_seen <= '0;
       end else begin
-        row_outstanding <= (commit && row_evaluate) ? row_value : '0;
-        row_seen <= rx_arrived_blocks[ARRIVED_WIDTH*c +: ARRIVED_WIDTH];
-      end
-    end
-
-    always_ff @(posedge count_clk) begin
-      if (commit && row_granted) begin
-        row_deadline <= deadline_next;
+        row_count <= row_next;
+        row_seen <= row_arrived;
       end
     end
 
@@ -318,8 +331,7 @@ module status_sender #(
       end
     end
 
-    assign outstanding[c] = row_outstanding;
-    assign seen[c] = row_seen;
+    assign kept[c] = row_sum;
     assign decided[c] = row_decided;
     assign decision[c] = row_decision;
   end

@@ -11,6 +11,8 @@ module tx_buffer #(
   input  logic [13:0]           client_tx_header,
   input  logic                  client_tx_valid,
   output logic                  client_tx_ready,
+  output logic [7:0]            client_tx_space_channel,
+  output logic [4:0]            client_tx_space_blocks,
 
   output logic [CHANNELS*3-1:0] sendable_blocks,
   input  logic                  burst_command_valid,
@@ -230,6 +232,23 @@ module tx_buffer #(
       descriptor_data[DESC_END_WORD] = hold_word;
       descriptor_data[3:1] = hold_eop ? hold_vbytes : 3'd0;
       descriptor_data[DESC_ERROR] = hold_eop && hold_error;
+    end
+  end
+
+  // Report each channel's free blocks in turn
+  // The report of a channel reads its count after every word taken two or
+  // more edges before, because a taken word is written one edge later.
+  logic [CHANNEL_WIDTH-1:0] space_index;
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      space_index <= '0;
+      client_tx_space_channel <= 8'd0;
+      client_tx_space_blocks <= 5'd0;
+    end else begin
+      space_index <= (space_index == CHANNEL_WIDTH'(CHANNELS - 1)) ? '0 : space_index + 1'b1;
+      client_tx_space_channel <= 8'(space_index);
+      client_tx_space_blocks <= 5'(BLOCKS) - 5'(fill[space_index]);
     end
   end
 
