@@ -69,22 +69,33 @@ A word is taken on a clk_half edge at which valid and ready are both high.
 Valid may not depend on ready, and once the block raises client_rx_valid it
 holds the word until you take it.
 
-Client TX port holds every channel for one full region
-------------------------------------------------------
+Transmit space report
+---------------------
 
-The client TX port has a single client_tx_ready for all channels. A word for
-a channel whose transmit region is full waits at the port, and
-client_tx_ready stays low until that region has room. Meanwhile no word of
-any other channel is taken, even if its region is empty. This is
-head-of-line blocking, and one channel without credit from the far end can
-stop transmission on every channel.
+The client TX port has a single client_tx_ready for all channels, and a word
+for a channel whose transmit region is full waits at the port and holds
+every other channel behind it. To avoid that, the block reports the free
+blocks of each channel's region in turn: at every clk_half edge,
+client_tx_space_channel names a channel (0 to CHANNELS - 1, then 0 again)
+and client_tx_space_blocks gives its free 16-byte blocks, at most
+floor(512 / CHANNELS), 16 at 32 channels. A full turn takes CHANNELS clk_half
+cycles.
 
-The block gives no per-channel space information at the port. The framer
-must therefore not offer a channel more than its region's free space:
-floor(512 / CHANNELS) blocks of 16 bytes (256 bytes at 32 channels), less
-what it has offered and what the block has not yet sent. A packet starts in
-a new block, so count a short packet as whole blocks. This limit is open and
-is listed as C2 in the kotka-spi4 design review.
+Keep a table of the last report of each channel, and offer a channel a word
+only while it fits:
+
+- A packet's first word takes a new block, and so does every second word
+  after it. A word that does not take a block always fits.
+- Subtract from the channel's last report every block that you started on
+  that channel at the three clk_half edges up to and including the edge of
+  that report, and at every edge since.
+- Start a block only while that difference is at least 1.
+
+A channel whose region stays full, because the far end gives it no credit,
+then waits at the framer alone, and the other channels keep their rate.
+Sample the two outputs with the client RX outputs, at the clk_lane edge that
+ends a cycle in which client_half_phase is high. They are 0 while rst_n is
+low.
 
 Resets
 ------
@@ -109,6 +120,12 @@ ring_rst_n     ring_out_valid low, nothing     The first request after the
 The release of rst_n is synchronized on clk_lane, and the half and qtr
 domains leave reset two of their own cycles after the lane domain. After
 rst_n the buffers are empty, every credit is zero and status sync is lost.
+The receive status rule counts one whole region as outstanding for every
+channel after rst_n, because the far end may still send blocks on grants
+from before the reset. The block therefore reports every channel SATISFIED
+for the first 2,040 lane cycles (five periods at the reset LOOPMAX) unless
+those blocks arrive sooner, so the far end sends nothing for about 21 us
+after a reset of this block alone.
 The block sends an alignment cycle and idle pairs, with framing only until
 its receiver has deskew lock, and it sends no data until it has received
 DIP2_REGAIN good status frames from the far end. The far end sees code errors while
@@ -147,10 +164,11 @@ If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
 
 If LOOPMAX is larger than it needs to be, a grant that the far end never
-spends stays outstanding longer. Grants that are spent are retired as their
-blocks arrive, so LOOPMAX sets only the floor of one channel's rate: one
-region per window of LOOPMAX + 96 lane cycles, 256 bytes per 1,632 lane
-cycles or 122 Mb/s at 32 channels and the reset value. A drained channel is
+spends stays counted longer, up to five periods of a quarter window (2,040
+lane cycles at the reset value) after it was made. Grants that are spent
+are retired as their blocks arrive, so LOOPMAX sets only the floor of one
+channel's rate: one region per window of LOOPMAX + 96 lane cycles, 256 bytes
+per 1,632 lane cycles or 122 Mb/s at 32 channels and the reset value. A drained channel is
 granted MaxBurst1 blocks once a frame, 177 Mb/s with the reset value of 8 and
 frames of 561 lane cycles at full load, so the full link rate is reached over
 17 or more channels, never over one.
@@ -216,6 +234,8 @@ client_tx_data[63:0]                        in         clk_half
 client_tx_header[13:0]                      in         clk_half
 client_tx_valid                             in         clk_half
 client_tx_ready                             out        clk_half
+client_tx_space_channel[7:0]                out        clk_half
+client_tx_space_blocks[4:0]                 out        clk_half
 ==========================================  =========  ===================
 
 The client RX pins fill the north half of the east edge, client_half_phase

@@ -345,22 +345,25 @@ cycles cover the wait from forming a byte to sending it and the pipeline from
 the pins to the buffer. Time is cut into periods of a quarter window,
 ceil((LOOPMAX + 96) / 16) clk_qtr cycles, counted from reset. Each channel
 keeps five counts of the blocks that it was granted, one for each of the last
-five periods, and the count of its blocks that have arrived in the receive
-buffer since its counts were last updated.
+five periods. The outstanding count is the sum of the five.
 
-1. At the end of every period, the blocks that have arrived since the last
-   update are taken off the counts, oldest period first, each count stopping
-   at 0. The oldest count is then dropped and a new count of 0 starts. A
-   grant is so dropped between four and five periods after it was made,
-   always more than one window later.
-2. At the channel's first slot, the blocks that have arrived since the last
-   update are taken off the counts in the same way. The outstanding count is
-   the sum of the five counts.
-3. If free >= outstanding + MaxBurst1, the status is STARVING and the newest
-   count grows by MaxBurst1.
+1. In every clk_qtr cycle in which one of the channel's blocks has arrived
+   and not yet been taken off, one block is taken off the oldest count that
+   is not 0. An arrival that finds every count at 0 is dropped. The line
+   brings at most one block of a channel per clk_qtr cycle, so an arrival is
+   taken off at the first clk_qtr edge after it.
+2. At the end of every period the oldest count is dropped and a new count of
+   0 starts. A grant is so dropped between four and five periods after it
+   was made, always more than one window later.
+3. At the channel's first slot, if free >= outstanding + MaxBurst1, the
+   status is STARVING and the newest count grows by MaxBurst1.
 4. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
    the newest count grows by MaxBurst2.
 5. Otherwise the status is SATISFIED.
+
+A block that arrived since the last clk_qtr edge can so count both as stored
+and as outstanding at a decision, which makes the decision more cautious
+than the rule with exact counts, never less.
 
 After reset the newest count of every channel holds a whole region,
 floor(512 / CHANNELS) blocks, and the others hold 0, so that blocks that the
@@ -378,9 +381,10 @@ end can send at most the sum of the grants of the last window, so what it can
 still send, and what is still on the way, is at most that sum less what has
 arrived. Blocks of a grant older than the window have all arrived by the
 definition of LOOPMAX, so dropping its count loses nothing. Taking arrivals
-off the oldest count first never takes a block off a count newer than the
-grant that sent it, because a count can reach 0 before its own blocks arrive
-only when older counts still hold more than the blocks on the way.
+off the oldest count first is safe too: for every period, the counts of that
+period and of the newer ones always cover the blocks still to come on their
+grants, because an arrival is taken off a count newer than its own grant's
+only when that grant's count and every older one are already 0.
 
 A grant that the far end does not spend in full, because a newer status
 replaced it or a frame was bad, is counted for at most five periods and then

@@ -220,30 +220,29 @@ module status_sender #(
 
   assign frame_start = (byte_index == 6'd0);
 
-  // Store the channel state, in gated rows per channel
-  // Each row counts its grants by the period in which they were made. At the
-  // end of a period, the blocks that arrived since the last update come off
-  // the counts, oldest period first, and the oldest count is dropped, since
-  // all its grants are more than a window old. A decision takes the arrivals
-  // off the same way and adds its grant to the newest count. After reset the
-  // newest count holds a whole region, for blocks granted before the reset.
-  // The gate enables use qtr-domain state only, so the half-domain free and
-  // arrived reads reach data inputs alone.
+  // Store the channel state, in rows per channel
+  // Each row counts its grants by the period in which they were made. Every
+  // qtr cycle, a block that has arrived comes off the oldest count that is
+  // not 0, and at the end of a period the oldest count is dropped, since all
+  // its grants are more than a window old. A decision adds its grant to the
+  // newest count. After reset the newest count holds a whole region, for
+  // blocks granted before the reset. The line brings at most one block a qtr
+  // cycle, so taking one arrival a cycle keeps up with it.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic                     row_evaluate;
     logic [FREE_WIDTH-1:0]    row_grant;
     logic [1:0]               row_status;
-    logic                     count_enable;
-    logic                     count_clk;
     logic                     decision_enable;
     logic                     decision_clk;
     logic [FREE_WIDTH-1:0]    row_count [PERIODS];
-    logic [FREE_WIDTH-1:0]    row_kept [PERIODS];
+    logic [FREE_WIDTH-1:0]    row_after [PERIODS];
     logic [FREE_WIDTH-1:0]    row_next [PERIODS];
+    logic [FREE_WIDTH-1:0]    row_total;
+    logic [FREE_WIDTH-1:0]    row_dropped;
+    logic [FREE_WIDTH-1:0]    row_added;
     logic [ARRIVED_WIDTH-1:0] row_seen;
-    logic [ARRIVED_WIDTH-1:0] row_arrived;
-    logic [ARRIVED_WIDTH-1:0] row_left [PERIODS+1];
-    logic [FREE_WIDTH-1:0]    row_sum;
+    logic                     row_arrival;
+    logic                     row_taken;
     logic                     row_decided;
     logic [1:0]               row_decision;
 
@@ -260,47 +259,51 @@ module status_sender #(
       end
     end
 
-    // Take the new arrivals off, oldest period first
-    assign row_arrived = rx_arrived_blocks[ARRIVED_WIDTH*c +: ARRIVED_WIDTH];
+    // Take one arrival off the oldest count that is not 0
+    assign row_arrival = rx_arrived_blocks[ARRIVED_WIDTH*c +: ARRIVED_WIDTH] != row_seen;
 
     always_comb begin
-      row_left[0] = row_arrived - row_seen;
-      row_sum = '0;
+      row_taken = 1'b0;
       for (int i = 0; i < PERIODS; i++) begin
-        if (row_left[i] >= ARRIVED_WIDTH'(row_count[i])) begin
-          row_kept[i] = '0;
-          row_left[i+1] = row_left[i] - ARRIVED_WIDTH'(row_count[i]);
-        end else begin
-          row_kept[i] = row_count[i] - row_left[i][FREE_WIDTH-1:0];
-          row_left[i+1] = '0;
+        row_after[i] = row_count[i];
+        if (row_arrival && !row_taken && row_count[i] != '0) begin
+          row_after[i] = row_count[i] - 1'b1;
+          row_taken = 1'b1;
         end
-        row_sum = row_sum + row_kept[i];
       end
     end
 
     // Shift at a period end, and add the grant to the newest count
+    assign row_added = (commit && row_evaluate) ? row_grant : '0;
+    assign row_dropped = period_end ? row_after[0] : '0;
+
     always_comb begin
       for (int i = 0; i < PERIODS; i++) begin
         if (period_end) begin
-          row_next[i] = (i == PERIODS - 1) ? '0 : row_kept[i+1];
+          row_next[i] = (i == PERIODS - 1) ? '0 : row_after[i+1];
         end else begin
-          row_next[i] = row_kept[i];
+          row_next[i] = row_after[i];
         end
       end
-      if (commit && row_evaluate) begin
-        row_next[PERIODS-1] = row_next[PERIODS-1] + row_grant;
+      row_next[PERIODS-1] = row_next[PERIODS-1] + row_added;
+    end
+
+    always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+      if (!rst_qtr_n) begin
+        for (int i = 0; i < PERIODS; i++) begin
+          row_count[i] <= (i == PERIODS - 1) ? FREE_WIDTH'(REGION) : '0;
+        end
+        row_total <= FREE_WIDTH'(REGION);
+        row_seen <= '0;
+      end else begin
+        row_count <= row_next;
+        row_total <= row_total - FREE_WIDTH'(row_taken) - row_dropped + row_added;
+        row_seen <= row_seen + ARRIVED_WIDTH'(row_arrival);
       end
     end
 
-    assign count_enable = (commit && row_evaluate) || period_end || !rst_qtr_n;
+    // Keep the decision of the frame
     assign decision_enable = (commit && (row_evaluate || frame_start)) || !rst_qtr_n;
-
-    clock_gate u_count_gate (
-      .clk        (clk_qtr),
-      .enable     (count_enable),
-      .test_enable(test_mode),
-      .gated_clk  (count_clk)
-    );
 
     clock_gate u_decision_gate (
       .clk        (clk_qtr),
@@ -308,18 +311,6 @@ module status_sender #(
       .test_enable(test_mode),
       .gated_clk  (decision_clk)
     );
-
-    always_ff @(posedge count_clk or negedge rst_qtr_n) begin
-      if (!rst_qtr_n) begin
-        for (int i = 0; i < PERIODS; i++) begin
-          row_count[i] <= (i == PERIODS - 1) ? FREE_WIDTH'(REGION) : '0;
-        end
-        row_seen <= '0;
-      end else begin
-        row_count <= row_next;
-        row_seen <= row_arrived;
-      end
-    end
 
     always_ff @(posedge decision_clk or negedge rst_qtr_n) begin
       if (!rst_qtr_n) begin
@@ -331,7 +322,7 @@ module status_sender #(
       end
     end
 
-    assign kept[c] = row_sum;
+    assign kept[c] = row_total;
     assign decided[c] = row_decided;
     assign decision[c] = row_decision;
   end
