@@ -18,6 +18,7 @@ include mk/scan.mk
 include mk/four_state.mk
 -include mk/bench.mk
 include mk/model.mk
+include mk/views.mk
 
 # Run what CI runs
 ci:

@@ -5,12 +5,14 @@ FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
 
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 
-# Rebuild to GDS, run every check, and fail on any failure
+# Rebuild to GDS, run every check, write the views, and fail on any failure
 # Every check runs even after a failure, so that one run shows all misses.
+# The views read the sign-off run's parasitics, so they come last.
 signoff: $(BUILD_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 
