@@ -7,8 +7,8 @@ lanes on the west edge to the framer's channel datapath on the east edge.
 You instantiate it once in the framer. The ports and the behaviour seen at
 them are specified in the kotka-spi4 interface document, and the sizes and
 budgets in the kotka-spi4 plan. The hand-off contains the GDS, the LEF, ss
-and ff Liberty models, the scan-inserted netlist, the SDC and the pin order
-below.
+and ff Liberty models, the scan-inserted netlist, the SPEF, the SDC of each
+mode and the pin order, as listed in the section Hand-off views.
 
 Clocks
 ------
@@ -184,68 +184,170 @@ qtr domains were in reset and nothing was written.
 Pin order
 ---------
 
-The pins are grouped by edge to follow the data flow. Exact coordinates are
-in the LEF that the flow writes.
+The pins are grouped by edge to follow the data flow. Every signal pin is
+0.8 um deep on met3 at the west and east edges, and 0.14 um wide on met2 at
+the north and south edges.
 
-West edge, north to south:
+- West edge: serdes_rx_symbols[39:0] from north to south, starting at the
+  top of the middle band, then serdes_tx_symbols[39:0] below them. Each bus
+  runs from bit 39 in the north to bit 0 in the south, so lane 3 is the
+  northmost lane of each bus.
+- East edge: client_rx_ready, client_rx_data[63:0], client_rx_header[13:0]
+  and client_rx_valid at the north end, client_half_phase in the middle band,
+  and client_tx_valid, client_tx_ready, client_tx_data[63:0] and
+  client_tx_header[13:0] at the south end.
+- North edge, in the west part of its middle third: ring_in_data[7:0], ring_out_data[7:0],
+  ring_in_start, ring_in_valid, ring_out_start, ring_out_valid, ring_rst_n
+  and clk_ring, from west to east.
+- South edge, at the centre: scan_in[7:0], scan_clk, clk_lane, rst_n,
+  scan_out[7:0], scan_en and test_mode, from west to east.
 
-==========================================  =========  ===================
-Pins                                        Direction  Clock
-==========================================  =========  ===================
-serdes_rx_symbols[9:0], lane 0              in         clk_lane
-serdes_tx_symbols[9:0], lane 0              out        clk_lane
-serdes_rx_symbols[19:10], lane 1            in         clk_lane
-serdes_tx_symbols[19:10], lane 1            out        clk_lane
-serdes_rx_symbols[29:20], lane 2            in         clk_lane
-serdes_tx_symbols[29:20], lane 2            out        clk_lane
-serdes_rx_symbols[39:30], lane 3            in         clk_lane
-serdes_tx_symbols[39:30], lane 3            out        clk_lane
-==========================================  =========  ===================
+The tables below are written from the final DEF by
+``scripts/views/pin_order.py`` (``make pin-order``), and ``make views``
+fails when they no longer match the layout. Positions are pin centres in
+um from the block's lower left corner.
 
-East edge, north to south:
+.. include:: pin_order.rst
 
-==========================================  =========  ===================
-Pins                                        Direction  Clock
-==========================================  =========  ===================
-client_rx_data[63:0]                        out        clk_half
-client_rx_header[13:0]                      out        clk_half
-client_rx_valid                             out        clk_half
-client_rx_ready                             in         clk_half
-client_half_phase                           out        clk_lane
-client_tx_data[63:0]                        in         clk_half
-client_tx_header[13:0]                      in         clk_half
-client_tx_valid                             in         clk_half
-client_tx_ready                             out        clk_half
-==========================================  =========  ===================
+Hand-off views
+--------------
 
-The client RX pins fill the north half of the east edge, client_half_phase
-sits at its middle, and the client TX pins fill the south half.
+``make views`` writes the views into ``build/kotka_spi4/views_out`` from
+the final layout and the parasitics of the last sign-off run, and ``make
+signoff`` runs it after the sign-off. The sizes below are those of run 17,
+made from the layout of run 16.
 
-North edge:
+.. list-table::
+   :header-rows: 1
 
-==========================================  =========  ===================
-Pins                                        Direction  Clock
-==========================================  =========  ===================
-clk_ring                                    in
-ring_rst_n                                  in         asynchronous
-ring_in_valid, ring_in_start,               in         clk_ring
-ring_in_data[7:0]
-ring_out_valid, ring_out_start,             out        clk_ring
-ring_out_data[7:0]
-==========================================  =========  ===================
+   * - File
+     - Contents and how it is made
+     - Corner
+     - Size
+   * - ``kotka_spi4.gds``
+     - Layout with the SRAMs merged and the pin shapes on the drawing
+       datatype, copied from the final GDS
+     - all
+     - 155.5 MB
+   * - ``kotka_spi4.lef``
+     - Abstract: outline, every pin with its layer and shape, met1 to met4
+       obstructed over the whole outline except for a clearance of the
+       layer's widest spacing around each pin, and the met5 supply straps as
+       the VDD and VSS pins (written by ``write_abstract_lef``, then
+       ``scripts/views/lef_obstructions.py``)
+     - all
+     - 157 kB
+   * - ``kotka_spi4.v``
+     - Scan-inserted netlist of the final layout, with the eight chains, no
+       supply pins and no filler or tap cells
+     - all
+     - 12.8 MB
+   * - ``kotka_spi4_ss_100C_1v60.lib``
+     - Timing model written by ``write_timing_model`` from the routed design,
+       the standalone functional SDC without its driving cell, and the SPEF
+       of the same corner, with only that corner loaded
+     - ss_100C_1v60
+     - 633 kB
+   * - ``kotka_spi4_ff_n40C_1v95.lib``
+     - Timing model, as above
+     - ff_n40C_1v95
+     - 765 kB
+   * - ``kotka_spi4_ss_100C_1v60.spef``
+     - Extracted parasitics of the sign-off run
+       (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
+       PDK's maximum rules), copied
+     - ss_100C_1v60
+     - 127.8 MB
+   * - ``kotka_spi4_ff_n40C_1v95.spef``
+     - Extracted parasitics of the sign-off run (minimum rules), copied
+     - ff_n40C_1v95
+     - 124.9 MB
+   * - ``kotka_spi4_func.sdc``
+     - Functional constraints with every helper, variable and condition
+       resolved, the generated clocks and every exception with its reason
+     - all
+     - 6.7 kB
+   * - ``kotka_spi4_shift.sdc``
+     - Scan shift constraints, resolved in the same way
+     - all
+     - 2.6 kB
 
-South edge, centre:
+The port budgets in the standalone SDC count from a reference register, the
+one nearest the mean clock arrival of its clock at both corners. The SDC
+files are read back by the timer and must give it exactly the constraints of
+their sources, and the LEF pins, the models' ports and the pin tables are
+checked against the DEF, the GDS and the netlist
+(``scripts/views/check_views.py``).
 
-==========================================  =========  ===================
-Pins                                        Direction  Clock
-==========================================  =========  ===================
-clk_lane                                    in
-rst_n                                       in         asynchronous
-scan_clk                                    in
-test_mode, scan_en                          in         static in a mode
-scan_in[7:0]                                in         scan_clk
-scan_out[7:0]                               out        scan_clk
-==========================================  =========  ===================
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Route over the block on met5 only, between its supply straps. met1 to met4
+are obstructed over the whole outline, because the block's signals use all
+four and its met4 grid runs between the SRAMs. On met5 the block has nothing
+but its straps, 1.6 um wide at a pitch of 27.2 um with VDD and VSS
+alternating, which leaves gaps of 25.6 um. Wires in these gaps couple to the
+block's met4 signals, and the block's SPEF does not include that, so keep
+clocks and long parallel runs out of them.
+
+Using the models
+~~~~~~~~~~~~~~~~
+
+Time the block's clock pins with propagated clocks, so that the models'
+clock tree arcs count. From the clk_lane pin to the registers' rising edge
+they give 5.4 to 5.9 ns at ss and 1.9 to 2.1 ns at ff.
+Derate the models' cells and nets as the block's constraints do, with
+``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
+delays. The setup and hold arcs of the models already include these derates,
+and the top's derates do not change them, but the clock-to-output arcs do
+not. Without the derates at the top, the clock-to-output arcs are 5% short
+of the block's own timing (0.35 ns at ss on serdes_tx_symbols).
+
+The models count setup at the client TX inputs and at client_rx_ready from
+the next clk_lane edge, although clk_half captures them one lane cycle later,
+so the arcs are a lane cycle (10.288 ns) smaller than the flat figures
+measured from the clk_half edge. With the models, time these inputs as
+single-cycle paths on clk_lane. Give only the client RX outputs the two lane
+cycles of the section Client ports and client_half_phase. With the netlist
+and SPEF instead of the models, time both directions over two lane cycles.
+
+The lane inputs need data held 4.05 ns after the clk_lane edge at the pin at
+ss and 1.51 ns at ff, because the lane registers are clocked that much later
+through the tree. Balance the SERDES clock to the models' clock tree arcs, or
+the hold budget of the SERDES symbols is missed.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each interface was timed through one port, from or to its clock pin at time
+0, in the routed block with the sign-off SPEF and in the model alone, at the
+same corner. Both runs used the constraints' derates and no clock
+uncertainty. Setup and hold are the time the data must arrive before the
+next clock pin edge and stay after the edge, and the clock-to-output figures
+are arrival times at the pin. The figures come from run 17.
+
+=================  =====================  =====================  =======  =======  =======  =======
+Interface          Port                   Arc                    ss       ss       ff       ff
+                                                                 model    flat     model    flat
+=================  =====================  =====================  =======  =======  =======  =======
+lane input         serdes_rx_symbols[0]   setup                  -0.113   -0.113   -0.283   -0.283
+lane input         serdes_rx_symbols[0]   hold                    4.046    4.046    1.512    1.512
+lane output        serdes_tx_symbols[0]   clock to output, max    7.300    7.298    2.593    2.592
+lane output        serdes_tx_symbols[0]   clock to output, min    6.598    6.599    2.332    2.332
+client TX input    client_tx_data[0]      setup                  -3.439   -3.439   -1.357   -1.357
+client TX input    client_tx_data[0]      hold                    4.638    4.638    1.737    1.737
+client RX output   client_rx_data[0]      clock to output, max    7.692    7.686    2.710    2.709
+client RX output   client_rx_data[0]      clock to output, min    6.722    6.726    2.376    2.377
+ring input         ring_in_data[0]        setup                   4.757    4.757    1.300    1.300
+ring input         ring_in_data[0]        hold                    0.254    0.254    0.169    0.169
+ring output        ring_out_data[0]       clock to output, max    3.911    3.911    1.392    1.392
+ring output        ring_out_data[0]       clock to output, min    3.533    3.535    1.256    1.257
+=================  =====================  =====================  =======  =======  =======  =======
+
+The models agree with the block's own timing within 6 ps on every arc.
+Without any derate on either side, the clock-to-output arcs still agree
+within 5 ps, and the setup and hold arcs of the models are 0.05 to 0.49 ns
+more pessimistic than the flat figures, since they keep the derates.
 
 Power
 -----
@@ -255,4 +357,5 @@ the block's met5 straps, on the west and east edges. The block keeps its own
 static drop within 2% per rail from those points, with 4 mW for each SRAM.
 Your grid's drop up to those points adds to it, so budget it as a separate
 share of the chip's limit. The block's signals use met1 to met4 and its grid
-covers the core on met5, so plan no chip routing across it.
+covers the core on met5, so the chip can route over it only on met5, between
+the straps (see Routing over the block).
