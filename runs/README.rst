@@ -184,3 +184,13 @@ sign-off's record check compares later runs with it.
      - 0, deck clean
      - 869,987
      - 16-landing.rst
+   * - 17
+     - 8e61389, on the layout of run 16
+     - hand-off views, view check, model comparison
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17-views.rst
