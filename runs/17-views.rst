@@ -12,10 +12,11 @@ told to take the final GDS as up to date:
 
    make views NUM_CORES=4 -o $PWD/build/kotka_spi4/final.gds
 
-Every laypnr session ran on 4 threads (``VIEWS_THREADS``), one after the
-other, and the whole target took 1 min 42 s. The timing models were written
-one corner to a session, from the standalone functional SDC without its
-``set_driving_cell`` line and with the SPEF of the same corner.
+Every session of the place-and-route tool ran on 4 threads
+(``VIEWS_THREADS``), one after the other, and the whole target took 1 min
+42 s. The timing models were written one corner to a session, from the
+standalone functional SDC without its ``set_driving_cell`` line and with the
+SPEF of the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ one corner to a session, from the standalone functional SDC without its
 Abstract and SDC
 ----------------
 
-laypnr's ``write_abstract_lef`` either keeps every routed shape, bloated
+The router's ``write_abstract_lef`` either keeps every routed shape, bloated
 (23 MB, 511,000 pwell rectangles), or with ``-bloat_occupied_layers``
 obstructs every used layer over the whole die, the pins and met5 included.
 The second form is written, and ``scripts/views/lef_obstructions.py`` then
@@ -103,7 +104,8 @@ Models against flat timing
 
 One port of each interface was timed from or to its clock pin at time 0,
 flat in the routed block with the sign-off SPEF and through the model alone
-in a wrapper, both in laypnr, with no clock uncertainty. The columns are
+in a wrapper, both in the place-and-route tool's timer, with no clock
+uncertainty. The columns are
 without derates and then with the constraints' derates on both sides.
 
 .. code-block:: text
@@ -169,8 +171,8 @@ the table written from the DEF.
 Not checked: routing a top against the abstract, the antenna figures that
 the abstract carries, the models at tt and in shift mode (none are
 written), ports other than one of each interface in the comparison, the
-flat figures in a timer other than laypnr, and whether the models hold the
-latency-free bounds of rst_n and ring_rst_n. ``write_timing_model`` warns
-that it leaves out exceptions with ``-through`` or ``-to``. In the
-functional SDC these are the bounds between clk_ring and clk_half, which no
-port path crosses.
+flat figures in a second timer, and whether the models hold the
+latency-free bounds of rst_n and ring_rst_n. The model writer leaves out
+path exceptions given with ``-through`` or ``-to``. In the functional SDC
+these are the bounds between clk_ring and clk_half, which no port path
+crosses.
