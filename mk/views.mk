@@ -20,7 +20,7 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v) \
 VIEWS_LOAD = FLOW_DIR=$(FLOW_DIR) ODB_FILE=$(BUILD_DIR)/final.odb VIEWS_THREADS=$(VIEWS_THREADS) \
   SLOW_SPEF=$(VIEWS_SPEF_DIR)/$(spef_slow) FAST_SPEF=$(VIEWS_SPEF_DIR)/$(spef_fast)
 
-.PHONY: views views-check views-compare pin-order
+.PHONY: views views-check views-compare views-test pin-order
 
 # Write every view, then check them and compare the models with the block
 views: views-check views-compare
@@ -118,3 +118,7 @@ $(VIEWS_WORK)/wrapper.v: $(BUILD_DIR)/final.v scripts/views/compare_models.py
 # Write the pin table of the integration notes from the final DEF
 pin-order: $(BUILD_DIR)/final.def
 	python3 scripts/views/pin_order.py --def $< --output doc/pin_order.rst
+
+# Run the view check on small made-up views, good and spoiled
+views-test:
+	python3 scripts/views/test_check_views.py
