@@ -344,7 +344,8 @@ ring output        ring_out_data[0]       clock to output, max    3.911    3.911
 ring output        ring_out_data[0]       clock to output, min    3.533    3.535    1.256    1.257
 =================  =====================  =====================  =======  =======  =======  =======
 
-The models agree with the block's own timing within 6 ps on every arc.
+The models agree with the block's own timing within 6 ps on every arc, and
+``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
 within 5 ps, and the setup and hold arcs of the models are 0.05 to 0.49 ns
 more pessimistic than the flat figures, since they keep the derates.

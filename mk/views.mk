@@ -91,13 +91,17 @@ views-check: $(VIEWS_FILES)
 	  --corner $(word 2,$(VIEWS_CORNERS)) --pin-table doc/pin_order.rst
 
 # Time one port of each interface flat and through the model at each corner
+# The models must agree with the flat timing within the tolerance, in ns, once
+# both carry the constraints' derates.
+VIEWS_COMPARE_TOLERANCE ?= 0.020
 VIEWS_COMPARED_PORTS ?= serdes_rx_symbols[0] serdes_tx_symbols[0] client_tx_data[0] client_rx_data[0] \
   ring_in_data[0] ring_out_data[0]
 VIEWS_TIMING = $(VIEWS_LOAD) MODEL_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/model.sdc TIMING_PORTS='$(VIEWS_COMPARED_PORTS)'
 
 views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat_$(corner).tsv $(VIEWS_WORK)/model_$(corner).tsv)
 	python3 scripts/views/compare_models.py table --work $(VIEWS_WORK) \
-	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)) --output $(VIEWS_WORK)/comparison.rst
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)) --output $(VIEWS_WORK)/comparison.rst \
+	  --tolerance $(VIEWS_COMPARE_TOLERANCE)
 
 $(VIEWS_WORK)/flat_%.tsv: $(VIEWS_WORK)/model.sdc $(VIEWS_SPEF_DIR)/%.spef $(BUILD_DIR)/final.def \
   scripts/views/port_timing.tcl

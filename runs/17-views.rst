@@ -137,7 +137,9 @@ without derates and then with the constraints' derates on both sides.
    ring output       ring_out_data[0]      clock to output, min  ss_100C_1v60    3.719   3.721  -0.002   3.533   3.535  -0.002
    compare_models: 24 arcs, largest difference 0.491 ns without derates and 0.005 ns with them
 
-With the derates on both sides the models agree within 5 ps. The models'
+With the derates on both sides the models agree within 5 ps. The
+comparison now fails above 20 ps (``VIEWS_COMPARE_TOLERANCE``), and it was
+seen to fail with the tolerance set to 1 ps. The models'
 setup and hold arcs already carry the derates and do not change under the
 top's, while their clock-to-output arcs carry none, so a top that does not
 derate the block reads the latest output arrival 5% early and the earliest

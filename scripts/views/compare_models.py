@@ -62,6 +62,8 @@ def main():
     table.add_argument("--work", required=True)
     table.add_argument("--corner", action="append", required=True)
     table.add_argument("--output", required=True)
+    table.add_argument("--tolerance", type=float, required=True,
+                       help="largest difference in ns allowed with the derates on both sides")
     args = parser.parse_args()
 
     try:
@@ -106,6 +108,12 @@ def main():
         out.write("\n".join(lines) + "\n")
     print(f"compare_models: {len(rows)} arcs, largest difference {worst['none']:.3f} ns without derates "
           f"and {worst['derated']:.3f} ns with them, table in {args.output}")
+
+    # Judge the models with the derates on both sides, as the top times them
+    if worst["derated"] > args.tolerance:
+        print(f"compare_models: FAIL, the models differ from flat timing by more than {args.tolerance:.3f} ns")
+        return 1
+    print(f"compare_models: PASS, within {args.tolerance:.3f} ns of flat timing")
     return 0
 
 
