@@ -2,7 +2,9 @@ Run 17: hand-off views of the run 16 layout
 ===========================================
 
 This run wrote the hand-off views of the routed layout of run 16 (commit
-8a05e0c) with the views flow of commit 8e61389. The layout was not rebuilt.
+8a05e0c) with the views flow of commit 8e61389, and again from a clean
+views folder at commit 11220e3, which wrote the same files and figures. The
+layout was not rebuilt.
 The final database, DEF, GDS and netlist of run 16, its run-time SRAM views
 and the ss and ff SPEF of its sign-off run were copied into
 ``build/kotka_spi4`` and ``build/signoff/full/parasitics``, and make was
@@ -14,7 +16,7 @@ told to take the final GDS as up to date:
 
 Every session of the place-and-route tool ran on 4 threads
 (``VIEWS_THREADS``), one after the other, and the whole target took 1 min
-42 s. The timing models were written one corner to a session, from the
+42 s (1 min 19 s at 11220e3). The timing models were written one corner to a session, from the
 standalone functional SDC without its ``set_driving_cell`` line and with the
 SPEF of the same corner.
 
@@ -63,7 +65,8 @@ cuts each routing layer's obstruction back by that layer's widest spacing
 around each pin (0.28 um on met2, 0.4 um on met3) and removes the met5
 obstruction. met1 to met4 stay obstructed over 99.995% or more of the die.
 The GDS holds nothing on met5 outside the supply pins, which the view check
-confirms.
+confirms. The abstract reads without warnings after the technology LEF (286
+pins, 295 obstruction rectangles).
 
 The standalone SDC of each mode was read back in a new session, and
 ``write_sdc`` of it was identical to ``write_sdc`` of the source (872 lines

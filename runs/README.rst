@@ -185,7 +185,7 @@ sign-off's record check compares later runs with it.
      - 869,987
      - 16-landing.rst
    * - 17
-     - 8e61389, on the layout of run 16
+     - 8e61389 and 11220e3, on the layout of run 16
      - hand-off views, view check, model comparison
      - -
      - -
