@@ -152,6 +152,11 @@ models fold the lane cycle by which clk_half captures later into the arc, so
 the integration notes now ask for single-cycle timing of those inputs with
 the models.
 
+The place-and-route tool's timer agrees with sign-off's on the whole block.
+With the source SDC, the sign-off SPEF and one corner loaded it read worst
+slacks of +0.116 ns setup and +0.474 ns hold at ss, and +3.871 and +0.126 ns
+at ff, against sign-off's +0.115, +0.475, +3.904 and +0.126 ns.
+
 In the model sessions the block's own worst slack was +0.18 ns setup at ss
 and +0.06 ns hold at ff, against sign-off's +0.115 and +0.126 ns. The models
 are written without the buf_4 driving cell, which the sign-off puts on every
@@ -176,7 +181,7 @@ the table written from the DEF.
 Not checked: routing a top against the abstract, the antenna figures that
 the abstract carries, the models at tt and in shift mode (none are
 written), ports other than one of each interface in the comparison, the
-flat figures in a second timer, and whether the models hold the
+port figures in a second timer, and whether the models hold the
 latency-free bounds of rst_n and ring_rst_n. The model writer leaves out
 path exceptions given with ``-through`` or ``-to``. In the functional SDC
 these are the bounds between clk_ring and clk_half, which no port path
