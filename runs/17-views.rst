@@ -4,8 +4,7 @@ Run 17: hand-off views of the run 16 layout
 This run wrote the hand-off views of the routed layout of run 16 (commit
 8a05e0c) with the views flow of commit 8e61389, and again from a clean
 views folder at commit 11220e3, which wrote the same files and figures. The
-layout was not rebuilt.
-The final database, DEF, GDS and netlist of run 16, its run-time SRAM views
+layout was not rebuilt. The final database, DEF, GDS and netlist of run 16, its run-time SRAM views
 and the ss and ff SPEF of its sign-off run were copied into
 ``build/kotka_spi4`` and ``build/signoff/full/parasitics``, and make was
 told to take the final GDS as up to date:
@@ -16,9 +15,9 @@ told to take the final GDS as up to date:
 
 Every session of the place-and-route tool ran on 4 threads
 (``VIEWS_THREADS``), one after the other, and the whole target took 1 min
-42 s (1 min 19 s at 11220e3). The timing models were written one corner to a session, from the
-standalone functional SDC without its ``set_driving_cell`` line and with the
-SPEF of the same corner.
+42 s (1 min 19 s at 11220e3). The timing models were written one corner to
+a session, from the standalone functional SDC without its
+``set_driving_cell`` line and with the SPEF of the same corner.
 
 .. list-table::
    :header-rows: 1
