@@ -138,9 +138,12 @@ each was settled in the kotka-spi4 interface document as below.
        the client TX port has one ready and a word for a full region waits
        at the port.
      - serious
-     - Open. The port reports no per-channel space, and the integration
-       notes tell the framer to offer a channel no more than its free space.
-     - none yet
+     - Fixed. The block reports each channel's free transmit blocks in turn
+       (client_tx_space_channel, client_tx_space_blocks), and a framer that
+       follows the counting rule of the section Client TX port never offers
+       a word that does not fit, so a full channel waits alone.
+     - test=space (every report against the bench's count, one channel held
+       with a full region while the others keep their rate)
    * - C3
      - One DIP-2 error can overflow a region, because a corrupted frame's
        statuses are applied or an old credit outlives LOOPMAX.
@@ -190,12 +193,15 @@ the scan outputs gated with scan_en. The scan output gate held.
        window for the whole count. The channel drops to 88.7 Mb/s, below the
        stated floor.
      - serious
-     - Open. Proposed: expire grants by their own age, with a count for the
-       current period of LOOPMAX + 96 cycles and one for the previous, and
-       arrivals taken off the older count first. A trial of that rule
-       lowered the workload's rate from 2,849 to 2,771 Mb/s (run 11), so it
-       was not adopted.
-     - none yet
+     - Fixed. Each channel counts its grants by period in five counts and
+       drops the oldest count at every period end, so a grant stops counting
+       at most five periods after it was made. A trial with two counts of a
+       whole window each lowered the workload's rate to 2,771 Mb/s (run 11).
+       The workload run rose from 2,849 to 2,902 Mb/s (run 23), because the
+       grants left unspent while tx_enable was 0 had held every channel at
+       HUNGRY.
+     - pipeline model (five counts, must-fail variants), test=workload,
+       status rule checker in every loopback run
    * - D2
      - A channel with two calendar slots is granted once, but the far end
        applies the frame over 32 qtr cycles, spends the credit of the first
@@ -209,9 +215,11 @@ the scan outputs gated with scan_en. The scan output gate held.
        a grant from before the reset arrive after the first new grant and
        are taken off its count, so the region can overflow.
      - serious
-     - Open. Proposed: start every channel after reset with one region
-       outstanding and its window running.
-     - none yet
+     - Fixed. After reset the newest count of every channel holds a whole
+       region, so every channel is SATISFIED until that count is dropped or
+       the blocks arrive.
+     - test=resets (statuses after rst_n, blocks of old grants arriving
+       after it), pipeline model
    * - D4
      - With an idle pair between bursts, the last word and its close go out
        at the idle control word, and the next burst's open needs an entry of
@@ -247,9 +255,171 @@ the scan outputs gated with scan_en. The scan output gate held.
      - One lost status byte makes the next frame's start look like a
        frame body, so two frames fail.
      - minor
-     - Open. Proposed: end a frame as bad when a byte inside it has the
-       start pattern, and take that byte as the next start.
-     - none yet
+     - Fixed. A byte with the pattern of a frame start inside a frame ends
+       the frame as bad and starts the next one.
+     - test=dip2 (one status byte dropped on the loopback path, one DIP-2
+       error), control unit test
+
+Review of the closure changes
+-----------------------------
+
+The fixes of C2, D1, D3 and D8 were reviewed against the requirements, the
+plan and the interface document alone, with a cycle model of the status
+loop that the reviewer wrote for the purpose. Its rate figures are the
+model's, not the design's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - With this block's transmit side idle and the far end at full load,
+       frames are 132 lane cycles long, every channel's period ends at the
+       same edge, and the channels released together are granted together
+       and leave the frames between them short of credit. The model gave
+       2,780 to 2,880 Mb/s.
+     - serious
+     - Open. Spreading the period ends over eight slices by channel (c mod
+       8) gave 2,906 to 2,920 Mb/s in the reviewer's model with the
+       transmit side idle, but lowered the workload run, with both
+       directions loaded, from 2,902 to 2,897 Mb/s (seeds 1 to 5: mean
+       2,900 against 2,903), so it was not adopted (run 23).
+     - none; the one-sided case was not run
+   * - E2
+     - The claim that 17 channels carry the link rate fails, because a
+       channel often still holds an older grant's credit when its next one
+       is decided. The model gave 2,730 to 2,880 Mb/s with 17 and 24
+       channels.
+     - minor
+     - Fixed in the interface document and the plan: the rate is stated for
+       traffic on all 32 channels, and fewer channels were not measured.
+     - none
+   * - E3
+     - At CHANNELS 96 (5-block regions) and 64, the model's rate falls far
+       below 2,900 Mb/s, and at 96 some channels starved.
+     - minor (serious for another CHANNELS)
+     - The rate figures are stated for CHANNELS = 32 only, and another
+       CHANNELS needs its own workload run.
+     - none
+   * - E4
+     - A grant made at the edge that ends a period is dropped exactly one
+       window later if it joins the closing count.
+     - minor
+     - Fixed in the text and already so in the design: such a grant joins
+       the new count, and a grant counts at least four periods and one
+       clk_qtr cycle.
+     - pipeline model (drop one period early must fail)
+   * - E5
+     - The origin of the periods and a LOOPMAX write in mid-period were not
+       defined.
+     - minor
+     - Fixed in the text: periods count from the first clk_qtr edge after
+       reset, a LOOPMAX write takes effect at the next period, and LOOPMAX is
+       written while no grant is outstanding.
+     - none
+   * - E6
+     - The sentence that argued for taking arrivals off the oldest count
+       first did not hold as written.
+     - minor
+     - Rewritten as the suffix argument: the counts of a period and the
+       newer ones always cover what their grants can still send.
+     - pipeline model (newest-first must fail)
+   * - E7
+     - Updating every channel's counts at one period-end edge costs a
+       subtract-and-shift per channel, and dropping before subtracting is
+       unsafe.
+     - minor
+     - The design takes one arrival a clk_qtr cycle off the oldest nonzero
+       count, before any drop in the same cycle, so no channel needs more
+       than one decrement and one shift in a cycle.
+     - pipeline model
+   * - E8
+     - The flow-control models still checked the old rule.
+     - serious
+     - The pipeline and message models were brought to the five counts, the
+       reset count and the start byte, with must-fail variants.
+     - model README (run results)
+   * - E9
+     - The plan still gave the old window, the 122 Mb/s floor and no new
+       ports.
+     - minor
+     - Fixed in the plan.
+     - none
+   * - E10
+     - rst_n of this block alone returns LOOPMAX, MAXBURST and the calendars
+       to their reset values while the far end keeps its own. With other
+       settings a region can overflow, and rewriting 128 calendar entries
+       takes longer than the reset hold.
+     - serious
+     - Not changed in the design. The integration notes give the order for
+       a reset of one end: clear the far end's tx_enable, reset this block,
+       write its settings, and set the far end's tx_enable again. With reset
+       values at both ends no order is needed.
+     - none
+   * - E11
+     - A status byte corrupted into the pattern of a frame start fails two
+       frames, the one that it cuts and the false one that it starts, where
+       it failed one before. With DIP2_LOSE = 2 one such byte loses status
+       sync.
+     - minor
+     - Open. Not counting the second frame would also hide a real frame
+       that lost a byte after a restart. The interface document states the
+       case.
+     - none
+   * - E12
+     - A byte of framing only inside a frame, and the frame that starts at
+       the byte that ended a bad frame, were not defined.
+     - minor
+     - Fixed in the text, as the design already does: framing only ends the
+       frame without counting it, and the next frame is received normally.
+     - test=dip2
+   * - E13
+     - The text allowed a client_tx_ready that is low whenever any region is
+       full, which would defeat the space report.
+     - serious
+     - Fixed in the text: client_tx_ready is a register, a word that does
+       not fit waits in the port's register, and the port then takes one
+       more word before ready falls.
+     - test=space
+   * - E14
+     - The edges that the framer's counting rule names were ambiguous, and
+       a testbench could not check the report exactly.
+     - minor
+     - Fixed in the text: r is the edge at which the framer samples the
+       report, which counts blocks taken by words taken at r - 3 or earlier
+       and blocks freed before r - 1.
+     - test=space
+   * - E15
+     - A word with sop on a channel whose packet is still open was not
+       specified on the transmit side.
+     - minor
+     - Fixed in the text: a half-filled block is closed as an aborted end
+       and delays the count by one edge, otherwise the far end ends the
+       packet with err.
+     - none
+   * - E16
+     - The report's values in reset and after it were not given.
+     - minor
+     - Fixed in the text: 0 in reset, and the first report names channel 0.
+     - test=space
+   * - E17
+     - MaxBurst2 = 0 reports HUNGRY with no credit, and a MaxBurst above the
+       region is never granted.
+     - minor
+     - The legal range is stated: 1 <= MaxBurst2 <= MaxBurst1 <= the region.
+     - none
+   * - E18
+     - While a second group of error words waits, a channel takes no new
+       block, but its free count does not show it, so the block can grant a
+       channel whose next bursts it will cut.
+     - minor
+     - Open, found outside the four changes.
+     - none
 
 Any later change to the architecture gets the same review, by a reviewer who
 sees only the requirements and the plan.

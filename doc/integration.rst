@@ -87,8 +87,9 @@ only while it fits:
 - A packet's first word takes a new block, and so does every second word
   after it. A word that does not take a block always fits.
 - Subtract from the channel's last report every block that you started on
-  that channel at the three clk_half edges up to and including the edge of
-  that report, and at every edge since.
+  that channel at the clk_half edge at which you sampled the report, at the
+  two edges before it, and at every edge since. After a word with sop on a
+  channel whose packet was still open, subtract one edge more.
 - Start a block only while that difference is at least 1.
 
 A channel whose region stays full, because the far end gives it no credit,
@@ -126,6 +127,15 @@ from before the reset. The block therefore reports every channel SATISFIED
 for the first 2,040 lane cycles (five periods at the reset LOOPMAX) unless
 those blocks arrive sooner, so the far end sends nothing for about 21 us
 after a reset of this block alone.
+
+rst_n also returns LOOPMAX, MAXBURST, SYNC and both calendars to their reset
+values, while the far end keeps its own. With settings other than the reset
+values, a reset of this block alone can then let a region overflow, because
+the two ends no longer agree on MaxBurst or on the calendar, and rewriting
+128 calendar entries over the ring takes about 90 us, longer than the hold
+above. Reset such a pair of blocks in this order: clear CONTROL.tx_enable of
+the far end, reset this block, write its settings again, and set the far
+end's tx_enable again.
 The block sends an alignment cycle and idle pairs, with framing only until
 its receiver has deskew lock, and it sends no data until it has received
 DIP2_REGAIN good status frames from the far end. The far end sees code errors while
@@ -164,14 +174,14 @@ If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
 
 If LOOPMAX is larger than it needs to be, a grant that the far end never
-spends stays counted longer, up to five periods of a quarter window (2,040
-lane cycles at the reset value) after it was made. Grants that are spent
+spends stays counted longer, up to five periods (2,040 lane cycles at the
+reset value) after it was made. Grants that are spent
 are retired as their blocks arrive, so LOOPMAX sets only the floor of one
-channel's rate: one region per window of LOOPMAX + 96 lane cycles, 256 bytes
-per 1,632 lane cycles or 122 Mb/s at 32 channels and the reset value. A drained channel is
-granted MaxBurst1 blocks once a frame, 177 Mb/s with the reset value of 8 and
-frames of 561 lane cycles at full load, so the full link rate is reached over
-17 or more channels, never over one.
+channel's rate: one region per five periods, 256 bytes per 2,040 lane cycles
+or 98 Mb/s at 32 channels and the reset value. A drained channel is granted
+MaxBurst1 blocks once a frame, 177 Mb/s with the reset value of 8 and frames
+of 561 lane cycles at full load. The full link rate was measured with traffic
+on all 32 channels, and never comes from one.
 
 Calendars
 ---------

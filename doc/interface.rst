@@ -342,19 +342,22 @@ that slot's byte is formed. Its later slots in the same frame repeat that
 status and grant nothing more, because the far end keeps only the last slot
 of a channel in a frame. The window is LOOPMAX + 96 lane cycles, where 96
 cycles cover the wait from forming a byte to sending it and the pipeline from
-the pins to the buffer. Time is cut into periods of a quarter window,
-ceil((LOOPMAX + 96) / 16) clk_qtr cycles, counted from reset. Each channel
-keeps five counts of the blocks that it was granted, one for each of the last
-five periods. The outstanding count is the sum of the five.
+the pins to the buffer. From the first clk_qtr edge after the qtr domain
+leaves reset, time is cut into periods of a quarter window, ceil((LOOPMAX +
+96) / 16) clk_qtr cycles, so four periods cover the window. Each channel
+keeps five counts of the blocks that it was granted, one for each of the
+last five periods. The outstanding count is the sum of the five.
 
 1. In every clk_qtr cycle in which one of the channel's blocks has arrived
    and not yet been taken off, one block is taken off the oldest count that
    is not 0. An arrival that finds every count at 0 is dropped. The line
    brings at most one block of a channel per clk_qtr cycle, so an arrival is
    taken off at the first clk_qtr edge after it.
-2. At the end of every period the oldest count is dropped and a new count of
-   0 starts. A grant is so dropped between four and five periods after it
-   was made, always more than one window later.
+2. At the end of every period, the oldest count is dropped
+   and a new count of 0 starts. A grant made at the edge that ends a period
+   goes into the new count. A grant is so dropped at least four periods and
+   one clk_qtr cycle after it was made, always more than one window later,
+   and at most five periods later.
 3. At the channel's first slot, if free >= outstanding + MaxBurst1, the
    status is STARVING and the newest count grows by MaxBurst1.
 4. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
@@ -370,7 +373,10 @@ floor(512 / CHANNELS) blocks, and the others hold 0, so that blocks that the
 far end sends on a grant from before the reset are counted. Every channel is
 therefore SATISFIED until that count is dropped at the end of the fifth
 period after reset (2,040 lane cycles at the reset LOOPMAX), or until enough
-of those blocks arrive.
+of those blocks arrive. A write of LOOPMAX takes effect at the next period.
+Write it while no grant is outstanding, as after reset or with the far end's
+tx_enable at 0, because the counts made under the old value keep its
+periods.
 
 free is the channel's number of free receive blocks. A block arrives when its
 first word is written to the buffer, and it is free again once its last word
@@ -390,6 +396,11 @@ A grant that the far end does not spend in full, because a newer status
 replaced it or a frame was bad, is counted for at most five periods and then
 dropped, whether or not the channel is granted again.
 
+MaxBurst1 and MaxBurst2 must satisfy 1 <= MaxBurst2 <= MaxBurst1 <=
+floor(512 / CHANNELS). With MaxBurst2 at 0 the block reports HUNGRY with no
+credit, and with MaxBurst1 or MaxBurst2 above the region it never grants
+that status.
+
 LOOPMAX must be at least the loop delay, from the status byte that holds a
 channel's first slot in a frame leaving serdes_tx_symbols to the last block
 that it grants reaching serdes_rx_symbols, the far end's turnaround included.
@@ -408,10 +419,12 @@ from the far end's register.
 One channel receives at most one grant per frame, and at most one region,
 floor(512 / CHANNELS) blocks, in flight. With MaxBurst1 = 8 and frames of 561
 lane cycles at full load, a drained channel can take 128 bytes a frame, or
-177 Mb/s, so the 2.9 Gb/s of the link needs traffic on 17 or more channels.
-These figures need a region of at least twice MaxBurst1, which holds at 32
-channels. At 64 channels (8-block regions) a drained channel is granted only
-every second frame, and the link needs 33 or more channels.
+177 Mb/s. The 2.9 Gb/s of the link is measured with traffic on all 32
+channels in both directions. With fewer channels a channel often holds the
+credit of an older grant when its next one is decided, and the rate was not
+measured. The rate figures hold at CHANNELS = 32 only. At 64 channels (8-block
+regions) a drained channel is granted only every second frame, and a release
+with another CHANNELS needs its own workload run.
 
 Transmit credits
 ~~~~~~~~~~~~~~~~
@@ -420,8 +433,11 @@ The receiver of the status channel finds a frame by its first byte, whose six
 high bits are 1 and whose two low bits are not 11. A frame is good when all
 its 33 bytes arrive, no slot value is 11 and its DIP-2 matches. A byte
 inside a frame that has the pattern of a frame start ends that frame as bad
-and is taken as the first byte of the next frame, so that one lost status
-byte fails one frame and not two. The statuses
+and is taken as the first byte of the next frame, which is then received
+normally, so that one lost status byte fails one frame and not two. A byte
+of framing only inside a frame ends that frame without counting it as bad.
+Note that a byte corrupted into the pattern of a frame start fails two
+frames: the frame that it cuts and the false frame that it starts. The statuses
 of a good frame are applied after its last byte, in slot order, four slots
 per clk_qtr cycle: each replaces the credit of the TX calendar's channel for
 that slot. A channel's credit is refreshed once per frame, by its first slot,
@@ -476,25 +492,37 @@ them. Bursts of different channels go out in the scheduler's order.
 Client TX port
 ~~~~~~~~~~~~~~
 
-client_tx_ready is high when the block can take a word. A word is written to
-its channel's region, one word per cycle. A word for a channel whose region
-is full is held at the port, and client_tx_ready stays low until it fits.
+client_tx_ready is a register. A word is taken at every clk_half edge at
+which client_tx_valid and client_tx_ready are high, and is written to its
+channel's region one edge later, one word per cycle. A word for a channel
+whose region is full waits in the port's register. The port takes one more
+word, then client_tx_ready falls and stays low until the waiting word fits.
 This holds every other channel too, so the block reports the space of each
 region and the framer offers a channel only what fits.
 
 The transmit space report names one channel at every clk_half edge, in turn
 from 0 to CHANNELS - 1, on client_tx_space_channel, with the free blocks of
-its region on client_tx_space_blocks. A block is taken by the first word of
-a packet and by every second word after it, and becomes free once its last
-word has been read for the line. The report counts every word taken at
-least two clk_half edges before the edge that presents it, and three after
-a word with sop on a channel whose packet was still open. A framer that
-starts no more blocks on a channel than its last report showed, less the
-blocks that it started on that channel at the last three edges up to that
-report and at every edge since, never offers a word that does not fit, so a
-channel whose region is full waits alone and the others keep their rate.
-Reports of other channels can be used as they come, without waiting for the
-whole turn.
+its region on client_tx_space_blocks. Both are 0 while rst_n is low, and the
+first report after reset names channel 0. A block is taken by the first word
+of a packet and by every second word after it, and becomes free once its
+last word has been read for the line.
+
+Let r be the clk_half edge at which the framer samples a report. The report
+counts every block taken by a word that was taken at edge r - 3 or earlier,
+and every block freed before edge r - 1. A framer that starts no more blocks
+on a channel than the report showed, less the blocks that it started on
+that channel at edges r - 2, r - 1 and r and at every edge since, never
+offers a word that does not fit, so a channel whose region is full waits
+alone and the others keep their rate. The reports of the channels can be
+used as they come, without waiting for a whole turn.
+
+A word with sop on a channel whose packet is still open ends that packet.
+If the open packet has filled half a block, the block is closed as an
+aborted end (eops 01 on the line) and the word is written one edge later,
+which holds client_tx_ready low for one edge and delays the count of every
+later word by one edge, so the framer must then subtract one edge more.
+Otherwise the packet's blocks go out without an end, and the far end ends
+it with err when the new packet's first burst arrives.
 
 A word with a channel of CHANNELS or more is taken and dropped, and counted
 in TX_BAD_CHANNEL.

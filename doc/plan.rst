@@ -27,14 +27,17 @@ to clk_half through a write FIFO and are stored per channel in four SRAMs
 known.
 
 Transmit data enters on the client TX port and is stored per channel in four
-more SRAMs (tx_buffer). tx_sched picks a channel with credit and complete
+more SRAMs (tx_buffer), which reports the free blocks of each channel's
+region in turn on the port, so that the framer offers a channel only what
+fits. tx_sched picks a channel with credit and complete
 blocks every clk_half cycle. tx_word builds control pairs, computes DIP-4,
 inserts status bytes and alignment cycles and stripes the words onto four
 lanes, and tx_lane encodes them.
 
 status_engine (clk_qtr) forms the status frames that report the receive
 regions to the far end, and turns the frames that the far end sends into
-transmit credits. reg_ring holds the ring node, the configuration registers
+transmit credits. A frame-start byte inside a received frame fails that
+frame and starts the next. reg_ring holds the ring node, the configuration registers
 and the counters.
 
 Line format
@@ -141,8 +144,12 @@ arriving, the far end's turnaround included.
 A channel's status is decided once per frame, at its first slot, and its
 later slots in the frame repeat it, because the far end keeps only the last
 slot of a channel. A grant counts as outstanding until the blocks that it
-allows have arrived in the buffer, and at most for a window of LOOPMAX + 96
-lane cycles from the decision. The receive side reports STARVING or HUNGRY
+allows have arrived in the buffer, and is dropped between four and five
+periods of a quarter window after the decision, where the window is LOOPMAX
++ 96 lane cycles. Each channel counts its grants by period in five counts,
+and arrivals come off the oldest count first. After reset every channel
+counts one whole region as outstanding. The receive side reports
+STARVING or HUNGRY
 only when the region's free blocks cover that grant and every outstanding
 one. Because every grant replaces the far end's credit, the far end can send
 at most the sum of the grants in the window, so what can still arrive is at
@@ -180,17 +187,21 @@ One channel
 One channel is granted at most once per frame and holds at most one region,
 floor(512 / CHANNELS) blocks, in flight. At full load a frame takes 33 bursts
 of 17 lane cycles, 561 lane cycles or 5.77 us. With MaxBurst1 = 8 blocks, the
-reset value, a drained channel can take 8 x 16 = 128 bytes a frame, 177 Mb/s,
-so the 2,900 Mb/s goal needs traffic on at least 17 channels. With
-MaxBurst1 = 4 it needs 33. At 32 channels the grants of one frame can cover
-64 bursts, twice what the line carries in that frame, so the link stays busy
-when the traffic is spread.
+reset value, a drained channel can take 8 x 16 = 128 bytes a frame, 177 Mb/s.
+At 32 channels the grants of one frame can cover 64 bursts, twice what the
+line carries in that frame, so the link stays busy when the traffic is
+spread over every channel. The 2,900 Mb/s goal is measured with traffic on
+all 32 channels. With fewer channels a channel often still holds an older
+grant's credit when its next one is decided, so the bound of 17 channels
+that 177 Mb/s suggests does not hold, and the rate with fewer channels was
+not measured. The rate figures hold at CHANNELS = 32 only.
 
-A grant that the far end never uses is retired only by the window, so a
-channel whose grant was lost (a bad frame, or a credit replaced before it was
-spent) waits up to one window for its next STARVING. At 32 channels and
-LOOPMAX = 1,536 one region per window is 256 bytes per 1,632 lane cycles, or
-122 Mb/s, which is the floor of one channel's rate.
+A grant that the far end never uses is retired only when its count is
+dropped, so a channel whose grant was lost (a bad frame, or a credit
+replaced before it was spent) waits up to five periods for its next
+STARVING. At 32 channels and LOOPMAX = 1,536 one region per five periods is
+256 bytes per 2,040 lane cycles, or 98 Mb/s, which is the floor of one
+channel's rate.
 
 Scheduler
 ~~~~~~~~~
@@ -249,9 +260,10 @@ interface document specifies.
 =============  ===========================  ====================================
 Reset          Domains                      Ports meanwhile
 =============  ===========================  ====================================
-rst_n          clk_lane, clk_half, clk_qtr  client_tx_ready and client_rx_valid
-                                            low, serdes_tx_symbols 0, ring
-                                            answers with status 01
+rst_n          clk_lane, clk_half, clk_qtr  client_tx_ready, client_rx_valid
+                                            and the transmit space report 0,
+                                            serdes_tx_symbols 0, ring answers
+                                            with status 01
 ring_rst_n     clk_ring                     ring_out_valid low, nothing taken,
                                             data path carries on
 =============  ===========================  ====================================

@@ -70,6 +70,44 @@ tail bursts of 512 to 1,024-byte packets are what is left between the rate
 and the link ceiling, so the margin over the goal is small (2 Mb/s on the
 transmit side) and comes from the packet mix.
 
+Spreading the period ends
+-------------------------
+
+The review of the change (design review E1) found, with a cycle model of the
+loop, that with this block's transmit side idle and the far end at full
+load every channel's period ends at the same edge, the channels released
+together are granted together, and the model's rate fell to 2,780 to 2,880
+Mb/s. A trial on b3adbaf spread the period ends over eight slices of
+ceil((LOOPMAX + 96) / 128) clk_qtr cycles by channel (c mod 8). The
+workload, with both directions loaded, then lost a few Mb/s at every seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - b3adbaf, tx and rx (Mb/s)
+     - spread period ends, tx and rx (Mb/s)
+   * - 1
+     - 2,902, 2,910
+     - 2,897, 2,903
+   * - 2
+     - 2,905, 2,911
+     - 2,902, 2,904
+   * - 3
+     - 2,901, 2,910
+     - 2,898, 2,903
+   * - 4
+     - 2,898, 2,903
+     - 2,896, 2,898
+   * - 5
+     - 2,907, 2,910
+     - 2,907, 2,903
+
+The spread was not adopted, and E1 stays open. Seed 4 also shows that the
+transmit figure falls below 2,900 Mb/s for some packet mixes even without
+the spread: the goal lies within about 0.5% of what the line can carry with
+this workload's packet sizes.
+
 Not checked in this run: the testbench's status rule checker still followed
 the old rule and failed in the first frames after reset, because every
 channel is now SATISFIED while its reset count lasts, and the other runs
