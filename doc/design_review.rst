@@ -197,7 +197,7 @@ the scan outputs gated with scan_en. The scan output gate held.
        drops the oldest count at every period end, so a grant stops counting
        at most five periods after it was made. A trial with two counts of a
        whole window each lowered the workload's rate to 2,771 Mb/s (run 11).
-       The workload run rose from 2,849 to 2,902 Mb/s (run 23), because the
+       The workload run rose from 2,849 to 2,902 Mb/s (run 32), because the
        grants left unspent while tx_enable was 0 had held every channel at
        HUNGRY.
      - pipeline model (five counts, must-fail variants), test=workload,
@@ -288,7 +288,7 @@ model's, not the design's.
        8) gave 2,906 to 2,920 Mb/s in the reviewer's model with the
        transmit side idle, but lowered the workload run, with both
        directions loaded, from 2,902 to 2,897 Mb/s (seeds 1 to 5: mean
-       2,900 against 2,903), so it was not adopted (run 23).
+       2,900 against 2,903), so it was not adopted (run 32).
      - none; the one-sided case was not run
    * - E2
      - The claim that 17 channels carry the link rate fails, because a

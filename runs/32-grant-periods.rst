@@ -1,4 +1,4 @@
-Run 23: receive grants counted by period
+Run 32: receive grants counted by period
 ========================================
 
 The workload run had missed its 2,900 Mb/s goal since run 07 (2,849 and
