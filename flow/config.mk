@@ -62,6 +62,9 @@ export FROZEN_DIE_AREA = 0 0 3180.900 1993.760
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# Heights of the north and south channels in um, from the section Floorplan
+# of the plan
+export MACRO_CHANNELS = 230 230
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -89,8 +92,39 @@ export CAP_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_groups.tcl
 export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 0
+
+# Placement groups
+# Each region is a band of the floorplan (north channel, middle band, south
+# channel) over a stretch of the core width in fractions. Each group names a
+# unit by module path and its region, and the first matching pattern wins.
+# Logic that synthesis left unnamed joins the group of the cells it connects
+# to, through nets of up to PLACE_GROUP_MAX_PINS pins.
+export PLACE_REGIONS = north north 0 1 south south 0 1
+export PLACE_GROUPS = \
+  rx_read north u_rx_buffer.u_output.* \
+  rx_desc band u_rx_buffer.u_descriptors.* \
+  rx_desc band u_rx_buffer.read_row_q* \
+  rx_write band u_rx_buffer.* \
+  tx_write south u_tx_buffer.hold_data* \
+  tx_write south u_tx_buffer.skid_data* \
+  tx_desc band u_tx_buffer.g_descriptor* \
+  tx_read band u_tx_buffer.* \
+  tx_read band u_tx_sched.* \
+  tx_read band u_tx_word.* \
+  lane band u_rx_lane* \
+  lane band u_tx_lane* \
+  lane band u_rx_deskew.* \
+  lane band u_rx_word.* \
+  calendar band u_status_engine.u_*_calendar.* \
+  status band u_status_engine.* \
+  ring band u_reg_ring.*
+export PLACE_GROUP_MAX_PINS = 40
+# Regions are guides. A fence keeps the port and repair buffers, which join no
+# group, out of the channels, and their nets then cross the macro rows.
+export PLACE_REGION_TYPE = SUGGESTED
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Clock tree

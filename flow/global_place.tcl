@@ -1,4 +1,6 @@
-# Global placement padding
+# Global placement groups and padding
+
+source $::env(FLOW_DIR)/groups.tcl
 
 # Spread the status calendars
 # Each calendar is 1,024 flops read through 32-to-1 muxes. Packed at the

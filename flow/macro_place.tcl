@@ -36,19 +36,20 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set gap [expr {($core_width - 4 * $macro_width) / 5}]
 
 # Split the height into channels and the middle band
-# The north and south channels take a fifth each of the height left beside
-# the rows, and the middle band the rest.
-set channel [expr {0.2 * ($core_height - 2 * $macro_height)}]
+# The channels are sized in the floorplan settings, and the middle band takes
+# the rest.
+lassign $::env(MACRO_CHANNELS) north_channel south_channel
 
 # Put each top edge 0.8 um above a line of the 6.9 um routing grid
 # Other offsets overflow in global routing along the SRAMs' top edges.
 proc row_bottom {top height} {
   return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8 - $height}]
 }
-set north_y [row_bottom [expr {$core_y + $core_height - $channel}] $macro_height]
-set south_y [row_bottom [expr {$core_y + $channel + $macro_height}] $macro_height]
-puts [format "Macros: gap %.1f um, channels %.1f um, middle band %.1f um" $gap $channel \
-  [expr {$north_y - $south_y - $macro_height}]]
+set north_y [row_bottom [expr {$core_y + $core_height - $north_channel}] $macro_height]
+set south_y [row_bottom [expr {$core_y + $south_channel + $macro_height}] $macro_height]
+puts [format "Macros: gap %.1f um, north channel %.1f um, middle band %.1f um, south channel %.1f um" $gap \
+  [expr {$core_y + $core_height - $north_y - $macro_height}] [expr {$north_y - $south_y - $macro_height}] \
+  [expr {$south_y - $core_y}]]
 
 # Place both rows unrotated
 # In R0 port 1 (read) faces north and port 0 (write) faces south, which suits

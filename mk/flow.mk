@@ -16,7 +16,7 @@ SRAM_SOURCE_LEF = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
 SRAM_SOURCE_LIB = $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,clock_roots.tcl floorplan.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl fastroute.tcl)
-PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,global_place.tcl scan_stitch.tcl pins.tcl padding.tcl)
+PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,global_place.tcl groups.tcl release_groups.tcl scan_stitch.tcl pins.tcl padding.tcl)
 
 .PHONY: synth floorplan place check-floorplan
 
