@@ -125,6 +125,10 @@ export PLACE_GROUP_MAX_PINS = 40
 # group, out of the channels, and their nets then cross the macro rows.
 export PLACE_REGION_TYPE = SUGGESTED
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer judges routes with the even 0.2 adjustment of the routing layer
+# settings, and global route keeps 0.45 and 0.35 of met1 and met2, so cells
+# swell once demand reaches 85% of what the placer counts.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Clock tree
