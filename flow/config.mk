@@ -62,8 +62,7 @@ export FROZEN_DIE_AREA = 0 0 3180.900 1993.760
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-# Heights of the north and south channels in um, from the section Floorplan
-# of the plan
+# Heights of the north and south channels in um
 export MACRO_CHANNELS = 230 230
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -92,15 +91,19 @@ export CAP_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# The regions guide global placement only and are released after it, because
+# the legalizer and the tree builder keep the cells that join no group out of
+# them.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_groups.tcl
 export PLACE_DENSITY = 0.50
 
 # Placement groups
-# Each region is a band of the floorplan (north channel, middle band, south
-# channel) over a stretch of the core width in fractions. Each group names a
-# unit by module path and its region, and the first matching pattern wins.
-# Logic that synthesis left unnamed joins the group of the cells it connects
-# to, through nets of up to PLACE_GROUP_MAX_PINS pins.
+# Each group names a unit by module path and its place, and the first matching
+# pattern wins. A region is the north or south channel over a stretch of the
+# core width in fractions. Groups of the middle band get no region, so that
+# the cells that join no group keep the band. Logic that synthesis left
+# unnamed joins the group of the cells it connects to, through nets of up to
+# PLACE_GROUP_MAX_PINS pins.
 export PLACE_REGIONS = north north 0 1 south south 0 1
 export PLACE_GROUPS = \
   rx_read north u_rx_buffer.u_output.* \
@@ -121,14 +124,12 @@ export PLACE_GROUPS = \
   status band u_status_engine.* \
   ring band u_reg_ring.*
 export PLACE_GROUP_MAX_PINS = 40
-# Regions are guides. A fence keeps the port and repair buffers, which join no
-# group, out of the channels, and their nets then cross the macro rows.
 export PLACE_REGION_TYPE = SUGGESTED
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placer judges routes with the even 0.2 adjustment of the routing layer
 # settings, and global route keeps 0.45 and 0.35 of met1 and met2, so cells
-# swell once demand reaches 85% of what the placer counts.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+# swell once demand reaches 80% of what the placer counts.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Clock tree
