@@ -9,7 +9,9 @@ tracks over the capacity that the layer adjustments leave. DRC is the
 router's count, and the deck's where it ran. A dash means the stage did not
 produce the figure. ``runs/signoff.csv`` holds the main figures of run 16, as
 ``signoff run signoff/kotka_spi4.toml --record`` wrote them, and the
-sign-off's record check compares later runs with it.
+sign-off's record check compares later runs with it. Runs 21 to 31 stopped at
+global route, and their WNS and TNS are the flow's own figures on estimated
+parasitics, after the clock tree and repair unless the cell says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,113 @@ sign-off's record check compares later runs with it.
      - 0, deck clean
      - 869,987
      - 16-landing.rst
+   * - 21
+     - 393161a and fences
+     - placement, global route stopped
+     - -15.77 (placement)
+     - -20,440
+     - -
+     - stopped
+     - -
+     - -
+     - 21-fenced-groups.rst
+   * - 22
+     - 393161a and channel fences
+     - global route stopped
+     - +0.030 (after tree)
+     - 0
+     - +0.150
+     - stopped
+     - -
+     - -
+     - 22-channel-fences.rst
+   * - 23
+     - 393161a and channel fences
+     - global route
+     - +0.037 (after tree)
+     - 0
+     - +0.150
+     - 611 tracks
+     - -
+     - -
+     - 23-tx-pointers.rst
+   * - 24
+     - 393161a and guides
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24-guide-regions.rst
+   * - 25
+     - 393161a and released guides
+     - global route
+     - +0.026 (after tree)
+     - 0
+     - +0.150
+     - 1,138 tracks
+     - -
+     - -
+     - 25-released-regions.rst
+   * - 26
+     - 393161a and released guides
+     - global route
+     - +0.307 (after tree)
+     - 0
+     - +0.150
+     - 164 tracks
+     - -
+     - -
+     - 26-run16-channels.rst
+   * - 27
+     - b0820da
+     - global route
+     - +0.286 (after tree)
+     - 0
+     - +0.149
+     - 60 tracks
+     - -
+     - -
+     - 27-data-path-groups.rst
+   * - 28
+     - b0820da and a lane guide
+     - global route
+     - +0.352 (after tree)
+     - 0
+     - +0.150
+     - 170 tracks
+     - -
+     - -
+     - 28-west-lanes.rst
+   * - 29
+     - 2e440e0
+     - global route
+     - +0.111 (after tree)
+     - 0
+     - +0.150
+     - 3 tracks
+     - -
+     - -
+     - 29-routability-target.rst
+   * - 30
+     - 158b0c5
+     - global route
+     - +0.036 (after tree)
+     - 0
+     - +0.150
+     - 1 track
+     - -
+     - -
+     - 30-routability-80.rst
+   * - 31
+     - dc49dc6
+     - global route
+     - +0.162 (after tree)
+     - 0
+     - +0.150
+     - 1 track
+     - -
+     - -
+     - 31-calendar-padding.rst
