@@ -471,33 +471,113 @@ dense in the channels next to the macro ports.
 Floorplan
 ---------
 
-The macros stand unrotated in two rows of four. Four macros and five gaps of
-75 um give 4 x 683.1 + 5 x 75 = 3,107 um, the core width.
+The macros stand unrotated in two rows of four, the receive buffer in the
+north row and the transmit buffer in the south row, each from west to east in
+bank order. Four macros and five gaps of 87.7 um give the core width of
+3,170.78 um. In R0 every macro has its write port (port 0: din0, wmask0 and
+the address on the lower west edge) facing south and its read port (port 1:
+dout1, and the address on the east edge) facing north. Each top edge lies
+0.8 um above a line of the 6.9 um routing grid.
 
 ==============  ========  ===================================================
 Region          Height    Contents
 ==============  ========  ===================================================
-north channel   220 um    rx_buffer read side, RX descriptors, client RX port
-                          at the east end, ring node under the ring pins
-north row       417 um    RX macros, port 1 (read) facing north, port 0
-                          (write) facing south
-middle band     660 um    rx_lane, rx_deskew, rx_word, tx_word and tx_lane
-                          at the west end, then the crossing registers,
-                          rx_buffer write side,
-                          tx_buffer read side, tx_sched, status_engine,
-                          registers
-south row       417 um    TX macros, port 0 (write) facing south, port 1
-                          (read) facing north
-south channel   220 um    client TX port at the east end, tx_buffer write
-                          side, TX descriptors
+north channel   234.9 um  RX read data: the client RX output and skid
+                          registers, fed by dout1 of the four RX macros
+north row       416.5 um  RX macros
+middle band     687.5 um  every other unit
+south row       416.5 um  TX macros
+south channel   227.4 um  TX write data: the client TX hold and skid data
+                          registers, feeding din0 of the four TX macros
 ==============  ========  ===================================================
 
-The regions add up to 1,934 um of the 1,942 um core height, and the rest
-goes to the channels. Receive data flows from the west pins along the middle
-band, up into the north row and out along the north channel to the east.
-Transmit data flows from the east pins along the south channel, up through
-the south row and west along the middle band to the lanes. The macro gaps
-carry descriptor and pointer traffic between the channels and the band.
+The channel heights are set in the layout settings (``MACRO_CHANNELS``, 230 um
+each before the rows snap to the grid). Receive data flows from the west pins
+along the middle band, into the RX macros' write ports on the band's north
+edge, and out of their read ports along the north channel to the client RX
+pins on the east edge. Transmit data enters on the east edge, runs along the
+south channel into the TX macros' write ports, and leaves their read ports on
+the band's south edge toward the lanes at the west end.
+
+Placement groups
+~~~~~~~~~~~~~~~~
+
+Every unit is assigned to a group by its module path (``PLACE_GROUPS``), and
+each group to a place. Synthesis names only the registers and the instantiated
+cells, so a cell without a module path joins the group of the named cells
+nearest to it through nets of up to 40 pins. Only the data registers next to
+the SRAM data pins go to the channels. Their control fields, the read row and
+the per-channel pointers stay in the band, because the per-channel state and
+the descriptor read decode fan out to hundreds of wires, and a group split
+across a row puts those wires through the gaps between the macros (runs 22
+to 25).
+
+The areas are those of the scan netlist after the floorplan (flops as scan
+twins), as the placement step reports them.
+
+=========================  ==============================  ======  ==========  =============
+Group                      Module paths                    Cells   Area (um2)  Place
+=========================  ==============================  ======  ==========  =============
+RX read data               u_rx_buffer.u_output            734     10,737      north channel
+RX write and read control  u_rx_buffer, other registers    11,383  111,680     band
+RX descriptors             u_rx_buffer.u_descriptors,      7,939   131,619     band
+                           u_rx_buffer.read_row_q
+TX write data              u_tx_buffer.hold_data,          262     4,559       south channel
+                           u_tx_buffer.skid_data
+TX read and control        u_tx_buffer, other registers,   10,647  113,986     band
+                           u_tx_sched, u_tx_word
+TX descriptors             u_tx_buffer.g_descriptor        7,590   131,830     band
+Lanes                      u_rx_lane0 to 3, u_tx_lane0     3,701   36,324      band
+                           to 3, u_rx_deskew, u_rx_word
+Status calendars           u_status_engine.u_rx_calendar,  5,921   97,387      band
+                           u_status_engine.u_tx_calendar
+Status engine              u_status_engine, other cells    7,132   76,700      band
+Register ring              u_reg_ring                      2,501   26,215      band
+total                                                      57,810  741,037
+=========================  ==============================  ======  ==========  =============
+
+The 29 cells of u_clock_reset join no group, because the clock tree moves the
+clock gates to the middle of their sinks.
+
+The places are sized at the placement density of 0.50, with 18% added for the
+repair buffers, the clock trees and hold repair (run 16 grew from 739,922 um2
+of scan netlist to 869,987 um2 of cells in the final layout).
+
+- Band: 725,741 um2 x 1.18 / 0.50 = 1.71 mm2, 540 um of height over the core
+  width. The band of 687.5 um leaves 27% more for the cells that
+  routability-driven placement swells around the calendars, the descriptor
+  arrays and the FIFOs.
+- North channel: 10,737 um2 x 1.18 / 0.50 = 25,300 um2, 8 um of height. The
+  height is set by the wires instead. About 220 wires run along the channel
+  at its east end: 128 from dout1 of the four macros, the read address and
+  selects, and 80 to the client RX pins. met1 and met3, after the global
+  route adjustments of 0.45 and 0.1, give 2.9 horizontal tracks per um, so
+  the wires need 75 um.
+- South channel: 4,559 um2 x 1.18 / 0.50 = 10,800 um2, 3 um of height. About
+  170 wires (the write data and masks to din0 and wmask0, and 80 from the
+  client TX pins) need 58 um.
+
+The channels could therefore be half as tall, but channels of 120 um with a
+band of 908 um (runs 22 to 25) overflowed in the macro gaps next to the
+channel groups, and the rows keep the heights of run 16, where the channels
+hold the clock trees and port buffers of their groups with room to spare.
+Those runs split the per-channel state across the rows, and narrow channels
+have not been tried with the present groups.
+
+The groups are guides for global placement only (``flow/groups.tcl``). The
+legalizer and the clock tree builder keep every cell that joins no group out
+of a region, and the port, repair and clock buffers join none, so the regions
+are removed once global placement ends (``flow/release_groups.tcl``). Soft
+blockages between the macros of each row keep logic out of the gaps, which
+carry the wires between the channels and the band.
+
+Global placement is routability-driven, and swells cells where its estimate
+of demand reaches 80% of the capacity that it counts. The placer counts every
+layer with the even adjustment of 0.2, while global route keeps 0.45 of met1
+and 0.35 of met2, so the placer sees about 20% more horizontal capacity than
+global route has. The calendar cells are padded by 8 sites on each side,
+because their value nets feed several read multiplexers and held the last
+overfull edges.
 
 The pin order is given per edge in the kotka-spi4 integration notes.
 
