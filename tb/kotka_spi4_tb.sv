@@ -1050,12 +1050,14 @@ module kotka_spi4_tb;
       tx_offer_raw({8'd100, 6'b110000}, 64'h0123456789ABCDEF);
       tx_offer_raw({8'd2, 6'b000000}, 64'hFEDCBA9876543210);
     end
+    if (name == "errors") start_credit_use();
     @(stream_done);
     $display("%t stream done", $realtime);
     drain(4000);
     check_setup_counters();
     cross_check_parser();
     expect_drained(name);
+    if (name == "errors") check_credit_use();
     if (name == "spacing") begin
       check_withheld();
       check_fed_channels();
@@ -1678,6 +1680,39 @@ module kotka_spi4_tb;
     check_pass_through({8'h0C, 16'h0180, 32'h12345678});
     scan_edge_check = 0;
     $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
+  endtask
+
+  // Credit use in the errors run: every channel holds one packet of MaxBurst1 blocks, one frame grants every
+  // slot STARVING, and no status byte follows for long enough that every grant is spent. Channel 22 has no
+  // slot in the TX calendar and must send nothing.
+  localparam int CREDIT_USE_WITHHELD = 22;
+
+  task automatic start_credit_use();
+    for (int slot = CREDIT_USE_WITHHELD; slot < SLOTS; slot += CHANNELS) begin
+      reg_write(REG_TX_CALENDAR + 16'(slot), 255);
+      credits.tx_calendar[slot] = 255;
+    end
+    for (int slot = CREDIT_USE_WITHHELD; slot < SLOTS; slot += CHANNELS) reg_expect(REG_TX_CALENDAR + 16'(slot), 255);
+    for (int channel = 0; channel < CHANNELS; channel++) tx_queue_packet(channel, 16 * credits.maxburst1);
+  endtask
+
+  task automatic check_credit_use();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel == CREDIT_USE_WITHHELD) begin
+        if (credits.channel_bursts[channel] > 0)
+          bench_error($sformatf("channel %0d without a TX slot sent %0d bursts", channel, credits.channel_bursts[channel]));
+        if (tx_board.queues[channel].size() != 1)
+          bench_error($sformatf("channel %0d without a TX slot holds %0d client TX packets, 1 was offered", channel,
+                                tx_board.queues[channel].size()));
+        tx_board.queues[channel].delete();
+      end else if (tx_board.packets_sent[channel] != 1) begin
+        bench_error($sformatf("channel %0d sent %0d of the %0d blocks of its one MaxBurst1 grant", channel,
+                              (tx_board.channel_bytes[channel] + 15) / 16, credits.maxburst1));
+      end
+    end
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    $display("credit use: every channel with a slot sent its MaxBurst1 blocks on one grant, channel %0d sent none",
+             CREDIT_USE_WITHHELD);
   endtask
 
   // Watchdog and verdict

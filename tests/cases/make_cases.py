@@ -398,6 +398,11 @@ def case_errors():
     writer.idle(100)
     for channel, _ in SECOND_GROUPS + FIRST_GROUPS:
         writer.burst(channel, 1, packet_bytes(generator, 40), end=True)
+    writer.idle(400)
+    grant_once(writer, credit_pattern(starving=range(model.CHANNELS)))
+    every_channel_groups(writer, generator)
+    writer.idle(CREDIT_USE_CYCLES - (len(writer.cycles) - writer.grant_cycle))
+    writer.status_queue = frame_bytes([credit_pattern()], 40)
     writer.finish(tail=400)
     case = Case("errors", writer)
     case.lanes((1, 4, 0, 2), (6, 0, 1, 3))
@@ -407,6 +412,45 @@ def case_errors():
     case.expect_counters(receiver, disparity_slack=receiver.counters["CODE_ERRORS"],
                          extra={"TX_BAD_CHANNEL": 2})
     return case
+
+
+# Lane cycles between the grant frame of the errors case and the next status byte. Every channel
+# can send its 8 blocks in 64-byte bursts of 17 lane cycles each in about 1,100 cycles.
+CREDIT_USE_CYCLES = 2000
+
+
+def grant_once(writer, slots):
+    """Close the frame in progress, send one frame of the given slots, and then no status."""
+    rest = len(writer.status_queue) % model.FRAME_BYTES
+    writer.status_queue = writer.status_queue[:rest] + model.status_frame(slots)
+    while writer.status_queue:
+        writer.idle(1)
+    writer.grant_cycle = len(writer.cycles)
+
+
+# The client takes one word a clk_half cycle, so the 14 words of each channel's groups section
+# leave in about 900 lane cycles. Until then a channel whose second group waits cuts new packets.
+GROUPS_DRAIN_CYCLES = 1000
+
+
+def every_channel_groups(writer, generator):
+    """A first group of one error word and a second group of three on every channel.
+
+    The client holds off while a 4-block packet loses its end to a 1-block packet, which loses
+    its end to a packet that is cut, and a second cut packet follows. Each channel then receives
+    a one-word packet, so that one error word too many or too few is a mismatch."""
+    writer.ready = 0
+    writer.idle(40)
+    for channel in range(model.CHANNELS):
+        writer.burst(channel, 1, packet_bytes(generator, 64))
+        writer.burst(channel, 1, packet_bytes(generator, 16))
+        for index in range(2):
+            writer.burst(channel, 1, packet_bytes(generator, 2 + index), end=True)
+    writer.idle(100)
+    writer.ready = 1
+    writer.idle(GROUPS_DRAIN_CYCLES)
+    for channel in range(model.CHANNELS):
+        writer.burst(channel, 1, packet_bytes(generator, 8), end=True)
 
 
 def codec_vectors(directory):
