@@ -1051,6 +1051,7 @@ module kotka_spi4_tb;
       tx_offer_raw({8'd2, 6'b000000}, 64'hFEDCBA9876543210);
     end
     if (name == "errors") start_credit_use();
+    if (name == "dip4") fork check_dip4_limit(); join_none
     @(stream_done);
     $display("%t stream done", $realtime);
     drain(4000);
@@ -1058,6 +1059,7 @@ module kotka_spi4_tb;
     cross_check_parser();
     expect_drained(name);
     if (name == "errors") check_credit_use();
+    if (name == "dip4" && !dip4_limit_checked) bench_error("DIP-4 error run at DIP4_LIMIT never checked");
     if (name == "spacing") begin
       check_withheld();
       check_fed_channels();
@@ -1680,6 +1682,70 @@ module kotka_spi4_tb;
     check_pass_through({8'h0C, 16'h0180, 32'h12345678});
     scan_edge_check = 0;
     $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
+  endtask
+
+  // DIP-4 error run at DIP4_LIMIT, from the stream flag that the dip4 case sets while the run is at the limit
+  localparam int DIP4_OVER_LAG = 200;
+  bit dip4_watch = 0;
+  bit dip4_over_line = 0;
+  bit dip4_limit_checked = 0;
+  longint dip4_over_changed = 0;
+  int dip4_status_seen = 0;
+  int dip4_framing_seen = 0;
+  int dip4_framing_held = 0;
+  int dip4_watch_errors = 0;
+  event dip4_over_rise;
+  event dip4_over_fall;
+
+  // Hold each status byte on the transmit line to the run, once the flag has been steady for DIP4_OVER_LAG cycles
+  always @(negedge clk_lane) begin
+    bit over;
+    over = sender_on && !sender_filler && stream_index > 0 && stream_memory[stream_index - 1][45];
+    if (over != dip4_over_line) begin
+      dip4_over_line = over;
+      dip4_over_changed = lane_cycle;
+      if (over) -> dip4_over_rise;
+      else -> dip4_over_fall;
+    end
+    if (dip4_watch && tx_line.framer.status_bytes != dip4_status_seen
+        && lane_cycle - dip4_over_changed > DIP4_OVER_LAG) begin
+      bit framing;
+      framing = tx_line.framer.framing_bytes != dip4_framing_seen;
+      if (framing && dip4_over_line) dip4_framing_held++;
+      if (framing != dip4_over_line) begin
+        string level;
+        level = dip4_over_line ? "at" : "below";
+        if (dip4_watch_errors < 3)
+          bench_error($sformatf("status byte %02h sent at cycle %0d while the DIP-4 error run is %s DIP4_LIMIT",
+                                tx_line.framer.last_value, tx_line.cycle, level));
+        dip4_watch_errors++;
+      end
+    end
+    dip4_status_seen = tx_line.framer.status_bytes;
+    dip4_framing_seen = tx_line.framer.framing_bytes;
+  end
+
+  // Read STATE while the run holds the limit and after it has ended
+  task automatic check_dip4_limit();
+    bit [31:0] state;
+    wait (content_cycle >= 0);
+    lane_cycles(DIP4_OVER_LAG);
+    dip4_watch = 1;
+    @(dip4_over_rise);
+    $display("%t DIP-4 error run at DIP4_LIMIT", $realtime);
+    lane_cycles(DIP4_OVER_LAG);
+    reg_read(REG_STATE, state);
+    if (!dip4_over_line) bench_error("DIP-4 error run ended before STATE was read");
+    else if (state[3:2] != 2'b11 || !state[0])
+      bench_error($sformatf("STATE %08h with the DIP-4 error run at DIP4_LIMIT, expected lock, framing only and bit 3", state));
+    @(dip4_over_fall);
+    lane_cycles(DIP4_OVER_LAG);
+    reg_read(REG_STATE, state);
+    if (state[3:2] != 2'b00 || !state[0])
+      bench_error($sformatf("STATE %08h after the DIP-4 error run ended, expected lock without bits 2 and 3", state));
+    $display("%t %0d framing-only bytes while the DIP-4 error run was at DIP4_LIMIT", $realtime, dip4_framing_held);
+    if (dip4_framing_held < 20) bench_error("too few framing-only bytes while the DIP-4 error run was at DIP4_LIMIT");
+    dip4_limit_checked = 1;
   endtask
 
   // Credit use in the errors run: every channel holds one packet of MaxBurst1 blocks, one frame grants every
