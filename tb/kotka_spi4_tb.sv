@@ -1672,6 +1672,7 @@ module kotka_spi4_tb;
     reg_read(REG_ID, data, 2'b01);
 
     // ring accesses on scan_clk once the other domains leave reset
+    fork check_test_mode_transmitter(); join_none
     #2.0;
     rst_n = 1;
     repeat (40) @(posedge scan_clk);
@@ -1682,6 +1683,7 @@ module kotka_spi4_tb;
     check_pass_through({8'h0C, 16'h0180, 32'h12345678});
     scan_edge_check = 0;
     $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
+    if (!test_mode_transmitter_checked) bench_error("transmitter in test mode never checked");
   endtask
 
   // DIP-4 error run at DIP4_LIMIT, from the stream flag that the dip4 case sets while the run is at the limit
@@ -1779,6 +1781,27 @@ module kotka_spi4_tb;
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     $display("credit use: every channel with a slot sent its MaxBurst1 blocks on one grant, channel %0d sent none",
              CREDIT_USE_WITHHELD);
+  endtask
+
+  // In test mode the resets bypass their synchronizers, so the transmitter leaves reset with rst_n and
+  // its first cycle, at the next scan_clk edge, is an alignment cycle
+  bit test_mode_transmitter_checked = 0;
+
+  task automatic check_test_mode_transmitter();
+    bit [39:0] symbols;
+    int edges = 0;
+    @(posedge rst_n);
+    do begin
+      @(negedge scan_clk);
+      symbols = serdes_tx_symbols;
+      edges++;
+    end while (symbols === 40'h0 && edges < 8);
+    if (symbols !== {4{10'h17C}})
+      bench_error($sformatf("first transmit cycle in test mode is %010h after %0d scan_clk cycles, not K28.5 at RD- on every lane",
+                            symbols, edges));
+    else
+      $display("%t test mode: alignment cycle sent %0d scan_clk cycles after rst_n rose", $realtime, edges);
+    test_mode_transmitter_checked = 1;
   endtask
 
   // Watchdog and verdict
