@@ -1294,7 +1294,26 @@ module kotka_spi4_tb;
     $display("largest credit seen on channel 3: %0d blocks", credits.max_credit_seen[3]);
     if (credits.max_credit_seen[3] < 5) bench_error("channel 3 never had a large credit");
     expect_clean_counters();
+    run_first_slot_position();
     run_calendar_routing();
+  endtask
+
+  // Channel 3's only slot moves to slot 1, the first position of its status byte, with channel 2 beside it on
+  // slot 2. Channel 2 fills its region while the client holds off, so that it is SATISFIED whenever idle
+  // channel 3 is granted, and the status rule checker holds channel 3's windows to its own grants.
+  task automatic run_first_slot_position();
+    $display("%t channel 3 on slot 1 and channel 1 on slot 3 of both calendars, channel 2 filling its region", $realtime);
+    rx_ready_setting = 0;
+    for (int packet = 0; packet < 2; packet++) tx_queue_packet(2, 8 * BLOCKS);
+    configure(REG_RX_CALENDAR + 1, 3, 0);
+    configure(REG_TX_CALENDAR + 1, 3, 0);
+    configure(REG_RX_CALENDAR + 3, 1, 0);
+    configure(REG_TX_CALENDAR + 3, 1);
+    lane_cycles(3 * status_rule.window + 400);
+    rx_ready_setting = 1;
+    drain(4000);
+    expect_drained("first slot position");
+    reg_expect(REG_RX_REGION_FULL, 0);
   endtask
 
   // Flow-control models back at the reset values of the registers and calendars
