@@ -34,7 +34,7 @@ CONTENT_CYCLE = 2700
 SECOND_GROUPS = ((22, 2), (23, 4), (17, 8))
 FIRST_GROUPS = ((13, 2), (14, 4), (15, 7))
 
-# DIP-4 limit of the dip4 case. At 15 the run stops at the limit, so that a long run holds it exactly.
+# DIP-4 limit of the dip4 case, its largest value
 DIP4_LIMIT = 15
 SYNC_RESET = 0x424
 
@@ -309,7 +309,7 @@ def failing_bursts(writer, count):
 
 
 def dip4_limit_runs(writer, hold_cycles=500):
-    """A DIP-4 error run one short of DIP4_LIMIT, then one that reaches the limit and holds it.
+    """A DIP-4 error run one short of DIP4_LIMIT, then one that reaches the limit and stays there.
 
     The cycles from the control word that completes the run to the good one that ends it carry
     FLAG_DIP4_OVER. Each failing control word carries a burst, because back-to-back failing idle
