@@ -1050,12 +1050,16 @@ module kotka_spi4_tb;
       tx_offer_raw({8'd100, 6'b110000}, 64'h0123456789ABCDEF);
       tx_offer_raw({8'd2, 6'b000000}, 64'hFEDCBA9876543210);
     end
+    if (name == "errors") start_credit_use();
+    if (name == "dip4") fork check_dip4_limit(); join_none
     @(stream_done);
     $display("%t stream done", $realtime);
     drain(4000);
     check_setup_counters();
     cross_check_parser();
     expect_drained(name);
+    if (name == "errors") check_credit_use();
+    if (name == "dip4" && !dip4_limit_checked) bench_error("DIP-4 error run at DIP4_LIMIT never checked");
     if (name == "spacing") begin
       check_withheld();
       check_fed_channels();
@@ -1290,7 +1294,26 @@ module kotka_spi4_tb;
     $display("largest credit seen on channel 3: %0d blocks", credits.max_credit_seen[3]);
     if (credits.max_credit_seen[3] < 5) bench_error("channel 3 never had a large credit");
     expect_clean_counters();
+    run_first_slot_position();
     run_calendar_routing();
+  endtask
+
+  // Channel 3's only slot moves to slot 1, the first position of its status byte, with channel 2 beside it on
+  // slot 2. Channel 2 fills its region while the client holds off, so that it is SATISFIED whenever idle
+  // channel 3 is granted, and the status rule checker holds channel 3's windows to its own grants.
+  task automatic run_first_slot_position();
+    $display("%t channel 3 on slot 1 and channel 1 on slot 3 of both calendars, channel 2 filling its region", $realtime);
+    rx_ready_setting = 0;
+    for (int packet = 0; packet < 2; packet++) tx_queue_packet(2, 8 * BLOCKS);
+    configure(REG_RX_CALENDAR + 1, 3, 0);
+    configure(REG_TX_CALENDAR + 1, 3, 0);
+    configure(REG_RX_CALENDAR + 3, 1, 0);
+    configure(REG_TX_CALENDAR + 3, 1);
+    lane_cycles(3 * status_rule.window + 400);
+    rx_ready_setting = 1;
+    drain(4000);
+    expect_drained("first slot position");
+    reg_expect(REG_RX_REGION_FULL, 0);
   endtask
 
   // Flow-control models back at the reset values of the registers and calendars
@@ -1668,6 +1691,7 @@ module kotka_spi4_tb;
     reg_read(REG_ID, data, 2'b01);
 
     // ring accesses on scan_clk once the other domains leave reset
+    fork check_test_mode_transmitter(); join_none
     #2.0;
     rst_n = 1;
     repeat (40) @(posedge scan_clk);
@@ -1678,6 +1702,125 @@ module kotka_spi4_tb;
     check_pass_through({8'h0C, 16'h0180, 32'h12345678});
     scan_edge_check = 0;
     $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
+    if (!test_mode_transmitter_checked) bench_error("transmitter in test mode never checked");
+  endtask
+
+  // DIP-4 error run at DIP4_LIMIT, from the stream flag that the dip4 case sets while the run is at the limit
+  localparam int DIP4_OVER_LAG = 200;
+  bit dip4_watch = 0;
+  bit dip4_over_line = 0;
+  bit dip4_limit_checked = 0;
+  longint dip4_over_changed = 0;
+  int dip4_status_seen = 0;
+  int dip4_framing_seen = 0;
+  int dip4_framing_held = 0;
+  int dip4_watch_errors = 0;
+  event dip4_over_rise;
+  event dip4_over_fall;
+
+  // Hold each status byte on the transmit line to the run, once the flag has been steady for DIP4_OVER_LAG cycles
+  always @(negedge clk_lane) begin
+    bit over;
+    over = sender_on && !sender_filler && stream_index > 0 && stream_memory[stream_index - 1][45];
+    if (over != dip4_over_line) begin
+      dip4_over_line = over;
+      dip4_over_changed = lane_cycle;
+      if (over) -> dip4_over_rise;
+      else -> dip4_over_fall;
+    end
+    if (dip4_watch && tx_line.framer.status_bytes != dip4_status_seen
+        && lane_cycle - dip4_over_changed > DIP4_OVER_LAG) begin
+      bit framing;
+      framing = tx_line.framer.framing_bytes != dip4_framing_seen;
+      if (framing && dip4_over_line) dip4_framing_held++;
+      if (framing != dip4_over_line) begin
+        string level;
+        level = dip4_over_line ? "at" : "below";
+        if (dip4_watch_errors < 3)
+          bench_error($sformatf("status byte %02h sent at cycle %0d while the DIP-4 error run is %s DIP4_LIMIT",
+                                tx_line.framer.last_value, tx_line.cycle, level));
+        dip4_watch_errors++;
+      end
+    end
+    dip4_status_seen = tx_line.framer.status_bytes;
+    dip4_framing_seen = tx_line.framer.framing_bytes;
+  end
+
+  // Read STATE while the run holds the limit and after it has ended
+  task automatic check_dip4_limit();
+    bit [31:0] state;
+    wait (content_cycle >= 0);
+    lane_cycles(DIP4_OVER_LAG);
+    dip4_watch = 1;
+    @(dip4_over_rise);
+    $display("%t DIP-4 error run at DIP4_LIMIT", $realtime);
+    lane_cycles(DIP4_OVER_LAG);
+    reg_read(REG_STATE, state);
+    if (!dip4_over_line) bench_error("DIP-4 error run ended before STATE was read");
+    else if (state[3:2] != 2'b11 || !state[0])
+      bench_error($sformatf("STATE %08h with the DIP-4 error run at DIP4_LIMIT, expected lock, framing only and bit 3", state));
+    @(dip4_over_fall);
+    lane_cycles(DIP4_OVER_LAG);
+    reg_read(REG_STATE, state);
+    if (state[3:2] != 2'b00 || !state[0])
+      bench_error($sformatf("STATE %08h after the DIP-4 error run ended, expected lock without bits 2 and 3", state));
+    $display("%t %0d framing-only bytes while the DIP-4 error run was at DIP4_LIMIT", $realtime, dip4_framing_held);
+    if (dip4_framing_held < 20) bench_error("too few framing-only bytes while the DIP-4 error run was at DIP4_LIMIT");
+    dip4_limit_checked = 1;
+  endtask
+
+  // Credit use in the errors run: every channel holds one packet of MaxBurst1 blocks, one frame grants every
+  // slot STARVING, and no status byte follows for long enough that every grant is spent. Channel 22 has no
+  // slot in the TX calendar and must send nothing.
+  localparam int CREDIT_USE_WITHHELD = 22;
+
+  task automatic start_credit_use();
+    for (int slot = CREDIT_USE_WITHHELD; slot < SLOTS; slot += CHANNELS) begin
+      reg_write(REG_TX_CALENDAR + 16'(slot), 255);
+      credits.tx_calendar[slot] = 255;
+    end
+    for (int slot = CREDIT_USE_WITHHELD; slot < SLOTS; slot += CHANNELS) reg_expect(REG_TX_CALENDAR + 16'(slot), 255);
+    for (int channel = 0; channel < CHANNELS; channel++) tx_queue_packet(channel, 16 * credits.maxburst1);
+  endtask
+
+  task automatic check_credit_use();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel == CREDIT_USE_WITHHELD) begin
+        if (credits.channel_bursts[channel] > 0)
+          bench_error($sformatf("channel %0d without a TX slot sent %0d bursts", channel, credits.channel_bursts[channel]));
+        if (tx_board.queues[channel].size() != 1)
+          bench_error($sformatf("channel %0d without a TX slot holds %0d client TX packets, 1 was offered", channel,
+                                tx_board.queues[channel].size()));
+        tx_board.queues[channel].delete();
+      end else if (tx_board.packets_sent[channel] != 1) begin
+        bench_error($sformatf("channel %0d sent %0d of the %0d blocks of its one MaxBurst1 grant", channel,
+                              (tx_board.channel_bytes[channel] + 15) / 16, credits.maxburst1));
+      end
+    end
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    $display("credit use: every channel with a slot sent its MaxBurst1 blocks on one grant, channel %0d sent none",
+             CREDIT_USE_WITHHELD);
+  endtask
+
+  // In test mode the resets bypass their synchronizers, so the transmitter leaves reset with rst_n and
+  // its first cycle, at the next scan_clk edge, is an alignment cycle
+  bit test_mode_transmitter_checked = 0;
+
+  task automatic check_test_mode_transmitter();
+    bit [39:0] symbols;
+    int edges = 0;
+    @(posedge rst_n);
+    do begin
+      @(negedge scan_clk);
+      symbols = serdes_tx_symbols;
+      edges++;
+    end while (symbols === 40'h0 && edges < 8);
+    if (symbols !== {4{10'h17C}})
+      bench_error($sformatf("first transmit cycle in test mode is %010h after %0d scan_clk cycles, not K28.5 at RD- on every lane",
+                            symbols, edges));
+    else
+      $display("%t test mode: alignment cycle sent %0d scan_clk cycles after rst_n rose", $realtime, edges);
+    test_mode_transmitter_checked = 1;
   endtask
 
   // Watchdog and verdict
