@@ -26,18 +26,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: %d flops as scan twins, cells %.0f um2, macros %.0f um2" $flop_count $cell_area $macro_area]
 
-# Size the core for the utilization and aspect ratio
-# Once the outline is frozen, the frozen core and die stand, and the
-# utilization that the netlist gives in them is only reported.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
+# Take the frozen outline, or size the core for the utilization and aspect
+# Once the outline is frozen, the utilization that the netlist gives in it is
+# only reported.
 if {[info exists ::env(FROZEN_CORE_AREA)] && $::env(FROZEN_CORE_AREA) ne ""} {
   set ::env(CORE_AREA) $::env(FROZEN_CORE_AREA)
   set ::env(DIE_AREA) $::env(FROZEN_DIE_AREA)
@@ -46,6 +37,15 @@ if {[info exists ::env(FROZEN_CORE_AREA)] && $::env(FROZEN_CORE_AREA) ne ""} {
   set core_height [expr {$core_y1 - $core_y0}]
   puts "Floorplan: outline frozen"
 } else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect $::env(CORE_ASPECT_RATIO)
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+  }
+  set site_width [expr {[$site getWidth] / double($dbu)}]
+  set row_height [expr {[$site getHeight] / double($dbu)}]
   set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
   set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
 
