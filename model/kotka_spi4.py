@@ -256,40 +256,60 @@ class RegisterFile:
 class StatusRule:
     """Decides the slots of the frames that a block sends, from its receive regions.
 
-    A channel is decided once per frame, at its first slot, and its later
-    slots repeat that status. Blocks that arrive in the buffer are counted by
-    arrive() and taken off the outstanding count at the next decision."""
+    Times are lane cycles from reset. Each channel counts its grants in five
+    counts, oldest period first. Blocks reported by arrive() are taken off at
+    the next period end or decision, whichever comes first."""
+
+    COUNTS = 5
 
     def __init__(self, maxburst1=8, maxburst2=4, loopmax=1536, channels=CHANNELS):
         self.maxburst1 = maxburst1
         self.maxburst2 = maxburst2
         self.window = loopmax + 96
+        self.period = 4 * -(-self.window // 16)
         self.channels = channels
-        self.outstanding = [0] * channels
+        region = 512 // channels
+        self.counts = [[0] * (self.COUNTS - 1) + [region] for _ in range(channels)]
         self.arrived = [0] * channels
-        self.last_grant = [None] * channels
+        self.periods_ended = 0
 
     def arrive(self, channel, blocks=1):
         if channel < self.channels:
             self.arrived[channel] += blocks
 
+    def outstanding(self, channel):
+        return sum(self.counts[channel])
+
+    def _take_off(self, channel):
+        rest = self.arrived[channel]
+        counts = self.counts[channel]
+        for index in range(self.COUNTS):
+            taken = min(rest, counts[index])
+            counts[index] -= taken
+            rest -= taken
+        self.arrived[channel] = 0
+
+    def advance(self, now):
+        """End every period that ends at or before now."""
+        while (self.periods_ended + 1) * self.period <= now:
+            for channel in range(self.channels):
+                self._take_off(channel)
+                self.counts[channel] = self.counts[channel][1:] + [0]
+            self.periods_ended += 1
+
     def decide(self, channel, free, now):
         if channel >= self.channels:
             return SATISFIED
-        last = self.last_grant[channel]
-        if last is not None and now - last > self.window:
-            self.outstanding[channel] = 0
-        else:
-            self.outstanding[channel] = max(0, self.outstanding[channel] - self.arrived[channel])
-        self.arrived[channel] = 0
-        if free >= self.outstanding[channel] + self.maxburst1:
+        self.advance(now)
+        self._take_off(channel)
+        outstanding = self.outstanding(channel)
+        if free >= outstanding + self.maxburst1:
             grant, status = self.maxburst1, STARVING
-        elif free >= self.outstanding[channel] + self.maxburst2:
+        elif free >= outstanding + self.maxburst2:
             grant, status = self.maxburst2, HUNGRY
         else:
             return SATISFIED
-        self.outstanding[channel] += grant
-        self.last_grant[channel] = now
+        self.counts[channel][-1] += grant
         return status
 
     def frame(self, calendar, free, times):
@@ -996,36 +1016,60 @@ def self_test():
     assert frame_start(0xFC) and frame_start(0xFE) and not frame_start(0xFF)
 
     print("self-test: receive status rule")
-    window = 1536 + 96
     rule = StatusRule()
-    assert rule.decide(3, BLOCKS, 0) == STARVING
-    assert rule.decide(3, BLOCKS, 132) == STARVING
-    assert rule.decide(3, BLOCKS, 264) == SATISFIED
-    rule.arrive(3, 8)
-    assert rule.decide(3, BLOCKS - 8, 396) == SATISFIED
-    rule.arrive(3, 8)
-    assert rule.decide(3, BLOCKS, 528) == STARVING
-    assert rule.decide(3, BLOCKS, 528 + window) == STARVING
-    assert rule.decide(3, BLOCKS, 528 + 2 * window) == SATISFIED
-    assert rule.decide(3, BLOCKS, 528 + 2 * window + 1) == STARVING
-    assert rule.decide(3, 12, 528 + 2 * window + 100) == HUNGRY
-    rule.arrive(3, 20)
-    assert rule.decide(3, BLOCKS, 528 + 2 * window + 200) == STARVING
-    assert rule.outstanding[3] == 8
-    assert rule.decide(200, BLOCKS, 0) == SATISFIED
+    assert rule.period == 408
+
+    # The reset count holds a channel at SATISFIED for five periods, or until its blocks arrive
+    assert rule.decide(3, BLOCKS, 0) == SATISFIED
+    assert rule.decide(3, BLOCKS, 2039) == SATISFIED
+    assert rule.decide(3, BLOCKS, 2040) == STARVING and rule.outstanding(3) == 8
+    rule = StatusRule()
+    rule.arrive(4, 10)
+    rule.arrive(5, 6)
+    assert rule.decide(4, BLOCKS, 100) == STARVING and rule.outstanding(4) == 14
+    assert rule.decide(5, BLOCKS, 100) == HUNGRY and rule.outstanding(5) == 14
+    assert rule.decide(200, BLOCKS, 100) == SATISFIED
+
+    # Arrivals come off the oldest count first, each count stopping at 0
+    rule.counts[6] = [3, 0, 8, 0, 4]
+    rule.arrive(6, 9)
+    assert rule.decide(6, 4, 300) == SATISFIED and rule.counts[6] == [0, 0, 2, 0, 4]
+    rule.arrive(6, 20)
+    assert rule.decide(6, 4, 301) == HUNGRY and rule.counts[6] == [0, 0, 0, 0, 4]
+
+    # Unspent grants are dropped at the end of the fifth period while the channel is still granted
+    rule = StatusRule()
+    statuses = [rule.decide(7, 12, 2040 + 561 * frame) for frame in range(4)]
+    assert statuses == [STARVING, HUNGRY, SATISFIED, SATISFIED] and rule.outstanding(7) == 12
+    rule.advance(4079)
+    assert rule.outstanding(7) == 12
+    rule.advance(4080)
+    assert rule.outstanding(7) == 4
+    assert rule.decide(7, 12, 2040 + 561 * 4) == STARVING and rule.outstanding(7) == 12
+    rule.advance(4488)
+    assert rule.outstanding(7) == 8
+    assert rule.decide(7, 12, 2040 + 561 * 5) == HUNGRY
+
+    # Arrivals of spent grants come off an older unspent count first, so its excess stays
+    # counted while the channel is granted at the rate that it spends
+    rule = StatusRule()
+    assert rule.decide(8, 12, 2040) == STARVING
+    for frame in range(1, 12):
+        assert rule.decide(8, 12, 2040 + 561 * frame) == HUNGRY and rule.outstanding(8) == 12
+        rule.arrive(8, 4)
 
     # Four slots of a channel in a frame grant once, so the second frame is HUNGRY then SATISFIED
     rule = StatusRule()
     calendar = [slot % CHANNELS for slot in range(SLOTS)]
-    times = [4 * index for index in range(FRAME_BYTES)]
+    times = [2040 + 4 * index for index in range(FRAME_BYTES)]
     free = [BLOCKS] * CHANNELS
     free[5] = 6
     slots = rule.frame(calendar, free, times)
     assert slots[0] == STARVING and slots[5] == HUNGRY
     assert all(slots[slot] == slots[slot % CHANNELS] for slot in range(SLOTS))
-    assert rule.outstanding[0] == 8 and rule.outstanding[5] == 4
+    assert rule.outstanding(0) == 8 and rule.outstanding(5) == 4
     slots = rule.frame(calendar, free, [132 + time for time in times])
-    assert slots[0] == STARVING and slots[5] == SATISFIED and rule.outstanding[0] == 16
+    assert slots[0] == STARVING and slots[5] == SATISFIED and rule.outstanding(0) == 16
     calendar[7] = 200
     slots = rule.frame(calendar, free, [264 + time for time in times])
     assert slots[7] == SATISFIED and slots[39] == SATISFIED and slots[0] == SATISFIED
@@ -1074,6 +1118,21 @@ def self_test():
     for value in good:
         receiver.byte(value)
     assert receiver.sync and receiver.credit[0] == 8
+
+    # A lost byte inside a frame fails that frame alone, since the next start byte restarts
+    applied = receiver.frames_applied
+    errors = receiver.dip2_errors
+    for lost in (1, 17, FRAME_BYTES - 1):
+        for value in good[:lost] + good[lost + 1:]:
+            receiver.byte(value)
+        assert receiver.credit[0] == 8 and receiver.dip2_errors == errors
+        receiver.byte(good[0])
+        assert receiver.credit[0] == 0 and receiver.dip2_errors == errors + 1
+        errors += 1
+        for value in good[1:]:
+            receiver.byte(value)
+        assert receiver.credit[:4] == [8, 4, 0, 8] and receiver.dip2_errors == errors
+    assert receiver.sync and receiver.frames_applied == applied + 3
 
     print("self-test: register ring")
     registers = RegisterFile()
