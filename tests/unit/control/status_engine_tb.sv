@@ -31,7 +31,7 @@ module status_engine_tb;
   logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks = '0;
   logic [3:0]                     cfg_maxburst1 = 4'd4;
   logic [3:0]                     cfg_maxburst2 = 4'd2;
-  logic [11:0]                    cfg_loopmax = 12'd0;
+  logic [11:0]                    cfg_loopmax = 12'h600;
   logic [3:0]                     cfg_dip2_lose = 4'd2;
   logic [3:0]                     cfg_dip2_regain = 4'd2;
   logic                           calendar_write = 1'b0;
@@ -109,30 +109,40 @@ module status_engine_tb;
   end
 
   // Model of the receive status rule, run at every byte the engine forms
-  // The window register follows cfg_loopmax one qtr cycle late, and a grant
-  // keeps the window in force when it was made, as in the engine.
+  // The period length follows cfg_loopmax one qtr cycle late and is taken at
+  // each period end. A decision in the last cycle of a period sees all five
+  // counts and its grant goes to the new count, as in the engine.
+  localparam int PERIODS       = 5;
+  localparam int RESET_QUARTER = (1536 + 111) / 16;
+
   int         qtr_time = 0;
-  int         window = 0;
-  int         outstanding [CHANNELS];
-  int         deadline [CHANNELS];
+  int         reset_at = 0;
+  int         quarter = RESET_QUARTER;
+  int         period_left = RESET_QUARTER - 1;
+  bit         period_end = 1'b0;
+  int         counts [CHANNELS][PERIODS];
   int         seen [CHANNELS];
-  bit         cleared [CHANNELS];
+  bit         updated [CHANNELS];
+  int         granted [CHANNELS];
   bit         decided [CHANNELS];
   int         decision [CHANNELS];
   int         model_index = 0;
   int         model_dip = 0;
   logic [7:0] expected [$];
   logic       toggle_seen = 1'b0;
+  int         first_grant_at = -1;
   int         grants = 0;
-  int         expiries = 0;
   int         repeats = 0;
   int         retirements = 0;
+  int         spills = 0;
   int         clamps = 0;
   int         wraps = 0;
-  int         late_arrivals = 0;
-  int         expired_at [CHANNELS];
-  int         timely_expiries = 0;
+  int         drops = 0;
+  int         granted_drops = 0;
+  int         end_decisions = 0;
   int         restarts = 0;
+  int         early_grants = 0;
+  int         early_others = 0;
 
   function automatic int free_of(input int channel);
     return int'(rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH]);
@@ -142,36 +152,63 @@ module status_engine_tb;
     return int'(rx_arrived_blocks[ARRIVED_WIDTH*channel +: ARRIVED_WIDTH]);
   endfunction
 
+  function automatic int outstanding_of(input int channel);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < PERIODS; i++) begin
+      sum += counts[channel][i];
+    end
+    return sum;
+  endfunction
+
   function automatic void model_reset();
-    window = 0;
+    reset_at = qtr_time;
+    quarter = RESET_QUARTER;
+    period_left = RESET_QUARTER - 1;
     model_index = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      outstanding[c] = 0;
-      deadline[c] = 0;
+      for (int i = 0; i < PERIODS; i++) begin
+        counts[c][i] = (i == PERIODS - 1) ? BLOCKS : 0;
+      end
       seen[c] = 0;
-      cleared[c] = 0;
-      expired_at[c] = -1;
+      updated[c] = 0;
+      granted[c] = 0;
       decided[c] = 0;
       decision[c] = 2;
     end
   endfunction
 
-  // Clear the counts whose window has passed
-  function automatic void expire();
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (outstanding[c] > 0 && qtr_time > deadline[c]) begin
-        outstanding[c] = 0;
-        seen[c] = arrived_of(c);
-        cleared[c] = 1;
-        expired_at[c] = qtr_time;
-        expiries++;
+  // Take the arrivals since the last update off the counts, oldest first
+  function automatic void take_off(input int channel);
+    int arrivals;
+    arrivals = (arrived_of(channel) - seen[channel] + ARRIVED_WRAP) % ARRIVED_WRAP;
+    if (arrivals > 0 && outstanding_of(channel) > 0) begin
+      retirements++;
+      if (arrived_of(channel) < seen[channel]) begin
+        wraps++;
+      end
+      if (arrivals > outstanding_of(channel)) begin
+        clamps++;
       end
     end
+    for (int i = 0; i < PERIODS; i++) begin
+      if (arrivals >= counts[channel][i]) begin
+        arrivals -= counts[channel][i];
+        if (counts[channel][i] > 0 && arrivals > 0 && i < PERIODS - 1 && counts[channel][i+1] > 0) begin
+          spills++;
+        end
+        counts[channel][i] = 0;
+      end else begin
+        counts[channel][i] -= arrivals;
+        arrivals = 0;
+      end
+    end
+    seen[channel] = arrived_of(channel);
+    updated[channel] = 1;
   endfunction
 
   function automatic int decide(input int channel);
-    int arrivals;
-    int kept;
+    int outstanding;
     int free;
     int status;
     if (channel >= CHANNELS) begin
@@ -182,59 +219,80 @@ module status_engine_tb;
       return decision[channel];
     end
 
-    // Take the arrivals off the outstanding count
-    arrivals = (arrived_of(channel) - seen[channel] + ARRIVED_WRAP) % ARRIVED_WRAP;
-    if (arrivals > 0 && cleared[channel]) begin
-      late_arrivals++;
-    end
-    if (expired_at[channel] == qtr_time) begin
-      timely_expiries++;
-    end
-    if (arrivals > 0 && outstanding[channel] > 0) begin
-      retirements++;
-      if (arrived_of(channel) < seen[channel]) begin
-        wraps++;
-      end
-      if (arrivals > outstanding[channel]) begin
-        clamps++;
-      end
-    end
-    kept = (arrivals >= outstanding[channel]) ? 0 : outstanding[channel] - arrivals;
-    seen[channel] = arrived_of(channel);
-    cleared[channel] = 0;
-
     // Grant by the free blocks that are not yet promised
+    take_off(channel);
+    outstanding = outstanding_of(channel);
+    if (period_end && counts[channel][0] > 0) begin
+      end_decisions++;
+    end
     free = free_of(channel);
-    if (free >= kept + int'(cfg_maxburst1)) begin
+    if (free >= outstanding + int'(cfg_maxburst1)) begin
       status = 0;
-      kept += int'(cfg_maxburst1);
-    end else if (free >= kept + int'(cfg_maxburst2)) begin
+      granted[channel] = int'(cfg_maxburst1);
+    end else if (free >= outstanding + int'(cfg_maxburst2)) begin
       status = 1;
-      kept += int'(cfg_maxburst2);
+      granted[channel] = int'(cfg_maxburst2);
     end else begin
       status = 2;
     end
     if (status != 2) begin
-      deadline[channel] = qtr_time + window;
       grants++;
+      if (qtr_time - reset_at <= PERIODS * RESET_QUARTER) begin
+        early_grants++;
+        if (channel != 20) begin
+          early_others++;
+        end
+      end
+      if (first_grant_at < 0) begin
+        first_grant_at = qtr_time - reset_at;
+      end
     end
-    outstanding[channel] = kept;
     decided[channel] = 1;
     decision[channel] = status;
     return status;
+  endfunction
+
+  // End the period, then add the grants of this byte to the newest counts
+  function automatic void update_counts();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (period_end) begin
+        if (!updated[c]) begin
+          take_off(c);
+        end
+        if (counts[c][0] > 0) begin
+          drops++;
+          for (int i = 1; i < PERIODS; i++) begin
+            if (counts[c][i] > 0) begin
+              granted_drops++;
+              break;
+            end
+          end
+        end
+        for (int i = 0; i < PERIODS - 1; i++) begin
+          counts[c][i] = counts[c][i+1];
+        end
+        counts[c][PERIODS-1] = 0;
+      end
+      counts[c][PERIODS-1] += granted[c];
+      granted[c] = 0;
+      updated[c] = 0;
+    end
   endfunction
 
   always @(posedge clk_qtr) begin
     logic [7:0] value;
     int   slot;
     int   status;
+    logic in_reset;
 
+    // Sample the reset at the edge, since it is released just after one
+    in_reset = !rst_qtr_n;
     qtr_time++;
     #1;
-    if (!rst_qtr_n) begin
+    if (in_reset) begin
       model_reset();
     end else begin
-      expire();
+      period_end = (period_left == 0);
       if (status_out_toggle != toggle_seen) begin
         toggle_seen = status_out_toggle;
         if (framing_only) begin
@@ -269,7 +327,27 @@ module status_engine_tb;
         end
         expected.push_back(value);
       end
-      window = (int'(cfg_loopmax) + 96 + 3) / 4;
+      update_counts();
+      period_left = period_end ? quarter - 1 : period_left - 1;
+      quarter = (int'(cfg_loopmax) + 111) / 16;
+    end
+  end
+
+  // Compare the engine's count rows with the model after every edge
+  int count_mismatches = 0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_rows
+    always @(posedge clk_qtr) begin
+      #2;
+      if (rst_qtr_n) begin
+        for (int i = 0; i < PERIODS; i++) begin
+          if (int'(dut.u_sender.g_channel[c].row_count[i]) != counts[c][i]) begin
+            count_mismatches++;
+            check(1'b0, $sformatf("channel %0d count %0d is %0d, expected %0d, %0d qtr cycles after reset",
+                                  c, i, dut.u_sender.g_channel[c].row_count[i], counts[c][i], qtr_time - reset_at));
+          end
+        end
+      end
     end
   end
 
@@ -314,7 +392,7 @@ module status_engine_tb;
     repeat (2) @(posedge clk_lane_gated);
   endtask
 
-  task automatic push_frame(input logic [1:0] statuses [128], input logic corrupt);
+  task automatic push_frame(input logic [1:0] statuses [128], input logic corrupt, input int lost = -1);
     logic [1:0] values [132];
     logic [1:0] dip;
     dip = 2'b00;
@@ -327,7 +405,9 @@ module status_engine_tb;
     end
     values[131] = corrupt ? ~dip : dip;
     for (int b = 0; b < 33; b++) begin
-      push_byte({values[4*b], values[4*b+1], values[4*b+2], values[4*b+3]});
+      if (b != lost) begin
+        push_byte({values[4*b], values[4*b+1], values[4*b+2], values[4*b+3]});
+      end
     end
   endtask
 
@@ -402,6 +482,14 @@ module status_engine_tb;
   logic [1:0] frame [128];
   logic       dip2_toggle_before;
   logic       loss_toggle_before;
+  int         dip2_events = 0;
+  int         dip2_events_before;
+
+  always @(event_dip2_error_toggle) begin
+    if (rst_qtr_n) begin
+      dip2_events++;
+    end
+  end
 
   initial begin
     for (int s = 0; s < 128; s++) begin
@@ -444,42 +532,53 @@ module status_engine_tb;
     #1;
     check(calendar_read_data == 8'(100 % CHANNELS), $sformatf("TX calendar slot 100 reset value, read %0d", calendar_read_data));
 
-    // Grant once per frame from full regions
-    $display("status_engine_tb: one grant per frame");
+    // Hold every channel at SATISFIED with the reset count, unless its blocks arrive
+    // Channel 20 gets 12 of its 16 blocks back, so it alone is granted early.
+    $display("status_engine_tb: reset count");
     cfg_maxburst1 = 4'd8;
     cfg_maxburst2 = 4'd4;
-    cfg_loopmax = 12'd2000;
     set_free(5, 0);
     set_free(6, BLOCKS < 6 ? BLOCKS : 6);
+    arrive(20, 12);
+    set_free(20, BLOCKS);
     @(negedge clk_qtr);
     lock = 1'b1;
+    while (qtr_time - reset_at < PERIODS * RESET_QUARTER + 33 * 4) @(negedge clk_qtr);
+    compare_sent("reset count");
+    check(first_grant_at > 0 && early_grants > 0 && early_others == 0,
+          $sformatf("model saw %0d grants before the reset count was dropped, %0d of them not on channel 20", early_grants, early_others));
+    check(grants - early_grants >= CHANNELS - 1, $sformatf("model saw %0d grants after the reset count was dropped", grants - early_grants));
+
+    // Grant once per frame from full regions
+    $display("status_engine_tb: one grant per frame");
+    cfg_loopmax = 12'd2000;
     repeat (33 * 4) @(negedge clk_qtr);
     compare_sent("one grant per frame");
     check(repeats >= 3 * (128 - CHANNELS) && grants >= CHANNELS - 1, $sformatf("model saw %0d repeats and %0d grants", repeats, grants));
 
-    // Let blocks arrive and retire the grants
-    $display("status_engine_tb: arrivals with a long window");
+    // Let blocks arrive and take them off the counts, oldest first
+    $display("status_engine_tb: arrivals with long periods");
     arriving = 1'b1;
     repeat (33 * 30) @(negedge clk_qtr);
     compare_sent("arrivals");
-    check(retirements > 50 && clamps > 0 && wraps > 0,
-          $sformatf("model saw %0d retirements, %0d clamped, %0d wrapped", retirements, clamps, wraps));
+    check(retirements > 50 && spills > 0 && clamps > 0 && wraps > 0,
+          $sformatf("model saw %0d retirements, %0d reaching a newer count, %0d clamped, %0d wrapped", retirements, spills, clamps, wraps));
 
-    // Expire grants before the next frame, with arrivals after the clear
-    $display("status_engine_tb: arrivals with short windows");
+    // Drop counts with blocks left while newer grants are counted
+    $display("status_engine_tb: arrivals with short periods");
     cfg_loopmax = 12'd0;
     repeat (33 * 8) @(negedge clk_qtr);
     cfg_loopmax = 12'd200;
     cfg_maxburst1 = 4'd4;
     cfg_maxburst2 = 4'd2;
     repeat (33 * 8) @(negedge clk_qtr);
-    compare_sent("short windows");
-    check(expiries > 50 && late_arrivals > 20, $sformatf("model saw %0d expiries, %0d arrivals after a clear", expiries, late_arrivals));
+    compare_sent("short periods");
+    check(drops > 50 && granted_drops > 20, $sformatf("model saw %0d counts dropped with blocks left, %0d of them with newer grants", drops, granted_drops));
 
-    // Expire grants in the cycle of their channel's next decision
-    // With one byte per qtr cycle a frame takes 33 cycles, and a LOOPMAX of 30
-    // makes a window of 32 cycles, so the deadline falls on the next frame.
-    $display("status_engine_tb: expiry at the next decision");
+    // Decide in the last cycle of a period, while the oldest count still holds blocks
+    // A LOOPMAX of 30 makes periods of 8 qtr cycles, so the grants of one
+    // frame reach the oldest count about when the next frame decides.
+    $display("status_engine_tb: decisions at a period end");
     arriving = 1'b0;
     cfg_maxburst1 = 4'd8;
     cfg_maxburst2 = 4'd4;
@@ -488,12 +587,12 @@ module status_engine_tb;
       set_free(c, BLOCKS);
     end
     repeat (33 * 4) @(negedge clk_qtr);
-    compare_sent("expiry at the next decision");
-    check(timely_expiries > CHANNELS, $sformatf("model saw %0d expiries at a decision", timely_expiries));
+    compare_sent("decisions at a period end");
+    check(end_decisions > CHANNELS / 4, $sformatf("model saw %0d decisions at a period end with the oldest count held", end_decisions));
     arriving = 1'b1;
 
     // Hold the far end back so that bytes wait
-    $display("status_engine_tb: slow taker and long window");
+    $display("status_engine_tb: slow taker and long periods");
     cfg_loopmax = 12'd2000;
     repeat (2) @(posedge clk_qtr);
     repeat (20) begin
@@ -521,8 +620,8 @@ module status_engine_tb;
     repeat (10) @(negedge clk_qtr);
     compare_sent("lock loss");
     check(restarts >= 2, $sformatf("model saw %0d frames cut by framing only", restarts));
-    $display("status_engine_tb: %0d grants, %0d repeats, %0d expiries, %0d retirements, %0d clamped, %0d wrapped, %0d arrivals after a clear, %0d expiries at a decision, %0d arrival events",
-             grants, repeats, expiries, retirements, clamps, wraps, late_arrivals, timely_expiries, arrival_events);
+    $display("status_engine_tb: %0d grants, %0d repeats, %0d retirements, %0d reaching a newer count, %0d clamped, %0d wrapped, %0d drops, %0d with newer grants, %0d decisions at a period end, %0d arrival events",
+             grants, repeats, retirements, spills, clamps, wraps, drops, granted_drops, end_decisions, arrival_events);
 
     // Receive good frames until sync
     $display("status_engine_tb: receive and regain sync");
@@ -599,6 +698,24 @@ module status_engine_tb;
     push_frame(frame, 1'b0);
     repeat (40) @(posedge clk_qtr);
     check(!credit_zero && sets == 224, "good frame after lock returns applies");
+
+    // A lost byte fails its own frame, and the next start byte begins a good one
+    // Two lost frames would lose sync, since DIP2_LOSE is 2.
+    $display("status_engine_tb: lost byte inside a frame");
+    for (int s = 0; s < 128; s++) begin
+      frame[s] = 2'($urandom_range(0, 2));
+    end
+    dip2_events_before = dip2_events;
+    loss_toggle_before = event_sync_loss_toggle;
+    push_frame(frame, 1'b0, 17);
+    push_frame(frame, 1'b0);
+    repeat (40) @(posedge clk_qtr);
+    check(dip2_events == dip2_events_before + 1, $sformatf("one DIP-2 error for one lost byte, saw %0d", dip2_events - dip2_events_before));
+    check(status_sync && event_sync_loss_toggle == loss_toggle_before, "sync kept after one lost byte");
+    check(!credit_zero && sets == 256, $sformatf("frame after the lost byte applies, %0d credit sets", sets));
+    for (int s = 0; s < 128; s++) begin
+      check(applied[s] == frame[s], $sformatf("slot %0d status after a lost byte", s));
+    end
 
     // Overflow the status FIFO
     $display("status_engine_tb: status FIFO overflow");
