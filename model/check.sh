@@ -29,7 +29,7 @@ rc=$?
 secs=$(( $(date +%s) - start ))
 states=$(grep -E '^[[:space:]]*[0-9]+ states,' "$out/$name.log" | tail -1 | sed -E 's/^[[:space:]]*([0-9]+) states.*/\1/')
 err=$(awk '/error trace for the error/{getline; getline; sub(/^[ \t]+/, ""); print; exit}' "$out/$name.log")
-[ -n "$err" ] || err=$(grep -m1 -E 'failed|Assertion|deadlock' "$out/$name.log" | sed -E 's/^[[:space:]]+//')
+[ -n "$err" ] || err=$(grep -m1 -E 'failed|Assertion|deadlock|violated' "$out/$name.log" | sed -E 's/^[[:space:]]+//')
 err=$(echo "$err" | sed -E "s#[^ ]*/$name\.m:#$(basename "$model"):#")
 if [ $rc -eq 124 ]; then
   got="timeout after ${limit}s (no verdict)"; res=none

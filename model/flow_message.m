@@ -12,8 +12,6 @@
 --   CALDUP  0: calendar slot s names channel s.  1: both slots name channel 0.
 --   PERSLOT 0: a channel's status is decided at its first slot in a frame and
 --              repeated at its later slots.  1: every slot is evaluated.
---   NOREFRESH 1: expiry clears outstanding but keeps the arrived count, so
---              blocks of an expired grant are taken off the next one.
 --   IDLEBUSY  1: a block arriving does not end an idle period, so a channel
 --              kept busy between ticks counts as idle.
 
@@ -21,7 +19,6 @@ const
   BEYOND      : 0;
   CALDUP      : 0;
   PERSLOT     : 0;
-  NOREFRESH   : 0;
   IDLEBUSY    : 0;
 
   NCH         : 2;      -- channels
@@ -37,6 +34,7 @@ const
   PWAIT       : 0;      -- evaluation .. slot leaving A, ticks (frame formed and sent at once)
   PPIPE       : 0;      -- A's pins .. fill count: not modelled here (flow_pipeline.m), stored at arrival
   WINDOW      : LOOPMAX + PWAIT + PPIPE;   -- Window = LoopMax + P
+  NCOUNT      : 5;      -- counts of the last five periods; a period is one tick, so four cover WINDOW
   LOOPLIM     : LOOPMAX + BEYOND * FP;     -- the loop actually allowed to the environment
 
   LOSECOUNT   : 2;      -- consecutive bad frames to lose status sync
@@ -57,6 +55,7 @@ type
   st_t     : enum { STARVING, HUNGRY, SATISFIED };
   fkind_t  : enum { GOOD, BAD, FRAMING };
   seq_t    : 0..MAXSEQ-1;
+  cnt_t    : 0..NCOUNT-1;                        -- 0 is the oldest period, NCOUNT-1 the newest
   frame_t  : record
                kind : fkind_t;
                st   : array [slot_t] of st_t;   -- undefined unless GOOD
@@ -71,9 +70,8 @@ type
 var
   -- A: receiver side
   fill     : array [ch_t] of 0..REGION;         -- blocks stored in the region
-  outst    : array [ch_t] of 0..REGION;         -- outstanding granted blocks
-  sage     : array [ch_t] of 0..WINDOW+1;       -- ticks since stamp (saturating); undefined if outst = 0
-  arr      : array [ch_t] of 0..MAXSEQ;         -- blocks arrived since outst was last updated
+  count    : array [ch_t] of array [cnt_t] of 0..REGION;   -- blocks granted in each of the last periods
+  arr      : array [ch_t] of 0..MAXSEQ;         -- blocks arrived since the counts were last updated
   alock    : boolean;                           -- A's receiver has deskew lock
   fdue     : boolean;                           -- a status frame is due now
   ftimer   : 0..FP-1;
@@ -155,30 +153,49 @@ begin
   for c: ch_t do credit[c] := 0; undefine cage[c]; endfor;
 end;
 
+function total(c: ch_t): 0..NCOUNT*REGION;
+var n: 0..NCOUNT*REGION;
+begin
+  n := 0;
+  for i: cnt_t do n := n + count[c][i]; endfor;
+  return n;
+end;
+
+-- Take the arrivals of c off its counts, oldest first, each stopping at 0
+procedure take_off(c: ch_t);
+var rest: 0..MAXSEQ;
+begin
+  rest := arr[c];
+  for i: cnt_t do
+    if rest >= count[c][i] then
+      rest := rest - count[c][i]; count[c][i] := 0;
+    else
+      count[c][i] := count[c][i] - rest; rest := 0;
+    endif;
+  endfor;
+  arr[c] := 0;
+end;
+
+-- Drop the oldest count of c and start a new one
+procedure shift(c: ch_t);
+begin
+  for i: cnt_t do
+    if i < NCOUNT - 1 then count[c][i] := count[c][i+1]; endif;
+  endfor;
+  count[c][NCOUNT-1] := 0;
+end;
+
 -- A's status rule for one channel, evaluated when its first slot is formed.
 function evaluate(c: ch_t): st_t;
-var free: 0..REGION; expired: boolean;
+var free: 0..REGION; outst: 0..NCOUNT*REGION;
 begin
-  expired := false;
-  if outst[c] > 0 then
-    expired := sage[c] > WINDOW;      -- "Window has passed": strictly more than WINDOW ticks
-  endif;
-  if expired then
-    outst[c] := 0; undefine sage[c];
-    if NOREFRESH = 0 then arr[c] := 0; endif;
-  else
-    if arr[c] >= outst[c] then
-      outst[c] := 0; undefine sage[c];
-    else
-      outst[c] := outst[c] - arr[c];
-    endif;
-    arr[c] := 0;
-  endif;
+  take_off(c);
+  outst := total(c);
   free := REGION - fill[c];
-  if free >= outst[c] + MB1 then
-    outst[c] := outst[c] + MB1; sage[c] := 0; return STARVING;
-  elsif free >= outst[c] + MB2 then
-    outst[c] := outst[c] + MB2; sage[c] := 0; return HUNGRY;
+  if free >= outst + MB1 then
+    count[c][NCOUNT-1] := count[c][NCOUNT-1] + MB1; return STARVING;
+  elsif free >= outst + MB2 then
+    count[c][NCOUNT-1] := count[c][NCOUNT-1] + MB2; return HUNGRY;
   else
     return SATISFIED;
   endif;
@@ -203,7 +220,9 @@ end;
 startstate "reset"
 begin
   for c: ch_t do
-    fill[c] := 0; outst[c] := 0; undefine sage[c]; arr[c] := 0;
+    fill[c] := 0; arr[c] := 0;
+    for i: cnt_t do count[c][i] := 0; endfor;
+    count[c][NCOUNT-1] := REGION;          -- a whole region after reset
     credit[c] := 0; undefine cage[c]; quiet[c] := 0;
   endfor;
   alock := true; fdue := true; ftimer := 0;
@@ -366,9 +385,8 @@ begin
       assert cage[c] < LOOPLIM "credit at B outlives the loop bound";
       cage[c] := cage[c] + 1;
     endif;
-    if outst[c] > 0 then
-      if sage[c] <= WINDOW then sage[c] := sage[c] + 1; endif;
-    endif;
+    -- end of the period
+    take_off(c); shift(c);
     -- bounded-response monitor
     if incal(c) & alock & drained(c) then
       if quiet[c] <= IDLEBOUND then quiet[c] := quiet[c] + 1; endif;
@@ -423,18 +441,18 @@ invariant "data order: blocks of a channel in flight are in send order"
 -- blocks than the region holds.  Only claimed when every loop is in bound
 -- and the arrived count is kept by the rule.
 invariant "committed blocks (stored + in flight) never exceed the region"
-  BEYOND + NOREFRESH > 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+  BEYOND > 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
 
--- Why it holds: A's outstanding count covers what B can still send (its
+-- Why it holds: A's counts cover what B can still send (its
 -- credit, then the frame in flight), what is on the link and the arrivals
 -- not yet taken off, and the region holds the stored blocks and the rest.
-invariant "accounting: outstanding covers arrived, in-flight and grantable blocks"
-  BEYOND + NOREFRESH > 0
-  | forall c: ch_t do inflight(c) + credit[c] + pending(c) + arr[c] <= outst[c] endforall;
+invariant "accounting: the counts cover arrived, in-flight and grantable blocks"
+  BEYOND > 0
+  | forall c: ch_t do inflight(c) + credit[c] + pending(c) + arr[c] <= total(c) endforall;
 
-invariant "reservation: stored + outstanding - arrived never exceeds the region"
-  BEYOND + NOREFRESH > 0
-  | forall c: ch_t do fill[c] + outst[c] <= REGION + arr[c] endforall;
+invariant "reservation: stored + counts - arrived never exceeds the region"
+  BEYOND > 0
+  | forall c: ch_t do fill[c] + total(c) <= REGION + arr[c] endforall;
 
 invariant "idle channel: an idle, error-free channel gets STARVING within IDLEBOUND ticks"
   forall c: ch_t do quiet[c] <= IDLEBOUND endforall;

@@ -3,20 +3,26 @@
 -- One rule, "clock", is one clock cycle of both blocks; its ruleset
 -- parameters are the inputs of that cycle (client reads, the link delivering
 -- a block, B's scheduler choice, a corrupted frame).  All state is held in
--- the tables of the design: B's credit table, A's outstanding, stamp and
--- arrived tables, A's decisions of the frame, A's fill table, the status
--- byte register, B's status slot buffer, the
+-- the tables of the design: B's credit table, A's five period counts and
+-- arrived count per channel, the period counter, A's decisions of the frame,
+-- A's fill table, the status byte register, B's status slot buffer, the
 -- B->A data path (B's transmit queue and the link, one block per cycle) and
--- A's pin->buffer pipeline registers.  See the guide Flow-control models.
+-- A's pin->buffer pipeline registers.  A second rule resets A.  See the guide
+-- Flow-control models.
 --
 -- Cycle x, in this order, all reading the registers as of the start of x:
 --   B's status receiver takes the byte A formed in cycle x-1; on the DIP byte
 --     it refreshes the credit of every slot in slot order (good frame) or
 --     zeroes all credits (bad frame);
 --   A forms the status byte of cycle x; at a channel's first slot in the
---     frame it evaluates the channel with the fill and arrived counts as of
---     the start of x (blocks in the pipeline are not counted), and a later
---     slot of the channel repeats that status;
+--     frame it takes the arrivals counted as of the start of x off the
+--     counts, oldest first, and decides on the fill as of the start of x
+--     (blocks in the pipeline are not counted); a later slot of the channel
+--     repeats that status;
+--   if x is the last cycle of a period, every channel takes its arrivals off
+--     the same way, drops its oldest count and starts a new one; the grant of
+--     a decision in x goes to the new count, and the decision sees the four
+--     remaining counts;
 --   B's scheduler reads the credit as of the start of x, sends a burst of n
 --     blocks and debits n; a refresh of the same channel in x wins;
 --   the link delivers at most one block to A's pins; A's pipeline shifts;
@@ -27,9 +33,20 @@
 -- Ages are "cycles since": at cycle x a stored age is x - event cycle.
 --
 -- Switches (the make target generates variants by rewriting these lines):
---   PZERO      1: Window = LoopMax (P taken as 0).                must fail
---   EXPIRE_GE  1: a grant expires when age >= Window (not >).      must fail
---   DEBIT_WINS 1: a same-cycle debit overwrites the refresh.       must fail
+--   RTLORDER   1: in the last cycle of a period the decision sees all five
+--                 counts, and its grant goes to the new count (the RTL).
+--   GRANT_FIRST 1: in the last cycle of a period the grant goes to the old
+--                 newest count, which then shifts with it.           must fail
+--   DROP_EARLY 1: four counts, so the oldest is dropped one period early.
+--                                                                  must fail
+--   NEWEST_FIRST 1: arrivals are taken off the newest count first.  must fail
+--   NORESET    1: all counts are 0 after reset.                     must fail
+--   DROP_FIRST 1: at a period end the oldest count is dropped before the
+--                 arrivals are taken off.                           must fail
+--   DEBIT_WINS 1: a same-cycle debit overwrites the refresh.         must fail
+--   CLAIM      1: claim committed, accounting and reservation in a variant
+--                 too; 2: claim committed alone.
+--   LIVE       0: leave out the liveness properties (safety alone).
 --   CALDUP     1: both slots name channel 0.
 --   PERSLOT    1: every slot is evaluated (no per-frame decision).
 --   LASTSLOT   1: the loop bound is measured from the channel's last slot
@@ -39,9 +56,15 @@
 --                 cycle, while free is as of the start of the cycle.
 
 const
-  PZERO       : 0;
-  EXPIRE_GE   : 0;
+  RTLORDER    : 0;
+  GRANT_FIRST : 0;
+  DROP_EARLY  : 0;
+  NEWEST_FIRST : 0;
+  NORESET     : 0;
+  DROP_FIRST  : 0;
   DEBIT_WINS  : 0;
+  CLAIM       : 0;
+  LIVE        : 1;
   CALDUP      : 0;
   PERSLOT     : 0;
   LASTSLOT    : 0;
@@ -55,14 +78,18 @@ const
   MB2         : 1;
   MAXBURST    : 4;
   ERRBUDGET   : 1;      -- corrupted status frames, in total
+  RESETS      : 1;      -- resets of A, in total
 
   FLEN        : NSLOT + 2;  -- bytes per status frame: framing, slots, DIP-2
   POS_DIP     : NSLOT + 1;  -- position of the DIP-2 byte (framing is 0, slot s is s+1)
   PWAIT       : 1;      -- evaluation .. slot leaving A (status byte register)
   PPIPE       : 1;      -- pipeline registers between A's pins and the fill count
   LOOPMAX     : 6;      -- slot leaves A .. last block it grants at A's pins, cycles
-  P           : (1 - PZERO) * (PWAIT + PPIPE);
+  P           : PWAIT + PPIPE;
   WINDOW      : LOOPMAX + P;
+  PERIOD      : (WINDOW + 3) / 4;   -- four periods cover the window, as ceil((LOOPMAX + 96) / 16) qtr cycles do
+  NCOUNT      : 5 - DROP_EARLY;
+  VARIANT     : GRANT_FIRST + DROP_FIRST + DROP_EARLY + NEWEST_FIRST + NORESET + DEBIT_WINS + LASTSLOT + SINCEGRANT + ARR_BYPASS;
   CREDLIFE    : NSLOT + FLEN;   -- oldest grant a credit may hold (slot 0, until the next DIP)
 
   MAXLINK     : 8;
@@ -74,6 +101,7 @@ type
   pos_t    : 0..FLEN-1;
   st_t     : enum { STARVING, HUNGRY, SATISFIED };
   seq_t    : 0..MAXSEQ-1;
+  cnt_t    : 0..NCOUNT-1;        -- 0 is the oldest period, NCOUNT-1 the newest
   blk_t    : record
                ch   : ch_t;
                seq  : seq_t;          -- relative: 0 is the oldest live block of ch
@@ -87,9 +115,9 @@ type
 var
   -- A
   fill     : array [ch_t] of 0..REGION;
-  outst    : array [ch_t] of 0..REGION;
-  sage     : array [ch_t] of 0..WINDOW+1;    -- cycles since stamp, saturating; undefined if outst = 0
-  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written since outst was last updated
+  count    : array [ch_t] of array [cnt_t] of 0..REGION;   -- blocks granted in each of the last periods
+  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written since the counts were last updated
+  left     : 0..PERIOD-1;                    -- cycles left in the period after this one
   dec      : array [ch_t] of st_t;           -- status decided in this frame, kept until the channel's last slot
   fpos     : pos_t;                          -- byte of the status frame A forms this cycle
   sreg     : st_t;                           -- status byte register (slot bytes; else undefined)
@@ -103,6 +131,7 @@ var
   nlink    : 0..MAXLINK;
   -- environment
   errs     : 0..ERRBUDGET;
+  resets   : 0..RESETS;
 
 -------------------------------------------------------------------------------
 
@@ -143,40 +172,82 @@ begin
   return n;
 end;
 
-function expired(c: ch_t): boolean;
+function total(c: ch_t): 0..NCOUNT*REGION;
+var n: 0..NCOUNT*REGION;
 begin
-  if EXPIRE_GE = 1 then return sage[c] >= WINDOW; else return sage[c] > WINDOW; endif;
+  n := 0;
+  for i: cnt_t do n := n + count[c][i]; endfor;
+  return n;
 end;
 
--- A's status rule (one channel); sees the fill and arrived counts as of the
--- start of the cycle.  bypass is the block written in this cycle (ARR_BYPASS).
-function evaluate(c: ch_t; bypass: 0..1): st_t;
-var free: 0..REGION; gone: boolean;
+-- Take n arrivals off the counts of c, oldest first, each stopping at 0
+procedure take_off(c: ch_t; n: 0..MAXSEQ+1);
+var rest: 0..MAXSEQ+1; i: cnt_t;
 begin
-  gone := false;
-  if outst[c] > 0 then gone := expired(c); endif;
-  if gone then
-    outst[c] := 0; undefine sage[c]; arr[c] := 0;
-  else
-    if arr[c] + bypass >= outst[c] then
-      outst[c] := 0; undefine sage[c];
+  rest := n;
+  for k: cnt_t do
+    if NEWEST_FIRST = 1 then i := NCOUNT - 1 - k; else i := k; endif;
+    if rest >= count[c][i] then
+      rest := rest - count[c][i]; count[c][i] := 0;
     else
-      outst[c] := outst[c] - arr[c] - bypass;
+      count[c][i] := count[c][i] - rest; rest := 0;
     endif;
-    if SINCEGRANT = 0 then arr[c] := 0; endif;
-  endif;
+  endfor;
+end;
+
+-- Drop the oldest count of c and start a new one
+procedure shift(c: ch_t);
+begin
+  for i: cnt_t do
+    if i < NCOUNT - 1 then count[c][i] := count[c][i+1]; endif;
+  endfor;
+  count[c][NCOUNT-1] := 0;
+end;
+
+-- A's status rule (one channel) on the counts with the arrivals taken off;
+-- returns the status, and the grant through g for the caller to add.
+function evaluate(c: ch_t; var g: 0..MB1): st_t;
+var free: 0..REGION; outst: 0..NCOUNT*REGION;
+begin
+  outst := total(c);
   free := REGION - fill[c];
-  if free >= outst[c] + MB1 then
-    outst[c] := outst[c] + MB1; sage[c] := 0;
+  if free >= outst + MB1 then
+    g := MB1;
     if SINCEGRANT = 1 then arr[c] := 0; endif;
     return STARVING;
-  elsif free >= outst[c] + MB2 then
-    outst[c] := outst[c] + MB2; sage[c] := 0;
+  elsif free >= outst + MB2 then
+    g := MB2;
     if SINCEGRANT = 1 then arr[c] := 0; endif;
     return HUNGRY;
   else
+    g := 0;
     return SATISFIED;
   endif;
+end;
+
+-- grant that B will take for channel c from the frame in progress (its last slot)
+function pending(c: ch_t): 0..MB1;
+var prev: pos_t;
+begin
+  prev := (fpos + FLEN - 1) % FLEN;
+  for s: slot_t do
+    if cal(s) = c & last(s) then
+      if !isundefined(sbuf[s]) then return grant(sbuf[s]); endif;
+      if prev = s + 1 then return grant(sreg); endif;
+      if !isundefined(dec[c]) then return grant(dec[c]); endif;
+    endif;
+  endfor;
+  return 0;
+end;
+
+procedure reset_counts();
+begin
+  for c: ch_t do
+    for i: cnt_t do count[c][i] := 0; endfor;
+    if NORESET = 0 then count[c][NCOUNT-1] := REGION; endif;
+    arr[c] := 0;
+  endfor;
+  left := PERIOD - 1;
 end;
 
 -- The loop bound is a promise of the environment: a choice is allowed only
@@ -206,17 +277,43 @@ end;
 
 -------------------------------------------------------------------------------
 
+-- The frame length and the period are unrelated in the design, so the first
+-- period may end at any phase of the frame.
+ruleset phase: 0..PERIOD-1 do
 startstate "reset"
 begin
   for c: ch_t do
-    fill[c] := 0; outst[c] := 0; undefine sage[c]; arr[c] := 0;
-    credit[c] := 0; undefine cage[c];
+    fill[c] := 0; credit[c] := 0; undefine cage[c];
   endfor;
+  reset_counts();
+  left := phase;
   undefine dec;
   fpos := 1;                    -- so that B takes a framing byte first
   undefine sreg; undefine pst; undefine sbuf;
   undefine link; nlink := 0;
   errs := ERRBUDGET;
+  resets := RESETS;
+end;
+endruleset;
+
+-- A is reset at a frame boundary while B keeps its credit and the link its
+-- blocks.  The stored blocks and those in A's pipeline are lost, and the
+-- blocks on the link are renumbered to follow on from an empty region.
+rule "A resets"
+  resets > 0 & fpos = 1
+==>
+var lost: array [ch_t] of 0..REGION+PPIPE;
+begin
+  for c: ch_t do lost[c] := fill[c]; fill[c] := 0; endfor;
+  for k: 0..PPIPE-1 do
+    if !isundefined(pst[k].ch) then lost[pst[k].ch] := lost[pst[k].ch] + 1; endif;
+  endfor;
+  undefine pst;
+  for i: 0..MAXLINK-1 do
+    if i < nlink then link[i].seq := link[i].seq - lost[link[i].ch]; endif;
+  endfor;
+  reset_counts();
+  resets := resets - 1;
 end;
 
 ruleset rd0: boolean; rd1: boolean; dlv: boolean; pk: 0..NCH; n: 1..MAXBURST; bad: boolean do
@@ -241,11 +338,16 @@ var
   slot     : slot_t;
   channel  : ch_t;
   bypass   : 0..1;
+  ends     : boolean;
+  updated  : array [ch_t] of boolean;
+  gnt      : array [ch_t] of 0..MB1;
+  g        : 0..MB1;
 begin
   undefine rage;
-  for c: ch_t do refr[c] := false; rcred[c] := 0; endfor;
+  for c: ch_t do refr[c] := false; rcred[c] := 0; updated[c] := false; gnt[c] := 0; endfor;
   zero := false;
   bypass := 0;
+  ends := left = 0;
   rd[0] := rd0; rd[1] := rd1;
 
   -- B's status receiver: the byte A formed in the previous cycle
@@ -274,7 +376,17 @@ begin
       if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
         if pst[PPIPE-1].ch = channel then bypass := 1; endif;
       endif;
-      sreg := evaluate(channel, bypass);
+      if ends & DROP_FIRST = 1 then shift(channel); endif;
+      take_off(channel, arr[channel] + bypass);
+      if SINCEGRANT = 0 then arr[channel] := 0; endif;
+      updated[channel] := true;
+      if ends & RTLORDER = 0 & GRANT_FIRST = 0 & DROP_FIRST = 0 then shift(channel); endif;
+      sreg := evaluate(channel, g);
+      if ends & GRANT_FIRST = 1 then
+        count[channel][NCOUNT-1] := count[channel][NCOUNT-1] + g;
+      else
+        gnt[channel] := gnt[channel] + g;
+      endif;
     else
       sreg := dec[channel];
     endif;
@@ -283,6 +395,20 @@ begin
     undefine sreg;
   endif;
   fpos := (fpos + 1) % FLEN;
+
+  -- end the period: arrivals as of the start of the cycle, oldest count dropped
+  for c: ch_t do
+    if ends then
+      if !updated[c] then
+        if DROP_FIRST = 1 then shift(c); endif;
+        take_off(c, arr[c]);
+        if SINCEGRANT = 0 then arr[c] := 0; endif;
+      endif;
+      if !(updated[c] & RTLORDER = 0 & GRANT_FIRST = 0) & DROP_FIRST = 0 then shift(c); endif;
+    endif;
+    count[c][NCOUNT-1] := count[c][NCOUNT-1] + gnt[c];
+  endfor;
+  if ends then left := PERIOD - 1; else left := left - 1; endif;
 
   -- B's scheduler: burst from the credit as of the start of the cycle
   if pk < NCH then
@@ -353,7 +479,6 @@ begin
   endfor;
   for c: ch_t do
     if credit[c] > 0 then cage[c] := cage[c] + 1; endif;
-    if outst[c] > 0 then if sage[c] <= WINDOW then sage[c] := sage[c] + 1; endif; endif;
   endfor;
 end;
 endruleset;
@@ -407,11 +532,23 @@ invariant "ownership: each block free, in flight or stored, never two owners"
 invariant "data order: blocks of a channel in flight are in send order"
   order_ok();
 
+-- Claimed only where the rule is kept as specified, unless CLAIM is set.
+invariant "committed blocks (stored + in flight) never exceed the region"
+  VARIANT > 0 & CLAIM = 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+
+invariant "accounting: the counts cover arrived, in-flight and grantable blocks"
+  VARIANT > 0 & CLAIM != 1
+  | forall c: ch_t do inflight(c) + credit[c] + pending(c) + arr[c] <= total(c) endforall;
+
+invariant "reservation: stored + counts - arrived never exceeds the region"
+  VARIANT > 0 & CLAIM != 1
+  | forall c: ch_t do fill[c] + total(c) <= REGION + arr[c] endforall;
+
 invariant "credit lifetime: a credit never outlives one frame after its slot"
   forall c: ch_t do credit[c] = 0 | cage[c] <= CREDLIFE endforall;
 
 liveness "channel 0 can always be granted STARVING again"
-  credit[0] = MB1;
+  LIVE = 0 | credit[0] = MB1;
 
 liveness "channel 1 can always be granted STARVING again"
-  CALDUP = 1 | credit[1] = MB1;
+  LIVE = 0 | CALDUP = 1 | credit[1] = MB1;
