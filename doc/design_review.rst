@@ -420,6 +420,18 @@ model's, not the design's.
      - minor
      - Open, found outside the four changes.
      - none
+   * - E19
+     - A STARVING grant that the far end does not use, followed by HUNGRY
+       grants that it spends in full, stays counted: the later blocks come
+       off the unused count first, and the unused part moves into the newer
+       counts, so the channel stays HUNGRY with 8 blocks counted that will
+       never arrive (found by the reference model's self-test).
+     - minor
+     - Open. Taking arrivals off the newest count first lets a region
+       overflow (pipeline model, newest-first variant). The unspent part
+       leaves the counts once the channel's arrivals fall behind its grants
+       for a period. The workload run shows no loss from it (run 32).
+     - reference model self-test
 
 Any later change to the architecture gets the same review, by a reviewer who
 sees only the requirements and the plan.

@@ -393,8 +393,13 @@ grants, because an arrival is taken off a count newer than its own grant's
 only when that grant's count and every older one are already 0.
 
 A grant that the far end does not spend in full, because a newer status
-replaced it or a frame was bad, is counted for at most five periods and then
-dropped, whether or not the channel is granted again.
+replaced it or a frame was bad, stops counting when its count is dropped, at
+most five periods after it was made, whether or not the channel is granted
+again. Note that blocks of newer grants come off its count first, since
+arrivals come off the oldest count, and the unspent part then stays in the
+newer counts. It leaves them only once the channel's arrivals fall behind
+its grants for a period or more, for example when the far end or the client
+pauses.
 
 MaxBurst1 and MaxBurst2 must satisfy 1 <= MaxBurst2 <= MaxBurst1 <=
 floor(512 / CHANNELS). With MaxBurst2 at 0 the block reports HUNGRY with no

@@ -28,7 +28,7 @@ module status_sender #(
   localparam int PERIODS       = 5;
   localparam int LAST_BYTE     = 32;
   localparam int REGION        = 512 / CHANNELS;
-  localparam logic [PERIOD_WIDTH-1:0] RESET_QUARTER = PERIOD_WIDTH'((12'h600 + 111) >> 4);
+  localparam logic [PERIOD_WIDTH-1:0] RESET_QUARTER = PERIOD_WIDTH'((13'h600 + 13'd111) >> 4);
 
   logic [5:0]               byte_index;
   logic [5:0]               byte_index_next;
@@ -60,7 +60,6 @@ module status_sender #(
   logic [ROOM_WIDTH-1:0]    room_starving [4];
   logic [ROOM_WIDTH-1:0]    room_hungry [4];
   logic [3:0]               slot_first;
-  logic [3:0]               slot_granted;
   logic [1:0]               slot_evaluated [4];
   logic [FREE_WIDTH-1:0]    slot_grant [4];
   logic [1:0]               slot_status [4];
@@ -168,15 +167,12 @@ module status_sender #(
       room_hungry[p] = room[p] - ROOM_WIDTH'(cfg_maxburst2);
       if (!room_starving[p][ROOM_WIDTH-1]) begin
         slot_evaluated[p] = 2'b00;
-        slot_granted[p] = 1'b1;
         slot_grant[p] = FREE_WIDTH'(cfg_maxburst1);
       end else if (!room_hungry[p][ROOM_WIDTH-1]) begin
         slot_evaluated[p] = 2'b01;
-        slot_granted[p] = 1'b1;
         slot_grant[p] = FREE_WIDTH'(cfg_maxburst2);
       end else begin
         slot_evaluated[p] = 2'b10;
-        slot_granted[p] = 1'b0;
         slot_grant[p] = '0;
       end
     end
