@@ -646,6 +646,7 @@ class Receiver:
         self.error_groups = [0] * 256
         self.group_words = [0] * 256
         self.block_after_group = [False] * 256
+        self.sop_due = [False] * 256
         self.drain = True
         self.burst = None
         self.acc = 0
@@ -672,6 +673,7 @@ class Receiver:
     def _finish_packet(self, channel):
         self.open[channel] = False
         self.sticky[channel] = False
+        self.sop_due[channel] = False
         self.packet_words[channel] = 0
         self.last_word[channel] = None
 
@@ -725,7 +727,9 @@ class Receiver:
                 return
             self.used_blocks[channel] += 1
             self.block_after_group[channel] = True
-        word = RxWord(channel, 1 if burst["sop"] and burst["stored"] == 0 else 0, data)
+        first = (burst["sop"] and burst["stored"] == 0) or self.sop_due[channel]
+        self.sop_due[channel] = False
+        word = RxWord(channel, 1 if first else 0, data)
         word.optional = not self.drain and self.used_blocks[channel] > BLOCKS
         word.vbytes = byte_count & 7
         word.check_data = known and byte_count == 8
@@ -762,6 +766,13 @@ class Receiver:
             return
         channel = burst["channel"]
         self._flush_bytes(burst)
+        if burst["payload"] == 0 and not failed:
+            # A zero-word burst is a format break: its packet gets err at its end, and a packet
+            # that it opened shows sop on its first stored word
+            self.counters["SPACING_ERRORS"] += 1
+            self.sticky[channel] = True
+            if burst["sop"] and eops == 0:
+                self.sop_due[channel] = True
         if failed or eops == 1:
             self._error_end(channel, burst)
         elif eops in (2, 3):
@@ -1137,6 +1148,23 @@ def self_test():
     assert len(channel5) == 11 and channel5[-1].err and channel5[-1].vbytes == 4
     channel12 = [word for word in receiver.output if word.channel == 12]
     assert [word.error_word for word in channel12] == [False, False, True, False]
+    print("self-test: zero-word bursts")
+    writer = LineWriter(seed=4)
+    writer.idle(4)
+    writer.burst(7, 1, b"")
+    writer.burst(7, 0, bytes(range(16)))
+    writer.burst(7, 0, bytes(range(10)), end=True)
+    writer.burst(8, 1, bytes(range(16)))
+    writer.burst(8, 0, b"")
+    writer.pad(2)
+    writer.burst(8, 0, b"", end=True)
+    writer.finish()
+    receiver = Receiver().run(parse_symbols(writer.symbols()))
+    assert receiver.counters["SPACING_ERRORS"] == 3, receiver.counters
+    channel7 = [word for word in receiver.output if word.channel == 7]
+    assert [(word.sop, word.eop, word.err) for word in channel7] == [(1, 0, 0), (0, 0, 0), (0, 0, 0), (0, 1, 1)]
+    channel8 = [word for word in receiver.output if word.channel == 8]
+    assert len(channel8) == 3 and channel8[-1].error_word and not channel8[-1].sop and channel8[-2].merge
     print("self-test: passed")
     return 0
 

@@ -222,6 +222,7 @@ package kotka_line_pkg;
     int rule_b_breaks;
     int long_bursts;
     int partial_bursts;
+    int zero_bursts;
     int align_cycles;
     int payload_words;
     int bursts_closed;
@@ -268,6 +269,7 @@ package kotka_line_pkg;
       rule_b_breaks = 0;
       long_bursts = 0;
       partial_bursts = 0;
+      zero_bursts = 0;
       align_cycles = 0;
       payload_words = 0;
       bursts_closed = 0;
@@ -288,7 +290,10 @@ package kotka_line_pkg;
       burst.failed = failed;
       burst.end_cycle = cycle;
       if (!failed) begin
-        if (burst.words > 32) begin
+        if (burst.words == 0) begin
+          zero_bursts++;
+          complain("burst of no payload words");
+        end else if (burst.words > 32) begin
           long_bursts++;
           complain($sformatf("burst of %0d words", burst.words));
         end else if (eops == 2'b00 && burst.words % 8 != 0) begin

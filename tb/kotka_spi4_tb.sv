@@ -927,7 +927,8 @@ module kotka_spi4_tb;
   int base_spacing;
 
   function automatic int parser_spacing();
-    return rx_line.rule_a_breaks + rx_line.rule_b_breaks + rx_line.long_bursts + rx_line.partial_bursts;
+    return rx_line.rule_a_breaks + rx_line.rule_b_breaks + rx_line.long_bursts + rx_line.partial_bursts
+           + rx_line.zero_bursts;
   endfunction
 
   task automatic cross_check_parser();

@@ -344,6 +344,24 @@ def case_errors():
     writer.idle(8)
     writer.burst(29, 1, packet_bytes(generator, 10))
     writer.burst(29, 0, packet_bytes(generator, 16), end=True)
+    writer.idle(8)
+
+    # zero-word bursts: one that opens a packet, one in mid-packet followed by a pad, and two whose
+    # next control word ends the packet, one after a burst of data and one that opened the packet
+    writer.burst(3, 1, b"")
+    writer.burst(3, 0, packet_bytes(generator, 64))
+    writer.burst(3, 0, packet_bytes(generator, 24), end=True)
+    writer.burst(4, 1, packet_bytes(generator, 64))
+    writer.burst(4, 0, b"")
+    writer.pad(2)
+    writer.burst(4, 0, packet_bytes(generator, 32))
+    writer.burst(4, 0, packet_bytes(generator, 18), end=True)
+    writer.burst(5, 1, packet_bytes(generator, 64))
+    writer.burst(5, 0, b"", end=True)
+    writer.burst(6, 1, b"", end=True)
+    writer.idle(8)
+    for channel in (3, 4, 5, 6):
+        writer.burst(channel, 1, packet_bytes(generator, 40), end=True)
     writer.idle(200)
 
     # a full region while the client holds off, cut in the burst after the region's last block
