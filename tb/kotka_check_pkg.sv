@@ -458,13 +458,15 @@ package kotka_check_pkg;
 
     // A byte is formed up to decide_delay cycles before it is sent, and the formation and the
     // pipeline from the pins to the buffer take decide_delay together. The bench's receive line
-    // is ahead of the pins by at most line_skew cycles. A block may be read for the client RX
-    // port up to read_ahead cycles before the client takes its last word, and while the client
-    // holds off, up to held_blocks blocks may sit read but not taken.
+    // is ahead of the pins by at most line_skew cycles. The client RX port may read a channel's
+    // words ahead of the client, up to held_blocks blocks read but not yet taken at any time,
+    // whether the client holds off or takes a word every clk_half cycle behind other channels.
+    // A block counts as freed no later than the take of its last word, and no earlier than its
+    // arrival.
     int decide_delay = 96;
     int line_skew = 8;
-    int read_ahead = 40;
     int held_blocks = 2;
+    int free_fault = 0;
     int judge_delay = 120;
 
     bit enabled = 1;
@@ -551,14 +553,16 @@ package kotka_check_pkg;
       int arrived_low = arrivals_until(channel, cycle - decide_delay - line_skew);
       int arrived_high = arrivals_until(channel, cycle);
       int freed_low = freed_until(channel, cycle - decide_delay);
-      int freed_high = freed_until(channel, cycle + read_ahead);
+      int freed_high = freed_until(channel, cycle) + held_blocks;
       int margin_low, margin_high;
       int grants_low = 0;
       int grants_high = 0;
       int newest_clear = 0;
       bit clear_sure, clear_maybe;
       bit can_starve, can_hunger, can_satisfy;
-      if (last_hold_cycle >= cycle - 2 * decide_delay) freed_high += held_blocks;
+      if (freed_high > arrived_high) freed_high = arrived_high;
+      freed_low -= free_fault;
+      freed_high -= free_fault;
 
       // step 1, with the decision times known to decide_delay
       if (grant_unknown[channel]) begin
