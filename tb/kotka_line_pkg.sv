@@ -37,6 +37,15 @@ package kotka_line_pkg;
     endfunction
   endclass
 
+  // Kind of each word of a lane cycle as the parser saw it, for the workload's cycle counts
+  localparam int WORD_NONE = 0;
+  localparam int WORD_PAYLOAD = 1;
+  localparam int WORD_MARKER = 2;
+  localparam int WORD_PAYLOAD_CONTROL = 3;
+  localparam int WORD_IDLE_CONTROL = 4;
+  localparam int WORD_PAD = 5;
+  localparam int WORD_OTHER = 6;
+
   class burst_record;
     int channel;
     bit sop;
@@ -232,6 +241,11 @@ package kotka_line_pkg;
     int current_half;
     int last_status_half;
 
+    // Kind and channel of the two words of the last cycle, and whether a payload word starts a block
+    int word_kind[2];
+    int word_channel[2];
+    bit word_block_start[2];
+
     // Bursts closed by an idle pair or followed by a status marker, by lane phase of their last payload word
     int phase_followed_by_idle[4];
     int phase_followed_by_status[4];
@@ -369,13 +383,20 @@ package kotka_line_pkg;
       bit [15:0] value = {high.value, low.value};
       bit error = high.code_error || high.disparity_error || low.code_error || low.disparity_error;
       if (error) tainted = 1;
+      word_kind[current_half] = WORD_OTHER;
+      word_channel[current_half] = -1;
+      word_block_start[current_half] = 0;
       if (expect_control) begin
         expect_control = 0;
         if (high.k || low.k) complain("K symbol in a control word");
         control(value);
+        word_kind[current_half] = value[15] ? WORD_PAYLOAD_CONTROL : WORD_IDLE_CONTROL;
+        word_channel[current_half] = value[11:4];
       end else if (high.k && (high.value == K28_2 || high.value == K28_4)) begin
         marker(low.value, low.k, high.value == K28_2);
+        word_kind[current_half] = WORD_MARKER;
       end else if (high.k && high.value == K28_0) begin
+        word_kind[current_half] = WORD_PAD;
         if (!(low.k && low.value == K28_0)) complain("pad with a data low byte");
         if (burst == null) complain("pad word outside a burst");
         payload_closed = 1;
@@ -387,6 +408,9 @@ package kotka_line_pkg;
         end else if (payload_closed) begin
           complain($sformatf("payload word 0x%04h after a pad", value));
         end else begin
+          word_kind[current_half] = WORD_PAYLOAD;
+          word_channel[current_half] = burst.channel;
+          word_block_start[current_half] = burst.words % 8 == 0;
           if (burst.words % 8 == 0 && burst.words < 32) burst.block_cycles.push_back(cycle);
           burst.words++;
           pair_payload++;
@@ -405,6 +429,11 @@ package kotka_line_pkg;
     function void push(bit [39:0] symbols);
       symbol_t decoded[4];
       bit all_comma = 1;
+      for (int half = 0; half < 2; half++) begin
+        word_kind[half] = WORD_NONE;
+        word_channel[half] = -1;
+        word_block_start[half] = 0;
+      end
       for (int lane = 0; lane < 4; lane++) begin
         decoded[lane] = decode_symbol(symbols[10 * lane +: 10], lane_rd[lane], lane_rd[lane]);
         if (decoded[lane].code_error) begin

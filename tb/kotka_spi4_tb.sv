@@ -146,7 +146,7 @@ module kotka_spi4_tb;
   // Client RX turns: words of bursts closed on the receive line at least RELEASE_CYCLES ago are surely releasable
   localparam int RELEASE_CYCLES = 40;
   bit turns_on = 0;
-  int turn_limit = 2 * CHANNELS;
+  int turn_limit = CHANNELS;
   int worst_turn_wait = 0;
   longint closed_cycle[$];
   int closed_channel[$];
@@ -154,6 +154,7 @@ module kotka_spi4_tb;
   longint releasable_words[CHANNELS];
   longint taken_words[CHANNELS];
   int turn_wait[CHANNELS];
+  bit turn_open[CHANNELS];
 
   // Blocks that left on the transmit line and have not yet been taken at client RX
   longint blocks_sent[CHANNELS];
@@ -187,6 +188,7 @@ module kotka_spi4_tb;
       if (frame.framing_only && expect_no_framing)
         bench_error($sformatf("framing only sent at cycle %0d while the receiver is locked", frame.end_cycle));
     end
+    if (count_cycles_on) foreach (tx_line.framer.decided[index]) note_status_byte(tx_line.framer.decided[index]);
     while (tx_line.framer.decided.size() > 0) status_rule.decided(tx_line.framer.decided.pop_front());
   endfunction
 
@@ -285,6 +287,7 @@ module kotka_spi4_tb;
       watch_framing();
     end
     status_rule.tick(tx_line.cycle);
+    if (count_cycles_on && rst_n && lane_monitors) count_tx_cycle();
 
     // skew and bit slip per lane
     for (int lane = 0; lane < 4; lane++) begin
@@ -415,7 +418,9 @@ module kotka_spi4_tb;
 
   // Count the words that other channels take while a channel surely has a word to release
   function automatic void check_turns(bit taken, int channel);
+    if (turn_trace > 0) turn_trace_ready();
     while (closed_cycle.size() > 0 && closed_cycle[0] + RELEASE_CYCLES <= lane_cycle) begin
+      if (turn_trace > 0) turn_trace_closed(closed_channel[0], closed_cycle[0]);
       releasable_words[closed_channel[0]] += closed_words[0];
       void'(closed_cycle.pop_front());
       void'(closed_channel.pop_front());
@@ -425,7 +430,17 @@ module kotka_spi4_tb;
     for (int other = 0; other < CHANNELS; other++) begin
       if (!turns_on || client_rx_ready !== 1'b1 || !rst_n || releasable_words[other] <= taken_words[other]
           || (taken && other == channel)) begin
+        if (turn_trace > 0) turn_trace_end(other, taken && other == channel);
         turn_wait[other] = 0;
+        turn_open[other] = 0;
+        continue;
+      end
+      if (turn_trace > 0) turn_trace_edge(other, taken, channel);
+
+      // The word taken at the edge where the wait begins was on the port before it began, and the
+      // handshake holds it there, so it is not counted
+      if (!turn_open[other]) begin
+        turn_open[other] = 1;
         continue;
       end
       if (!taken) continue;
@@ -445,6 +460,7 @@ module kotka_spi4_tb;
       releasable_words[channel] = 0;
       taken_words[channel] = 0;
       turn_wait[channel] = 0;
+      turn_open[channel] = 0;
     end
   endfunction
 
@@ -473,6 +489,7 @@ module kotka_spi4_tb;
     tx_bytes += count;
     if (window_open) window_tx_bytes += count;
     tx_board.client_word(data, header);
+    if (count_cycles_on) note_tx_word(header);
     if (tx_loopback_expect) begin
       bit last_err = header[4] && header[0];
       rx_board.add(data, header, !last_err, header[4] && !last_err, 1'b0, last_err);
@@ -1134,8 +1151,11 @@ module kotka_spi4_tb;
     if (worst > 12) bench_error($sformatf("receive latency %0d clk_half cycles, the limit is 12", worst));
   endtask
 
-  // Loopback runs
-  task automatic start_loopback();
+  // Loopback runs. With fill set, tx_enable is written 0 just after the reset and the client TX
+  // port is fed while the link comes up.
+  longint fill_start_cycle = 0;
+
+  task automatic start_loopback(bit fill = 0);
     loopback = 1;
     sender_on = 0;
     tx_loopback_expect = 1;
@@ -1144,6 +1164,11 @@ module kotka_spi4_tb;
     expect_no_framing = 0;
     turns_on = 1;
     apply_reset();
+    if (fill) begin
+      reg_write(REG_CONTROL, 0);
+      feeding = 1;
+      fill_start_cycle = lane_cycle;
+    end
     wait_link();
     expect_flow_defaults();
     clear_counters();
@@ -1208,7 +1233,6 @@ module kotka_spi4_tb;
     longint cycles;
     longint start;
     set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
-    start_loopback();
     feed_channels_first = 0;
     feed_channels_count = CHANNELS;
     feed_min = 512;
@@ -1216,12 +1240,14 @@ module kotka_spi4_tb;
     feed_short_percent = 0;
     feed_depth = 2;
 
-    // Fill every transmit region before sending, so that client TX takes only what leaves on the line
-    reg_write(REG_CONTROL, 0);
-    feeding = 1;
+    // Fill every transmit region before sending, so that client TX takes only what leaves on the line.
+    // The fill runs while the link comes up, with tx_enable at 0 from just after the reset.
+    start_cycle_counts();
+    start_loopback(1);
     start = lane_cycle;
     while (!tx_regions_full() && lane_cycle - start < 4000) lane_cycles(16);
-    $display("%t transmit regions filled in %0d lane cycles", $realtime, lane_cycle - start);
+    $display("%t transmit regions filled in %0d lane cycles from the start of the fill", $realtime,
+             lane_cycle - fill_start_cycle);
     if (!tx_regions_full()) bench_error("transmit regions not filled with tx_enable at 0");
     reg_write(REG_CONTROL, 1);
 
@@ -1237,6 +1263,7 @@ module kotka_spi4_tb;
     $display("FIGURE rx_payload_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
     $display("transmit bursts %0d, of them 64-byte %0d", tx_board.bursts, tx_board.bursts_of_64);
     drain(16000);
+    report_cycle_counts();
     expect_drained("workload");
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
@@ -1680,6 +1707,266 @@ module kotka_spi4_tb;
     scan_edge_check = 0;
     $display("%t test mode checked, %0d ring output changes with scan_clk low", $realtime, scan_edge_errors);
   endtask
+
+  // Transmit line cycle counts of the workload window. Every lane cycle of the transmit line is
+  // counted in half cycles (words), an alignment cycle as two, by the kind of its word: payload,
+  // the two words of a payload pair, pad, alignment, and the two words of an idle pair, split by
+  // whether some channel could send when the word was on the line. A channel could send while it
+  // held a complete block that client TX took and that has not started on the transmit line, and
+  // the credit checker's credit, less the blocks that started on the line since the frame that
+  // set it, was at least one block.
+  localparam int HALF_PAYLOAD = 0;
+  localparam int HALF_PAYLOAD_PAIR = 1;
+  localparam int HALF_IDLE_NONE = 2;
+  localparam int HALF_IDLE_COULD = 3;
+  localparam int HALF_IDLE_COULD_LONG = 4;
+  localparam int HALF_PAD = 5;
+  localparam int HALF_ALIGN = 6;
+  localparam int HALF_OTHER = 7;
+  localparam int HALF_MARKER = 8;
+  localparam int HALF_KINDS = 9;
+  bit count_cycles_on = 0;
+  longint count_half_cycle[$];
+  int count_half_kind[$];
+  int count_marker_index = -1;
+  int count_marker_could = HALF_IDLE_NONE;
+  longint count_tx_complete[CHANNELS];
+  int count_tx_words[CHANNELS];
+  longint count_line_blocks[CHANNELS];
+  int count_credit_used[CHANNELS];
+  longint count_credit_cycle = -1;
+  longint count_could_since[CHANNELS];
+  longint count_frame_cycle[int];
+  int count_frame_status[int];
+  int count_first_frame[CHANNELS];
+  bit count_trace = 0;
+
+  initial count_trace = $test$plusargs("count_trace");
+
+  // With +count_trace, the channels that could send for 250 lane cycles or more at an idle control word
+  function automatic void count_trace_idle();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (count_could_since[channel] >= 0 && lane_cycle - count_could_since[channel] >= credits.latency)
+        $display("count trace: idle pair at lane cycle %0d of the window, channel %0d could send since %0d: %0d complete client TX blocks, %0d on the line, credit %0d from the frame that ended at receive line cycle %0d, %0d used since",
+                 lane_cycle - window_start_cycle, channel, count_could_since[channel] - window_start_cycle,
+                 count_tx_complete[channel], count_line_blocks[channel], credits.credit[channel],
+                 credits.applied_cycle, count_credit_used[channel]);
+  endfunction
+
+  function automatic void start_cycle_counts();
+    count_half_cycle.delete();
+    count_half_kind.delete();
+    count_frame_cycle.delete();
+    count_frame_status.delete();
+    count_marker_index = -1;
+    count_credit_cycle = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      count_tx_complete[channel] = 0;
+      count_tx_words[channel] = 0;
+      count_line_blocks[channel] = 0;
+      count_credit_used[channel] = 0;
+      count_could_since[channel] = -1;
+      count_first_frame[channel] = -1;
+    end
+    count_cycles_on = 1;
+  endfunction
+
+  // A client TX block is complete with its second word or with the end of its packet
+  function automatic void note_tx_word(bit [13:0] header);
+    int channel = header[13:6];
+    if (header[5]) count_tx_words[channel] = 0;
+    if (count_tx_words[channel] % 2 == 1 || header[4]) count_tx_complete[channel]++;
+    count_tx_words[channel]++;
+  endfunction
+
+  // Status of each channel at its first slot in each frame that the block sends
+  function automatic void note_status_byte(status_byte_record record);
+    if (record.frame_index < 0) return;
+    if (record.frame_index == 0) begin
+      count_frame_cycle[record.frame_number] = lane_cycle;
+      for (int value = 0; value < 3; value++) count_frame_status[4 * record.frame_number + value] = 0;
+    end
+    if (!count_frame_cycle.exists(record.frame_number)) return;
+    for (int part = 0; part < 4; part++) begin
+      int value_index = 4 * record.frame_index + part;
+      bit [1:0] value = record.value[7 - 2 * part -: 2];
+      int channel;
+      if (value_index < 3 || value_index >= 3 + SLOTS) continue;
+      channel = status_rule.rx_calendar[value_index - 3];
+      if (channel >= CHANNELS || count_first_frame[channel] == record.frame_number || value == FRAMING) continue;
+      count_first_frame[channel] = record.frame_number;
+      count_frame_status[4 * record.frame_number + int'(value)] += 1;
+    end
+  endfunction
+
+  function automatic void count_push(int kind);
+    count_half_cycle.push_back(lane_cycle);
+    count_half_kind.push_back(kind);
+  endfunction
+
+  function automatic void count_tx_cycle();
+    int could = HALF_IDLE_NONE;
+    if (credits.applied_cycle != count_credit_cycle) begin
+      count_credit_cycle = credits.applied_cycle;
+      for (int channel = 0; channel < CHANNELS; channel++) count_credit_used[channel] = 0;
+    end
+    for (int half = 0; half < 2; half++)
+      if (tx_line.word_kind[half] == WORD_PAYLOAD && tx_line.word_block_start[half]
+          && tx_line.word_channel[half] >= 0 && tx_line.word_channel[half] < CHANNELS) begin
+        count_line_blocks[tx_line.word_channel[half]]++;
+        count_credit_used[tx_line.word_channel[half]]++;
+      end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (count_tx_complete[channel] > count_line_blocks[channel]
+          && credits.credit[channel] - count_credit_used[channel] >= 1) begin
+        if (count_could_since[channel] < 0) count_could_since[channel] = lane_cycle;
+        if (could == HALF_IDLE_NONE) could = HALF_IDLE_COULD;
+        if (lane_cycle - count_could_since[channel] >= credits.latency) could = HALF_IDLE_COULD_LONG;
+      end else begin
+        count_could_since[channel] = -1;
+      end
+    end
+    if (tx_line.last_cycle_align) begin
+      count_push(HALF_ALIGN);
+      count_push(HALF_ALIGN);
+      return;
+    end
+    for (int half = 0; half < 2; half++)
+      case (tx_line.word_kind[half])
+        WORD_PAYLOAD: count_push(HALF_PAYLOAD);
+        WORD_PAD: count_push(HALF_PAD);
+        WORD_MARKER: begin
+          count_marker_index = count_half_kind.size();
+          count_marker_could = could;
+          count_push(HALF_MARKER);
+        end
+        WORD_PAYLOAD_CONTROL, WORD_IDLE_CONTROL: begin
+          int kind = tx_line.word_kind[half] == WORD_PAYLOAD_CONTROL ? HALF_PAYLOAD_PAIR : could;
+          if (count_marker_index >= 0)
+            count_half_kind[count_marker_index] = tx_line.word_kind[half] == WORD_PAYLOAD_CONTROL ? HALF_PAYLOAD_PAIR
+                                                                                               : count_marker_could;
+          count_marker_index = -1;
+          count_push(kind);
+          if (count_trace && kind == HALF_IDLE_COULD_LONG && window_open) count_trace_idle();
+        end
+        default: count_push(HALF_OTHER);
+      endcase
+  endfunction
+
+  // Print the counts of the window, which must add up to it
+  function automatic void report_cycle_counts();
+    longint counts[HALF_KINDS];
+    longint total = 0;
+    longint want = 2 * (window_end_cycle - window_start_cycle);
+    int frames = 0;
+    int status_total[3] = '{0, 0, 0};
+    count_cycles_on = 0;
+    for (int kind = 0; kind < HALF_KINDS; kind++) counts[kind] = 0;
+    foreach (count_half_cycle[index])
+      if (count_half_cycle[index] > window_start_cycle && count_half_cycle[index] <= window_end_cycle)
+        counts[count_half_kind[index]]++;
+    if (bench_fault == "cycle_counts") counts[HALF_PAYLOAD]++;
+    for (int kind = 0; kind < HALF_KINDS; kind++) total += counts[kind];
+    $display("transmit line words of the window, in half cycles (an alignment cycle is two):");
+    $display("FIGURE tx_halves_window %0d", want);
+    $display("FIGURE tx_halves_payload %0d", counts[HALF_PAYLOAD]);
+    $display("FIGURE tx_halves_payload_pairs %0d", counts[HALF_PAYLOAD_PAIR]);
+    $display("FIGURE tx_halves_idle_pairs %0d", counts[HALF_IDLE_NONE] + counts[HALF_IDLE_COULD] + counts[HALF_IDLE_COULD_LONG]);
+    $display("FIGURE tx_halves_idle_no_sender %0d", counts[HALF_IDLE_NONE]);
+    $display("FIGURE tx_halves_idle_could_send %0d", counts[HALF_IDLE_COULD] + counts[HALF_IDLE_COULD_LONG]);
+    $display("FIGURE tx_halves_idle_could_send_long %0d", counts[HALF_IDLE_COULD_LONG]);
+    $display("FIGURE tx_halves_pads %0d", counts[HALF_PAD]);
+    $display("FIGURE tx_halves_align %0d", counts[HALF_ALIGN]);
+    if (total != want || counts[HALF_OTHER] != 0 || counts[HALF_MARKER] != 0)
+      bench_error($sformatf("transmit line words of the window add up to %0d half cycles, not %0d (%0d other, %0d markers without a control word)",
+                            total, want, counts[HALF_OTHER], counts[HALF_MARKER]));
+    foreach (count_frame_cycle[number])
+      if (count_frame_cycle[number] > window_start_cycle && count_frame_cycle[number] <= window_end_cycle) begin
+        int starving = count_frame_status[4 * number];
+        int hungry = count_frame_status[4 * number + 1];
+        int satisfied = count_frame_status[4 * number + 2];
+        int sum = starving + hungry + satisfied;
+        frames++;
+        status_total[0] += starving;
+        status_total[1] += hungry;
+        status_total[2] += satisfied;
+        $display("status frame %0d from lane cycle %0d of the window: STARVING %0d, HUNGRY %0d, SATISFIED %0d at first slots",
+                 number, count_frame_cycle[number] - window_start_cycle, starving, hungry, satisfied);
+        if (sum != CHANNELS) bench_error($sformatf("status frame %0d decides %0d channels, not %0d", number, sum, CHANNELS));
+      end
+    $display("FIGURE tx_status_frames %0d", frames);
+    $display("FIGURE tx_status_starving %0d", status_total[0]);
+    $display("FIGURE tx_status_hungry %0d", status_total[1]);
+    $display("FIGURE tx_status_satisfied %0d", status_total[2]);
+    if (frames == 0) bench_error("no status frame started in the window");
+  endfunction
+
+  // Faults that a checker must catch, to see it fail once (+bench_fault=NAME, see tb/README.rst)
+  string bench_fault = "";
+
+  initial begin
+    void'($value$plusargs("bench_fault=%s", bench_fault));
+    if (bench_fault == "status_free") status_rule.free_fault = 3;
+    if (bench_fault == "turn_limit") turn_limit = CHANNELS / 2;
+  end
+
+  // Client RX turns trace (+turn_trace=N): the words counted in every wait of N or more words
+  int turn_trace = 0;
+  bit turn_ready_now = 0;
+  bit turn_ready_before = 0;
+  longint turn_close_seen[CHANNELS];
+  longint turn_start_cycle[CHANNELS];
+  bit turn_start_rise[CHANNELS];
+  longint turn_start_close[CHANNELS];
+  int turn_start_word[CHANNELS];
+  longint turn_trace_cycle[CHANNELS][$];
+  int turn_trace_channel[CHANNELS][$];
+
+  initial begin
+    void'($value$plusargs("turn_trace=%d", turn_trace));
+    for (int channel = 0; channel < CHANNELS; channel++) turn_start_cycle[channel] = -1;
+  end
+
+  function automatic void turn_trace_ready();
+    turn_ready_before = turn_ready_now;
+    turn_ready_now = client_rx_ready === 1'b1;
+  endfunction
+
+  function automatic void turn_trace_closed(int channel, longint cycle);
+    if (channel < CHANNELS) turn_close_seen[channel] = cycle;
+  endfunction
+
+  function automatic void turn_trace_edge(int channel, bit taken, int taker);
+    if (turn_start_cycle[channel] < 0) begin
+      turn_start_cycle[channel] = lane_cycle;
+      turn_start_rise[channel] = !turn_ready_before;
+      turn_start_close[channel] = turn_close_seen[channel];
+      turn_trace_cycle[channel].delete();
+      turn_trace_channel[channel].delete();
+      turn_start_word[channel] = taken ? taker : -1;
+      return;
+    end
+    if (taken) begin
+      turn_trace_cycle[channel].push_back(lane_cycle);
+      turn_trace_channel[channel].push_back(taker);
+    end
+  endfunction
+
+  function automatic void turn_trace_end(int channel, bit own_turn);
+    if (turn_start_cycle[channel] < 0) return;
+    if (turn_trace_cycle[channel].size() >= turn_trace) begin
+      string words = "";
+      foreach (turn_trace_cycle[channel][index])
+        words = {words, $sformatf(" %0d@%0d", turn_trace_channel[channel][index],
+                                  turn_trace_cycle[channel][index] - turn_start_cycle[channel])};
+      $display("turn trace: channel %0d waited %0d words from lane cycle %0d (%s, last burst closed on the receive line at %0d, word of channel %0d on the port and not counted), %s at %0d; words channel@cycles after the start:%s",
+               channel, turn_trace_cycle[channel].size(), turn_start_cycle[channel],
+               turn_start_rise[channel] ? "client_rx_ready rose" : "word surely waiting",
+               turn_start_close[channel], turn_start_word[channel], own_turn ? "its turn" : "wait cut",
+               lane_cycle - turn_start_cycle[channel], words);
+    end
+    turn_start_cycle[channel] = -1;
+  endfunction
 
   // Watchdog and verdict
   int timeout_us = 400;
