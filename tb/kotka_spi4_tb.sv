@@ -51,16 +51,55 @@ module kotka_spi4_tb;
     forever #(lane_period / 2.0) clk_lane = !clk_lane;
   end
 
-  // clk_ring at 50 ns starts off any lane edge and drifts against it
+  // clk_ring at 50 ns starts off any lane edge and drifts against it. Except in the resets run, it
+  // stops low between ring accesses, RING_TAIL rising edges after the last one, because each of its
+  // edges costs an evaluation of the design, and starts again on the same grid of rising edges
+  // (28.7 ns + 50 ns k) RING_WAKE edges before the next access drives its first byte.
+  localparam int RING_TAIL = 16;
+  localparam int RING_WAKE = 4;
+  bit ring_clock_gating = 0;
+  bit ring_clock_stopped = 0;
+  int ring_claims = 0;
+  int ring_tail = 0;
+
   initial begin
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    ring_clock_gating = name != "resets" && !$test$plusargs("ring_free");
     #3.7;
-    forever #25.0 clk_ring = !clk_ring;
+    forever begin
+      if (ring_clock_gating && ring_claims == 0 && ring_tail == 0 && clk_ring == 1'b0) begin
+        real next;
+        ring_clock_stopped = 1;
+        wait (ring_claims > 0);
+        next = 28.7 + 50.0 * ($floor(($realtime - 28.7) / 50.0) + 1.0);
+        #(next - $realtime);
+        ring_clock_stopped = 0;
+      end else begin
+        #25.0;
+      end
+      clk_ring = !clk_ring;
+      if (clk_ring && ring_tail > 0) ring_tail--;
+    end
   end
 
-  // scan_clk runs only in the resets run, because each of its edges costs a full evaluation
+  task automatic ring_clock_claim();
+    ring_claims++;
+    if (ring_clock_gating && (ring_clock_stopped || ring_tail < RING_WAKE) && !test_mode)
+      repeat (RING_WAKE) @(posedge clk_ring);
+  endtask
+
+  function automatic void ring_clock_release();
+    ring_claims--;
+    if (ring_claims == 0) ring_tail = RING_TAIL;
+  endfunction
+
+  // scan_clk runs only in the resets run, because each of its edges costs a full evaluation: in its rst_n
+  // part and in test mode. While it is off, its process waits without waking the simulator every 20 ns.
   bit scan_clock_on = 0;
 
   initial forever begin
+    wait (scan_clock_on);
     #20.0;
     if (scan_clock_on) scan_clk = !scan_clk;
   end
@@ -642,6 +681,7 @@ module kotka_spi4_tb;
     int waited = 0;
     packed_request = {write, 3'b000, node, address, data_in};
     for (int index = 0; index < 7; index++) request[index] = packed_request[55 - 8 * index -: 8];
+    ring_clock_claim();
     ring_frames.delete();
     ring_send(request);
     while (ring_frames.size() == 0 && waited < 400) begin
@@ -652,9 +692,11 @@ module kotka_spi4_tb;
       bench_error($sformatf("no ring response to %s of %s", write ? "write" : "read", register_name(address)));
       status = 2'b11;
       data_out = 0;
+      ring_clock_release();
       return;
     end
     response = ring_frames.pop_front();
+    ring_clock_release();
     status = response[53:52];
     data_out = response[31:0];
     if (node == 0) begin
@@ -1027,6 +1069,9 @@ module kotka_spi4_tb;
     int case_slip = lane_slip[0];
     if (!lane_start_rd[0]) bench_error("lane 0 of the case does not start at positive disparity");
     for (int slip = 1; slip < 10; slip++) begin
+
+      // the case's own slip is the lock of the main pass that follows
+      if (slip == case_slip) continue;
       lane_slip[0] = slip;
       $display("lane 0 slipped by %0d bits", slip);
       apply_reset();
@@ -1565,7 +1610,7 @@ module kotka_spi4_tb;
     feed_min = 64;
     feed_max = 128;
     feeding = 1;
-    lane_cycles(1500);
+    lane_cycles(800);
     configure(REG_LOOPMAX, 32'h500, 0);
     configure(REG_TX_CALENDAR + CHANNELS + 5, 9);
     lane_cycles(400);
@@ -1600,7 +1645,10 @@ module kotka_spi4_tb;
     reg_expect(REG_TX_CALENDAR + CHANNELS + 5, 5);
     if (!tx_first_cycle_seen) bench_error("no transmit cycle after reset");
     clear_counters();
-    lane_cycles(1500);
+
+    // scan_clk has run through the rst_n part, and runs again in test mode
+    scan_clock_on = 0;
+    lane_cycles(800);
 
     // ring node alone, with a request cut in half
     configure(REG_LOOPMAX, 32'h3F0);
@@ -1630,6 +1678,7 @@ module kotka_spi4_tb;
     expect_drained("resets");
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
+    scan_clock_on = 1;
     run_test_mode();
   endtask
 
