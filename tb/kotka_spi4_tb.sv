@@ -51,10 +51,11 @@ module kotka_spi4_tb;
     forever #(lane_period / 2.0) clk_lane = !clk_lane;
   end
 
-  // clk_ring at 50 ns starts off any lane edge and drifts against it. Except in the resets run, it
-  // stops low between ring accesses, RING_TAIL rising edges after the last one, because each of its
-  // edges costs an evaluation of the design, and starts again on the same grid of rising edges
-  // (28.7 ns + 50 ns k) RING_WAKE edges before the next access drives its first byte.
+  // clk_ring at 50 ns starts off any lane edge and drifts against it. With +ring_gate (not in the resets
+  // run) it stops low between ring accesses, RING_TAIL rising edges after the last one, and starts again
+  // on the same grid of rising edges (28.7 ns + 50 ns k) RING_WAKE edges before the next access drives
+  // its first byte. That would save evaluations of the design, but the block then behaves differently
+  // (the one_channel run measures about 600 instead of 308 Mb/s), so clk_ring runs freely by default.
   localparam int RING_TAIL = 16;
   localparam int RING_WAKE = 4;
   bit ring_clock_gating = 0;
@@ -65,7 +66,7 @@ module kotka_spi4_tb;
   initial begin
     string name = "workload";
     void'($value$plusargs("test=%s", name));
-    ring_clock_gating = name != "resets" && !$test$plusargs("ring_free");
+    ring_clock_gating = name != "resets" && $test$plusargs("ring_gate");
     #3.7;
     forever begin
       if (ring_clock_gating && ring_claims == 0 && ring_tail == 0 && clk_ring == 1'b0) begin
@@ -1602,7 +1603,6 @@ module kotka_spi4_tb;
     bit [1:0] status;
     bit [7:0] request[7];
     set_lanes(1, 0, 3, 2, 0, 4, 0, 0);
-    scan_clock_on = 1;
     ring_gaps = 1;
     start_loopback();
     feed_channels_first = 0;
@@ -1615,7 +1615,9 @@ module kotka_spi4_tb;
     configure(REG_TX_CALENDAR + CHANNELS + 5, 9);
     lane_cycles(400);
 
-    // lane, half and qtr domains alone, the receive lanes muted until the first alignment cycle has passed
+    // lane, half and qtr domains alone, the receive lanes muted until the first alignment cycle has passed,
+    // with scan_clk running from here through the rst_n part
+    scan_clock_on = 1;
     $display("%t rst_n asserted in mid-traffic", $realtime);
     expect_no_framing = 0;
     rx_mute_cycles = 64;
@@ -1934,7 +1936,9 @@ module kotka_spi4_tb;
         int starving = count_frame_status[4 * number];
         int hungry = count_frame_status[4 * number + 1];
         int satisfied = count_frame_status[4 * number + 2];
-        int sum = starving + hungry + satisfied;
+        int sum;
+        if (bench_fault == "cycle_counts" && frames == 0) starving++;
+        sum = starving + hungry + satisfied;
         frames++;
         status_total[0] += starving;
         status_total[1] += hungry;
