@@ -380,6 +380,49 @@ Without any derate on either side, the clock-to-output arcs still agree
 within 5 ps, and the setup and hold arcs of the models are 0.05 to 0.49 ns
 more pessimistic than the flat figures, since they keep the derates.
 
+Scan chains
+-----------
+
+The block has eight scan chains, from scan_in[n] to scan_out[n]. Each chain
+holds the flops of one clock tree, so that no chain changes clock, and none
+ends on the first stage of a synchronizer. The chains are stitched by
+location after a first global placement, so their order is the layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+   @@CHAIN_ROWS@@
+
+To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
+flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
+n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
+to load a pattern, @@LONGEST@@ scan_clk cycles. The chains were flushed on the
+final netlist in the simulator (make final-scan-flush, @@FLUSH@@).
+
+In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
+resets pass their pins straight through, and every clock gate is open, as
+the section Clocks describes. The block has no test compression and no
+boundary scan, and the patterns for it were not generated.
+
+Metal fill and density
+----------------------
+
+The block has no metal fill. Fill is left to the chip, because the chip's
+fill step runs over the merged GDS with the chip's own density windows,
+which overlap the block's edges, and because fill inside the block would
+add coupling that the block's SPEF does not hold. The block's own density
+per layer was not checked against the kit's density rules. When you fill
+over the block, keep met5 fill out of the gaps between its straps if you
+route there, and give the block's extracted parasitics a margin for the
+fill that you add on met1 to met4 inside its outline.
+
+Known limits
+------------
+
+@@LIMITS@@
+
 Power
 -----
 
