@@ -323,6 +323,85 @@ foreach clock_name $measured_clocks {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $window]
 }
 
+# Expand the clock paths of the earliest and latest register
+# The path is traced back from the clock pin through each driver to the port,
+# following the edge through inverters, and every cell output is printed with
+# its late and early arrival.
+proc pin_arrival {pin edge bound} {
+  set value [get_property $pin arrival_${bound}_$edge]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return "-"
+  }
+  return [format %.3f $value]
+}
+
+proc clock_path {pin clock} {
+  set offset [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set edge rise
+  set steps {}
+  set current $pin
+  while 1 {
+    set net [get_nets -quiet -of_objects $current]
+    if {$net eq ""} break
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      set ports [get_ports -quiet -of_objects $net]
+      if {[llength $ports]} {
+        lappend steps [list [get_full_name [lindex $ports 0]] port $edge - -]
+      }
+      break
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    lappend steps [list [get_full_name $driver] $master $edge [pin_arrival $driver $edge max] [pin_arrival $driver $edge min]]
+    if {[regexp {inv} $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set next ""
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] && [get_property [lindex [get_property $input clocks] 0] name] ne ""} {
+        set name [get_property $input lib_pin_name]
+        if {$name in {A A0 CLK}} {
+          set next $input
+          break
+        }
+      }
+    }
+    if {$next eq ""} break
+    set current $next
+  }
+  foreach step [lreverse $steps] {
+    lassign $step name master edge late early
+    puts [format "  %8s %8s  %-4s %-28s %s" $late $early $edge $master $name]
+  }
+  puts [format "  %8s %8s  %-4s %-28s %s" [pin_arrival $pin rise max] [pin_arrival $pin rise min] rise \
+    [get_property [$pin instance] ref_name] [get_full_name $pin]]
+  puts [format "  clock edge at %.3f ns" $offset]
+}
+
+puts ""
+puts "Clock paths of the earliest and latest registers (late and early arrival, ns)"
+foreach clock_name [concat $lane_clock $divided_clocks] {
+  set pins [dict get $pins_of $clock_name]
+  if {![llength $pins]} continue
+  set first [lindex $pins 0]
+  set last [lindex $pins 0]
+  foreach pin $pins {
+    set time [dict get $latency_of [get_name [$pin instance]]]
+    if {$time < [dict get $latency_of [get_name [$first instance]]]} {
+      set first $pin
+    }
+    if {$time > [dict get $latency_of [get_name [$last instance]]]} {
+      set last $pin
+    }
+  }
+  foreach {label pin} [list latest $last earliest $first] {
+    puts [format "%s %s register, latency %.3f ns" $clock_name $label [dict get $latency_of [get_name [$pin instance]]]]
+    clock_path $pin [get_clocks $clock_name]
+  }
+}
+
 # Measure the slew at register clock pins
 set worst_slew 0.0
 set worst_slew_pin ""
