@@ -19,49 +19,52 @@ if {[llength $::clock_gates] != 3} {
   error "expected three clock gates behind [$mux getName], found [llength $::clock_gates]"
 }
 
-# Collect the sinks of a gate, through buffers and the register row gates
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] has no output"
-}
+# Take the clock mux to the strongest mux cell
+# The mux2_2 of synthesis drives the trunk with a slow edge at ss.
+set mux_kept [$mux isDoNotTouch]
+$mux setDoNotTouch 0
+$mux swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+$mux setDoNotTouch $mux_kept
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *dlclkp* $master] || [string match *buf* $master] || [string match *inv* $master]} {
-      lappend sinks {*}[clock_sinks [output_net $inst]]
-    } else {
-      lappend sinks $inst
-    }
-  }
-  return $sinks
-}
-
-# Move each gate to the middle of its sinks
-# Placement leaves the gates beside the phase counter in the west half of the
-# band, so the half tree would start there and run 2 mm east. From the middle
-# of its sinks each tree is as shallow as it can be.
+# Put the mux and the three gates at the clock pin
+# The trunk starts there, so the pin drives no wire of its own and the
+# gates see the mux's edge after a few microns.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [expr {[$core yMin] + $row_height}]
+$mux setLocation $x $y
+$mux setPlacementStatus PLACED
+set offset [[$mux getMaster] getWidth]
 foreach gate $::clock_gates {
-  set xs {}
-  set ys {}
-  foreach inst [clock_sinks [[$gate findITerm GCLK] getNet]] {
-    set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  $gate setLocation $x $y
-  puts [format "Clock tree: %s moved to %.0f %.0f for %d sinks" [$gate getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $xs]]
+  $gate setLocation [expr {$x + $offset}] $y
+  $gate setPlacementStatus PLACED
+  set offset [expr {$offset + [[$gate getMaster] getWidth]}]
 }
+puts [format "Clock tree: %s (%s) and the gates at %.1f %.1f" [$mux getName] [[$mux getMaster] getName] \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+# Build trees only below the gates and the ring mux
+# The nets from the pin to the mux and from the mux to the gates stay
+# unbuffered. Larger row gates get a tree of their own, and the small ones
+# drive their registers directly.
+set tree_nets {}
+foreach gate $::clock_gates {
+  lappend tree_nets [[$gate findITerm GCLK] getNet]
+}
+set ring_mux [$block findInst $::env(RING_MUX_INSTANCE)]
+lappend tree_nets [[$ring_mux findITerm X] getNet] [[$block findBTerm clk_ring] getNet]
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]] || [lsearch -exact $::clock_gates $inst] >= 0} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] > $::env(CLOCK_GATE_TREE_FANOUT)} {
+    lappend tree_nets $net
+  }
+}
+set tree_names [lmap net $tree_nets { $net getName }]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
+puts "Clock tree: trees on [llength $tree_names] nets"
 
 # Delay the ring tree's scan clock
 # In shift mode scan_clk reaches the ring registers through the ring mux and a

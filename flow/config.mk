@@ -107,6 +107,15 @@ export RING_MUX_INSTANCE = u_clock_reset.u_ring_mux.u_cell
 export RING_SCAN_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 export RING_SCAN_DELAY_CELLS = 4
 export CLOCK_PORT = clk_lane
+export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_8
+# Row gates with more registers than this get a tree of their own.
+export CLOCK_GATE_TREE_FANOUT = 16
+# Clock nets longer than 400 um go on met3 and met4 at twice the width and
+# spacing.
+export CLOCK_TRUNK_SPAN = 400
+export CLOCK_TRUNK_LAYERS = met3-met4
+export CLOCK_TRUNK_WIDTH = *2
+export CLOCK_TRUNK_SPACING = *2
 export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
