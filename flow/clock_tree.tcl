@@ -45,23 +45,19 @@ foreach gate $::clock_gates {
 puts [format "Clock tree: %s (%s) and the gates at %.1f %.1f" [$mux getName] [[$mux getMaster] getName] \
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-# Build trees only below the gates and the ring mux
-# The nets from the pin to the mux and from the mux to the gates stay
-# unbuffered. Larger row gates get a tree of their own, and the small ones
-# drive their registers directly.
-set tree_nets {}
-foreach gate $::clock_gates {
-  lappend tree_nets [[$gate findITerm GCLK] getNet]
+# Build the trunk from the gates to the taps
+if {[info exists ::env(CLOCK_TRUNK_CELL)] && $::env(CLOCK_TRUNK_CELL) ne ""} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+  set tree_nets [lmap name $::tap_nets { $block findNet $name }]
+} else {
+  set tree_nets [lmap gate $::clock_gates { [$gate findITerm GCLK] getNet }]
 }
+
+# Build trees only below the taps and the ring mux
+# The nets from the pin to the mux, from the mux to the gates and along the
+# trunk stay as built, and the row gates drive their registers directly.
 set ring_mux [$block findInst $::env(RING_MUX_INSTANCE)]
 lappend tree_nets [[$ring_mux findITerm X] getNet] [[$block findBTerm clk_ring] getNet]
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]] || [lsearch -exact $::clock_gates $inst] >= 0} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] > $::env(CLOCK_GATE_TREE_FANOUT)} {
-    lappend tree_nets $net
-  }
-}
 set tree_names [lmap net $tree_nets { $net getName }]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
 puts "Clock tree: trees on [llength $tree_names] nets"

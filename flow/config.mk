@@ -108,8 +108,30 @@ export RING_SCAN_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 export RING_SCAN_DELAY_CELLS = 4
 export CLOCK_PORT = clk_lane
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_8
-# Row gates with more registers than this get a tree of their own.
+# The trunk runs from each gate to at most four taps in each of the south
+# channel, the middle band and the north channel: a clkbuf_16 stem, then a
+# clkinv_16 in the middle of the region and one at each tap.
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TAPS = 4
+export CLOCK_TAP_SINKS = 200
+# Row gates are kept at sdlclkp_4 amid their registers. One with more than 16
+# registers, or with registers over 100 um apart, drives them through one
+# clkbuf_16. More buffers for such a gate lowered the slew at tt by 0.08 ns
+# but made the half tree 0.2 ns later at ss (run 19).
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_TREE_FANOUT = 16
+export CLOCK_GATE_SPAN = 100
+export CLOCK_GATE_BUFFER_FANOUT = 32
+export CLOCK_GATE_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
+# Early taps, and tree leaves more than 0.25 ns early, get clkbuf_16 of about
+# 0.35 ns at ss ahead of them, and the lane registers aim 0.45 ns ahead of
+# the divided ones.
+export CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_BALANCE_STEP = 0.35
+export CLOCK_LANE_LEAD = 0.45
+export CLOCK_LEAF_WINDOW = 0.25
 # Clock nets longer than 400 um go on met3 and met4 at twice the width and
 # spacing.
 export CLOCK_TRUNK_SPAN = 400

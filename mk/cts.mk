@@ -1,6 +1,6 @@
 # Clock tree and clock report
 
-CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl cts.tcl padding.tcl shift_hold.tcl load_corners.tcl)
+CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl clock_trunk.tcl cts.tcl padding.tcl shift_hold.tcl load_corners.tcl)
 CLOCK_REPORT_CORNERS = slow fast typical
 export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 CLOCK_REPORT_DIR = $(BUILD_DIR)/clock_report
