@@ -292,21 +292,61 @@ A divider flop was rejected (R9). Its clock-to-output, buffer and a second
 multiplexer put 2.21 ns ahead of the clk_half tree at ss, and the tree
 reached about 4.05 ns against 4.0 ns.
 
-==========================================  ==============  ==============
-Stage at ss                                 clk_lane        clk_half
-==========================================  ==============  ==============
-clock_mux and gate                          1.1 ns          1.1 ns
-trunk from the pin to the middle band        0.6 ns          0.6 ns
-distribution and leaves                     1.2 ns          1.8 ns
-                                            (band ends)     (whole core)
-total                                       2.9 ns          3.5 ns
-target                                      3.5 ns          4.0 ns
-==========================================  ==============  ==============
+Insertion budget at ss
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget counts from the clk_lane pin to a register clock pin at
+ss_100C_1v60, rising edge, and sums to the targets. The cell delays are the
+Liberty figures of that corner at the loads given, with an input slew of
+0.15 to 0.5 ns as the stage sees it.
+
+=======================  ========  =================  ===========================================
+Stage                    clk_lane  clk_half, clk_qtr  Cell and load
+                                   and SRAM pins
+=======================  ========  =================  ===========================================
+port and clock mux       0.35 ns   0.35 ns            mux2_8 A0 to X at 0.02 pF, 0.33 ns; no port
+                                                      buffer
+root gate                0.45 ns   0.45 ns            sdlclkp_4 at up to three stem buffers
+                                                      (0.03 pF), 0.42 ns
+trunk stem               0.60 ns   0.60 ns            clkbuf_16 at 0.2 to 0.3 pF of trunk,
+                                                      0.51 to 0.61 ns
+trunk middle             0.60 ns   0.60 ns            clkinv_16 at 0.5 to 0.6 pF, 0.60 to 0.67 ns
+tap driver               0.40 ns   0.40 ns            clkinv_16 at 0.2 to 0.3 pF, 0.28 to 0.35 ns
+                                                      after a slow input edge
+tap tree                 0.70 ns   0.50 ns            two or three inverter levels of 0.15 to
+                                                      0.30 ns
+row gate and its buffer  -         0.75 ns            sdlclkp_4 at 0.03 pF, 0.42 ns, and
+                                                      clkbuf_16 at 0.04 pF, 0.31 ns
+balance margin           0.40 ns   0.35 ns            clkbuf_16 of about 0.35 ns each
+total                    3.50 ns   4.00 ns
+=======================  ========  =================  ===========================================
+
+The mux and the three gates sit at the clk_lane pin on the south edge, where
+the trunk starts. Each gate drives one stem buffer for each region that its
+registers occupy (south channel, middle band, north channel). The stem drives
+the trunk to an inverter in the middle of the region, which drives an
+inverter at each of at most four taps. The trunk nets are routed on met3 and
+met4 at twice the width and spacing, and the tree builder builds only below
+the taps.
+
+A tap has up to three tap nets: one for the row gates, one for the wide row
+gates and one for the other registers and the SRAM pins. A row gate is wide
+when it has more than 16 registers or they span more than 100 um, and it
+then drives them through a clkbuf_16, because the slew at tt would
+otherwise pass 0.15 ns. The tree builder does not balance one tap net
+against another, so the registers behind wide gates come last. Delay
+buffers ahead of the early taps, and then ahead of the early leaves of the
+tap trees, bring every half and qtr register near the latest one and every
+lane register near it less 0.45 ns, so that the lane registers keep within
+0.6 ns of the divided registers that they exchange data with.
+
+The held-on lane gate stays. Without it the lane tree starts 0.33 ns
+earlier at ss, and the balance would add the same delay back ahead of the
+lane taps, which already carry 0.9 ns of it (run 19).
 
 The registers that exchange data between clk_lane and the divided clocks sit
 together at the west end of the middle band, where both trees must meet
-within 0.6 ns. clk_qtr has the same stages as clk_half with fewer sinks. A
-trial clock tree confirms this budget before the outline is frozen.
+within 0.6 ns. clk_qtr has the same stages as clk_half with fewer sinks.
 
 Crossings
 ~~~~~~~~~
