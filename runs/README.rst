@@ -184,3 +184,33 @@ sign-off's record check compares later runs with it.
      - 0, deck clean
      - 869,987
      - 16-landing.rst
+   * - 18
+     - 393161a, 1455491
+     - clock tree, source path
+     - +0.020
+     - 0
+     - +0.150
+     - -
+     - -
+     - -
+     - 18-clock-source-path.rst
+   * - 19
+     - a30a243
+     - clock tree, scripted trunk
+     - +0.383
+     - 0
+     - +0.150
+     - -
+     - -
+     - 904,242
+     - 19-clock-trunk.rst
+   * - 20
+     - a30a243 and a trial RTL
+     - clock tree, enable registers (trial, not committed)
+     - +0.224
+     - 0
+     - +0.150
+     - -
+     - -
+     - 926,396
+     - 20-leaf-gate-trial.rst
