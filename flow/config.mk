@@ -132,10 +132,8 @@ export CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BALANCE_STEP = 0.35
 export CLOCK_LANE_LEAD = 0.45
 export CLOCK_LEAF_WINDOW = 0.25
-# Clock nets longer than 400 um go on met3 and met4 at twice the width and
-# spacing.
+# Clock nets longer than 400 um get twice the width and spacing.
 export CLOCK_TRUNK_SPAN = 400
-export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_TRUNK_WIDTH = *2
 export CLOCK_TRUNK_SPACING = *2
 export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none

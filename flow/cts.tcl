@@ -1,8 +1,9 @@
 # After the clock tree
 
-# Route the long clock nets on met3 and met4 with a wide, spaced rule
+# Route the long clock nets with a wide, spaced rule
 # Every clock net that spans more than CLOCK_TRUNK_SPAN is trunk: the nets from
-# the mux and the gates and the upper levels of the trees.
+# the mux and the gates and the upper levels of the trees. Clock nets route on
+# met3 and met4 by the global route's layer settings.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
@@ -26,8 +27,7 @@ foreach net [$block getNets] {
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $trunk_nets]
-puts "Clock trunk: [llength $trunk_nets] nets on $::env(CLOCK_TRUNK_LAYERS) with clock_trunk"
+puts "Clock trunk: [llength $trunk_nets] nets with clock_trunk"
 
 # Time the ports against the built tree
 # The port budgets count from the mean register arrival, which exists only
