@@ -2,7 +2,8 @@ Run 19: scripted clock trunk
 ============================
 
 This run built the clock tree of commit a30a243 on the placed database of
-that commit (``make place cts clock-report NUM_CORES=4``), after trials
+that commit (``make place cts clock-report NUM_CORES=4``), and again at
+commit f019b26, which gave the same tree and figures, after trials
 C1 to C15 on the way there, each from the placement of its own settings,
 and measured it with the clock report on placement-estimated parasitics.
 It keeps the source path of run 18.

@@ -195,7 +195,7 @@ sign-off's record check compares later runs with it.
      - -
      - 18-clock-source-path.rst
    * - 19
-     - a30a243
+     - a30a243, f019b26
      - clock tree, scripted trunk
      - +0.383
      - 0
