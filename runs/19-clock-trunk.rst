@@ -130,7 +130,11 @@ come within it: 0.33, 0.39, 0.57 and 0.54 ns against 0.35, 0.45, 0.60 and
 (0.74 against 0.50) and the wide row gate with its buffer (0.84 against 0.75)
 take more, and the 0.35 ns of balance margin pays for them. On the lane the
 balance buffers take 0.90 ns, because the lane taps are held 0.45 ns before
-the latest half register for the exchange with the half registers.
+the latest half register for the exchange with the half registers. The
+held-on lane gate (0.33 ns at ss) therefore stays: without it the balance
+would put the same delay back ahead of the lane taps, and the lane to half
+skew at the exchanging registers (0.50 ns) leaves no room for the lane tree
+to come earlier.
 
 Trials on the way, all at ss on placement-estimated parasitics:
 
