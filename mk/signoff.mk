@@ -1,6 +1,8 @@
 # Whole sign-off and the project's own checks of the final layout
 
 SIGNOFF_OUT ?= build/signoff/full
+# Give SIGNOFF_ARGS=--record for the run whose figures the README cites
+SIGNOFF_ARGS ?=
 FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
 
 .PHONY: signoff final-checks $(FINAL_CHECKS)
@@ -10,7 +12,7 @@ FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
 # The views read the sign-off run's parasitics, so they come last.
 signoff: $(BUILD_DIR)/final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
