@@ -439,14 +439,12 @@ package kotka_check_pkg;
     endfunction
   endclass
 
-  // One decision of the receive status rule, as far as the bench can place it
-  class rule_decision;
+  // A grant as the bench places it: the cycle its byte was sent and the cycles between which the block drops it
+  class rule_grant;
     longint cycle;
-    int grant_low;
-    int grant_high;
-    int arrived_low;
-    int arrived_high;
-    bit may_clear;
+    int blocks;
+    longint drop_early;
+    longint drop_late;
   endclass
 
   // The slots this block sends, against the receive status rule with bounded timing
@@ -467,13 +465,33 @@ package kotka_check_pkg;
     int held_blocks = 2;
     int judge_delay = 120;
 
+    // The periods start when the qtr domain leaves reset, which the bench places between
+    // start_early and start_late transmit line cycles after the release of rst_n.
+    int start_early = 4;
+    int start_late = 28;
+
+    // The rule as the bench holds the block to it: the reset count, and the whole periods that a
+    // grant outlives before the period end that drops it
+    int reset_blocks = BLOCKS;
+    int kept_periods = 4;
+    int region_blocks = BLOCKS;
+
     bit enabled = 1;
     bit resume_at_frame = 0;
-    rule_decision history[CHANNELS][$];
-    bit granted[CHANNELS];
-    bit grant_unknown[CHANNELS];
-    longint last_grant[CHANNELS];
-    longint unsettled_cycle;
+    int period;
+    int period_before;
+    bit phase_known;
+    longint epoch;
+    int base_most;
+    int base_least;
+    longint base_drop_early;
+    longint base_drop_late;
+    rule_grant grants[CHANNELS][$];
+    longint decision_cycles[CHANNELS][$];
+    longint epoch_arrivals[CHANNELS][$];
+    longint epoch_period_ends[CHANNELS][$];
+    longint first_grant;
+    longint reset_count_end[2];
     longint arrival_cycles[CHANNELS][$];
     int arrival_base[CHANNELS];
     longint freed_cycles[CHANNELS][$];
@@ -489,15 +507,60 @@ package kotka_check_pkg;
     int refused[4];
 
     function new();
-      for (int slot = 0; slot < SLOTS; slot++) rx_calendar[slot] = slot % CHANNELS;
       reset();
     endfunction
 
+    // Period of the counts in lane cycles, a quarter window rounded up to whole clk_qtr cycles
+    function int period_of(int cycles);
+      return 4 * ((cycles + 15) / 16);
+    endfunction
+
+    function int longest_period();
+      return period > period_before ? period : period_before;
+    endfunction
+
+    // First period end after a cycle, for one start of the periods
+    function longint boundary_after(longint cycle, longint start);
+      if (cycle < start) return start;
+      return start + ((cycle - start) / period + 1) * period;
+    endfunction
+
+    function longint earliest_boundary_after(longint cycle);
+      longint found = boundary_after(cycle, start_early - 1);
+      for (int start = start_early; start <= start_late + 1; start++)
+        if (boundary_after(cycle, start) < found) found = boundary_after(cycle, start);
+      return found;
+    endfunction
+
+    function longint latest_boundary_after(longint cycle);
+      longint found = 0;
+      for (int start = start_early - 1; start <= start_late + 1; start++)
+        if (boundary_after(cycle, start) > found) found = boundary_after(cycle, start);
+      return found;
+    endfunction
+
+    // The block resets its registers and calendars, and the newest count holds the reset count
+    // until the end of the fifth period
     function void reset();
+      maxburst1 = 8;
+      maxburst2 = 4;
+      window = 1536 + 96;
+      for (int slot = 0; slot < SLOTS; slot++) rx_calendar[slot] = slot % CHANNELS;
+      period = period_of(window);
+      period_before = period;
+      phase_known = 1;
+      epoch = 0;
+      base_most = reset_blocks;
+      base_least = reset_blocks;
+      base_drop_early = start_early + (kept_periods + 1) * period;
+      base_drop_late = start_late + (kept_periods + 1) * period;
+      reset_count_end = '{base_drop_early, base_drop_late};
+      first_grant = -1;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        history[channel].delete();
-        granted[channel] = 0;
-        grant_unknown[channel] = 0;
+        grants[channel].delete();
+        decision_cycles[channel].delete();
+        epoch_arrivals[channel].delete();
+        epoch_period_ends[channel].delete();
         arrival_cycles[channel].delete();
         arrival_base[channel] = 0;
         freed_cycles[channel].delete();
@@ -509,11 +572,23 @@ package kotka_check_pkg;
       waiting.delete();
     endfunction
 
+    // Latest period end that takes off a block seen on the line at a cycle, once it has surely
+    // reached the buffer
+    function longint period_end_after(longint arrival);
+      longint reached = arrival + decide_delay + line_skew;
+      if (!phase_known) return reached + longest_period();
+      return latest_boundary_after(reached);
+    endfunction
+
     // Events with their cycles, old ones folded into a base count
     function void arrived(burst_record burst);
       int channel = burst.channel;
       if (burst.failed || channel < 0 || channel >= CHANNELS) return;
-      foreach (burst.block_cycles[index]) arrival_cycles[channel].push_back(burst.block_cycles[index]);
+      foreach (burst.block_cycles[index]) begin
+        arrival_cycles[channel].push_back(burst.block_cycles[index]);
+        epoch_arrivals[channel].push_back(burst.block_cycles[index]);
+        epoch_period_ends[channel].push_back(period_end_after(burst.block_cycles[index]));
+      end
       while (arrival_cycles[channel].size() > 0 && arrival_cycles[channel][0] < burst.end_cycle - 4000) begin
         void'(arrival_cycles[channel].pop_front());
         arrival_base[channel]++;
@@ -545,48 +620,144 @@ package kotka_check_pkg;
       return freed_base[channel] + index;
     endfunction
 
+    // Place a grant's drop at the first period end more than four periods after its decision.
+    // With the phase unknown after a change of LOOPMAX, the drop comes four to five periods
+    // after the decision, the first of them possibly of the old length.
+    function rule_grant place_grant(int channel, longint cycle, int blocks);
+      rule_grant grant = new();
+      longint early_cycle = cycle - decide_delay + kept_periods * period;
+      longint late_cycle = cycle + kept_periods * period;
+      grant.cycle = cycle;
+      grant.blocks = blocks;
+      if (phase_known) begin
+        grant.drop_early = earliest_boundary_after(early_cycle);
+        grant.drop_late = latest_boundary_after(late_cycle);
+      end else begin
+        grant.drop_early = early_cycle + 1;
+        grant.drop_late = late_cycle + longest_period();
+      end
+
+      // Counts are dropped in the order of their periods
+      if (grants[channel].size() > 0) begin
+        rule_grant previous = grants[channel][grants[channel].size() - 1];
+        if (grant.drop_early < previous.drop_early) grant.drop_early = previous.drop_early;
+        if (grant.drop_late < previous.drop_late) grant.drop_late = previous.drop_late;
+      end
+      return grant;
+    endfunction
+
+    // Most the counts can hold at a decision sent at a cycle: only the drops that surely came
+    // before it, grants placed at their sending, and blocks taken off as soon as the bench sees
+    // them, before any drop, where they may be spent on a count about to go
+    function int outstanding_most(int channel, longint now);
+      int left[$];
+      int head = 0;
+      int dropped = 0;
+      int next_arrival = 0;
+      int next_grant = 0;
+      int total = 0;
+      left.push_back(base_most);
+      while (next_arrival < epoch_arrivals[channel].size() && epoch_arrivals[channel][next_arrival] < epoch)
+        next_arrival++;
+      forever begin
+        longint arrival_time = now + 1;
+        longint grant_time = now + 1;
+        longint drop_time = now + 1;
+        if (next_arrival < epoch_arrivals[channel].size()) arrival_time = epoch_arrivals[channel][next_arrival];
+        if (next_grant < grants[channel].size()) grant_time = grants[channel][next_grant].cycle;
+        if (dropped == 0) drop_time = base_drop_late;
+        else if (dropped <= next_grant) drop_time = grants[channel][dropped - 1].drop_late;
+        if (drop_time >= now - decide_delay) drop_time = now + 1;
+        if (arrival_time > now && grant_time > now && drop_time > now) break;
+        if (arrival_time <= drop_time && arrival_time <= grant_time) begin
+          while (head < left.size() && left[head] == 0) head++;
+          if (head < left.size()) left[head]--;
+          next_arrival++;
+        end else if (drop_time <= grant_time) begin
+          left[dropped] = 0;
+          dropped++;
+        end else begin
+          left.push_back(grants[channel][next_grant].blocks);
+          next_grant++;
+        end
+      end
+      foreach (left[index]) total += left[index];
+      return total;
+    endfunction
+
+    // Least the counts can hold: every drop that may have come before the decision, grants at
+    // their earliest formation, and only the blocks that surely reached the buffer, each taken
+    // off at its latest update. That is a period end, or a decision of the channel that surely
+    // saw the block, where it comes off after any drop up to that decision but before its grant.
+    function int outstanding_least(int channel, longint now);
+      int left[$];
+      int head = 0;
+      int dropped = 0;
+      int next_arrival = 0;
+      int next_grant = 0;
+      int next_decision = 0;
+      int total = 0;
+      longint sure = decide_delay + line_skew;
+      left.push_back(base_least);
+      forever begin
+        longint arrival_time = now + 1;
+        longint arrival_after_drops = now + 1;
+        longint grant_time = now + 1;
+        longint drop_time = now + 1;
+        if (next_arrival < epoch_arrivals[channel].size() && epoch_arrivals[channel][next_arrival] <= now - sure) begin
+          longint seen = epoch_arrivals[channel][next_arrival];
+          arrival_time = epoch_period_ends[channel][next_arrival];
+          arrival_after_drops = arrival_time;
+          while (next_decision < decision_cycles[channel].size() && decision_cycles[channel][next_decision] - sure < seen)
+            next_decision++;
+          if (next_decision < decision_cycles[channel].size()
+              && decision_cycles[channel][next_decision] - decide_delay < arrival_time) begin
+            arrival_time = decision_cycles[channel][next_decision] - decide_delay;
+            arrival_after_drops = decision_cycles[channel][next_decision] + 1;
+          end else if (next_decision >= decision_cycles[channel].size() && now - decide_delay < arrival_time) begin
+            arrival_time = now - decide_delay;
+            arrival_after_drops = now + 1;
+          end
+          if (arrival_time > now) arrival_time = now;
+        end
+        if (next_grant < grants[channel].size()) grant_time = grants[channel][next_grant].cycle - decide_delay;
+        if (dropped == 0) drop_time = base_drop_early;
+        else if (dropped <= next_grant) drop_time = grants[channel][dropped - 1].drop_early;
+        if (drop_time > now) drop_time = now + 1;
+        if (arrival_time > now && grant_time > now && drop_time > now) break;
+        if (drop_time <= now && drop_time < arrival_after_drops && drop_time <= grant_time) begin
+          left[dropped] = 0;
+          dropped++;
+        end else if (arrival_time <= now && arrival_time <= grant_time) begin
+          while (head < left.size() && left[head] == 0) head++;
+          if (head < left.size()) left[head]--;
+          next_arrival++;
+        end else begin
+          left.push_back(grants[channel][next_grant].blocks);
+          next_grant++;
+        end
+      end
+      foreach (left[index]) total += left[index];
+      return total;
+    endfunction
+
     // Judge the decision at a channel's first slot in a frame, then record it
     function void decide(int index, int channel, bit [1:0] status, longint cycle);
-      rule_decision decision = new();
       int arrived_low = arrivals_until(channel, cycle - decide_delay - line_skew);
       int arrived_high = arrivals_until(channel, cycle);
       int freed_low = freed_until(channel, cycle - decide_delay);
       int freed_high = freed_until(channel, cycle + read_ahead);
+      int most = outstanding_most(channel, cycle);
+      int least = outstanding_least(channel, cycle);
       int margin_low, margin_high;
-      int grants_low = 0;
-      int grants_high = 0;
-      int newest_clear = 0;
-      bit clear_sure, clear_maybe;
+      int blocks;
       bit can_starve, can_hunger, can_satisfy;
       if (last_hold_cycle >= cycle - 2 * decide_delay) freed_high += held_blocks;
 
-      // step 1, with the decision times known to decide_delay
-      if (grant_unknown[channel]) begin
-        clear_sure = cycle - unsettled_cycle - decide_delay > window + 400;
-        clear_maybe = 1;
-      end else if (!granted[channel]) begin
-        clear_sure = 1;
-        clear_maybe = 1;
-      end else begin
-        clear_sure = cycle - last_grant[channel] - decide_delay > window;
-        clear_maybe = cycle - last_grant[channel] + decide_delay > window;
-      end
-      if (clear_sure) history[channel].delete();
-
-      // free less outstanding, from every decision since the count was last cleared
-      margin_low = BLOCKS - arrived_high + freed_low;
-      margin_high = BLOCKS - arrived_low + freed_high;
-      foreach (history[channel][position]) if (history[channel][position].may_clear) newest_clear = position;
-      for (int position = history[channel].size() - 1; position >= 0; position--) begin
-        rule_decision earlier = history[channel][position];
-        int term_low, term_high;
-        grants_low += earlier.grant_low;
-        grants_high += earlier.grant_high;
-        term_low = BLOCKS + freed_low - grants_high - earlier.arrived_high;
-        term_high = BLOCKS + freed_high - grants_low - earlier.arrived_low;
-        if (term_low < margin_low) margin_low = term_low;
-        if (!clear_maybe && position >= newest_clear && term_high < margin_high) margin_high = term_high;
-      end
+      // free less outstanding. The blocks that arrived count on both sides, and free less
+      // outstanding only falls as more of them are counted, so each bound takes its own end.
+      margin_low = region_blocks - arrived_high + freed_low - most;
+      margin_high = region_blocks - arrived_low + freed_high - least;
 
       // steps 3 to 5
       decisions_checked++;
@@ -597,22 +768,16 @@ package kotka_check_pkg;
       if (status != FRAMING && !(status == STARVING ? can_starve : status == HUNGRY ? can_hunger : can_satisfy)) begin
         refused[status]++;
         errors.report($sformatf(
-            "slot %0d for channel %0d at cycle %0d %s with free less outstanding %0d to %0d, %0d to %0d blocks held",
+            "slot %0d for channel %0d at cycle %0d %s with free less outstanding %0d to %0d, outstanding %0d to %0d",
             index, channel, cycle, status == STARVING ? "STARVING" : status == HUNGRY ? "HUNGRY" : "SATISFIED",
-            margin_low, margin_high, arrived_low - freed_high, arrived_high - freed_low));
+            margin_low, margin_high, least, most));
       end
 
-      decision.cycle = cycle;
-      decision.grant_low = status == STARVING ? maxburst1 : status == HUNGRY ? maxburst2 : 0;
-      decision.grant_high = decision.grant_low;
-      decision.arrived_low = arrived_low;
-      decision.arrived_high = arrived_high;
-      decision.may_clear = clear_maybe;
-      history[channel].push_back(decision);
-      if (decision.grant_low > 0) begin
-        granted[channel] = 1;
-        grant_unknown[channel] = 0;
-        last_grant[channel] = cycle;
+      decision_cycles[channel].push_back(cycle);
+      blocks = status == STARVING ? maxburst1 : status == HUNGRY ? maxburst2 : 0;
+      if (blocks > 0) begin
+        grants[channel].push_back(place_grant(channel, cycle, blocks));
+        if (first_grant < 0) first_grant = cycle;
       end
     endfunction
 
@@ -638,22 +803,32 @@ package kotka_check_pkg;
       end
     endfunction
 
-    // After a change of configuration the outstanding counts are known only to lie within a region
+    // After a change of configuration the counts are known only to hold at most a region, the
+    // grants of the frame that resumes the check included. A change of LOOPMAX also loses the
+    // phase of the periods until the next reset.
     function void unsettle(longint now);
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        rule_decision base = new();
-        base.cycle = now;
-        base.grant_low = 0;
-        base.grant_high = BLOCKS;
-        base.arrived_low = arrivals_until(channel, now - decide_delay - line_skew);
-        base.arrived_high = arrivals_until(channel, now);
-        base.may_clear = 1;
-        history[channel].delete();
-        history[channel].push_back(base);
-        granted[channel] = 0;
-        grant_unknown[channel] = 1;
+      int changed = period_of(window);
+      if (changed != period) begin
+        period_before = period;
+        period = changed;
+        phase_known = 0;
       end
-      unsettled_cycle = now;
+      epoch = now;
+      base_most = BLOCKS;
+      base_least = 0;
+      base_drop_early = now;
+      base_drop_late = now + FRAME_BYTES * 17 + decide_delay + kept_periods * period + longest_period();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        grants[channel].delete();
+        decision_cycles[channel].delete();
+        while (epoch_arrivals[channel].size() > 0
+               && epoch_arrivals[channel][0] < now - 2 * (decide_delay + line_skew + longest_period())) begin
+          void'(epoch_arrivals[channel].pop_front());
+          void'(epoch_period_ends[channel].pop_front());
+        end
+        foreach (epoch_arrivals[channel][index])
+          epoch_period_ends[channel][index] = epoch_arrivals[channel][index] + decide_delay + line_skew + longest_period();
+      end
       resume_at_frame = 1;
     endfunction
 

@@ -26,6 +26,8 @@ module kotka_spi4_tb;
   logic [13:0] client_tx_header = 0;
   logic client_tx_valid = 0;
   wire client_tx_ready;
+  wire [7:0] client_tx_space_channel;
+  wire [4:0] client_tx_space_blocks;
   wire client_half_phase;
   logic clk_ring = 0;
   logic ring_rst_n = 0;
@@ -1694,6 +1696,9 @@ module kotka_spi4_tb;
              rx_line.align_cycles, rx_line.bursts_closed, rx_line.framer.good_frames, rx_line.framer.bad_frames);
     status_rule.errors.summary();
     status_rule.summary();
+    if (status_rule.first_grant >= 0)
+      $display("status rule: first grant after the last reset sent at transmit line cycle %0d, the reset count ends between %0d and %0d",
+               status_rule.first_grant, status_rule.reset_count_end[0], status_rule.reset_count_end[1]);
     credits.errors.summary();
     tx_line.errors.summary();
     tx_line.framer.errors.summary();
@@ -1718,6 +1723,14 @@ module kotka_spi4_tb;
   initial begin
     #40.0;
     ring_rst_n = 1;
+  end
+
+  // Status rule checker settings that a run can break on purpose, to see the checker fail
+  initial begin
+    int value;
+    if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
+    if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
+    if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
   end
 
   initial begin
