@@ -170,6 +170,79 @@ module kotka_spi4_tb;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
 
+  // Lost status byte, design review D8. The marker of one status byte that the block sends becomes
+  // a plain marker on the loopback path. Its two lanes then change running disparity, so they are
+  // coded again with their own disparity until the next reset.
+  int drop_frame_byte = -1;
+  int dropped_status_bytes = 0;
+  bit recode_lane[4] = '{0, 0, 0, 0};
+  bit recode_rd[4];
+
+  function automatic void drop_status_byte(ref bit [39:0] symbols, input bit rd_before[4]);
+    bit [3:0] replace = 0;
+    if (drop_frame_byte >= 0 && tx_line.framer.decided.size() > 0) begin
+      status_byte_record last = tx_line.framer.decided[tx_line.framer.decided.size() - 1];
+      if (last.cycle == tx_line.cycle - 1 && last.frame_index == drop_frame_byte) begin
+        replace[2 * tx_line.last_status_half] = 1;
+        replace[2 * tx_line.last_status_half + 1] = 1;
+        drop_frame_byte = -1;
+        dropped_status_bytes++;
+        $display("%t status byte %02h dropped at transmit line cycle %0d", $realtime, last.value, last.cycle);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      bit rd = rd_before[lane];
+      symbol_t symbol;
+      if (!replace[lane] && !recode_lane[lane]) continue;
+      if (!recode_lane[lane]) begin
+        recode_lane[lane] = 1;
+        recode_rd[lane] = rd_before[lane];
+      end
+      symbol = decode_symbol(symbols[10 * lane +: 10], rd, rd);
+      if (replace[lane]) symbol.value = symbol.k ? K28_4 : 8'h00;
+      symbols[10 * lane +: 10] = encode_symbol(symbol.value, symbol.k, recode_rd[lane], recode_rd[lane]);
+    end
+  endfunction
+
+  always @(posedge clk_lane)
+    if (!rst_n) recode_lane = '{0, 0, 0, 0};
+
+  // One lost byte fails one frame. With DIP2_LOSE at 2, a second bad frame would also lose status
+  // sync, so sync that holds shows that the frame after the lost byte was taken as good.
+  int lost_byte_frames = 1;
+
+  task automatic check_lost_status_byte();
+    bit [31:0] errors, losses, state;
+    int bad_before;
+    int good_at_drop;
+    longint start;
+    void'($value$plusargs("lost_byte_frames=%d", lost_byte_frames));
+    $display("%t one status byte lost on the loopback path, DIP2_LOSE 2", $realtime);
+    reg_write(REG_SYNC, 32'h422);
+    credits.lose = 2;
+    reg_write(REG_DIP2_ERRORS, 0);
+    reg_write(REG_SYNC_LOSSES, 0);
+    bad_before = rx_line.framer.bad_frames;
+    drop_frame_byte = 16;
+    start = lane_cycle;
+    while (dropped_status_bytes == 0 && lane_cycle - start < 2000) lane_cycles(4);
+    if (dropped_status_bytes == 0) bench_error("no status byte dropped");
+    good_at_drop = rx_line.framer.good_frames;
+    while (rx_line.framer.good_frames < good_at_drop + 2 && lane_cycle - start < 4000) lane_cycles(4);
+    reg_read(REG_DIP2_ERRORS, errors);
+    reg_read(REG_SYNC_LOSSES, losses);
+    reg_read(REG_STATE, state);
+    $display("lost status byte: DIP2_ERRORS %0d, bad frames on the receive line %0d, SYNC_LOSSES %0d, STATE %08h",
+             errors, rx_line.framer.bad_frames - bad_before, losses, state);
+    if (errors != lost_byte_frames)
+      bench_error($sformatf("one lost status byte failed %0d frames, expected %0d", errors, lost_byte_frames));
+    if (rx_line.framer.bad_frames - bad_before != lost_byte_frames)
+      bench_error($sformatf("the bench's framer found %0d bad frames for one lost byte", rx_line.framer.bad_frames - bad_before));
+    if (losses != 0 || !state[1]) bench_error("status sync lost after one lost status byte with DIP2_LOSE 2");
+    reg_write(REG_SYNC, 32'h424);
+    credits.lose = 4;
+  endtask
+
   // Burst and frame dispatch from the line parsers
   function automatic void dispatch_tx_line();
     while (tx_line.done.size() > 0) begin
@@ -266,6 +339,7 @@ module kotka_spi4_tb;
           injected_frames++;
           inject_frames--;
         end
+      drop_status_byte(pre_skew, rd_before);
       dispatch_tx_line();
     end else begin
       pre_skew = sampled_tx;
@@ -1751,7 +1825,10 @@ module kotka_spi4_tb;
       "packets": run_packets();
       "credit": run_credit();
       "one_channel": run_one_channel();
-      "dip2": run_dip2();
+      "dip2": begin
+        run_dip2();
+        check_lost_status_byte();
+      end
       "resets": run_resets();
       default: bench_error({"unknown test ", test_name});
     endcase
