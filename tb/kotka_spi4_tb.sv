@@ -261,6 +261,7 @@ module kotka_spi4_tb;
       frame_record frame = tx_line.framer.frames.pop_front();
       if (frame.framing_only && expect_no_framing)
         bench_error($sformatf("framing only sent at cycle %0d while the receiver is locked", frame.end_cycle));
+      far_frame(frame);
     end
     while (tx_line.framer.decided.size() > 0) status_rule.decided(tx_line.framer.decided.pop_front());
   endfunction
@@ -350,6 +351,7 @@ module kotka_spi4_tb;
       pre_skew = 40'h0;
       if (sender_on) pre_skew = sender_cycle();
     end
+    if (!loopback && far_on) pre_skew = far_cycle();
     if (line_delay > 0) begin
       line_cycles.push_back(pre_skew);
       pre_skew = line_cycles.size() > line_delay ? line_cycles.pop_front() : 40'h0;
@@ -1516,6 +1518,195 @@ module kotka_spi4_tb;
     expect_clean_counters(REG_RX_REGION_FULL);
   endtask
 
+  // Far end of the reset count run: the bench's own transmitter. It sends plain markers only, and
+  // each packet as one burst of whole blocks. Bursts planned for a cycle stand for blocks granted
+  // before the reset of the block, and go out whatever the block reports. Other data waits for
+  // the credits of the block's good frames, each refreshed by the channel's first slot.
+  bit far_on = 0;
+  longint far_index = 0;
+  bit [17:0] far_words[$];
+  bit [15:0] far_acc = 0;
+  bit [1:0] far_eops = 0;
+  int far_rr = 0;
+  int far_credit[CHANNELS];
+  int far_waiting[CHANNELS];
+  int far_sent[CHANNELS];
+  longint far_plan_cycle[$];
+  int far_plan_channel[$];
+  int far_plan_blocks[$];
+
+  function automatic void far_control(bit payload, bit sop, int channel);
+    bit [15:0] word = {payload, far_eops, sop, channel[7:0], 4'hF};
+    word[3:0] = dip4_fold(rotate_left(far_acc) ^ word);
+    far_acc = 0;
+    far_eops = 0;
+    far_words.push_back({1'b1, K28_4, 1'b0, 8'h00});
+    far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
+  endfunction
+
+  function automatic void far_burst(int channel, int blocks);
+    byte unsigned bytes[$];
+    far_control(1, 1, channel);
+    for (int index = 0; index < 16 * blocks; index++) bytes.push_back($urandom % 256);
+    for (int index = 0; index < 8 * blocks; index++) begin
+      bit [15:0] word = {bytes[2 * index], bytes[2 * index + 1]};
+      far_acc = rotate_left(far_acc) ^ word;
+      far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
+    end
+    for (int index = 0; index < 2 * blocks; index++) begin
+      bit [63:0] data;
+      for (int part = 0; part < 8; part++) data[63 - 8 * part -: 8] = bytes[8 * index + part];
+      rx_board.add(data, {channel[7:0], index == 0, index == 2 * blocks - 1, 3'b000, 1'b0}, 1, 1, 0, 0);
+    end
+    far_eops = 2'b10;
+    far_sent[channel] += blocks;
+  endfunction
+
+  // Next words: a planned burst that is due, then one on credit, else an idle pair
+  function automatic void far_next_words();
+    if (far_plan_cycle.size() > 0 && far_plan_cycle[0] <= far_index) begin
+      far_burst(far_plan_channel[0], far_plan_blocks[0]);
+      void'(far_plan_cycle.pop_front());
+      void'(far_plan_channel.pop_front());
+      void'(far_plan_blocks.pop_front());
+      return;
+    end
+    for (int step = 0; step < CHANNELS; step++) begin
+      int channel = (far_rr + step) % CHANNELS;
+      if (far_waiting[channel] > 0 && far_credit[channel] > 0) begin
+        int blocks = far_waiting[channel];
+        if (blocks > far_credit[channel]) blocks = far_credit[channel];
+        if (blocks > 4) blocks = 4;
+        far_credit[channel] -= blocks;
+        far_waiting[channel] -= blocks;
+        far_rr = channel + 1;
+        far_burst(channel, blocks);
+        return;
+      end
+    end
+    far_control(0, 0, 0);
+  endfunction
+
+  function automatic bit [39:0] far_cycle();
+    bit [39:0] symbols;
+    if (far_index % ALIGN_PERIOD == 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit rd = rx_line.lane_rd[lane];
+        symbols[10 * lane +: 10] = encode_symbol(K28_5, 1'b1, rd, rd);
+      end
+    end else begin
+      while (far_words.size() < 2) far_next_words();
+      for (int half = 0; half < 2; half++) begin
+        bit [17:0] word = far_words.pop_front();
+        bit rd = rx_line.lane_rd[2 * half];
+        symbols[20 * half +: 10] = encode_symbol(word[16:9], word[17], rd, rd);
+        rd = rx_line.lane_rd[2 * half + 1];
+        symbols[20 * half + 10 +: 10] = encode_symbol(word[7:0], word[8], rd, rd);
+      end
+    end
+    far_index++;
+    return symbols;
+  endfunction
+
+  // Credits from the frames that the block sends
+  function automatic void far_frame(frame_record frame);
+    bit refreshed[CHANNELS];
+    if (!far_on) return;
+    if (frame.framing_only || !frame.good) begin
+      for (int channel = 0; channel < CHANNELS; channel++) far_credit[channel] = 0;
+      return;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) refreshed[channel] = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int channel = status_rule.rx_calendar[slot];
+      if (channel < CHANNELS && !refreshed[channel]) begin
+        refreshed[channel] = 1;
+        far_credit[channel] = frame.slots[slot] == STARVING ? status_rule.maxburst1 :
+                              frame.slots[slot] == HUNGRY ? status_rule.maxburst2 : 0;
+      end
+    end
+  endfunction
+
+  // Design review D3: after rst_n, blocks that the far end was granted before the reset still
+  // arrive. Channel 2 receives a whole region of them, channel 6 twelve blocks and channel 9
+  // eight, spread over the first 900 cycles after lock while the client holds off, and channels
+  // 2, 6, 9 and 12 have data waiting for new grants. Every channel must stay SATISFIED until the
+  // reset count is dropped or its blocks have come, and no region may overflow.
+  localparam int RESET_COUNT_HOLD = 2600;
+  int pre_reset_blocks = BLOCKS;
+
+  task automatic run_reset_count();
+    int channels[3] = '{2, 6, 9};
+    int cycles[9] = '{50, 100, 150, 300, 350, 400, 600, 650, 900};
+    int owners[9] = '{2, 6, 9, 2, 6, 9, 2, 6, 2};
+    bit [31:0] full;
+    longint released;
+    longint start;
+    void'($value$plusargs("pre_reset_blocks=%d", pre_reset_blocks));
+    $display("%t rst_n while a far end still holds blocks granted before it", $realtime);
+    loopback = 0;
+    line_delay = 0;
+    line_cycles.delete();
+    turns_on = 0;
+    tx_loopback_expect = 0;
+    follow_stream_ready = 0;
+    rx_ready_setting = 0;
+    expect_no_framing = 0;
+    for (int channel = 0; channel < 256; channel++) rx_board.lossy[channel] = 0;
+    status_rule.enabled = 1;
+    apply_reset();
+    released = lane_cycle;
+    lane_cycles(8);
+    far_words.delete();
+    far_acc = 0;
+    far_eops = 0;
+    far_index = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      far_credit[channel] = 0;
+      far_waiting[channel] = 0;
+      far_sent[channel] = 0;
+    end
+    foreach (cycles[index]) begin
+      far_plan_cycle.push_back(cycles[index]);
+      far_plan_channel.push_back(owners[index]);
+      far_plan_blocks.push_back(4);
+    end
+    if (pre_reset_blocks > BLOCKS) begin
+      far_plan_cycle.push_back(950);
+      far_plan_channel.push_back(2);
+      far_plan_blocks.push_back(pre_reset_blocks - BLOCKS);
+    end
+    foreach (channels[index]) far_waiting[channels[index]] = 8;
+    far_waiting[12] = 8;
+    far_on = 1;
+
+    // The lanes carried no symbols from the release until the far end started
+    lane_cycles(200);
+    reg_write(REG_CODE_ERRORS, 0);
+    reg_write(REG_DISP_ERRORS, 0);
+
+    // Hold the client off past the end of the reset count and the grants that follow it
+    wait (lane_cycle >= released + RESET_COUNT_HOLD);
+    reg_read(REG_RX_REGION_FULL, full);
+    $display("blocks received with the client holding off: channel 2 %0d, 6 %0d, 9 %0d, 12 %0d; RX_REGION_FULL %0d",
+             far_sent[2], far_sent[6], far_sent[9], far_sent[12], full);
+    $display("first grant sent at cycle %0d after the release, the reset count ends between %0d and %0d",
+             status_rule.first_grant, status_rule.reset_count_end[0], status_rule.reset_count_end[1]);
+    if (full != 0) bench_error($sformatf("%0d bursts overflowed a region after reset", full));
+    if (status_rule.first_grant < 0 || status_rule.first_grant > status_rule.reset_count_end[1] + 2 * 4 * FRAME_BYTES + 96)
+      bench_error("no grant soon after the end of the reset count");
+    if (far_sent[12] == 0) bench_error("channel 12 was never granted after the reset count ended");
+    rx_ready_setting = 1;
+
+    // The far end sends its waiting data on new grants, and stays on with idle pairs to the end of the run
+    start = lane_cycle;
+    while ((far_waiting[2] > 0 || far_waiting[6] > 0 || far_waiting[9] > 0) && lane_cycle - start < 6000) lane_cycles(16);
+    lane_cycles(200);
+    drain(6000);
+    expect_drained("reset count");
+    expect_clean_counters();
+  endtask
+
   // Review finding R6: one channel against one grant a frame, one region in flight and one region a window
   task automatic run_one_channel();
     int lead = 600;
@@ -1823,7 +2014,10 @@ module kotka_spi4_tb;
       "errors": run_directed("errors");
       "status_phase": run_status_phase();
       "packets": run_packets();
-      "credit": run_credit();
+      "credit": begin
+        run_credit();
+        run_reset_count();
+      end
       "one_channel": run_one_channel();
       "dip2": begin
         run_dip2();
