@@ -243,6 +243,206 @@ module kotka_spi4_tb;
     credits.lose = 4;
   endtask
 
+  // Transmit space report, design review C2. The bench counts each channel's blocks from the client
+  // TX words it sees taken and frees a block when its last word is on the transmit line. A report
+  // sampled at a clk_half edge was presented by the edge before, which drives it, and must count the
+  // words taken two edges before that one, or three for a sop on an open packet. The bench takes a
+  // freed block as counted from 4 lane cycles after its last word is on the line, and allows the
+  // report to count it up to SPACE_READ_AHEAD cycles before, for the transmit pipeline.
+  localparam int SPACE_READ_AHEAD = 48;
+  localparam int SPACE_JUDGE_DELAY = 100;
+  longint space_edge = 0;
+  bit space_started = 0;
+  int space_next_channel = -1;
+  bit space_open[CHANNELS];
+  int space_word_index[CHANNELS];
+  int space_taken_base[CHANNELS];
+  longint space_taken_edge[CHANNELS][$];
+  int space_taken_delay[CHANNELS][$];
+  int space_freed_base[CHANNELS];
+  longint space_freed_cycle[CHANNELS][$];
+  longint report_edge[$];
+  longint report_cycle[$];
+  int report_channel[$];
+  int report_blocks[$];
+  longint reports_checked = 0;
+  int space_errors = 0;
+  int worst_space_gap = 0;
+  int worst_space_lead = 0;
+
+  // Latest report of each channel, for a framer that offers only what fits
+  bit tx_use_space = 0;
+  longint last_report_edge[CHANNELS];
+  int last_report_blocks[CHANNELS];
+  int held_channel = -1;
+  bit held_overfill = 0;
+  int space_region = BLOCKS;
+  int held_port_waits = 0;
+  int port_waits = 0;
+
+  function automatic void space_clear();
+    space_edge = 0;
+    space_started = 0;
+    space_next_channel = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      space_open[channel] = 0;
+      space_word_index[channel] = 0;
+      space_taken_base[channel] = 0;
+      space_taken_edge[channel].delete();
+      space_taken_delay[channel].delete();
+      space_freed_base[channel] = 0;
+      space_freed_cycle[channel].delete();
+      last_report_edge[channel] = -1;
+      last_report_blocks[channel] = 0;
+    end
+    report_edge.delete();
+    report_cycle.delete();
+    report_channel.delete();
+    report_blocks.delete();
+  endfunction
+
+  function automatic void space_error(string message);
+    space_errors++;
+    if (space_errors <= 8) bench_error(message);
+    else bench_errors++;
+  endfunction
+
+  // Blocks of a burst on the transmit line, each freed at its last word
+  function automatic void space_line_burst(burst_record burst);
+    int blocks = (burst.data.size() + 15) / 16;
+    if (burst.failed || burst.channel < 0 || burst.channel >= CHANNELS) return;
+    for (int block = 0; block < blocks; block++)
+      space_freed_cycle[burst.channel].push_back(block + 1 < burst.block_cycles.size() ? burst.block_cycles[block + 1]
+                                                                                       : burst.last_word_cycle);
+  endfunction
+
+  function automatic int space_taken(int channel, longint at_edge, bit sure);
+    int count = space_taken_base[channel];
+    foreach (space_taken_edge[channel][index])
+      if (space_taken_edge[channel][index] + (sure ? space_taken_delay[channel][index] : 1) <= at_edge) count++;
+    return count;
+  endfunction
+
+  function automatic int space_freed(int channel, longint cycle);
+    int count = space_freed_base[channel];
+    foreach (space_freed_cycle[channel][index]) if (space_freed_cycle[channel][index] <= cycle) count++;
+    return count;
+  endfunction
+
+  // Blocks that the framer started on a channel at or after an edge
+  function automatic int space_started_since(int channel, longint at_edge);
+    int count = 0;
+    foreach (space_taken_edge[channel][index]) if (space_taken_edge[channel][index] >= at_edge) count++;
+    return count;
+  endfunction
+
+  // A new block fits if the last report, less the blocks started from two edges before it, leaves one
+  function automatic bit space_allows(int channel);
+    if (last_report_edge[channel] < 0) return 0;
+    return last_report_blocks[channel] - space_started_since(channel, last_report_edge[channel] - 2) > 0;
+  endfunction
+
+  // Take the words and the report of a clk_half edge, before the framer chooses its next word
+  function automatic void space_half_edge();
+    bit taken = client_tx_valid === 1'b1 && client_tx_ready === 1'b1 && rst_n;
+    int channel = client_tx_header[13:6];
+    int reported = client_tx_space_channel;
+    space_edge++;
+    if (client_tx_valid === 1'b1 && client_tx_ready !== 1'b1 && rst_n && space_started) begin
+      port_waits++;
+      if (channel == held_channel) held_port_waits++;
+    end
+
+    // blocks taken by client TX words
+    if (taken && channel < CHANNELS) begin
+      bit starts = 0;
+      int delay = 2;
+      if (client_tx_header[5]) begin
+        if (space_open[channel]) delay = 3;
+        space_open[channel] = 1;
+        space_word_index[channel] = 0;
+        starts = 1;
+      end else if (space_open[channel]) begin
+        space_word_index[channel]++;
+        starts = space_word_index[channel] % 2 == 0;
+      end
+      if (client_tx_header[4]) space_open[channel] = 0;
+      if (starts) begin
+        space_taken_edge[channel].push_back(space_edge);
+        space_taken_delay[channel].push_back(delay);
+      end
+    end
+
+    // the report of this edge
+    if (!space_started && client_tx_ready === 1'b1 && rst_n) space_started = 1;
+    if (!space_started) return;
+    if (client_tx_space_channel === 8'bx || client_tx_space_blocks === 5'bx || reported >= CHANNELS
+        || client_tx_space_blocks > BLOCKS) begin
+      space_error($sformatf("transmit space report channel %0d blocks %0d", client_tx_space_channel, client_tx_space_blocks));
+      return;
+    end
+    if (space_next_channel >= 0 && reported != space_next_channel)
+      space_error($sformatf("transmit space report names channel %0d where channel %0d is next", reported, space_next_channel));
+    space_next_channel = (reported + 1) % CHANNELS;
+    last_report_edge[reported] = space_edge - 1;
+    last_report_blocks[reported] = client_tx_space_blocks;
+    report_edge.push_back(space_edge - 1);
+    report_cycle.push_back(tx_line.cycle);
+    report_channel.push_back(reported);
+    report_blocks.push_back(client_tx_space_blocks);
+  endfunction
+
+  // Judge each report once every block that it may count has left on the line, and fold old events
+  always @(posedge clk_lane) begin
+    if (!rst_n) begin
+      if (lane_cycle > reset_asserted_cycle + 8 && (client_tx_space_channel !== 8'h0 || client_tx_space_blocks !== 5'h0))
+        space_error($sformatf("transmit space report channel %0d blocks %0d in reset", client_tx_space_channel,
+                              client_tx_space_blocks));
+      space_clear();
+    end else if (lane_monitors) begin
+      while (report_cycle.size() > 0 && report_cycle[0] + SPACE_JUDGE_DELAY < tx_line.cycle) begin
+        int channel;
+        int most;
+        int least;
+        channel = report_channel[0];
+        most = space_region - space_taken(channel, report_edge[0], 1) + space_freed(channel, report_cycle[0] + SPACE_READ_AHEAD);
+        least = space_region - space_taken(channel, report_edge[0] + 1, 0) + space_freed(channel, report_cycle[0] - 4);
+        if (most > space_region) most = space_region;
+
+        // A word that the port took for a full region waits there and holds no block yet
+        if (most < 0) most = 0;
+        if (least < 0) least = 0;
+        reports_checked++;
+        if (report_blocks[0] > most) begin
+          int lead = SPACE_READ_AHEAD;
+          while (lead < 1000 && report_blocks[0] > space_region - space_taken(channel, report_edge[0], 1)
+                                                   + space_freed(channel, report_cycle[0] + lead)) lead++;
+          if (lead > worst_space_lead) worst_space_lead = lead;
+        end
+        if (report_blocks[0] > most || report_blocks[0] < least)
+          space_error($sformatf("transmit space report at cycle %0d gives channel %0d %0d free blocks, the bench counts %0d to %0d",
+                                report_cycle[0], channel, report_blocks[0], least, most));
+        if (most - least > worst_space_gap) worst_space_gap = most - least;
+        void'(report_edge.pop_front());
+        void'(report_cycle.pop_front());
+        void'(report_channel.pop_front());
+        void'(report_blocks.pop_front());
+      end
+      if (tx_line.cycle % 64 == 0)
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          while (space_taken_edge[channel].size() > 0 && space_taken_edge[channel][0] < space_edge - 200) begin
+            void'(space_taken_edge[channel].pop_front());
+            void'(space_taken_delay[channel].pop_front());
+            space_taken_base[channel]++;
+          end
+          while (space_freed_cycle[channel].size() > 0 && space_freed_cycle[channel][0] < tx_line.cycle - 400) begin
+            void'(space_freed_cycle[channel].pop_front());
+            space_freed_base[channel]++;
+          end
+        end
+    end
+  end
+
   // Burst and frame dispatch from the line parsers
   function automatic void dispatch_tx_line();
     while (tx_line.done.size() > 0) begin
@@ -256,6 +456,7 @@ module kotka_spi4_tb;
       end
       tx_board.burst(burst);
       credits.burst(burst);
+      space_line_burst(burst);
     end
     while (tx_line.framer.frames.size() > 0) begin
       frame_record frame = tx_line.framer.frames.pop_front();
@@ -463,6 +664,7 @@ module kotka_spi4_tb;
   function automatic void client_half_edge();
     bit tx_taken;
     bit rx_taken;
+    space_half_edge();
     tx_taken = client_tx_valid === 1'b1 && client_tx_ready === 1'b1 && rst_n;
     rx_taken = client_rx_valid === 1'b1 && client_rx_ready === 1'b1 && rst_n;
     if (client_trace && tx_taken) $display("%t client TX %s %016h", $realtime, header_text(client_tx_header), client_tx_data);
@@ -561,6 +763,8 @@ module kotka_spi4_tb;
     tx_packet packet = tx_pending[channel][0];
     int index = tx_word_index[channel];
     if (index % 2 == 1) return 1;
+    if (tx_use_space && channel == held_channel && held_overfill) return 1;
+    if (tx_use_space) return space_allows(channel);
     return tx_blocks_used[channel] < BLOCKS;
   endfunction
 
@@ -1313,12 +1517,83 @@ module kotka_spi4_tb;
     $display("FIGURE tx_payload_mbps %0d", int'(mbps(window_tx_bytes, cycles)));
     $display("FIGURE rx_payload_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
     $display("transmit bursts %0d, of them 64-byte %0d", tx_board.bursts, tx_board.bursts_of_64);
+    run_held_channel();
     drain(16000);
     expect_drained("workload");
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
     $display("status decisions checked %0d in %0d slots, transmit bursts checked %0d", status_rule.decisions_checked,
              status_rule.slots_checked, credits.bursts_checked);
+  endtask
+
+  // Design review C2: a channel without TX slots fills its transmit region while the framer offers
+  // every channel only what the space report leaves, so its words wait at the framer and the other
+  // channels keep the link. The phase follows the workload's window with the regions still full.
+  // The other channels' rate on the transmit line may fall short of the workload's by
+  // HELD_RATE_TOLERANCE, three times the spread between the parts of the workload's own window.
+  localparam int HELD_CHANNEL = 5;
+  localparam int HELD_WINDOW = 1944;
+  localparam real HELD_RATE_TOLERANCE = 0.03;
+
+  task automatic run_held_channel();
+    real workload_rate = mbps(window_line_bytes, window_end_cycle - window_start_cycle);
+    real others_rate;
+    longint others_start = 0;
+    longint others_bytes = 0;
+    longint start;
+    int used;
+    $display("%t channel %0d without TX slots, the framer offering only what the transmit space report leaves",
+             $realtime, HELD_CHANNEL);
+    held_channel = HELD_CHANNEL;
+    tx_use_space = 1;
+    feeding = 1;
+    for (int slot = HELD_CHANNEL; slot < SLOTS; slot += CHANNELS)
+      configure(REG_TX_CALENDAR + slot, 255, slot + CHANNELS >= SLOTS);
+
+    // Wait for the held region to fill, then measure the others
+    start = lane_cycle;
+    do begin
+      lane_cycles(16);
+      used = space_taken(HELD_CHANNEL, space_edge, 0) - space_freed(HELD_CHANNEL, tx_line.cycle);
+    end while (used < BLOCKS && lane_cycle - start < 3000);
+    $display("%t channel %0d holds %0d blocks after %0d lane cycles", $realtime, HELD_CHANNEL, used, lane_cycle - start);
+    if (used < BLOCKS) bench_error($sformatf("channel %0d never filled its transmit region", HELD_CHANNEL));
+    held_port_waits = 0;
+    port_waits = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != HELD_CHANNEL) others_start += tx_board.channel_bytes[channel];
+    for (int part = 0; part < 2; part++) begin
+      longint line_start = tx_board.payload_bytes;
+      longint client_start = tx_bytes;
+      lane_cycles(HELD_WINDOW / 2);
+      $display("held window part %0d: client TX %0d, transmit line %0d Mb/s", part,
+               int'(mbps(tx_bytes - client_start, HELD_WINDOW / 2)), int'(mbps(tx_board.payload_bytes - line_start, HELD_WINDOW / 2)));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != HELD_CHANNEL) others_bytes += tx_board.channel_bytes[channel];
+    others_bytes -= others_start;
+    others_rate = mbps(others_bytes, HELD_WINDOW);
+    $display("other channels with channel %0d held: %0d Mb/s on the transmit line over %0d lane cycles, the workload %0d Mb/s, tolerance %.0f%%",
+             HELD_CHANNEL, int'(others_rate), HELD_WINDOW, int'(workload_rate), 100.0 * HELD_RATE_TOLERANCE);
+    $display("client TX words offered but not taken: %0d, of channel %0d %0d; channel %0d packets waiting at the framer %0d, last report %0d free blocks",
+             port_waits, HELD_CHANNEL, held_port_waits, HELD_CHANNEL, tx_queued(HELD_CHANNEL),
+             last_report_blocks[HELD_CHANNEL]);
+    if (others_rate < workload_rate * (1.0 - HELD_RATE_TOLERANCE))
+      bench_error("the other channels lost rate while one transmit region was full");
+    if (held_port_waits > 0)
+      bench_error($sformatf("client_tx_ready held %0d words of the full channel %0d at the port", held_port_waits, HELD_CHANNEL));
+    if (tx_queued(HELD_CHANNEL) == 0 || last_report_blocks[HELD_CHANNEL] != 0)
+      bench_error($sformatf("channel %0d words are not waiting at the framer behind a full region", HELD_CHANNEL));
+
+    // Give the slots back, to the credit checker first, because a refresh it missed would fail a burst
+    for (int slot = HELD_CHANNEL; slot < SLOTS; slot += CHANNELS) begin
+      credits.tx_calendar[slot] = HELD_CHANNEL;
+      configure(REG_TX_CALENDAR + slot, HELD_CHANNEL, slot + CHANNELS >= SLOTS);
+    end
+    held_channel = -1;
+    tx_use_space = 0;
+    feeding = 0;
+    tx_drop_unstarted();
   endtask
 
   // Review finding R2: bursts ending in every lane phase, then idle pairs
@@ -1961,6 +2236,10 @@ module kotka_spi4_tb;
              rx_line.align_cycles, rx_line.bursts_closed, rx_line.framer.good_frames, rx_line.framer.bad_frames);
     status_rule.errors.summary();
     status_rule.summary();
+    $display("transmit space reports checked %0d, widest bench range %0d blocks", reports_checked, worst_space_gap);
+    if (worst_space_lead > 0)
+      $display("transmit space report counted a block free up to %0d lane cycles before its last word left", worst_space_lead);
+    if (reports_checked == 0 && rst_n) bench_error("no transmit space report checked");
     if (status_rule.first_grant >= 0)
       $display("status rule: first grant after the last reset sent at transmit line cycle %0d, the reset count ends between %0d and %0d",
                status_rule.first_grant, status_rule.reset_count_end[0], status_rule.reset_count_end[1]);
@@ -1996,6 +2275,8 @@ module kotka_spi4_tb;
     if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
     if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
     if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
+    if ($value$plusargs("space_region_blocks=%d", value)) space_region = value;
+    held_overfill = $test$plusargs("held_overfill");
   end
 
   initial begin
