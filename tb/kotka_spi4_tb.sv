@@ -1582,6 +1582,10 @@ module kotka_spi4_tb;
       bench_error("the other channels lost rate while one transmit region was full");
     if (held_port_waits > 0)
       bench_error($sformatf("client_tx_ready held %0d words of the full channel %0d at the port", held_port_waits, HELD_CHANNEL));
+
+    // The port may take a word for a full region and then hold every channel behind it
+    if (port_waits > 0)
+      bench_error($sformatf("client_tx_ready held %0d words at the port while the framer followed the space report", port_waits));
     if (tx_queued(HELD_CHANNEL) == 0 || last_report_blocks[HELD_CHANNEL] != 0)
       bench_error($sformatf("channel %0d words are not waiting at the framer behind a full region", HELD_CHANNEL));
 
