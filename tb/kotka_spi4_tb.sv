@@ -26,6 +26,8 @@ module kotka_spi4_tb;
   logic [13:0] client_tx_header = 0;
   logic client_tx_valid = 0;
   wire client_tx_ready;
+  wire [7:0] client_tx_space_channel;
+  wire [4:0] client_tx_space_blocks;
   wire client_half_phase;
   logic clk_ring = 0;
   logic ring_rst_n = 0;
@@ -209,6 +211,279 @@ module kotka_spi4_tb;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
 
+  // Lost status byte, design review D8. The marker of one status byte that the block sends becomes
+  // a plain marker on the loopback path. Its two lanes then change running disparity, so they are
+  // coded again with their own disparity until the next reset.
+  int drop_frame_byte = -1;
+  int dropped_status_bytes = 0;
+  bit recode_lane[4] = '{0, 0, 0, 0};
+  bit recode_rd[4];
+
+  function automatic void drop_status_byte(ref bit [39:0] symbols, input bit rd_before[4]);
+    bit [3:0] replace = 0;
+    if (drop_frame_byte >= 0 && tx_line.framer.decided.size() > 0) begin
+      status_byte_record last = tx_line.framer.decided[tx_line.framer.decided.size() - 1];
+      if (last.cycle == tx_line.cycle - 1 && last.frame_index == drop_frame_byte) begin
+        replace[2 * tx_line.last_status_half] = 1;
+        replace[2 * tx_line.last_status_half + 1] = 1;
+        drop_frame_byte = -1;
+        dropped_status_bytes++;
+        $display("%t status byte %02h dropped at transmit line cycle %0d", $realtime, last.value, last.cycle);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      bit rd = rd_before[lane];
+      symbol_t symbol;
+      if (!replace[lane] && !recode_lane[lane]) continue;
+      if (!recode_lane[lane]) begin
+        recode_lane[lane] = 1;
+        recode_rd[lane] = rd_before[lane];
+      end
+      symbol = decode_symbol(symbols[10 * lane +: 10], rd, rd);
+      if (replace[lane]) symbol.value = symbol.k ? K28_4 : 8'h00;
+      symbols[10 * lane +: 10] = encode_symbol(symbol.value, symbol.k, recode_rd[lane], recode_rd[lane]);
+    end
+  endfunction
+
+  always @(posedge clk_lane)
+    if (!rst_n) recode_lane = '{0, 0, 0, 0};
+
+  // One lost byte fails one frame. With DIP2_LOSE at 2, a second bad frame would also lose status
+  // sync, so sync that holds shows that the frame after the lost byte was taken as good.
+  int lost_byte_frames = 1;
+
+  task automatic check_lost_status_byte();
+    bit [31:0] errors, losses, state;
+    int bad_before;
+    int good_at_drop;
+    longint start;
+    void'($value$plusargs("lost_byte_frames=%d", lost_byte_frames));
+    $display("%t one status byte lost on the loopback path, DIP2_LOSE 2", $realtime);
+    reg_write(REG_SYNC, 32'h422);
+    credits.lose = 2;
+    reg_write(REG_DIP2_ERRORS, 0);
+    reg_write(REG_SYNC_LOSSES, 0);
+    bad_before = rx_line.framer.bad_frames;
+    drop_frame_byte = 16;
+    start = lane_cycle;
+    while (dropped_status_bytes == 0 && lane_cycle - start < 2000) lane_cycles(4);
+    if (dropped_status_bytes == 0) bench_error("no status byte dropped");
+    good_at_drop = rx_line.framer.good_frames;
+    while (rx_line.framer.good_frames < good_at_drop + 2 && lane_cycle - start < 4000) lane_cycles(4);
+    reg_read(REG_DIP2_ERRORS, errors);
+    reg_read(REG_SYNC_LOSSES, losses);
+    reg_read(REG_STATE, state);
+    $display("lost status byte: DIP2_ERRORS %0d, bad frames on the receive line %0d, SYNC_LOSSES %0d, STATE %08h",
+             errors, rx_line.framer.bad_frames - bad_before, losses, state);
+    if (errors != lost_byte_frames)
+      bench_error($sformatf("one lost status byte failed %0d frames, expected %0d", errors, lost_byte_frames));
+    if (rx_line.framer.bad_frames - bad_before != lost_byte_frames)
+      bench_error($sformatf("the bench's framer found %0d bad frames for one lost byte", rx_line.framer.bad_frames - bad_before));
+    if (losses != 0 || !state[1]) bench_error("status sync lost after one lost status byte with DIP2_LOSE 2");
+    reg_write(REG_SYNC, 32'h424);
+    credits.lose = 4;
+  endtask
+
+  // Transmit space report, design review C2. The bench counts each channel's blocks from the client
+  // TX words it sees taken and frees a block when its last word is on the transmit line. A report
+  // sampled at a clk_half edge was presented by the edge before, which drives it, and must count the
+  // words taken two edges before that one, or three for a sop on an open packet. The bench takes a
+  // freed block as counted from 4 lane cycles after its last word is on the line, and allows the
+  // report to count it up to SPACE_READ_AHEAD cycles before, for the transmit pipeline.
+  localparam int SPACE_READ_AHEAD = 48;
+  localparam int SPACE_JUDGE_DELAY = 100;
+  longint space_edge = 0;
+  bit space_started = 0;
+  int space_next_channel = -1;
+  bit space_open[CHANNELS];
+  int space_word_index[CHANNELS];
+  int space_taken_base[CHANNELS];
+  longint space_taken_edge[CHANNELS][$];
+  int space_taken_delay[CHANNELS][$];
+  int space_freed_base[CHANNELS];
+  longint space_freed_cycle[CHANNELS][$];
+  longint report_edge[$];
+  longint report_cycle[$];
+  int report_channel[$];
+  int report_blocks[$];
+  longint reports_checked = 0;
+  int space_errors = 0;
+  int worst_space_gap = 0;
+  int worst_space_lead = 0;
+
+  // Latest report of each channel, for a framer that offers only what fits
+  bit tx_use_space = 0;
+  longint last_report_edge[CHANNELS];
+  int last_report_blocks[CHANNELS];
+  int held_channel = -1;
+  bit held_overfill = 0;
+  int space_region = BLOCKS;
+  int held_port_waits = 0;
+  int port_waits = 0;
+
+  function automatic void space_clear();
+    space_edge = 0;
+    space_started = 0;
+    space_next_channel = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      space_open[channel] = 0;
+      space_word_index[channel] = 0;
+      space_taken_base[channel] = 0;
+      space_taken_edge[channel].delete();
+      space_taken_delay[channel].delete();
+      space_freed_base[channel] = 0;
+      space_freed_cycle[channel].delete();
+      last_report_edge[channel] = -1;
+      last_report_blocks[channel] = 0;
+    end
+    report_edge.delete();
+    report_cycle.delete();
+    report_channel.delete();
+    report_blocks.delete();
+  endfunction
+
+  function automatic void space_error(string message);
+    space_errors++;
+    if (space_errors <= 8) bench_error(message);
+    else bench_errors++;
+  endfunction
+
+  // Blocks of a burst on the transmit line, each freed at its last word
+  function automatic void space_line_burst(burst_record burst);
+    int blocks = (burst.data.size() + 15) / 16;
+    if (burst.failed || burst.channel < 0 || burst.channel >= CHANNELS) return;
+    for (int block = 0; block < blocks; block++)
+      space_freed_cycle[burst.channel].push_back(block + 1 < burst.block_cycles.size() ? burst.block_cycles[block + 1]
+                                                                                       : burst.last_word_cycle);
+  endfunction
+
+  function automatic int space_taken(int channel, longint at_edge, bit sure);
+    int count = space_taken_base[channel];
+    foreach (space_taken_edge[channel][index])
+      if (space_taken_edge[channel][index] + (sure ? space_taken_delay[channel][index] : 1) <= at_edge) count++;
+    return count;
+  endfunction
+
+  function automatic int space_freed(int channel, longint cycle);
+    int count = space_freed_base[channel];
+    foreach (space_freed_cycle[channel][index]) if (space_freed_cycle[channel][index] <= cycle) count++;
+    return count;
+  endfunction
+
+  // Blocks that the framer started on a channel at or after an edge
+  function automatic int space_started_since(int channel, longint at_edge);
+    int count = 0;
+    foreach (space_taken_edge[channel][index]) if (space_taken_edge[channel][index] >= at_edge) count++;
+    return count;
+  endfunction
+
+  // A new block fits if the last report, less the blocks started from two edges before it, leaves one
+  function automatic bit space_allows(int channel);
+    if (last_report_edge[channel] < 0) return 0;
+    return last_report_blocks[channel] - space_started_since(channel, last_report_edge[channel] - 2) > 0;
+  endfunction
+
+  // Take the words and the report of a clk_half edge, before the framer chooses its next word
+  function automatic void space_half_edge();
+    bit taken = client_tx_valid === 1'b1 && client_tx_ready === 1'b1 && rst_n;
+    int channel = client_tx_header[13:6];
+    int reported = client_tx_space_channel;
+    space_edge++;
+    if (client_tx_valid === 1'b1 && client_tx_ready !== 1'b1 && rst_n && space_started) begin
+      port_waits++;
+      if (channel == held_channel) held_port_waits++;
+    end
+
+    // blocks taken by client TX words
+    if (taken && channel < CHANNELS) begin
+      bit starts = 0;
+      int delay = 2;
+      if (client_tx_header[5]) begin
+        if (space_open[channel]) delay = 3;
+        space_open[channel] = 1;
+        space_word_index[channel] = 0;
+        starts = 1;
+      end else if (space_open[channel]) begin
+        space_word_index[channel]++;
+        starts = space_word_index[channel] % 2 == 0;
+      end
+      if (client_tx_header[4]) space_open[channel] = 0;
+      if (starts) begin
+        space_taken_edge[channel].push_back(space_edge);
+        space_taken_delay[channel].push_back(delay);
+      end
+    end
+
+    // the report of this edge
+    if (!space_started && client_tx_ready === 1'b1 && rst_n) space_started = 1;
+    if (!space_started) return;
+    if (client_tx_space_channel === 8'bx || client_tx_space_blocks === 5'bx || reported >= CHANNELS
+        || client_tx_space_blocks > BLOCKS) begin
+      space_error($sformatf("transmit space report channel %0d blocks %0d", client_tx_space_channel, client_tx_space_blocks));
+      return;
+    end
+    if (space_next_channel >= 0 && reported != space_next_channel)
+      space_error($sformatf("transmit space report names channel %0d where channel %0d is next", reported, space_next_channel));
+    space_next_channel = (reported + 1) % CHANNELS;
+    last_report_edge[reported] = space_edge - 1;
+    last_report_blocks[reported] = client_tx_space_blocks;
+    report_edge.push_back(space_edge - 1);
+    report_cycle.push_back(tx_line.cycle);
+    report_channel.push_back(reported);
+    report_blocks.push_back(client_tx_space_blocks);
+  endfunction
+
+  // Judge each report once every block that it may count has left on the line, and fold old events
+  always @(posedge clk_lane) begin
+    if (!rst_n) begin
+      if (lane_cycle > reset_asserted_cycle + 8 && (client_tx_space_channel !== 8'h0 || client_tx_space_blocks !== 5'h0))
+        space_error($sformatf("transmit space report channel %0d blocks %0d in reset", client_tx_space_channel,
+                              client_tx_space_blocks));
+      space_clear();
+    end else if (lane_monitors) begin
+      while (report_cycle.size() > 0 && report_cycle[0] + SPACE_JUDGE_DELAY < tx_line.cycle) begin
+        int channel;
+        int most;
+        int least;
+        channel = report_channel[0];
+        most = space_region - space_taken(channel, report_edge[0], 1) + space_freed(channel, report_cycle[0] + SPACE_READ_AHEAD);
+        least = space_region - space_taken(channel, report_edge[0] + 1, 0) + space_freed(channel, report_cycle[0] - 4);
+        if (most > space_region) most = space_region;
+
+        // A word that the port took for a full region waits there and holds no block yet
+        if (most < 0) most = 0;
+        if (least < 0) least = 0;
+        reports_checked++;
+        if (report_blocks[0] > most) begin
+          int lead = SPACE_READ_AHEAD;
+          while (lead < 1000 && report_blocks[0] > space_region - space_taken(channel, report_edge[0], 1)
+                                                   + space_freed(channel, report_cycle[0] + lead)) lead++;
+          if (lead > worst_space_lead) worst_space_lead = lead;
+        end
+        if (report_blocks[0] > most || report_blocks[0] < least)
+          space_error($sformatf("transmit space report at cycle %0d gives channel %0d %0d free blocks, the bench counts %0d to %0d",
+                                report_cycle[0], channel, report_blocks[0], least, most));
+        if (most - least > worst_space_gap) worst_space_gap = most - least;
+        void'(report_edge.pop_front());
+        void'(report_cycle.pop_front());
+        void'(report_channel.pop_front());
+        void'(report_blocks.pop_front());
+      end
+      if (tx_line.cycle % 64 == 0)
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          while (space_taken_edge[channel].size() > 0 && space_taken_edge[channel][0] < space_edge - 200) begin
+            void'(space_taken_edge[channel].pop_front());
+            void'(space_taken_delay[channel].pop_front());
+            space_taken_base[channel]++;
+          end
+          while (space_freed_cycle[channel].size() > 0 && space_freed_cycle[channel][0] < tx_line.cycle - 400) begin
+            void'(space_freed_cycle[channel].pop_front());
+            space_freed_base[channel]++;
+          end
+        end
+    end
+  end
+
   // Burst and frame dispatch from the line parsers
   function automatic void dispatch_tx_line();
     while (tx_line.done.size() > 0) begin
@@ -222,11 +497,13 @@ module kotka_spi4_tb;
       end
       tx_board.burst(burst);
       credits.burst(burst);
+      space_line_burst(burst);
     end
     while (tx_line.framer.frames.size() > 0) begin
       frame_record frame = tx_line.framer.frames.pop_front();
       if (frame.framing_only && expect_no_framing)
         bench_error($sformatf("framing only sent at cycle %0d while the receiver is locked", frame.end_cycle));
+      far_frame(frame);
     end
     if (count_cycles_on) foreach (tx_line.framer.decided[index]) note_status_byte(tx_line.framer.decided[index]);
     while (tx_line.framer.decided.size() > 0) status_rule.decided(tx_line.framer.decided.pop_front());
@@ -306,6 +583,7 @@ module kotka_spi4_tb;
           injected_frames++;
           inject_frames--;
         end
+      drop_status_byte(pre_skew, rd_before);
       dispatch_tx_line();
     end else begin
       pre_skew = sampled_tx;
@@ -316,6 +594,7 @@ module kotka_spi4_tb;
       pre_skew = 40'h0;
       if (sender_on) pre_skew = sender_cycle();
     end
+    if (!loopback && far_on) pre_skew = far_cycle();
     if (line_delay > 0) begin
       line_cycles.push_back(pre_skew);
       pre_skew = line_cycles.size() > line_delay ? line_cycles.pop_front() : 40'h0;
@@ -428,6 +707,7 @@ module kotka_spi4_tb;
   function automatic void client_half_edge();
     bit tx_taken;
     bit rx_taken;
+    space_half_edge();
     tx_taken = client_tx_valid === 1'b1 && client_tx_ready === 1'b1 && rst_n;
     rx_taken = client_rx_valid === 1'b1 && client_rx_ready === 1'b1 && rst_n;
     if (client_trace && tx_taken) $display("%t client TX %s %016h", $realtime, header_text(client_tx_header), client_tx_data);
@@ -540,6 +820,8 @@ module kotka_spi4_tb;
     tx_packet packet = tx_pending[channel][0];
     int index = tx_word_index[channel];
     if (index % 2 == 1) return 1;
+    if (tx_use_space && channel == held_channel && held_overfill) return 1;
+    if (tx_use_space) return space_allows(channel);
     return tx_blocks_used[channel] < BLOCKS;
   endfunction
 
@@ -1312,6 +1594,7 @@ module kotka_spi4_tb;
     $display("FIGURE tx_payload_mbps %0d", int'(mbps(window_tx_bytes, cycles)));
     $display("FIGURE rx_payload_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
     $display("transmit bursts %0d, of them 64-byte %0d", tx_board.bursts, tx_board.bursts_of_64);
+    run_held_channel();
     drain(16000);
     report_cycle_counts();
     expect_drained("workload");
@@ -1319,6 +1602,80 @@ module kotka_spi4_tb;
     expect_clean_counters();
     $display("status decisions checked %0d in %0d slots, transmit bursts checked %0d", status_rule.decisions_checked,
              status_rule.slots_checked, credits.bursts_checked);
+  endtask
+
+  // Design review C2: a channel without TX slots fills its transmit region while the framer offers
+  // every channel only what the space report leaves, so its words wait at the framer and the other
+  // channels keep the link. The phase follows the workload's window with the regions still full.
+  // The other channels' rate on the transmit line may fall short of the workload's by
+  // HELD_RATE_TOLERANCE, three times the spread between the parts of the workload's own window.
+  localparam int HELD_CHANNEL = 5;
+  localparam int HELD_WINDOW = 1944;
+  localparam real HELD_RATE_TOLERANCE = 0.03;
+
+  task automatic run_held_channel();
+    real workload_rate = mbps(window_line_bytes, window_end_cycle - window_start_cycle);
+    real others_rate;
+    longint others_start = 0;
+    longint others_bytes = 0;
+    longint start;
+    int used;
+    $display("%t channel %0d without TX slots, the framer offering only what the transmit space report leaves",
+             $realtime, HELD_CHANNEL);
+    held_channel = HELD_CHANNEL;
+    tx_use_space = 1;
+    feeding = 1;
+    for (int slot = HELD_CHANNEL; slot < SLOTS; slot += CHANNELS)
+      configure(REG_TX_CALENDAR + slot, 255, slot + CHANNELS >= SLOTS);
+
+    // Wait for the held region to fill, then measure the others
+    start = lane_cycle;
+    do begin
+      lane_cycles(16);
+      used = space_taken(HELD_CHANNEL, space_edge, 0) - space_freed(HELD_CHANNEL, tx_line.cycle);
+    end while (used < BLOCKS && lane_cycle - start < 3000);
+    $display("%t channel %0d holds %0d blocks after %0d lane cycles", $realtime, HELD_CHANNEL, used, lane_cycle - start);
+    if (used < BLOCKS) bench_error($sformatf("channel %0d never filled its transmit region", HELD_CHANNEL));
+    held_port_waits = 0;
+    port_waits = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != HELD_CHANNEL) others_start += tx_board.channel_bytes[channel];
+    for (int part = 0; part < 2; part++) begin
+      longint line_start = tx_board.payload_bytes;
+      longint client_start = tx_bytes;
+      lane_cycles(HELD_WINDOW / 2);
+      $display("held window part %0d: client TX %0d, transmit line %0d Mb/s", part,
+               int'(mbps(tx_bytes - client_start, HELD_WINDOW / 2)), int'(mbps(tx_board.payload_bytes - line_start, HELD_WINDOW / 2)));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != HELD_CHANNEL) others_bytes += tx_board.channel_bytes[channel];
+    others_bytes -= others_start;
+    others_rate = mbps(others_bytes, HELD_WINDOW);
+    $display("other channels with channel %0d held: %0d Mb/s on the transmit line over %0d lane cycles, the workload %0d Mb/s, tolerance %.0f%%",
+             HELD_CHANNEL, int'(others_rate), HELD_WINDOW, int'(workload_rate), 100.0 * HELD_RATE_TOLERANCE);
+    $display("client TX words offered but not taken: %0d, of channel %0d %0d; channel %0d packets waiting at the framer %0d, last report %0d free blocks",
+             port_waits, HELD_CHANNEL, held_port_waits, HELD_CHANNEL, tx_queued(HELD_CHANNEL),
+             last_report_blocks[HELD_CHANNEL]);
+    if (others_rate < workload_rate * (1.0 - HELD_RATE_TOLERANCE))
+      bench_error("the other channels lost rate while one transmit region was full");
+    if (held_port_waits > 0)
+      bench_error($sformatf("client_tx_ready held %0d words of the full channel %0d at the port", held_port_waits, HELD_CHANNEL));
+
+    // The port may take a word for a full region and then hold every channel behind it
+    if (port_waits > 0)
+      bench_error($sformatf("client_tx_ready held %0d words at the port while the framer followed the space report", port_waits));
+    if (tx_queued(HELD_CHANNEL) == 0 || last_report_blocks[HELD_CHANNEL] != 0)
+      bench_error($sformatf("channel %0d words are not waiting at the framer behind a full region", HELD_CHANNEL));
+
+    // Give the slots back, to the credit checker first, because a refresh it missed would fail a burst
+    for (int slot = HELD_CHANNEL; slot < SLOTS; slot += CHANNELS) begin
+      credits.tx_calendar[slot] = HELD_CHANNEL;
+      configure(REG_TX_CALENDAR + slot, HELD_CHANNEL, slot + CHANNELS >= SLOTS);
+    end
+    held_channel = -1;
+    tx_use_space = 0;
+    feeding = 0;
+    tx_drop_unstarted();
   endtask
 
   // Review finding R2: bursts ending in every lane phase, then idle pairs
@@ -1535,6 +1892,195 @@ module kotka_spi4_tb;
     if (rx_board.lost_packets == 0) bench_error("overflow beyond LOOPMAX lost no packet");
     expect_drained("channel 21 beyond LOOPMAX");
     expect_clean_counters(REG_RX_REGION_FULL);
+  endtask
+
+  // Far end of the reset count run: the bench's own transmitter. It sends plain markers only, and
+  // each packet as one burst of whole blocks. Bursts planned for a cycle stand for blocks granted
+  // before the reset of the block, and go out whatever the block reports. Other data waits for
+  // the credits of the block's good frames, each refreshed by the channel's first slot.
+  bit far_on = 0;
+  longint far_index = 0;
+  bit [17:0] far_words[$];
+  bit [15:0] far_acc = 0;
+  bit [1:0] far_eops = 0;
+  int far_rr = 0;
+  int far_credit[CHANNELS];
+  int far_waiting[CHANNELS];
+  int far_sent[CHANNELS];
+  longint far_plan_cycle[$];
+  int far_plan_channel[$];
+  int far_plan_blocks[$];
+
+  function automatic void far_control(bit payload, bit sop, int channel);
+    bit [15:0] word = {payload, far_eops, sop, channel[7:0], 4'hF};
+    word[3:0] = dip4_fold(rotate_left(far_acc) ^ word);
+    far_acc = 0;
+    far_eops = 0;
+    far_words.push_back({1'b1, K28_4, 1'b0, 8'h00});
+    far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
+  endfunction
+
+  function automatic void far_burst(int channel, int blocks);
+    byte unsigned bytes[$];
+    far_control(1, 1, channel);
+    for (int index = 0; index < 16 * blocks; index++) bytes.push_back($urandom % 256);
+    for (int index = 0; index < 8 * blocks; index++) begin
+      bit [15:0] word = {bytes[2 * index], bytes[2 * index + 1]};
+      far_acc = rotate_left(far_acc) ^ word;
+      far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
+    end
+    for (int index = 0; index < 2 * blocks; index++) begin
+      bit [63:0] data;
+      for (int part = 0; part < 8; part++) data[63 - 8 * part -: 8] = bytes[8 * index + part];
+      rx_board.add(data, {channel[7:0], index == 0, index == 2 * blocks - 1, 3'b000, 1'b0}, 1, 1, 0, 0);
+    end
+    far_eops = 2'b10;
+    far_sent[channel] += blocks;
+  endfunction
+
+  // Next words: a planned burst that is due, then one on credit, else an idle pair
+  function automatic void far_next_words();
+    if (far_plan_cycle.size() > 0 && far_plan_cycle[0] <= far_index) begin
+      far_burst(far_plan_channel[0], far_plan_blocks[0]);
+      void'(far_plan_cycle.pop_front());
+      void'(far_plan_channel.pop_front());
+      void'(far_plan_blocks.pop_front());
+      return;
+    end
+    for (int step = 0; step < CHANNELS; step++) begin
+      int channel = (far_rr + step) % CHANNELS;
+      if (far_waiting[channel] > 0 && far_credit[channel] > 0) begin
+        int blocks = far_waiting[channel];
+        if (blocks > far_credit[channel]) blocks = far_credit[channel];
+        if (blocks > 4) blocks = 4;
+        far_credit[channel] -= blocks;
+        far_waiting[channel] -= blocks;
+        far_rr = channel + 1;
+        far_burst(channel, blocks);
+        return;
+      end
+    end
+    far_control(0, 0, 0);
+  endfunction
+
+  function automatic bit [39:0] far_cycle();
+    bit [39:0] symbols;
+    if (far_index % ALIGN_PERIOD == 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit rd = rx_line.lane_rd[lane];
+        symbols[10 * lane +: 10] = encode_symbol(K28_5, 1'b1, rd, rd);
+      end
+    end else begin
+      while (far_words.size() < 2) far_next_words();
+      for (int half = 0; half < 2; half++) begin
+        bit [17:0] word = far_words.pop_front();
+        bit rd = rx_line.lane_rd[2 * half];
+        symbols[20 * half +: 10] = encode_symbol(word[16:9], word[17], rd, rd);
+        rd = rx_line.lane_rd[2 * half + 1];
+        symbols[20 * half + 10 +: 10] = encode_symbol(word[7:0], word[8], rd, rd);
+      end
+    end
+    far_index++;
+    return symbols;
+  endfunction
+
+  // Credits from the frames that the block sends
+  function automatic void far_frame(frame_record frame);
+    bit refreshed[CHANNELS];
+    if (!far_on) return;
+    if (frame.framing_only || !frame.good) begin
+      for (int channel = 0; channel < CHANNELS; channel++) far_credit[channel] = 0;
+      return;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) refreshed[channel] = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int channel = status_rule.rx_calendar[slot];
+      if (channel < CHANNELS && !refreshed[channel]) begin
+        refreshed[channel] = 1;
+        far_credit[channel] = frame.slots[slot] == STARVING ? status_rule.maxburst1 :
+                              frame.slots[slot] == HUNGRY ? status_rule.maxburst2 : 0;
+      end
+    end
+  endfunction
+
+  // Design review D3: after rst_n, blocks that the far end was granted before the reset still
+  // arrive. Channel 2 receives a whole region of them, channel 6 twelve blocks and channel 9
+  // eight, spread over the first 900 cycles after lock while the client holds off, and channels
+  // 2, 6, 9 and 12 have data waiting for new grants. Every channel must stay SATISFIED until the
+  // reset count is dropped or its blocks have come, and no region may overflow.
+  localparam int RESET_COUNT_HOLD = 2600;
+  int pre_reset_blocks = BLOCKS;
+
+  task automatic run_reset_count();
+    int channels[3] = '{2, 6, 9};
+    int cycles[9] = '{50, 100, 150, 300, 350, 400, 600, 650, 900};
+    int owners[9] = '{2, 6, 9, 2, 6, 9, 2, 6, 2};
+    bit [31:0] full;
+    longint released;
+    longint start;
+    void'($value$plusargs("pre_reset_blocks=%d", pre_reset_blocks));
+    $display("%t rst_n while a far end still holds blocks granted before it", $realtime);
+    loopback = 0;
+    line_delay = 0;
+    line_cycles.delete();
+    turns_on = 0;
+    tx_loopback_expect = 0;
+    follow_stream_ready = 0;
+    rx_ready_setting = 0;
+    expect_no_framing = 0;
+    for (int channel = 0; channel < 256; channel++) rx_board.lossy[channel] = 0;
+    status_rule.enabled = 1;
+    apply_reset();
+    released = lane_cycle;
+    lane_cycles(8);
+    far_words.delete();
+    far_acc = 0;
+    far_eops = 0;
+    far_index = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      far_credit[channel] = 0;
+      far_waiting[channel] = 0;
+      far_sent[channel] = 0;
+    end
+    foreach (cycles[index]) begin
+      far_plan_cycle.push_back(cycles[index]);
+      far_plan_channel.push_back(owners[index]);
+      far_plan_blocks.push_back(4);
+    end
+    if (pre_reset_blocks > BLOCKS) begin
+      far_plan_cycle.push_back(950);
+      far_plan_channel.push_back(2);
+      far_plan_blocks.push_back(pre_reset_blocks - BLOCKS);
+    end
+    foreach (channels[index]) far_waiting[channels[index]] = 8;
+    far_waiting[12] = 8;
+    far_on = 1;
+
+    // The lanes carried no symbols from the release until the far end started
+    lane_cycles(200);
+    reg_write(REG_CODE_ERRORS, 0);
+    reg_write(REG_DISP_ERRORS, 0);
+
+    // Hold the client off past the end of the reset count and the grants that follow it
+    wait (lane_cycle >= released + RESET_COUNT_HOLD);
+    reg_read(REG_RX_REGION_FULL, full);
+    $display("blocks received with the client holding off: channel 2 %0d, 6 %0d, 9 %0d, 12 %0d; RX_REGION_FULL %0d",
+             far_sent[2], far_sent[6], far_sent[9], far_sent[12], full);
+    $display("first grant sent at cycle %0d after the release, the reset count ends between %0d and %0d",
+             status_rule.first_grant, status_rule.reset_count_end[0], status_rule.reset_count_end[1]);
+    if (full != 0) bench_error($sformatf("%0d bursts overflowed a region after reset", full));
+    if (status_rule.first_grant < 0 || status_rule.first_grant > status_rule.reset_count_end[1] + 2 * 4 * FRAME_BYTES + 96)
+      bench_error("no grant soon after the end of the reset count");
+    if (far_sent[12] == 0) bench_error("channel 12 was never granted after the reset count ended");
+    rx_ready_setting = 1;
+
+    // The far end sends its waiting data on new grants, and stays on with idle pairs to the end of the run
+    start = lane_cycle;
+    while ((far_waiting[2] > 0 || far_waiting[6] > 0 || far_waiting[9] > 0) && lane_cycle - start < 6000) lane_cycles(16);
+    lane_cycles(200);
+    drain(6000);
+    expect_drained("reset count");
+    expect_clean_counters();
   endtask
 
   // Review finding R6: one channel against one grant a frame, one region in flight and one region a window
@@ -2178,6 +2724,13 @@ module kotka_spi4_tb;
              rx_line.align_cycles, rx_line.bursts_closed, rx_line.framer.good_frames, rx_line.framer.bad_frames);
     status_rule.errors.summary();
     status_rule.summary();
+    $display("transmit space reports checked %0d, widest bench range %0d blocks", reports_checked, worst_space_gap);
+    if (worst_space_lead > 0)
+      $display("transmit space report counted a block free up to %0d lane cycles before its last word left", worst_space_lead);
+    if (reports_checked == 0 && rst_n) bench_error("no transmit space report checked");
+    if (status_rule.first_grant >= 0)
+      $display("status rule: first grant after the last reset sent at transmit line cycle %0d, the reset count ends between %0d and %0d",
+               status_rule.first_grant, status_rule.reset_count_end[0], status_rule.reset_count_end[1]);
     credits.errors.summary();
     tx_line.errors.summary();
     tx_line.framer.errors.summary();
@@ -2204,6 +2757,16 @@ module kotka_spi4_tb;
     ring_rst_n = 1;
   end
 
+  // Status rule checker settings that a run can break on purpose, to see the checker fail
+  initial begin
+    int value;
+    if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
+    if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
+    if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
+    if ($value$plusargs("space_region_blocks=%d", value)) space_region = value;
+    held_overfill = $test$plusargs("held_overfill");
+  end
+
   initial begin
     ring_trace = $test$plusargs("ring_trace");
     client_trace = $test$plusargs("client_trace");
@@ -2220,9 +2783,15 @@ module kotka_spi4_tb;
       "errors": run_directed("errors");
       "status_phase": run_status_phase();
       "packets": run_packets();
-      "credit": run_credit();
+      "credit": begin
+        run_credit();
+        run_reset_count();
+      end
       "one_channel": run_one_channel();
-      "dip2": run_dip2();
+      "dip2": begin
+        run_dip2();
+        check_lost_status_byte();
+      end
       "resets": run_resets();
       default: bench_error({"unknown test ", test_name});
     endcase
