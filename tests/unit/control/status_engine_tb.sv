@@ -108,10 +108,13 @@ module status_engine_tb;
     end
   end
 
-  // Model of the receive status rule, run at every byte the engine forms
+  // Model of the receive status rule, run at every qtr edge
   // The period length follows cfg_loopmax one qtr cycle late and is taken at
-  // each period end. A decision in the last cycle of a period sees all five
-  // counts and its grant goes to the new count, as in the engine.
+  // each period end. A decision reads the counts as they stand at the start
+  // of its cycle, so a block that arrived since the last qtr edge is counted
+  // both as stored and as outstanding. Every edge then takes at most one
+  // arrival off the oldest count that is not 0, drops the oldest count at a
+  // period end and adds the grant to the newest count, as in the engine.
   localparam int PERIODS       = 5;
   localparam int RESET_QUARTER = (1536 + 111) / 16;
 
@@ -122,7 +125,6 @@ module status_engine_tb;
   bit         period_end = 1'b0;
   int         counts [CHANNELS][PERIODS];
   int         seen [CHANNELS];
-  bit         updated [CHANNELS];
   int         granted [CHANNELS];
   bit         decided [CHANNELS];
   int         decision [CHANNELS];
@@ -134,7 +136,9 @@ module status_engine_tb;
   int         grants = 0;
   int         repeats = 0;
   int         retirements = 0;
-  int         spills = 0;
+  int         ordered = 0;
+  int         backlogs = 0;
+  int         double_counts = 0;
   int         clamps = 0;
   int         wraps = 0;
   int         drops = 0;
@@ -150,6 +154,10 @@ module status_engine_tb;
 
   function automatic int arrived_of(input int channel);
     return int'(rx_arrived_blocks[ARRIVED_WIDTH*channel +: ARRIVED_WIDTH]);
+  endfunction
+
+  function automatic int pending_of(input int channel);
+    return (arrived_of(channel) - seen[channel] + ARRIVED_WRAP) % ARRIVED_WRAP;
   endfunction
 
   function automatic int outstanding_of(input int channel);
@@ -171,40 +179,44 @@ module status_engine_tb;
         counts[c][i] = (i == PERIODS - 1) ? BLOCKS : 0;
       end
       seen[c] = 0;
-      updated[c] = 0;
       granted[c] = 0;
       decided[c] = 0;
       decision[c] = 2;
     end
   endfunction
 
-  // Take the arrivals since the last update off the counts, oldest first
-  function automatic void take_off(input int channel);
-    int arrivals;
-    arrivals = (arrived_of(channel) - seen[channel] + ARRIVED_WRAP) % ARRIVED_WRAP;
-    if (arrivals > 0 && outstanding_of(channel) > 0) begin
-      retirements++;
-      if (arrived_of(channel) < seen[channel]) begin
-        wraps++;
+  // Take one arrival off the oldest count that is not 0
+  function automatic void take_one(input int channel);
+    int held;
+    if (pending_of(channel) == 0) begin
+      return;
+    end
+    if (pending_of(channel) > 1) begin
+      backlogs++;
+    end
+    held = 0;
+    for (int i = 0; i < PERIODS; i++) begin
+      if (counts[channel][i] > 0) begin
+        held++;
       end
-      if (arrivals > outstanding_of(channel)) begin
-        clamps++;
-      end
+    end
+    if (held > 1) begin
+      ordered++;
+    end
+    if (held == 0) begin
+      clamps++;
     end
     for (int i = 0; i < PERIODS; i++) begin
-      if (arrivals >= counts[channel][i]) begin
-        arrivals -= counts[channel][i];
-        if (counts[channel][i] > 0 && arrivals > 0 && i < PERIODS - 1 && counts[channel][i+1] > 0) begin
-          spills++;
-        end
-        counts[channel][i] = 0;
-      end else begin
-        counts[channel][i] -= arrivals;
-        arrivals = 0;
+      if (counts[channel][i] > 0) begin
+        counts[channel][i]--;
+        retirements++;
+        break;
       end
     end
-    seen[channel] = arrived_of(channel);
-    updated[channel] = 1;
+    seen[channel] = (seen[channel] + 1) % ARRIVED_WRAP;
+    if (seen[channel] == 0) begin
+      wraps++;
+    end
   endfunction
 
   function automatic int decide(input int channel);
@@ -220,8 +232,10 @@ module status_engine_tb;
     end
 
     // Grant by the free blocks that are not yet promised
-    take_off(channel);
     outstanding = outstanding_of(channel);
+    if (pending_of(channel) > 0 && outstanding > 0) begin
+      double_counts++;
+    end
     if (period_end && counts[channel][0] > 0) begin
       end_decisions++;
     end
@@ -252,13 +266,11 @@ module status_engine_tb;
     return status;
   endfunction
 
-  // End the period, then add the grants of this byte to the newest counts
+  // Take one arrival off, end the period, then add the grants of this byte
   function automatic void update_counts();
     for (int c = 0; c < CHANNELS; c++) begin
+      take_one(c);
       if (period_end) begin
-        if (!updated[c]) begin
-          take_off(c);
-        end
         if (counts[c][0] > 0) begin
           drops++;
           for (int i = 1; i < PERIODS; i++) begin
@@ -275,7 +287,6 @@ module status_engine_tb;
       end
       counts[c][PERIODS-1] += granted[c];
       granted[c] = 0;
-      updated[c] = 0;
     end
   endfunction
 
@@ -333,7 +344,7 @@ module status_engine_tb;
     end
   end
 
-  // Compare the engine's count rows with the model after every edge
+  // Compare the engine's count rows and totals with the model after every edge
   int count_mismatches = 0;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rows
@@ -346,6 +357,11 @@ module status_engine_tb;
             check(1'b0, $sformatf("channel %0d count %0d is %0d, expected %0d, %0d qtr cycles after reset",
                                   c, i, dut.u_sender.g_channel[c].row_count[i], counts[c][i], qtr_time - reset_at));
           end
+        end
+        if (int'(dut.u_sender.g_channel[c].row_total) != outstanding_of(c)) begin
+          count_mismatches++;
+          check(1'b0, $sformatf("channel %0d total is %0d, expected %0d, %0d qtr cycles after reset",
+                                c, dut.u_sender.g_channel[c].row_total, outstanding_of(c), qtr_time - reset_at));
         end
       end
     end
@@ -561,8 +577,9 @@ module status_engine_tb;
     arriving = 1'b1;
     repeat (33 * 30) @(negedge clk_qtr);
     compare_sent("arrivals");
-    check(retirements > 50 && spills > 0 && clamps > 0 && wraps > 0,
-          $sformatf("model saw %0d retirements, %0d reaching a newer count, %0d clamped, %0d wrapped", retirements, spills, clamps, wraps));
+    check(retirements > 50 && ordered > 0 && backlogs > 0 && double_counts > 0 && clamps > 0 && wraps > 0,
+          $sformatf("model saw %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d dropped, %0d wrapped",
+                    retirements, ordered, backlogs, double_counts, clamps, wraps));
 
     // Drop counts with blocks left while newer grants are counted
     $display("status_engine_tb: arrivals with short periods");
@@ -620,8 +637,8 @@ module status_engine_tb;
     repeat (10) @(negedge clk_qtr);
     compare_sent("lock loss");
     check(restarts >= 2, $sformatf("model saw %0d frames cut by framing only", restarts));
-    $display("status_engine_tb: %0d grants, %0d repeats, %0d retirements, %0d reaching a newer count, %0d clamped, %0d wrapped, %0d drops, %0d with newer grants, %0d decisions at a period end, %0d arrival events",
-             grants, repeats, retirements, spills, clamps, wraps, drops, granted_drops, end_decisions, arrival_events);
+    $display("status_engine_tb: %0d grants, %0d repeats, %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d arrivals dropped, %0d wrapped, %0d drops, %0d with newer grants, %0d decisions at a period end, %0d arrival events, %0d count mismatches",
+             grants, repeats, retirements, ordered, backlogs, double_counts, clamps, wraps, drops, granted_drops, end_decisions, arrival_events, count_mismatches);
 
     // Receive good frames until sync
     $display("status_engine_tb: receive and regain sync");
