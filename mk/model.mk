@@ -17,11 +17,11 @@ MODEL_CHECK1 := MODEL_BUILD=$(MODEL_BUILD) MODEL_TIME_LIMIT=900 MODEL_THREADS=1 
 MODEL_MSG  := $(MODEL_DIR)/flow_message.m
 MODEL_PIPE := $(MODEL_DIR)/flow_pipeline.m
 MODEL_MSG_WHAT  := no overflow, ownership, order, committed <= region, accounting, reservation, credit lifetime, idle STARVING bound, AG EF STARVING, no deadlock
-MODEL_PIPE_WHAT := no overflow, ownership, order, committed <= region, accounting, reservation, credit lifetime, AG EF STARVING, no deadlock
+MODEL_PIPE_WHAT := no overflow, ownership, order, committed <= region, accounting, reservation, take-off lag, credit lifetime, AG EF STARVING, no deadlock
 MODEL_FAILS := message_perslot message_idle8 message_noerrors_idle6 message_busy8 \
                pipeline_early pipeline_newest pipeline_noreset pipeline_grantfirst pipeline_dropfirst \
                pipeline_debitwins pipeline_sincegrant pipeline_bypass pipeline_lastslot \
-               pipeline_claim_newest pipeline_claim_bypass pipeline_claim_early
+               pipeline_claim_newest pipeline_claim_bypass pipeline_claim_early pipeline_claim_lag
 
 .PHONY: model model-tools
 
@@ -50,22 +50,23 @@ model: model-tools
 	  echo "model: message_beyond: counterexample written to $(MODEL_CASE)"; \
 	else bad=1; fi; \
 	$(MODEL_CHECK) pipeline         $(MODEL_PIPE) pass ''                  ''            '$(MODEL_PIPE_WHAT)' || bad=1; \
-	$(MODEL_CHECK) pipeline_rtlorder $(MODEL_PIPE) pass ''                 'RTLORDER=1'  '$(MODEL_PIPE_WHAT), the RTL order in the last cycle of a period' || bad=1; \
+	$(MODEL_CHECK) pipeline_rtlorder $(MODEL_PIPE) pass ''                 'RTLORDER=1'  '$(MODEL_PIPE_WHAT), the RTL order in the last cycle of a period (decision on the counts at the start of the cycle)' || bad=1; \
 	$(MODEL_CHECK) pipeline_ppipe2  $(MODEL_PIPE) pass ''                  'PPIPE=2 LIVE=0' 'safety alone, two pipeline stages' || bad=1; \
 	$(MODEL_CHECK) pipeline_caldup  $(MODEL_PIPE) pass ''                  'CALDUP=1'    'both slots name channel 0, decided once' || bad=1; \
-	$(MODEL_CHECK) pipeline_perslot $(MODEL_PIPE) pass ''                  'CALDUP=1 PERSLOT=1' 'every slot evaluated while arrivals are taken off' || bad=1; \
+	$(MODEL_CHECK) pipeline_perslot $(MODEL_PIPE) pass ''                  'CALDUP=1 PERSLOT=1' 'every slot evaluated while arrivals are taken off one a cycle' || bad=1; \
 	$(MODEL_CHECK1) pipeline_early   $(MODEL_PIPE) fail 'region overflow'  'DROP_EARLY=1' 'four counts, a grant dropped at exactly the window' || bad=1; \
 	$(MODEL_CHECK1) pipeline_newest  $(MODEL_PIPE) fail 'region overflow'  'NEWEST_FIRST=1' 'arrivals taken off the newest count first' || bad=1; \
 	$(MODEL_CHECK1) pipeline_noreset $(MODEL_PIPE) fail 'region overflow'  'NORESET=1'   'no region count after reset' || bad=1; \
 	$(MODEL_CHECK1) pipeline_grantfirst $(MODEL_PIPE) fail 'region overflow' 'GRANT_FIRST=1' 'a grant in the last cycle of a period counted in the old period' || bad=1; \
-	$(MODEL_CHECK1) pipeline_dropfirst $(MODEL_PIPE) fail 'region overflow' 'DROP_FIRST=1' 'the oldest count dropped before the arrivals are taken off' || bad=1; \
+	$(MODEL_CHECK1) pipeline_dropfirst $(MODEL_PIPE) fail 'region overflow' 'DROP_FIRST=1' 'the oldest count dropped before the take-off of its cycle' || bad=1; \
 	$(MODEL_CHECK1) pipeline_debitwins $(MODEL_PIPE) fail 'credit lifetime' 'DEBIT_WINS=1' 'same-cycle debit overwriting the refresh' || bad=1; \
-	$(MODEL_CHECK1) pipeline_sincegrant $(MODEL_PIPE) fail 'region overflow' 'SINCEGRANT=1' 'arrivals counted since the grant' || bad=1; \
+	$(MODEL_CHECK1) pipeline_sincegrant $(MODEL_PIPE) fail 'region overflow' 'SINCEGRANT=1' 'an arrival taken off every cycle until a grant' || bad=1; \
 	$(MODEL_CHECK1) pipeline_bypass  $(MODEL_PIPE) fail 'region overflow'  'ARR_BYPASS=1' 'a same-cycle arrival taken off before free sees it' || bad=1; \
 	$(MODEL_CHECK1) pipeline_lastslot $(MODEL_PIPE) fail 'region overflow' 'CALDUP=1 LASTSLOT=1' 'loop bound measured from the last slot' || bad=1; \
 	$(MODEL_CHECK1) pipeline_claim_newest $(MODEL_PIPE) fail 'accounting' 'NEWEST_FIRST=1 CLAIM=1' 'that accounting fails on newest-first take-off' || bad=1; \
 	$(MODEL_CHECK1) pipeline_claim_bypass $(MODEL_PIPE) fail 'reservation' 'ARR_BYPASS=1 CLAIM=1' 'that reservation fails on a same-cycle bypass' || bad=1; \
 	$(MODEL_CHECK1) pipeline_claim_early $(MODEL_PIPE) fail 'committed' 'DROP_EARLY=1 CLAIM=2' 'that committed <= region fails on an early drop' || bad=1; \
+	$(MODEL_CHECK1) pipeline_claim_lag $(MODEL_PIPE) fail 'lag' 'SINCEGRANT=1 CLAIM=3' 'that the lag check fails on arrivals that stay pending' || bad=1; \
 	for v in $(MODEL_FAILS); do \
 	  awk -f $(MODEL_DIR)/trace2txt.awk $(MODEL_BUILD)/$$v.log > $(MODEL_BUILD)/$$v.trace.txt; done; \
 	if [ $$bad -ne 0 ]; then echo "model: FAILED (a model that must pass failed, or a variant that must fail passed)"; exit 1; fi; \

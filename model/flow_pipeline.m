@@ -4,7 +4,7 @@
 -- parameters are the inputs of that cycle (client reads, the link delivering
 -- a block, B's scheduler choice, a corrupted frame).  All state is held in
 -- the tables of the design: B's credit table, A's five period counts and
--- arrived count per channel, the period counter, A's decisions of the frame,
+-- pending arrivals per channel, the period counter, A's decisions of the frame,
 -- A's fill table, the status byte register, B's status slot buffer, the
 -- B->A data path (B's transmit queue and the link, one block per cycle) and
 -- A's pin->buffer pipeline registers.  A second rule resets A.  See the guide
@@ -15,14 +15,17 @@
 --     it refreshes the credit of every slot in slot order (good frame) or
 --     zeroes all credits (bad frame);
 --   A forms the status byte of cycle x; at a channel's first slot in the
---     frame it takes the arrivals counted as of the start of x off the
---     counts, oldest first, and decides on the fill as of the start of x
---     (blocks in the pipeline are not counted); a later slot of the channel
---     repeats that status;
---   if x is the last cycle of a period, every channel takes its arrivals off
---     the same way, drops its oldest count and starts a new one; the grant of
---     a decision in x goes to the new count, and the decision sees the four
---     remaining counts;
+--     frame it decides on the fill and the counts as of the start of x
+--     (blocks in the pipeline are not counted, and a block written in x-1 is
+--     counted both in the fill and in the counts); a later slot of the
+--     channel repeats that status;
+--   every channel with an arrival not yet taken off takes one block off its
+--     oldest count that is not 0 (an arrival that finds every count at 0 is
+--     dropped), so a block written in x-1 comes off in x;
+--   if x is the last cycle of a period, every channel then drops its oldest
+--     count and starts a new one; the grant of a decision in x goes to the
+--     new count; without RTLORDER the decision of that cycle comes after the
+--     take-off and the drop and sees the four remaining counts;
 --   B's scheduler reads the credit as of the start of x, sends a burst of n
 --     blocks and debits n; a refresh of the same channel in x wins;
 --   the link delivers at most one block to A's pins; A's pipeline shifts;
@@ -34,7 +37,8 @@
 --
 -- Switches (the make target generates variants by rewriting these lines):
 --   RTLORDER   1: in the last cycle of a period the decision sees all five
---                 counts, and its grant goes to the new count (the RTL).
+--                 counts as of the start of the cycle, and its grant goes to
+--                 the new count (the RTL).
 --   GRANT_FIRST 1: in the last cycle of a period the grant goes to the old
 --                 newest count, which then shifts with it.           must fail
 --   DROP_EARLY 1: four counts, so the oldest is dropped one period early.
@@ -42,16 +46,17 @@
 --   NEWEST_FIRST 1: arrivals are taken off the newest count first.  must fail
 --   NORESET    1: all counts are 0 after reset.                     must fail
 --   DROP_FIRST 1: at a period end the oldest count is dropped before the
---                 arrivals are taken off.                           must fail
+--                 cycle's take-off.                                 must fail
 --   DEBIT_WINS 1: a same-cycle debit overwrites the refresh.         must fail
 --   CLAIM      1: claim committed, accounting and reservation in a variant
---                 too; 2: claim committed alone.
+--                 too; 2: claim committed alone; 3: claim the lag alone.
 --   LIVE       0: leave out the liveness properties (safety alone).
 --   CALDUP     1: both slots name channel 0.
 --   PERSLOT    1: every slot is evaluated (no per-frame decision).
 --   LASTSLOT   1: the loop bound is measured from the channel's last slot
 --                 in the frame, not from the slot that decided it.
---   SINCEGRANT 1: the arrived count is cleared only by a grant.
+--   SINCEGRANT 1: an arrival stays pending after its take-off and is
+--                 cleared only by a grant, so it comes off every cycle.
 --   ARR_BYPASS 1: the evaluation also takes off a block written in the same
 --                 cycle, while free is as of the start of the cycle.
 
@@ -116,7 +121,7 @@ var
   -- A
   fill     : array [ch_t] of 0..REGION;
   count    : array [ch_t] of array [cnt_t] of 0..REGION;   -- blocks granted in each of the last periods
-  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written since the counts were last updated
+  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written and not yet taken off the counts
   left     : 0..PERIOD-1;                    -- cycles left in the period after this one
   dec      : array [ch_t] of st_t;           -- status decided in this frame, kept until the channel's last slot
   fpos     : pos_t;                          -- byte of the status frame A forms this cycle
@@ -180,21 +185,6 @@ begin
   return n;
 end;
 
--- Take n arrivals off the counts of c, oldest first, each stopping at 0
-procedure take_off(c: ch_t; n: 0..MAXSEQ+1);
-var rest: 0..MAXSEQ+1; i: cnt_t;
-begin
-  rest := n;
-  for k: cnt_t do
-    if NEWEST_FIRST = 1 then i := NCOUNT - 1 - k; else i := k; endif;
-    if rest >= count[c][i] then
-      rest := rest - count[c][i]; count[c][i] := 0;
-    else
-      count[c][i] := count[c][i] - rest; rest := 0;
-    endif;
-  endfor;
-end;
-
 -- Drop the oldest count of c and start a new one
 procedure shift(c: ch_t);
 begin
@@ -204,8 +194,31 @@ begin
   count[c][NCOUNT-1] := 0;
 end;
 
--- A's status rule (one channel) on the counts with the arrivals taken off;
--- returns the status, and the grant through g for the caller to add.
+-- Take one block off the oldest count of c that is not 0
+procedure take_block(c: ch_t);
+var done: boolean; i: cnt_t;
+begin
+  done := false;
+  for k: cnt_t do
+    if NEWEST_FIRST = 1 then i := NCOUNT - 1 - k; else i := k; endif;
+    if !done & count[c][i] > 0 then
+      count[c][i] := count[c][i] - 1; done := true;
+    endif;
+  endfor;
+end;
+
+-- Take the oldest pending arrival of c off, after the drop with DROP_FIRST
+procedure update(c: ch_t; ends: boolean);
+begin
+  if ends & DROP_FIRST = 1 then shift(c); endif;
+  if arr[c] > 0 then
+    take_block(c);
+    if SINCEGRANT = 0 then arr[c] := arr[c] - 1; endif;
+  endif;
+end;
+
+-- A's status rule (one channel) on the counts as they stand; returns the
+-- status, and the grant through g for the caller to add.
 function evaluate(c: ch_t; var g: 0..MB1): st_t;
 var free: 0..REGION; outst: 0..NCOUNT*REGION;
 begin
@@ -374,13 +387,13 @@ begin
     slot := fpos - 1; channel := cal(slot);
     if PERSLOT = 1 | first(slot) then
       if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
-        if pst[PPIPE-1].ch = channel then bypass := 1; endif;
+        if pst[PPIPE-1].ch = channel then bypass := 1; take_block(channel); endif;
       endif;
-      if ends & DROP_FIRST = 1 then shift(channel); endif;
-      take_off(channel, arr[channel] + bypass);
-      if SINCEGRANT = 0 then arr[channel] := 0; endif;
-      updated[channel] := true;
-      if ends & RTLORDER = 0 & GRANT_FIRST = 0 & DROP_FIRST = 0 then shift(channel); endif;
+      if ends & RTLORDER = 0 & GRANT_FIRST = 0 & !updated[channel] then
+        update(channel, ends);
+        if DROP_FIRST = 0 then shift(channel); endif;
+        updated[channel] := true;
+      endif;
       sreg := evaluate(channel, g);
       if ends & GRANT_FIRST = 1 then
         count[channel][NCOUNT-1] := count[channel][NCOUNT-1] + g;
@@ -396,15 +409,14 @@ begin
   endif;
   fpos := (fpos + 1) % FLEN;
 
-  -- end the period: arrivals as of the start of the cycle, oldest count dropped
+  -- take one arrival as of the start of the cycle off, end the period, add the grants
   for c: ch_t do
-    if ends then
-      if !updated[c] then
-        if DROP_FIRST = 1 then shift(c); endif;
-        take_off(c, arr[c]);
-        if SINCEGRANT = 0 then arr[c] := 0; endif;
+    if !updated[c] then
+      update(c, ends);
+      if ends & GRANT_FIRST = 1 then
+        count[c][NCOUNT-1] := count[c][NCOUNT-1] + gnt[c]; gnt[c] := 0;
       endif;
-      if !(updated[c] & RTLORDER = 0 & GRANT_FIRST = 0) & DROP_FIRST = 0 then shift(c); endif;
+      if ends & DROP_FIRST = 0 then shift(c); endif;
     endif;
     count[c][NCOUNT-1] := count[c][NCOUNT-1] + gnt[c];
   endfor;
@@ -534,7 +546,7 @@ invariant "data order: blocks of a channel in flight are in send order"
 
 -- Claimed only where the rule is kept as specified, unless CLAIM is set.
 invariant "committed blocks (stored + in flight) never exceed the region"
-  VARIANT > 0 & CLAIM = 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+  VARIANT > 0 & (CLAIM = 0 | CLAIM = 3) | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
 
 invariant "accounting: the counts cover arrived, in-flight and grantable blocks"
   VARIANT > 0 & CLAIM != 1
@@ -543,6 +555,9 @@ invariant "accounting: the counts cover arrived, in-flight and grantable blocks"
 invariant "reservation: stored + counts - arrived never exceeds the region"
   VARIANT > 0 & CLAIM != 1
   | forall c: ch_t do fill[c] + total(c) <= REGION + arr[c] endforall;
+
+invariant "lag: an arrival is taken off in the cycle after its write"
+  SINCEGRANT = 1 & CLAIM != 3 | forall c: ch_t do arr[c] <= 1 endforall;
 
 invariant "credit lifetime: a credit never outlives one frame after its slot"
   forall c: ch_t do credit[c] = 0 | cage[c] <= CREDLIFE endforall;
