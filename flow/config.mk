@@ -163,5 +163,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 # ECO on the routed design
 export ECO_SRAM_CLOCK_PINS = clk0 clk1
 export ECO_SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export ECO_SCAN_IN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
   sky130_fd_sc_hd__fill_8

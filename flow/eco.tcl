@@ -34,6 +34,20 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before the SRAM clock pins"
 
+# Delay the scan inputs at their first flops
+# In shift mode a scan_in port reached its first flop 0.015 ns inside the hold
+# requirement at ff on extracted parasitics (run 33), since the shift hold
+# repair after the tree sees only placement estimates. A delay cell before
+# each first flop costs nothing against the 40 ns shift period.
+set scan_in_loads [get_pins [all_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]
+foreach pin $scan_in_loads {
+  set iterm [$block findITerm [get_full_name $pin]]
+  lappend touched [[$iterm getNet] getName]
+  insert_buffer -buffer_cell $::env(ECO_SCAN_IN_DELAY_CELL) -load_pins $pin \
+    -buffer_name eco_scan_in_delay -net_name eco_scan_in_delay
+}
+puts "ECO: [llength $scan_in_loads] $::env(ECO_SCAN_IN_DELAY_CELL) before the first scan flops"
+
 # Legalize and reroute what changed
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
