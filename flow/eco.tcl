@@ -39,11 +39,35 @@ puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before the SRAM clock pins"
 # requirement at ff on extracted parasitics (run 33), since the shift hold
 # repair after the tree sees only placement estimates. A delay cell before
 # each first flop costs nothing against the 40 ns shift period.
-set scan_in_loads [get_pins [all_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]
-foreach pin $scan_in_loads {
-  set iterm [$block findITerm [get_full_name $pin]]
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *__diode_* $master]} continue
+    if {[string match *__buf_* $master] || [string match *__clkbuf_* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend loads {*}[buffered_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set scan_in_loads {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]]} continue
+  lappend scan_in_loads {*}[buffered_loads [$bterm getNet]]
+}
+foreach iterm $scan_in_loads {
   lappend touched [[$iterm getNet] getName]
-  insert_buffer -buffer_cell $::env(ECO_SCAN_IN_DELAY_CELL) -load_pins $pin \
+  insert_buffer -buffer_cell $::env(ECO_SCAN_IN_DELAY_CELL) \
+    -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
     -buffer_name eco_scan_in_delay -net_name eco_scan_in_delay
 }
 puts "ECO: [llength $scan_in_loads] $::env(ECO_SCAN_IN_DELAY_CELL) before the first scan flops"
