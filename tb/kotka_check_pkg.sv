@@ -467,6 +467,13 @@ package kotka_check_pkg;
     int free_fault = 0;
     int judge_delay = 120;
 
+    // An arrival comes off the counts at the first clk_qtr edge after it reaches the buffer, so
+    // one block can count as stored and as outstanding at a decision. Seen from the sent byte,
+    // that block can be any one seen up to take_off_delay cycles before: the formation and the
+    // buffer pipeline (decide_delay), line_skew to the pins, one lane cycle to the sampling edge
+    // and one clk_qtr cycle of unknown phase.
+    int take_off_delay = 96 + 8 + 1 + 4;
+
     // The periods start when the qtr domain leaves reset, which the bench places between
     // start_early and start_late transmit line cycles after the release of rst_n.
     int start_early = 4;
@@ -650,22 +657,27 @@ package kotka_check_pkg;
 
     // Most the counts can hold at a decision sent at a cycle: only the drops that surely came
     // before it, grants placed at their sending, and blocks taken off as soon as the bench sees
-    // them, before any drop, where they may be spent on a count about to go
+    // them, before any drop, where they may be spent on a count about to go. The last block seen
+    // within take_off_delay of the sent byte stays on the counts.
     function int outstanding_most(int channel, longint now);
       int left[$];
       int head = 0;
       int dropped = 0;
       int next_arrival = 0;
       int next_grant = 0;
+      int last_arrival = epoch_arrivals[channel].size();
       int total = 0;
       left.push_back(base_most);
       while (next_arrival < epoch_arrivals[channel].size() && epoch_arrivals[channel][next_arrival] < epoch)
         next_arrival++;
+      while (last_arrival > 0 && epoch_arrivals[channel][last_arrival - 1] > now) last_arrival--;
+      if (last_arrival > next_arrival && epoch_arrivals[channel][last_arrival - 1] > now - take_off_delay)
+        last_arrival--;
       forever begin
         longint arrival_time = now + 1;
         longint grant_time = now + 1;
         longint drop_time = now + 1;
-        if (next_arrival < epoch_arrivals[channel].size()) arrival_time = epoch_arrivals[channel][next_arrival];
+        if (next_arrival < last_arrival) arrival_time = epoch_arrivals[channel][next_arrival];
         if (next_grant < grants[channel].size()) grant_time = grants[channel][next_grant].cycle;
         if (dropped == 0) drop_time = base_drop_late;
         else if (dropped <= next_grant) drop_time = grants[channel][dropped - 1].drop_late;
@@ -772,9 +784,9 @@ package kotka_check_pkg;
       if (status != FRAMING && !(status == STARVING ? can_starve : status == HUNGRY ? can_hunger : can_satisfy)) begin
         refused[status]++;
         errors.report($sformatf(
-            "slot %0d for channel %0d at cycle %0d %s with free less outstanding %0d to %0d, outstanding %0d to %0d",
+            "slot %0d for channel %0d at cycle %0d %s with free less outstanding %0d to %0d, outstanding %0d with %0d arrived to %0d with %0d arrived",
             index, channel, cycle, status == STARVING ? "STARVING" : status == HUNGRY ? "HUNGRY" : "SATISFIED",
-            margin_low, margin_high, least, most));
+            margin_low, margin_high, least, arrived_low, most, arrived_high));
       end
 
       decision_cycles[channel].push_back(cycle);
