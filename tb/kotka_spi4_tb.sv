@@ -1483,11 +1483,8 @@ module kotka_spi4_tb;
     if (worst > 12) bench_error($sformatf("receive latency %0d clk_half cycles, the limit is 12", worst));
   endtask
 
-  // Loopback runs. With fill set, tx_enable is written 0 just after the reset and the client TX
-  // port is fed while the link comes up.
-  longint fill_start_cycle = 0;
-
-  task automatic start_loopback(bit fill = 0);
+  // Loopback runs
+  task automatic start_loopback();
     loopback = 1;
     sender_on = 0;
     tx_loopback_expect = 1;
@@ -1496,11 +1493,6 @@ module kotka_spi4_tb;
     expect_no_framing = 0;
     turns_on = 1;
     apply_reset();
-    if (fill) begin
-      reg_write(REG_CONTROL, 0);
-      feeding = 1;
-      fill_start_cycle = lane_cycle;
-    end
     wait_link();
     expect_flow_defaults();
     clear_counters();
@@ -1565,6 +1557,8 @@ module kotka_spi4_tb;
     longint cycles;
     longint start;
     set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
+    start_cycle_counts();
+    start_loopback();
     feed_channels_first = 0;
     feed_channels_count = CHANNELS;
     feed_min = 512;
@@ -1573,13 +1567,12 @@ module kotka_spi4_tb;
     feed_depth = 2;
 
     // Fill every transmit region before sending, so that client TX takes only what leaves on the line.
-    // The fill runs while the link comes up, with tx_enable at 0 from just after the reset.
-    start_cycle_counts();
-    start_loopback(1);
+    // The fill follows the link bring-up, as the rate measurement is defined.
+    reg_write(REG_CONTROL, 0);
+    feeding = 1;
     start = lane_cycle;
     while (!tx_regions_full() && lane_cycle - start < 4000) lane_cycles(16);
-    $display("%t transmit regions filled in %0d lane cycles from the start of the fill", $realtime,
-             lane_cycle - fill_start_cycle);
+    $display("%t transmit regions filled in %0d lane cycles", $realtime, lane_cycle - start);
     if (!tx_regions_full()) bench_error("transmit regions not filled with tx_enable at 0");
     reg_write(REG_CONTROL, 1);
 
