@@ -46,4 +46,58 @@ layout keeps the tree builder's tree and misses the insertion targets at ss.
 Tree builder's tree, routed
 ---------------------------
 
-@@STOCK@@
+Commit 0831d68 (the tree builder's tree, the placement groups and the new
+RTL) first failed one item:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed
+     fail hold/shift/ff_n40C_1v95: -0.015438 ns (at least 0), scan_in[5] to
+          u_tx_buffer.skid_data[30]$_DFFE_PP_/SCD; 1 of 34130 endpoints miss
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+
+The shift hold repair after the tree sees placement estimates only, and the
+routed port path came 15 ps short. The ECO on the routed database now puts a
+dlygate4sd3_1 before the first flop of each chain, found by tracing the
+scan_in nets through their buffers (commit a7cdfa4, 8 cells). With it, slack
+passed 48 of 48 items, electrical 19 of 19, antenna and routing all items.
+The project's clock report on that run's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+     - Target
+   * - Insertion, clk_lane
+     - 6.19 (missed)
+     - 3.37
+     - 2.21
+     - 3.5
+   * - Insertion, clk_half, clk_qtr, SRAM pins
+     - 6.34, 6.18, 6.41 (missed)
+     - 3.42, 3.35, 3.47
+     - 2.24, 2.20, 2.26
+     - 4.0
+   * - Skew within lane, half, qtr
+     - 0.12, 0.39, 0.17
+     - 0.07, 0.17, 0.11
+     - 0.06, 0.11, 0.08
+     - 0.6
+   * - Skew SRAM pins to half, lane to half, lane to qtr
+     - 0.46, 0.18, 0.08
+     - 0.21, 0.10, 0.06
+     - 0.12, 0.08, 0.05
+     - 0.6
+   * - Worst clock pin slew
+     - -
+     - 0.106
+     - -
+     - 0.15
+
+Hold buffers are 0.57% of the cell area. The closing run (run 34) is made
+from this flow.
