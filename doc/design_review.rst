@@ -142,8 +142,9 @@ each was settled in the kotka-spi4 interface document as below.
        (client_tx_space_channel, client_tx_space_blocks), and a framer that
        follows the counting rule of the section Client TX port never offers
        a word that does not fit, so a full channel waits alone.
-     - test=space (every report against the bench's count, one channel held
-       with a full region while the others keep their rate)
+     - transmit space report check in every run, and the held-channel
+       phase of test=workload (one channel full and held, the others at
+       2,923 Mb/s)
    * - C3
      - One DIP-2 error can overflow a region, because a corrupted frame's
        statuses are applied or an old credit outlives LOOPMAX.
@@ -200,8 +201,8 @@ the scan outputs gated with scan_en. The scan output gate held.
        The workload run rose from 2,849 to 2,902 Mb/s (run 32), because the
        grants left unspent while tx_enable was 0 had held every channel at
        HUNGRY.
-     - pipeline model (five counts, must-fail variants), test=workload,
-       status rule checker in every loopback run
+     - pipeline model (dropped early and newest-first variants must fail),
+       test=workload, status rule checker in every loopback run
    * - D2
      - A channel with two calendar slots is granted once, but the far end
        applies the frame over 32 qtr cycles, spends the credit of the first
@@ -218,8 +219,9 @@ the scan outputs gated with scan_en. The scan output gate held.
      - Fixed. After reset the newest count of every channel holds a whole
        region, so every channel is SATISFIED until that count is dropped or
        the blocks arrive.
-     - test=resets (statuses after rst_n, blocks of old grants arriving
-       after it), pipeline model
+     - reset-count phase of test=credit (blocks granted before a reset
+       arrive after it, RX_REGION_FULL stays 0), status rule checker,
+       pipeline model (no-reset-count variant must fail), control unit test
    * - D4
      - With an idle pair between bursts, the last word and its close go out
        at the idle control word, and the next burst's open needs an entry of
@@ -257,8 +259,8 @@ the scan outputs gated with scan_en. The scan output gate held.
      - minor
      - Fixed. A byte with the pattern of a frame start inside a frame ends
        the frame as bad and starts the next one.
-     - test=dip2 (one status byte dropped on the loopback path, one DIP-2
-       error), control unit test
+     - lost-byte phase of test=dip2 (one status byte dropped on the
+       loopback path, one DIP-2 error), control unit test
 
 Review of the closure changes
 -----------------------------
@@ -385,7 +387,7 @@ model's, not the design's.
      - Fixed in the text: client_tx_ready is a register, a word that does
        not fit waits in the port's register, and the port then takes one
        more word before ready falls.
-     - test=space
+     - held-channel phase of test=workload
    * - E14
      - The edges that the framer's counting rule names were ambiguous, and
        a testbench could not check the report exactly.
@@ -393,7 +395,7 @@ model's, not the design's.
      - Fixed in the text: r is the edge at which the framer samples the
        report, which counts blocks taken by words taken at r - 3 or earlier
        and blocks freed before r - 1.
-     - test=space
+     - transmit space report check in every run
    * - E15
      - A word with sop on a channel whose packet is still open was not
        specified on the transmit side.
@@ -406,7 +408,7 @@ model's, not the design's.
      - The report's values in reset and after it were not given.
      - minor
      - Fixed in the text: 0 in reset, and the first report names channel 0.
-     - test=space
+     - transmit space report check in every run
    * - E17
      - MaxBurst2 = 0 reports HUNGRY with no credit, and a MaxBurst above the
        region is never granted.
