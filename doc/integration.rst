@@ -24,11 +24,35 @@ scan_clk   25 MHz      the scan shift clock, used only in shift mode
 
 You do not supply clk_half or clk_qtr. The block divides clk_lane by 2 and
 by 4 with clock gates, and the divided clocks start with the first lane
-cycle after rst_n is released. Insertion delay from the clk_lane pin is at
-most 3.5 ns to the lane registers and 4.0 ns to the divided registers. The
-Liberty models include it. The current layout meets this at the typical and
-fast corners but not at ss, where the trees reach 5.8 ns (lane) and 6.1 ns
-(half), so budget your side of the ports with the models' figures.
+cycle after rst_n is released. The targets for insertion delay from the
+clk_lane pin are 3.5 ns to the lane registers and 4.0 ns to the divided
+registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
+between the lane and divided registers that exchange data. The layout meets
+the skew targets at every corner and the insertion targets at tt and ff, but
+not at ss. Balance the chip's clk_lane tree against these measured figures
+(the latest register of each clock, from the clk_lane pin, on the extracted
+parasitics of run 34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_lane registers
+     - @@LANE@@
+   * - clk_half registers
+     - @@HALF@@
+   * - clk_qtr registers
+     - @@QTR@@
+   * - SRAM clock pins
+     - @@SRAM@@
+
+The Liberty models hold the insertion of each corner in their arcs. The
+lane inputs must so be held about 4 ns after the clk_lane edge at ss and
+1.5 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
+ring node, and scan_clk every register in shift mode.
 
 In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
 to 1, every flop shifts on scan_clk through eight chains (scan_in[7:0] to

@@ -336,3 +336,23 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - -
      - -
      - 31-calendar-padding.rst
+   * - 32
+     - 2341a2c, b3adbaf
+     - synthesis, testbench workload run
+     - -3.22 (ideal, no repair)
+     - -510
+     - -
+     - -
+     - -
+     - -
+     - 32-grant-periods.rst
+   * - 33
+     - a3e4d55 with the trunk, 0831d68, a7cdfa4
+     - GDS, sign-off of slack, clocks, electrical, routing and antenna
+     - +0.262 (trunk)
+     - 0
+     - +0.061 (trunk)
+     - 21 tracks
+     - 0
+     - -
+     - 33-closing-rehearsals.rst
