@@ -1,7 +1,7 @@
 #!/bin/sh
 # Lint and run the control unit tests
-cd "$(dirname "$0")/../../.."
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+. "$(dirname "$0")/../unit.sh"
+cd "$root"
 build=build/unit/control
 mkdir -p $build
 failed=""
@@ -19,12 +19,9 @@ done
 # Build and run each testbench with the kit's functional models
 for bench in ${*:-clock_reset_tb reg_ring_tb status_engine_tb}; do
   echo "run $bench"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-      --timescale 1ns/1ps -Mdir $build/$bench --top-module $bench -o $bench \
-      $cells/primitives.v $cells/sky130_fd_sc_hd.v \
+  if ! build_bench $build/$bench $bench --timescale 1ns/1ps $kit_models \
       rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_mux.sv rtl/sync_2ff.sv rtl/ring_*.sv rtl/status_*.sv \
-      rtl/reg_ring.sv rtl/clock_reset.sv tests/unit/control/$bench.sv > $build/$bench.build.log 2>&1; then
-    tail -20 $build/$bench.build.log
+      rtl/reg_ring.sv rtl/clock_reset.sv tests/unit/control/$bench.sv; then
     failed="$failed build_$bench"
     continue
   fi
