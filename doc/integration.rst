@@ -339,8 +339,8 @@ Routing over the block
 Route over the block on met5 only, between its supply straps. met1 to met4
 are obstructed over the whole outline, because the block's signals use all
 four and its met4 grid runs between the SRAMs. On met5 the block has nothing
-but its straps, 1.6 um wide at a pitch of 27.2 um with VDD and VSS
-alternating, which leaves gaps of 25.6 um. Wires in these gaps couple to the
+but its straps, 1.6 um wide, one every 13.6 um with VSS and VDD in turn,
+which leaves gaps of 12.0 um. Wires in these gaps couple to the
 block's met4 signals, and the block's SPEF does not include that, so keep
 clocks and long parallel runs out of them.
 
@@ -445,15 +445,54 @@ fill that you add on met1 to met4 inside its outline.
 Known limits
 ------------
 
-@@LIMITS@@
+These are the limits and misses of the release that you must know:
+
+- Insertion delay at ss misses its targets (table in the section Clocks).
+  Balance the chip's clk_lane tree to the measured figures.
+- The payload rate of 2,900 Mb/s each way is met with traffic on all 32
+  channels in both directions (the workload run), with a margin of a few
+  Mb/s that depends on the packet mix. With this block's transmit side idle,
+  or with traffic on fewer channels, the rate was not measured, and a cycle
+  model of the loop gave less (design review E1 and E2). The figures hold at
+  CHANNELS = 32 only.
+- A word for a full transmit region holds the client TX port for every
+  channel. Follow the counting rule of the section Transmit space report.
+- A reset of this block alone with settings other than the reset values
+  needs the order given in the section Resets (design review E10).
+- A grant that the far end leaves unspent can stay counted while the
+  channel's later grants are spent in full, so the channel stays HUNGRY
+  (design review E19). A status byte corrupted into the pattern of a frame
+  start fails two frames (E11).
+- In scan capture, registers behind clock gates load at every scan_clk
+  edge, as the section Clocks describes. No test patterns were generated.
+- On the RTL before the period counts, the testbench's one-channel rate
+  nearly doubled when clk_ring stopped between ring accesses (308 against
+  601 Mb/s at seed 1). With the period counts it is 583 Mb/s with clk_ring
+  running, and the stopped-clock case was not run again.
+- 700 back-to-back idle pairs that fail DIP-4 made the block count 358
+  spacing errors, which the register table does not list. The cause was not
+  found.
+- The Liberty models' setup and hold arcs hold the block's 5% derate, and
+  their clock-to-output arcs do not, as the section Hand-off views says.
+- The SRAM timing views are typical only, so paths through the SRAMs are
+  estimates at ss and ff.
+- The block has no metal fill, and its density was not checked.
 
 Power
 -----
 
-Supplies are on met5. Connect the chip's met5 rails at both ends of each of
-the block's met5 straps, on the west and east edges. The block keeps its own
-static drop within 2% per rail from those points, with 4 mW for each SRAM.
-Your grid's drop up to those points adds to it, so budget it as a separate
-share of the chip's limit. The block's signals use met1 to met4 and its grid
-covers the core on met5, so the chip can route over it only on met5, between
-the straps (see Routing over the block).
+The block has one supply pair, VDD and VSS, at 1.8 V, for the cells and the
+SRAMs alike. Its grid has met1 rails on every row, met4 straps of 1.6 um
+between the SRAMs, and 145 horizontal met5 straps of 1.6 um over the whole
+core, one every 13.6 um, VSS and VDD in turn, centred from y = 19.04 um (VSS)
+to y = 1,977.44 um above the die's lower edge. The met5 straps run to the
+west and east edges of the die, and the LEF gives them as the VDD and VSS
+pins. Connect the chip's met5 rails to both ends of every strap.
+
+@@POWER@@
+
+Budget your grid's drop up to the strap ends as a separate share of the
+chip's limit: the block's own drop, from the strap ends, adds to it. The
+block's signals use met1 to met4 and its grid covers the core on met5, so
+the chip can route over it only on met5, between the straps (see Routing
+over the block).

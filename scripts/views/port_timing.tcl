@@ -3,7 +3,15 @@
 # Load the routed design at one corner, or its model in a wrapper
 set_thread_count $::env(VIEWS_THREADS)
 set source [open $::env(MODEL_SDC)]
-set constraints [split [read $source] "\n"]
+set constraints {}
+set command ""
+foreach line [split [read $source] "\n"] {
+  append command $line "\n"
+  if {[info complete $command]} {
+    lappend constraints [string trimright $command "\n"]
+    set command ""
+  }
+}
 close $source
 set sdc_file $::env(TIMING_TABLE).sdc
 set target [open $sdc_file w]
