@@ -41,17 +41,25 @@ parasitics of run 34):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_lane registers
-     - @@LANE@@
+     - 6.19
+     - 3.37
+     - 2.21
    * - clk_half registers
-     - @@HALF@@
+     - 6.34
+     - 3.42
+     - 2.24
    * - clk_qtr registers
-     - @@QTR@@
+     - 6.18
+     - 3.35
+     - 2.20
    * - SRAM clock pins
-     - @@SRAM@@
+     - 6.41
+     - 3.47
+     - 2.26
 
 The Liberty models hold the insertion of each corner in their arcs. The
-lane inputs must so be held about 4 ns after the clk_lane edge at ss and
-1.5 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
+lane inputs must so be held about 5.0 ns after the clk_lane edge at ss and
+1.8 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
 ring node, and scan_clk every register in shift mode.
 
 In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
@@ -268,8 +276,8 @@ Hand-off views
 
 ``make views`` writes the views into ``build/kotka_spi4/views_out`` from
 the final layout and the parasitics of the last sign-off run, and ``make
-signoff`` runs it after the sign-off. The sizes below are those of run 17,
-made from the layout of run 16.
+signoff`` runs it after the sign-off. The sizes below are those of the views
+of run 34's layout, written at commit a1ad72d.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +290,7 @@ made from the layout of run 16.
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 155.5 MB
+     - 154.5 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -290,37 +298,37 @@ made from the layout of run 16.
        the VDD and VSS pins (written by ``write_abstract_lef``, then
        ``scripts/views/lef_obstructions.py``)
      - all
-     - 157 kB
+     - 167 kB
    * - ``kotka_spi4.v``
      - Scan-inserted netlist of the final layout, with the eight chains, no
        supply pins and no filler or tap cells
      - all
-     - 12.8 MB
+     - 13.5 MB
    * - ``kotka_spi4_ss_100C_1v60.lib``
      - Timing model written by ``write_timing_model`` from the routed design,
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 633 kB
+     - 659 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
-     - 765 kB
+     - 781 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
        (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 127.8 MB
+     - 125.6 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 124.9 MB
+     - 122.9 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
      - all
-     - 6.7 kB
+     - 6.9 kB
    * - ``kotka_spi4_shift.sdc``
      - Scan shift constraints, resolved in the same way
      - all
@@ -365,8 +373,8 @@ single-cycle paths on clk_lane. Give only the client RX outputs the two lane
 cycles of the section Client ports and client_half_phase. With the netlist
 and SPEF instead of the models, time both directions over two lane cycles.
 
-The lane inputs need data held 4.05 ns after the clk_lane edge at the pin at
-ss and 1.51 ns at ff, because the lane registers are clocked that much later
+The lane inputs need data held 4.96 ns after the clk_lane edge at the pin at
+ss and 1.82 ns at ff, because the lane registers are clocked that much later
 through the tree. Balance the SERDES clock to the models' clock tree arcs, or
 the hold budget of the SERDES symbols is missed.
 
@@ -375,28 +383,265 @@ Models against flat timing
 
 Each interface was timed through one port, from or to its clock pin at time
 0, in the routed block with the sign-off SPEF and in the model alone, at the
-same corner. Both runs used the constraints' derates and no clock
-uncertainty. Setup and hold are the time the data must arrive before the
+same corner, with no clock uncertainty. Each arc is given without and with
+the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
-are arrival times at the pin. The figures come from run 17.
+are arrival times at the pin. The figures come from the views of run 34's
+layout, written by ``make views`` at commit a1ad72d.
 
-=================  =====================  =====================  =======  =======  =======  =======
-Interface          Port                   Arc                    ss       ss       ff       ff
-                                                                 model    flat     model    flat
-=================  =====================  =====================  =======  =======  =======  =======
-lane input         serdes_rx_symbols[0]   setup                  -0.113   -0.113   -0.283   -0.283
-lane input         serdes_rx_symbols[0]   hold                    4.046    4.046    1.512    1.512
-lane output        serdes_tx_symbols[0]   clock to output, max    7.300    7.298    2.593    2.592
-lane output        serdes_tx_symbols[0]   clock to output, min    6.598    6.599    2.332    2.332
-client TX input    client_tx_data[0]      setup                  -3.439   -3.439   -1.357   -1.357
-client TX input    client_tx_data[0]      hold                    4.638    4.638    1.737    1.737
-client RX output   client_rx_data[0]      clock to output, max    7.692    7.686    2.710    2.709
-client RX output   client_rx_data[0]      clock to output, min    6.722    6.726    2.376    2.377
-ring input         ring_in_data[0]        setup                   4.757    4.757    1.300    1.300
-ring input         ring_in_data[0]        hold                    0.254    0.254    0.169    0.169
-ring output        ring_out_data[0]       clock to output, max    3.911    3.911    1.392    1.392
-ring output        ring_out_data[0]       clock to output, min    3.533    3.535    1.256    1.257
-=================  =====================  =====================  =======  =======  =======  =======
+.. list-table:: Port arcs in ns, model against flat timing with the same SPEF
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Arc
+     - Corner
+     - Model
+     - Flat
+     - Model less flat
+     - Model, derated
+     - Flat, derated
+     - Model less flat, derated
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - setup
+     - ff_n40C_1v95
+     - -0.506
+     - -0.685
+     - +0.178
+     - -0.506
+     - -0.506
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - setup
+     - ss_100C_1v60
+     - -0.724
+     - -1.249
+     - +0.526
+     - -0.724
+     - -0.724
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - hold
+     - ff_n40C_1v95
+     - 1.815
+     - 1.683
+     - +0.132
+     - 1.815
+     - 1.815
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - hold
+     - ss_100C_1v60
+     - 4.958
+     - 4.587
+     - +0.371
+     - 4.958
+     - 4.958
+     - +0.000
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 2.576
+     - 2.576
+     - +0.001
+     - 2.705
+     - 2.705
+     - +0.001
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 7.357
+     - 7.350
+     - +0.007
+     - 7.725
+     - 7.718
+     - +0.007
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 2.553
+     - 2.554
+     - -0.002
+     - 2.425
+     - 2.427
+     - -0.002
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 7.316
+     - 7.319
+     - -0.003
+     - 6.950
+     - 6.953
+     - -0.003
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - -1.351
+     - -1.485
+     - +0.134
+     - -1.351
+     - -1.351
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ss_100C_1v60
+     - -3.453
+     - -3.834
+     - +0.381
+     - -3.453
+     - -3.453
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 1.746
+     - 1.614
+     - +0.132
+     - 1.746
+     - 1.746
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 4.633
+     - 4.260
+     - +0.373
+     - 4.633
+     - 4.633
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 2.745
+     - 2.745
+     - +0.000
+     - 2.883
+     - 2.882
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 7.732
+     - 7.726
+     - +0.006
+     - 8.119
+     - 8.113
+     - +0.006
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 2.680
+     - 2.680
+     - +0.000
+     - 2.546
+     - 2.546
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 7.559
+     - 7.563
+     - -0.004
+     - 7.181
+     - 7.185
+     - -0.003
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - 0.749
+     - 0.620
+     - +0.130
+     - 0.749
+     - 0.749
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ss_100C_1v60
+     - 3.092
+     - 2.691
+     - +0.401
+     - 3.092
+     - 3.092
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.722
+     - 0.652
+     - +0.070
+     - 0.722
+     - 0.722
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 1.779
+     - 1.587
+     - +0.192
+     - 1.779
+     - 1.779
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.588
+     - 1.587
+     - +0.000
+     - 1.667
+     - 1.667
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 4.400
+     - 4.401
+     - -0.001
+     - 4.620
+     - 4.621
+     - -0.002
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.539
+     - 1.539
+     - +0.000
+     - 1.462
+     - 1.462
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 4.254
+     - 4.256
+     - -0.002
+     - 4.042
+     - 4.044
+     - -0.002
 
 The models agree with the block's own timing within 6 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
@@ -417,13 +662,28 @@ location after a first global placement, so their order is the layout's.
 
    * - Chain
      - Flops
-   @@CHAIN_ROWS@@
+   * - 0 (ring tree)
+     - 194
+   * - 1 (half tree)
+     - 2,578
+   * - 2 (qtr tree)
+     - 1,690
+   * - 3 (lane tree)
+     - 1,377
+   * - 4 (half tree)
+     - 2,579
+   * - 5 (half tree)
+     - 2,579
+   * - 6 (half tree)
+     - 2,579
+   * - 7 (half tree)
+     - 2,579
 
 To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
-to load a pattern, @@LONGEST@@ scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (make final-scan-flush, @@FLUSH@@).
+to load a pattern, 2,579 scan_clk cycles. The chains were flushed on the
+final netlist in the simulator (make final-scan-flush, run 34, 7,782 shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
 resets pass their pins straight through, and every clock gate is open, as
@@ -489,7 +749,11 @@ to y = 1,977.44 um above the die's lower edge. The met5 straps run to the
 west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
-@@POWER@@
+In the workload run, with the activity that the testbench gives, the block
+draws 96.0 mW at the typical corner, 53.7 mW of it in the eight SRAMs and
+15.3 mW in the clock network. The static drop from the strap ends is 0.60 mV
+on the worse rail, 0.033% of 1.8 V, so the block takes under a fiftieth of a
+2% drop budget (run 34).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The

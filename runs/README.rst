@@ -7,7 +7,7 @@ functional mode unless the cell says otherwise; from run 09 on they are
 sign-off's figures on extracted parasitics. Overflow is global route's, in
 tracks over the capacity that the layer adjustments leave. DRC is the
 router's count, and the deck's where it ran. A dash means the stage did not
-produce the figure. ``runs/signoff.csv`` holds the main figures of run 16, as
+produce the figure. ``runs/signoff.csv`` holds the main figures of run 34, as
 ``signoff run signoff/kotka_spi4.toml --record`` wrote them, and the
 sign-off's record check compares later runs with it. Runs 21 to 31 stopped at
 global route, and their WNS and TNS are the flow's own figures on estimated
@@ -356,3 +356,23 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0
      - -
      - 33-closing-rehearsals.rst
+   * - 34
+     - 42a7002 (views at a1ad72d)
+     - whole sign-off, SIGNOFF PASS; clock report fails at ss
+     - +0.091
+     - 0
+     - +0.130 (shift +0.089)
+     - 21 tracks
+     - 0, deck clean
+     - 918,191
+     - 34-closing-signoff.rst
+   * - 35
+     - 42a7002
+     - release 1.0 (run 34)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35-release-1.0.rst

@@ -1,18 +1,31 @@
 name,figure,value
-kotka_spi4,bench_one_channel_mbps,308
+kotka_spi4,bench_one_channel_mbps,583
 kotka_spi4,bench_rx_latency_half_cycles,10
-kotka_spi4,bench_rx_payload_mbps,2855
-kotka_spi4,bench_tx_payload_mbps,2849
-kotka_spi4,cell_area_um2,869987
+kotka_spi4,bench_rx_payload_mbps,2910
+kotka_spi4,bench_tx_halves_align,18
+kotka_spi4,bench_tx_halves_idle_could_send,28
+kotka_spi4,bench_tx_halves_idle_could_send_long,0
+kotka_spi4,bench_tx_halves_idle_no_sender,0
+kotka_spi4,bench_tx_halves_idle_pairs,28
+kotka_spi4,bench_tx_halves_pads,6
+kotka_spi4,bench_tx_halves_payload,18200
+kotka_spi4,bench_tx_halves_payload_pairs,1188
+kotka_spi4,bench_tx_halves_window,19440
+kotka_spi4,bench_tx_payload_mbps,2902
+kotka_spi4,bench_tx_status_frames,18
+kotka_spi4,bench_tx_status_hungry,409
+kotka_spi4,bench_tx_status_satisfied,33
+kotka_spi4,bench_tx_status_starving,134
+kotka_spi4,cell_area_um2,918191
 kotka_spi4,core_area_um2,6.28728e+06
 kotka_spi4,die_area_um2,6.34195e+06
 kotka_spi4,excepted_endpoints,4840
 kotka_spi4,exceptions,11
-kotka_spi4,hold_slack_ns,0.106763
+kotka_spi4,hold_slack_ns,0.088607
 kotka_spi4,max_delays_ns,10
 kotka_spi4,period_ns,10.288
-kotka_spi4,power_mw,91.6189
-kotka_spi4,setup_slack_ns,0.114754
-kotka_spi4,synth_cells,57601
-kotka_spi4,timed_endpoints,77784
-kotka_spi4,wire_length_um,4.86192e+06
+kotka_spi4,power_mw,96.0093
+kotka_spi4,setup_slack_ns,0.091228
+kotka_spi4,synth_cells,62082
+kotka_spi4,timed_endpoints,81216
+kotka_spi4,wire_length_um,4.9343e+06
