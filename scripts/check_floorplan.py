@@ -6,6 +6,10 @@ import fnmatch
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "scan_flush"))
+from chains import ClockTrees, Connectivity, trace  # noqa: E402
 
 # Utilization window after placement: 48% at the floorplan, plus up to six
 # points for taps, port buffers and placement repair.
@@ -30,8 +34,6 @@ PORT_TABLE = [
     ("bottom", "centre", [("clk_lane", 0), ("rst_n", 0), ("scan_clk", 0), ("test_mode", 0), ("scan_en", 0),
                           ("scan_in", 8), ("scan_out", 8)]),
 ]
-BUFFER_MASTERS = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
-INVERTER_MASTERS = re.compile(r"__(inv|clkinv|bufinv)")
 
 
 def read_config(path):
@@ -314,131 +316,52 @@ def main():
     scan_masters = settings["SCAN_TWINS"].split()[1::2]
     flops = {name for name, item in components.items()
              if re.sub(r"_\d+$", "", item["master"]) in scan_masters}
-    drivers = {}
-    loads = defaultdict(list)
-    pin_net = {}
+    netlist = Connectivity()
+    for name, item in components.items():
+        netlist.masters[name] = item["master"]
     for net_name, net in design["nets"].items():
         for inst, pin in net["terms"]:
             if inst == "PIN":
                 continue
-            pin_net[(inst, pin)] = net_name
-            direction = directions.get(components[inst]["master"], {}).get(pin, "INPUT")
-            if direction == "OUTPUT":
-                drivers[net_name] = (inst, pin)
+            netlist.pins[inst][pin] = net_name
+            if directions.get(components[inst]["master"], {}).get(pin, "INPUT") == "OUTPUT":
+                netlist.drivers[net_name] = (inst, pin)
             else:
-                loads[net_name].append((inst, pin))
-    port_nets = {name: pin["net"] for name, pin in signal_pins.items()}
-
-    def is_scan_out_gate(inst):
-        """The AND gate that passes a chain's end to its scan_out in shift only."""
-        if not re.search(r"__and2_\d+$", components[inst]["master"]) or not pin_net.get((inst, "X")):
-            return False
-        net_name = pin_net.get((inst, "B"))
-        inverted = False
-        while net_name is not None and net_name != port_nets.get("scan_en"):
-            driver = drivers.get(net_name)
-            if driver is None:
-                return False
-            master = components[driver[0]]["master"]
-            if INVERTER_MASTERS.search(master):
-                inverted = not inverted
-            elif not BUFFER_MASTERS.search(master):
-                return False
-            net_name = pin_net.get((driver[0], "A"))
-        return net_name is not None and not inverted
-
-    def reach(net_name):
-        """Loads of a net through buffers and inverters, each with its inversion."""
-        found = []
-        todo = [(net_name, False)]
-        seen = set()
-        while todo:
-            current, inverted = todo.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in loads[current]:
-                master = components[inst]["master"]
-                if INVERTER_MASTERS.search(master) and pin_net.get((inst, "Y")):
-                    todo.append((pin_net[(inst, "Y")], not inverted))
-                elif BUFFER_MASTERS.search(master) and pin_net.get((inst, "X")):
-                    todo.append((pin_net[(inst, "X")], inverted))
-                elif pin == "A" and is_scan_out_gate(inst):
-                    todo.append((pin_net[(inst, "X")], inverted))
-                else:
-                    found.append((inst, pin, inverted))
-            found.extend(("PIN", p, inverted) for p, n in port_nets.items() if n == current)
-        return found
+                netlist.loads[net_name].append((inst, pin))
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["net"] is None:
+            continue
+        if pin["net"] != name:
+            netlist.aliases[name].append(pin["net"])
+            netlist.aliases[pin["net"]].append(name)
+        (netlist.outputs if name.startswith("scan_out[") else netlist.inputs).add(name)
 
     roots = settings["SCAN_CLOCK_ROOTS"].split()
     root_pairs = list(zip(roots[0::2], roots[1::2]))
-    tree_cache = {}
+    trees = ClockTrees(netlist, [pattern for _, pattern in root_pairs])
 
     def clock_tree(inst):
-        net_name = pin_net.get((inst, "CLK"))
-        path = []
-        tree = None
-        while net_name is not None and tree is None:
-            if net_name in tree_cache:
-                tree = tree_cache[net_name]
-                break
-            path.append(net_name)
-            driver = drivers.get(net_name)
-            if driver is None:
-                break
-            cell = driver[0]
-            tree = next((t for t, pattern in root_pairs if fnmatch.fnmatchcase(cell, pattern)), None)
-            master = components[cell]["master"]
-            if tree is None:
-                if "dlclkp" in master:
-                    net_name = pin_net.get((cell, "CLK"))
-                elif BUFFER_MASTERS.search(master) or INVERTER_MASTERS.search(master):
-                    net_name = pin_net.get((cell, "A"))
-                else:
-                    net_name = None
-        for visited in path:
-            tree_cache[visited] = tree
-        return tree
+        root, _ = trees.root(netlist.pins[inst].get("CLK", ""))
+        return next((t for t, pattern in root_pairs if fnmatch.fnmatchcase(root, pattern)), None)
 
     chain_count = int(settings["SCAN_CHAINS"])
     sync_pattern = settings["SCAN_SYNC_FIRST_STAGE"]
     chained = set()
     chains = []
     for index in range(chain_count):
-        start = port_nets.get("scan_in[%d]" % index)
-        chain = []
-        ended = False
-        net_name = start
-        problem = None
-        while net_name is not None:
-            targets = reach(net_name)
-            next_flops = [(inst, inverted) for inst, pin, inverted in targets if pin == "SCD"]
-            outputs = [inverted for inst, pin, inverted in targets if (inst, pin) == ("PIN", "scan_out[%d]" % index)]
-            if outputs:
-                ended = True
-                if outputs[0]:
-                    problem = "scan_out[%d] is inverted" % index
-            if ended or not next_flops:
-                break
-            if len(next_flops) > 1:
-                problem = "net %s feeds %d scan inputs" % (net_name, len(next_flops))
-                break
-            flop, inverted = next_flops[0]
-            if inverted:
-                problem = "the scan input of %s is inverted" % flop
-                break
-            if flop in chained:
-                problem = "%s is on a chain twice" % flop
-                break
-            chained.add(flop)
-            chain.append(flop)
-            net_name = pin_net.get((flop, "Q"))
-        trees = sorted(set(str(clock_tree(flop)) for flop in chain))
-        chains.append((index, chain, trees))
-        detail = "%d flops on the %s tree" % (len(chain), "/".join(trees))
-        if problem is None and not ended:
-            problem = "does not reach scan_out[%d]" % index
-        if problem is None and len(trees) != 1:
+        traced, output_inverted, problems = trace(netlist, trees, index)
+        chain = [name for name, _, _ in traced]
+        chained.update(chain)
+        chain_trees = sorted(set(str(clock_tree(flop)) for flop in chain))
+        chains.append((index, chain, chain_trees))
+        detail = "%d flops on the %s tree" % (len(chain), "/".join(chain_trees))
+        problem = problems[0] if problems else None
+        inverted = [name for name, flop_inverted, _ in traced if flop_inverted]
+        if problem is None and inverted:
+            problem = "the scan input of %s is inverted" % inverted[0]
+        if problem is None and output_inverted:
+            problem = "scan_out[%d] is inverted" % index
+        if problem is None and len(chain_trees) != 1:
             problem = "mixes clock trees"
         if problem is None and chain and fnmatch.fnmatchcase(chain[-1], sync_pattern):
             problem = "ends on the synchronizer stage %s" % chain[-1]
