@@ -335,34 +335,37 @@ total                    3.50 ns   4.00 ns
 
 The mux and the three gates sit at the clk_lane pin on the south edge, where
 the trunk starts. Each gate drives one stem buffer for each region that its
-registers occupy (south channel, middle band, north channel). The stem drives
-the trunk to an inverter in the middle of the region, which drives an
-inverter at each of at most four taps. The trunk nets are routed on met3 and
-met4 at twice the width and spacing, and the tree builder builds only below
-the taps.
+sinks occupy (south channel, middle band, north channel). The stem drives
+the trunk to an inverter in the middle of the region, with a buffer halfway
+on a stem over 1,500 um (the north channel), and the middle inverter drives
+an inverter at each of at most four taps. A tap has one tap net for the row
+gates and one for the registers and the SRAM pins. The trunk nets and every
+clock net over 400 um are routed on met3 and met4 at twice the width and
+spacing, and the tree builder builds only below the taps.
 
-A tap has up to three tap nets: one for the row gates, one for the wide row
-gates and one for the other registers and the SRAM pins. A row gate is wide
-when it has more than 16 registers or they span more than 100 um, and it
-then drives them through a clkbuf_16, because the slew at tt would
-otherwise pass 0.15 ns. The tree builder does not balance one tap net
-against another, so the registers behind wide gates come last. Delay
+Every row gate is a sdlclkp_4 placed amid its registers. One sdlclkp_4
+reaches 0.15 ns of slew at tt at about 0.05 pF, which is eight registers
+within about 90 um. The placement groups spread the registers of some gates
+(a transmit channel's 21 state registers lie up to 1 mm apart, a calendar
+row's eight up to 430 um), so a gate whose registers form more than one such
+cluster is cloned, and each copy takes the gate's clock, enable and test
+enable and sits amid its own cluster. The copies add no stage to the path,
+where a buffer per cluster added 0.4 to 1.2 ns at ss (runs 19 and 36).
+
+The tree builder does not balance one tap net against another. Delay
 buffers ahead of the early taps, and then ahead of the early leaves of the
 tap trees, bring every half and qtr register near the latest one and every
-lane register near it less 0.45 ns, so that the lane registers keep within
-0.6 ns of the divided registers that they exchange data with.
+lane register near it less 0.3 ns, so that the lane registers keep within
+0.6 ns of the divided registers that they exchange data with. The number of
+buffers is rounded down, so that no tap or leaf ends after the latest.
 
-The closing layout does not use this trunk. Routed and extracted (run 33), it
-met the insertion targets' structure but left the row gates' output nets at
-up to 1.4 ns of slew at ss and 567 register clock pins over the 0.15 ns limit
-at tt, both sign-off failures, and there was no time left to give the row
-gates trees of their own. The flow therefore builds the tree with the tree
-builder from the three gates, as up to run 16, and the insertion targets at
-ss stay missed (signoff/pending).
+The tree builder's tree from the three gates, as up to release 1.0, stays
+a flow setting (CLOCK_STRUCTURE = builder). It meets every skew and slew
+target but reaches 6.2 to 6.4 ns of insertion at ss (run 34).
 
 The held-on lane gate stays. Without it the lane tree starts 0.33 ns
 earlier at ss, and the balance would add the same delay back ahead of the
-lane taps, which already carry 0.9 ns of it (run 19).
+lane taps (run 19).
 
 The registers that exchange data between clk_lane and the divided clocks sit
 together at the west end of the middle band, where both trees must meet

@@ -140,13 +140,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # the built tree, so the constraints are read again after it and timing is
 # repaired there.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-# Four delay cells of 0.82 ns at ss and 0.32 ns at ff on the ring mux's scan
-# input make up the 3.5 and 1.4 ns by which the ring tree is shorter in shift.
+# Delay cells of 0.82 ns at ss and 0.32 ns at ff on the ring mux's scan input
+# make up the time by which the ring tree is shorter in shift.
 export RING_MUX_INSTANCE = u_clock_reset.u_ring_mux.u_cell
 export RING_SCAN_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
-export RING_SCAN_DELAY_CELLS = 4
 export CLOCK_PORT = clk_lane
-export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
+
+include $(FLOW_DIR)/clock.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -161,7 +161,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
 # ECO on the routed design
-export ECO_SRAM_CLOCK_PINS = clk0 clk1
 export ECO_SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_2
 export ECO_SCAN_IN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \

@@ -1,18 +1,18 @@
 # Clock tree and clock report
 
-CTS_SCRIPTS = flow/config.mk $(addprefix flow/,clock_tree.tcl cts.tcl padding.tcl shift_hold.tcl load_corners.tcl)
+CTS_SCRIPTS = flow/config.mk flow/clock.mk $(addprefix flow/,clock_tree.tcl clock_trunk.tcl clock_balance.tcl cts.tcl padding.tcl shift_hold.tcl load_corners.tcl)
 CLOCK_REPORT_CORNERS = slow fast typical
 export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 CLOCK_REPORT_DIR = $(BUILD_DIR)/clock_report
 OPENROAD ?= openroad
 
-.PHONY: cts clock-report
+.PHONY: cts clock-report clock-report-groute
 
 cts: $(BUILD_DIR)/cts.odb
 
 # Clock trees, timing repair after them and legalization
 $(BUILD_DIR)/cts.sum: input_sums $(BUILD_DIR)/placed.odb
-	$(call input_sum,$(BUILD_DIR)/placed.odb $(CTS_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call input_sum,$(BUILD_DIR)/placed.odb $(CTS_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION) $(CLOCK_STRUCTURE))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
 	@mkdir -p $(ORFS_RESULTS)
@@ -57,3 +57,12 @@ clock-report: $(CLOCK_REPORT_DEF)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "Clocks: FAIL"; exit 1; fi; \
 	echo "Clocks: PASS"
+
+# Measure the trees on the global route's parasitics
+# The global route writes them for the slow and fast corners only, so the
+# typical corner is estimated from the placement.
+clock-report-groute: $(BUILD_DIR)/groute.def
+	ln -sfn groute_slow.spef $(GROUTE_SPEF_DIR)/$(spef_slow)
+	ln -sfn groute_fast.spef $(GROUTE_SPEF_DIR)/$(spef_fast)
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=$(BUILD_DIR)/groute.def \
+	  CLOCK_REPORT_SPEF_DIR=$(GROUTE_SPEF_DIR) CLOCK_REPORT_DIR=$(BUILD_DIR)/groute_clock_report

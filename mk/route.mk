@@ -1,10 +1,12 @@
 # Routing, filler, GDS
 
 ROUTE_SCRIPTS = flow/config.mk $(addprefix flow/,fastroute.tcl global_route.tcl antenna.tcl padding.tcl)
-ECO_SCRIPTS = flow/config.mk $(addprefix flow/,eco.tcl load_corners.tcl fastroute.tcl global_route.tcl padding.tcl)
+ECO_SCRIPTS = flow/config.mk flow/clock.mk $(addprefix flow/,eco.tcl load_corners.tcl fastroute.tcl global_route.tcl padding.tcl)
 FINAL_SCRIPTS = flow/config.mk scripts/gds_pins.py
 
 .PHONY: groute route eco final
+
+export GROUTE_SPEF_DIR = $(abspath $(BUILD_DIR))/groute_spef
 
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/routed.odb

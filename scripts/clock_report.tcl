@@ -15,6 +15,7 @@ set skew_target [setting CLOCK_SKEW_NS 0.6]
 set crossing_skew_target [setting CLOCK_CROSSING_SKEW_NS 0.6]
 set hold_area_target [setting CLOCK_HOLD_AREA_PCT 8.0]
 set slew_target [setting CLOCK_SLEW_NS 0.150]
+set net_slew_target [setting CLOCK_NET_SLEW_NS 0.750]
 set port_window_share [setting CLOCK_PORT_WINDOW_PCT 2.0]
 set port_window_floor [setting CLOCK_PORT_WINDOW_NS 0.300]
 set hold_patterns [setting HOLD_BUFFER_PATTERNS {hold*}]
@@ -48,6 +49,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   puts "Reading $::env(CLOCK_REPORT_SPEF)"
   read_spef $::env(CLOCK_REPORT_SPEF)
+} elseif {[info exists ::env(CLOCK_REPORT_GUIDES)] && $::env(CLOCK_REPORT_GUIDES) ne ""} {
+  puts "Reading $::env(CLOCK_REPORT_GUIDES)"
+  read_guides $::env(CLOCK_REPORT_GUIDES)
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -167,6 +172,7 @@ if {$shared} {
 puts ""
 puts "SRAM clock pins (ns)"
 set sram_values {}
+set sram_pins {}
 foreach inst [lsort [dict keys $macros]] {
   foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
     set clocks [get_property $pin clocks]
@@ -175,6 +181,7 @@ foreach inst [lsort [dict keys $macros]] {
     set time [latency $pin $clock]
     if {$time eq ""} continue
     lappend sram_values $time
+    lappend sram_pins $pin
     puts [format "  %-48s %-9s %8.3f" [get_full_name $pin] [get_name $clock] $time]
   }
 }
@@ -417,6 +424,40 @@ foreach clock_name $measured_clocks {
 puts ""
 puts [format "Worst clock pin slew: %.3f ns at %s" $worst_slew $worst_slew_pin]
 
+# Measure the slew on every clock net
+# The nets inside the tree (gate outputs, trunk and buffer inputs) are held
+# to the slew limit of the slow corner. They are found by walking back from
+# the register and SRAM clock pins through each driver's clock inputs.
+set worst_net_slew 0.0
+set worst_net_slew_pin ""
+set clock_nets {}
+set pending {}
+foreach clock_name $measured_clocks {
+  lappend pending {*}[dict get $pins_of $clock_name]
+}
+lappend pending {*}$sram_pins
+while {[llength $pending]} {
+  set net [get_nets -quiet -of_objects [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
+  dict set clock_nets [get_full_name $net] 1
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst_net_slew} {
+      set worst_net_slew $slew
+      set worst_net_slew_pin [get_full_name $pin]
+    }
+    if {[get_property $pin direction] eq "output"} {
+      foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {A A0 A1 CLK}} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+}
+puts [format "Worst clock net slew: %.3f ns at %s, %d nets" $worst_net_slew $worst_net_slew_pin [dict size $clock_nets]]
+
 # Judge each figure
 puts ""
 puts "Targets at $corner_name"
@@ -470,6 +511,13 @@ foreach clock_name $measured_clocks {
   if {[dict exists $port_offsets $clock_name]} {
     lassign [dict get $port_offsets $clock_name] worst window
     judge "$clock_name port registers from the mean" $worst $window
+  }
+}
+if {$corner eq "slow"} {
+  if {$worst_net_slew_pin ne ""} {
+    judge "Clock net slew" $worst_net_slew $net_slew_target
+  } else {
+    unmeasured "Clock net slew" "no clock net pins measured"
   }
 }
 if {$corner eq "typical"} {
