@@ -2774,6 +2774,7 @@ module kotka_spi4_tb;
       "spacing": run_directed("spacing");
       "latency": run_latency();
       "dip4": run_directed("dip4");
+      "dip4_burst": run_directed("dip4_burst");
       "errors": run_directed("errors");
       "status_phase": run_status_phase();
       "packets": run_packets();

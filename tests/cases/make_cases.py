@@ -156,7 +156,7 @@ class Case:
             for kind, address, value in self.setup:
                 handle.write("%02X%04X%02X%08X\n" % (kind, address, 0, value))
             handle.write("%016X\n" % 0)
-        print("%-8s %6d cycles %5d words %3d setup entries" % (
+        print("%-10s %6d cycles %5d words %3d setup entries" % (
             self.name, len(symbols), len(self.receiver.output), len(self.setup)))
 
 
@@ -326,6 +326,40 @@ def dip4_limit_runs(writer, hold_cycles=500):
         kind, words, ready, flags = writer.cycles[cycle]
         writer.cycles[cycle] = (kind, words, ready, flags | FLAG_DIP4_OVER)
     writer.idle(200)
+
+
+# Failing idle pairs in a row in the dip4_burst case
+BURST_FAILING_PAIRS = 700
+
+
+def case_dip4_burst():
+    """Idle pairs that fail DIP-4 back to back, with packets open across the run and right after it."""
+    generator = random.Random(15)
+    writer = model.LineWriter(seed=15)
+    preamble(writer, [credit_pattern()])
+
+    # open packets on channels 5 and 12, the second one's burst closed by the first failing pair
+    writer.burst(5, 1, packet_bytes(generator, 64))
+    writer.burst(12, 1, packet_bytes(generator, 48))
+    for _ in range(BURST_FAILING_PAIRS):
+        writer.pair(0, 0, 0, corrupt=lambda word: word ^ 0x0001)
+
+    # a packet whose first burst follows the last failing pair at once
+    writer.burst(9, 1, packet_bytes(generator, 40), end=True)
+    writer.burst(5, 0, packet_bytes(generator, 20), end=True)
+    writer.idle(16)
+    for channel in (5, 9, 12, 20):
+        writer.burst(channel, 1, packet_bytes(generator, 24 + channel), end=True)
+    writer.idle(16)
+    writer.finish(tail=400)
+    case = Case("dip4_burst", writer)
+    case.setup.append((SETUP_WRITE, model.REGISTERS["SYNC"][0], (SYNC_RESET & 0x0FF) | (DIP4_LIMIT << 8)))
+    case.lanes((1, 0, 2, 3), (0, 4, 0, 2))
+    receiver = case.run_model()
+    assert receiver.dip4_run == 0
+    assert receiver.counters["DIP4_ERRORS"] == BURST_FAILING_PAIRS
+    case.expect_counters(receiver)
+    return case
 
 
 def case_errors():
@@ -527,7 +561,7 @@ def codec_vectors(directory):
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else HERE
     codec_vectors(directory)
-    for build in (case_spacing, case_latency, case_dip4, case_errors):
+    for build in (case_spacing, case_latency, case_dip4, case_dip4_burst, case_errors):
         build().write(directory)
     return 0
 
