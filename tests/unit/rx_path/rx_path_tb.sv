@@ -645,6 +645,26 @@ module rx_path_tb;
     end
   end
 
+  // Print the write FIFO lane cycle by lane cycle from the next failed control word
+  // The FIFO takes rx_word's entry one lane cycle after its control word, and
+  // counts an overflow one lane cycle after the write that found it full.
+  bit fifo_trace_armed = 0;
+  int fifo_trace_cycles = 0;
+
+  always @(posedge clk_lane_gated) begin
+    if (fifo_trace_armed && u_rx_word.dip4_fail_now) begin
+      fifo_trace_armed = 0;
+      fifo_trace_cycles = 16;
+    end
+    if (fifo_trace_cycles > 0) begin
+      $display("  cycle +%02d: control word failed %0d, FIFO write %0d, pointers %0d/%0d (%0d of 4), overflow %0d",
+               16 - fifo_trace_cycles, u_rx_word.dip4_fail_now, u_rx_buffer.u_fifo.write,
+               u_rx_buffer.u_fifo.write_pointer, u_rx_buffer.u_fifo.read_pointer,
+               int'(3'(u_rx_buffer.u_fifo.write_pointer - u_rx_buffer.u_fifo.read_pointer)), event_fifo_overflow);
+      fifo_trace_cycles--;
+    end
+  end
+
   always @(posedge clk_half) begin
     if (rst_half_n) begin
       if (event_region_full) region_full_events++;
@@ -1056,6 +1076,30 @@ module rx_path_tb;
     end_case();
   endtask
 
+  // Case 6: idle pairs that fail DIP-4 back to back, with packets open across them
+  task automatic case_failing_idle(input int pairs);
+    $display("case 6: %0d idle pairs in a row that fail DIP-4, two packets open across them", pairs);
+    begin_case("case 6, failing idle pairs back to back");
+    send_queued();
+    reset_counters();
+    send_burst(5, 1, 32, 2'b00);
+    send_burst(12, 1, 24, 2'b00);
+    fifo_trace_armed = 1;
+    for (int pair = 0; pair < pairs; pair++) begin
+      corrupt_next = 1;
+      send_idle();
+    end
+
+    // Open a packet at once after the run, then end the open ones
+    send_burst(9, 1, 20, 2'b10);
+    send_burst(5, 0, 10, 2'b10);
+    send_burst(12, 0, 8, 2'b11);
+    drain("case 6");
+    $display("  %0d DIP-4 failures, FIFO peak %0d of 4, %0d overflow events", dip4_events, fifo_peak,
+             overflow_events);
+    end_case();
+  endtask
+
   initial begin
     int seed;
     int passed;
@@ -1078,6 +1122,7 @@ module rx_path_tb;
     case_errors();
     case_idle_pair(1000, 30);
     case_idle_pair(1000, 2);
+    case_failing_idle(700);
 
     // Again with the other clk_half phase
     reset_in_traffic();
