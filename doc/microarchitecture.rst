@@ -119,11 +119,19 @@ cycles. An idle control word that closes a burst keeps the last word and its
 close until the next control word: a payload control word then takes them
 into its entry with its open, another idle control word writes them alone,
 and a failed one writes them with entry_dip4_fail and opens nothing. This
-keeps a lone open from taking an entry after a single idle pair. An entry without data is written only for a control word that closes
-nothing stored (a burst that lost its words, or an idle control word after
-another) and has something to say: a failed DIP-4, or the close of a burst
-whose every word was dropped. The hold costs at most one lane cycle of
-latency on the first word of a burst.
+keeps a lone open from taking an entry after a single idle pair. An entry
+without data is written only for a control word that closes nothing stored
+(a burst that lost its words, or an idle control word after another) and
+has something to say: a failed DIP-4, or the close of a burst whose every
+word was dropped. The hold costs at most one lane cycle of latency on the
+first word of a burst.
+
+A failed control word that follows another failed one, with no good control
+word between them, writes no entry of its own. No burst can open between the
+two, so the buffer has already marked every open packet at the first one's
+entry. Without this, idle pairs that fail DIP-4 back to back would write an
+entry every lane cycle, twice what the write side retires, and the full FIFO
+would drop every second one. A lock loss always writes its entry.
 
 .. list-table::
    :header-rows: 1

@@ -72,6 +72,7 @@ module rx_word (
   logic        status_seen;
   logic [2:0]  status_cycles;
   logic [3:0]  dip4_run;
+  logic        dip4_fail_written;
 
   // Next state
   logic        control_pending_next;
@@ -112,6 +113,7 @@ module rx_word (
   logic [7:0]  status_now;
   logic        spacing_now;
   logic        control_good_now;
+  logic        dip4_entry_now;
 
   // Per-word decode
   logic [15:0] word;
@@ -408,6 +410,23 @@ module rx_word (
     end
   end
 
+  // Skip the entry of a failed control word that follows a failed one
+  // Nothing opens between the two, so the buffer has marked every open packet
+  // at the first one's entry. Without the skip, failed idle pairs back to back
+  // write an entry every lane cycle, twice what the write FIFO retires.
+  assign dip4_entry_now = dip4_fail_now & (~dip4_fail_written | lock_lost);
+
+  // Remember a written failure until a good control word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dip4_fail_written <= 1'b0;
+    end else if (~lock | control_good_now) begin
+      dip4_fail_written <= 1'b0;
+    end else if (dip4_fail_now) begin
+      dip4_fail_written <= 1'b1;
+    end
+  end
+
   // Update the line state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -481,7 +500,7 @@ module rx_word (
       event_dip4_error <= 1'b0;
       event_spacing_error <= 1'b0;
     end else begin
-      entry_valid <= data_valid_now | close_now | open_now | dip4_fail_now;
+      entry_valid <= data_valid_now | close_now | open_now | dip4_entry_now;
       entry_data_valid <= data_valid_now;
       entry_close <= close_now;
       entry_close_eop <= close_eop_now;

@@ -559,8 +559,10 @@ module rx_front_tb;
     send_idle();
     send_idle();
     run_cycles(40);
+
+    // The second failure in a row writes no entry of its own
     expected_dip4 = 4;
-    expected_fail_entries = 4;
+    expected_fail_entries = 3;
     check_count("DIP-4 events", dip4_events, expected_dip4);
     check_count("dip4_over after two failures in a row", int'(saw_over), 1);
     check_count("dip4_over after a good control word", int'(dip4_over), 0);
