@@ -434,6 +434,20 @@ model's, not the design's.
        leaves the counts once the channel's arrivals fall behind its grants
        for a period. The workload run shows no loss from it (run 32).
      - reference model self-test
+   * - E20
+     - 700 idle pairs in a row whose control words fail DIP-4 made the
+       block count 347 SPACING_ERRORS, although the interface document
+       lists no spacing error for such a stream. Every failed control word
+       wrote a write FIFO entry, one a lane cycle against one retired a
+       clk_half cycle, so the full FIFO dropped every second one. A dropped
+       entry can be the open of the next packet, whose words are then lost
+       (found by the dip4_burst run).
+     - serious
+     - Fixed in rx_word: a failed control word that follows a failed one
+       writes no entry, since nothing opens between them and the buffer
+       has already marked every open packet. One register more. The block
+       has not been synthesized or laid out with the fix.
+     - test=dip4_burst, receive path unit test (case 6)
 
 Any later change to the architecture gets the same review, by a reviewer who
 sees only the requirements and the plan.

@@ -312,8 +312,8 @@ def dip4_limit_runs(writer, hold_cycles=500):
     """A DIP-4 error run one short of DIP4_LIMIT, then one that reaches the limit and stays there.
 
     The cycles from the control word that completes the run to the good one that ends it carry
-    FLAG_DIP4_OVER. Each failing control word carries a burst, because back-to-back failing idle
-    pairs overflow the receive write FIFO (see the testbench README)."""
+    FLAG_DIP4_OVER. Each failing control word carries a dropped burst, so the failures come five
+    lane cycles apart. The dip4_burst case sends them back to back."""
     failing_bursts(writer, DIP4_LIMIT - 1)
     writer.idle(60)
     failing_bursts(writer, DIP4_LIMIT)
