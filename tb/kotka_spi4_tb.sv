@@ -1671,6 +1671,79 @@ module kotka_spi4_tb;
     tx_drop_unstarted();
   endtask
 
+  // One-sided workload, design review E1. This block's transmit side stays idle while the bench's
+  // far end keeps a packet of 512 to 1,024 bytes open on every channel and sends on the credits of
+  // the block's frames alone, in round-robin order after the last channel sent, each burst its
+  // channel's next blocks up to 4 and up to its credit, as the block's own scheduler does. The
+  // window is the workload's, opened when the far end starts its load.
+  task automatic run_workload_one_sided();
+    longint cycles;
+    longint start;
+    $display("%t one-sided workload: transmit side idle, far end at full load on all %0d channels", $realtime, CHANNELS);
+    set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
+    loopback = 0;
+    sender_on = 0;
+    line_delay = 0;
+    line_cycles.delete();
+    tx_loopback_expect = 0;
+    follow_stream_ready = 0;
+    rx_ready_setting = 1;
+    expect_no_framing = 0;
+    turns_on = 1;
+    status_rule.enabled = 1;
+    apply_reset();
+    far_reset();
+    lane_cycles(8);
+    far_status_on = 1;
+    far_on = 1;
+    wait_link();
+    expect_flow_defaults();
+    clear_counters();
+    expect_no_framing = 1;
+
+    // Load every channel and measure over the workload's window
+    start_cycle_counts();
+    far_load = 1;
+    measure(2000, 9720, 5);
+    far_load_ending = 1;
+    cycles = window_end_cycle - window_start_cycle;
+    $display("window of %0d lane cycles: client RX %0d bytes, far end bursts %0d, idle pairs %0d",
+             cycles, window_rx_bytes, far_window_bursts, far_window_idle_pairs);
+    $display("link ceiling with 64-byte bursts %0d Mb/s", int'(64.0 * 8.0 * 97.2 / 17.0 * 1023.0 / 1024.0));
+    $display("far end credit in the window: %0d blocks granted, %0d blocks replaced by the next frame unspent",
+             far_window_granted, far_window_unspent);
+    $display("FIGURE rx_one_sided_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
+    report_one_sided_frames();
+
+    // Finish the open packets, whose words the far end adds to the scoreboard as it sends them
+    start = lane_cycle;
+    while (far_packets_open() > 0 && lane_cycle - start < 16000) lane_cycles(16);
+    if (far_packets_open() > 0) bench_error($sformatf("far end left %0d packets open", far_packets_open()));
+    drain(16000);
+    expect_drained("one-sided workload");
+    expect_clean_counters();
+    $display("status decisions checked %0d in %0d slots", status_rule.decisions_checked, status_rule.slots_checked);
+  endtask
+
+  // Status that each channel's first slot carried in the frames that started in the window
+  function automatic void report_one_sided_frames();
+    int frames = 0;
+    int status_total[3] = '{0, 0, 0};
+    count_cycles_on = 0;
+    foreach (count_frame_cycle[number])
+      if (count_frame_cycle[number] > window_start_cycle && count_frame_cycle[number] <= window_end_cycle) begin
+        frames++;
+        for (int value = 0; value < 3; value++) status_total[value] += count_frame_status[4 * number + value];
+        if (count_trace)
+          $display("status frame %0d from lane cycle %0d of the window: STARVING %0d, HUNGRY %0d, SATISFIED %0d at first slots",
+                   number, count_frame_cycle[number] - window_start_cycle, count_frame_status[4 * number],
+                   count_frame_status[4 * number + 1], count_frame_status[4 * number + 2]);
+      end
+    $display("status frames of the window %0d, decisions STARVING %0d, HUNGRY %0d, SATISFIED %0d",
+             frames, status_total[0], status_total[1], status_total[2]);
+    if (frames == 0) bench_error("no status frame started in the window");
+  endfunction
+
   // Review finding R2: bursts ending in every lane phase, then idle pairs
   task automatic run_status_phase();
     set_lanes(0, 3, 2, 1, 0, 5, 1, 0);
@@ -1904,12 +1977,132 @@ module kotka_spi4_tb;
   int far_plan_channel[$];
   int far_plan_blocks[$];
 
+  // Far end at full load, for the one-sided workload. While the far end runs, it also sends status
+  // frames of its own, every slot STARVING, in every marker that rule B allows, so that this block
+  // gains status sync.
+  bit far_status_on = 0;
+  bit far_load = 0;
+  bit far_load_ending = 0;
+  longint far_words_sent = 0;
+  longint far_status_word = 0;
+  int far_status_byte = 0;
+  byte unsigned far_packet[CHANNELS][$];
+  int far_packet_offset[CHANNELS];
+  longint far_window_bursts = 0;
+  longint far_window_idle_pairs = 0;
+  longint far_window_granted = 0;
+  longint far_window_unspent = 0;
+
+  function automatic void far_reset();
+    far_on = 0;
+    far_status_on = 0;
+    far_load = 0;
+    far_load_ending = 0;
+    far_words.delete();
+    far_acc = 0;
+    far_eops = 0;
+    far_index = 0;
+    far_rr = 0;
+    far_words_sent = 0;
+    far_status_word = 0;
+    far_status_byte = 0;
+    far_window_bursts = 0;
+    far_window_idle_pairs = 0;
+    far_window_granted = 0;
+    far_window_unspent = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      far_credit[channel] = 0;
+      far_waiting[channel] = 0;
+      far_sent[channel] = 0;
+      far_packet[channel].delete();
+      far_packet_offset[channel] = 0;
+    end
+  endfunction
+
+  // Word position counts the words before the marker, so 8 words apart is 4 lane cycles or more
+  function automatic bit [17:0] far_marker();
+    longint position = far_words_sent + far_words.size();
+    byte unsigned status;
+    if (!far_status_on || position - far_status_word < 8) return {1'b1, K28_4, 1'b0, 8'h00};
+    far_status_word = position;
+    status = far_status_byte == 0 ? 8'hFC : 8'h00;
+    far_status_byte = (far_status_byte + 1) % FRAME_BYTES;
+    return {1'b1, K28_2, 1'b0, status};
+  endfunction
+
+  function automatic int far_packets_open();
+    int count = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) if (far_packet[channel].size() > 0) count++;
+    return count;
+  endfunction
+
+  function automatic void far_new_packet(int channel);
+    int length = 512 + $urandom % 513;
+    far_packet[channel].delete();
+    far_packet_offset[channel] = 0;
+    for (int index = 0; index < length; index++) far_packet[channel].push_back($urandom % 256);
+  endfunction
+
+  // Next burst of the loaded far end, or an idle pair when no channel has credit
+  function automatic void far_load_next_words();
+    for (int step = 0; step < CHANNELS; step++) begin
+      int channel = (far_rr + step) % CHANNELS;
+      if (far_packet[channel].size() == 0 && !far_load_ending) far_new_packet(channel);
+      if (far_packet[channel].size() > 0 && far_credit[channel] > 0) begin
+        far_rr = (channel + 1) % CHANNELS;
+        far_packet_burst(channel);
+        if (window_open) far_window_bursts++;
+        return;
+      end
+    end
+    if (window_open) far_window_idle_pairs++;
+    far_control(0, 0, 0);
+  endfunction
+
+  // One burst of the channel's open packet: whole blocks, or the packet's end with pads for rule A
+  function automatic void far_packet_burst(int channel);
+    int length = far_packet[channel].size();
+    int first = far_packet_offset[channel];
+    int blocks = (length - first + 15) / 16;
+    int bytes;
+    int words;
+    if (blocks > 4) blocks = 4;
+    if (blocks > far_credit[channel]) blocks = far_credit[channel];
+    bytes = 16 * blocks < length - first ? 16 * blocks : length - first;
+    words = (bytes + 1) / 2;
+    far_credit[channel] -= blocks;
+    far_sent[channel] += blocks;
+    far_control(1, first == 0, channel);
+    for (int index = 0; index < words; index++) begin
+      int at = first + 2 * index;
+      bit [15:0] word = {far_packet[channel][at], at + 1 < length ? far_packet[channel][at + 1] : 8'h00};
+      far_acc = rotate_left(far_acc) ^ word;
+      far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
+    end
+    for (int used = 2 + words; used < 4 * ((words + 3) / 4); used++) far_words.push_back({1'b1, K28_0, 1'b1, K28_0});
+
+    // Client RX words of the burst
+    for (int index = first / 8; index < (first + bytes + 7) / 8; index++) begin
+      bit [63:0] data = 0;
+      bit last = 8 * index + 8 >= length;
+      int count = last ? length - 8 * index : 8;
+      for (int part = 0; part < count; part++) data[63 - 8 * part -: 8] = far_packet[channel][8 * index + part];
+      rx_board.add(data, {channel[7:0], index == 0, last, last ? 3'(count & 7) : 3'b000, 1'b0}, 1, 1, 0, 0);
+    end
+    far_packet_offset[channel] += bytes;
+    if (far_packet_offset[channel] == length) begin
+      far_eops = bytes % 2 == 1 ? 2'b11 : 2'b10;
+      far_packet[channel].delete();
+      far_packet_offset[channel] = 0;
+    end
+  endfunction
+
   function automatic void far_control(bit payload, bit sop, int channel);
     bit [15:0] word = {payload, far_eops, sop, channel[7:0], 4'hF};
     word[3:0] = dip4_fold(rotate_left(far_acc) ^ word);
     far_acc = 0;
     far_eops = 0;
-    far_words.push_back({1'b1, K28_4, 1'b0, 8'h00});
+    far_words.push_back(far_marker());
     far_words.push_back({1'b0, word[15:8], 1'b0, word[7:0]});
   endfunction
 
@@ -1940,6 +2133,10 @@ module kotka_spi4_tb;
       void'(far_plan_blocks.pop_front());
       return;
     end
+    if (far_load) begin
+      far_load_next_words();
+      return;
+    end
     for (int step = 0; step < CHANNELS; step++) begin
       int channel = (far_rr + step) % CHANNELS;
       if (far_waiting[channel] > 0 && far_credit[channel] > 0) begin
@@ -1968,6 +2165,7 @@ module kotka_spi4_tb;
       for (int half = 0; half < 2; half++) begin
         bit [17:0] word = far_words.pop_front();
         bit rd = rx_line.lane_rd[2 * half];
+        far_words_sent++;
         symbols[20 * half +: 10] = encode_symbol(word[16:9], word[17], rd, rd);
         rd = rx_line.lane_rd[2 * half + 1];
         symbols[20 * half + 10 +: 10] = encode_symbol(word[7:0], word[8], rd, rd);
@@ -1990,8 +2188,10 @@ module kotka_spi4_tb;
       int channel = status_rule.rx_calendar[slot];
       if (channel < CHANNELS && !refreshed[channel]) begin
         refreshed[channel] = 1;
+        if (far_load && window_open) far_window_unspent += far_credit[channel];
         far_credit[channel] = frame.slots[slot] == STARVING ? status_rule.maxburst1 :
                               frame.slots[slot] == HUNGRY ? status_rule.maxburst2 : 0;
+        if (far_load && window_open) far_window_granted += far_credit[channel];
       end
     end
   endfunction
@@ -2738,7 +2938,7 @@ module kotka_spi4_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    timeout_us = name == "workload" ? 500 : name == "latency" ? 400 : 300;
+    timeout_us = name == "workload" || name == "workload_one_sided" ? 500 : name == "latency" ? 400 : 300;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     #(real'(timeout_us) * 1000.0);
     bench_error($sformatf("watchdog: run %s did not finish in %0d us", test_name, timeout_us));
@@ -2771,6 +2971,7 @@ module kotka_spi4_tb;
     check_codec();
     case (test_name)
       "workload": run_workload();
+      "workload_one_sided": run_workload_one_sided();
       "spacing": run_directed("spacing");
       "latency": run_latency();
       "dip4": run_directed("dip4");
