@@ -91,7 +91,7 @@ Receive path
    * - rx_word
      - lane
      - the deskew outputs, cfg_dip4_limit[3:0]
-     - write FIFO entry, status byte, events, dip4_over
+     - write FIFO entry, status byte, pair_received, events, dip4_over
    * - rx_buffer
      - lane and half
      - write FIFO entry, client_rx_ready
@@ -183,7 +183,7 @@ Transmit path
      - burst command
    * - tx_word
      - half and lane
-     - burst words, status byte
+     - burst words, status byte, pair_received
      - lane bytes
    * - tx_lane (u_tx_lane0 to 3)
      - lane
@@ -208,6 +208,12 @@ status_out_byte[7:0] and status_out_toggle (qtr domain, flipped when a new
 byte is presented), status_taken_toggle (lane domain, flipped by tx_word when
 it takes the byte). status_engine presents the next byte only once the two
 toggles are equal again.
+
+rx_word raises pair_received for one lane cycle after each marker that it
+receives. tx_word puts a frame byte into the marker of an idle pair only if
+pair_received was high since its last status byte or that byte left 17 lane
+cycles before. A 5-bit count of the lane cycles since the last status byte
+serves both this and rule B.
 
 Status engine
 -------------

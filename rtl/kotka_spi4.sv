@@ -170,6 +170,7 @@ module kotka_spi4 #(
   logic        event_dip4_error;
   logic        event_spacing_error;
   logic        dip4_over;
+  logic        pair_received;
   logic [3:0]  cfg_dip4_limit;
 
   rx_word u_rx_word (
@@ -196,6 +197,7 @@ module kotka_spi4 #(
     .entry_sop           (entry_sop),
     .status_byte_valid   (status_byte_valid),
     .status_byte         (status_byte),
+    .pair_received       (pair_received),
     .event_dip4_error    (event_dip4_error),
     .event_spacing_error (event_spacing_error),
     .dip4_over           (dip4_over)
@@ -346,6 +348,7 @@ module kotka_spi4 #(
     .status_out_byte     (status_out_byte),
     .status_out_toggle   (status_out_toggle),
     .status_taken_toggle (status_taken_toggle),
+    .pair_received       (pair_received),
     .lane_byte           (lane_tx_byte),
     .lane_k              (lane_tx_k)
   );

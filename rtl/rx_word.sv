@@ -24,6 +24,7 @@ module rx_word (
   output logic        entry_sop,
   output logic        status_byte_valid,
   output logic [7:0]  status_byte,
+  output logic        pair_received,
   output logic        event_dip4_error,
   output logic        event_spacing_error,
   output logic        dip4_over
@@ -110,6 +111,7 @@ module rx_word (
   logic        sop_now;
   logic        status_valid_now;
   logic [7:0]  status_now;
+  logic        pair_now;
   logic        spacing_now;
   logic        control_good_now;
 
@@ -166,6 +168,7 @@ module rx_word (
     sop_now = 1'b0;
     status_valid_now = 1'b0;
     status_now = 8'd0;
+    pair_now = 1'b0;
     spacing_now = 1'b0;
     control_good_now = 1'b0;
 
@@ -243,6 +246,7 @@ module rx_word (
           end
           pair_seen_next = 1'b1;
           pair_distance_next = 7'd0;
+          pair_now = 1'b1;
           control_pending_next = 1'b1;
           payload_ended_next = 1'b1;
           if (is_status) begin
@@ -478,6 +482,7 @@ module rx_word (
       entry_burst_error <= 1'b0;
       entry_open <= 1'b0;
       status_byte_valid <= 1'b0;
+      pair_received <= 1'b0;
       event_dip4_error <= 1'b0;
       event_spacing_error <= 1'b0;
     end else begin
@@ -490,6 +495,7 @@ module rx_word (
       entry_burst_error <= burst_error_now;
       entry_open <= open_now;
       status_byte_valid <= status_valid_now;
+      pair_received <= pair_now;
       event_dip4_error <= dip4_fail_now & ~lock_lost;
       event_spacing_error <= spacing_now;
     end

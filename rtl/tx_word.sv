@@ -20,6 +20,7 @@ module tx_word (
   input  logic [7:0]  status_out_byte,
   input  logic        status_out_toggle,
   output logic        status_taken_toggle,
+  input  logic        pair_received,
 
   output logic [31:0] lane_byte,
   output logic [3:0]  lane_k
@@ -31,6 +32,7 @@ module tx_word (
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_MARKER = 2'd1;
   localparam logic [1:0] KIND_PAD = 2'd2;
+  localparam logic [1:0] KIND_IDLE_MARKER = 2'd3;
 
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_2 = 8'h5C;
@@ -84,7 +86,10 @@ module tx_word (
   // Line output
   logic [9:0]  cycle_count;
   logic        align;
-  logic [2:0]  status_gap;
+  logic [4:0]  status_gap;
+  logic [4:0]  idle_run;
+  logic        status_paced;
+  logic        pair_since_status;
   logic        status_ready;
   logic        status_send;
   logic [15:0] out_word [2];
@@ -211,7 +216,7 @@ module tx_word (
     if (push_pair) begin
       push_count = 3'd2;
       push_word[0] = 16'h0000;
-      push_kind[0] = KIND_MARKER;
+      push_kind[0] = start_burst ? KIND_MARKER : KIND_IDLE_MARKER;
       push_word[1] = {control_raw[15:4], control_dip};
     end else if (push_entry) begin
       push_count = entry_words;
@@ -274,12 +279,21 @@ module tx_word (
   end
 
   // Put a waiting status byte in a marker, keeping rule B
-  assign status_ready = (status_out_toggle != status_taken_toggle) && (status_gap == 3'd4);
+  // Once this side has sent no burst for 31 lane cycles, a frame byte in an
+  // idle pair also waits for a marker on the receive line or 17 lane cycles,
+  // whichever comes first. A far end at full load then gets about one frame
+  // per round of its scheduler over the channels, as it does when both sides
+  // send 64-byte bursts, and spends its credits before the next frame
+  // replaces them. Short pauses between bursts, payload pairs and framing
+  // only are not paced, so a side that sends keeps the frames of its bursts.
+  assign status_paced = (idle_run != 5'd31) || pair_since_status || (status_gap == 5'd17)
+                        || (status_out_byte == 8'hFF);
+  assign status_ready = (status_out_toggle != status_taken_toggle) && (status_gap >= 5'd4);
 
   always_comb begin
     if (queue_starved) begin
       out_word[0] = 16'h0000;
-      out_kind[0] = KIND_MARKER;
+      out_kind[0] = KIND_IDLE_MARKER;
       out_word[1] = 16'h000F;
       out_kind[1] = KIND_DATA;
     end else begin
@@ -297,9 +311,9 @@ module tx_word (
       line_k[w] = 2'b00;
       if (out_kind[w] == KIND_PAD) begin
         line_k[w] = 2'b11;
-      end else if (out_kind[w] == KIND_MARKER) begin
+      end else if (out_kind[w] == KIND_MARKER || out_kind[w] == KIND_IDLE_MARKER) begin
         line_k[w] = 2'b10;
-        if (status_ready) begin
+        if (status_ready && (out_kind[w] == KIND_MARKER || status_paced)) begin
           line_word[w] = {K28_2, status_out_byte};
           status_send = !align;
         end else begin
@@ -309,16 +323,34 @@ module tx_word (
     end
   end
 
+  // Count the lane cycles since the last payload pair
   always_ff @(posedge clk_lane_gated or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
-      status_gap <= 3'd4;
+      idle_run <= 5'd0;
+    end else if (!align && (out_kind[0] == KIND_MARKER || out_kind[1] == KIND_MARKER)) begin
+      idle_run <= 5'd0;
+    end else if (idle_run != 5'd31) begin
+      idle_run <= idle_run + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_lane_gated or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
+      status_gap <= 5'd17;
+      pair_since_status <= 1'b0;
       status_taken_toggle <= 1'b0;
     end else begin
       if (status_send) begin
-        status_gap <= 3'd1;
+        status_gap <= 5'd1;
+        pair_since_status <= 1'b0;
         status_taken_toggle <= !status_taken_toggle;
-      end else if (status_gap != 3'd4) begin
-        status_gap <= status_gap + 3'd1;
+      end else begin
+        if (status_gap != 5'd17) begin
+          status_gap <= status_gap + 5'd1;
+        end
+        if (pair_received) begin
+          pair_since_status <= 1'b1;
+        end
       end
     end
   end

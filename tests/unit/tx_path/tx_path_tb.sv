@@ -54,6 +54,7 @@ module tx_path_tb;
   logic [7:0]  status_out_byte = '0;
   logic        status_out_toggle = 1'b0;
   logic        status_taken_toggle;
+  logic        pair_received = 1'b0;
 
   // Configuration
   logic        cfg_tx_enable = 1'b1;
@@ -149,6 +150,7 @@ module tx_path_tb;
     .status_out_byte    (status_out_byte),
     .status_out_toggle  (status_out_toggle),
     .status_taken_toggle(status_taken_toggle),
+    .pair_received      (pair_received),
     .lane_byte          (lane_byte),
     .lane_k             (lane_k)
   );
@@ -309,6 +311,48 @@ module tx_path_tb;
     end
   end
 
+  // Status pacing: once no burst has left for 31 lane cycles, a frame byte in
+  // an idle pair goes out 17 lane cycles after the last status byte, or
+  // earlier once a pair was received since. Pairs arrive at random, one lane
+  // cycle in twelve. Each send is noted here and judged by the line monitor,
+  // which sees whether its pair was idle and how long the line has been idle.
+  // It judges from 33 idle cycles on, to stay clear of the edge of the count.
+  // +pace_gap=N expects N cycles instead.
+  int          pace_gap = 17;
+  longint      pace_cycle = 0;
+  longint      pace_last_send = -100;
+  bit          pace_pair = 1'b0;
+  logic        pace_toggle = 1'b0;
+  int          pace_send_gap[$];
+  bit          pace_send_pair[$];
+  int          paced_early = 0;
+  longint      marker_cycle = 0;
+  longint      status_marker_cycle = 0;
+  longint      payload_marker_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("pace_gap=%d", pace_gap));
+  end
+
+  always @(negedge clk_lane) begin
+    pace_cycle++;
+    if (!rst_lane_n) begin
+      pace_toggle = status_taken_toggle;
+      pace_pair = 1'b0;
+    end else begin
+      if (status_taken_toggle !== pace_toggle) begin
+        pace_send_gap.push_back(int'(pace_cycle - pace_last_send));
+        pace_send_pair.push_back(pace_pair);
+        pace_last_send = pace_cycle;
+        pace_pair = 1'b0;
+      end else if (pair_received) begin
+        pace_pair = 1'b1;
+      end
+      pace_toggle = status_taken_toggle;
+    end
+    pair_received = ($urandom % 12) == 0;
+  end
+
   // Grant one status to each of a list of channels
   task automatic grant(input int channels[$], input logic [1:0] status);
     for (int i = 0; i < channels.size(); i += 4) begin
@@ -427,6 +471,19 @@ module tx_path_tb;
     end
   endtask
 
+  // A frame byte in an idle pair before pace_gap cycles needs a received pair
+  task automatic judge_pace(input int index);
+    if (index >= pace_send_gap.size()) begin
+      fail($sformatf("status byte %0d on the line before its send", index));
+    end else if (status_sent[index] != 8'hFF && pace_send_gap[index] < pace_gap) begin
+      if (!pace_send_pair[index]) begin
+        fail($sformatf("status byte %0d sent in an idle pair %0d lane cycles after the last with no pair received",
+                       index, pace_send_gap[index]));
+      end
+      paced_early++;
+    end
+  endtask
+
   task automatic take_word(input logic [15:0] word, input logic [1:0] k);
     if (expect_control) begin
       logic [15:0] checked_word;
@@ -442,6 +499,13 @@ module tx_path_tb;
       end
       dip_acc = '0;
       expect_control = 1'b0;
+      if (after_marker_status && !word[15] && status_marker_cycle - payload_marker_cycle >= 33) begin
+        judge_pace(status_received - 1);
+      end
+      if (word[15]) begin
+        payload_marker_cycle = marker_cycle;
+      end
+      after_marker_status = 1'b0;
       close_burst(word[14:13]);
       if (word[15]) begin
         payload_pairs++;
@@ -473,6 +537,7 @@ module tx_path_tb;
       end
       seen_pair = 1'b1;
       pair_start = word_index;
+      marker_cycle = line_cycle;
       burst_ended_by_pad = 1'b0;
       if (word[15:8] == 8'h5C) begin
         if (line_cycle - last_status_cycle < 4) begin
@@ -486,6 +551,8 @@ module tx_path_tb;
                          status_sent[status_received]));
         end
         status_received++;
+        after_marker_status = 1'b1;
+        status_marker_cycle = line_cycle;
       end else if (word != 16'h9C00) begin
         fail($sformatf("marker word %h", word));
       end
@@ -763,6 +830,10 @@ module tx_path_tb;
       fail("alignment cycles missing");
     end
 
+    $display("tx_path_tb: %0d status bytes sent before %0d lane cycles after a received pair", paced_early, pace_gap);
+    if (paced_early == 0) begin
+      fail("no status byte went early on a received pair");
+    end
     $display("tx_path_tb: %0d packets, %0d status bytes, %0d alignment cycles, %0d errors",
              packets_received, status_received, alignment_cycles, errors);
     if (errors == 0) begin
