@@ -329,16 +329,17 @@ previous one. The frames that a block sends do not depend on its own status
 sync.
 
 A status byte goes in the first marker that rule B allows, with one
-exception. In the marker of an idle pair, a frame byte is sent only once a
-marker has been received from the far end since the last status byte, or 17
-lane cycles after that byte. So while this block has nothing to send and the
-far end sends 64-byte bursts, a frame takes about as long as 33 of the far
-end's bursts, about 561 lane cycles, as it does when both directions are
-loaded. The far end then reaches every channel that it holds credit for
-before the next frame replaces that credit. With the frames of 132 lane
-cycles that the rule B limit alone gives, such a far end could spend only
-part of its grants before they were replaced (design review E21). Framing
-only and the markers of payload pairs are not held back.
+exception. Once the block has sent no payload pair for 31 lane cycles, a
+frame byte in the marker of an idle pair is sent only after a marker has
+been received from the far end since the last status byte, or 17 lane cycles
+after that byte. So while this block has nothing to send and the far end
+sends 64-byte bursts, a frame takes about as long as 33 of the far end's
+bursts, about 561 lane cycles, as it does when both directions are loaded.
+The far end then reaches every channel that it holds credit for before the
+next frame replaces that credit. With the frames of 132 lane cycles that the
+rule B limit alone gives, such a far end could spend only part of its grants
+before they were replaced (design review E21). Framing only, the markers of
+payload pairs and the idle pairs of a shorter pause are not held back.
 
 Calendars. Each direction has a calendar of 128 slots. Slot i of the RX
 calendar names the channel whose receive region is reported in slot i of the

@@ -210,10 +210,11 @@ it takes the byte). status_engine presents the next byte only once the two
 toggles are equal again.
 
 rx_word raises pair_received for one lane cycle after each marker that it
-receives. tx_word puts a frame byte into the marker of an idle pair only if
-pair_received was high since its last status byte or that byte left 17 lane
-cycles before. A 5-bit count of the lane cycles since the last status byte
-serves both this and rule B.
+receives. Once no payload pair has left for 31 lane cycles, tx_word puts a
+frame byte into the marker of an idle pair only if pair_received was high
+since its last status byte or that byte left 17 lane cycles before. Two
+5-bit counts, of the lane cycles since the last status byte (which also
+keeps rule B) and since the last payload pair, decide it.
 
 Status engine
 -------------
