@@ -34,7 +34,7 @@ bench: $(BENCH_BINARY)
 	  $(BENCH_BINARY) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
-	  printf '%-20s %-11s %6d ms\n' "$$run" "$${verdict:-BENCH FAIL}" $$milliseconds; \
+	  printf '%-24s %-11s %6d ms\n' "$$run" "$${verdict:-BENCH FAIL}" $$milliseconds; \
 	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status

@@ -1730,6 +1730,7 @@ module kotka_spi4_tb;
     int frames = 0;
     int status_total[3] = '{0, 0, 0};
     count_cycles_on = 0;
+    if (bench_fault == "one_sided_frames") count_frame_cycle.delete();
     foreach (count_frame_cycle[number])
       if (count_frame_cycle[number] > window_start_cycle && count_frame_cycle[number] <= window_end_cycle) begin
         frames++;
@@ -2045,6 +2046,10 @@ module kotka_spi4_tb;
 
   // Next burst of the loaded far end, or an idle pair when no channel has credit
   function automatic void far_load_next_words();
+    if (far_load_ending && bench_fault == "far_stall") begin
+      far_control(0, 0, 0);
+      return;
+    end
     for (int step = 0; step < CHANNELS; step++) begin
       int channel = (far_rr + step) % CHANNELS;
       if (far_packet[channel].size() == 0 && !far_load_ending) far_new_packet(channel);
