@@ -286,12 +286,15 @@ model's, not the design's.
        and leave the frames between them short of credit. The model gave
        2,780 to 2,880 Mb/s.
      - serious
-     - Open. Spreading the period ends over eight slices by channel (c mod
-       8) gave 2,906 to 2,920 Mb/s in the reviewer's model with the
+     - Fixed by E21. Spreading the period ends over eight slices by channel
+       (c mod 8) gave 2,906 to 2,920 Mb/s in the reviewer's model with the
        transmit side idle, but lowered the workload run, with both
        directions loaded, from 2,902 to 2,897 Mb/s (seeds 1 to 5: mean
-       2,900 against 2,903), so it was not adopted (run 32).
-     - none; the one-sided case was not run
+       2,900 against 2,903), so it was not adopted (run 32). The one-sided
+       run then measured 2,795 to 2,849 Mb/s in the design. E21 traced the
+       loss to the short frames and mends it without moving the period
+       ends.
+     - test=workload_one_sided
    * - E2
      - The claim that 17 channels carry the link rate fails, because a
        channel often still holds an older grant's credit when its next one
@@ -437,3 +440,47 @@ model's, not the design's.
 
 Any later change to the architecture gets the same review, by a reviewer who
 sees only the requirements and the plan.
+
+One-sided workload
+------------------
+
+The one-sided workload run measured E1 in the design and found the cause
+below. The change has not had the review that the paragraph above asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E21
+     - With this block's transmit side idle, its status bytes went in idle
+       pairs at the rule B limit, so frames were 132 lane cycles long,
+       while a far end at full load sends about 8 bursts in that time. Most
+       grants were replaced by the next frame before the far end reached
+       their channel, and their counts then held the channel at SATISFIED
+       for up to five periods. The one-sided workload received 2,834 Mb/s
+       at seed 1 (2,795 to 2,849 at seeds 1 to 5), and 1,342 of the 3,428
+       blocks granted in its window were replaced unspent.
+     - serious
+     - Fixed. Once the block has sent no payload pair for 31 lane cycles, a
+       frame byte in an idle pair waits for a marker from the far end or 17
+       lane cycles after the last status byte, so that a frame lasts about
+       one round of the far end's bursts over the channels, as it does with
+       both sides loaded. The one-sided run gives 2,904 Mb/s at seed 1
+       (2,892 to 2,905), and the workload the same figures as before at
+       every seed. The receive status rule and the credit rule are
+       unchanged. A frame byte waits at most 17 lane cycles in idle pairs,
+       so frames get no longer than with 64-byte bursts both ways, and the
+       reset LOOPMAX still covers the loop.
+       Cost: 9 registers (a 5-bit count of the idle run, 2 more bits of
+       the status gap count, the pacing flag, and pair_received from
+       rx_word, which is registered at both ends). The logic adds two 5-bit
+       saturating counts and a compare of the status byte with 0xFF in
+       front of the marker choice of tx_word, a lane-cycle path that ends
+       at the lane byte register, and no adder joins a long path.
+     - test=workload_one_sided, transmit path unit test (pacing check,
+       fails with +pace_gap=18)

@@ -376,3 +376,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - -
      - -
      - 35-release-1.0.rst
+   * - 36
+     - b112939, bf34aba
+     - synthesis, testbench one-sided workload run
+     - -3.99 (ideal, no repair)
+     - -633
+     - -
+     - -
+     - -
+     - -
+     - 36-one-sided-workload.rst
