@@ -26,7 +26,7 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) tb/files.f
 	  $(BENCH_KIT) $(BENCH_RTL) -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# Run every run as sign-off does, from the project root
+# Run every run as sign-off does, from the project root, and the one-sided workload, which sign-off's list lacks
 bench: $(BENCH_BINARY)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | sed 's/[ =+]/_/g').log; \
