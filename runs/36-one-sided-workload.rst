@@ -122,12 +122,17 @@ times with ``+pace_gap=18``, which expects a byte in an idle pair no sooner
 than 18 lane cycles after the last. The one-sided run's own checks failed
 once each: ``+bench_fault=far_stall`` (``far end left 31 packets open``) and
 ``+bench_fault=one_sided_frames`` (``no status frame started in the
-window``).
+window``). On commit 622f08e, ``make signoff-ci`` with 3 jobs passed the
+design check (14 of 14 items), the bench check (16 of 16 items, the runs of
+``design.json``) and the coverage check, with 96.9% of lines and 94.7% of
+branches covered. It found no lock to compare here.
 
 Not run: the flow-control models, because the receive status rule and the
 credit rule are unchanged; the control and receive buffer unit tests,
-whose modules did not change; coverage, mutants and the four-state bench
-runs; and the layout. The RTL now differs from the closing layout of run 34,
+whose modules did not change; the mutant check (28 minutes on 8 jobs in run
+34), so whether a mutant of the new logic survives the runs of
+``design.json`` is unknown; the bench in the four-state simulator; and the
+layout. The RTL now differs from the closing layout of run 34,
 so its timing and sign-off figures no longer describe this RTL until the
 layout is rebuilt. Sign-off runs the bench list of ``design.json``, which was left as it was,
 so it does not run the one-sided workload. The one-sided figure has no
