@@ -125,14 +125,18 @@ once each: ``+bench_fault=far_stall`` (``far end left 31 packets open``) and
 window``). On commit 622f08e, ``make signoff-ci`` with 3 jobs passed the
 design check (14 of 14 items), the bench check (16 of 16 items, the runs of
 ``design.json``) and the coverage check, with 96.9% of lines and 94.7% of
-branches covered. It found no lock to compare here.
+branches covered. It found no lock to compare here. Its mutant check then
+passed with 29 of 30 general mutants caught (the survivor is the one of run
+34, u_status_engine.locked never reset) and 20 of 20 control mutants, in
+732 s. One mutant fell in the marker compare of rx_word that also drives
+pair_received, and the spacing run caught it; none fell in the new counts
+of tx_word, so the runs of ``design.json`` were not seen to catch a fault
+of the pacing itself, which the transmit path unit test checks.
 
 Not run: the flow-control models, because the receive status rule and the
 credit rule are unchanged; the control and receive buffer unit tests,
-whose modules did not change; the mutant check (28 minutes on 8 jobs in run
-34), so whether a mutant of the new logic survives the runs of
-``design.json`` is unknown; the bench in the four-state simulator; and the
-layout. The RTL now differs from the closing layout of run 34,
+whose modules did not change; the bench in the four-state simulator; and
+the layout. The RTL now differs from the closing layout of run 34,
 so its timing and sign-off figures no longer describe this RTL until the
 layout is rebuilt. Sign-off runs the bench list of ``design.json``, which was left as it was,
 so it does not run the one-sided workload. The one-sided figure has no
