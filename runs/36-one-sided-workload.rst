@@ -134,12 +134,12 @@ of tx_word, so the runs of ``design.json`` were not seen to catch a fault
 of the pacing itself, which the transmit path unit test checks.
 
 Not run: the flow-control models, because the receive status rule and the
-credit rule are unchanged; the control and receive buffer unit tests,
-whose modules did not change; the bench in the four-state simulator; and
-the layout. The RTL now differs from the closing layout of run 34,
-so its timing and sign-off figures no longer describe this RTL until the
-layout is rebuilt. Sign-off runs the bench list of ``design.json``, which was left as it was,
-so it does not run the one-sided workload. The one-sided figure has no
-sign-off goal, and it misses
-2,900 Mb/s at seed 5 (2,892), where the far end sent 76 idle pairs in the
-window. The rate with fewer channels (E2) was not measured.
+credit rule are unchanged; the control and receive buffer unit tests, whose
+modules did not change; the bench in the four-state simulator; and the
+layout. The RTL now differs from the closing layout of run 34, so its timing
+and sign-off figures no longer describe this RTL until the layout is
+rebuilt. Sign-off runs the bench list of ``design.json``, which was left as
+it was, so it does not run the one-sided workload. The one-sided figure has
+no sign-off goal, and it misses 2,900 Mb/s at seed 5 (2,892), where the far
+end sent 76 idle pairs in the window. The rate with fewer channels (E2) was
+not measured.
