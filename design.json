@@ -77,9 +77,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_one_sided",
       "+test=spacing",
       "+test=latency",
       "+test=dip4",
+      "+test=dip4_burst",
       "+test=errors",
       "+test=status_phase",
       "+test=packets",

@@ -91,7 +91,7 @@ Receive path
    * - rx_word
      - lane
      - the deskew outputs, cfg_dip4_limit[3:0]
-     - write FIFO entry, status byte, events, dip4_over
+     - write FIFO entry, status byte, pair_received, events, dip4_over
    * - rx_buffer
      - lane and half
      - write FIFO entry, client_rx_ready
@@ -191,7 +191,7 @@ Transmit path
      - burst command
    * - tx_word
      - half and lane
-     - burst words, status byte
+     - burst words, status byte, pair_received
      - lane bytes
    * - tx_lane (u_tx_lane0 to 3)
      - lane
@@ -216,6 +216,13 @@ status_out_byte[7:0] and status_out_toggle (qtr domain, flipped when a new
 byte is presented), status_taken_toggle (lane domain, flipped by tx_word when
 it takes the byte). status_engine presents the next byte only once the two
 toggles are equal again.
+
+rx_word raises pair_received for one lane cycle after each marker that it
+receives. Once no payload pair has left for 31 lane cycles, tx_word puts a
+frame byte into the marker of an idle pair only if pair_received was high
+since its last status byte or that byte left 17 lane cycles before. Two
+5-bit counts, of the lane cycles since the last status byte (which also
+keeps rule B) and since the last payload pair, decide it.
 
 Status engine
 -------------

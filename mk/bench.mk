@@ -5,7 +5,8 @@ BENCH_DIR := build/bench
 BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
 BENCH_FILES := $(shell cat tb/files.f)
 BENCH_RTL := $(sort $(wildcard rtl/*.sv))
-BENCH_RUNS := test=workload test=spacing test=latency test=dip4 test=dip4_burst test=errors test=status_phase \
+BENCH_RUNS := test=workload test=workload_one_sided test=spacing test=latency test=dip4 test=dip4_burst \
+  test=errors test=status_phase \
   test=packets test=credit test=one_channel test=dip2 test=resets
 BENCH_PERIOD_NS := 10.288
 
@@ -26,7 +27,7 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) tb/files.f
 	  $(BENCH_KIT) $(BENCH_RTL) -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# Run every run as sign-off does, from the project root
+# Run every run as sign-off does, from the project root, and the one-sided workload, which sign-off's list lacks
 bench: $(BENCH_BINARY)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | sed 's/[ =+]/_/g').log; \
@@ -34,7 +35,7 @@ bench: $(BENCH_BINARY)
 	  $(BENCH_BINARY) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
-	  printf '%-20s %-11s %6d ms\n' "$$run" "$${verdict:-BENCH FAIL}" $$milliseconds; \
+	  printf '%-24s %-11s %6d ms\n' "$$run" "$${verdict:-BENCH FAIL}" $$milliseconds; \
 	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
