@@ -228,6 +228,19 @@ The status engine produces at most one byte per clk_qtr cycle and hands each
 byte to tx_word once. A frame on an idle link takes 33 x 4 = 132 lane cycles,
 and at full load with 64-byte bursts 33 x 17 = 561 lane cycles.
 
+With this block's transmit side idle and the far end at full load, frames of
+132 lane cycles replace each grant long before the far end reaches its
+channel, since the far end sends only about 8 bursts a frame. The unspent
+grants then hold their channels at SATISFIED for up to five periods, and the
+one-sided workload received 2,834 Mb/s (E21). Once the block has sent no
+payload pair for 31 lane cycles, tx_word therefore holds a frame byte of an
+idle pair until a marker has been received from the far end since the last
+status byte, or 17 lane cycles after that byte. A frame then lasts about
+one round of the far end's bursts, as with both directions loaded, and never
+longer than at full load, so LOOPMAX still covers the loop. Framing only,
+the markers of payload pairs and the idle pairs of a shorter pause are not
+held back.
+
 A frame's statuses are applied only after its DIP-2 passes (C3). After a bad
 frame, a byte of framing only, or a loss of deskew lock, every credit is held
 at zero until the next good frame. Status sync is lost after DIP2_LOSE

@@ -26,13 +26,14 @@ export CLOCK_MIDDLE_TAPS = 2
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_CLUSTER_SIZE = 8
 export CLOCK_GATE_CLUSTER_SPAN = 90
-# Early taps, and tree leaves more than 0.25 ns early, get clkbuf_16 of about
-# 0.35 ns at ss ahead of them, and the lane registers aim 0.3 ns ahead of
-# the divided ones.
+# Early taps and tree leaves get clkbuf_16 of about 0.35 ns at ss ahead of
+# them, and then leaves still more than 0.2 ns early get one more in each of
+# three passes. The lane registers aim 0.3 ns ahead of the divided ones.
 export CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BALANCE_STEP = 0.35
 export CLOCK_LANE_LEAD = 0.30
-export CLOCK_LEAF_WINDOW = 0.25
+export CLOCK_LEAF_WINDOW = 0.20
+export CLOCK_LEAF_PASSES = 3
 # Clock nets longer than 400 um get twice the width and spacing.
 export CLOCK_TRUNK_SPAN = 400
 export CLOCK_TRUNK_WIDTH = *2

@@ -92,7 +92,7 @@ proc delay_ahead {driver count} {
 # Measure the drivers of one level and delay the early ones
 # Drivers whose latest register lies more than the window ahead of their
 # domain's target get buffers for the difference, rounded down so that no
-# tap or leaf ends after the target.
+# tap or leaf ends after the target, or one buffer in a single pass.
 proc drives_sinks {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^(clkbuf_|clock_)} [[$iterm getInst] getName]]} {
@@ -102,7 +102,7 @@ proc drives_sinks {net} {
   return 0
 }
 
-proc balance_level {level window} {
+proc balance_level {level window {single 0} {fixed_target 0.0}} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -120,8 +120,8 @@ proc balance_level {level window} {
       }
     }
   }
-  set target 0.0
-  foreach domain {half qtr} {
+  set target $fixed_target
+  foreach domain [expr {$fixed_target > 0 ? {} : {half qtr}}] {
     if {[dict exists $drivers $domain]} {
       foreach entry [dict get $drivers $domain] {
         set target [expr {max($target, [lindex $entry 1])}]
@@ -135,8 +135,7 @@ proc balance_level {level window} {
     foreach entry [dict get $drivers $domain] {
       lassign $entry driver latest
       if {$domain_target - $latest <= $window} continue
-      set steps [expr {($domain_target - $latest) / $::env(CLOCK_BALANCE_STEP)}]
-      set count [expr {int($steps)}]
+      set count [expr {$single ? 1 : int(($domain_target - $latest) / $::env(CLOCK_BALANCE_STEP))}]
       if {$count <= 0} continue
       delay_ahead $driver $count
       incr added $count
@@ -144,14 +143,24 @@ proc balance_level {level window} {
     }
   }
   puts [format "Clock balance: %s at %.3f ns, %d drivers delayed by %d cells" $level $target $delayed $added]
+  return $target
 }
 
 # Balance the taps, then the leaves of the tap trees
 # The second pass takes out most of the spread inside a tap's own tree.
 balance_level taps 0.0
 estimate_parasitics -placement
-balance_level leaves $::env(CLOCK_LEAF_WINDOW)
+set leaf_target [balance_level leaves $::env(CLOCK_BALANCE_STEP)]
 estimate_parasitics -placement
+
+# Add one buffer at a time to the leaves still early
+# A clkbuf_16 takes 0.19 to 0.45 ns at ss, as its load and input edge vary,
+# so the leaves are measured again after each single step, against the
+# target of the first pass.
+for {set pass 0} {$pass < $::env(CLOCK_LEAF_PASSES)} {incr pass} {
+  balance_level leaves $::env(CLOCK_LEAF_WINDOW) 1 $leaf_target
+  estimate_parasitics -placement
+}
 unset_case_analysis [get_ports test_mode]
 
 # Keep the balanced tree out of timing repair
