@@ -5,9 +5,9 @@
 # taps. builder: the tree builder's tree from the three gates (release 1.0).
 export CLOCK_STRUCTURE ?= trunk
 ifeq ($(CLOCK_STRUCTURE),trunk)
-# One delay cell, since the trunk's lane tree is about as long as the ring
-# tree at ss.
-export RING_SCAN_DELAY_CELLS = 1
+# Three delay cells, since with one the ring registers reached scan_clk
+# 1.5 ns ahead of the mean of the shift port registers at ss (limit 1.2).
+export RING_SCAN_DELAY_CELLS = 3
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_8
 # A clkbuf_16 stem from each gate to each two taps of a region, with a
 # clkbuf_16 halfway along stems over 1,500 um, a clkinv_16 in the middle of
