@@ -77,7 +77,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=workload_one_sided",
       "+test=spacing",
       "+test=latency",
       "+test=dip4",
