@@ -455,6 +455,95 @@ model's, not the design's.
 Any later change to the architecture gets the same review, by a reviewer who
 sees only the requirements and the plan.
 
+Review of the clock trunk
+-------------------------
+
+The scripted clock trunk with cloned row gates, which replaced the tree
+builder's tree to meet the insertion targets at ss, was reviewed against the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - With the lane registers held 0.3 ns ahead of the latest divided
+       register, the divided trees landing at 4.0 ns put clk_lane at 3.7
+       ns, over its 3.5 ns target. Both targets hold only with the divided
+       trees at 3.8 ns or less.
+     - serious
+     - The lane lead is 0.3 ns, and the divided trees came to 3.85 ns, so
+       the lane came to 3.48 ns on the extracted parasitics of run 37 with
+       the lane to half skew at 0.42 ns. The margin on the lane is 0.02 ns.
+     - clock report of runs 37 and 38
+   * - K2
+     - The balance buffers of 0.35 ns, rounded down, leave up to 0.35 ns of
+       error on top of the lane lead, which can push the lane to half skew
+       at the exchanging registers over 0.6 ns, and the balance is set at
+       ss only.
+     - serious
+     - The leaves still more than 0.2 ns early get one more buffer in each
+       of three passes, measured again after each, against the target of
+       the first pass. The lane to half skew at the exchanging registers
+       came to 0.42 ns at ss and 0.18 ns at ff, and sign-off's hold passed
+       at ff (run 37).
+     - clock report at ss, tt and ff; sign-off hold at ff
+   * - K3
+     - The budget leaves out the halfway buffer of the north stem and the
+       wire of the trunk, and several stage figures exceed their lines.
+     - minor
+     - The plan's table now gives the measured stages of the closing run
+       beside the budget.
+     - clock report's expanded paths
+   * - K4
+     - Two or three inverter levels below a tap would clock registers on
+       the falling edge and feed row gates an inverted clock.
+     - serious
+     - The tree builder keeps the polarity of the net it builds on, and
+       every tap net is driven by an inverter after the middle inverter.
+       The clock report's expanded paths end in a rising edge at every
+       register that they print, and sign-off's clocks, equiv and rtl
+       checks judge every register's clock edge.
+     - clock report, sign-off clocks, equiv and rtl
+   * - K5
+     - The wide rule on every clock net over 400 um, the stems across the
+       macro rows and the clones' enable nets add demand where global route
+       already overflowed.
+     - serious
+     - Open. Global route ends 20 tracks over on 18 edges, by one or two
+       tracks each, at the receive calendar and descriptor rows, as run 34
+       did with the tree builder's tree (21 on 21). The router ends with no
+       violation (run 37).
+     - global route of runs 37 and 38
+   * - K6
+     - The ports table assumed 2.9 ns of lane insertion. With 3.5 ns the
+       client_half_phase and SERDES output budgets shrink.
+     - minor
+     - The port budgets count from the mean register arrival after the
+       tree, as the constraints state, and sign-off times every port at
+       both corners. The integration notes give the new insertion.
+     - sign-off slack and port checks
+   * - K7
+     - In shift mode the ring registers hang on a shorter tree than the
+       trunk, and a chain that crosses between them can fail hold.
+     - serious
+     - One delay cell on the ring mux's scan input, as the trunk's lane tree
+       is about as long as the ring tree at ss, and the flow's shift hold
+       repair. Sign-off judges shift hold at ff.
+     - sign-off slack, shift mode
+   * - K8
+     - Cloned gates appear after placement, so the equivalence check of the
+       placed netlist does not see them.
+     - minor
+     - Sign-off's equiv and rtl checks compare the final netlist, clones
+       included, and the scan flush runs on it.
+     - sign-off equiv and rtl, scan flush of the final netlist
+
 One-sided workload
 ------------------
 
