@@ -341,6 +341,14 @@ rule B limit alone gives, such a far end could spend only part of its grants
 before they were replaced (design review E21). Framing only, the markers of
 payload pairs and the idle pairs of a shorter pause are not held back.
 
+Every marker received while the receiver holds deskew lock releases a held
+byte: status markers and plain markers, of idle pairs and of payload pairs,
+also when the control word after the marker fails DIP-4, but not a marker
+received in the lane cycle in which a status byte is sent. The hold applies
+to every frame byte, the frame's first byte included, and the idle count is 0
+after reset, so the hold can start 31 lane cycles after the lane domain
+leaves reset and the first status byte after reset is never held.
+
 Calendars. Each direction has a calendar of 128 slots. Slot i of the RX
 calendar names the channel whose receive region is reported in slot i of the
 frames this block sends. Slot i of the TX calendar names the channel whose
