@@ -495,6 +495,7 @@ module kotka_spi4_tb;
         if (blocks_sent[burst.channel] - blocks_freed[burst.channel] > most_in_flight[burst.channel])
           most_in_flight[burst.channel] = blocks_sent[burst.channel] - blocks_freed[burst.channel];
       end
+      tally_burst(burst, test_name == "workload_short_tx" ? short_packet_bytes : 0);
       tx_board.burst(burst);
       credits.burst(burst);
       space_line_burst(burst);
@@ -1678,8 +1679,23 @@ module kotka_spi4_tb;
   // window is the workload's, opened when the far end starts its load.
   task automatic run_workload_one_sided();
     longint cycles;
-    longint start;
     $display("%t one-sided workload: transmit side idle, far end at full load on all %0d channels", $realtime, CHANNELS);
+    start_far_link();
+
+    // Load every channel and measure over the workload's window
+    start_cycle_counts();
+    far_load = 1;
+    measure(2000, 9720, 5);
+    far_load_ending = 1;
+    cycles = window_end_cycle - window_start_cycle;
+    report_far_window();
+    $display("FIGURE rx_one_sided_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
+    report_one_sided_frames();
+    finish_far_load("one-sided workload");
+  endtask
+
+  // Bring the link up with the far end driving the receive lanes and sending its own status frames
+  task automatic start_far_link();
     set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
     loopback = 0;
     sender_on = 0;
@@ -1700,39 +1716,168 @@ module kotka_spi4_tb;
     expect_flow_defaults();
     clear_counters();
     expect_no_framing = 1;
+  endtask
 
-    // Load every channel and measure over the workload's window
-    start_cycle_counts();
-    far_load = 1;
-    measure(2000, 9720, 5);
-    far_load_ending = 1;
-    cycles = window_end_cycle - window_start_cycle;
+  function automatic void report_far_window();
+    longint cycles = window_end_cycle - window_start_cycle;
     $display("window of %0d lane cycles: client RX %0d bytes, far end bursts %0d, idle pairs %0d",
              cycles, window_rx_bytes, far_window_bursts, far_window_idle_pairs);
     $display("link ceiling with 64-byte bursts %0d Mb/s", int'(64.0 * 8.0 * 97.2 / 17.0 * 1023.0 / 1024.0));
     $display("far end credit in the window: %0d blocks granted, %0d blocks replaced by the next frame unspent",
              far_window_granted, far_window_unspent);
-    $display("FIGURE rx_one_sided_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
-    report_one_sided_frames();
+  endfunction
 
-    // Finish the open packets, whose words the far end adds to the scoreboard as it sends them
-    start = lane_cycle;
+  // Finish the far end's open packets, whose words it adds to the scoreboard as it sends them
+  task automatic finish_far_load(string what);
+    longint start = lane_cycle;
     while (far_packets_open() > 0 && lane_cycle - start < 16000) lane_cycles(16);
     if (far_packets_open() > 0) bench_error($sformatf("far end left %0d packets open", far_packets_open()));
     drain(16000);
-    expect_drained("one-sided workload");
+    expect_drained(what);
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
-    $display("status decisions checked %0d in %0d slots", status_rule.decisions_checked, status_rule.slots_checked);
+    $display("status decisions checked %0d in %0d slots, transmit bursts checked %0d", status_rule.decisions_checked,
+             status_rule.slots_checked, credits.bursts_checked);
+  endtask
+
+  // Design review E22. The far end loads all channels as in the one-sided workload while this block
+  // sends at part load: 16-byte packets back to back on every channel (short), or a 64-byte packet
+  // on the next channel every SPACED_MIN_CYCLES to SPACED_MAX_CYCLES lane cycles (spaced). The
+  // receive rate must meet the goal that holds whatever the other direction carries.
+  localparam int RATE_GOAL_MBPS = 2900;
+  localparam int PACING_IDLE_CYCLES = 31;
+  int short_packet_bytes = 16;
+  int spaced_min_cycles = 18;
+  int spaced_max_cycles = 40;
+  bit spaced_feeding = 0;
+  longint spaced_due = 0;
+  int spaced_channel = 0;
+
+  initial begin
+    void'($value$plusargs("short_packet_bytes=%d", short_packet_bytes));
+    void'($value$plusargs("spaced_min_cycles=%d", spaced_min_cycles));
+    void'($value$plusargs("spaced_max_cycles=%d", spaced_max_cycles));
+  end
+
+  always @(posedge clk_lane) begin
+    if (spaced_feeding && rst_n && lane_cycle >= spaced_due) begin
+      tx_queue_packet(spaced_channel, 64);
+      spaced_channel = (spaced_channel + 1) % CHANNELS;
+      spaced_due = lane_cycle + spaced_min_cycles + $urandom % (spaced_max_cycles - spaced_min_cycles + 1);
+    end
+  end
+
+  // Transmit bursts of the window by blocks, and the lane cycles from each burst's start to the next
+  bit tally_on = 0;
+  longint tally_blocks[5];
+  longint tally_bytes_other = 0;
+  longint tally_last_start = -1;
+  longint tally_intervals = 0;
+  longint tally_interval_cycles = 0;
+  longint tally_short_intervals = 0;
+
+  function automatic void tally_clear();
+    foreach (tally_blocks[index]) tally_blocks[index] = 0;
+    tally_bytes_other = 0;
+    tally_last_start = -1;
+    tally_intervals = 0;
+    tally_interval_cycles = 0;
+    tally_short_intervals = 0;
+  endfunction
+
+  function automatic void tally_burst(burst_record burst, int want_bytes);
+    int blocks = (burst.data.size() + 15) / 16;
+    if (!tally_on || !window_open || burst.failed) return;
+    if (blocks >= 1 && blocks <= 4) tally_blocks[blocks]++;
+    if (want_bytes > 0 && burst.data.size() != want_bytes) tally_bytes_other++;
+    if (tally_last_start >= 0) begin
+      longint interval = burst.start_cycle - tally_last_start;
+      tally_intervals++;
+      tally_interval_cycles += interval;
+      if (interval < PACING_IDLE_CYCLES) tally_short_intervals++;
+    end
+    tally_last_start = burst.start_cycle;
+  endfunction
+
+  task automatic run_workload_partial(string load);
+    longint cycles;
+    longint start;
+    int rx_rate;
+    int tx_rate;
+    $display("%t workload with this side at part load (%s) and the far end at full load on all %0d channels",
+             $realtime, load, CHANNELS);
+    start_far_link();
+    start_cycle_counts();
+    tally_clear();
+    tally_on = 1;
+
+    // Fill every transmit region with short packets before sending, as the workload does
+    if (load == "short") begin
+      feed_channels_first = 0;
+      feed_channels_count = CHANNELS;
+      feed_min = short_packet_bytes;
+      feed_max = short_packet_bytes;
+      feed_short_percent = 0;
+      feed_depth = 2;
+      reg_write(REG_CONTROL, 0);
+      feeding = 1;
+      start = lane_cycle;
+      while (!tx_regions_full() && lane_cycle - start < 4000) lane_cycles(16);
+      $display("%t transmit regions filled in %0d lane cycles", $realtime, lane_cycle - start);
+      if (!tx_regions_full()) bench_error("transmit regions not filled with tx_enable at 0");
+      reg_write(REG_CONTROL, 1);
+    end else begin
+      spaced_due = lane_cycle;
+      spaced_feeding = 1;
+    end
+
+    far_load = 1;
+    measure(2000, 9720, 5);
+    far_load_ending = 1;
+    feeding = 0;
+    spaced_feeding = 0;
+    tx_drop_unstarted();
+    cycles = window_end_cycle - window_start_cycle;
+    report_far_window();
+    rx_rate = int'(mbps(window_rx_bytes, cycles));
+    tx_rate = int'(mbps(window_line_bytes, cycles));
+    $display("client TX %0d bytes (%0d Mb/s), transmit line %0d bytes in the window",
+             window_tx_bytes, int'(mbps(window_tx_bytes, cycles)), window_line_bytes);
+    $display("transmit bursts of the window by blocks: 1: %0d, 2: %0d, 3: %0d, 4: %0d; %0d of %0d starts under %0d lane cycles after the previous, %.1f lane cycles apart on average",
+             tally_blocks[1], tally_blocks[2], tally_blocks[3], tally_blocks[4], tally_short_intervals, tally_intervals,
+             PACING_IDLE_CYCLES, tally_intervals == 0 ? 0.0 : real'(tally_interval_cycles) / real'(tally_intervals));
+    $display("FIGURE rx_%s_tx_mbps %0d", load, rx_rate);
+    $display("FIGURE tx_%s_tx_mbps %0d", load, tx_rate);
+    report_one_sided_frames();
+    tally_on = 0;
+
+    // The load must be the one named, or the rate says nothing about it
+    if (tally_intervals < 100) bench_error($sformatf("only %0d transmit bursts in the window", tally_intervals + 1));
+    if (load == "short" && tally_bytes_other > 0)
+      bench_error($sformatf("%0d transmit bursts of the window do not carry 16 bytes", tally_bytes_other));
+    if (load == "spaced" && 10 * tally_short_intervals < 9 * tally_intervals)
+      bench_error($sformatf("only %0d of %0d transmit bursts start under %0d lane cycles after the previous one",
+                            tally_short_intervals, tally_intervals, PACING_IDLE_CYCLES));
+    if (rx_rate < RATE_GOAL_MBPS)
+      bench_error($sformatf("client RX payload rate %0d Mb/s with this side at part load (%s), the goal is %0d Mb/s",
+                            rx_rate, load, RATE_GOAL_MBPS));
+    finish_far_load({"workload with ", load, " transmit load"});
   endtask
 
   // Status that each channel's first slot carried in the frames that started in the window
   function automatic void report_one_sided_frames();
     int frames = 0;
     int status_total[3] = '{0, 0, 0};
+    longint first = 0;
+    longint last = 0;
+    longint longest = 0;
     count_cycles_on = 0;
     if (bench_fault == "one_sided_frames") count_frame_cycle.delete();
     foreach (count_frame_cycle[number])
       if (count_frame_cycle[number] > window_start_cycle && count_frame_cycle[number] <= window_end_cycle) begin
+        if (frames == 0) first = count_frame_cycle[number];
+        else if (count_frame_cycle[number] - last > longest) longest = count_frame_cycle[number] - last;
+        last = count_frame_cycle[number];
         frames++;
         for (int value = 0; value < 3; value++) status_total[value] += count_frame_status[4 * number + value];
         if (count_trace)
@@ -1742,6 +1887,9 @@ module kotka_spi4_tb;
       end
     $display("status frames of the window %0d, decisions STARVING %0d, HUNGRY %0d, SATISFIED %0d",
              frames, status_total[0], status_total[1], status_total[2]);
+    if (frames > 1)
+      $display("status frames of the window start %0d lane cycles apart on average, %0d at the longest",
+               (last - first) / (frames - 1), longest);
     if (frames == 0) bench_error("no status frame started in the window");
   endfunction
 
@@ -2943,7 +3091,8 @@ module kotka_spi4_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    timeout_us = name == "workload" || name == "workload_one_sided" ? 500 : name == "latency" ? 400 : 300;
+    timeout_us = name == "workload" || name == "workload_one_sided" || name == "workload_short_tx"
+                 || name == "workload_spaced_tx" ? 500 : name == "latency" ? 400 : 300;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     #(real'(timeout_us) * 1000.0);
     bench_error($sformatf("watchdog: run %s did not finish in %0d us", test_name, timeout_us));
@@ -2977,6 +3126,8 @@ module kotka_spi4_tb;
     case (test_name)
       "workload": run_workload();
       "workload_one_sided": run_workload_one_sided();
+      "workload_short_tx": run_workload_partial("short");
+      "workload_spaced_tx": run_workload_partial("spaced");
       "spacing": run_directed("spacing");
       "latency": run_latency();
       "dip4": run_directed("dip4");
