@@ -200,7 +200,9 @@ A status byte takes one burst on the line, since each burst carries one
 marker. With a far end that sends 64-byte bursts at full load, a byte takes
 17 lane cycles, so the first two parts alone are 65 x 17 = 1,105 lane
 cycles. The default of 1,536 covers them with room for the other parts.
-Measure the loop in the loopback testbench before you lower it.
+Before you lower it, measure the loop with the far end at full load and this
+block's transmit side idle, because a status byte in an idle pair then waits
+for the far end's markers and the frames are at their longest.
 
 If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
