@@ -459,7 +459,7 @@ One-sided workload
 ------------------
 
 The one-sided workload run measured E1 in the design and found the cause
-below. The change has not had the review that the paragraph above asks for.
+below. The change was reviewed afterwards, see Review of the status pacing.
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +498,74 @@ below. The change has not had the review that the paragraph above asks for.
        at the lane byte register, and no adder joins a long path.
      - test=workload_one_sided, transmit path unit test (pacing check,
        fails with +pace_gap=18)
+
+Review of the status pacing
+---------------------------
+
+The status pacing of E21 had an independent review, which found the cases
+below. The rates are the design's, from the testbench runs named in the last
+column at seeds 1 to 3 with the RTL of commit e37056b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E22
+     - The hold starts only after 31 lane cycles without a payload pair, so
+       a transmit side at part load keeps the short frames. With 16-byte
+       bursts back to back every marker carries a status byte and frames
+       last 165 lane cycles, and with pauses under 31 lane cycles the idle
+       pairs carry a byte every 4 lane cycles. A far end at full load sends
+       about 10 bursts in such a frame, and the next frame replaces the
+       grants of the channels that it did not reach. The specification
+       states the 2,900 Mb/s goal for each direction whatever the other
+       carries.
+     - serious
+     - Open. A candidate is to pace every status byte, those of payload
+       pairs too, to the far end's markers. Sending 16-byte packets back to
+       back at 2,486 Mb/s, the block receives 2,854 Mb/s at seed 1 (2,834
+       to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
+       granted blocks replaced unspent. Sending a 64-byte packet every 18
+       to 40 lane cycles (1,714 Mb/s), it receives 2,843 Mb/s (2,840 to
+       2,860), with frames 163 lane cycles apart and 1,027 of 3,268 blocks
+       replaced unspent. The one-sided run replaces 563 of 2,948. The
+       scheduler starts a burst with the first complete block, so the
+       64-byte packets left as one-block bursts, and 64-byte bursts with
+       short pauses were not made.
+     - test=workload_short_tx, test=workload_spaced_tx (both fail)
+   * - E23
+     - With this block's transmit side idle, a channel is granted at most
+       MaxBurst1 blocks (128 bytes) a frame, and frames now last 561 lane
+       cycles instead of 132. One channel's rate therefore falls from about
+       754 to 177 Mb/s when fewer channels are loaded, and a change of
+       status takes up to two frames, 2 x 561 lane cycles, to reach the far
+       end.
+     - minor
+     - Open. The rate is stated for traffic on all 32 channels (E2), and
+       fewer channels were not measured.
+     - none
+   * - E24
+     - The interface document did not say which received markers release a
+       held byte (status or plain markers, of idle or payload pairs, in
+       control words that fail DIP-4), whether the hold applies to the first
+       byte of a frame, or the reset value of the idle count, so a far end
+       or a model could be built to another reading.
+     - minor
+     - Fixed in the section Status channel of the kotka-spi4 interface
+       document, as the RTL of commit e37056b has it.
+     - none
+   * - E25
+     - A loop delay measured on an idle link sees frames of 132 lane cycles,
+       because the far end's idle pairs release every held byte at the
+       rule B limit, and understates the loop once the far end's load
+       stretches the frames to 561 lane cycles.
+     - minor
+     - Fixed in the section LOOPMAX of the kotka-spi4 integration notes,
+       which asks for the loop to be measured with the far end at full load
+       and this block's transmit side idle.
+     - none
