@@ -495,7 +495,7 @@ module kotka_spi4_tb;
         if (blocks_sent[burst.channel] - blocks_freed[burst.channel] > most_in_flight[burst.channel])
           most_in_flight[burst.channel] = blocks_sent[burst.channel] - blocks_freed[burst.channel];
       end
-      tally_burst(burst, test_name == "workload_short_tx" ? short_packet_bytes : 0);
+      tally_burst(burst);
       tx_board.burst(burst);
       credits.burst(burst);
       space_line_burst(burst);
@@ -1742,11 +1742,12 @@ module kotka_spi4_tb;
 
   // Design review E22. The far end loads all channels as in the one-sided workload while this block
   // sends at part load: 16-byte packets back to back on every channel (short), or a 64-byte packet
-  // on the next channel every SPACED_MIN_CYCLES to SPACED_MAX_CYCLES lane cycles (spaced). The
-  // receive rate must meet the goal that holds whatever the other direction carries.
+  // on the next channel every 18 to 40 lane cycles (spaced). The receive rate must meet the goal
+  // that holds whatever the other direction carries.
   localparam int RATE_GOAL_MBPS = 2900;
   localparam int PACING_IDLE_CYCLES = 31;
-  int short_packet_bytes = 16;
+  localparam int SHORT_BURST_BYTES = 16;
+  int short_packet_bytes = SHORT_BURST_BYTES;
   int spaced_min_cycles = 18;
   int spaced_max_cycles = 40;
   bit spaced_feeding = 0;
@@ -1785,11 +1786,11 @@ module kotka_spi4_tb;
     tally_short_intervals = 0;
   endfunction
 
-  function automatic void tally_burst(burst_record burst, int want_bytes);
+  function automatic void tally_burst(burst_record burst);
     int blocks = (burst.data.size() + 15) / 16;
     if (!tally_on || !window_open || burst.failed) return;
     if (blocks >= 1 && blocks <= 4) tally_blocks[blocks]++;
-    if (want_bytes > 0 && burst.data.size() != want_bytes) tally_bytes_other++;
+    if (burst.data.size() != SHORT_BURST_BYTES) tally_bytes_other++;
     if (tally_last_start >= 0) begin
       longint interval = burst.start_cycle - tally_last_start;
       tally_intervals++;
@@ -1854,7 +1855,7 @@ module kotka_spi4_tb;
     // The load must be the one named, or the rate says nothing about it
     if (tally_intervals < 100) bench_error($sformatf("only %0d transmit bursts in the window", tally_intervals + 1));
     if (load == "short" && tally_bytes_other > 0)
-      bench_error($sformatf("%0d transmit bursts of the window do not carry 16 bytes", tally_bytes_other));
+      bench_error($sformatf("%0d transmit bursts of the window do not carry %0d bytes", tally_bytes_other, SHORT_BURST_BYTES));
     if (load == "spaced" && 10 * tally_short_intervals < 9 * tally_intervals)
       bench_error($sformatf("only %0d of %0d transmit bursts start under %0d lane cycles after the previous one",
                             tally_short_intervals, tally_intervals, PACING_IDLE_CYCLES));
