@@ -6,7 +6,7 @@ from collections import defaultdict
 
 AND_MASTERS = re.compile(r"__and2_\d+$")
 BUFFER_MASTERS = re.compile(r"__(buf|bufbuf|clkbuf)_\d+$|__(dlygate|dlymetal|clkdlybuf)\w*_\d+$")
-INVERTER_MASTERS = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+INVERTER_MASTERS = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP_MASTERS = re.compile(r"__s(e)?df\w*_\d+$")
 CLOCK_GATE_MASTERS = re.compile(r"__s?dlclkp\w*_\d+$")
 
