@@ -28,10 +28,9 @@ cycle after rst_n is released. The targets for insertion delay from the
 clk_lane pin are 3.5 ns to the lane registers and 4.0 ns to the divided
 registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
 between the lane and divided registers that exchange data. The layout meets
-the skew targets at every corner and the insertion targets at tt and ff, but
-not at ss. Balance the chip's clk_lane tree against these measured figures
-(the latest register of each clock, from the clk_lane pin, on the extracted
-parasitics of run 34):
+every insertion and skew target at ss, tt and ff. Balance the chip's
+clk_lane tree against these measured figures (the latest register of each
+clock, from the clk_lane pin, on the extracted parasitics of run 38):
 
 .. list-table::
    :header-rows: 1
@@ -41,21 +40,27 @@ parasitics of run 34):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_lane registers
-     - 6.19
-     - 3.37
-     - 2.21
+     - 3.49
+     - 1.95
+     - 1.31
    * - clk_half registers
-     - 6.34
-     - 3.42
-     - 2.24
+     - 3.86
+     - 2.18
+     - 1.48
    * - clk_qtr registers
-     - 6.18
-     - 3.35
-     - 2.20
+     - 3.76
+     - 2.09
+     - 1.41
    * - SRAM clock pins
-     - 6.41
-     - 3.47
-     - 2.26
+     - 3.84
+     - 2.16
+     - 1.45
+
+The earliest registers come 0.17 (lane), 0.46 (half) and 0.26 ns (qtr)
+before these at ss. The clock enters through the clock mux and three clock
+gates beside the clk_lane pin on the south edge, and a scripted trunk takes
+it to taps in the south channel, the middle band and the north channel, so
+the chip's tree ends at that one pin.
 
 The Liberty models hold the insertion of each corner in their arcs. The
 lane inputs must so be held about 5.0 ns after the clk_lane edge at ss and

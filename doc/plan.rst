@@ -323,28 +323,35 @@ Insertion budget at ss
 The budget counts from the clk_lane pin to a register clock pin at
 ss_100C_1v60, rising edge, and sums to the targets. The cell delays are the
 Liberty figures of that corner at the loads given, with an input slew of
-0.15 to 0.5 ns as the stage sees it.
+0.15 to 0.5 ns as the stage sees it. The last column is the latest clk_half
+register of the closing layout (run 38, u_tx_sched.last_grant[4], behind a
+register tap, no row gate) on extracted parasitics, the midpoint of its late
+and early arrival.
 
-=======================  ========  =================  ===========================================
-Stage                    clk_lane  clk_half, clk_qtr  Cell and load
-                                   and SRAM pins
-=======================  ========  =================  ===========================================
-port and clock mux       0.35 ns   0.35 ns            mux2_8 A0 to X at 0.02 pF, 0.33 ns; no port
-                                                      buffer
-root gate                0.45 ns   0.45 ns            sdlclkp_4 at up to three stem buffers
-                                                      (0.03 pF), 0.42 ns
-trunk stem               0.60 ns   0.60 ns            clkbuf_16 at 0.2 to 0.3 pF of trunk,
-                                                      0.51 to 0.61 ns
-trunk middle             0.60 ns   0.60 ns            clkinv_16 at 0.5 to 0.6 pF, 0.60 to 0.67 ns
-tap driver               0.40 ns   0.40 ns            clkinv_16 at 0.2 to 0.3 pF, 0.28 to 0.35 ns
-                                                      after a slow input edge
-tap tree                 0.70 ns   0.50 ns            two or three inverter levels of 0.15 to
-                                                      0.30 ns
-row gate and its buffer  -         0.75 ns            sdlclkp_4 at 0.03 pF, 0.42 ns, and
-                                                      clkbuf_16 at 0.04 pF, 0.31 ns
-balance margin           0.40 ns   0.35 ns            clkbuf_16 of about 0.35 ns each
-total                    3.50 ns   4.00 ns
-=======================  ========  =================  ===========================================
+=======================  ========  =================  =========  ==================================
+Stage                    clk_lane  clk_half, clk_qtr  Measured   Cell in the measured path
+                                   and SRAM pins      (half)
+=======================  ========  =================  =========  ==================================
+port and clock mux       0.35 ns   0.35 ns            0.33 ns    mux2_8, no port buffer
+root gate                0.45 ns   0.45 ns            0.41 ns    sdlclkp_4 at four stem buffers
+trunk stem               0.60 ns   0.60 ns            0.99 ns    clkbuf_16 and a clkbuf_16 halfway
+                                                                 (stem over 1,500 um)
+trunk middle             0.60 ns   0.60 ns            0.37 ns    clkinv_16 for two taps
+tap driver               0.40 ns   0.40 ns            0.20 ns    clkinv_16
+tap tree                 0.70 ns   0.50 ns            0.85 ns    four levels of the tree builder
+row gate                 -         0.75 ns            -          (a register tap)
+balance                  0.40 ns   0.35 ns            0.72 ns    clkbuf_16 before the tap and
+                                                                 before the leaf
+total                    3.50 ns   4.00 ns            3.86 ns
+=======================  ========  =================  =========  ==================================
+
+The stems run 1.0 to 1.8 mm from the pin to the middles, so each costs more
+than planned, and the halfway buffer of the long ones was not in the
+budget. The middles for two taps and the light taps give it back. The tap
+trees are the builder's, one level deeper than planned, and the balance
+buffers bring this register tap to the latest path of the row gates, which
+set the balance target. The lane's latest register came to 3.49 ns with the
+same stages and the lane 0.3 ns ahead.
 
 The mux and the three gates sit at the clk_lane pin on the south edge, where
 the trunk starts. Each gate drives one stem buffer for each region that its

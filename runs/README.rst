@@ -386,3 +386,23 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - -
      - -
      - 36-one-sided-workload.rst
+   * - 37
+     - e7fe598 to fbdce48
+     - clock tree trials to global route; routed, sign-off of slack, clocks, electrical, routing, antenna, corners
+     - +0.246 (bc6fbc6)
+     - 0
+     - +0.107 (bc6fbc6)
+     - 20 tracks (bc6fbc6)
+     - 0
+     - -
+     - 37-clock-trunk-clones.rst
+   * - 38
+     - 8c6e11d
+     - release run, SIGNOFF FAIL on the record check alone; clock report passes
+     - +0.372
+     - 0
+     - +0.133 (shift +0.056)
+     - 14 tracks
+     - 0, deck clean
+     - 949,622
+     - 38-release-1.1.rst
