@@ -477,9 +477,9 @@ requirements and the plan alone.
        ns, over its 3.5 ns target. Both targets hold only with the divided
        trees at 3.8 ns or less.
      - serious
-     - The lane lead is 0.3 ns, and the divided trees came to 3.85 ns, so
-       the lane came to 3.48 ns on the extracted parasitics of run 37 with
-       the lane to half skew at 0.42 ns. The margin on the lane is 0.02 ns.
+     - The lane lead is 0.3 ns, and the divided trees came to 3.86 ns, so
+       the lane came to 3.49 ns on the extracted parasitics of run 38 with
+       the lane to half skew at 0.42 ns. The margin on the lane is 0.01 ns.
      - clock report of runs 37 and 38
    * - K2
      - The balance buffers of 0.35 ns, rounded down, leave up to 0.35 ns of
@@ -491,7 +491,7 @@ requirements and the plan alone.
        of three passes, measured again after each, against the target of
        the first pass. The lane to half skew at the exchanging registers
        came to 0.42 ns at ss and 0.18 ns at ff, and sign-off's hold passed
-       at ff (run 37).
+       at ff (runs 37 and 38).
      - clock report at ss, tt and ff; sign-off hold at ff
    * - K3
      - The budget leaves out the halfway buffer of the north stem and the
@@ -515,10 +515,10 @@ requirements and the plan alone.
        macro rows and the clones' enable nets add demand where global route
        already overflowed.
      - serious
-     - Open. Global route ends 20 tracks over on 18 edges, by one or two
-       tracks each, at the receive calendar and descriptor rows, as run 34
-       did with the tree builder's tree (21 on 21). The router ends with no
-       violation (run 37).
+     - Open. Global route ends 14 tracks over on 14 edges, by one track
+       each, at the receive calendar and descriptor rows, where run 34 with
+       the tree builder's tree ended 21 on 21. The router ends with no
+       violation and the deck is clean (run 38).
      - global route of runs 37 and 38
    * - K6
      - The ports table assumed 2.9 ns of lane insertion. With 3.5 ns the
@@ -532,16 +532,18 @@ requirements and the plan alone.
      - In shift mode the ring registers hang on a shorter tree than the
        trunk, and a chain that crosses between them can fail hold.
      - serious
-     - One delay cell on the ring mux's scan input, as the trunk's lane tree
-       is about as long as the ring tree at ss, and the flow's shift hold
-       repair. Sign-off judges shift hold at ff.
+     - Three delay cells on the ring mux's scan input bring the ring
+       registers within the port skew of the shift port registers (one left
+       them 1.51 ns early at ss, run 37), and the flow's shift hold repair
+       does the rest. Shift hold at ff is +0.056 ns and the shift port skew
+       passes (run 38).
      - sign-off slack, shift mode
    * - K8
      - Cloned gates appear after placement, so the equivalence check of the
        placed netlist does not see them.
      - minor
      - Sign-off's equiv and rtl checks compare the final netlist, clones
-       included, and the scan flush runs on it.
+       included, and the scan flush runs on it. Both passed on run 38.
      - sign-off equiv and rtl, scan flush of the final netlist
 
 One-sided workload

@@ -284,7 +284,7 @@ Hand-off views
 ``make views`` writes the views into ``build/kotka_spi4/views_out`` from
 the final layout and the parasitics of the last sign-off run, and ``make
 signoff`` runs it after the sign-off. The sizes below are those of the views
-of run 34's layout, written at commit a1ad72d.
+of run 38's layout (commit 8c6e11d).
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ of run 34's layout, written at commit a1ad72d.
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 154.5 MB
+     - 157.0 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -310,32 +310,32 @@ of run 34's layout, written at commit a1ad72d.
      - Scan-inserted netlist of the final layout, with the eight chains, no
        supply pins and no filler or tap cells
      - all
-     - 13.5 MB
+     - 14.1 MB
    * - ``kotka_spi4_ss_100C_1v60.lib``
      - Timing model written by ``write_timing_model`` from the routed design,
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 659 kB
+     - 661 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
-     - 781 kB
+     - 765 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
        (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 125.6 MB
+     - 128.6 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 122.9 MB
+     - 125.7 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
      - all
-     - 6.9 kB
+     - 6.8 kB
    * - ``kotka_spi4_shift.sdc``
      - Scan shift constraints, resolved in the same way
      - all
@@ -364,7 +364,8 @@ Using the models
 
 Time the block's clock pins with propagated clocks, so that the models'
 clock tree arcs count. From the clk_lane pin to the registers' rising edge
-they give 5.4 to 5.9 ns at ss and 1.9 to 2.1 ns at ff.
+they give 3.3 to 4.6 ns at ss and 1.2 to 1.9 ns at ff over the models'
+range of input slews.
 Derate the models' cells and nets as the block's constraints do, with
 ``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
 delays. The setup and hold arcs of the models already include these derates,
@@ -380,8 +381,8 @@ single-cycle paths on clk_lane. Give only the client RX outputs the two lane
 cycles of the section Client ports and client_half_phase. With the netlist
 and SPEF instead of the models, time both directions over two lane cycles.
 
-The lane inputs need data held 4.96 ns after the clk_lane edge at the pin at
-ss and 1.82 ns at ff, because the lane registers are clocked that much later
+The lane inputs need data held 2.03 ns after the clk_lane edge at the pin at
+ss and 0.83 ns at ff, because the lane registers are clocked that much later
 through the tree. Balance the SERDES clock to the models' clock tree arcs, or
 the hold budget of the SERDES symbols is missed.
 
@@ -393,8 +394,8 @@ Each interface was timed through one port, from or to its clock pin at time
 same corner, with no clock uncertainty. Each arc is given without and with
 the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
-are arrival times at the pin. The figures come from the views of run 34's
-layout, written by ``make views`` at commit a1ad72d.
+are arrival times at the pin. The figures come from the views of run 38's
+layout (commit 8c6e11d), written by ``make views``.
 
 .. list-table:: Port arcs in ns, model against flat timing with the same SPEF
    :header-rows: 1
@@ -413,247 +414,247 @@ layout, written by ``make views`` at commit a1ad72d.
      - ``serdes_rx_symbols[0]``
      - setup
      - ff_n40C_1v95
-     - -0.506
-     - -0.685
-     - +0.178
-     - -0.506
-     - -0.506
+     - 0.311
+     - 0.184
+     - +0.127
+     - 0.311
+     - 0.311
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - setup
      - ss_100C_1v60
-     - -0.724
-     - -1.249
-     - +0.526
-     - -0.724
-     - -0.724
-     - +0.000
-   * - lane input
-     - ``serdes_rx_symbols[0]``
-     - hold
-     - ff_n40C_1v95
-     - 1.815
-     - 1.683
-     - +0.132
-     - 1.815
-     - 1.815
-     - +0.000
-   * - lane input
-     - ``serdes_rx_symbols[0]``
-     - hold
-     - ss_100C_1v60
-     - 4.958
-     - 4.587
+     - 1.660
+     - 1.290
      - +0.371
-     - 4.958
-     - 4.958
+     - 1.660
+     - 1.660
      - +0.000
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 2.576
-     - 2.576
-     - +0.001
-     - 2.705
-     - 2.705
-     - +0.001
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 7.357
-     - 7.350
-     - +0.007
-     - 7.725
-     - 7.718
-     - +0.007
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 2.553
-     - 2.554
-     - -0.002
-     - 2.425
-     - 2.427
-     - -0.002
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, min
-     - ss_100C_1v60
-     - 7.316
-     - 7.319
-     - -0.003
-     - 6.950
-     - 6.953
-     - -0.003
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
-     - ff_n40C_1v95
-     - -1.351
-     - -1.485
-     - +0.134
-     - -1.351
-     - -1.351
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
-     - ss_100C_1v60
-     - -3.453
-     - -3.834
-     - +0.381
-     - -3.453
-     - -3.453
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
+   * - lane input
+     - ``serdes_rx_symbols[0]``
      - hold
      - ff_n40C_1v95
-     - 1.746
-     - 1.614
-     - +0.132
-     - 1.746
-     - 1.746
+     - 0.828
+     - 0.742
+     - +0.085
+     - 0.828
+     - 0.827
      - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
+   * - lane input
+     - ``serdes_rx_symbols[0]``
      - hold
      - ss_100C_1v60
-     - 4.633
-     - 4.260
-     - +0.373
-     - 4.633
-     - 4.633
+     - 2.030
+     - 1.799
+     - +0.231
+     - 2.030
+     - 2.030
      - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
+   * - lane output
+     - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 2.745
-     - 2.745
+     - 1.961
+     - 1.960
      - +0.000
-     - 2.883
-     - 2.882
+     - 2.059
+     - 2.058
      - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
+   * - lane output
+     - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 7.732
-     - 7.726
+     - 5.369
+     - 5.363
      - +0.006
-     - 8.119
-     - 8.113
+     - 5.638
+     - 5.631
      - +0.006
-   * - client RX output
-     - ``client_rx_data[0]``
+   * - lane output
+     - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 2.680
-     - 2.680
+     - 1.855
+     - 1.855
      - +0.000
-     - 2.546
-     - 2.546
+     - 1.762
+     - 1.762
      - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
+   * - lane output
+     - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 7.559
-     - 7.563
-     - -0.004
-     - 7.181
-     - 7.185
-     - -0.003
-   * - ring input
-     - ``ring_in_data[0]``
-     - setup
-     - ff_n40C_1v95
-     - 0.749
-     - 0.620
-     - +0.130
-     - 0.749
-     - 0.749
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - setup
-     - ss_100C_1v60
-     - 3.092
-     - 2.691
-     - +0.401
-     - 3.092
-     - 3.092
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ff_n40C_1v95
-     - 0.722
-     - 0.652
-     - +0.070
-     - 0.722
-     - 0.722
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ss_100C_1v60
-     - 1.779
-     - 1.587
-     - +0.192
-     - 1.779
-     - 1.779
-     - +0.000
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.588
-     - 1.587
-     - +0.000
-     - 1.667
-     - 1.667
-     - +0.000
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 4.400
-     - 4.401
+     - 5.033
+     - 5.034
      - -0.001
-     - 4.620
-     - 4.621
-     - -0.002
+     - 4.782
+     - 4.783
+     - -0.001
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - -0.689
+     - -0.770
+     - +0.082
+     - -0.689
+     - -0.689
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ss_100C_1v60
+     - -1.447
+     - -1.677
+     - +0.229
+     - -1.447
+     - -1.447
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 1.048
+     - 0.973
+     - +0.075
+     - 1.048
+     - 1.048
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 2.613
+     - 2.407
+     - +0.206
+     - 2.613
+     - 2.613
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.982
+     - 1.981
+     - +0.000
+     - 2.081
+     - 2.080
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 5.556
+     - 5.552
+     - +0.005
+     - 5.834
+     - 5.829
+     - +0.005
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.951
+     - 1.951
+     - +0.000
+     - 1.853
+     - 1.853
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 5.431
+     - 5.431
+     - -0.000
+     - 5.159
+     - 5.159
+     - -0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - 0.672
+     - 0.572
+     - +0.101
+     - 0.672
+     - 0.672
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ss_100C_1v60
+     - 2.584
+     - 2.283
+     - +0.301
+     - 2.584
+     - 2.584
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.564
+     - 0.513
+     - +0.050
+     - 0.564
+     - 0.564
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 1.403
+     - 1.266
+     - +0.137
+     - 1.403
+     - 1.403
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.415
+     - 1.415
+     - +0.000
+     - 1.486
+     - 1.486
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 3.935
+     - 3.936
+     - -0.001
+     - 4.132
+     - 4.133
+     - -0.001
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.539
-     - 1.539
-     - +0.000
-     - 1.462
-     - 1.462
-     - +0.000
+     - 1.383
+     - 1.383
+     - -0.000
+     - 1.314
+     - 1.314
+     - -0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 4.254
-     - 4.256
+     - 3.827
+     - 3.830
      - -0.002
-     - 4.042
-     - 4.044
+     - 3.636
+     - 3.638
      - -0.002
 
 The models agree with the block's own timing within 6 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
-within 5 ps, and the setup and hold arcs of the models are 0.05 to 0.49 ns
+within 6 ps, and the setup and hold arcs of the models are 0.05 to 0.37 ns
 more pessimistic than the flat figures, since they keep the derates.
 
 Scan chains
@@ -675,12 +676,12 @@ location after a first global placement, so their order is the layout's.
      - 2,578
    * - 2 (qtr tree)
      - 1,690
-   * - 3 (lane tree)
-     - 1,377
+   * - 3 (half tree)
+     - 2,579
    * - 4 (half tree)
      - 2,579
-   * - 5 (half tree)
-     - 2,579
+   * - 5 (lane tree)
+     - 1,387
    * - 6 (half tree)
      - 2,579
    * - 7 (half tree)
@@ -690,7 +691,7 @@ To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
 to load a pattern, 2,579 scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (make final-scan-flush, run 34, 7,782 shift cycles).
+final netlist in the simulator (the scan flush of run 38, 7,782 shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
 resets pass their pins straight through, and every clock gate is open, as
@@ -714,13 +715,15 @@ Known limits
 
 These are the limits and misses of the release that you must know:
 
-- Insertion delay at ss misses its targets (table in the section Clocks).
-  Balance the chip's clk_lane tree to the measured figures.
+- The insertion and skew targets are met at every corner, with 0.01 ns to
+  spare on clk_lane at ss (3.49 ns against 3.5).
 - The payload rate of 2,900 Mb/s each way is met with traffic on all 32
   channels in both directions (the workload run), with a margin of a few
-  Mb/s that depends on the packet mix. With this block's transmit side idle,
-  or with traffic on fewer channels, the rate was not measured, and a cycle
-  model of the loop gave less (design review E1 and E2). The figures hold at
+  Mb/s that depends on the packet mix, and with this block's transmit side
+  idle (2,904 Mb/s, 2,892 at one of five seeds). With this block sending at
+  part load, in short bursts back to back or a burst every few lane cycles,
+  the receive rate is 2,834 to 2,860 Mb/s (design review E22). With traffic
+  on fewer channels the rate was not measured (E2). The figures hold at
   CHANNELS = 32 only.
 - A word for a full transmit region holds the client TX port for every
   channel. Follow the counting rule of the section Transmit space report.
@@ -736,9 +739,9 @@ These are the limits and misses of the release that you must know:
   nearly doubled when clk_ring stopped between ring accesses (308 against
   601 Mb/s at seed 1). With the period counts it is 583 Mb/s with clk_ring
   running, and the stopped-clock case was not run again.
-- 700 back-to-back idle pairs that fail DIP-4 made the block count 358
-  spacing errors, which the register table does not list. The cause was not
-  found.
+- Failed control words back to back no longer fill the write FIFO (design
+  review E20), but a one-word burst followed by one failing idle pair,
+  repeated, still writes more entries than the FIFO retires and loses words.
 - The Liberty models' setup and hold arcs hold the block's 5% derate, and
   their clock-to-output arcs do not, as the section Hand-off views says.
 - The SRAM timing views are typical only, so paths through the SRAMs are
@@ -757,10 +760,10 @@ west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
 In the workload run, with the activity that the testbench gives, the block
-draws 96.0 mW at the typical corner, 53.7 mW of it in the eight SRAMs and
-15.3 mW in the clock network. The static drop from the strap ends is 0.60 mV
+draws 105.6 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
+24.8 mW in the clock network. The static drop from the strap ends is 0.60 mV
 on the worse rail, 0.033% of 1.8 V, so the block takes under a fiftieth of a
-2% drop budget (run 34).
+2% drop budget (run 38).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The

@@ -188,4 +188,6 @@ What was not run: a release run against a record of this layout, and a
 completed ``make signoff`` with its views. The views of this layout were
 written by ``make views`` in the first checkout, from its sign-off run's
 parasitics, and checked against the DEF, the GDS and the netlist; the check
-failed only on the stale pin table of 8c6e11d, which c16a6a7 rewrites.
+failed only on the stale pin table of 8c6e11d, which c16a6a7 rewrites. The
+model comparison (``make views-compare``) passed: 24 arcs within 0.006 ns
+of flat timing with the 5% derate, 0.371 ns without it.
