@@ -5,9 +5,9 @@ Commit 8c6e11d is the closing and release 1.1 commit: the scripted clock
 trunk with cloned row gates (run 37) with three delay cells on the ring
 mux's scan input, the rx_word fix of design review E20, the idle status
 pacing of E21, and sign-off's bench list with test=dip4_burst (twelve runs).
-Its layout was built three times from clean checkouts with the locked
-limits beside them (``make final`` or ``make signoff``, ``NUM_CORES=8``), and
-every build gave the same netlist and DEF.
+Its layout was built twice from clean checkouts with the locked limits
+beside them (``make signoff``, and ``make final`` before ``make signoff``,
+``NUM_CORES=8``), and both builds gave the same netlist and DEF.
 
 Runs on that layout
 -------------------
