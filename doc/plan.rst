@@ -457,14 +457,16 @@ register.
 Interface           Period     External     Inside    Insertion    Left for
                                                       at launch    outputs
 ==================  =========  ===========  ========  ===========  ============
-SERDES (west)       10.288 ns  3.6 ns       6.38 ns   2.9 ns       3.48 ns
-client (east)       20.576 ns  10.3 ns      9.66 ns   3.5 ns       6.16 ns
-client_half_phase   10.288 ns  5.15 ns      4.83 ns   2.9 ns       1.93 ns
+SERDES (west)       10.288 ns  3.6 ns       6.38 ns   3.4 ns       2.98 ns
+client (east)       20.576 ns  10.3 ns      9.66 ns   3.7 ns       5.96 ns
+client_half_phase   10.288 ns  5.15 ns      4.83 ns   3.4 ns       1.43 ns
 ring (north)        50 ns      22.5 ns      26.0 ns   small        about 26 ns
 scan shift          40 ns      12 ns        26.8 ns   small        about 26 ns
 ==================  =========  ===========  ========  ===========  ============
 
-client_half_phase has the smallest margin. Its flop is placed at the east end
+The insertion at launch is the mean register arrival of run 38 at ss (3.41
+ns for clk_lane, 3.68 ns for clk_half), from which the port budgets of the
+constraints count. client_half_phase has the smallest margin. Its flop is placed at the east end
 of the middle band, on a lane branch of the same length as the west branch,
 and drives the pin directly. Every input port has a minimum external delay of
 0, so each input needs hold delay of about its tree's insertion at ff. That is
