@@ -28,7 +28,7 @@ Runs on that layout
      - SIGNOFF FAIL, 29 passed, failed: record
    * - second ``make signoff SIGNOFF_ARGS=--record``
      - alone, after the release run
-     - not finished when this record was written
+     - SIGNOFF PASS, 29 passed, the record check writing runs/signoff.csv (4,819 s); the project's checks then failed on the chain tracer and the pin table, as in the first run
 
 The release run's last lines:
 

@@ -16,16 +16,16 @@ kotka_spi4,bench_tx_status_frames,18
 kotka_spi4,bench_tx_status_hungry,409
 kotka_spi4,bench_tx_status_satisfied,33
 kotka_spi4,bench_tx_status_starving,134
-kotka_spi4,cell_area_um2,918191
+kotka_spi4,cell_area_um2,949622
 kotka_spi4,core_area_um2,6.28728e+06
 kotka_spi4,die_area_um2,6.34195e+06
-kotka_spi4,excepted_endpoints,4840
+kotka_spi4,excepted_endpoints,5706
 kotka_spi4,exceptions,11
-kotka_spi4,hold_slack_ns,0.088607
+kotka_spi4,hold_slack_ns,0.055833
 kotka_spi4,max_delays_ns,10
 kotka_spi4,period_ns,10.288
-kotka_spi4,power_mw,96.0093
-kotka_spi4,setup_slack_ns,0.091228
-kotka_spi4,synth_cells,62082
-kotka_spi4,timed_endpoints,81216
-kotka_spi4,wire_length_um,4.9343e+06
+kotka_spi4,power_mw,105.551
+kotka_spi4,setup_slack_ns,0.371711
+kotka_spi4,synth_cells,61427
+kotka_spi4,timed_endpoints,83210
+kotka_spi4,wire_length_um,5.02051e+06
