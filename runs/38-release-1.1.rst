@@ -30,7 +30,22 @@ Runs on that layout
      - alone, after the release run
      - SIGNOFF PASS, 29 passed, the record check writing runs/signoff.csv (4,819 s); the project's checks then failed on the chain tracer and the pin table, as in the first run
 
-The release run's last lines:
+A second release run was then made from a clean checkout of ad41c32, which
+holds that record and differs from 8c6e11d only in documents, the scan
+chain tracer and the pin table, not in the layout's inputs. Its layout came
+out the same (identical netlist). It passed every bar (4,392 s):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3783 s
+   PASS  drc          3 of 3 items passed, 4373 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kotka_spi4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first release run's last lines:
 
 .. code-block:: text
 
