@@ -466,12 +466,12 @@ scan shift          40 ns      12 ns        26.8 ns   small        about 26 ns
 
 The insertion at launch is the mean register arrival of run 38 at ss (3.41
 ns for clk_lane, 3.68 ns for clk_half), from which the port budgets of the
-constraints count. client_half_phase has the smallest margin. Its flop is placed at the east end
-of the middle band, on a lane branch of the same length as the west branch,
-and drives the pin directly. Every input port has a minimum external delay of
-0, so each input needs hold delay of about its tree's insertion at ff. That is
-about 120 inputs of a few delay cells each, well inside the hold-buffer limit
-of 8% of cell area.
+constraints count. client_half_phase has the smallest margin. Its flop is
+placed at the east end of the middle band, on a lane branch of the same
+length as the west branch, and drives the pin directly. Every input port has
+a minimum external delay of 0, so each input needs hold delay of about its
+tree's insertion at ff. That is about 120 inputs of a few delay cells each,
+well inside the hold-buffer limit of 8% of cell area.
 
 Receive latency
 ---------------
