@@ -19,6 +19,7 @@ include mk/four_state.mk
 -include mk/bench.mk
 include mk/model.mk
 include mk/views.mk
+include mk/functional_eco.mk
 
 # Run what CI runs
 ci:

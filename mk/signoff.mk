@@ -1,6 +1,7 @@
 # Whole sign-off and the project's own checks of the final layout
 
 SIGNOFF_OUT ?= build/signoff/full
+FINAL_DIR ?= $(BUILD_DIR)
 # Give SIGNOFF_ARGS=--record for the run whose figures the README cites
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
@@ -8,21 +9,23 @@ FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 
 # Rebuild to GDS, run every check, write the views, and fail on any failure
+# Release 1.1's layout is signed off first, then release 1.2's ECO on it.
 # Every check runs even after a failure, so that one run shows all misses.
 # The views read the sign-off run's parasitics, so they come last.
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 
 final-checks: $(FINAL_CHECKS)
 
 # Utilization, outline, macros, pins and scan chains of the routed layout
-final-floorplan: $(BUILD_DIR)/final.def
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config flow/config.mk \
+final-floorplan: $(FINAL_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --config flow/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  --lef $(ADDITIONAL_LEFS)
 

@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
-VIEWS_DIR ?= $(BUILD_DIR)/views_out
-VIEWS_WORK ?= $(BUILD_DIR)/views_work
+VIEWS_DIR ?= $(FINAL_DIR)/views_out
+VIEWS_WORK ?= $(FINAL_DIR)/views_work
 VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS = ss_100C_1v60 ff_n40C_1v95
@@ -17,7 +17,7 @@ views_title_shift = scan shift mode
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
-VIEWS_LOAD = FLOW_DIR=$(FLOW_DIR) ODB_FILE=$(BUILD_DIR)/final.odb VIEWS_THREADS=$(VIEWS_THREADS) \
+VIEWS_LOAD = FLOW_DIR=$(FLOW_DIR) ODB_FILE=$(FINAL_DIR)/final.odb VIEWS_THREADS=$(VIEWS_THREADS) \
   SLOW_SPEF=$(VIEWS_SPEF_DIR)/$(spef_slow) FAST_SPEF=$(VIEWS_SPEF_DIR)/$(spef_fast)
 
 .PHONY: views views-check views-compare views-test pin-order
@@ -28,18 +28,18 @@ views: views-check views-compare
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) | awk '{printf "  %-36s %12d bytes\n", $$9, $$5}'
 
 # GDS and netlist as the layout wrote them
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final.v
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract with the obstructions cut back around the pins
 # met5 carries only the power straps, which are the supply pins, so it gets no
 # obstruction and the chip can route between the straps.
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/final.def scripts/views/abstract_lef.tcl scripts/views/lef_obstructions.py
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/final.def scripts/views/abstract_lef.tcl scripts/views/lef_obstructions.py
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	$(VIEWS_LOAD) ABSTRACT_LEF=$(VIEWS_WORK)/abstract.lef $(pnr_command) scripts/views/abstract_lef.tcl \
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
@@ -48,7 +48,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/final.def scripts/views/abstract_l
 # Standalone constraints of each mode
 # The file is read back and must give the timer exactly the constraints that
 # the source gives it.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(CONSTRAINTS) $(BUILD_DIR)/final.def \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(CONSTRAINTS) $(FINAL_DIR)/final.def \
   $(VIEWS_SPEF_DIR)/$(spef_slow) $(VIEWS_SPEF_DIR)/$(spef_fast) scripts/views/standalone_sdc.tcl scripts/views/read_sdc.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	$(VIEWS_LOAD) SDC_SOURCE=$< SDC_OUTPUT=$@.new SDC_HELPER=/opt/signoff/sdc.tcl \
@@ -71,7 +71,7 @@ $(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 	@! grep -q set_driving_cell $@ || { echo "Model SDC: a driving cell is left in $@"; exit 1; }
 
 # Timing model of one corner, in a session of its own
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_WORK)/model.sdc $(VIEWS_SPEF_DIR)/%.spef $(BUILD_DIR)/final.def \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_WORK)/model.sdc $(VIEWS_SPEF_DIR)/%.spef $(FINAL_DIR)/final.def \
   scripts/views/timing_model.tcl
 	@mkdir -p $(@D)
 	$(VIEWS_LOAD) MODEL_CORNER=$* MODEL_LIB_FILES='$(views_libs_$*)' MODEL_SPEF=$(VIEWS_SPEF_DIR)/$*.spef \
@@ -87,7 +87,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_SPEF_DIR)/%.spef
 # Compare the pins, ports and pin table with the layout and netlist
 views-check: $(VIEWS_FILES)
 	python3 scripts/views/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
-	  --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v --corner $(word 1,$(VIEWS_CORNERS)) \
+	  --def $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v --corner $(word 1,$(VIEWS_CORNERS)) \
 	  --corner $(word 2,$(VIEWS_CORNERS)) --pin-table doc/pin_order.rst
 
 # Time one port of each interface flat and through the model at each corner
@@ -103,7 +103,7 @@ views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat_$(corner).ts
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)) --output $(VIEWS_WORK)/comparison.rst \
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE)
 
-$(VIEWS_WORK)/flat_%.tsv: $(VIEWS_WORK)/model.sdc $(VIEWS_SPEF_DIR)/%.spef $(BUILD_DIR)/final.def \
+$(VIEWS_WORK)/flat_%.tsv: $(VIEWS_WORK)/model.sdc $(VIEWS_SPEF_DIR)/%.spef $(FINAL_DIR)/final.def \
   scripts/views/port_timing.tcl
 	$(VIEWS_TIMING) TIMING_SOURCE=flat MODEL_LIB_FILES='$(views_libs_$*)' MODEL_SPEF=$(VIEWS_SPEF_DIR)/$*.spef \
 	  TIMING_TABLE=$@ $(pnr_command) scripts/views/port_timing.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
@@ -115,12 +115,12 @@ $(VIEWS_WORK)/model_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_WORK)/wrapp
 	  > $(VIEWS_WORK)/model_$*_timing.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$*_timing.log; exit 1; }
 
 # Instantiate the model alone, with the block's ports
-$(VIEWS_WORK)/wrapper.v: $(BUILD_DIR)/final.v scripts/views/compare_models.py
+$(VIEWS_WORK)/wrapper.v: $(FINAL_DIR)/final.v scripts/views/compare_models.py
 	@mkdir -p $(@D)
 	python3 scripts/views/compare_models.py wrapper --netlist $< --design $(DESIGN_NAME) --output $@
 
 # Write the pin table of the integration notes from the final DEF
-pin-order: $(BUILD_DIR)/final.def
+pin-order: $(FINAL_DIR)/final.def
 	python3 scripts/views/pin_order.py --def $< --output doc/pin_order.rst
 
 # Run the view check on small made-up views, good and spoiled

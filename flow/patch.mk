@@ -1,0 +1,10 @@
+# Functional ECO settings
+
+# Patches of release 1.2, applied in name order to a copy of the tree
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# Free released wires within this many microns of a new cell, clocks aside
+export ECO_FREE_MARGIN = 1.5
+
+# Size new cells whose paths have less setup slack than this at ss, in ns
+export ECO_SETUP_MARGIN = 1.0

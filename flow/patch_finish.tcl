@@ -1,0 +1,43 @@
+# Finish the ECO's layout
+
+# Read the spliced layout at both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_SPLICED_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Check the wiring and the antennas of the changed nets
+check_antennas
+drt::check_drc -output_file $::env(ECO_DRC_REPORT)
+
+# Time the layout on extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+foreach corner $::env(CORNERS) {
+  puts "ECO timing at $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 1 -fields {slew capacitance}
+  report_checks -path_delay min -corner $corner -group_path_count 1
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Fill the rows and join the supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(OUTPUT_ODB)
