@@ -106,7 +106,8 @@ Write FIFO entry
 rx_word writes at most one entry per lane cycle into the four-entry write
 FIFO inside rx_buffer, with no backpressure. A full FIFO drops the entry and
 raises event_fifo_overflow (counted as a spacing error). The parts of an
-entry apply in this order: data, close, open.
+entry apply in this order: data, close, open (release 1.2: data, close,
+DIP-4 marks, open).
 
 The write side retires one entry per clk_half cycle, so rx_word must not make
 more entries than spacing rule A allows for data. It holds each finished
@@ -132,6 +133,78 @@ two, so the buffer has already marked every open packet at the first one's
 entry. Without this, idle pairs that fail DIP-4 back to back would write an
 entry every lane cycle, twice what the write side retires, and the full FIFO
 would drop every second one. A lock loss always writes its entry.
+
+Entry rate
+~~~~~~~~~~
+
+The write side retires one entry per clk_half cycle, that is one per four
+words of the stream. Each control word writes at most one entry, and a burst
+of n payload words (1 to 32) writes ceil(n/4) - 1 entries of its own, the
+last packed word going with the next control word. Rule A gives a burst's
+pair at least 4 x ceil(n/4) words, so ceil(n/4) clk_half cycles, and an idle
+or failed pair takes at least two words, half a clk_half cycle. Alignment
+cycles only add time.
+
+In release 1.1 a failed control word that closes an open burst writes its
+close and its failure at once, and the first failed control word after a
+good one writes its failure at once even with nothing open. A one-word burst
+(4 words, one entry for its open) followed by one failed idle pair (2 words,
+one entry) then writes two entries in 1.5 clk_half cycles, 4/3 entries per
+clk_half cycle, and a one-word burst followed by two good idle pairs and one
+failed idle pair writes three in 2.5, 6/5 per clk_half cycle. Both streams
+keep rules A and B and can go on for ever, so the FIFO gains half an entry a
+round of the first one whatever its depth: 300 rounds gain 150 entries, of
+which a four-entry FIFO keeps four and drops 146. A deeper FIFO only delays
+the loss, so the fix writes fewer entries.
+
+Release 1.2 (the functional ECO, a patch to rx_word in eco/) holds failures
+too:
+
+* An idle or failed control word that closes an open burst holds the close
+  until the next control word. A failed one holds it as the failure states it
+  (eop, err, vbytes of the stored half words) and freezes the pack, so that
+  the words of a dropped burst after it cannot overwrite the held last word.
+* The first failed control word after a good one, with no burst open and
+  nothing held, holds an empty close that carries only its failure. The buffer
+  ignores a close while no burst is active.
+* The next control word writes what was held, with its own open if it opens a
+  burst, and with entry_dip4_fail if the word that held it failed or it fails
+  itself. A failed control word that writes a held close holds nothing.
+* A lock loss writes at once, as before.
+
+The parts of such an entry apply in the order data, close, DIP-4 marks, open.
+The buffer takes a new burst's open at its next cycle, so a failure never
+marks the packet that its own entry opens, and one entry behaves as the two
+entries of release 1.1 did. A failed control word opens nothing, so the held
+failure marks the same open packets one control word later.
+
+Worst legal rate. An opening pair writes one entry for its control word and
+ceil(n/4) - 1 for its words, ceil(n/4) in all, within its ceil(n/4) clk_half
+cycles, and holds nothing. A pair that opens nothing writes an entry only if
+the pair before it held something, and then holds nothing itself, because
+either nothing is open after a hold or it is a failure that writes the held
+close. In a run of m pairs that open nothing, the first writes nothing (the
+pair before it opened a burst) and writes and holds alternate, so the run
+writes at most floor(m/2) entries in at least m/2 clk_half cycles, and its last
+hold joins the next open. The worst sustained rate of any stream within rules
+A and B is therefore exactly one entry per clk_half cycle, the retire rate,
+reached for example by one-word bursts back to back and by a one-word burst
+with two idle pairs, failed or not.
+
+Depth. Counted from any point where the FIFO is empty and a pair starts, the
+k-th entry (from 0) is written no earlier than word 4k + 1 of the stream: an
+opening pair writes its first entry at its control word and its data entries
+at words 6, 10 and so on, and a run of pairs that open nothing writes its k-th
+entry no earlier than word 4k + 3. Since one entry leaves every four words, at
+most two entries wait, one of them in the cycle the write side reads it. The
+four-entry FIFO therefore keeps two entries of margin, including the lane
+cycle by which the lane side sees a read late, and its depth is unchanged.
+
+Zero-word bursts lie outside this bound. A payload pair followed at once by
+the next pair breaks the burst format and is counted as a spacing error, and
+payload pairs of no words back to back write an entry every lane cycle, as in
+release 1.1, so the full FIFO drops entries and counts each drop as another
+spacing error.
 
 .. list-table::
    :header-rows: 1
