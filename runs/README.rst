@@ -406,3 +406,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 949,622
      - 38-release-1.1.rst
+   * - 39
+     - 14f90e9
+     - make signoff from a clean checkout, release 1.1 signed off: SIGNOFF PASS, own checks pass
+     - +0.372
+     - 0
+     - +0.133 (shift +0.056)
+     - 14 tracks
+     - 0, deck clean
+     - 949,622
+     - 39-release-1.1-signoff.rst
