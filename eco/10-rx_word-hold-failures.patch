@@ -2,11 +2,9 @@ Release 1.2: rx_word holds the close and the failure of a failed control word
 until the next control word, so that a short burst and a failed pair write one
 write FIFO entry between them (microarchitecture document, Entry rate).
 
-diff --git a/rtl/rx_word.sv b/rtl/rx_word.sv
-index 7844358..8a7887a 100644
 --- a/rtl/rx_word.sv
 +++ b/rtl/rx_word.sv
-@@ -115,6 +115,7 @@ module rx_word (
+@@ -115,6 +115,7 @@
    logic        pair_now;
    logic        spacing_now;
    logic        control_good_now;
@@ -14,7 +12,7 @@ index 7844358..8a7887a 100644
    logic        dip4_entry_now;
  
    // Per-word decode
-@@ -173,6 +174,7 @@ module rx_word (
+@@ -173,6 +174,7 @@
      pair_now = 1'b0;
      spacing_now = 1'b0;
      control_good_now = 1'b0;
@@ -22,7 +20,32 @@ index 7844358..8a7887a 100644
  
      word = 16'd0;
      high_k = 1'b0;
-@@ -273,7 +275,8 @@ module rx_word (
+@@ -203,7 +205,7 @@
+         close_vbytes_now = {pack_count, 1'b0};
+       end
+ 
+-      // Write a held close as its idle control word stated it
++      // Write a held close as its control word stated or failed it
+       if (close_held) begin
+         data_valid_now = held_data_valid;
+         close_now = 1'b1;
+@@ -216,10 +218,11 @@
+ 
+     // Process word 0 and then word 1
+     // Words are packed whether or not a burst is open, and entries are gated by
+-    // burst_open from the start of the cycle, to keep the DIP-4 check off the
+-    // packing path. A control word always follows its marker and empties the
+-    // pack, so no entry depends on a control word earlier in the same cycle.
+-    // For the same reason a held close is always from an earlier cycle.
++    // burst_open from the start of the cycle. A control word always follows its
++    // marker and empties the pack, so no entry depends on a control word earlier
++    // in the same cycle. For the same reason a held close is always from an
++    // earlier cycle. A failed control word freezes the pack, so its DIP-4 check
++    // reaches the pack's enable when a payload word follows it in the cycle.
+     if (lock & in_valid) begin
+       for (int p = 0; p < 2; p++) begin
+         word = in_byte[31 - 16 * p -: 16];
+@@ -273,7 +276,8 @@
              spacing_now = 1'b1;
            end
  
@@ -32,7 +55,7 @@ index 7844358..8a7887a 100644
            if (close_held) begin
              data_valid_now = held_data_valid;
              data_now = pack_data_next;
-@@ -282,44 +285,57 @@ module rx_word (
+@@ -282,44 +286,57 @@
              close_vbytes_now = held_vbytes;
              close_error_now = held_error;
              burst_error_now = held_burst_error;
@@ -114,7 +137,7 @@ index 7844358..8a7887a 100644
              close_held_next = 1'b1;
              data_valid_now = 1'b0;
              close_now = 1'b0;
-@@ -346,7 +362,7 @@ module rx_word (
+@@ -346,7 +363,7 @@
            payload_count_next = 7'd0;
            pack_count_next = 2'd0;
            pack_held_next = 1'b0;
@@ -123,7 +146,16 @@ index 7844358..8a7887a 100644
            dip4_accumulator_next = 16'd0;
            error_pending_next = 1'b0;
          end
-@@ -414,11 +430,12 @@ module rx_word (
+@@ -355,7 +372,7 @@
+         if (is_data) begin
+           dip4_accumulator_next = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ word;
+           if (~payload_ended_next) begin
+-            // Leave the pack alone after an idle control word, which may hold its last word
++            // Leave the pack alone after an idle or failed control word, which may hold its last word
+             if ((payload_count_next < MAX_PAYLOAD) & ~pack_frozen_next) begin
+               // Release the held word, since the burst goes on
+               if (burst_open & pack_held_next) begin
+@@ -414,11 +431,12 @@
      end
    end
  
@@ -141,7 +173,7 @@ index 7844358..8a7887a 100644
  
    // Remember a written failure until a good control word
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -510,7 +527,7 @@ module rx_word (
+@@ -510,7 +528,7 @@
        entry_close <= close_now;
        entry_close_eop <= close_eop_now;
        entry_close_error <= close_error_now;

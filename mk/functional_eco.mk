@@ -17,7 +17,8 @@ eco_files = ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_ROUTE_LIST=$(ECO_DIR)/route_n
   ECO_CELL_LIST=$(ECO_DIR)/new_cells.txt ECO_START_SPEF=$(ECO_DIR)/start.spef \
   ECO_PATCHED_ODB=$(ECO_DIR)/patched.odb ECO_PATCHED_DEF=$(ECO_DIR)/patched.def \
   ECO_ROUTED_DEF=$(ECO_DIR)/routed_nets.def ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def \
-  ECO_SPEF=$(ECO_DIR)/eco.spef ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt
+  ECO_SPEF=$(ECO_DIR)/eco.spef ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt \
+  TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 ECO_ORFS_RESULTS = $(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .PHONY: eco-tree eco-synth eco-layout signoff-eco eco-checks eco-views $(ECO_CHECKS)

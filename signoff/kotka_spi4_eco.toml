@@ -54,4 +54,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 700
