@@ -125,7 +125,11 @@ without data is written only for a control word that closes nothing stored
 (a burst that lost its words, or an idle control word after another) and
 has something to say: a failed DIP-4, or the close of a burst whose every
 word was dropped. The hold costs at most one lane cycle of latency on the
-first word of a burst.
+first word of a burst. In release 1.2 a failure too is held until the next
+control word (see Entry rate), so an entry without data also carries a held
+failure, and a burst closed by a failed payload control word waits across
+that word's dropped burst, up to 17 lane cycles more. Such a packet ends
+with err, and the latency limit of the plan applies to good bursts.
 
 A failed control word that follows another failed one, with no good control
 word between them, writes no entry of its own. No burst can open between the
@@ -222,7 +226,7 @@ spacing error.
    * - entry_close_error
      - the packet of this burst must end with err now (abort, DIP-4 failure, code error, lock loss)
    * - entry_dip4_fail
-     - the control word failed DIP-4: every other open packet gets err at its end
+     - a control word failed DIP-4: every other open packet gets err at its end. In release 1.2 it is the control word that writes the entry or the one before it, whose failure was held
    * - entry_burst_error
      - the burst broke a format rule: its packet gets err at its end
    * - entry_open, entry_channel[7:0], entry_sop
