@@ -50,7 +50,7 @@ $(ECO_DIR)/patch.tcl: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(ECO_SYNTH_DI
   $(wildcard scripts/eco/*.py)
 	python3 scripts/eco/find_patch.py --old $(BUILD_DIR)/final.v --new $(ECO_SYNTH_DIR)/synth.v \
 	  --def $(BUILD_DIR)/final.def --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS) \
-	  --out $(ECO_DIR)/patch.json --tcl $@ | tee $(ECO_DIR)/patch.log | grep -v '^  changed'
+	  --work $(ECO_DIR)/prove --out $(ECO_DIR)/patch.json --tcl $@ | tee $(ECO_DIR)/patch.log | grep -v '^  changed'
 	python3 scripts/eco/check_except.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/patch.json
 
 # Edit, place and size on the released database, then route the changed nets

@@ -4,14 +4,17 @@
 import argparse
 import itertools
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 
 from netlist import compile_function, read_liberty, read_verilog
 
 PATTERNS = 1 << 16
 MASK = (1 << PATTERNS) - 1
+FORCED = []
 HELD_LOW = ('scan_en', 'test_mode')
 DELAY_CELLS = ('dlygate', 'dlymetal', 'clkdlybuf', 'dlxtn')
 
@@ -39,7 +42,82 @@ class Design:
 
     def source_value(self, key):
         generator = random.Random(key)
-        return generator.getrandbits(PATTERNS)
+        value = generator.getrandbits(PATTERNS)
+        for index, pattern in enumerate(FORCED):
+            bit = pattern.get(key)
+            if bit is None:
+                bit = generator.getrandbits(1)
+            value |= bit << (PATTERNS + index)
+        return value
+
+    def reset(self):
+        self.values = {}
+        self.depth = {}
+
+    def source_key(self, net):
+        """Name of the free input that a source net stands for, or None."""
+        if net in ("1'b0", "1'b1"):
+            return None
+        if net not in self.driver:
+            if self.netlist.ports.get(net) == 'input':
+                return None if net.split('[')[0] in HELD_LOW else 'port ' + net
+            return 'undriven %s %s' % (self.label, net)
+        instance, pin = self.driver[net]
+        cell = self.cells[self.netlist.instances[instance][0]]
+        if cell.sequential or cell.outputs[pin] is None:
+            return 'state %s %s' % (instance, pin.replace('Q_N', 'Q'))
+        return None
+
+    def write_blif(self, path, outputs, keys):
+        """Write the logic of the output nets, from named sources, as BLIF."""
+        names = {}
+        lines = []
+        used = set()
+
+        def name(net):
+            if net not in names:
+                names[net] = 'n%d' % len(names)
+            return names[net]
+
+        stack = [net for _, net in outputs]
+        done = set()
+        while stack:
+            net = stack.pop()
+            if net in done:
+                continue
+            done.add(net)
+            if net in ("1'b0", "1'b1") or (net not in self.driver and self.netlist.ports.get(net) == 'input'
+                                             and net.split('[')[0] in HELD_LOW):
+                lines.append('.names %s\n%s' % (name(net), '1' if net == "1'b1" else ''))
+                continue
+            key = self.source_key(net)
+            if key is not None:
+                keys.setdefault(key, 'k%d' % len(keys))
+                used.add(key)
+                if net in self.driver and self.driver[net][1] == 'Q_N':
+                    lines.append('.names %s %s\n0 1' % (keys[key], name(net)))
+                else:
+                    lines.append('.names %s %s\n1 1' % (keys[key], name(net)))
+                continue
+            instance, pin = self.driver[net]
+            cell_name, pins = self.netlist.instances[instance]
+            cell = self.cells[cell_name]
+            inputs = [input_pin for input_pin in cell.inputs if input_pin in pins]
+            function = compiled(cell, pin)
+            rows = []
+            for code in range(1 << len(inputs)):
+                bits = {input_pin: (code >> index) & 1 for index, input_pin in enumerate(inputs)}
+                if function(bits, 1):
+                    rows.append(''.join(str(bits[input_pin]) for input_pin in inputs) + ' 1')
+            lines.append('.names %s %s\n%s' % (' '.join(name(pins[p]) for p in inputs), name(net), '\n'.join(rows)))
+            stack.extend(pins[p] for p in inputs)
+        with open(path, 'w') as handle:
+            handle.write('.model cones\n.inputs %s\n.outputs %s\n' % (
+                ' '.join(keys[key] for key in sorted(keys, key=lambda k: keys[k])),
+                ' '.join('o_%s' % label for label, _ in outputs)))
+            for label, net in outputs:
+                handle.write('.names %s o_%s\n1 1\n' % (name(net), label))
+            handle.write('\n'.join(lines) + '\n.end\n')
 
     def value(self, net):
         """Evaluate a net, iteratively, from registers, macros and ports."""
@@ -129,33 +207,8 @@ def state_elements(design):
     return result
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--old', required=True, help='routed netlist')
-    parser.add_argument('--new', required=True, help='netlist synthesized from the new RTL')
-    parser.add_argument('--liberty', required=True, nargs='+')
-    parser.add_argument('--prefix', default='eco_')
-    parser.add_argument('--def', dest='def_file', help='placed DEF of the routed netlist')
-    parser.add_argument('--out', required=True, help='patch as JSON')
-    parser.add_argument('--tcl', help='patch as Tcl lists for the layout')
-    arguments = parser.parse_args()
-
-    cells = read_liberty(arguments.liberty)
-    print('reading', arguments.old)
-    old = Design(read_verilog(arguments.old), cells, 'old')
-    print('reading', arguments.new)
-    new = Design(read_verilog(arguments.new), cells, 'new')
-
-    # Pair the registers and macros by name
-    old_states = state_elements(old)
-    new_states = state_elements(new)
-    only_new = sorted(set(new_states) - set(old_states))
-    only_old = sorted(set(old_states) - set(new_states))
-    print('registers and macros: %d old, %d new, %d only new, %d only old'
-          % (len(old_states), len(new_states), len(only_new), len(only_old)))
-    if only_new:
-        sys.exit('new registers need their own placement and clock: %s' % ' '.join(only_new[:20]))
-
+def build_patch(old, new, cells, new_states, places, prefix):
+    """Find the changed registers and the cells and rewires that mend them."""
     # Compare every next state, reset, macro input and output port
     changed = []
     for name in sorted(new_states):
@@ -178,10 +231,9 @@ def main():
     # Index the old nets by value
     # Of several nets with one value, the cone takes the one whose driver lies
     # nearest the changed registers, and no delay cell's output if it can.
-    places = read_places(arguments.def_file) if arguments.def_file else {}
     changed_places = [places[name] for name, _ in changed if name in places]
-    if arguments.def_file and not changed_places:
-        sys.exit('no changed register is placed in %s' % arguments.def_file)
+    if places and not changed_places:
+        sys.exit('no changed register is placed')
     center = (sum(x for x, _ in changed_places) / max(len(changed_places), 1),
               sum(y for _, y in changed_places) / max(len(changed_places), 1))
     by_value = {}
@@ -210,14 +262,14 @@ def main():
         cell_name, pins = new.netlist.instances[instance]
         if cells[cell_name].sequential:
             sys.exit('the cone of %s reaches %s, which the old netlist lacks' % (net, instance))
-        new_nets[net] = '%snet_%d' % (arguments.prefix, len(new_nets))
+        new_nets[net] = '%snet_%d' % (prefix, len(new_nets))
         copy = {}
         for pin, pin_net in pins.items():
             if pin in cells[cell_name].outputs:
                 copy[pin] = new_nets[net] if pin_net == net else None
             else:
                 copy[pin] = old_net_for(pin_net)
-        new_cells['%s%d' % (arguments.prefix, len(new_cells))] = (cell_name, copy, instance)
+        new_cells['%s%d' % (prefix, len(new_cells))] = (cell_name, copy, instance)
         return new_nets[net]
 
     rewired = 0
@@ -254,7 +306,93 @@ def main():
     for name in new_states:
         if patched_design.state_inputs(name) != new.state_inputs(name):
             sys.exit('patched next state of %s differs from the new netlist' % name)
-    print('patched next states equal the new netlist on %d random patterns' % PATTERNS)
+    print('patched next states equal the new netlist on %d patterns' % (PATTERNS + len(FORCED)))
+    return changed, new_cells, new_nets, connections, patched, patched_design
+
+
+
+def prove(patched, new, registers, work):
+    """Prove the next states equal, or return the first failing one and its inputs."""
+    os.makedirs(work, exist_ok=True)
+    outputs_patched = [(str(index), patched.netlist.instances[name][1]['D']) for index, name in enumerate(registers)]
+    outputs_new = [(str(index), new.netlist.instances[name][1]['D']) for index, name in enumerate(registers)]
+    keys = {}
+    for _ in range(2):
+        patched.write_blif(os.path.join(work, 'patched.blif'), outputs_patched, keys)
+        new.write_blif(os.path.join(work, 'new.blif'), outputs_new, keys)
+    result = subprocess.run(['yosys-abc', '-c', 'miter %s %s; iprove; write_cex -n %s' % (
+        os.path.join(work, 'patched.blif'), os.path.join(work, 'new.blif'), os.path.join(work, 'cex.txt'))],
+        capture_output=True, text=True, timeout=1800)
+    log = result.stdout + result.stderr
+    with open(os.path.join(work, 'prove.log'), 'w') as handle:
+        handle.write(log)
+    if 'UNSATISFIABLE' in log:
+        return None
+    if 'SATISFIABLE' not in log:
+        sys.exit('the proof ended without a verdict, see %s' % os.path.join(work, 'prove.log'))
+    names = {name: key for key, name in keys.items()}
+    pattern = {}
+    for line in open(os.path.join(work, 'cex.txt')):
+        found = re.match(r'^(\S+)@0=([01])$', line.strip())
+        if found and found.group(1) in names:
+            pattern[names[found.group(1)]] = int(found.group(2))
+    if not pattern:
+        sys.exit('the proof failed without a counterexample, see %s' % os.path.join(work, 'prove.log'))
+    return 'a patched register', pattern
+
+
+def main():
+    global MASK
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--old', required=True, help='routed netlist')
+    parser.add_argument('--new', required=True, help='netlist synthesized from the new RTL')
+    parser.add_argument('--liberty', required=True, nargs='+')
+    parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--def', dest='def_file', help='placed DEF of the routed netlist')
+    parser.add_argument('--out', required=True, help='patch as JSON')
+    parser.add_argument('--tcl', help='patch as Tcl lists for the layout')
+    parser.add_argument('--prove-prefix', default='u_rx_word.', help='registers whose next states are proved')
+    parser.add_argument('--rounds', type=int, default=20)
+    parser.add_argument('--work', required=True, help='folder for the proofs')
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    print('reading', arguments.old)
+    old = Design(read_verilog(arguments.old), cells, 'old')
+    print('reading', arguments.new)
+    new = Design(read_verilog(arguments.new), cells, 'new')
+
+    # Pair the registers and macros by name
+    old_states = state_elements(old)
+    new_states = state_elements(new)
+    only_new = sorted(set(new_states) - set(old_states))
+    only_old = sorted(set(old_states) - set(new_states))
+    print('registers and macros: %d old, %d new, %d only new, %d only old'
+          % (len(old_states), len(new_states), len(only_new), len(only_old)))
+    if only_new:
+        sys.exit('new registers need their own placement and clock: %s' % ' '.join(only_new[:20]))
+
+    places = read_places(arguments.def_file) if arguments.def_file else {}
+
+    # Refine the patterns until the patched cones are proved equal
+    # Random patterns can take two different functions for one, for example
+    # where a byte is compared with a constant, so each patch is proved equal
+    # to the new netlist, and each counterexample joins the patterns.
+    checked = sorted(name for name in new_states if name.startswith(arguments.prove_prefix))
+    for attempt in range(1, arguments.rounds + 1):
+        old.reset()
+        new.reset()
+        changed, new_cells, new_nets, connections, patched, patched_design = build_patch(
+            old, new, cells, new_states, places, arguments.prefix)
+        counterexample = prove(patched_design, new, checked, arguments.work)
+        if counterexample is None:
+            print('patched next states of %d registers proved equal to the new netlist' % len(checked))
+            break
+        print('round %d: counterexample at %s, added to the patterns' % (attempt, counterexample[0]))
+        FORCED.append(counterexample[1])
+        MASK = (1 << (PATTERNS + len(FORCED))) - 1
+    else:
+        sys.exit('no proof after %d rounds' % arguments.rounds)
 
     # Sweep gates that drive nothing any more
     loads = {}
