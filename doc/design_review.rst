@@ -660,3 +660,111 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        which asks for the loop to be measured with the far end at full load
        and this block's transmit side idle.
      - none
+
+Review of the held failures
+---------------------------
+
+The change of release 1.2 (rx_word holds the close and the failure of a
+failed control word until the next control word) had a review against the
+requirements, the plan and the change alone. The reviewer worked the cases
+through the RTL and ran rx_word of both releases with the write FIFO in a
+small simulation of its own, with the buffer's packet handling modelled,
+not simulated. Those runs are not in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E26
+     - A write FIFO overflow can put the words of one burst into another
+       channel's packet, which then ends without err. After the change only
+       zero-word bursts can still overflow the FIFO. With a packet open on
+       channel 20, six zero-word payload pairs back to back with sop on
+       channels 1 to 6 and then an 8-word packet on channel 9, the full
+       FIFO drops the entry that closes channel 6's zero-word burst and
+       opens channel 9's, so channel 9's two words are stored in channel
+       6's region and leave with sop and eop and no err. SPACING_ERRORS is
+       the only sign. Seen with 6, 7 and 8 zero-word bursts in both
+       releases.
+     - serious
+     - Open, in release 1.1 as in 1.2. A dropped entry could set a sticky
+       flag that makes the buffer treat the next entry like a lock loss
+       (end the active burst with err, mark every open packet, drop data
+       until the next open). Left for a later release, because it changes
+       rx_buffer and the FIFO as well.
+     - receive path unit test case 10 (zero-word bursts before a good
+       packet, 1 to 12 of them at both word alignments), to fail in both
+       releases as a listed miss
+   * - E27
+     - The change puts the DIP-4 check on the packing path. A failed
+       control word freezes the pack, so with the control word on word 0
+       and a payload word on word 1 of one lane cycle, the check reaches
+       the enable of the 64-bit pack_data, and the held close fields now
+       depend on it as well.
+     - minor
+     - Timed on the ECO's extracted parasitics at ss: the worst setup path
+       through the new logic has +0.36 ns in sign-off (run 40), against
+       +0.37 ns in release 1.1. The comments of rx_word say so now.
+     - run 40 (sign-off slack at ss and ff)
+   * - E28
+     - A burst closed by a failed payload control word waits across that
+       word's dropped burst, up to 32 words or about 17 lane cycles, before
+       its last word and close are written, where release 1.1 wrote them at
+       once. The first-word latency of the plan is then exceeded for bursts
+       of 1 to 4 words, whose packets end with err anyway. The extra time
+       fits the 96-cycle allowance of the receive status rule.
+     - minor
+     - Stated as an exception in the interface document (Receive buffer),
+       the plan (Receive latency) and the microarchitecture document
+       (Write FIFO entry). Writing the held close with the dropped burst's
+       first word would need the rate derivation redone.
+     - none (not measured)
+   * - E29
+     - The documents and comments still described release 1.1: the entry
+       without data, the meaning of entry_dip4_fail, the lock-loss comment
+       and the word loop's comment in rx_word, and the interface's rule for
+       when a burst's last word leaves.
+     - minor
+     - Fixed in the microarchitecture document, the interface document and
+       the rx_word patch.
+     - none
+   * - E30
+     - The entry rate and the depth were recomputed. The worst sustained
+       rate is one entry per clk_half cycle. In the reviewer's simulation
+       release 1.1 dropped 147 of 600 entries over 300 rounds of a one-word
+       burst and a failed idle pair, where the document's arithmetic gives
+       146, and release 1.2 dropped none, with at most 2 entries waiting
+       over 1,328 repeated patterns at both word alignments and clk_half
+       phases.
+     - none
+     - The depth of four holds for every stream that keeps the burst
+       format. The difference of one entry was not traced.
+     - receive path unit test cases 7 and 8 and test=dip4_burst (second
+       phase) fail on release 1.1 (155 overflows, SPACING_ERRORS 154) and
+       pass on release 1.2 with at most 2 entries waiting
+   * - E31
+     - Error handling was compared with release 1.1 for failed idle and
+       payload control words, failures after a good word, after a burst
+       and right after lock, failures back to back, corrupted type and eops
+       bits, code errors, aborts and a lock loss at 213 positions around a
+       failed pair. Wherever release 1.1 did not overflow, both gave the
+       same client words, and error-free traffic gave the same entries
+       cycle for cycle.
+     - none
+     - The change keeps release 1.1's error behaviour and only merges
+       entries.
+     - the reviewer's comparison runs, not in the tree
+   * - E32
+     - A held failure and an open now share an entry. The buffer marks
+       every packet that was open at the failure and takes the open at its
+       next cycle, so a new packet with sop starts without err, a sop on a
+       channel with an open packet makes the missing-eop error word, and a
+       continuation of a packet open at the failure keeps err.
+     - none
+     - The buffer applies data, close, DIP-4 marks and open in that order.
+     - worked through the RTL; dip4_burst and the errors run exercise it

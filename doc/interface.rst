@@ -621,6 +621,21 @@ nothing at the port, and its cut bursts are counted in RX_REGION_FULL. While
 a second group waits, the channel takes no new block, and a burst that would
 start one is cut as into a full region.
 
+The rules above hold at every rate that rules A and B allow, also when
+failing control words follow short bursts. Take a stream whose rounds are
+each a one-word burst with sop and then one idle pair whose control word
+fails DIP-4, three lane cycles a round. The good payload control word opens
+the burst's packet, and the failing control word ends that packet with err
+on its one stored word, so every round gives exactly one word at client RX,
+with sop, eop and err set. A packet that is open on another channel across
+the stream gets err at its end. DIP4_ERRORS counts one for each failing
+control word. SPACING_ERRORS counts nothing, because the stream keeps rules
+A and B, and the RX counters count only what the stream itself causes, such
+as a burst without sop on a channel with no open packet. Each good control
+word clears the DIP-4 error run, so the run starts again at 1 in every round
+and reaches DIP4_LIMIT only with a limit of 1 or 0. Every good packet after
+the stream arrives whole, on the channels of the stream and on any other.
+
 Register ring
 -------------
 
