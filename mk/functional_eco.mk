@@ -53,6 +53,9 @@ $(ECO_DIR)/patch.tcl: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(ECO_SYNTH_DI
 	  --work $(ECO_DIR)/prove --out $(ECO_DIR)/patch.json --tcl $@ | tee $(ECO_DIR)/patch.log | grep -v '^  changed'
 	python3 scripts/eco/check_except.py $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/patch.json
 
+# The released database comes with the release's GDS
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
+
 # Edit, place and size on the released database, then route the changed nets
 # around the released wiring and finish the layout
 $(ECO_DIR)/eco.sum: input_sums $(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl
