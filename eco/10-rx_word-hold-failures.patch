@@ -29,23 +29,7 @@ write FIFO entry between them (microarchitecture document, Entry rate).
        if (close_held) begin
          data_valid_now = held_data_valid;
          close_now = 1'b1;
-@@ -216,10 +218,11 @@
- 
-     // Process word 0 and then word 1
-     // Words are packed whether or not a burst is open, and entries are gated by
--    // burst_open from the start of the cycle, to keep the DIP-4 check off the
--    // packing path. A control word always follows its marker and empties the
--    // pack, so no entry depends on a control word earlier in the same cycle.
--    // For the same reason a held close is always from an earlier cycle.
-+    // burst_open from the start of the cycle. A control word always follows its
-+    // marker and empties the pack, so no entry depends on a control word earlier
-+    // in the same cycle. For the same reason a held close is always from an
-+    // earlier cycle. A failed control word freezes the pack, so its DIP-4 check
-+    // reaches the pack's enable when a payload word follows it in the cycle.
-     if (lock & in_valid) begin
-       for (int p = 0; p < 2; p++) begin
-         word = in_byte[31 - 16 * p -: 16];
-@@ -273,7 +276,8 @@
+@@ -273,7 +275,8 @@
              spacing_now = 1'b1;
            end
  
@@ -55,7 +39,7 @@ write FIFO entry between them (microarchitecture document, Entry rate).
            if (close_held) begin
              data_valid_now = held_data_valid;
              data_now = pack_data_next;
-@@ -282,44 +286,57 @@
+@@ -282,44 +285,57 @@
              close_vbytes_now = held_vbytes;
              close_error_now = held_error;
              burst_error_now = held_burst_error;
@@ -137,25 +121,7 @@ write FIFO entry between them (microarchitecture document, Entry rate).
              close_held_next = 1'b1;
              data_valid_now = 1'b0;
              close_now = 1'b0;
-@@ -346,7 +363,7 @@
-           payload_count_next = 7'd0;
-           pack_count_next = 2'd0;
-           pack_held_next = 1'b0;
--          pack_frozen_next = ~word[15];
-+          pack_frozen_next = ~word[15] | control_fail;
-           dip4_accumulator_next = 16'd0;
-           error_pending_next = 1'b0;
-         end
-@@ -355,7 +372,7 @@
-         if (is_data) begin
-           dip4_accumulator_next = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ word;
-           if (~payload_ended_next) begin
--            // Leave the pack alone after an idle control word, which may hold its last word
-+            // Leave the pack alone after an idle or failed control word, which may hold its last word
-             if ((payload_count_next < MAX_PAYLOAD) & ~pack_frozen_next) begin
-               // Release the held word, since the burst goes on
-               if (burst_open & pack_held_next) begin
-@@ -414,11 +431,12 @@
+@@ -414,11 +430,12 @@
      end
    end
  
@@ -173,7 +139,7 @@ write FIFO entry between them (microarchitecture document, Entry rate).
  
    // Remember a written failure until a good control word
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -510,7 +528,7 @@
+@@ -510,7 +527,7 @@
        entry_close <= close_now;
        entry_close_eop <= close_eop_now;
        entry_close_error <= close_error_now;
@@ -182,3 +148,23 @@ write FIFO entry between them (microarchitecture document, Entry rate).
        entry_burst_error <= burst_error_now;
        entry_open <= open_now;
        status_byte_valid <= status_valid_now;
+@@ -520,8 +537,18 @@
+     end
+   end
+ 
++  // Keep the word of a close that a failed control word holds
++  // The words of the burst dropped after a failed payload control word go
++  // through the pack, so the held close takes its word from the entry
++  // register, which keeps it from the failed word's cycle until the close is
++  // written. The hold comes from registers, off the DIP-4 check's path.
++  always_ff @(posedge clk) begin
++    if (~(close_held & dip4_fail_written)) begin
++      entry_data <= data_now;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+-    entry_data <= data_now;
+     entry_close_vbytes <= close_vbytes_now;
+     entry_channel <= channel_now;
+     entry_sop <= sop_now;

@@ -6,5 +6,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 # Free released wires within this many microns of a new cell, clocks aside
 export ECO_FREE_MARGIN = 1.5
 
-# Size new cells whose paths have less setup slack than this at ss, in ns
-export ECO_SETUP_MARGIN = 1.0
+# Size new cells whose paths have less setup slack than this at ss, in ns,
+# with their delays derated as below while they are repaired
+export ECO_SETUP_MARGIN = 0.3
+export ECO_REPAIR_DERATE = 1.3

@@ -17,6 +17,15 @@ proc eco_report {step text} {
   puts "ECO $step: $text"
 }
 
+# Find a net by its netlist name, whose brackets the database may escape
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
 # Record where every start cell stands
 set start_places [dict create]
 set start_masters [dict create]
@@ -47,7 +56,7 @@ foreach entry $eco_cells {
   }
   set inst [odb::dbInst_create $block $master $inst_name]
   foreach {pin net_name} $pins {
-    set net [$block findNet $net_name]
+    set net [find_net $block $net_name]
     if {$net eq "NULL"} {
       error "ECO: no net $net_name for $inst_name/$pin"
     }
@@ -63,11 +72,11 @@ foreach entry $eco_rewires {
   lassign $entry inst_name pin old_name new_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
-  if {[[$iterm getNet] getName] ne $old_name} {
+  if {[string map {\\ {}} [[$iterm getNet] getName]] ne $old_name} {
     error "ECO: $inst_name/$pin is on [[$iterm getNet] getName], not $old_name"
   }
   $iterm disconnect
-  $iterm connect [$block findNet $new_name]
+  $iterm connect [find_net $block $new_name]
   lappend touched $old_name $new_name
 }
 eco_report rewire "[llength $eco_rewires] inputs"
@@ -85,7 +94,7 @@ foreach inst_name $eco_removed {
 }
 set emptied 0
 foreach net_name [lsort -unique $touched] {
-  set net [$block findNet $net_name]
+  set net [find_net $block $net_name]
   if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr emptied
@@ -169,7 +178,26 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
 repair_design
+
+# Derate the new logic while it is repaired and sized
+# Routed around the held wiring, the patch came out 0.7 ns slower than the
+# placement estimates gave, so the new cells and nets count slower here.
+set new_cell_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend new_cell_names [$inst getName]
+  }
+}
+set_timing_derate -late -cell_delay $::env(ECO_REPAIR_DERATE) [get_cells $new_cell_names]
+set_timing_derate -late -net_delay $::env(ECO_REPAIR_DERATE) [get_nets $eco_nets]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp
+
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  lappend added [$inst getName]
+}
 
 # Size up the new cells on late paths
 # Repair leaves the new cells alone while the start logic holds the worst
@@ -211,17 +239,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 eco_report size "$sized new cells sized up"
 report_worst_slack -max -digits 3
+set_timing_derate -late -cell_delay 1.0 [get_cells $new_cell_names]
+set_timing_derate -late -net_delay 1.0 [get_nets $eco_nets]
 foreach inst $locked {
   $inst setDoNotTouch 0
 }
 foreach net $start_nets {
   $net setDoNotTouch 0
-}
-set added {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]]} continue
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  lappend added [$inst getName]
 }
 detailed_placement
 
@@ -247,7 +271,7 @@ foreach net [$block getNets] {
   }
 }
 set blockages {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set moved_off 0
   foreach inst_name $added {
     set inst [$block findInst $inst_name]
@@ -294,7 +318,7 @@ foreach inst_name $added {
 }
 set route_nets {}
 foreach net_name [lsort -unique [concat $touched $eco_nets]] {
-  set net [$block findNet $net_name]
+  set net [find_net $block $net_name]
   if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

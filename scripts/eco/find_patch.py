@@ -17,6 +17,7 @@ MASK = (1 << PATTERNS) - 1
 FORCED = []
 HELD_LOW = ('scan_en', 'test_mode')
 DELAY_CELLS = ('dlygate', 'dlymetal', 'clkdlybuf', 'dlxtn')
+HOLD_MUX = 'sky130_fd_sc_hd__mux2_1'
 
 
 class Design:
@@ -197,6 +198,30 @@ def compile_function_cached(text, pins):
     return _compiled[key]
 
 
+def align_register_names(old, new, cells):
+    """Give each new register the old name of the register it stands for.
+
+    Synthesis names a register after its RTL signal and then its kind, which
+    changes when the register gains or loses an enable.
+    """
+    old_by_base = {}
+    for name, (cell_name, _) in old.instances.items():
+        if cells[cell_name].sequential and '$' in name:
+            old_by_base.setdefault(name.split('$')[0], []).append(name)
+    renamed = {}
+    for name, entry in list(new.instances.items()):
+        if name in old.instances or not cells[entry[0]].sequential or '$' not in name:
+            continue
+        matches = old_by_base.get(name.split('$')[0], [])
+        if len(matches) == 1 and matches[0] not in new.instances:
+            renamed[name] = matches[0]
+    for name, old_name in renamed.items():
+        new.instances[old_name] = new.instances.pop(name)
+    if renamed:
+        print('%d new registers take the names of their old ones, such as %s for %s'
+              % (len(renamed), next(iter(renamed.values())), next(iter(renamed))))
+
+
 def state_elements(design):
     """Registers and macros by name, clock gates and latches aside."""
     result = {}
@@ -273,12 +298,26 @@ def build_patch(old, new, cells, new_states, places, prefix):
         return new_nets[net]
 
     rewired = 0
+    held = 0
     for name, _ in changed:
         old_cell, old_pins = old.netlist.instances[name]
         new_cell, new_pins = new.netlist.instances[name]
         pin = 'D'
         if pin not in new_pins or pin not in old_pins:
             sys.exit('%s has no D pin in both netlists' % name)
+
+        # Put a multiplexer before a register that only gained a hold
+        select = hold_select(old, new, old_pins[pin], new_pins[pin], new_pins['Q'])
+        if select is not None:
+            select_net, keep_when_high = select
+            output = '%snet_%d' % (prefix, len(new_nets))
+            new_nets[('hold', name)] = output
+            inputs = (old_pins[pin], old_pins['Q']) if keep_when_high else (old_pins['Q'], old_pins[pin])
+            new_cells['%s%d' % (prefix, len(new_cells))] = (
+                HOLD_MUX, {'A0': inputs[0], 'A1': inputs[1], 'S': old_net_for(select_net), 'X': output}, name)
+            connections.append((name, pin, old_pins[pin], output))
+            held += 1
+            continue
         rewires = rewire_driver(old, new, old_pins[pin], new_pins[pin])
         if rewires is None:
             target = old_net_for(new_pins[pin])
@@ -287,7 +326,8 @@ def build_patch(old, new, cells, new_states, places, prefix):
         rewired += 1
         for instance, driver_pin, old_net, new_net in rewires:
             connections.append((instance, driver_pin, old_net, old_net_for(new_net)))
-    print('%d of %d next states mended by rewiring the old gate before the register' % (rewired, len(changed)))
+    print('%d of %d next states mended by a hold multiplexer, %d by rewiring the old gate before the register'
+          % (held, len(changed), rewired))
 
     # Check the patched next states
     patched = dict(old.netlist.instances)
@@ -358,9 +398,12 @@ def main():
 
     cells = read_liberty(arguments.liberty)
     print('reading', arguments.old)
-    old = Design(read_verilog(arguments.old), cells, 'old')
+    old_netlist = read_verilog(arguments.old)
     print('reading', arguments.new)
-    new = Design(read_verilog(arguments.new), cells, 'new')
+    new_netlist = read_verilog(arguments.new)
+    align_register_names(old_netlist, new_netlist, cells)
+    old = Design(old_netlist, cells, 'old')
+    new = Design(new_netlist, cells, 'new')
 
     # Pair the registers and macros by name
     old_states = state_elements(old)
@@ -442,6 +485,42 @@ def main():
     print('patch: %d inputs rewired, %d cells and %d nets added, %d cells removed'
           % (len(connections), len(new_cells), len(new_nets), len(removed)))
     return 0
+
+
+def hold_select(old, new, old_net, new_net, q_net):
+    """A new-netlist net that selects between the old next state and Q.
+
+    The new next state must equal either the old one or the register's own
+    output on every pattern. The select is sought in the new next state's
+    cone, a few gates deep, in either polarity.
+    """
+    old_value = old.value(old_net)
+    new_value = new.value(new_net)
+    q_value = new.value(q_net)
+    if new_value == old_value or (new_value ^ old_value) & (new_value ^ q_value):
+        return None
+    differ = old_value ^ q_value
+    keep = ~(new_value ^ q_value) & differ & MASK
+    frontier = [new_net]
+    seen = set()
+    for _ in range(6):
+        following = []
+        for net in frontier:
+            if net in seen or net not in new.driver:
+                continue
+            seen.add(net)
+            value = new.value(net)
+            if value & differ == keep:
+                return net, True
+            if ~value & differ & MASK == keep:
+                return net, False
+            instance, _ = new.driver[net]
+            cell_name, pins = new.netlist.instances[instance]
+            if new.cells[cell_name].sequential:
+                continue
+            following.extend(pins[pin] for pin in new.cells[cell_name].inputs if pin in pins)
+        frontier = following
+    return None
 
 
 def rewire_driver(old, new, old_net, new_net):
