@@ -9,7 +9,7 @@ ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 # Give ECO_SIGNOFF_ARGS=--record for the run whose figures the README cites
 ECO_SIGNOFF_ARGS ?=
-ECO_SCRIPTS = flow/config.mk flow/patch.mk $(addprefix flow/,patch_eco.tcl patch_route.tcl patch_finish.tcl \
+ECO_PATCH_SCRIPTS = flow/config.mk flow/patch.mk $(addprefix flow/,patch_eco.tcl patch_route.tcl patch_finish.tcl \
   load_corners.tcl fastroute.tcl global_route.tcl padding.tcl) $(wildcard scripts/eco/*.py)
 ECO_CHECKS = eco-floorplan eco-clocks eco-scan-flush eco-four-state
 
@@ -59,7 +59,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
 # Edit, place and size on the released database, then route the changed nets
 # around the released wiring and finish the layout
 $(ECO_DIR)/eco.sum: input_sums $(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl
-	$(call input_sum,$(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call input_sum,$(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl $(ECO_PATCH_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sum
 	ODB_FILE=$(BUILD_DIR)/final.odb $(eco_files) \
