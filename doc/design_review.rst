@@ -666,7 +666,8 @@ Review of the held failures
 
 The change of release 1.2 (rx_word holds the close and the failure of a
 failed control word until the next control word) had a review against the
-requirements, the plan and the change alone. The reviewer worked the cases
+requirements, the plan and the change alone. Rows E26 to E32 are of its first
+version, which froze the pack on a failed control word. The reviewer worked the cases
 through the RTL and ran rx_word of both releases with the write FIFO in a
 small simulation of its own, with the buffer's packet handling modelled,
 not simulated. Those runs are not in the tree.
@@ -701,15 +702,17 @@ not simulated. Those runs are not in the tree.
        packet, 1 to 12 of them at both word alignments), to fail in both
        releases as a listed miss
    * - E27
-     - The change puts the DIP-4 check on the packing path. A failed
-       control word freezes the pack, so with the control word on word 0
-       and a payload word on word 1 of one lane cycle, the check reaches
-       the enable of the 64-bit pack_data, and the held close fields now
-       depend on it as well.
+     - The change put the DIP-4 check on the packing path. A failed
+       control word froze the pack, so with the control word on word 0
+       and a payload word on word 1 of one lane cycle, the check reached
+       the enable of the 64-bit pack_data, and the held close fields
+       depended on it as well.
      - minor
-     - Timed on the ECO's extracted parasitics at ss: the worst setup path
-       through the new logic has +0.36 ns in sign-off (run 40), against
-       +0.37 ns in release 1.1. The comments of rx_word say so now.
+     - Seen: the first ECO of that version missed setup at ss by 0.55 ns
+       on the routed layout. The patch now leaves the pack as release 1.1
+       does and keeps the held word in entry_data, whose hold comes from
+       two registers. Only the held close fields still take the check, as
+       the entry registers already did.
      - run 40 (sign-off slack at ss and ff)
    * - E28
      - A burst closed by a failed payload control word waits across that

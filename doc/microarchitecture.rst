@@ -166,8 +166,11 @@ too:
 
 * An idle or failed control word that closes an open burst holds the close
   until the next control word. A failed one holds it as the failure states it
-  (eop, err, vbytes of the stored half words) and freezes the pack, so that
-  the words of a dropped burst after it cannot overwrite the held last word.
+  (eop, err, vbytes of the stored half words). The words of a burst dropped
+  after a failed payload control word still go through the pack, so the held
+  last word is taken from entry_data, which keeps its value while close_held
+  and dip4_fail_written are both set. Both are registers, so the DIP-4 check
+  stays off the pack and off entry_data's enable.
 * The first failed control word after a good one, with no burst open and
   nothing held, holds an empty close that carries only its failure. The buffer
   ignores a close while no burst is active.
