@@ -37,7 +37,30 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Fill the rows and join the supplies
+# A layout read from DEF has no connection rules, so the grid's rules are
+# given again, or the new filler cells would keep their supply pins open.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
+
+# Stop on any supply pin left without a net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "ECO: $open_supplies supply pins are on no net"
+}
+puts "ECO supplies: every supply pin is on its net"
+
 write_db $::env(OUTPUT_ODB)
