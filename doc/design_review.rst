@@ -698,9 +698,9 @@ not simulated. Those runs are not in the tree.
        (end the active burst with err, mark every open packet, drop data
        until the next open). Left for a later release, because it changes
        rx_buffer and the FIFO as well.
-     - receive path unit test case 10 (zero-word bursts before a good
-       packet, 1 to 12 of them at both word alignments), to fail in both
-       releases as a listed miss
+     - receive path unit test case 10 (1 to 12 zero-word pairs before a
+       good packet, at both words and clk_half phases): 26 of 48 runs fail
+       in both releases, from 6 pairs on, a listed miss
    * - E27
      - The change put the DIP-4 check on the packing path. A failed
        control word froze the pack, so with the control word on word 0
