@@ -666,11 +666,12 @@ Review of the held failures
 
 The change of release 1.2 (rx_word holds the close and the failure of a
 failed control word until the next control word) had a review against the
-requirements, the plan and the change alone. Rows E26 to E32 are of its first
-version, which froze the pack on a failed control word. The reviewer worked the cases
-through the RTL and ran rx_word of both releases with the write FIFO in a
-small simulation of its own, with the buffer's packet handling modelled,
-not simulated. Those runs are not in the tree.
+requirements, the plan and the change alone. Rows E26 to E32 are of its
+first version, which froze the pack on a failed control word, and rows E33
+to E41 of the second, which keeps the held word in entry_data. Each review
+ran rx_word with the write FIFO in small simulations of its own, with the
+buffer's packet handling modelled or read, not simulated. Those runs are
+not in the tree.
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +772,88 @@ not simulated. Those runs are not in the tree.
      - none
      - The buffer applies data, close, DIP-4 marks and open in that order.
      - worked through the RTL; dip4_burst and the errors run exercise it
+   * - E33
+     - The stream that overflowed release 1.1 (a one-word burst with sop,
+       then an idle pair whose control word fails DIP-4, 300 rounds) was
+       run through rx_word of the second version and the write FIFO, in
+       both clk_half phases: one entry a round, at most one waiting, each
+       with the burst's word, a close with eop and err, the failure and the
+       next open.
+     - none
+     - The held failure joins the next open as the section Entry rate
+       derives.
+     - receive path unit test case 7, test=dip4_burst (second phase)
+   * - E34
+     - A failed payload control word that closes a burst and is followed by
+       its dropped burst (0, 1, 5 and 32 words), after bursts of 1 to 13
+       words, on word 0 and word 1. The dropped words go through the pack,
+       but entry_data keeps the word of the failed word's own cycle, so the
+       held close carries the right word, data_valid and vbytes, and no
+       dropped word reaches an entry.
+     - none
+     - The reviewer's reference check failed on a copy of rx_word whose
+       entry_data always loaded, so the hold is what keeps the word.
+     - the reviewer's runs, not in the tree; test=dip4 and test=errors send
+       failed payload pairs with dropped bursts
+   * - E35
+     - A lone failure, failures in a row, a good idle close followed by a
+       failure, code errors in a burst and in a dropped burst, zero-word
+       and 40-word bursts, alignment cycles and 25 lock losses (6 while a
+       failed close was held) gave the same entries, in order, as a decoder
+       that applies each control word at once. The empty held close is
+       written only while the buffer has no active burst.
+     - none
+     - None needed.
+     - the reviewer's runs, not in the tree
+   * - E36
+     - The held close fields (held_data_valid, held_eop, held_error,
+       held_vbytes, held_burst_error) now take the DIP-4 check, which
+       release 1.1 kept off them, and a rough gate count puts them level
+       with the deepest endpoints of rx_word.
+     - minor
+     - Timed in sign-off on the ECO's layout (run 40). The held fields could
+       be loaded from eops alone again, with the failure applied when the
+       close is written, if a later change needs the slack.
+     - run 40 (sign-off slack at ss and ff)
+   * - E37
+     - The microarchitecture document still said that a failed control word
+       freezes the pack, and the entry table did not say that entry_data
+       keeps the held word.
+     - minor
+     - Fixed in the section Entry rate.
+     - none
+   * - E38
+     - A 32-word dropped burst with an alignment cycle inside it delays the
+       held close by 18 lane cycles, not 17, and a dropped burst over 32
+       words holds it until the next control word that is recognized. Only
+       packets that end with err wait, and the 96 lane cycles of the status
+       window cover it.
+     - minor
+     - Fixed in the plan (Receive latency) and the microarchitecture
+       document (Write FIFO entry).
+     - none (not measured)
+   * - E39
+     - The depth argument's bound for a run of pairs that open nothing
+       (word 4k + 3) fails when the run's first pair writes a close held
+       before it. The bound of word 4k + 1 for every entry holds, and dense
+       random legal streams kept at most 2 entries waiting in release 1.2
+       (3 in release 1.1).
+     - minor
+     - Fixed in the section Entry rate.
+     - receive path unit test case 8
+   * - E40
+     - The same fault as E26, seen with ten zero-word pairs before an 8-word
+       burst: the dropped entries leave a zero-word burst active, and the
+       8-word burst's words end that packet without err on another channel.
+     - serious
+     - Open, as E26.
+     - receive path unit test case 10 (E26)
+   * - E41
+     - If lock fell one cycle before lock_lost rose, rx_word would clear a
+       held close before writing it, and release 1.2 holds failed closes
+       longer.
+     - none
+     - rx_deskew sets lock_lost and clears lock at the same edge, from the
+       same loss term, so the held close is written in the cycle that
+       clears it.
+     - the errors and resets runs end lock during traffic

@@ -128,7 +128,9 @@ word was dropped. The hold costs at most one lane cycle of latency on the
 first word of a burst. In release 1.2 a failure too is held until the next
 control word (see Entry rate), so an entry without data also carries a held
 failure, and a burst closed by a failed payload control word waits across
-that word's dropped burst, up to 17 lane cycles more. Such a packet ends
+that word's dropped burst, up to 18 lane cycles more with an alignment cycle
+inside it, or until the next control word that is recognized after a
+dropped burst of over 32 words. Such a packet ends
 with err, and the latency limit of the plan applies to good bursts.
 
 A failed control word that follows another failed one, with no good control
@@ -201,8 +203,9 @@ with two idle pairs, failed or not.
 Depth. Counted from any point where the FIFO is empty and a pair starts, the
 k-th entry (from 0) is written no earlier than word 4k + 1 of the stream: an
 opening pair writes its first entry at its control word and its data entries
-at words 6, 10 and so on, and a run of pairs that open nothing writes its k-th
-entry no earlier than word 4k + 3. Since one entry leaves every four words, at
+at words 6, 10 and so on, and a run of pairs that open nothing writes at most
+every other pair, two words or more apart, starting with a close held before
+the run at its first control word. Since one entry leaves every four words, at
 most two entries wait, one of them in the cycle the write side reads it. The
 four-entry FIFO therefore keeps two entries of margin, including the lane
 cycle by which the lane side sees a read late, and its depth is unchanged.

@@ -506,7 +506,7 @@ idle pair, so that the write FIFO keeps to the data rate. The receive-path
 unit test measures 11.0 clk_half cycles on a clk_half edge and 11.5 between
 edges in the worst case, for a burst of 8 payload words followed by an idle
 pair. From release 1.2 on, a burst closed by a failed payload control word
-waits across that word's dropped burst, up to 17 lane cycles more. Such a
+waits across that word's dropped burst, up to 18 lane cycles more. Such a
 packet ends with err, and the limit holds for good bursts (design review
 E28). The latency run of the testbench prints FIGURE rx_latency_half_cycles,
 which sign-off holds to 12.
