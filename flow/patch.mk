@@ -10,3 +10,7 @@ export ECO_FREE_MARGIN = 1.5
 # with their delays derated as below while they are repaired
 export ECO_SETUP_MARGIN = 0.3
 export ECO_REPAIR_DERATE = 1.3
+
+# Repair slew and load on nets with new cells to this share below the limits,
+# in percent, for the detours of routing around the held wiring
+export ECO_SLEW_MARGIN = 50

@@ -177,7 +177,47 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
-repair_design
+
+# Give every new cell at least a double drive
+# Routed around the held wiring, a new net can be several times the length
+# that placement estimates give, and the weakest drives then break the slew
+# limit at ss.
+set doubled 0
+foreach inst_name $added {
+  set inst [$block findInst $inst_name]
+  if {![regexp {^(.*)_([01])$} [[$inst getMaster] getName] -> family drive]} continue
+  foreach size {2 4} {
+    if {[$db findMaster ${family}_$size] ne "NULL" && [llength [get_lib_cells -quiet */${family}_$size]]} {
+      replace_cell $inst_name ${family}_$size
+      incr doubled
+      break
+    }
+  }
+}
+eco_report size "$doubled new cells from drive 0 or 1 to 2 or 4"
+
+# Buffer and size the new nets for slew and load
+# Only nets with a new cell on them are open here, with a margin for the
+# detours of routing around the held wiring.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set new_pin 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_places [[$iterm getInst] getName]]} {
+      set new_pin 1
+      break
+    }
+  }
+  if {!$new_pin} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Derate the new logic while it is repaired and sized
 # Routed around the held wiring, the patch came out 0.7 ns slower than the

@@ -35,6 +35,13 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "ECO limits: $slew_violations slew and $capacitance_violations capacitance violations"
+if {$slew_violations || $capacitance_violations} {
+  error "ECO: the routed patch breaks the slew or capacitance limits"
+}
 
 # Fill the rows and join the supplies
 # A layout read from DEF has no connection rules, so the grid's rules are
