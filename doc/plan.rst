@@ -685,6 +685,42 @@ hierarchy the limit is shared among the levels, because their drops add, so
 the 2% of this block is its own share from the met5 feed points, and the
 chip's grid up to those points needs a share of its own.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 mends the write FIFO's entry rate (microarchitecture document,
+Entry rate) by a functional ECO on the routed database of release 1.1, so
+that nothing else in the signed-off layout moves. The pins, the pin order,
+the outline, the clock trunk and trees, and the place of every start cell
+stay; the start cells keep their sizes too. The ECO's plan, which sign-off's
+goals for release 1.2 bound:
+
+=====================  =====  ==================================================
+Figure                 Bound  What the plan gives
+=====================  =====  ==================================================
+Cells added            300    the patch of rx_word, 188 cells (64 hold
+                              multiplexers and 124 gates of the changed
+                              cones), and the buffers that slew and setup
+                              repair put on the 395 nets with a new pin (the
+                              188 new nets and 207 start nets that gained a
+                              load): 71 in run 40, and the bound leaves room
+                              for 1.6 times that
+Cells removed          60     the 41 gates that the patch leaves without loads
+Cells moved            0      start cells are locked while the new ones are
+                              legalized
+Cells resized          0      only new cells are sized
+Nets rerouted          700    the nets of the added cells, the nets of the
+                              removed ones, and the start nets whose wiring
+                              changes where the new cells stand: 640 in run 40
+=====================  =====  ==================================================
+
+The patch's cells come from the synthesis of the patched RTL and do not
+change from run to run; the buffers follow the routes around the held
+wiring. The first bound of cells added, 250, was not raised when the ECO
+came to double the drive of the new cells and to repair slew with a margin
+of 50% on the nets with a new pin (commit ff6d08b), and run 40's first
+sign-off failed that goal with 259 cells added.
+
 Estimates
 ---------
 

@@ -23,10 +23,11 @@ except = [
   "_065295_", "_065294_",
 ]
 
-# Bounds of the ECO's plan (microarchitecture document, Entry rate)
+# Bounds of the ECO's plan (plan document, Release 1.2 ECO): the patch's 188
+# cells and room for 1.6 times the 71 repair buffers of run 40
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 300
 
 [[goal]]
 figure = "cells_removed"
