@@ -15,6 +15,8 @@ CLOCK_FIGURES = ['clk_lane insertion delay, max', 'clk_half insertion delay, max
                  'SRAM clock pins to clk_half registers skew', 'clk_lane to clk_half skew at exchanging registers',
                  'clk_lane to clk_qtr skew at exchanging registers', 'Clock net slew', 'Clock pin slew',
                  'Hold buffer area']
+# Figures that a partial run of release 1.1 (no DRC deck, no synthesis) lacks
+OPTIONAL_BEFORE = ('drc_violations', 'synth_cells')
 
 
 def read_clock_report(folder):
@@ -30,12 +32,37 @@ def read_clock_report(folder):
     return figures
 
 
+def read_overflow(path):
+    """Last global-route overflow line of a router log, as tracks on edges."""
+    found = None
+    for line in open(path):
+        match = re.search(r'GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks', line)
+        if match:
+            found = '%s tracks on %s edges' % (match.group(2), match.group(1))
+        elif 'GRT-9010' in line:
+            sys.exit('unparsed overflow line in %s: %s' % (path, line.strip()))
+    if found is None:
+        sys.exit('no overflow line in %s' % path)
+    return found
+
+
+def before_figure(before, key, form):
+    """A figure of release 1.1's run; a partial run may lack the deck and synthesis."""
+    if key in before:
+        return form % before[key]
+    if key in OPTIONAL_BEFORE:
+        return 'not in that run'
+    sys.exit('the release 1.1 report has no figure %s' % key)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--before', required=True, help="release 1.1's report.json")
     parser.add_argument('--after', required=True, help="the ECO's report.json")
     parser.add_argument('--before-clocks', required=True)
     parser.add_argument('--after-clocks', required=True)
+    parser.add_argument('--before-groute', required=True, help="release 1.1's global route log")
+    parser.add_argument('--after-groute', required=True, help="the ECO's routing log")
     arguments = parser.parse_args()
     before = json.load(open(arguments.before))['figures']
     after = json.load(open(arguments.after))['figures']
@@ -52,7 +79,7 @@ def main():
             for short, corner, _ in CORNERS:
                 key = '%s_slack_%s_%s_ns' % (kind, mode, corner)
                 rows.append(('%s slack, %s, %s (ns)' % (kind, mode, short),
-                             '%+.3f' % before[key], '%+.3f' % after[key]))
+                             before_figure(before, key, '%+.3f'), '%+.3f' % after[key]))
     for figure in CLOCK_FIGURES:
         for short in ('ss', 'tt', 'ff'):
             if (figure, short) in clocks_before or (figure, short) in clocks_after:
@@ -63,7 +90,11 @@ def main():
                              ('wire length (um)', 'wire_length_um', '%.0f'), ('router violations', 'router_violations', '%d'),
                              ('DRC deck markers', 'drc_violations', '%d'), ('power (mW)', 'power_mw', '%.2f'),
                              ('IR drop (%)', 'ir_drop_pct', '%.4f'), ('synthesized cells', 'synth_cells', '%d')):
-        rows.append((label, form % before[key], form % after[key]))
+        if key not in after:
+            sys.exit('the ECO report has no figure %s' % key)
+        rows.append((label, before_figure(before, key, form), form % after[key]))
+    rows.append(('global route overflow', read_overflow(arguments.before_groute),
+                 read_overflow(arguments.after_groute)))
 
     print('.. list-table::\n   :header-rows: 1\n')
     print('   * - Figure\n     - Release 1.1\n     - Release 1.2')
