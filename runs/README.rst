@@ -8,8 +8,10 @@ sign-off's figures on extracted parasitics. Overflow is global route's, in
 tracks over the capacity that the layer adjustments leave. DRC is the
 router's count, and the deck's where it ran. A dash means the stage did not
 produce the figure. ``runs/signoff.csv`` holds the main figures of run 38, as
-``signoff run signoff/kotka_spi4.toml --record`` wrote them, and the
-sign-off's record check compares later runs with it. Runs 21 to 31 stopped at
+``signoff run signoff/kotka_spi4.toml --record`` wrote them (rows
+kotka_spi4), and those of release 1.2 from run 40's ``signoff run
+signoff/kotka_spi4_eco.toml --record`` (rows kotka_spi4_eco); the sign-off's
+record check compares later runs with them. Runs 21 to 31 stopped at
 global route, and their WNS and TNS are the flow's own figures on estimated
 parasitics, after the clock tree and repair unless the cell says otherwise.
 
@@ -416,3 +418,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 949,622
      - 39-release-1.1-signoff.rst
+   * - 40
+     - ff6d08b, 3b82429
+     - release 1.2, functional ECO on release 1.1's layout: first record run SIGNOFF FAIL on the goal of cells added alone (259 against 250); at 3b82429 make signoff-eco --record SIGNOFF PASS with own checks passing, then --release SIGNOFF PASS (record 32 of 32)
+     - +0.369
+     - 0
+     - +0.132 (shift +0.056)
+     - 14 tracks (release 1.1); ECO session 46
+     - 0, deck clean
+     - 951,909
+     - 40-release-1.2-eco.rst

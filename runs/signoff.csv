@@ -29,3 +29,33 @@ kotka_spi4,setup_slack_ns,0.371711
 kotka_spi4,synth_cells,61427
 kotka_spi4,timed_endpoints,83210
 kotka_spi4,wire_length_um,5.02051e+06
+kotka_spi4_eco,bench_one_channel_mbps,583
+kotka_spi4_eco,bench_rx_latency_half_cycles,10
+kotka_spi4_eco,bench_rx_payload_mbps,2910
+kotka_spi4_eco,bench_tx_halves_align,18
+kotka_spi4_eco,bench_tx_halves_idle_could_send,28
+kotka_spi4_eco,bench_tx_halves_idle_could_send_long,0
+kotka_spi4_eco,bench_tx_halves_idle_no_sender,0
+kotka_spi4_eco,bench_tx_halves_idle_pairs,28
+kotka_spi4_eco,bench_tx_halves_pads,6
+kotka_spi4_eco,bench_tx_halves_payload,18200
+kotka_spi4_eco,bench_tx_halves_payload_pairs,1188
+kotka_spi4_eco,bench_tx_halves_window,19440
+kotka_spi4_eco,bench_tx_payload_mbps,2902
+kotka_spi4_eco,bench_tx_status_frames,18
+kotka_spi4_eco,bench_tx_status_hungry,409
+kotka_spi4_eco,bench_tx_status_satisfied,33
+kotka_spi4_eco,bench_tx_status_starving,134
+kotka_spi4_eco,cell_area_um2,951909
+kotka_spi4_eco,core_area_um2,6.28728e+06
+kotka_spi4_eco,die_area_um2,6.34195e+06
+kotka_spi4_eco,excepted_endpoints,5706
+kotka_spi4_eco,exceptions,11
+kotka_spi4_eco,hold_slack_ns,0.056121
+kotka_spi4_eco,max_delays_ns,10
+kotka_spi4_eco,period_ns,10.288
+kotka_spi4_eco,power_mw,105.743
+kotka_spi4_eco,setup_slack_ns,0.369368
+kotka_spi4_eco,synth_cells,61479
+kotka_spi4_eco,timed_endpoints,83210
+kotka_spi4_eco,wire_length_um,5.03226e+06
