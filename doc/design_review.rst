@@ -857,3 +857,44 @@ not in the tree.
        same loss term, so the held close is written in the cycle that
        clears it.
      - the errors and resets runs end lock during traffic
+
+Findings on the ECO's layout
+----------------------------
+
+These came from comparing release 1.2's layout with release 1.1's (run 40):
+the extracted parasitics of both sign-off runs, the clock reports, the
+views, and timer sessions on both layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E42
+     - The ECO holds every clock wire, but new signal wires routed on the
+       tracks beside them add capacitance to 116 clock nets at ff (118 at
+       ss), up to 5 fF on a lane leaf net (27.5 to 32.6 fF). Three skews
+       moved by 4 ps at most and the lane registers' worst clock pin slew
+       at ss by 2 ps; insertion did not move. New
+       wires beside the ring output's buffers made ring_out_data 18 ps
+       later at ss.
+     - minor
+     - None: every clock and port target is met with the figures of run 40.
+       A later ECO near the lane trunk, which has 0.011 ns of insertion to
+       spare at ss, should keep new wires a track away from clock wires.
+     - the clock report on the ECO's parasitics (``make eco-clocks``) and
+       the view comparison (``make eco-views``)
+   * - E43
+     - The hold multiplexers before rx_word's entry_data registers make
+       that path the longest on clk_lane: 0.685 ns of setup slack at ss in
+       a timer session on the ECO's parasitics, and a minimum period of
+       9.60 ns in the models (8.91 in release 1.1). The block's worst setup
+       slack stays at the lane input ports (+0.369 ns).
+     - minor
+     - None: the path meets the period with margin at every corner, and
+       the integration notes give the models' new minimum period.
+     - sign-off's slack check of release 1.2

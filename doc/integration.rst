@@ -30,7 +30,8 @@ registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
 between the lane and divided registers that exchange data. The layout meets
 every insertion and skew target at ss, tt and ff. Balance the chip's
 clk_lane tree against these measured figures (the latest register of each
-clock, from the clk_lane pin, on the extracted parasitics of run 38):
+clock, from the clk_lane pin, on the extracted parasitics of release 1.2's
+layout, run 40, which equal those of release 1.1, run 38):
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +282,15 @@ um from the block's lower left corner.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/kotka_spi4/views_out`` from
-the final layout and the parasitics of the last sign-off run, and ``make
-signoff`` runs it after the sign-off. The sizes below are those of the views
-of run 38's layout (commit 8c6e11d).
+The views of release 1.2 are written by ``make eco-views`` into
+``build/kotka_spi4_eco/views_out`` from the ECO's final layout and the
+parasitics of its sign-off run, and ``make signoff-eco`` runs it after that
+sign-off; ``make views`` writes release 1.1's into
+``build/kotka_spi4/views_out`` in the same way. The sizes below are those of
+the views of release 1.2, run 40 (commit 3b82429). Against release 1.1 the
+netlist, the GDS, the SPEF, the models and the functional SDC changed; the
+LEF holds the same pins and shapes in another order, and the shift SDC and
+the pin tables are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +303,7 @@ of run 38's layout (commit 8c6e11d).
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 157.0 MB
+     - 157.3 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -316,21 +322,21 @@ of run 38's layout (commit 8c6e11d).
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 661 kB
+     - 660 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
      - 765 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
-       (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
+       (``build/signoff/eco/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 128.6 MB
+     - 129.0 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 125.7 MB
+     - 126.2 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
@@ -394,8 +400,11 @@ Each interface was timed through one port, from or to its clock pin at time
 same corner, with no clock uncertainty. Each arc is given without and with
 the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
-are arrival times at the pin. The figures come from the views of run 38's
-layout (commit 8c6e11d), written by ``make views``.
+are arrival times at the pin. The figures come from the views of release
+1.2's layout, run 40 (commit 3b82429), written by ``make eco-views``. Against
+release 1.1's views they moved by 5 ps at most, but for ring_out_data at ss,
+18 ps later, where the ECO's new wires run beside the ring output's buffers
+and add 1 fF to their nets.
 
 .. list-table:: Port arcs in ns, model against flat timing with the same SPEF
    :header-rows: 1
@@ -434,10 +443,10 @@ layout (commit 8c6e11d), written by ``make views``.
      - ``serdes_rx_symbols[0]``
      - hold
      - ff_n40C_1v95
-     - 0.828
+     - 0.827
      - 0.742
      - +0.085
-     - 0.828
+     - 0.827
      - 0.827
      - +0.000
    * - lane input
@@ -454,41 +463,41 @@ layout (commit 8c6e11d), written by ``make views``.
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.961
-     - 1.960
+     - 1.962
+     - 1.962
      - +0.000
-     - 2.059
-     - 2.058
+     - 2.061
+     - 2.060
      - +0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 5.369
-     - 5.363
+     - 5.374
+     - 5.368
      - +0.006
-     - 5.638
-     - 5.631
-     - +0.006
+     - 5.643
+     - 5.636
+     - +0.007
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.855
-     - 1.855
+     - 1.856
+     - 1.856
      - +0.000
-     - 1.762
-     - 1.762
+     - 1.764
+     - 1.764
      - +0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 5.033
-     - 5.034
+     - 5.038
+     - 5.039
      - -0.001
-     - 4.782
-     - 4.783
+     - 4.786
+     - 4.787
      - -0.001
    * - client TX input
      - ``client_tx_data[0]``
@@ -574,21 +583,21 @@ layout (commit 8c6e11d), written by ``make views``.
      - ``ring_in_data[0]``
      - setup
      - ff_n40C_1v95
-     - 0.672
+     - 0.673
      - 0.572
-     - +0.101
-     - 0.672
-     - 0.672
+     - +0.100
+     - 0.673
+     - 0.673
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
      - setup
      - ss_100C_1v60
-     - 2.584
-     - 2.283
+     - 2.585
+     - 2.284
      - +0.301
-     - 2.584
-     - 2.584
+     - 2.585
+     - 2.585
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
@@ -604,54 +613,54 @@ layout (commit 8c6e11d), written by ``make views``.
      - ``ring_in_data[0]``
      - hold
      - ss_100C_1v60
-     - 1.403
-     - 1.266
+     - 1.402
+     - 1.265
      - +0.137
-     - 1.403
-     - 1.403
+     - 1.402
+     - 1.402
      - +0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.415
-     - 1.415
+     - 1.420
+     - 1.419
      - +0.000
-     - 1.486
-     - 1.486
+     - 1.491
+     - 1.490
      - +0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 3.935
-     - 3.936
+     - 3.952
+     - 3.953
      - -0.001
-     - 4.132
-     - 4.133
+     - 4.150
+     - 4.151
      - -0.001
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.383
-     - 1.383
+     - 1.387
+     - 1.387
      - -0.000
-     - 1.314
-     - 1.314
+     - 1.318
+     - 1.318
      - -0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 3.827
-     - 3.830
+     - 3.845
+     - 3.847
      - -0.002
-     - 3.636
-     - 3.638
+     - 3.652
+     - 3.655
      - -0.002
 
-The models agree with the block's own timing within 6 ps on every arc, and
+The models agree with the block's own timing within 7 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
 within 6 ps, and the setup and hold arcs of the models are 0.05 to 0.37 ns
@@ -691,7 +700,8 @@ To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
 to load a pattern, 2,579 scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (the scan flush of run 38, 7,782 shift cycles).
+final netlist in the simulator (the scan flush of release 1.2's netlist in
+run 40, 7,782 shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
 resets pass their pins straight through, and every clock gate is open, as
@@ -740,8 +750,15 @@ These are the limits and misses of the release that you must know:
   601 Mb/s at seed 1). With the period counts it is 583 Mb/s with clk_ring
   running, and the stopped-clock case was not run again.
 - Failed control words back to back no longer fill the write FIFO (design
-  review E20), but a one-word burst followed by one failing idle pair,
-  repeated, still writes more entries than the FIFO retires and loses words.
+  review E20), and from release 1.2 on a one-word burst followed by one
+  failing idle pair, repeated, no longer does either (release 1.1 lost
+  words there). Zero-word bursts back to back can still overflow the write
+  FIFO and end a packet on another channel without err (design review E26
+  and E40).
+- The models of release 1.2 give clk_lane a minimum period of 9.60 ns at ss
+  (8.91 in release 1.1), against the 10.288 ns period: the ECO's hold
+  multiplexers before rx_word's entry_data registers made that path the
+  longest on clk_lane.
 - The Liberty models' setup and hold arcs hold the block's 5% derate, and
   their clock-to-output arcs do not, as the section Hand-off views says.
 - The SRAM timing views are typical only, so paths through the SRAMs are
@@ -760,10 +777,10 @@ west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
 In the workload run, with the activity that the testbench gives, the block
-draws 105.6 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
-24.8 mW in the clock network. The static drop from the strap ends is 0.60 mV
+draws 105.7 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
+24.9 mW in the clock network. The static drop from the strap ends is 0.60 mV
 on the worse rail, 0.033% of 1.8 V, so the block takes under a fiftieth of a
-2% drop budget (run 38).
+2% drop budget (release 1.2, run 40; release 1.1 drew 105.6 mW).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The
