@@ -60,6 +60,10 @@ first 25 minutes of the first run shared the machine with a CI dry run of
 .ci/run on a clean clone of ff6d08b (6 of 6 steps passed, 1,397 s) and with
 the partial run of release 1.1.
 
+A CI dry run of .ci/run on a clean clone of 95fcbfc, the last commit of
+this record's figures and documents, with an empty build cache and alone on
+the machine, passed 6 of 6 steps in 1,125 s.
+
 Release 1.1's layout came out the same in both checkouts as in run 39 (final
 netlist md5 de9ea414...). ``make signoff`` of both configurations in one go
 was not run at these commits: its first half, the sign-off of release 1.1's
