@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+# The router's log format is the tool's, so its reader stands in tools/
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'tools'))
+from router_log import read_overflow  # noqa: E402
+
 CORNERS = [('ss', 'ss_100C_1v60', 'slow'), ('tt', 'tt_025C_1v80', 'typical'), ('ff', 'ff_n40C_1v95', 'fast')]
 CLOCK_FIGURES = ['clk_lane insertion delay, max', 'clk_half insertion delay, max', 'clk_qtr insertion delay, max',
                  'SRAM clock pin insertion delay, max', 'clk_lane skew within the domain',
@@ -30,20 +34,6 @@ def read_clock_report(folder):
             if found:
                 figures[(found.group(1).strip(), short)] = float(found.group(2))
     return figures
-
-
-def read_overflow(path):
-    """Last global-route overflow line of a router log, as tracks on edges."""
-    found = None
-    for line in open(path):
-        match = re.search(r'GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks', line)
-        if match:
-            found = '%s tracks on %s edges' % (match.group(2), match.group(1))
-        elif 'GRT-9010' in line:
-            sys.exit('unparsed overflow line in %s: %s' % (path, line.strip()))
-    if found is None:
-        sys.exit('no overflow line in %s' % path)
-    return found
 
 
 def before_figure(before, key, form):
