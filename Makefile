@@ -12,6 +12,8 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/cts.mk
 include mk/route.mk
+# The ECO's names come before sign-off, whose prerequisites name them
+include mk/functional_eco.mk
 include mk/signoff.mk
 include mk/equivalence.mk
 include mk/scan.mk
@@ -19,7 +21,6 @@ include mk/four_state.mk
 -include mk/bench.mk
 include mk/model.mk
 include mk/views.mk
-include mk/functional_eco.mk
 
 # Run what CI runs
 ci:

@@ -9,15 +9,16 @@ FINAL_CHECKS = final-floorplan final-clocks final-scan-flush final-four-state
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 
 # Rebuild to GDS, run every check, write the views, and fail on any failure
-# Release 1.1's layout is signed off first, then release 1.2's ECO on it.
+# The layout from the RTL is signed off first, then the functional ECO on it
+# when eco/ holds a patch.
 # Every check runs even after a failure, so that one run shows all misses.
 # The views read the sign-off run's parasitics, so they come last.
-signoff: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(if $(ECO_PATCHES),$(ECO_DIR)/final.gds)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 
