@@ -156,6 +156,7 @@ module kotka_spi4_tb;
   int stream_length = 0;
   longint content_cycle = -1;
   longint latency_start[$];
+  int round_pairs[2][2];
 
   event clear_mark;
   event content_mark;
@@ -675,6 +676,7 @@ module kotka_spi4_tb;
         if (entry[41]) begin
           latency_start.push_back(lane_cycle);
         end
+        if (entry[46]) round_pairs[entry[47]][half_edge]++;
         if (entry[42]) begin
           -> clear_mark;
         end
@@ -1230,6 +1232,7 @@ module kotka_spi4_tb;
 
   task automatic start_sender();
     for (int lane = 0; lane < 4; lane++) rx_line.lane_rd[lane] = lane_start_rd[lane];
+    round_pairs = '{'{0, 0}, '{0, 0}};
     stream_index = 0;
     sender_filler = 0;
     content_cycle = -1;
@@ -1407,6 +1410,7 @@ module kotka_spi4_tb;
     expect_drained(name);
     if (name == "errors") check_credit_use();
     if (name == "dip4" && !dip4_limit_checked) bench_error("DIP-4 error run at DIP4_LIMIT never checked");
+    if (name == "dip4_burst") check_round_phases();
     if (name == "spacing") begin
       check_withheld();
       check_fed_channels();
@@ -1415,6 +1419,15 @@ module kotka_spi4_tb;
       reg_expect(REG_STATE, 32'h3, 32'h3);
       $display("status slots checked %0d, transmit bursts checked %0d", status_rule.slots_checked, credits.bursts_checked);
     end
+  endtask
+
+  // Expect the short rounds of the dip4_burst stream on both words and in both clk_half phases
+  task automatic check_round_phases();
+    $display("short rounds by pair word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
+             round_pairs[0][0], round_pairs[0][1], round_pairs[1][0], round_pairs[1][1]);
+    foreach (round_pairs[word, phase])
+      if (round_pairs[word][phase] == 0)
+        bench_error($sformatf("no short round with its pair on word %0d in clk_half phase %0d", word, phase));
   endtask
 
   // Raw client TX word, for words that the block must drop

@@ -16,6 +16,8 @@ FLAG_LATENCY = 1 << 41
 FLAG_CLEAR = 1 << 42
 FLAG_CONTENT = 1 << 43
 FLAG_DIP4_OVER = 1 << 45
+FLAG_ROUND = 1 << 46
+FLAG_ROUND_WORD1 = 1 << 47
 
 SETUP_WRITE = 1
 SETUP_EQUAL = 2
@@ -331,9 +333,35 @@ def dip4_limit_runs(writer, hold_cycles=500):
 # Failing idle pairs in a row in the dip4_burst case
 BURST_FAILING_PAIRS = 700
 
+# Rounds of a one-word burst and a failing idle pair in the dip4_burst case, in four parts that
+# put the pairs on word 0, 1, 0 and 1, on channels in turn, with one packet open across them
+SHORT_ROUNDS = 320
+SHORT_PARTS = 4
+SHORT_CHANNELS = (3, 8, 17, 26, 29)
+SHORT_OPEN_CHANNEL = 30
+SHORT_UNUSED_CHANNEL = 14
+SHORT_SHIFT_CHANNEL = 31
+
+
+def failing_after_short_bursts(writer, generator):
+    """Rounds of a one-word packet and an idle pair that fails DIP-4, three lane cycles a round.
+
+    Each round's pair is 4 words before the idle pair, the rule A limit, and the LineWriter puts
+    a status byte in the first marker that rule B allows. Returns the (cycle, word) of every
+    round's payload pair."""
+    rounds = []
+    for part in range(SHORT_PARTS):
+        set_parity(writer, generator, part % 2, channel=SHORT_SHIFT_CHANNEL)
+        for index in range(SHORT_ROUNDS // SHORT_PARTS):
+            channel = SHORT_CHANNELS[len(rounds) % len(SHORT_CHANNELS)]
+            writer.burst(channel, 1, packet_bytes(generator, 1 + index % 2), end=True)
+            rounds.append(writer.pair_positions[-1])
+            writer.pair(0, 0, 0, corrupt=lambda word: word ^ 0x0001)
+    return rounds
+
 
 def case_dip4_burst():
-    """Idle pairs that fail DIP-4 back to back, with packets open across the run and right after it."""
+    """Failing control words in a row, then after every one-word burst, with packets open across both."""
     generator = random.Random(15)
     writer = model.LineWriter(seed=15)
     preamble(writer, [credit_pattern()])
@@ -351,15 +379,59 @@ def case_dip4_burst():
     for channel in (5, 9, 12, 20):
         writer.burst(channel, 1, packet_bytes(generator, 24 + channel), end=True)
     writer.idle(16)
+
+    # send a failing idle pair after every one-word burst, with channel 30's packet open across them
+    writer.burst(SHORT_OPEN_CHANNEL, 1, packet_bytes(generator, 64))
+    rounds = failing_after_short_bursts(writer, generator)
+
+    # check that both words meet both clk_half phases, which follow the parity of the cycle
+    kinds = {}
+    for cycle, word in rounds:
+        kinds[(word, cycle % 2)] = kinds.get((word, cycle % 2), 0) + 1
+    assert all(kinds.get((word, parity), 0) >= SHORT_ROUNDS // 8
+               for word in (0, 1) for parity in (0, 1)), kinds
+    print("dip4_burst rounds by word and cycle parity: %s" % sorted(kinds.items()))
+
+    # flag each round's pair for the bench, which counts the rounds by clk_half phase
+    for cycle, word in rounds:
+        kind, words, ready, flags = writer.cycles[cycle]
+        writer.cycles[cycle] = (kind, words, ready, flags | FLAG_ROUND | (FLAG_ROUND_WORD1 if word else 0))
+
+    # send good packets right after the last round, on the same channels and an unused one
+    for channel in SHORT_CHANNELS + (SHORT_UNUSED_CHANNEL,):
+        writer.burst(channel, 1, packet_bytes(generator, 64))
+    for channel in SHORT_CHANNELS + (SHORT_UNUSED_CHANNEL,):
+        writer.burst(channel, 0, packet_bytes(generator, 17 + channel), end=True)
+    writer.burst(SHORT_OPEN_CHANNEL, 0, packet_bytes(generator, 20), end=True)
+    writer.idle(16)
+    for channel in SHORT_CHANNELS:
+        writer.burst(channel, 1, packet_bytes(generator, 9), end=True)
+    writer.idle(16)
     writer.finish(tail=400)
     case = Case("dip4_burst", writer)
     case.setup.append((SETUP_WRITE, model.REGISTERS["SYNC"][0], (SYNC_RESET & 0x0FF) | (DIP4_LIMIT << 8)))
     case.lanes((1, 0, 2, 3), (0, 4, 0, 2))
     receiver = case.run_model()
     assert receiver.dip4_run == 0
-    assert receiver.counters["DIP4_ERRORS"] == BURST_FAILING_PAIRS
+    assert receiver.counters["DIP4_ERRORS"] == BURST_FAILING_PAIRS + SHORT_ROUNDS
+    assert all(value == 0 for name, value in receiver.counters.items() if name != "DIP4_ERRORS"), receiver.counters
+    check_short_rounds(receiver)
     case.expect_counters(receiver)
     return case
+
+
+def check_short_rounds(receiver):
+    """Each round must leave one word with sop, eop and err, and every later packet must be whole."""
+    words = {}
+    for word in receiver.output:
+        words.setdefault(word.channel, []).append(word)
+    for channel in SHORT_CHANNELS:
+        ends = [(word.sop, word.eop, word.err) for word in words[channel]]
+        rounds = SHORT_ROUNDS // len(SHORT_CHANNELS)
+        assert ends[:rounds] == [(1, 1, 1)] * rounds, channel
+        assert all(err == 0 for _, _, err in ends[rounds:]) and sum(eop for _, eop, _ in ends) == rounds + 2, channel
+    assert all(word.err == 0 for word in words[SHORT_UNUSED_CHANNEL])
+    assert [word.err for word in words[SHORT_OPEN_CHANNEL]][-1] == 1
 
 
 def case_errors():

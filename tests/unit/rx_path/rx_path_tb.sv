@@ -22,6 +22,7 @@ module rx_path_tb;
     logic        high_k;
     logic        low_k;
     logic        marker;
+    logic        round;
   } line_word_t;
 
   typedef struct {
@@ -215,10 +216,12 @@ module rx_path_tb;
   );
 
   int errors = 0;
+  int case_errors_before = 0;
 
+  // Print the first 30 failures of each case
   task automatic fail(input string message);
     errors++;
-    if (errors <= 30) $display("%t FAIL %s", $realtime, message);
+    if (errors - case_errors_before <= 30) $display("%t FAIL %s", $realtime, message);
   endtask
 
   function automatic logic [3:0] fold_dip4(input logic [15:0] value);
@@ -244,6 +247,7 @@ module rx_path_tb;
   bit          reference_payload_burst;
   bit          reference_payload_ended;
   bit          reference_idle_closed;
+  bit          reference_failed_closed;
   int          reference_payload_count;
   logic [15:0] reference_accumulator;
   logic [15:0] reference_pack [$];
@@ -268,6 +272,7 @@ module rx_path_tb;
   int lost_close_partial;
   int failed_after_idle_close;
   int lost_after_idle_close;
+  int lost_after_failed_close;
 
   task automatic expect_word(input int channel, input client_word_t word);
     expected[channel].push_back(word);
@@ -354,6 +359,7 @@ module rx_path_tb;
     reference_payload_burst = 0;
     reference_payload_ended = 0;
     reference_idle_closed = 0;
+    reference_failed_closed = 0;
     reference_payload_count = 0;
     reference_accumulator = '0;
     reference_pack = {};
@@ -376,6 +382,7 @@ module rx_path_tb;
   task automatic reference_lock_loss();
     reference_lock_losses++;
     if (reference_idle_closed) lost_after_idle_close++;
+    if (reference_failed_closed) lost_after_failed_close++;
     if (reference_burst_open) begin
       bit [2:0] vbytes;
       if (reference_payload_count > 0 && reference_pack.size() == 0) lost_close_held++;
@@ -422,6 +429,7 @@ module rx_path_tb;
       buffer_open(int'(word[11:4]), word[12]);
     end
     reference_idle_closed = reference_burst_open && !failed && !word[15];
+    reference_failed_closed = reference_burst_open && failed;
     reference_burst_open = !failed && word[15];
     reference_payload_burst = reference_burst_open;
     reference_control_pending = 0;
@@ -475,6 +483,8 @@ module rx_path_tb;
   int          fill_pairs = 0;
   int          words_sent = 0;
   int          bursts_sent = 0;
+  bit          round_next = 0;
+  int          round_pairs [2][2];
 
   // Latency probe
   bit      latency_marker_next = 0;
@@ -483,12 +493,14 @@ module rx_path_tb;
   bit      latency_start_on_half;
   real     latency_measured;
 
-  task automatic push_word(input logic [15:0] word, input logic high_k, input logic low_k, input bit marker);
+  task automatic push_word(input logic [15:0] word, input logic high_k, input logic low_k, input bit marker,
+                           input bit round = 0);
     line_word_t item;
     item.word = word;
     item.high_k = high_k;
     item.low_k = low_k;
     item.marker = marker;
+    item.round = round;
     line_queue.push_back(item);
   endtask
 
@@ -502,8 +514,9 @@ module rx_path_tb;
       corrupt_next = 0;
     end
     dip4_accumulator = '0;
-    push_word({8'h9C, 8'h00}, 1'b1, 1'b0, 1);
+    push_word({8'h9C, 8'h00}, 1'b1, 1'b0, 1, round_next);
     push_word(control, 1'b0, 1'b0, 0);
+    round_next = 0;
   endtask
 
   // Send a burst and the pads that rule A asks for, no more
@@ -562,6 +575,7 @@ module rx_path_tb;
         item[p] = line_queue.pop_front();
         if (item[p].marker) begin
           pairs_on_word[p]++;
+          if (item[p].round) round_pairs[p][lane_phase[0]]++;
           if (cycle - last_status_cycle >= 4) begin
             last_status_cycle = cycle;
             item[p].word = {8'h5C, status_next};
@@ -631,13 +645,22 @@ module rx_path_tb;
   int      missing_sop_events = 0;
   int      missing_eop_events = 0;
   int      fifo_peak = 0;
+  int      good_words_taken = 0;
+  int      good_words_skip_channel = -1;
   realtime latency_launch;
+
+  // Words kept for a case to judge, with the overflow count when each was taken
+  bit           capture_client = 0;
+  client_word_t captured [$];
+  int           captured_overflows [$];
 
   always @(posedge clk_lane_gated) begin
     if (rst_lane_n) begin
       int occupancy;
       occupancy = int'(3'(u_rx_buffer.u_fifo.write_pointer - u_rx_buffer.u_fifo.read_pointer));
       if (occupancy > fifo_peak) fifo_peak = occupancy;
+      if (event_fifo_overflow && overflow_events == 0 && sending)
+        $display("%t first write FIFO overflow of the case, at lane cycle %0d of the sender", $realtime, cycle);
       if (event_fifo_overflow) overflow_events++;
       if (event_dip4_error) dip4_events++;
       if (event_spacing_error) spacing_events++;
@@ -677,7 +700,11 @@ module rx_path_tb;
         channel = int'(client_rx_header[13:6]);
         words_taken++;
         if (client_rx_header[4]) eop_words_taken++;
-        if (channel >= CHANNELS || expected[channel].size() == 0) begin
+        if (!client_rx_header[0] && channel != good_words_skip_channel) good_words_taken++;
+        if (capture_client) begin
+          captured.push_back('{client_rx_data, client_rx_header});
+          captured_overflows.push_back(overflow_events);
+        end else if (channel >= CHANNELS || expected[channel].size() == 0) begin
           fail($sformatf("unexpected word, header %h data %h", client_rx_header, client_rx_data));
         end else begin
           want = expected[channel].pop_front();
@@ -699,7 +726,6 @@ module rx_path_tb;
   // Sequencing
   string case_names [$];
   bit    case_passed [$];
-  int    case_errors_before;
 
   task automatic begin_case(input string name);
     case_names.push_back(name);
@@ -723,6 +749,8 @@ module rx_path_tb;
     missing_sop_events = 0;
     missing_eop_events = 0;
     fifo_peak = 0;
+    good_words_taken = 0;
+    round_pairs = '{'{0, 0}, '{0, 0}};
     fill_pairs = 0;
     words_sent = 0;
     bursts_sent = 0;
@@ -737,6 +765,7 @@ module rx_path_tb;
     lost_close_partial = 0;
     failed_after_idle_close = 0;
     lost_after_idle_close = 0;
+    lost_after_failed_close = 0;
   endtask
 
   task automatic check_count(input string name, input int got, input int want);
@@ -1100,10 +1129,378 @@ module rx_path_tb;
     end_case();
   endtask
 
+  // Case 7: a one-word packet and an idle pair that fails DIP-4, three lane cycles a round
+  localparam int ROUND_OPEN_CHANNEL = 30;
+  localparam int ROUND_UNUSED_CHANNEL = 14;
+  localparam int ROUND_SHIFT_CHANNEL = 31;
+  int round_channels [5] = '{3, 8, 17, 26, 29};
+
+  task automatic case_short_failing(input int rounds, input int parts);
+    int good_sent;
+    int start_cycle;
+    $display("case 7: %0d rounds of a one-word packet and an idle pair that fails DIP-4 on %0d channels, then good packets",
+             rounds, $size(round_channels));
+    begin_case("case 7, a failing idle pair after every one-word burst");
+    send_queued();
+    reset_counters();
+    good_words_skip_channel = ROUND_OPEN_CHANNEL;
+    good_sent = 0;
+
+    // Keep a packet open across the rounds
+    send_burst(ROUND_OPEN_CHANNEL, 1, 32, 2'b00);
+    start_cycle = cycle;
+    for (int part = 0; part < parts; part++) begin
+
+      // Move the pairs to the other word with a three-word packet
+      if (part > 0) begin
+        send_burst(ROUND_SHIFT_CHANNEL, 1, 3, 2'b10);
+        send_idle();
+        good_sent++;
+      end
+      for (int round = 0; round < rounds / parts; round++) begin
+        round_next = 1;
+        send_burst(round_channels[(part * rounds / parts + round) % $size(round_channels)], 1, 1,
+                   round % 2 == 0 ? 2'b10 : 2'b11);
+        corrupt_next = 1;
+        send_idle();
+        while (line_queue.size() > 40) run_cycles(1);
+      end
+      $display("  part %0d: %0d rounds sent, %0d words taken, FIFO peak %0d, %0d overflow events", part,
+               (part + 1) * (rounds / parts), words_taken, fifo_peak, overflow_events);
+    end
+
+    // Good packets at once after the last round, on the same channels and on an unused one
+    foreach (round_channels[i]) send_burst(round_channels[i], 1, 32, 2'b00);
+    send_burst(ROUND_UNUSED_CHANNEL, 1, 32, 2'b00);
+    foreach (round_channels[i]) send_burst(round_channels[i], 0, 9 + i, 2'b11);
+    send_burst(ROUND_UNUSED_CHANNEL, 0, 8, 2'b10);
+    send_burst(ROUND_OPEN_CHANNEL, 0, 8, 2'b10);
+    foreach (round_channels[i]) send_burst(round_channels[i], 1, 5, 2'b10);
+    foreach (round_channels[i]) good_sent += 8 + (9 + i + 3) / 4 + 2;
+    good_sent += 8 + 2;
+    while (line_queue.size() > 2) run_cycles(1);
+    $display("  %0d lane cycles from the first round to the last good packet, %0d idle pairs added",
+             cycle - start_cycle, fill_pairs);
+    check_count("case 7: idle pairs added by the sender", fill_pairs, 0);
+    foreach (round_pairs[word, phase])
+      if (round_pairs[word][phase] == 0)
+        fail($sformatf("case 7: no round with its pair on word %0d in lane phase %0d", word, phase));
+    $display("  rounds by pair word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
+             round_pairs[0][0], round_pairs[0][1], round_pairs[1][0], round_pairs[1][1]);
+    drain("case 7");
+    check_count("case 7: words of the good packets taken", good_words_taken, good_sent);
+    $display("  %0d DIP-4 failures, %0d words taken of %0d sent, %0d of %0d words of the good packets",
+             dip4_events, words_taken, words_sent, good_words_taken, good_sent);
+    $display("  FIFO peak %0d of 4, %0d overflow events", fifo_peak, overflow_events);
+    good_words_skip_channel = -1;
+    end_case();
+  endtask
+
+  // Case 8: random legal mixes of bursts, idle pairs and DIP-4 failures
+  localparam int MIX_CHANNELS = 8;
+  localparam int MIX_SEGMENT_PAIRS = 250;
+
+  task automatic case_random_mix(input int pairs);
+    bit open [MIX_CHANNELS];
+    int sent;
+    int good_bursts;
+    int failing_bursts;
+    int good_idles;
+    int failing_idles;
+    int idle_runs;
+    int start_cycle;
+    int next_report;
+    int next_mix;
+    int dense_segments;
+    bit dense;
+    bit last_short;
+    $display("case 8: %0d pairs of random legal mixes with DIP-4 failures on %0d channels", pairs, MIX_CHANNELS);
+    begin_case("case 8, random mix with DIP-4 failures");
+    send_queued();
+    reset_counters();
+    open = '{default: 0};
+    sent = 0;
+    good_bursts = 0;
+    failing_bursts = 0;
+    good_idles = 0;
+    failing_idles = 0;
+    idle_runs = 0;
+    next_report = 1000;
+    next_mix = 0;
+    dense_segments = 0;
+    dense = 0;
+    last_short = 0;
+    start_cycle = cycle;
+    while (sent < pairs) begin
+      int pick;
+
+      // Draw the mix anew every segment. A dense one follows most good bursts of 1 to 4 words with a
+      // failing idle pair, which writes the most entries per lane cycle that the rules allow.
+      if (sent >= next_mix) begin
+        dense = $urandom_range(1);
+        dense_segments += int'(dense);
+        next_mix += MIX_SEGMENT_PAIRS;
+      end
+      pick = $urandom_range(99);
+      if (dense) pick = last_short ? (pick < 90 ? 80 : 60) : (pick < 80 ? 20 : pick);
+      last_short = 0;
+      if (pick < 50) begin
+        int         channel;
+        int         words;
+        bit         ends;
+        logic [1:0] eops;
+
+        // A non-end burst is one whole block, an end burst 1 to 8 words
+        channel = $urandom_range(MIX_CHANNELS - 1);
+        ends = dense || $urandom_range(2) != 0;
+        words = !ends ? 8 : dense ? $urandom_range(4, 1) : $urandom_range(8, 1);
+        eops = !ends ? 2'b00 : $urandom_range(1) == 1 ? 2'b11 : 2'b10;
+        if (pick < 12) begin
+          corrupt_next = 1;
+          failing_bursts++;
+        end else begin
+          good_bursts++;
+          last_short = words <= 4;
+        end
+        send_burst(channel, !open[channel], words, eops);
+        open[channel] = !ends;
+        sent++;
+      end else if (pick < 70) begin
+        send_idle();
+        good_idles++;
+        sent++;
+      end else if (pick < 92) begin
+        corrupt_next = 1;
+        send_idle();
+        failing_idles++;
+        sent++;
+      end else begin
+        int count;
+        count = $urandom_range(4, 2);
+        for (int i = 0; i < count; i++) begin
+          corrupt_next = $urandom_range(1);
+          if (corrupt_next) failing_idles++;
+          else good_idles++;
+          send_idle();
+        end
+        idle_runs++;
+        sent += count;
+      end
+      while (line_queue.size() > 40) run_cycles(1);
+      if (sent >= next_report) begin
+        next_report += 1000;
+        $display("  %0d pairs sent, %0d words taken, FIFO peak %0d, %0d overflow events", sent, words_taken,
+                 fifo_peak, overflow_events);
+      end
+    end
+
+    // End the sender's open packets
+    for (int channel = 0; channel < MIX_CHANNELS; channel++)
+      if (open[channel]) send_burst(channel, 0, 8, 2'b10);
+    while (line_queue.size() > 2) run_cycles(1);
+    check_count("case 8: idle pairs added by the sender", fill_pairs, 0);
+    if (pairs_on_word[0] == 0 || pairs_on_word[1] == 0) fail("case 8 did not put pairs on both words");
+    $display("  %0d lane cycles: bursts %0d good and %0d failing, idle pairs %0d good and %0d failing, %0d idle runs",
+             cycle - start_cycle, good_bursts, failing_bursts, good_idles, failing_idles, idle_runs);
+    $display("  pairs on word 0: %0d, on word 1: %0d, %0d of %0d segments dense", pairs_on_word[0], pairs_on_word[1],
+             dense_segments, (pairs + MIX_SEGMENT_PAIRS - 1) / MIX_SEGMENT_PAIRS);
+    drain("case 8");
+    $display("  %0d DIP-4 failures, %0d missing sop, %0d missing eop, %0d words taken", dip4_events,
+             missing_sop_events, missing_eop_events, words_taken);
+    $display("  FIFO peak %0d of 4, %0d overflow events", fifo_peak, overflow_events);
+    end_case();
+  endtask
+
+  // Case 9: a lock loss right after an idle pair that fails DIP-4 and closes a short burst
+  task automatic lose_lock_after_failed_idle(input int channel, input int words);
+    int cycles;
+    cycles = (4 * ((words + 3) / 4) > words + 2 ? 4 * ((words + 3) / 4) : words + 2) / 2 + 1;
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
+    send_queued();
+    while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - cycles) run_cycles(1);
+    skip_alignment = 1;
+    send_burst(channel, 1, words, 2'b10);
+    corrupt_next = 1;
+    send_idle();
+    run_cycles(40);
+    if (lock) fail("deskew kept its lock without the alignment cycle");
+    run_cycles(ALIGN_PERIOD);
+    if (!lock) fail("no deskew lock on the next alignment cycle");
+  endtask
+
+  task automatic case_lock_after_failure();
+    $display("case 9: lock losses right after an idle pair that fails DIP-4 and closes a short burst");
+    begin_case("case 9, lock loss after a failing idle pair");
+    send_queued();
+    reset_counters();
+
+    // Keep a packet open across both, then start new packets on the closed channels
+    send_burst(24, 1, 32, 2'b00);
+    lose_lock_after_failed_idle(25, 1);
+    lose_lock_after_failed_idle(26, 5);
+    send_burst(24, 0, 8, 2'b10);
+    send_burst(25, 1, 4, 2'b10);
+    send_burst(26, 1, 9, 2'b11);
+    drain("case 9");
+    check_count("case 9: lock losses right after a failing idle pair", lost_after_failed_close, 2);
+    $display("  %0d lock losses, %0d right after a failing idle pair that closed a burst, %0d missing eop events",
+             lock_losses, lost_after_failed_close, missing_eop_events);
+    end_case();
+  endtask
+
+  // Case 10: zero-word bursts back to back between an open packet and a good packet
+  localparam int ZERO_OPEN_CHANNEL = 20;
+  localparam int ZERO_MAX_PAIRS = 12;
+
+  // Wait for 100 quiet lane cycles at the client port
+  task automatic wait_quiet();
+    int quiet;
+    quiet = 0;
+    for (int waited = 0; quiet < 100 && waited < 3000; waited++) begin
+      run_cycles(1);
+      quiet = client_rx_valid ? 0 : quiet + 1;
+    end
+    if (quiet < 100) fail("case 10: the client port did not go quiet within 3000 lane cycles");
+  endtask
+
+  function automatic bit same_word(input client_word_t a, input client_word_t b);
+    return a.data == b.data && a.header == b.header;
+  endfunction
+
+  task automatic zero_word_run(input int pairs, input int pair_word, input int phase);
+    string        part;
+    int           good_channel;
+    client_word_t good_words [$];
+    client_word_t open_words [$];
+    client_word_t got [$];
+    int           on_channel [256];
+    string        elsewhere;
+    bit           good_whole;
+    bit           open_whole;
+    int           never_ended;
+    int           ended_clean;
+    int           errors_before;
+    part = $sformatf("case 10, %0d zero-word pairs on word %0d, clk_half phase %0d", pairs, pair_word, phase);
+    good_channel = pairs + 3;
+    errors_before = errors;
+
+    // Start clear of the alignment cycle, on the given clk_half phase
+    send_queued();
+    while (cycle % ALIGN_PERIOD < 20 || cycle % ALIGN_PERIOD > ALIGN_PERIOD - 200 || lane_phase[0] != phase)
+      run_cycles(1);
+    reset_counters();
+    captured = {};
+    captured_overflows = {};
+    capture_client = 1;
+
+    // Queue the whole stream before its first word goes out
+    if (pair_word == 1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    send_burst(ZERO_OPEN_CHANNEL, 1, 16, 2'b00);
+    for (int channel = 1; channel <= pairs; channel++) send_burst(channel, 1, 0, 2'b10);
+    send_burst(good_channel, 1, 8, 2'b10);
+    send_idle();
+    send_queued();
+    check_count({part, ": idle pairs added by the sender"}, fill_pairs, 0);
+    check_count({part, ": pairs on the other word"}, pairs_on_word[1 - pair_word], 0);
+    wait_quiet();
+
+    // End the open packet so that the next run starts with none
+    send_burst(ZERO_OPEN_CHANNEL, 0, 8, 2'b10);
+    send_idle();
+    send_queued();
+    wait_quiet();
+    capture_client = 0;
+
+    // Take what the reference receiver expects and forget the rest
+    good_words = expected[good_channel];
+    open_words = expected[ZERO_OPEN_CHANNEL];
+    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
+    expected_total = 0;
+    check_count({part, ": words of the good packet in the reference"}, good_words.size(), 2);
+
+    // Find the good packet's words on every channel
+    on_channel = '{default: 0};
+    foreach (captured[i])
+      foreach (good_words[g])
+        if (captured[i].data == good_words[g].data) on_channel[captured[i].header[13:6]]++;
+    elsewhere = "";
+    foreach (on_channel[channel]) begin
+      if (channel == good_channel || on_channel[channel] == 0) continue;
+      elsewhere = {elsewhere, $sformatf(", %0d on channel %0d", on_channel[channel], channel)};
+      fail($sformatf("%s: %0d words of the good packet arrived on channel %0d", part, on_channel[channel], channel));
+    end
+
+    // Accept the good packet only whole on its own channel, or not at all
+    got = captured.find(word) with (word.header[13:6] == 8'(good_channel));
+    good_whole = got.size() == 2;
+    foreach (got[i]) if (good_whole && !same_word(got[i], good_words[i])) good_whole = 0;
+    if (got.size() != 0 && !good_whole)
+      foreach (got[i])
+        fail($sformatf("%s: channel %0d got header %h data %h of a packet that is not the good one whole", part,
+                       good_channel, got[i].header, got[i].data));
+    got = captured.find(word) with (word.header[13:6] == 8'(ZERO_OPEN_CHANNEL));
+    open_whole = got.size() == open_words.size();
+    foreach (got[i]) if (open_whole && !same_word(got[i], open_words[i])) open_whole = 0;
+
+    // Require err at the end of every zero-word burst's packet
+    never_ended = 0;
+    ended_clean = 0;
+    for (int channel = 1; channel <= pairs; channel++) begin
+      got = captured.find_first(word) with (word.header[13:6] == 8'(channel) && word.header[4]);
+      never_ended += int'(got.size() == 0);
+      ended_clean += int'(got.size() != 0 && !got[0].header[0]);
+      if (got.size() == 0)
+        fail($sformatf("%s: the packet of the zero-word burst on channel %0d never ended", part, channel));
+      else if (!got[0].header[0])
+        fail($sformatf("%s: the packet of the zero-word burst on channel %0d ended without err, header %h data %h",
+                       part, channel, got[0].header, got[0].data));
+    end
+
+    // Allow only a whole good packet to end without err after a dropped entry
+    foreach (captured[i]) begin
+      int channel;
+      channel = int'(captured[i].header[13:6]);
+      if (captured_overflows[i] == 0 || !captured[i].header[4] || captured[i].header[0]) continue;
+      if (channel == good_channel) continue;
+      if (channel == ZERO_OPEN_CHANNEL && open_whole) continue;
+      fail($sformatf("%s: a packet on channel %0d ended without err after %0d write FIFO overflows, header %h data %h",
+                     part, channel, captured_overflows[i], captured[i].header, captured[i].data));
+    end
+
+    if (errors != errors_before) elsewhere = {elsewhere, ", FAILED"};
+    $display("  %2d pairs, word %0d, phase %0d: %0d overflows, FIFO peak %0d, %0d spacing events, zero-word packets %0d never ended and %0d without err, good packet %0d of 2 words on channel %0d%s",
+             pairs, pair_word, phase, overflow_events, fifo_peak, spacing_events, never_ended, ended_clean,
+             on_channel[good_channel], good_channel, elsewhere);
+  endtask
+
+  task automatic case_zero_word();
+    int failed_runs;
+    $display("case 10: 1 to %0d zero-word pairs back to back after an open packet on channel %0d, then a good 8-word packet",
+             ZERO_MAX_PAIRS, ZERO_OPEN_CHANNEL);
+    begin_case("case 10, zero-word bursts back to back");
+    failed_runs = 0;
+    for (int pairs = 1; pairs <= ZERO_MAX_PAIRS; pairs++)
+      for (int pair_word = 0; pair_word < 2; pair_word++)
+        for (int phase = 0; phase < 2; phase++) begin
+          int errors_before;
+          errors_before = errors;
+          zero_word_run(pairs, pair_word, phase);
+          if (errors != errors_before) failed_runs++;
+        end
+    $display("  %0d of %0d runs failed", failed_runs, 4 * ZERO_MAX_PAIRS);
+    end_case();
+  endtask
+
   initial begin
     int seed;
     int passed;
+    int rounds;
+    int round_parts;
+    int mix_pairs;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 320;
+    if (!$value$plusargs("round_parts=%d", round_parts)) round_parts = 4;
+    if (!$value$plusargs("mix_pairs=%d", mix_pairs)) mix_pairs = 6000;
     void'($urandom(seed));
     $display("rx_path test, CHANNELS %0d, seed %0d", CHANNELS, seed);
     latency_worst = '{0.0, 0.0};
@@ -1129,6 +1526,18 @@ module rx_path_tb;
     $display("block reset in traffic, clk_half phase turned over");
     case_latency();
     case_rule_a(200);
+    case_short_failing(rounds, round_parts);
+
+    // Start the random mix and the lock losses from a fresh block
+    reset_in_traffic();
+    $display("block reset in traffic, clk_half phase turned over");
+    case_random_mix(mix_pairs);
+    reset_in_traffic();
+    $display("block reset in traffic, clk_half phase turned over");
+    case_lock_after_failure();
+    reset_in_traffic();
+    $display("block reset in traffic, clk_half phase turned over");
+    case_zero_word();
 
     $display("worst latency, pair on word 1: %0.1f clk_half cycles starting on a clk_half edge, %0.1f between edges",
              latency_worst[1], latency_worst[0]);
