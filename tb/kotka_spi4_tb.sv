@@ -208,6 +208,7 @@ module kotka_spi4_tb;
   bit window_open = 0;
   longint window_tx_bytes = 0;
   longint window_rx_bytes = 0;
+  longint window_channel_rx_bytes[CHANNELS];
   longint window_line_bytes = 0;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
@@ -793,6 +794,7 @@ module kotka_spi4_tb;
     rx_words_taken++;
     rx_bytes += count;
     if (window_open) window_rx_bytes += count;
+    if (window_open && channel < CHANNELS) window_channel_rx_bytes[channel] += count;
     if (header[5]) rx_packet_words[channel] = 0;
     if ((rx_packet_words[channel] % 2 == 1 || header[4]) && channel < CHANNELS) begin
       status_rule.freed(channel, tx_line.cycle);
@@ -1540,6 +1542,7 @@ module kotka_spi4_tb;
     lane_cycles(warm_cycles);
     window_tx_bytes = 0;
     window_rx_bytes = 0;
+    foreach (window_channel_rx_bytes[channel]) window_channel_rx_bytes[channel] = 0;
     window_line_bytes = tx_board.payload_bytes;
     window_start_cycle = lane_cycle;
     window_open = 1;
@@ -1692,7 +1695,8 @@ module kotka_spi4_tb;
   // window is the workload's, opened when the far end starts its load.
   task automatic run_workload_one_sided();
     longint cycles;
-    $display("%t one-sided workload: transmit side idle, far end at full load on all %0d channels", $realtime, CHANNELS);
+    $display("%t one-sided workload: transmit side idle, far end at full load on %0d of %0d channels", $realtime,
+             far_load_channels, CHANNELS);
     start_far_link();
 
     // Load every channel and measure over the workload's window
@@ -1703,6 +1707,7 @@ module kotka_spi4_tb;
     cycles = window_end_cycle - window_start_cycle;
     report_far_window();
     $display("FIGURE rx_one_sided_mbps %0d", int'(mbps(window_rx_bytes, cycles)));
+    report_channel_rates("one_sided", cycles);
     report_one_sided_frames();
     finish_far_load("one-sided workload");
   endtask
@@ -1740,6 +1745,19 @@ module kotka_spi4_tb;
              far_window_granted, far_window_unspent);
   endfunction
 
+  // Print the mean, least and most client RX rate of the loaded channels over the window
+  function automatic void report_channel_rates(string name, longint cycles);
+    longint least = window_channel_rx_bytes[0];
+    longint most = window_channel_rx_bytes[0];
+    for (int channel = 1; channel < far_load_channels; channel++) begin
+      if (window_channel_rx_bytes[channel] < least) least = window_channel_rx_bytes[channel];
+      if (window_channel_rx_bytes[channel] > most) most = window_channel_rx_bytes[channel];
+    end
+    $display("client RX rate of the %0d loaded channels: %0d Mb/s on average, %0d to %0d Mb/s", far_load_channels,
+             int'(mbps(window_rx_bytes, cycles) / far_load_channels), int'(mbps(least, cycles)), int'(mbps(most, cycles)));
+    $display("FIGURE rx_%s_channel_mbps %0d", name, int'(mbps(window_rx_bytes, cycles) / far_load_channels));
+  endfunction
+
   // Finish the far end's open packets, whose words it adds to the scoreboard as it sends them
   task automatic finish_far_load(string what);
     longint start = lane_cycle;
@@ -1755,12 +1773,14 @@ module kotka_spi4_tb;
 
   // Design review E22. The far end loads all channels as in the one-sided workload while this block
   // sends at part load: 16-byte packets back to back on every channel (short), or a 64-byte packet
-  // on the next channel every 18 to 40 lane cycles (spaced). The receive rate must meet the goal
-  // that holds whatever the other direction carries.
+  // on the next channel every 18 to 40 lane cycles (spaced). The full run sends the workload's
+  // long packets instead. The receive rate must meet the goal that holds whatever the other
+  // direction carries, which is stated for traffic on all channels only.
   localparam int RATE_GOAL_MBPS = 2900;
   localparam int PACING_IDLE_CYCLES = 31;
   localparam int SHORT_BURST_BYTES = 16;
   int short_packet_bytes = SHORT_BURST_BYTES;
+  int full_packet_bytes = 0;
   int spaced_min_cycles = 18;
   int spaced_max_cycles = 40;
   bit spaced_feeding = 0;
@@ -1769,6 +1789,7 @@ module kotka_spi4_tb;
 
   initial begin
     void'($value$plusargs("short_packet_bytes=%d", short_packet_bytes));
+    void'($value$plusargs("full_packet_bytes=%d", full_packet_bytes));
     void'($value$plusargs("spaced_min_cycles=%d", spaced_min_cycles));
     void'($value$plusargs("spaced_max_cycles=%d", spaced_max_cycles));
   end
@@ -1818,19 +1839,19 @@ module kotka_spi4_tb;
     longint start;
     int rx_rate;
     int tx_rate;
-    $display("%t workload with this side at part load (%s) and the far end at full load on all %0d channels",
-             $realtime, load, CHANNELS);
+    $display("%t workload with this side at %s transmit load and the far end at full load on %0d of %0d channels",
+             $realtime, load, far_load_channels, CHANNELS);
     start_far_link();
     start_cycle_counts();
     tally_clear();
     tally_on = 1;
 
-    // Fill every transmit region with short packets before sending, as the workload does
-    if (load == "short") begin
+    // Fill every transmit region before sending, as the workload does
+    if (load == "short" || load == "full") begin
       feed_channels_first = 0;
       feed_channels_count = CHANNELS;
-      feed_min = short_packet_bytes;
-      feed_max = short_packet_bytes;
+      feed_min = load == "short" ? short_packet_bytes : full_packet_bytes > 0 ? full_packet_bytes : 512;
+      feed_max = load == "short" ? short_packet_bytes : full_packet_bytes > 0 ? full_packet_bytes : 1024;
       feed_short_percent = 0;
       feed_depth = 2;
       reg_write(REG_CONTROL, 0);
@@ -1862,6 +1883,7 @@ module kotka_spi4_tb;
              PACING_IDLE_CYCLES, tally_intervals == 0 ? 0.0 : real'(tally_interval_cycles) / real'(tally_intervals));
     $display("FIGURE rx_%s_tx_mbps %0d", load, rx_rate);
     $display("FIGURE tx_%s_tx_mbps %0d", load, tx_rate);
+    report_channel_rates({load, "_tx"}, cycles);
     report_one_sided_frames();
     tally_on = 0;
 
@@ -1869,10 +1891,14 @@ module kotka_spi4_tb;
     if (tally_intervals < 100) bench_error($sformatf("only %0d transmit bursts in the window", tally_intervals + 1));
     if (load == "short" && tally_bytes_other > 0)
       bench_error($sformatf("%0d transmit bursts of the window do not carry %0d bytes", tally_bytes_other, SHORT_BURST_BYTES));
+    if (load == "full" && 10 * tally_blocks[4] < 9 * (tally_intervals + 1))
+      bench_error($sformatf("only %0d of %0d transmit bursts of the window carry 4 blocks", tally_blocks[4], tally_intervals + 1));
     if (load == "spaced" && 10 * tally_short_intervals < 9 * tally_intervals)
       bench_error($sformatf("only %0d of %0d transmit bursts start under %0d lane cycles after the previous one",
                             tally_short_intervals, tally_intervals, PACING_IDLE_CYCLES));
-    if (rx_rate < RATE_GOAL_MBPS)
+    if (far_load_channels < CHANNELS)
+      $display("no rate is stated for %0d loaded channels, so the receive rate is not judged", far_load_channels);
+    else if (rx_rate < RATE_GOAL_MBPS)
       bench_error($sformatf("client RX payload rate %0d Mb/s with this side at part load (%s), the goal is %0d Mb/s",
                             rx_rate, load, RATE_GOAL_MBPS));
     finish_far_load({"workload with ", load, " transmit load"});
@@ -2155,6 +2181,15 @@ module kotka_spi4_tb;
   longint far_window_idle_pairs = 0;
   longint far_window_granted = 0;
   longint far_window_unspent = 0;
+  int far_load_channels = CHANNELS;
+
+  initial begin
+    void'($value$plusargs("load_channels=%d", far_load_channels));
+    if (far_load_channels < 1 || far_load_channels > CHANNELS) begin
+      bench_error($sformatf("+load_channels=%0d is outside 1 to %0d", far_load_channels, CHANNELS));
+      far_load_channels = CHANNELS;
+    end
+  end
 
   function automatic void far_reset();
     far_on = 0;
@@ -2212,8 +2247,8 @@ module kotka_spi4_tb;
       far_control(0, 0, 0);
       return;
     end
-    for (int step = 0; step < CHANNELS; step++) begin
-      int channel = (far_rr + step) % CHANNELS;
+    for (int step = 0; step < far_load_channels; step++) begin
+      int channel = (far_rr + step) % far_load_channels;
       if (far_packet[channel].size() == 0 && !far_load_ending) far_new_packet(channel);
       if (far_packet[channel].size() > 0 && far_credit[channel] > 0) begin
         far_rr = (channel + 1) % CHANNELS;
@@ -3106,7 +3141,7 @@ module kotka_spi4_tb;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     timeout_us = name == "workload" || name == "workload_one_sided" || name == "workload_short_tx"
-                 || name == "workload_spaced_tx" ? 500 : name == "latency" ? 400 : 300;
+                 || name == "workload_spaced_tx" || name == "workload_full_tx" ? 500 : name == "latency" ? 400 : 300;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     #(real'(timeout_us) * 1000.0);
     bench_error($sformatf("watchdog: run %s did not finish in %0d us", test_name, timeout_us));
@@ -3142,6 +3177,7 @@ module kotka_spi4_tb;
       "workload_one_sided": run_workload_one_sided();
       "workload_short_tx": run_workload_partial("short");
       "workload_spaced_tx": run_workload_partial("spaced");
+      "workload_full_tx": run_workload_partial("full");
       "spacing": run_directed("spacing");
       "latency": run_latency();
       "dip4": run_directed("dip4");
