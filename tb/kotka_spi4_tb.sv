@@ -1764,6 +1764,12 @@ module kotka_spi4_tb;
     while (far_packets_open() > 0 && lane_cycle - start < 16000) lane_cycles(16);
     if (far_packets_open() > 0) bench_error($sformatf("far end left %0d packets open", far_packets_open()));
     drain(16000);
+
+    // Wait for the transmit regions as well, because their words do not come back on the receive lanes
+    start = lane_cycle;
+    while (tx_board.pending() > 0 && lane_cycle - start < 16000) lane_cycles(16);
+    $display("%t client TX packets left on the line %0d lane cycles after the receive side drained, %0d still waiting",
+             $realtime, lane_cycle - start, tx_board.pending());
     expect_drained(what);
     if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
     expect_clean_counters();
@@ -1899,7 +1905,7 @@ module kotka_spi4_tb;
     if (far_load_channels < CHANNELS)
       $display("no rate is stated for %0d loaded channels, so the receive rate is not judged", far_load_channels);
     else if (rx_rate < RATE_GOAL_MBPS)
-      bench_error($sformatf("client RX payload rate %0d Mb/s with this side at part load (%s), the goal is %0d Mb/s",
+      bench_error($sformatf("client RX payload rate %0d Mb/s with this side at %s transmit load, the goal is %0d Mb/s",
                             rx_rate, load, RATE_GOAL_MBPS));
     finish_far_load({"workload with ", load, " transmit load"});
   endtask
