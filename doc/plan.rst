@@ -193,8 +193,8 @@ line carries in that frame, so the link stays busy when the traffic is
 spread over every channel. The 2,900 Mb/s goal is measured with traffic on
 all 32 channels. With fewer channels a channel often still holds an older
 grant's credit when its next one is decided, so the bound of 17 channels
-that 177 Mb/s suggests does not hold, and the rate with fewer channels was
-not measured. The rate figures hold at CHANNELS = 32 only.
+that 177 Mb/s suggests does not hold (see Rate by loaded channels). The rate
+figures hold at CHANNELS = 32 only.
 
 A grant that the far end never uses is retired only when its count is
 dropped, so a channel whose grant was lost (a bad frame, or a credit
@@ -202,6 +202,48 @@ replaced before it was spent) waits up to five periods for its next
 STARVING. At 32 channels and LOOPMAX = 1,536 one region per five periods is
 256 bytes per 2,040 lane cycles, or 98 Mb/s, which is the floor of one
 channel's rate.
+
+Rate by loaded channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive rate depends on how many channels the far end loads and on what
+this block sends, because this block's own transmit load sets the length of
+its status frames. The table gives the client RX payload rate that the block
+sustains with the testbench's far end at full load on the first 1, 4 or 32
+channels, once with this block's transmit side idle (the one-sided workload)
+and once with it sending nearly all 64-byte bursts on all 32 channels at
+2,911 to 2,916 Mb/s (the full transmit load run). Each rate is taken over
+the workload's window of 9,720 lane cycles. These figures were measured on
+release 1.2's RTL with the testbench of commit 7c35a01, and you can repeat
+them with ``+load_channels=N``.
+
+========  ==========  ======================  ===============
+Channels  This side   Mb/s at seeds 1, 2, 3   Mb/s a channel
+========  ==========  ======================  ===============
+1         idle        628, 626, 630           626 to 630
+4         idle        1,672, 1,673, 1,668     417 to 418
+32        idle        2,904, 2,903, 2,904     91
+1         full load   112, 112, 122           112 to 122
+4         full load   472, 508, 496           118 to 127
+32        full load   2,804, 2,805, 2,804     88
+========  ==========  ======================  ===============
+
+With this block's transmit side idle, the far end's idle pairs release the
+held status bytes, so a frame lasts 157 lane cycles with one channel loaded
+and 234 with four. A loaded channel is then granted MaxBurst1 blocks in
+nearly every frame, and one channel alone receives about 630 Mb/s, well
+above the 177 Mb/s of frames at full load. With this block sending at full
+load, frames last about 550 lane cycles, and one channel receives 112 to
+122 Mb/s, about 5 of the 8 blocks that a frame can grant. Why it is not
+granted MaxBurst1 in every frame was not traced.
+
+With all 32 channels loaded and its transmit side idle, the block meets the
+2,900 Mb/s goal. With 64-byte bursts in both directions it receives about
+2,805 Mb/s from the testbench's far end, which misses the goal, and the far
+end sends idle pairs for about 3.6% of the window because no channel has
+credit. The workload run, in which the block is its own far end, receives
+2,910 Mb/s at the same seeds, so the rate also depends on how the far end
+schedules its bursts.
 
 Scheduler
 ~~~~~~~~~
