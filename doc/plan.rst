@@ -213,37 +213,44 @@ sustains with the testbench's far end at full load on the first 1, 4 or 32
 channels, once with this block's transmit side idle (the one-sided workload)
 and once with it sending nearly all 64-byte bursts on all 32 channels at
 2,911 to 2,916 Mb/s (the full transmit load run). Each rate is taken over
-the workload's window of 9,720 lane cycles. These figures were measured on
-release 1.2's RTL with the testbench of commit 7c35a01, and you can repeat
-them with ``+load_channels=N``.
+the workload's window of 9,720 lane cycles, and the window's last four fifths
+are given as well, because the first fifth can be far below the rest. These
+figures were measured on release 1.2's RTL with the testbench of commit
+7c35a01, and you can repeat them with ``+load_channels=N``.
 
-========  ==========  ======================  ===============
-Channels  This side   Mb/s at seeds 1, 2, 3   Mb/s a channel
-========  ==========  ======================  ===============
-1         idle        628, 626, 630           626 to 630
-4         idle        1,672, 1,673, 1,668     417 to 418
-32        idle        2,904, 2,903, 2,904     91
-1         full load   112, 112, 122           112 to 122
-4         full load   472, 508, 496           118 to 127
-32        full load   2,804, 2,805, 2,804     88
-========  ==========  ======================  ===============
+========  =========  =====================  ================  ==============
+Channels  This side  Mb/s at seeds 1, 2, 3  Last four fifths  Mb/s a channel
+========  =========  =====================  ================  ==============
+1         idle       628, 626, 630          631 to 634        626 to 630
+4         idle       1,672, 1,673, 1,668    1,672 to 1,681    417 to 418
+32        idle       2,904, 2,903, 2,904    2,904 to 2,905    91
+1         full load  112, 112, 122          127 to 140        112 to 122
+4         full load  472, 508, 496          520 to 564        118 to 127
+32        full load  2,804, 2,805, 2,804    2,915 to 2,916    88
+========  =========  =====================  ================  ==============
 
 With this block's transmit side idle, the far end's idle pairs release the
 held status bytes, so a frame lasts 157 lane cycles with one channel loaded
 and 234 with four. A loaded channel is then granted MaxBurst1 blocks in
 nearly every frame, and one channel alone receives about 630 Mb/s, well
-above the 177 Mb/s of frames at full load. With this block sending at full
-load, frames last about 550 lane cycles, and one channel receives 112 to
-122 Mb/s, about 5 of the 8 blocks that a frame can grant. Why it is not
-granted MaxBurst1 in every frame was not traced.
+above the 177 Mb/s of frames at full load.
 
-With all 32 channels loaded and its transmit side idle, the block meets the
-2,900 Mb/s goal. With 64-byte bursts in both directions it receives about
-2,805 Mb/s from the testbench's far end, which misses the goal, and the far
-end sends idle pairs for about 3.6% of the window because no channel has
-credit. The workload run, in which the block is its own far end, receives
-2,910 Mb/s at the same seeds, so the rate also depends on how the far end
-schedules its bursts.
+With this block sending at full load, frames last about 550 lane cycles.
+The first fifth of the window then receives the same low rate at every seed
+(2,358 Mb/s with 32 channels, 282 with four and 51 with one), and the rate
+that the block sustains is the one of the last four fifths. One channel
+then receives 127 to 140 Mb/s, about 6 of the 8 blocks that a frame can
+grant. Why the channel is not granted MaxBurst1 in every frame was not
+traced.
+
+With all 32 channels loaded, the block sustains the 2,900 Mb/s goal with its
+transmit side idle, and at full load from the second fifth of the window on
+(2,906 to 2,925 Mb/s in each fifth). Over the whole window the full transmit
+load run receives 2,804 Mb/s and misses the goal, because 2,000 lane cycles
+after the far end starts its load the block has not yet reached its rate.
+The cause of this slow start was not traced. The workload run, in which the
+block is its own far end, receives 2,910 Mb/s at the same seeds, 2,901 Mb/s
+in the first fifth at seed 1.
 
 Scheduler
 ~~~~~~~~~
