@@ -666,7 +666,6 @@ class Receiver:
         self.error_groups = [0] * 256
         self.group_words = [0] * 256
         self.block_after_group = [False] * 256
-        self.sop_due = [False] * 256
         self.drain = True
         self.burst = None
         self.acc = 0
@@ -693,7 +692,6 @@ class Receiver:
     def _finish_packet(self, channel):
         self.open[channel] = False
         self.sticky[channel] = False
-        self.sop_due[channel] = False
         self.packet_words[channel] = 0
         self.last_word[channel] = None
 
@@ -747,8 +745,7 @@ class Receiver:
                 return
             self.used_blocks[channel] += 1
             self.block_after_group[channel] = True
-        first = (burst["sop"] and burst["stored"] == 0) or self.sop_due[channel]
-        self.sop_due[channel] = False
+        first = burst["sop"] and burst["stored"] == 0
         word = RxWord(channel, 1 if first else 0, data)
         word.optional = not self.drain and self.used_blocks[channel] > BLOCKS
         word.vbytes = byte_count & 7
@@ -786,13 +783,6 @@ class Receiver:
             return
         channel = burst["channel"]
         self._flush_bytes(burst)
-        if burst["payload"] == 0 and not failed:
-            # A zero-word burst is a format break: its packet gets err at its end, and a packet
-            # that it opened shows sop on its first stored word
-            self.counters["SPACING_ERRORS"] += 1
-            self.sticky[channel] = True
-            if burst["sop"] and eops == 0:
-                self.sop_due[channel] = True
         if failed or eops == 1:
             self._error_end(channel, burst)
         elif eops in (2, 3):
@@ -865,6 +855,11 @@ class Receiver:
             return
         self.acc = rotate_left(self.acc) ^ value
         burst = self.burst
+        if burst is not None and burst.get("pending") and not burst["ended"]:
+            self._open(burst["channel"], burst["sop"])
+            if self.previous_pair is not None and self.previous_pair[1] is burst:
+                self.previous_pair = (self.previous_pair[0], self.burst)
+            burst = self.burst
         if burst is not None and not burst["dropped"] and not burst["ended"]:
             burst["unknown_any"] = burst["unknown_any"] or unknown
             self._pack(burst, value, unknown)
@@ -891,6 +886,12 @@ class Receiver:
         self.acc = 0
         self.tainted = False
         eops = (value >> 13) & 3
+
+        # Drop a zero-word burst whole, so that the close of this control word closes nothing
+        if self.burst is not None and self.burst.get("pending"):
+            self.counters["SPACING_ERRORS"] += 1
+            self.burst = None
+
         if failed:
             self.counters["DIP4_ERRORS"] += 1
             self.dip4_run += 1
@@ -906,8 +907,11 @@ class Receiver:
         else:
             self.dip4_run = 0
             self._close(eops, False)
+
+            # Open the burst only at its first payload word
             if value >> 15:
-                self._open((value >> 4) & 0xFF, (value >> 12) & 1)
+                self.burst = {"pending": True, "channel": (value >> 4) & 0xFF, "sop": (value >> 12) & 1,
+                              "dropped": False, "payload": 0, "ended": False}
         if self.previous_pair is not None:
             self.previous_pair = (self.previous_pair[0], self.burst)
 
@@ -1210,20 +1214,41 @@ def self_test():
     print("self-test: zero-word bursts")
     writer = LineWriter(seed=4)
     writer.idle(4)
+    writer.burst(20, 1, bytes(range(64)))
+    # one with sop on a closed channel, so that the packet's later bursts lack sop
     writer.burst(7, 1, b"")
     writer.burst(7, 0, bytes(range(16)))
     writer.burst(7, 0, bytes(range(10)), end=True)
+    # one without sop inside its own open packet, followed by pads
     writer.burst(8, 1, bytes(range(16)))
     writer.burst(8, 0, b"")
     writer.pad(2)
-    writer.burst(8, 0, b"", end=True)
+    writer.burst(8, 0, bytes(range(6)), end=True)
+    # one whose ending control word states the eop of its open packet
+    writer.burst(9, 1, bytes(range(16)))
+    writer.burst(9, 0, b"", end=True)
+    writer.idle(2)
+    # six back to back with sop, on a bad channel, without sop, and on an open packet's channel
+    for channel in (1, 2, 3, 200, 11, 20):
+        writer.burst(channel, 1 if channel != 11 else 0, b"")
+    # one ended by a failing control word, which marks the packets still open
+    writer.burst(4, 1, b"")
+    writer.pair(0, corrupt=lambda word: word ^ 0x0001)
+    writer.burst(20, 0, bytes(range(8)), end=True)
+    writer.burst(9, 1, bytes(range(8)), end=True)
+    writer.burst(8, 1, bytes(range(8)), end=True)
     writer.finish()
     receiver = Receiver().run(parse_symbols(writer.symbols()))
-    assert receiver.counters["SPACING_ERRORS"] == 3, receiver.counters
-    channel7 = [word for word in receiver.output if word.channel == 7]
-    assert [(word.sop, word.eop, word.err) for word in channel7] == [(1, 0, 0), (0, 0, 0), (0, 0, 0), (0, 1, 1)]
-    channel8 = [word for word in receiver.output if word.channel == 8]
-    assert len(channel8) == 3 and channel8[-1].error_word and not channel8[-1].sop and channel8[-2].merge
+    counters = {name: value for name, value in receiver.counters.items() if value}
+    assert counters == {"SPACING_ERRORS": 10, "RX_MISSING_SOP": 2, "RX_MISSING_EOP": 1, "DIP4_ERRORS": 1}, counters
+    ends = {}
+    for word in receiver.output:
+        ends.setdefault(word.channel, []).append((word.sop, word.eop, word.err))
+    assert sorted(ends) == [8, 9, 20], ends
+    assert ends[8] == [(1, 0, 0), (0, 0, 0), (0, 1, 0), (1, 1, 0)], ends[8]
+    assert ends[9] == [(1, 0, 0), (0, 0, 0), (0, 1, 1), (1, 1, 0)], ends[9]
+    assert ends[20] == [(1, 0, 0)] + [(0, 0, 0)] * 7 + [(0, 1, 1)], ends[20]
+    assert [word.error_word for word in receiver.output if word.channel == 9] == [False, False, True, False]
     print("self-test: passed")
     return 0
 
