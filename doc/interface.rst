@@ -254,9 +254,9 @@ sends idle control pairs back to back.
 A burst that does not end a packet carries whole 16-byte blocks (8 payload
 words). A burst carries at least one payload word and at most 4 blocks (32
 payload words). A payload control pair followed at once by the next pair or a
-pad is a zero-word burst, which the receiver treats as a format break. The last word of
-a burst that ends a packet holds 1 or 2 valid bytes, as eops of the next
-control word says. A 1-byte word has 0x00 in its low byte.
+pad is a zero-word burst, which the receiver drops (see Errors). The last
+word of a burst that ends a packet holds 1 or 2 valid bytes, as eops of the
+next control word says. A 1-byte word has 0x00 in its low byte.
 
 DIP-4
 ~~~~~
@@ -604,8 +604,14 @@ Errors
    * - burst with sop on a channel with an open packet
      - the open packet ends with err, and the new one starts
      - RX_MISSING_EOP
-   * - burst of no words or over 32 words, or a non-end burst of part of a block
+   * - zero-word burst
+     - the burst is dropped whole. It opens nothing and leaves every packet as it was, also one open on its own channel. The close of the control word that ends it is ignored
+     - SPACING_ERRORS
+   * - burst of over 32 words, or a non-end burst of part of a block
      - the packet gets err at its end. Words over 32 are dropped
+     - SPACING_ERRORS
+   * - receive overflow after breaks of rule A
+     - the burst in progress ends with err, every other open packet gets err at its end, and payload is dropped until the next burst opens
      - SPACING_ERRORS
    * - status byte comes while the status FIFO is full
      - the byte is dropped, which breaks the frame
@@ -635,6 +641,59 @@ as a burst without sop on a channel with no open packet. Each good control
 word clears the DIP-4 error run, so the run starts again at 1 in every round
 and reaches DIP4_LIMIT only with a limit of 1 or 0. Every good packet after
 the stream arrives whole, on the channels of the stream and on any other.
+
+Format breaks
+~~~~~~~~~~~~~
+
+A zero-word burst is a payload control word that passes DIP-4 and is
+followed at once by the next control pair or by a pad word. Nothing of it
+reaches client RX. It counts once in SPACING_ERRORS when the next control
+word arrives, and in no other counter, whatever its channel and sop. So one
+for a channel of CHANNELS or more counts no RX_BAD_CHANNEL, one without sop
+on a closed channel no RX_MISSING_SOP, and one with sop on a channel whose
+packet is open no RX_MISSING_EOP. That packet carries on with its next burst.
+
+The control word that ends a zero-word burst is an ordinary control word in
+every other respect. Its DIP-4 check, its status byte and the burst that it
+starts apply as usual, and a zero-word burst that it starts is dropped in
+turn. Its eops field, which would end the zero-word burst, closes nothing.
+An eop stated there is therefore lost, and the packet of that channel, if one
+is open, stays open and ends with err at its next sop (RX_MISSING_EOP). If
+the control word fails DIP-4, the zero-word burst is still dropped and
+counted, and the failure marks every open packet as the DIP-4 row says. A
+zero-word burst cut off by a lock loss is dropped without a count.
+
+Any number of zero-word bursts back to back behave as that many alone. Each
+takes two words, half a clk_half cycle, and the receiver keeps up with them,
+so the packets around them and the good bursts after them arrive whole, on
+the same channels and on any other. Bursts of over 32 words and non-end
+bursts of part of a block likewise lose nothing else, alone or back to back,
+as long as rule A holds.
+
+Receive overflow
+~~~~~~~~~~~~~~~~
+
+The receiver passes each 64-bit word and each start and end of a burst to
+the receive buffer through a four-entry queue that the buffer empties at one
+entry per clk_half cycle. Every stream that keeps rule A, with any format
+breaks, DIP-4 failures and rule B breaks in it, stays within that rate. A
+single break of rule A loses nothing, but a stream that breaks rule A again
+and again can fill the queue, and a full queue loses entries. Each lost
+entry counts once in SPACING_ERRORS, besides the count of the rule A break.
+
+After a loss, the receiver acts at the next entry that it takes as at a lock
+loss, before that entry's own contents apply. The burst in progress, if any,
+ends with err, on its last stored word or with an error word if it stored
+none, and every other open packet gets err at its end. The payload and the
+close that the entry carries are dropped. Its DIP-4 failure and the start of
+a burst that it carries apply as usual, and payload is stored again only
+once a burst has started. Which entries are lost depends on the cycle timing
+of the stream, so for these streams only the following is specified:
+
+- No word of one channel is ever stored in another channel's packet.
+- Every packet that loses a word ends with err.
+- A packet whose first burst (with sop) was lost shows nothing at client RX,
+  and its later bursts are dropped and counted in RX_MISSING_SOP.
 
 Register ring
 -------------
@@ -742,7 +801,7 @@ saturating, and a write of any value clears them.
      - SPACING_ERRORS
      - R, W clears
      - 0
-     - breaks of rule A or B, zero-word and long bursts, status FIFO overflow
+     - breaks of rule A or B, zero-word, long and partial non-end bursts, entries lost to a receive or status overflow
    * - 0x0014
      - RX_BAD_CHANNEL
      - R, W clears
