@@ -303,14 +303,17 @@ package kotka_line_pkg;
       burst.eops = eops;
       burst.failed = failed;
       burst.end_cycle = cycle;
+
+      // Count a zero-word burst of a good control word, whether or not the next one passes
+      if (burst.words == 0 && burst.channel >= 0) begin
+        zero_bursts++;
+        complain("burst of no payload words");
+      end
       if (!failed) begin
-        if (burst.words == 0) begin
-          zero_bursts++;
-          complain("burst of no payload words");
-        end else if (burst.words > 32) begin
+        if (burst.words > 32) begin
           long_bursts++;
           complain($sformatf("burst of %0d words", burst.words));
-        end else if (eops == 2'b00 && burst.words % 8 != 0) begin
+        end else if (burst.words > 0 && eops == 2'b00 && burst.words % 8 != 0) begin
           partial_bursts++;
           complain($sformatf("non-end burst of %0d words", burst.words));
         end

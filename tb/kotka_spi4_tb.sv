@@ -150,13 +150,14 @@ module kotka_spi4_tb;
   status_rule_checker status_rule = new();
 
   // Directed streams and their expectations
-  bit [47:0] stream_memory[16384];
+  bit [55:0] stream_memory[16384];
   bit [95:0] expect_memory[4096];
   bit [63:0] setup_memory[64];
   int stream_length = 0;
   longint content_cycle = -1;
   longint latency_start[$];
   int round_pairs[2][2];
+  int zero_groups[2][2];
 
   event clear_mark;
   event content_mark;
@@ -664,7 +665,7 @@ module kotka_spi4_tb;
 
   // Directed sender: stream cycles, then idle pairs once the stream has ended
   function automatic bit [39:0] sender_cycle();
-    bit [47:0] entry;
+    bit [55:0] entry;
     bit [39:0] symbols;
     if (!sender_filler) begin
       entry = stream_memory[stream_index];
@@ -677,6 +678,7 @@ module kotka_spi4_tb;
           latency_start.push_back(lane_cycle);
         end
         if (entry[46]) round_pairs[entry[47]][half_edge]++;
+        if (entry[48] && !(bench_fault == "zero_groups" && entry[49])) zero_groups[entry[49]][half_edge]++;
         if (entry[42]) begin
           -> clear_mark;
         end
@@ -1233,6 +1235,7 @@ module kotka_spi4_tb;
   task automatic start_sender();
     for (int lane = 0; lane < 4; lane++) rx_line.lane_rd[lane] = lane_start_rd[lane];
     round_pairs = '{'{0, 0}, '{0, 0}};
+    zero_groups = '{'{0, 0}, '{0, 0}};
     stream_index = 0;
     sender_filler = 0;
     content_cycle = -1;
@@ -1410,7 +1413,10 @@ module kotka_spi4_tb;
     expect_drained(name);
     if (name == "errors") check_credit_use();
     if (name == "dip4" && !dip4_limit_checked) bench_error("DIP-4 error run at DIP4_LIMIT never checked");
-    if (name == "dip4_burst") check_round_phases();
+    if (name == "dip4_burst") begin
+      check_round_phases();
+      check_zero_phases();
+    end
     if (name == "spacing") begin
       check_withheld();
       check_fed_channels();
@@ -1428,6 +1434,15 @@ module kotka_spi4_tb;
     foreach (round_pairs[word, phase])
       if (round_pairs[word][phase] == 0)
         bench_error($sformatf("no short round with its pair on word %0d in clk_half phase %0d", word, phase));
+  endtask
+
+  // Expect the zero-word groups of the dip4_burst stream on both words and in both clk_half phases
+  task automatic check_zero_phases();
+    $display("zero-word groups by pair word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
+             zero_groups[0][0], zero_groups[0][1], zero_groups[1][0], zero_groups[1][1]);
+    foreach (zero_groups[word, phase])
+      if (zero_groups[word][phase] == 0)
+        bench_error($sformatf("no zero-word group with its first pair on word %0d in clk_half phase %0d", word, phase));
   endtask
 
   // Raw client TX word, for words that the block must drop

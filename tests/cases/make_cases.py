@@ -18,6 +18,8 @@ FLAG_CONTENT = 1 << 43
 FLAG_DIP4_OVER = 1 << 45
 FLAG_ROUND = 1 << 46
 FLAG_ROUND_WORD1 = 1 << 47
+FLAG_ZERO = 1 << 48
+FLAG_ZERO_WORD1 = 1 << 49
 
 SETUP_WRITE = 1
 SETUP_EQUAL = 2
@@ -141,8 +143,8 @@ class Case:
                 value = flags | (ready << 40)
                 for lane, code in enumerate(codes):
                     value |= code << (10 * lane)
-                handle.write("%012X\n" % value)
-            handle.write("%012X\n" % (1 << 44))
+                handle.write("%014X\n" % value)
+            handle.write("%014X\n" % (1 << 44))
         path = os.path.join(directory, self.name + "_expect.hex")
         with open(path, "w") as handle:
             handle.write(HEADER + "\n")
@@ -360,6 +362,70 @@ def failing_after_short_bursts(writer, generator):
     return rounds
 
 
+# Groups of 1 to 12 zero-word pairs back to back in the dip4_burst case, one group for each count,
+# pair word and cycle parity. Pair i of group g goes to ZERO_PAIRS[(g + i) % 12]: sop on closed
+# channels, on the two channels whose packets stay open across the groups, on a channel of
+# CHANNELS or more, and once without sop on a closed channel.
+ZERO_MOST_PAIRS = 12
+ZERO_OPEN_CHANNELS = (21, 22)
+ZERO_PAIRS = ((1, 1), (2, 1), (21, 1), (4, 1), (6, 1), (40, 1), (7, 1), (10, 0), (11, 1), (22, 1),
+              (13, 1), (15, 1))
+ZERO_GOOD_CHANNELS = (1, 2, 4, 6, 7, 10, 11, 13, 15)
+ZERO_OTHER_CHANNELS = (16, 18, 19, 24, 28)
+ZERO_INSIDE_CHANNEL = 23
+ZERO_EOP_CHANNEL = 25
+ZERO_FAILED_CHANNEL = 27
+ZERO_FAILED_OPEN_CHANNEL = 0
+
+
+def zero_word_groups(writer, generator):
+    """Zero-word pairs back to back, each group followed at once by good packets.
+
+    Returns the (cycle, word, pairs) of every group's first pair."""
+    groups = []
+    kinds = [(pairs, word, parity) for word in (0, 1) for pairs in range(1, ZERO_MOST_PAIRS + 1)
+             for parity in (0, 1)]
+    for index, (pairs, word, parity) in enumerate(kinds):
+        set_parity(writer, generator, word, channel=SHORT_SHIFT_CHANNEL)
+
+        # flip the cycle parity with an idle pair, which keeps the word position
+        if writer.next_cycle() % 2 != parity:
+            writer.idle(1)
+        sent = [ZERO_PAIRS[(index + pair) % len(ZERO_PAIRS)] for pair in range(pairs)]
+        for channel, sop in sent:
+            writer.burst(channel, sop, b"")
+            if len(groups) == index:
+                groups.append(writer.pair_positions[-1] + (pairs,))
+
+        # a good packet on one of the group's channels, then one on another channel
+        good = [channel for channel, _ in sent if channel in ZERO_GOOD_CHANNELS]
+        same = good[0] if good else ZERO_GOOD_CHANNELS[index % len(ZERO_GOOD_CHANNELS)]
+        writer.burst(same, 1, packet_bytes(generator, 16), end=True)
+        other = ZERO_OTHER_CHANNELS[index % len(ZERO_OTHER_CHANNELS)]
+        writer.burst(other, 1, packet_bytes(generator, 9), end=True)
+        writer.idle(3)
+    return groups
+
+
+def zero_word_ends(writer, generator):
+    """A zero-word burst inside its own packet, one whose ending control word states eop, and one
+    ended by a failing control word."""
+    writer.burst(ZERO_INSIDE_CHANNEL, 1, packet_bytes(generator, 64))
+    writer.burst(ZERO_INSIDE_CHANNEL, 0, b"")
+    writer.burst(ZERO_INSIDE_CHANNEL, 0, packet_bytes(generator, 24), end=True)
+    writer.burst(ZERO_EOP_CHANNEL, 1, packet_bytes(generator, 64))
+    writer.burst(ZERO_EOP_CHANNEL, 0, b"", end=True)
+    writer.idle(4)
+    writer.burst(ZERO_EOP_CHANNEL, 1, packet_bytes(generator, 12), end=True)
+    writer.idle(4)
+    writer.burst(ZERO_FAILED_OPEN_CHANNEL, 1, packet_bytes(generator, 64))
+    writer.burst(ZERO_FAILED_CHANNEL, 1, b"")
+    writer.pair(0, 0, 0, corrupt=lambda word: word ^ 0x0001)
+    writer.burst(ZERO_FAILED_OPEN_CHANNEL, 0, packet_bytes(generator, 10), end=True)
+    writer.burst(ZERO_FAILED_CHANNEL, 1, packet_bytes(generator, 14), end=True)
+    writer.idle(16)
+
+
 def case_dip4_burst():
     """Failing control words in a row, then after every one-word burst, with packets open across both."""
     generator = random.Random(15)
@@ -407,15 +473,37 @@ def case_dip4_burst():
     for channel in SHORT_CHANNELS:
         writer.burst(channel, 1, packet_bytes(generator, 9), end=True)
     writer.idle(16)
+
+    # send groups of zero-word pairs with channels 21 and 22's packets open across them
+    for channel in ZERO_OPEN_CHANNELS:
+        writer.burst(channel, 1, packet_bytes(generator, 64))
+    groups = zero_word_groups(writer, generator)
+    for channel in ZERO_OPEN_CHANNELS:
+        writer.burst(channel, 0, packet_bytes(generator, 30), end=True)
+    writer.idle(16)
+    zero_word_ends(writer, generator)
+
+    # flag each group's first pair for the bench, which counts the groups by clk_half phase
+    kinds = {}
+    for cycle, word, _ in groups:
+        kinds[(word, cycle % 2)] = kinds.get((word, cycle % 2), 0) + 1
+        kind, words, ready, flags = writer.cycles[cycle]
+        writer.cycles[cycle] = (kind, words, ready, flags | FLAG_ZERO | (FLAG_ZERO_WORD1 if word else 0))
+    assert all(kinds.get((word, parity), 0) == ZERO_MOST_PAIRS for word in (0, 1) for parity in (0, 1)), kinds
+    print("dip4_burst zero-word groups by word and cycle parity: %s, %d cycles" % (
+        sorted(kinds.items()), len(writer.cycles) - groups[0][0]))
     writer.finish(tail=400)
     case = Case("dip4_burst", writer)
     case.setup.append((SETUP_WRITE, model.REGISTERS["SYNC"][0], (SYNC_RESET & 0x0FF) | (DIP4_LIMIT << 8)))
     case.lanes((1, 0, 2, 3), (0, 4, 0, 2))
     receiver = case.run_model()
     assert receiver.dip4_run == 0
-    assert receiver.counters["DIP4_ERRORS"] == BURST_FAILING_PAIRS + SHORT_ROUNDS
-    assert all(value == 0 for name, value in receiver.counters.items() if name != "DIP4_ERRORS"), receiver.counters
+    zero_bursts = sum(pairs for _, _, pairs in groups) + 3
+    counters = {name: value for name, value in receiver.counters.items() if value}
+    assert counters == {"DIP4_ERRORS": BURST_FAILING_PAIRS + SHORT_ROUNDS + 1, "SPACING_ERRORS": zero_bursts,
+                        "RX_MISSING_EOP": 1}, counters
     check_short_rounds(receiver)
+    check_zero_words(receiver)
     case.expect_counters(receiver)
     return case
 
@@ -432,6 +520,22 @@ def check_short_rounds(receiver):
         assert all(err == 0 for _, _, err in ends[rounds:]) and sum(eop for _, eop, _ in ends) == rounds + 2, channel
     assert all(word.err == 0 for word in words[SHORT_UNUSED_CHANNEL])
     assert [word.err for word in words[SHORT_OPEN_CHANNEL]][-1] == 1
+
+
+def check_zero_words(receiver):
+    """Zero-word bursts leave nothing at client RX and every packet as it was."""
+    words = {}
+    for word in receiver.output:
+        words.setdefault(word.channel, []).append(word)
+    for channel in ZERO_GOOD_CHANNELS + ZERO_OTHER_CHANNELS + ZERO_OPEN_CHANNELS + (ZERO_INSIDE_CHANNEL,):
+        assert all(word.err == 0 and not word.error_word for word in words[channel]), channel
+    for channel in ZERO_OPEN_CHANNELS:
+        assert [(word.sop, word.eop) for word in words[channel]] == [(1, 0)] + [(0, 0)] * 10 + [(0, 1)], channel
+    assert [(word.sop, word.eop, word.err) for word in words[ZERO_EOP_CHANNEL]] == \
+        [(1, 0, 0)] + [(0, 0, 0)] * 7 + [(0, 1, 1), (1, 0, 0), (0, 1, 0)]
+    assert [word.err for word in words[ZERO_FAILED_OPEN_CHANNEL]][-1] == 1
+    assert [(word.sop, word.eop, word.err) for word in words[ZERO_FAILED_CHANNEL]] == [(1, 0, 0), (0, 1, 0)]
+    assert 40 not in words and 27 in words
 
 
 def case_errors():
