@@ -104,34 +104,59 @@ Write FIFO entry
 ~~~~~~~~~~~~~~~~
 
 rx_word writes at most one entry per lane cycle into the four-entry write
-FIFO inside rx_buffer, with no backpressure. A full FIFO drops the entry and
-raises event_fifo_overflow (counted as a spacing error). The parts of an
-entry apply in this order: data, close, open (release 1.2: data, close,
-DIP-4 marks, open).
+FIFO inside rx_buffer, with no backpressure. The parts of an entry apply in
+the order data, close, DIP-4 marks, open. A full FIFO drops the entry and
+raises event_fifo_overflow (counted as a spacing error). From release 2.0 the
+FIFO also marks the next entry that it takes (see Write FIFO overflow).
 
 The write side retires one entry per clk_half cycle, so rx_word must not make
 more entries than spacing rule A allows for data. It holds each finished
 packed word until the next word of the stream shows whether the burst goes
 on. A payload word after it releases it alone. A marker keeps it until the
-control word, and the word then goes with that control word's close and open
-in one entry. Pads keep it too. A burst of n payload words therefore makes
-exactly ceil(n/4) entries, and rule A gives it at least ceil(n/4) clk_half
-cycles. An idle control word that closes a burst keeps the last word and its
-close until the next control word: a payload control word then takes them
-into its entry with its open, another idle control word writes them alone,
-and a failed one writes them with entry_dip4_fail and opens nothing. This
-keeps a lone open from taking an entry after a single idle pair. An entry
-without data is written only for a control word that closes nothing stored
-(a burst that lost its words, or an idle control word after another) and
-has something to say: a failed DIP-4, or the close of a burst whose every
-word was dropped. The hold costs at most one lane cycle of latency on the
-first word of a burst. In release 1.2 a failure too is held until the next
-control word (see Entry rate), so an entry without data also carries a held
-failure, and a burst closed by a failed payload control word waits across
-that word's dropped burst, up to 18 lane cycles more with an alignment cycle
-inside it, or until the next control word that is recognized after a
-dropped burst of over 32 words. Such a packet ends
-with err, and the latency limit of the plan applies to good bursts.
+control word, and the word then goes with that control word's close. Pads
+keep it too.
+
+Every control word holds what it would write, which is the close of the burst
+that it ends, with that burst's last word, and its own open. The one
+exception is an idle or failed control word that finds a close already held:
+it writes that close and holds nothing. A payload control word keeps its hold
+until the next word shows a payload word, and that word writes the held
+close, the last word, a held failure and the open in one entry. A burst of n
+payload words therefore makes exactly ceil(n/4) entries, and rule A gives it
+at least ceil(n/4) clk_half cycles.
+
+A payload control word that is followed at once by the next pair or by a pad
+word is a zero-word burst, and release 2.0 drops it whole. Its open is never
+written, so nothing is opened or stored and the buffer counts nothing. The
+next control word finds no burst open, so the close that it states for the
+zero-word burst is ignored, and it handles what was held like an idle pair's
+held close: an idle control word writes it alone, a payload control word
+holds it again with its own open, and a failed one writes it with
+entry_dip4_fail. A lock loss writes what is held and drops a held open. rx_word
+counts the zero-word burst as a spacing error at the next control word, as
+before.
+
+An entry without data is written only for a control word that closes nothing
+stored (a burst that lost its words, or an idle control word after another)
+and has something to say: a failed DIP-4, or the close of a burst whose every
+word was dropped.
+
+The hold of a finished packed word costs at most one lane cycle of latency on
+the first word of a burst. The hold of the open writes it in the lane cycle
+of the first payload word, which is the control word's own lane cycle when
+the control word is word 0 and the next one when it is word 1 (later only
+across an alignment cycle). The first data entry of the burst comes two lane
+cycles or more after the open, so the first word is delayed by at most the
+one lane cycle of the held open, and the plan's latency limit is still met
+(see Receive latency in the plan).
+
+In release 1.2 a failure too is held until the next control word (see Entry
+rate), so an entry without data also carries a held failure, and a burst
+closed by a failed payload control word waits across that word's dropped
+burst, up to 18 lane cycles more with an alignment cycle inside it, or until
+the next control word that is recognized after a dropped burst of over 32
+words. Such a packet ends with err, and the latency limit of the plan applies
+to good bursts.
 
 A failed control word that follows another failed one, with no good control
 word between them, writes no entry of its own. No burst can open between the
@@ -144,12 +169,9 @@ Entry rate
 ~~~~~~~~~~
 
 The write side retires one entry per clk_half cycle, that is one per four
-words of the stream. Each control word writes at most one entry, and a burst
-of n payload words (1 to 32) writes ceil(n/4) - 1 entries of its own, the
-last packed word going with the next control word. Rule A gives a burst's
-pair at least 4 x ceil(n/4) words, so ceil(n/4) clk_half cycles, and an idle
-or failed pair takes at least two words, half a clk_half cycle. Alignment
-cycles only add time.
+words of the stream. Alignment cycles only add time, and a lock loss writes
+one entry and then waits for the next alignment cycle, so neither is counted
+below.
 
 In release 1.1 a failed control word that closes an open burst writes its
 close and its failure at once, and the first failed control word after a
@@ -171,7 +193,7 @@ too:
   (eop, err, vbytes of the stored half words). The words of a burst dropped
   after a failed payload control word still go through the pack, so the held
   last word is taken from entry_data, which keeps its value while close_held
-  and dip4_fail_written are both set. Both are registers, so the DIP-4 check
+  and held_failure are both set. Both are registers, so the DIP-4 check
   stays off the pack and off entry_data's enable.
 * The first failed control word after a good one, with no burst open and
   nothing held, holds an empty close that carries only its failure. The buffer
@@ -181,40 +203,101 @@ too:
   itself. A failed control word that writes a held close holds nothing.
 * A lock loss writes at once, as before.
 
-The parts of such an entry apply in the order data, close, DIP-4 marks, open.
 The buffer takes a new burst's open at its next cycle, so a failure never
 marks the packet that its own entry opens, and one entry behaves as the two
 entries of release 1.1 did. A failed control word opens nothing, so the held
 failure marks the same open packets one control word later.
 
-Worst legal rate. An opening pair writes one entry for its control word and
-ceil(n/4) - 1 for its words, ceil(n/4) in all, within its ceil(n/4) clk_half
-cycles, and holds nothing. A pair that opens nothing writes an entry only if
-the pair before it held something, and then holds nothing itself, because
-either nothing is open after a hold or it is a failure that writes the held
-close. In a run of m pairs that open nothing, the first writes nothing (the
-pair before it opened a burst) and writes and holds alternate, so the run
-writes at most floor(m/2) entries in at least m/2 clk_half cycles, and its last
-hold joins the next open. The worst sustained rate of any stream within rules
-A and B is therefore exactly one entry per clk_half cycle, the retire rate,
-reached for example by one-word bursts back to back and by a one-word burst
-with two idle pairs, failed or not.
+Release 1.2 still writes an entry for every payload control word, so payload
+pairs of no words back to back write an entry every lane cycle, twice the
+retire rate. With a packet open, six or more such pairs fill the FIFO, and a
+dropped entry that held a close and an open leaves a zero-word burst active,
+so that the next burst's words are stored in its packet, which ends without
+err (design review E26 and E40). Release 2.0 holds the payload control word's
+open as well (see Write FIFO entry) and bounds the rate as follows.
+
+Streams within rules A and B. Split the stream into pairs. An opening pair
+(a payload control word followed by n payload words, 1 to 32) writes one
+entry at its first payload word and ceil(n/4) - 1 entries for its finished
+words, ceil(n/4) in all, and rule A gives it at least ceil(n/4) clk_half
+cycles. Its close is held by the next control word, whatever its kind. A
+pair that opens nothing (idle, failed or zero-word) writes at most one entry,
+and only if the pair before it held something: an idle or failed control
+word then writes the held close and holds nothing, and a zero-word payload
+pair writes nothing at all and passes the hold on. After a pair that writes,
+nothing is held, so the next pair that opens nothing writes nothing. In a run
+of m pairs that open nothing, zero-word pairs included, writes and holds
+therefore alternate at best, the first pair holding the close of the opening
+pair before the run, so the run writes at most floor(m/2) entries in at least
+m/2 clk_half cycles, and its last hold joins the next opening pair's first
+entry. The worst sustained rate of any stream within rules A and B is
+exactly one entry per clk_half cycle, the retire rate, reached for example
+by one-word bursts back to back and by a one-word burst with two idle pairs,
+failed or not.
+
+Zero-word bursts under rule A. Rule A asks nothing of a zero-word burst, so
+its pair may follow the previous pair at once. Each zero-word pair is a pair
+that opens nothing, so zero-word pairs back to back write no entry at all
+after the first one holds the close before them, and a zero-word pair mixed
+with idle or failed pairs is covered by the alternation above. Their rate is
+therefore bounded by the same one entry per clk_half cycle. The stream of
+design review E26 (six zero-word pairs between an open packet and an 8-word
+packet) writes no entry for the six pairs, and the open packet's held close
+goes with the 8-word packet's open.
+
+Streams that break rule A. A pair that comes sooner than 4 x ceil(n/4) words
+after the pair of an n-word burst shortens the time that the burst's entries
+are given. An entry at a payload word takes either the marker, control word
+and first payload word of its burst (3 words) or four payload words, and an
+entry at an idle or failed control word takes its own pair and the pair
+before it, which held and wrote nothing (4 words). No two entries share a
+word, so no stream writes more than one entry per 3 words, 4/3 entries per
+clk_half cycle. One-word bursts whose next pair comes after their one payload
+word reach it: each burst is a marker, a control word and one payload word,
+and its entry holds the previous burst's close and last word with its own
+open. Such a stream writes four entries in three clk_half cycles, so the
+FIFO gains one entry every four bursts and, once full, drops one entry in
+four for as long as the stream goes on, whatever its depth. Longer bursts that
+break rule A write less, 4 x ceil(n/4) / (n + 2) entries per clk_half cycle
+at most (8/7 for five words).
+
+Write FIFO overflow. Rule A cannot be enforced at the word layer without
+dropping data, so release 2.0 contains the loss instead. A dropped entry can
+hold a word or the close of the active burst, a DIP-4 mark, and an open, and
+the loss of the open is the harmful part, because the words after it would
+be stored in the burst before it. The FIFO therefore remembers a drop and
+marks the next entry that it takes, and the buffer handles a marked entry
+like a lock loss before the entry's own parts apply:
+
+* The active burst, if any, ends with err, on its last stored word or with an
+  error word when it stored none. Every word or close that the dropped
+  entries held for it is covered by that err.
+* Every other open packet is marked and gets err at its end, which covers a
+  lost DIP-4 mark and the packet of a lost open without sop.
+* The marked entry's data and close are discarded, since they may belong to a
+  burst whose open was lost. Its DIP-4 marks and its open then apply as
+  usual.
+
+After a marked entry no burst is active, so the data of later entries is
+stored only once an entry has opened a burst, and every entry between two
+drops is taken in order. No word is therefore stored in another channel's
+packet, and every packet that loses a word, its close or its open ends with
+err or never starts. A packet whose sop burst was lost shows nothing at the
+client RX port, and its later bursts are counted as missing sop and dropped.
+Which entries are dropped depends on the cycle timing of the stream, so only
+these properties are checked for such streams, not the exact words.
 
 Depth. Counted from any point where the FIFO is empty and a pair starts, the
 k-th entry (from 0) is written no earlier than word 4k + 1 of the stream: an
-opening pair writes its first entry at its control word and its data entries
-at words 6, 10 and so on, and a run of pairs that open nothing writes at most
-every other pair, two words or more apart, starting with a close held before
-the run at its first control word. Since one entry leaves every four words, at
-most two entries wait, one of them in the cycle the write side reads it. The
-four-entry FIFO therefore keeps two entries of margin, including the lane
-cycle by which the lane side sees a read late, and its depth is unchanged.
-
-Zero-word bursts lie outside this bound. A payload pair followed at once by
-the next pair breaks the burst format and is counted as a spacing error, and
-payload pairs of no words back to back write an entry every lane cycle, as in
-release 1.1, so the full FIFO drops entries and counts each drop as another
-spacing error.
+opening pair writes its first entry at its first payload word (word 2 of the
+pair, from 0) and its data entries at words 6, 10 and so on, and a run of
+pairs that open nothing writes at most every other pair, two words or more
+apart, starting with a close held before the run at its first control word.
+Zero-word pairs only add words between these entries. Since one entry leaves
+every four words, at most two entries wait, one of them in the cycle the
+write side reads it. The four-entry FIFO therefore keeps two entries of
+margin for every stream within rule A, including the lane cycle by which the
+lane side sees a read late, and its depth is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -232,11 +315,13 @@ spacing error.
    * - entry_close_error
      - the packet of this burst must end with err now (abort, DIP-4 failure, code error, lock loss)
    * - entry_dip4_fail
-     - a control word failed DIP-4: every other open packet gets err at its end. In release 1.2 it is the control word that writes the entry or the one before it, whose failure was held
+     - a control word failed DIP-4: every other open packet gets err at its end. In release 1.2 it is the control word that writes the entry or the one before it, whose failure was held, and in release 2.0 also a failed control word before a zero-word burst
    * - entry_burst_error
      - the burst broke a format rule: its packet gets err at its end
    * - entry_open, entry_channel[7:0], entry_sop
-     - a burst starts for this channel. A burst after a failed control word is never opened
+     - a burst starts for this channel, written with the burst's first payload word. A burst after a failed control word, and a zero-word burst, is never opened
+   * - marked (inside the FIFO)
+     - the FIFO dropped an entry since the one before this: the active burst ends with err, every open packet gets err at its end, and this entry's data and close are discarded
 
 The RX status byte goes to status_engine as status_byte_valid and
 status_byte[7:0] in the lane domain. rx_word raises event_dip4_error and
