@@ -66,6 +66,10 @@ module rx_word (
   logic [2:0]  held_vbytes;
   logic        held_error;
   logic        held_burst_error;
+  logic        held_failure;
+  logic        open_held;
+  logic [7:0]  held_channel;
+  logic        held_sop;
   logic [15:0] dip4_accumulator;
   logic        error_pending;
   logic        pair_seen;
@@ -91,6 +95,10 @@ module rx_word (
   logic [2:0]  held_vbytes_next;
   logic        held_error_next;
   logic        held_burst_error_next;
+  logic        held_failure_next;
+  logic        open_held_next;
+  logic [7:0]  held_channel_next;
+  logic        held_sop_next;
   logic [15:0] dip4_accumulator_next;
   logic        error_pending_next;
   logic        pair_seen_next;
@@ -152,6 +160,10 @@ module rx_word (
     held_vbytes_next = held_vbytes;
     held_error_next = held_error;
     held_burst_error_next = held_burst_error;
+    held_failure_next = held_failure;
+    open_held_next = open_held;
+    held_channel_next = held_channel;
+    held_sop_next = held_sop;
     dip4_accumulator_next = dip4_accumulator;
     error_pending_next = error_pending;
     pair_seen_next = pair_seen;
@@ -276,7 +288,8 @@ module rx_word (
           end
 
           // Write what the previous control word held
-          // dip4_fail_written tells whether that word failed DIP-4.
+          // held_failure tells whether that word, or a failed one before a
+          // zero-word burst, failed DIP-4.
           if (close_held) begin
             data_valid_now = held_data_valid;
             data_now = pack_data_next;
@@ -285,7 +298,7 @@ module rx_word (
             close_vbytes_now = held_vbytes;
             close_error_now = held_error;
             burst_error_now = held_burst_error;
-            held_fail_now = dip4_fail_written;
+            held_fail_now = held_failure;
           end
 
           // Close the previous burst with its last packed word
@@ -307,14 +320,10 @@ module rx_word (
               end
             end
             held_burst_error_next = format_break;
+            held_failure_next = control_fail;
 
-            data_valid_now = held_data_valid_next;
+            // Load the last word into the entry register, where a failed close keeps it
             data_now = pack_data_next;
-            close_now = 1'b1;
-            close_eop_now = held_eop_next;
-            close_error_now = held_error_next;
-            close_vbytes_now = held_vbytes_next;
-            burst_error_now = format_break;
           end
 
           // Hold a failure that has nothing to write with
@@ -327,36 +336,43 @@ module rx_word (
             held_error_next = 1'b0;
             held_vbytes_next = 3'd0;
             held_burst_error_next = 1'b0;
+            held_failure_next = 1'b1;
           end
 
-          // Hold the close at an idle or failed control word
+          // Hold the close unless an idle or failed control word writes a held one
           // The next control word writes it, so that the open after the pair
           // shares its entry instead of taking one of its own. A failure is
           // held too, since a failed pair after a short burst would otherwise
-          // add an entry that the write side has no time for.
-          if ((burst_open & (control_fail | ~word[15]))
+          // add an entry that the write side has no time for. A payload
+          // control word holds what it would write until its first payload
+          // word, so that a zero-word burst writes nothing.
+          if (burst_open
+              | (close_held & ~control_fail & word[15])
               | (control_fail & ~close_held & ~dip4_fail_written)) begin
             close_held_next = 1'b1;
             data_valid_now = 1'b0;
             close_now = 1'b0;
+            held_fail_now = 1'b0;
           end else begin
             close_held_next = 1'b0;
           end
 
-          // Open the next burst unless the control word failed
+          // Hold the open of the next burst unless the control word failed
+          // An open still held here belonged to a zero-word burst and is dropped.
+          // The channel and sop are taken at every control word, to keep the
+          // DIP-4 check off their registers.
+          open_held_next = 1'b0;
+          held_channel_next = word[11:4];
+          held_sop_next = word[12];
           if (control_fail) begin
             dip4_fail_now = 1'b1;
           end else begin
             control_good_now = 1'b1;
-            if (word[15]) begin
-              open_now = 1'b1;
-              channel_now = word[11:4];
-              sop_now = word[12];
-            end
+            open_held_next = word[15];
           end
 
           control_pending_next = 1'b0;
-          burst_open_next = ~control_fail & word[15];
+          burst_open_next = 1'b0;
           payload_burst_next = ~control_fail & word[15];
           payload_ended_next = 1'b0;
           payload_count_next = 7'd0;
@@ -371,6 +387,25 @@ module rx_word (
         if (is_data) begin
           dip4_accumulator_next = {dip4_accumulator_next[14:0], dip4_accumulator_next[15]} ^ word;
           if (~payload_ended_next) begin
+            // Write the held open with what its control word held
+            // The held word is still in data_now, since no payload word has
+            // been packed since that control word.
+            if (open_held_next) begin
+              data_valid_now = close_held_next & held_data_valid_next;
+              close_now = close_held_next;
+              close_eop_now = held_eop_next;
+              close_vbytes_now = held_vbytes_next;
+              close_error_now = held_error_next;
+              burst_error_now = held_burst_error_next;
+              held_fail_now = close_held_next & held_failure_next;
+              open_now = 1'b1;
+              channel_now = held_channel_next;
+              sop_now = held_sop_next;
+              close_held_next = 1'b0;
+              open_held_next = 1'b0;
+              burst_open_next = 1'b1;
+            end
+
             // Leave the pack alone after an idle control word, which may hold its last word
             if ((payload_count_next < MAX_PAYLOAD) & ~pack_frozen_next) begin
               // Release the held word, since the burst goes on
@@ -411,6 +446,7 @@ module rx_word (
       pack_held_next = 1'b0;
       pack_frozen_next = 1'b0;
       close_held_next = 1'b0;
+      open_held_next = 1'b0;
       dip4_accumulator_next = 16'd0;
       error_pending_next = 1'b0;
       pair_seen_next = 1'b0;
@@ -460,6 +496,7 @@ module rx_word (
       pack_held <= 1'b0;
       pack_frozen <= 1'b0;
       close_held <= 1'b0;
+      open_held <= 1'b0;
       dip4_accumulator <= 16'd0;
       error_pending <= 1'b0;
       pair_seen <= 1'b0;
@@ -478,6 +515,7 @@ module rx_word (
       pack_held <= pack_held_next;
       pack_frozen <= pack_frozen_next;
       close_held <= close_held_next;
+      open_held <= open_held_next;
       dip4_accumulator <= dip4_accumulator_next;
       error_pending <= error_pending_next;
       pair_seen <= pair_seen_next;
@@ -504,6 +542,9 @@ module rx_word (
     held_vbytes <= held_vbytes_next;
     held_error <= held_error_next;
     held_burst_error <= held_burst_error_next;
+    held_failure <= held_failure_next;
+    held_channel <= held_channel_next;
+    held_sop <= held_sop_next;
   end
 
   // Register the entry, the status byte and the events
@@ -541,9 +582,10 @@ module rx_word (
   // The words of the burst dropped after a failed payload control word go
   // through the pack, so the held close takes its word from the entry
   // register, which keeps it from the failed word's cycle until the close is
-  // written. The hold comes from registers, off the DIP-4 check's path.
+  // written, across any zero-word bursts between. The hold comes from
+  // registers, off the DIP-4 check's path.
   always_ff @(posedge clk) begin
-    if (~(close_held & dip4_fail_written)) begin
+    if (~(close_held & held_failure)) begin
       entry_data <= data_now;
     end
   end
