@@ -71,6 +71,14 @@ module rx_buffer #(
   // Write FIFO
   logic                   head_valid;
   logic [ENTRY_WIDTH-1:0] head;
+  logic                   head_marked;
+  logic                   taken_data_valid;
+  logic                   taken_close;
+  logic                   taken_close_eop;
+  logic [2:0]             taken_close_vbytes;
+  logic                   taken_close_error;
+  logic                   taken_dip4_fail;
+  logic                   taken_burst_error;
   logic                   head_data_valid;
   logic [63:0]            head_data;
   logic                   head_close;
@@ -96,11 +104,25 @@ module rx_buffer #(
                   entry_sop}),
     .overflow   (event_fifo_overflow),
     .read_valid (head_valid),
-    .read_entry (head)
+    .read_entry (head),
+    .read_marked(head_marked)
   );
 
-  assign {head_data_valid, head_data, head_close, head_close_eop, head_close_vbytes, head_close_error,
-          head_dip4_fail, head_burst_error, head_open, head_channel, head_sop} = head;
+  assign {taken_data_valid, head_data, taken_close, taken_close_eop, taken_close_vbytes, taken_close_error,
+          taken_dip4_fail, taken_burst_error, head_open, head_channel, head_sop} = head;
+
+  // Handle the first entry after a dropped one like a lock loss
+  // The active burst ends with err on its last stored word, every open packet
+  // is marked, and the entry's data and close are discarded, so that no word
+  // lands in the packet of a burst whose close or open was lost. The entry's
+  // open still applies, at the next cycle as always.
+  assign head_data_valid = taken_data_valid && !head_marked;
+  assign head_close = taken_close || head_marked;
+  assign head_close_eop = taken_close_eop || head_marked;
+  assign head_close_vbytes = head_marked ? 3'd0 : taken_close_vbytes;
+  assign head_close_error = taken_close_error || head_marked;
+  assign head_dip4_fail = taken_dip4_fail || head_marked;
+  assign head_burst_error = taken_burst_error && !head_marked;
 
   // Open burst and its current block
   logic                     burst_active;

@@ -11,12 +11,15 @@ module rx_buffer_fifo #(
   input  logic [WIDTH-1:0] write_entry,
   output logic             overflow,
   output logic             read_valid,
-  output logic [WIDTH-1:0] read_entry
+  output logic [WIDTH-1:0] read_entry,
+  output logic             read_marked
 );
 
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [WIDTH-1:0] storage [4];
+  logic [3:0]       marks;
+  logic             dropped;
   logic             full;
   logic             accept;
 
@@ -38,6 +41,21 @@ module rx_buffer_fifo #(
       storage[write_pointer[1:0]] <= write_entry;
   end
 
+  // Mark the first entry taken after a drop
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n)
+      dropped <= 1'b0;
+    else if (write && full)
+      dropped <= 1'b1;
+    else if (accept)
+      dropped <= 1'b0;
+  end
+
+  always_ff @(posedge clk_lane) begin
+    if (accept)
+      marks[write_pointer[1:0]] <= dropped;
+  end
+
   always_ff @(posedge clk_lane or negedge rst_lane_n) begin
     if (!rst_lane_n)
       overflow <= 1'b0;
@@ -48,6 +66,7 @@ module rx_buffer_fifo #(
   // Read one entry per half cycle
   assign read_valid = write_pointer != read_pointer;
   assign read_entry = storage[read_pointer[1:0]];
+  assign read_marked = marks[read_pointer[1:0]];
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n)
