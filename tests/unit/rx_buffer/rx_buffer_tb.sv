@@ -23,6 +23,7 @@ module rx_buffer_tb;
     bit          open;
     bit [7:0]    channel;
     bit          sop;
+    bit          marked;
   } entry_t;
 
   typedef struct {
@@ -147,6 +148,8 @@ module rx_buffer_tb;
   int      expect_missing_sop;
   int      expect_missing_eop;
   int      expect_overflow;
+  bit      entry_dropped;
+  int      marked_taken;
   int      seen_bad_channel;
   int      seen_region_full;
   int      seen_missing_sop;
@@ -177,6 +180,8 @@ module rx_buffer_tb;
     expect_missing_sop = 0;
     expect_missing_eop = 0;
     expect_overflow = 0;
+    entry_dropped = 0;
+    marked_taken = 0;
     seen_bad_channel = 0;
     seen_region_full = 0;
     seen_missing_sop = 0;
@@ -248,6 +253,19 @@ module rx_buffer_tb;
   task automatic model_entry(input entry_t entry);
     int channel;
     channel = burst_channel;
+
+    // After a dropped entry, end the active burst with err and mark every open packet
+    // The entry's data and close are lost, and its open applies as usual.
+    if (entry.marked) begin
+      marked_taken++;
+      entry.data_valid = 0;
+      entry.burst_error = 0;
+      entry.close = 1;
+      entry.close_eop = 1;
+      entry.close_vbytes = 0;
+      entry.close_error = 1;
+      entry.dip4_fail = 1;
+    end
 
     // Data
     if (entry.data_valid && burst_active && !burst_discard && !burst_cut) begin
@@ -354,9 +372,12 @@ module rx_buffer_tb;
       if (entry_valid) begin
         if (full) begin
           expect_overflow++;
+          entry_dropped = 1;
         end else begin
           entry_t entry;
           fifo_write_count++;
+          entry.marked = entry_dropped;
+          entry_dropped = 0;
           entry.data_valid = entry_data_valid;
           entry.data = entry_data;
           entry.close = entry_close;
@@ -928,6 +949,45 @@ module rx_buffer_tb;
       fail("overflow test made no overflow");
   endtask
 
+  // Overflow the FIFO with an active burst, an open packet and an open in the burst of entries
+  task automatic test_marked();
+    int marked_before;
+    int overflow_before;
+    marked_before = marked_taken;
+    overflow_before = expect_overflow;
+    gap_min = 1;
+    gap_max = 1;
+    ready_percent = 100;
+    send_burst(30 % CHANNELS, 1, 2, 0);
+    send_open(31 % CHANNELS, 1);
+    send_data(3);
+    wait_sent();
+
+    // Write one entry every lane cycle, twice what the FIFO retires
+    gap_min = 0;
+    gap_max = 0;
+    send_data(4);
+    send_open(32 % CHANNELS, 1);
+    send_data(3);
+    send_close(1, 4, 0);
+    send_open(33 % CHANNELS, 1);
+    send_data(2);
+    wait_sent();
+
+    // End every packet at the retire rate
+    gap_min = 1;
+    gap_max = 1;
+    send_close(1, 2, 0);
+    send_burst(30 % CHANNELS, 0, 1, 1);
+    send_burst(31 % CHANNELS, 1, 1, 1);
+    send_burst(32 % CHANNELS, 1, 1, 1);
+    drain("marked entry");
+    $display("%t marked entry: %0d entries dropped, %0d marked entries taken", $realtime,
+             expect_overflow - overflow_before, marked_taken - marked_before);
+    if (marked_taken == marked_before)
+      fail("marked entry: no marked entry was taken");
+  endtask
+
   task automatic test_random(input int bursts);
     int queued_blocks [CHANNELS];
     bit open [CHANNELS];
@@ -1002,6 +1062,7 @@ module rx_buffer_tb;
     test_region_full();
     test_cut_packets();
     test_overflow();
+    test_marked();
     test_random(300);
     test_reset_in_traffic();
     if (errors == 0)

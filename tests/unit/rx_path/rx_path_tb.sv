@@ -248,6 +248,9 @@ module rx_path_tb;
   bit          reference_payload_ended;
   bit          reference_idle_closed;
   bit          reference_failed_closed;
+  bit          reference_open_held;
+  int          reference_held_channel;
+  bit          reference_held_sop;
   int          reference_payload_count;
   logic [15:0] reference_accumulator;
   logic [15:0] reference_pack [$];
@@ -360,6 +363,7 @@ module rx_path_tb;
     reference_payload_ended = 0;
     reference_idle_closed = 0;
     reference_failed_closed = 0;
+    reference_open_held = 0;
     reference_payload_count = 0;
     reference_accumulator = '0;
     reference_pack = {};
@@ -421,17 +425,19 @@ module rx_path_tb;
       else buffer_close(1, vbytes, eops == 2'b01, format_break);
     end
 
-    // Open the next burst unless the control word failed
+    // Hold the open of the next burst until its first payload word
+    // A burst that ends before one comes is dropped whole.
     if (failed) begin
       reference_dip4_errors++;
       buffer_dip4_fail();
-    end else if (word[15]) begin
-      buffer_open(int'(word[11:4]), word[12]);
     end
     reference_idle_closed = reference_burst_open && !failed && !word[15];
     reference_failed_closed = reference_burst_open && failed;
-    reference_burst_open = !failed && word[15];
-    reference_payload_burst = reference_burst_open;
+    reference_open_held = !failed && word[15];
+    reference_held_channel = int'(word[11:4]);
+    reference_held_sop = word[12];
+    reference_burst_open = 0;
+    reference_payload_burst = reference_open_held;
     reference_control_pending = 0;
     reference_payload_ended = 0;
     reference_payload_count = 0;
@@ -452,6 +458,11 @@ module rx_path_tb;
     end else if (!item.high_k && !item.low_k) begin
       reference_accumulator = rotate(reference_accumulator) ^ word;
       if (!reference_payload_ended) begin
+        if (reference_open_held) begin
+          buffer_open(reference_held_channel, reference_held_sop);
+          reference_open_held = 0;
+          reference_burst_open = 1;
+        end
         if (reference_burst_open && reference_payload_count < 32) begin
           reference_pack.push_back(word);
           if (reference_pack.size() == 4) begin
@@ -1360,7 +1371,7 @@ module rx_path_tb;
       run_cycles(1);
       quiet = client_rx_valid ? 0 : quiet + 1;
     end
-    if (quiet < 100) fail("case 10: the client port did not go quiet within 3000 lane cycles");
+    if (quiet < 100) fail("the client port did not go quiet within 3000 lane cycles");
   endtask
 
   function automatic bit same_word(input client_word_t a, input client_word_t b);
@@ -1375,10 +1386,6 @@ module rx_path_tb;
     client_word_t got [$];
     int           on_channel [256];
     string        elsewhere;
-    bit           good_whole;
-    bit           open_whole;
-    int           never_ended;
-    int           ended_clean;
     int           errors_before;
     part = $sformatf("case 10, %0d zero-word pairs on word %0d, clk_half phase %0d", pairs, pair_word, phase);
     good_channel = pairs + 3;
@@ -1414,63 +1421,44 @@ module rx_path_tb;
     // Take what the reference receiver expects and forget the rest
     good_words = expected[good_channel];
     open_words = expected[ZERO_OPEN_CHANNEL];
-    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
-    expected_total = 0;
     check_count({part, ": words of the good packet in the reference"}, good_words.size(), 2);
+    check_count({part, ": words of the open packet in the reference"}, open_words.size(), 6);
+    if (open_words.size() == 6 && (!open_words[5].header[4] || open_words[5].header[0]))
+      fail($sformatf("%s: the reference ends the open packet with header %h", part, open_words[5].header));
 
-    // Find the good packet's words on every channel
+    // Compare every channel word by word with the reference
     on_channel = '{default: 0};
-    foreach (captured[i])
-      foreach (good_words[g])
-        if (captured[i].data == good_words[g].data) on_channel[captured[i].header[13:6]]++;
+    foreach (captured[i]) on_channel[captured[i].header[13:6]]++;
     elsewhere = "";
     foreach (on_channel[channel]) begin
-      if (channel == good_channel || on_channel[channel] == 0) continue;
+      if (on_channel[channel] == 0 || channel == good_channel || channel == ZERO_OPEN_CHANNEL) continue;
       elsewhere = {elsewhere, $sformatf(", %0d on channel %0d", on_channel[channel], channel)};
-      fail($sformatf("%s: %0d words of the good packet arrived on channel %0d", part, on_channel[channel], channel));
     end
-
-    // Accept the good packet only whole on its own channel, or not at all
-    got = captured.find(word) with (word.header[13:6] == 8'(good_channel));
-    good_whole = got.size() == 2;
-    foreach (got[i]) if (good_whole && !same_word(got[i], good_words[i])) good_whole = 0;
-    if (got.size() != 0 && !good_whole)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      got = captured.find(word) with (word.header[13:6] == 8'(channel));
+      if (got.size() != expected[channel].size())
+        fail($sformatf("%s: channel %0d got %0d words, expected %0d", part, channel, got.size(),
+                       expected[channel].size()));
       foreach (got[i])
-        fail($sformatf("%s: channel %0d got header %h data %h of a packet that is not the good one whole", part,
-                       good_channel, got[i].header, got[i].data));
-    got = captured.find(word) with (word.header[13:6] == 8'(ZERO_OPEN_CHANNEL));
-    open_whole = got.size() == open_words.size();
-    foreach (got[i]) if (open_whole && !same_word(got[i], open_words[i])) open_whole = 0;
-
-    // Require err at the end of every zero-word burst's packet
-    never_ended = 0;
-    ended_clean = 0;
-    for (int channel = 1; channel <= pairs; channel++) begin
-      got = captured.find_first(word) with (word.header[13:6] == 8'(channel) && word.header[4]);
-      never_ended += int'(got.size() == 0);
-      ended_clean += int'(got.size() != 0 && !got[0].header[0]);
-      if (got.size() == 0)
-        fail($sformatf("%s: the packet of the zero-word burst on channel %0d never ended", part, channel));
-      else if (!got[0].header[0])
-        fail($sformatf("%s: the packet of the zero-word burst on channel %0d ended without err, header %h data %h",
-                       part, channel, got[0].header, got[0].data));
+        if (i < expected[channel].size() && !same_word(got[i], expected[channel][i]))
+          fail($sformatf("%s: channel %0d word %0d has header %h data %h, expected header %h data %h", part,
+                         channel, i, got[i].header, got[i].data, expected[channel][i].header,
+                         expected[channel][i].data));
     end
+    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
+    expected_total = 0;
 
-    // Allow only a whole good packet to end without err after a dropped entry
-    foreach (captured[i]) begin
-      int channel;
-      channel = int'(captured[i].header[13:6]);
-      if (captured_overflows[i] == 0 || !captured[i].header[4] || captured[i].header[0]) continue;
-      if (channel == good_channel) continue;
-      if (channel == ZERO_OPEN_CHANNEL && open_whole) continue;
-      fail($sformatf("%s: a packet on channel %0d ended without err after %0d write FIFO overflows, header %h data %h",
-                     part, channel, captured_overflows[i], captured[i].header, captured[i].data));
-    end
+    // Count each zero-word burst once, as a spacing error and as nothing else
+    check_count({part, ": spacing events"}, spacing_events, pairs);
+    check_count({part, ": FIFO overflow events"}, overflow_events, 0);
+    check_count({part, ": missing sop events"}, missing_sop_events, 0);
+    check_count({part, ": missing eop events"}, missing_eop_events, 0);
+    check_count({part, ": bad channel events"}, bad_channel_events, 0);
 
     if (errors != errors_before) elsewhere = {elsewhere, ", FAILED"};
-    $display("  %2d pairs, word %0d, phase %0d: %0d overflows, FIFO peak %0d, %0d spacing events, zero-word packets %0d never ended and %0d without err, good packet %0d of 2 words on channel %0d%s",
-             pairs, pair_word, phase, overflow_events, fifo_peak, spacing_events, never_ended, ended_clean,
-             on_channel[good_channel], good_channel, elsewhere);
+    $display("  %2d pairs, word %0d, phase %0d: %0d overflows, FIFO peak %0d, %0d spacing events, good packet %0d of 2 words on channel %0d, open packet %0d of 6 words on channel %0d%s",
+             pairs, pair_word, phase, overflow_events, fifo_peak, spacing_events, on_channel[good_channel],
+             good_channel, on_channel[ZERO_OPEN_CHANNEL], ZERO_OPEN_CHANNEL, elsewhere);
   endtask
 
   task automatic case_zero_word();
@@ -1491,16 +1479,211 @@ module rx_path_tb;
     end_case();
   endtask
 
+  // Case 11: bursts that break rule A fast enough to overflow the write FIFO
+  // Every payload word carries its channel in the high byte and its place in
+  // the channel's stream in the low byte, so that each word at the client port
+  // can be traced to the packet that it was sent in.
+  localparam int FAST_CHANNELS = 8;
+  localparam int FAST_FIRST_CHANNEL = 1;
+  localparam int FAST_OPEN_CHANNELS [2] = '{24, 25};
+
+  int          fast_sequence [CHANNELS];
+  logic [15:0] fast_packets [CHANNELS][$][$];
+  logic [15:0] fast_packet_now [CHANNELS][$];
+
+  function automatic logic [15:0] fast_word(input int channel);
+    fast_sequence[channel]++;
+    return {8'(channel), 8'(fast_sequence[channel])};
+  endfunction
+
+  // Send a burst with no pads after it, so that the next pair may break rule A
+  task automatic send_tight_burst(input int channel, input bit sop, input int words, input logic [1:0] eops);
+    send_pair(1, sop, 8'(channel));
+    if (sop) fast_packet_now[channel] = {};
+    for (int i = 0; i < words; i++) begin
+      logic [15:0] payload;
+      payload = fast_word(channel);
+      dip4_accumulator = rotate(dip4_accumulator) ^ payload;
+      push_word(payload, 1'b0, 1'b0, 0);
+      fast_packet_now[channel].push_back(payload);
+    end
+    if (eops != 2'b00) fast_packets[channel].push_back(fast_packet_now[channel]);
+    previous_eops = eops;
+  endtask
+
+  // Send a burst with its pads, for the packets before and after the fast part
+  task automatic send_traced_burst(input int channel, input bit sop, input int words, input logic [1:0] eops);
+    send_tight_burst(channel, sop, words, eops);
+    for (int used = words + 2; used < 4 * ((words + 3) / 4); used++) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+  endtask
+
+  // Check the client words of one run against what was sent
+  task automatic check_traced(input string part, output int packets_clean, output int packets_error);
+    logic [15:0] received [CHANNELS][$];
+    bit          in_packet [CHANNELS];
+    int          last_sequence [CHANNELS];
+    packets_clean = 0;
+    packets_error = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      received[channel] = {};
+      in_packet[channel] = 0;
+      last_sequence[channel] = 0;
+    end
+    foreach (captured[i]) begin
+      int         channel;
+      bit [13:0]  header;
+      int         halves;
+      header = captured[i].header;
+      channel = int'(header[13:6]);
+      if (channel >= CHANNELS) begin
+        fail($sformatf("%s: word on channel %0d, header %h", part, channel, header));
+        continue;
+      end
+
+      // Follow the packet from its sop word
+      if (header[5]) begin
+        if (in_packet[channel]) fail($sformatf("%s: channel %0d starts a packet inside another", part, channel));
+        in_packet[channel] = 1;
+        received[channel] = {};
+      end else if (!in_packet[channel]) begin
+        fail($sformatf("%s: channel %0d got a word outside any packet, header %h data %h", part, channel, header,
+                       captured[i].data));
+      end
+
+      // Take the valid half words, which must all be of this channel and in order
+      halves = header[4] && header[3:1] != 3'd0 ? (int'(header[3:1]) + 1) / 2 : 4;
+      for (int h = 0; h < halves; h++) begin
+        logic [15:0] half;
+        half = captured[i].data[63 - 16 * h -: 16];
+        if (half == 16'd0) continue;
+        if (int'(half[15:8]) != channel)
+          fail($sformatf("%s: a word of channel %0d arrived in a packet of channel %0d, data %h", part,
+                         half[15:8], channel, captured[i].data));
+        else if (int'(half[7:0]) <= last_sequence[channel])
+          fail($sformatf("%s: channel %0d word %0d arrived after word %0d", part, channel, half[7:0],
+                         last_sequence[channel]));
+        else
+          last_sequence[channel] = int'(half[7:0]);
+        received[channel].push_back(half);
+      end
+
+      // A packet that ends without err must be exactly a packet that was sent
+      if (header[4]) begin
+        in_packet[channel] = 0;
+        if (header[0]) begin
+          packets_error++;
+        end else begin
+          bit found;
+          found = 0;
+          foreach (fast_packets[channel][k])
+            if (received[channel].size() > 0 && fast_packets[channel][k].size() == received[channel].size()
+                && fast_packets[channel][k][0] == received[channel][0]) begin
+              found = 1;
+              foreach (received[channel][w])
+                if (received[channel][w] != fast_packets[channel][k][w]) found = 0;
+            end
+          if (found) packets_clean++;
+          else fail($sformatf("%s: channel %0d ended a packet of %0d words without err that was not sent so",
+                              part, channel, received[channel].size()));
+        end
+      end
+    end
+  endtask
+
+  task automatic fast_run(input int bursts, input int pair_word, input int phase);
+    string part;
+    string verdict;
+    bit    packet_open [CHANNELS];
+    int    packets_clean;
+    int    packets_error;
+    int    errors_before;
+    part = $sformatf("case 11, word %0d, clk_half phase %0d", pair_word, phase);
+    errors_before = errors;
+
+    // Start clear of the alignment cycle, on the given clk_half phase
+    send_queued();
+    while (cycle % ALIGN_PERIOD < 20 || cycle % ALIGN_PERIOD > ALIGN_PERIOD - 700 || lane_phase[0] != phase)
+      run_cycles(1);
+    reset_counters();
+    captured = {};
+    captured_overflows = {};
+    capture_client = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      fast_sequence[channel] = 0;
+      fast_packets[channel] = {};
+      fast_packet_now[channel] = {};
+      packet_open[channel] = 0;
+    end
+
+    // Open two long packets, then send short bursts whose pairs come too soon
+    if (pair_word == 1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    foreach (FAST_OPEN_CHANNELS[k]) send_traced_burst(FAST_OPEN_CHANNELS[k], 1, 8, 2'b00);
+    for (int burst = 0; burst < bursts; burst++) begin
+      int channel;
+      int words;
+      bit ends;
+      channel = FAST_FIRST_CHANNEL + $urandom_range(FAST_CHANNELS - 1);
+      words = $urandom_range(3) == 0 ? $urandom_range(8, 2) : 1;
+      ends = $urandom_range(3) != 0;
+      send_tight_burst(channel, !packet_open[channel], words, ends ? 2'b10 : 2'b00);
+      packet_open[channel] = !ends;
+    end
+
+    // Return to rule A, end every packet, and send one good packet on each channel
+    // The idle pairs let the write FIFO drain before the good packets.
+    repeat (8) send_idle();
+    foreach (FAST_OPEN_CHANNELS[k]) send_traced_burst(FAST_OPEN_CHANNELS[k], 0, 8, 2'b10);
+    for (int channel = FAST_FIRST_CHANNEL; channel < FAST_FIRST_CHANNEL + FAST_CHANNELS; channel++) begin
+      if (packet_open[channel]) send_traced_burst(channel, 0, 4, 2'b10);
+      send_traced_burst(channel, 1, 8, 2'b10);
+    end
+    send_idle();
+    send_idle();
+    send_queued();
+    wait_quiet();
+    capture_client = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
+    expected_total = 0;
+
+    // Check the words, then that the good packets after the fast part arrived whole
+    check_traced(part, packets_clean, packets_error);
+    for (int channel = FAST_FIRST_CHANNEL; channel < FAST_FIRST_CHANNEL + FAST_CHANNELS; channel++) begin
+      client_word_t got [$];
+      got = captured.find(word) with (word.header[13:6] == 8'(channel) && word.header[4]);
+      if (got.size() == 0 || got[$].header[0] || got[$].data[63:56] != 8'(channel))
+        fail($sformatf("%s: the good packet after the fast part did not end cleanly on channel %0d", part,
+                       channel));
+    end
+    if (overflow_events == 0) fail($sformatf("%s: the stream never overflowed the write FIFO", part));
+    if (spacing_events == 0) fail($sformatf("%s: no spacing event for the bursts that break rule A", part));
+    verdict = errors != errors_before ? ", FAILED" : "";
+    $display("  word %0d, phase %0d: %0d bursts, %0d overflows, %0d spacing events, %0d missing sop, %0d missing eop, %0d packets whole, %0d with err%s",
+             pair_word, phase, bursts, overflow_events, spacing_events, missing_sop_events, missing_eop_events,
+             packets_clean, packets_error, verdict);
+  endtask
+
+  task automatic case_fast(input int bursts);
+    $display("case 11: %0d short bursts on %0d channels whose pairs break rule A, two packets open across them",
+             bursts, FAST_CHANNELS);
+    begin_case("case 11, write FIFO overflow");
+    for (int pair_word = 0; pair_word < 2; pair_word++)
+      for (int phase = 0; phase < 2; phase++)
+        fast_run(bursts, pair_word, phase);
+    end_case();
+  endtask
+
   initial begin
     int seed;
     int passed;
     int rounds;
     int round_parts;
     int mix_pairs;
+    int fast_bursts;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 320;
     if (!$value$plusargs("round_parts=%d", round_parts)) round_parts = 4;
     if (!$value$plusargs("mix_pairs=%d", mix_pairs)) mix_pairs = 6000;
+    if (!$value$plusargs("fast_bursts=%d", fast_bursts)) fast_bursts = 120;
     void'($urandom(seed));
     $display("rx_path test, CHANNELS %0d, seed %0d", CHANNELS, seed);
     latency_worst = '{0.0, 0.0};
@@ -1538,6 +1721,7 @@ module rx_path_tb;
     reset_in_traffic();
     $display("block reset in traffic, clk_half phase turned over");
     case_zero_word();
+    case_fast(fast_bursts);
 
     $display("worst latency, pair on word 1: %0.1f clk_half cycles starting on a clk_half edge, %0.1f between edges",
              latency_worst[1], latency_worst[0]);
