@@ -694,14 +694,15 @@ not in the tree.
        the only sign. Seen with 6, 7 and 8 zero-word bursts in both
        releases.
      - serious
-     - Open, in release 1.1 as in 1.2. A dropped entry could set a sticky
-       flag that makes the buffer treat the next entry like a lock loss
-       (end the active burst with err, mark every open packet, drop data
-       until the next open). Left for a later release, because it changes
-       rx_buffer and the FIFO as well.
+     - Open in releases 1.1 and 1.2. Fixed in release 2.0: rx_word holds
+       a payload control word's open until its first payload word, so a
+       zero-word burst writes no entry and is dropped whole, and the FIFO
+       marks the first entry that it takes after a drop, which the buffer
+       handles like a lock loss (microarchitecture document, Entry rate).
      - receive path unit test case 10 (1 to 12 zero-word pairs before a
-       good packet, at both words and clk_half phases): 26 of 48 runs fail
-       in both releases, from 6 pairs on, a listed miss
+       good packet, at both words and clk_half phases), which failed 26 of
+       48 runs in releases 1.1 and 1.2, and case 11 (streams that break
+       rule A and overflow the FIFO)
    * - E27
      - The change put the DIP-4 check on the packing path. A failed
        control word froze the pack, so with the control word on word 0
@@ -846,7 +847,7 @@ not in the tree.
        burst: the dropped entries leave a zero-word burst active, and the
        8-word burst's words end that packet without err on another channel.
      - serious
-     - Open, as E26.
+     - Fixed in release 2.0, as E26.
      - receive path unit test case 10 (E26)
    * - E41
      - If lock fell one cycle before lock_lost rose, rx_word would clear a

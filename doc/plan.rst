@@ -508,7 +508,9 @@ edges in the worst case, for a burst of 8 payload words followed by an idle
 pair. From release 1.2 on, a burst closed by a failed payload control word
 waits across that word's dropped burst, up to 18 lane cycles more. Such a
 packet ends with err, and the limit holds for good bursts (design review
-E28). The latency run of the testbench prints FIGURE rx_latency_half_cycles,
+E28). From release 2.0 a burst's open waits for its first payload word, one
+lane cycle at most when the pair is on word 1, and the unit test still
+measures 11.0 and 11.5 clk_half cycles. The latency run of the testbench prints FIGURE rx_latency_half_cycles,
 which sign-off holds to 12.
 
 Area and outline
