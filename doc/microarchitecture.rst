@@ -247,19 +247,21 @@ goes with the 8-word packet's open.
 
 Streams that break rule A. A pair that comes sooner than 4 x ceil(n/4) words
 after the pair of an n-word burst shortens the time that the burst's entries
-are given. An entry at a payload word takes either the marker, control word
-and first payload word of its burst (3 words) or four payload words, and an
-entry at an idle or failed control word takes its own pair and the pair
-before it, which held and wrote nothing (4 words). No two entries share a
-word, so no stream writes more than one entry per 3 words, 4/3 entries per
-clk_half cycle. One-word bursts whose next pair comes after their one payload
-word reach it: each burst is a marker, a control word and one payload word,
-and its entry holds the previous burst's close and last word with its own
-open. Such a stream writes four entries in three clk_half cycles, so the
-FIFO gains one entry every four bursts and, once full, drops one entry in
-four for as long as the stream goes on, whatever its depth. Longer bursts that
-break rule A write less, 4 x ceil(n/4) / (n + 2) entries per clk_half cycle
-at most (8/7 for five words).
+are given. Give each entry the words that it needs. An opening entry needs
+the marker, control word and first payload word of its burst (3 words). A
+data entry needs the four payload words that end with the word that releases
+it, the words after the previous entry of the burst. An entry at an idle or
+failed control word needs its own pair and the pair before it, which held and
+wrote nothing and opened nothing (4 words). No two entries share a word, so
+no stream writes more than one entry per 3 words, 4/3 entries per clk_half
+cycle. One-word bursts whose next pair comes after their one payload word
+reach it: each burst is a marker, a control word and one payload word, and
+its entry holds the previous burst's close and last word with its own open.
+Such a stream writes four entries in three clk_half cycles, so the FIFO gains
+one entry every four bursts and, once full, drops one entry in four for as
+long as the stream goes on, whatever its depth. Longer bursts that break rule
+A write less, 4 x ceil(n/4) / (n + 2) entries per clk_half cycle at most (8/7
+for five words).
 
 Write FIFO overflow. Rule A cannot be enforced at the word layer without
 dropping data, so release 2.0 contains the loss instead. A dropped entry can
