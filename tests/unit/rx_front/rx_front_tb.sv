@@ -326,6 +326,7 @@ module rx_front_tb;
   int     dip4_events = 0;
   int     spacing_events = 0;
   int     lock_losses = 0;
+  int     empty_closes = 0;
   int     code_flags = 0;
   int     status_index = 0;
   logic [7:0] status_last;
@@ -359,11 +360,7 @@ module rx_front_tb;
           end
           building.words.push_back(entry_data);
         end
-        if (entry_close) begin
-          if (!building_open) begin
-            $display("FAIL close without an open burst");
-            failures++;
-          end
+        if (entry_close && building_open) begin
           // Check that the last word rides with the close
           if (!entry_data_valid && building.words.size() != 0) begin
             $display("FAIL close of channel %0d without its last word", building.channel);
@@ -375,6 +372,17 @@ module rx_front_tb;
           building.burst_error = entry_burst_error;
           received.push_back(building);
           building_open = 0;
+        end else if (entry_close) begin
+          // Skip the empty close of a failure held with nothing open
+          // The buffer ignores a close with no burst active, so it must carry
+          // the failure and nothing else.
+          if (entry_data_valid || !entry_dip4_fail || entry_close_eop || entry_close_vbytes != 3'd0
+              || entry_close_error || entry_burst_error) begin
+            $display("FAIL close without an open burst");
+            failures++;
+          end else begin
+            empty_closes++;
+          end
         end
         if (entry_open) begin
           if (building_open) begin
@@ -566,6 +574,10 @@ module rx_front_tb;
     check_count("DIP-4 events", dip4_events, expected_dip4);
     check_count("dip4_over after two failures in a row", int'(saw_over), 1);
     check_count("dip4_over after a good control word", int'(dip4_over), 0);
+
+    // The first of the two holds an empty close with its failure, and the second writes it
+    check_count("empty closes", empty_closes, 1);
+    $display("failures in a row: %0d empty close", empty_closes);
 
     // Long burst, rule A and rule B breaks
     send_burst(8'd9, 1, 40, 2'b10, 1);
