@@ -196,8 +196,10 @@ module rx_front_tb;
     push_word({8'h9C, 8'h00}, 1'b1, 1'b0, 1);
     push_word(control, 1'b0, 1'b0, 0);
 
-    // Close the expected record of the previous burst
-    if (previous_open) begin
+    // Drop a zero-word burst whole and count it once, ignoring the close stated for it
+    if (previous_open && previous_words == 0) begin
+      expected_spacing++;
+    end else if (previous_open) begin
       last_words = ((previous_words > 32 ? 32 : previous_words) - 1) % 4 + 1;
       if (failed) begin
         current.eop = 1;
@@ -478,9 +480,11 @@ module rx_front_tb;
   end
 
   // Measure from the marker's cycle at the pins to the first data entry
-  // A burst of four words keeps its only packed word until the next control
-  // word, one lane cycle more than a longer burst. When an idle pair follows,
-  // the word waits for the control word after that pair, one lane cycle more.
+  // A burst of four words keeps its only packed word until its close is
+  // written, one lane cycle more than a longer burst. A following burst writes
+  // the close with its first payload word, here in the lane cycle of its
+  // control word. When an idle pair follows, the word waits for the control
+  // word after that pair, one lane cycle more.
   task automatic measure_latency(input int words, input int budget, input bit idle_after);
     while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 20) run_cycles(1);
     if (line_queue.size() % 2 == 1) push_word({8'h1C, 8'h1C}, 1'b1, 1'b1, 0);
@@ -589,6 +593,16 @@ module rx_front_tb;
     send_idle();
     run_cycles(40);
     compare_bursts("format and spacing");
+    check_count("spacing events", spacing_events, expected_spacing);
+
+    // Send two zero-word bursts inside a packet, the second closed with an eop
+    send_burst(8'd13, 1, 8, 2'b00, 1);
+    send_burst(8'd14, 1, 0, 2'b00, 1);
+    send_burst(8'd15, 0, 0, 2'b10, 1);
+    send_burst(8'd13, 0, 4, 2'b10, 1);
+    send_idle();
+    run_cycles(40);
+    compare_bursts("zero-word bursts");
     check_count("spacing events", spacing_events, expected_spacing);
 
     // Code error inside a burst fails the next control word
