@@ -617,9 +617,17 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        states the 2,900 Mb/s goal for each direction whatever the other
        carries.
      - serious
-     - Open. A candidate is to pace every status byte, those of payload
-       pairs too, to the far end's markers. Sending 16-byte packets back to
-       back at 2,486 Mb/s, the block receives 2,854 Mb/s at seed 1 (2,834
+     - Open. Run 42 paced every frame byte, those of payload pairs too, to
+       the far end's markers or a due time of 17 lane cycles in three
+       variants. The best raised the part-load rates to 2,885 to 2,910 Mb/s
+       at seeds 1 to 5 but left runs under 2,900, and each variant lowered
+       the one-sided rate or the two-sided transmit rate below 2,900, so none
+       is in release 2.0. The replaced grants stay counted for up to five
+       quarter windows, and the far end's idle pairs release status bytes
+       early, which shortens frames again. A candidate is to retire a
+       replaced grant once its replacing frame is applied at the far end.
+       Before the trials, sending 16-byte packets back to back at 2,486
+       Mb/s, the block receives 2,854 Mb/s at seed 1 (2,834
        to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
        granted blocks replaced unspent. Sending a 64-byte packet every 18
        to 40 lane cycles (1,714 Mb/s), it receives 2,843 Mb/s (2,840 to
@@ -628,7 +636,8 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        scheduler starts a burst with the first complete block, so the
        64-byte packets left as one-block bursts, and 64-byte bursts with
        short pauses were not made.
-     - test=workload_short_tx, test=workload_spaced_tx (both fail)
+     - test=workload_short_tx, test=workload_spaced_tx (both fail, listed
+       misses); run 42
    * - E23
      - With this block's transmit side idle, a channel is granted at most
        MaxBurst1 blocks (128 bytes) a frame, and frames now last 561 lane
@@ -637,9 +646,13 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        status takes up to two frames, 2 x 561 lane cycles, to reach the far
        end.
      - minor
-     - Open. The rate is stated for traffic on all 32 channels (E2), and
-       fewer channels were not measured.
-     - none
+     - Open. Measured with 1, 4 and 32 channels loaded (plan, Rate by
+       loaded channels): with this side idle the far end's idle pairs
+       release the held bytes, frames last 157 lane cycles with one channel,
+       and one channel alone receives about 630 Mb/s; with this side at
+       full load one channel receives 112 to 140 Mb/s.
+     - test=workload_one_sided and test=workload_full_tx with
+       +load_channels
    * - E24
      - The interface document did not say which received markers release a
        held byte (status or plain markers, of idle or payload pairs, in
@@ -899,3 +912,137 @@ views, and timer sessions on both layouts.
      - None: the path meets the period with margin at every corner, and
        the integration notes give the models' new minimum period.
      - sign-off's slack check of release 1.2
+
+Review of release 2.0
+---------------------
+
+Release 2.0 changes the receive path: rx_word holds a payload control
+word's open until its first payload word, so that a zero-word burst is
+dropped whole, and the write FIFO marks the first entry that it takes after
+a drop, which the buffer handles like a lock loss. A status pacing change
+for E22 was reviewed with it but is not part of the release (run 42). The
+review saw only the requirements, the plan and the change, and ran rx_word,
+rx_buffer and tx_word in small simulations of its own, with the SRAMs and
+descriptors modelled. Those simulations are not in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E44
+     - A good 8-word packet on channel 1, then 8 zero-word pairs and an
+       idle pair. Each zero-word pair's control word passed the held close
+       (the last word and eop) on to the next control word, so the close
+       was written only at the idle pair, and the packet's first word left
+       one lane cycle later per pair: 22 lane cycles from rx_word's input
+       against 14 in release 1.2, about 14 clk_half cycles from the pins
+       against the limit of 12, with no bound as pairs are added. The
+       packet ends without err, so the exception of E28 does not apply.
+     - serious
+     - Fixed. A held close crosses at most one zero-word pair and is then
+       written alone, as at an idle pair (one register, close_passed), and
+       the write of a held open sets the close fields only while a close is
+       still held.
+     - receive path unit test (zero-word pairs after a good packet)
+   * - E45
+     - An 8-word packet whose marker is on word 1 with an alignment cycle
+       before its control word, then an idle pair that ends it, one pad
+       word and an 8-word payload pair whose control word is on word 1.
+       The held close now waits for the next burst's first payload word,
+       so the first word of the packet leaves one lane cycle later than in
+       release 1.2: 18 lane cycles from rx_word's input against 17, or
+       12.0 clk_half cycles from the pins against the limit of 12.
+     - minor
+     - The limit holds with no margin. The plan's Receive latency section
+       gives the case, and the receive path unit test measures it.
+     - receive path unit test (latency)
+   * - E46
+     - Zero-word pairs in streams that keep rule A, mixed with idle pairs,
+       DIP-4 failures and pads, E26's and E40's streams among them, at
+       both clk_half phases.
+     - none
+     - No entry was dropped, and every good packet arrived whole and
+       without err. Release 1.2 failed every run without failed control
+       words.
+     - the review's runs (160 seeds); test=dip4_burst (third phase)
+   * - E47
+     - Streams that break rule A and overflow the write FIFO: one-word
+       bursts back to back without pads, with zero-word pairs and DIP-4
+       failures among them.
+     - none
+     - 2 to 14 drops a run, each marking the next entry. No word reached
+       another channel's packet, every packet without err was one that was
+       sent, and no word left without its packet's sop. Release 1.2 stored
+       channel 0's words in a channel 1 packet on the same stream.
+     - the review's runs (40 to 60 seeds a mix); receive path unit test
+       case 11
+   * - E48
+     - A lock loss while a payload control word holds its open, with a
+       one-word and an eight-word packet's close held with it, and with the
+       open already written.
+     - none
+     - The held close is written and its packet ends good. The held open
+       is dropped, and the channel's next burst without sop counts as a
+       missing sop.
+     - the review's runs
+   * - E49
+     - The status pacing trial of run 42: rule B, frame length and the
+       65-byte part of the loop, with this side idle, at full load and at
+       part load, and the far end silent, idle or loaded.
+     - none
+     - Status markers stayed 4 lane cycles apart, 33 bytes took 132 to 577
+       lane cycles and any 65 bytes at most 1,121. The trial missed its
+       rate goals (run 42) and is not in the release.
+     - the review's runs
+   * - E50
+     - Lane-cycle logic depth of the receive change at ss: the open on word
+       1 now depends on the DIP-4 check of the control word on word 0.
+     - none
+     - The worst rx_word lane path had 2.13 ns of slack against 2.90 in
+       release 1.2 in a trial synthesis with ideal clocks. The change costs
+       87 cells and 11 flops.
+     - sign-off's slack check of release 2.0
+   * - E51
+     - rst_n in mid-traffic, cutting a stream that breaks rule A at four
+       points while the FIFO fills or drops, with the next stream starting
+       in the first lane cycle after reset.
+     - none
+     - Every packet after the reset arrived whole and without err. A stale
+       mark is overwritten by the first entry taken before it is read, so
+       the marks need no reset. The review released both domains together,
+       not two clk_half cycles apart as the block does.
+     - the review's runs; test=resets
+   * - E52
+     - A relock whose alignment cycle splits an idle pair: the marker comes
+       before lock and the control word after it, so the control word is
+       taken as a payload word and the next control word fails DIP-4,
+       although the line's DIP-4 is right. DIP4_ERRORS counts one, and an
+       empty close is written.
+     - minor
+     - Open. The interface document does not state what the first pair
+       after lock does. Seen in the receive front end unit test's
+       lock-loss phase, which does not count DIP-4 events after relock.
+     - receive front end unit test (seen, not judged)
+   * - E53
+     - A stray K symbol, not a marker or pad, right after a payload control
+       word. The reference model counts it as the burst's payload word,
+       so it opens the burst, while rx_word counts only data words and
+       takes the K symbol as a code error, so the burst is a zero-word
+       burst and is dropped.
+     - minor
+     - Open. No run sends this case, so the two readings are not compared.
+     - none
+   * - E54
+     - The containment of write FIFO drops has no top-level run, because
+       only streams that break rule A can overflow the FIFO, and which
+       entries drop depends on cycle timing that the reference model does
+       not follow.
+     - minor
+     - The interface document specifies only the properties for such
+       streams, and the unit test checks them word by word.
+     - receive path unit test case 11; the review's runs (E47)
