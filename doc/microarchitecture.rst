@@ -301,11 +301,136 @@ it takes the byte). status_engine presents the next byte only once the two
 toggles are equal again.
 
 rx_word raises pair_received for one lane cycle after each marker that it
-receives. Once no payload pair has left for 31 lane cycles, tx_word puts a
-frame byte into the marker of an idle pair only if pair_received was high
-since its last status byte or that byte left 17 lane cycles before. Two
-5-bit counts, of the lane cycles since the last status byte (which also
-keeps rule B) and since the last payload pair, decide it.
+receives. tx_word puts a frame byte into a marker, of an idle or a payload
+pair, only when a pulse of pair_received releases it or once the byte is
+due, as the next section derives. Framing only is not held.
+
+Status pacing
+~~~~~~~~~~~~~
+
+The far end spends the credit of a frame until the next good frame replaces
+it. A frame should therefore last about one round of a fully loaded far end
+over its channels, 32 bursts of 17 lane cycles or 544 lane cycles. A grant
+that the far end has not reached when the next frame arrives is replaced
+unspent, and its count holds the channel back for up to five periods. This
+section works out the frame period F, the grants replaced unspent and the
+receive rate for each load of this block's transmit side, with the far end
+sending 64-byte bursts on all 32 channels.
+
+Period with the pacing of release 1.2. A status byte goes in the first
+marker that rule B allows. Only a frame byte in an idle pair waits, and only
+after 31 lane cycles without a payload pair, for a received marker or 17
+lane cycles. The far end's markers come every 16.1 lane cycles on average,
+since the tail bursts of its packets are short.
+
+* Idle. Every byte waits for a far-end marker, so F = 33 x 16.1 = 532 lane
+  cycles.
+* 16-byte bursts back to back. A burst takes 5 lane cycles and each marker
+  carries a byte, so F = 33 x 5 = 165.
+* A 64-byte packet every 18 to 40 lane cycles. The packet leaves as four
+  one-block bursts, and the pause never reaches 31 lane cycles, so every
+  marker that rule B allows carries a byte. The status engine presents the
+  next byte 2 to 5 lane cycles after the last one left, so the idle pairs of
+  the pause also carry one about every 5 lane cycles, and F is again about
+  33 x 5 = 165 (163 measured).
+* Full load, 64-byte bursts both ways. One byte per burst, so F = 33 x 17 =
+  561, and 540 measured with the tail bursts.
+
+Grants replaced unspent. In a frame of F lane cycles the far end sends F/17
+bursts, which carry at most 4F/17 blocks. What a frame grants beyond that is
+replaced by the next frame. The testbench measured the grants per frame
+(granted blocks over frames in the window), and the estimate
+granted - 4F/17 per frame follows the measured count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transmit load
+     - F, lane cycles
+     - Granted per frame
+     - 4F/17
+     - Replaced per frame, estimate and measured
+     - Receive rate, Mb/s
+   * - idle
+     - 532
+     - 155
+     - 125
+     - 30 and 30
+     - 2,904
+   * - 16-byte bursts back to back
+     - 165
+     - 53
+     - 39
+     - 14 and 18
+     - 2,854
+   * - 64-byte packet every 18 to 40
+     - 163
+     - 55
+     - 38
+     - 17 and 17
+     - 2,843
+   * - full load
+     - 540
+     - not measured
+     - 127
+     -
+     - 2,910
+
+The measured figures are those of seed 1 (testbench README, Payload rates
+and Partial transmit load). Unspent grants stay on the receiver's counts, so
+the receiver sends fewer grants and the far end sends idle pairs: 30 in the
+9,720-cycle window with F = 532, but 208 and 238 with F of 165 and 163. Each
+idle pair costs one lane cycle of the link ceiling of 2,925 Mb/s, and the
+tail bursts cost the rest, so the receive rate falls from 2,904 to about
+2,850 Mb/s once F drops under about a third of the round.
+
+Period with the new pacing. Every frame byte, in any marker, waits for a
+release by a received marker or until it is due. Each received marker
+releases one byte, and up to two unused releases are kept. A byte is due 17
+lane cycles after the previous status byte, less the lateness of that byte
+(how long after its own due cycle it left, at most 31 lane cycles). With the
+far end at full load its markers release one byte each, so F is about 33 x
+16.1 = 532 whatever this block sends: its own markers come at least every 17
+lane cycles, and a released byte takes the first of them. At full load both
+ways the far end's markers come as often as this block's, so nearly every
+marker carries a byte as before. A single release flag would lose one when
+two far-end markers fall between two of this block's markers, as they do
+around a short burst at a packet's end, and a first version with a flag
+lengthened the frames of the two-sided workload from 540 to 572 lane cycles
+and lowered its transmit rate by up to 12 Mb/s. The table's rows then all
+have F of about 530 to 561, the replaced grants of the idle row, and a
+receive rate of about 2,900 Mb/s.
+
+Bounds. The far end sees frames between these limits:
+
+* At least 33 x 4 = 132 lane cycles, the rule B limit, when its own markers
+  release every byte (an idle far end sends a marker every lane cycle).
+* At most 33 x 17 + 31 = 592 lane cycles. A byte that is due leaves in the
+  next marker, which comes at most 17 lane cycles later (18 with an
+  alignment cycle), and because its lateness is taken off the next byte's
+  wait, n bytes in a row take at most 17n + 31 lane cycles. The status
+  engine presents the next byte within one clk_qtr cycle of the last one
+  being taken, before rule B allows it.
+
+The loop delay counts up to 65 status bytes, the rest of a frame and the
+next one, so that part of the loop is at most 65 x 17 + 31 = 1,136 lane
+cycles. Release 1.2 gave 65 x 18 = 1,170 with an alignment cycle in every
+burst. The reset LOOPMAX of 1,536 therefore still covers the loop. A frame
+byte waits at most 17 + 18 = 35 lane cycles from its formation to its
+marker, which stays inside the 96 cycles of the receive status rule's
+window together with the 4 cycles of the handover and the 18 of the pins
+to the fill count.
+
+tx_word keeps four registers for the pacing: status_gap (3 bits, lane
+cycles since the last status byte up to 4, for rule B), status_due (6 bits,
+signed, lane cycles until the next frame byte is due, counting down to -31),
+status_releases (2 bits, received markers not yet used) and status_released
+(the next frame byte may go). status_released is set by pair_received, by a
+kept release or when status_due reaches 0, and after each status byte it
+is set again only if a release is left or that byte was 16 or more lane
+cycles late. The marker choice in front of the lane byte register reads
+status_released and the compare of the byte with 0xFF, and the adders of
+status_due and status_releases end at their own registers.
 
 Status engine
 -------------
