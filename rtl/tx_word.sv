@@ -86,10 +86,12 @@ module tx_word (
   // Line output
   logic [9:0]  cycle_count;
   logic        align;
-  logic [4:0]  status_gap;
-  logic [4:0]  idle_run;
+  logic [2:0]  status_gap;
+  logic signed [5:0] status_due;
+  logic signed [5:0] status_late;
+  logic [1:0]  status_releases;
+  logic        status_released;
   logic        status_paced;
-  logic        pair_since_status;
   logic        status_ready;
   logic        status_send;
   logic [15:0] out_word [2];
@@ -279,16 +281,13 @@ module tx_word (
   end
 
   // Put a waiting status byte in a marker, keeping rule B
-  // Once this side has sent no burst for 31 lane cycles, a frame byte in an
-  // idle pair also waits for a marker on the receive line or 17 lane cycles,
-  // whichever comes first. A far end at full load then gets about one frame
-  // per round of its scheduler over the channels, as it does when both sides
-  // send 64-byte bursts, and spends its credits before the next frame
-  // replaces them. Short pauses between bursts, payload pairs and framing
-  // only are not paced, so a side that sends keeps the frames of its bursts.
-  assign status_paced = (idle_run != 5'd31) || pair_since_status || (status_gap == 5'd17)
-                        || (status_out_byte == 8'hFF);
-  assign status_ready = (status_out_toggle != status_taken_toggle) && (status_gap >= 5'd4);
+  // A frame byte waits, in any marker, for a marker received from the far end
+  // or until it is due. A far end at full load then gets about one frame per
+  // round of its scheduler over the channels whatever this side sends, and
+  // spends its credits before the next frame replaces them. Framing only is
+  // not paced.
+  assign status_paced = status_released || (status_out_byte == 8'hFF);
+  assign status_ready = (status_out_toggle != status_taken_toggle) && status_gap[2];
 
   always_comb begin
     if (queue_starved) begin
@@ -313,7 +312,7 @@ module tx_word (
         line_k[w] = 2'b11;
       end else if (out_kind[w] == KIND_MARKER || out_kind[w] == KIND_IDLE_MARKER) begin
         line_k[w] = 2'b10;
-        if (status_ready && (out_kind[w] == KIND_MARKER || status_paced)) begin
+        if (status_ready && status_paced) begin
           line_word[w] = {K28_2, status_out_byte};
           status_send = !align;
         end else begin
@@ -323,33 +322,48 @@ module tx_word (
     end
   end
 
-  // Count the lane cycles since the last payload pair
+  // Schedule the next frame byte
+  // A byte is due 17 lane cycles after the previous status byte, less what
+  // that byte was late by, so that bytes held for markers keep 17 lane cycles
+  // a byte on average and a frame never lasts much over 33 x 17 lane cycles.
+  // The lateness carried is cut at 31.
+  assign status_late = status_due[5] ? status_due : 6'sd0;
+
+  // Bank up to two received markers, one for each byte
+  // A count rather than a flag, so that two far-end markers between two of
+  // this side's markers release two bytes. Otherwise a short burst at a
+  // packet's end loses a release, and frames at full load grow longer.
   always_ff @(posedge clk_lane_gated or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
-      idle_run <= 5'd0;
-    end else if (!align && (out_kind[0] == KIND_MARKER || out_kind[1] == KIND_MARKER)) begin
-      idle_run <= 5'd0;
-    end else if (idle_run != 5'd31) begin
-      idle_run <= idle_run + 5'd1;
+      status_releases <= 2'd0;
+    end else if (status_send) begin
+      status_releases <= status_releases - 2'(status_releases != 2'd0) + 2'(pair_received);
+    end else if (pair_received && status_releases != 2'd2) begin
+      status_releases <= status_releases + 2'd1;
     end
   end
 
   always_ff @(posedge clk_lane_gated or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
-      status_gap <= 5'd17;
-      pair_since_status <= 1'b0;
+      status_gap <= 3'd4;
+      status_due <= 6'sd0;
+      status_released <= 1'b1;
       status_taken_toggle <= 1'b0;
     end else begin
       if (status_send) begin
-        status_gap <= 5'd1;
-        pair_since_status <= 1'b0;
+        status_gap <= 3'd1;
+        status_due <= status_late + 6'sd16;
+        status_released <= (status_late <= -6'sd16) || (status_releases > 2'd1) || pair_received;
         status_taken_toggle <= !status_taken_toggle;
       end else begin
-        if (status_gap != 5'd17) begin
-          status_gap <= status_gap + 5'd1;
+        if (!status_gap[2]) begin
+          status_gap <= status_gap + 3'd1;
         end
-        if (pair_received) begin
-          pair_since_status <= 1'b1;
+        if (status_due != -6'sd31) begin
+          status_due <= status_due - 6'sd1;
+        end
+        if (pair_received || status_releases != 2'd0 || status_due <= 6'sd1) begin
+          status_released <= 1'b1;
         end
       end
     end
