@@ -311,24 +311,24 @@ module tx_path_tb;
     end
   end
 
-  // Status pacing: once no burst has left for 31 lane cycles, a frame byte in
-  // an idle pair goes out 17 lane cycles after the last status byte, or
-  // earlier once a pair was received since. Pairs arrive at random, one lane
-  // cycle in twelve. Each send is noted here and judged by the line monitor,
-  // which sees whether its pair was idle and how long the line has been idle.
-  // It judges from 33 idle cycles on, to stay clear of the edge of the count.
-  // +pace_gap=N expects N cycles instead.
+  // Status pacing: a frame byte goes on a received pair, of which up to two
+  // are banked and each releases one byte, or once it is due. A byte is due
+  // 17 lane cycles after the last one, less what that one was late by (at
+  // most 31). Pairs arrive at random, one lane cycle in twelve. Each send is
+  // noted here and judged by the line monitor when its marker arrives.
+  // +pace_gap=N expects N cycles instead of 17.
   int          pace_gap = 17;
   longint      pace_cycle = 0;
   longint      pace_last_send = -100;
-  bit          pace_pair = 1'b0;
+  longint      pace_due = 0;
+  int          pace_releases = 0;
   logic        pace_toggle = 1'b0;
   int          pace_send_gap[$];
   bit          pace_send_pair[$];
+  bit          pace_send_early[$];
   int          paced_early = 0;
-  longint      marker_cycle = 0;
-  longint      status_marker_cycle = 0;
-  longint      payload_marker_cycle = 0;
+  int          paced_late = 0;
+  int          pace_longest = 0;
 
   initial begin
     void'($value$plusargs("pace_gap=%d", pace_gap));
@@ -338,15 +338,30 @@ module tx_path_tb;
     pace_cycle++;
     if (!rst_lane_n) begin
       pace_toggle = status_taken_toggle;
-      pace_pair = 1'b0;
+      pace_releases = 0;
+      pace_due = pace_cycle;
     end else begin
       if (status_taken_toggle !== pace_toggle) begin
+        longint late;
+        late = pace_cycle - pace_due;
+        if (late < 0) begin
+          late = 0;
+        end else if (late > 31) begin
+          late = 31;
+        end
         pace_send_gap.push_back(int'(pace_cycle - pace_last_send));
-        pace_send_pair.push_back(pace_pair);
+        pace_send_pair.push_back(pace_releases > 0);
+        pace_send_early.push_back(pace_cycle < pace_due);
         pace_last_send = pace_cycle;
-        pace_pair = 1'b0;
-      end else if (pair_received) begin
-        pace_pair = 1'b1;
+        pace_due = pace_cycle + pace_gap - late;
+        if (pace_releases > 0) begin
+          pace_releases--;
+        end
+        if (pair_received) begin
+          pace_releases++;
+        end
+      end else if (pair_received && pace_releases < 2) begin
+        pace_releases++;
       end
       pace_toggle = status_taken_toggle;
     end
@@ -385,7 +400,6 @@ module tx_path_tb;
   longint      line_cycle = 0;
   longint      word_index = 0;
   bit          expect_control = 1'b0;
-  bit          after_marker_status = 1'b0;
   bit          seen_pair = 1'b0;
   logic [15:0] dip_acc = '0;
   longint      pair_start = 0;
@@ -471,16 +485,23 @@ module tx_path_tb;
     end
   endtask
 
-  // A frame byte in an idle pair before pace_gap cycles needs a received pair
+  // A frame byte sent before it is due needs a received pair
   task automatic judge_pace(input int index);
     if (index >= pace_send_gap.size()) begin
       fail($sformatf("status byte %0d on the line before its send", index));
-    end else if (status_sent[index] != 8'hFF && pace_send_gap[index] < pace_gap) begin
-      if (!pace_send_pair[index]) begin
-        fail($sformatf("status byte %0d sent in an idle pair %0d lane cycles after the last with no pair received",
-                       index, pace_send_gap[index]));
+    end else if (status_sent[index] != 8'hFF) begin
+      if (pace_send_early[index]) begin
+        if (!pace_send_pair[index]) begin
+          fail($sformatf("status byte %0d sent %0d lane cycles after the last, before it was due, with no pair banked",
+                         index, pace_send_gap[index]));
+        end
+        paced_early++;
+      end else begin
+        paced_late++;
       end
-      paced_early++;
+      if (index > 0 && pace_send_gap[index] > pace_longest) begin
+        pace_longest = pace_send_gap[index];
+      end
     end
   endtask
 
@@ -499,13 +520,6 @@ module tx_path_tb;
       end
       dip_acc = '0;
       expect_control = 1'b0;
-      if (after_marker_status && !word[15] && status_marker_cycle - payload_marker_cycle >= 33) begin
-        judge_pace(status_received - 1);
-      end
-      if (word[15]) begin
-        payload_marker_cycle = marker_cycle;
-      end
-      after_marker_status = 1'b0;
       close_burst(word[14:13]);
       if (word[15]) begin
         payload_pairs++;
@@ -537,7 +551,6 @@ module tx_path_tb;
       end
       seen_pair = 1'b1;
       pair_start = word_index;
-      marker_cycle = line_cycle;
       burst_ended_by_pad = 1'b0;
       if (word[15:8] == 8'h5C) begin
         if (line_cycle - last_status_cycle < 4) begin
@@ -550,9 +563,8 @@ module tx_path_tb;
           fail($sformatf("status byte %0d is %h, expected %h", status_received, word[7:0],
                          status_sent[status_received]));
         end
+        judge_pace(status_received);
         status_received++;
-        after_marker_status = 1'b1;
-        status_marker_cycle = line_cycle;
       end else if (word != 16'h9C00) begin
         fail($sformatf("marker word %h", word));
       end
@@ -830,9 +842,10 @@ module tx_path_tb;
       fail("alignment cycles missing");
     end
 
-    $display("tx_path_tb: %0d status bytes sent before %0d lane cycles after a received pair", paced_early, pace_gap);
-    if (paced_early == 0) begin
-      fail("no status byte went early on a received pair");
+    $display("tx_path_tb: %0d frame bytes sent early on a received pair, %0d when due, longest gap %0d lane cycles",
+             paced_early, paced_late, pace_longest);
+    if (paced_early == 0 || paced_late == 0) begin
+      fail("the pacing was not seen both early and due");
     end
     $display("tx_path_tb: %0d packets, %0d status bytes, %0d alignment cycles, %0d errors",
              packets_received, status_received, alignment_cycles, errors);
