@@ -202,13 +202,15 @@ Add up these parts of the loop:
   scheduler to its transmit pins, and the length of its longest burst;
 - the SERDES and the link in both directions.
 
-A status byte takes one burst on the line, since each burst carries one
-marker. With a far end that sends 64-byte bursts at full load, a byte takes
-17 lane cycles, so the first two parts alone are 65 x 17 = 1,105 lane
-cycles. The default of 1,536 covers them with room for the other parts.
-Before you lower it, measure the loop with the far end at full load and this
-block's transmit side idle, because a status byte in an idle pair then waits
-for the far end's markers and the frames are at their longest.
+A frame byte leaves when a marker from the far end releases it or when it
+is due, 17 lane cycles after the previous status byte less the lateness of
+that byte. Any 65 status bytes in a row therefore take at most 65 x 17 + 31
+= 1,136 lane cycles, as long as every byte is ready when rule B lets it go
+(the exception is in the section Status channel of the kotka-spi4
+interface document). The default of 1,536 covers them with room for
+the other parts. Before you lower it, measure the loop with the far end at
+full load, because its markers then come about every 17 lane cycles and the
+frames are at their longest, whatever this block sends.
 
 If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.

@@ -329,25 +329,37 @@ previous one. The frames that a block sends do not depend on its own status
 sync.
 
 A status byte goes in the first marker that rule B allows, with one
-exception. Once the block has sent no payload pair for 31 lane cycles, a
-frame byte in the marker of an idle pair is sent only after a marker has
-been received from the far end since the last status byte, or 17 lane cycles
-after that byte. So while this block has nothing to send and the far end
-sends 64-byte bursts, a frame takes about as long as 33 of the far end's
-bursts, about 561 lane cycles, as it does when both directions are loaded.
-The far end then reaches every channel that it holds credit for before the
-next frame replaces that credit. With the frames of 132 lane cycles that the
-rule B limit alone gives, such a far end could spend only part of its grants
-before they were replaced (design review E21). Framing only, the markers of
-payload pairs and the idle pairs of a shorter pause are not held back.
+exception. A frame byte, in the marker of an idle pair or of a payload pair,
+is sent only when a marker received from the far end releases it, or once
+the byte is due. Each received marker releases one byte. The block keeps up
+to two releases that no byte has used yet, and every status byte uses one
+if there is one. A byte is due 17 lane cycles after the previous status
+byte, less the lateness of that byte: the lane cycles between the cycle in
+which it was due and the cycle in which it was sent, at most 31. Framing
+only is never held back, but it counts as a status byte for the pacing. With the far end sending 64-byte bursts, a frame
+so takes about as long as 33 of the far end's bursts, 530 to 561 lane
+cycles, whatever this block sends. The far end then reaches every channel
+that it holds credit for before the next frame replaces that credit. With
+shorter frames it could spend only part of its grants before they were
+replaced (design review E21 and E22).
 
-Every marker received while the receiver holds deskew lock releases a held
-byte: status markers and plain markers, of idle pairs and of payload pairs,
-also when the control word after the marker fails DIP-4, but not a marker
-received in the lane cycle in which a status byte is sent. The hold applies
-to every frame byte, the frame's first byte included, and the idle count is 0
-after reset, so the hold can start 31 lane cycles after the lane domain
-leaves reset and the first status byte after reset is never held.
+Every marker received while the receiver holds deskew lock is a release:
+status markers and plain markers, of idle pairs and of payload pairs, also
+when the control word after the marker fails DIP-4. A marker received in
+the lane cycle in which a status byte is sent is kept for the next byte.
+The hold applies to every frame byte, the frame's first byte included.
+After reset no release is kept and the first status byte is due at once.
+
+A frame lasts at least 33 x 4 = 132 lane cycles (rule B) and at most 33 x
+17 + 31 = 592 lane cycles. A due byte leaves in the next marker, at most 17
+lane cycles later (18 with an alignment cycle), and because its lateness
+shortens the next byte's wait, any n status bytes in a row take at most 17n
++ 31 lane cycles. This assumes that every byte is ready when rule B lets it
+go. The status engine presents the next byte at the first clk_qtr edge
+after the last one is taken, 2 to 5 lane cycles after it was sent, so a
+marker exactly 4 lane cycles after a status marker can find no byte. A
+stream that follows every such marker with a 64-byte burst stretches a byte
+to 21 lane cycles, as in release 1.2.
 
 Calendars. Each direction has a calendar of 128 slots. Slot i of the RX
 calendar names the channel whose receive region is reported in slot i of the
@@ -436,7 +448,8 @@ count of a channel change at the same clock edge, so that a decision never
 sees an arrival without its block. With a longer loop the
 region can overflow, and the excess bursts are dropped and counted. The reset
 value covers a far end that keeps a credit until its next frame, two frames
-of 561 lane cycles when every burst is 64 bytes long.
+of at most 592 lane cycles each, since 65 status bytes take at most 65 x 17 +
+31 = 1,136 lane cycles.
 
 Both ends must hold the same MAXBURST, because the grants that the receiver
 counts are its own MaxBurst1 and MaxBurst2 while the far end's credit comes

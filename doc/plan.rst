@@ -161,11 +161,12 @@ The 96 cycles cover what lies on this side of the loop:
 =============================================  ==========================
 Part                                           lane cycles, estimate
 =============================================  ==========================
-byte formed to status marker sent              up to 18 (a 64-byte burst
-                                               and an alignment cycle)
+byte formed to status marker sent              up to 35 (17 until the
+                                               byte is due, then a 64-byte
+                                               burst and an alignment cycle)
 handover from clk_qtr to tx_word               up to 4
 pins to fill count (see Receive latency)       18
-total                                          about 40, of 96
+total                                          about 57, of 96
 =============================================  ==========================
 
 The message model checks that no region overflows while the loop stays within
@@ -232,14 +233,15 @@ With this block's transmit side idle and the far end at full load, frames of
 132 lane cycles replace each grant long before the far end reaches its
 channel, since the far end sends only about 8 bursts a frame. The unspent
 grants then hold their channels at SATISFIED for up to five periods, and the
-one-sided workload received 2,834 Mb/s (E21). Once the block has sent no
-payload pair for 31 lane cycles, tx_word therefore holds a frame byte of an
-idle pair until a marker has been received from the far end since the last
-status byte, or 17 lane cycles after that byte. A frame then lasts about
-one round of the far end's bursts, as with both directions loaded, and never
-longer than at full load, so LOOPMAX still covers the loop. Framing only,
-the markers of payload pairs and the idle pairs of a shorter pause are not
-held back.
+one-sided workload received 2,834 Mb/s (E21). A transmit side at part load
+gave frames of about 165 lane cycles in the same way (E22). tx_word
+therefore holds every frame byte, in any marker, until a marker received
+from the far end releases it, one byte for each marker, or until the byte
+is due, 17 lane cycles after the last status byte less that byte's
+lateness.
+A frame then lasts about one round of the far end's bursts whatever this
+block sends, and never longer than 33 x 17 + 31 lane cycles, so LOOPMAX
+still covers the loop. Framing only is not held back.
 
 A frame's statuses are applied only after its DIP-2 passes (C3). After a bad
 frame, a byte of framing only, or a loss of deskew lock, every credit is held
