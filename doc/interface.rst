@@ -337,7 +337,7 @@ if there is one. A byte is due 17 lane cycles after the previous status
 byte, less the lateness of that byte: the lane cycles between the cycle in
 which it was due and the cycle in which it was sent, at most 31. Framing
 only is never held back, but it counts as a status byte for the pacing. With the far end sending 64-byte bursts, a frame
-so takes about as long as 33 of the far end's bursts, 530 to 561 lane
+so takes about as long as 33 of the far end's bursts, 510 to 561 lane
 cycles, whatever this block sends. The far end then reaches every channel
 that it holds credit for before the next frame replaces that credit. With
 shorter frames it could spend only part of its grants before they were

@@ -393,13 +393,59 @@ far end at full load its markers release one byte each, so F is about 33 x
 16.1 = 532 whatever this block sends: its own markers come at least every 17
 lane cycles, and a released byte takes the first of them. At full load both
 ways the far end's markers come as often as this block's, so nearly every
-marker carries a byte as before. A single release flag would lose one when
-two far-end markers fall between two of this block's markers, as they do
-around a short burst at a packet's end, and a first version with a flag
+marker carries a byte as before. A single release flag loses one release
+when two far-end markers fall between two of this block's markers, as they
+do around a short burst at a packet's end. A first version with a flag
 lengthened the frames of the two-sided workload from 540 to 572 lane cycles
-and lowered its transmit rate by up to 12 Mb/s. The table's rows then all
-have F of about 530 to 561, the replaced grants of the idle row, and a
-receive rate of about 2,900 Mb/s.
+and lowered its transmit rate by up to 12 Mb/s.
+
+The testbench gives these figures at seeds 1 to 5, before the change, with
+the flag of the first version, and with the kept releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transmit load (run)
+     - F before, flag, kept releases
+     - Replaced at seed 1
+     - Receive rate before
+     - Receive rate with the flag
+     - Receive rate with kept releases
+   * - idle (workload_one_sided)
+     - 532, 532, 522
+     - 563, 563, 563
+     - 2,892 to 2,905
+     - 2,892 to 2,905
+     - 2,883 to 2,898
+   * - 16-byte bursts (workload_short_tx)
+     - 165, 542, 526
+     - 1,051, 651, 676
+     - 2,832 to 2,854
+     - 2,898 to 2,909
+     - 2,888 to 2,900
+   * - 64-byte packets every 18 to 40 (workload_spaced_tx)
+     - 163, 533, 527
+     - 1,027, 500, 559
+     - 2,820 to 2,860
+     - 2,885 to 2,910
+     - 2,893 to 2,906
+   * - full load (workload)
+     - 540, 572, 540
+     - not measured
+     - 2,903 to 2,911
+     - 2,900 to 2,906
+     - 2,906 to 2,912
+
+F is the mean spacing of the frames that start in the window at seed 1.
+The workload's transmit rate was 2,898 to 2,907 before, 2,893 to 2,900 with
+the flag and 2,898 to 2,906 with the kept releases (2,902 at seed 1, as
+before). The frames at part load now last about one round, and the part
+load rates rose by about 50 Mb/s, but they still fall short of 2,900 Mb/s
+at some seeds, as the one-sided run did before at seed 5. Kept releases
+shorten the frames by about 10 lane cycles against the flag, which costs
+the runs with an idle or lightly loaded transmit side up to 22 Mb/s, while
+the flag costs the two-sided workload's transmit rate. The design keeps the
+releases, because the two-sided figures are those that sign-off holds.
 
 Bounds. The far end sees frames between these limits:
 
