@@ -617,18 +617,28 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        states the 2,900 Mb/s goal for each direction whatever the other
        carries.
      - serious
-     - Open. A candidate is to pace every status byte, those of payload
-       pairs too, to the far end's markers. Sending 16-byte packets back to
-       back at 2,486 Mb/s, the block receives 2,854 Mb/s at seed 1 (2,834
-       to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
-       granted blocks replaced unspent. Sending a 64-byte packet every 18
-       to 40 lane cycles (1,714 Mb/s), it receives 2,843 Mb/s (2,840 to
-       2,860), with frames 163 lane cycles apart and 1,027 of 3,268 blocks
-       replaced unspent. The one-sided run replaces 563 of 2,948. The
-       scheduler starts a burst with the first complete block, so the
-       64-byte packets left as one-block bursts, and 64-byte bursts with
-       short pauses were not made.
-     - test=workload_short_tx, test=workload_spaced_tx (both fail)
+     - Partly fixed. Every frame byte, in the marker of an idle or a payload
+       pair, waits for a release by a received marker (one byte each, up to
+       two kept) or until it is due, 17 lane cycles after the last status
+       byte less that byte's lateness (section Status pacing of the
+       microarchitecture document). Frames now start 518 to 530 lane cycles
+       apart at part load, and the replaced blocks fell to 676 of 2,784
+       (16-byte bursts) and 559 of 2,904 (spaced packets) at seed 1. The
+       receive rate rose from 2,832 to 2,860 Mb/s to 2,888 to 2,906 Mb/s at
+       seeds 1 to 5, but 5 of the 10 runs stay under 2,900. The one-sided
+       run fell from 2,892 to 2,905 Mb/s to 2,883 to 2,898, because the kept
+       releases shorten its frames from 532 to 522 lane cycles. A release
+       flag instead kept the one-sided figures and gave 2,885 to 2,910 at
+       part load, but lowered the two-sided transmit rate to 2,893 to
+       2,900. Frames last at most 33 x 17 + 31 = 592 lane cycles, so the
+       reset LOOPMAX still covers the loop. Cost: 1 register more than
+       release 1.2 (the 5-bit idle count and the pair flag go; a 6-bit due
+       count, a 2-bit count of releases and the release register come, and
+       the status gap count shrinks to 3 bits). The marker choice in front of the lane
+       byte register now reads one register and the compare with 0xFF.
+     - test=workload_short_tx, test=workload_spaced_tx (misses at some
+       seeds), test=workload_one_sided, transmit path unit test (pacing
+       check, fails with +pace_gap=18)
    * - E23
      - With this block's transmit side idle, a channel is granted at most
        MaxBurst1 blocks (128 bytes) a frame, and frames now last 561 lane
