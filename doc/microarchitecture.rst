@@ -376,9 +376,10 @@ granted - 4F/17 per frame follows the measured count:
      -
      - 2,910
 
-The measured figures are those of seed 1 (testbench README, Payload rates
-and Partial transmit load). Unspent grants stay on the receiver's counts, so
-the receiver sends fewer grants and the far end sends idle pairs: 30 in the
+The measured figures are those of seed 1 (kotka_spi4 testbench, sections
+Payload rates and Partial transmit load). Unspent grants stay on the
+receiver's counts, so the receiver sends fewer grants and the far end sends
+idle pairs: 30 in the
 9,720-cycle window with F = 532, but 208 and 238 with F of 165 and 163. Each
 idle pair costs one lane cycle of the link ceiling of 2,925 Mb/s, and the
 tail bursts cost the rest, so the receive rate falls from 2,904 to about
