@@ -14,12 +14,21 @@
 --              repeated at its later slots.  1: every slot is evaluated.
 --   IDLEBUSY  1: a block arriving does not end an idle period, so a channel
 --              kept busy between ticks counts as idle.
+--   FPMIN    2: every frame takes FP ticks.  1: the status pacing may also
+--              end a frame after one tick.
+--   IDLECHECK 0: leave out the idle channel bound, which frames of one tick
+--              break (Flow-control models, finding 31).
+--   PACELATE 0: the status pacing ends every frame within FP ticks.  1: a
+--              frame may take one tick more than LOOPMAX allows for (must
+--              show a credit outliving the loop bound).
 
 const
   BEYOND      : 0;
   CALDUP      : 0;
   PERSLOT     : 0;
   IDLEBUSY    : 0;
+  PACELATE    : 0;
+  IDLECHECK   : 1;
 
   NCH         : 2;      -- channels
   NSLOT       : 2;      -- calendar slots per status frame
@@ -28,7 +37,9 @@ const
   MB2         : 1;      -- MaxBurst2 (HUNGRY grant), blocks
   MAXBURST    : 4;      -- blocks per burst on the link
 
-  FP          : 2;      -- status frame period, ticks
+  FP          : 2;      -- longest status frame period that the pacing allows, ticks
+  FPMIN       : 2;      -- shortest, when far-end markers release bytes early (1 in message_pace)
+  FPMAX       : FP + PACELATE;   -- the longest period actually allowed to A
   SDMAX       : 1;      -- A->B status latency, 0..SDMAX ticks
   LOOPMAX     : 3;      -- configured loop bound, ticks (slot leaves A .. last block at A's pins)
   PWAIT       : 0;      -- evaluation .. slot leaving A, ticks (frame formed and sent at once)
@@ -74,7 +85,7 @@ var
   arr      : array [ch_t] of 0..MAXSEQ;         -- blocks arrived since the counts were last updated
   alock    : boolean;                           -- A's receiver has deskew lock
   fdue     : boolean;                           -- a status frame is due now
-  ftimer   : 0..FP-1;
+  ftimer   : 0..FPMAX-1;
 
   -- links
   sfr      : frame_t;                           -- A->B status frame in flight (undefined if none)
@@ -372,10 +383,15 @@ end;
 
 -- Time passes.  Disabled while something must happen at the current tick:
 -- a due frame, a frame at its latest delivery, a block at the loop bound.
+-- The status pacing may end a frame early, from FPMIN ticks on, once the
+-- previous frame has reached B, because the far end's markers release its
+-- bytes at the rule B limit; it ends one at FPMAX ticks at the latest.
+ruleset early: boolean do
 rule "tick"
   !fdue
   & (isundefined(sfr.kind) | sfr.age < SDMAX)
   & (forall i: 0..MAXLINK-1 do i >= nlink | link[i].age < LOOPLIM endforall)
+  & (!early | (ftimer + 1 >= FPMIN & ftimer < FPMAX - 1 & isundefined(sfr.kind)))
 ==>
 begin
   if !isundefined(sfr.kind) then sfr.age := sfr.age + 1; endif;
@@ -394,8 +410,9 @@ begin
       quiet[c] := 0;
     endif;
   endfor;
-  if ftimer = FP - 1 then ftimer := 0; fdue := true; else ftimer := ftimer + 1; endif;
+  if early | ftimer = FPMAX - 1 then ftimer := 0; fdue := true; else ftimer := ftimer + 1; endif;
 end;
+endruleset;
 
 -------------------------------------------------------------------------------
 
@@ -455,7 +472,7 @@ invariant "reservation: stored + counts - arrived never exceeds the region"
   | forall c: ch_t do fill[c] + total(c) <= REGION + arr[c] endforall;
 
 invariant "idle channel: an idle, error-free channel gets STARVING within IDLEBOUND ticks"
-  forall c: ch_t do quiet[c] <= IDLEBOUND endforall;
+  IDLECHECK = 0 | forall c: ch_t do quiet[c] <= IDLEBOUND endforall;
 
 liveness "channel 0 can always be granted STARVING again"
   credit[0] = MB1;

@@ -59,6 +59,10 @@
 --                 cleared only by a grant, so it comes off every cycle.
 --   ARR_BYPASS 1: the evaluation also takes off a block written in the same
 --                 cycle, while free is as of the start of the cycle.
+--   HOLD       N: the status pacing may hold a formed byte in the status
+--                 byte register for up to N cycles of each frame; B then
+--                 takes nothing and A forms nothing in that cycle.
+--   HOLD_UNCOUNTED 1: the window leaves the hold out.            must fail
 
 const
   RTLORDER    : 0;
@@ -75,6 +79,8 @@ const
   LASTSLOT    : 0;
   SINCEGRANT  : 0;
   ARR_BYPASS  : 0;
+  HOLD        : 0;
+  HOLD_UNCOUNTED : 0;
 
   NCH         : 2;
   NSLOT       : 2;
@@ -90,12 +96,13 @@ const
   PWAIT       : 1;      -- evaluation .. slot leaving A (status byte register)
   PPIPE       : 1;      -- pipeline registers between A's pins and the fill count
   LOOPMAX     : 6;      -- slot leaves A .. last block it grants at A's pins, cycles
-  P           : PWAIT + PPIPE;
+  P           : PWAIT + HOLD * (1 - HOLD_UNCOUNTED) + PPIPE;
   WINDOW      : LOOPMAX + P;
   PERIOD      : (WINDOW + 3) / 4;   -- four periods cover the window, as ceil((LOOPMAX + 96) / 16) qtr cycles do
   NCOUNT      : 5 - DROP_EARLY;
-  VARIANT     : GRANT_FIRST + DROP_FIRST + DROP_EARLY + NEWEST_FIRST + NORESET + DEBIT_WINS + LASTSLOT + SINCEGRANT + ARR_BYPASS;
-  CREDLIFE    : NSLOT + FLEN;   -- oldest grant a credit may hold (slot 0, until the next DIP)
+  VARIANT     : GRANT_FIRST + DROP_FIRST + DROP_EARLY + NEWEST_FIRST + NORESET + DEBIT_WINS + LASTSLOT + SINCEGRANT + ARR_BYPASS
+                + HOLD_UNCOUNTED;
+  CREDLIFE    : NSLOT + FLEN + 2 * HOLD;   -- oldest grant a credit may hold (slot 0, until the next DIP)
 
   MAXLINK     : 8;
   MAXSEQ      : 8;
@@ -126,9 +133,11 @@ var
   dec      : array [ch_t] of st_t;           -- status decided in this frame, kept until the channel's last slot
   fpos     : pos_t;                          -- byte of the status frame A forms this cycle
   sreg     : st_t;                           -- status byte register (slot bytes; else undefined)
+  fheld    : 0..HOLD;                        -- cycles held since A formed the frame's framing byte
   pst      : array [0..PPIPE-1] of pblk_t;   -- pin->buffer pipeline registers (undefined = empty)
   -- B
   sbuf     : array [slot_t] of st_t;         -- slot statuses of the frame being received
+  sage     : array [slot_t] of 0..NSLOT+HOLD;  -- cycles since B took the slot's byte, until the DIP
   credit   : array [ch_t] of 0..MB1;
   cage     : array [ch_t] of 0..CREDLIFE+1;  -- cycles since the granting slot left A; undefined if credit = 0
   -- B's transmit queue and the link, FIFO
@@ -302,7 +311,8 @@ begin
   left := phase;
   undefine dec;
   fpos := 1;                    -- so that B takes a framing byte first
-  undefine sreg; undefine pst; undefine sbuf;
+  undefine sreg; undefine pst; undefine sbuf; undefine sage;
+  fheld := 0;
   undefine link; nlink := 0;
   errs := ERRBUDGET;
   resets := RESETS;
@@ -329,9 +339,10 @@ begin
   resets := resets - 1;
 end;
 
-ruleset rd0: boolean; rd1: boolean; dlv: boolean; pk: 0..NCH; n: 1..MAXBURST; bad: boolean do
+ruleset rd0: boolean; rd1: boolean; dlv: boolean; pk: 0..NCH; n: 1..MAXBURST; bad: boolean; hold: boolean do
 rule "clock"
   (!rd0 | fill[0] > 0) & (!rd1 | fill[1] > 0)
+  & (!hold | (fheld < HOLD & !bad))
   & (!dlv | nlink > 0)
   & (pk = NCH -> n = 1)
   & (pk < NCH -> credit[pk] >= n)
@@ -363,10 +374,13 @@ begin
   ends := left = 0;
   rd[0] := rd0; rd[1] := rd1;
 
-  -- B's status receiver: the byte A formed in the previous cycle
+  -- B's status receiver: the byte A formed in the previous cycle, unless it is held
   prev := (fpos + FLEN - 1) % FLEN;
-  if prev >= 1 & prev <= NSLOT then
+  if hold then
+    fheld := fheld + 1;
+  elsif prev >= 1 & prev <= NSLOT then
     sbuf[prev - 1] := sreg;
+    sage[prev - 1] := 0;
   elsif prev = POS_DIP then
     if bad then
       zero := true; errs := errs - 1;          -- DIP-2 error: hold every credit at zero
@@ -375,39 +389,42 @@ begin
         refr[cal(s)] := true;
         rcred[cal(s)] := grant(sbuf[s]);
         if PERSLOT = 1 | LASTSLOT = 1 | first(s) then
-          rage[cal(s)] := NSLOT - s;            -- the deciding slot left A NSLOT - s cycles ago
+          rage[cal(s)] := sage[s];              -- cycles since the deciding slot left A
         endif;
       endfor;
     endif;
-    undefine sbuf;
+    undefine sbuf; undefine sage;
   endif;
 
-  -- A forms the status byte of this cycle
-  if fpos >= 1 & fpos <= NSLOT then
-    slot := fpos - 1; channel := cal(slot);
-    if PERSLOT = 1 | first(slot) then
-      if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
-        if pst[PPIPE-1].ch = channel then bypass := 1; take_block(channel); endif;
-      endif;
-      if ends & RTLORDER = 0 & GRANT_FIRST = 0 & !updated[channel] then
-        update(channel, ends);
-        if DROP_FIRST = 0 then shift(channel); endif;
-        updated[channel] := true;
-      endif;
-      sreg := evaluate(channel, g);
-      if ends & GRANT_FIRST = 1 then
-        count[channel][NCOUNT-1] := count[channel][NCOUNT-1] + g;
+  -- A forms the status byte of this cycle, unless the last one is held
+  if !hold then
+    if fpos >= 1 & fpos <= NSLOT then
+      slot := fpos - 1; channel := cal(slot);
+      if PERSLOT = 1 | first(slot) then
+        if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
+          if pst[PPIPE-1].ch = channel then bypass := 1; take_block(channel); endif;
+        endif;
+        if ends & RTLORDER = 0 & GRANT_FIRST = 0 & !updated[channel] then
+          update(channel, ends);
+          if DROP_FIRST = 0 then shift(channel); endif;
+          updated[channel] := true;
+        endif;
+        sreg := evaluate(channel, g);
+        if ends & GRANT_FIRST = 1 then
+          count[channel][NCOUNT-1] := count[channel][NCOUNT-1] + g;
+        else
+          gnt[channel] := gnt[channel] + g;
+        endif;
       else
-        gnt[channel] := gnt[channel] + g;
+        sreg := dec[channel];
       endif;
+      if last(slot) then undefine dec[channel]; else dec[channel] := sreg; endif;
     else
-      sreg := dec[channel];
+      undefine sreg;
     endif;
-    if last(slot) then undefine dec[channel]; else dec[channel] := sreg; endif;
-  else
-    undefine sreg;
+    fpos := (fpos + 1) % FLEN;
+    if fpos = 1 then fheld := 0; endif;
   endif;
-  fpos := (fpos + 1) % FLEN;
 
   -- take one arrival as of the start of the cycle off, end the period, add the grants
   for c: ch_t do
@@ -491,6 +508,9 @@ begin
   endfor;
   for c: ch_t do
     if credit[c] > 0 then cage[c] := cage[c] + 1; endif;
+  endfor;
+  for s: slot_t do
+    if !isundefined(sage[s]) then sage[s] := sage[s] + 1; endif;
   endfor;
 end;
 endruleset;
