@@ -32,6 +32,12 @@ export CLOCK_GATE_CLUSTER_SPAN = 90
 export CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BALANCE_STEP = 0.35
 export CLOCK_LANE_LEAD = 0.30
+# The divided registers aim no later than this at placement. Run 43 found
+# one row gate tap estimated at 4.12 ns, which set the target of every tap
+# while its extracted registers were not the latest, and the lane registers
+# reached 3.70 ns at ss. Release 1.1 balanced to 3.85 ns and extracted 3.49
+# ns on the lane.
+export CLOCK_BALANCE_LIMIT = 3.80
 export CLOCK_LEAF_WINDOW = 0.20
 export CLOCK_LEAF_PASSES = 3
 # Clock nets longer than 400 um get twice the width and spacing.

@@ -128,6 +128,12 @@ proc balance_level {level window {single 0} {fixed_target 0.0}} {
       }
     }
   }
+
+  # Cap the target below the insertion limits
+  # A tap whose placement estimate runs late would otherwise pull every other
+  # tap and leaf, and the lane registers, after it. Drivers later than the cap
+  # are left as they are.
+  set target [expr {min($target, $::env(CLOCK_BALANCE_LIMIT))}]
   set added 0
   set delayed 0
   foreach domain [dict keys $drivers] {
