@@ -428,3 +428,23 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 951,909
      - 40-release-1.2-eco.rst
+   * - 41
+     - 5145ebe
+     - release 1.2, make signoff from a clean checkout, both configurations in one go: SIGNOFF PASS kotka_spi4 (30 passed) and kotka_spi4_eco (31 passed), own checks and views pass, make signoff: PASS
+     - +0.369
+     - 0
+     - +0.132 (shift +0.056)
+     - 14 tracks (release 1.1); ECO session 46
+     - 0, deck clean
+     - 951,909
+     - 41-release-1.2-make-signoff.rst
+   * - 42
+     - ca8dcd0 to 51dbef7 (side branch)
+     - status pacing trials for E22 in the testbench, three variants at seeds 1 to 5; none met every rate goal, none taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 42-status-pacing-trials.rst
