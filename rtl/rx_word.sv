@@ -68,6 +68,7 @@ module rx_word (
   logic        held_burst_error;
   logic        held_failure;
   logic        open_held;
+  logic        close_passed;
   logic [7:0]  held_channel;
   logic        held_sop;
   logic [15:0] dip4_accumulator;
@@ -97,6 +98,7 @@ module rx_word (
   logic        held_burst_error_next;
   logic        held_failure_next;
   logic        open_held_next;
+  logic        close_passed_next;
   logic [7:0]  held_channel_next;
   logic        held_sop_next;
   logic [15:0] dip4_accumulator_next;
@@ -162,6 +164,7 @@ module rx_word (
     held_burst_error_next = held_burst_error;
     held_failure_next = held_failure;
     open_held_next = open_held;
+    close_passed_next = close_passed;
     held_channel_next = held_channel;
     held_sop_next = held_sop;
     dip4_accumulator_next = dip4_accumulator;
@@ -339,7 +342,7 @@ module rx_word (
             held_failure_next = 1'b1;
           end
 
-          // Hold the close unless an idle or failed control word writes a held one
+          // Hold the close unless this control word writes a held one
           // The next control word writes it, so that the open after the pair
           // shares its entry instead of taking one of its own. A failure is
           // held too, since a failed pair after a short burst would otherwise
@@ -347,7 +350,7 @@ module rx_word (
           // control word holds what it would write until its first payload
           // word, so that a zero-word burst writes nothing.
           if (burst_open
-              | (close_held & ~control_fail & word[15])
+              | (close_held & ~control_fail & word[15] & ~(open_held & close_passed))
               | (control_fail & ~close_held & ~dip4_fail_written)) begin
             close_held_next = 1'b1;
             data_valid_now = 1'b0;
@@ -356,6 +359,12 @@ module rx_word (
           end else begin
             close_held_next = 1'b0;
           end
+
+          // Mark a close passed on across a zero-word pair
+          // A close may cross one zero-word pair only. The next payload control
+          // word writes it alone, as an idle pair does, because each pair it
+          // crosses delays the first word of its packet by one lane cycle.
+          close_passed_next = close_held_next & ~burst_open & open_held;
 
           // Hold the open of the next burst unless the control word failed
           // An open still held here belonged to a zero-word burst and is dropped.
@@ -391,13 +400,17 @@ module rx_word (
             // The held word is still in data_now, since no payload word has
             // been packed since that control word.
             if (open_held_next) begin
-              data_valid_now = close_held_next & held_data_valid_next;
-              close_now = close_held_next;
-              close_eop_now = held_eop_next;
-              close_vbytes_now = held_vbytes_next;
-              close_error_now = held_error_next;
-              burst_error_now = held_burst_error_next;
-              held_fail_now = close_held_next & held_failure_next;
+              // Take the close fields only while a close is held, since a close
+              // written alone by a control word on word 0 is still in them.
+              if (close_held_next) begin
+                data_valid_now = held_data_valid_next;
+                close_now = 1'b1;
+                close_eop_now = held_eop_next;
+                close_vbytes_now = held_vbytes_next;
+                close_error_now = held_error_next;
+                burst_error_now = held_burst_error_next;
+                held_fail_now = held_failure_next;
+              end
               open_now = 1'b1;
               channel_now = held_channel_next;
               sop_now = held_sop_next;
@@ -447,6 +460,7 @@ module rx_word (
       pack_frozen_next = 1'b0;
       close_held_next = 1'b0;
       open_held_next = 1'b0;
+      close_passed_next = 1'b0;
       dip4_accumulator_next = 16'd0;
       error_pending_next = 1'b0;
       pair_seen_next = 1'b0;
@@ -497,6 +511,7 @@ module rx_word (
       pack_frozen <= 1'b0;
       close_held <= 1'b0;
       open_held <= 1'b0;
+      close_passed <= 1'b0;
       dip4_accumulator <= 16'd0;
       error_pending <= 1'b0;
       pair_seen <= 1'b0;
@@ -516,6 +531,7 @@ module rx_word (
       pack_frozen <= pack_frozen_next;
       close_held <= close_held_next;
       open_held <= open_held_next;
+      close_passed <= close_passed_next;
       dip4_accumulator <= dip4_accumulator_next;
       error_pending <= error_pending_next;
       pair_seen <= pair_seen_next;
