@@ -931,7 +931,7 @@ module rx_path_tb;
   // Case 3: latency from the first symbol of the pair at the earliest lane to client_rx_valid
   real latency_worst [2];
 
-  task automatic measure_latency(input bit pair_on_word1, input int words);
+  task automatic measure_latency(input bit pair_on_word1, input int words, input bit next_burst = 0);
     int timeout;
     string where;
     while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
@@ -944,6 +944,14 @@ module rx_path_tb;
     latency_marker_next = 1;
     send_burst(LATENCY_CHANNEL, 1, words, 2'b10);
     send_idle();
+
+    // Put the next burst's control word on word 1, one pad after the idle pair
+    if (next_burst) begin
+      push_word(16'h1C1C, 1'b1, 1'b1, 0);
+      send_burst(3, 1, 8, 2'b10);
+      send_idle();
+    end
+
     timeout = 0;
     while ((latency_marker_next || latency_armed) && timeout < 200) begin
       run_cycles(1);
@@ -956,11 +964,13 @@ module rx_path_tb;
       return;
     end
     where = latency_start_on_half ? "on a clk_half edge" : "between clk_half edges";
-    $display("  pair on word %0d, %0d-word burst, start %s: %4.1f clk_half cycles (%0d lane cycles)",
-             pair_on_word1, words, where, latency_measured, int'(2 * latency_measured));
+    $display("  pair on word %0d, %0d-word burst, %s, start %s: %4.1f clk_half cycles (%0d lane cycles)",
+             pair_on_word1, words, next_burst ? "idle pair, pad and 8-word burst" : "idle pair", where,
+             latency_measured, int'(2 * latency_measured));
     if (pair_on_word1 && latency_measured > latency_worst[latency_start_on_half])
       latency_worst[latency_start_on_half] = latency_measured;
-    if (latency_measured > LATENCY_LIMIT)
+    // Compare whole lane cycles, since the division leaves a rounding error
+    if (int'(2 * latency_measured) > int'(2 * LATENCY_LIMIT))
       fail($sformatf("latency %0.1f clk_half cycles is over the limit of %0.1f", latency_measured, LATENCY_LIMIT));
   endtask
 
@@ -974,6 +984,7 @@ module rx_path_tb;
     measure_latency(1, 8);
     measure_latency(1, 9);
     measure_latency(1, 32);
+    measure_latency(1, 8, 1);
     measure_latency(0, 4);
     measure_latency(0, 8);
     drain("case 3");
@@ -1672,6 +1683,104 @@ module rx_path_tb;
     end_case();
   endtask
 
+  // Case 12: zero-word pairs after a good packet, which must not hold up its first word
+  // The stream has no alignment cycle in it, and one can fall between its pair
+  // and payload in the field, so the bound is the limit less one lane cycle.
+  localparam int HELD_MAX_PAIRS = 16;
+  localparam real HELD_LATENCY_BOUND = LATENCY_LIMIT - 0.5;
+
+  real held_latency_worst;
+
+  task automatic held_close_run(input int pairs, input int pair_word, input int phase);
+    string        part;
+    client_word_t got [$];
+    int           timeout;
+    real          latency;
+    bit           measured;
+    int           errors_before;
+    part = $sformatf("case 12, %0d zero-word pairs on word %0d, clk_half phase %0d", pairs, pair_word, phase);
+    errors_before = errors;
+
+    // Start clear of the alignment cycle, on the given clk_half phase
+    send_queued();
+    while (cycle % ALIGN_PERIOD < 20 || cycle % ALIGN_PERIOD > ALIGN_PERIOD - 200 || lane_phase[0] != phase)
+      run_cycles(1);
+    reset_counters();
+    captured = {};
+    captured_overflows = {};
+    capture_client = 1;
+
+    // Send the good packet, the zero-word pairs and the idle pair that ends them
+    if (pair_word == 1) push_word(16'h1C1C, 1'b1, 1'b1, 0);
+    latency_marker_next = 1;
+    send_burst(LATENCY_CHANNEL, 1, 8, 2'b10);
+    for (int channel = 1; channel <= pairs; channel++) send_burst(channel, 1, 0, 2'b10);
+    send_idle();
+    send_queued();
+    check_count({part, ": idle pairs added by the sender"}, fill_pairs, 0);
+    check_count({part, ": pairs on the other word"}, pairs_on_word[1 - pair_word], 0);
+
+    // Wait for the first word of the good packet
+    timeout = 0;
+    while ((latency_marker_next || latency_armed) && timeout < 200) begin
+      run_cycles(1);
+      timeout++;
+    end
+    measured = !(latency_marker_next || latency_armed);
+    latency = latency_measured;
+    latency_marker_next = 0;
+    latency_armed = 0;
+    wait_quiet();
+    capture_client = 0;
+
+    // Compare every channel word by word with the reference
+    check_count({part, ": words of the good packet in the reference"}, expected[LATENCY_CHANNEL].size(), 2);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      got = captured.find(word) with (word.header[13:6] == 8'(channel));
+      if (got.size() != expected[channel].size())
+        fail($sformatf("%s: channel %0d got %0d words, expected %0d", part, channel, got.size(),
+                       expected[channel].size()));
+      foreach (got[i])
+        if (i < expected[channel].size() && !same_word(got[i], expected[channel][i]))
+          fail($sformatf("%s: channel %0d word %0d has header %h data %h, expected header %h data %h", part,
+                         channel, i, got[i].header, got[i].data, expected[channel][i].header,
+                         expected[channel][i].data));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
+    expected_total = 0;
+    check_count({part, ": spacing events"}, spacing_events, pairs);
+    check_count({part, ": FIFO overflow events"}, overflow_events, 0);
+
+    // Hold the first word to the bound
+    if (!measured) fail($sformatf("%s: the good packet never reached the client port", part));
+    else if (int'(2 * latency) > int'(2 * HELD_LATENCY_BOUND))
+      fail($sformatf("%s: first word after %0.1f clk_half cycles, over the bound of %0.1f", part, latency,
+                     HELD_LATENCY_BOUND));
+    if (measured && latency > held_latency_worst) held_latency_worst = latency;
+    $display("  %2d pairs, word %0d, phase %0d: first word after %4.1f clk_half cycles (%0d lane cycles)%s",
+             pairs, pair_word, phase, latency, int'(2 * latency), errors != errors_before ? ", FAILED" : "");
+  endtask
+
+  task automatic case_held_close();
+    int failed_runs;
+    $display("case 12: a good 8-word packet, then 1 to %0d zero-word pairs and an idle pair, bound %0.1f clk_half cycles",
+             HELD_MAX_PAIRS, HELD_LATENCY_BOUND);
+    begin_case("case 12, zero-word pairs after a good packet");
+    held_latency_worst = 0.0;
+    failed_runs = 0;
+    for (int pairs = 1; pairs <= HELD_MAX_PAIRS; pairs++)
+      for (int pair_word = 0; pair_word < 2; pair_word++)
+        for (int phase = 0; phase < 2; phase++) begin
+          int errors_before;
+          errors_before = errors;
+          held_close_run(pairs, pair_word, phase);
+          if (errors != errors_before) failed_runs++;
+        end
+    $display("  %0d of %0d runs failed, worst first word after %0.1f clk_half cycles", failed_runs,
+             4 * HELD_MAX_PAIRS, held_latency_worst);
+    end_case();
+  endtask
+
   initial begin
     int seed;
     int passed;
@@ -1722,9 +1831,12 @@ module rx_path_tb;
     $display("block reset in traffic, clk_half phase turned over");
     case_zero_word();
     case_fast(fast_bursts);
+    case_held_close();
 
     $display("worst latency, pair on word 1: %0.1f clk_half cycles starting on a clk_half edge, %0.1f between edges",
              latency_worst[1], latency_worst[0]);
+    $display("worst latency after zero-word pairs: %0.1f clk_half cycles, bound %0.1f", held_latency_worst,
+             HELD_LATENCY_BOUND);
     $display("limit %0.1f, budget %0.1f", LATENCY_LIMIT, LATENCY_BUDGET);
     if (latency_worst[0] == 0.0 || latency_worst[1] == 0.0) fail("latency was not measured on both clk_half phases");
     passed = 0;
