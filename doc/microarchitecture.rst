@@ -132,9 +132,20 @@ next control word finds no burst open, so the close that it states for the
 zero-word burst is ignored, and it handles what was held like an idle pair's
 held close: an idle control word writes it alone, a payload control word
 holds it again with its own open, and a failed one writes it with
-entry_dip4_fail. A lock loss writes what is held and drops a held open. rx_word
+entry_dip4_fail. A held close crosses at most one zero-word pair. rx_word
+sets close_passed when a payload control word after a zero-word pair holds
+the close again, and the next payload control word that finds close_passed
+set and a zero-word pair before it writes the close alone, as an idle
+control word does. close_passed is cleared when a new close is held and on
+lock loss. A lock loss writes what is held and drops a held open. rx_word
 counts the zero-word burst as a spacing error at the next control word, as
 before.
+
+A close written alone by a payload control word on word 0 is still in the
+entry fields when the payload word on word 1 writes the held open in the
+same lane cycle. The open's write therefore sets the close fields only while
+a close is still held, because otherwise it would overwrite that close and
+lose its last word without err.
 
 An entry without data is written only for a control word that closes nothing
 stored (a burst that lost its words, or an idle control word after another)
@@ -147,7 +158,17 @@ of the first payload word, which is the control word's own lane cycle when
 the control word is word 0 and the next one when it is word 1 (later only
 across an alignment cycle). The first data entry of the burst comes two lane
 cycles or more after the open, so the first word is delayed by at most the
-one lane cycle of the held open, and the plan's latency limit is still met
+one lane cycle of the held open.
+
+The first stored word of a packet leaves the buffer only once the packet's
+close is written or a later word is stored. A burst's close that is held
+across zero-word pairs therefore holds up its own packet's first word. Each
+zero-word pair that the close crosses adds one lane cycle, and without a
+bound on the pairs the delay had none (design review E44). Because a close
+crosses one pair at most, it is written no later than the control word of
+the third pair after its burst, and zero-word pairs after a good burst add
+at most two lane cycles (one clk_half cycle) to its first word, whatever
+their number. The plan's latency limit is still met, with no margin left
 (see Receive latency in the plan).
 
 In release 1.2 a failure too is held until the next control word (see Entry
@@ -224,7 +245,8 @@ cycles. Its close is held by the next control word, whatever its kind. A
 pair that opens nothing (idle, failed or zero-word) writes at most one entry,
 and only if the pair before it held something: an idle or failed control
 word then writes the held close and holds nothing, and a zero-word payload
-pair writes nothing at all and passes the hold on. After a pair that writes,
+pair passes the hold on once and writes the close alone when the hold has
+already crossed a zero-word pair. After a pair that writes,
 nothing is held, so the next pair that opens nothing writes nothing. In a run
 of m pairs that open nothing, zero-word pairs included, writes and holds
 therefore alternate at best, the first pair holding the close of the opening
@@ -237,13 +259,14 @@ failed or not.
 
 Zero-word bursts under rule A. Rule A asks nothing of a zero-word burst, so
 its pair may follow the previous pair at once. Each zero-word pair is a pair
-that opens nothing, so zero-word pairs back to back write no entry at all
-after the first one holds the close before them, and a zero-word pair mixed
-with idle or failed pairs is covered by the alternation above. Their rate is
+that opens nothing. In a run of zero-word pairs back to back the first holds
+the close before them, the second holds it again, the third writes it alone,
+and the rest write no entry, since nothing is held after that write. A zero-word pair mixed with
+idle or failed pairs is covered by the alternation above. Their rate is
 therefore bounded by the same one entry per clk_half cycle. The stream of
 design review E26 (six zero-word pairs between an open packet and an 8-word
-packet) writes no entry for the six pairs, and the open packet's held close
-goes with the 8-word packet's open.
+packet) writes one entry for the six pairs, the open packet's held close at
+the third pair, and the 8-word packet's open takes an entry of its own.
 
 Streams that break rule A. A pair that comes sooner than 4 x ceil(n/4) words
 after the pair of an n-word burst shortens the time that the burst's entries

@@ -551,16 +551,38 @@ draft reached 25 lane cycles (12.5 clk_half cycles), and comma alignment in
 the input register's cycle and the direct capture of read data removed three
 (R4). Two later costs are not in the table. A finished word waits until the
 stream shows whether its burst goes on, and a burst's close waits across one
-idle pair, so that the write FIFO keeps to the data rate. The receive-path
-unit test measures 11.0 clk_half cycles on a clk_half edge and 11.5 between
-edges in the worst case, for a burst of 8 payload words followed by an idle
-pair. From release 1.2 on, a burst closed by a failed payload control word
-waits across that word's dropped burst, up to 18 lane cycles more. Such a
-packet ends with err, and the limit holds for good bursts (design review
-E28). From release 2.0 a burst's open waits for its first payload word, one
-lane cycle at most when the pair is on word 1, and the unit test still
-measures 11.0 and 11.5 clk_half cycles. The latency run of the testbench prints FIGURE rx_latency_half_cycles,
-which sign-off holds to 12.
+idle pair, so that the write FIFO keeps to the data rate. In release 1.2 the
+receive path unit test measured 11.0 clk_half cycles on a clk_half edge and
+11.5 between edges in the worst case, for a burst of 8 payload words
+followed by an idle pair. From release 1.2 on, a burst closed by a failed
+payload control word waits across that word's dropped burst, up to 18 lane
+cycles more. Such a packet ends with err, and the limit holds for good
+bursts (design review E28).
+
+From release 2.0 a burst's open waits for its first payload word, one lane
+cycle at most when the pair is on word 1. A burst's close and last word then
+wait for the next entry, and the first word of the packet waits for them.
+The worst case is a burst with the pair on word 1 and the alignment cycle
+after its marker, ended by an idle pair that is followed by one pad word and
+a payload pair whose control word is on word 1 (design review E45). Its
+close goes with that pair's first payload word, one lane cycle later than
+in release 1.2. The unit test measures 12.0 clk_half cycles for it on a
+clk_half edge (24 lane cycles) and 11.5 between edges, so the limit is met
+with no margin, and any further lane cycle on this path breaks it. The
+8-word burst followed by an idle pair alone still measures 11.0 and 11.5.
+
+Zero-word pairs after a good burst pass its held close on, and each pair
+that it crosses delays the packet's first word by one lane cycle (design
+review E44). rx_word lets a close cross one zero-word pair at most, so
+that they add two lane cycles at most. For a good 8-word packet followed
+by 1 to 16 zero-word pairs and an idle pair, with no alignment cycle in the
+stream, the unit test measures 11.5 clk_half cycles at most, and 18.5 with
+16 pairs before this bound was added. An alignment cycle inside such a
+stream adds one lane cycle, so the test holds these streams to 11.5.
+
+The latency run of the testbench prints FIGURE rx_latency_half_cycles,
+which sign-off holds to 12. Its streams contain neither the E45 stream nor
+zero-word pairs, and it prints 10.
 
 Area and outline
 ----------------
