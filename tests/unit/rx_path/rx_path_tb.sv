@@ -934,6 +934,7 @@ module rx_path_tb;
   task automatic measure_latency(input bit pair_on_word1, input int words, input bit next_burst = 0);
     int timeout;
     string where;
+    string follow;
     while (cycle % ALIGN_PERIOD != ALIGN_PERIOD - 60) run_cycles(1);
     send_queued();
     wait_empty(40);
@@ -964,9 +965,10 @@ module rx_path_tb;
       return;
     end
     where = latency_start_on_half ? "on a clk_half edge" : "between clk_half edges";
+    follow = "idle pair";
+    if (next_burst) follow = "idle pair, pad and 8-word burst";
     $display("  pair on word %0d, %0d-word burst, %s, start %s: %4.1f clk_half cycles (%0d lane cycles)",
-             pair_on_word1, words, next_burst ? "idle pair, pad and 8-word burst" : "idle pair", where,
-             latency_measured, int'(2 * latency_measured));
+             pair_on_word1, words, follow, where, latency_measured, int'(2 * latency_measured));
     if (pair_on_word1 && latency_measured > latency_worst[latency_start_on_half])
       latency_worst[latency_start_on_half] = latency_measured;
     // Compare whole lane cycles, since the division leaves a rounding error
@@ -1697,6 +1699,7 @@ module rx_path_tb;
     int           timeout;
     real          latency;
     bit           measured;
+    string        verdict;
     int           errors_before;
     part = $sformatf("case 12, %0d zero-word pairs on word %0d, clk_half phase %0d", pairs, pair_word, phase);
     errors_before = errors;
@@ -1757,8 +1760,10 @@ module rx_path_tb;
       fail($sformatf("%s: first word after %0.1f clk_half cycles, over the bound of %0.1f", part, latency,
                      HELD_LATENCY_BOUND));
     if (measured && latency > held_latency_worst) held_latency_worst = latency;
+    verdict = "";
+    if (errors != errors_before) verdict = ", FAILED";
     $display("  %2d pairs, word %0d, phase %0d: first word after %4.1f clk_half cycles (%0d lane cycles)%s",
-             pairs, pair_word, phase, latency, int'(2 * latency), errors != errors_before ? ", FAILED" : "");
+             pairs, pair_word, phase, latency, int'(2 * latency), verdict);
   endtask
 
   task automatic case_held_close();
