@@ -216,7 +216,10 @@ and once with it sending nearly all 64-byte bursts on all 32 channels at
 the workload's window of 9,720 lane cycles, and the window's last four fifths
 are given as well, because the first fifth can be far below the rest. These
 figures were measured on release 1.2's RTL with the testbench of commit
-7c35a01, and you can repeat them with ``+load_channels=N``.
+7c35a01, and you can repeat them with ``+load_channels=N``. Release 2.0's
+RTL, whose changes lie in the receive word layer and the write FIFO, gives
+the same figures at seed 1 for every row and 2,789 Mb/s for the last row at
+seed 3 (run 44).
 
 ========  =========  =====================  ================  ==============
 Channels  This side  Mb/s at seeds 1, 2, 3  Last four fifths  Mb/s a channel
@@ -242,6 +245,13 @@ that the block sustains is the one of the last four fifths. One channel
 then receives 127 to 140 Mb/s, about 6 of the 8 blocks that a frame can
 grant. Why the channel is not granted MaxBurst1 in every frame was not
 traced.
+
+While this block sends at part load, the receive rate stays below the goal:
+2,834 to 2,858 Mb/s with 16-byte bursts back to back and 2,838 to 2,854 Mb/s
+with a 64-byte packet every 18 to 40 lane cycles at seeds 1 to 3 (design
+review E22, open). So the rate that the block sustains on all 32 channels is
+2,900 Mb/s with its transmit side idle or at full load, and about 2,830 Mb/s
+with it at part load.
 
 With all 32 channels loaded, the block sustains the 2,900 Mb/s goal with its
 transmit side idle, and at full load from the second fifth of the window on
