@@ -568,10 +568,12 @@ The receive buffer stores each burst in its channel's region, starting a new
 block for every burst. It packs payload words into 64-bit words, first byte in
 bits 63:56. A word leaves on the client RX port once it is stored and either a
 later word of its burst is stored or its burst has been closed by the next
-control word. A burst closed by a control word that fails DIP-4 is closed at
-the next good or failing control word after it, which can follow a dropped
-burst of up to 32 words. The last word of a packet carries eop, vbytes and
-err.
+control word. The close takes effect when the next burst's first payload
+word arrives, or at the next idle or failing control word, or, after zero-word
+pairs, at the third payload control word at the latest. A burst closed by a
+control word that fails DIP-4 is closed at the next good or failing control
+word after it, which can follow a dropped burst of up to 32 words. The last
+word of a packet carries eop, vbytes and err.
 
 Within one channel, words leave in the order they arrived. Among channels the
 order is free: any channel with a word to send may go next, and each channel
