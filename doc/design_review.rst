@@ -518,7 +518,12 @@ requirements and the plan alone.
      - Open. Global route ends 14 tracks over on 14 edges, by one track
        each, at the receive calendar and descriptor rows, where run 34 with
        the tree builder's tree ended 21 on 21. The router ends with no
-       violation and the deck is clean (run 38).
+       violation and the deck is clean (run 38). Run 43 found the edges in
+       the gcell columns of the met4 straps, whose via stacks take
+       horizontal tracks where the calendar's nets cross; a density cap
+       under those straps gave 11 on 11 against 16 on 16, within the spread
+       between layouts, and was not taken. Release 2.0's layout (run 44)
+       ends 52 on 46, at the west edge beside the transmit calendar.
      - global route of runs 37 and 38
    * - K6
      - The ports table assumed 2.9 ns of lane insertion. With 3.5 ns the
@@ -1046,3 +1051,18 @@ descriptors modelled. Those simulations are not in the tree.
      - The interface document specifies only the properties for such
        streams, and the unit test checks them word by word.
      - receive path unit test case 11; the review's runs (E47)
+   * - E55
+     - The fix of E44 added one register and a few gates, and from that
+       netlist global placement turned the middle band over: the calendars
+       went to the west edge, the receive descriptors east. On that layout
+       the clock report missed lane insertion (3.572 ns), half insertion
+       (4.062 ns) and the SRAM to half skew (0.720 ns) at ss, two nets
+       broke the slew limit at ss (0.92 and 0.79 ns against 0.75), and
+       global route ended 52 tracks over.
+     - serious
+     - Open. The floorplan holds only the north and south channels' groups,
+       so the band's arrangement follows the netlist. Splitting the row gate
+       taps and a region for the calendars alone made it worse (run 43).
+       The band's units need places of their own before the clock trunk is
+       tuned again.
+     - runs 43 and 44
