@@ -752,9 +752,13 @@ These are the limits and misses of the release that you must know:
 - Failed control words back to back no longer fill the write FIFO (design
   review E20), and from release 1.2 on a one-word burst followed by one
   failing idle pair, repeated, no longer does either (release 1.1 lost
-  words there). Zero-word bursts back to back can still overflow the write
-  FIFO and end a packet on another channel without err (design review E26
-  and E40).
+  words there). In release 1.2, zero-word bursts back to back can still
+  overflow the write FIFO and end a packet on another channel without err
+  (design review E26 and E40). Release 2.0's RTL drops a zero-word burst
+  whole and contains every write FIFO drop, so a far end that sends zero-word
+  bursts sees different counters and packets there (interface document,
+  Format breaks), but release 2.0's layout is not signed off and these
+  notes and views remain release 1.2's.
 - The models of release 1.2 give clk_lane a minimum period of 9.60 ns at ss
   (8.91 in release 1.1), against the 10.288 ns period: the ECO's hold
   multiplexers before rx_word's entry_data registers made that path the
