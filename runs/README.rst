@@ -448,3 +448,23 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - -
      - -
      - 42-status-pacing-trials.rst
+   * - 43
+     - 04fcc00, 30c2467, f7fd352
+     - release 2.0's layout from the RTL to the routed database and sign-off's parasitics: clock balance cap met every clock target on the first arrangement (lane 3.433 ns at ss); K5 attempt under the met4 straps (11 on 11, not taken); the final RTL turned the band over, and two clock trials on it failed
+     - +0.333 (cap layout)
+     - 0
+     - -
+     - 11 to 164 tracks over the trials
+     - 0
+     - -
+     - 43-release-2.0-layout.rst
+   * - 44
+     - f7fd352
+     - release 2.0, make signoff --record from a clean checkout: SIGNOFF FAIL (28 passed, electrical failed: two pins over the slew limit at ss); clock report fails at ss (lane 3.572, half 4.062 ns, SRAM to half skew 0.720 ns); views check fails on the moved pins; not signed off
+     - +0.806
+     - 0
+     - +0.110 (shift +0.001)
+     - 52 tracks on 46 edges
+     - 0, deck clean
+     - 953,623
+     - 44-release-2.0-signoff.rst
