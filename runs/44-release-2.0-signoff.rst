@@ -115,7 +115,11 @@ by the testbench of 7c35a01, release 2.0's by that of f7fd352), not from the
 layout. The shift hold slack at ff is +0.001 ns, which passes and leaves
 nothing.
 
+Bench time: after the run, on the idle machine (load average 0.6), sign-off's
+own build of the testbench ran its twelve runs one after the other in 35.8 s
+against the 40 s that sign-off allows, the workload taking 9.6 s and each
+other run 0.9 to 4.5 s; all twelve printed BENCH PASS.
+
 Not run: ``signoff run signoff/kotka_spi4.toml --release``, since the record
-run failed; the bench time against sign-off's 40 seconds (the bench check
-made no note). The views of this layout were written but are not handed
+run failed. The views of this layout were written but are not handed
 off, and ``doc/pin_order.rst`` was not regenerated.
