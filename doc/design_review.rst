@@ -1053,8 +1053,11 @@ descriptors modelled. Those simulations are not in the tree.
      - receive path unit test case 11; the review's runs (E47)
    * - E55
      - The fix of E44 added one register and a few gates, and from that
-       netlist global placement turned the middle band over: the calendars
-       went to the west edge, the receive descriptors east. On that layout
+       netlist global placement turned the middle band over, back to release
+       1.1's arrangement: the calendars at the west edge, the receive
+       descriptors east, where the earlier layouts of release 2.0's RTL had
+       them the other way round. The clock balance cap chosen on those
+       left one row gate tap 0.38 ns later than in release 1.1. On that layout
        the clock report missed lane insertion (3.572 ns), half insertion
        (4.062 ns) and the SRAM to half skew (0.720 ns) at ss, two nets
        broke the slew limit at ss (0.92 and 0.79 ns against 0.75), and

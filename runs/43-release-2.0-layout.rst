@@ -101,14 +101,18 @@ nets, which that placement put against the die's west edge.
 The arrangement of the final RTL
 --------------------------------
 
-The trials above ran on the RTL of commit 04fcc00. The fix of design review
-E44 (commit 616318e) added one register and a few gates to rx_word, and from
-that netlist global placement found another arrangement of the middle band,
-close to a mirror image in x: the calendars moved from x = 1,606 to 2,324 um
-to the west edge (x = 13 to 571 um), the status sender from the west to x =
-839 to 1,328 um and the receive descriptors from x = 879 to 1,386 um to x =
-1,752 to 2,377 um. The placement is the same at 6 and 8 threads, so the
-netlist alone decides it. On that layout (commit f7fd352, run 44) the
+The trials above ran on the RTL of commit 04fcc00, and the first layout of
+today, of release 1.2's RTL folded in (a191423), had the same arrangement of
+the middle band: the calendars east of the middle (x = 1,606 to 2,324 um),
+the receive descriptors at x = 879 to 1,386 um and the status sender at the
+west edge. The fix of design review E44 (commit 616318e) added one register
+and a few gates to rx_word, and from that netlist global placement found the
+arrangement close to a mirror image in x: the calendars at the west edge (x
+= 13 to 571 um), the status sender at x = 839 to 1,328 um and the receive
+descriptors at x = 1,752 to 2,377 um. That is release 1.1's arrangement
+(run 41's rebuild of it puts the calendars at x = 22 to 516 um and the
+receive descriptors at x = 1,878 to 2,365 um). The placement is the same at
+6 and 8 threads, so the netlist alone decides between the two. On that layout (commit f7fd352, run 44) the
 clock report missed three figures at ss with the cap of 3.80 ns:
 
 ::
@@ -121,7 +125,10 @@ The half maximum is the row gate tap left above the cap,
 ``clock_tap_half_band_3_gates`` with 917 row gates of the transmit
 descriptors, 4.201 ns at placement and 4.062 ns extracted: below the tap
 inverter two buf_16 stages took 0.43 ns each over long wires, and the leaf
-was an inv_2. The SRAM skew is that register against the earliest SRAM pin
+was an inv_2. In release 1.1 the same tap had 969 row gates over the same
+area, also five levels deep, and 3.825 ns at placement, so that the
+balance target there was another tap's 3.932 ns; why the tree of release
+2.0's netlist is 0.38 ns later was not traced. The SRAM skew is that register against the earliest SRAM pin
 (3.342 ns). The lane registers ended 0.07 ns after their placement target,
 where on the first arrangement they ended 0.07 ns before it.
 
@@ -151,9 +158,11 @@ as above, did not mend it and were not taken:
 A third idea, a repair of slew with a wide margin in the ECO stage on the
 routed design for the two slew misses of run 44, was written but not run.
 The band's arrangement is therefore not held by the floorplan, and a change
-of a few gates can turn it over; the next release needs the band's units
-held in place (the regions of runs 24 and 25 did that for some units) before
-the clock trunk is tuned again.
+of a few gates can turn it over. The cap of 3.80 ns was chosen on the other
+arrangement; on release 1.1's arrangement it leaves the slow row gate tap
+above the limit. The next release needs the band's units held in place (the
+regions of runs 24 and 25 did that for some units), or a trunk that meets
+the targets on both arrangements, before the clock trunk is tuned again.
 
 Not checked in the trials: DRC and LVS decks, equivalence, the testbench on
 the netlist, power and drop. The sign-off of release 2.0 (run 44) makes

@@ -25,15 +25,16 @@ Failures
 
 - electrical: two pins over the slew limit at ss in both modes,
   ``eco_scan_in_delay27324/A`` 0.921 ns and ``load_slew26937/X`` 0.788 ns
-  against 0.75 ns, on long nets beside the transmit calendar, which this
-  placement put at the west edge (design review E55).
+  against 0.75 ns, on long nets beside the transmit calendar at the west
+  edge, where this placement, like release 1.1's, put the calendars (design
+  review E55).
 - clock report at ss (tt and ff pass): clk_lane insertion 3.572 ns (limit
   3.5), clk_half insertion 4.062 ns (4.0) and the SRAM clock pins to clk_half
   registers skew 0.720 ns (0.6). Run 43 traces them to the row gate tap that
   the balance cap leaves late on this arrangement.
 - views check: ``doc/pin_order.rst`` differs from the DEF. The pins keep
   their order, but the flow places them from the cells they connect, so
-  the west pins moved by up to 10.9 um with the turned-over band. The pin
+  the west pins moved by up to 10.9 um against release 1.2's table. The pin
   positions of the frozen outline are not held by the flow.
 
 Passed: lock, design, size, structure, crossings, bench (17 of 17),
