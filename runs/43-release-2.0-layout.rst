@@ -128,7 +128,11 @@ inverter two buf_16 stages took 0.43 ns each over long wires, and the leaf
 was an inv_2. In release 1.1 the same tap had 969 row gates over the same
 area, also five levels deep, and 3.825 ns at placement, so that the
 balance target there was another tap's 3.932 ns; why the tree of release
-2.0's netlist is 0.38 ns later was not traced. The SRAM skew is that register against the earliest SRAM pin
+2.0's netlist is 0.38 ns later was not traced to the end. The tree
+builder's choices differ: release 1.1's tree under that tap has clkinv_16
+and inv_12 at its upper levels and mostly inv_4, inv_6 and clkinv_2 ahead
+of the gates, while release 2.0's has buf_8 to buf_16 at its two upper
+levels and 197 inv_1 and 147 inv_2 of its 394 drivers ahead of the gates. The SRAM skew is that register against the earliest SRAM pin
 (3.342 ns). The lane registers ended 0.07 ns after their placement target,
 where on the first arrangement they ended 0.07 ns before it.
 
