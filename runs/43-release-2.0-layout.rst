@@ -136,8 +136,8 @@ levels and 197 inv_1 and 147 inv_2 of its 394 drivers ahead of the gates. The SR
 (3.342 ns). The lane registers ended 0.07 ns after their placement target,
 where on the first arrangement they ended 0.07 ns before it.
 
-Two trials on that placement, each with the parasitics and the clock report
-as above, did not mend it and were not taken:
+Three trials on that placement, two with the parasitics and the clock
+report as above, did not mend it and were not taken:
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,11 @@ as above, did not mend it and were not taken:
      - the outlier tap became three, one of them still at 4.13 ns at
        placement, and the extra loads on the middle inverters made every
        tree later
+   * - the 568 tree inverters of inv_1 and inv_2 taken to inv_4 before the
+       balance (commit 43695d0 with that change, not committed)
+     - not measured
+     - the late tap's estimate rose from 4.201 to 4.254 ns, so the leaves
+       are not what makes it late; stopped after the tree
    * - a suggested region for the two calendars at 0.50 to 0.74 of the core
        width, where the first arrangement had them
      - not measured
