@@ -1391,12 +1391,29 @@ module rx_path_tb;
     return a.data == b.data && a.header == b.header;
   endfunction
 
+  // Compare the captured words of every channel with the reference, then clear it
+  task automatic compare_captured(input string part);
+    client_word_t got [$];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      got = captured.find(word) with (word.header[13:6] == 8'(channel));
+      if (got.size() != expected[channel].size())
+        fail($sformatf("%s: channel %0d got %0d words, expected %0d", part, channel, got.size(),
+                       expected[channel].size()));
+      foreach (got[i])
+        if (i < expected[channel].size() && !same_word(got[i], expected[channel][i]))
+          fail($sformatf("%s: channel %0d word %0d has header %h data %h, expected header %h data %h", part,
+                         channel, i, got[i].header, got[i].data, expected[channel][i].header,
+                         expected[channel][i].data));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
+    expected_total = 0;
+  endtask
+
   task automatic zero_word_run(input int pairs, input int pair_word, input int phase);
     string        part;
     int           good_channel;
     client_word_t good_words [$];
     client_word_t open_words [$];
-    client_word_t got [$];
     int           on_channel [256];
     string        elsewhere;
     int           errors_before;
@@ -1447,19 +1464,7 @@ module rx_path_tb;
       if (on_channel[channel] == 0 || channel == good_channel || channel == ZERO_OPEN_CHANNEL) continue;
       elsewhere = {elsewhere, $sformatf(", %0d on channel %0d", on_channel[channel], channel)};
     end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      got = captured.find(word) with (word.header[13:6] == 8'(channel));
-      if (got.size() != expected[channel].size())
-        fail($sformatf("%s: channel %0d got %0d words, expected %0d", part, channel, got.size(),
-                       expected[channel].size()));
-      foreach (got[i])
-        if (i < expected[channel].size() && !same_word(got[i], expected[channel][i]))
-          fail($sformatf("%s: channel %0d word %0d has header %h data %h, expected header %h data %h", part,
-                         channel, i, got[i].header, got[i].data, expected[channel][i].header,
-                         expected[channel][i].data));
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
-    expected_total = 0;
+    compare_captured(part);
 
     // Count each zero-word burst once, as a spacing error and as nothing else
     check_count({part, ": spacing events"}, spacing_events, pairs);
@@ -1695,7 +1700,6 @@ module rx_path_tb;
 
   task automatic held_close_run(input int pairs, input int pair_word, input int phase);
     string        part;
-    client_word_t got [$];
     int           timeout;
     real          latency;
     bit           measured;
@@ -1738,19 +1742,7 @@ module rx_path_tb;
 
     // Compare every channel word by word with the reference
     check_count({part, ": words of the good packet in the reference"}, expected[LATENCY_CHANNEL].size(), 2);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      got = captured.find(word) with (word.header[13:6] == 8'(channel));
-      if (got.size() != expected[channel].size())
-        fail($sformatf("%s: channel %0d got %0d words, expected %0d", part, channel, got.size(),
-                       expected[channel].size()));
-      foreach (got[i])
-        if (i < expected[channel].size() && !same_word(got[i], expected[channel][i]))
-          fail($sformatf("%s: channel %0d word %0d has header %h data %h, expected header %h data %h", part,
-                         channel, i, got[i].header, got[i].data, expected[channel][i].header,
-                         expected[channel][i].data));
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) expected[channel] = {};
-    expected_total = 0;
+    compare_captured(part);
     check_count({part, ": spacing events"}, spacing_events, pairs);
     check_count({part, ": FIFO overflow events"}, overflow_events, 0);
 
