@@ -126,8 +126,10 @@ only while it fits:
   after it. A word that does not take a block always fits.
 - Subtract from the channel's last report every block that you started on
   that channel at the clk_half edge at which you sampled the report, at the
-  two edges before it, and at every edge since. After a word with sop on a
-  channel whose packet was still open, subtract one edge more.
+  two edges before it, and at every edge since. For each word with sop on a
+  channel whose packet was still open and had filled half a block, subtract
+  one edge more, in every report that you sample until an edge at which
+  client_tx_ready is high and you offer no word.
 - Start a block only while that difference is at least 1.
 
 A channel whose region stays full, because the far end gives it no credit,
@@ -245,8 +247,9 @@ Register ring
 The ring frame, node number and registers are in the section Register ring
 of the kotka-spi4 interface document. This block is node 0. Send one request
 for node 0 at a time, and wait for its response before the next one. Frames
-for other nodes pass through with one clk_ring cycle of delay, also while the
-node is answering. A response with status 01 means that the lane, half and
+for other nodes pass through with one clk_ring cycle of delay while the node
+is not answering. Bytes that arrive while the node is answering leave after
+the response, in order and unchanged. A response with status 01 means that the lane, half and
 qtr domains were in reset and nothing was written.
 
 Pin order

@@ -328,7 +328,8 @@ whole frames otherwise, starting a new frame after the last byte of the
 previous one. The frames that a block sends do not depend on its own status
 sync.
 
-A status byte goes in the first marker that rule B allows, with one
+A status byte goes in the first marker that rule B allows once the status
+engine has presented it, which is at most one clk_qtr cycle later, with one
 exception. Once the block has sent no payload pair for 31 lane cycles, a
 frame byte in the marker of an idle pair is sent only after a marker has
 been received from the far end since the last status byte, or 17 lane cycles
@@ -545,8 +546,11 @@ used as they come, without waiting for a whole turn.
 A word with sop on a channel whose packet is still open ends that packet.
 If the open packet has filled half a block, the block is closed as an
 aborted end (eops 01 on the line) and the word is written one edge later,
-which holds client_tx_ready low for one edge and delays the count of every
-later word by one edge, so the framer must then subtract one edge more.
+which holds client_tx_ready low for one edge if a word is taken at the next
+edge, and delays the count of every later word by one edge. The framer must
+then subtract one edge more for each such word, in every report that it
+samples until an edge at which client_tx_ready is high and no word is
+offered.
 Otherwise the packet's blocks go out without an end, and the far end ends
 it with err when the new packet's first burst arrives.
 
@@ -577,7 +581,8 @@ word of a packet carries eop, vbytes and err.
 
 Within one channel, words leave in the order they arrived. Among channels the
 order is free: any channel with a word to send may go next, and each channel
-gets a turn within CHANNELS words when the framer keeps client_rx_ready high.
+gets a turn within CHANNELS words when the framer keeps client_rx_ready high,
+counted from the fourth word after client_rx_ready rises.
 
 Errors
 ~~~~~~
@@ -592,7 +597,7 @@ Errors
      - the next control word is taken as failing DIP-4
      - CODE_ERRORS, DISP_ERRORS
    * - control word fails DIP-4
-     - the packet of the previous burst, if still open, ends with err on its last stored word. The burst after the control word is dropped. Every other open packet gets err at its end
+     - the packet of the previous burst, if still open, ends with err on its last stored word. The burst after the control word is dropped and counts in no counter of its own. Every other open packet gets err at its end
      - DIP4_ERRORS
    * - channel of CHANNELS or more
      - the burst is dropped
@@ -610,13 +615,13 @@ Errors
      - the burst is dropped whole. It opens nothing and leaves every packet as it was, also one open on its own channel. The close of the control word that ends it is ignored
      - SPACING_ERRORS
    * - burst of over 32 words, or a non-end burst of part of a block
-     - the packet gets err at its end. Words over 32 are dropped
+     - the packet gets err at its end. Words over 32 are dropped. If a burst of over 32 words ends its packet with eops 11, vbytes of the packet's last word is free
      - SPACING_ERRORS
    * - receive overflow after breaks of rule A
      - the burst in progress ends with err, every other open packet gets err at its end, and payload is dropped until the next burst opens
      - SPACING_ERRORS
    * - status byte comes while the status FIFO is full
-     - the byte is dropped, which breaks the frame
+     - the byte is dropped, which breaks the frame. Each break of rule B leaves one byte more in the four-byte status FIFO for as long as status bytes keep arriving every 4 lane cycles, and a byte that finds the FIFO full is dropped
      - SPACING_ERRORS
 
 A packet that has to end with err but has no stored word left ends with an
@@ -663,7 +668,9 @@ An eop stated there is therefore lost, and the packet of that channel, if one
 is open, stays open and ends with err at its next sop (RX_MISSING_EOP). If
 the control word fails DIP-4, the zero-word burst is still dropped and
 counted, and the failure marks every open packet as the DIP-4 row says. A
-zero-word burst cut off by a lock loss is dropped without a count.
+zero-word burst cut off by a lock loss is dropped without a count. A burst
+dropped after a control word that fails DIP-4 counts in no counter of its
+own, whatever its length.
 
 Any number of zero-word bursts back to back behave as that many alone. Each
 takes two words, half a clk_half cycle, and the receiver keeps up with them,
@@ -717,13 +724,14 @@ allowed between bytes.
      - data, most significant byte first
 
 The node of this block is node 0. A frame whose node is not 0, or whose
-response bit is set, is passed to ring_out one cycle later, unchanged. A
-request for node 0 is taken off the ring and answered with a response frame
-of the same layout, with the response bit set, the status, and the read data
-(the write data for a write). The ring master must wait for the response
-before it sends the next request for node 0. A frame for another node that
-arrives while the node is answering is still passed on. The response bytes
-leave on consecutive clk_ring cycles.
+response bit is set, is passed to ring_out one cycle later, unchanged, while
+the node is not answering. A request for node 0 is taken off the ring and
+answered with a response frame of the same layout, with the response bit
+set, the status, and the read data (the write data for a write). The ring
+master must wait for the response before it sends the next request for node
+0. The response bytes leave on consecutive clk_ring cycles. Bytes of other
+frames that arrive while the node is answering are not lost: they leave after
+the response, in order and unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -736,6 +744,8 @@ leave on consecutive clk_ring cycles.
      - the lane, half and qtr domains are in reset, or entered reset before the access finished. Nothing was written
    * - 10
      - no register at this address. Nothing was written
+
+A write to ID or STATE is answered with 00 and changes nothing.
 
 While ring_rst_n is low the node takes nothing and ring_out_valid is low. A
 request in progress is lost without a response.
@@ -778,7 +788,7 @@ saturating, and a write of any value clears them.
      - SYNC
      - RW
      - 0x00000424
-     - bits 3:0 DIP2_LOSE, bits 7:4 DIP2_REGAIN, bits 11:8 DIP4_LIMIT
+     - bits 3:0 DIP2_LOSE, bits 7:4 DIP2_REGAIN, bits 11:8 DIP4_LIMIT. A DIP2_LOSE or DIP2_REGAIN of 0 acts as 1
    * - 0x0005
      - STATE
      - R
@@ -803,7 +813,7 @@ saturating, and a write of any value clears them.
      - SPACING_ERRORS
      - R, W clears
      - 0
-     - breaks of rule A or B, zero-word, long and partial non-end bursts, entries lost to a receive or status overflow
+     - breaks of rule A or B, zero-word, long and partial non-end bursts, entries lost to a receive or status overflow. A burst dropped after a control word that fails DIP-4 counts in no counter of its own
    * - 0x0014
      - RX_BAD_CHANNEL
      - R, W clears
@@ -864,9 +874,12 @@ Receiver lock
 
 Each lane aligns its symbol boundary on every K28.5 it finds. The deskew gains
 lock on the first alignment cycle whose four K28.5 symbols arrive within 4
-lane cycles of each other, and from then on it delivers the lanes aligned. It
-loses lock when the next alignment cycle is not found 1,024 cycles after the
-last one, with all four lanes aligned, and counts LOCK_LOSSES. Without lock
+lane cycles of each other, and from then on it delivers the lanes aligned.
+If that alignment cycle falls between a marker and its control word, the
+control word after it is taken as a payload word, so the next control word
+fails DIP-4 and counts in DIP4_ERRORS. The deskew loses lock when the next
+alignment cycle is not found 1,024 cycles after the last one, with all four
+lanes aligned, and counts LOCK_LOSSES. Without lock
 the receiver stores nothing and the block sends framing only. A burst in
 progress when lock is lost ends as if a DIP-4 error had happened.
 
@@ -889,6 +902,8 @@ offered at the first clk_half edge after client_tx_ready rises is taken.
 ring_rst_n resets the ring node alone. Its release is synchronized to
 clk_ring by two flops, so the node takes ring bytes from the third rising
 edge of clk_ring after ring_rst_n rises, and ignores bytes before it. The
+later bytes of a frame whose start byte came before that edge are passed to
+ring_out one cycle later, unchanged and without ring_out_start. The
 data path, credits, buffers and registers carry on. An access that the node
 had already handed to the register side may still complete there, but no
 response is sent. The first request that starts from that third edge on is
