@@ -89,6 +89,8 @@ export CAP_MARGIN = 20
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# The released layout's pin table holds every signal pin in place.
+export PIN_POSITIONS = $(PROJECT_DIR)/doc/pin_order.rst
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # The regions guide global placement only and are released after it, because

@@ -29,6 +29,27 @@ proc ports {patterns} {
   return [lsort -dictionary $names]
 }
 
+# Hold the frozen pin positions
+# The pin table of the released layout gives each signal pin's edge, layer and
+# centre. Pins placed here are fixed, so the pin placer keeps them, and the
+# regions below place only pins that the table does not name.
+set pin_sizes [dict create met2 {0.14 0.485} met3 {0.8 0.3}]
+set held 0
+if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
+  set table [open $::env(PIN_POSITIONS)]
+  while {[gets $table line] >= 0} {
+    if {![regexp {^\s+"(west|east|north|south)", \d+, "([^"]+)", "\w+", "(met\d)", ([0-9.]+), ([0-9.]+)$} \
+            $line -> edge name layer x y]} continue
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer]
+    incr held
+  }
+  close $table
+  if {$held == 0} {
+    error "Pins: no pin position read from $::env(PIN_POSITIONS)"
+  }
+  puts "Pins: $held pins held at the positions of $::env(PIN_POSITIONS)"
+}
+
 # SERDES on the west edge, facing the middle band
 set_io_pin_constraint -pin_names [ports serdes_rx_symbols*] -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [ports serdes_tx_symbols*] -region left:$band_bottom-$band_top

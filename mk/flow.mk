@@ -15,8 +15,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 SRAM_SOURCE_LEF = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
 SRAM_SOURCE_LIB = $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,clock_roots.tcl floorplan.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl fastroute.tcl)
-PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,global_place.tcl groups.tcl release_groups.tcl scan_stitch.tcl pins.tcl padding.tcl)
+FLOORPLAN_SCRIPTS = flow/config.mk doc/pin_order.rst $(addprefix flow/,clock_roots.tcl floorplan.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl fastroute.tcl)
+PLACE_SCRIPTS = flow/config.mk doc/pin_order.rst $(addprefix flow/,global_place.tcl groups.tcl release_groups.tcl scan_stitch.tcl pins.tcl padding.tcl)
 
 .PHONY: synth floorplan place check-floorplan
 
