@@ -28,16 +28,16 @@ export CLOCK_GATE_CLUSTER_SIZE = 8
 export CLOCK_GATE_CLUSTER_SPAN = 90
 # Early taps and tree leaves get clkbuf_16 of about 0.35 ns at ss ahead of
 # them, and then leaves still more than 0.2 ns early get one more in each of
-# three passes. The lane registers aim 0.3 ns ahead of the divided ones.
+# three passes. The lane registers aim 0.15 ns ahead of the divided ones.
 export CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BALANCE_STEP = 0.35
-export CLOCK_LANE_LEAD = 0.30
-# The divided registers aim no later than this at placement. Run 43 found
-# one row gate tap estimated at 4.12 ns, which set the target of every tap
-# while its extracted registers were not the latest, and the lane registers
-# reached 3.70 ns at ss. Release 1.1 balanced to 3.85 ns and extracted 3.49
-# ns on the lane.
-export CLOCK_BALANCE_LIMIT = 3.80
+export CLOCK_LANE_LEAD = 0.15
+# The divided registers aim no later than this at placement. With the taps
+# split by register count, the row gate trees' leaves extract about 0.25 ns
+# later than their placement estimate and the lane leaves about as estimated,
+# so the cap sits 0.35 ns under the clk_half limit and the lead leaves the
+# lane 0.05 ns under its limit (run 46).
+export CLOCK_BALANCE_LIMIT = 3.65
 export CLOCK_LEAF_WINDOW = 0.20
 export CLOCK_LEAF_PASSES = 3
 # Clock nets longer than 400 um get twice the width and spacing.

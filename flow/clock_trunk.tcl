@@ -143,6 +143,21 @@ proc sink_kind {iterm} {
   return registers
 }
 
+# Count the registers that a sink clocks
+proc sink_weight {iterm} {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set weight 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr weight
+    }
+  }
+  return [expr {max(1, $weight)}]
+}
+
 # Build the trunk of one gate
 # Every sink is reached through a stem buffer beside the gate and two
 # inverters, one in the middle of each CLOCK_MIDDLE_TAPS taps of its region
@@ -161,7 +176,7 @@ proc build_trunk {gate domain} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend sinks [region_of $y] [list $x $y $iterm [sink_kind $iterm]]
+    dict lappend sinks [region_of $y] [list $x $y $iterm [sink_kind $iterm] [sink_weight $iterm]]
   }
 
   set tap_nets {}
@@ -170,13 +185,23 @@ proc build_trunk {gate domain} {
     set count [llength $members]
     set taps [expr {min($::env(CLOCK_TAPS), max(1, ($count + $::env(CLOCK_TAP_SINKS) - 1) / $::env(CLOCK_TAP_SINKS)))}]
 
-    # Split the region into taps of equal sink count from west to east
-    set groups {}
-    for {set tap 0} {$tap < $taps} {incr tap} {
-      set first [expr {$tap * $count / $taps}]
-      set last [expr {($tap + 1) * $count / $taps - 1}]
-      lappend groups [lrange $members $first $last]
+    # Split the region into taps of equal register count from west to east
+    # A row gate counts for the registers behind it. Counted as one sink, the
+    # gates of the dense transmit descriptors gave one tap nearly twice the
+    # registers of the next and its tree was the latest of clk_half (run 44).
+    set total 0
+    foreach member $members {
+      incr total [lindex $member 4]
     }
+    set groups [lrepeat $taps {}]
+    set before 0
+    foreach member $members {
+      set tap [expr {min($taps - 1, $before * $taps / $total)}]
+      lset groups $tap [concat [lindex $groups $tap] [list $member]]
+      incr before [lindex $member 4]
+    }
+    set groups [lmap group $groups { if {[llength $group] == 0} continue; set group }]
+    set taps [llength $groups]
     set tap_points [lmap group $groups { centroid $group }]
 
     # Stems beside the gate, each to the middle of two taps

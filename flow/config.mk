@@ -165,5 +165,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 # ECO on the routed design
 export ECO_SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_2
 export ECO_SCAN_IN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+# A scan input net longer than this, in um, gets a buffer halfway
+export ECO_SCAN_IN_SPAN = 600
+export ECO_SCAN_IN_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
   sky130_fd_sc_hd__fill_8

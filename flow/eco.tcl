@@ -40,6 +40,7 @@ puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before the SRAM clock pins"
 # repair after the tree sees only placement estimates. A delay cell before
 # each first flop costs nothing against the 40 ns shift period.
 proc buffered_loads {net} {
+  lappend ::scan_in_nets $net
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -59,10 +60,50 @@ proc buffered_loads {net} {
   return $loads
 }
 
+set ::scan_in_nets {}
 set scan_in_loads {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*} [$bterm getName]]} continue
   lappend scan_in_loads {*}[buffered_loads [$bterm getNet]]
+}
+
+# Split long scan input wires halfway
+# A chain's first flop can lie over a millimetre from its scan_in pin. The
+# flow's repairs do not see the slew of these nets, since the scan inputs
+# arrive in no mode that they time, and extracted one reached 0.92 ns at ss
+# (run 44). Each wire from a driver to a load further than ECO_SCAN_IN_SPAN
+# gets a buffer halfway, on every net from the pin to the first flop.
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_centre [[$iterm getInst] getBBox]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [pin_centre [$bterm getBBox]]
+  }
+  error "[$net getName] has no driver"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net $::scan_in_nets {
+  lappend touched [$net getName]
+  lassign [driver_centre $net] x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [pin_centre [[$iterm getInst] getBBox]] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) <= $::env(ECO_SCAN_IN_SPAN) * $dbu} continue
+    insert_buffer -buffer_cell $::env(ECO_SCAN_IN_BUFFER) \
+      -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name eco_scan_in_buffer -net_name eco_scan_in_buffer
+    incr split
+  }
 }
 foreach iterm $scan_in_loads {
   lappend touched [[$iterm getNet] getName]
@@ -70,7 +111,7 @@ foreach iterm $scan_in_loads {
     -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
     -buffer_name eco_scan_in_delay -net_name eco_scan_in_delay
 }
-puts "ECO: [llength $scan_in_loads] $::env(ECO_SCAN_IN_DELAY_CELL) before the first scan flops"
+puts "ECO: [llength $scan_in_loads] $::env(ECO_SCAN_IN_DELAY_CELL) before the first scan flops, $split long scan input wires split by a $::env(ECO_SCAN_IN_BUFFER)"
 
 # Legalize and reroute what changed
 source $::env(FLOW_DIR)/padding.tcl
