@@ -10,6 +10,7 @@ BLOCKS = 512 // CHANNELS
 BLOCK_WORDS = 8
 MAX_BURST_WORDS = 32
 ERROR_GROUP_WORDS = 7
+PORT_WORDS = 3
 ALIGN_PERIOD = 1024
 SLOTS = 128
 FRAME_BYTES = 33
@@ -624,7 +625,7 @@ def parse_symbols(symbol_cycles, start_rd=(-1, -1, -1, -1)):
 
 class RxWord:
     __slots__ = ("channel", "sop", "eop", "vbytes", "err", "data", "check_data",
-                 "check_vbytes", "error_word", "merge", "optional")
+                 "check_vbytes", "error_word", "merge", "optional", "block_end", "read")
 
     def __init__(self, channel, sop, data):
         self.channel = channel
@@ -638,6 +639,8 @@ class RxWord:
         self.error_word = False
         self.merge = False
         self.optional = False
+        self.block_end = False
+        self.read = False
 
     def header(self):
         return (self.channel << 6) | (self.sop << 5) | (self.eop << 4) | (self.vbytes << 1) | self.err
@@ -648,11 +651,10 @@ class Receiver:
 
     With drain set, the client takes words as fast as they are released, so
     a region never fills. Without it nothing leaves, but the client RX port
-    may already have read up to read_ahead blocks, which are free again. The
-    words of the blocks stored beyond BLOCKS are therefore optional."""
+    reads the first PORT_WORDS words released after the client held off into
+    its output stage, and the blocks that they end are free again."""
 
-    def __init__(self, channels=CHANNELS, dip4_limit=4, read_ahead=2):
-        self.read_ahead = read_ahead
+    def __init__(self, channels=CHANNELS, dip4_limit=4):
         self.channels = channels
         self.dip4_limit = dip4_limit
         self.counters = {name: 0 for name in COUNTERS}
@@ -667,6 +669,7 @@ class Receiver:
         self.group_words = [0] * 256
         self.block_after_group = [False] * 256
         self.drain = True
+        self.port_words = 0
         self.burst = None
         self.acc = 0
         self.tainted = False
@@ -681,10 +684,16 @@ class Receiver:
             self.used_blocks = [0] * 256
             self.error_groups = [0] * 256
             self.group_words = [0] * 256
+        if self.drain and not drain:
+            self.port_words = 0
         self.drain = drain
 
     # buffer side
     def _deliver(self, word):
+        word.read = self.drain or self.port_words < PORT_WORDS
+        if not self.drain and word.read:
+            self.port_words += 1
+            self.used_blocks[word.channel] -= int(word.block_end)
         self.output.append(word)
         self.packet_words[word.channel] += 1
         self.last_word[word.channel] = word
@@ -696,7 +705,10 @@ class Receiver:
         self.last_word[channel] = None
 
     def _error_end(self, channel, burst):
-        """End the open packet of a channel with err, by an error word if nothing is held."""
+        """End the open packet of a channel with err on its last stored word, or by an error word
+        once that word has been read for the port. While the client takes words, the word may or
+        may not have been read, so both ends are expected."""
+        last = self.last_word[channel]
         if burst is not None and burst["channel"] == channel and burst["held"] is not None:
             word = burst["held"]
             burst["held"] = None
@@ -704,7 +716,13 @@ class Receiver:
             word.err = 1
             word.check_vbytes = False
             word.merge = True
+            word.block_end = True
             self._deliver(word)
+        elif last is not None and not last.read:
+            last.eop = 1
+            last.err = 1
+            last.vbytes = 0
+            last.check_vbytes = True
         else:
             if not self._join_group(channel):
                 self._finish_packet(channel)
@@ -738,7 +756,7 @@ class Receiver:
             return
         channel = burst["channel"]
         if burst["stored"] % 2 == 0 and not self.drain:
-            if self.used_blocks[channel] >= BLOCKS + self.read_ahead or self.error_groups[channel] >= 2:
+            if self.used_blocks[channel] >= BLOCKS or self.error_groups[channel] >= 2:
                 burst["cut"] = True
                 self.sticky[channel] = True
                 self.counters["RX_REGION_FULL"] += 1
@@ -747,10 +765,10 @@ class Receiver:
             self.block_after_group[channel] = True
         first = burst["sop"] and burst["stored"] == 0
         word = RxWord(channel, 1 if first else 0, data)
-        word.optional = not self.drain and self.used_blocks[channel] > BLOCKS
         word.vbytes = byte_count & 7
         word.check_data = known and byte_count == 8
         if burst["held"] is not None:
+            burst["held"].block_end = burst["stored"] % 2 == 0
             self._deliver(burst["held"])
         burst["held"] = word
         burst["stored"] += 1
@@ -793,6 +811,7 @@ class Receiver:
             burst["held"] = None
             if burst["cut"]:
                 self.sticky[channel] = True
+            word.block_end = True
             word.eop = 1
             word.err = 1 if self.sticky[channel] else 0
             if word.err:
@@ -810,6 +829,7 @@ class Receiver:
                 self.counters["SPACING_ERRORS"] += 1
                 self.sticky[channel] = True
             if burst["held"] is not None:
+                burst["held"].block_end = True
                 self._deliver(burst["held"])
 
     def _open(self, channel, sop):

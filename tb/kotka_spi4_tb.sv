@@ -3204,6 +3204,7 @@ module kotka_spi4_tb;
       "dip4": run_directed("dip4");
       "dip4_burst": run_directed("dip4_burst");
       "errors": run_directed("errors");
+      "rx_missing_eop": run_directed("rx_missing_eop");
       "status_phase": run_status_phase();
       "packets": run_packets();
       "credit": begin

@@ -32,11 +32,12 @@ CLEAR_CYCLE = 1100
 LATENCY_CHANNEL = 20
 CONTENT_CYCLE = 2700
 
-# Channels of the errors case with the packets that each cuts after its groups form. A second
-# group takes the open packet's error word and one for every cut packet, a first group behind a
-# full region one for the packet that filled it and one for every cut packet.
+# Channels of the errors case with the packets that each sends after two packets that lose their
+# ends, or after the packet that fills its region. A lost end lands on the last stored word while
+# the client holds off, so only packets cut by a full region make error words, one each, and the
+# last channel's group is full.
 SECOND_GROUPS = ((22, 2), (23, 4), (17, 8))
-FIRST_GROUPS = ((13, 2), (14, 4), (15, 7))
+FIRST_GROUPS = ((13, 3), (14, 5), (15, 8))
 
 # DIP-4 limit of the dip4 case, its largest value
 DIP4_LIMIT = 15
@@ -625,7 +626,7 @@ def case_errors():
     writer.burst(20, 1, packet_bytes(generator, 30), end=True)
     writer.idle(40)
 
-    # two groups of error words on one channel while the client holds off
+    # two packets that lose their ends to the next sop on one channel while the client holds off
     writer.ready = 0
     writer.idle(40)
     writer.burst(21, 1, packet_bytes(generator, 64))
@@ -639,7 +640,7 @@ def case_errors():
     writer.burst(21, 1, packet_bytes(generator, 40), end=True)
     writer.idle(40)
 
-    # second groups of 3, 5 and 7 error words, the last with two packets that show nothing
+    # two lost ends on each channel, then 2, 4 and 8 packets that must be stored whole
     writer.ready = 0
     writer.idle(40)
     for channel, cut in SECOND_GROUPS:
@@ -691,17 +692,17 @@ def grant_once(writer, slots):
     writer.grant_cycle = len(writer.cycles)
 
 
-# The client takes one word a clk_half cycle, so the 14 words of each channel's groups section
-# leave in about 900 lane cycles. Until then a channel whose second group waits cuts new packets.
+# The client takes one word a clk_half cycle, so the 12 words of each channel's section leave in
+# about 800 lane cycles.
 GROUPS_DRAIN_CYCLES = 1000
 
 
 def every_channel_groups(writer, generator):
-    """A first group of one error word and a second group of three on every channel.
+    """Two lost ends on every channel, each on the packet's last stored word.
 
     The client holds off while a 4-block packet loses its end to a 1-block packet, which loses
-    its end to a packet that is cut, and a second cut packet follows. Each channel then receives
-    a one-word packet, so that one error word too many or too few is a mismatch."""
+    its end to a one-word packet, and a second one-word packet follows. Each channel then
+    receives a one-word packet, so that an error word too many is a mismatch."""
     writer.ready = 0
     writer.idle(40)
     for channel in range(model.CHANNELS):
@@ -714,6 +715,61 @@ def every_channel_groups(writer, generator):
     writer.idle(GROUPS_DRAIN_CYCLES)
     for channel in range(model.CHANNELS):
         writer.burst(channel, 1, packet_bytes(generator, 8), end=True)
+
+
+# Channels of the rx_missing_eop case, the second with a failing idle pair after the first packet's burst
+MISSING_EOP_CHANNELS = (7, 9)
+
+
+def missing_eop_packets(writer, generator, channel, failing):
+    """Two packets that lose their eop to the next sop, each followed by a good packet, while the client holds off.
+
+    The first packet's 64 bytes fill four blocks, so that its last word is still stored when the
+    next sop comes, and the second's 16 bytes fill one block behind a stored good packet."""
+    writer.ready = 0
+    writer.idle(40)
+    writer.burst(channel, 1, packet_bytes(generator, 64))
+    writer.idle(1)
+    if failing:
+        writer.pair(0, 0, 0, corrupt=lambda word: word ^ 0x0001)
+    writer.burst(channel, 1, packet_bytes(generator, 8), end=True)
+    writer.idle(1)
+    writer.burst(channel, 1, packet_bytes(generator, 16))
+    writer.idle(1)
+    writer.burst(channel, 1, packet_bytes(generator, 8), end=True)
+    writer.idle(1)
+    writer.idle(100)
+    writer.ready = 1
+    writer.idle(200)
+
+
+def case_rx_missing_eop():
+    """Packets ended by a missing eop while their last word is still stored, and good packets after them."""
+    generator = random.Random(16)
+    writer = model.LineWriter(seed=16)
+    preamble(writer, [credit_pattern()])
+    for channel, failing in zip(MISSING_EOP_CHANNELS, (False, True)):
+        missing_eop_packets(writer, generator, channel, failing)
+    writer.finish(tail=200)
+    case = Case("rx_missing_eop", writer)
+    case.lanes((0, 2, 1, 3), (1, 0, 4, 2))
+    receiver = case.run_model()
+    counters = {name: value for name, value in receiver.counters.items() if value}
+    assert counters == {"RX_MISSING_EOP": 4, "DIP4_ERRORS": 1}, counters
+    check_missing_eop_words(receiver)
+    case.expect_counters(receiver)
+    return case
+
+
+def check_missing_eop_words(receiver):
+    """Each packet that loses its eop ends on its own last word, and no word is an error word."""
+    for channel in MISSING_EOP_CHANNELS:
+        ends = [(word.sop, word.eop, word.err, word.vbytes, word.error_word)
+                for word in receiver.output if word.channel == channel]
+        first = [(1, 0, 0, 0, False)] + [(0, 0, 0, 0, False)] * 6 + [(0, 1, 1, 0, False)]
+        second = [(1, 0, 0, 0, False), (0, 1, 1, 0, False)]
+        good = [(1, 1, 0, 0, False)]
+        assert ends == first + good + second + good, (channel, ends)
 
 
 def codec_vectors(directory):
@@ -737,7 +793,7 @@ def codec_vectors(directory):
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else HERE
     codec_vectors(directory)
-    for build in (case_spacing, case_latency, case_dip4, case_dip4_burst, case_errors):
+    for build in (case_spacing, case_latency, case_dip4, case_dip4_burst, case_errors, case_rx_missing_eop):
         build().write(directory)
     return 0
 
