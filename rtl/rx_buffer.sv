@@ -54,6 +54,12 @@ module rx_buffer #(
     return block + 1'b1;
   endfunction
 
+  function automatic logic [POINTER_WIDTH-1:0] previous_block(input logic [POINTER_WIDTH-1:0] block);
+    if (block == '0)
+      return POINTER_WIDTH'(BLOCKS - 1);
+    return block - 1'b1;
+  endfunction
+
   function automatic logic [COUNT_WIDTH-1:0] add_words(input logic [COUNT_WIDTH-1:0] count,
                                                       input logic [1:0] words);
     logic [COUNT_WIDTH:0] sum;
@@ -203,10 +209,22 @@ module rx_buffer #(
   assign error_checked = error_now && !check_start;
   assign stored_checked = stored_now && !check_start;
 
+  // Find the packet's last stored word. It is the newest word of the
+  // channel, so it is still in the buffer, unread, while the region holds a
+  // block.
+  logic       word_left;
+  logic       missing_on_word;
+  logic [8:0] newest_row;
+
+  assign word_left = free_now != FREE_WIDTH'(BLOCKS);
+  assign missing_on_word = check_missing_eop && stored_now && word_left;
+  assign newest_row = row_of(write_index, previous_block(write_block_now));
+
   // Store the data word, starting a block where needed. A channel with two
   // groups of error words waiting takes no new block, because a block after
   // the second group would need a third. Its bursts are cut as if its region
   // were full.
+  logic                     make_missing;
   logic                     groups_full;
   logic                     store_try;
   logic                     region_full;
@@ -221,7 +239,7 @@ module rx_buffer #(
   logic [POINTER_WIDTH-1:0] block_after;
 
   assign store_try = head_valid && head_data_valid && keep && !cut;
-  assign groups_full = later_waiting_now || (check_missing_eop && errors_waiting_now && later_ahead_now);
+  assign groups_full = later_waiting_now || (make_missing && errors_waiting_now && later_ahead_now);
   assign region_full = store_try && !half_block && (free_now == '0 || groups_full);
   assign store = store_try && !region_full;
   assign allocate = store && !half_block;
@@ -239,7 +257,8 @@ module rx_buffer #(
   logic ends;
   logic end_on_word;
   logic end_error;
-  logic make_missing;
+  logic empty_on_word;
+  logic end_rewrite;
   logic make_empty;
   logic make_error;
   logic [1:0] make_words;
@@ -252,10 +271,18 @@ module rx_buffer #(
   assign end_error = head_close_error || error_data;
   assign dip4_fail = head_valid && head_dip4_fail;
 
+  // End a packet that has no word of this burst on its last stored word
+  // while that word is unread, else with an error word. A missing eop whose
+  // check meets the new burst's first store leaves the word as it is, and the
+  // read side ends it, because that store takes the descriptor port and its
+  // block starts with sop.
+  assign empty_on_word = ends && !pending_after && stored_checked && word_left;
+  assign end_rewrite = (missing_on_word && !store) || empty_on_word;
+
   // Make up to two error words, the packet that a missing eop ends first.
   // Only the first can lack sop.
-  assign make_missing = check_missing_eop;
-  assign make_empty = ends && !pending_after;
+  assign make_missing = check_missing_eop && !missing_on_word;
+  assign make_empty = ends && !pending_after && !empty_on_word;
   assign make_error = make_missing || make_empty;
   assign make_words = 2'(make_missing) + 2'(make_empty);
   assign make_error_sop = make_missing ? !stored_now : !stored_data;
@@ -265,11 +292,16 @@ module rx_buffer #(
   logic [8:0] descriptor_row;
   logic [6:0] descriptor_value;
 
-  assign descriptor_write = store || end_on_word;
-  assign descriptor_row = row_of(write_index, block_after);
+  logic [ROWS-1:0] first_word;
+  logic [ROWS-1:0] last_word;
+
+  assign descriptor_write = store || end_on_word || end_rewrite;
+  assign descriptor_row = end_rewrite ? newest_row : row_of(write_index, block_after);
 
   always_comb begin
     descriptor_value = {store_sop, 1'b0, pending_word_after, 3'd0, 1'b0};
+    if (end_rewrite)
+      descriptor_value = {first_word[newest_row], 1'b1, last_word[newest_row], 3'd0, 1'b1};
     if (end_on_word) begin
       descriptor_value[EOP] = 1'b1;
       descriptor_value[3:1] = head_close_eop ? head_close_vbytes : 3'd0;
@@ -340,8 +372,8 @@ module rx_buffer #(
 
   // Descriptors
   logic [8:0]      read_row_q;
+  logic [8:0]      next_row_q;
   logic [6:0]      descriptor;
-  logic [ROWS-1:0] last_word;
 
   rx_buffer_descriptors #(
     .ROWS(ROWS)
@@ -353,7 +385,8 @@ module rx_buffer #(
     .write_value (descriptor_value),
     .read_row    (read_row_q),
     .read_value  (descriptor),
-    .last_word   (last_word)
+    .last_word   (last_word),
+    .first_word  (first_word)
   );
 
   // Requests of the read side. A channel may send a word of its first error
@@ -363,6 +396,7 @@ module rx_buffer #(
   logic [CHANNELS-1:0] due;
   logic [CHANNELS-1:0] request;
   logic [CHANNELS-1:0] end_of_block;
+  logic [CHANNELS-1:0] next_used;
   logic [CHANNELS-1:0] grant;
   logic                any_request;
   logic                space;
@@ -380,6 +414,7 @@ module rx_buffer #(
       due[channel] = error_count[channel] != '0 && error_ahead[channel] == '0;
       request[channel] = due[channel] || (used && !pending_hit);
       end_of_block[channel] = read_word[channel] || !channel_last[read_block[channel]];
+      next_used[channel] = free_blocks[channel] < FREE_WIDTH'(BLOCKS - 1) || (write_select[channel] && allocate);
     end
   end
 
@@ -402,6 +437,7 @@ module rx_buffer #(
   logic                     read_word_select;
   logic                     granted_due;
   logic                     granted_error_sop;
+  logic                     granted_next_used;
   logic [8:0]               read_row;
   logic                     read_sram;
 
@@ -411,12 +447,14 @@ module rx_buffer #(
     read_word_select = 1'b0;
     granted_due = 1'b0;
     granted_error_sop = 1'b0;
+    granted_next_used = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       read_index = read_index | ({INDEX_WIDTH{grant[channel]}} & INDEX_WIDTH'(channel));
       read_block_select = read_block_select | ({POINTER_WIDTH{grant[channel]}} & read_block[channel]);
       read_word_select = read_word_select | (grant[channel] & read_word[channel]);
       granted_due = granted_due | (grant[channel] & due[channel]);
       granted_error_sop = granted_error_sop | (grant[channel] & error_sop[channel]);
+      granted_next_used = granted_next_used | (grant[channel] & next_used[channel]);
     end
   end
 
@@ -569,6 +607,7 @@ module rx_buffer #(
   logic [7:0]  read_channel_q;
   logic        read_error_q;
   logic        read_error_sop_q;
+  logic        read_next_used_q;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -587,20 +626,27 @@ module rx_buffer #(
     read_channel_q <= 8'(read_index);
     read_error_q <= granted_due;
     read_error_sop_q <= granted_error_sop;
+    read_next_used_q <= granted_next_used;
+    next_row_q <= row_of(read_index, next_block(read_block_select));
   end
 
-  // Header of the landing word
+  // Header of the landing word. The last word of a block without eop ends
+  // its packet with err when the next block of the channel is in use and
+  // starts with sop, which a missing eop leaves.
   logic        header_eop;
+  logic        missing_end;
   logic [13:0] land_header;
 
   assign header_eop = descriptor[EOP] && read_word_q == descriptor[LAST];
+  assign missing_end = !descriptor[EOP] && read_word_q == descriptor[LAST] && read_next_used_q
+                       && first_word[next_row_q];
 
   always_comb begin
     if (read_error_q)
       land_header = {read_channel_q, read_error_sop_q, 1'b1, 3'd0, 1'b1};
     else
-      land_header = {read_channel_q, descriptor[SOP] && !read_word_q, header_eop,
-                     header_eop ? descriptor[3:1] : 3'd0, header_eop && descriptor[ERR]};
+      land_header = {read_channel_q, descriptor[SOP] && !read_word_q, header_eop || missing_end,
+                     header_eop ? descriptor[3:1] : 3'd0, (header_eop && descriptor[ERR]) || missing_end};
   end
 
   // SRAM banks

@@ -10,7 +10,8 @@ module rx_buffer_descriptors #(
   input  logic [6:0]      write_value,
   input  logic [8:0]      read_row,
   output logic [6:0]      read_value,
-  output logic [ROWS-1:0] last_word
+  output logic [ROWS-1:0] last_word,
+  output logic [ROWS-1:0] first_word
 );
 
   localparam int GROUPS = (ROWS + 15) / 16;
@@ -47,6 +48,7 @@ module rx_buffer_descriptors #(
 
     assign rows[row] = value;
     assign last_word[row] = value[4];
+    assign first_word[row] = value[6];
   end
 
   // Read the row of the word in flight
