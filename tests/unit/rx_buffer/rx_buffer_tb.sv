@@ -143,6 +143,10 @@ module rx_buffer_tb;
   bit      burst_half_block;
   bit      pending_valid;
   word_t   pending;
+  bit      check_pending;
+  int      check_channel;
+  bit      check_stored;
+  entry_t  fifo_entries [$];
   int      expect_bad_channel;
   int      expect_region_full;
   int      expect_missing_sop;
@@ -175,6 +179,8 @@ module rx_buffer_tb;
     dropped_error_words = 0;
     burst_active = 0;
     pending_valid = 0;
+    check_pending = 0;
+    fifo_entries.delete();
     expect_bad_channel = 0;
     expect_region_full = 0;
     expect_missing_sop = 0;
@@ -229,7 +235,7 @@ module rx_buffer_tb;
     return size;
   endfunction
 
-  task automatic model_error_word(input int channel);
+  task automatic model_error_word(input int channel, input bit stored);
     word_t word;
     word_t words [$];
     unread_words(channel, words);
@@ -238,10 +244,27 @@ module rx_buffer_tb;
       return;
     end
     word.data = '0;
-    word.header = header_of(channel, !model_stored[channel], 1, 0, 1);
+    word.header = header_of(channel, !stored, 1, 0, 1);
     word.block_end = 0;
     word.error_word = 1;
     model_push(channel, word);
+  endtask
+
+  // End a packet whose burst holds no word on its last stored word while
+  // that word has not landed in the output registers, else with an error word
+  task automatic model_end(input int channel, input bit stored);
+    word_t words [$];
+    unread_words(channel, words);
+    if (stored && words.size() > 0) begin
+      for (int index = expected.size() - 1; index >= 0; index--) begin
+        if (expected[index].header[13:6] == 8'(channel)) begin
+          expected[index].header[4:0] = 5'b10001;
+          break;
+        end
+      end
+    end else begin
+      model_error_word(channel, stored);
+    end
   endtask
 
   function automatic bit groups_full(input int channel);
@@ -306,7 +329,7 @@ module rx_buffer_tb;
           end
           model_push(channel, pending);
         end else if (ends) begin
-          model_error_word(channel);
+          model_end(channel, model_stored[channel]);
         end
         if (ends) begin
           model_open[channel] = 0;
@@ -340,15 +363,47 @@ module rx_buffer_tb;
         burst_discard = 1;
         expect_missing_sop++;
       end else if (entry.sop) begin
+        // The buffer checks the open packet in the next cycle
         if (model_open[entry.channel]) begin
           expect_missing_eop++;
-          model_error_word(entry.channel);
+          check_pending = 1;
+          check_channel = entry.channel;
+          check_stored = model_stored[entry.channel];
         end
         model_open[entry.channel] = 1;
         model_error[entry.channel] = 0;
         model_stored[entry.channel] = 0;
       end
     end
+  endtask
+
+  // Follow the buffer at each clk_half edge: the word that landed in the
+  // cycle, the missing eop check of the cycle, then the entry that the cycle
+  // took, in the buffer's own order
+  task automatic model_half_cycle();
+    // Free a block once its last word lands in the output registers
+    if (u_rx_buffer.u_output.land_valid) begin
+      int channel;
+      word_t words [$];
+      channel = u_rx_buffer.u_output.land_header[13:6];
+      if (channel < CHANNELS) begin
+        unread_words(channel, words);
+        if (words.size() == 0) begin
+          fail($sformatf("word of channel %0d read with nothing expected", channel));
+        end else begin
+          if (words[0].block_end)
+            model_free[channel]++;
+          landed_ahead[channel]++;
+        end
+      end
+    end
+
+    if (check_pending)
+      model_end(check_channel, check_stored);
+    check_pending = 0;
+
+    if (fifo_write_count != fifo_read_count)
+      model_entry(fifo_entries.pop_front());
   endtask
 
   // Mirror of the write FIFO pointers, to know which entries are taken
@@ -367,6 +422,8 @@ module rx_buffer_tb;
       fifo_read_count = 0;
     end else begin
       full = fifo_write_count - fifo_read_count == 4;
+      if (half_edge_now && rst_half_n)
+        model_half_cycle();
       if (half_edge_now && rst_half_n && fifo_write_count != fifo_read_count)
         fifo_read_count++;
       if (entry_valid) begin
@@ -389,7 +446,7 @@ module rx_buffer_tb;
           entry.open = entry_open;
           entry.channel = entry_channel;
           entry.sop = entry_sop;
-          model_entry(entry);
+          fifo_entries.push_back(entry);
         end
       end
     end
@@ -475,22 +532,6 @@ module rx_buffer_tb;
               if (since_turn[other] > CHANNELS)
                 fail($sformatf("channel %0d waited more than %0d words", other, CHANNELS));
             end
-          end
-        end
-      end
-      // Free a block once its last word lands in the output registers
-      if (u_rx_buffer.u_output.land_valid) begin
-        int channel;
-        word_t words [$];
-        channel = u_rx_buffer.u_output.land_header[13:6];
-        if (channel < CHANNELS) begin
-          unread_words(channel, words);
-          if (words.size() == 0) begin
-            fail($sformatf("word of channel %0d read with nothing expected", channel));
-          end else begin
-            if (words[0].block_end)
-              model_free[channel]++;
-            landed_ahead[channel]++;
           end
         end
       end
@@ -734,7 +775,7 @@ module rx_buffer_tb;
     send_burst(200, 1, 2, 1);
     send_burst(5, 0, 3, 1);
 
-    // Missing eop ends the open packet with an error word
+    // Missing eop ends the open packet on its last word, or with an error word once that word has left
     send_burst(6, 1, 4, 0);
     send_burst(6, 1, 2, 1);
 
@@ -863,7 +904,7 @@ module rx_buffer_tb;
     channel = 21 % CHANNELS;
     taken = error_words_taken;
 
-    // Fill the region and end its packet with an error word
+    // Fill the region and end its packet on its last stored word
     hold_output(channel);
     send_open(channel, 1);
     send_data(2 * BLOCKS + 3);
@@ -872,7 +913,7 @@ module rx_buffer_tb;
 
     // Cut whole packets behind it, one of them ended by a missing eop and
     // followed by a packet with no words, until the count is full
-    for (int packet = 0; packet < 3; packet++)
+    for (int packet = 0; packet < 4; packet++)
       send_burst(channel, 1, 2, 1);
     send_burst(channel, 1, 2, 0);
     send_open(channel, 1);
@@ -931,6 +972,51 @@ module rx_buffer_tb;
     if (error_words_taken - taken != ERROR_WORDS_MAX + 1)
       fail($sformatf("cut mixture: %0d error words taken, expected %0d", error_words_taken - taken,
                      ERROR_WORDS_MAX + 1));
+  endtask
+
+  // Count the two ways in which a waiting last word gets its end
+  int rewrites = 0;
+  int ends_read = 0;
+
+  always @(posedge clk_half) begin
+    if (rst_half_n && u_rx_buffer.end_rewrite)
+      rewrites++;
+    if (rst_half_n && u_rx_buffer.read_valid_q && !u_rx_buffer.read_error_q && u_rx_buffer.missing_end)
+      ends_read++;
+  end
+
+  // Missing eop while the open packet's last word waits, with the next
+  // burst's first word in the cycle of the check and with a gap there. Each
+  // gap ends two packets, and each way must be seen.
+  task automatic test_missing_eop();
+    int channel;
+    int rewrites_start;
+    int ends_start;
+    channel = 5;
+    rewrites_start = rewrites;
+    ends_start = ends_read;
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      int rewrites_before;
+      int ends_before;
+      rewrites_before = rewrites;
+      ends_before = ends_read;
+      hold_output(channel);
+      gap_min = gap;
+      gap_max = gap;
+      send_burst(channel, 1, 4, 0);
+      send_burst(channel, 1, 1, 1);
+      send_burst(channel, 1, 3, 0);
+      send_burst(channel, 1, 2, 1);
+      drain($sformatf("missing eop, gap %0d", gap));
+      $display("%t missing eop, gap %0d: %0d descriptor rewrites, %0d ends found on read", $realtime, gap,
+               rewrites - rewrites_before, ends_read - ends_before);
+      if (rewrites - rewrites_before + ends_read - ends_before != 2)
+        fail("missing eop: not every waiting last word got its end");
+    end
+    if (ends_read == ends_start)
+      fail("missing eop: no end was found on read");
+    if (rewrites == rewrites_start)
+      fail("missing eop: no end was written into the descriptors");
   endtask
 
   task automatic test_overflow();
@@ -1061,6 +1147,7 @@ module rx_buffer_tb;
     test_errors();
     test_region_full();
     test_cut_packets();
+    test_missing_eop();
     test_overflow();
     test_marked();
     test_random(300);
