@@ -619,9 +619,16 @@ Errors
      - the byte is dropped, which breaks the frame
      - SPACING_ERRORS
 
-A packet that has to end with err but has no stored word left ends with an
-error word: data 0, vbytes 0, eop 1, err 1, sop as it would have been. It
-leaves after every word and error word that arrived before it on its channel.
+A packet that has to end with err ends on its last stored word as long as
+that word has not been read for the client RX port. A word of an earlier
+burst, closed without an end, then gets eop and err with vbytes 0. While
+client_rx_ready is low, the port reads up to three words ahead into its
+output registers, so the last word of a packet that stored only a few words
+can have left the buffer before the packet's end is known. A packet with no
+stored word left, because its words have all been read or because it stored
+none, ends with an error word: data 0, vbytes 0, eop 1, err 1, sop as it
+would have been. It leaves after every word and error word that arrived
+before it on its channel.
 A channel keeps its waiting error words in at most two groups, a group being
 a run of error words with no stored block between them, of at most seven
 words each. A packet that stored no word and would join a full group shows
@@ -684,11 +691,11 @@ and again can fill the queue, and a full queue loses entries. Each lost
 entry counts once in SPACING_ERRORS, besides the count of the rule A break.
 
 After a loss, the receiver acts at the next entry that it takes as at a lock
-loss, before that entry's own contents apply. The burst in progress, if any,
-ends with err, on its last stored word or with an error word if it stored
-none, and every other open packet gets err at its end. The payload and the
-close that the entry carries are dropped. Its DIP-4 failure and the start of
-a burst that it carries apply as usual, and payload is stored again only
+loss, before that entry's own contents apply. The packet of the burst in
+progress, if any, ends with err as Errors describes, and every other open
+packet gets err at its end. The payload and the close that the entry
+carries are dropped. Its DIP-4 failure and the start of a burst that it
+carries apply as usual, and payload is stored again only
 once a burst has started. Which entries are lost depends on the cycle timing
 of the stream, so for these streams only the following is specified:
 

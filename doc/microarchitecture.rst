@@ -294,9 +294,9 @@ be stored in the burst before it. The FIFO therefore remembers a drop and
 marks the next entry that it takes, and the buffer handles a marked entry
 like a lock loss before the entry's own parts apply:
 
-* The active burst, if any, ends with err, on its last stored word or with an
-  error word when it stored none. Every word or close that the dropped
-  entries held for it is covered by that err.
+* The active burst's packet, if any, ends with err, on its last stored word
+  or with an error word when none is left (see Ends with err). Every word or
+  close that the dropped entries held for it is covered by that err.
 * Every other open packet is marked and gets err at its end, which covers a
   lost DIP-4 mark and the packet of a lost open without sop.
 * The marked entry's data and close are discarded, since they may belong to a
@@ -363,6 +363,41 @@ $clog2(BLOCKS + 1) bits, channel 0 in the low bits, where BLOCKS = 512 /
 CHANNELS. rx_buffer raises the half-domain events event_bad_channel,
 event_region_full, event_missing_sop and event_missing_eop for one half cycle
 each.
+
+Ends with err
+~~~~~~~~~~~~~
+
+A burst closed with eop or err ends its packet on the burst's pending last
+word, whose descriptor is written with the close. A packet can also have to
+end with err after the burst with its last stored word was closed without an
+end, at a missing eop or at the close of a later burst that a full region or
+a failing control word left empty. That word has been released for reading,
+and it is the channel's newest word, so it is unread exactly while the
+channel's region holds a block. The free count in the cycle of the check
+covers every read issued before that cycle, and a read issued in the same
+cycle lands one cycle later, after the descriptor write of the cycle. The
+buffer therefore ends the packet on that word whenever the free count is
+below BLOCKS, and makes an error word only when the region is empty.
+
+The end goes into the word's descriptor through the one descriptor write
+port, at the row before the channel's write block: eop and err set, vbytes
+0, sop and the last-word index read back from the row. The port is free in
+that cycle with one exception. A missing eop is checked in the cycle after
+the open, and the new burst's first store can fall into the same cycle and
+write its new block's descriptor. The end is then left to the read side. The
+new block starts with sop, since the new packet has stored nothing before it.
+Every other end is written into a descriptor, or made as an error word once
+the last word has been read, so a block whose last word lacks eop and whose
+next block is in use with sop is left only by such a missing eop. When the
+read side lands the last word of a block without eop, it sets eop and err if
+the channel held more than one block at the read or allocated one in that
+cycle, and the next block's descriptor has sop. The read stage registers the
+next row and that condition, and the descriptors give their sop bits for the
+second read.
+
+Because an error word is made only for a packet with no stored word left, a
+missing eop starts no second group behind a stored block while the client
+holds off, and the good packets after it are stored whole.
 
 Transmit path
 -------------
