@@ -1069,3 +1069,14 @@ descriptors modelled. Those simulations are not in the tree.
        The band's units need places of their own before the clock trunk is
        tuned again.
      - runs 43 and 44
+   * - E56
+     - No top-level run forms a second group of error words. While the
+       client holds off, a lost end lands on the packet's stored last word,
+       so error words come only from packets that a full region cuts or
+       whose few words the port has read ahead, and a block stored after
+       such a group needs the client to take words in between, which no
+       directed stream times. The refusal of new blocks
+       while a second group waits is therefore checked only by the unit test.
+     - minor
+     - Open.
+     - rx_buffer unit test (cut packets)
