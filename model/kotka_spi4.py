@@ -693,7 +693,9 @@ class Receiver:
         word.read = self.drain or self.port_words < PORT_WORDS
         if not self.drain and word.read:
             self.port_words += 1
-            self.used_blocks[word.channel] -= int(word.block_end)
+            # A block stored while the client took words was never counted
+            if word.block_end and self.used_blocks[word.channel] > 0:
+                self.used_blocks[word.channel] -= 1
         self.output.append(word)
         self.packet_words[word.channel] += 1
         self.last_word[word.channel] = word
