@@ -147,6 +147,8 @@ module rx_buffer #(
   logic [CHANNELS-1:0]      packet_open;
   logic [CHANNELS-1:0]      packet_error;
   logic [CHANNELS-1:0]      packet_stored;
+  logic [CHANNELS-1:0]      newest_sop;
+  logic [CHANNELS-1:0]      newest_last;
   logic [POINTER_WIDTH-1:0] write_block [CHANNELS];
   logic [POINTER_WIDTH-1:0] read_block [CHANNELS];
   logic [CHANNELS-1:0]      read_word;
@@ -292,16 +294,13 @@ module rx_buffer #(
   logic [8:0] descriptor_row;
   logic [6:0] descriptor_value;
 
-  logic [ROWS-1:0] first_word;
-  logic [ROWS-1:0] last_word;
-
   assign descriptor_write = store || end_on_word || end_rewrite;
   assign descriptor_row = end_rewrite ? newest_row : row_of(write_index, block_after);
 
   always_comb begin
     descriptor_value = {store_sop, 1'b0, pending_word_after, 3'd0, 1'b0};
     if (end_rewrite)
-      descriptor_value = {first_word[newest_row], 1'b1, last_word[newest_row], 3'd0, 1'b1};
+      descriptor_value = {newest_sop[write_index], 1'b1, newest_last[write_index], 3'd0, 1'b1};
     if (end_on_word) begin
       descriptor_value[EOP] = 1'b1;
       descriptor_value[3:1] = head_close_eop ? head_close_vbytes : 3'd0;
@@ -374,6 +373,8 @@ module rx_buffer #(
   logic [8:0]      read_row_q;
   logic [8:0]      next_row_q;
   logic [6:0]      descriptor;
+  logic [ROWS-1:0] last_word;
+  logic [ROWS-1:0] first_word;
 
   rx_buffer_descriptors #(
     .ROWS(ROWS)
@@ -475,6 +476,8 @@ module rx_buffer #(
       packet_open <= '0;
       packet_error <= '0;
       packet_stored <= '0;
+      newest_sop <= '0;
+      newest_last <= '0;
       read_word <= '0;
       error_sop <= '0;
       later_sop <= '0;
@@ -511,6 +514,12 @@ module rx_buffer #(
           packet_error[channel] <= (!ends && error_data) || (dip4_fail && open_next);
         else
           packet_error[channel] <= packet_error[channel] || (dip4_fail && open_next);
+
+        // Keep the sop and last-word fields of the newest block
+        if (selected && store) begin
+          newest_sop[channel] <= store_sop;
+          newest_last[channel] <= half_block;
+        end
 
         // Allocate and free blocks
         if (selected && allocate) begin
