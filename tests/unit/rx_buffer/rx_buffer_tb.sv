@@ -986,8 +986,9 @@ module rx_buffer_tb;
   end
 
   // Missing eop while the open packet's last word waits, with the next
-  // burst's first word in the cycle of the check and with a gap there. Each
-  // gap ends two packets, and each way must be seen.
+  // burst's first word in the cycle of the check and with a gap there. The
+  // second packet's one word also has sop. Each gap ends two packets, and
+  // each way must be seen.
   task automatic test_missing_eop();
     int channel;
     int rewrites_start;
@@ -1005,7 +1006,7 @@ module rx_buffer_tb;
       gap_max = gap;
       send_burst(channel, 1, 4, 0);
       send_burst(channel, 1, 1, 1);
-      send_burst(channel, 1, 3, 0);
+      send_burst(channel, 1, 1, 0);
       send_burst(channel, 1, 2, 1);
       drain($sformatf("missing eop, gap %0d", gap));
       $display("%t missing eop, gap %0d: %0d descriptor rewrites, %0d ends found on read", $realtime, gap,
@@ -1113,6 +1114,13 @@ module rx_buffer_tb;
       to_send.push_back(entry);
       open[channel] = !(eop || entry.close_error);
     end
+
+    // Send one more close at the retire rate, which the buffer ignores, so
+    // that a last close lost to a full FIFO still ends its burst
+    wait_sent();
+    gap_min = 1;
+    gap_max = 1;
+    send_close(1, 0, 0);
     drain("random");
   endtask
 
