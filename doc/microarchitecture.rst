@@ -380,8 +380,9 @@ buffer therefore ends the packet on that word whenever the free count is
 below BLOCKS, and makes an error word only when the region is empty.
 
 The end goes into the word's descriptor through the one descriptor write
-port, at the row before the channel's write block: eop and err set, vbytes
-0, sop and the last-word index read back from the row. The port is free in
+port, at the row before the channel's write block, with eop and err set and
+vbytes 0. The row keeps its sop and last-word index, which two registers per
+channel hold for the newest block, set at every store. The port is free in
 that cycle with one exception. A missing eop is checked in the cycle after
 the open, and the new burst's first store can fall into the same cycle and
 write its new block's descriptor. The end is then left to the read side. The
