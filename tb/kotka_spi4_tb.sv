@@ -156,6 +156,9 @@ module kotka_spi4_tb;
   int stream_length = 0;
   longint content_cycle = -1;
   longint latency_start[$];
+  int latency_channel[$];
+  int latency_word[$];
+  int latency_index[$];
   int round_pairs[2][2];
   int zero_groups[2][2];
 
@@ -677,6 +680,9 @@ module kotka_spi4_tb;
         stream_ready = entry[40];
         if (entry[41]) begin
           latency_start.push_back(lane_cycle);
+          latency_channel.push_back(int'(entry[55:51]));
+          latency_word.push_back(int'(entry[50]));
+          latency_index.push_back(stream_index);
         end
         if (entry[46]) round_pairs[entry[47]][half_edge]++;
         if (entry[48] && !(bench_fault == "zero_groups" && entry[49])) zero_groups[entry[49]][half_edge]++;
@@ -1242,6 +1248,9 @@ module kotka_spi4_tb;
     sender_filler = 0;
     content_cycle = -1;
     latency_start.delete();
+    latency_channel.delete();
+    latency_word.delete();
+    latency_index.delete();
     sender_on = 1;
   endtask
 
@@ -1456,62 +1465,105 @@ module kotka_spi4_tb;
     while (tx_raw_valid) lane_cycles(1);
   endtask
 
-  // Latency, review finding R4
-  localparam int LATENCY_CHANNEL = 20;
-  longint rx_first_sop[256];
+  // Latency, review finding R4 and design review E45
+  longint rx_sop_cycles[256][$];
+
+  // Apply the lanes of the case's second pass, where it gives them
+  function automatic void second_pass_lanes();
+    for (int index = 0; index < 64 && setup_memory[index][63:56] != 0; index++)
+      if (setup_memory[index][63:56] == 8'd7) begin
+        lane_skew[setup_memory[index][55:40]] = setup_memory[index][7:0];
+        lane_slip[setup_memory[index][55:40]] = setup_memory[index][15:8];
+      end
+    override_lanes();
+    check_lanes();
+  endfunction
+
+  // Alignment cycles of the stream lie at multiples of ALIGN_PERIOD stream cycles from its start
+  function automatic string alignment_text(int pair_index);
+    int after = ALIGN_PERIOD - pair_index % ALIGN_PERIOD;
+    if (after <= 16) return $sformatf("%0d lane cycles after the pair's first", after);
+    return "none near";
+  endfunction
 
   task automatic run_latency();
-    int worst = 0;
-    int lane_min = 8;
+    int worst_lane_cycles = 0;
+    int timed = 0;
     bit phase_seen[2] = '{0, 0};
     load_case("latency");
     loopback = 0;
     tx_loopback_expect = 0;
     follow_stream_ready = 1;
     status_rule.enabled = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      int delay = lane_skew[lane] + (lane_slip[lane] > 0 ? 1 : 0);
-      if (delay < lane_min) lane_min = delay;
-    end
     for (int pass = 0; pass < 2; pass++) begin
       int half_parity = -1;
+      int lane_min = 8;
+      int sop_seen[256];
+      if (pass == 1) second_pass_lanes();
+      for (int lane = 0; lane < 4; lane++) begin
+        int delay = lane_skew[lane] + (lane_slip[lane] > 0 ? 1 : 0);
+        if (delay < lane_min) lane_min = delay;
+      end
+      $display("pass %0d: lane skew %0d %0d %0d %0d, bit slip %0d %0d %0d %0d, stream %0d lane cycles after reset",
+               pass, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
+               lane_slip[0], lane_slip[1], lane_slip[2], lane_slip[3], 8 + pass);
       apply_reset();
       load_expectations();
-      for (int channel = 0; channel < 256; channel++) rx_first_sop[channel] = -1;
+      for (int channel = 0; channel < 256; channel++) begin
+        rx_sop_cycles[channel].delete();
+        sop_seen[channel] = 0;
+      end
       lane_cycles(8 + pass);
       start_sender();
+
+      // Record the clk_half edge that launches each first word
+      // The loop samples at the falling edge, where the lane cycle count, half_edge and the port
+      // all belong to the rising edge before it, whatever order the processes of that edge ran in.
+      // Client RX is always ready, so each word seen at a clk_half edge is a new one.
       fork
         directed_setup("latency");
         forever begin
-          @(posedge clk_lane);
+          @(negedge clk_lane);
           if (half_edge && half_parity < 0) half_parity = int'(lane_cycle % 2);
-          if (client_rx_valid === 1'b1 && client_rx_ready === 1'b1 && half_edge && client_rx_header[5]
-              && rx_first_sop[client_rx_header[13:6]] < 0)
-            rx_first_sop[client_rx_header[13:6]] = lane_cycle;
+          if (client_rx_valid === 1'b1 && half_edge && client_rx_header[5])
+            rx_sop_cycles[client_rx_header[13:6]].push_back(lane_cycle);
           if (sender_filler) break;
         end
       join
       drain(2000);
-      for (int variant = 0; variant < latency_start.size(); variant++) begin
-        longint start = latency_start[variant] + 1 + lane_min;
-        longint valid_edge = rx_first_sop[LATENCY_CHANNEL + variant] - 2;
-        int half_cycles = int'((valid_edge - start + 1) / 2);
+
+      // Count from the first symbol of the pair at the earliest lane to the launch of the first word
+      for (int pair = 0; pair < latency_start.size(); pair++) begin
+        int channel = latency_channel[pair];
+        longint start = latency_start[pair] + 1 + lane_min;
+        longint launch_edge;
+        int lane_count;
         bit on_half = int'(start % 2) == half_parity;
-        if (rx_first_sop[LATENCY_CHANNEL + variant] < 0) begin
-          bench_error($sformatf("timed burst %0d never reached client RX", variant));
+        if (sop_seen[channel] >= rx_sop_cycles[channel].size()) begin
+          bench_error($sformatf("timed burst on channel %0d never reached client RX", channel));
           continue;
         end
+        launch_edge = rx_sop_cycles[channel][sop_seen[channel]];
+        sop_seen[channel]++;
+        lane_count = int'(launch_edge - start + 1);
         phase_seen[on_half] = 1;
-        $display("pass %0d burst %0d: pair at lane cycle %0d (%s), first word valid after lane cycle %0d, %0d clk_half cycles",
-                 pass, variant, start, on_half ? "a clk_half edge" : "between clk_half edges", valid_edge, half_cycles);
-        if (half_cycles > worst) worst = half_cycles;
+        timed++;
+        $display("pass %0d channel %0d: pair on word %0d at lane cycle %0d (%s), alignment cycle %s, first word launched after %0d lane cycles (%0d.%0d clk_half cycles)",
+                 pass, channel, latency_word[pair], start, on_half ? "a clk_half edge" : "between clk_half edges",
+                 alignment_text(latency_index[pair]), lane_count, lane_count / 2, 5 * (lane_count % 2));
+        if (lane_count > worst_lane_cycles) worst_lane_cycles = lane_count;
       end
       check_setup_counters();
       expect_drained("latency");
     end
     if (!phase_seen[0] || !phase_seen[1]) bench_error("latency bursts did not meet both clk_half phases");
-    $display("FIGURE rx_latency_half_cycles %0d", worst);
-    if (worst > 12) bench_error($sformatf("receive latency %0d clk_half cycles, the limit is 12", worst));
+
+    // A count of 25 lane cycles is 12.5 clk_half cycles, so the figure rounds up
+    $display("%0d timed bursts, worst %0d lane cycles", timed, worst_lane_cycles);
+    $display("FIGURE rx_latency_half_cycles %0d", (worst_lane_cycles + 1) / 2);
+    if (worst_lane_cycles > 24)
+      bench_error($sformatf("receive latency %0d.%0d clk_half cycles, the limit is 12", worst_lane_cycles / 2,
+                            5 * (worst_lane_cycles % 2)));
   endtask
 
   // Loopback runs

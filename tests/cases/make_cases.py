@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Directed line streams for the kotka_spi4 testbench
 
+import itertools
 import os
 import random
 import sys
@@ -20,6 +21,8 @@ FLAG_ROUND = 1 << 46
 FLAG_ROUND_WORD1 = 1 << 47
 FLAG_ZERO = 1 << 48
 FLAG_ZERO_WORD1 = 1 << 49
+LATENCY_WORD_SHIFT = 50
+LATENCY_CHANNEL_SHIFT = 51
 
 SETUP_WRITE = 1
 SETUP_EQUAL = 2
@@ -27,9 +30,9 @@ SETUP_AT_LEAST = 3
 SETUP_AT_MOST = 4
 SETUP_LANE = 5
 SETUP_DISPARITY = 6
+SETUP_SECOND_LANE = 7
 
 CLEAR_CYCLE = 1100
-LATENCY_CHANNEL = 20
 CONTENT_CYCLE = 2700
 
 # Channels of the errors case with the packets that each cuts after its groups form. A second
@@ -109,6 +112,13 @@ class Case:
         for lane, disparity in enumerate(self.writer.start_rd):
             if disparity > 0:
                 self.setup.append((SETUP_DISPARITY, lane, 1))
+
+    def second_lanes(self, skews, slips):
+        """Lane skews and slips of a second pass over the same stream."""
+        delays = [skew + (1 if slip else 0) for skew, slip in zip(skews, slips)]
+        assert max(delays) - min(delays) <= 4, delays
+        for lane, (skew, slip) in enumerate(zip(skews, slips)):
+            self.setup.append((SETUP_SECOND_LANE, lane, (slip << 8) | skew))
 
     def expect_first_comma_positive(self, lane, slips):
         """The lane's first comma must be K28.5 at RD+, and no K28.5 at RD- may follow before the lock read."""
@@ -224,32 +234,80 @@ def case_spacing():
     return case
 
 
-def case_latency(variants=(0, 1, 3)):
-    """Timed bursts with the pair on word 1 and an alignment cycle before its first word."""
+# Streams of the latency case, each a list of bursts: (payload words, what follows the burst)
+LATENCY_STREAMS = {
+    "E45": ((8, "idle pad"), (8, "idle")),
+    "8-word": ((8, "idle"),),
+    "7-word": ((7, "idle"), (8, "idle")),
+}
+
+# Alignment cycles of the latency case: stream, word of its first pair, and words of the stream
+# before the alignment cycle (1 puts it between the marker and the control word of a pair on word 1)
+LATENCY_SLOTS = (("E45", 1, 1), ("E45", 0, 2), ("8-word", 1, 3), ("8-word", 0, 4), ("7-word", 1, 1))
+LATENCY_CLEAR_CYCLE = 150
+LATENCY_CONTENT_CYCLE = 1700
+
+
+def latency_stream(writer, generator, name, channels):
+    """Send one latency stream and flag each of its pairs with its channel and word."""
+    for words, follow in LATENCY_STREAMS[name]:
+        channel = next(channels)
+        writer.burst(channel, 1, packet_bytes(generator, 2 * words), end=True)
+        cycle, word = writer.pair_positions[-1]
+        writer.latency_pairs.append((cycle, word, channel))
+        for step in follow.split():
+            if step == "idle":
+                writer.idle(1)
+            else:
+                writer.pad(1)
+    writer.idle(10)
+
+
+def latency_streams_clear(writer, generator, channels):
+    """Every stream on both words and in both clk_half phases, clear of the alignment cycle."""
+    for name in LATENCY_STREAMS:
+        for word in (0, 1):
+            for shift in (0, 1):
+                set_parity(writer, generator, word, channel=19)
+                writer.idle(1 + shift)
+                latency_stream(writer, generator, name, channels)
+
+
+def case_latency():
+    """The worst streams for receive latency, with the alignment cycle near their pairs."""
     generator = random.Random(12)
     writer = model.LineWriter(seed=12)
-    preamble(writer, [credit_pattern()])
-    for index, variant in enumerate(variants):
-        boundary = model.ALIGN_PERIOD * (3 + index)
+    writer.latency_pairs = []
+    writer.status_queue = frame_bytes([credit_pattern()], 400)
+    writer.idle_until(LATENCY_CLEAR_CYCLE)
+    writer.mark(FLAG_CLEAR)
+    writer.idle_until(LATENCY_CONTENT_CYCLE)
+    writer.mark(FLAG_CONTENT)
 
-        # land the marker a set number of words before the alignment cycle
-        before = {0: 1, 1: 3, 2: 5, 3: 2}[variant]
+    # take every channel but the parity bursts' channel in turn
+    channels = itertools.cycle([channel for channel in range(model.CHANNELS) if channel != 19])
+    latency_streams_clear(writer, generator, channels)
+    for index, (name, word, before) in enumerate(LATENCY_SLOTS):
+        boundary = model.ALIGN_PERIOD * (2 + index)
         target_word = 2 * boundary - before
+        assert target_word % 2 == word, (name, word, before)
         writer.idle_until(boundary - 40)
-        set_parity(writer, generator, target_word % 2, channel=19)
+        set_parity(writer, generator, word, channel=19)
         while 2 * writer.next_cycle() + writer.word_position() + 2 <= target_word:
             writer.idle(1)
-        assert 2 * writer.next_cycle() + writer.word_position() == target_word, variant
-        writer.burst(LATENCY_CHANNEL + index, 1, packet_bytes(generator, 64), end=True, status=False)
-        writer.latency_cycles = getattr(writer, "latency_cycles", [])
-        writer.latency_cycles.append(writer.pair_positions[-1][0])
-        writer.idle(8)
+        assert 2 * writer.next_cycle() + writer.word_position() == target_word, (name, word, before)
+        latency_stream(writer, generator, name, channels)
+        latency_streams_clear(writer, generator, channels)
     writer.finish(tail=200)
-    for cycle in writer.latency_cycles:
+
+    # flag each timed pair with its channel and word
+    for cycle, word, channel in writer.latency_pairs:
         kind, words, ready, flags = writer.cycles[cycle]
-        writer.cycles[cycle] = (kind, words, ready, flags | FLAG_LATENCY)
+        flags |= FLAG_LATENCY | (word << LATENCY_WORD_SHIFT) | (channel << LATENCY_CHANNEL_SHIFT)
+        writer.cycles[cycle] = (kind, words, ready, flags)
     case = Case("latency", writer)
     case.lanes((0, 1, 4, 2), (0, 3, 0, 7))
+    case.second_lanes((2, 1, 0, 3), (4, 5, 0, 3))
     receiver = case.run_model()
     case.expect_counters(receiver)
     return case
