@@ -68,7 +68,8 @@ module rx_word (
   logic        held_burst_error;
   logic        held_failure;
   logic        open_held;
-  logic        close_passed;
+  logic [1:0]  close_words;
+  logic [1:0]  pair_slack;
   logic [7:0]  held_channel;
   logic        held_sop;
   logic [15:0] dip4_accumulator;
@@ -98,7 +99,8 @@ module rx_word (
   logic        held_burst_error_next;
   logic        held_failure_next;
   logic        open_held_next;
-  logic        close_passed_next;
+  logic [1:0]  close_words_next;
+  logic [1:0]  pair_slack_next;
   logic [7:0]  held_channel_next;
   logic        held_sop_next;
   logic [15:0] dip4_accumulator_next;
@@ -145,6 +147,8 @@ module rx_word (
   logic        format_break;
   logic [1:0]  eops;
   logic [15:0] dip4_check;
+  logic [7:0]  slack_words;
+  logic [2:0]  own_words;
 
   always_comb begin
     control_pending_next = control_pending;
@@ -164,7 +168,8 @@ module rx_word (
     held_burst_error_next = held_burst_error;
     held_failure_next = held_failure;
     open_held_next = open_held;
-    close_passed_next = close_passed;
+    close_words_next = close_words;
+    pair_slack_next = pair_slack;
     held_channel_next = held_channel;
     held_sop_next = held_sop;
     dip4_accumulator_next = dip4_accumulator;
@@ -207,6 +212,8 @@ module rx_word (
     format_break = 1'b0;
     eops = 2'b00;
     dip4_check = 16'd0;
+    slack_words = 8'd0;
+    own_words = 3'd0;
 
     // Close an open burst with err on lock loss
     // The loss is handled like a DIP-4 failure, so other open packets get err too.
@@ -236,7 +243,8 @@ module rx_word (
     // burst_open from the start of the cycle, to keep the DIP-4 check off the
     // packing path. A control word always follows its marker and empties the
     // pack, so no entry depends on a control word earlier in the same cycle.
-    // For the same reason a held close is always from an earlier cycle.
+    // For the same reason a held close is always from an earlier cycle, but
+    // the marker before a control word can write it alone.
     if (lock & in_valid) begin
       for (int p = 0; p < 2; p++) begin
         word = in_byte[31 - 16 * p -: 16];
@@ -258,10 +266,45 @@ module rx_word (
           error_pending_next = 1'b1;
         end
 
+        // Write a held close alone once four words belong to it
+        // The pair of a payload control word becomes the close's own when the
+        // next word shows a zero-word burst. Markers of later pairs belong to
+        // the opens of their bursts, so they are never counted.
+        if (close_held_next & ~held_failure_next) begin
+          own_words = {1'b0, close_words_next};
+          if (open_held_next & ~payload_ended_next & (is_marker | is_pad)) begin
+            own_words = own_words + 3'd2;
+          end
+          if (is_pad | (is_data & (payload_ended_next | ~open_held_next))) begin
+            own_words = own_words + 3'd1;
+          end
+          if (own_words[2]) begin
+            data_valid_now = held_data_valid_next;
+            close_now = 1'b1;
+            close_eop_now = held_eop_next;
+            close_vbytes_now = held_vbytes_next;
+            close_error_now = held_error_next;
+            burst_error_now = held_burst_error_next;
+            close_held_next = 1'b0;
+          end else begin
+            close_words_next = own_words[1:0];
+          end
+        end
+
         // Start of a pair
         if (is_marker) begin
           if (pair_seen_next & ({1'b0, pair_distance_next} < rule_a_words(payload_count_next))) begin
             spacing_now = 1'b1;
+          end
+
+          // Keep the words by which the pair came later than rule A asks, up to two
+          slack_words = {1'b0, pair_distance_next} - rule_a_words(payload_count_next);
+          if (~pair_seen_next | slack_words[7] | (slack_words == 8'd0)) begin
+            pair_slack_next = 2'd0;
+          end else if (slack_words == 8'd1) begin
+            pair_slack_next = 2'd1;
+          end else begin
+            pair_slack_next = 2'd2;
           end
           pair_seen_next = 1'b1;
           pair_distance_next = 7'd0;
@@ -293,7 +336,7 @@ module rx_word (
           // Write what the previous control word held
           // held_failure tells whether that word, or a failed one before a
           // zero-word burst, failed DIP-4.
-          if (close_held) begin
+          if (close_held_next) begin
             data_valid_now = held_data_valid;
             data_now = pack_data_next;
             close_now = 1'b1;
@@ -333,7 +376,7 @@ module rx_word (
           // The first failed control word after a good one, with no burst open
           // and nothing held, holds an empty close that carries its failure.
           // The buffer ignores a close with no burst active.
-          if (control_fail & ~burst_open & ~close_held & ~dip4_fail_written) begin
+          if (control_fail & ~burst_open & ~close_held_next & ~dip4_fail_written) begin
             held_data_valid_next = 1'b0;
             held_eop_next = 1'b0;
             held_error_next = 1'b0;
@@ -342,16 +385,34 @@ module rx_word (
             held_failure_next = 1'b1;
           end
 
-          // Hold the close unless this control word writes a held one
+          // Count the words that the close of the burst has to itself
+          // These are the words by which the pair came later than rule A asks,
+          // and the pair itself if it is idle.
+          if (burst_open) begin
+            own_words = {1'b0, pair_slack_next} + (word[15] ? 3'd0 : 3'd2);
+            close_words_next = own_words[1:0];
+          end
+
+          // Write the close at once when four words belong to it
+          if (burst_open & ~control_fail & own_words[2]) begin
+            data_valid_now = held_data_valid_next;
+            close_now = 1'b1;
+            close_eop_now = held_eop_next;
+            close_vbytes_now = held_vbytes_next;
+            close_error_now = held_error_next;
+            burst_error_now = held_burst_error_next;
+          end
+
+          // Hold the close unless it is written now or this control word writes a held one
           // The next control word writes it, so that the open after the pair
           // shares its entry instead of taking one of its own. A failure is
           // held too, since a failed pair after a short burst would otherwise
           // add an entry that the write side has no time for. A payload
           // control word holds what it would write until its first payload
           // word, so that a zero-word burst writes nothing.
-          if (burst_open
-              | (close_held & ~control_fail & word[15] & ~(open_held & close_passed))
-              | (control_fail & ~close_held & ~dip4_fail_written)) begin
+          if ((burst_open & (control_fail | ~own_words[2]))
+              | (close_held_next & ~control_fail & word[15])
+              | (control_fail & ~close_held_next & ~dip4_fail_written)) begin
             close_held_next = 1'b1;
             data_valid_now = 1'b0;
             close_now = 1'b0;
@@ -359,12 +420,6 @@ module rx_word (
           end else begin
             close_held_next = 1'b0;
           end
-
-          // Mark a close passed on across a zero-word pair
-          // A close may cross one zero-word pair only. The next payload control
-          // word writes it alone, as an idle pair does, because each pair it
-          // crosses delays the first word of its packet by one lane cycle.
-          close_passed_next = close_held_next & ~burst_open & open_held;
 
           // Hold the open of the next burst unless the control word failed
           // An open still held here belonged to a zero-word burst and is dropped.
@@ -400,8 +455,7 @@ module rx_word (
             // The held word is still in data_now, since no payload word has
             // been packed since that control word.
             if (open_held_next) begin
-              // Take the close fields only while a close is held, since a close
-              // written alone by a control word on word 0 is still in them.
+              // Take the close fields only while a close is held
               if (close_held_next) begin
                 data_valid_now = held_data_valid_next;
                 close_now = 1'b1;
@@ -460,7 +514,6 @@ module rx_word (
       pack_frozen_next = 1'b0;
       close_held_next = 1'b0;
       open_held_next = 1'b0;
-      close_passed_next = 1'b0;
       dip4_accumulator_next = 16'd0;
       error_pending_next = 1'b0;
       pair_seen_next = 1'b0;
@@ -511,7 +564,8 @@ module rx_word (
       pack_frozen <= 1'b0;
       close_held <= 1'b0;
       open_held <= 1'b0;
-      close_passed <= 1'b0;
+      close_words <= 2'd0;
+      pair_slack <= 2'd0;
       dip4_accumulator <= 16'd0;
       error_pending <= 1'b0;
       pair_seen <= 1'b0;
@@ -531,7 +585,8 @@ module rx_word (
       pack_frozen <= pack_frozen_next;
       close_held <= close_held_next;
       open_held <= open_held_next;
-      close_passed <= close_passed_next;
+      close_words <= close_words_next;
+      pair_slack <= pair_slack_next;
       dip4_accumulator <= dip4_accumulator_next;
       error_pending <= error_pending_next;
       pair_seen <= pair_seen_next;
