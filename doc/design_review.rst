@@ -950,9 +950,10 @@ descriptors modelled. Those simulations are not in the tree.
        packet ends without err, so the exception of E28 does not apply.
      - serious
      - Fixed. A held close crosses at most one zero-word pair and is then
-       written alone, as at an idle pair (one register, close_passed), and
-       the write of a held open sets the close fields only while a close is
-       still held.
+       written alone, as at an idle pair, and the write of a held open sets
+       the close fields only while a close is still held. The close is now
+       written alone once four words belong to it, which needs no more than
+       one zero-word pair.
      - receive path unit test (zero-word pairs after a good packet)
    * - E45
      - An 8-word packet whose marker is on word 1 with an alignment cycle
@@ -963,9 +964,10 @@ descriptors modelled. Those simulations are not in the tree.
        release 1.2: 18 lane cycles from rx_word's input against 17, or
        12.0 clk_half cycles from the pins against the limit of 12.
      - minor
-     - The limit holds with no margin. The plan's Receive latency section
-       gives the case, and the receive path unit test measures it.
-     - receive path unit test (latency)
+     - Fixed. A good close is written alone once four words belong to it,
+       and the 8-word burst's idle control word has them, so the packet
+       takes 11.5 clk_half cycles. The 7-word burst of E57 is now the worst.
+     - receive path unit test (latency); test=latency
    * - E46
      - Zero-word pairs in streams that keep rule A, mixed with idle pairs,
        DIP-4 failures and pads, E26's and E40's streams among them, at
@@ -1069,3 +1071,43 @@ descriptors modelled. Those simulations are not in the tree.
        The band's units need places of their own before the clock trunk is
        tuned again.
      - runs 43 and 44
+
+Findings on the receive latency
+-------------------------------
+
+These came from the latency run of the testbench once it sent the stream of
+E45 and the streams around it, and from the change that writes a close alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E56
+     - The latency run took the clk_half edge that launched each first word
+       in a process that ran before the lane cycle count moved on at the
+       same edge, so it saw the port one lane cycle after the launch and
+       counted two lane cycles too few. It printed 10 for its 32-word
+       bursts, which took 21 and 22 lane cycles (11 clk_half cycles), and
+       12 for the E45 stream, which took 25 (12.5).
+     - serious
+     - Fixed. The run samples the port at the falling edge, where the count
+       and the port belong to the same rising edge, and rounds the figure
+       up to whole clk_half cycles.
+     - test=latency
+   * - E57
+     - A 7-word packet with its pair on word 1, ended by an idle pair and
+       followed at once by a payload pair, with the alignment cycle after
+       its marker and lane 3 33 bit times after lane 2: 24 lane cycles, or
+       12.0 clk_half cycles. Its close has three words of its own, so it
+       waits for the next pair's first payload word. Writing it at the idle
+       control word would make a stream of such packets and idle pairs
+       write 12 entries in 11 clk_half cycles.
+     - minor
+     - None: the limit is met with no margin. The plan's Receive latency
+       section gives the case.
+     - test=latency

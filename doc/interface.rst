@@ -568,12 +568,17 @@ The receive buffer stores each burst in its channel's region, starting a new
 block for every burst. It packs payload words into 64-bit words, first byte in
 bits 63:56. A word leaves on the client RX port once it is stored and either a
 later word of its burst is stored or its burst has been closed by the next
-control word. The close takes effect when the next burst's first payload
-word arrives, or at the next idle or failing control word, or, after zero-word
-pairs, at the third payload control word at the latest. A burst closed by a
-control word that fails DIP-4 is closed at the next good or failing control
-word after it, which can follow a dropped burst of up to 32 words. The last
-word of a packet carries eop, vbytes and err.
+control word. The close takes effect at the first of these words: the next
+burst's first payload word, the next idle or failing control word, and the
+word at which four words of the stream belong to the close. These are the
+words by which the next pair came later than rule A asks (two at most), the
+pair of the idle control word that states the close, the pairs of zero-word
+bursts (each once the word after its control word arrives), and the pads and
+stray payload words after them. So an idle pair right after an 8-word burst closes
+it at its control word, and a close crosses one zero-word pair at most. A
+burst closed by a control word that fails DIP-4 is closed at the next good
+or failing control word after it, which can follow a dropped burst of up to
+32 words. The last word of a packet carries eop, vbytes and err.
 
 Within one channel, words leave in the order they arrived. Among channels the
 order is free: any channel with a word to send may go next, and each channel

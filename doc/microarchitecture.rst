@@ -117,13 +117,14 @@ control word, and the word then goes with that control word's close. Pads
 keep it too.
 
 Every control word holds what it would write, which is the close of the burst
-that it ends, with that burst's last word, and its own open. The one
-exception is an idle or failed control word that finds a close already held:
-it writes that close and holds nothing. A payload control word keeps its hold
-until the next word shows a payload word, and that word writes the held
-close, the last word, a held failure and the open in one entry. A burst of n
-payload words therefore makes exactly ceil(n/4) entries, and rule A gives it
-at least ceil(n/4) clk_half cycles.
+that it ends, with that burst's last word, and its own open. There are two
+exceptions. An idle or failed control word that finds a close already held
+writes that close and holds nothing, and a good close is written alone once
+four words of the stream belong to it (see Close written alone). A payload
+control word keeps its hold until the next word shows a payload word, and
+that word writes the held close, the last word, a held failure and the open
+in one entry. A burst of n payload words therefore makes exactly ceil(n/4)
+entries of its own, and rule A gives it at least ceil(n/4) clk_half cycles.
 
 A payload control word that is followed at once by the next pair or by a pad
 word is a zero-word burst, and release 2.0 drops it whole. Its open is never
@@ -132,20 +133,10 @@ next control word finds no burst open, so the close that it states for the
 zero-word burst is ignored, and it handles what was held like an idle pair's
 held close: an idle control word writes it alone, a payload control word
 holds it again with its own open, and a failed one writes it with
-entry_dip4_fail. A held close crosses at most one zero-word pair. rx_word
-sets close_passed when a payload control word after a zero-word pair holds
-the close again, and the next payload control word that finds close_passed
-set and a zero-word pair before it writes the close alone, as an idle
-control word does. close_passed is cleared when a new close is held and on
-lock loss. A lock loss writes what is held and drops a held open. rx_word
-counts the zero-word burst as a spacing error at the next control word, as
-before.
-
-A close written alone by a payload control word on word 0 is still in the
-entry fields when the payload word on word 1 writes the held open in the
-same lane cycle. The open's write therefore sets the close fields only while
-a close is still held, because otherwise it would overwrite that close and
-lose its last word without err.
+entry_dip4_fail. The pair of a zero-word burst belongs to the held close, so
+a good close crosses at most one zero-word pair before it is written alone.
+A lock loss writes what is held and drops a held open. rx_word counts the
+zero-word burst as a spacing error at the next control word, as before.
 
 An entry without data is written only for a control word that closes nothing
 stored (a burst that lost its words, or an idle control word after another)
@@ -161,15 +152,27 @@ cycles or more after the open, so the first word is delayed by at most the
 one lane cycle of the held open.
 
 The first stored word of a packet leaves the buffer only once the packet's
-close is written or a later word is stored. A burst's close that is held
-across zero-word pairs therefore holds up its own packet's first word. Each
-zero-word pair that the close crosses adds one lane cycle, and without a
-bound on the pairs the delay had none (design review E44). Because a close
-crosses one pair at most, it is written no later than the control word of
-the third pair after its burst, and zero-word pairs after a good burst add
-at most two lane cycles (one clk_half cycle) to its first word, whatever
-their number. The plan's latency limit is still met, with no margin left
-(see Receive latency in the plan).
+close is written or a later word is stored, so the close sets the latency of
+a packet of up to 8 payload words. Count the words of the stream from the
+burst's marker, as word 0, with pads only where rule A asks for them and at
+most one pad after an idle pair. The close of such a burst is then written
+at word 13 at the latest, and that of an 8-word burst at word 12:
+
+============================================  =============  ====
+Burst and what follows it                     Written by     Word
+============================================  =============  ====
+8 words, idle pair                            idle control   11
+8 words, idle pair, pad, payload pair         idle control   11
+8 words, payload pair                         first payload  12
+8 words, zero-word pair                       next word      12
+7 words, idle pair, payload pair              first payload  13
+5 or 6 words, idle pair, pad, payload pair    first payload  13
+============================================  =============  ====
+
+A held close crosses one zero-word pair at most, so after any number of
+zero-word pairs it is still written by word 13 (design review E44). The plan's latency limit is met with half a
+clk_half cycle to spare for 8-word bursts and with none for the 7-word burst
+of the table (see Receive latency in the plan).
 
 In release 1.2 a failure too is held until the next control word (see Entry
 rate), so an entry without data also carries a held failure, and a burst
@@ -185,6 +188,34 @@ two, so the buffer has already marked every open packet at the first one's
 entry. Without this, idle pairs that fail DIP-4 back to back would write an
 entry every lane cycle, twice what the write side retires, and the full FIFO
 would drop every second one. A lock loss always writes its entry.
+
+Close written alone
+~~~~~~~~~~~~~~~~~~~
+
+A good close that is held with no burst open need not wait for the next
+open. rx_word writes it alone, with its last word, at the first word at
+which four words of the stream belong to it and to no other entry. Because
+the write side retires one entry per four words, such an entry never raises
+the entry rate above what those words give it (see Entry rate). These words
+belong to the close:
+
+* the words by which the next pair of its burst came later than rule A asks
+  for that burst, two at most, which rx_word takes at every marker into
+  pair_slack,
+* the pair of the idle control word that states the close,
+* the pair of a zero-word burst, once the word after its control word shows
+  it empty,
+* pads and stray payload words after these.
+
+The marker and control word of a burst that opens belong to its open and are
+never counted. close_words keeps the count while the close is held. An
+idle control word that ends a burst with two words to spare writes the close
+at once, as in an 8-word burst followed by an idle pair. With one word to
+spare the next pad writes it, and with none the second pad. A close after a
+zero-word pair with two words to spare is written by the word after that
+pair's control word, and any close by the word after the control word of a
+second zero-word pair. A close that a failed control word holds, or an empty
+close that carries a failure, still waits for the next control word.
 
 Entry rate
 ~~~~~~~~~~
@@ -241,32 +272,31 @@ Streams within rules A and B. Split the stream into pairs. An opening pair
 (a payload control word followed by n payload words, 1 to 32) writes one
 entry at its first payload word and ceil(n/4) - 1 entries for its finished
 words, ceil(n/4) in all, and rule A gives it at least ceil(n/4) clk_half
-cycles. Its close is held by the next control word, whatever its kind. A
-pair that opens nothing (idle, failed or zero-word) writes at most one entry,
-and only if the pair before it held something: an idle or failed control
-word then writes the held close and holds nothing, and a zero-word payload
-pair passes the hold on once and writes the close alone when the hold has
-already crossed a zero-word pair. After a pair that writes,
-nothing is held, so the next pair that opens nothing writes nothing. In a run
-of m pairs that open nothing, zero-word pairs included, writes and holds
-therefore alternate at best, the first pair holding the close of the opening
-pair before the run, so the run writes at most floor(m/2) entries in at least
-m/2 clk_half cycles, and its last hold joins the next opening pair's first
-entry. The worst sustained rate of any stream within rules A and B is
-exactly one entry per clk_half cycle, the retire rate, reached for example
-by one-word bursts back to back and by a one-word burst with two idle pairs,
-failed or not.
+cycles. Its close is held by the next control word, whatever its kind, and
+goes with the next open unless it is written first. A pair that opens
+nothing (idle, failed or zero-word) writes at most one entry: an idle or
+failed control word writes a held close and holds nothing, and a close is
+written alone only once four words belong to it. After a write nothing is
+held, so the next pair that opens nothing writes nothing. Every entry has
+four words of the stream to itself. The entries of an opening pair share the
+4 x ceil(n/4) words that rule A gives it, an idle or failed control word that
+writes a held close has its own pair and the pair that held the close, and a
+close written alone has the four words that it counts, none of which another
+entry counts. The worst sustained rate of any stream within rules A and B is
+therefore exactly one entry per clk_half cycle, the retire rate, reached for
+example by one-word bursts back to back and by a one-word burst with two
+idle pairs, failed or not.
 
 Zero-word bursts under rule A. Rule A asks nothing of a zero-word burst, so
 its pair may follow the previous pair at once. Each zero-word pair is a pair
 that opens nothing. In a run of zero-word pairs back to back the first holds
-the close before them, the second holds it again, the third writes it alone,
-and the rest write no entry, since nothing is held after that write. A zero-word pair mixed with
-idle or failed pairs is covered by the alternation above. Their rate is
-therefore bounded by the same one entry per clk_half cycle. The stream of
-design review E26 (six zero-word pairs between an open packet and an 8-word
-packet) writes one entry for the six pairs, the open packet's held close at
-the third pair, and the 8-word packet's open takes an entry of its own.
+the close before them, which is written alone by the marker of the second
+pair when its burst left two words to spare and by that of the third
+otherwise, and the rest write no entry, since nothing is held after that
+write. Their rate is therefore bounded by the same one entry per clk_half
+cycle. The stream of design review E26 (six zero-word pairs between an open
+packet and an 8-word packet) writes one entry for the six pairs, the open
+packet's held close, and the 8-word packet's open takes an entry of its own.
 
 Streams that break rule A. A pair that comes sooner than 4 x ceil(n/4) words
 after the pair of an n-word burst shortens the time that the burst's entries
@@ -275,7 +305,8 @@ the marker, control word and first payload word of its burst (3 words). A
 data entry needs the four payload words that end with the word that releases
 it, the words after the previous entry of the burst. An entry at an idle or
 failed control word needs its own pair and the pair before it, which held and
-wrote nothing and opened nothing (4 words). No two entries share a word, so
+wrote nothing and opened nothing (4 words), and a close written alone the
+four words that it counts. No two entries share a word, so
 no stream writes more than one entry per 3 words, 4/3 entries per clk_half
 cycle. One-word bursts whose next pair comes after their one payload word
 reach it: each burst is a marker, a control word and one payload word, and
@@ -313,16 +344,16 @@ Which entries are dropped depends on the cycle timing of the stream, so only
 these properties are checked for such streams, not the exact words.
 
 Depth. Counted from any point where the FIFO is empty and a pair starts, the
-k-th entry (from 0) is written no earlier than word 4k + 1 of the stream: an
-opening pair writes its first entry at its first payload word (word 2 of the
-pair, from 0) and its data entries at words 6, 10 and so on, and a run of
-pairs that open nothing writes at most every other pair, two words or more
-apart, starting with a close held before the run at its first control word.
-Zero-word pairs only add words between these entries. Since one entry leaves
-every four words, at most two entries wait, one of them in the cycle the
-write side reads it. The four-entry FIFO therefore keeps two entries of
-margin for every stream within rule A, including the lane cycle by which the
-lane side sees a read late, and its depth is unchanged.
+k-th entry (from 0) is written no earlier than word 4k - 1 of the stream:
+an opening pair writes its first entry at its first payload word (word 2 of
+the pair, from 0) and its data entries at words 6, 10 and so on, every other
+entry has four words of its own, and only a close written alone can count
+words from before that point, two at most. Zero-word pairs only add words
+between these entries. Since one entry leaves every four words, at most
+three entries wait, one of them in the cycle the write side reads it. The
+four-entry FIFO therefore keeps one entry of margin for every stream within
+rule A, including the lane cycle by which the lane side sees a read late,
+and its depth is unchanged.
 
 .. list-table::
    :header-rows: 1

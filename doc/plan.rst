@@ -537,8 +537,15 @@ Receive latency
 
 The first 64-bit word of a burst leaves the east port at most 12 clk_half
 cycles after the first symbol of its control pair reaches the earliest lane.
-The worst case has the pair on word 1, an alignment cycle between the pair
-and the payload, 4 symbols of skew and the late clk_half phase.
+A stored word leaves once a later word of its packet is stored or the
+packet's close is written, so the first word of a packet of up to 8 payload
+words waits for the close. The worst case is a 7-word packet with its pair on
+word 1, ended by an idle pair and followed at once by a payload pair, with an
+alignment cycle inside it, 4 symbols of skew and the late clk_half phase.
+The burst leaves one word to spare, so its close has three words of its own
+with the idle pair and waits for the first payload word of the next pair, at
+word 13 counted from its marker (microarchitecture document, Close written
+alone).
 
 ===================================================  =============
 Stage                                                clk_lane
@@ -548,51 +555,45 @@ input register with comma alignment                  1
 decode                                               1
 deskew with 4 symbols of skew                        6
 destripe and pair decode                             1
-pack, pair on word 1 and one alignment cycle         4
+close, pair on word 1 and one alignment cycle        8
 wait for a clk_half edge                             1
 write FIFO and write register                        2
-SRAM write                                           2
 read and data into the output register               4
-total                                                22
+total                                                24
 ===================================================  =============
 
-22 lane cycles are 11 clk_half cycles, one inside the limit of 12. The first
-draft reached 25 lane cycles (12.5 clk_half cycles), and comma alignment in
-the input register's cycle and the direct capture of read data removed three
-(R4). Two later costs are not in the table. A finished word waits until the
-stream shows whether its burst goes on, and a burst's close waits across one
-idle pair, so that the write FIFO keeps to the data rate. In release 1.2 the
-receive path unit test measured 11.0 clk_half cycles on a clk_half edge and
-11.5 between edges in the worst case, for a burst of 8 payload words
-followed by an idle pair. From release 1.2 on, a burst closed by a failed
-payload control word waits across that word's dropped burst, up to 18 lane
-cycles more. Such a packet ends with err, and the limit holds for good
-bursts (design review E28).
+Word 13 of a stream whose marker is word 1 of a lane cycle falls 7 lane
+cycles after that cycle, and the alignment cycle adds one. The first word is
+already stored when the close is written, so the SRAM write is not on this
+path. 24 lane cycles are 12 clk_half cycles, so this stream meets the limit
+with no margin.
 
-From release 2.0 a burst's open waits for its first payload word, one lane
-cycle at most when the pair is on word 1. A burst's close and last word then
-wait for the next entry, and the first word of the packet waits for them.
-The worst case is a burst with the pair on word 1 and the alignment cycle
-after its marker, ended by an idle pair that is followed by one pad word and
-a payload pair whose control word is on word 1 (design review E45). Its
-close goes with that pair's first payload word, one lane cycle later than
-in release 1.2. The unit test measures 12.0 clk_half cycles for it on a
-clk_half edge (24 lane cycles) and 11.5 between edges, so the limit is met
-with no margin, and any further lane cycle on this path breaks it. The
-8-word burst followed by an idle pair alone still measures 11.0 and 11.5.
+An 8-word packet ended by an idle pair leaves two words to spare, its idle
+control word writes the close at word 11, and it takes 23 lane cycles (11.5
+clk_half cycles), half a clk_half cycle inside the limit. So do the stream
+of design review E45, where a pad and a payload pair follow the idle pair,
+and an 8-word packet followed at once by a payload pair, whose close goes
+with that pair's first payload word at word 12. Before a close could be
+written alone, the E45 stream waited for the next pair's first payload word
+at word 15 and took 25 lane cycles (12.5 clk_half cycles) in the late
+clk_half phase. In a burst of more than 8 words the first word leaves once
+the second is stored, which the ninth payload word releases at word 10. The
+first draft of the plan reached 25 lane cycles on that path, and comma
+alignment in the input register's cycle and the direct capture of read data
+removed three (R4).
 
-Zero-word pairs after a good burst pass its held close on, and each pair
-that it crosses delays the packet's first word by one lane cycle (design
-review E44). rx_word lets a close cross one zero-word pair at most, so
-that they add two lane cycles at most. For a good 8-word packet followed
-by 1 to 16 zero-word pairs and an idle pair, with no alignment cycle in the
-stream, the unit test measures 11.5 clk_half cycles at most, and 18.5 with
-16 pairs before this bound was added. An alignment cycle inside such a
-stream adds one lane cycle, so the test holds these streams to 11.5.
+Zero-word pairs after a good burst pass its held close on until they have
+given it four words of its own, so a close crosses one zero-word pair at
+most (design review E44). After an 8-word burst the close is written by the
+word after the first zero-word pair, at word 12, as if a payload pair had
+followed. A burst closed by a failed payload control word waits across that
+word's dropped burst, up to 18 lane cycles more (from release 1.2). Such a
+packet ends with err, and the limit holds for good bursts (design review
+E28).
 
-The latency run of the testbench prints FIGURE rx_latency_half_cycles,
-which sign-off holds to 12. Its streams contain neither the E45 stream nor
-zero-word pairs, and it prints 10.
+The latency run of the testbench sends these streams and prints FIGURE
+rx_latency_half_cycles, the worst count rounded up to whole clk_half cycles,
+which sign-off holds to 12.
 
 Area and outline
 ----------------
