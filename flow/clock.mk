@@ -52,8 +52,12 @@ export CTS_ARGS = -no_timing -max_skew 0.25 -apply_ndr none
 endif
 
 # SRAM clock pin buffers in the routed ECO
+# The trunk's SRAM pins get buffers only where they extract early.
 ifeq ($(CLOCK_STRUCTURE),trunk)
 export ECO_SRAM_CLOCK_PINS =
+export ECO_SRAM_CLOCK_LEAD = 0.45
+export ECO_SRAM_CLOCK_STEP = 0.20
 else
+export ECO_SRAM_CLOCK_LEAD =
 export ECO_SRAM_CLOCK_PINS = clk0 clk1
 endif

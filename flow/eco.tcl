@@ -9,17 +9,69 @@ source $::env(FLOW_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/global_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Find the SRAM clock pins that extract early
+# Placement estimates put some SRAM clock pins up to 0.4 ns later than they
+# extract, so the tree's balance can leave a pin 0.64 ns ahead of the latest
+# clk_half register at ss (run 46). The routed wiring is extracted at ss here,
+# and each pin more than ECO_SRAM_CLOCK_LEAD ahead of that register gets
+# buffers of about ECO_SRAM_CLOCK_STEP each.
+set block [ord::get_db_block]
+set early_pins {}
+if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
+  set spef [file rootname $::env(OUTPUT_ODB)]_slow.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  set_case_analysis 0 [get_ports test_mode]
+  set latest 0.0
+  foreach pin [all_registers -clock clk_half -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    foreach pin_name {clk0 clk1} {
+      set arrival [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+      set early [expr {$latest - $::env(ECO_SRAM_CLOCK_LEAD) - $arrival}]
+      puts [format "ECO: %s/%s at %.3f ns, latest clk_half register %.3f ns" [$inst getName] $pin_name $arrival $latest]
+      if {$early > 0} {
+        lappend early_pins [list $inst $pin_name [expr {int($early / $::env(ECO_SRAM_CLOCK_STEP)) + 1}]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+}
+
 # Open the rows and the routes for edits
 remove_fillers
 global_route -start_incremental
+
+# Delay the early SRAM clock pins
+set added 0
+set touched {}
+foreach entry $early_pins {
+  lassign $entry inst pin_name count
+  lappend touched [[[$inst findITerm $pin_name] getNet] getName]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(ECO_SRAM_CLOCK_BUFFER) \
+      -load_pins [get_pins [$inst getName]/$pin_name] \
+      -buffer_name eco_sram_clock -net_name eco_sram_clock
+    set net [[$inst findITerm $pin_name] getNet]
+    $net setSigType CLOCK
+    lappend touched [$net getName]
+    incr added
+  }
+}
+puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before [llength $early_pins] early SRAM clock pins"
 
 # Delay the SRAM clock pins
 # The tree hangs the SRAM clock pins on the clk_half register tree, where
 # they land up to 0.14 ns ahead of the earliest half register and 0.63 ns
 # ahead of the latest at ss (run 13). One buffer before each pin moves all
 # sixteen into the spread of the half registers.
-set block [ord::get_db_block]
-set touched {}
 set added 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue

@@ -67,16 +67,25 @@ foreach row $rows y [list $north_y $south_y] {
   }
 }
 
-# Block the channels between the macros of a row
+# Block the channels between the macros of a row and at its ends
 # Logic placed there crowds the mouths of the channels, which carry the
 # descriptor and pointer wires between the channels and the middle band. The
-# blockages are soft, so repair buffers may still go in.
+# blockages are soft, so repair buffers may still go in. At the west end of
+# the south row, 129 transmit calendar cells filled the channel beside the
+# SRAM and its vertical edges ran 2 tracks over (run 46).
+set core [$block getCoreArea]
 foreach row $rows {
-  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    set left_box [$left getBBox]
-    set right_box [$right getBBox]
-    set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
-    $blockage setSoft
+  set edges [list [$core xMin]]
+  foreach inst $row {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  lappend edges [$core xMax]
+  set row_box [[lindex $row 0] getBBox]
+  foreach {x0 x1} $edges {
+    if {$x1 > $x0} {
+      set blockage [odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]]
+      $blockage setSoft
+    }
   }
 }
-puts "Macros: soft blockages between the macros of each row"
+puts "Macros: soft blockages between the macros of each row and at its ends"
