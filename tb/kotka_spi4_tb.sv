@@ -2669,6 +2669,265 @@ module kotka_spi4_tb;
     run_test_mode();
   endtask
 
+  // Ring reset while a read of SYNC is with the register side. The bench cannot see the handshake, so
+  // ring_rst_n falls 1 ns after the first clk_half edge that follows the ring edge before a write frame's
+  // start byte, with 1 to 3 idle ring cycles after the read. Each round starts the read at a ring edge
+  // chosen so that this clk_half edge falls in the round's eighth of the clk_half cycle.
+  localparam int RING_RESET_ROUNDS = 8;
+  localparam realtime RING_PERIOD = 50.0;
+  localparam bit [31:0] SYNC_RESET_VALUE = 32'h424;
+
+  // Wait for the next clk_half edge and return its delay from now
+  task automatic next_half_edge(output realtime delay);
+    realtime start = $realtime;
+    bit half_next = client_half_phase;
+    @(posedge clk_lane);
+    while (!half_next) begin
+      @(negedge clk_lane);
+      half_next = client_half_phase;
+      @(posedge clk_lane);
+    end
+    delay = $realtime - start;
+  endtask
+
+  function automatic int half_phase_part(realtime delay);
+    realtime half_period = 2.0 * lane_period;
+    realtime phase = delay - half_period * $floor(delay / half_period);
+    return int'($floor(phase / half_period * RING_RESET_ROUNDS)) % RING_RESET_ROUNDS;
+  endfunction
+
+  task automatic run_ring_reset_read();
+    bit [7:0] read_frame[7] = '{8'h00, 8'h00, 8'h04, 8'h00, 8'h00, 8'h05, 8'h24};
+    bit [7:0] write_frame[7] = '{8'h80, 8'h00, 8'h04, 8'h00, 8'h00, 8'h01, 8'h11};
+    int misses[4] = '{0, 0, 0, 0};
+    bit phase_seen[RING_RESET_ROUNDS];
+    int phases = 0;
+    apply_reset();
+    lane_cycles(200);
+    reg_expect(REG_SYNC, SYNC_RESET_VALUE);
+    foreach (phase_seen[bin]) phase_seen[bin] = 0;
+    for (int idle = 1; idle <= 3; idle++) begin
+      for (int round = 0; round < RING_RESET_ROUNDS; round++) begin
+        realtime start_delay;
+        realtime half_delay;
+        bit [31:0] data;
+        int bin;
+        int waits = 0;
+
+        // Start at the ring edge that puts the clk_half edge in this round's part, 8 + idle edges later
+        @(posedge clk_ring);
+        next_half_edge(start_delay);
+        while (half_phase_part(start_delay - RING_PERIOD * (8 + idle + waits)) != round && waits < 40) waits++;
+        repeat (waits) @(posedge clk_ring);
+        ring_frames.delete();
+        ring_send(read_frame);
+
+        // Find the first clk_half edge after the ring edge before the write's start byte
+        repeat (idle) @(posedge clk_ring);
+        next_half_edge(half_delay);
+
+        // Reset the node and send the write frame into the reset
+        #1.0;
+        ring_rst_n = 0;
+        ring_in_valid = 1;
+        ring_in_start = 1;
+        ring_in_data = write_frame[0];
+        for (int index = 1; index < 7; index++) begin
+          @(posedge clk_ring);
+          #5.0;
+          ring_in_start = 0;
+          ring_in_data = write_frame[index];
+        end
+        @(posedge clk_ring);
+        #5.0;
+        ring_in_valid = 0;
+        ring_in_data = 0;
+        repeat (2) @(posedge clk_ring);
+        #5.0;
+        ring_rst_n = 1;
+        repeat (4) @(posedge clk_ring);
+        if (ring_frames.size() > 0) bench_error("ring response to a request cut by ring reset");
+
+        // Read SYNC, and put it back if the read was written
+        reg_read(REG_SYNC, data);
+        bin = half_phase_part(half_delay);
+        if (!phase_seen[bin]) begin
+          phase_seen[bin] = 1;
+          phases++;
+        end
+        $display("%t %0d idle ring cycles, clk_half edge %.2f ns after the ring edge: SYNC %08h", $realtime, idle,
+                 half_delay, data);
+        if (data != SYNC_RESET_VALUE) begin
+          misses[idle]++;
+          bench_error($sformatf("SYNC reads %08h after a read cut by ring reset, expected %08h", data, SYNC_RESET_VALUE));
+          reg_write(REG_SYNC, SYNC_RESET_VALUE);
+        end
+      end
+    end
+    $display("ring reset read: SYNC changed in %0d, %0d and %0d of %0d rounds with 1, 2 and 3 idle ring cycles",
+             misses[1], misses[2], misses[3], RING_RESET_ROUNDS);
+    $display("ring reset read: clk_half edges fell in %0d of %0d parts of the clk_half cycle after the ring edge",
+             phases, RING_RESET_ROUNDS);
+    if (phases < RING_RESET_ROUNDS) bench_error("clk_half edges missed some parts of the clk_half cycle after the ring edge");
+  endtask
+
+  // Far end of the reset_lock run: idle pairs, status frames with every slot STARVING in every marker that
+  // rule B allows, and an alignment cycle every 1,024 lane cycles. It keeps its own running disparity, skew
+  // and bit slip, so that its line stays clean through the block's resets, and drives the receive lanes
+  // 1 ns after each falling edge of clk_lane, over the loopback path's zeros. Lane 3 carries the control
+  // word's constant low byte, which decodes without a code error at most offsets, so it comes first, and
+  // its slip of 2 bits turns it into 0x97 at offset 0, which fails DIP-4 (slips 1, 3 and 6 give bytes that
+  // pass). The slips of the other lanes make their idle symbols code errors at offset 0.
+  localparam int LOCK_FIRST_EDGE = 3;
+  localparam int LOCK_READ_DELAY = 520;
+  int lock_skew[4] = '{3, 2, 1, 0};
+  int lock_slip[4] = '{5, 4, 4, 2};
+  longint lock_far_index = 0;
+  bit lock_far_rd[4] = '{0, 0, 0, 0};
+  bit [9:0] lock_far_line[4][8];
+  bit [9:0] lock_far_last[4];
+  longint lock_comma_edge[4];
+
+  task automatic lock_far_run();
+    int status_gap = 0;
+    int frame_byte = 0;
+    forever begin
+      bit [39:0] symbols;
+      byte unsigned values[4];
+      bit k[4];
+      @(posedge clk_lane);
+
+      // Alignment cycle, or an idle pair with a status or plain marker
+      if (lock_far_index % ALIGN_PERIOD == 0) begin
+        values = '{K28_5, K28_5, K28_5, K28_5};
+        k = '{1'b1, 1'b1, 1'b1, 1'b1};
+      end else if (status_gap >= 4) begin
+        values = '{K28_2, frame_byte == 0 ? 8'hFC : 8'h00, 8'h00, 8'h0F};
+        k = '{1'b1, 1'b0, 1'b0, 1'b0};
+        frame_byte = (frame_byte + 1) % FRAME_BYTES;
+        status_gap = 0;
+      end else begin
+        values = '{K28_4, 8'h00, 8'h00, 8'h0F};
+        k = '{1'b1, 1'b0, 1'b0, 1'b0};
+      end
+      status_gap++;
+
+      // Code, skew and slip each lane
+      for (int lane = 0; lane < 4; lane++) begin
+        bit [9:0] code;
+        bit [9:0] delayed;
+        code = encode_symbol(values[lane], k[lane], lock_far_rd[lane], lock_far_rd[lane]);
+        for (int stage = 7; stage > 0; stage--) lock_far_line[lane][stage] = lock_far_line[lane][stage - 1];
+        lock_far_line[lane][0] = code;
+        delayed = lock_far_line[lane][lock_skew[lane]];
+        if (lock_slip[lane] == 0)
+          symbols[10 * lane +: 10] = delayed;
+        else
+          symbols[10 * lane +: 10] = 10'((delayed << lock_slip[lane]) | (lock_far_last[lane] >> (10 - lock_slip[lane])));
+        lock_far_last[lane] = delayed;
+      end
+
+      // Note the rising edge at which each lane's alignment comma is complete on the pins
+      @(negedge clk_lane);
+      for (int lane = 0; lane < 4; lane++)
+        if (lock_far_index >= lock_skew[lane] && (lock_far_index - lock_skew[lane]) % ALIGN_PERIOD == 0)
+          lock_comma_edge[lane] = lane_cycle + 1 + (lock_slip[lane] > 0 ? 1 : 0);
+      lock_far_index++;
+      #1.0;
+      serdes_rx_symbols = symbols;
+    end
+  endtask
+
+  // rst_n released at each lane cycle around the far end's alignment cycle. The release is placed so that
+  // the earliest lane's comma is complete at the given rising edge of clk_lane after it, and the lanes'
+  // commas come one edge apart, so that each lane's comma meets an edge alone. A lock at the first
+  // alignment cycle must come with status sync before the next one, and without it the block must lock
+  // at the next one and gain sync then, with no code, disparity or DIP-4 error at any time.
+  task automatic run_reset_lock();
+    int arrival = 99;
+    int first_lock_edge = 99;
+    int last_miss_edge = -99;
+    bit [15:0] count_registers[4] = '{REG_DIP4_ERRORS, REG_CODE_ERRORS, REG_DISP_ERRORS, REG_LOCK_LOSSES};
+    loopback = 0;
+    sender_on = 0;
+    far_on = 0;
+    line_delay = 0;
+    line_cycles.delete();
+    tx_loopback_expect = 0;
+    turns_on = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lock_skew[lane] + 1 + (lock_slip[lane] > 0 ? 1 : 0) < arrival) arrival = lock_skew[lane] + 1 + (lock_slip[lane] > 0 ? 1 : 0);
+    $display("reset lock: far end lanes skewed by %0d %0d %0d %0d symbols and slipped by %0d %0d %0d %0d bits",
+             lock_skew[0], lock_skew[1], lock_skew[2], lock_skew[3], lock_slip[0], lock_slip[1], lock_slip[2], lock_slip[3]);
+    fork lock_far_run(); join_none
+    apply_reset();
+    for (int target = -2; target <= 6; target++) begin
+      longint index_now;
+      longint align_index;
+      longint release_cycle;
+      int cycles;
+      int edges[4];
+      int earliest;
+      bit first_lock;
+      bit [31:0] state_first;
+      bit [31:0] state_next;
+      bit [31:0] counts_first[3];
+      bit [31:0] counts_next[4];
+
+      // Reset so that the release comes the right number of edges before the next alignment comma
+      @(negedge clk_lane);
+      #2.0;
+      index_now = lock_far_index - 1;
+      align_index = ALIGN_PERIOD * ((index_now + 17 + target - arrival + 1 + ALIGN_PERIOD - 1) / ALIGN_PERIOD);
+      cycles = int'(align_index - index_now) + arrival - 1 - target;
+      apply_reset(cycles);
+      release_cycle = reset_release_cycle;
+      lane_cycles(target + 8 > 0 ? target + 8 : 1);
+      earliest = 99;
+      for (int lane = 0; lane < 4; lane++) begin
+        edges[lane] = int'(lock_comma_edge[lane] - release_cycle);
+        if (edges[lane] < earliest) earliest = edges[lane];
+      end
+      if (earliest != target)
+        bench_error($sformatf("earliest comma at edge %0d after the release, the bench aimed at %0d", earliest, target));
+
+      // Read lock, sync and the counters before the next alignment cycle, and after it without a lock
+      while (lane_cycle < release_cycle + earliest + LOCK_READ_DELAY) @(posedge clk_lane);
+      reg_read(REG_STATE, state_first);
+      for (int index = 0; index < 3; index++) reg_read(count_registers[index], counts_first[index]);
+      first_lock = state_first[0];
+      state_next = state_first;
+      for (int index = 0; index < 3; index++) counts_next[index] = counts_first[index];
+      counts_next[3] = 0;
+      if (!first_lock) begin
+        while (lane_cycle < release_cycle + earliest + ALIGN_PERIOD + LOCK_READ_DELAY) @(posedge clk_lane);
+        reg_read(REG_STATE, state_next);
+        for (int index = 0; index < 4; index++) reg_read(count_registers[index], counts_next[index]);
+      end
+      $display("%t lane commas at edges %0d %0d %0d %0d after the release: STATE %0h then %0h, DIP4_ERRORS %0d then %0d, CODE_ERRORS %0d then %0d, DISP_ERRORS %0d then %0d, LOCK_LOSSES %0d",
+               $realtime, edges[0], edges[1], edges[2], edges[3], state_first, state_next, counts_first[0], counts_next[0],
+               counts_first[1], counts_next[1], counts_first[2], counts_next[2], counts_next[3]);
+
+      // A lock is either good from the first alignment cycle or taken at the next
+      if (first_lock && earliest < first_lock_edge) first_lock_edge = earliest;
+      if (!first_lock && earliest > last_miss_edge) last_miss_edge = earliest;
+      if (first_lock != (earliest >= LOCK_FIRST_EDGE))
+        bench_error($sformatf("%s at the first alignment cycle with the earliest comma at edge %0d after the release, the receiver takes symbols from edge %0d",
+                              first_lock ? "lock" : "no lock", earliest, LOCK_FIRST_EDGE));
+      if (state_next[1:0] != 2'b11)
+        bench_error($sformatf("STATE %0h, no deskew lock and status sync within %0d lane cycles of the alignment cycle that gave lock",
+                              state_next, LOCK_READ_DELAY));
+      for (int index = 0; index < 3; index++)
+        if (counts_first[index] != 0 || counts_next[index] != 0)
+          bench_error($sformatf("%s counts %0d and %0d on a clean line after a release with the earliest comma at edge %0d",
+                                register_name(count_registers[index]), counts_first[index], counts_next[index], earliest));
+      if (counts_next[3] != 0) bench_error($sformatf("LOCK_LOSSES %0d after a reset", counts_next[3]));
+    end
+    $display("reset lock: lock at the first alignment cycle from an earliest comma at edge %0d, none up to edge %0d",
+             first_lock_edge, last_miss_edge);
+    $display("FIGURE reset_lock_first_edge %0d", first_lock_edge);
+  endtask
+
   // Ring output changes only after a rising edge of scan_clk while the node runs on it
   bit scan_edge_check = 0;
   int scan_edge_errors = 0;
@@ -3216,6 +3475,8 @@ module kotka_spi4_tb;
         check_lost_status_byte();
       end
       "resets": run_resets();
+      "ring_reset_read": run_ring_reset_read();
+      "reset_lock": run_reset_lock();
       default: bench_error({"unknown test ", test_name});
     endcase
     finish_run();
