@@ -890,6 +890,6 @@ ring_rst_n resets the ring node alone. Its release is synchronized to
 clk_ring by two flops, so the node takes ring bytes from the third rising
 edge of clk_ring after ring_rst_n rises, and ignores bytes before it. The
 data path, credits, buffers and registers carry on. An access that the node
-had already handed to the register side may still complete there, but no
-response is sent. The first request that starts from that third edge on is
-answered normally.
+had already handed to the register side may still complete there, as the
+read or write that it was, but no response is sent. The first request that
+starts from that third edge on is answered normally.

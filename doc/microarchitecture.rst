@@ -440,6 +440,18 @@ status engine's toggles are clocked on clk_half. Its register port to the
 calendars is calendar_write, calendar_select_tx, calendar_slot[6:0],
 calendar_data[7:0] and calendar_read_data[7:0] for the addressed slot.
 
+The half domain takes the access from handed_write, handed_address[15:0] and
+handed_data[11:0], which are copied from the node's frame registers as
+request rises and held, without a reset, until the next request rises. The
+frame registers take the next frame as it arrives, and request_write takes a
+start byte even while ring_rst_n is low. ring_rst_n drops request, and the
+half domain sees it fall within two clk_half edges. The next request can
+rise only after the release (two clk_ring edges), a whole frame of seven
+bytes, DECODE and HANDSHAKE, at least ten clk_ring cycles after ring_rst_n
+falls. The copy therefore never changes while the half domain can still act
+on the request it belongs to. In test mode both sides run on scan_clk, and
+the margin in edges is the same.
+
 Configuration outputs, all in the half domain: cfg_tx_enable,
 cfg_maxburst1[3:0], cfg_maxburst2[3:0], cfg_loopmax[11:0],
 cfg_dip2_lose[3:0], cfg_dip2_regain[3:0], cfg_dip4_limit[3:0].

@@ -78,6 +78,9 @@ module reg_ring #(
   logic        request_done;
   logic        address_known;
   logic        request;
+  logic        handed_write;
+  logic [15:0] handed_address;
+  logic [11:0] handed_data;
   logic        acknowledge_ring;
   logic        half_ready_ring;
   logic [1:0]  response_status;
@@ -249,6 +252,18 @@ module reg_ring #(
     end
   end
 
+  // Hand the access to the half domain
+  // The fields are copied as the request rises and held, with no ring reset, until the next request
+  // rises. An access cut by ring_rst_n then completes as the access it was, because the half domain
+  // sees the request fall within two clk_half edges, long before the node can take and raise another.
+  always_ff @(posedge clk_ring_muxed) begin
+    if (state == HANDSHAKE && half_ready_ring && !acknowledge_ring) begin
+      handed_write <= request_write;
+      handed_address <= request_address;
+      handed_data <= request_data[11:0];
+    end
+  end
+
   always_ff @(posedge clk_ring_muxed) begin
     if (state == DECODE || state == HANDSHAKE || state == WAIT) begin
       if (state == DECODE && !address_known) begin
@@ -352,7 +367,7 @@ module reg_ring #(
   // domain left reset and the synchronizer refilled, so a request abandoned
   // during the reset is never done.
   assign access       = request_half && armed && !acknowledge_half;
-  assign write_access = access && request_write;
+  assign write_access = access && handed_write;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -383,14 +398,14 @@ module reg_ring #(
   // Strobe counter clears for one half cycle
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      clear_next[k] = write_access && (request_address == 16'h0010 + 16'(k));
+      clear_next[k] = write_access && (handed_address == 16'h0010 + 16'(k));
     end
   end
 
   // Read the addressed register
   always_comb begin
     read_value = 32'd0;
-    case (request_address)
+    case (handed_address)
       16'h0000: read_value = {16'h4B53, 8'h00, 8'(CHANNELS)};
       16'h0001: read_value = {31'd0, cfg_tx_enable};
       16'h0002: read_value = {24'd0, cfg_maxburst2, cfg_maxburst1};
@@ -399,11 +414,11 @@ module reg_ring #(
       16'h0005: read_value = {28'd0, dip4_over, framing_only, status_sync, lock};
       default: begin
         for (int index = 0; index < 12; index++) begin
-          if (request_address == 16'h0010 + 16'(index)) begin
+          if (handed_address == 16'h0010 + 16'(index)) begin
             read_value = {16'd0, counter[index]};
           end
         end
-        if (request_address[15:8] == 8'h01) begin
+        if (handed_address[15:8] == 8'h01) begin
           read_value = {24'd0, calendar_read_data};
         end
       end
@@ -411,19 +426,19 @@ module reg_ring #(
   end
 
   // Write the calendars
-  assign calendar_write     = write_access && (request_address[15:8] == 8'h01);
-  assign calendar_select_tx = request_address[7];
-  assign calendar_slot      = request_address[6:0];
-  assign calendar_data      = request_data[7:0];
+  assign calendar_write     = write_access && (handed_address[15:8] == 8'h01);
+  assign calendar_select_tx = handed_address[7];
+  assign calendar_slot      = handed_address[6:0];
+  assign calendar_data      = handed_data[7:0];
 
   // Write the configuration, one gated register each
   // The gates stay open while the half domain is in reset, so that its clock
   // edges load the reset values even where rst_half_n is low from power-up
   // and never falls. The other gated registers with a reset do the same.
-  assign control_enable  = (write_access && (request_address == 16'h0001)) || !rst_half_n;
-  assign maxburst_enable = (write_access && (request_address == 16'h0002)) || !rst_half_n;
-  assign loopmax_enable  = (write_access && (request_address == 16'h0003)) || !rst_half_n;
-  assign sync_enable     = (write_access && (request_address == 16'h0004)) || !rst_half_n;
+  assign control_enable  = (write_access && (handed_address == 16'h0001)) || !rst_half_n;
+  assign maxburst_enable = (write_access && (handed_address == 16'h0002)) || !rst_half_n;
+  assign loopmax_enable  = (write_access && (handed_address == 16'h0003)) || !rst_half_n;
+  assign sync_enable     = (write_access && (handed_address == 16'h0004)) || !rst_half_n;
 
   clock_gate u_control_gate (
     .clk        (clk_half),
@@ -457,7 +472,7 @@ module reg_ring #(
     if (!rst_half_n) begin
       cfg_tx_enable <= 1'b1;
     end else begin
-      cfg_tx_enable <= request_data[0];
+      cfg_tx_enable <= handed_data[0];
     end
   end
 
@@ -466,8 +481,8 @@ module reg_ring #(
       cfg_maxburst1 <= 4'd8;
       cfg_maxburst2 <= 4'd4;
     end else begin
-      cfg_maxburst1 <= request_data[3:0];
-      cfg_maxburst2 <= request_data[7:4];
+      cfg_maxburst1 <= handed_data[3:0];
+      cfg_maxburst2 <= handed_data[7:4];
     end
   end
 
@@ -475,7 +490,7 @@ module reg_ring #(
     if (!rst_half_n) begin
       cfg_loopmax <= 12'h600;
     end else begin
-      cfg_loopmax <= request_data[11:0];
+      cfg_loopmax <= handed_data[11:0];
     end
   end
 
@@ -485,9 +500,9 @@ module reg_ring #(
       cfg_dip2_regain <= 4'd2;
       cfg_dip4_limit <= 4'd4;
     end else begin
-      cfg_dip2_lose <= request_data[3:0];
-      cfg_dip2_regain <= request_data[7:4];
-      cfg_dip4_limit <= request_data[11:8];
+      cfg_dip2_lose <= handed_data[3:0];
+      cfg_dip2_regain <= handed_data[7:4];
+      cfg_dip4_limit <= handed_data[11:8];
     end
   end
 

@@ -53,8 +53,8 @@ reason = "request and acknowledge levels of the ring handshake and the half doma
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_ring.request_word", "u_reg_ring.request_write"]
-reason = "held by the ring domain from raising the request until the acknowledge returns, and taken only once the synchronized request is seen"
+from = ["u_reg_ring.handed_write", "u_reg_ring.handed_address", "u_reg_ring.handed_data"]
+reason = "copied by the ring domain as it raises the request and held, through a ring reset too, until it raises the next, which waits for the acknowledge to fall and comes at least ten clk_ring cycles after a ring reset; taken only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
