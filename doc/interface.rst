@@ -886,6 +886,13 @@ While these domains are in reset, client_tx_ready and client_rx_valid are low,
 serdes_tx_symbols is 0, and the ring node answers with status 01. A word
 offered at the first clk_half edge after client_tx_ready rises is taken.
 
+The receiver takes the symbols whose last bit is sampled at the third rising
+edge of clk_lane after rst_n rises, and at every edge after it. A rise of
+rst_n within the setup time of an edge may be counted from the next edge
+instead. A K28.5 that ends earlier is not seen, so an alignment cycle with
+such a K28.5 on any lane gives no lock, and the deskew gains lock on the
+next alignment cycle, 1,024 lane cycles later.
+
 ring_rst_n resets the ring node alone. Its release is synchronized to
 clk_ring by two flops, so the node takes ring bytes from the third rising
 edge of clk_ring after ring_rst_n rises, and ignores bytes before it. The

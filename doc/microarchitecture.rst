@@ -100,6 +100,15 @@ Receive path
 out_valid of rx_deskew is low in the deleted alignment cycles and while there
 is no lock.
 
+rx_lane aligns each symbol with shift_next, the shift of the same cycle's
+comma search, while its shift register is held at 0 in reset. A symbol
+aligned on a K28.5 at the last clk_lane edge before rst_lane_n rises would
+so be followed by symbols at offset 0. The flag shift_kept, set at the first
+edge after rst_lane_n rises, gates out_comma and the start of the running
+disparity, so a lane reports only commas whose shift it keeps. rst_lane_n
+rises after the second edge after rst_n (u_lane_sync), so the receiver takes
+the symbols that end at the third edge and later.
+
 Write FIFO entry
 ~~~~~~~~~~~~~~~~
 

@@ -23,6 +23,7 @@ module rx_lane (
   logic [3:0]  shift;
   logic [3:0]  shift_next;
   logic [9:0]  aligned_symbol;
+  logic        shift_kept;
 
   logic        disparity;
   logic        disparity_known;
@@ -88,6 +89,17 @@ module rx_lane (
     aligned_symbol <= selected_symbol;
   end
 
+  // Trust the aligned symbol once its shift is kept
+  // At the last edge of the reset the symbol is aligned on that cycle's comma while shift stays at 0,
+  // so a comma aligned there must not report lock or start the running disparity.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_kept <= 1'b0;
+    end else begin
+      shift_kept <= 1'b1;
+    end
+  end
+
   // Decode with running disparity
   decode_8b10b u_decode (
     .symbol          (aligned_symbol),
@@ -99,7 +111,7 @@ module rx_lane (
     .disparity_out   (decoded_disparity)
   );
 
-  assign decoded_comma = (aligned_symbol == COMMA_NEGATIVE) | (aligned_symbol == COMMA_POSITIVE);
+  assign decoded_comma = shift_kept & ((aligned_symbol == COMMA_NEGATIVE) | (aligned_symbol == COMMA_POSITIVE));
 
   // Start the running disparity at the first K28.5
   // Errors before it come from an unaligned stream and are not reported.
