@@ -1069,3 +1069,18 @@ descriptors modelled. Those simulations are not in the tree.
        The band's units need places of their own before the clock trunk is
        tuned again.
      - runs 43 and 44
+   * - E56
+     - On a line of idle pairs, the lane that carries the low byte of the
+       idle control word (0x0F, D15.0) decodes a window that starts 1, 3 or 6
+       bits before the symbol boundary into 0xB4, 0xE1 or 0x4B without a code
+       error, and each of these control words passes DIP-4. A lane left at
+       such an offset, by a slip on the line between alignment cycles, shows
+       in neither CODE_ERRORS nor DIP4_ERRORS until data arrives or the next
+       alignment cycle realigns it. The idle control word's channel field,
+       which must be 0, is not checked.
+     - minor
+     - Open. The next alignment cycle, at most 1,024 lane cycles later,
+       realigns the lane. Counting an idle control word with a nonzero
+       channel or sop as a format break would show it.
+     - test=reset_lock slips that lane by 2 bits, whose offset 0 gives 0x97
+       and fails DIP-4
