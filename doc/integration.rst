@@ -158,8 +158,10 @@ ring_rst_n     ring_out_valid low, nothing     The first request after the
                registers carry on
 =============  ==============================  ==================================
 
-The release of rst_n is synchronized on clk_lane, and the half and qtr
-domains leave reset two of their own cycles after the lane domain. After
+The release of rst_n is synchronized on clk_lane, so the receiver takes the
+symbols whose last bit it samples from the third rising edge of clk_lane
+after rst_n rises, and the half and qtr domains leave reset two of their own
+cycles after the lane domain. After
 rst_n the buffers are empty, every credit is zero and status sync is lost.
 The receive status rule counts one whole region as outstanding for every
 channel after rst_n, because the far end may still send blocks on grants

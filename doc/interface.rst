@@ -902,7 +902,8 @@ Resets
 ------
 
 rst_n resets the lane, half and qtr domains together. Its release is
-synchronized to clk_lane. The phase of clk_half and clk_qtr starts first, and
+synchronized to clk_lane, and the receiver starts at the third rising edge
+of clk_lane after it, as the paragraph below gives. The phase of clk_half and clk_qtr starts first, and
 the half and qtr domains leave reset two of their own cycles later. After
 reset every buffer is empty, every credit is zero, status sync is lost, the
 receiver has no lock, the calendars and registers hold their reset values,

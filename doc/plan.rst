@@ -340,7 +340,9 @@ ring_rst_n     clk_ring                     ring_out_valid low, nothing taken,
                                             data path carries on
 =============  ===========================  ====================================
 
-The release of rst_n is synchronized on clk_lane. The phase counter starts
+The release of rst_n is synchronized on clk_lane, so the receiver takes the
+symbols whose last bit it samples from the third rising edge of clk_lane
+after rst_n rises. The phase counter starts
 first, so clk_half and clk_qtr start with the first lane cycle after reset,
 and the half and qtr domains leave reset two of their own cycles later. The
 release of ring_rst_n is synchronized on clk_ring. The testbench must reset each
