@@ -468,3 +468,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 953,623
      - 44-release-2.0-signoff.rst
+   * - 46
+     - 62fefa2 (RTL), 6c975ae, 83c1279
+     - release 2.0's layout trials on run 44's RTL: row gate taps split by register count, balance cap 3.65 ns with the lane 0.15 ns ahead, pins held at the pin table, scan input wires split in the routed ECO, soft blockages at the SRAM row ends, early SRAM clock pins buffered from an extraction in the routed ECO; every clock target met at ss, tt and ff, no slew miss
+     - +0.656 (83c1279)
+     - 0
+     - +0.088
+     - 3 tracks on 3 edges (83c1279)
+     - 0
+     - -
+     - 46-release-2.0-clock-taps.rst
