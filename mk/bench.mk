@@ -8,6 +8,7 @@ BENCH_RTL := $(sort $(wildcard rtl/*.sv))
 BENCH_RUNS := test=workload test=workload_one_sided test=workload_short_tx test=workload_spaced_tx test=workload_full_tx test=spacing test=latency test=dip4 test=dip4_burst \
   test=errors test=status_phase \
   test=packets test=credit test=one_channel test=dip2 test=resets
+BENCH_RUNS += test=tx_sop_split
 BENCH_PERIOD_NS := 10.288
 
 # The kit's functional cell models stand behind the clock gate and clock mux wrappers

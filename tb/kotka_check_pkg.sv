@@ -207,6 +207,7 @@ package kotka_check_pkg;
     byte unsigned data[$];
     bit err;
     bit complete;
+    bit cut;
     int sent;
     int taken_frame;
   endclass
@@ -240,6 +241,16 @@ package kotka_check_pkg;
       int count = header[4] ? (header[3:1] == 0 ? 8 : header[3:1]) : 8;
       if (channel >= CHANNELS) return;
       if (header[5]) begin
+        if (building[channel] != null) begin
+          building[channel].cut = 1;
+          building[channel].complete = 1;
+
+          // The cut packet's whole blocks may have left already, without an end
+          if (building[channel].sent == building[channel].data.size()) begin
+            packets_sent[channel]++;
+            void'(queues[channel].pop_back());
+          end
+        end
         building[channel] = new();
         building[channel].taken_frame = frame_now;
         queues[channel].push_back(building[channel]);
@@ -298,7 +309,13 @@ package kotka_check_pkg;
       payload_bytes += count;
       channel_bytes[record.channel] += count;
       if (packet.complete && packet.sent == packet.data.size()) begin
-        if (!ends) bench_error($sformatf("channel %0d packet complete but its burst is not closed as an end", record.channel));
+
+        // A packet cut by the next sop goes out without an end after whole blocks, or aborted inside a block
+        if (packet.cut) begin
+          if (record.eops != (packet.data.size() % 16 == 0 ? 2'b00 : 2'b01))
+            bench_error($sformatf("channel %0d packet cut by a sop after %0d bytes closed with eops %02b",
+                                  record.channel, packet.data.size(), record.eops));
+        end else if (!ends) bench_error($sformatf("channel %0d packet complete but its burst is not closed as an end", record.channel));
         else if (packet.err && record.eops != 2'b01)
           bench_error($sformatf("channel %0d packet marked err closed with eops %02b", record.channel, record.eops));
         else if (!packet.err && record.eops == 2'b01)

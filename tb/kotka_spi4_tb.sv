@@ -793,12 +793,15 @@ module kotka_spi4_tb;
   function automatic void client_rx_word(bit [63:0] data, bit [13:0] header);
     int channel = header[13:6];
     int count = header[4] ? (header[3:1] == 0 ? 8 : header[3:1]) : 8;
+    bit error_word = rx_board.queues[channel].size() > 0 && rx_board.queues[channel][0].error_word;
     rx_words_taken++;
     rx_bytes += count;
     if (window_open) window_rx_bytes += count;
     if (window_open && channel < CHANNELS) window_channel_rx_bytes[channel] += count;
     if (header[5]) rx_packet_words[channel] = 0;
-    if ((rx_packet_words[channel] % 2 == 1 || header[4]) && channel < CHANNELS) begin
+
+    // An error word holds no block, so it frees none
+    if ((rx_packet_words[channel] % 2 == 1 || header[4]) && channel < CHANNELS && !error_word) begin
       status_rule.freed(channel, tx_line.cycle);
       blocks_freed[channel]++;
     end
@@ -2105,6 +2108,202 @@ module kotka_spi4_tb;
     reg_write(REG_CONTROL, 1);
   endtask
 
+  // Packets of one channel cut by the next sop. Each case drives its client TX words on channel 5 back
+  // to back, one a clk_half edge, and the bench's own parser of the transmit line keeps channel 5's
+  // bursts. A packet cut after whole blocks must leave in bursts of its own, the last closed with
+  // eops 00, and the far end must end it with err and count RX_MISSING_EOP. One cut inside a block
+  // must end with eops 01.
+  localparam int SPLIT_CHANNEL = 5;
+  localparam int SPLIT_CUT = 0;
+  localparam int SPLIT_ABORT = 1;
+  localparam int SPLIT_END = 2;
+
+  bit split_watch = 0;
+  line_parser split_line = new("sop split line", 0);
+  bit [63:0] split_data[$];
+  bit [13:0] split_header[$];
+  int split_packet_words[$];
+  int split_packet_end[$];
+
+  always @(posedge clk_lane) if (split_watch && rst_n) split_line.push(serdes_tx_symbols);
+
+  // Queue one packet of the case and its client RX words
+  function automatic void split_packet(int words, int end_kind);
+    for (int index = 0; index < words; index++) begin
+      bit last = index == words - 1;
+      bit [63:0] data = {$urandom, $urandom};
+      bit [13:0] header = {8'(SPLIT_CHANNEL), index == 0, last && end_kind == SPLIT_END, 3'b000, 1'b0};
+      split_data.push_back(data);
+      split_header.push_back(header);
+      if (last && end_kind != SPLIT_END)
+        rx_board.add(data, {header[13:5], 1'b1, 3'b000, 1'b1}, 1'b1, 1'b0, 1'b0, 1'b1);
+      else
+        rx_board.add(data, header, 1'b1, 1'b1, 1'b0, 1'b0);
+    end
+    split_packet_words.push_back(words);
+    split_packet_end.push_back(end_kind);
+  endfunction
+
+  // Drive the queued words, each from the clk_half edge after the previous one was taken
+  task automatic split_drive();
+    int index = 0;
+    int edge_count = 0;
+    longint taken = tx_words_taken;
+    string edges = "";
+    while (index < split_header.size()) begin
+      @(posedge clk_lane);
+      #1.0;
+      if (!half_edge) continue;
+      edge_count++;
+      if (tx_words_taken != taken) begin
+        edges = {edges, $sformatf(" %0d", edge_count - 1)};
+        taken = tx_words_taken;
+        index++;
+      end
+      tx_next_valid = index < split_header.size();
+      if (tx_next_valid) begin
+        tx_next_data = split_data[index];
+        tx_next_header = split_header[index];
+      end
+    end
+    $display("%t client TX words taken at clk_half edges%s", $realtime, edges);
+  endtask
+
+  function automatic int split_line_bytes();
+    int bytes = 0;
+    foreach (split_line.done[index])
+      if (split_line.done[index].channel == SPLIT_CHANNEL && !split_line.done[index].failed)
+        bytes += 2 * split_line.done[index].words;
+    return bytes;
+  endfunction
+
+  // Check channel 5's bursts against the case's packets, byte by byte
+  task automatic split_check(string name);
+    int packet = 0;
+    int sent = 0;
+    int word = 0;
+    string bursts = "";
+    while (split_line.done.size() > 0) begin
+      burst_record burst = split_line.done.pop_front();
+      int bytes = 2 * burst.words;
+      int size;
+      if (burst.channel != SPLIT_CHANNEL) continue;
+      bursts = {bursts, $sformatf(" [sop %0d, %0d words, eops %02b]", burst.sop, burst.words, burst.eops)};
+      if (burst.failed) begin
+        bench_error($sformatf("%s: burst on channel %0d failed DIP-4", name, SPLIT_CHANNEL));
+        continue;
+      end
+      if (packet >= split_packet_words.size()) begin
+        bench_error($sformatf("%s: burst of %0d words after the last packet", name, burst.words));
+        continue;
+      end
+      size = 8 * split_packet_words[packet];
+      if (burst.sop != (sent == 0))
+        bench_error($sformatf("%s: burst with sop %0d at byte %0d of packet %0d", name, burst.sop, sent, packet));
+      if (sent + bytes > size) begin
+        bench_error($sformatf("%s: burst of %0d words runs %0d bytes past packet %0d of %0d bytes", name,
+                              burst.words, sent + bytes - size, packet, size));
+        bytes = size - sent;
+      end
+      for (int index = 0; index < bytes; index++)
+        if (burst.data[index] != split_data[word + (sent + index) / 8][63 - 8 * ((sent + index) % 8) -: 8]) begin
+          bench_error($sformatf("%s: byte %0d of packet %0d differs on the line", name, sent + index, packet));
+          break;
+        end
+      sent += bytes;
+      if (sent < size) begin
+        if (burst.eops != 2'b00)
+          bench_error($sformatf("%s: burst closed with eops %02b %0d bytes before packet %0d ends", name,
+                                burst.eops, size - sent, packet));
+      end else begin
+        bit [1:0] want = split_packet_end[packet] == SPLIT_CUT ? 2'b00 : split_packet_end[packet] == SPLIT_ABORT ? 2'b01 : 2'b10;
+        if (burst.eops != want)
+          bench_error($sformatf("%s: packet %0d closed with eops %02b, expected %02b", name, packet, burst.eops, want));
+        word += split_packet_words[packet];
+        packet++;
+        sent = 0;
+      end
+    end
+    $display("%s: channel %0d bursts%s", name, SPLIT_CHANNEL, bursts);
+    if (packet != split_packet_words.size() || sent != 0)
+      bench_error($sformatf("%s: %0d of %0d packets left on the line", name, packet, split_packet_words.size()));
+  endtask
+
+  // Run one case, with tx_enable or channel 5's credit held off until Q is taken when asked
+  task automatic split_case(string name, int p_words, int p_end, bit hold_enable, bit hold_credit, int missing_eop);
+    bit [31:0] count;
+    longint start;
+    string open_text = p_end == SPLIT_CUT ? "open" : "open inside a block";
+    string hold_text = hold_enable ? ", tx_enable 0 until Q is taken" : hold_credit ? ", no credit until Q is taken" : "";
+    $display("%t case %s: packet P of %0d words, %s, then Q of 2 words%s", $realtime, name, p_words, open_text,
+             hold_text);
+
+    // Judge each case alone, whatever an earlier one left
+    rx_board.queues[SPLIT_CHANNEL].delete();
+    tx_board.queues[SPLIT_CHANNEL].delete();
+    tx_board.building[SPLIT_CHANNEL] = null;
+    split_data.delete();
+    split_header.delete();
+    split_packet_words.delete();
+    split_packet_end.delete();
+    split_line.done.delete();
+    split_packet(p_words, p_end);
+    split_packet(2, SPLIT_END);
+    if (hold_enable) reg_write(REG_CONTROL, 0);
+    if (hold_credit)
+      for (int slot = SPLIT_CHANNEL; slot < SLOTS; slot += CHANNELS)
+        configure(REG_RX_CALENDAR + slot, 255, slot + CHANNELS >= SLOTS);
+
+    // A frame with the channel's slots unused refreshes its credit to 0
+    start = lane_cycle;
+    if (hold_credit) begin
+      while (credits.credit[SPLIT_CHANNEL] != 0 && lane_cycle - start < 3000) lane_cycles(16);
+      if (credits.credit[SPLIT_CHANNEL] != 0) bench_error($sformatf("%s: channel %0d kept its credit", name, SPLIT_CHANNEL));
+      lane_cycles(300);
+    end
+
+    // An idle channel is SATISFIED for a while once its unspent grants add up, so wait for a credit
+    if (!hold_enable && !hold_credit) begin
+      while (credits.credit[SPLIT_CHANNEL] < 4 && lane_cycle - start < 4000) lane_cycles(4);
+      if (credits.credit[SPLIT_CHANNEL] < 4) bench_error($sformatf("%s: channel %0d has no credit", name, SPLIT_CHANNEL));
+    end
+    split_drive();
+    lane_cycles(200);
+    if ((hold_enable || hold_credit) && split_line.done.size() > 0) bench_error($sformatf("%s: %0d bursts sent while held off", name, split_line.done.size()));
+    if (hold_enable) reg_write(REG_CONTROL, 1);
+    if (hold_credit)
+      for (int slot = SPLIT_CHANNEL; slot < SLOTS; slot += CHANNELS)
+        configure(REG_RX_CALENDAR + slot, SPLIT_CHANNEL, slot + CHANNELS >= SLOTS);
+    // Wait for every byte of the case on the line, then for client RX
+    start = lane_cycle;
+    while (split_line_bytes() < 8 * split_data.size() && lane_cycle - start < 4000) lane_cycles(16);
+    drain(400);
+    split_check(name);
+    expect_drained(name);
+    reg_read(REG_RX_MISSING_EOP, count);
+    $display("%s: RX_MISSING_EOP %0d, expected %0d", name, count, missing_eop);
+    if (count != missing_eop) bench_error($sformatf("%s: RX_MISSING_EOP %0d, expected %0d", name, count, missing_eop));
+    reg_write(REG_RX_MISSING_EOP, 0);
+  endtask
+
+  task automatic run_tx_sop_split();
+    set_lanes(0, 2, 1, 3, 0, 5, 0, 0);
+    start_loopback();
+    tx_loopback_expect = 0;
+    split_line.reset();
+    split_watch = 1;
+    while (!split_line.seen_align) lane_cycles(16);
+    split_case("tx_enable held", 2, SPLIT_CUT, 1, 0, 1);
+    split_case("Q behind P of 2 words", 2, SPLIT_CUT, 0, 0, 1);
+    split_case("Q behind P of 4 words", 4, SPLIT_CUT, 0, 0, 1);
+    split_case("credit held", 2, SPLIT_CUT, 0, 1, 1);
+    split_case("abort of 1 word", 1, SPLIT_ABORT, 1, 0, 0);
+    split_case("abort of 3 words", 3, SPLIT_ABORT, 1, 0, 0);
+    split_watch = 0;
+    if (tx_board.pending() > 0) bench_error($sformatf("%0d client TX packets never left on the line", tx_board.pending()));
+    expect_clean_counters();
+  endtask
+
   // Review finding R5: an idle channel takes a full credit, and a region overflows beyond LOOPMAX
   task automatic run_credit();
     longint offered;
@@ -3216,6 +3415,7 @@ module kotka_spi4_tb;
         check_lost_status_byte();
       end
       "resets": run_resets();
+      "tx_sop_split": run_tx_sop_split();
       default: bench_error({"unknown test ", test_name});
     endcase
     finish_run();

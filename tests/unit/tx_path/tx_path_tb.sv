@@ -179,6 +179,7 @@ module tx_path_tb;
   typedef struct {
     byte unsigned data[$];
     bit           error;
+    bit           cut;
   } packet_t;
 
   packet_t expected[CHANNELS][$];
@@ -471,6 +472,26 @@ module tx_path_tb;
     end
   endtask
 
+  // A packet cut by the next sop after whole blocks ends at that sop's burst
+  task automatic finish_cut(input int channel);
+    packet_t packet;
+    packet = expected[channel].pop_front();
+    packets_received++;
+    if (packet_bytes[channel].size() != packet.data.size()) begin
+      fail($sformatf("channel %0d cut packet of %0d bytes, expected %0d", channel,
+                     packet_bytes[channel].size(), packet.data.size()));
+    end else begin
+      foreach (packet.data[i]) begin
+        if (packet.data[i] != packet_bytes[channel][i]) begin
+          fail($sformatf("channel %0d cut packet byte %0d is %h, expected %h", channel, i,
+                         packet_bytes[channel][i], packet.data[i]));
+          break;
+        end
+      end
+    end
+    packet_bytes[channel].delete();
+  endtask
+
   // A frame byte in an idle pair before pace_gap cycles needs a received pair
   task automatic judge_pace(input int index);
     if (index >= pace_send_gap.size()) begin
@@ -518,7 +539,10 @@ module tx_path_tb;
           fail($sformatf("burst for channel %0d", burst_channel));
           burst_channel = 0;
         end
-        if (burst_sop == packet_open[burst_channel]) begin
+        if (burst_sop && packet_open[burst_channel] && expected[burst_channel].size() > 0
+            && expected[burst_channel][0].cut) begin
+          finish_cut(burst_channel);
+        end else if (burst_sop == packet_open[burst_channel]) begin
           fail($sformatf("channel %0d sop %0d with packet open %0d", burst_channel, burst_sop,
                          packet_open[burst_channel]));
         end
@@ -729,6 +753,32 @@ module tx_path_tb;
       word_data_queue.push_back(data);
       word_header_queue.push_back(header(5, 1'b1, 1'b0, 0, 1'b0));
       send_packet(5, 20, 1'b0);
+      grant('{5}, 2'b00);
+      wait_delivered(200);
+    end
+
+    // A sop on a channel whose open packet fills whole blocks ends that packet
+    // without an end, and the two packets leave in bursts of their own
+    $display("tx_path_tb: sop after whole blocks of an open packet");
+    begin
+      packet_t cut;
+      cut.error = 1'b0;
+      cut.cut = 1'b1;
+      grant('{5}, 2'b10);
+      wait_half(8);
+      for (int w = 0; w < 2; w++) begin
+        logic [63:0] data;
+        data = {$urandom, $urandom};
+        for (int b = 0; b < 8; b++) begin
+          cut.data.push_back(data[63-8*b -: 8]);
+        end
+        word_data_queue.push_back(data);
+        word_header_queue.push_back(header(5, w == 0, 1'b0, 0, 1'b0));
+      end
+      expected[5].push_back(cut);
+      packets_sent++;
+      send_packet(5, 16, 1'b0);
+      wait_half(12);
       grant('{5}, 2'b00);
       wait_delivered(200);
     end
