@@ -505,10 +505,11 @@ packet.
 Each clk_half cycle the scheduler chooses, in round-robin order after the
 last channel chosen, one channel that has a credit of at least one block and
 at least one complete block. The burst is the channel's complete blocks, up
-to 4 blocks and up to its credit, and it ends after the first block that holds
-an end of packet. The credit is debited by the burst's blocks in the same
-cycle. If a credit refresh and a debit of one channel fall in the same cycle,
-the refresh wins and the debit is lost.
+to 4 blocks and up to its credit. It ends after the first block that holds
+an end of packet and before any later block that starts a packet. The credit
+is debited by the burst's blocks in the same cycle. If a credit refresh and a
+debit of one channel fall in the same cycle, the refresh wins and the debit
+is lost.
 
 The transmitter sends the burst's payload control pair, its payload words and
 any pads that rule A needs. A packet that the framer marked with err ends with
@@ -547,8 +548,9 @@ If the open packet has filled half a block, the block is closed as an
 aborted end (eops 01 on the line) and the word is written one edge later,
 which holds client_tx_ready low for one edge and delays the count of every
 later word by one edge, so the framer must then subtract one edge more.
-Otherwise the packet's blocks go out without an end, and the far end ends
-it with err when the new packet's first burst arrives.
+Otherwise the packet's blocks go out without an end, its last burst closed
+with eops 00, and the far end ends it with err when the new packet's first
+burst arrives.
 
 A word with a channel of CHANNELS or more is taken and dropped, and counted
 in TX_BAD_CHANNEL.

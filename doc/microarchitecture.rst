@@ -391,6 +391,16 @@ Transmit path
      - in_byte[7:0], in_k
      - symbol_out[9:0], registered, 0 in reset
 
+tx_buffer registers each channel's sendable blocks, 0 to 4, for tx_sched,
+which sizes a burst as the smaller of that count and the channel's credit.
+The count runs over the channel's complete blocks from the next block to
+schedule. It ends after the first block whose descriptor holds an end of
+packet, and before any later block whose descriptor holds sop. The second
+limit is needed because the burst's sop comes from its first block alone. A
+packet cut by the next sop after whole blocks leaves no end in its
+descriptors, and without the limit its blocks would share a burst with the
+next packet's.
+
 Burst words go from tx_buffer to a FIFO inside tx_word, written on clk_half:
 burst_word_valid, burst_word_data[63:0], burst_word_first, burst_word_channel[7:0],
 burst_word_sop (with first), burst_word_last, burst_word_eop, burst_word_vbytes[2:0],

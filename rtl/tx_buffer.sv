@@ -352,13 +352,18 @@ module tx_buffer #(
   end
 
   // Count each channel's sendable blocks, up to the first end of packet
+  // A burst takes its sop from its first block alone, and must also stop
+  // before any later block that starts a packet.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_sendable
     logic [BLOCKS-1:0] region_eop;
+    logic [BLOCKS-1:0] region_sop;
     logic [2:0]        ahead_eop;
+    logic [3:1]        ahead_sop;
     logic [3:0]        ahead_ready;
 
     for (genvar b = 0; b < BLOCKS; b++) begin : g_region_eop
       assign region_eop[b] = descriptor[7*(c*BLOCKS+b)+DESC_EOP];
+      assign region_sop[b] = descriptor[7*(c*BLOCKS+b)+DESC_SOP];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_ahead
@@ -369,12 +374,22 @@ module tx_buffer #(
       assign ahead_eop[k] = region_eop[block_after(schedule_block[c], 3'(k))];
     end
 
+    for (genvar k = 1; k < 4; k++) begin : g_ahead_sop
+      assign ahead_sop[k] = region_sop[block_after(schedule_block[c], 3'(k))];
+    end
+
     always_comb begin
       if (ahead_ready[0] && ahead_eop[0]) begin
         sendable_next[c] = 3'd1;
+      end else if (ahead_ready[1] && ahead_sop[1]) begin
+        sendable_next[c] = 3'd1;
       end else if (ahead_ready[1] && ahead_eop[1]) begin
         sendable_next[c] = 3'd2;
+      end else if (ahead_ready[2] && ahead_sop[2]) begin
+        sendable_next[c] = 3'd2;
       end else if (ahead_ready[2] && ahead_eop[2]) begin
+        sendable_next[c] = 3'd3;
+      end else if (ahead_ready[3] && ahead_sop[3]) begin
         sendable_next[c] = 3'd3;
       end else if (ahead_ready[3]) begin
         sendable_next[c] = 3'd4;
