@@ -10,6 +10,7 @@ BENCH_RUNS := test=workload test=workload_one_sided test=workload_short_tx test=
   test=packets test=credit test=one_channel test=dip2 test=resets \
   test=ring_reset_read test=reset_lock
 BENCH_RUNS += test=rx_missing_eop
+BENCH_RUNS += test=tx_sop_split
 BENCH_PERIOD_NS := 10.288
 
 # The kit's functional cell models stand behind the clock gate and clock mux wrappers
