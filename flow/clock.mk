@@ -35,10 +35,11 @@ export CLOCK_LANE_LEAD = 0.15
 # The divided registers aim no later than this at placement. With the taps
 # split by register count, the row gate trees' leaves extract about 0.25 ns
 # later than their placement estimate and the lane leaves about as estimated,
-# so the cap sits 0.35 ns under the clk_half limit and the lead leaves the
-# lane 0.05 ns under its limit (run 46).
-export CLOCK_BALANCE_LIMIT = 3.65
+# so the cap sits 0.4 ns under the clk_half limit and the lane aims 0.05 ns
+# under its limit (run 46).
+export CLOCK_BALANCE_LIMIT = 3.60
 export CLOCK_LEAF_WINDOW = 0.20
+export CLOCK_LANE_LEAF_WINDOW = 0.30
 export CLOCK_LEAF_PASSES = 3
 # Clock nets longer than 400 um get twice the width and spacing.
 export CLOCK_TRUNK_SPAN = 400

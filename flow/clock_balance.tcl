@@ -138,9 +138,10 @@ proc balance_level {level window {single 0} {fixed_target 0.0}} {
   set delayed 0
   foreach domain [dict keys $drivers] {
     set domain_target [expr {$domain eq "lane" ? $target - $::env(CLOCK_LANE_LEAD) : $target}]
+    set domain_window [expr {$single && $domain eq "lane" ? max($window, $::env(CLOCK_LANE_LEAF_WINDOW)) : $window}]
     foreach entry [dict get $drivers $domain] {
       lassign $entry driver latest
-      if {$domain_target - $latest <= $window} continue
+      if {$domain_target - $latest <= $domain_window} continue
       set count [expr {$single ? 1 : int(($domain_target - $latest) / $::env(CLOCK_BALANCE_STEP))}]
       if {$count <= 0} continue
       delay_ahead $driver $count
@@ -162,7 +163,10 @@ estimate_parasitics -placement
 # Add one buffer at a time to the leaves still early
 # A clkbuf_16 takes 0.19 to 0.45 ns at ss, as its load and input edge vary,
 # so the leaves are measured again after each single step, against the
-# target of the first pass.
+# target of the first pass. A lane leaf gets one only when it is early by
+# more than CLOCK_LANE_LEAF_WINDOW, about a buffer's delay, since a lane leaf
+# that ends after its target takes the lane over its insertion limit and the
+# lane's skew has room to spare.
 for {set pass 0} {$pass < $::env(CLOCK_LEAF_PASSES)} {incr pass} {
   balance_level leaves $::env(CLOCK_LEAF_WINDOW) 1 $leaf_target
   estimate_parasitics -placement

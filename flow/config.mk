@@ -152,7 +152,9 @@ include $(FLOW_DIR)/clock.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SHIFT_HOLD_MARGIN = 0.10
+# Placement estimates gave the ring input ports' shift hold 0.1 ns more
+# than extraction at ff (run 47), so shift hold is repaired with 0.2 ns.
+export SHIFT_HOLD_MARGIN = 0.20
 
 # Routing
 export MIN_ROUTING_LAYER = met1

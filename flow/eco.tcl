@@ -175,7 +175,13 @@ foreach net_name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+
+# Repair the antennas of the rerouted nets
+# The halves of a split scan input wire, 500 um and more on met3 into a
+# delay cell's input, broke the antenna rule after routing (run 47).
+repair_antennas -iterations 5 -ratio_margin 30
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+check_antennas
 
 # Fill the rows again and join the supplies
 filler_placement $::env(ECO_FILL_CELLS)

@@ -31,16 +31,31 @@ proc ports {patterns} {
 
 # Hold the frozen pin positions
 # The pin table of the released layout gives each signal pin's edge, layer and
-# centre. Pins placed here are fixed, so the pin placer keeps them, and the
-# regions below place only pins that the table does not name.
-set pin_sizes [dict create met2 {0.14 0.485} met3 {0.8 0.3}]
+# origin, and each layer's pins have one shape, from the origin in database
+# units, that ends on the die's edge. The shapes are drawn as they were and
+# fixed, so the pin placer keeps them, and the regions below place only pins
+# that the table does not name.
+set pin_shapes [dict create met2 {-70 -242 70 243} met3 {-400 -150 400 150}]
 set held 0
 if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
+  set tech [ord::get_db_tech]
   set table [open $::env(PIN_POSITIONS)]
   while {[gets $table line] >= 0} {
     if {![regexp {^\s+"(west|east|north|south)", \d+, "([^"]+)", "\w+", "(met\d)", ([0-9.]+), ([0-9.]+)$} \
             $line -> edge name layer x y]} continue
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "Pins: $name of $::env(PIN_POSITIONS) is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    lassign [dict get $pin_shapes $layer] x0 y0 x1 y1
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus FIRM
     incr held
   }
   close $table
