@@ -769,7 +769,12 @@ power comes from the activity of the workload run. The SRAM power is an
 assumption of the requirements, not a figure of the macro's model. In a
 hierarchy the limit is shared among the levels, because their drops add, so
 the 2% of this block is its own share from the met5 feed points, and the
-chip's grid up to those points needs a share of its own.
+chip's grid up to those points needs a share of its own. Sign-off feeds each
+rail at those points alone, 0.8 um inside the die's west and east edges on
+every strap of the rail (``scripts/power_sources.py`` writes them from the
+final DEF), so the drop includes the straps' own resistance. A 1.6 um met5
+strap across the core is about 57 ohm, so the drop is largest near the
+middle of the core.
 
 Release 1.2 ECO
 ---------------
