@@ -1553,6 +1553,22 @@ module kotka_spi4_tb;
                                                                             : feed_min + $urandom % (feed_max - feed_min + 1));
   end
 
+  // Lane cycles between link up and the start of the load, which moves the load against the
+  // status frames and the calendars
+  int load_start_cycles = 0;
+  int later_windows = 0;
+
+  initial begin
+    void'($value$plusargs("load_start_cycles=%d", load_start_cycles));
+    void'($value$plusargs("later_windows=%d", later_windows));
+  end
+
+  task automatic delay_load_start();
+    if (load_start_cycles <= 0) return;
+    $display("%t load starts %0d lane cycles after link up", $realtime, load_start_cycles);
+    lane_cycles(load_start_cycles);
+  endtask
+
   task automatic measure(int warm_cycles, int window_cycles, int parts = 1);
     lane_cycles(warm_cycles);
     window_tx_bytes = 0;
@@ -1577,6 +1593,22 @@ module kotka_spi4_tb;
     window_open = 0;
     window_end_cycle = lane_cycle;
     window_line_bytes = tx_board.payload_bytes - window_line_bytes;
+
+    // Report the windows that follow, at the ports only, so that the figures stay the first window's
+    for (int later = 1; later <= later_windows; later++) begin
+      longint tx_start = tx_bytes;
+      longint rx_start = rx_bytes;
+      longint line_start = tx_board.payload_bytes;
+      for (int part = 0; part < parts; part++) begin
+        longint part_rx_start = rx_bytes;
+        int cycles = window_cycles / parts;
+        lane_cycles(cycles);
+        $display("window %0d part %0d: client RX %0d Mb/s", later, part, int'(mbps(rx_bytes - part_rx_start, cycles)));
+      end
+      $display("window %0d: client TX %0d, transmit line %0d, client RX %0d Mb/s", later,
+               int'(mbps(tx_bytes - tx_start, window_cycles)), int'(mbps(tx_board.payload_bytes - line_start, window_cycles)),
+               int'(mbps(rx_bytes - rx_start, window_cycles)));
+    end
   endtask
 
   function automatic bit tx_regions_full();
@@ -1591,6 +1623,7 @@ module kotka_spi4_tb;
     set_lanes(3, 0, 4, 1, 2, 0, 0, 9);
     start_cycle_counts();
     start_loopback();
+    delay_load_start();
     feed_channels_first = 0;
     feed_channels_count = CHANNELS;
     feed_min = 512;
@@ -1713,6 +1746,7 @@ module kotka_spi4_tb;
     $display("%t one-sided workload: transmit side idle, far end at full load on %0d of %0d channels", $realtime,
              far_load_channels, CHANNELS);
     start_far_link();
+    delay_load_start();
 
     // Load every channel and measure over the workload's window
     start_cycle_counts();
@@ -1863,6 +1897,7 @@ module kotka_spi4_tb;
     $display("%t workload with this side at %s transmit load and the far end at full load on %0d of %0d channels",
              $realtime, load, far_load_channels, CHANNELS);
     start_far_link();
+    delay_load_start();
     start_cycle_counts();
     tally_clear();
     tally_on = 1;
