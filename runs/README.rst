@@ -468,3 +468,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 953,623
      - 44-release-2.0-signoff.rst
+   * - 45
+     - 62fefa2 (RTL), e208d20 (testbench)
+     - receive rates over 40 load start times in the testbench, and four trials that retire replaced grants; the quick retirement met every rate but overflowed a region in the credit run, none taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45-receive-rate.rst
