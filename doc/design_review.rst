@@ -629,11 +629,15 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        the one-sided rate or the two-sided transmit rate below 2,900, so none
        is in release 2.0. The replaced grants stay counted for up to five
        quarter windows, and the far end's idle pairs release status bytes
-       early, which shortens frames again. A candidate is to retire a
-       replaced grant once its replacing frame is applied at the far end.
-       Before the trials, sending 16-byte packets back to back at 2,486
-       Mb/s, the block receives 2,854 Mb/s at seed 1 (2,834
-       to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
+       early, which shortens frames again. Run 45 retired each replaced
+       grant after the frame that replaced it. One to two quarter windows
+       later was too slow, and 128 lane cycles later met the goal at every
+       load and start time but overflowed the credit run's region with its
+       line of 150 lane cycles, so that delay must come from the measured
+       loop, which needs a register. Over 40 start times the part-load runs
+       receive 2,768 to 2,890 Mb/s. Before the trials, sending 16-byte
+       packets back to back at 2,486 Mb/s, the block receives 2,854 Mb/s
+       at seed 1 (2,834 to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
        granted blocks replaced unspent. Sending a 64-byte packet every 18
        to 40 lane cycles (1,714 Mb/s), it receives 2,843 Mb/s (2,840 to
        2,860), with frames 163 lane cycles apart and 1,027 of 3,268 blocks
@@ -642,7 +646,7 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        64-byte packets left as one-block bursts, and 64-byte bursts with
        short pauses were not made.
      - test=workload_short_tx, test=workload_spaced_tx (both fail, listed
-       misses); run 42
+       misses); runs 42 and 45
    * - E23
      - With this block's transmit side idle, a channel is granted at most
        MaxBurst1 blocks (128 bytes) a frame, and frames now last 561 lane
@@ -654,8 +658,9 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
      - Open. Measured with 1, 4 and 32 channels loaded (plan, Rate by
        loaded channels): with this side idle the far end's idle pairs
        release the held bytes, frames last 157 lane cycles with one channel,
-       and one channel alone receives about 630 Mb/s; with this side at
-       full load one channel receives 112 to 140 Mb/s.
+       and one channel alone receives up to 628 Mb/s; with this side at
+       full load one channel receives 112 to 183 Mb/s over 40 start times
+       (run 45).
      - test=workload_one_sided and test=workload_full_tx with
        +load_channels
    * - E24
@@ -1069,3 +1074,28 @@ descriptors modelled. Those simulations are not in the tree.
        The band's units need places of their own before the clock trunk is
        tuned again.
      - runs 43 and 44
+   * - E56
+     - The rates depend on when the load starts. Over 40 start times 0 to
+       1,443 lane cycles after link up, the workload, whose rates sign-off
+       judges at one start, sends 2,813 to 2,907 Mb/s and receives 2,820 to
+       2,916, under 2,900 at 4 start times. The one-sided workload receives
+       2,639 to 2,908, under 2,900 at 36, and the full transmit load run
+       2,764 to 2,916, under at 35. The grants that the frames make while the
+       far end is idle before its load are not spent and stay counted for up
+       to five periods, which holds the first window back.
+     - serious
+     - Open. Retiring replaced grants 128 lane cycles after the replacing
+       frame removed the dip at every start time in a trial, which is not
+       safe with every loop that LOOPMAX allows (run 45, E22).
+     - scripts/start_times.py with ``+load_start_cycles``; run 45
+   * - E57
+     - The testbench's credit checker takes a TX calendar write when the
+       register write returns, while the block may apply a frame on either
+       side of it with the other calendar. A channel whose slots the
+       workload's held-channel phase takes away can then keep a credit that
+       the checker has zeroed, and its next burst fails the run. Seen once,
+       on a trial RTL of run 45 at one start time with two later windows.
+     - minor
+     - Open. The held-channel phase passes on release 2.0's RTL at all 40
+       start times.
+     - run 45

@@ -212,25 +212,30 @@ its status frames. The table gives the client RX payload rate that the block
 sustains with the testbench's far end at full load on the first 1, 4 or 32
 channels, once with this block's transmit side idle (the one-sided workload)
 and once with it sending nearly all 64-byte bursts on all 32 channels at
-2,911 to 2,916 Mb/s (the full transmit load run). Each rate is taken over
-the workload's window of 9,720 lane cycles, and the window's last four fifths
-are given as well, because the first fifth can be far below the rest. These
-figures were measured on release 1.2's RTL with the testbench of commit
-7c35a01, and you can repeat them with ``+load_channels=N``. Release 2.0's
-RTL, whose changes lie in the receive word layer and the write FIFO, gives
-the same figures at seed 1 for every row and 2,789 Mb/s for the last row at
-seed 3 (run 44).
+2,914 Mb/s (the full transmit load run). Each rate is taken over the
+workload's window of 9,720 lane cycles, and the window's last four fifths
+are given as well, because the first fifth can be far below the rest. The
+rate depends on when the load starts, so each row gives the least and the
+most over 40 start times, 0 to 1,443 lane cycles after link up in steps of
+37, measured on release 2.0's RTL with the testbench of commit e208d20
+(run 45). You can repeat them with ``scripts/start_times.py`` and
+``+load_channels=N``.
 
-========  =========  =====================  ================  ==============
-Channels  This side  Mb/s at seeds 1, 2, 3  Last four fifths  Mb/s a channel
-========  =========  =====================  ================  ==============
-1         idle       628, 626, 630          631 to 634        626 to 630
-4         idle       1,672, 1,673, 1,668    1,672 to 1,681    417 to 418
-32        idle       2,904, 2,903, 2,904    2,904 to 2,905    91
-1         full load  112, 112, 122          127 to 140        112 to 122
-4         full load  472, 508, 496          520 to 564        118 to 127
-32        full load  2,804, 2,805, 2,804    2,915 to 2,916    88
-========  =========  =====================  ================  ==============
+========  =========  ==============  ================  ==============
+Channels  This side  Mb/s            Last four fifths  Mb/s a channel
+========  =========  ==============  ================  ==============
+1         idle       337 to 628      301 to 662        337 to 628
+4         idle       623 to 1,700    604 to 1,742      156 to 425
+32        idle       2,639 to 2,908  2,378 to 2,925    82 to 91
+1         full load  112 to 183      100 to 205        112 to 183
+4         full load  472 to 706      456 to 808        118 to 177
+32        full load  2,764 to 2,916  2,780 to 2,925    86 to 91
+========  =========  ==============  ================  ==============
+
+The lowest figures with this side idle come at start times 111 to 222, and
+those of one or four channels at full load at start time 0. Elsewhere one channel
+alone receives 617 to 628 Mb/s idle and 172 to 183 at full load, and four
+channels 1,668 to 1,700 and 654 to 706.
 
 With this block's transmit side idle, the far end's idle pairs release the
 held status bytes, so a frame lasts 157 lane cycles with one channel loaded
@@ -238,29 +243,28 @@ and 234 with four. A loaded channel is then granted MaxBurst1 blocks in
 nearly every frame, and one channel alone receives about 630 Mb/s, well
 above the 177 Mb/s of frames at full load.
 
-With this block sending at full load, frames last about 550 lane cycles.
-The first fifth of the window then receives the same low rate at every seed
-(2,358 Mb/s with 32 channels, 282 with four and 51 with one), and the rate
-that the block sustains is the one of the last four fifths. One channel
-then receives 127 to 140 Mb/s, about 6 of the 8 blocks that a frame can
-grant. Why the channel is not granted MaxBurst1 in every frame was not
-traced.
+With this block sending at full load, frames last about 550 lane cycles,
+and one channel then receives at most 183 Mb/s, about the 8 blocks that a
+frame can grant.
 
-While this block sends at part load, the receive rate stays below the goal:
-2,834 to 2,858 Mb/s with 16-byte bursts back to back and 2,838 to 2,854 Mb/s
-with a 64-byte packet every 18 to 40 lane cycles at seeds 1 to 3 (design
-review E22, open). So the rate that the block sustains on all 32 channels is
-2,900 Mb/s with its transmit side idle or at full load, and about 2,830 Mb/s
-with it at part load.
+While this block sends at part load, the receive rate stays below the goal
+at every start time: 2,793 to 2,863 Mb/s with 16-byte bursts back to back
+and 2,768 to 2,890 Mb/s with a 64-byte packet every 18 to 40 lane cycles,
+and 2,776 to 2,862 over the two windows that follow (design review E22,
+open).
 
-With all 32 channels loaded, the block sustains the 2,900 Mb/s goal with its
-transmit side idle, and at full load from the second fifth of the window on
-(2,906 to 2,925 Mb/s in each fifth). Over the whole window the full transmit
-load run receives 2,804 Mb/s and misses the goal, because 2,000 lane cycles
-after the far end starts its load the block has not yet reached its rate.
-The cause of this slow start was not traced. The workload run, in which the
-block is its own far end, receives 2,910 Mb/s at the same seeds, 2,901 Mb/s
-in the first fifth at seed 1.
+With all 32 channels loaded, the block does not sustain the 2,900 Mb/s goal
+at every start time with any transmit load. Over the two windows that
+follow the first, it receives 2,900 to 2,912 Mb/s with its transmit side
+idle and 2,882 to 2,914 at full load, 9 start times of 40 under the goal.
+Over the first window the full transmit load run receives 2,764 to 2,916
+Mb/s, 35 start times under the goal, and the one-sided workload 2,639 to
+2,908, mostly 2,898 or 2,899. The grants that the frames make while the far
+end is idle before its load are not spent, and they stay counted for up to
+five periods, which holds the first window back (run 45). The workload
+run, in which the block is its own far end, sends 2,813 to 2,907 Mb/s and
+receives 2,820 to 2,916, under the goal at 4 start times of 40 (design
+review E56).
 
 Scheduler
 ~~~~~~~~~
