@@ -630,12 +630,13 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        is in release 2.0. The replaced grants stay counted for up to five
        quarter windows, and the far end's idle pairs release status bytes
        early, which shortens frames again. Run 45 retired each replaced
-       grant after the frame that replaced it. One to two quarter windows
-       later was too slow, and 128 lane cycles later met the goal at every
-       load and start time but overflowed the credit run's region with its
-       line of 150 lane cycles, so that delay must come from the measured
-       loop, which needs a register. Over 40 start times the part-load runs
-       receive 2,768 to 2,890 Mb/s. Before the trials, sending 16-byte
+       grant a fixed time after the frame that replaced it. 128 lane cycles
+       met the goal at every load and start time but overflowed the credit
+       run's region with its line of 150 lane cycles. One quarter window,
+       which follows LOOPMAX, passed the credit run and missed the goal at
+       3 of 200 first windows by at most 9 Mb/s. The rule, its checker,
+       models and unit test were not brought to it. Over 40 start times the
+       part-load runs receive 2,768 to 2,890 Mb/s. Before the trials, sending 16-byte
        packets back to back at 2,486 Mb/s, the block receives 2,854 Mb/s
        at seed 1 (2,834 to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
        granted blocks replaced unspent. Sending a 64-byte packet every 18
@@ -1084,9 +1085,8 @@ descriptors modelled. Those simulations are not in the tree.
        far end is idle before its load are not spent and stay counted for up
        to five periods, which holds the first window back.
      - serious
-     - Open. Retiring replaced grants 128 lane cycles after the replacing
-       frame removed the dip at every start time in a trial, which is not
-       safe with every loop that LOOPMAX allows (run 45, E22).
+     - Open. Retiring replaced grants a fixed time after the replacing
+       frame removed most of the dip in the trials of run 45 (E22).
      - scripts/start_times.py with ``+load_start_cycles``; run 45
    * - E57
      - The testbench's credit checker takes a TX calendar write when the

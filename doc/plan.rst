@@ -233,9 +233,9 @@ Channels  This side  Mb/s            Last four fifths  Mb/s a channel
 ========  =========  ==============  ================  ==============
 
 The lowest figures with this side idle come at start times 111 to 222, and
-those of one or four channels at full load at start time 0. Elsewhere one channel
-alone receives 617 to 628 Mb/s idle and 172 to 183 at full load, and four
-channels 1,668 to 1,700 and 654 to 706.
+those of one or four channels at full load at start time 0. Elsewhere one
+channel alone receives 617 to 628 Mb/s idle and 172 to 183 at full load,
+and four channels 1,668 to 1,700 and 654 to 706.
 
 With this block's transmit side idle, the far end's idle pairs release the
 held status bytes, so a frame lasts 157 lane cycles with one channel loaded

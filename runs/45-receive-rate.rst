@@ -89,7 +89,7 @@ replaced grants hold the first window back.
 Trials
 ------
 
-Each trial changed status_sender, the second and fourth tx_word as well,
+Each trial changed status_sender, trials 2, 4 and 7 tx_word as well,
 and was built in its own folder with the status rule checker of the
 testbench brought to its rule. Each ran the five workloads at the 40 start
 times, trial 1 without later windows. In every trial a channel's grant is
@@ -104,7 +104,15 @@ replaces every grant. What is left of a replaced grant is then retired:
 3. into a count of its own, dropped 128 lane cycles (32 clk_qtr cycles)
    after the replacing byte. Frames are at least 132 lane cycles apart, so
    one count a channel is enough;
-4. as 3, with the kept-releases pacing.
+4. as 3, with the kept-releases pacing;
+5. into one of four counts a channel, one for each of the last four
+   replacing bytes, each dropped 400 lane cycles (100 clk_qtr cycles) after
+   its byte. When all four still hold grants, the newest takes the replaced
+   grant and its time starts again;
+6. as 5, with each count dropped one period (a quarter window, 408 lane
+   cycles at the reset LOOPMAX) after its byte, so that the delay follows
+   LOOPMAX;
+7. as 6, with the kept-releases pacing.
 
 While a period count still holds the reset count, a replaced grant joins
 the newest count that holds blocks, so that counts are dropped in the
@@ -163,47 +171,97 @@ Dropping the replaced grants one to two periods later was too slow, because
 the next frames still saw them. In the one-sided workload with trial 1,
 frames that granted 20 to 27 channels STARVING alternated with frames that
 held most channels at HUNGRY or SATISFIED, and the far end's idle pairs in
-the window rose from 54 to 184 at start time 481. A quick retirement alone was enough, so the pacing is not
-needed. With trial 3 and 16-byte bursts at start time 481 the far end sent
-no idle pair, although 7,818 of the 10,192 blocks granted in the window
-were replaced unspent.
+the window rose from 54 to 184 at start time 481. A quick retirement alone
+was enough, so the pacing is not needed. With trial 3 and 16-byte bursts at
+start time 481 the far end sent no idle pair, although 7,818 of the 10,192
+blocks granted in the window were replaced unspent.
 
-None is safe with the loops that LOOPMAX allows today. The credit run
-(seed 1) gives:
+A retirement that quick is not safe with the loops that LOOPMAX allows
+today. The credit run's line adds 150 lane cycles each way, so blocks that
+the far end sent on a replaced grant still arrive after its count is
+dropped 128 lane cycles after the replacing byte, and channel 21's region
+overflows. Trials 5 to 7 therefore keep each replaced grant for about one
+period after its own replacing byte, with results as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Trial 5
+     - Trial 6
+     - Trial 7
+   * - workload, sent
+     - 2,888 to 2,908, 3
+     - 2,900 to 2,907, 0
+     - 2,901 to 2,907, 0
+   * - workload, received
+     - 2,899 to 2,915, 1
+     - 2,911 to 2,915, 0
+     - 2,912 to 2,915, 0
+   * - workload_one_sided
+     - 2,895 to 2,916, 5
+     - 2,891 to 2,916, 2
+     - 2,883 to 2,917, 2
+   * - workload_short_tx
+     - 2,913 to 2,917, 0
+     - 2,910 to 2,917, 0
+     - 2,901 to 2,917, 0
+   * - workload_spaced_tx
+     - 2,909 to 2,917, 0
+     - 2,910 to 2,917, 0
+     - 2,895 to 2,917, 2
+   * - workload_full_tx
+     - 2,898 to 2,918, 1
+     - 2,898 to 2,918, 1
+     - 2,889 to 2,918, 2
+
+Over the later windows trials 5 to 7 received 2,910 to 2,916 Mb/s in every
+run. Their misses are all in the first window, the lowest of trial 6 at
+start times 111 and 148 of the one-sided workload (2,891 and 2,893 Mb/s)
+and 1,406 of the full transmit load run (2,898). The credit run (seed 1)
+gives:
 
 ::
 
    trials 3 and 4: RX_REGION_FULL reads 00000001, expected 00000000
             (the phase of channel 21 within LOOPMAX), BENCH FAIL
+   trial 5: no region overflow with a loop longer than LOOPMAX, BENCH FAIL
+   trial 6: beyond LOOPMAX: RX_REGION_FULL 4, packets that lost words 2
+            BENCH PASS
    trial 2: BENCH PASS
-   trial 1: 4 SATISFIED slots refused at cycle 16,720 in the reset count
-            phase, BENCH FAIL
+   trials 1 and 7: 4 SATISFIED slots (trial 1, cycle 16,720) and HUNGRY
+            slots (trial 7, cycle 16,404) refused in the reset count phase,
+            BENCH FAIL
 
-The credit run's line adds 150 lane cycles each way, so blocks that the
-far end sent on a replaced grant still arrive after its count is dropped
-128 lane cycles after the replacing byte, and channel 21's region
-overflows. A retirement that quick needs the loop after a frame's last byte
-(the far end's application, its burst in progress and the line both ways)
-to stay within about 80 lane cycles, where LOOPMAX today allows a far end
-that keeps a credit for a frame and a line of 150 lane cycles. Trial 1's
-refused decisions in the reset count phase were not traced.
+Trial 5's delay does not follow LOOPMAX, so a LOOPMAX of 0 no longer
+overflows the region. Trial 6 passes the credit run whole, and status_phase
+and dip2 as well. Its rule asks of the far end that the loop after a
+frame's last byte (the far end's application, its burst in progress, the
+line both ways and this side's pipeline) stays within one period, 408 lane
+cycles at the reset LOOPMAX, which the credit run's loop meets. The refused
+decisions of trials 1 and 7 in the reset count phase, where the trial
+checker and the trial RTL differ on a replaced grant that joins the reset
+count, were not traced.
 
-The candidate that this run leaves is trial 3's rule with the retirement
-delay set from the measured loop after a frame's last byte, in a register
-beside LOOPMAX. It changes the receive status rule at the ports, the
-register ring, the status rule checker, the status engine's unit test, the
-reference model and both flow-control models, and was not tried. The RTL
-stays as it is, and E22 stays open with the part-load runs and the full
-transmit load run as listed misses.
+The candidate that this run leaves is trial 6. It misses the goal at 3 of
+200 first windows, all at most 9 Mb/s under, and it changes the receive
+status rule at the ports and the LOOPMAX rule of the integration notes, and
+needs the status rule checker, the status engine's unit test, the reference
+model and both flow-control models brought to it. None of that was done in
+the time, so the RTL stays as it is, and E22 stays open with the part-load
+runs and the full transmit load run as listed misses.
 
 Checked on the trials and not carried into the release: the trial checker
 with ``+rule_replace_cycles=1000`` failed status_phase on trial 4 with 8
 refused decisions (the first HUNGRY slot 0 for channel 0 at cycle 2,660,
-free less outstanding 3); status_phase and dip2 passed on trial 4 at seed 1.
-The workload failed on trial 4 at start time 370 with ``+later_windows=2``
-only, when the credit checker saw channel 5 send on a credit of 0 in the
-held-channel phase, whose calendar write reaches the credit checker after
-the block may already have used it. It passed at start time 370 without
-later windows and at the default start. Not run for any trial: the unit
-tests, the reference model, the flow-control models, sign-off, synthesis
-or layout.
+free less outstanding 3); status_phase and dip2 passed on trials 4 and 6 at
+seed 1. The workload failed on trial 4 at start time 370 with
+``+later_windows=2`` only, when the credit checker saw channel 5 send on a
+credit of 0 in the held-channel phase, whose calendar write reaches the
+credit checker after the block may already have used it (design review
+E57). It passed at start time 370 without later windows and at the default
+start. Trials 5 to 7 keep four counts, a standing grant and a new grant a
+channel besides the period counts, about 1,000 more registers at 32
+channels, and were not synthesized. Not run for any trial: the unit tests,
+the reference model, the flow-control models, sign-off or layout.

@@ -470,7 +470,7 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 44-release-2.0-signoff.rst
    * - 45
      - 62fefa2 (RTL), e208d20 (testbench)
-     - receive rates over 40 load start times in the testbench, and four trials that retire replaced grants; the quick retirement met every rate but overflowed a region in the credit run, none taken
+     - receive rates over 40 load start times in the testbench, and seven trials that retire replaced grants; the quickest met every rate but overflowed a region in the credit run, and one quarter window missed 3 of 200 first windows; none taken
      - -
      - -
      - -
