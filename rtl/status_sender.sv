@@ -26,7 +26,6 @@ module status_sender #(
   localparam int ROOM_WIDTH    = FREE_WIDTH + 3;
   localparam int PERIOD_WIDTH  = 9;
   localparam int PERIODS       = 5;
-  localparam int GENERATIONS   = 4;
   localparam int LAST_BYTE     = 32;
   localparam int REGION        = 512 / CHANNELS;
   localparam logic [PERIOD_WIDTH-1:0] RESET_QUARTER = PERIOD_WIDTH'((13'h600 + 13'd111) >> 4);
@@ -36,14 +35,6 @@ module status_sender #(
   logic                     ready;
   logic                     commit;
   logic                     frame_start;
-  logic                     frame_end;
-  logic                     framing_sent;
-  logic                     replace_event;
-  logic [PERIOD_WIDTH-1:0]  replace_left [GENERATIONS];
-  logic [GENERATIONS-1:0]   replace_expire;
-  logic [1:0]               replace_head;
-  logic [1:0]               replace_slot;
-  logic                     replace_fresh;
   logic [PERIOD_WIDTH-1:0]  quarter;
   logic [PERIOD_WIDTH-1:0]  period_left;
   logic                     period_end;
@@ -224,45 +215,13 @@ module status_sender #(
   end
 
   assign frame_start = (byte_index == 6'd0);
-  assign frame_end = commit && (byte_index == 6'(LAST_BYTE));
-  assign framing_sent = ready && !send_frames;
-  assign replace_event = frame_end || framing_sent;
-
-  // Time the replaced grants of the last four replacing bytes
-  // Each generation is dropped one period after its byte. When all four are
-  // still held, the newest takes the next byte's grants and its time starts
-  // again, which keeps those grants longer and is safe.
-  assign replace_fresh = (replace_left[replace_head] <= PERIOD_WIDTH'(1));
-  assign replace_slot = replace_fresh ? replace_head : replace_head - 2'd1;
-
-  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
-    if (!rst_qtr_n) begin
-      for (int k = 0; k < GENERATIONS; k++) replace_left[k] <= '0;
-      replace_head <= '0;
-    end else begin
-      for (int k = 0; k < GENERATIONS; k++) begin
-        if (replace_event && replace_slot == 2'(k)) begin
-          replace_left[k] <= quarter;
-        end else if (replace_left[k] != '0) begin
-          replace_left[k] <= replace_left[k] - 1'b1;
-        end
-      end
-      if (replace_event && replace_fresh) replace_head <= replace_head + 2'd1;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < GENERATIONS; k++) begin
-      replace_expire[k] = (replace_left[k] == PERIOD_WIDTH'(1)) && !(replace_event && replace_slot == 2'(k) && !replace_fresh);
-    end
-  end
 
   // Store the channel state, in rows per channel
-  // Each row holds the new and the standing grant, the replaced grants by
-  // generation, and five period counts for the reset count. Every qtr
-  // cycle, a block that has arrived comes off the oldest of them that is
-  // not 0: the period counts, the generations, the standing grant, then the
-  // new one. After reset the newest period count holds a whole region, for
+  // Each row counts its grants by the period in which they were made. Every
+  // qtr cycle, a block that has arrived comes off the oldest count that is
+  // not 0, and at the end of a period the oldest count is dropped, since all
+  // its grants are more than a window old. A decision adds its grant to the
+  // newest count. After reset the newest count holds a whole region, for
   // blocks granted before the reset. The line brings at most one block a qtr
   // cycle, so taking one arrival a cycle keeps up with it.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -273,22 +232,7 @@ module status_sender #(
     logic                     decision_clk;
     logic [FREE_WIDTH-1:0]    row_count [PERIODS];
     logic [FREE_WIDTH-1:0]    row_after [PERIODS];
-    logic [FREE_WIDTH-1:0]    row_shifted [PERIODS];
     logic [FREE_WIDTH-1:0]    row_next [PERIODS];
-    logic [FREE_WIDTH-1:0]    row_current;
-    logic [FREE_WIDTH-1:0]    row_current_after;
-    logic [FREE_WIDTH-1:0]    row_current_next;
-    logic [FREE_WIDTH-1:0]    row_new;
-    logic [FREE_WIDTH-1:0]    row_new_after;
-    logic [FREE_WIDTH-1:0]    row_new_next;
-    logic [FREE_WIDTH-1:0]    row_replaced;
-    logic                     row_replace;
-    logic                     row_held;
-    logic [FREE_WIDTH-1:0]    row_old [GENERATIONS];
-    logic [FREE_WIDTH-1:0]    row_old_after [GENERATIONS];
-    logic [FREE_WIDTH-1:0]    row_old_next [GENERATIONS];
-    logic [FREE_WIDTH-1:0]    row_old_dropped;
-    int                       row_target;
     logic [FREE_WIDTH-1:0]    row_total;
     logic [FREE_WIDTH-1:0]    row_dropped;
     logic [FREE_WIDTH-1:0]    row_added;
@@ -323,81 +267,21 @@ module status_sender #(
           row_taken = 1'b1;
         end
       end
-      for (int j = 0; j < GENERATIONS; j++) begin
-        row_old_after[j] = row_old[j];
-      end
-      for (int j = 0; j < GENERATIONS; j++) begin
-        if (row_arrival && !row_taken && row_old[2'(replace_head + 2'(j))] != '0) begin
-          row_old_after[2'(replace_head + 2'(j))] = row_old[2'(replace_head + 2'(j))] - 1'b1;
-          row_taken = 1'b1;
-        end
-      end
-      row_current_after = row_current;
-      if (row_arrival && !row_taken && row_current != '0) begin
-        row_current_after = row_current - 1'b1;
-        row_taken = 1'b1;
-      end
-      row_new_after = row_new;
-      if (row_arrival && !row_taken && row_new != '0) begin
-        row_new_after = row_new - 1'b1;
-        row_taken = 1'b1;
-      end
     end
 
-    // Replace the far end's credit at the frame's last byte or at framing only
-    // A grant of this frame waits as the new grant until the frame's last
-    // byte, then stands as the far end's credit until the last byte of the
-    // next frame that decides the channel. What is left of the grant that it
-    // replaces joins the newest period count while one holds blocks, so that
-    // counts drop in the order of their grants, and a generation otherwise.
+    // Shift at a period end, and add the grant to the newest count
     assign row_added = (commit && row_evaluate) ? row_grant : '0;
-    assign row_replace = framing_sent || (frame_end && (row_decided || row_evaluate));
-    assign row_dropped = (period_end ? row_after[0] : '0) + row_old_dropped;
-    always_comb begin
-      row_old_dropped = '0;
-      for (int j = 0; j < GENERATIONS; j++) begin
-        if (replace_expire[j]) row_old_dropped = row_old_dropped + row_old_after[j];
-      end
-    end
-
-    always_comb begin
-      row_replaced = '0;
-      row_current_next = row_current_after;
-      row_new_next = row_new_after + row_added;
-      if (framing_sent) begin
-        row_replaced = row_current_after + row_new_after;
-        row_current_next = '0;
-        row_new_next = '0;
-      end else if (row_replace) begin
-        row_replaced = row_current_after;
-        row_current_next = row_new_after + row_added;
-        row_new_next = '0;
-      end
-    end
+    assign row_dropped = period_end ? row_after[0] : '0;
 
     always_comb begin
       for (int i = 0; i < PERIODS; i++) begin
         if (period_end) begin
-          row_shifted[i] = (i == PERIODS - 1) ? '0 : row_after[i+1];
+          row_next[i] = (i == PERIODS - 1) ? '0 : row_after[i+1];
         end else begin
-          row_shifted[i] = row_after[i];
+          row_next[i] = row_after[i];
         end
       end
-      row_held = 1'b0;
-      row_target = 0;
-      for (int i = 0; i < PERIODS; i++) begin
-        if (row_shifted[i] != '0) begin
-          row_held = 1'b1;
-          row_target = i;
-        end
-      end
-      for (int i = 0; i < PERIODS; i++) begin
-        row_next[i] = row_shifted[i] + ((row_held && i == row_target) ? row_replaced : '0);
-      end
-      for (int j = 0; j < GENERATIONS; j++) begin
-        row_old_next[j] = (replace_expire[j] ? '0 : row_old_after[j])
-                          + ((!row_held && replace_event && replace_slot == 2'(j)) ? row_replaced : '0);
-      end
+      row_next[PERIODS-1] = row_next[PERIODS-1] + row_added;
     end
 
     always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
@@ -405,16 +289,10 @@ module status_sender #(
         for (int i = 0; i < PERIODS; i++) begin
           row_count[i] <= (i == PERIODS - 1) ? FREE_WIDTH'(REGION) : '0;
         end
-        for (int j = 0; j < GENERATIONS; j++) row_old[j] <= '0;
-        row_current <= '0;
-        row_new <= '0;
         row_total <= FREE_WIDTH'(REGION);
         row_seen <= '0;
       end else begin
         row_count <= row_next;
-        row_old <= row_old_next;
-        row_current <= row_current_next;
-        row_new <= row_new_next;
         row_total <= row_total - FREE_WIDTH'(row_taken) - row_dropped + row_added;
         row_seen <= row_seen + ARRIVED_WIDTH'(row_arrival);
       end

@@ -479,15 +479,11 @@ package kotka_check_pkg;
     int start_early = 4;
     int start_late = 28;
 
-    // The rule as the bench holds the block to it: the reset count, the whole periods that the
-    // reset count outlives before the period end that drops it, and the lane cycles that a grant
-    // outlives the formation of the last byte of the frame that replaces it, one period when
-    // negative
+    // The rule as the bench holds the block to it: the reset count, and the whole periods that a
+    // grant outlives before the period end that drops it
     int reset_blocks = BLOCKS;
     int kept_periods = 4;
-    int replace_cycles = -1;
     int region_blocks = BLOCKS;
-    localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
     bit enabled = 1;
     bit resume_at_frame = 0;
@@ -633,41 +629,30 @@ package kotka_check_pkg;
       return freed_base[channel] + index;
     endfunction
 
-    // A grant stands until a frame replaces it, so its drop is placed only then
+    // Place a grant's drop at the first period end more than four periods after its decision.
+    // With the phase unknown after a change of LOOPMAX, the drop comes four to five periods
+    // after the decision, the first of them possibly of the old length.
     function rule_grant place_grant(int channel, longint cycle, int blocks);
       rule_grant grant = new();
+      longint early_cycle = cycle - decide_delay + kept_periods * period;
+      longint late_cycle = cycle + kept_periods * period;
       grant.cycle = cycle;
       grant.blocks = blocks;
-      grant.drop_early = NEVER;
-      grant.drop_late = NEVER;
-      return grant;
-    endfunction
-
-    // Place the drops of the channel's grants made before a cycle, replaced by a frame whose last
-    // byte, or a byte of framing only, was sent at another. The drop comes replace_cycles after
-    // the byte's formation, one clk_qtr cycle later at the most, or with the reset count while
-    // that still holds blocks. A later replacing byte may delay it, so the late bound moves.
-    function void replace(int channel, longint made_before, longint cycle);
-      longint early = cycle - decide_delay + (replace_cycles < 0 ? period : replace_cycles);
-      longint late = cycle + (replace_cycles < 0 ? longest_period() : replace_cycles) + 4;
-      foreach (grants[channel][index]) begin
-        rule_grant grant = grants[channel][index];
-        if (grant.cycle >= made_before) continue;
-        if (grant.drop_early != NEVER) begin
-          if (grant.drop_late >= cycle - decide_delay && grant.drop_late < late) grant.drop_late = late;
-        end else begin
-          grant.drop_early = early;
-          grant.drop_late = late;
-        end
-        if (base_drop_late > cycle - decide_delay && grant.drop_late < base_drop_late) grant.drop_late = base_drop_late;
-
-        // Counts are dropped in the order of the grants
-        if (index > 0) begin
-          rule_grant previous = grants[channel][index - 1];
-          if (grant.drop_early < previous.drop_early) grant.drop_early = previous.drop_early;
-          if (grant.drop_late < previous.drop_late) grant.drop_late = previous.drop_late;
-        end
+      if (phase_known) begin
+        grant.drop_early = earliest_boundary_after(early_cycle);
+        grant.drop_late = latest_boundary_after(late_cycle);
+      end else begin
+        grant.drop_early = early_cycle + 1;
+        grant.drop_late = late_cycle + longest_period();
       end
+
+      // Counts are dropped in the order of their periods
+      if (grants[channel].size() > 0) begin
+        rule_grant previous = grants[channel][grants[channel].size() - 1];
+        if (grant.drop_early < previous.drop_early) grant.drop_early = previous.drop_early;
+        if (grant.drop_late < previous.drop_late) grant.drop_late = previous.drop_late;
+      end
+      return grant;
     endfunction
 
     // Most the counts can hold at a decision sent at a cycle: only the drops that surely came
@@ -879,10 +864,6 @@ package kotka_check_pkg;
         status_byte_record record = waiting[0];
         if (record.cycle + judge_delay >= now) break;
         void'(waiting.pop_front());
-
-        // Framing only replaces every grant at the far end
-        if (record.value == 8'hFF)
-          for (int channel = 0; channel < CHANNELS; channel++) replace(channel, record.cycle + 1, record.cycle);
         if (!enabled || record.frame_index < 0) continue;
         if (resume_at_frame) begin
           if (record.frame_index != 0) continue;
@@ -893,12 +874,6 @@ package kotka_check_pkg;
           if (value_index >= 3 && value_index < 3 + SLOTS)
             slot(value_index - 3, record.value[7 - 2 * part -: 2], record.frame_number, record.cycle);
         end
-
-        // The frame's last byte replaces the older grant of every channel decided in it
-        if (record.last_of_frame)
-          for (int channel = 0; channel < CHANNELS; channel++)
-            if (decided_frame[channel] == record.frame_number && decision_cycles[channel].size() > 0)
-              replace(channel, decision_cycles[channel][decision_cycles[channel].size() - 1], record.cycle);
       end
     endfunction
   endclass

@@ -3214,7 +3214,6 @@ module kotka_spi4_tb;
     int value;
     if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
     if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
-    if ($value$plusargs("rule_replace_cycles=%d", value)) status_rule.replace_cycles = value;
     if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
     if ($value$plusargs("rule_take_off_cycles=%d", value)) status_rule.take_off_delay = value;
     if ($value$plusargs("space_region_blocks=%d", value)) space_region = value;
