@@ -244,8 +244,10 @@ decisions of trials 1 and 7 in the reset count phase, where the trial
 checker and the trial RTL differ on a replaced grant that joins the reset
 count, were not traced.
 
-The candidate that this run leaves is trial 6. It misses the goal at 3 of
-200 first windows, all at most 9 Mb/s under, and it changes the receive
+The candidate that this run leaves is trial 6, whose status_sender and
+status rule checker stay in the history as commit 30c53d6, reverted by the
+next commit. It misses the goal at 3 of 200 first windows, all at most 9
+Mb/s under, and it changes the receive
 status rule at the ports and the LOOPMAX rule of the integration notes, and
 needs the status rule checker, the status engine's unit test, the reference
 model and both flow-control models brought to it. None of that was done in
