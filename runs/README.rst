@@ -468,6 +468,16 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 953,623
      - 44-release-2.0-signoff.rst
+   * - 45
+     - 62fefa2 (RTL), e208d20 (testbench)
+     - receive rates over 40 load start times in the testbench, and seven trials that retire replaced grants; the quickest met every rate but overflowed a region in the credit run, and one quarter window missed 3 of 200 first windows; none taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45-receive-rate.rst
    * - 46
      - 62fefa2 (RTL), 6c975ae, 83c1279
      - release 2.0's layout trials on run 44's RTL: row gate taps split by register count, balance cap 3.65 ns with the lane 0.15 ns ahead, pins held at the pin table, scan input wires split in the routed ECO, soft blockages at the SRAM row ends, early SRAM clock pins buffered from an extraction in the routed ECO; every clock target met at ss, tt and ff, no slew miss
