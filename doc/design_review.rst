@@ -522,9 +522,14 @@ requirements and the plan alone.
        the gcell columns of the met4 straps, whose via stacks take
        horizontal tracks where the calendar's nets cross; a density cap
        under those straps gave 11 on 11 against 16 on 16, within the spread
-       between layouts, and was not taken. Release 2.0's layout (run 44)
-       ends 52 on 46, at the west edge beside the transmit calendar.
-     - global route of runs 37 and 38
+       between layouts, and was not taken. Release 2.0's first layout (run
+       44) ended 52 on 46 at the west edge, where 129 transmit calendar
+       cells filled the channel between the die's edge and the south SRAM
+       row. Soft blockages at both ends of each SRAM row cleared that
+       channel (run 46), and release 2.0's layout ends 5 tracks over on 5
+       edges, one track each, scattered over the middle band; the router
+       ends with no violation (run 48).
+     - global route of runs 37, 38, 46 and 48
    * - K6
      - The ports table assumed 2.9 ns of lane insertion. With 3.5 ns the
        client_half_phase and SERDES output budgets shrink.
@@ -1071,12 +1076,18 @@ descriptors modelled. Those simulations are not in the tree.
        broke the slew limit at ss (0.92 and 0.79 ns against 0.75), and
        global route ended 52 tracks over.
      - serious
-     - Open. The floorplan holds only the north and south channels' groups,
-       so the band's arrangement follows the netlist. Splitting the row gate
-       taps and a region for the calendars alone made it worse (run 43).
-       The band's units need places of their own before the clock trunk is
-       tuned again.
-     - runs 43 and 44
+     - Fixed in the layout scripts (run 46). The trunk splits each region's
+       sinks among its taps by the registers behind them, counting a row
+       gate for its registers, so no row gate tap carries twice the registers
+       of the next; the divided clocks balance to 3.60 ns with the lane 0.15
+       ns ahead, and a lane leaf takes a balance buffer only when over 0.30
+       ns early. The routed ECO splits scan input wires over 600 um and
+       buffers the SRAM clock pins that extract over 0.45 ns ahead of the
+       latest clk_half register, and the pins are held at the pin table. The
+       band's arrangement still follows the netlist; the trunk met every
+       target on both arrangements in run 46 and on release 2.0's layout
+       (run 48).
+     - runs 43, 44, 46 and 48
    * - E56
      - No top-level run forms a second group of error words. While the
        client holds off, a lost end lands on the packet's stored last word,
