@@ -488,3 +488,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0
      - -
      - 46-release-2.0-clock-taps.rst
+   * - 47
+     - 154e386
+     - release 2.0's RTL fixes, make signoff --record from a clean checkout: SIGNOFF FAIL (25 passed; routing and drc on held pins off the manufacturing grid, antenna on the split scan input wires, shift hold at ff -0.037 ns); clock report, floorplan, scan flush and views pass; mended in 36ff774
+     - +0.795
+     - 0
+     - -0.037 (shift, ff)
+     - -
+     - 86 (deck, pins)
+     - 987,115
+     - 47-release-2.0-first-make-signoff.rst
