@@ -38,9 +38,10 @@ CONTENT_CYCLE = 2700
 # Channels of the errors case with the packets that each sends after two packets that lose their
 # ends, or after the packet that fills its region. A lost end lands on the last stored word while
 # the client holds off, so only packets cut by a full region make error words, one each, and the
-# last channel's group is full.
+# last channel's group is full. The buffer repeats its group logic for every channel, and a fault
+# in one copy shows on that channel alone, so groups of 3, 1 and 1 also form on channels 0, 8 and 16.
 SECOND_GROUPS = ((22, 2), (23, 4), (17, 8))
-FIRST_GROUPS = ((13, 3), (14, 5), (15, 8))
+FIRST_GROUPS = ((13, 3), (14, 5), (15, 8), (0, 3), (8, 1), (16, 1))
 
 # DIP-4 limit of the dip4 case, its largest value
 DIP4_LIMIT = 15
@@ -707,7 +708,7 @@ def case_errors():
         for index in range(cut):
             writer.burst(channel, 1, packet_bytes(generator, 8 + index), end=True)
 
-    # first groups of 3, 5 and 7 error words behind a full region, the last with one packet more
+    # first groups of error words behind a full region, channel 15's with one packet more than it holds
     for channel, cut in FIRST_GROUPS:
         data = packet_bytes(generator, 64 * bursts)
         for index in range(bursts):
