@@ -1138,6 +1138,18 @@ descriptors modelled. Those simulations are not in the tree.
      - Open. The held-channel phase passes on release 2.0's RTL at all 40
        start times.
      - run 45
+   * - E62
+     - A mutant of rx_word that inverts burst_open where a held close is
+       taken survives sign-off's testbench runs. It matters only when
+       deskew lock is lost while a burst is open: the burst is then not
+       closed with eop and err, the packet stays open, and the channel's
+       next sop counts RX_MISSING_EOP and ends it there. No run loses lock
+       in the middle of traffic, since the model and the bench's line
+       parser have no skipped alignment cycle and relock.
+     - minor
+     - Open. A directed case with a lost alignment cycle in mid-burst
+       needs the model and the parser to follow a relock.
+     - none (mutant 91 of run 48's mutants check)
 
 Findings on the receive latency
 -------------------------------

@@ -30,8 +30,8 @@ registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
 between the lane and divided registers that exchange data. The layout meets
 every insertion and skew target at ss, tt and ff. Balance the chip's
 clk_lane tree against these measured figures (the latest register of each
-clock, from the clk_lane pin, on the extracted parasitics of release 1.2's
-layout, run 40, which equal those of release 1.1, run 38):
+clock, from the clk_lane pin, on the extracted parasitics of release 2.0's
+layout, run 48):
 
 .. list-table::
    :header-rows: 1
@@ -41,31 +41,31 @@ layout, run 40, which equal those of release 1.1, run 38):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_lane registers
-     - 3.49
-     - 1.95
-     - 1.31
+     - 3.27
+     - 1.83
+     - 1.23
    * - clk_half registers
-     - 3.86
-     - 2.18
-     - 1.48
+     - 3.72
+     - 2.06
+     - 1.38
    * - clk_qtr registers
-     - 3.76
-     - 2.09
-     - 1.41
+     - 3.53
+     - 1.97
+     - 1.33
    * - SRAM clock pins
-     - 3.84
-     - 2.16
-     - 1.45
+     - 3.62
+     - 2.03
+     - 1.37
 
-The earliest registers come 0.17 (lane), 0.46 (half) and 0.26 ns (qtr)
+The earliest registers come 0.14 (lane), 0.53 (half) and 0.28 ns (qtr)
 before these at ss. The clock enters through the clock mux and three clock
 gates beside the clk_lane pin on the south edge, and a scripted trunk takes
 it to taps in the south channel, the middle band and the north channel, so
 the chip's tree ends at that one pin.
 
 The Liberty models hold the insertion of each corner in their arcs. The
-lane inputs must so be held about 5.0 ns after the clk_lane edge at ss and
-1.8 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
+lane inputs must so be held about 2.0 ns after the clk_lane edge at ss and
+0.9 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
 ring node, and scan_clk every register in shift mode.
 
 In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
@@ -287,15 +287,12 @@ um from the block's lower left corner.
 Hand-off views
 --------------
 
-The views of release 1.2 are written by ``make eco-views`` into
-``build/kotka_spi4_eco/views_out`` from the ECO's final layout and the
-parasitics of its sign-off run, and ``make signoff-eco`` runs it after that
-sign-off; ``make views`` writes release 1.1's into
-``build/kotka_spi4/views_out`` in the same way. The sizes below are those of
-the views of release 1.2, run 40 (commit 3b82429). Against release 1.1 the
-netlist, the GDS, the SPEF, the models and the functional SDC changed; the
-LEF holds the same pins and shapes in another order, and the shift SDC and
-the pin tables are unchanged.
+The views of release 2.0 are written by ``make views`` into
+``build/kotka_spi4/views_out`` from the final layout and the parasitics of
+its sign-off run, and ``make signoff`` runs it after that sign-off. The
+sizes below are those of the views of release 2.0, run 48 (commit c7ae181).
+The pins keep release 1.2's positions, layers and shapes, so the pin tables
+are unchanged; the other views were not compared with release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +305,7 @@ the pin tables are unchanged.
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 157.3 MB
+     - 163.9 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -316,32 +313,32 @@ the pin tables are unchanged.
        the VDD and VSS pins (written by ``write_abstract_lef``, then
        ``scripts/views/lef_obstructions.py``)
      - all
-     - 167 kB
+     - 169 kB
    * - ``kotka_spi4.v``
      - Scan-inserted netlist of the final layout, with the eight chains, no
        supply pins and no filler or tap cells
      - all
-     - 14.1 MB
+     - 15.1 MB
    * - ``kotka_spi4_ss_100C_1v60.lib``
      - Timing model written by ``write_timing_model`` from the routed design,
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 660 kB
+     - 672 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
-     - 765 kB
+     - 777 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
-       (``build/signoff/eco/parasitics/ss_100C_1v60.spef``, OpenRCX with the
+       (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 129.0 MB
+     - 136.5 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 126.2 MB
+     - 133.4 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
@@ -375,14 +372,14 @@ Using the models
 
 Time the block's clock pins with propagated clocks, so that the models'
 clock tree arcs count. From the clk_lane pin to the registers' rising edge
-they give 3.3 to 4.6 ns at ss and 1.2 to 1.9 ns at ff over the models'
+they give 3.1 to 4.3 ns at ss and 1.2 to 1.8 ns at ff over the models'
 range of input slews.
 Derate the models' cells and nets as the block's constraints do, with
 ``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
 delays. The setup and hold arcs of the models already include these derates,
 and the top's derates do not change them, but the clock-to-output arcs do
 not. Without the derates at the top, the clock-to-output arcs are 5% short
-of the block's own timing (0.35 ns at ss on serdes_tx_symbols).
+of the block's own timing (0.25 ns at ss on serdes_tx_symbols).
 
 The models count setup at the client TX inputs and at client_rx_ready from
 the next clk_lane edge, although clk_half captures them one lane cycle later,
@@ -392,8 +389,8 @@ single-cycle paths on clk_lane. Give only the client RX outputs the two lane
 cycles of the section Client ports and client_half_phase. With the netlist
 and SPEF instead of the models, time both directions over two lane cycles.
 
-The lane inputs need data held 2.03 ns after the clk_lane edge at the pin at
-ss and 0.83 ns at ff, because the lane registers are clocked that much later
+The lane inputs need data held 2.05 ns after the clk_lane edge at the pin at
+ss and 0.86 ns at ff, because the lane registers are clocked that much later
 through the tree. Balance the SERDES clock to the models' clock tree arcs, or
 the hold budget of the SERDES symbols is missed.
 
@@ -406,10 +403,7 @@ same corner, with no clock uncertainty. Each arc is given without and with
 the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
 are arrival times at the pin. The figures come from the views of release
-1.2's layout, run 40 (commit 3b82429), written by ``make eco-views``. Against
-release 1.1's views they moved by 5 ps at most, but for ring_out_data at ss,
-18 ps later, where the ECO's new wires run beside the ring output's buffers
-and add 1 fF to their nets.
+2.0's layout, run 48 (commit c7ae181), written by ``make views``.
 
 .. list-table:: Port arcs in ns, model against flat timing with the same SPEF
    :header-rows: 1
@@ -428,247 +422,247 @@ and add 1 fF to their nets.
      - ``serdes_rx_symbols[0]``
      - setup
      - ff_n40C_1v95
-     - 0.311
-     - 0.184
-     - +0.127
-     - 0.311
-     - 0.311
+     - 0.358
+     - 0.231
+     - +0.126
+     - 0.358
+     - 0.358
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - setup
      - ss_100C_1v60
-     - 1.660
-     - 1.290
-     - +0.371
-     - 1.660
-     - 1.660
+     - 1.892
+     - 1.520
+     - +0.372
+     - 1.892
+     - 1.892
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - hold
      - ff_n40C_1v95
-     - 0.827
-     - 0.742
-     - +0.085
-     - 0.827
-     - 0.827
+     - 0.862
+     - 0.782
+     - +0.080
+     - 0.862
+     - 0.862
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - hold
      - ss_100C_1v60
-     - 2.030
-     - 1.799
-     - +0.231
-     - 2.030
-     - 2.030
+     - 2.048
+     - 1.829
+     - +0.219
+     - 2.048
+     - 2.048
      - +0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.962
-     - 1.962
-     - +0.000
-     - 2.061
-     - 2.060
-     - +0.000
+     - 1.857
+     - 1.857
+     - -0.000
+     - 1.950
+     - 1.950
+     - -0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 5.374
-     - 5.368
-     - +0.006
-     - 5.643
-     - 5.636
-     - +0.007
+     - 5.096
+     - 5.092
+     - +0.004
+     - 5.350
+     - 5.346
+     - +0.004
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.856
-     - 1.856
-     - +0.000
-     - 1.764
-     - 1.764
-     - +0.000
+     - 1.844
+     - 1.845
+     - -0.000
+     - 1.752
+     - 1.752
+     - -0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 5.038
-     - 5.039
+     - 5.080
+     - 5.082
      - -0.001
-     - 4.786
-     - 4.787
+     - 4.827
+     - 4.827
      - -0.001
    * - client TX input
      - ``client_tx_data[0]``
      - setup
      - ff_n40C_1v95
-     - -0.689
-     - -0.770
-     - +0.082
-     - -0.689
-     - -0.689
+     - -0.658
+     - -0.734
+     - +0.076
+     - -0.658
+     - -0.658
      - +0.000
    * - client TX input
      - ``client_tx_data[0]``
      - setup
      - ss_100C_1v60
-     - -1.447
-     - -1.677
-     - +0.229
-     - -1.447
-     - -1.447
+     - -1.334
+     - -1.548
+     - +0.213
+     - -1.334
+     - -1.334
      - +0.000
    * - client TX input
      - ``client_tx_data[0]``
      - hold
      - ff_n40C_1v95
-     - 1.048
-     - 0.973
-     - +0.075
-     - 1.048
-     - 1.048
+     - 1.025
+     - 0.955
+     - +0.070
+     - 1.025
+     - 1.025
      - +0.000
    * - client TX input
      - ``client_tx_data[0]``
      - hold
      - ss_100C_1v60
-     - 2.613
-     - 2.407
-     - +0.206
-     - 2.613
-     - 2.613
+     - 2.541
+     - 2.354
+     - +0.187
+     - 2.541
+     - 2.541
      - +0.000
    * - client RX output
      - ``client_rx_data[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.982
-     - 1.981
-     - +0.000
-     - 2.081
-     - 2.080
-     - +0.000
+     - 1.770
+     - 1.770
+     - -0.000
+     - 1.859
+     - 1.859
+     - -0.000
    * - client RX output
      - ``client_rx_data[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 5.556
-     - 5.552
-     - +0.005
-     - 5.834
-     - 5.829
-     - +0.005
+     - 4.860
+     - 4.857
+     - +0.003
+     - 5.103
+     - 5.100
+     - +0.003
    * - client RX output
      - ``client_rx_data[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.951
-     - 1.951
-     - +0.000
-     - 1.853
-     - 1.853
-     - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, min
-     - ss_100C_1v60
-     - 5.431
-     - 5.431
-     - -0.000
-     - 5.159
-     - 5.159
-     - -0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - setup
-     - ff_n40C_1v95
-     - 0.673
-     - 0.572
-     - +0.100
-     - 0.673
-     - 0.673
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - setup
-     - ss_100C_1v60
-     - 2.585
-     - 2.284
-     - +0.301
-     - 2.585
-     - 2.585
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ff_n40C_1v95
-     - 0.564
-     - 0.513
-     - +0.050
-     - 0.564
-     - 0.564
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ss_100C_1v60
-     - 1.402
-     - 1.265
-     - +0.137
-     - 1.402
-     - 1.402
-     - +0.000
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.420
-     - 1.419
-     - +0.000
-     - 1.491
-     - 1.490
-     - +0.000
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 3.952
-     - 3.953
+     - 1.709
+     - 1.710
      - -0.001
-     - 4.150
-     - 4.151
+     - 1.624
+     - 1.625
      - -0.001
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 4.663
+     - 4.664
+     - -0.001
+     - 4.430
+     - 4.431
+     - -0.001
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - 1.198
+     - 1.063
+     - +0.134
+     - 1.198
+     - 1.198
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ss_100C_1v60
+     - 4.617
+     - 4.200
+     - +0.416
+     - 4.617
+     - 4.617
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.485
+     - 0.421
+     - +0.065
+     - 0.485
+     - 0.485
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 1.075
+     - 0.898
+     - +0.178
+     - 1.075
+     - 1.075
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.304
+     - 1.304
+     - +0.000
+     - 1.369
+     - 1.369
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 3.575
+     - 3.576
+     - -0.001
+     - 3.754
+     - 3.755
+     - -0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.387
-     - 1.387
+     - 1.250
+     - 1.250
      - -0.000
-     - 1.318
-     - 1.318
+     - 1.187
+     - 1.187
      - -0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 3.845
-     - 3.847
-     - -0.002
-     - 3.652
-     - 3.655
-     - -0.002
+     - 3.393
+     - 3.393
+     - -0.001
+     - 3.223
+     - 3.224
+     - -0.001
 
-The models agree with the block's own timing within 7 ps on every arc, and
+The models agree with the block's own timing within 4 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
-within 6 ps, and the setup and hold arcs of the models are 0.05 to 0.37 ns
+within 4 ps, and the setup and hold arcs of the models are 0.07 to 0.42 ns
 more pessimistic than the flat figures, since they keep the derates.
 
 Scan chains
@@ -685,28 +679,28 @@ location after a first global placement, so their order is the layout's.
    * - Chain
      - Flops
    * - 0 (ring tree)
-     - 194
+     - 223
    * - 1 (half tree)
-     - 2,578
+     - 2,593
    * - 2 (qtr tree)
      - 1,690
-   * - 3 (half tree)
-     - 2,579
+   * - 3 (lane tree)
+     - 1,411
    * - 4 (half tree)
-     - 2,579
-   * - 5 (lane tree)
-     - 1,387
+     - 2,594
+   * - 5 (half tree)
+     - 2,593
    * - 6 (half tree)
-     - 2,579
+     - 2,594
    * - 7 (half tree)
-     - 2,579
+     - 2,594
 
 To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
-to load a pattern, 2,579 scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (the scan flush of release 1.2's netlist in
-run 40, 7,782 shift cycles).
+to load a pattern, 2,594 scan_clk cycles. The chains were flushed on the
+final netlist in the simulator (release 2.0's netlist in run 48, 7,828
+shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
 resets pass their pins straight through, and every clock gate is open, as
@@ -730,16 +724,21 @@ Known limits
 
 These are the limits and misses of the release that you must know:
 
-- The insertion and skew targets are met at every corner, with 0.01 ns to
-  spare on clk_lane at ss (3.49 ns against 3.5).
-- The payload rate of 2,900 Mb/s each way is met with traffic on all 32
-  channels in both directions (the workload run), with a margin of a few
-  Mb/s that depends on the packet mix, and with this block's transmit side
-  idle (2,904 Mb/s, 2,892 at one of five seeds). With this block sending at
-  part load, in short bursts back to back or a burst every few lane cycles,
-  the receive rate is 2,834 to 2,860 Mb/s (design review E22). With traffic
-  on fewer channels the rate was not measured (E2). The figures hold at
-  CHANNELS = 32 only.
+- The insertion and skew targets are met at every corner. The tightest
+  figure is the skew within clk_half at ss, 0.533 ns against 0.6.
+- The payload rate of 2,900 Mb/s each way depends on when the load starts.
+  With traffic on all 32 channels in both directions the testbench's
+  workload sends 2,813 to 2,907 Mb/s and receives 2,820 to 2,916 over 40
+  start times, under 2,900 at 4; with this block's transmit side idle it
+  receives 2,639 to 2,908 over the first window, under at 36, and 2,900 to
+  2,912 after it (design review E60). With this block sending at part load,
+  in short bursts back to back or a burst every few lane cycles, the receive
+  rate is 2,768 to 2,890 Mb/s (E22). The plan gives the rates with fewer
+  channels loaded (Rate by loaded channels). The figures hold at CHANNELS =
+  32 only.
+- The receive latency limit of 12 clk_half cycles is met with no margin by a
+  7-word burst ended by an idle pair and followed at once by a payload pair,
+  with one lane 4 lane cycles late (design review E58).
 - A word for a full transmit region holds the client TX port for every
   channel. Follow the counting rule of the section Transmit space report.
 - A reset of this block alone with settings other than the reset values
@@ -754,20 +753,15 @@ These are the limits and misses of the release that you must know:
   nearly doubled when clk_ring stopped between ring accesses (308 against
   601 Mb/s at seed 1). With the period counts it is 583 Mb/s with clk_ring
   running, and the stopped-clock case was not run again.
-- Failed control words back to back no longer fill the write FIFO (design
-  review E20), and from release 1.2 on a one-word burst followed by one
-  failing idle pair, repeated, no longer does either (release 1.1 lost
-  words there). In release 1.2, zero-word bursts back to back can still
-  overflow the write FIFO and end a packet on another channel without err
-  (design review E26 and E40). Release 2.0's RTL drops a zero-word burst
-  whole and contains every write FIFO drop, so a far end that sends zero-word
-  bursts sees different counters and packets there (interface document,
-  Format breaks), but release 2.0's layout is not signed off and these
-  notes and views remain release 1.2's.
-- The models of release 1.2 give clk_lane a minimum period of 9.60 ns at ss
-  (8.91 in release 1.1), against the 10.288 ns period: the ECO's hold
-  multiplexers before rx_word's entry_data registers made that path the
-  longest on clk_lane.
+- Release 2.0 drops a zero-word burst whole and contains every write FIFO
+  drop, so a far end that sends zero-word bursts sees other counters and
+  packets than with release 1.2 (interface document, Format breaks). It
+  also ends a packet cut by the next sop on its last stored word, splits
+  the bursts of a packet cut by a sop on the transmit side, and takes
+  symbols from the third clk_lane edge after rst_n rises (interface
+  document, Errors, Sending data, Resets).
+- The models of release 2.0 give clk_lane a minimum period of 9.05 ns at ss,
+  against the 10.288 ns period.
 - The Liberty models' setup and hold arcs hold the block's 5% derate, and
   their clock-to-output arcs do not, as the section Hand-off views says.
 - The SRAM timing views are typical only, so paths through the SRAMs are
@@ -786,10 +780,12 @@ west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
 In the workload run, with the activity that the testbench gives, the block
-draws 105.7 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
-24.9 mW in the clock network. The static drop from the strap ends is 0.60 mV
-on the worse rail, 0.033% of 1.8 V, so the block takes under a fiftieth of a
-2% drop budget (release 1.2, run 40; release 1.1 drew 105.6 mW).
+draws 109.4 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
+28.0 mW in the clock network. Fed at both ends of every met5 strap and
+nowhere else, the block's own static drop is 6.45 mV on VDD and 6.13 mV on
+VSS, 0.358% and 0.340% of 1.8 V, most of it along the straps to the middle
+of the core, so the block takes under a fifth of a 2% drop budget (release
+2.0, run 48).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The

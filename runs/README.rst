@@ -498,3 +498,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 86 (deck, pins)
      - 987,115
      - 47-release-2.0-first-make-signoff.rst
+   * - 48
+     - c7ae181
+     - release 2.0, make signoff --record from a clean checkout: SIGNOFF PASS (29 passed), clock report PASS at ss, tt and ff (lane 3.271, half 3.723 ns at ss), floorplan, scan flush, four-state and views pass, make signoff: PASS; then --release SIGNOFF PASS (30 passed, record 32 of 32); signed off
+     - +0.274
+     - 0
+     - +0.134 (shift +0.047)
+     - 5 tracks on 5 edges
+     - 0, deck clean
+     - 990,182
+     - 48-release-2.0-signoff.rst
