@@ -41,8 +41,8 @@ simulation in its bench check, against 40 s.
 The mutants check caught 28 of 30 (93.3%) and 17 of 20 (85.0%). Survivors:
 9, 96 and 98 in the receive buffer's error word count and arbiter, which
 the errors run's new groups on channels 0, 8 and 16 catch since commit
-21f9d10 (shown by hand-made mutations of the RTL; the mutants check was not
-run again); 91, rx_word's held close on a lock loss (design review E62); and
+21f9d10 (sign-off's mutants check in the CI run of f4304d7: 29 of 30 and 19
+of 20 caught); 91, rx_word's held close on a lock loss (design review E62); and
 20, u_status_engine.locked, as before.
 
 Before and after
