@@ -488,7 +488,7 @@ module reg_ring #(
 
   always_ff @(posedge loopmax_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      cfg_loopmax <= 12'h600;
+      cfg_loopmax <= 12'h100;
     end else begin
       cfg_loopmax <= handed_data[11:0];
     end

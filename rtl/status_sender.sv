@@ -24,20 +24,28 @@ module status_sender #(
 
   localparam int CHANNEL_WIDTH = $clog2(CHANNELS);
   localparam int ROOM_WIDTH    = FREE_WIDTH + 3;
-  localparam int PERIOD_WIDTH  = 9;
-  localparam int PERIODS       = 5;
+  localparam int RETIRE_WIDTH  = 11;
+  localparam int GENERATIONS   = 4;
   localparam int LAST_BYTE     = 32;
   localparam int REGION        = 512 / CHANNELS;
-  localparam logic [PERIOD_WIDTH-1:0] RESET_QUARTER = PERIOD_WIDTH'((13'h600 + 13'd111) >> 4);
+  localparam logic [RETIRE_WIDTH-1:0] RESET_RETIRE = RETIRE_WIDTH'((13'h100 + 13'd99) >> 2);
 
   logic [5:0]               byte_index;
   logic [5:0]               byte_index_next;
   logic                     ready;
   logic                     commit;
   logic                     frame_start;
-  logic [PERIOD_WIDTH-1:0]  quarter;
-  logic [PERIOD_WIDTH-1:0]  period_left;
-  logic                     period_end;
+  logic                     last_handed;
+  logic                     frame_open;
+  logic                     replace;
+  logic                     cut;
+  logic [RETIRE_WIDTH-1:0]  retire_cycles;
+  logic [RETIRE_WIDTH-1:0]  generation_left [GENERATIONS];
+  logic [1:0]               generation_head;
+  logic [1:0]               generation_next;
+  logic                     generation_fresh;
+  logic [1:0]               generation_target;
+  logic [GENERATIONS-1:0]   generation_expire;
   logic [1:0]               dip;
   logic [1:0]               dip_next;
   logic [7:0]               frame_byte;
@@ -103,20 +111,64 @@ module status_sender #(
     end
   end
 
-  // Cut time into periods of a quarter window
-  // A quarter is ceil((LOOPMAX + 96) / 16) qtr cycles, so four whole periods
-  // cover the window. The counting restarts at reset with the reset LOOPMAX.
+  // Track the frame whose bytes are handed over
+  // The last byte has been taken for sending at the next handover, which is
+  // when the far end's credit is replaced. A byte of framing only handed over
+  // while a frame is open cuts that frame, and the far end never applies it.
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
-      quarter <= RESET_QUARTER;
-      period_left <= RESET_QUARTER - 1'b1;
-    end else begin
-      quarter <= PERIOD_WIDTH'((13'(cfg_loopmax) + 13'd111) >> 4);
-      period_left <= period_end ? quarter - 1'b1 : period_left - 1'b1;
+      last_handed <= 1'b0;
+      frame_open <= 1'b0;
+    end else if (ready) begin
+      last_handed <= commit && (byte_index == 6'(LAST_BYTE));
+      frame_open <= commit && (byte_index != 6'(LAST_BYTE));
     end
   end
 
-  assign period_end = (period_left == '0);
+  assign replace = ready && last_handed;
+  assign cut = ready && !send_frames && frame_open;
+
+  // Time the generations of replaced grants
+  // A generation is dropped ceil((LOOPMAX + 96) / 4) qtr cycles after the
+  // replacement that made it. When all four still run, the newest takes the
+  // replaced grants and its time starts again, which only keeps them longer.
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      retire_cycles <= RESET_RETIRE;
+    end else begin
+      retire_cycles <= RETIRE_WIDTH'((13'(cfg_loopmax) + 13'd99) >> 2);
+    end
+  end
+
+  assign generation_next = generation_head + 2'd1;
+  assign generation_fresh = (generation_left[generation_next] == '0);
+  assign generation_target = generation_fresh ? generation_next : generation_head;
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      for (int k = 0; k < GENERATIONS; k++) begin
+        generation_left[k] <= '0;
+      end
+      generation_head <= '0;
+    end else begin
+      for (int k = 0; k < GENERATIONS; k++) begin
+        if (replace && generation_target == 2'(k)) begin
+          generation_left[k] <= retire_cycles;
+        end else if (generation_left[k] != '0) begin
+          generation_left[k] <= generation_left[k] - 1'b1;
+        end
+      end
+      if (replace && generation_fresh) begin
+        generation_head <= generation_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < GENERATIONS; k++) begin
+      generation_expire[k] = (generation_left[k] == RETIRE_WIDTH'(1)) && !(replace && generation_target == 2'(k));
+    end
+  end
 
   // Fetch the calendar slots of the next byte
   // Position 3 holds slot 4b and positions 0 to 2 hold slots 4b-3 to 4b-1.
@@ -217,11 +269,10 @@ module status_sender #(
   assign frame_start = (byte_index == 6'd0);
 
   // Store the channel state, in rows per channel
-  // Each row counts its grants by the period in which they were made. Every
-  // qtr cycle, a block that has arrived comes off the oldest count that is
-  // not 0, and at the end of a period the oldest count is dropped, since all
-  // its grants are more than a window old. A decision adds its grant to the
-  // newest count. After reset the newest count holds a whole region, for
+  // Each row holds the new grant of the frame being formed, the standing
+  // grant that the far end may hold, and the replaced grants by generation.
+  // Every qtr cycle, a block that has arrived comes off the oldest of them
+  // that is not 0. After reset the standing grant holds a whole region, for
   // blocks granted before the reset. The line brings at most one block a qtr
   // cycle, so taking one arrival a cycle keeps up with it.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -230,12 +281,17 @@ module status_sender #(
     logic [1:0]               row_status;
     logic                     decision_enable;
     logic                     decision_clk;
-    logic [FREE_WIDTH-1:0]    row_count [PERIODS];
-    logic [FREE_WIDTH-1:0]    row_after [PERIODS];
-    logic [FREE_WIDTH-1:0]    row_next [PERIODS];
+    logic [FREE_WIDTH-1:0]    row_replaced [GENERATIONS];
+    logic [FREE_WIDTH-1:0]    row_replaced_after [GENERATIONS];
+    logic [FREE_WIDTH-1:0]    row_replaced_next [GENERATIONS];
+    logic [FREE_WIDTH-1:0]    row_standing;
+    logic [FREE_WIDTH-1:0]    row_standing_after;
+    logic [FREE_WIDTH-1:0]    row_new;
+    logic [FREE_WIDTH-1:0]    row_new_after;
     logic [FREE_WIDTH-1:0]    row_total;
     logic [FREE_WIDTH-1:0]    row_dropped;
     logic [FREE_WIDTH-1:0]    row_added;
+    logic                     row_replace;
     logic [ARRIVED_WIDTH-1:0] row_seen;
     logic                     row_arrival;
     logic                     row_taken;
@@ -260,39 +316,66 @@ module status_sender #(
 
     always_comb begin
       row_taken = 1'b0;
-      for (int i = 0; i < PERIODS; i++) begin
-        row_after[i] = row_count[i];
-        if (row_arrival && !row_taken && row_count[i] != '0) begin
-          row_after[i] = row_count[i] - 1'b1;
+      for (int j = 1; j <= GENERATIONS; j++) begin
+        row_replaced_after[2'(generation_head + 2'(j))] = row_replaced[2'(generation_head + 2'(j))];
+        if (row_arrival && !row_taken && row_replaced[2'(generation_head + 2'(j))] != '0) begin
+          row_replaced_after[2'(generation_head + 2'(j))] = row_replaced[2'(generation_head + 2'(j))] - 1'b1;
           row_taken = 1'b1;
         end
       end
+      row_standing_after = row_standing;
+      if (row_arrival && !row_taken && row_standing != '0) begin
+        row_standing_after = row_standing - 1'b1;
+        row_taken = 1'b1;
+      end
+      row_new_after = row_new;
+      if (row_arrival && !row_taken && row_new != '0) begin
+        row_new_after = row_new - 1'b1;
+        row_taken = 1'b1;
+      end
     end
 
-    // Shift at a period end, and add the grant to the newest count
+    // Replace the standing grant at the end of a frame that decided the row
     assign row_added = (commit && row_evaluate) ? row_grant : '0;
-    assign row_dropped = period_end ? row_after[0] : '0;
+    assign row_replace = replace && row_decided;
 
     always_comb begin
-      for (int i = 0; i < PERIODS; i++) begin
-        if (period_end) begin
-          row_next[i] = (i == PERIODS - 1) ? '0 : row_after[i+1];
-        end else begin
-          row_next[i] = row_after[i];
+      row_dropped = '0;
+      for (int k = 0; k < GENERATIONS; k++) begin
+        row_replaced_next[k] = generation_expire[k] ? '0 : row_replaced_after[k];
+        if (generation_expire[k]) begin
+          row_dropped = row_dropped + row_replaced_after[k];
+        end
+        if (row_replace && generation_target == 2'(k)) begin
+          row_replaced_next[k] = row_replaced_next[k] + row_standing_after;
         end
       end
-      row_next[PERIODS-1] = row_next[PERIODS-1] + row_added;
+      if (cut) begin
+        row_dropped = row_dropped + row_new_after;
+      end
     end
 
     always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
       if (!rst_qtr_n) begin
-        for (int i = 0; i < PERIODS; i++) begin
-          row_count[i] <= (i == PERIODS - 1) ? FREE_WIDTH'(REGION) : '0;
+        for (int k = 0; k < GENERATIONS; k++) begin
+          row_replaced[k] <= '0;
         end
+        row_standing <= FREE_WIDTH'(REGION);
+        row_new <= '0;
         row_total <= FREE_WIDTH'(REGION);
         row_seen <= '0;
       end else begin
-        row_count <= row_next;
+        row_replaced <= row_replaced_next;
+        if (row_replace) begin
+          row_standing <= row_new_after;
+          row_new <= row_added;
+        end else if (cut) begin
+          row_standing <= row_standing_after;
+          row_new <= row_added;
+        end else begin
+          row_standing <= row_standing_after;
+          row_new <= row_new_after + row_added;
+        end
         row_total <= row_total - FREE_WIDTH'(row_taken) - row_dropped + row_added;
         row_seen <= row_seen + ARRIVED_WIDTH'(row_arrival);
       end
