@@ -460,6 +460,7 @@ package kotka_check_pkg;
   class rule_grant;
     longint cycle;
     int blocks;
+    int generation = -1;
     longint drop_early;
     longint drop_late;
   endclass
@@ -468,7 +469,7 @@ package kotka_check_pkg;
   class status_rule_checker;
     int maxburst1 = 8;
     int maxburst2 = 4;
-    int window = 1536 + 96;
+    int window = 256 + 96;
     int rx_calendar[SLOTS];
 
     // A byte is formed up to decide_delay cycles before it is sent, and the formation and the
@@ -491,31 +492,31 @@ package kotka_check_pkg;
     // and one clk_qtr cycle of unknown phase.
     int take_off_delay = 96 + 8 + 1 + 4;
 
-    // The periods start when the qtr domain leaves reset, which the bench places between
-    // start_early and start_late transmit line cycles after the release of rst_n.
-    int start_early = 4;
-    int start_late = 28;
-
-    // The rule as the bench holds the block to it: the reset count, and the whole periods that a
-    // grant outlives before the period end that drops it
+    // The rule as the bench holds the block to it: the reset count, and the lane cycles that a
+    // replaced grant outlives the last byte of the frame that replaced it
     int reset_blocks = BLOCKS;
-    int kept_periods = 4;
+    int replace_cycles = -1;
     int region_blocks = BLOCKS;
+    localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+    localparam int GENERATIONS = 4;
 
     bit enabled = 1;
     bit resume_at_frame = 0;
-    int period;
-    int period_before;
-    bit phase_known;
+    int window_applied;
+    longint unsettle_late;
     longint epoch;
     int base_most;
     int base_least;
-    longint base_drop_early;
-    longint base_drop_late;
+    rule_grant base[CHANNELS];
+    int generation_number;
+    longint generation_early[GENERATIONS];
+    longint generation_late[GENERATIONS];
+    int generation_id[GENERATIONS];
+    int generation_head;
     rule_grant grants[CHANNELS][$];
     longint decision_cycles[CHANNELS][$];
     longint epoch_arrivals[CHANNELS][$];
-    longint epoch_period_ends[CHANNELS][$];
+    longint epoch_take_offs[CHANNELS][$];
     longint first_grant;
     longint reset_count_end[2];
     longint arrival_cycles[CHANNELS][$];
@@ -536,57 +537,36 @@ package kotka_check_pkg;
       reset();
     endfunction
 
-    // Period of the counts in lane cycles, a quarter window rounded up to whole clk_qtr cycles
-    function int period_of(int cycles);
-      return 4 * ((cycles + 15) / 16);
-    endfunction
-
-    function int longest_period();
-      return period > period_before ? period : period_before;
-    endfunction
-
-    // First period end after a cycle, for one start of the periods
-    function longint boundary_after(longint cycle, longint start);
-      if (cycle < start) return start;
-      return start + ((cycle - start) / period + 1) * period;
-    endfunction
-
-    function longint earliest_boundary_after(longint cycle);
-      longint found = boundary_after(cycle, start_early - 1);
-      for (int start = start_early; start <= start_late + 1; start++)
-        if (boundary_after(cycle, start) < found) found = boundary_after(cycle, start);
-      return found;
-    endfunction
-
-    function longint latest_boundary_after(longint cycle);
-      longint found = 0;
-      for (int start = start_early - 1; start <= start_late + 1; start++)
-        if (boundary_after(cycle, start) > found) found = boundary_after(cycle, start);
-      return found;
-    endfunction
-
-    // The block resets its registers and calendars, and the newest count holds the reset count
-    // until the end of the fifth period
+    // The block resets its registers and calendars, and the standing grant of every channel holds
+    // the reset count until the first frame after reset replaces it
     function void reset();
       maxburst1 = 8;
       maxburst2 = 4;
-      window = 1536 + 96;
+      window = 256 + 96;
+      window_applied = window;
+      unsettle_late = 0;
       for (int slot = 0; slot < SLOTS; slot++) rx_calendar[slot] = slot % CHANNELS;
-      period = period_of(window);
-      period_before = period;
-      phase_known = 1;
       epoch = 0;
       base_most = reset_blocks;
       base_least = reset_blocks;
-      base_drop_early = start_early + (kept_periods + 1) * period;
-      base_drop_late = start_late + (kept_periods + 1) * period;
-      reset_count_end = '{base_drop_early, base_drop_late};
+      reset_count_end = '{NEVER, NEVER};
       first_grant = -1;
+      generation_number = 0;
+      generation_head = 0;
+      for (int index = 0; index < GENERATIONS; index++) begin
+        generation_early[index] = -NEVER;
+        generation_late[index] = -NEVER;
+        generation_id[index] = -1;
+      end
       for (int channel = 0; channel < CHANNELS; channel++) begin
+        base[channel] = new();
+        base[channel].cycle = 0;
+        base[channel].drop_early = NEVER;
+        base[channel].drop_late = NEVER;
         grants[channel].delete();
         decision_cycles[channel].delete();
         epoch_arrivals[channel].delete();
-        epoch_period_ends[channel].delete();
+        epoch_take_offs[channel].delete();
         arrival_cycles[channel].delete();
         arrival_base[channel] = 0;
         freed_cycles[channel].delete();
@@ -598,12 +578,9 @@ package kotka_check_pkg;
       waiting.delete();
     endfunction
 
-    // Latest period end that takes off a block seen on the line at a cycle, once it has surely
-    // reached the buffer
-    function longint period_end_after(longint arrival);
-      longint reached = arrival + decide_delay + line_skew;
-      if (!phase_known) return reached + longest_period();
-      return latest_boundary_after(reached);
+    // Latest clk_qtr edge that takes off a block seen on the line at a cycle
+    function longint take_off_after(longint arrival);
+      return arrival + decide_delay + line_skew + 4;
     endfunction
 
     // Events with their cycles, old ones folded into a base count
@@ -613,7 +590,7 @@ package kotka_check_pkg;
       foreach (burst.block_cycles[index]) begin
         arrival_cycles[channel].push_back(burst.block_cycles[index]);
         epoch_arrivals[channel].push_back(burst.block_cycles[index]);
-        epoch_period_ends[channel].push_back(period_end_after(burst.block_cycles[index]));
+        epoch_take_offs[channel].push_back(take_off_after(burst.block_cycles[index]));
       end
       while (arrival_cycles[channel].size() > 0 && arrival_cycles[channel][0] < burst.end_cycle - 4000) begin
         void'(arrival_cycles[channel].pop_front());
@@ -646,30 +623,72 @@ package kotka_check_pkg;
       return freed_base[channel] + index;
     endfunction
 
-    // Place a grant's drop at the first period end more than four periods after its decision.
-    // With the phase unknown after a change of LOOPMAX, the drop comes four to five periods
-    // after the decision, the first of them possibly of the old length.
+    // A grant stands until a frame replaces it, so its drop is placed only then
     function rule_grant place_grant(int channel, longint cycle, int blocks);
       rule_grant grant = new();
-      longint early_cycle = cycle - decide_delay + kept_periods * period;
-      longint late_cycle = cycle + kept_periods * period;
       grant.cycle = cycle;
       grant.blocks = blocks;
-      if (phase_known) begin
-        grant.drop_early = earliest_boundary_after(early_cycle);
-        grant.drop_late = latest_boundary_after(late_cycle);
-      end else begin
-        grant.drop_early = early_cycle + 1;
-        grant.drop_late = late_cycle + longest_period();
-      end
-
-      // Counts are dropped in the order of their periods
-      if (grants[channel].size() > 0) begin
-        rule_grant previous = grants[channel][grants[channel].size() - 1];
-        if (grant.drop_early < previous.drop_early) grant.drop_early = previous.drop_early;
-        if (grant.drop_late < previous.drop_late) grant.drop_late = previous.drop_late;
-      end
+      grant.drop_early = NEVER;
+      grant.drop_late = NEVER;
       return grant;
+    endfunction
+
+    // Open a generation for a frame whose last byte was sent at a cycle, and taken for sending up
+    // to decide_delay cycles before. The next generation is surely free, surely running, when
+    // the newest takes the replaced grants and its time starts again, or either.
+    function int open_generation(longint cycle);
+      int next = (generation_head + 1) % GENERATIONS;
+      int delay = replace_cycles < 0 ? window : replace_cycles;
+      longint early = cycle - decide_delay + delay;
+      longint late = cycle + delay + 4;
+      bit surely_free = generation_late[next] < cycle - decide_delay;
+      bit surely_running = generation_early[next] > cycle;
+      if (!surely_free) begin
+        int merged = generation_id[generation_head];
+        generation_late[generation_head] = late;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (base[channel].generation == merged && base[channel].drop_late < late) base[channel].drop_late = late;
+          foreach (grants[channel][index])
+            if (grants[channel][index].generation == merged && grants[channel][index].drop_late < late)
+              grants[channel][index].drop_late = late;
+        end
+      end
+      if (surely_running) return generation_id[generation_head];
+      generation_head = next;
+      generation_number++;
+      generation_id[next] = generation_number;
+      generation_early[next] = early;
+      generation_late[next] = late;
+      return generation_number;
+    endfunction
+
+    // Replace the standing grant of a channel, the reset count included, by a frame whose
+    // decision of the channel came at a cycle
+    function void replace(int channel, longint decided_at, int generation);
+      int slot = generation_head;
+      foreach (generation_id[index]) if (generation_id[index] == generation) slot = index;
+      if (base[channel].drop_late == NEVER) begin
+        base[channel].generation = generation;
+        base[channel].drop_early = generation_early[slot];
+        base[channel].drop_late = generation_late[slot] > unsettle_late ? generation_late[slot] : unsettle_late;
+        if (reset_count_end[0] == NEVER) reset_count_end = '{base[channel].drop_early, base[channel].drop_late};
+      end
+      foreach (grants[channel][index]) begin
+        rule_grant grant = grants[channel][index];
+        if (grant.cycle >= decided_at || grant.drop_late != NEVER) continue;
+        grant.generation = generation;
+        grant.drop_early = generation_early[slot];
+        grant.drop_late = generation_late[slot];
+      end
+    endfunction
+
+    // Drop the grants of a frame that framing only cut, since the far end never applies it
+    function void cut(int frame_number, longint cycle);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (decided_frame[channel] != frame_number || grants[channel].size() == 0) continue;
+        if (grants[channel][grants[channel].size() - 1].cycle == decision_cycles[channel][decision_cycles[channel].size() - 1])
+          void'(grants[channel].pop_back());
+      end
     endfunction
 
     // Most the counts can hold at a decision sent at a cycle: only the drops that surely came
@@ -696,7 +715,7 @@ package kotka_check_pkg;
         longint drop_time = now + 1;
         if (next_arrival < last_arrival) arrival_time = epoch_arrivals[channel][next_arrival];
         if (next_grant < grants[channel].size()) grant_time = grants[channel][next_grant].cycle;
-        if (dropped == 0) drop_time = base_drop_late;
+        if (dropped == 0) drop_time = base[channel].drop_late;
         else if (dropped <= next_grant) drop_time = grants[channel][dropped - 1].drop_late;
         if (drop_time >= now - decide_delay) drop_time = now + 1;
         if (arrival_time > now && grant_time > now && drop_time > now) break;
@@ -718,7 +737,7 @@ package kotka_check_pkg;
 
     // Least the counts can hold: every drop that may have come before the decision, grants at
     // their earliest formation, and only the blocks that surely reached the buffer, each taken
-    // off at its latest update. That is a period end, or a decision of the channel that surely
+    // off at its latest update. That is its latest clk_qtr edge, or a decision of the channel that surely
     // saw the block, where it comes off after any drop up to that decision but before its grant.
     function int outstanding_least(int channel, longint now);
       int left[$];
@@ -737,7 +756,7 @@ package kotka_check_pkg;
         longint drop_time = now + 1;
         if (next_arrival < epoch_arrivals[channel].size() && epoch_arrivals[channel][next_arrival] <= now - sure) begin
           longint seen = epoch_arrivals[channel][next_arrival];
-          arrival_time = epoch_period_ends[channel][next_arrival];
+          arrival_time = epoch_take_offs[channel][next_arrival];
           arrival_after_drops = arrival_time;
           while (next_decision < decision_cycles[channel].size() && decision_cycles[channel][next_decision] - sure < seen)
             next_decision++;
@@ -752,7 +771,7 @@ package kotka_check_pkg;
           if (arrival_time > now) arrival_time = now;
         end
         if (next_grant < grants[channel].size()) grant_time = grants[channel][next_grant].cycle - decide_delay;
-        if (dropped == 0) drop_time = base_drop_early;
+        if (dropped == 0) drop_time = base[channel].drop_early;
         else if (dropped <= next_grant) drop_time = grants[channel][dropped - 1].drop_early;
         if (drop_time > now) drop_time = now + 1;
         if (arrival_time > now && grant_time > now && drop_time > now) break;
@@ -837,30 +856,27 @@ package kotka_check_pkg;
     endfunction
 
     // After a change of configuration the counts are known only to hold at most a region, the
-    // grants of the frame that resumes the check included. A change of LOOPMAX also loses the
-    // phase of the periods until the next reset.
+    // grants of the frame that resumes the check included. They stand until the first frame that
+    // the check follows replaces them, and generations made before may still run their old time.
     function void unsettle(longint now);
-      int changed = period_of(window);
-      if (changed != period) begin
-        period_before = period;
-        period = changed;
-        phase_known = 0;
-      end
+      int longest = window > window_applied ? window : window_applied;
+      window_applied = window;
       epoch = now;
       base_most = BLOCKS;
       base_least = 0;
-      base_drop_early = now;
-      base_drop_late = now + FRAME_BYTES * 17 + decide_delay + kept_periods * period + longest_period();
+      unsettle_late = now + longest + 4;
       for (int channel = 0; channel < CHANNELS; channel++) begin
+        base[channel] = new();
+        base[channel].cycle = now;
+        base[channel].drop_early = now;
+        base[channel].drop_late = NEVER;
         grants[channel].delete();
         decision_cycles[channel].delete();
         while (epoch_arrivals[channel].size() > 0
-               && epoch_arrivals[channel][0] < now - 2 * (decide_delay + line_skew + longest_period())) begin
+               && epoch_arrivals[channel][0] < now - 2 * (decide_delay + line_skew + longest)) begin
           void'(epoch_arrivals[channel].pop_front());
-          void'(epoch_period_ends[channel].pop_front());
+          void'(epoch_take_offs[channel].pop_front());
         end
-        foreach (epoch_arrivals[channel][index])
-          epoch_period_ends[channel][index] = epoch_arrivals[channel][index] + decide_delay + line_skew + longest_period();
       end
       resume_at_frame = 1;
     endfunction
@@ -881,6 +897,7 @@ package kotka_check_pkg;
         status_byte_record record = waiting[0];
         if (record.cycle + judge_delay >= now) break;
         void'(waiting.pop_front());
+        if (enabled && record.cuts_frame) cut(record.frame_number, record.cycle);
         if (!enabled || record.frame_index < 0) continue;
         if (resume_at_frame) begin
           if (record.frame_index != 0) continue;
@@ -890,6 +907,14 @@ package kotka_check_pkg;
           int value_index = 4 * record.frame_index + part;
           if (value_index >= 3 && value_index < 3 + SLOTS)
             slot(value_index - 3, record.value[7 - 2 * part -: 2], record.frame_number, record.cycle);
+        end
+
+        // The frame's last byte replaces the standing grant of every channel decided in it
+        if (record.last_of_frame) begin
+          int generation = open_generation(record.cycle);
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (decided_frame[channel] == record.frame_number && decision_cycles[channel].size() > 0)
+              replace(channel, decision_cycles[channel][decision_cycles[channel].size() - 1], generation);
         end
       end
     endfunction

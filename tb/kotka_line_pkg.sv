@@ -72,6 +72,7 @@ package kotka_line_pkg;
     int frame_index;
     int frame_number;
     bit last_of_frame;
+    bit cuts_frame;
   endclass
 
   // Status frames from status bytes, as the receiver of the status channel finds them
@@ -147,14 +148,17 @@ package kotka_line_pkg;
       record.frame_index = -1;
       record.frame_number = frame_number;
       record.last_of_frame = 0;
+      record.cuts_frame = 0;
       status_bytes++;
       last_value = value;
       if (value == 8'hFF) begin
         framing_bytes++;
+        record.cuts_frame = in_frame;
         in_frame = 0;
         expect_start = 0;
         bytes.delete();
         finish_frame(cycle, 1);
+        decided.push_back(record);
         return;
       end
       if (frame_start(value)) begin

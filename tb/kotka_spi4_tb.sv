@@ -1588,7 +1588,7 @@ module kotka_spi4_tb;
   // The flow-control checkers start from the reset values of the registers
   task automatic expect_flow_defaults();
     reg_expect(REG_MAXBURST, 32'h48);
-    reg_expect(REG_LOOPMAX, 32'h600);
+    reg_expect(REG_LOOPMAX, 32'h100);
     reg_expect(REG_SYNC, 32'h424);
   endtask
 
@@ -2117,7 +2117,7 @@ module kotka_spi4_tb;
   function automatic void restore_flow_models();
     status_rule.maxburst1 = 8;
     status_rule.maxburst2 = 4;
-    status_rule.window = 1536 + 96;
+    status_rule.window = 256 + 96;
     credits.maxburst1 = 8;
     credits.maxburst2 = 4;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -2392,6 +2392,9 @@ module kotka_spi4_tb;
   endtask
 
   // Review finding R5: an idle channel takes a full credit, and a region overflows beyond LOOPMAX
+  // LOOPMAX covers the line of 150 lane cycles each way, the far end's turnaround and its longest burst.
+  localparam int CREDIT_LOOPMAX = 512;
+
   task automatic run_credit();
     longint offered;
     longint full_credit = -1;
@@ -2401,6 +2404,7 @@ module kotka_spi4_tb;
     // A long line makes the loop several frames long, so that grants pile up once LOOPMAX is too short
     line_delay = 150;
     start_loopback();
+    configure(REG_LOOPMAX, CREDIT_LOOPMAX);
     feed_channels_first = 0;
     feed_channels_count = 8;
     feed_min = 64;
@@ -2441,7 +2445,7 @@ module kotka_spi4_tb;
     // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
     // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
     configure(REG_LOOPMAX, 0, 0);
-    lane_cycles(1536 + 96 + 600);
+    lane_cycles(CREDIT_LOOPMAX + 96 + 600);
     rx_board.lossy[21] = 1;
     rx_ready_setting = 0;
     for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
@@ -2903,7 +2907,7 @@ module kotka_spi4_tb;
         reg_write(REG_LOOPMAX, 32'h123, 2'b01);
       end
     join
-    status_rule.window = 1536 + 96;
+    status_rule.window = 256 + 96;
     credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
     rx_mute_cycles = 0;
@@ -2911,7 +2915,7 @@ module kotka_spi4_tb;
     framing_watch = 0;
     expect_no_framing = 1;
     reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
-    reg_expect(REG_LOOPMAX, 32'h600);
+    reg_expect(REG_LOOPMAX, 32'h100);
     reg_expect(REG_MAXBURST, 32'h48);
     reg_expect(REG_SYNC, 32'h424);
     reg_expect(REG_CONTROL, 32'h1);
@@ -3723,7 +3727,7 @@ module kotka_spi4_tb;
   initial begin
     int value;
     if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
-    if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
+    if ($value$plusargs("rule_replace_cycles=%d", value)) status_rule.replace_cycles = value;
     if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
     if ($value$plusargs("rule_take_off_cycles=%d", value)) status_rule.take_off_delay = value;
     if ($value$plusargs("space_region_blocks=%d", value)) space_region = value;

@@ -230,7 +230,7 @@ module reg_ring_tb;
     read_expect(16'h0003, 32'h00000600);
     read_expect(16'h0004, 32'h00000424);
     read_expect(16'h0005, 32'h00000005);
-    check(cfg_tx_enable && cfg_maxburst1 == 8 && cfg_maxburst2 == 4 && cfg_loopmax == 12'h600, "configuration outputs at reset");
+    check(cfg_tx_enable && cfg_maxburst1 == 8 && cfg_maxburst2 == 4 && cfg_loopmax == 12'h100, "configuration outputs at reset");
     check(cfg_dip2_lose == 4 && cfg_dip2_regain == 2 && cfg_dip4_limit == 4, "sync outputs at reset");
 
     $display("reg_ring_tb: configuration writes");
