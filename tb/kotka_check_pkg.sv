@@ -469,7 +469,7 @@ package kotka_check_pkg;
   class status_rule_checker;
     int maxburst1 = 8;
     int maxburst2 = 4;
-    int window = 256 + 96;
+    int window = 256 + 32;
     int rx_calendar[SLOTS];
 
     // A byte is formed up to decide_delay cycles before it is sent, and the formation and the
@@ -480,6 +480,7 @@ package kotka_check_pkg;
     // A block counts as freed no later than the take of its last word, and no earlier than its
     // arrival.
     int decide_delay = 96;
+    int replace_skew = 8;
     int line_skew = 8;
     int held_blocks = 2;
     int free_fault = 0;
@@ -542,7 +543,7 @@ package kotka_check_pkg;
     function void reset();
       maxburst1 = 8;
       maxburst2 = 4;
-      window = 256 + 96;
+      window = 256 + 32;
       window_applied = window;
       unsettle_late = 0;
       for (int slot = 0; slot < SLOTS; slot++) rx_calendar[slot] = slot % CHANNELS;
@@ -633,16 +634,17 @@ package kotka_check_pkg;
       return grant;
     endfunction
 
-    // Open a generation for a frame whose last byte was sent at a cycle, and taken for sending up
-    // to decide_delay cycles before. The next generation is surely free, surely running, when
-    // the newest takes the replaced grants and its time starts again, or either.
+    // Open a generation for a frame whose last byte reached the pins at a cycle. The block
+    // replaces at the first clk_qtr edge after the byte went into its marker, a few lane cycles
+    // either side of that. The next generation is surely free, surely running, when the newest
+    // takes the replaced grants and its time starts again, or either.
     function int open_generation(longint cycle);
       int next = (generation_head + 1) % GENERATIONS;
       int delay = replace_cycles < 0 ? window : replace_cycles;
-      longint early = cycle - decide_delay + delay;
-      longint late = cycle + delay + 4;
-      bit surely_free = generation_late[next] < cycle - decide_delay;
-      bit surely_running = generation_early[next] > cycle;
+      longint early = cycle - replace_skew + delay;
+      longint late = cycle + replace_skew + delay + 4;
+      bit surely_free = generation_late[next] < cycle - replace_skew;
+      bit surely_running = generation_early[next] > cycle + replace_skew;
       if (!surely_free) begin
         int merged = generation_id[generation_head];
         generation_late[generation_head] = late;

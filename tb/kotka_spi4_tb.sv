@@ -1138,7 +1138,7 @@ module kotka_spi4_tb;
         credits.maxburst1 = data[3:0];
         credits.maxburst2 = data[7:4];
       end
-      REG_LOOPMAX: status_rule.window = data[11:0] + 96;
+      REG_LOOPMAX: status_rule.window = data[11:0] + 32;
       default: begin
         if (address >= REG_RX_CALENDAR && address < REG_RX_CALENDAR + SLOTS)
           status_rule.rx_calendar[address - REG_RX_CALENDAR] = data[7:0];
@@ -2117,7 +2117,7 @@ module kotka_spi4_tb;
   function automatic void restore_flow_models();
     status_rule.maxburst1 = 8;
     status_rule.maxburst2 = 4;
-    status_rule.window = 256 + 96;
+    status_rule.window = 256 + 32;
     credits.maxburst1 = 8;
     credits.maxburst2 = 4;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -2445,7 +2445,7 @@ module kotka_spi4_tb;
     // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
     // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
     configure(REG_LOOPMAX, 0, 0);
-    lane_cycles(CREDIT_LOOPMAX + 96 + 600);
+    lane_cycles(CREDIT_LOOPMAX + 32 + 600);
     rx_board.lossy[21] = 1;
     rx_ready_setting = 0;
     for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
@@ -2711,15 +2711,16 @@ module kotka_spi4_tb;
 
   // Design review D3: after rst_n, blocks that the far end was granted before the reset still
   // arrive. Channel 2 receives a whole region of them, channel 6 twelve blocks and channel 9
-  // eight, spread over the first 900 cycles after lock while the client holds off, and channels
-  // 2, 6, 9 and 12 have data waiting for new grants. Every channel must stay SATISFIED until the
-  // reset count is dropped or its blocks have come, and no region may overflow.
+  // eight, spread over the first 360 cycles, within LOOPMAX of the first frame's last byte, while
+  // the client holds off, and channels 2, 6, 9 and 12 have data waiting for new grants. Every
+  // channel must stay SATISFIED until the reset count is dropped or its blocks have come, and no
+  // region may overflow.
   localparam int RESET_COUNT_HOLD = 2600;
   int pre_reset_blocks = BLOCKS;
 
   task automatic run_reset_count();
     int channels[3] = '{2, 6, 9};
-    int cycles[9] = '{50, 100, 150, 300, 350, 400, 600, 650, 900};
+    int cycles[9] = '{30, 60, 90, 150, 180, 210, 270, 300, 340};
     int owners[9] = '{2, 6, 9, 2, 6, 9, 2, 6, 2};
     bit [31:0] full;
     longint released;
@@ -2754,7 +2755,7 @@ module kotka_spi4_tb;
       far_plan_blocks.push_back(4);
     end
     if (pre_reset_blocks > BLOCKS) begin
-      far_plan_cycle.push_back(950);
+      far_plan_cycle.push_back(360);
       far_plan_channel.push_back(2);
       far_plan_blocks.push_back(pre_reset_blocks - BLOCKS);
     end
@@ -2818,14 +2819,15 @@ module kotka_spi4_tb;
     cycles = window_end_cycle - window_start_cycle;
     measured = mbps(window_rx_bytes, cycles);
     ceiling_bytes = 16 * credits.maxburst1 * frames;
-    floor_bytes = 16 * BLOCKS * (cycles / status_rule.window);
+    // A grant counts until the end of the frame after the one that made it and a window more
+    floor_bytes = 16 * BLOCKS * (cycles / (status_rule.window + 2 * (cycles + lead) / (frames > 0 ? frames : 1)));
     $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s, %0d frames of %0d lane cycles on average",
              window_rx_bytes, cycles, measured, frames, (cycles + lead) / (frames > 0 ? frames : 1));
-    $display("one MaxBurst1 grant a frame allows %0d bytes, one region a window guarantees %0d bytes",
+    $display("one MaxBurst1 grant a frame allows %0d bytes, one region a window and two frames guarantees %0d bytes",
              ceiling_bytes, floor_bytes);
     $display("FIGURE one_channel_mbps %0d", int'(measured));
     if (window_rx_bytes > ceiling_bytes) bench_error("one channel received more than one MaxBurst1 grant a frame");
-    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one region a window");
+    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one region a window and two frames");
     drain(20000);
     $display("most blocks of channel 9 in flight or held: %0d, the region holds %0d", most_in_flight[9], BLOCKS);
     if (most_in_flight[9] > BLOCKS + status_rule.held_blocks)
@@ -2907,7 +2909,7 @@ module kotka_spi4_tb;
         reg_write(REG_LOOPMAX, 32'h123, 2'b01);
       end
     join
-    status_rule.window = 256 + 96;
+    status_rule.window = 256 + 32;
     credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
     rx_mute_cycles = 0;
