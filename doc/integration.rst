@@ -166,9 +166,9 @@ rst_n the buffers are empty, every credit is zero and status sync is lost.
 The receive status rule counts one whole region as outstanding for every
 channel after rst_n, because the far end may still send blocks on grants
 from before the reset. The block therefore reports every channel SATISFIED
-for the first 2,040 lane cycles (five periods at the reset LOOPMAX) unless
-those blocks arrive sooner, so the far end sends nothing for about 21 us
-after a reset of this block alone.
+until the first complete status frame after the reset and LOOPMAX + 32 lane
+cycles more have passed (about 500 lane cycles after lock at the reset
+LOOPMAX), unless those blocks arrive sooner.
 
 rst_n also returns LOOPMAX, MAXBURST, SYNC and both calendars to their reset
 values, while the far end keeps its own. With settings other than the reset
@@ -190,42 +190,39 @@ response. Your ring master must time out and send it again.
 LOOPMAX
 -------
 
-LOOPMAX (register 0x0003, lane cycles, default 1,536, at most 4,095) must
-be at least the loop delay: from a status byte leaving serdes_tx_symbols to
-the last block that it grants reaching serdes_rx_symbols, the far end's
-turnaround included. The receive status rule that uses it is in the section
-Receive status rule of the kotka-spi4 interface document.
+LOOPMAX (register 0x0003, lane cycles, default 256, at most 4,095) must be
+at least the loop delay: from the last byte of a status frame leaving
+serdes_tx_symbols to the last block that the far end sent on a credit that
+the frame replaced reaching serdes_rx_symbols. The receive status rule that
+uses it is in the section Receive status rule of the kotka-spi4 interface
+document.
 
 Add up these parts of the loop:
 
-- the rest of the status frame after the slot, up to 32 status bytes,
-  because the far end applies a frame only after its last byte;
-- one more frame of 33 bytes, because the far end keeps a credit until the
-  next good frame replaces it;
-- the far end's pipelines from its receive pins to its credits and from its
-  scheduler to its transmit pins, and the length of its longest burst;
+- the far end's pipeline from its receive pins to its credits, including
+  the time it takes to apply a frame's slots;
+- the rest of a burst that the far end has started, up to MaxBurst1 blocks;
+- the far end's pipeline from its scheduler to its transmit pins;
 - the SERDES and the link in both directions.
 
-A status byte takes one burst on the line, since each burst carries one
-marker. With a far end that sends 64-byte bursts at full load, a byte takes
-17 lane cycles, so the first two parts alone are 65 x 17 = 1,105 lane
-cycles. The default of 1,536 covers them with room for the other parts.
-Before you lower it, measure the loop with the far end at full load and this
-block's transmit side idle, because a status byte in an idle pair then waits
-for the far end's markers and the frames are at their longest.
+The frame lengths are not part of the loop, because the block counts a grant
+in full until the frame that replaces it has been sent. For a far end built
+like this block, the parts on its side are about 220 lane cycles: 128 to
+apply the 128 slots at four per clk_qtr cycle, 33 for a burst of 8 blocks,
+and about 60 for its receive and transmit pipelines. The default of 256
+leaves about 36 lane cycles for the SERDES and the link. Measure the loop
+before you lower it, and raise LOOPMAX by the SERDES latency and the line
+delay of both directions.
 
 If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
 
 If LOOPMAX is larger than it needs to be, a grant that the far end never
-spends stays counted longer, up to five periods (2,040 lane cycles at the
-reset value) after it was made. Grants that are spent
-are retired as their blocks arrive, so LOOPMAX sets only the floor of one
-channel's rate: one region per five periods, 256 bytes per 2,040 lane cycles
-or 98 Mb/s at 32 channels and the reset value. A drained channel is granted
-MaxBurst1 blocks once a frame, 177 Mb/s with the reset value of 8 and frames
-of 561 lane cycles at full load. The full link rate was measured with traffic
-on all 32 channels, and never comes from one.
+spends stays counted longer, for LOOPMAX + 32 lane cycles after the frame
+that replaced it. Grants that are spent are retired as their blocks arrive,
+so LOOPMAX sets only the floor of one channel's rate: one region per window
+of LOOPMAX + 32 lane cycles and two frames. The full link rate was measured
+with traffic on all 32 channels, and never comes from one.
 
 Calendars
 ---------

@@ -362,96 +362,91 @@ Receive status rule
 The status of a channel is decided once per frame, at its first slot, when
 that slot's byte is formed. Its later slots in the same frame repeat that
 status and grant nothing more, because the far end keeps only the last slot
-of a channel in a frame. The window is LOOPMAX + 96 lane cycles, where 96
-cycles cover the wait from forming a byte to sending it and the pipeline from
-the pins to the buffer. From the first clk_qtr edge after the qtr domain
-leaves reset, time is cut into periods of a quarter window, ceil((LOOPMAX +
-96) / 16) clk_qtr cycles, so four periods cover the window. Each channel
-keeps five counts of the blocks that it was granted, one for each of the
-last five periods. The outstanding count is the sum of the five.
+of a channel in a frame. Each channel keeps three kinds of counts of the
+blocks that it was granted:
+
+- the new grant, made by the frame being formed;
+- the standing grant, made by the last complete frame that decided the
+  channel, which the far end may still hold as its credit;
+- replaced grants, what is left of standing grants that a later frame
+  replaced, in four generations.
+
+The outstanding count is the sum of them all.
 
 1. In every clk_qtr cycle in which one of the channel's blocks has arrived
    and not yet been taken off, one block is taken off the oldest count that
-   is not 0. An arrival that finds every count at 0 is dropped. The line
+   is not 0: the generations oldest first, then the standing grant, then the
+   new grant. An arrival that finds every count at 0 is dropped. The line
    brings at most one block of a channel per clk_qtr cycle, so an arrival is
    taken off at the first clk_qtr edge after it.
-2. At the end of every period, the oldest count is dropped
-   and a new count of 0 starts. A grant made at the edge that ends a period
-   goes into the new count. A grant is so dropped at least four periods and
-   one clk_qtr cycle after it was made, always more than one window later,
-   and at most five periods later.
-3. At the channel's first slot, if free >= outstanding + MaxBurst1, the
-   status is STARVING and the newest count grows by MaxBurst1.
-4. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
-   the newest count grows by MaxBurst2.
-5. Otherwise the status is SATISFIED.
+2. At the channel's first slot, if free >= outstanding + MaxBurst1, the
+   status is STARVING and the new grant grows by MaxBurst1.
+3. Otherwise, if free >= outstanding + MaxBurst2, the status is HUNGRY and
+   the new grant grows by MaxBurst2.
+4. Otherwise the status is SATISFIED.
+5. When the frame's last byte goes into its status marker, the replacement
+   is made at the next clk_qtr edge. For every channel decided in the frame,
+   what is left of the standing grant becomes a new generation of replaced
+   grants, and the new grant becomes the standing grant. Channels that the
+   frame did not decide keep their counts.
+6. A generation is dropped ceil((LOOPMAX + 32) / 4) clk_qtr cycles after the
+   replacement that made it. When all four generations still hold time at a
+   replacement, the newest takes the replaced grants and its time starts
+   again.
+7. A byte of framing only that the block sends before a frame's last byte
+   ends that frame, and the frame's new grants are dropped at once, because
+   the far end never applies a frame without its last byte.
 
 A block that arrived since the last clk_qtr edge can so count both as stored
 and as outstanding at a decision, which makes the decision more cautious
 than the rule with exact counts, never less.
 
-After reset the newest count of every channel holds a whole region,
-floor(512 / CHANNELS) blocks, and the others hold 0, so that blocks that the
-far end sends on a grant from before the reset are counted. Every channel is
-therefore SATISFIED until that count is dropped at the end of the fifth
-period after reset (2,040 lane cycles at the reset LOOPMAX), or until enough
-of those blocks arrive. A write of LOOPMAX takes effect at the next period.
-Write it while no grant is outstanding, as after reset or with the far end's
-tx_enable at 0, because the counts made under the old value keep its
-periods.
+After reset the standing grant of every channel holds a whole region,
+floor(512 / CHANNELS) blocks, so that blocks that the far end sends on a
+grant from before the reset are counted. Every channel is therefore
+SATISFIED until the first complete frame after reset has replaced that count
+and its generation has been dropped, or until enough of those blocks arrive.
+A write of LOOPMAX takes effect at the next replacement, and the generations
+made before it keep their time.
 
 free is the channel's number of free receive blocks. A block arrives when its
 first word is written to the buffer, and it is free again once its last word
 has been read for the client RX port.
 
-The rule is safe because each grant replaces the far end's credit: the far
-end can send at most the sum of the grants of the last window, so what it can
-still send, and what is still on the way, is at most that sum less what has
-arrived. Blocks of a grant older than the window have all arrived by the
-definition of LOOPMAX, so dropping its count loses nothing. Taking arrivals
-off the oldest count first is safe too: for every period, the counts of that
-period and of the newer ones always cover the blocks still to come on their
-grants, because an arrival is taken off a count newer than its own grant's
-only when that grant's count and every older one are already 0.
+The rule is safe because the far end applies a frame only after its last
+byte, and each frame replaces the credit of every channel that it carries.
+Until the frame's last byte reaches the far end, the far end can spend at
+most the standing grant, and from then on at most the new one. Blocks sent
+on a replaced credit left the far end before the replacing byte reached it,
+so they arrive within LOOPMAX of that byte leaving serdes_tx_symbols, and the
+32 lane cycles cover this block's own pipeline from the pins to the arrival
+count. Taking arrivals off the oldest count first is safe too, because the
+far end spends its credits in the order of their grants, so for every count
+the counts of newer grants always cover the blocks still to come on them.
 
-A grant that the far end does not spend in full, because a newer status
-replaced it or a frame was bad, stops counting when its count is dropped, at
-most five periods after it was made, whether or not the channel is granted
-again. Note that blocks of newer grants come off its count first, since
-arrivals come off the oldest count, and the unspent part then stays in the
-newer counts. It leaves them only once the channel's arrivals fall behind
-its grants for a period or more, for example when the far end or the client
-pauses.
+A grant that the far end does not spend in full stops counting LOOPMAX + 32
+lane cycles after the frame that replaced it. A channel's counts therefore
+hold at most one unspent grant for longer than a frame, whatever the frame
+length.
 
 MaxBurst1 and MaxBurst2 must satisfy 1 <= MaxBurst2 <= MaxBurst1 <=
 floor(512 / CHANNELS). With MaxBurst2 at 0 the block reports HUNGRY with no
 credit, and with MaxBurst1 or MaxBurst2 above the region it never grants
 that status.
 
-LOOPMAX must be at least the loop delay, from the status byte that holds a
-channel's first slot in a frame leaving serdes_tx_symbols to the last block
-that it grants reaching serdes_rx_symbols, the far end's turnaround included.
-Counting from a later slot of the channel in the frame would fall short by
-up to a frame. The free blocks and the arrived
-count of a channel change at the same clock edge, so that a decision never
-sees an arrival without its block. With a longer loop the
-region can overflow, and the excess bursts are dropped and counted. The reset
-value covers a far end that keeps a credit until its next frame, two frames
-of 561 lane cycles when every burst is 64 bytes long.
+LOOPMAX must be at least the loop delay, from the last byte of a frame
+leaving serdes_tx_symbols to the last block that the far end sent on a
+credit that the frame replaced reaching serdes_rx_symbols. That is the far
+end's pipeline from its receive pins to its credits, the rest of a burst
+that it has started, its pipeline from its scheduler to its transmit pins,
+and the SERDES and the link in both directions. The free blocks and the
+arrived count of a channel change at the same clock edge, so that a decision
+never sees an arrival without its block. With a longer loop the region can
+overflow, and the excess bursts are dropped and counted.
 
 Both ends must hold the same MAXBURST, because the grants that the receiver
 counts are its own MaxBurst1 and MaxBurst2 while the far end's credit comes
 from the far end's register.
-
-One channel receives at most one grant per frame, and at most one region,
-floor(512 / CHANNELS) blocks, in flight. With MaxBurst1 = 8 and frames of 561
-lane cycles at full load, a drained channel can take 128 bytes a frame, or
-177 Mb/s. The 2.9 Gb/s of the link is measured with traffic on all 32
-channels in both directions. With fewer channels a channel often holds the
-credit of an older grant when its next one is decided, and the rate was not
-measured. The rate figures hold at CHANNELS = 32 only. At 64 channels (8-block
-regions) a drained channel is granted only every second frame, and a release
-with another CHANNELS needs its own workload run.
 
 Transmit credits
 ~~~~~~~~~~~~~~~~
@@ -796,7 +791,7 @@ saturating, and a write of any value clears them.
    * - 0x0003
      - LOOPMAX
      - RW
-     - 0x00000600
+     - 0x00000100
      - bits 11:0, in lane cycles
    * - 0x0004
      - SYNC

@@ -144,42 +144,45 @@ arriving, the far end's turnaround included.
 A channel's status is decided once per frame, at its first slot, and its
 later slots in the frame repeat it, because the far end keeps only the last
 slot of a channel. A grant counts as outstanding until the blocks that it
-allows have arrived in the buffer, and is dropped between four and five
-periods of a quarter window after the decision, where the window is LOOPMAX
-+ 96 lane cycles. Each channel counts its grants by period in five counts,
-and arrivals come off the oldest count first. After reset every channel
-counts one whole region as outstanding. The receive side reports
-STARVING or HUNGRY
-only when the region's free blocks cover that grant and every outstanding
-one. Because every grant replaces the far end's credit, the far end can send
-at most the sum of the grants in the window, so what can still arrive is at
-most that sum less what has arrived. Taking arrived blocks off the count is
-what lets a drained channel be granted again in the next frame rather than a
-window later.
-The 96 cycles cover what lies on this side of the loop:
+allows have arrived in the buffer. It is new until its frame's last byte has
+been sent, then it stands as the far end's credit until the next frame that
+decides the channel has been sent, and what is left of it then is dropped
+LOOPMAX + 32 lane cycles later. Each channel keeps its new grant, its
+standing grant and four generations of replaced grants, and arrivals come
+off the oldest count first. After reset the standing grant of every channel
+holds one whole region. The receive side reports STARVING or HUNGRY only
+when the region's free blocks cover that grant and every outstanding one.
+Because the far end applies a frame only after its last byte, and every
+frame replaces the credits of the channels it carries, blocks sent on a
+replaced credit left the far end before the replacing byte reached it and
+arrive within LOOPMAX of that byte leaving. Taking arrived blocks off the
+count is what lets a drained channel be granted again in the next frame.
+The 32 cycles cover what lies on this side of the loop once the byte is on
+the line:
 
 =============================================  ==========================
 Part                                           lane cycles, estimate
 =============================================  ==========================
-byte formed to status marker sent              up to 18 (a 64-byte burst
-                                               and an alignment cycle)
-handover from clk_qtr to tx_word               up to 4
+status marker to serdes_tx_symbols             2
+handover from tx_word to clk_qtr               up to 4
 pins to fill count (see Receive latency)       18
-total                                          about 40, of 96
+total                                          about 24, of 32
 =============================================  ==========================
 
 The message model checks that no region overflows while the loop stays within
 LOOPMAX, and shows the overflow beyond it. The pipeline model checks the
-window against the fill count pipeline.
+timing of the replacement against the fill count pipeline.
 
-Note that the far end applies a frame's statuses only after the frame's last
-byte, and keeps a credit until the next good frame replaces it. A grant in
-the first byte of a frame can therefore be used up to 65 status byte times
-after it leaves. Status bytes ride in status markers, one per burst, so at
-full load with 64-byte bursts a byte takes 17 lane cycles and the 65 byte
-times alone are 1,105 lane cycles. The reset value of LOOPMAX is therefore
-1,536. Set LOOPMAX from the loop that is actually measured, as the section
-LOOPMAX of the kotka-spi4 integration notes describes.
+The loop no longer contains the frame length. A rule that counted every
+grant for a fixed time after its slot left would have to cover the rest of
+the frame and the next frame as well, 1,105 lane cycles at full load, and
+a frame that replaces a grant unspent would leave it counted for that long.
+With this side at part load, frames of about 165 lane cycles replace most
+grants before the far end reaches their channels, and such a rule held
+those channels at SATISFIED (design review E22). The reset value of LOOPMAX
+is 256, which covers a far end built like this block with a short link. Set
+LOOPMAX from the loop that is actually measured, as the section LOOPMAX of
+the kotka-spi4 integration notes describes.
 
 One channel
 ~~~~~~~~~~~
@@ -196,12 +199,10 @@ grant's credit when its next one is decided, so the bound of 17 channels
 that 177 Mb/s suggests does not hold (see Rate by loaded channels). The rate
 figures hold at CHANNELS = 32 only.
 
-A grant that the far end never uses is retired only when its count is
-dropped, so a channel whose grant was lost (a bad frame, or a credit
-replaced before it was spent) waits up to five periods for its next
-STARVING. At 32 channels and LOOPMAX = 1,536 one region per five periods is
-256 bytes per 2,040 lane cycles, or 98 Mb/s, which is the floor of one
-channel's rate.
+A grant that the far end never uses is retired LOOPMAX + 32 lane cycles
+after the frame that replaced it, so one channel's grants are all retired at
+most two frames and that time after they were made. One region per window of
+LOOPMAX + 32 lane cycles and two frames is the floor of one channel's rate.
 
 Rate by loaded channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +294,7 @@ and at full load with 64-byte bursts 33 x 17 = 561 lane cycles.
 
 With this block's transmit side idle and the far end at full load, frames of
 132 lane cycles replace each grant long before the far end reaches its
-channel, since the far end sends only about 8 bursts a frame. The unspent
-grants then hold their channels at SATISFIED for up to five periods, and the
-one-sided workload received 2,834 Mb/s (E21). Once the block has sent no
+channel, since the far end sends only about 8 bursts a frame (E21). Once the block has sent no
 payload pair for 31 lane cycles, tx_word therefore holds a frame byte of an
 idle pair until a marker has been received from the far end since the last
 status byte, or 17 lane cycles after that byte. A frame then lasts about
