@@ -31,7 +31,7 @@ module status_engine_tb;
   logic [CHANNELS*ARRIVED_WIDTH-1:0] rx_arrived_blocks = '0;
   logic [3:0]                     cfg_maxburst1 = 4'd4;
   logic [3:0]                     cfg_maxburst2 = 4'd2;
-  logic [11:0]                    cfg_loopmax = 12'h600;
+  logic [11:0]                    cfg_loopmax = 12'h100;
   logic [3:0]                     cfg_dip2_lose = 4'd2;
   logic [3:0]                     cfg_dip2_regain = 4'd2;
   logic                           calendar_write = 1'b0;
@@ -108,31 +108,52 @@ module status_engine_tb;
     end
   end
 
+  // Checks of the rule at given edges
+  // Each check is counted by its rule, so that the summary shows which rules hold.
+  int rule_runs [string];
+  int rule_misses [string];
+
+  task automatic rule_check(input string rule, input bit condition, input string detail);
+    if (!rule_runs.exists(rule)) begin
+      rule_runs[rule] = 0;
+      rule_misses[rule] = 0;
+    end
+    rule_runs[rule]++;
+    if (!condition) begin
+      rule_misses[rule]++;
+      check(1'b0, $sformatf("%s: %s", rule, detail));
+    end
+  endtask
+
   // Model of the receive status rule, run at every qtr edge
-  // The period length follows cfg_loopmax one qtr cycle late and is taken at
-  // each period end. A decision reads the counts as they stand at the start
-  // of its cycle, so a block that arrived since the last qtr edge is counted
-  // both as stored and as outstanding. Every edge then takes at most one
-  // arrival off the oldest count that is not 0, drops the oldest count at a
-  // period end and adds the grant to the newest count, as in the engine.
-  localparam int PERIODS       = 5;
-  localparam int RESET_QUARTER = (1536 + 111) / 16;
+  // A decision reads the counts as they stand at the start of its cycle, so a
+  // block that arrived since the last qtr edge is counted both as stored and
+  // as outstanding. Every edge then takes at most one arrival off the oldest
+  // count that is not 0, drops an expiring generation, moves the standing
+  // grant at a replacement or drops the new grant at a cut, and adds the
+  // grant of this byte, as in the engine. The retirement time follows
+  // cfg_loopmax one qtr cycle late and is taken at each replacement.
+  localparam int GENERATIONS  = 4;
+  localparam int RESET_RETIRE = (256 + 99) / 4;
 
   int         qtr_time = 0;
   int         reset_at = 0;
-  int         quarter = RESET_QUARTER;
-  int         period_left = RESET_QUARTER - 1;
-  bit         period_end = 1'b0;
-  int         counts [CHANNELS][PERIODS];
+  int         retire = RESET_RETIRE;
+  int         generation_left [GENERATIONS];
+  int         generation_head = 0;
+  bit         last_handed = 1'b0;
+  int         new_grant [CHANNELS];
+  int         standing_grant [CHANNELS];
+  int         replaced_grant [CHANNELS][GENERATIONS];
   int         seen [CHANNELS];
   int         granted [CHANNELS];
   bit         decided [CHANNELS];
+  bit         frame_decided [CHANNELS];
   int         decision [CHANNELS];
   int         model_index = 0;
   int         model_dip = 0;
   logic [7:0] expected [$];
   logic       toggle_seen = 1'b0;
-  int         first_grant_at = -1;
   int         grants = 0;
   int         repeats = 0;
   int         retirements = 0;
@@ -141,12 +162,18 @@ module status_engine_tb;
   int         double_counts = 0;
   int         clamps = 0;
   int         wraps = 0;
-  int         drops = 0;
-  int         granted_drops = 0;
-  int         end_decisions = 0;
+  int         replacements = 0;
+  int         merges = 0;
+  int         expiries = 0;
+  int         cut_drops = 0;
   int         restarts = 0;
-  int         early_grants = 0;
-  int         early_others = 0;
+
+  // Edges of replacements, cuts, decisions and grants, by qtr_time
+  int         replace_log [$];
+  int         cut_log [$];
+  int         decision_log [CHANNELS][$];
+  int         grant_edges [CHANNELS][$];
+  int         grant_blocks [CHANNELS][$];
 
   function automatic int free_of(input int channel);
     return int'(rx_free_blocks[FREE_WIDTH*channel +: FREE_WIDTH]);
@@ -162,43 +189,55 @@ module status_engine_tb;
 
   function automatic int outstanding_of(input int channel);
     int sum;
-    sum = 0;
-    for (int i = 0; i < PERIODS; i++) begin
-      sum += counts[channel][i];
+    sum = new_grant[channel] + standing_grant[channel];
+    for (int k = 0; k < GENERATIONS; k++) begin
+      sum += replaced_grant[channel][k];
     end
     return sum;
   endfunction
 
   function automatic void model_reset();
     reset_at = qtr_time;
-    quarter = RESET_QUARTER;
-    period_left = RESET_QUARTER - 1;
+    retire = RESET_RETIRE;
+    generation_head = 0;
+    last_handed = 1'b0;
     model_index = 0;
+    for (int k = 0; k < GENERATIONS; k++) begin
+      generation_left[k] = 0;
+    end
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < PERIODS; i++) begin
-        counts[c][i] = (i == PERIODS - 1) ? BLOCKS : 0;
+      new_grant[c] = 0;
+      standing_grant[c] = BLOCKS;
+      for (int k = 0; k < GENERATIONS; k++) begin
+        replaced_grant[c][k] = 0;
       end
       seen[c] = 0;
       granted[c] = 0;
       decided[c] = 0;
       decision[c] = 2;
+      decision_log[c].delete();
+      grant_edges[c].delete();
+      grant_blocks[c].delete();
     end
+    replace_log.delete();
+    cut_log.delete();
   endfunction
 
   // Take one arrival off the oldest count that is not 0
+  // The generation after the head is the oldest, and the head the newest.
   function automatic void take_one(input int channel);
     int held;
+    int slot;
+    bit taken;
     if (pending_of(channel) == 0) begin
       return;
     end
     if (pending_of(channel) > 1) begin
       backlogs++;
     end
-    held = 0;
-    for (int i = 0; i < PERIODS; i++) begin
-      if (counts[channel][i] > 0) begin
-        held++;
-      end
+    held = int'(standing_grant[channel] > 0) + int'(new_grant[channel] > 0);
+    for (int k = 0; k < GENERATIONS; k++) begin
+      held += int'(replaced_grant[channel][k] > 0);
     end
     if (held > 1) begin
       ordered++;
@@ -206,12 +245,24 @@ module status_engine_tb;
     if (held == 0) begin
       clamps++;
     end
-    for (int i = 0; i < PERIODS; i++) begin
-      if (counts[channel][i] > 0) begin
-        counts[channel][i]--;
-        retirements++;
-        break;
+    taken = 1'b0;
+    for (int j = 1; j <= GENERATIONS; j++) begin
+      slot = (generation_head + j) % GENERATIONS;
+      if (!taken && replaced_grant[channel][slot] > 0) begin
+        replaced_grant[channel][slot]--;
+        taken = 1'b1;
       end
+    end
+    if (!taken && standing_grant[channel] > 0) begin
+      standing_grant[channel]--;
+      taken = 1'b1;
+    end
+    if (!taken && new_grant[channel] > 0) begin
+      new_grant[channel]--;
+      taken = 1'b1;
+    end
+    if (taken) begin
+      retirements++;
     end
     seen[channel] = (seen[channel] + 1) % ARRIVED_WRAP;
     if (seen[channel] == 0) begin
@@ -236,9 +287,6 @@ module status_engine_tb;
     if (pending_of(channel) > 0 && outstanding > 0) begin
       double_counts++;
     end
-    if (period_end && counts[channel][0] > 0) begin
-      end_decisions++;
-    end
     free = free_of(channel);
     if (free >= outstanding + int'(cfg_maxburst1)) begin
       status = 0;
@@ -251,42 +299,69 @@ module status_engine_tb;
     end
     if (status != 2) begin
       grants++;
-      if (qtr_time - reset_at <= PERIODS * RESET_QUARTER) begin
-        early_grants++;
-        if (channel != 20) begin
-          early_others++;
-        end
-      end
-      if (first_grant_at < 0) begin
-        first_grant_at = qtr_time - reset_at;
-      end
+      grant_edges[channel].push_back(qtr_time);
+      grant_blocks[channel].push_back(granted[channel]);
     end
     decided[channel] = 1;
     decision[channel] = status;
+    decision_log[channel].push_back(qtr_time);
     return status;
   endfunction
 
-  // Take one arrival off, end the period, then add the grants of this byte
-  function automatic void update_counts();
+  // Take one arrival off, drop expiring generations, replace or cut, then add the grants of this byte
+  function automatic void update_counts(input bit replace, input bit cut);
+    int next;
+    bit fresh;
+    int target;
+    bit expire [GENERATIONS];
+    next = (generation_head + 1) % GENERATIONS;
+    fresh = (generation_left[next] == 0);
+    target = fresh ? next : generation_head;
+    for (int k = 0; k < GENERATIONS; k++) begin
+      expire[k] = (generation_left[k] == 1) && !(replace && target == k);
+    end
+    if (replace) begin
+      replacements++;
+      if (!fresh) begin
+        merges++;
+      end
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       take_one(c);
-      if (period_end) begin
-        if (counts[c][0] > 0) begin
-          drops++;
-          for (int i = 1; i < PERIODS; i++) begin
-            if (counts[c][i] > 0) begin
-              granted_drops++;
-              break;
-            end
+      for (int k = 0; k < GENERATIONS; k++) begin
+        if (expire[k]) begin
+          if (replaced_grant[c][k] > 0) begin
+            expiries++;
           end
+          replaced_grant[c][k] = 0;
         end
-        for (int i = 0; i < PERIODS - 1; i++) begin
-          counts[c][i] = counts[c][i+1];
-        end
-        counts[c][PERIODS-1] = 0;
       end
-      counts[c][PERIODS-1] += granted[c];
+      if (replace && frame_decided[c]) begin
+        replaced_grant[c][target] += standing_grant[c];
+        standing_grant[c] = new_grant[c];
+        new_grant[c] = granted[c];
+      end else if (cut) begin
+        if (new_grant[c] > 0) begin
+          cut_drops++;
+        end
+        new_grant[c] = granted[c];
+      end else begin
+        new_grant[c] += granted[c];
+      end
       granted[c] = 0;
+    end
+
+    // Time the generations
+    for (int k = 0; k < GENERATIONS; k++) begin
+      if (replace && target == k) begin
+        generation_left[k] = retire;
+      end else if (generation_left[k] > 0) begin
+        generation_left[k]--;
+      end
+    end
+    if (replace && fresh) begin
+      generation_head = next;
     end
   endfunction
 
@@ -295,6 +370,9 @@ module status_engine_tb;
     int   slot;
     int   status;
     logic in_reset;
+    bit   handed;
+    bit   replace;
+    bit   cut;
 
     // Sample the reset at the edge, since it is released just after one
     in_reset = !rst_qtr_n;
@@ -303,8 +381,12 @@ module status_engine_tb;
     if (in_reset) begin
       model_reset();
     end else begin
-      period_end = (period_left == 0);
-      if (status_out_toggle != toggle_seen) begin
+      // The last byte is taken for sending at the next handover, of a frame byte or of framing only
+      handed = (status_out_toggle != toggle_seen);
+      replace = handed && last_handed;
+      cut = handed && framing_only && model_index != 0;
+      frame_decided = decided;
+      if (handed) begin
         toggle_seen = status_out_toggle;
         if (framing_only) begin
           value = 8'hFF;
@@ -312,6 +394,7 @@ module status_engine_tb;
             restarts++;
           end
           model_index = 0;
+          last_handed = 1'b0;
         end else begin
           value = 8'h00;
           if (model_index == 0) begin
@@ -334,38 +417,130 @@ module status_engine_tb;
             end
             value = {value[5:0], 2'(status)};
           end
+          last_handed = (model_index == 32);
           model_index = (model_index == 32) ? 0 : model_index + 1;
         end
         expected.push_back(value);
       end
-      update_counts();
-      period_left = period_end ? quarter - 1 : period_left - 1;
-      quarter = (int'(cfg_loopmax) + 111) / 16;
+      update_counts(replace, cut);
+      if (replace) begin
+        replace_log.push_back(qtr_time);
+      end
+      if (cut) begin
+        cut_log.push_back(qtr_time);
+      end
+      retire = (int'(cfg_loopmax) + 99) / 4;
     end
   end
 
-  // Compare the engine's count rows and totals with the model after every edge
+  // Compare the engine's totals with the model after every edge, and log them
   int count_mismatches = 0;
+  int total_log [CHANNELS][$];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rows
     always @(posedge clk_qtr) begin
+      int total;
       #2;
+      total = -1;
       if (rst_qtr_n) begin
-        for (int i = 0; i < PERIODS; i++) begin
-          if (int'(dut.u_sender.g_channel[c].row_count[i]) != counts[c][i]) begin
-            count_mismatches++;
-            check(1'b0, $sformatf("channel %0d count %0d is %0d, expected %0d, %0d qtr cycles after reset",
-                                  c, i, dut.u_sender.g_channel[c].row_count[i], counts[c][i], qtr_time - reset_at));
-          end
-        end
-        if (int'(dut.u_sender.g_channel[c].row_total) != outstanding_of(c)) begin
-          count_mismatches++;
-          check(1'b0, $sformatf("channel %0d total is %0d, expected %0d, %0d qtr cycles after reset",
-                                c, dut.u_sender.g_channel[c].row_total, outstanding_of(c), qtr_time - reset_at));
-        end
+        total = int'(dut.u_sender.g_channel[c].row_total);
+        count_mismatches += int'(total != outstanding_of(c));
+        rule_check("totals follow the rule at every edge", total == outstanding_of(c),
+                   $sformatf("channel %0d total is %0d, expected %0d, %0d qtr cycles after reset",
+                             c, total, outstanding_of(c), qtr_time - reset_at));
       end
+      while (total_log[c].size() < qtr_time) begin
+        total_log[c].push_back(-1);
+      end
+      total_log[c].push_back(total);
     end
   end
+
+  function automatic int total_at(input int channel, input int cycle);
+    if (cycle < 0 || cycle >= total_log[channel].size()) begin
+      return -1;
+    end
+    return total_log[channel][cycle];
+  endfunction
+
+  function automatic int grant_at(input int channel, input int cycle);
+    foreach (grant_edges[channel][i]) begin
+      if (grant_edges[channel][i] == cycle) begin
+        return grant_blocks[channel][i];
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int grant_after(input int channel, input int cycle);
+    foreach (grant_edges[channel][i]) begin
+      if (grant_edges[channel][i] > cycle) begin
+        return grant_edges[channel][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int replacement_after(input int cycle);
+    foreach (replace_log[i]) begin
+      if (replace_log[i] > cycle) begin
+        return replace_log[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int last_replacement();
+    return replace_log.size() > 0 ? replace_log[replace_log.size() - 1] : -1;
+  endfunction
+
+  // Expect a channel's total at one edge
+  task automatic expect_total(input string rule, input int channel, input int cycle, input int blocks);
+    rule_check(rule, cycle > reset_at && total_at(channel, cycle) == blocks,
+               $sformatf("channel %0d holds %0d at edge %0d, expected %0d", channel, total_at(channel, cycle), cycle, blocks));
+  endtask
+
+  // Expect a channel's total over a range of edges
+  task automatic expect_held(input string rule, input int channel, input int first, input int last, input int blocks);
+    int wrong;
+    wrong = -1;
+    for (int cycle = first; cycle <= last && wrong < 0; cycle++) begin
+      if (total_at(channel, cycle) != blocks) begin
+        wrong = cycle;
+      end
+    end
+    rule_check(rule, first > reset_at && last >= first && wrong < 0,
+               $sformatf("channel %0d holds %0d at edge %0d, expected %0d from edge %0d to %0d",
+                         channel, total_at(channel, wrong), wrong, blocks, first, last));
+  endtask
+
+  // Expect a drop at one edge, besides the grant of that edge
+  task automatic expect_drop(input string rule, input int channel, input int cycle, input int blocks);
+    int earlier;
+    int later;
+    earlier = total_at(channel, cycle - 1);
+    later = total_at(channel, cycle);
+    rule_check(rule, cycle > reset_at + 1 && earlier >= 0 && later == earlier - blocks + grant_at(channel, cycle),
+               $sformatf("channel %0d goes from %0d to %0d at edge %0d with a grant of %0d, expected a drop of %0d",
+                         channel, earlier, later, cycle, grant_at(channel, cycle), blocks));
+  endtask
+
+  // Wait for edges, replacements and decisions, at a falling edge
+  task automatic wait_edge(input int cycle);
+    while (qtr_time < cycle) @(negedge clk_qtr);
+  endtask
+
+  task automatic wait_replacements(input int count);
+    int wanted;
+    wanted = replace_log.size() + count;
+    while (replace_log.size() < wanted) @(negedge clk_qtr);
+  endtask
+
+  task automatic wait_decision(input int channel);
+    int wanted;
+    wanted = decision_log[channel].size() + 1;
+    while (decision_log[channel].size() < wanted) @(negedge clk_qtr);
+  endtask
 
   // Play the far end and the client: blocks arrive into free space and
   // leave again, a few channels per qtr cycle
@@ -478,6 +653,26 @@ module status_engine_tb;
 
   int compared = 0;
 
+  // Edges and counts of the rule phases
+  localparam int LONG_RETIRE  = (2000 + 99) / 4;
+  localparam int SHORT_RETIRE = (0 + 99) / 4;
+
+  int first_replacement;
+  int reset_drop;
+  int early_grants;
+  int early_others;
+  int late_grants;
+  int phase_start;
+  int decided_at;
+  int replaced_at;
+  int next_replaced_at;
+  int cut_at;
+  int cuts_before;
+  int merges_before;
+  int first_at;
+  int second_at;
+  int fifth_at;
+
   task automatic compare_sent(input string label);
     int count;
     count = 0;
@@ -541,6 +736,7 @@ module status_engine_tb;
     write_calendar(1'b0, 8, 9);
     write_calendar(1'b0, 12, 200);
     write_calendar(1'b0, 13, CHANNELS);
+    write_calendar(1'b0, 31, 200);
     write_calendar(1'b1, 3, 17);
     write_calendar(1'b1, 127, 70);
     calendar_slot = 7'd100;
@@ -549,7 +745,10 @@ module status_engine_tb;
     check(calendar_read_data == 8'(100 % CHANNELS), $sformatf("TX calendar slot 100 reset value, read %0d", calendar_read_data));
 
     // Hold every channel at SATISFIED with the reset count, unless its blocks arrive
-    // Channel 20 gets 12 of its 16 blocks back, so it alone is granted early.
+    // The reset count stands until the first frame after reset is replaced,
+    // and it is dropped RESET_RETIRE qtr cycles later. Channel 20 gets 12 of
+    // its 16 blocks back, so it alone is granted early, and only the other 4
+    // are left to drop.
     $display("status_engine_tb: reset count");
     cfg_maxburst1 = 4'd8;
     cfg_maxburst2 = 4'd4;
@@ -557,13 +756,36 @@ module status_engine_tb;
     set_free(6, BLOCKS < 6 ? BLOCKS : 6);
     arrive(20, 12);
     set_free(20, BLOCKS);
-    @(negedge clk_qtr);
+    repeat (16) @(negedge clk_qtr);
     lock = 1'b1;
-    while (qtr_time - reset_at < PERIODS * RESET_QUARTER + 33 * 4) @(negedge clk_qtr);
+    wait_replacements(1);
+    first_replacement = last_replacement();
+    reset_drop = first_replacement + RESET_RETIRE;
+    wait_edge(reset_drop + 33 * 4);
     compare_sent("reset count");
-    check(first_grant_at > 0 && early_grants > 0 && early_others == 0,
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != 20) begin
+        expect_held("reset count stands until the first frame is replaced", c, reset_at + 1, reset_drop - 1, BLOCKS);
+        expect_drop("reset count drops a retirement time after the first replacement", c, reset_drop, BLOCKS);
+      end
+    end
+    expect_drop("reset count drops a retirement time after the first replacement", 20, reset_drop, BLOCKS - 12);
+    early_grants = 0;
+    early_others = 0;
+    late_grants = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (grant_edges[c][i]) begin
+        if (grant_edges[c][i] < reset_drop) begin
+          early_grants++;
+          early_others += int'(c != 20);
+        end else begin
+          late_grants++;
+        end
+      end
+    end
+    check(early_grants > 0 && early_others == 0,
           $sformatf("model saw %0d grants before the reset count was dropped, %0d of them not on channel 20", early_grants, early_others));
-    check(grants - early_grants >= CHANNELS - 1, $sformatf("model saw %0d grants after the reset count was dropped", grants - early_grants));
+    check(late_grants >= CHANNELS - 1, $sformatf("model saw %0d grants after the reset count was dropped", late_grants));
 
     // Grant once per frame from full regions
     $display("status_engine_tb: one grant per frame");
@@ -573,43 +795,217 @@ module status_engine_tb;
     check(repeats >= 3 * (128 - CHANNELS) && grants >= CHANNELS - 1, $sformatf("model saw %0d repeats and %0d grants", repeats, grants));
 
     // Let blocks arrive and take them off the counts, oldest first
-    $display("status_engine_tb: arrivals with long periods");
+    // With a retirement time of 524 qtr cycles, later replacements join the
+    // newest generation.
+    $display("status_engine_tb: arrivals with a long retirement time");
     arriving = 1'b1;
     repeat (33 * 30) @(negedge clk_qtr);
     compare_sent("arrivals");
-    check(retirements > 50 && ordered > 0 && backlogs > 0 && double_counts > 0 && clamps > 0 && wraps > 0,
-          $sformatf("model saw %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d dropped, %0d wrapped",
-                    retirements, ordered, backlogs, double_counts, clamps, wraps));
+    check(retirements > 50 && ordered > 0 && backlogs > 0 && double_counts > 0 && clamps > 0 && wraps > 0 && merges > 0,
+          $sformatf("model saw %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d dropped, %0d wrapped, %0d replacements joining the newest generation",
+                    retirements, ordered, backlogs, double_counts, clamps, wraps, merges));
 
-    // Drop counts with blocks left while newer grants are counted
-    $display("status_engine_tb: arrivals with short periods");
+    // Drop generations with blocks left while newer grants are counted
+    $display("status_engine_tb: arrivals with a short retirement time");
     cfg_loopmax = 12'd0;
     repeat (33 * 8) @(negedge clk_qtr);
     cfg_loopmax = 12'd200;
     cfg_maxburst1 = 4'd4;
     cfg_maxburst2 = 4'd2;
     repeat (33 * 8) @(negedge clk_qtr);
-    compare_sent("short periods");
-    check(drops > 50 && granted_drops > 20, $sformatf("model saw %0d counts dropped with blocks left, %0d of them with newer grants", drops, granted_drops));
+    compare_sent("short retirement");
+    check(expiries > 50, $sformatf("model saw %0d generations dropped with blocks left", expiries));
 
-    // Decide in the last cycle of a period, while the oldest count still holds blocks
-    // A LOOPMAX of 30 makes periods of 8 qtr cycles, so the grants of one
-    // frame reach the oldest count about when the next frame decides.
-    $display("status_engine_tb: decisions at a period end");
+    // Drain every channel by closing its free space
+    // Two frames replace every standing grant by SATISFIED, and the longest
+    // retirement time then drops the last generation.
+    $display("status_engine_tb: counts drained without free space");
     arriving = 1'b0;
     cfg_maxburst1 = 4'd8;
     cfg_maxburst2 = 4'd4;
-    cfg_loopmax = 12'd30;
+    cfg_loopmax = 12'h100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_free(c, 0);
+    end
+    wait_replacements(2);
+    repeat (600) @(negedge clk_qtr);
+    compare_sent("drain");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_total("counts drain without free space", c, qtr_time, 0);
+    end
+
+    // Hold a grant until the next frame's last byte, then retire it
+    // Channel 0 is decided in byte 0, at the edge of the replacement, so its
+    // grant belongs to the frame that starts there.
+    $display("status_engine_tb: grants standing until the next frame");
+    wait_replacements(1);
+    phase_start = qtr_time;
+    set_free(0, 8);
+    set_free(24, 8);
+    wait_replacements(4);
+    decided_at = grant_after(24, phase_start);
+    replaced_at = replacement_after(replacement_after(decided_at));
+    wait_edge(replaced_at + RESET_RETIRE + 2);
+    check(decided_at > 0 && total_at(24, decided_at - 1) == 0, "channel 24 starts with no count");
+    expect_held("a grant stands until the next frame's last byte, then is retired", 24, decided_at, replaced_at + RESET_RETIRE - 1, 8);
+    expect_drop("a grant stands until the next frame's last byte, then is retired", 24, replaced_at + RESET_RETIRE, 8);
+    decided_at = grant_after(0, phase_start);
+    replaced_at = replacement_after(replacement_after(decided_at));
+    wait_edge(replaced_at + RESET_RETIRE + 2);
+    check(replacement_after(decided_at - 1) == decided_at, "channel 0 is granted at a replacement");
+    expect_held("a grant made at a replacement belongs to the next frame", 0, decided_at, replaced_at + RESET_RETIRE - 1, 8);
+    expect_drop("a grant made at a replacement belongs to the next frame", 0, replaced_at + RESET_RETIRE, 8);
+    set_free(0, 0);
+    set_free(24, 0);
+    compare_sent("standing grants");
+
+    // Take arrivals off a generation, then the standing grant, then the new grant
+    // Channel 31 is first decided in byte 16, so that blocks can arrive
+    // between a replacement and its decision and between its decision and the
+    // next replacement. It gets two grants of 8, the first replaced by the
+    // second. Six blocks then arrive, leaving 2 of the replaced 8, and it is
+    // HUNGRY. Four more take the 2 and then 2 of the standing 8, so the first
+    // generation drops nothing and the next drops 6.
+    $display("status_engine_tb: arrivals off the oldest count");
+    wait_replacements(1);
+    set_free(31, BLOCKS);
+    wait_decision(31);
+    wait_replacements(1);
+    wait_decision(31);
+    wait_replacements(1);
+    replaced_at = last_replacement();
+    arrive(31, 6);
+    set_free(31, BLOCKS);
+    wait_decision(31);
+    decided_at = decision_log[31][decision_log[31].size() - 1];
+    arrive(31, 4);
+    set_free(31, BLOCKS);
+    wait_replacements(1);
+    next_replaced_at = last_replacement();
+    wait_edge(next_replaced_at + RESET_RETIRE + 2);
+    check(total_at(31, decided_at - 1) == 10 && grant_at(31, decided_at) == 4,
+          $sformatf("channel 31 holds %0d after six arrivals and is granted %0d", total_at(31, decided_at - 1), grant_at(31, decided_at)));
+    expect_drop("arrivals come off the replaced generation first", 31, replaced_at + RESET_RETIRE, 0);
+    expect_drop("arrivals come off the standing grant before the new grant", 31, next_replaced_at + RESET_RETIRE, 6);
+    set_free(31, 0);
+    compare_sent("oldest count first");
+
+    // Cut a frame with framing only after channels 3 and 10 are decided
+    // Channel 3 holds a standing grant of 8 and a new grant of 8, channel 10
+    // a new grant of 8. The cut drops the new grants at once, and the next
+    // complete frame replaces the standing 8 of channel 3.
+    $display("status_engine_tb: frame cut by framing only");
+    wait_replacements(1);
+    set_free(3, BLOCKS);
+    wait_replacements(1);
+    set_free(10, BLOCKS);
+    wait_decision(10);
+    cuts_before = cut_log.size();
+    lock = 1'b0;
+    while (cut_log.size() == cuts_before) @(negedge clk_qtr);
+    cut_at = cut_log[cut_log.size() - 1];
+    repeat (10) @(negedge clk_qtr);
+    lock = 1'b1;
+    wait_replacements(1);
+    replaced_at = last_replacement();
+    wait_edge(replaced_at + RESET_RETIRE + 2);
+    expect_total("framing only drops the new grants of a cut frame", 3, cut_at - 1, 16);
+    expect_total("framing only drops the new grants of a cut frame", 3, cut_at, 8);
+    expect_total("framing only drops the new grants of a cut frame", 10, cut_at - 1, 8);
+    expect_total("framing only drops the new grants of a cut frame", 10, cut_at, 0);
+    expect_drop("a standing grant outlasts a cut frame until the next replacement", 3, replaced_at + RESET_RETIRE, 8);
+    set_free(3, 0);
+    set_free(10, 0);
+    compare_sent("cut frame");
+
+    // Take channel 27 out of the calendar while it holds a standing grant
+    $display("status_engine_tb: channel out of the calendar");
+    wait_replacements(1);
+    set_free(27, 8);
+    wait_decision(27);
+    wait_replacements(1);
+    replaced_at = last_replacement();
+    lock = 1'b0;
+    repeat (4) @(negedge clk_qtr);
+    for (int s = 27; s < 128; s += 32) begin
+      write_calendar(1'b0, s, 200);
+    end
+    @(negedge clk_qtr);
+    lock = 1'b1;
+    wait_replacements(3);
+    wait_edge(last_replacement() + RESET_RETIRE + 2);
+    expect_held("a channel out of the calendar keeps its counts", 27, replaced_at, qtr_time, 8);
+    lock = 1'b0;
+    repeat (4) @(negedge clk_qtr);
+    for (int s = 27; s < 128; s += 32) begin
+      write_calendar(1'b0, s, 27);
+    end
+    @(negedge clk_qtr);
+    set_free(27, 0);
+    compare_sent("out of the calendar");
+
+    // Replace a fifth time while four generations run
+    // With LOOPMAX 2000, a generation runs 524 qtr cycles and a frame takes
+    // about 33. Channel 16 is replaced at the second frame, channel 14 at the
+    // fourth and channel 15 at the fifth, which joins the fourth's generation
+    // and starts its time again.
+    $display("status_engine_tb: fifth replacement joining the newest generation");
+    cfg_loopmax = 12'd2000;
+    repeat (RESET_RETIRE + 8) @(negedge clk_qtr);
+    merges_before = merges;
+    phase_start = qtr_time;
+    set_free(16, 8);
+    lock = 1'b1;
+    wait_replacements(2);
+    set_free(14, 8);
+    wait_replacements(1);
+    set_free(15, 8);
+    wait_replacements(2);
+    lock = 1'b0;
+    fifth_at = last_replacement();
+    second_at = replace_log[replace_log.size() - 4];
+    first_at = replace_log[replace_log.size() - 5];
+    wait_edge(fifth_at + LONG_RETIRE + 2);
+    check(merges == merges_before + 1 && fifth_at < first_at + LONG_RETIRE,
+          $sformatf("model saw %0d replacements joining the newest generation", merges - merges_before));
+    expect_held("an older generation keeps its time", 16, grant_after(16, phase_start), second_at + LONG_RETIRE - 1, 8);
+    expect_drop("an older generation keeps its time", 16, second_at + LONG_RETIRE, 8);
+    expect_held("the newest generation starts its time again at a fifth replacement", 14, grant_after(14, phase_start), fifth_at + LONG_RETIRE - 1, 8);
+    expect_drop("the newest generation starts its time again at a fifth replacement", 14, fifth_at + LONG_RETIRE, 8);
+    expect_held("a fifth replacement joins the newest generation", 15, grant_after(15, phase_start), fifth_at + LONG_RETIRE - 1, 8);
+    expect_drop("a fifth replacement joins the newest generation", 15, fifth_at + LONG_RETIRE, 8);
+    set_free(14, 0);
+    set_free(15, 0);
+    set_free(16, 0);
+    compare_sent("fifth replacement");
+
+    // Write LOOPMAX between two replacements
+    // Channel 17 is replaced with LOOPMAX 2000, and channel 18 at the next
+    // replacement, after LOOPMAX is written to 0.
+    $display("status_engine_tb: LOOPMAX write at the next replacement");
+    phase_start = qtr_time;
+    set_free(17, 8);
+    lock = 1'b1;
+    wait_replacements(1);
+    set_free(18, 8);
+    wait_replacements(1);
+    second_at = last_replacement();
+    cfg_loopmax = 12'd0;
+    wait_replacements(1);
+    replaced_at = last_replacement();
+    wait_edge(second_at + LONG_RETIRE + 2);
+    expect_held("a LOOPMAX write takes effect at the next replacement", 18, grant_after(18, phase_start), replaced_at + SHORT_RETIRE - 1, 8);
+    expect_drop("a LOOPMAX write takes effect at the next replacement", 18, replaced_at + SHORT_RETIRE, 8);
+    expect_held("generations made before a LOOPMAX write keep their time", 17, grant_after(17, phase_start), second_at + LONG_RETIRE - 1, 8);
+    expect_drop("generations made before a LOOPMAX write keep their time", 17, second_at + LONG_RETIRE, 8);
+    compare_sent("LOOPMAX write");
     for (int c = 0; c < CHANNELS; c++) begin
       set_free(c, BLOCKS);
     end
-    repeat (33 * 4) @(negedge clk_qtr);
-    compare_sent("decisions at a period end");
-    check(end_decisions > CHANNELS / 4, $sformatf("model saw %0d decisions at a period end with the oldest count held", end_decisions));
     arriving = 1'b1;
 
     // Hold the far end back so that bytes wait
-    $display("status_engine_tb: slow taker and long periods");
+    $display("status_engine_tb: slow taker and long retirement time");
     cfg_loopmax = 12'd2000;
     repeat (2) @(posedge clk_qtr);
     repeat (20) begin
@@ -636,9 +1032,12 @@ module status_engine_tb;
     arriving = 1'b0;
     repeat (10) @(negedge clk_qtr);
     compare_sent("lock loss");
-    check(restarts >= 2, $sformatf("model saw %0d frames cut by framing only", restarts));
-    $display("status_engine_tb: %0d grants, %0d repeats, %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d arrivals dropped, %0d wrapped, %0d drops, %0d with newer grants, %0d decisions at a period end, %0d arrival events, %0d count mismatches",
-             grants, repeats, retirements, ordered, backlogs, double_counts, clamps, wraps, drops, granted_drops, end_decisions, arrival_events, count_mismatches);
+    check(restarts >= 2 && cut_drops > 0, $sformatf("model saw %0d frames cut by framing only, %0d new grants dropped", restarts, cut_drops));
+    $display("status_engine_tb: %0d grants, %0d repeats, %0d retirements, %0d with two counts held, %0d behind a backlog, %0d decisions counting an arrival twice, %0d arrivals dropped, %0d wrapped, %0d replacements, %0d joining the newest generation, %0d generations dropped with blocks left, %0d new grants cut, %0d arrival events, %0d count mismatches",
+             grants, repeats, retirements, ordered, backlogs, double_counts, clamps, wraps, replacements, merges, expiries, cut_drops, arrival_events, count_mismatches);
+    foreach (rule_runs[rule]) begin
+      $display("status_engine_tb: rule %s: %s, %0d of %0d checks missed", rule, rule_misses[rule] == 0 ? "pass" : "FAIL", rule_misses[rule], rule_runs[rule]);
+    end
 
     // Receive good frames until sync
     $display("status_engine_tb: receive and regain sync");
