@@ -182,7 +182,7 @@ REGISTERS = {
     "ID": (0x0000, "R", 0x4B530000 + CHANNELS),
     "CONTROL": (0x0001, "RW", 0x00000001),
     "MAXBURST": (0x0002, "RW", 0x00000048),
-    "LOOPMAX": (0x0003, "RW", 0x00000600),
+    "LOOPMAX": (0x0003, "RW", 0x00000100),
     "SYNC": (0x0004, "RW", 0x00000424),
     "STATE": (0x0005, "R", 0),
     "CODE_ERRORS": (0x0010, "RC", 0),
@@ -257,52 +257,104 @@ class RegisterFile:
 class StatusRule:
     """Decides the slots of the frames that a block sends, from its receive regions.
 
-    Times are lane cycles from reset. Each channel counts its grants in five
-    counts, oldest period first. Blocks reported by arrive() are taken off at
-    the next period end or decision, whichever comes first."""
+    Times are lane cycles from reset. Each channel counts the new grant of the
+    frame being formed, the standing grant of the last complete frame that
+    decided it, and the grants that later frames replaced, in four
+    generations. Blocks reported by arrive() are taken off, oldest count
+    first, at the channel's next decision or at the next replacement, cut or
+    drop, whichever comes first."""
 
-    COUNTS = 5
+    GENERATIONS = 4
 
-    def __init__(self, maxburst1=8, maxburst2=4, loopmax=1536, channels=CHANNELS):
+    def __init__(self, maxburst1=8, maxburst2=4, loopmax=REGISTERS["LOOPMAX"][2], channels=CHANNELS):
         self.maxburst1 = maxburst1
         self.maxburst2 = maxburst2
-        self.window = loopmax + 96
-        self.period = 4 * -(-self.window // 16)
+        self.loopmax = loopmax
         self.channels = channels
         region = 512 // channels
-        self.counts = [[0] * (self.COUNTS - 1) + [region] for _ in range(channels)]
+        self.new = [0] * channels
+        self.standing = [region] * channels
+        self.replaced = [[0] * self.GENERATIONS for _ in range(channels)]
+        self.ends = [None] * self.GENERATIONS
+        self.head = 0
         self.arrived = [0] * channels
-        self.periods_ended = 0
+        self.decided = set()
+
+    @property
+    def retire(self):
+        """Lane cycles from a replacement to the drop of its generation, in whole clk_qtr cycles."""
+        return 4 * -(-(self.loopmax + 96) // 4)
 
     def arrive(self, channel, blocks=1):
         if channel < self.channels:
             self.arrived[channel] += blocks
 
     def outstanding(self, channel):
-        return sum(self.counts[channel])
+        return self.new[channel] + self.standing[channel] + sum(self.replaced[channel])
 
     def _take_off(self, channel):
         rest = self.arrived[channel]
-        counts = self.counts[channel]
-        for index in range(self.COUNTS):
+        counts = self.replaced[channel]
+        for step in range(1, self.GENERATIONS + 1):
+            index = (self.head + step) % self.GENERATIONS
             taken = min(rest, counts[index])
             counts[index] -= taken
             rest -= taken
+        taken = min(rest, self.standing[channel])
+        self.standing[channel] -= taken
+        rest -= taken
+        self.new[channel] -= min(rest, self.new[channel])
         self.arrived[channel] = 0
 
+    def _drop(self, ending):
+        if not ending:
+            return
+        for channel in range(self.channels):
+            self._take_off(channel)
+            for index in ending:
+                self.replaced[channel][index] = 0
+        for index in ending:
+            self.ends[index] = None
+
     def advance(self, now):
-        """End every period that ends at or before now."""
-        while (self.periods_ended + 1) * self.period <= now:
-            for channel in range(self.channels):
-                self._take_off(channel)
-                self.counts[channel] = self.counts[channel][1:] + [0]
-            self.periods_ended += 1
+        """Drop every generation whose time ends at or before now."""
+        self._drop([index for index, end in enumerate(self.ends) if end is not None and end <= now])
+
+    def replace(self, now):
+        """The frame's last byte is taken for sending at now, so its grants replace the standing ones.
+
+        A generation that ends at now still counts as running here, as in the
+        design. When the next one runs, the newest takes the replaced grants
+        and its time starts again."""
+        following = (self.head + 1) % self.GENERATIONS
+        fresh = self.ends[following] is None or self.ends[following] < now
+        target = following if fresh else self.head
+        self._drop([index for index, end in enumerate(self.ends)
+                    if end is not None and (end < now or (end == now and index != target))])
+        for channel in range(self.channels):
+            self._take_off(channel)
+        for channel in self.decided:
+            self.replaced[channel][target] += self.standing[channel]
+            self.standing[channel] = self.new[channel]
+            self.new[channel] = 0
+        self.ends[target] = now + self.retire
+        self.head = target
+        self.decided = set()
+
+    def cut(self, now):
+        """Framing only is sent before the frame's last byte, so the far end never applies its grants."""
+        self.advance(now)
+        for channel in self.decided:
+            self._take_off(channel)
+            self.new[channel] = 0
+        self.decided = set()
 
     def decide(self, channel, free, now):
         if channel >= self.channels:
             return SATISFIED
         self.advance(now)
         self._take_off(channel)
+        self.decided.add(channel)
         outstanding = self.outstanding(channel)
         if free >= outstanding + self.maxburst1:
             grant, status = self.maxburst1, STARVING
@@ -310,11 +362,14 @@ class StatusRule:
             grant, status = self.maxburst2, HUNGRY
         else:
             return SATISFIED
-        self.counts[channel][-1] += grant
+        self.new[channel] += grant
         return status
 
-    def frame(self, calendar, free, times):
-        """Slots of one frame; free by channel, times by byte of the frame."""
+    def frame(self, calendar, free, times, end=None):
+        """Slots of one complete frame; free by channel, times by byte of the frame.
+
+        The frame replaces the standing grants at end, by default one byte
+        after its last byte."""
         decided = {}
         slots = []
         for slot, channel in enumerate(calendar):
@@ -324,6 +379,7 @@ class StatusRule:
             if channel not in decided:
                 decided[channel] = self.decide(channel, free[channel], times[(slot + 3) // 4])
             slots.append(decided[channel])
+        self.replace(times[-1] + 4 if end is None else end)
         return slots
 
 
@@ -1054,12 +1110,20 @@ def self_test():
 
     print("self-test: receive status rule")
     rule = StatusRule()
-    assert rule.period == 408
+    assert rule.retire == 352
+    assert StatusRule(loopmax=2000).retire == 2096 and StatusRule(loopmax=30).retire == 128
 
-    # The reset count holds a channel at SATISFIED for five periods, or until its blocks arrive
+    # The reset count stands until the first frame is replaced and drops a retirement time later,
+    # while a channel that the frame did not decide keeps it
     assert rule.decide(3, BLOCKS, 0) == SATISFIED
-    assert rule.decide(3, BLOCKS, 2039) == SATISFIED
-    assert rule.decide(3, BLOCKS, 2040) == STARVING and rule.outstanding(3) == 8
+    rule.replace(132)
+    rule.advance(132 + 351)
+    assert rule.outstanding(3) == BLOCKS and rule.outstanding(4) == BLOCKS
+    rule.advance(132 + 352)
+    assert rule.outstanding(3) == 0 and rule.outstanding(4) == BLOCKS
+    assert rule.decide(3, BLOCKS, 500) == STARVING and rule.outstanding(3) == 8
+
+    # Blocks of the reset count that arrive free its space at once
     rule = StatusRule()
     rule.arrive(4, 10)
     rule.arrive(5, 6)
@@ -1067,48 +1131,103 @@ def self_test():
     assert rule.decide(5, BLOCKS, 100) == HUNGRY and rule.outstanding(5) == 14
     assert rule.decide(200, BLOCKS, 100) == SATISFIED
 
-    # Arrivals come off the oldest count first, each count stopping at 0
-    rule.counts[6] = [3, 0, 8, 0, 4]
+    # Arrivals come off the oldest generation first, then the standing grant, then the new grant.
+    # With generation 0 the newest, generation 1 is the oldest.
+    rule.replaced[6] = [4, 3, 0, 8]
+    rule.standing[6] = 2
+    rule.new[6] = 5
     rule.arrive(6, 9)
-    assert rule.decide(6, 4, 300) == SATISFIED and rule.counts[6] == [0, 0, 2, 0, 4]
+    assert rule.decide(6, 4, 300) == SATISFIED and rule.replaced[6] == [4, 0, 0, 2]
+    rule.arrive(6, 7)
+    assert rule.decide(6, 4, 301) == SATISFIED and rule.replaced[6] == [0, 0, 0, 0]
+    assert rule.standing[6] == 1 and rule.new[6] == 5
     rule.arrive(6, 20)
-    assert rule.decide(6, 4, 301) == HUNGRY and rule.counts[6] == [0, 0, 0, 0, 4]
+    assert rule.decide(6, 4, 302) == HUNGRY and rule.outstanding(6) == 4
 
-    # Unspent grants are dropped at the end of the fifth period while the channel is still granted
+    # A grant stands until the next frame that decides the channel is replaced, and its
+    # remainder drops a retirement time later. A cut frame drops its new grant at once.
     rule = StatusRule()
-    statuses = [rule.decide(7, 12, 2040 + 561 * frame) for frame in range(4)]
-    assert statuses == [STARVING, HUNGRY, SATISFIED, SATISFIED] and rule.outstanding(7) == 12
-    rule.advance(4079)
-    assert rule.outstanding(7) == 12
-    rule.advance(4080)
+    rule.standing[7] = 0
+    assert rule.decide(7, 12, 1000) == STARVING
+    rule.replace(1132)
+    assert rule.decide(7, 12, 1140) == HUNGRY and rule.outstanding(7) == 12
+    rule.arrive(7, 2)
+    rule.replace(1264)
+    assert rule.replaced[7][rule.head] == 6 and rule.standing[7] == 4
+    rule.advance(1264 + 351)
+    assert rule.outstanding(7) == 10
+    rule.advance(1264 + 352)
     assert rule.outstanding(7) == 4
-    assert rule.decide(7, 12, 2040 + 561 * 4) == STARVING and rule.outstanding(7) == 12
-    rule.advance(4488)
-    assert rule.outstanding(7) == 8
-    assert rule.decide(7, 12, 2040 + 561 * 5) == HUNGRY
+    rule.advance(9000)
+    assert rule.outstanding(7) == 4
+    assert rule.decide(7, 12, 9000) == STARVING and rule.outstanding(7) == 12
+    rule.cut(9010)
+    assert rule.outstanding(7) == 4 and rule.standing[7] == 4
 
-    # Arrivals of spent grants come off an older unspent count first, so its excess stays
-    # counted while the channel is granted at the rate that it spends
-    rule = StatusRule()
-    assert rule.decide(8, 12, 2040) == STARVING
-    for frame in range(1, 12):
-        assert rule.decide(8, 12, 2040 + 561 * frame) == HUNGRY and rule.outstanding(8) == 12
-        rule.arrive(8, 4)
+    # A fifth replacement while four generations run joins the newest and starts its time again,
+    # and the older generations keep their time
+    rule = StatusRule(loopmax=2000)
+    first_free = {8: 0, 9: 2, 10: 3}
+    for channel in first_free:
+        rule.standing[channel] = 0
+    for frame in range(5):
+        start = 132 * frame
+        decisions = [rule.decide(channel, 8 if frame >= first else 0, start + 20)
+                     for channel, first in first_free.items()]
+        assert decisions == [
+            [STARVING, SATISFIED, SATISFIED],
+            [SATISFIED, SATISFIED, SATISFIED],
+            [SATISFIED, STARVING, SATISFIED],
+            [SATISFIED, SATISFIED, STARVING],
+            [SATISFIED, SATISFIED, SATISFIED],
+        ][frame], (frame, decisions)
+        rule.replace(start + 132)
+    assert rule.ends.count(None) == 0 and rule.ends[rule.head] == 660 + 2096
+    rule.advance(264 + 2095)
+    assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [8, 8, 8]
+    rule.advance(264 + 2096)
+    assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 8, 8]
+    rule.advance(660 + 2095)
+    assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 8, 8]
+    rule.advance(660 + 2096)
+    assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 0, 0]
 
-    # Four slots of a channel in a frame grant once, so the second frame is HUNGRY then SATISFIED
+    # A LOOPMAX write takes effect at the next replacement
+    rule = StatusRule(loopmax=2000)
+    rule.standing[11] = 0
+    rule.standing[12] = 0
+    assert rule.decide(11, 8, 10) == STARVING
+    rule.replace(132)
+    assert rule.decide(11, 8, 140) == SATISFIED and rule.decide(12, 8, 140) == STARVING
+    rule.replace(264)
+    rule.loopmax = 0
+    assert rule.decide(12, 8, 270) == SATISFIED
+    rule.replace(396)
+    rule.advance(396 + 95)
+    assert rule.outstanding(11) == 8 and rule.outstanding(12) == 8
+    rule.advance(396 + 96)
+    assert rule.outstanding(11) == 8 and rule.outstanding(12) == 0
+    rule.advance(264 + 2095)
+    assert rule.outstanding(11) == 8
+    rule.advance(264 + 2096)
+    assert rule.outstanding(11) == 0
+
+    # Four slots of a channel in a frame grant once, so the second granted frame is HUNGRY then SATISFIED
     rule = StatusRule()
     calendar = [slot % CHANNELS for slot in range(SLOTS)]
-    times = [2040 + 4 * index for index in range(FRAME_BYTES)]
+    times = [4 * index for index in range(FRAME_BYTES)]
     free = [BLOCKS] * CHANNELS
     free[5] = 6
     slots = rule.frame(calendar, free, times)
+    assert slots == [SATISFIED] * SLOTS
+    slots = rule.frame(calendar, free, [484 + time for time in times])
     assert slots[0] == STARVING and slots[5] == HUNGRY
     assert all(slots[slot] == slots[slot % CHANNELS] for slot in range(SLOTS))
     assert rule.outstanding(0) == 8 and rule.outstanding(5) == 4
-    slots = rule.frame(calendar, free, [132 + time for time in times])
+    slots = rule.frame(calendar, free, [616 + time for time in times])
     assert slots[0] == STARVING and slots[5] == SATISFIED and rule.outstanding(0) == 16
     calendar[7] = 200
-    slots = rule.frame(calendar, free, [264 + time for time in times])
+    slots = rule.frame(calendar, free, [748 + time for time in times])
     assert slots[7] == SATISFIED and slots[39] == SATISFIED and slots[0] == SATISFIED
 
     print("self-test: transmit credits")
@@ -1177,6 +1296,7 @@ def self_test():
     assert response == [0x40, 0, 0, 0x4B, 0x53, 0x00, 0x20]
     assert registers.access(ring_request(True, 0x0002, 0x1234))[3:] == [0, 0, 0x12, 0x34]
     assert registers.access(ring_request(False, 0x0002))[3:] == [0, 0, 0, 0x34]
+    assert registers.access(ring_request(False, 0x0003))[3:] == [0, 0, 0x01, 0x00]
     assert registers.access(ring_request(False, 0x0006))[0] == 0x60
     assert registers.access(ring_request(False, 0x0001), in_reset=True)[0] == 0x50
     assert registers.access(ring_request(False, 0x0185))[6] == 5
