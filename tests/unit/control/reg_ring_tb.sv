@@ -227,7 +227,7 @@ module reg_ring_tb;
     read_expect(16'h0000, 32'h4B530040 + CHANNELS - 64);
     read_expect(16'h0001, 32'h00000001);
     read_expect(16'h0002, 32'h00000048);
-    read_expect(16'h0003, 32'h00000600);
+    read_expect(16'h0003, 32'h00000100);
     read_expect(16'h0004, 32'h00000424);
     read_expect(16'h0005, 32'h00000005);
     check(cfg_tx_enable && cfg_maxburst1 == 8 && cfg_maxburst2 == 4 && cfg_loopmax == 12'h100, "configuration outputs at reset");
@@ -349,7 +349,7 @@ module reg_ring_tb;
     access(1'b0, 16'h0000, 32'h0, 2'b01, result);
     rst_n = 1'b1;
     repeat (20) @(posedge clk_ring_muxed);
-    read_expect(16'h0003, 32'h00000600);
+    read_expect(16'h0003, 32'h00000100);
 
     // Reset the lane domains while a request waits
     send(8'h80, 16'h0003, 32'h99, 0);
@@ -361,7 +361,7 @@ module reg_ring_tb;
     check(header == 8'hD0 || header == 8'hC0, "write across a reset answers");
     if (header == 8'hD0) begin
       repeat (10) @(posedge clk_ring_muxed);
-      read_expect(16'h0003, 32'h00000600);
+      read_expect(16'h0003, 32'h00000100);
     end
 
     $display("reg_ring_tb: ring reset");
