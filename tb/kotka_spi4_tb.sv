@@ -2140,10 +2140,16 @@ module kotka_spi4_tb;
     tx_spread = 1;
     restore_flow_models();
     start_loopback();
-    for (int channel = 1; channel < 16; channel += 4) configure(REG_TX_CALENDAR + channel - 1, channel, 0);
     foreach (unrouted[index])
       for (int slot = unrouted[index]; slot < SLOTS; slot += CHANNELS) slots.push_back(slot);
-    foreach (slots[index]) configure(REG_TX_CALENDAR + slots[index], 255, index == slots.size() - 1);
+
+    // Report the channels that lose their TX slots SATISFIED until they have lost them, because a channel
+    // without a slot keeps the credit of its last refresh
+    foreach (slots[index]) configure(REG_RX_CALENDAR + slots[index], 255, 0);
+    lane_cycles(3 * 17 * FRAME_BYTES);
+    for (int channel = 1; channel < 16; channel += 4) configure(REG_TX_CALENDAR + channel - 1, channel, 0);
+    foreach (slots[index]) configure(REG_TX_CALENDAR + slots[index], 255, 0);
+    foreach (slots[index]) configure(REG_RX_CALENDAR + slots[index], slots[index] % CHANNELS, index == slots.size() - 1);
 
     // A waiting channel may need three grants for its packet, each up to a window and two frames away
     tx_board.frame_limit = 3 * (status_rule.window / (4 * FRAME_BYTES) + 2);
