@@ -283,7 +283,7 @@ class StatusRule:
     @property
     def retire(self):
         """Lane cycles from a replacement to the drop of its generation, in whole clk_qtr cycles."""
-        return 4 * -(-(self.loopmax + 32) // 4)
+        return 4 * -(-(self.loopmax + 52) // 4) + 4 * self.maxburst1
 
     def arrive(self, channel, blocks=1):
         if channel < self.channels:
@@ -1110,16 +1110,16 @@ def self_test():
 
     print("self-test: receive status rule")
     rule = StatusRule()
-    assert rule.retire == 288
-    assert StatusRule(loopmax=2000).retire == 2032 and StatusRule(loopmax=30).retire == 64
+    assert rule.retire == 340
+    assert StatusRule(loopmax=2000).retire == 2084 and StatusRule(loopmax=30).retire == 116
 
     # The reset count stands until the first frame is replaced and drops a retirement time later,
     # while a channel that the frame did not decide keeps it
     assert rule.decide(3, BLOCKS, 0) == SATISFIED
     rule.replace(132)
-    rule.advance(132 + 287)
+    rule.advance(132 + 339)
     assert rule.outstanding(3) == BLOCKS and rule.outstanding(4) == BLOCKS
-    rule.advance(132 + 288)
+    rule.advance(132 + 340)
     assert rule.outstanding(3) == 0 and rule.outstanding(4) == BLOCKS
     assert rule.decide(3, BLOCKS, 500) == STARVING and rule.outstanding(3) == 8
 
@@ -1154,9 +1154,9 @@ def self_test():
     rule.arrive(7, 2)
     rule.replace(1264)
     assert rule.replaced[7][rule.head] == 6 and rule.standing[7] == 4
-    rule.advance(1264 + 287)
+    rule.advance(1264 + 339)
     assert rule.outstanding(7) == 10
-    rule.advance(1264 + 288)
+    rule.advance(1264 + 340)
     assert rule.outstanding(7) == 4
     rule.advance(9000)
     assert rule.outstanding(7) == 4
@@ -1182,14 +1182,14 @@ def self_test():
             [SATISFIED, SATISFIED, SATISFIED],
         ][frame], (frame, decisions)
         rule.replace(start + 132)
-    assert rule.ends.count(None) == 0 and rule.ends[rule.head] == 660 + 2032
-    rule.advance(264 + 2031)
+    assert rule.ends.count(None) == 0 and rule.ends[rule.head] == 660 + 2084
+    rule.advance(264 + 2083)
     assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [8, 8, 8]
-    rule.advance(264 + 2032)
+    rule.advance(264 + 2084)
     assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 8, 8]
-    rule.advance(660 + 2031)
+    rule.advance(660 + 2083)
     assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 8, 8]
-    rule.advance(660 + 2032)
+    rule.advance(660 + 2084)
     assert [rule.outstanding(channel) for channel in (8, 9, 10)] == [0, 0, 0]
 
     # A LOOPMAX write takes effect at the next replacement
@@ -1203,13 +1203,13 @@ def self_test():
     rule.loopmax = 0
     assert rule.decide(12, 8, 270) == SATISFIED
     rule.replace(396)
-    rule.advance(396 + 31)
+    rule.advance(396 + 83)
     assert rule.outstanding(11) == 8 and rule.outstanding(12) == 8
-    rule.advance(396 + 32)
+    rule.advance(396 + 84)
     assert rule.outstanding(11) == 8 and rule.outstanding(12) == 0
-    rule.advance(264 + 2031)
+    rule.advance(264 + 2083)
     assert rule.outstanding(11) == 8
-    rule.advance(264 + 2032)
+    rule.advance(264 + 2084)
     assert rule.outstanding(11) == 0
 
     # Four slots of a channel in a frame grant once, so the second granted frame is HUNGRY then SATISFIED

@@ -28,7 +28,7 @@ module status_sender #(
   localparam int GENERATIONS   = 4;
   localparam int LAST_BYTE     = 32;
   localparam int REGION        = 512 / CHANNELS;
-  localparam logic [RETIRE_WIDTH-1:0] RESET_RETIRE = RETIRE_WIDTH'((13'h100 + 13'd35) >> 2);
+  localparam logic [RETIRE_WIDTH-1:0] RESET_RETIRE = RETIRE_WIDTH'(((13'h100 + 13'd55) >> 2) + 13'd8);
 
   logic [5:0]               byte_index;
   logic [5:0]               byte_index_next;
@@ -129,14 +129,17 @@ module status_sender #(
   assign cut = ready && !send_frames && frame_open;
 
   // Time the generations of replaced grants
-  // A generation is dropped ceil((LOOPMAX + 32) / 4) qtr cycles after the
-  // replacement that made it. When all four still run, the newest takes the
-  // replaced grants and its time starts again, which only keeps them longer.
+  // A generation is dropped ceil((LOOPMAX + 52) / 4) + MaxBurst1 qtr cycles
+  // after the replacement that made it. A far end that lost a byte of the
+  // frame fails it only at the next status byte, which can wait a burst of
+  // MaxBurst1 blocks, so that wait is part of the time. When all four still
+  // run, the newest takes the replaced grants and its time starts again,
+  // which only keeps them longer.
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       retire_cycles <= RESET_RETIRE;
     end else begin
-      retire_cycles <= RETIRE_WIDTH'((13'(cfg_loopmax) + 13'd35) >> 2);
+      retire_cycles <= RETIRE_WIDTH'(((13'(cfg_loopmax) + 13'd55) >> 2) + 13'(cfg_maxburst1));
     end
   end
 

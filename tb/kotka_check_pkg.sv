@@ -469,7 +469,7 @@ package kotka_check_pkg;
   class status_rule_checker;
     int maxburst1 = 8;
     int maxburst2 = 4;
-    int window = 256 + 32;
+    int window = 256 + 52;
     int rx_calendar[SLOTS];
 
     // A byte is formed up to decide_delay cycles before it is sent, and the formation and the
@@ -494,7 +494,8 @@ package kotka_check_pkg;
     int take_off_delay = 96 + 8 + 1 + 4;
 
     // The rule as the bench holds the block to it: the reset count, and the lane cycles that a
-    // replaced grant outlives the last byte of the frame that replaced it
+    // replaced grant outlives the last byte of the frame that replaced it, window and a burst of
+    // MaxBurst1 blocks when negative
     int reset_blocks = BLOCKS;
     int replace_cycles = -1;
     int region_blocks = BLOCKS;
@@ -543,7 +544,7 @@ package kotka_check_pkg;
     function void reset();
       maxburst1 = 8;
       maxburst2 = 4;
-      window = 256 + 32;
+      window = 256 + 52;
       window_applied = window;
       unsettle_late = 0;
       for (int slot = 0; slot < SLOTS; slot++) rx_calendar[slot] = slot % CHANNELS;
@@ -640,7 +641,7 @@ package kotka_check_pkg;
     // takes the replaced grants and its time starts again, or either.
     function int open_generation(longint cycle);
       int next = (generation_head + 1) % GENERATIONS;
-      int delay = replace_cycles < 0 ? window : replace_cycles;
+      int delay = replace_cycles < 0 ? window + 4 * maxburst1 : replace_cycles;
       longint early = cycle - replace_skew + delay;
       longint late = cycle + replace_skew + delay + 4;
       bit surely_free = generation_late[next] < cycle - replace_skew;

@@ -1138,7 +1138,7 @@ module kotka_spi4_tb;
         credits.maxburst1 = data[3:0];
         credits.maxburst2 = data[7:4];
       end
-      REG_LOOPMAX: status_rule.window = data[11:0] + 32;
+      REG_LOOPMAX: status_rule.window = data[11:0] + 52;
       default: begin
         if (address >= REG_RX_CALENDAR && address < REG_RX_CALENDAR + SLOTS)
           status_rule.rx_calendar[address - REG_RX_CALENDAR] = data[7:0];
@@ -2117,7 +2117,7 @@ module kotka_spi4_tb;
   function automatic void restore_flow_models();
     status_rule.maxburst1 = 8;
     status_rule.maxburst2 = 4;
-    status_rule.window = 256 + 32;
+    status_rule.window = 256 + 52;
     credits.maxburst1 = 8;
     credits.maxburst2 = 4;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -2451,7 +2451,7 @@ module kotka_spi4_tb;
     // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
     // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
     configure(REG_LOOPMAX, 0, 0);
-    lane_cycles(CREDIT_LOOPMAX + 32 + 600);
+    lane_cycles(CREDIT_LOOPMAX + 52 + 600);
     rx_board.lossy[21] = 1;
     rx_ready_setting = 0;
     for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
@@ -2915,7 +2915,7 @@ module kotka_spi4_tb;
         reg_write(REG_LOOPMAX, 32'h123, 2'b01);
       end
     join
-    status_rule.window = 256 + 32;
+    status_rule.window = 256 + 52;
     credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
     rx_mute_cycles = 0;

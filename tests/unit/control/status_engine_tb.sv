@@ -134,7 +134,7 @@ module status_engine_tb;
   // grant of this byte, as in the engine. The retirement time follows
   // cfg_loopmax one qtr cycle late and is taken at each replacement.
   localparam int GENERATIONS  = 4;
-  localparam int RESET_RETIRE = (256 + 35) / 4;
+  localparam int RESET_RETIRE = (256 + 55) / 4 + 8;
 
   int         qtr_time = 0;
   int         reset_at = 0;
@@ -429,7 +429,7 @@ module status_engine_tb;
       if (cut) begin
         cut_log.push_back(qtr_time);
       end
-      retire = (int'(cfg_loopmax) + 35) / 4;
+      retire = (int'(cfg_loopmax) + 55) / 4 + int'(cfg_maxburst1);
     end
   end
 
@@ -654,8 +654,8 @@ module status_engine_tb;
   int compared = 0;
 
   // Edges and counts of the rule phases
-  localparam int LONG_RETIRE  = (2000 + 35) / 4;
-  localparam int SHORT_RETIRE = (0 + 35) / 4;
+  localparam int LONG_RETIRE  = (2000 + 55) / 4 + 8;
+  localparam int SHORT_RETIRE = (0 + 55) / 4 + 8;
 
   int first_replacement;
   int reset_drop;
@@ -795,7 +795,7 @@ module status_engine_tb;
     check(repeats >= 3 * (128 - CHANNELS) && grants >= CHANNELS - 1, $sformatf("model saw %0d repeats and %0d grants", repeats, grants));
 
     // Let blocks arrive and take them off the counts, oldest first
-    // With a retirement time of 508 qtr cycles, later replacements join the
+    // With a retirement time of 521 qtr cycles, later replacements join the
     // newest generation.
     $display("status_engine_tb: arrivals with a long retirement time");
     arriving = 1'b1;
@@ -945,7 +945,7 @@ module status_engine_tb;
     compare_sent("out of the calendar");
 
     // Replace a fifth time while four generations run
-    // With LOOPMAX 2000, a generation runs 508 qtr cycles and a frame takes
+    // With LOOPMAX 2000, a generation runs 521 qtr cycles and a frame takes
     // about 33. Channel 16 is replaced at the second frame, channel 14 at the
     // fourth and channel 15 at the fifth, which joins the fourth's generation
     // and starts its time again.
