@@ -41,10 +41,7 @@ module status_sender #(
   logic                     cut;
   logic [RETIRE_WIDTH-1:0]  retire_cycles;
   logic [RETIRE_WIDTH-1:0]  generation_left [GENERATIONS];
-  logic [1:0]               generation_head;
-  logic [1:0]               generation_next;
-  logic                     generation_fresh;
-  logic [1:0]               generation_target;
+  logic                     generation_shift;
   logic [GENERATIONS-1:0]   generation_expire;
   logic [1:0]               dip;
   logic [1:0]               dip_next;
@@ -143,33 +140,35 @@ module status_sender #(
     end
   end
 
-  assign generation_next = generation_head + 2'd1;
-  assign generation_fresh = (generation_left[generation_next] == '0);
-  assign generation_target = generation_fresh ? generation_next : generation_head;
+  // Keep the generations in age order, the oldest first
+  // A replacement shifts them down once the oldest has been dropped, and
+  // otherwise joins the newest.
+  assign generation_shift = replace && (generation_left[0] == '0);
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       for (int k = 0; k < GENERATIONS; k++) begin
         generation_left[k] <= '0;
       end
-      generation_head <= '0;
     end else begin
-      for (int k = 0; k < GENERATIONS; k++) begin
-        if (replace && generation_target == 2'(k)) begin
-          generation_left[k] <= retire_cycles;
+      for (int k = 0; k < GENERATIONS - 1; k++) begin
+        if (generation_shift) begin
+          generation_left[k] <= (generation_left[k+1] != '0) ? generation_left[k+1] - 1'b1 : '0;
         end else if (generation_left[k] != '0) begin
           generation_left[k] <= generation_left[k] - 1'b1;
         end
       end
-      if (replace && generation_fresh) begin
-        generation_head <= generation_next;
+      if (replace) begin
+        generation_left[GENERATIONS-1] <= retire_cycles;
+      end else if (generation_left[GENERATIONS-1] != '0) begin
+        generation_left[GENERATIONS-1] <= generation_left[GENERATIONS-1] - 1'b1;
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < GENERATIONS; k++) begin
-      generation_expire[k] = (generation_left[k] == RETIRE_WIDTH'(1)) && !(replace && generation_target == 2'(k));
+      generation_expire[k] = (generation_left[k] == RETIRE_WIDTH'(1)) && !(replace && k == GENERATIONS - 1 && !generation_shift);
     end
   end
 
@@ -286,6 +285,7 @@ module status_sender #(
     logic                     decision_clk;
     logic [FREE_WIDTH-1:0]    row_replaced [GENERATIONS];
     logic [FREE_WIDTH-1:0]    row_replaced_after [GENERATIONS];
+    logic [FREE_WIDTH-1:0]    row_replaced_kept [GENERATIONS];
     logic [FREE_WIDTH-1:0]    row_replaced_next [GENERATIONS];
     logic [FREE_WIDTH-1:0]    row_standing;
     logic [FREE_WIDTH-1:0]    row_standing_after;
@@ -319,10 +319,10 @@ module status_sender #(
 
     always_comb begin
       row_taken = 1'b0;
-      for (int j = 1; j <= GENERATIONS; j++) begin
-        row_replaced_after[2'(generation_head + 2'(j))] = row_replaced[2'(generation_head + 2'(j))];
-        if (row_arrival && !row_taken && row_replaced[2'(generation_head + 2'(j))] != '0) begin
-          row_replaced_after[2'(generation_head + 2'(j))] = row_replaced[2'(generation_head + 2'(j))] - 1'b1;
+      for (int k = 0; k < GENERATIONS; k++) begin
+        row_replaced_after[k] = row_replaced[k];
+        if (row_arrival && !row_taken && row_replaced[k] != '0) begin
+          row_replaced_after[k] = row_replaced[k] - 1'b1;
           row_taken = 1'b1;
         end
       end
@@ -345,17 +345,19 @@ module status_sender #(
     always_comb begin
       row_dropped = '0;
       for (int k = 0; k < GENERATIONS; k++) begin
-        row_replaced_next[k] = generation_expire[k] ? '0 : row_replaced_after[k];
+        row_replaced_kept[k] = generation_expire[k] ? '0 : row_replaced_after[k];
         if (generation_expire[k]) begin
           row_dropped = row_dropped + row_replaced_after[k];
-        end
-        if (row_replace && generation_target == 2'(k)) begin
-          row_replaced_next[k] = row_replaced_next[k] + row_standing_after;
         end
       end
       if (cut) begin
         row_dropped = row_dropped + row_new_after;
       end
+      for (int k = 0; k < GENERATIONS - 1; k++) begin
+        row_replaced_next[k] = generation_shift ? row_replaced_kept[k+1] : row_replaced_kept[k];
+      end
+      row_replaced_next[GENERATIONS-1] = (generation_shift ? '0 : row_replaced_kept[GENERATIONS-1])
+                                         + (row_replace ? row_standing_after : '0);
     end
 
     always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
