@@ -166,9 +166,9 @@ rst_n the buffers are empty, every credit is zero and status sync is lost.
 The receive status rule counts one whole region as outstanding for every
 channel after rst_n, because the far end may still send blocks on grants
 from before the reset. The block therefore reports every channel SATISFIED
-until the first complete status frame after the reset and LOOPMAX + 32 lane
-cycles more have passed (about 500 lane cycles after lock at the reset
-LOOPMAX), unless those blocks arrive sooner.
+until the first complete status frame after the reset and a generation's
+time more have passed (about 500 lane cycles after lock at the reset
+values), unless those blocks arrive sooner.
 
 rst_n also returns LOOPMAX, MAXBURST, SYNC and both calendars to their reset
 values, while the far end keeps its own. With settings other than the reset
@@ -218,11 +218,14 @@ If LOOPMAX is too small, a region can overflow. The excess bursts are
 dropped, counted in RX_REGION_FULL, and their packets end with err.
 
 If LOOPMAX is larger than it needs to be, a grant that the far end never
-spends stays counted longer, for LOOPMAX + 32 lane cycles after the frame
-that replaced it. Grants that are spent are retired as their blocks arrive,
-so LOOPMAX sets only the floor of one channel's rate: one region per window
-of LOOPMAX + 32 lane cycles and two frames. The full link rate was measured
-with traffic on all 32 channels, and never comes from one.
+spends stays counted longer, for LOOPMAX + 4 x MaxBurst1 + 52 lane cycles
+after the frame that replaced it (340 at the reset values). Above a LOOPMAX
+of 444 (at MaxBurst1 = 8), frames of 132 lane cycles, which this block
+sends with its transmit side idle, keep four generations running, and
+unspent grants then stay counted longer still, which lowers the receive
+rate. Grants that are spent are retired as their blocks arrive. The full
+link rate was measured with traffic on all 32 channels, and never comes
+from one.
 
 Calendars
 ---------

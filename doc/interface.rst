@@ -389,10 +389,10 @@ The outstanding count is the sum of them all.
    what is left of the standing grant becomes a new generation of replaced
    grants, and the new grant becomes the standing grant. Channels that the
    frame did not decide keep their counts.
-6. A generation is dropped ceil((LOOPMAX + 32) / 4) clk_qtr cycles after the
-   replacement that made it. When all four generations still hold time at a
-   replacement, the newest takes the replaced grants and its time starts
-   again.
+6. A generation is dropped ceil((LOOPMAX + 52) / 4) + MaxBurst1 clk_qtr
+   cycles after the replacement that made it, 340 lane cycles at the reset
+   values. When all four generations still hold time at a replacement, the
+   newest takes the replaced grants and its time starts again.
 7. A byte of framing only that the block sends before a frame's last byte
    ends that frame, and the frame's new grants are dropped at once, because
    the far end never applies a frame without its last byte.
@@ -413,21 +413,31 @@ free is the channel's number of free receive blocks. A block arrives when its
 first word is written to the buffer, and it is free again once its last word
 has been read for the client RX port.
 
-The rule is safe because the far end applies a frame only after its last
-byte, and each frame replaces the credit of every channel that it carries.
-Until the frame's last byte reaches the far end, the far end can spend at
-most the standing grant, and from then on at most the new one. Blocks sent
-on a replaced credit left the far end before the replacing byte reached it,
-so they arrive within LOOPMAX of that byte leaving serdes_tx_symbols, and the
-32 lane cycles cover this block's own pipeline from the pins to the arrival
-count. Taking arrivals off the oldest count first is safe too, because the
-far end spends its credits in the order of their grants, so for every count
-the counts of newer grants always cover the blocks still to come on them.
+The rule relies on the far end handling status frames as this block's own
+transmit side does (section Transmit credits): it applies a frame only after
+its last byte, each frame replaces the credit of every channel that it
+carries, and a bad frame or a byte of framing only sets every credit to
+zero. Until the frame's last byte reaches the far end, the far end can spend
+at most the standing grant, and from then on at most the new one. If a byte
+of the frame was lost, the far end finds the frame bad at the next status
+byte, which leaves this block at most a burst of MaxBurst1 blocks, its
+control word and an alignment cycle after the last byte (4 x MaxBurst1 + 2
+lane cycles, or 18 in idle pairs). Blocks sent on a replaced credit
+therefore arrive within LOOPMAX of that next byte leaving serdes_tx_symbols.
+The time of a generation adds that wait, 4 x MaxBurst1 + 18 lane cycles,
+and 34 lane cycles for this block's own pipeline: 2 from the status marker
+to the pins, 4 to pass the handover to clk_qtr, 24 from the pins to the
+buffer's arrival count and 4 to sample it on clk_qtr. Taking arrivals off
+the oldest count first is safe too, because the far end spends its credits
+in the order of their grants, so for every count the counts of newer grants
+always cover the blocks still to come on them.
 
-A grant that the far end does not spend in full stops counting LOOPMAX + 32
-lane cycles after the frame that replaced it. A channel's counts therefore
-hold at most one unspent grant for longer than a frame, whatever the frame
-length.
+A grant that the far end does not spend in full stops counting a
+generation's time after the frame that replaced it, and later only when all
+four generations were still running at a later replacement. With frames at
+least 132 lane cycles apart that happens only when a generation's time is
+longer than four frames, above a LOOPMAX of 444 at MaxBurst1 = 8 (design
+review E66).
 
 MaxBurst1 and MaxBurst2 must satisfy 1 <= MaxBurst2 <= MaxBurst1 <=
 floor(512 / CHANNELS). With MaxBurst2 at 0 the block reports HUNGRY with no

@@ -138,8 +138,9 @@ kotka-spi4 interface document. A received status replaces the channel's
 transmit credit: STARVING gives MaxBurst1 blocks, HUNGRY gives MaxBurst2 and
 SATISFIED gives none. A grant that the far end never uses cannot be seen, so
 the loop needs a bound. LOOPMAX, a register in lane cycles, bounds the delay
-from a status byte leaving the block to the last block that it grants
-arriving, the far end's turnaround included.
+from the last byte of a status frame leaving the block to the last block
+that the far end sent on a credit that the frame replaced arriving, the far
+end's turnaround included.
 
 A channel's status is decided once per frame, at its first slot, and its
 later slots in the frame repeat it, because the far end keeps only the last
@@ -147,7 +148,7 @@ slot of a channel. A grant counts as outstanding until the blocks that it
 allows have arrived in the buffer. It is new until its frame's last byte has
 been sent, then it stands as the far end's credit until the next frame that
 decides the channel has been sent, and what is left of it then is dropped
-LOOPMAX + 32 lane cycles later. Each channel keeps its new grant, its
+LOOPMAX + 4 x MaxBurst1 + 52 lane cycles later. Each channel keeps its new grant, its
 standing grant and four generations of replaced grants, and arrivals come
 off the oldest count first. After reset the standing grant of every channel
 holds one whole region. The receive side reports STARVING or HUNGRY only
@@ -157,16 +158,23 @@ frame replaces the credits of the channels it carries, blocks sent on a
 replaced credit left the far end before the replacing byte reached it and
 arrive within LOOPMAX of that byte leaving. Taking arrived blocks off the
 count is what lets a drained channel be granted again in the next frame.
-The 32 cycles cover what lies on this side of the loop once the byte is on
-the line:
+The 4 x MaxBurst1 + 52 cycles cover what lies on this side of the loop once
+the last byte is on the line:
 
 =============================================  ==========================
-Part                                           lane cycles, estimate
+Part                                           lane cycles
 =============================================  ==========================
+next status byte, which shows a far end that   4 x MaxBurst1 + 2 (a burst,
+lost a byte of the frame that it is bad        its control word and an
+                                               alignment cycle), or 18 in
+                                               idle pairs
 status marker to serdes_tx_symbols             2
 handover from tx_word to clk_qtr               up to 4
-pins to fill count (see Receive latency)       18
-total                                          about 24, of 32
+pins to the buffer's arrival count             up to 24 (the receive
+                                               latency, 12 clk_half
+                                               cycles)
+arrival count to clk_qtr                       up to 4
+total                                          4 x MaxBurst1 + 52 at most
 =============================================  ==========================
 
 The message model checks that no region overflows while the loop stays within
@@ -199,10 +207,10 @@ grant's credit when its next one is decided, so the bound of 17 channels
 that 177 Mb/s suggests does not hold (see Rate by loaded channels). The rate
 figures hold at CHANNELS = 32 only.
 
-A grant that the far end never uses is retired LOOPMAX + 32 lane cycles
-after the frame that replaced it, so one channel's grants are all retired at
-most two frames and that time after they were made. One region per window of
-LOOPMAX + 32 lane cycles and two frames is the floor of one channel's rate.
+A grant that the far end never uses is retired a generation's time after the
+frame that replaced it, 340 lane cycles at the reset values, so one
+channel's grants are all retired at most two frames and that time after
+they were made.
 
 Rate by loaded channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +307,7 @@ payload pair for 31 lane cycles, tx_word therefore holds a frame byte of an
 idle pair until a marker has been received from the far end since the last
 status byte, or 17 lane cycles after that byte. A frame then lasts about
 one round of the far end's bursts, as with both directions loaded, and never
-longer than at full load, so LOOPMAX still covers the loop. Framing only,
+longer than at full load. Framing only,
 the markers of payload pairs and the idle pairs of a shorter pause are not
 held back.
 
