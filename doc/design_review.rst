@@ -1190,3 +1190,101 @@ E45 and the streams around it, and from the change that writes a close alone.
      - None: the limit is met with no margin. The plan's Receive latency
        section gives the case.
      - test=latency
+
+Review of the replacement rule
+------------------------------
+
+The receive status rule that retires a replaced grant a fixed time after
+the frame that replaced it (E22) had an independent review of the plan's
+Flow control and Status framing sections. The reviewer modelled the rule
+in small simulations of its own, which are not in the tree, with an
+idealized far end. The rows give the reviewer's failing cases, and the
+figures of the last column come from the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E63
+     - A status frame loses its first byte. A far end that ignores bytes
+       outside a frame keeps the credit of the frame before until a later
+       frame applies, while the block retires that grant a generation's
+       time after the lost frame's last byte. With 561-cycle frames and the
+       client stalled, a region then fills to 24 blocks of 16.
+     - serious
+     - Fixed in the documents. The rule now states what it asks of the far
+       end: a bad frame sets every credit to zero, as this block's own
+       status receiver does, and a byte after a frame that is no frame
+       start fails a frame at once (interface document, Transmit credits).
+     - test=dip2 (+lost_byte_frames), status rule checker
+   * - E64
+     - A status frame loses a middle or its last byte. The far end finds
+       the frame bad only at the next status byte, up to 18 lane cycles
+       later in the reviewer's case and a whole burst of MaxBurst1 blocks
+       in general, and the 32 lane cycles first planned for this side of
+       the loop left 8 to spare. A region reached 17 blocks of 16.
+     - serious
+     - Fixed. A generation's time includes the wait for the next status
+       byte: ceil((LOOPMAX + 52) / 4) + MaxBurst1 clk_qtr cycles, 340 lane
+       cycles at the reset values.
+     - status engine unit test (generation times), test=credit
+   * - E65
+     - The reviewer's model with an idealized far end gave first windows
+       under 2,900 Mb/s at most of 40 start times once the far end starts
+       its load, because frames of 132 lane cycles grant each channel only
+       every second or third frame while its standing grant and two
+       generations still count.
+     - serious
+     - Not seen in the testbench, whose far end and frames differ from the
+       model. The figures of the testbench are in run 49.
+     - scripts/start_times.py on the five workloads; run 49
+   * - E66
+     - With LOOPMAX above 444 (at MaxBurst1 = 8) and frames of 132 lane
+       cycles, all four generations still run at every replacement, so the
+       newest keeps taking replaced grants and restarting. In the model,
+       with the first planned time of LOOPMAX + 32, grants retired up to
+       764 lane cycles after their replacement at LOOPMAX 600 instead of
+       632, and the rate fell to 2,785 to 2,907 Mb/s at LOOPMAX 800 to
+       1,000.
+     - minor
+     - None. The merge is safe, and the interface document and integration
+       notes state when it happens and that a large LOOPMAX lowers the rate.
+     - status engine unit test (fifth replacement)
+   * - E67
+     - The plan defined LOOPMAX twice, the first time from a status byte to
+       the last block that it grants, which includes up to two frames.
+     - minor
+     - Fixed. The plan, interface document and integration notes define it
+       once, from a frame's last byte to the last block sent on a credit
+       that the frame replaced.
+     - documents
+   * - E68
+     - The plan's budget of 32 lane cycles for this side of the loop took
+       18 from pins to fill count, which the receive latency table does not
+       give, and did not say from which event the time runs.
+     - minor
+     - Fixed. The time runs from the clk_qtr edge after the last byte goes
+       into its status marker, and the plan's table takes the receive
+       latency, 24 lane cycles, for pins to arrival count.
+     - status engine unit test
+   * - E69
+     - rst_n returns LOOPMAX to 256. With a longer loop, a reset of this
+       block alone lets the far end's blocks on old credits arrive after
+       their generation is dropped.
+     - minor
+     - None. The integration notes already ask for the far end's
+       tx_enable to be cleared before this block is reset alone with
+       settings other than the reset values (E10).
+     - integration notes, Resets
+   * - E70
+     - Calendars rewritten on the two ends one frame apart carry a status
+       into another channel's region.
+     - minor
+     - Not new with this rule (E10). Rewrite calendars with the far end's
+       tx_enable at 0.
+     - integration notes, Resets
