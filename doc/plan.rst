@@ -210,7 +210,13 @@ figures hold at CHANNELS = 32 only.
 A grant that the far end never uses is retired a generation's time after the
 frame that replaced it, 340 lane cycles at the reset values, so one
 channel's grants are all retired at most two frames and that time after
-they were made.
+they were made. A loaded channel that is granted nothing for that long and
+one more frame is then STARVING, which is the floor of one channel's rate.
+Blocks of a channel arrive as the far end spends its standing grant, and
+they come off the oldest generation first, so a standing grant that the far
+end has spent still counts when the next frame replaces it. A far end that
+spends each credit at once then sees the channel STARVING about every
+second frame, and one channel alone receives about 300 Mb/s (run 49).
 
 Rate by loaded channels
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2825,15 +2825,17 @@ module kotka_spi4_tb;
     cycles = window_end_cycle - window_start_cycle;
     measured = mbps(window_rx_bytes, cycles);
     ceiling_bytes = 16 * credits.maxburst1 * frames;
-    // A grant counts until the end of the frame after the one that made it and a window more
-    floor_bytes = 16 * BLOCKS * (cycles / (status_rule.window + 2 * (cycles + lead) / (frames > 0 ? frames : 1)));
+    // A grant counts at most two frames and a generation's time after its decision, so a channel that is
+    // granted nothing for that long and one more frame is then STARVING
+    floor_bytes = 16 * credits.maxburst1 * (cycles / (status_rule.window + 4 * status_rule.maxburst1
+                                                     + 3 * (cycles + lead) / (frames > 0 ? frames : 1)));
     $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s, %0d frames of %0d lane cycles on average",
              window_rx_bytes, cycles, measured, frames, (cycles + lead) / (frames > 0 ? frames : 1));
-    $display("one MaxBurst1 grant a frame allows %0d bytes, one region a window and two frames guarantees %0d bytes",
+    $display("one MaxBurst1 grant a frame allows %0d bytes, one MaxBurst1 grant a generation and three frames guarantees %0d bytes",
              ceiling_bytes, floor_bytes);
     $display("FIGURE one_channel_mbps %0d", int'(measured));
     if (window_rx_bytes > ceiling_bytes) bench_error("one channel received more than one MaxBurst1 grant a frame");
-    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one region a window and two frames");
+    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one MaxBurst1 grant a generation and three frames");
     drain(20000);
     $display("most blocks of channel 9 in flight or held: %0d, the region holds %0d", most_in_flight[9], BLOCKS);
     if (most_in_flight[9] > BLOCKS + status_rule.held_blocks)
