@@ -1138,7 +1138,7 @@ module kotka_spi4_tb;
         credits.maxburst1 = data[3:0];
         credits.maxburst2 = data[7:4];
       end
-      REG_LOOPMAX: status_rule.window = data[11:0] + 96;
+      REG_LOOPMAX: status_rule.window = data[11:0] + 52;
       default: begin
         if (address >= REG_RX_CALENDAR && address < REG_RX_CALENDAR + SLOTS)
           status_rule.rx_calendar[address - REG_RX_CALENDAR] = data[7:0];
@@ -1588,7 +1588,7 @@ module kotka_spi4_tb;
   // The flow-control checkers start from the reset values of the registers
   task automatic expect_flow_defaults();
     reg_expect(REG_MAXBURST, 32'h48);
-    reg_expect(REG_LOOPMAX, 32'h600);
+    reg_expect(REG_LOOPMAX, 32'h100);
     reg_expect(REG_SYNC, 32'h424);
   endtask
 
@@ -2117,7 +2117,7 @@ module kotka_spi4_tb;
   function automatic void restore_flow_models();
     status_rule.maxburst1 = 8;
     status_rule.maxburst2 = 4;
-    status_rule.window = 1536 + 96;
+    status_rule.window = 256 + 52;
     credits.maxburst1 = 8;
     credits.maxburst2 = 4;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -2140,10 +2140,16 @@ module kotka_spi4_tb;
     tx_spread = 1;
     restore_flow_models();
     start_loopback();
-    for (int channel = 1; channel < 16; channel += 4) configure(REG_TX_CALENDAR + channel - 1, channel, 0);
     foreach (unrouted[index])
       for (int slot = unrouted[index]; slot < SLOTS; slot += CHANNELS) slots.push_back(slot);
-    foreach (slots[index]) configure(REG_TX_CALENDAR + slots[index], 255, index == slots.size() - 1);
+
+    // Report the channels that lose their TX slots SATISFIED until they have lost them, because a channel
+    // without a slot keeps the credit of its last refresh
+    foreach (slots[index]) configure(REG_RX_CALENDAR + slots[index], 255, 0);
+    lane_cycles(3 * 17 * FRAME_BYTES);
+    for (int channel = 1; channel < 16; channel += 4) configure(REG_TX_CALENDAR + channel - 1, channel, 0);
+    foreach (slots[index]) configure(REG_TX_CALENDAR + slots[index], 255, 0);
+    foreach (slots[index]) configure(REG_RX_CALENDAR + slots[index], slots[index] % CHANNELS, index == slots.size() - 1);
 
     // A waiting channel may need three grants for its packet, each up to a window and two frames away
     tx_board.frame_limit = 3 * (status_rule.window / (4 * FRAME_BYTES) + 2);
@@ -2392,6 +2398,9 @@ module kotka_spi4_tb;
   endtask
 
   // Review finding R5: an idle channel takes a full credit, and a region overflows beyond LOOPMAX
+  // LOOPMAX covers the line of 150 lane cycles each way, the far end's turnaround and its longest burst.
+  localparam int CREDIT_LOOPMAX = 512;
+
   task automatic run_credit();
     longint offered;
     longint full_credit = -1;
@@ -2401,6 +2410,7 @@ module kotka_spi4_tb;
     // A long line makes the loop several frames long, so that grants pile up once LOOPMAX is too short
     line_delay = 150;
     start_loopback();
+    configure(REG_LOOPMAX, CREDIT_LOOPMAX);
     feed_channels_first = 0;
     feed_channels_count = 8;
     feed_min = 64;
@@ -2441,7 +2451,7 @@ module kotka_spi4_tb;
     // The status rule is left unchecked here, because the bench cannot tell which blocks the full region dropped.
     // A channel may keep the window of its last grant under the old LOOPMAX, so the hold-off waits out that window.
     configure(REG_LOOPMAX, 0, 0);
-    lane_cycles(1536 + 96 + 600);
+    lane_cycles(CREDIT_LOOPMAX + 52 + 600);
     rx_board.lossy[21] = 1;
     rx_ready_setting = 0;
     for (int packet = 0; packet < 3; packet++) tx_queue_packet(21, 160);
@@ -2707,15 +2717,16 @@ module kotka_spi4_tb;
 
   // Design review D3: after rst_n, blocks that the far end was granted before the reset still
   // arrive. Channel 2 receives a whole region of them, channel 6 twelve blocks and channel 9
-  // eight, spread over the first 900 cycles after lock while the client holds off, and channels
-  // 2, 6, 9 and 12 have data waiting for new grants. Every channel must stay SATISFIED until the
-  // reset count is dropped or its blocks have come, and no region may overflow.
+  // eight, spread over the first 360 cycles, within LOOPMAX of the first frame's last byte, while
+  // the client holds off, and channels 2, 6, 9 and 12 have data waiting for new grants. Every
+  // channel must stay SATISFIED until the reset count is dropped or its blocks have come, and no
+  // region may overflow.
   localparam int RESET_COUNT_HOLD = 2600;
   int pre_reset_blocks = BLOCKS;
 
   task automatic run_reset_count();
     int channels[3] = '{2, 6, 9};
-    int cycles[9] = '{50, 100, 150, 300, 350, 400, 600, 650, 900};
+    int cycles[9] = '{30, 60, 90, 150, 180, 210, 270, 300, 340};
     int owners[9] = '{2, 6, 9, 2, 6, 9, 2, 6, 2};
     bit [31:0] full;
     longint released;
@@ -2750,7 +2761,7 @@ module kotka_spi4_tb;
       far_plan_blocks.push_back(4);
     end
     if (pre_reset_blocks > BLOCKS) begin
-      far_plan_cycle.push_back(950);
+      far_plan_cycle.push_back(360);
       far_plan_channel.push_back(2);
       far_plan_blocks.push_back(pre_reset_blocks - BLOCKS);
     end
@@ -2814,14 +2825,17 @@ module kotka_spi4_tb;
     cycles = window_end_cycle - window_start_cycle;
     measured = mbps(window_rx_bytes, cycles);
     ceiling_bytes = 16 * credits.maxburst1 * frames;
-    floor_bytes = 16 * BLOCKS * (cycles / status_rule.window);
+    // A grant counts at most two frames and a generation's time after its decision, so a channel that is
+    // granted nothing for that long and one more frame is then STARVING
+    floor_bytes = 16 * credits.maxburst1 * (cycles / (status_rule.window + 4 * status_rule.maxburst1
+                                                     + 3 * (cycles + lead) / (frames > 0 ? frames : 1)));
     $display("one channel: %0d bytes in %0d lane cycles, %.1f Mb/s, %0d frames of %0d lane cycles on average",
              window_rx_bytes, cycles, measured, frames, (cycles + lead) / (frames > 0 ? frames : 1));
-    $display("one MaxBurst1 grant a frame allows %0d bytes, one region a window guarantees %0d bytes",
+    $display("one MaxBurst1 grant a frame allows %0d bytes, one MaxBurst1 grant a generation and three frames guarantees %0d bytes",
              ceiling_bytes, floor_bytes);
     $display("FIGURE one_channel_mbps %0d", int'(measured));
     if (window_rx_bytes > ceiling_bytes) bench_error("one channel received more than one MaxBurst1 grant a frame");
-    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one region a window");
+    if (window_rx_bytes < floor_bytes) bench_error("one channel received less than one MaxBurst1 grant a generation and three frames");
     drain(20000);
     $display("most blocks of channel 9 in flight or held: %0d, the region holds %0d", most_in_flight[9], BLOCKS);
     if (most_in_flight[9] > BLOCKS + status_rule.held_blocks)
@@ -2903,7 +2917,7 @@ module kotka_spi4_tb;
         reg_write(REG_LOOPMAX, 32'h123, 2'b01);
       end
     join
-    status_rule.window = 1536 + 96;
+    status_rule.window = 256 + 52;
     credits.tx_calendar[CHANNELS + 5] = 5;
     wait_link();
     rx_mute_cycles = 0;
@@ -2911,7 +2925,7 @@ module kotka_spi4_tb;
     framing_watch = 0;
     expect_no_framing = 1;
     reg_expect(REG_ID, 32'h4B530000 | CHANNELS);
-    reg_expect(REG_LOOPMAX, 32'h600);
+    reg_expect(REG_LOOPMAX, 32'h100);
     reg_expect(REG_MAXBURST, 32'h48);
     reg_expect(REG_SYNC, 32'h424);
     reg_expect(REG_CONTROL, 32'h1);
@@ -3723,7 +3737,7 @@ module kotka_spi4_tb;
   initial begin
     int value;
     if ($value$plusargs("rule_reset_blocks=%d", value)) status_rule.reset_blocks = value;
-    if ($value$plusargs("rule_kept_periods=%d", value)) status_rule.kept_periods = value;
+    if ($value$plusargs("rule_replace_cycles=%d", value)) status_rule.replace_cycles = value;
     if ($value$plusargs("rule_region_blocks=%d", value)) status_rule.region_blocks = value;
     if ($value$plusargs("rule_take_off_cycles=%d", value)) status_rule.take_off_delay = value;
     if ($value$plusargs("space_region_blocks=%d", value)) space_region = value;
