@@ -58,6 +58,7 @@ ifeq ($(CLOCK_STRUCTURE),trunk)
 export ECO_SRAM_CLOCK_PINS =
 export ECO_SRAM_CLOCK_LEAD = 0.45
 export ECO_SRAM_CLOCK_STEP = 0.20
+export ECO_LEAF_LEAD = 0.60
 else
 export ECO_SRAM_CLOCK_LEAD =
 export ECO_SRAM_CLOCK_PINS = clk0 clk1

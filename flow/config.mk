@@ -166,6 +166,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
 # ECO on the routed design
 export ECO_SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export ECO_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_2
 export ECO_EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_SCAN_IN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 # A scan input net longer than this, in um, gets a buffer halfway

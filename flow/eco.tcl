@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffers of about ECO_SRAM_CLOCK_STEP each.
 set block [ord::get_db_block]
 set early_pins {}
+set early_leaves {}
 if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
@@ -39,6 +40,33 @@ if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
       puts [format "ECO: %s/%s at %.3f ns, latest clk_half register %.3f ns" [$inst getName] $pin_name $arrival $latest]
       if {$early > 0} {
         lappend early_pins [list $inst $pin_name [expr {int($early / $::env(ECO_SRAM_CLOCK_STEP)) + 1}]]
+      }
+    }
+  }
+
+  # Find the clock leaves that extract early
+  # The leaves of the south row's tap ended 0.5 ns ahead of the band's
+  # clk_half registers at ss in run 50, since their placement estimates ran
+  # later than the routed wiring, and took the clk_half skew over its limit.
+  # Each leaf of a divided clock whose registers all lie more than
+  # ECO_LEAF_LEAD ahead of the clock's latest register gets a buffer ahead
+  # of its driver.
+  foreach clock {clk_half clk_qtr} {
+    set clock_latest 0.0
+    set leaf_latest [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) >= 1e6} continue
+      set clock_latest [expr {max($clock_latest, $arrival)}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $arrival} {
+        dict set leaf_latest $net $arrival
+      }
+    }
+    dict for {net arrival} $leaf_latest {
+      if {$arrival < $clock_latest - $::env(ECO_LEAF_LEAD)} {
+        puts [format "ECO: %s leaf %s at %.3f ns, latest register %.3f ns" $clock $net $arrival $clock_latest]
+        lappend early_leaves $net
       }
     }
   }
@@ -66,6 +94,41 @@ foreach entry $early_pins {
   }
 }
 puts "ECO: $added $::env(ECO_SRAM_CLOCK_BUFFER) before [llength $early_pins] early SRAM clock pins"
+
+# Delay the early clock leaves
+# Only a leaf driven by a buffer or an inverter, with one input, is moved.
+set moved 0
+foreach net_name $early_leaves {
+  set net [$block findNet $net_name]
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+  }
+  if {[llength $inputs] != 1} continue
+  set pin_name [[[lindex $inputs 0] getMTerm] getName]
+  set upstream [[lindex $inputs 0] getNet]
+  lappend touched [$upstream getName]
+
+  # Release the balanced tree's hold on the leaf for the edit alone
+  unset_dont_touch [get_cells [$inst getName]]
+  unset_dont_touch [get_nets [$upstream getName]]
+  insert_buffer -buffer_cell $::env(ECO_LEAF_BUFFER) \
+    -load_pins [get_pins [$inst getName]/$pin_name] \
+    -buffer_name eco_clock_leaf -net_name eco_clock_leaf
+  set leaf_input [[$inst findITerm $pin_name] getNet]
+  $leaf_input setSigType CLOCK
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [$upstream getName]]
+  lappend touched [$leaf_input getName]
+  incr moved
+}
+puts "ECO: $moved $::env(ECO_LEAF_BUFFER) before [llength $early_leaves] early clock leaves"
 
 # Delay the SRAM clock pins
 # The tree hangs the SRAM clock pins on the clk_half register tree, where
