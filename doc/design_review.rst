@@ -433,10 +433,13 @@ model's, not the design's.
        never arrive (found by the reference model's self-test).
      - minor
      - Open. Taking arrivals off the newest count first lets a region
-       overflow (pipeline model, newest-first variant). The unspent part
-       leaves the counts once the channel's arrivals fall behind its grants
-       for a period. The workload run shows no loss from it (run 32).
-     - reference model self-test
+       overflow (pipeline model, newest-first variant). With the
+       replacement rule of E22 the unspent part moves into each new
+       generation and is renewed every two frames while the far end keeps
+       spending. One channel alone then receives 308 Mb/s instead of about
+       600 at some start times, and 1 or 4 loaded channels the low ends of
+       the plan's table, while 32 channels lose no measurable rate (run 49).
+     - reference model self-test; test=one_channel (floor)
    * - E20
      - 700 idle pairs in a row whose control words fail DIP-4 made the
        block count 347 SPACING_ERRORS, although the interface document
@@ -627,32 +630,22 @@ column at seeds 1 to 3 with the RTL of commit e37056b.
        states the 2,900 Mb/s goal for each direction whatever the other
        carries.
      - serious
-     - Open. Run 42 paced every frame byte, those of payload pairs too, to
-       the far end's markers or a due time of 17 lane cycles in three
-       variants. The best raised the part-load rates to 2,885 to 2,910 Mb/s
-       at seeds 1 to 5 but left runs under 2,900, and each variant lowered
-       the one-sided rate or the two-sided transmit rate below 2,900, so none
-       is in release 2.0. The replaced grants stay counted for up to five
-       quarter windows, and the far end's idle pairs release status bytes
-       early, which shortens frames again. Run 45 retired each replaced
-       grant a fixed time after the frame that replaced it. 128 lane cycles
-       met the goal at every load and start time but overflowed the credit
-       run's region with its line of 150 lane cycles. One quarter window,
-       which follows LOOPMAX, passed the credit run and missed the goal at
-       3 of 200 first windows by at most 9 Mb/s. The rule, its checker,
-       models and unit test were not brought to it. Over 40 start times the
-       part-load runs receive 2,768 to 2,890 Mb/s. Before the trials, sending 16-byte
-       packets back to back at 2,486 Mb/s, the block receives 2,854 Mb/s
-       at seed 1 (2,834 to 2,854), with frames 165 lane cycles apart and 1,051 of 3,064
-       granted blocks replaced unspent. Sending a 64-byte packet every 18
-       to 40 lane cycles (1,714 Mb/s), it receives 2,843 Mb/s (2,840 to
-       2,860), with frames 163 lane cycles apart and 1,027 of 3,268 blocks
-       replaced unspent. The one-sided run replaces 563 of 2,948. The
-       scheduler starts a burst with the first complete block, so the
-       64-byte packets left as one-block bursts, and 64-byte bursts with
-       short pauses were not made.
-     - test=workload_short_tx, test=workload_spaced_tx (both fail, listed
-       misses); runs 42 and 45
+     - Fixed. The receive status rule counts a grant in full until the
+       frame that replaces it has been sent, and retires what is left of it
+       a generation's time later, ceil((LOOPMAX + 52) / 4) + MaxBurst1
+       clk_qtr cycles, where LOOPMAX is now the loop from a frame's last
+       byte and resets to 256. Before, every grant stayed counted four to
+       five quarter windows of LOOPMAX + 96 after its decision, so that a
+       grant replaced unspent by frames 165 lane cycles apart held its
+       channel at SATISFIED. Over 40 start times the part-load runs now
+       receive 2,912 to 2,918 and 2,913 to 2,917 Mb/s over the first window
+       and 2,909 to 2,916 over the two windows after it, against 2,768 to
+       2,890 before (run 49). Runs 42 and 45 tried status pacing and fixed
+       retirement times first. Cost: 2,758 more synthesized cells and 199
+       more flops (four generations, a new and a standing count a channel
+       in place of five period counts).
+     - test=workload_short_tx, test=workload_spaced_tx; runs 42, 45 and
+       49
    * - E23
      - With this block's transmit side idle, a channel is granted at most
        MaxBurst1 blocks (128 bytes) a frame, and frames now last 561 lane
@@ -1124,9 +1117,13 @@ descriptors modelled. Those simulations are not in the tree.
        far end is idle before its load are not spent and stay counted for up
        to five periods, which holds the first window back.
      - serious
-     - Open. Retiring replaced grants a fixed time after the replacing
-       frame removed most of the dip in the trials of run 45 (E22).
-     - scripts/start_times.py with ``+load_start_cycles``; run 45
+     - Mostly fixed by the replacement rule of E22. Over 40 start times the
+       workload now sends 2,890 to 2,906 Mb/s (1 under) and receives 2,901
+       to 2,915, the one-sided workload receives 2,898 to 2,916 (1 under)
+       and the full transmit load run 2,892 to 2,917 (3 under) over the
+       first window, and every run 2,909 Mb/s or more over the two windows
+       after it (run 49). The first-window misses stay open.
+     - scripts/start_times.py with ``+load_start_cycles``; runs 45 and 49
    * - E61
      - The testbench's credit checker takes a TX calendar write when the
        register write returns, while the block may apply a frame on either

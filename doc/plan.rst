@@ -213,10 +213,11 @@ channel's grants are all retired at most two frames and that time after
 they were made. A loaded channel that is granted nothing for that long and
 one more frame is then STARVING, which is the floor of one channel's rate.
 Blocks of a channel arrive as the far end spends its standing grant, and
-they come off the oldest generation first, so a standing grant that the far
-end has spent still counts when the next frame replaces it. A far end that
-spends each credit at once then sees the channel STARVING about every
-second frame, and one channel alone receives about 300 Mb/s (run 49).
+they come off the oldest generation first, so after one unspent grant a
+standing grant that the far end has spent still counts when the next frame
+replaces it. The channel is then STARVING about every second frame, and one
+channel alone receives about 300 Mb/s instead of about 600 at some start
+times (design review E19, run 49).
 
 Rate by loaded channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,57 +230,39 @@ channels, once with this block's transmit side idle (the one-sided workload)
 and once with it sending nearly all 64-byte bursts on all 32 channels at
 2,914 Mb/s (the full transmit load run). Each rate is taken over the
 workload's window of 9,720 lane cycles, and the window's last four fifths
-are given as well, because the first fifth can be far below the rest. The
-rate depends on when the load starts, so each row gives the least and the
-most over 40 start times, 0 to 1,443 lane cycles after link up in steps of
-37, measured on release 2.0's RTL with the testbench of commit e208d20
-(run 45). You can repeat them with ``scripts/start_times.py`` and
-``+load_channels=N``.
+are given as well. The rate depends on when the load starts, so each row
+gives the least and the most over 40 start times, 0 to 1,443 lane cycles
+after link up in steps of 37 (run 49). You can repeat them with
+``scripts/start_times.py`` and ``+load_channels=N``.
 
 ========  =========  ==============  ================  ==============
 Channels  This side  Mb/s            Last four fifths  Mb/s a channel
 ========  =========  ==============  ================  ==============
-1         idle       337 to 628      301 to 662        337 to 628
-4         idle       623 to 1,700    604 to 1,742      156 to 425
-32        idle       2,639 to 2,908  2,378 to 2,925    82 to 91
-1         full load  112 to 183      100 to 205        112 to 183
-4         full load  472 to 706      456 to 808        118 to 177
-32        full load  2,764 to 2,916  2,780 to 2,925    86 to 91
+1         idle       333 to 628      301 to 664        333 to 628
+4         idle       1,054 to 1,700  1,016 to 1,736    264 to 425
+32        idle       2,898 to 2,916  2,897 to 2,922    91
+1         full load  172 to 183      148 to 205        172 to 183
+4         full load  624 to 705      528 to 815        156 to 176
+32        full load  2,892 to 2,917  2,889 to 2,924    90 to 91
 ========  =========  ==============  ================  ==============
 
-The lowest figures with this side idle come at start times 111 to 222, and
-those of one or four channels at full load at start time 0. Elsewhere one
-channel alone receives 617 to 628 Mb/s idle and 172 to 183 at full load,
-and four channels 1,668 to 1,700 and 654 to 706.
-
 With this block's transmit side idle, the far end's idle pairs release the
-held status bytes, so a frame lasts 157 lane cycles with one channel loaded
-and 234 with four. A loaded channel is then granted MaxBurst1 blocks in
-nearly every frame, and one channel alone receives about 630 Mb/s, well
-above the 177 Mb/s of frames at full load.
+held status bytes, so frames are short with one or four channels loaded, and
+a loaded channel is granted MaxBurst1 blocks in most frames. With this block
+sending at full load, frames last about 550 lane cycles, and one channel
+then receives at most 183 Mb/s, about the 8 blocks that a frame can grant.
 
-With this block sending at full load, frames last about 550 lane cycles,
-and one channel then receives at most 183 Mb/s, about the 8 blocks that a
-frame can grant.
-
-While this block sends at part load, the receive rate stays below the goal
-at every start time: 2,793 to 2,863 Mb/s with 16-byte bursts back to back
-and 2,768 to 2,890 Mb/s with a 64-byte packet every 18 to 40 lane cycles,
-and 2,776 to 2,862 over the two windows that follow (design review E22,
-open).
-
-With all 32 channels loaded, the block does not sustain the 2,900 Mb/s goal
-at every start time with any transmit load. Over the two windows that
-follow the first, it receives 2,900 to 2,912 Mb/s with its transmit side
-idle and 2,882 to 2,914 at full load, 9 start times of 40 under the goal.
-Over the first window the full transmit load run receives 2,764 to 2,916
-Mb/s, 35 start times under the goal, and the one-sided workload 2,639 to
-2,908, mostly 2,898 or 2,899. The grants that the frames make while the far
-end is idle before its load are not spent, and they stay counted for up to
-five periods, which holds the first window back (run 45). The workload
-run, in which the block is its own far end, sends 2,813 to 2,907 Mb/s and
-receives 2,820 to 2,916, under the goal at 4 start times of 40 (design
-review E60).
+With all 32 channels loaded, the block sustains the 2,900 Mb/s goal over the
+two windows that follow the first at every start time and every transmit
+load: 2,913 to 2,914 Mb/s with its transmit side idle, 2,912 to 2,916 while
+it sends 16-byte bursts back to back, 2,909 to 2,916 while it sends a 64-byte
+packet every 18 to 40 lane cycles and 2,910 to 2,914 at full transmit load.
+Over the first window, which starts 2,000 lane cycles after the load, the
+part-load runs receive 2,912 to 2,918 and 2,913 to 2,917 Mb/s, the one-sided
+workload 2,898 to 2,916 (1 start time of 40 under the goal) and the full
+transmit load run 2,892 to 2,917 (3 under). The workload run, in which the
+block is its own far end, sends 2,890 to 2,906 Mb/s (1 under) and receives
+2,901 to 2,915 (design review E60, E65).
 
 Scheduler
 ~~~~~~~~~

@@ -508,3 +508,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 990,182
      - 48-release-2.0-signoff.rst
+   * - 49
+     - 1f93576 (RTL and testbench), cfa91f8
+     - receive status rule that retires a replaced grant a generation's time after the frame that replaced it: over 40 load start times the part-load runs receive 2,912 to 2,918 and 2,913 to 2,917 Mb/s (2,768 to 2,890 before), every run 2,909 or more over the two later windows; first windows under 2,900 at 1 (one-sided), 3 (full transmit load) and 1 (workload sent) start times; one channel 308 Mb/s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49-receive-rate-replacement.rst
