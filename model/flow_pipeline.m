@@ -1,116 +1,58 @@
--- kotka-spi4 flow control, cycle-level pipeline model (Murphi, checked with rumur).
---
--- One rule, "clock", is one clock cycle of both blocks; its ruleset
--- parameters are the inputs of that cycle (client reads, the link delivering
--- a block, B's scheduler choice, a corrupted frame).  All state is held in
--- the tables of the design: B's credit table, A's five period counts and
--- pending arrivals per channel, the period counter, A's decisions of the frame,
--- A's fill table, the status byte register, B's status slot buffer, the
--- B->A data path (B's transmit queue and the link, one block per cycle) and
--- A's pin->buffer pipeline registers.  A second rule resets A.  See the guide
--- Flow-control models.
---
--- Cycle x, in this order, all reading the registers as of the start of x:
---   B's status receiver takes the byte A formed in cycle x-1; on the DIP byte
---     it refreshes the credit of every slot in slot order (good frame) or
---     zeroes all credits (bad frame);
---   A forms the status byte of cycle x; at a channel's first slot in the
---     frame it decides on the fill and the counts as of the start of x
---     (blocks in the pipeline are not counted, and a block written in x-1 is
---     counted both in the fill and in the counts); a later slot of the
---     channel repeats that status;
---   every channel with an arrival not yet taken off takes one block off its
---     oldest count that is not 0 (an arrival that finds every count at 0 is
---     dropped), so a block written in x-1 comes off in x;
---   if x is the last cycle of a period, every channel then drops its oldest
---     count and starts a new one; the grant of a decision in x goes to the
---     new count; without RTLORDER the decision of that cycle comes after the
---     take-off and the drop and sees the four remaining counts;
---   B's scheduler reads the credit as of the start of x, sends a burst of n
---     blocks and debits n; a refresh of the same channel in x wins;
---   the link delivers at most one block to A's pins; A's pipeline shifts;
---     the block leaving its last stage is written to the region (fill + 1,
---     arrived + 1);
---   the client may read one block per channel (fill - 1, seen from x+1).
---
--- Ages are "cycles since": at cycle x a stored age is x - event cycle.
---
--- Switches (the make target generates variants by rewriting these lines):
---   RTLORDER   1: in the last cycle of a period the decision sees all five
---                 counts as of the start of the cycle, and its grant goes to
---                 the new count (the RTL).
---   GRANT_FIRST 1: in the last cycle of a period the grant goes to the old
---                 newest count, which then shifts with it.           must fail
---   DROP_EARLY 1: four counts, so the oldest is dropped one period early.
---                                                                  must fail
---   NEWEST_FIRST 1: arrivals are taken off the newest count first.  must fail
---   NORESET    1: all counts are 0 after reset.                     must fail
---   DROP_FIRST 1: at a period end the oldest count is dropped before the
---                 cycle's take-off.                                 must fail
---   DEBIT_WINS 1: a same-cycle debit overwrites the refresh.         must fail
---   CLAIM      1: claim committed, accounting and reservation in a variant
---                 too; 2: claim committed alone; 3: claim the lag alone.
---   LIVE       0: leave out the liveness properties (safety alone).
---   CALDUP     1: both slots name channel 0.
---   PERSLOT    1: every slot is evaluated (no per-frame decision).
---   LASTSLOT   1: the loop bound is measured from the channel's last slot
---                 in the frame, not from the slot that decided it.
---   SINCEGRANT 1: an arrival stays pending after its take-off and is
---                 cleared only by a grant, so it comes off every cycle.
---   ARR_BYPASS 1: the evaluation also takes off a block written in the same
---                 cycle, while free is as of the start of the cycle.
+-- Flow control, cycle model
 
 const
-  RTLORDER    : 0;
-  GRANT_FIRST : 0;
-  DROP_EARLY  : 0;
-  NEWEST_FIRST : 0;
-  NORESET     : 0;
-  DROP_FIRST  : 0;
-  DEBIT_WINS  : 0;
-  CLAIM       : 0;
-  LIVE        : 1;
-  CALDUP      : 0;
-  PERSLOT     : 0;
-  LASTSLOT    : 0;
-  SINCEGRANT  : 0;
-  ARR_BYPASS  : 0;
+  -- variants
+  RTLORDER     : 0;   -- decide on the counts as of the start of every cycle
+  GRANT_FIRST  : 0;   -- a grant made in a replacing cycle joins the replaced frame
+  DROP_EARLY   : 0;   -- drop a generation one cycle early
+  NEWEST_FIRST : 0;   -- take arrivals off the newest count first
+  NORESET      : 0;   -- no standing grant after reset
+  DROP_FIRST   : 0;   -- drop a generation before the take-off of its cycle
+  DEBIT_WINS   : 0;   -- a same-cycle debit overwrites the refresh
+  SINCEGRANT   : 0;   -- an arrival stays pending until a grant clears it
+  ARR_BYPASS   : 0;   -- a decision takes off the block written in its own cycle
+  CLAIM        : 0;   -- claim the invariants in a variant (1 all, 2 committed, 3 lag)
+  LIVE         : 1;
+  CALDUP       : 0;   -- both slots name channel 0
+  PERSLOT      : 0;   -- every slot is evaluated
 
-  NCH         : 2;
-  NSLOT       : 2;
-  REGION      : 4;
-  MB1         : 2;
-  MB2         : 1;
-  MAXBURST    : 4;
-  ERRBUDGET   : 1;      -- corrupted status frames, in total
-  RESETS      : 1;      -- resets of A, in total
+  -- sizes
+  NCH          : 2;
+  NSLOT        : 2;
+  REGION       : 4;
+  MB1          : 2;
+  MB2          : 1;
+  MAXBURST     : 4;
+  ERRBUDGET    : 1;   -- corrupted status frames
+  RESETS       : 1;   -- resets of A
+  NGEN         : 2;   -- generations of replaced grants
 
-  FLEN        : NSLOT + 2;  -- bytes per status frame: framing, slots, DIP-2
-  POS_DIP     : NSLOT + 1;  -- position of the DIP-2 byte (framing is 0, slot s is s+1)
-  PWAIT       : 1;      -- evaluation .. slot leaving A (status byte register)
-  PPIPE       : 1;      -- pipeline registers between A's pins and the fill count
-  LOOPMAX     : 6;      -- slot leaves A .. last block it grants at A's pins, cycles
-  P           : PWAIT + PPIPE;
-  WINDOW      : LOOPMAX + P;
-  PERIOD      : (WINDOW + 3) / 4;   -- four periods cover the window, as ceil((LOOPMAX + 96) / 16) qtr cycles do
-  NCOUNT      : 5 - DROP_EARLY;
-  VARIANT     : GRANT_FIRST + DROP_FIRST + DROP_EARLY + NEWEST_FIRST + NORESET + DEBIT_WINS + LASTSLOT + SINCEGRANT + ARR_BYPASS;
-  CREDLIFE    : NSLOT + FLEN;   -- oldest grant a credit may hold (slot 0, until the next DIP)
+  -- bytes of a frame: framing with slot 0, slot 1, DIP-2 (the last byte)
+  FLEN         : NSLOT + 1;
+  POS_DIP      : NSLOT;
+  PPIPE        : 1;   -- registers from A's pins to the fill count
+  LOOPMAX      : 2;   -- last byte leaves A .. last block on a credit it replaced at A's pins
+  -- The window adds the pipeline to the fill count and the cycle from the
+  -- write to its take-off. The last byte leaves A in the cycle of the
+  -- replacement, so no send path is left to cover.
+  WINDOW       : LOOPMAX + PPIPE + 1;
+  RETIRE       : WINDOW - DROP_EARLY;
+  VARIANT      : GRANT_FIRST + DROP_FIRST + DROP_EARLY + NEWEST_FIRST + NORESET + DEBIT_WINS + SINCEGRANT + ARR_BYPASS;
 
-  MAXLINK     : 8;
-  MAXSEQ      : 8;
+  MAXLINK      : 8;
+  MAXSEQ       : 8;
 
 type
   ch_t     : 0..NCH-1;
   slot_t   : 0..NSLOT-1;
   pos_t    : 0..FLEN-1;
+  gen_t    : 0..NGEN-1;          -- 0 is the oldest generation
   st_t     : enum { STARVING, HUNGRY, SATISFIED };
   seq_t    : 0..MAXSEQ-1;
-  cnt_t    : 0..NCOUNT-1;        -- 0 is the oldest period, NCOUNT-1 the newest
   blk_t    : record
                ch   : ch_t;
                seq  : seq_t;          -- relative: 0 is the oldest live block of ch
-               age  : 0..LOOPMAX;     -- cycles since the granting slot left A
+               age  : 0..LOOPMAX;     -- cycles since the frame that replaced its credit left A, if one has
              end;
   pblk_t   : record
                ch   : ch_t;
@@ -120,17 +62,21 @@ type
 var
   -- A
   fill     : array [ch_t] of 0..REGION;
-  count    : array [ch_t] of array [cnt_t] of 0..REGION;   -- blocks granted in each of the last periods
-  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written and not yet taken off the counts
-  left     : 0..PERIOD-1;                    -- cycles left in the period after this one
+  newg     : array [ch_t] of 0..REGION;                    -- granted by the frame being formed
+  stand    : array [ch_t] of 0..REGION;                    -- granted by the last complete frame
+  gen      : array [ch_t] of array [gen_t] of 0..REGION;   -- replaced grants
+  gage     : array [gen_t] of 0..WINDOW;     -- cycles since the replacement that made it
+  ngen     : 0..NGEN;
+  arr      : array [ch_t] of 0..MAXSEQ;      -- blocks written and not yet taken off
+  fdone    : boolean;                        -- the last byte was handed over, the next replaces
   dec      : array [ch_t] of st_t;           -- status decided in this frame, kept until the channel's last slot
   fpos     : pos_t;                          -- byte of the status frame A forms this cycle
-  sreg     : st_t;                           -- status byte register (slot bytes; else undefined)
+  sreg     : st_t;                           -- status byte register (undefined for DIP-2)
   pst      : array [0..PPIPE-1] of pblk_t;   -- pin->buffer pipeline registers (undefined = empty)
   -- B
   sbuf     : array [slot_t] of st_t;         -- slot statuses of the frame being received
   credit   : array [ch_t] of 0..MB1;
-  cage     : array [ch_t] of 0..CREDLIFE+1;  -- cycles since the granting slot left A; undefined if credit = 0
+  cage     : array [ch_t] of 0..FLEN+1;      -- cycles since the refresh; undefined if credit = 0
   -- B's transmit queue and the link, FIFO
   link     : array [0..MAXLINK-1] of blk_t;
   nlink    : 0..MAXLINK;
@@ -155,6 +101,11 @@ begin
   return !exists t: slot_t do t > s & cal(t) = cal(s) endexists;
 end;
 
+function incal(c: ch_t): boolean;
+begin
+  return exists s: slot_t do cal(s) = c endexists;
+end;
+
 function grant(st: st_t): 0..MB1;
 begin
   switch st
@@ -177,50 +128,92 @@ begin
   return n;
 end;
 
-function total(c: ch_t): 0..NCOUNT*REGION;
-var n: 0..NCOUNT*REGION;
+function total(c: ch_t): 0..(NGEN+2)*REGION;
+var n: 0..(NGEN+2)*REGION;
 begin
-  n := 0;
-  for i: cnt_t do n := n + count[c][i]; endfor;
+  n := newg[c] + stand[c];
+  for g: gen_t do n := n + gen[c][g]; endfor;
   return n;
-end;
-
--- Drop the oldest count of c and start a new one
-procedure shift(c: ch_t);
-begin
-  for i: cnt_t do
-    if i < NCOUNT - 1 then count[c][i] := count[c][i+1]; endif;
-  endfor;
-  count[c][NCOUNT-1] := 0;
 end;
 
 -- Take one block off the oldest count of c that is not 0
 procedure take_block(c: ch_t);
-var done: boolean; i: cnt_t;
+var done: boolean; i: gen_t;
 begin
   done := false;
-  for k: cnt_t do
-    if NEWEST_FIRST = 1 then i := NCOUNT - 1 - k; else i := k; endif;
-    if !done & count[c][i] > 0 then
-      count[c][i] := count[c][i] - 1; done := true;
-    endif;
+  if NEWEST_FIRST = 1 then
+    if newg[c] > 0 then newg[c] := newg[c] - 1; done := true; endif;
+    if !done & stand[c] > 0 then stand[c] := stand[c] - 1; done := true; endif;
+  endif;
+  for k: gen_t do
+    if NEWEST_FIRST = 1 then i := NGEN - 1 - k; else i := k; endif;
+    if !done & gen[c][i] > 0 then gen[c][i] := gen[c][i] - 1; done := true; endif;
   endfor;
-end;
-
--- Take the oldest pending arrival of c off, after the drop with DROP_FIRST
-procedure update(c: ch_t; ends: boolean);
-begin
-  if ends & DROP_FIRST = 1 then shift(c); endif;
-  if arr[c] > 0 then
-    take_block(c);
-    if SINCEGRANT = 0 then arr[c] := arr[c] - 1; endif;
+  if NEWEST_FIRST = 0 then
+    if !done & stand[c] > 0 then stand[c] := stand[c] - 1; done := true; endif;
+    if !done & newg[c] > 0 then newg[c] := newg[c] - 1; done := true; endif;
   endif;
 end;
 
--- A's status rule (one channel) on the counts as they stand; returns the
--- status, and the grant through g for the caller to add.
+-- Drop the oldest generation once it has its age
+procedure drop();
+begin
+  if ngen > 0 then
+    if gage[0] = RETIRE then
+      for c: ch_t do
+        for g: gen_t do
+          if g < NGEN - 1 then gen[c][g] := gen[c][g+1]; endif;
+        endfor;
+        gen[c][NGEN-1] := 0;
+      endfor;
+      for g: gen_t do
+        if g + 1 < ngen then gage[g] := gage[g+1]; else undefine gage[g]; endif;
+      endfor;
+      ngen := ngen - 1;
+    endif;
+  endif;
+end;
+
+-- Take one pending arrival of every channel off, and drop
+procedure take_off_and_drop();
+begin
+  if DROP_FIRST = 1 then drop(); endif;
+  for c: ch_t do
+    if arr[c] > 0 then
+      take_block(c);
+      if SINCEGRANT = 0 then arr[c] := arr[c] - 1; endif;
+    endif;
+  endfor;
+  if DROP_FIRST = 0 then drop(); endif;
+end;
+
+-- Move the standing grants into a generation and the new grants up
+procedure replace();
+var join: boolean;
+begin
+  join := ngen = NGEN;
+  for c: ch_t do
+    if incal(c) then
+      if join then
+        gen[c][NGEN-1] := gen[c][NGEN-1] + stand[c];
+      else
+        gen[c][ngen] := stand[c];
+      endif;
+      stand[c] := newg[c];
+      newg[c] := 0;
+    endif;
+  endfor;
+  if join then
+    gage[NGEN-1] := 0;
+  else
+    gage[ngen] := 0;
+    ngen := ngen + 1;
+  endif;
+end;
+
+-- A's status rule for one channel; the grant goes back through g
 function evaluate(c: ch_t; var g: 0..MB1): st_t;
-var free: 0..REGION; outst: 0..NCOUNT*REGION;
+var free: 0..REGION; outst: 0..(NGEN+2)*REGION;
 begin
   outst := total(c);
   free := REGION - fill[c];
@@ -238,7 +231,7 @@ begin
   endif;
 end;
 
--- grant that B will take for channel c from the frame in progress (its last slot)
+-- Grant that B will take for channel c from the frame in progress (its last slot)
 function pending(c: ch_t): 0..MB1;
 var prev: pos_t;
 begin
@@ -246,7 +239,7 @@ begin
   for s: slot_t do
     if cal(s) = c & last(s) then
       if !isundefined(sbuf[s]) then return grant(sbuf[s]); endif;
-      if prev = s + 1 then return grant(sreg); endif;
+      if prev = s then return grant(sreg); endif;
       if !isundefined(dec[c]) then return grant(dec[c]); endif;
     endif;
   endfor;
@@ -256,23 +249,32 @@ end;
 procedure reset_counts();
 begin
   for c: ch_t do
-    for i: cnt_t do count[c][i] := 0; endfor;
-    if NORESET = 0 then count[c][NCOUNT-1] := REGION; endif;
+    newg[c] := 0;
+    if NORESET = 0 then stand[c] := REGION; else stand[c] := 0; endif;
+    for g: gen_t do gen[c][g] := 0; endfor;
     arr[c] := 0;
   endfor;
-  left := PERIOD - 1;
+  undefine gage;
+  ngen := 0;
+  fdone := false;
 end;
 
--- The loop bound is a promise of the environment: a choice is allowed only
--- if every block in the queue (one delivered per cycle) can still reach A's
--- pins within LOOPMAX of its granting slot leaving A.
+-- The loop bound is the environment's promise. A block whose credit is not
+-- yet replaced has its loop start at B's next take of a last byte, d
+-- cycles ahead, so a choice is allowed only if every queued block, one
+-- delivered a cycle, can still meet its own bound.
 function feasible(dlv: boolean; pk: 0..NCH; n: 1..MAXBURST): boolean;
-var m: 0..MAXLINK; j: 0..MAXLINK+MAXBURST;
+var j: 0..MAXLINK+MAXBURST; d: 0..FLEN-1;
 begin
+  d := (FLEN - fpos) % FLEN;
   j := 0;
   for i: 0..MAXLINK-1 do
     if i < nlink & !(dlv & i = 0) then
-      if link[i].age + 1 + j > LOOPMAX then return false; endif;
+      if isundefined(link[i].age) then
+        if 1 + j > LOOPMAX + d then return false; endif;
+      else
+        if link[i].age + 1 + j > LOOPMAX then return false; endif;
+      endif;
       j := j + 1;
     endif;
   endfor;
@@ -280,7 +282,7 @@ begin
     if j + n > MAXLINK then return false; endif;
     for k: 1..MAXBURST do
       if k <= n then
-        if cage[pk] + 1 + j > LOOPMAX then return false; endif;
+        if 1 + j > LOOPMAX + d then return false; endif;
         j := j + 1;
       endif;
     endfor;
@@ -290,30 +292,26 @@ end;
 
 -------------------------------------------------------------------------------
 
--- The frame length and the period are unrelated in the design, so the first
--- period may end at any phase of the frame.
-ruleset phase: 0..PERIOD-1 do
 startstate "reset"
 begin
   for c: ch_t do
     fill[c] := 0; credit[c] := 0; undefine cage[c];
   endfor;
   reset_counts();
-  left := phase;
   undefine dec;
-  fpos := 1;                    -- so that B takes a framing byte first
+  fpos := 0;
   undefine sreg; undefine pst; undefine sbuf;
   undefine link; nlink := 0;
   errs := ERRBUDGET;
   resets := RESETS;
 end;
-endruleset;
 
--- A is reset at a frame boundary while B keeps its credit and the link its
--- blocks.  The stored blocks and those in A's pipeline are lost, and the
--- blocks on the link are renumbered to follow on from an empty region.
+-- A is reset after forming a last byte. B keeps its credit and will still
+-- take that byte, and the link keeps its blocks. The stored blocks and
+-- those in A's pipeline are lost, and the blocks on the link are renumbered
+-- to follow on from an empty region.
 rule "A resets"
-  resets > 0 & fpos = 1
+  resets > 0 & fpos = 0
 ==>
 var lost: array [ch_t] of 0..REGION+PPIPE;
 begin
@@ -335,14 +333,14 @@ rule "clock"
   & (!dlv | nlink > 0)
   & (pk = NCH -> n = 1)
   & (pk < NCH -> credit[pk] >= n)
-  & (!bad | (errs > 0 & fpos = (POS_DIP + 1) % FLEN))
+  & (!bad | (errs > 0 & fpos = 0 & !isundefined(sbuf[0])))
   & feasible(dlv, pk, n)
 ==>
 var
   prev     : pos_t;
+  frame    : boolean;
   refr     : array [ch_t] of boolean;
   rcred    : array [ch_t] of 0..MB1;
-  rage     : array [ch_t] of 0..CREDLIFE+1;
   zero     : boolean;
   b        : pblk_t;
   wr       : boolean;
@@ -351,55 +349,55 @@ var
   slot     : slot_t;
   channel  : ch_t;
   bypass   : 0..1;
-  ends     : boolean;
-  updated  : array [ch_t] of boolean;
-  gnt      : array [ch_t] of 0..MB1;
+  early    : boolean;
+  gnt      : array [ch_t] of 0..2*MB1;
   g        : 0..MB1;
 begin
-  undefine rage;
-  for c: ch_t do refr[c] := false; rcred[c] := 0; updated[c] := false; gnt[c] := 0; endfor;
+  for c: ch_t do refr[c] := false; rcred[c] := 0; gnt[c] := 0; endfor;
   zero := false;
   bypass := 0;
-  ends := left = 0;
   rd[0] := rd0; rd[1] := rd1;
 
-  -- B's status receiver: the byte A formed in the previous cycle
+  -- B takes the byte formed in the previous cycle
   prev := (fpos + FLEN - 1) % FLEN;
-  if prev >= 1 & prev <= NSLOT then
-    sbuf[prev - 1] := sreg;
-  elsif prev = POS_DIP then
+  frame := prev = POS_DIP & !isundefined(sbuf[0]);
+  if prev < NSLOT then
+    sbuf[prev] := sreg;
+  elsif frame then
     if bad then
-      zero := true; errs := errs - 1;          -- DIP-2 error: hold every credit at zero
+      zero := true; errs := errs - 1;
     else
-      for s: slot_t do                          -- slot order; a later slot replaces
+      for s: slot_t do
         refr[cal(s)] := true;
         rcred[cal(s)] := grant(sbuf[s]);
-        if PERSLOT = 1 | LASTSLOT = 1 | first(s) then
-          rage[cal(s)] := NSLOT - s;            -- the deciding slot left A NSLOT - s cycles ago
-        endif;
       endfor;
     endif;
     undefine sbuf;
   endif;
 
-  -- A forms the status byte of this cycle
-  if fpos >= 1 & fpos <= NSLOT then
-    slot := fpos - 1; channel := cal(slot);
+  -- Start the loop of blocks sent on the credits that the frame replaces
+  if frame then
+    for i: 0..MAXLINK-1 do
+      if i < nlink then
+        if isundefined(link[i].age) then link[i].age := 0; endif;
+      endif;
+    endfor;
+  endif;
+
+  -- Take off and drop ahead of the decision in a cycle that drops
+  early := false;
+  if ngen > 0 & RTLORDER = 0 then early := gage[0] = RETIRE; endif;
+  if early then take_off_and_drop(); endif;
+
+  -- Form the byte of this cycle
+  if fpos < NSLOT then
+    slot := fpos; channel := cal(slot);
     if PERSLOT = 1 | first(slot) then
       if ARR_BYPASS = 1 & !isundefined(pst[PPIPE-1].ch) then
         if pst[PPIPE-1].ch = channel then bypass := 1; take_block(channel); endif;
       endif;
-      if ends & RTLORDER = 0 & GRANT_FIRST = 0 & !updated[channel] then
-        update(channel, ends);
-        if DROP_FIRST = 0 then shift(channel); endif;
-        updated[channel] := true;
-      endif;
       sreg := evaluate(channel, g);
-      if ends & GRANT_FIRST = 1 then
-        count[channel][NCOUNT-1] := count[channel][NCOUNT-1] + g;
-      else
-        gnt[channel] := gnt[channel] + g;
-      endif;
+      gnt[channel] := gnt[channel] + g;
     else
       sreg := dec[channel];
     endif;
@@ -407,20 +405,17 @@ begin
   else
     undefine sreg;
   endif;
-  fpos := (fpos + 1) % FLEN;
 
-  -- take one arrival as of the start of the cycle off, end the period, add the grants
-  for c: ch_t do
-    if !updated[c] then
-      update(c, ends);
-      if ends & GRANT_FIRST = 1 then
-        count[c][NCOUNT-1] := count[c][NCOUNT-1] + gnt[c]; gnt[c] := 0;
-      endif;
-      if ends & DROP_FIRST = 0 then shift(c); endif;
-    endif;
-    count[c][NCOUNT-1] := count[c][NCOUNT-1] + gnt[c];
-  endfor;
-  if ends then left := PERIOD - 1; else left := left - 1; endif;
+  if !early then take_off_and_drop(); endif;
+
+  -- Replace at the byte after a last byte, then add this cycle's grants to the new grant
+  if GRANT_FIRST = 1 then
+    for c: ch_t do newg[c] := newg[c] + gnt[c]; gnt[c] := 0; endfor;
+  endif;
+  if fpos = 0 & fdone then replace(); fdone := false; endif;
+  for c: ch_t do newg[c] := newg[c] + gnt[c]; endfor;
+  if fpos = POS_DIP then fdone := true; endif;
+  fpos := (fpos + 1) % FLEN;
 
   -- B's scheduler: burst from the credit as of the start of the cycle
   if pk < NCH then
@@ -428,26 +423,27 @@ begin
     for k: 1..MAXBURST do
       if k <= n then
         assert m < MAXSEQ "sequence space exhausted";
-        link[nlink].ch := pk; link[nlink].seq := m; link[nlink].age := cage[pk];
+        link[nlink].ch := pk; link[nlink].seq := m;
+        if frame then link[nlink].age := 0; else undefine link[nlink].age; endif;
         nlink := nlink + 1; m := m + 1;
       endif;
     endfor;
   endif;
 
-  -- credit table write: zero (bad frame) > refresh > debit, unless DEBIT_WINS
+  -- Write the credit table with zero before refresh before debit
   for c: ch_t do
     if zero then
       credit[c] := 0; undefine cage[c];
     elsif refr[c] & !(DEBIT_WINS = 1 & pk = c) then
       credit[c] := rcred[c];
-      if rcred[c] > 0 then cage[c] := rage[c]; else undefine cage[c]; endif;
+      if rcred[c] > 0 then cage[c] := 0; else undefine cage[c]; endif;
     elsif pk = c then
       credit[c] := credit[c] - n;
       if credit[c] = 0 then undefine cage[c]; endif;
     endif;
   endfor;
 
-  -- A's pipeline: last stage to the region, shift, the delivered block into stage 0
+  -- Write the last stage to the region, shift, deliver into stage 0
   wr := !isundefined(pst[PPIPE-1].ch);
   if wr then
     b := pst[PPIPE-1];
@@ -466,10 +462,10 @@ begin
   endif;
   if wr then
     fill[b.ch] := fill[b.ch] + 1;
-    if bypass = 0 then arr[b.ch] := arr[b.ch] + 1; endif;    -- a bypassed block is already taken off
+    if bypass = 0 then arr[b.ch] := arr[b.ch] + 1; endif;
   endif;
 
-  -- client reads; renumber the live blocks of that channel
+  -- Read for the client and renumber that channel's live blocks
   for c: ch_t do
     if rd[c] then
       fill[c] := fill[c] - 1;
@@ -482,15 +478,20 @@ begin
     endif;
   endfor;
 
-  -- ages for the next cycle
+  -- Age everything for the next cycle
   for i: 0..MAXLINK-1 do
     if i < nlink then
-      assert link[i].age < LOOPMAX "loop bound violated (model error)";
-      link[i].age := link[i].age + 1;
+      if !isundefined(link[i].age) then
+        assert link[i].age < LOOPMAX "loop bound violated (model error)";
+        link[i].age := link[i].age + 1;
+      endif;
     endif;
   endfor;
   for c: ch_t do
     if credit[c] > 0 then cage[c] := cage[c] + 1; endif;
+  endfor;
+  for k: gen_t do
+    if k < ngen then gage[k] := gage[k] + 1; endif;
   endfor;
 end;
 endruleset;
@@ -518,7 +519,7 @@ begin
   return true;
 end;
 
--- order: oldest first = last pipeline stage, ..., first stage, link head, ..., link tail
+-- Check the order oldest first: last stage .. first stage, link head .. tail
 function order_ok(): boolean;
 var nxt: array [ch_t] of 0..MAXSEQ;
 begin
@@ -544,7 +545,7 @@ invariant "ownership: each block free, in flight or stored, never two owners"
 invariant "data order: blocks of a channel in flight are in send order"
   order_ok();
 
--- Claimed only where the rule is kept as specified, unless CLAIM is set.
+-- Claimed only where the rule is kept, unless CLAIM is set
 invariant "committed blocks (stored + in flight) never exceed the region"
   VARIANT > 0 & (CLAIM = 0 | CLAIM = 3) | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
 
@@ -559,11 +560,11 @@ invariant "reservation: stored + counts - arrived never exceeds the region"
 invariant "lag: an arrival is taken off in the cycle after its write"
   SINCEGRANT = 1 & CLAIM != 3 | forall c: ch_t do arr[c] <= 1 endforall;
 
-invariant "credit lifetime: a credit never outlives one frame after its slot"
-  forall c: ch_t do credit[c] = 0 | cage[c] <= CREDLIFE endforall;
+invariant "credit lifetime: B drops a credit at the next frame's last byte"
+  forall c: ch_t do credit[c] = 0 | cage[c] <= FLEN endforall;
 
 liveness "channel 0 can always be granted STARVING again"
   LIVE = 0 | credit[0] = MB1;
 
 liveness "channel 1 can always be granted STARVING again"
-  LIVE = 0 | CALDUP = 1 | credit[1] = MB1;
+  LIVE = 0 | !incal(1) | credit[1] = MB1;
