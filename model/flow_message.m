@@ -1,98 +1,86 @@
--- kotka-spi4 flow control, message-level model (Murphi, checked with rumur).
---
--- Data flows from B's transmitter into A's receive buffer; A grants credit
--- to B with status frames carried in-band on the A->B link.  Time is
--- abstract: every event happens at the current tick `now` (never stored;
--- only ages relative to it are), and the rule "tick" advances time by one.
--- The guide Flow-control models covers what is modelled, what is left out, and findings.
---
--- Switches (the make target generates variants by rewriting these lines):
---   BEYOND  0: every loop within LOOPMAX.  1: data may arrive up to one
---              frame period later than LOOPMAX (must show region overflow).
---   CALDUP  0: calendar slot s names channel s.  1: both slots name channel 0.
---   PERSLOT 0: a channel's status is decided at its first slot in a frame and
---              repeated at its later slots.  1: every slot is evaluated.
---   IDLEBUSY  1: a block arriving does not end an idle period, so a channel
---              kept busy between ticks counts as idle.
+-- Flow control, message model
 
 const
-  BEYOND      : 0;
-  CALDUP      : 0;
-  PERSLOT     : 0;
-  IDLEBUSY    : 0;
+  -- variants
+  BEYOND      : 0;      -- blocks may arrive up to one frame period after the loop bound
+  CALDUP      : 0;      -- both slots name channel 0
+  PERSLOT     : 0;      -- every slot is evaluated
+  IDLEBUSY    : 0;      -- an arrival does not end an idle spell
+  CUTDROP     : 0;      -- framing only that cuts a frame drops the standing grant too
 
-  NCH         : 2;      -- channels
-  NSLOT       : 2;      -- calendar slots per status frame
-  REGION      : 4;      -- blocks per channel region of A's receive buffer
-  MB1         : 2;      -- MaxBurst1 (STARVING grant), blocks
-  MB2         : 1;      -- MaxBurst2 (HUNGRY grant), blocks
-  MAXBURST    : 4;      -- blocks per burst on the link
+  -- sizes
+  NCH         : 2;
+  NSLOT       : 2;
+  REGION      : 4;
+  MB1         : 2;
+  MB2         : 1;
+  MAXBURST    : 4;
+  NGEN        : 2;      -- generations of replaced grants
 
   FP          : 2;      -- status frame period, ticks
   SDMAX       : 1;      -- A->B status latency, 0..SDMAX ticks
-  LOOPMAX     : 3;      -- configured loop bound, ticks (slot leaves A .. last block at A's pins)
-  PWAIT       : 0;      -- evaluation .. slot leaving A, ticks (frame formed and sent at once)
-  PPIPE       : 0;      -- A's pins .. fill count: not modelled here (flow_pipeline.m), stored at arrival
-  WINDOW      : LOOPMAX + PWAIT + PPIPE;   -- Window = LoopMax + P
-  NCOUNT      : 5;      -- counts of the last five periods; a period is one tick, so four cover WINDOW
-  LOOPLIM     : LOOPMAX + BEYOND * FP;     -- the loop actually allowed to the environment
+  LOOPMAX     : 3;      -- last byte leaves A .. last block on a credit it replaced at A, ticks
+  WINDOW      : LOOPMAX;                   -- P = 0: no pipelines in this model
+  LOOPLIM     : LOOPMAX + BEYOND * FP;     -- the loop allowed to the environment
 
-  LOSECOUNT   : 2;      -- consecutive bad frames to lose status sync
-  REGAINCOUNT : 2;      -- consecutive good frames to regain it
-  ERRBUDGET   : 2;      -- status frames that may be corrupted or lost, in total
-  LOCKBUDGET  : 1;      -- times A's receiver may lose deskew lock
+  LOSECOUNT   : 2;
+  REGAINCOUNT : 2;
+  ERRBUDGET   : 2;      -- status frames corrupted or lost, in total
+  LOCKBUDGET  : 1;      -- losses of A's deskew lock
 
-  MAXLINK     : 8;      -- capacity of the B->A data link model (asserted, never reached)
-  MAXSEQ      : 8;      -- live blocks per channel (relative sequence numbers)
+  MAXLINK     : 8;
+  MAXSEQ      : 8;
 
-  -- bounded response: ticks an idle, error-free channel may wait for a STARVING grant
-  -- (literal so that the make target can rewrite it)
-  IDLEBOUND   : 9;      -- tight: the variant with 8 fails (Flow-control models, finding 21)
+  -- ticks an idle channel may wait for STARVING; the next lower value must fail
+  IDLEBOUND   : 9;
 
 type
   ch_t     : 0..NCH-1;
   slot_t   : 0..NSLOT-1;
+  gen_t    : 0..NGEN-1;                          -- 0 is the oldest generation
   st_t     : enum { STARVING, HUNGRY, SATISFIED };
   fkind_t  : enum { GOOD, BAD, FRAMING };
   seq_t    : 0..MAXSEQ-1;
-  cnt_t    : 0..NCOUNT-1;                        -- 0 is the oldest period, NCOUNT-1 the newest
+  stat_t   : array [slot_t] of st_t;
   frame_t  : record
                kind : fkind_t;
-               st   : array [slot_t] of st_t;   -- undefined unless GOOD
+               st   : stat_t;                    -- undefined unless GOOD
                age  : 0..SDMAX;                  -- ticks since the frame left A
              end;
   blk_t    : record
-               ch   : ch_t;
-               seq  : seq_t;                     -- relative: 0 is the oldest live block of ch
-               age  : 0..LOOPLIM;                -- ticks since the granting slot left A
+               seq  : seq_t;                     -- relative: 0 is the oldest live block of the channel
+               age  : 0..LOOPLIM;                -- ticks since the frame that replaced its credit left A, if one has
              end;
 
 var
-  -- A: receiver side
-  fill     : array [ch_t] of 0..REGION;         -- blocks stored in the region
-  count    : array [ch_t] of array [cnt_t] of 0..REGION;   -- blocks granted in each of the last periods
-  arr      : array [ch_t] of 0..MAXSEQ;         -- blocks arrived since the counts were last updated
-  alock    : boolean;                           -- A's receiver has deskew lock
-  fdue     : boolean;                           -- a status frame is due now
+  -- A
+  fill     : array [ch_t] of 0..REGION;
+  newg     : array [ch_t] of 0..REGION;                    -- granted by the frame being formed
+  stand    : array [ch_t] of 0..REGION;                    -- granted by the last complete frame
+  gen      : array [ch_t] of array [gen_t] of 0..REGION;   -- replaced grants
+  gage     : array [gen_t] of 0..WINDOW;                   -- ticks since the replacement that made it
+  ngen     : 0..NGEN;
+  alock    : boolean;
+  fdue     : boolean;
   ftimer   : 0..FP-1;
 
   -- links
-  sfr      : frame_t;                           -- A->B status frame in flight (undefined if none)
-  link     : array [0..MAXLINK-1] of blk_t;     -- B->A data blocks in flight, FIFO
-  nlink    : 0..MAXLINK;
+  sfr      : frame_t;                           -- A->B status message in flight
+  link     : array [ch_t] of array [0..MAXLINK-1] of blk_t;   -- B->A blocks in flight, in order per channel
+  nlink    : array [ch_t] of 0..MAXLINK;
 
-  -- B: transmitter side
+  -- B
   credit   : array [ch_t] of 0..MB1;
-  cage     : array [ch_t] of 0..LOOPLIM;        -- age of the grant behind credit; undefined if credit = 0
+  cage     : array [ch_t] of 0..LOOPLIM;        -- ticks since the replacing frame left A
   synced   : boolean;
   badrun   : 0..LOSECOUNT;
   goodrun  : 0..REGAINCOUNT;
-  btrain   : boolean;                           -- B saw framing only, sends training
+  btrain   : boolean;
 
-  -- environment budgets and monitors
+  -- budgets and monitors
   errs     : 0..ERRBUDGET;
   locks    : 0..LOCKBUDGET;
-  quiet    : array [ch_t] of 0..IDLEBOUND+1;    -- ticks idle without error and without a STARVING grant
+  quiet    : array [ch_t] of 0..IDLEBOUND+1;    -- ticks idle without a STARVING
 
 -------------------------------------------------------------------------------
 
@@ -121,13 +109,8 @@ begin
 end;
 
 function inflight(c: ch_t): 0..MAXLINK;
-var n: 0..MAXLINK;
 begin
-  n := 0;
-  for i: 0..MAXLINK-1 do
-    if i < nlink then if link[i].ch = c then n := n + 1; endif; endif;
-  endfor;
-  return n;
+  return nlink[c];
 end;
 
 function drained(c: ch_t): boolean;
@@ -135,7 +118,7 @@ begin
   return fill[c] = 0 & inflight(c) = 0;
 end;
 
--- grant that the frame in flight will give channel c (its last slot)
+-- Grant that the frame in flight will give channel c (its last slot)
 function pending(c: ch_t): 0..MB1;
 var g: 0..MB1;
 begin
@@ -153,49 +136,82 @@ begin
   for c: ch_t do credit[c] := 0; undefine cage[c]; endfor;
 end;
 
-function total(c: ch_t): 0..NCOUNT*REGION;
-var n: 0..NCOUNT*REGION;
+function total(c: ch_t): 0..(NGEN+2)*REGION;
+var n: 0..(NGEN+2)*REGION;
 begin
-  n := 0;
-  for i: cnt_t do n := n + count[c][i]; endfor;
+  n := newg[c] + stand[c];
+  for g: gen_t do n := n + gen[c][g]; endfor;
   return n;
 end;
 
--- Take the arrivals of c off its counts, oldest first, each stopping at 0
-procedure take_off(c: ch_t);
-var rest: 0..MAXSEQ;
+-- Take an arrival off the oldest count of c that is not 0
+procedure take_block(c: ch_t);
+var done: boolean;
 begin
-  rest := arr[c];
-  for i: cnt_t do
-    if rest >= count[c][i] then
-      rest := rest - count[c][i]; count[c][i] := 0;
-    else
-      count[c][i] := count[c][i] - rest; rest := 0;
+  done := false;
+  for g: gen_t do
+    if !done & gen[c][g] > 0 then gen[c][g] := gen[c][g] - 1; done := true; endif;
+  endfor;
+  if !done & stand[c] > 0 then stand[c] := stand[c] - 1; done := true; endif;
+  if !done & newg[c] > 0 then newg[c] := newg[c] - 1; endif;
+end;
+
+-- Drop the oldest generation once it has its age, and age the others
+procedure age_generations();
+begin
+  if ngen > 0 then
+    if gage[0] = WINDOW then
+      for c: ch_t do
+        for g: gen_t do
+          if g < NGEN - 1 then gen[c][g] := gen[c][g+1]; endif;
+        endfor;
+        gen[c][NGEN-1] := 0;
+      endfor;
+      for g: gen_t do
+        if g + 1 < ngen then gage[g] := gage[g+1]; else undefine gage[g]; endif;
+      endfor;
+      ngen := ngen - 1;
+    endif;
+  endif;
+  for g: gen_t do
+    if g < ngen then gage[g] := gage[g] + 1; endif;
+  endfor;
+end;
+
+-- Move the standing grants into a generation and the new grants up
+procedure replace();
+var join: boolean;
+begin
+  join := ngen = NGEN;
+  for c: ch_t do
+    if incal(c) then
+      if join then
+        gen[c][NGEN-1] := gen[c][NGEN-1] + stand[c];
+      else
+        gen[c][ngen] := stand[c];
+      endif;
+      stand[c] := newg[c];
+      newg[c] := 0;
     endif;
   endfor;
-  arr[c] := 0;
+  if join then
+    gage[NGEN-1] := 0;
+  else
+    gage[ngen] := 0;
+    ngen := ngen + 1;
+  endif;
 end;
 
--- Drop the oldest count of c and start a new one
-procedure shift(c: ch_t);
-begin
-  for i: cnt_t do
-    if i < NCOUNT - 1 then count[c][i] := count[c][i+1]; endif;
-  endfor;
-  count[c][NCOUNT-1] := 0;
-end;
-
--- A's status rule for one channel, evaluated when its first slot is formed.
+-- A's status rule for one channel, at its first slot in the frame
 function evaluate(c: ch_t): st_t;
-var free: 0..REGION; outst: 0..NCOUNT*REGION;
+var free: 0..REGION; outst: 0..(NGEN+2)*REGION;
 begin
-  take_off(c);
   outst := total(c);
   free := REGION - fill[c];
   if free >= outst + MB1 then
-    count[c][NCOUNT-1] := count[c][NCOUNT-1] + MB1; return STARVING;
+    newg[c] := newg[c] + MB1; return STARVING;
   elsif free >= outst + MB2 then
-    count[c][NCOUNT-1] := count[c][NCOUNT-1] + MB2; return HUNGRY;
+    newg[c] := newg[c] + MB2; return HUNGRY;
   else
     return SATISFIED;
   endif;
@@ -205,7 +221,7 @@ procedure apply_frame(f: frame_t);
 begin
   for s: slot_t do
     credit[cal(s)] := grant(f.st[s]);
-    if credit[cal(s)] > 0 then cage[cal(s)] := f.age; else undefine cage[cal(s)]; endif;
+    undefine cage[cal(s)];
     if f.st[s] = STARVING then quiet[cal(s)] := 0; endif;
   endfor;
 end;
@@ -220,46 +236,90 @@ end;
 startstate "reset"
 begin
   for c: ch_t do
-    fill[c] := 0; arr[c] := 0;
-    for i: cnt_t do count[c][i] := 0; endfor;
-    count[c][NCOUNT-1] := REGION;          -- a whole region after reset
+    fill[c] := 0;
+    newg[c] := 0; stand[c] := REGION;
+    for g: gen_t do gen[c][g] := 0; endfor;
     credit[c] := 0; undefine cage[c]; quiet[c] := 0;
   endfor;
+  undefine gage; ngen := 0;
   alock := true; fdue := true; ftimer := 0;
   undefine sfr;
-  undefine link; nlink := 0;
+  undefine link;
+  for c: ch_t do nlink[c] := 0; endfor;
   synced := false; badrun := 0; goodrun := 0; btrain := false;
   errs := ERRBUDGET; locks := LOCKBUDGET;
 end;
 
--- A forms and sends a status frame (PWAIT = 0: evaluation and leaving coincide).
+-- Decide the slots of a frame
+procedure decide(var f: stat_t);
+begin
+  for s: slot_t do
+    if PERSLOT = 1 | first(s) then
+      f[s] := evaluate(cal(s));
+    else
+      for t: slot_t do
+        if t < s then if cal(t) = cal(s) then f[s] := f[t]; endif; endif;
+      endfor;
+    endif;
+  endfor;
+end;
+
+-- A forms a frame, sends its last byte and replaces the grants of its channels
 rule "A sends status frame"
-  fdue
+  fdue & alock
 ==>
-var f: frame_t;
+var fst: stat_t;
 begin
   assert isundefined(sfr.kind) "status link overrun: frame sent while the previous one is in flight";
-  undefine f;
-  if alock then
-    f.kind := GOOD;
-    for s: slot_t do
-      if PERSLOT = 1 | first(s) then
-        f.st[s] := evaluate(cal(s));
-      else
-        for t: slot_t do
-          if t < s then if cal(t) = cal(s) then f.st[s] := f.st[t]; endif; endif;
-        endfor;
+  decide(fst);
+  replace();
+  sfr.kind := GOOD; sfr.st := fst; sfr.age := 0;
+  fdue := false;
+
+  -- Start the loop of blocks sent on the credits that the frame replaces
+  for c: ch_t do
+    for i: 0..MAXLINK-1 do
+      if i < nlink[c] then
+        if isundefined(link[c][i].age) then link[c][i].age := 0; endif;
       endif;
     endfor;
-  else
-    f.kind := FRAMING;                -- no deskew lock: framing only, no evaluation
-  endif;
-  f.age := 0;
-  sfr := f;
+    if credit[c] > 0 then
+      assert isundefined(cage[c]) "credit replaced twice";
+      cage[c] := 0;
+    endif;
+  endfor;
+end;
+
+-- A loses deskew lock while it forms a frame, and framing only cuts the
+-- frame before its last byte
+rule "A's frame cut by framing only"
+  fdue & alock & locks > 0
+==>
+var fst: stat_t;
+begin
+  assert isundefined(sfr.kind) "status link overrun: framing sent while a frame is in flight";
+  alock := false; locks := locks - 1;
+  error_event();
+  decide(fst);
+  for c: ch_t do
+    newg[c] := 0;
+    if CUTDROP = 1 then stand[c] := 0; endif;
+  endfor;
+  sfr.kind := FRAMING; undefine sfr.st; sfr.age := 0;
   fdue := false;
 end;
 
--- A status frame is corrupted or loses a byte: B sees a DIP-2 error / malformed frame.
+-- A has no deskew lock and sends framing only
+rule "A sends framing only"
+  fdue & !alock
+==>
+begin
+  assert isundefined(sfr.kind) "status link overrun: frame sent while the previous one is in flight";
+  sfr.kind := FRAMING; undefine sfr.st; sfr.age := 0;
+  fdue := false;
+end;
+
+-- A frame is corrupted or loses a byte, and B sees it as bad
 rule "status frame corrupted"
   !isundefined(sfr.kind) & errs > 0 & sfr.kind != BAD
 ==>
@@ -269,7 +329,6 @@ begin
   error_event();
 end;
 
--- B receives the status frame.
 rule "B receives status frame"
   !isundefined(sfr.kind)
 ==>
@@ -278,7 +337,7 @@ begin
   f := sfr; undefine sfr;
   switch f.kind
     case FRAMING:
-      zero_credits(); goodrun := 0; btrain := true;     -- not echoed; B sends training
+      zero_credits(); goodrun := 0; btrain := true;
     case BAD:
       zero_credits(); goodrun := 0;
       if synced then
@@ -293,7 +352,7 @@ begin
         goodrun := goodrun + 1;
         if goodrun = REGAINCOUNT then
           synced := true; goodrun := 0;
-          apply_frame(f);                               -- the frame completing regain is applied
+          apply_frame(f);
         else
           zero_credits();
         endif;
@@ -303,20 +362,21 @@ begin
   endswitch;
 end;
 
--- B's scheduler: a burst of n blocks of channel c, debited at once.
+-- B's scheduler sends a burst of n blocks of channel c, debited at once
 ruleset c: ch_t; n: 1..MAXBURST do
   rule "B sends burst"
     credit[c] >= n
   ==>
   var m: 0..MAXSEQ;
   begin
-    m := fill[c] + inflight(c);
+    m := fill[c] + nlink[c];
     for k: 1..MAXBURST do
       if k <= n then
-        assert nlink < MAXLINK "data link model full";
+        assert nlink[c] < MAXLINK "data link model full";
         assert m < MAXSEQ "sequence space exhausted";
-        link[nlink].ch := c; link[nlink].seq := m; link[nlink].age := cage[c];
-        nlink := nlink + 1; m := m + 1;
+        link[c][nlink[c]].seq := m;
+        if isundefined(cage[c]) then undefine link[c][nlink[c]].age; else link[c][nlink[c]].age := cage[c]; endif;
+        nlink[c] := nlink[c] + 1; m := m + 1;
       endif;
     endfor;
     credit[c] := credit[c] - n;
@@ -324,24 +384,26 @@ ruleset c: ch_t; n: 1..MAXBURST do
   endrule;
 endruleset;
 
--- The head block of the link reaches A's pins and is written to the region.
-rule "block arrives at A"
-  nlink > 0
-==>
-var b: blk_t;
-begin
-  b := link[0];
-  for i: 0..MAXLINK-2 do link[i] := link[i+1]; endfor;
-  undefine link[MAXLINK-1];
-  nlink := nlink - 1;
-  assert fill[b.ch] < REGION "region overflow: block arrives to a full region";
-  assert b.seq = fill[b.ch] "data order: block arrives out of send order";
-  fill[b.ch] := fill[b.ch] + 1;
-  arr[b.ch] := arr[b.ch] + 1;
-  if IDLEBUSY = 0 then quiet[b.ch] := 0; endif;
-end;
+-- The oldest block of channel c on the link reaches A and is written to the region
+ruleset c: ch_t do
+  rule "block arrives at A"
+    nlink[c] > 0
+  ==>
+  var b: blk_t;
+  begin
+    b := link[c][0];
+    for i: 0..MAXLINK-2 do link[c][i] := link[c][i+1]; endfor;
+    undefine link[c][MAXLINK-1];
+    nlink[c] := nlink[c] - 1;
+    assert fill[c] < REGION "region overflow: block arrives to a full region";
+    assert b.seq = fill[c] "data order: block arrives out of send order";
+    fill[c] := fill[c] + 1;
+    take_block(c);
+    if IDLEBUSY = 0 then quiet[c] := 0; endif;
+  endrule;
+endruleset;
 
--- A's client reads the oldest block of channel c (may stall arbitrarily).
+-- A's client reads the oldest block of channel c
 ruleset c: ch_t do
   rule "client reads block"
     fill[c] > 0
@@ -349,12 +411,12 @@ ruleset c: ch_t do
   begin
     fill[c] := fill[c] - 1;
     for i: 0..MAXLINK-1 do
-      if i < nlink then if link[i].ch = c then link[i].seq := link[i].seq - 1; endif; endif;
+      if i < nlink[c] then link[c][i].seq := link[c][i].seq - 1; endif;
     endfor;
   endrule;
 endruleset;
 
--- A's receiver loses deskew lock (bounded); regains it once B sends training.
+-- A loses deskew lock between frames
 rule "A loses deskew lock"
   alock & locks > 0
 ==>
@@ -370,24 +432,31 @@ begin
   alock := true;
 end;
 
--- Time passes.  Disabled while something must happen at the current tick:
--- a due frame, a frame at its latest delivery, a block at the loop bound.
+-- Time passes, unless a frame is due, a message is at its latest delivery
+-- or a block is at its loop bound
 rule "tick"
   !fdue
   & (isundefined(sfr.kind) | sfr.age < SDMAX)
-  & (forall i: 0..MAXLINK-1 do i >= nlink | link[i].age < LOOPLIM endforall)
+  & (forall c: ch_t do forall i: 0..MAXLINK-1 do
+       i >= nlink[c] | isundefined(link[c][i].age) | link[c][i].age < LOOPLIM endforall endforall)
 ==>
 begin
   if !isundefined(sfr.kind) then sfr.age := sfr.age + 1; endif;
-  for i: 0..MAXLINK-1 do if i < nlink then link[i].age := link[i].age + 1; endif; endfor;
   for c: ch_t do
-    if credit[c] > 0 then
+    for i: 0..MAXLINK-1 do
+      if i < nlink[c] then
+        if !isundefined(link[c][i].age) then link[c][i].age := link[c][i].age + 1; endif;
+      endif;
+    endfor;
+    if !isundefined(cage[c]) then
       assert cage[c] < LOOPLIM "credit at B outlives the loop bound";
       cage[c] := cage[c] + 1;
     endif;
-    -- end of the period
-    take_off(c); shift(c);
-    -- bounded-response monitor
+  endfor;
+  age_generations();
+
+  -- Count idle ticks
+  for c: ch_t do
     if incal(c) & alock & drained(c) then
       if quiet[c] <= IDLEBOUND then quiet[c] := quiet[c] + 1; endif;
     else
@@ -399,34 +468,36 @@ end;
 
 -------------------------------------------------------------------------------
 
--- Ownership: every live block of a channel has exactly one owner.  Stored
--- blocks are 0..fill-1 (relative numbering, 0 = oldest); each block on the
--- link has a number >= fill (not also stored) and no number is held twice.
--- Data order: the link holds the blocks of a channel in send order with no
--- gap.  (Written as loops: rumur evaluates nested quantifiers slowly.)
+-- Stored blocks are 0..fill-1; each block on the link has a number >= fill
+-- and no number is held twice. Written as loops, because rumur evaluates
+-- nested quantifiers slowly.
 function ownership_ok(): boolean;
-var cnt: array [ch_t] of array [seq_t] of 0..MAXLINK;
+var held: array [seq_t] of boolean;
 begin
-  for c: ch_t do for s: seq_t do cnt[c][s] := 0; endfor; endfor;
-  for i: 0..MAXLINK-1 do
-    if i < nlink then
-      if link[i].seq < fill[link[i].ch] then return false; endif;       -- stored and in flight
-      if cnt[link[i].ch][link[i].seq] > 0 then return false; endif;     -- in flight twice
-      cnt[link[i].ch][link[i].seq] := 1;
-    endif;
+  for c: ch_t do
+    for s: seq_t do held[s] := false; endfor;
+    for i: 0..MAXLINK-1 do
+      if i < nlink[c] then
+        if link[c][i].seq < fill[c] then return false; endif;
+        if held[link[c][i].seq] then return false; endif;
+        held[link[c][i].seq] := true;
+      endif;
+    endfor;
   endfor;
   return true;
 end;
 
 function order_ok(): boolean;
-var nxt: array [ch_t] of 0..MAXSEQ;
+var nxt: 0..MAXSEQ;
 begin
-  for c: ch_t do nxt[c] := fill[c]; endfor;
-  for i: 0..MAXLINK-1 do
-    if i < nlink then
-      if link[i].seq != nxt[link[i].ch] then return false; endif;
-      nxt[link[i].ch] := nxt[link[i].ch] + 1;
-    endif;
+  for c: ch_t do
+    nxt := fill[c];
+    for i: 0..MAXLINK-1 do
+      if i < nlink[c] then
+        if link[c][i].seq != nxt then return false; endif;
+        nxt := nxt + 1;
+      endif;
+    endfor;
   endfor;
   return true;
 end;
@@ -437,22 +508,17 @@ invariant "ownership: each block free, in flight or stored, never two owners"
 invariant "data order: blocks of a channel in flight are in send order"
   order_ok();
 
--- Stronger than "no overflow", and the reason it holds: A never commits more
--- blocks than the region holds.  Only claimed when every loop is in bound
--- and the arrived count is kept by the rule.
+-- Claimed only where the rule is kept and every loop is in bound
 invariant "committed blocks (stored + in flight) never exceed the region"
-  BEYOND > 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
+  BEYOND + CUTDROP > 0 | forall c: ch_t do fill[c] + inflight(c) <= REGION endforall;
 
--- Why it holds: A's counts cover what B can still send (its
--- credit, then the frame in flight), what is on the link and the arrivals
--- not yet taken off, and the region holds the stored blocks and the rest.
-invariant "accounting: the counts cover arrived, in-flight and grantable blocks"
-  BEYOND > 0
-  | forall c: ch_t do inflight(c) + credit[c] + pending(c) + arr[c] <= total(c) endforall;
+invariant "accounting: the counts cover in-flight and grantable blocks"
+  BEYOND + CUTDROP > 0
+  | forall c: ch_t do inflight(c) + credit[c] + pending(c) <= total(c) endforall;
 
-invariant "reservation: stored + counts - arrived never exceeds the region"
-  BEYOND > 0
-  | forall c: ch_t do fill[c] + total(c) <= REGION + arr[c] endforall;
+invariant "reservation: stored + counts never exceed the region"
+  BEYOND + CUTDROP > 0
+  | forall c: ch_t do fill[c] + total(c) <= REGION endforall;
 
 invariant "idle channel: an idle, error-free channel gets STARVING within IDLEBOUND ticks"
   forall c: ch_t do quiet[c] <= IDLEBOUND endforall;
