@@ -391,8 +391,10 @@ The outstanding count is the sum of them all.
    frame did not decide keep their counts.
 6. A generation is dropped ceil((LOOPMAX + 52) / 4) + MaxBurst1 clk_qtr
    cycles after the replacement that made it, 340 lane cycles at the reset
-   values. When all four generations still hold time at a replacement, the
-   newest takes the replaced grants and its time starts again.
+   values. A block taken off a generation in the clk_qtr cycle of its drop
+   comes off before the drop. When all four generations still hold time at
+   a replacement, the newest takes the replaced grants and its time starts
+   again.
 7. A byte of framing only that the block sends before a frame's last byte
    ends that frame, and the frame's new grants are dropped at once, because
    the far end never applies a frame without its last byte.
