@@ -1146,7 +1146,7 @@ descriptors modelled. Those simulations are not in the tree.
      - minor
      - Open. A directed case with a lost alignment cycle in mid-burst
        needs the model and the parser to follow a relock.
-     - none (mutant 91 of run 48's mutants check)
+     - none (mutant 91 of run 48's and 90 of run 50's mutants check)
 
 Findings on the receive latency
 -------------------------------
@@ -1285,3 +1285,18 @@ figures of the last column come from the testbench.
      - Not new with this rule (E10). Rewrite calendars with the far end's
        tx_enable at 0.
      - integration notes, Resets
+   * - E71
+     - Three mutants of status_sender survive sign-off's testbench runs: a
+       channel's replaced-grant counts left without reset (channels 3 and
+       9), and channel 0's take-off from a generation with one bit stuck at
+       1. Without the reset, stale counts stay in the generations, but the
+       reset count holds the channel SATISFIED at least as long and the
+       stale counts shift out within four frames. The stuck bit makes a
+       take-off from a generation of channel 0 miss or overshoot by two,
+       which the checker's bounds on the counts absorb.
+     - minor
+     - Open. The status engine's unit test compares every channel's total
+       with its model at every edge, and was not run on these mutants.
+       Registers start at 0 in the two-state simulators, so a missing reset
+       shows only in the four-state run of the final netlist.
+     - none (mutants 99, 102 and 103 of run 50's mutants check)

@@ -30,8 +30,8 @@ registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
 between the lane and divided registers that exchange data. The layout meets
 every insertion and skew target at ss, tt and ff. Balance the chip's
 clk_lane tree against these measured figures (the latest register of each
-clock, from the clk_lane pin, on the extracted parasitics of release 2.0's
-layout, run 48):
+clock, from the clk_lane pin, on the extracted parasitics of release 2.1's
+layout, run 50):
 
 .. list-table::
    :header-rows: 1
@@ -41,23 +41,23 @@ layout, run 48):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_lane registers
-     - 3.27
-     - 1.83
-     - 1.23
+     - 3.33
+     - 1.87
+     - 1.27
    * - clk_half registers
-     - 3.72
-     - 2.06
-     - 1.38
+     - 3.76
+     - 2.08
+     - 1.40
    * - clk_qtr registers
-     - 3.53
+     - 3.52
      - 1.97
      - 1.33
    * - SRAM clock pins
-     - 3.62
-     - 2.03
-     - 1.37
+     - 3.82
+     - 2.13
+     - 1.44
 
-The earliest registers come 0.14 (lane), 0.53 (half) and 0.28 ns (qtr)
+The earliest registers come 0.27 (lane), 0.47 (half) and 0.39 ns (qtr)
 before these at ss. The clock enters through the clock mux and three clock
 gates beside the clk_lane pin on the south edge, and a scripted trunk takes
 it to taps in the south channel, the middle band and the north channel, so
@@ -287,12 +287,12 @@ um from the block's lower left corner.
 Hand-off views
 --------------
 
-The views of release 2.0 are written by ``make views`` into
+The views of release 2.1 are written by ``make views`` into
 ``build/kotka_spi4/views_out`` from the final layout and the parasitics of
 its sign-off run, and ``make signoff`` runs it after that sign-off. The
-sizes below are those of the views of release 2.0, run 48 (commit c7ae181).
+sizes below are those of the views of release 2.1, run 50 (commit 8ae13d9).
 The pins keep release 1.2's positions, layers and shapes, so the pin tables
-are unchanged; the other views were not compared with release 1.2's.
+are unchanged; the other views were not compared with earlier releases'.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ are unchanged; the other views were not compared with release 1.2's.
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 163.9 MB
+     - 165.4 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -313,32 +313,32 @@ are unchanged; the other views were not compared with release 1.2's.
        the VDD and VSS pins (written by ``write_abstract_lef``, then
        ``scripts/views/lef_obstructions.py``)
      - all
-     - 169 kB
+     - 168 kB
    * - ``kotka_spi4.v``
      - Scan-inserted netlist of the final layout, with the eight chains, no
        supply pins and no filler or tap cells
      - all
-     - 15.1 MB
+     - 15.3 MB
    * - ``kotka_spi4_ss_100C_1v60.lib``
      - Timing model written by ``write_timing_model`` from the routed design,
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 672 kB
+     - 670 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
-     - 777 kB
+     - 780 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
        (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 136.5 MB
+     - 138.9 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 133.4 MB
+     - 135.9 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
@@ -403,7 +403,7 @@ same corner, with no clock uncertainty. Each arc is given without and with
 the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
 are arrival times at the pin. The figures come from the views of release
-2.0's layout, run 48 (commit c7ae181), written by ``make views``.
+2.1's layout, run 50 (commit 8ae13d9), written by ``make views``.
 
 .. list-table:: Port arcs in ns, model against flat timing with the same SPEF
    :header-rows: 1
@@ -422,247 +422,247 @@ are arrival times at the pin. The figures come from the views of release
      - ``serdes_rx_symbols[0]``
      - setup
      - ff_n40C_1v95
-     - 0.358
-     - 0.231
+     - 0.360
+     - 0.239
+     - +0.120
+     - 0.360
+     - 0.360
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - setup
+     - ss_100C_1v60
+     - 2.087
+     - 1.713
+     - +0.374
+     - 2.087
+     - 2.087
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.833
+     - 0.758
+     - +0.075
+     - 0.833
+     - 0.833
+     - +0.000
+   * - lane input
+     - ``serdes_rx_symbols[0]``
+     - hold
+     - ss_100C_1v60
+     - 1.967
+     - 1.762
+     - +0.206
+     - 1.967
+     - 1.967
+     - +0.000
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.685
+     - 1.685
+     - +0.001
+     - 1.769
+     - 1.769
+     - +0.001
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 4.636
+     - 4.628
+     - +0.008
+     - 4.867
+     - 4.859
+     - +0.008
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.674
+     - 1.674
+     - -0.000
+     - 1.590
+     - 1.590
+     - -0.000
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 4.536
+     - 4.540
+     - -0.004
+     - 4.309
+     - 4.313
+     - -0.004
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - -0.486
+     - -0.580
+     - +0.094
+     - -0.486
+     - -0.486
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ss_100C_1v60
+     - -0.745
+     - -1.012
+     - +0.267
+     - -0.745
+     - -0.745
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.866
+     - 0.778
+     - +0.088
+     - 0.866
+     - 0.866
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 2.084
+     - 1.846
+     - +0.238
+     - 2.084
+     - 2.084
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.788
+     - 1.788
+     - +0.000
+     - 1.878
+     - 1.878
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 4.979
+     - 4.973
+     - +0.006
+     - 5.228
+     - 5.222
+     - +0.006
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.692
+     - 1.694
+     - -0.002
+     - 1.607
+     - 1.609
+     - -0.001
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 4.680
+     - 4.680
+     - -0.000
+     - 4.446
+     - 4.446
+     - -0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - 1.157
+     - 1.031
      - +0.126
-     - 0.358
-     - 0.358
-     - +0.000
-   * - lane input
-     - ``serdes_rx_symbols[0]``
-     - setup
-     - ss_100C_1v60
-     - 1.892
-     - 1.520
-     - +0.372
-     - 1.892
-     - 1.892
-     - +0.000
-   * - lane input
-     - ``serdes_rx_symbols[0]``
-     - hold
-     - ff_n40C_1v95
-     - 0.862
-     - 0.782
-     - +0.080
-     - 0.862
-     - 0.862
-     - +0.000
-   * - lane input
-     - ``serdes_rx_symbols[0]``
-     - hold
-     - ss_100C_1v60
-     - 2.048
-     - 1.829
-     - +0.219
-     - 2.048
-     - 2.048
-     - +0.000
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.857
-     - 1.857
-     - -0.000
-     - 1.950
-     - 1.950
-     - -0.000
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 5.096
-     - 5.092
-     - +0.004
-     - 5.350
-     - 5.346
-     - +0.004
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 1.844
-     - 1.845
-     - -0.000
-     - 1.752
-     - 1.752
-     - -0.000
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, min
-     - ss_100C_1v60
-     - 5.080
-     - 5.082
-     - -0.001
-     - 4.827
-     - 4.827
-     - -0.001
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
-     - ff_n40C_1v95
-     - -0.658
-     - -0.734
-     - +0.076
-     - -0.658
-     - -0.658
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
-     - ss_100C_1v60
-     - -1.334
-     - -1.548
-     - +0.213
-     - -1.334
-     - -1.334
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - hold
-     - ff_n40C_1v95
-     - 1.025
-     - 0.955
-     - +0.070
-     - 1.025
-     - 1.025
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - hold
-     - ss_100C_1v60
-     - 2.541
-     - 2.354
-     - +0.187
-     - 2.541
-     - 2.541
-     - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.770
-     - 1.770
-     - -0.000
-     - 1.859
-     - 1.859
-     - -0.000
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 4.860
-     - 4.857
-     - +0.003
-     - 5.103
-     - 5.100
-     - +0.003
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 1.709
-     - 1.710
-     - -0.001
-     - 1.624
-     - 1.625
-     - -0.001
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, min
-     - ss_100C_1v60
-     - 4.663
-     - 4.664
-     - -0.001
-     - 4.430
-     - 4.431
-     - -0.001
-   * - ring input
-     - ``ring_in_data[0]``
-     - setup
-     - ff_n40C_1v95
-     - 1.198
-     - 1.063
-     - +0.134
-     - 1.198
-     - 1.198
+     - 1.157
+     - 1.157
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
      - setup
      - ss_100C_1v60
-     - 4.617
-     - 4.200
-     - +0.416
-     - 4.617
-     - 4.617
+     - 4.498
+     - 4.101
+     - +0.397
+     - 4.498
+     - 4.498
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
      - hold
      - ff_n40C_1v95
-     - 0.485
-     - 0.421
+     - 0.342
+     - 0.276
      - +0.065
-     - 0.485
-     - 0.485
+     - 0.342
+     - 0.342
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
      - hold
      - ss_100C_1v60
-     - 1.075
-     - 0.898
-     - +0.178
-     - 1.075
-     - 1.075
+     - 0.725
+     - 0.546
+     - +0.179
+     - 0.725
+     - 0.725
      - +0.000
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.304
-     - 1.304
-     - +0.000
-     - 1.369
-     - 1.369
-     - +0.000
+     - 1.406
+     - 1.405
+     - +0.001
+     - 1.476
+     - 1.475
+     - +0.001
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 3.575
-     - 3.576
+     - 3.883
+     - 3.884
      - -0.001
-     - 3.754
-     - 3.755
-     - -0.000
+     - 4.078
+     - 4.078
+     - -0.001
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ff_n40C_1v95
-     - 1.250
-     - 1.250
-     - -0.000
-     - 1.187
-     - 1.187
-     - -0.000
+     - 1.332
+     - 1.331
+     - +0.001
+     - 1.266
+     - 1.265
+     - +0.001
    * - ring output
      - ``ring_out_data[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 3.393
-     - 3.393
+     - 3.682
+     - 3.683
      - -0.001
-     - 3.223
-     - 3.224
+     - 3.498
+     - 3.499
      - -0.001
 
-The models agree with the block's own timing within 4 ps on every arc, and
+The models agree with the block's own timing within 8 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
-within 4 ps, and the setup and hold arcs of the models are 0.07 to 0.42 ns
+within 8 ps, and the setup and hold arcs of the models are 0.07 to 0.40 ns
 more pessimistic than the flat figures, since they keep the derates.
 
 Scan chains
@@ -683,7 +683,7 @@ location after a first global placement, so their order is the layout's.
    * - 1 (half tree)
      - 2,593
    * - 2 (qtr tree)
-     - 1,690
+     - 1,889
    * - 3 (lane tree)
      - 1,411
    * - 4 (half tree)
@@ -699,7 +699,7 @@ To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
 to load a pattern, 2,594 scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (release 2.0's netlist in run 48, 7,828
+final netlist in the simulator (release 2.1's netlist in run 50, 7,828
 shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
@@ -725,17 +725,17 @@ Known limits
 These are the limits and misses of the release that you must know:
 
 - The insertion and skew targets are met at every corner. The tightest
-  figure is the skew within clk_half at ss, 0.533 ns against 0.6.
-- The payload rate of 2,900 Mb/s each way depends on when the load starts.
-  With traffic on all 32 channels in both directions the testbench's
-  workload sends 2,813 to 2,907 Mb/s and receives 2,820 to 2,916 over 40
-  start times, under 2,900 at 4; with this block's transmit side idle it
-  receives 2,639 to 2,908 over the first window, under at 36, and 2,900 to
-  2,912 after it (design review E60). With this block sending at part load,
-  in short bursts back to back or a burst every few lane cycles, the receive
-  rate is 2,768 to 2,890 Mb/s (E22). The plan gives the rates with fewer
-  channels loaded (Rate by loaded channels). The figures hold at CHANNELS =
-  32 only.
+  figure is the skew between clk_lane and clk_half registers that exchange
+  data at ss, 0.558 ns against 0.6.
+- The payload rate of 2,900 Mb/s each way is met at every one of 40 load
+  start times once the load has run for a window, 2,909 Mb/s or more with
+  traffic on all 32 channels and any transmit load. Over the first window,
+  which starts 2,000 lane cycles after the load, it misses at a few start
+  times: the workload sends 2,890 to 2,906 Mb/s (1 under 2,900), and the
+  block receives 2,898 to 2,916 with its transmit side idle (1 under) and
+  2,892 to 2,917 at full transmit load (3 under) (design review E60, E65).
+  The plan gives the rates with fewer channels loaded (Rate by loaded
+  channels). The figures hold at CHANNELS = 32 only.
 - The receive latency limit of 12 clk_half cycles is met with no margin by a
   7-word burst ended by an idle pair and followed at once by a payload pair,
   with one lane 4 lane cycles late (design review E58).
@@ -744,15 +744,17 @@ These are the limits and misses of the release that you must know:
 - A reset of this block alone with settings other than the reset values
   needs the order given in the section Resets (design review E10).
 - A grant that the far end leaves unspent can stay counted while the
-  channel's later grants are spent in full, so the channel stays HUNGRY
-  (design review E19). A status byte corrupted into the pattern of a frame
-  start fails two frames (E11).
+  channel's later grants are spent in full, and it is renewed in each
+  generation of replaced grants, so one channel alone can receive about 300
+  Mb/s instead of 600 (design review E19). A status byte corrupted into the
+  pattern of a frame start fails two frames (E11).
+- The receive status rule asks of the far end what this block's own
+  transmit side does with status frames: it applies a frame after its last
+  byte and sets every credit to zero after a bad frame or framing only
+  (interface document, Receive status rule and Transmit credits). Set
+  LOOPMAX from the measured loop (section LOOPMAX).
 - In scan capture, registers behind clock gates load at every scan_clk
   edge, as the section Clocks describes. No test patterns were generated.
-- On the RTL before the period counts, the testbench's one-channel rate
-  nearly doubled when clk_ring stopped between ring accesses (308 against
-  601 Mb/s at seed 1). With the period counts it is 583 Mb/s with clk_ring
-  running, and the stopped-clock case was not run again.
 - Release 2.0 drops a zero-word burst whole and contains every write FIFO
   drop, so a far end that sends zero-word bursts sees other counters and
   packets than with release 1.2 (interface document, Format breaks). It
@@ -760,7 +762,11 @@ These are the limits and misses of the release that you must know:
   the bursts of a packet cut by a sop on the transmit side, and takes
   symbols from the third clk_lane edge after rst_n rises (interface
   document, Errors, Sending data, Resets).
-- The models of release 2.0 give clk_lane a minimum period of 9.05 ns at ss,
+- Release 2.1 measures LOOPMAX from a frame's last byte and resets it to
+  256, where release 2.0 measured it from a status slot and reset it to
+  1,536. A LOOPMAX written for release 2.0 is safe with release 2.1 but
+  keeps unspent grants counted for longer and lowers the receive rate.
+- The models of release 2.1 give clk_lane a minimum period of 9.34 ns at ss,
   against the 10.288 ns period.
 - The Liberty models' setup and hold arcs hold the block's 5% derate, and
   their clock-to-output arcs do not, as the section Hand-off views says.
@@ -780,12 +786,12 @@ west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
 In the workload run, with the activity that the testbench gives, the block
-draws 109.4 mW at the typical corner, 53.6 mW of it in the eight SRAMs and
-28.0 mW in the clock network. Fed at both ends of every met5 strap and
-nowhere else, the block's own static drop is 6.45 mV on VDD and 6.13 mV on
-VSS, 0.358% and 0.340% of 1.8 V, most of it along the straps to the middle
+draws 107.1 mW at the typical corner, 53.7 mW of it in the eight SRAMs and
+25.5 mW in the clock network. Fed at both ends of every met5 strap and
+nowhere else, the block's own static drop is 6.04 mV on VDD and 5.78 mV on
+VSS, 0.335% and 0.321% of 1.8 V, most of it along the straps to the middle
 of the core, so the block takes under a fifth of a 2% drop budget (release
-2.0, run 48).
+2.1, run 50).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The

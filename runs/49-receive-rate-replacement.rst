@@ -41,8 +41,8 @@ Testbench figures
 Client RX rate in Mb/s over 40 load start times (0 to 1,443 lane cycles
 after link up, step 37, seed 1, ``+later_windows=2``), least to most, with
 the start times under 2,900. The RTL is that of commit 1f93576 (the ring of
-generations, the rule of today), the testbench that of the same commit;
-before is run 45.
+generations, with the rule of commit 257c80b, which keeps them by position),
+the testbench that of the same commit; before is run 45.
 
 .. list-table::
    :header-rows: 1

@@ -518,3 +518,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - -
      - -
      - 49-receive-rate-replacement.rst
+   * - 50
+     - cfa91f8, 8ae13d9
+     - release 2.1, make signoff --record from a clean checkout: cfa91f8 SIGNOFF PASS (29 passed) but the clock report failed at ss (clk_half skew 0.691, port registers 0.427 ns), mended by buffering early clock leaves in the routed ECO; 8ae13d9 SIGNOFF PASS (29 passed), clock report PASS at ss, tt and ff (half skew 0.474 ns at ss), floorplan, scan flush, four-state and views pass, make signoff: PASS; then --release SIGNOFF PASS (30 passed, record 32 of 32); signed off
+     - +0.356
+     - 0
+     - +0.137 (shift +0.095)
+     - 15 tracks on 15 edges
+     - 0, deck clean
+     - 1,015,705
+     - 50-release-2.1-signoff.rst

@@ -1,34 +1,34 @@
 name,figure,value
-kotka_spi4,bench_one_channel_mbps,583
+kotka_spi4,bench_one_channel_mbps,308
 kotka_spi4,bench_rx_latency_half_cycles,12
-kotka_spi4,bench_rx_payload_mbps,2910
+kotka_spi4,bench_rx_payload_mbps,2914
 kotka_spi4,bench_tx_halves_align,18
-kotka_spi4,bench_tx_halves_idle_could_send,28
+kotka_spi4,bench_tx_halves_idle_could_send,0
 kotka_spi4,bench_tx_halves_idle_could_send_long,0
 kotka_spi4,bench_tx_halves_idle_no_sender,0
-kotka_spi4,bench_tx_halves_idle_pairs,28
-kotka_spi4,bench_tx_halves_pads,6
-kotka_spi4,bench_tx_halves_payload,18196
-kotka_spi4,bench_tx_halves_payload_pairs,1192
+kotka_spi4,bench_tx_halves_idle_pairs,0
+kotka_spi4,bench_tx_halves_pads,8
+kotka_spi4,bench_tx_halves_payload,18226
+kotka_spi4,bench_tx_halves_payload_pairs,1188
 kotka_spi4,bench_tx_halves_window,19440
-kotka_spi4,bench_tx_payload_mbps,2901
+kotka_spi4,bench_tx_payload_mbps,2903
 kotka_spi4,bench_tx_status_frames,18
-kotka_spi4,bench_tx_status_hungry,413
-kotka_spi4,bench_tx_status_satisfied,29
-kotka_spi4,bench_tx_status_starving,134
-kotka_spi4,cell_area_um2,990182
+kotka_spi4,bench_tx_status_hungry,286
+kotka_spi4,bench_tx_status_satisfied,10
+kotka_spi4,bench_tx_status_starving,280
+kotka_spi4,cell_area_um2,1.01571e+06
 kotka_spi4,core_area_um2,6.28728e+06
 kotka_spi4,die_area_um2,6.34195e+06
-kotka_spi4,excepted_endpoints,5680
+kotka_spi4,excepted_endpoints,5970
 kotka_spi4,exceptions,11
-kotka_spi4,hold_slack_ns,0.04695
+kotka_spi4,hold_slack_ns,0.095081
 kotka_spi4,max_delays_ns,10
 kotka_spi4,period_ns,10.288
-kotka_spi4,power_mw,109.413
-kotka_spi4,setup_slack_ns,0.274307
-kotka_spi4,synth_cells,64340
-kotka_spi4,timed_endpoints,84167
-kotka_spi4,wire_length_um,5.25331e+06
+kotka_spi4,power_mw,107.061
+kotka_spi4,setup_slack_ns,0.356063
+kotka_spi4,synth_cells,67098
+kotka_spi4,timed_endpoints,85416
+kotka_spi4,wire_length_um,5.28668e+06
 kotka_spi4_eco,bench_one_channel_mbps,583
 kotka_spi4_eco,bench_rx_latency_half_cycles,10
 kotka_spi4_eco,bench_rx_payload_mbps,2910
