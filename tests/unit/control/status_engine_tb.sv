@@ -651,6 +651,17 @@ module status_engine_tb;
     end
   endtask
 
+  // Point every RX slot of a channel at another entry, with the frames held
+  // The caller holds the frames again when it needs them held.
+  task automatic route_rx_slots(input int channel, input int entry);
+    lock = 1'b0;
+    repeat (4) @(negedge clk_qtr);
+    for (int s = channel; s < 128; s += 32) begin
+      write_calendar(1'b0, s, entry);
+    end
+    @(negedge clk_qtr);
+  endtask
+
   int compared = 0;
 
   // Edges and counts of the rule phases
@@ -925,22 +936,12 @@ module status_engine_tb;
     wait_decision(27);
     wait_replacements(1);
     replaced_at = last_replacement();
-    lock = 1'b0;
-    repeat (4) @(negedge clk_qtr);
-    for (int s = 27; s < 128; s += 32) begin
-      write_calendar(1'b0, s, 200);
-    end
-    @(negedge clk_qtr);
+    route_rx_slots(27, 200);
     lock = 1'b1;
     wait_replacements(3);
     wait_edge(last_replacement() + RESET_RETIRE + 2);
     expect_held("a channel out of the calendar keeps its counts", 27, replaced_at, qtr_time, 8);
-    lock = 1'b0;
-    repeat (4) @(negedge clk_qtr);
-    for (int s = 27; s < 128; s += 32) begin
-      write_calendar(1'b0, s, 27);
-    end
-    @(negedge clk_qtr);
+    route_rx_slots(27, 27);
     set_free(27, 0);
     compare_sent("out of the calendar");
 
