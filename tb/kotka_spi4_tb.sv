@@ -161,6 +161,7 @@ module kotka_spi4_tb;
   int latency_index[$];
   int round_pairs[2][2];
   int zero_groups[2][2];
+  int failed_zero_pairs[2][2];
 
   event clear_mark;
   event content_mark;
@@ -686,6 +687,8 @@ module kotka_spi4_tb;
         end
         if (entry[46]) round_pairs[entry[47]][half_edge]++;
         if (entry[48] && !(bench_fault == "zero_groups" && entry[49])) zero_groups[entry[49]][half_edge]++;
+        if (!entry[41] && entry[52] && !(bench_fault == "zero_groups" && entry[53]))
+          failed_zero_pairs[entry[53]][half_edge]++;
         if (entry[42]) begin
           -> clear_mark;
         end
@@ -1247,6 +1250,7 @@ module kotka_spi4_tb;
     for (int lane = 0; lane < 4; lane++) rx_line.lane_rd[lane] = lane_start_rd[lane];
     round_pairs = '{'{0, 0}, '{0, 0}};
     zero_groups = '{'{0, 0}, '{0, 0}};
+    failed_zero_pairs = '{'{0, 0}, '{0, 0}};
     stream_index = 0;
     sender_filler = 0;
     content_cycle = -1;
@@ -1430,6 +1434,7 @@ module kotka_spi4_tb;
     if (name == "dip4_burst") begin
       check_round_phases();
       check_zero_phases();
+      check_failed_zero_phases();
     end
     if (name == "spacing") begin
       check_withheld();
@@ -1457,6 +1462,15 @@ module kotka_spi4_tb;
     foreach (zero_groups[word, phase])
       if (zero_groups[word][phase] == 0)
         bench_error($sformatf("no zero-word group with its first pair on word %0d in clk_half phase %0d", word, phase));
+  endtask
+
+  // Expect the dip4_burst stream's failing pairs after zero-word pairs on both words and in both clk_half phases
+  task automatic check_failed_zero_phases();
+    $display("failing pairs after zero-word pairs by word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
+             failed_zero_pairs[0][0], failed_zero_pairs[0][1], failed_zero_pairs[1][0], failed_zero_pairs[1][1]);
+    foreach (failed_zero_pairs[word, phase])
+      if (failed_zero_pairs[word][phase] == 0)
+        bench_error($sformatf("no failing pair after zero-word pairs on word %0d in clk_half phase %0d", word, phase));
   endtask
 
   // Raw client TX word, for words that the block must drop

@@ -23,6 +23,9 @@ FLAG_ZERO = 1 << 48
 FLAG_ZERO_WORD1 = 1 << 49
 LATENCY_WORD_SHIFT = 50
 LATENCY_CHANNEL_SHIFT = 51
+# Only on cycles without FLAG_LATENCY, whose bits 51 to 55 hold the latency channel
+FLAG_FAILED_ZERO = 1 << 52
+FLAG_FAILED_ZERO_WORD1 = 1 << 53
 
 SETUP_WRITE = 1
 SETUP_EQUAL = 2
@@ -486,6 +489,62 @@ def zero_word_ends(writer, generator):
     writer.idle(16)
 
 
+# Groups of the dip4_burst case of a packet P's burst, 1 to 3 zero-word pairs and a payload
+# control word that fails DIP-4, then packet Q with sop on P's channel, one group for each kind of
+# P's burst, count of zero-word pairs and of pads after them, word and cycle parity of the failing
+# pair (the parity flips where an alignment cycle comes between). P's burst ends P with 6, 7 or 8 words, which put the next pair 0, 1 and 2 words later than
+# rule A asks, or leaves P open with 8 words (a non-end burst fills whole blocks), so that the
+# fourth word of P's close comes with the marker of the second or third pair after P's burst.
+# Pair i of group g goes to FAILED_ZERO_PAIRS[(g + i) % 5], where None stands for P's channel.
+FAILED_ZERO_BURSTS = ((12, True), (14, True), (16, True), (16, False))
+FAILED_ZERO_MOST_PAIRS = 3
+FAILED_ZERO_CHANNELS = (5, 9, 20)
+FAILED_ZERO_PAIRS = ((None, 0), (12, 1), (None, 1), (31, 0), (40, 1))
+FAILED_ZERO_DROPPED_CHANNEL = 12
+
+
+def failed_zero_kinds():
+    """(bytes of P's burst, zero-word pairs, pads, P ended, word, cycle parity) of every group."""
+    return [(length, pairs, pads, ended, word, parity)
+            for length, ended in FAILED_ZERO_BURSTS for pairs in range(1, FAILED_ZERO_MOST_PAIRS + 1)
+            for pads in (0, 1) for word in (0, 1) for parity in (0, 1)]
+
+
+def failed_after_zero_words(writer, generator):
+    """A failing payload control word right after zero-word bursts that follow a packet's burst.
+
+    Returns the (cycle, word) of every group's failing pair and the (channel, ended) of every
+    group's packet P."""
+    pairs_at = []
+    packets = []
+    for index, (length, pairs, pads, ended, word, parity) in enumerate(failed_zero_kinds()):
+        channel = FAILED_ZERO_CHANNELS[index % len(FAILED_ZERO_CHANNELS)]
+
+        # words from P's pair to the failing pair, with the pads that rule A asks after P's burst
+        count = length // 2
+        words = 2 + count + max(0, 4 * ((count + 3) // 4) - 2 - count) + 2 * pairs + pads
+        set_parity(writer, generator, (word - words) % 2, channel=SHORT_SHIFT_CHANNEL)
+
+        # flip the cycle parity with an idle pair, which keeps the word position; an alignment
+        # cycle between P's pair and the failing pair flips it again
+        if (writer.next_cycle() + (writer.word_position() + words) // 2) % 2 != parity:
+            writer.idle(1)
+        writer.burst(channel, 1, packet_bytes(generator, length), end=ended)
+        for pair in range(pairs):
+            zero, sop = FAILED_ZERO_PAIRS[(index + pair) % len(FAILED_ZERO_PAIRS)]
+            writer.burst(channel if zero is None else zero, sop, b"")
+        writer.pad(pads)
+        writer.burst(FAILED_ZERO_DROPPED_CHANNEL, 1, packet_bytes(generator, 16), end=True,
+                     corrupt=lambda word: word ^ 0x0001)
+        pairs_at.append(writer.pair_positions[-1])
+        assert writer.pair_positions[-1][1] == word
+        packets.append((channel, ended))
+        writer.idle(1)
+        writer.burst(channel, 1, packet_bytes(generator, 16), end=True)
+        writer.idle(2)
+    return pairs_at, packets
+
+
 def case_dip4_burst():
     """Failing control words in a row, then after every one-word burst, with packets open across both."""
     generator = random.Random(15)
@@ -543,6 +602,10 @@ def case_dip4_burst():
     writer.idle(16)
     zero_word_ends(writer, generator)
 
+    # send failing payload control words right after zero-word pairs that follow a packet's burst
+    failed_pairs, failed_packets = failed_after_zero_words(writer, generator)
+    writer.idle(16)
+
     # flag each group's first pair for the bench, which counts the groups by clk_half phase
     kinds = {}
     for cycle, word, _ in groups:
@@ -552,20 +615,55 @@ def case_dip4_burst():
     assert all(kinds.get((word, parity), 0) == ZERO_MOST_PAIRS for word in (0, 1) for parity in (0, 1)), kinds
     print("dip4_burst zero-word groups by word and cycle parity: %s, %d cycles" % (
         sorted(kinds.items()), len(writer.cycles) - groups[0][0]))
+
+    # flag each failing pair after zero-word pairs for the bench, which counts them by clk_half phase
+    kinds = {}
+    for cycle, word in failed_pairs:
+        kinds[(word, cycle % 2)] = kinds.get((word, cycle % 2), 0) + 1
+        kind, words, ready, flags = writer.cycles[cycle]
+        assert not flags & FLAG_LATENCY
+        writer.cycles[cycle] = (kind, words, ready,
+                                flags | FLAG_FAILED_ZERO | (FLAG_FAILED_ZERO_WORD1 if word else 0))
+    assert all(kinds.get((word, parity), 0) >= len(failed_pairs) // 8
+               for word in (0, 1) for parity in (0, 1)), kinds
+    print("dip4_burst failing pairs after zero-word pairs by word and cycle parity: %s" % sorted(kinds.items()))
     writer.finish(tail=400)
     case = Case("dip4_burst", writer)
     case.setup.append((SETUP_WRITE, model.REGISTERS["SYNC"][0], (SYNC_RESET & 0x0FF) | (DIP4_LIMIT << 8)))
     case.lanes((1, 0, 2, 3), (0, 4, 0, 2))
     receiver = case.run_model()
     assert receiver.dip4_run == 0
-    zero_bursts = sum(pairs for _, _, pairs in groups) + 3
+    failed_zero_bursts = sum(pairs for _, pairs, _, _, _, _ in failed_zero_kinds())
+    zero_bursts = sum(pairs for _, _, pairs in groups) + 3 + failed_zero_bursts
+    left_open = sum(1 for _, ended in failed_packets if not ended)
     counters = {name: value for name, value in receiver.counters.items() if value}
-    assert counters == {"DIP4_ERRORS": BURST_FAILING_PAIRS + SHORT_ROUNDS + 1, "SPACING_ERRORS": zero_bursts,
-                        "RX_MISSING_EOP": 1}, counters
+    assert counters == {"DIP4_ERRORS": BURST_FAILING_PAIRS + SHORT_ROUNDS + 1 + len(failed_pairs),
+                        "SPACING_ERRORS": zero_bursts, "RX_MISSING_EOP": 1 + left_open}, counters
     check_short_rounds(receiver)
     check_zero_words(receiver)
+    check_failed_after_zero_words(receiver, failed_packets)
     case.expect_counters(receiver)
     return case
+
+
+def check_failed_after_zero_words(receiver, packets):
+    """P arrives whole, good if the zero-word burst's control word ended it and with err at its end
+    if not, and Q arrives whole and good. The groups come last on their channels."""
+    words = {}
+    for word in receiver.output:
+        words.setdefault(word.channel, []).append(word)
+    for channel in FAILED_ZERO_CHANNELS:
+        ends = [(word.sop, word.eop, word.err, word.error_word) for word in words[channel]]
+        want = []
+        for packet_channel, ended in packets:
+            if packet_channel != channel:
+                continue
+            if ended:
+                want += [(1, 0, 0, False), (0, 1, 0, False)]
+            else:
+                want += [(1, 0, 0, False), (0, 0, 0, False), (0, 1, 1, True)]
+            want += [(1, 0, 0, False), (0, 1, 0, False)]
+        assert ends[-len(want):] == want, (channel, ends[-len(want):])
 
 
 def check_short_rounds(receiver):
