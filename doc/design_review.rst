@@ -1300,3 +1300,34 @@ figures of the last column come from the testbench.
        Registers start at 0 in the two-state simulators, so a missing reset
        shows only in the four-state run of the final netlist.
      - none (mutants 99, 102 and 103 of run 50's mutants check)
+
+Faults found after release 2.1
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E72
+     - A packet's 8-word burst, then a zero-word burst whose payload
+       control word ends the packet, then a payload control word that
+       fails DIP-4 on word 1 of the next lane cycle. The marker on word 0
+       gives the held close its fourth word and writes it alone, and the
+       failing control word then holds an empty close that carries its
+       failure, which cancelled the entry written at word 0. The packet
+       lost its last word and its end, and ended with err at its channel's
+       next burst. The same held with one or two zero-word pairs, pads
+       after the packet's burst, and the packet left open. The fault came
+       with the write of a close alone, which release 2.0 added.
+     - serious
+     - Fixed in release 2.2. A control word that fails after a close
+       written at an earlier word of its lane cycle keeps that entry, puts
+       its failure into it, and holds nothing (microarchitecture document,
+       Close written alone). No other step of rx_word clears an entry
+       written at an earlier word of the same lane cycle.
+     - test=dip4_burst (fourth phase, 96 groups)

@@ -224,7 +224,11 @@ spare the next pad writes it, and with none the second pad. A close after a
 zero-word pair with two words to spare is written by the word after that
 pair's control word, and any close by the word after the control word of a
 second zero-word pair. A close that a failed control word holds, or an empty
-close that carries a failure, still waits for the next control word.
+close that carries a failure, still waits for the next control word. A
+control word that fails right after the marker that writes a close alone
+puts its failure into that close's entry and holds nothing, as a failed
+control word that writes a held close does, so the entry stays and the
+packet keeps its last word.
 
 Entry rate
 ~~~~~~~~~~

@@ -244,7 +244,8 @@ module rx_word (
     // packing path. A control word always follows its marker and empties the
     // pack, so no entry depends on a control word earlier in the same cycle.
     // For the same reason a held close is always from an earlier cycle, but
-    // the marker before a control word can write it alone.
+    // the marker before a control word can write it alone. No later step of
+    // the cycle clears an entry that an earlier word wrote.
     if (lock & in_valid) begin
       for (int p = 0; p < 2; p++) begin
         word = in_byte[31 - 16 * p -: 16];
@@ -373,10 +374,12 @@ module rx_word (
           end
 
           // Hold a failure that has nothing to write with
-          // The first failed control word after a good one, with no burst open
-          // and nothing held, holds an empty close that carries its failure.
-          // The buffer ignores a close with no burst active.
-          if (control_fail & ~burst_open & ~close_held_next & ~dip4_fail_written) begin
+          // The first failed control word after a good one, with no burst open,
+          // nothing held and no close written at the marker before it, holds an
+          // empty close that carries its failure. The buffer ignores a close
+          // with no burst active. A close written at the marker keeps its entry
+          // and takes the failure into it, as a close still held would.
+          if (control_fail & ~burst_open & ~close_held_next & ~close_now & ~dip4_fail_written) begin
             held_data_valid_next = 1'b0;
             held_eop_next = 1'b0;
             held_error_next = 1'b0;
@@ -412,7 +415,7 @@ module rx_word (
           // word, so that a zero-word burst writes nothing.
           if ((burst_open & (control_fail | ~own_words[2]))
               | (close_held_next & ~control_fail & word[15])
-              | (control_fail & ~close_held_next & ~dip4_fail_written)) begin
+              | (control_fail & ~close_held_next & ~close_now & ~dip4_fail_written)) begin
             close_held_next = 1'b1;
             data_valid_now = 1'b0;
             close_now = 1'b0;
