@@ -172,5 +172,9 @@ export ECO_SCAN_IN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 # A scan input net longer than this, in um, gets a buffer halfway
 export ECO_SCAN_IN_SPAN = 600
 export ECO_SCAN_IN_BUFFER = sky130_fd_sc_hd__buf_8
+# A signal net whose extracted slew at ss exceeds this, in ns, is split; the
+# limit is 0.75 ns, and the router's extraction may differ from sign-off's
+export ECO_SLEW_SPLIT = 0.70
+export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
   sky130_fd_sc_hd__fill_8

@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set early_pins {}
 set early_leaves {}
+set slow_nets [dict create]
 if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
@@ -71,6 +72,24 @@ if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
     }
   }
   unset_case_analysis [get_ports test_mode]
+
+  # Find the signal nets that extract near the slew limit
+  # The repairs before routing judge slew on estimates. In run 51 an inv_16
+  # that drives the scan enables of 51 clock gates of the receive calendar,
+  # with loads up to 430 um away, extracted 0.773 ns at ss against the limit
+  # of 0.75. A net with a load pin over ECO_SLEW_SPLIT is found here and
+  # split below.
+  set slow_nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::env(ECO_SLEW_SPLIT)} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {![dict exists $slow_nets [$net getName]] || [dict get $slow_nets [$net getName]] < $slew} {
+      dict set slow_nets [$net getName] $slew
+    }
+  }
 }
 
 # Open the rows and the routes for edits
@@ -129,6 +148,71 @@ foreach net_name $early_leaves {
   incr moved
 }
 puts "ECO: $moved $::env(ECO_LEAF_BUFFER) before [llength $early_leaves] early clock leaves"
+
+# Split the nets that extract near the slew limit
+# The loads further from the driver than the median load get a buffer at
+# their centre, so that the driver and the buffer each drive about half of
+# them. A net with one load is only reported.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set split_slow 0
+dict for {net_name slew} $slow_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts [format "ECO: %s at %.3f ns has no driver cell or one load, not split" $net_name $slew]
+    continue
+  }
+  lassign [inst_centre $driver] x0 y0
+  set distances {}
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x1 y1
+    lappend distances [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $iterm $x1 $y1]
+  }
+  set far [lrange [lsort -integer -index 0 $distances] [expr {[llength $distances] / 2}] end]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach entry $far {
+    lassign $entry distance iterm x1 y1
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set x [expr {$x + $x1}]
+    set y [expr {$y + $y1}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Release the balanced tree's hold on clock gates among the loads for the edit alone
+  set held {}
+  foreach entry $far {
+    set inst [[lindex $entry 1] getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+    -location [list [expr {$x / [llength $far] / $dbu}] [expr {$y / [llength $far] / $dbu}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_buffer
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  lappend touched $net_name [[[lindex $far 0 1] getNet] getName]
+  puts [format "ECO: %s at %.3f ns split, %d of %d loads behind a %s" $net_name $slew [llength $far] \
+    [llength $loads] $::env(ECO_SLEW_BUFFER)]
+  incr split_slow
+}
+puts "ECO: $split_slow nets split for slew"
 
 # Delay the SRAM clock pins
 # The tree hangs the SRAM clock pins on the clk_half register tree, where
