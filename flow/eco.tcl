@@ -153,8 +153,7 @@ puts "ECO: $moved $::env(ECO_LEAF_BUFFER) before [llength $early_leaves] early c
 # The loads further from the driver than the median load get a buffer at
 # their centre, so that the driver and the buffer each drive about half of
 # them. A net with one load is only reported.
-proc inst_centre {inst} {
-  set box [$inst getBBox]
+proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -174,10 +173,10 @@ dict for {net_name slew} $slow_nets {
     puts [format "ECO: %s at %.3f ns has no driver cell or one load, not split" $net_name $slew]
     continue
   }
-  lassign [inst_centre $driver] x0 y0
+  lassign [pin_centre [$driver getBBox]] x0 y0
   set distances {}
   foreach iterm $loads {
-    lassign [inst_centre [$iterm getInst]] x1 y1
+    lassign [pin_centre [[$iterm getInst] getBBox]] x1 y1
     lappend distances [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $iterm $x1 $y1]
   }
   set far [lrange [lsort -integer -index 0 $distances] [expr {[llength $distances] / 2}] end]
@@ -272,10 +271,6 @@ foreach bterm [$block getBTerms] {
 # arrive in no mode that they time, and extracted one reached 0.92 ns at ss
 # (run 44). Each wire from a driver to a load further than ECO_SCAN_IN_SPAN
 # gets a buffer halfway, on every net from the pin to the first flop.
-proc pin_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc driver_centre {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

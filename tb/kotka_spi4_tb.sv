@@ -1432,9 +1432,10 @@ module kotka_spi4_tb;
     if (name == "errors") check_credit_use();
     if (name == "dip4" && !dip4_limit_checked) bench_error("DIP-4 error run at DIP4_LIMIT never checked");
     if (name == "dip4_burst") begin
-      check_round_phases();
-      check_zero_phases();
-      check_failed_zero_phases();
+      check_phases("short rounds by pair word", "short round with its pair", round_pairs);
+      check_phases("zero-word groups by pair word", "zero-word group with its first pair", zero_groups);
+      check_phases("failing pairs after zero-word pairs by word", "failing pair after zero-word pairs",
+                   failed_zero_pairs);
     end
     if (name == "spacing") begin
       check_withheld();
@@ -1446,31 +1447,15 @@ module kotka_spi4_tb;
     end
   endtask
 
-  // Expect the short rounds of the dip4_burst stream on both words and in both clk_half phases
-  task automatic check_round_phases();
-    $display("short rounds by pair word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
-             round_pairs[0][0], round_pairs[0][1], round_pairs[1][0], round_pairs[1][1]);
-    foreach (round_pairs[word, phase])
-      if (round_pairs[word][phase] == 0)
-        bench_error($sformatf("no short round with its pair on word %0d in clk_half phase %0d", word, phase));
-  endtask
-
-  // Expect the zero-word groups of the dip4_burst stream on both words and in both clk_half phases
-  task automatic check_zero_phases();
-    $display("zero-word groups by pair word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
-             zero_groups[0][0], zero_groups[0][1], zero_groups[1][0], zero_groups[1][1]);
-    foreach (zero_groups[word, phase])
-      if (zero_groups[word][phase] == 0)
-        bench_error($sformatf("no zero-word group with its first pair on word %0d in clk_half phase %0d", word, phase));
-  endtask
-
-  // Expect the dip4_burst stream's failing pairs after zero-word pairs on both words and in both clk_half phases
-  task automatic check_failed_zero_phases();
-    $display("failing pairs after zero-word pairs by word and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d",
-             failed_zero_pairs[0][0], failed_zero_pairs[0][1], failed_zero_pairs[1][0], failed_zero_pairs[1][1]);
-    foreach (failed_zero_pairs[word, phase])
-      if (failed_zero_pairs[word][phase] == 0)
-        bench_error($sformatf("no failing pair after zero-word pairs on word %0d in clk_half phase %0d", word, phase));
+  // Expect flagged pairs of the dip4_burst stream on both words and in both clk_half phases
+  // counts holds the pairs by word and clk_half phase; what names them in the
+  // printed counts and one of them in the error.
+  task automatic check_phases(string counted, string one, int counts[2][2]);
+    $display("%s and clk_half phase: word 0 %0d and %0d, word 1 %0d and %0d", counted,
+             counts[0][0], counts[0][1], counts[1][0], counts[1][1]);
+    foreach (counts[word, phase])
+      if (counts[word][phase] == 0)
+        bench_error($sformatf("no %s on word %0d in clk_half phase %0d", one, word, phase));
   endtask
 
   // Raw client TX word, for words that the block must drop
