@@ -75,7 +75,7 @@ if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
 
   # Find the signal nets that extract near the slew limit
   # The repairs before routing judge slew on estimates. In run 51 an inv_16
-  # that drives the scan enables of 51 clock gates of the receive calendar,
+  # that drives the scan enables of 49 clock gates of the receive calendar,
   # with loads up to 430 um away, extracted 0.773 ns at ss against the limit
   # of 0.75. A net with a load pin over ECO_SLEW_SPLIT is found here and
   # split below.
