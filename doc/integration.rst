@@ -30,8 +30,8 @@ registers and the SRAM clock pins, and 0.6 ns of skew within each clock and
 between the lane and divided registers that exchange data. The layout meets
 every insertion and skew target at ss, tt and ff. Balance the chip's
 clk_lane tree against these measured figures (the latest register of each
-clock, from the clk_lane pin, on the extracted parasitics of release 2.1's
-layout, run 50):
+clock, from the clk_lane pin, on the extracted parasitics of release 2.2's
+layout, run 51):
 
 .. list-table::
    :header-rows: 1
@@ -41,23 +41,23 @@ layout, run 50):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_lane registers
-     - 3.33
-     - 1.87
-     - 1.27
+     - 3.28
+     - 1.83
+     - 1.24
    * - clk_half registers
-     - 3.76
-     - 2.08
-     - 1.40
+     - 3.72
+     - 2.06
+     - 1.39
    * - clk_qtr registers
-     - 3.52
-     - 1.97
-     - 1.33
+     - 3.56
+     - 1.98
+     - 1.34
    * - SRAM clock pins
-     - 3.82
-     - 2.13
-     - 1.44
+     - 3.67
+     - 2.07
+     - 1.39
 
-The earliest registers come 0.27 (lane), 0.47 (half) and 0.39 ns (qtr)
+The earliest registers come 0.16 (lane), 0.42 (half) and 0.26 ns (qtr)
 before these at ss. The clock enters through the clock mux and three clock
 gates beside the clk_lane pin on the south edge, and a scripted trunk takes
 it to taps in the south channel, the middle band and the north channel, so
@@ -65,7 +65,7 @@ the chip's tree ends at that one pin.
 
 The Liberty models hold the insertion of each corner in their arcs. The
 lane inputs must so be held about 2.0 ns after the clk_lane edge at ss and
-0.9 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
+0.8 ns at ff, as the section Hand-off views gives. clk_ring reaches only the
 ring node, and scan_clk every register in shift mode.
 
 In functional mode, hold test_mode and scan_en at 0. In scan shift, set both
@@ -287,10 +287,10 @@ um from the block's lower left corner.
 Hand-off views
 --------------
 
-The views of release 2.1 are written by ``make views`` into
+The views of release 2.2 are written by ``make views`` into
 ``build/kotka_spi4/views_out`` from the final layout and the parasitics of
 its sign-off run, and ``make signoff`` runs it after that sign-off. The
-sizes below are those of the views of release 2.1, run 50 (commit 8ae13d9).
+sizes below are those of the views of release 2.2, run 51 (commit 0a3c9c3).
 The pins keep release 1.2's positions, layers and shapes, so the pin tables
 are unchanged; the other views were not compared with earlier releases'.
 
@@ -305,7 +305,7 @@ are unchanged; the other views were not compared with earlier releases'.
      - Layout with the SRAMs merged and the pin shapes on the drawing
        datatype, copied from the final GDS
      - all
-     - 165.4 MB
+     - 166.9 MB
    * - ``kotka_spi4.lef``
      - Abstract: outline, every pin with its layer and shape, met1 to met4
        obstructed over the whole outline except for a clearance of the
@@ -313,32 +313,32 @@ are unchanged; the other views were not compared with earlier releases'.
        the VDD and VSS pins (written by ``write_abstract_lef``, then
        ``scripts/views/lef_obstructions.py``)
      - all
-     - 168 kB
+     - 170 kB
    * - ``kotka_spi4.v``
      - Scan-inserted netlist of the final layout, with the eight chains, no
        supply pins and no filler or tap cells
      - all
-     - 15.3 MB
+     - 15.5 MB
    * - ``kotka_spi4_ss_100C_1v60.lib``
      - Timing model written by ``write_timing_model`` from the routed design,
        the standalone functional SDC without its driving cell, and the SPEF
        of the same corner, with only that corner loaded
      - ss_100C_1v60
-     - 670 kB
+     - 654 kB
    * - ``kotka_spi4_ff_n40C_1v95.lib``
      - Timing model, as above
      - ff_n40C_1v95
-     - 780 kB
+     - 763 kB
    * - ``kotka_spi4_ss_100C_1v60.spef``
      - Extracted parasitics of the sign-off run
        (``build/signoff/full/parasitics/ss_100C_1v60.spef``, OpenRCX with the
        PDK's maximum rules), copied
      - ss_100C_1v60
-     - 138.9 MB
+     - 140.8 MB
    * - ``kotka_spi4_ff_n40C_1v95.spef``
      - Extracted parasitics of the sign-off run (minimum rules), copied
      - ff_n40C_1v95
-     - 135.9 MB
+     - 137.6 MB
    * - ``kotka_spi4_func.sdc``
      - Functional constraints with every helper, variable and condition
        resolved, the generated clocks and every exception with its reason
@@ -372,14 +372,14 @@ Using the models
 
 Time the block's clock pins with propagated clocks, so that the models'
 clock tree arcs count. From the clk_lane pin to the registers' rising edge
-they give 3.1 to 4.3 ns at ss and 1.2 to 1.8 ns at ff over the models'
+they give 3.0 to 4.5 ns at ss and 1.1 to 1.8 ns at ff over the models'
 range of input slews.
 Derate the models' cells and nets as the block's constraints do, with
 ``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and net
 delays. The setup and hold arcs of the models already include these derates,
 and the top's derates do not change them, but the clock-to-output arcs do
 not. Without the derates at the top, the clock-to-output arcs are 5% short
-of the block's own timing (0.25 ns at ss on serdes_tx_symbols).
+of the block's own timing (0.26 ns at ss on serdes_tx_symbols).
 
 The models count setup at the client TX inputs and at client_rx_ready from
 the next clk_lane edge, although clk_half captures them one lane cycle later,
@@ -389,8 +389,8 @@ single-cycle paths on clk_lane. Give only the client RX outputs the two lane
 cycles of the section Client ports and client_half_phase. With the netlist
 and SPEF instead of the models, time both directions over two lane cycles.
 
-The lane inputs need data held 2.05 ns after the clk_lane edge at the pin at
-ss and 0.86 ns at ff, because the lane registers are clocked that much later
+The lane inputs need data held 2.03 ns after the clk_lane edge at the pin at
+ss and 0.83 ns at ff (serdes_rx_symbols[0], below), because the lane registers are clocked that much later
 through the tree. Balance the SERDES clock to the models' clock tree arcs, or
 the hold budget of the SERDES symbols is missed.
 
@@ -403,7 +403,7 @@ same corner, with no clock uncertainty. Each arc is given without and with
 the block's 5% derate. Setup and hold are the time the data must arrive before the
 next clock pin edge and stay after the edge, and the clock-to-output figures
 are arrival times at the pin. The figures come from the views of release
-2.1's layout, run 50 (commit 8ae13d9), written by ``make views``.
+2.2's layout, run 51 (commit 0a3c9c3), written by ``make views``.
 
 .. list-table:: Port arcs in ns, model against flat timing with the same SPEF
    :header-rows: 1
@@ -422,247 +422,247 @@ are arrival times at the pin. The figures come from the views of release
      - ``serdes_rx_symbols[0]``
      - setup
      - ff_n40C_1v95
-     - 0.360
-     - 0.239
-     - +0.120
-     - 0.360
-     - 0.360
+     - 0.317
+     - 0.194
+     - +0.123
+     - 0.317
+     - 0.317
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - setup
      - ss_100C_1v60
-     - 2.087
-     - 1.713
-     - +0.374
-     - 2.087
-     - 2.087
+     - 1.562
+     - 1.210
+     - +0.352
+     - 1.562
+     - 1.562
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - hold
      - ff_n40C_1v95
-     - 0.833
-     - 0.758
-     - +0.075
-     - 0.833
-     - 0.833
+     - 0.825
+     - 0.747
+     - +0.078
+     - 0.825
+     - 0.825
      - +0.000
    * - lane input
      - ``serdes_rx_symbols[0]``
      - hold
      - ss_100C_1v60
-     - 1.967
-     - 1.762
-     - +0.206
-     - 1.967
-     - 1.967
+     - 2.030
+     - 1.817
+     - +0.213
+     - 2.030
+     - 2.030
      - +0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ff_n40C_1v95
-     - 1.685
-     - 1.685
-     - +0.001
-     - 1.769
-     - 1.769
-     - +0.001
+     - 1.871
+     - 1.870
+     - +0.000
+     - 1.964
+     - 1.964
+     - +0.000
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, max
      - ss_100C_1v60
-     - 4.636
-     - 4.628
-     - +0.008
-     - 4.867
-     - 4.859
-     - +0.008
-   * - lane output
-     - ``serdes_tx_symbols[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 1.674
-     - 1.674
-     - -0.000
-     - 1.590
-     - 1.590
-     - -0.000
+     - 5.170
+     - 5.166
+     - +0.003
+     - 5.428
+     - 5.425
+     - +0.004
    * - lane output
      - ``serdes_tx_symbols[0]``
      - clock to output, min
-     - ss_100C_1v60
-     - 4.536
-     - 4.540
-     - -0.004
-     - 4.309
-     - 4.313
-     - -0.004
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
      - ff_n40C_1v95
-     - -0.486
-     - -0.580
-     - +0.094
-     - -0.486
-     - -0.486
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - setup
-     - ss_100C_1v60
-     - -0.745
-     - -1.012
-     - +0.267
-     - -0.745
-     - -0.745
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - hold
-     - ff_n40C_1v95
-     - 0.866
-     - 0.778
-     - +0.088
-     - 0.866
-     - 0.866
-     - +0.000
-   * - client TX input
-     - ``client_tx_data[0]``
-     - hold
-     - ss_100C_1v60
-     - 2.084
-     - 1.846
-     - +0.238
-     - 2.084
-     - 2.084
-     - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.788
-     - 1.788
-     - +0.000
-     - 1.878
-     - 1.878
-     - +0.000
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 4.979
-     - 4.973
-     - +0.006
-     - 5.228
-     - 5.222
-     - +0.006
-   * - client RX output
-     - ``client_rx_data[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 1.692
-     - 1.694
+     - 1.858
+     - 1.860
      - -0.002
-     - 1.607
-     - 1.609
+     - 1.765
+     - 1.767
+     - -0.002
+   * - lane output
+     - ``serdes_tx_symbols[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 5.110
+     - 5.112
+     - -0.002
+     - 4.855
+     - 4.856
      - -0.001
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ff_n40C_1v95
+     - -0.663
+     - -0.740
+     - +0.077
+     - -0.663
+     - -0.663
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - setup
+     - ss_100C_1v60
+     - -1.441
+     - -1.660
+     - +0.219
+     - -1.441
+     - -1.441
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 1.023
+     - 0.952
+     - +0.071
+     - 1.023
+     - 1.023
+     - +0.000
+   * - client TX input
+     - ``client_tx_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 2.618
+     - 2.423
+     - +0.194
+     - 2.618
+     - 2.618
+     - +0.000
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.822
+     - 1.823
+     - -0.001
+     - 1.913
+     - 1.914
+     - -0.001
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 4.962
+     - 4.958
+     - +0.004
+     - 5.210
+     - 5.206
+     - +0.004
+   * - client RX output
+     - ``client_rx_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.757
+     - 1.758
+     - -0.002
+     - 1.669
+     - 1.671
+     - -0.002
    * - client RX output
      - ``client_rx_data[0]``
      - clock to output, min
      - ss_100C_1v60
-     - 4.680
-     - 4.680
-     - -0.000
-     - 4.446
-     - 4.446
+     - 4.789
+     - 4.789
+     - +0.000
+     - 4.550
+     - 4.550
      - -0.000
    * - ring input
      - ``ring_in_data[0]``
      - setup
      - ff_n40C_1v95
-     - 1.157
-     - 1.031
-     - +0.126
-     - 1.157
-     - 1.157
+     - 1.056
+     - 0.940
+     - +0.116
+     - 1.056
+     - 1.056
      - +0.000
    * - ring input
      - ``ring_in_data[0]``
      - setup
      - ss_100C_1v60
-     - 4.498
-     - 4.101
-     - +0.397
-     - 4.498
-     - 4.498
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ff_n40C_1v95
-     - 0.342
-     - 0.276
-     - +0.065
-     - 0.342
-     - 0.342
-     - +0.000
-   * - ring input
-     - ``ring_in_data[0]``
-     - hold
-     - ss_100C_1v60
-     - 0.725
-     - 0.546
-     - +0.179
-     - 0.725
-     - 0.725
-     - +0.000
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ff_n40C_1v95
-     - 1.406
-     - 1.405
-     - +0.001
-     - 1.476
-     - 1.475
-     - +0.001
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, max
-     - ss_100C_1v60
-     - 3.883
-     - 3.884
-     - -0.001
-     - 4.078
-     - 4.078
-     - -0.001
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, min
-     - ff_n40C_1v95
-     - 1.332
-     - 1.331
-     - +0.001
-     - 1.266
-     - 1.265
-     - +0.001
-   * - ring output
-     - ``ring_out_data[0]``
-     - clock to output, min
-     - ss_100C_1v60
+     - 4.036
      - 3.682
-     - 3.683
-     - -0.001
-     - 3.498
-     - 3.499
-     - -0.001
+     - +0.355
+     - 4.036
+     - 4.036
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ff_n40C_1v95
+     - 0.425
+     - 0.367
+     - +0.058
+     - 0.425
+     - 0.425
+     - +0.000
+   * - ring input
+     - ``ring_in_data[0]``
+     - hold
+     - ss_100C_1v60
+     - 0.938
+     - 0.782
+     - +0.157
+     - 0.938
+     - 0.938
+     - +0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ff_n40C_1v95
+     - 1.290
+     - 1.289
+     - +0.001
+     - 1.355
+     - 1.354
+     - +0.001
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, max
+     - ss_100C_1v60
+     - 3.553
+     - 3.554
+     - -0.000
+     - 3.731
+     - 3.731
+     - -0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, min
+     - ff_n40C_1v95
+     - 1.254
+     - 1.255
+     - -0.000
+     - 1.192
+     - 1.192
+     - -0.000
+   * - ring output
+     - ``ring_out_data[0]``
+     - clock to output, min
+     - ss_100C_1v60
+     - 3.409
+     - 3.411
+     - -0.002
+     - 3.238
+     - 3.240
+     - -0.002
 
-The models agree with the block's own timing within 8 ps on every arc, and
+The models agree with the block's own timing within 4 ps on every arc, and
 ``make views`` fails when any compared arc differs by more than 20 ps.
 Without any derate on either side, the clock-to-output arcs still agree
-within 8 ps, and the setup and hold arcs of the models are 0.07 to 0.40 ns
+within 3 ps, and the setup and hold arcs of the models are 0.06 to 0.36 ns
 more pessimistic than the flat figures, since they keep the derates.
 
 Scan chains
@@ -678,16 +678,16 @@ location after a first global placement, so their order is the layout's.
 
    * - Chain
      - Flops
-   * - 0 (ring tree)
-     - 223
-   * - 1 (half tree)
+   * - 0 (half tree)
      - 2,593
-   * - 2 (qtr tree)
-     - 1,889
-   * - 3 (lane tree)
-     - 1,411
-   * - 4 (half tree)
+   * - 1 (half tree)
      - 2,594
+   * - 2 (lane tree)
+     - 1,411
+   * - 3 (qtr tree)
+     - 1,889
+   * - 4 (ring tree)
+     - 223
    * - 5 (half tree)
      - 2,593
    * - 6 (half tree)
@@ -699,7 +699,7 @@ To shift, set test_mode and scan_en to 1 and clock scan_clk (25 MHz). Every
 flop then shifts on scan_clk, and scan_out[n] follows the last flop of chain
 n. With scan_en at 0 the scan outputs are held at 0. Shift the longest chain
 to load a pattern, 2,594 scan_clk cycles. The chains were flushed on the
-final netlist in the simulator (release 2.1's netlist in run 50, 7,828
+final netlist in the simulator (release 2.2's netlist in run 51, 7,828
 shift cycles).
 
 In capture (test_mode 1, scan_en 0) every register runs on scan_clk, the
@@ -726,7 +726,7 @@ These are the limits and misses of the release that you must know:
 
 - The insertion and skew targets are met at every corner. The tightest
   figure is the skew between clk_lane and clk_half registers that exchange
-  data at ss, 0.558 ns against 0.6.
+  data at ss, 0.509 ns against 0.6.
 - The payload rate of 2,900 Mb/s each way is met at every one of 40 load
   start times once the load has run for a window, 2,909 Mb/s or more with
   traffic on all 32 channels and any transmit load. Over the first window,
@@ -762,11 +762,17 @@ These are the limits and misses of the release that you must know:
   the bursts of a packet cut by a sop on the transmit side, and takes
   symbols from the third clk_lane edge after rst_n rises (interface
   document, Errors, Sending data, Resets).
+- Release 2.2 keeps a packet's last word and its end where a control word
+  that fails DIP-4 follows zero-word bursts right after the packet's burst.
+  Release 2.1 lost that word in some placements of the failing control
+  word, and the packet ended with err at its channel's next burst (design
+  review E72). Release 2.0 writes a close alone in the same way and was not
+  run with that stream.
 - Release 2.1 measures LOOPMAX from a frame's last byte and resets it to
   256, where release 2.0 measured it from a status slot and reset it to
   1,536. A LOOPMAX written for release 2.0 is safe with release 2.1 but
   keeps unspent grants counted for longer and lowers the receive rate.
-- The models of release 2.1 give clk_lane a minimum period of 9.34 ns at ss,
+- The models of release 2.2 give clk_lane a minimum period of 8.98 ns at ss,
   against the 10.288 ns period.
 - The Liberty models' setup and hold arcs hold the block's 5% derate, and
   their clock-to-output arcs do not, as the section Hand-off views says.
@@ -786,12 +792,12 @@ west and east edges of the die, and the LEF gives them as the VDD and VSS
 pins. Connect the chip's met5 rails to both ends of every strap.
 
 In the workload run, with the activity that the testbench gives, the block
-draws 107.1 mW at the typical corner, 53.7 mW of it in the eight SRAMs and
-25.5 mW in the clock network. Fed at both ends of every met5 strap and
-nowhere else, the block's own static drop is 6.04 mV on VDD and 5.78 mV on
-VSS, 0.335% and 0.321% of 1.8 V, most of it along the straps to the middle
+draws 111.8 mW at the typical corner, 53.7 mW of it in the eight SRAMs and
+30.1 mW in the clock network. Fed at both ends of every met5 strap and
+nowhere else, the block's own static drop is 6.16 mV on VDD and 6.06 mV on
+VSS, 0.342% and 0.337% of 1.8 V, most of it along the straps to the middle
 of the core, so the block takes under a fifth of a 2% drop budget (release
-2.1, run 50).
+2.2, run 51).
 
 Budget your grid's drop up to the strap ends as a separate share of the
 chip's limit: the block's own drop, from the strap ends, adds to it. The

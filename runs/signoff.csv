@@ -16,19 +16,19 @@ kotka_spi4,bench_tx_status_frames,18
 kotka_spi4,bench_tx_status_hungry,286
 kotka_spi4,bench_tx_status_satisfied,10
 kotka_spi4,bench_tx_status_starving,280
-kotka_spi4,cell_area_um2,1.01571e+06
+kotka_spi4,cell_area_um2,1.03211e+06
 kotka_spi4,core_area_um2,6.28728e+06
 kotka_spi4,die_area_um2,6.34195e+06
-kotka_spi4,excepted_endpoints,5970
+kotka_spi4,excepted_endpoints,5800
 kotka_spi4,exceptions,11
-kotka_spi4,hold_slack_ns,0.095081
+kotka_spi4,hold_slack_ns,0.025012
 kotka_spi4,max_delays_ns,10
 kotka_spi4,period_ns,10.288
-kotka_spi4,power_mw,107.061
-kotka_spi4,setup_slack_ns,0.356063
-kotka_spi4,synth_cells,67098
-kotka_spi4,timed_endpoints,85416
-kotka_spi4,wire_length_um,5.28668e+06
+kotka_spi4,power_mw,111.813
+kotka_spi4,setup_slack_ns,0.603828
+kotka_spi4,synth_cells,67178
+kotka_spi4,timed_endpoints,85107
+kotka_spi4,wire_length_um,5.3825e+06
 kotka_spi4_eco,bench_one_channel_mbps,583
 kotka_spi4_eco,bench_rx_latency_half_cycles,10
 kotka_spi4_eco,bench_rx_payload_mbps,2910
