@@ -7,9 +7,9 @@ functional mode unless the cell says otherwise; from run 09 on they are
 sign-off's figures on extracted parasitics. Overflow is global route's, in
 tracks over the capacity that the layer adjustments leave. DRC is the
 router's count, and the deck's where it ran. A dash means the stage did not
-produce the figure. ``runs/signoff.csv`` holds the main figures of run 38, as
-``signoff run signoff/kotka_spi4.toml --record`` wrote them (rows
-kotka_spi4), and those of release 1.2 from run 40's ``signoff run
+produce the figure. ``runs/signoff.csv`` holds the main figures of run 51,
+release 2.2's sign-off, as ``signoff run signoff/kotka_spi4.toml --record``
+wrote them (rows kotka_spi4), and those of release 1.2 from run 40's ``signoff run
 signoff/kotka_spi4_eco.toml --record`` (rows kotka_spi4_eco); the sign-off's
 record check compares later runs with them. Runs 21 to 31 stopped at
 global route, and their WNS and TNS are the flow's own figures on estimated
@@ -528,3 +528,13 @@ parasitics, after the clock tree and repair unless the cell says otherwise.
      - 0, deck clean
      - 1,015,705
      - 50-release-2.1-signoff.rst
+   * - 51
+     - 0a3c9c3
+     - release 2.2, make signoff --record from a clean checkout: SIGNOFF PASS (29 passed), clock report PASS at ss, tt and ff (half skew 0.416 ns at ss), floorplan (53.6%), scan flush, four-state and views pass, make signoff: PASS; then --release SIGNOFF PASS (30 passed, record 32 of 32); signed off; dip4_burst's fourth phase fails on release 2.1's RTL (84 errors) and passes on 2.2's
+     - +0.604
+     - 0
+     - +0.144 (shift +0.025)
+     - 98 tracks on 95 edges
+     - 0, deck clean
+     - 1,032,106
+     - 51-release-2.2-signoff.rst
