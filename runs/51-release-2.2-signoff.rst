@@ -64,8 +64,9 @@ build (cdce508) passed every run but test=workload_full_tx (2,892 Mb/s, the
 listed miss): latency 12, one channel 308, workload 2,903 and 2,914 Mb/s.
 The receive path unit test passed 15 of 15 (worst latency 11.0 clk_half
 cycles, zero-word bound 11.5) and the receive front end unit test passed.
-Commit 0a3c9c3 then made the three phase checks one task; the bench was
-not rebuilt locally after it, and sign-off's bench check below ran it.
+Commit 0a3c9c3 then made the three phase checks one task. A build of its
+testbench gave test=dip4_burst BENCH PASS with the same printed counts, and
+``+bench_fault=zero_groups`` the same four errors and no other.
 
 Rates over 40 load start times (``scripts/start_times.py``, 4 jobs,
 ``+later_windows=2``, the release 2.2 build of cdce508), first window: short
@@ -179,5 +180,6 @@ CI. ``.ci/run`` on a clean clone of commit 922013d, with HOME pointing
 nowhere, passed 6 of 6 steps in 1,238 s (06:10 to 06:31 UTC), while the
 --release run above ran beside it.
 
-Not run: release 2.0's RTL with the new stream, a local rebuild of the bench
-after 0a3c9c3, and a trial against the global route overflow.
+Not run: release 2.0's RTL with the new stream, the whole ``make bench``
+with the build of 0a3c9c3 (sign-off's bench check ran its list), and a
+trial against the global route overflow.
