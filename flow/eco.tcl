@@ -16,6 +16,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # and each pin more than ECO_SRAM_CLOCK_LEAD ahead of that register gets
 # buffers of about ECO_SRAM_CLOCK_STEP each.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set early_pins {}
 set early_leaves {}
 set slow_nets [dict create]
@@ -79,7 +80,6 @@ if {$::env(ECO_SRAM_CLOCK_LEAD) ne ""} {
   # with loads up to 430 um away, extracted 0.773 ns at ss against the limit
   # of 0.75. A net with a load pin over ECO_SLEW_SPLIT is found here and
   # split below.
-  set slow_nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
@@ -157,6 +157,15 @@ proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The timer's pin of an instance pin, and whether it is an antenna diode's
+proc timer_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc is_diode {iterm} {
+  return [string match *__diode_* [[[$iterm getInst] getMaster] getName]]
+}
+
 set split_slow 0
 dict for {net_name slew} $slow_nets {
   set net [$block findNet $net_name]
@@ -165,7 +174,7 @@ dict for {net_name slew} $slow_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[$iterm isInputSignal] && ![is_diode $iterm]} {
       lappend loads $iterm
     }
   }
@@ -180,21 +189,18 @@ dict for {net_name slew} $slow_nets {
     lappend distances [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $iterm $x1 $y1]
   }
   set far [lrange [lsort -integer -index 0 $distances] [expr {[llength $distances] / 2}] end]
+
+  # Release the balanced tree's hold on clock gates among the loads for the edit alone
   set pins {}
+  set held {}
   set x 0.0
   set y 0.0
   foreach entry $far {
     lassign $entry distance iterm x1 y1
-    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    lappend pins [timer_pin $iterm]
     set x [expr {$x + $x1}]
     set y [expr {$y + $y1}]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-
-  # Release the balanced tree's hold on clock gates among the loads for the edit alone
-  set held {}
-  foreach entry $far {
-    set inst [[lindex $entry 1] getInst]
+    set inst [$iterm getInst]
     if {[$inst isDoNotTouch]} {
       $inst setDoNotTouch 0
       lappend held $inst
@@ -283,17 +289,16 @@ proc driver_centre {net} {
   error "[$net getName] has no driver"
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net $::scan_in_nets {
   lappend touched [$net getName]
   lassign [driver_centre $net] x0 y0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || [is_diode $iterm]} continue
     lassign [pin_centre [[$iterm getInst] getBBox]] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) <= $::env(ECO_SCAN_IN_SPAN) * $dbu} continue
     insert_buffer -buffer_cell $::env(ECO_SCAN_IN_BUFFER) \
-      -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
+      -load_pins [timer_pin $iterm] \
       -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
       -buffer_name eco_scan_in_buffer -net_name eco_scan_in_buffer
     incr split
@@ -302,7 +307,7 @@ foreach net $::scan_in_nets {
 foreach iterm $scan_in_loads {
   lappend touched [[$iterm getNet] getName]
   insert_buffer -buffer_cell $::env(ECO_SCAN_IN_DELAY_CELL) \
-    -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
+    -load_pins [timer_pin $iterm] \
     -buffer_name eco_scan_in_delay -net_name eco_scan_in_delay
 }
 puts "ECO: [llength $scan_in_loads] $::env(ECO_SCAN_IN_DELAY_CELL) before the first scan flops, $split long scan input wires split by a $::env(ECO_SCAN_IN_BUFFER)"
