@@ -492,6 +492,11 @@ class Word:
         return (self.high << 8) | self.low
 
 
+def rule_a_pads(count):
+    """Pads after a burst of count payload words that rule A asks before the next pair."""
+    return max(0, 4 * ((count + 3) // 4) - 2 - count)
+
+
 class LineWriter:
     """Builds a legal lane-cycle stream; every freedom of the line format is a parameter."""
 
@@ -586,9 +591,7 @@ class LineWriter:
         self.pair(1, sop, channel, status, extra_pads, corrupt, force_status)
         self.payload(body, inject)
         if rule_a:
-            self.pad_due = 4 * ((count + 3) // 4) - 2 - count
-            if self.pad_due < 0:
-                self.pad_due = 0
+            self.pad_due = rule_a_pads(count)
         if abort:
             self.pending_eops = 1
         elif end:

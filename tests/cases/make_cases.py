@@ -522,7 +522,7 @@ def failed_after_zero_words(writer, generator):
 
         # words from P's pair to the failing pair, with the pads that rule A asks after P's burst
         count = length // 2
-        words = 2 + count + max(0, 4 * ((count + 3) // 4) - 2 - count) + 2 * pairs + pads
+        words = 2 + count + model.rule_a_pads(count) + 2 * pairs + pads
         set_parity(writer, generator, (word - words) % 2, channel=SHORT_SHIFT_CHANNEL)
 
         # flip the cycle parity with an idle pair, which keeps the word position; an alignment
