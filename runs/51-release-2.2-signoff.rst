@@ -176,6 +176,14 @@ the receive and transmit calendars and clock gate nets. The placement of
 the band moved with the new netlist. No fix was tried. The router ends
 with 0 violations, and the deck is clean.
 
+After the sign-off. Commit 7660e73 corrected a comment of ``flow/eco.tcl``,
+and commit 1340ed2 gave it one procedure each for an instance pin's timer
+pin and the diode test and walked a slow net's far loads once; ``make final
+NUM_CORES=8`` rebuilt the ECO database and final DEF byte-identical to this
+run's (eco.odb sha256 512a156c..., final.def abffa08b...). Commit 74853e7
+gave the reference model one function for the pads of rule A; the directed
+cases written from it are byte-identical to the committed ones.
+
 CI. ``.ci/run`` on a clean clone of commit 922013d, with HOME pointing
 nowhere, passed 6 of 6 steps in 1,238 s (06:10 to 06:31 UTC), while the
 --release run above ran beside it.
